@@ -1,0 +1,59 @@
+// Single-port 1024x32 SRAM with registered inputs and registered read data.
+module vif_sram_1024x32 (
+  input  logic        clk_i,
+  input  logic        rst_ni,
+  input  logic        en_i,
+  input  logic        we_i,
+  input  logic [9:0]  addr_i,
+  input  logic [31:0] wdata_i,
+  output logic [31:0] rdata_o
+);
+
+  logic        en_q;
+  logic        we_q;
+  logic [9:0]  addr_q;
+  logic [31:0] wdata_q;
+  logic [31:0] dout;
+  logic [31:0] rdata_q;
+
+  // Only the enables are reset, so that a reset never moves the address
+  // or data under a write in progress.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      en_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      en_q <= en_i;
+      we_q <= en_i & we_i;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    addr_q  <= addr_i;
+    wdata_q <= wdata_i;
+    rdata_q <= dout;
+  end
+
+  RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
+    .A_CLK       (clk_i),
+    .A_MEN       (en_q),
+    .A_WEN       (we_q),
+    .A_REN       (en_q & ~we_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (wdata_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ({10{1'b0}}),
+    .A_BIST_DIN  ({32{1'b0}}),
+    .A_BIST_BM   ({32{1'b0}})
+  );
+
+  assign rdata_o = rdata_q;
+
+endmodule
