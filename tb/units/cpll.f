@@ -1,0 +1,3 @@
+rtl/vif_nco.sv
+rtl/vif_cpll.sv
+tb/units/cpll_tb.sv

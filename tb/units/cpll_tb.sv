@@ -1,0 +1,256 @@
+`timescale 1ns / 1ps
+
+module cpll_tb;
+
+  localparam int          LOOP_LIMIT = 7;
+  localparam logic [31:0] BASE       = 32'h1234_5678;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic adc_valid = 1'b0;
+  logic x_valid = 1'b0;
+  logic signed [13:0] x_i = '0;
+  logic signed [13:0] x_q = '0;
+  logic reg_wr = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic [31:0] freq;
+  logic invert;
+  logic mix_valid;
+  logic signed [13:0] mix_i;
+  logic signed [13:0] mix_q;
+  logic adc_error;
+
+  int failures = 0;
+  int cycle = 0;
+
+  always #4.6295 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DEVICES UNDER TEST
+  vif_cpll u_cpll (
+    .clk_i      (clk),
+    .rst_ni     (rst_n),
+    .x_valid_i  (x_valid),
+    .x_i        (x_i),
+    .x_q        (x_q),
+    .reg_wr_i   (reg_wr),
+    .reg_addr_i (reg_addr),
+    .reg_wdata_i(reg_wdata),
+    .reg_rdata_o(reg_rdata),
+    .freq_o     (freq),
+    .invert_o   (invert)
+  );
+
+  vif_nco u_nco (
+    .clk_i      (clk),
+    .rst_ni     (rst_n),
+    .adc_valid_i(adc_valid),
+    .adc_data_i (12'sd100),
+    .freq_i     (freq),
+    .mix_valid_o(mix_valid),
+    .mix_i_o    (mix_i),
+    .mix_q_o    (mix_q),
+    .adc_error_o(adc_error)
+  );
+
+  // ADC VALID EVERY SECOND CYCLE
+  logic adc_run = 1'b0;
+
+  always @(negedge clk) begin
+    adc_valid <= adc_run & ~adc_valid;
+  end
+
+  // BUS AND SAMPLE TASKS
+  task automatic fail(input string reason);
+    failures++;
+    $display("FAIL %s", reason);
+  endtask
+
+  task automatic write_reg(input logic [9:0] address, input logic [31:0] data);
+    @(negedge clk);
+    reg_wr = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge clk);
+    reg_wr = 1'b0;
+  endtask
+
+  task automatic read_reg(input logic [9:0] address, output logic [31:0] data);
+    @(negedge clk);
+    reg_addr = address;
+    @(negedge clk);
+    @(negedge clk);
+    data = reg_rdata;
+  endtask
+
+  task automatic expect_reg(input logic [9:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected) begin
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected));
+    end
+  endtask
+
+  task automatic send_x(input logic signed [13:0] value_i, input logic signed [13:0] value_q);
+    @(negedge clk);
+    x_valid = 1'b1;
+    x_i = value_i;
+    x_q = value_q;
+    @(negedge clk);
+    x_valid = 1'b0;
+    repeat (6) @(negedge clk);
+  endtask
+
+  // LOOP LATENCY
+  // Counts the cycles from the phase error register taking the impulse to
+  // the first NCO phase step that differs from the frequency word before it.
+  task automatic measure_latency(input int skew, output int latency);
+    logic [31:0] last_phase;
+    logic [31:0] step;
+    int start;
+    repeat (20) @(negedge clk);
+    repeat (skew) @(negedge clk);
+    x_valid = 1'b1;
+    x_i = 14'sd2000;
+    x_q = 14'sd300;
+    @(posedge clk);
+    #1;
+    x_valid = 1'b0;
+    start = cycle;
+    if (u_cpll.phase_error_q != 15'sd300) begin
+      fail($sformatf("phase error register holds %0d after the impulse", u_cpll.phase_error_q));
+    end
+    last_phase = u_nco.phase_q;
+    step = freq;
+    latency = -1;
+    for (int c = 1; c <= 12 && latency < 0; c++) begin
+      @(posedge clk);
+      #1;
+      if (u_nco.phase_q != last_phase) begin
+        if (u_nco.phase_q - last_phase != step) begin
+          latency = cycle - start;
+        end
+        last_phase = u_nco.phase_q;
+      end
+    end
+    if (latency < 0 || latency > LOOP_LIMIT) begin
+      fail($sformatf("NCO phase moved %0d cycles after the phase error register", latency));
+    end
+    send_x(14'sd2000, 14'sd0);
+    repeat (10) @(negedge clk);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #2ms;
+    $display("BENCH FAIL watchdog");
+    $finish(0);
+  end
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] data;
+    logic [31:0] integ_before;
+    int latency_even;
+    int latency_odd;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // reset values and masks
+    expect_reg(10'h010, 32'h0000_0000);
+    expect_reg(10'h011, 32'h000d_06c0);
+    expect_reg(10'h012, 32'h0000_0000);
+    expect_reg(10'h013, 32'h0000_0000);
+    expect_reg(10'h014, 32'h0000_0000);
+    write_reg(10'h011, 32'hffff_ffff);
+    expect_reg(10'h011, 32'h000f_0ff3);
+    write_reg(10'h012, 32'hffff_ffff);
+    expect_reg(10'h012, 32'h0000_7fff);
+    write_reg(10'h013, 32'hffff_ffff);
+    write_reg(10'h014, 32'hffff_ffff);
+    write_reg(10'h015, 32'hffff_ffff);
+    expect_reg(10'h015, 32'h0000_0000);
+    expect_reg(10'h020, 32'h0000_0000);
+
+    // base frequency with the loop open
+    write_reg(10'h011, 32'h0004_06c0);
+    write_reg(10'h012, 32'd400);
+    write_reg(10'h010, BASE);
+    expect_reg(10'h010, BASE);
+    expect_reg(10'h013, BASE);
+
+    // impulse at both ADC phases with the loop closed
+    adc_run = 1'b1;
+    write_reg(10'h011, 32'h0004_06c1);
+    measure_latency(0, latency_even);
+    measure_latency(1, latency_odd);
+    $display("carrier loop latency %0d and %0d cycles", latency_even, latency_odd);
+    if (latency_even == latency_odd) begin
+      fail("both impulses met the same ADC phase");
+    end
+
+    // envelope below the floor holds the integrator
+    integ_before = u_cpll.integ_q;
+    send_x(14'sd150, -14'sd200);
+    if (u_cpll.phase_error_q != 15'sd0) begin
+      fail("phase error not forced to zero below the floor");
+    end
+    if (u_cpll.integ_q != integ_before) begin
+      fail("integrator moved below the floor");
+    end
+    expect_reg(10'h014, 32'h0000_0002);
+    send_x(14'sd0, -14'sd500);
+    if (u_cpll.phase_error_q != -15'sd500) begin
+      fail("sign(0) is not taken as positive");
+    end
+    if (u_cpll.integ_q != integ_before - (500 << 6)) begin
+      fail("integrator step differs from the phase error times 2^6");
+    end
+    expect_reg(10'h014, 32'h0000_0000);
+
+    // polarity check over 16 samples
+    write_reg(10'h011, 32'h0004_06c3);
+    for (int n = 0; n < 16; n++) begin
+      send_x(n == 3 ? 14'sd4000 : -14'sd500, 14'sd0);
+    end
+    if (!invert) begin
+      fail("invert not set after a negative sum");
+    end
+    for (int n = 0; n < 16; n++) begin
+      send_x(n == 3 ? -14'sd4000 : 14'sd500, 14'sd0);
+    end
+    if (!invert) begin
+      fail("invert changed after a positive sum");
+    end
+    expect_reg(10'h014, 32'h0000_0101);
+    write_reg(10'h011, 32'h0004_06c0);
+    repeat (2) @(negedge clk);
+    if (invert) begin
+      fail("invert not cleared with the loop disabled");
+    end
+
+    // integrator and frequency saturate
+    write_reg(10'h011, 32'h0004_0ff1);
+    for (int n = 0; n < 12; n++) begin
+      send_x(14'sd8000, 14'sd8000);
+    end
+    expect_reg(10'h013, 32'h7fff_ffff);
+    if (u_cpll.integ_q != 32'sh7fff_ffff) begin
+      fail("integrator did not saturate");
+    end
+
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+    end
+    $finish(0);
+  end
+
+endmodule

@@ -1,0 +1,8 @@
+rtl/vif_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.v
+rtl/vif_nco.sv
+rtl/vif_hb1.sv
+rtl/vif_hb2.sv
+rtl/vif_rot.sv
+rtl/vif_cpll.sv
+tb/units/frontend_tb.sv

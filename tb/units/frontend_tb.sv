@@ -1,0 +1,213 @@
+`timescale 1ns / 1ps
+
+module frontend_tb;
+
+  localparam int DEPTH = 65536;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic adc_valid = 1'b0;
+  logic signed [11:0] adc_data = '0;
+  logic reg_wr = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic mix_valid;
+  logic signed [13:0] mix_i;
+  logic signed [13:0] mix_q;
+  logic adc_error;
+  logic hb1_valid;
+  logic signed [13:0] hb1_i;
+  logic signed [13:0] hb1_q;
+  logic hb2_valid;
+  logic signed [13:0] hb2_i;
+  logic signed [13:0] hb2_q;
+  logic x_valid;
+  logic signed [13:0] x_i;
+  logic signed [13:0] x_q;
+  logic [31:0] freq;
+  logic invert;
+
+  logic [31:0] counts [7];
+  logic [31:0] regs [16];
+  logic [15:0] stimulus [DEPTH];
+  logic [27:0] mix_expect [DEPTH];
+  logic [27:0] hb1_expect [DEPTH];
+  logic [27:0] hb2_expect [DEPTH];
+  logic [27:0] x_expect [DEPTH];
+  logic [32:0] loop_expect [DEPTH];
+
+  int mix_count = 0;
+  int hb1_count = 0;
+  int hb2_count = 0;
+  int x_count = 0;
+  int error_count = 0;
+  int mismatches = 0;
+  string case_dir;
+
+  always #4.6295 clk = ~clk;
+
+  // DEVICES UNDER TEST
+  vif_nco u_nco (
+    .clk_i      (clk),
+    .rst_ni     (rst_n),
+    .adc_valid_i(adc_valid),
+    .adc_data_i (adc_data),
+    .freq_i     (freq),
+    .mix_valid_o(mix_valid),
+    .mix_i_o    (mix_i),
+    .mix_q_o    (mix_q),
+    .adc_error_o(adc_error)
+  );
+
+  vif_hb1 u_hb1 (
+    .clk_i    (clk),
+    .rst_ni   (rst_n),
+    .scan_en_i(1'b0),
+    .valid_i  (mix_valid),
+    .i_i      (mix_i),
+    .q_i      (mix_q),
+    .valid_o  (hb1_valid),
+    .i_o      (hb1_i),
+    .q_o      (hb1_q)
+  );
+
+  vif_hb2 u_hb2 (
+    .clk_i    (clk),
+    .rst_ni   (rst_n),
+    .scan_en_i(1'b0),
+    .valid_i  (hb1_valid),
+    .i_i      (hb1_i),
+    .q_i      (hb1_q),
+    .valid_o  (hb2_valid),
+    .i_o      (hb2_i),
+    .q_o      (hb2_q)
+  );
+
+  vif_rot u_rot (
+    .clk_i   (clk),
+    .rst_ni  (rst_n),
+    .valid_i (hb2_valid),
+    .i_i     (hb2_i),
+    .q_i     (hb2_q),
+    .invert_i(invert),
+    .valid_o (x_valid),
+    .i_o     (x_i),
+    .q_o     (x_q)
+  );
+
+  vif_cpll u_cpll (
+    .clk_i      (clk),
+    .rst_ni     (rst_n),
+    .x_valid_i  (x_valid),
+    .x_i        (x_i),
+    .x_q        (x_q),
+    .reg_wr_i   (reg_wr),
+    .reg_addr_i (reg_addr),
+    .reg_wdata_i(reg_wdata),
+    .reg_rdata_o(reg_rdata),
+    .freq_o     (freq),
+    .invert_o   (invert)
+  );
+
+  // STREAM CHECKS
+  task automatic check_pair(input string name, input int index, input logic [27:0] expected,
+                            input logic signed [13:0] got_i, input logic signed [13:0] got_q);
+    if ({got_i, got_q} !== expected) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("MISMATCH %s sample %0d: got i %0d q %0d, expected i %0d q %0d", name, index,
+                 got_i, got_q, $signed(expected[27:14]), $signed(expected[13:0]));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (mix_valid) begin
+        check_pair("mix", mix_count, mix_expect[mix_count], mix_i, mix_q);
+        mix_count++;
+      end
+      if (hb1_valid) begin
+        check_pair("hb1", hb1_count, hb1_expect[hb1_count], hb1_i, hb1_q);
+        hb1_count++;
+      end
+      if (hb2_valid) begin
+        check_pair("hb2", hb2_count, hb2_expect[hb2_count], hb2_i, hb2_q);
+        hb2_count++;
+      end
+      if (x_valid) begin
+        check_pair("x", x_count, x_expect[x_count], x_i, x_q);
+        if ({invert, freq} !== loop_expect[x_count]) begin
+          mismatches++;
+          if (mismatches <= 10) begin
+            $display("MISMATCH loop sample %0d: got invert %0d freq %08h, expected %09h", x_count,
+                     invert, freq, loop_expect[x_count]);
+          end
+        end
+        x_count++;
+      end
+      if (adc_error) begin
+        error_count++;
+      end
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #5ms;
+    $display("BENCH FAIL watchdog");
+    $finish(0);
+  end
+
+  // STIMULUS
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = "tests/cases/units/front/lock";
+    end
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    $readmemh({case_dir, "/regs.hex"}, regs);
+    $readmemh({case_dir, "/in.hex"}, stimulus);
+    $readmemh({case_dir, "/mix.hex"}, mix_expect);
+    $readmemh({case_dir, "/hb1.hex"}, hb1_expect);
+    $readmemh({case_dir, "/hb2.hex"}, hb2_expect);
+    $readmemh({case_dir, "/x.hex"}, x_expect);
+    $readmemh({case_dir, "/loop.hex"}, loop_expect);
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+
+    for (int w = 0; w < counts[1]; w++) begin
+      reg_wr = 1'b1;
+      reg_addr = regs[2*w][9:0];
+      reg_wdata = regs[2*w+1];
+      @(negedge clk);
+    end
+    reg_wr = 1'b0;
+
+    for (int c = 0; c < counts[0]; c++) begin
+      adc_valid = stimulus[c][12];
+      adc_data = stimulus[c][11:0];
+      @(negedge clk);
+    end
+    adc_valid = 1'b0;
+    repeat (2) @(negedge clk);
+
+    if (mix_count != counts[2] || hb1_count != counts[3] || hb2_count != counts[4] ||
+        x_count != counts[5]) begin
+      $display("BENCH FAIL sample counts mix %0d hb1 %0d hb2 %0d x %0d, expected %0d %0d %0d %0d",
+               mix_count, hb1_count, hb2_count, x_count, counts[2], counts[3], counts[4], counts[5]);
+    end else if (error_count != counts[6]) begin
+      $display("BENCH FAIL %0d dropped samples, expected %0d", error_count, counts[6]);
+    end else if (mismatches != 0) begin
+      $display("BENCH FAIL %0d mismatches against the model", mismatches);
+    end else begin
+      $display("frontend %s: %0d x samples, %0d dropped, invert %0d", case_dir, x_count,
+               error_count, invert);
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  end
+
+endmodule
