@@ -1,0 +1,371 @@
+Trainer and coefficient store
+=============================
+
+The trainer (``u_trn``, module ``vif_trn``) fits the equalizer to the channel. It averages the sync-tip and test-line captures of 1, 2 or 4 fields in one of two ping-pong banks, runs the standard's sound traps over the captured windows, and then adapts a coefficient set in the store by sign-error LMS against the reference waveform. It owns every port of the four SRAMs, so it also serves the host's memory window and sends coefficient sets to the equalizer in load bursts. The store port and the burst sequencer are a sub-module (``u_store``, module ``vif_store``) inside ``u_trn``.
+
+The trainer is placed between the equalizer and the SRAM row. Its memory ports, the register bus, the capture inputs from ``u_sync`` and the coefficient write port to ``u_eq`` all start and end at flops.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_i``, ``rst_ni``
+     - in
+     - 1
+     - Core clock and synchronized core reset
+   * - ``scan_en_i``
+     - in
+     - 1
+     - Test enable of every clock gate in the unit
+   * - ``x_valid_i``
+     - in
+     - 1
+     - Strobe of each x sample, the same strobe that ``u_eq`` receives. It times the load bursts.
+   * - ``cap_valid_i``, ``cap_addr_i``, ``cap_i_i``, ``cap_q_i``
+     - in
+     - 1, 10, 14, 14
+     - Captured sample from ``u_sync`` with its bank word. Strobes are at least 8 cycles apart.
+   * - ``field_start_i``
+     - in
+     - 1
+     - First sample of a field, from ``u_sync``, 9 cycles after that sample's ``x_valid_i``
+   * - ``lock_i``
+     - in
+     - 1
+     - Line lock level from ``u_sync``
+   * - ``standard_i``, ``active_set_i``
+     - in
+     - 3, 4
+     - STANDARD and ACTIVE_SET from ``u_regs``
+   * - ``set_write_i``
+     - in
+     - 1
+     - Pulse on a write of ACTIVE_SET or STANDARD
+   * - ``reg_wr_i``, ``reg_addr_i``, ``reg_wdata_i``, ``reg_rdata_o``
+     - in, out
+     - 1, 10, 32, 32
+     - Register bus, range 0x030 to 0x03F
+   * - ``mem_req_i``, ``mem_we_i``, ``mem_sel_i``, ``mem_addr_i``, ``mem_wdata_i``
+     - in
+     - 1, 1, 2, 10, 32
+     - Memory window access from ``u_regs``, one outstanding at a time
+   * - ``mem_done_o``, ``mem_rdata_o``
+     - out
+     - 1, 32
+     - End of the access, with the read word
+   * - ``pass_done_o``
+     - out
+     - 1
+     - One-cycle pulse at the end of a completed pass, the interrupt request to ``u_regs``
+   * - ``coef_we_o``, ``coef_tap_o``, ``coef_i_o``, ``coef_q_o``
+     - out
+     - 1, 5, 14, 14
+     - Coefficient write port of ``u_eq``
+   * - ``bank0_*``, ``bank1_*``
+     - both
+     - 
+     - Ports of ``u_bank0`` and ``u_bank1``: ``en_o``, ``we_o``, ``addr_o`` (10), ``wdata_o`` (32), ``rdata_i`` (32)
+   * - ``ref_*``
+     - both
+     - 
+     - Port of ``u_ref_ram``: ``en_o``, ``we_o``, ``addr_o`` (10), ``wdata_o`` (16), ``rdata_i`` (16)
+   * - ``store_*``
+     - both
+     - 
+     - Port of ``u_coef_ram``: ``en_o``, ``we_o``, ``addr_o`` (9), ``wdata_o`` (32), ``rdata_i`` (32)
+
+Every input path ends at a flop of the unit or at the enable of one of its clock gates, and every output is a flop. An SRAM request that the trainer decides in cycle t is on the wrapper's inputs in cycle t + 1, and the read word reaches the trainer's own read register in cycle t + 5.
+
+Memory slots
+------------
+
+A free-running counter numbers the cycles 0 to 7. It is 0 in the first cycle after reset. Slot 7 of every memory belongs to the host, whether the host uses it or not, so that no trainer timing depends on host traffic. The other users keep to the slots below, counted at the SRAM port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Memory
+     - User
+     - Slots
+   * - capture bank
+     - capture read-add-write
+     - read in the first slot other than 7 from 2 cycles after the strobe, write in the first slot other than 7 from 6 cycles after the read
+   * - pass bank
+     - pre-pass
+     - read in slot 1, write in slot 6, of each 24-cycle sample unit
+   * - pass bank
+     - LMS
+     - loop sample in slot 1, tap history in slots 2, 4 and 6
+   * - reference
+     - LMS
+     - slot 1
+   * - store
+     - LMS
+     - reads in slots 2, 4 and 6, writes in slots 1, 3 and 5
+   * - store
+     - load burst
+     - every slot, 8 consecutive cycles per lane
+
+The trainer uses 6 of every 8 store cycles. A load burst holds off the host, and a pass never overlaps a burst, as shown under `Load bursts`_.
+
+Capture and averaging
+---------------------
+
+The bank that capture writes is CAPTURE_BANK. The other bank holds the last completed average and is read by the pass. An average spans 1, 2 or 4 fields (AVERAGE, latched when the average starts). Capture runs while TRAIN_ENABLE is set and line lock holds:
+
+* Fields are counted at each ``field_start_i``. The sample that carries the field start belongs to the new field.
+* A captured sample is added into its bank word by read-add-write. I and Q are 16-bit sums that saturate, and the 14-bit sample is sign-extended. The first field of an average writes the sample instead of adding it.
+* At the field start that ends an average, the banks swap if no pass is pending or running, and a pass is started. Otherwise the average is discarded and DISCARDS counts it. In both cases the new field is the first field of the next average, in the bank that is then CAPTURE_BANK.
+* Capture starts at the field start at which lock has held for LOCK_FIELDS field starts in a row. A ``set_write_i`` pulse or a cycle with ``lock_i`` low discards the average in progress and clears that count. Clearing TRAIN_ENABLE also discards it, but lets a running pass finish.
+
+Bank words outside the windows are never written by capture, and the pass never reads them.
+
+Windows
+-------
+
+The pass needs each window's bank words. They are trainer registers, which must describe the same words that ``u_sync`` writes: window 0 (sync tip) starts at word 0 and window 1 (test line) at word 512, and each window's length counts its lead-in. A length of 0 leaves the window out.
+
+LEAD is the number of samples at the start of each window that the LMS does not fit. It must be at least ``EQ_TAPS`` - 1 plus the traps' settling length ``TRAP_SETTLE``, which is its reset value (95 at 24 taps). The pass uses the larger of LEAD and ``EQ_TAPS`` - 1, so that every sample it fits has its whole history in its own window.
+
+Trap pre-pass
+-------------
+
+With PREPASS_ENABLE set, the pass first runs the selected standard's trap cascade over every sample of each window, on I and on Q, and writes the result back to the same word. The arithmetic is exactly that of the live traps (``vif_trap_pkg``) with 16-bit samples. The five products of each biquad are summed in the order b0, b1, b2, c1, c2 with a saturating 32-bit add, and the sum is rounded half up by 12 bits and saturated to 16 bits. The trap state is cleared at the first sample of each window. The reference is loaded as trapped video, so the fit leaves the sound carriers in ``bb_*``.
+
+LMS pass
+--------
+
+The pass latches the active set, the windows, LEAD, MU_SHIFT, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. For each window, and for each sample n from start + LEAD to start + length - 1 in order:
+
+.. math::
+
+   acc = \mathrm{sat}_{32}\left(\ldots \mathrm{sat}_{32}\left(\mathrm{sat}_{32}(c_{0,I}\,x_{n,I} - c_{0,Q}\,x_{n,Q}) + c_{1,I}\,x_{n-1,I} - c_{1,Q}\,x_{n-1,Q}\right) \ldots\right)
+
+.. math::
+
+   y_n = \mathrm{narrow}(acc, 12 + A, 14), \qquad e_n = y_n - r_n, \qquad s_n = \mathrm{sign}(e_n)
+
+.. math::
+
+   c_{k,I} \leftarrow \mathrm{narrow}\left(2^{M} c_{k,I} - s_n\,x_{n-k,I},\ M,\ 14\right), \qquad
+   c_{k,Q} \leftarrow \mathrm{narrow}\left(2^{M} c_{k,Q} + s_n\,x_{n-k,Q},\ M,\ 14\right)
+
+Here r\ :sub:`n` is the reference word n as a 16-bit signed value, M = MU_SHIFT + A, and sign(0) = 0, so that a sample with no error leaves the set unchanged and writes nothing. Only Re(y\ :sub:`n`) is formed, because the error uses nothing else. The shift by A scales the sums back to one field, so mu is 2\ :sup:`-MU_SHIFT` coefficient LSBs per sample LSB. Every tap is updated before the next sample's y is formed, so sample n sees all updates of sample n - 1. Bits 15:14 and 31:30 of a store word are written back as they were read.
+
+The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only forms y of the first sample and writes nothing, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window.
+
+Pass timing
+-----------
+
+The pass timing is fixed, so that a model can tell the field in which a finished set is loaded:
+
+#. At the field start that swaps the banks (``field_start_i`` in cycle f), the pass waits for x sample number T / 8 + 1 after cycle f, counting the ``x_valid_i`` strobes, so that it never meets a load burst of the same field start. With ``x_valid_i`` of that sample in cycle c, the pass starts in the first cycle at or after c + 3 whose slot is 0. Call it S.
+#. The pass takes D = 24 L + P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, and a window with N < 1 counts 0 instead of N + 1.
+#. ``pass_done_o`` is high in cycle S + D. BUSY is clear from that cycle on.
+#. With AUTO_APPLY set and ``active_set_i`` in cycle S + D - 2 still equal to the latched set, the set is loaded at the first ``field_start_i`` in cycle S + D - 1 or later.
+
+With 24 taps, 8-cycle x samples and 600-sample fields, the unit testbench's windows of 120 and 140 words give L = 260 and N = 25 and 45, so D = 6,240 + 5,760 = 12,000 cycles.
+
+Stopping a pass
+---------------
+
+A ``set_write_i`` pulse or ``lock_i`` low in cycle e stops a pending or running pass. A pass still waiting returns to idle in cycle e + 3. A running pass finishes the pre-pass sample or LMS loop that is in progress in cycle e + 2, with all of its store or bank writes, and starts no other. The stopped pass does not raise ``pass_done_o``, does not load its set, and counts in ABORTS. The average in progress is discarded as described above.
+
+Load bursts
+-----------
+
+A ``set_write_i`` pulse requests a load of the active set. So does the end of a completed pass, under the auto-apply rule above. A pulse in cycle e is served at the first ``field_start_i`` in cycle e + 1 or later at which no pass is waiting or running, and an auto-apply request as given under `Pass timing`_. A write of STANDARD therefore also reloads the active set.
+
+The burst loads the set that ACTIVE_SET names at the field start. It reads lane l (taps 8l to 8l + 7) on x sample number l + 1 after the cycle of ``field_start_i``, counting the ``x_valid_i`` strobes. Because ``u_sync`` marks the field start 9 cycles after the sample, that is the frame of sample s + 2 + l, where s is the sample that carries the field start. With ``x_valid_i`` of that sample in cycle c, tap 8l + j is written with ``coef_we_o`` high in cycle c + 7 + j.
+
+``u_eq`` selects tap 8l + j only in frame cycle j (cycle c + 1 + j), so this write is used from sample s + 3 + l on, exactly as a write in frame cycle j would be. The rule holds for any write cycle from c + 1 + j to c + 8 + j, so ``u_eq`` may receive the strobe up to six cycles later or one cycle earlier than the trainer.
+
+From the first read of lane 0 to the last read of the last lane, the host gets no store slot. The trainer cannot be running then, because a request is served only while no pass runs and a pass started at the same field start waits for the burst's last lane.
+
+Host accesses
+-------------
+
+An access on ``mem_req_i`` in cycle h takes the first host slot at or after cycle h + 2, except that a store access waits until a burst in progress has read its last lane. ``mem_done_o`` is high 4 cycles after the slot, with the read word on ``mem_rdata_o``. A reference read returns the word in bits 15:0 with zeros above. ``mem_rdata_o`` keeps its value on a write.
+
+An access therefore ends at most 13 cycles after its request without a burst, and at most ``EQ_TAPS`` + 13 cycles after it with one. Where the host and the trainer meet on one word, the outcome follows the order of their slots:
+
+* A host write to a capture-bank word between the capture's read and write of that word is lost.
+* A host write to a word of the latched set during a pass is lost if it falls between the pass's read and write of that tap. A host read of such a word returns the value before or after the current loop.
+* A host write to the pass bank's windows during the pre-pass has the same outcome as for the set. The reference is only read by the pass.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 10 8 44
+
+   * - Address
+     - Field
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x030
+     - TRAIN_ENABLE
+     - 0
+     - 0
+     - RW
+     - Capture and passes
+   * - 0x030
+     - AUTO_APPLY
+     - 1
+     - 0
+     - RW
+     - Load a finished set whose number is still active
+   * - 0x030
+     - PREPASS_ENABLE
+     - 2
+     - 1
+     - RW
+     - Run the traps over the windows before the LMS
+   * - 0x030
+     - AVERAGE
+     - 5:4
+     - 0
+     - RW
+     - Fields per average: 0 for 1, 1 for 2, 2 and 3 for 4
+   * - 0x030
+     - MU_SHIFT
+     - 11:8
+     - 6
+     - RW
+     - mu = 2\ :sup:`-MU_SHIFT`
+   * - 0x030
+     - LOCK_FIELDS
+     - 15:12
+     - 2
+     - RW
+     - Field starts with lock before capture starts
+   * - 0x031, 0x032
+     - WINDOW0_START, WINDOW1_START
+     - 9:0
+     - 0, 512
+     - RW
+     - First bank word of the window
+   * - 0x031, 0x032
+     - WINDOW0_LENGTH, WINDOW1_LENGTH
+     - 26:16
+     - 0
+     - RW
+     - Words in the window, lead-in included
+   * - 0x033
+     - LEAD
+     - 9:0
+     - T - 1 + 72
+     - RW
+     - Samples of each window that are not fitted
+   * - 0x034
+     - PASS_DONE
+     - 0
+     - 0
+     - W1C
+     - Set when a pass completes
+   * - 0x034
+     - PASS_ABORTED
+     - 1
+     - 0
+     - W1C
+     - Set when a pass is stopped
+   * - 0x034
+     - BUSY
+     - 2
+     - 0
+     - RO
+     - A pass is pending or running
+   * - 0x034
+     - CAPTURING
+     - 3
+     - 0
+     - RO
+     - An average is in progress
+   * - 0x034
+     - CAPTURE_BANK
+     - 4
+     - 0
+     - RO
+     - Bank that capture writes
+   * - 0x034
+     - LOAD_PENDING
+     - 5
+     - 0
+     - RO
+     - A load waits for a field start
+   * - 0x034
+     - PASS_SET
+     - 11:8
+     - 0
+     - RO
+     - Set latched by the last pass
+   * - 0x035
+     - PASSES, ABORTS
+     - 15:0, 31:16
+     - 0
+     - RO
+     - Completed and stopped passes, wrapping
+   * - 0x036
+     - DISCARDS
+     - 15:0
+     - 0
+     - RO
+     - Averages discarded because a pass was running
+
+Other addresses in the range read as 0. A status event in the same cycle as a write-1-to-clear wins. ``reg_rdata_o`` is registered from ``reg_addr_i`` every cycle.
+
+Reset and clock gating
+----------------------
+
+Every flop of the unit is reset by ``rst_ni``. After a core reset the registers hold their reset values, no pass or load is pending, capture will start in bank 0, and the four memories keep their contents. The capture inputs, the control registers, the host request, the read registers of each memory, the equalizer write port and the whole pass datapath load through clock gates (``vif_clock_gate``, test enable on ``scan_en_i``). The pass datapath runs only while a pass runs, which is also when its pipelines hold data: the last write of a loop or pre-pass sample lies inside its own loop or sample.
+
+A testbench must give ``rst_ni`` a falling edge, because flops behind a closed gate see no clock edge during reset.
+
+Model and verification
+----------------------
+
+``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
+
+``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 16 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case in the scenario
+     - Result
+   * - Load burst after a set write, before training
+     - 24 writes match
+   * - First pass with pre-pass and LMS, auto-apply load
+     - done in cycle 26,488, 24 writes match
+   * - Averages ending during a pass
+     - 3 discards counted
+   * - Pass stopped by a set write in its first LMS loop, burst of the new set
+     - stopped in cycle 40,008, 24 writes match
+   * - Pass stopped by a loss of lock during its pre-pass, capture restarted
+     - stopped in cycle 51,064
+   * - Two more passes, the first with auto-apply load
+     - done in cycles 69,688 and 84,088, 24 writes match
+   * - Host accesses during passes and bursts
+     - 4,842 match, longest 31 cycles
+   * - Final bank, reference and store contents
+     - match
+
+The run passes in the simulator both in two states and in four states, where the unwritten SRAM words are unknown. The same scenario also passes at 16 and 32 taps, with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. The file list takes the SRAM models from ``$PDK_ROOT``:
+
+.. code-block:: sh
+
+   python3 model/gen_trn_vectors.py
+   verilator --binary --timing -j 2 --threads 1 -Wno-fatal --top-module trn_tb -f tb/units/trn.f -Mdir build/trn/obj -o trn_tb
+   build/trn/obj/trn_tb

@@ -1,0 +1,347 @@
+// Unit testbench of the trainer against the model's vectors.
+module trn_tb #(
+  parameter int EQ_TAPS = 24
+);
+
+  localparam int MAX_WORDS  = 1 << 18;
+  localparam int MAX_ERRORS = 20;
+
+  // EVENT KINDS
+  localparam logic [31:0] X_VALID   = 32'd1;
+  localparam logic [31:0] SYNC      = 32'd2;
+  localparam logic [31:0] LOCK      = 32'd3;
+  localparam logic [31:0] REG_WRITE = 32'd4;
+  localparam logic [31:0] REG_READ  = 32'd5;
+  localparam logic [31:0] SET_WRITE = 32'd6;
+  localparam logic [31:0] HOST      = 32'd7;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  always #5 clk = ~clk;
+
+  // DUT INPUTS
+  logic        x_valid;
+  logic        cap_valid;
+  logic [9:0]  cap_addr;
+  logic [13:0] cap_i;
+  logic [13:0] cap_q;
+  logic        field_start;
+  logic        lock;
+  logic [2:0]  standard;
+  logic [3:0]  active_set;
+  logic        set_write;
+  logic        reg_wr;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        mem_req;
+  logic        mem_we;
+  logic [1:0]  mem_sel;
+  logic [9:0]  mem_addr;
+  logic [31:0] mem_wdata;
+
+  // DUT OUTPUTS
+  logic [31:0] reg_rdata;
+  logic        mem_done;
+  logic [31:0] mem_rdata;
+  logic        pass_done;
+  logic        coef_we;
+  logic [4:0]  coef_tap;
+  logic [13:0] coef_i;
+  logic [13:0] coef_q;
+
+  // MEMORY PORTS
+  logic        bank0_en, bank0_we, bank1_en, bank1_we, ref_en, ref_we, store_en, store_we;
+  logic [9:0]  bank0_addr, bank1_addr, ref_addr;
+  logic [8:0]  store_addr;
+  logic [31:0] bank0_wdata, bank0_rdata, bank1_wdata, bank1_rdata, store_wdata, store_rdata;
+  logic [15:0] ref_wdata, ref_rdata;
+
+  vif_trn #(
+    .EQ_TAPS (EQ_TAPS)
+  ) dut (
+    .clk_i         (clk),
+    .rst_ni        (rst_n),
+    .scan_en_i     (1'b0),
+    .x_valid_i     (x_valid),
+    .cap_valid_i   (cap_valid),
+    .cap_addr_i    (cap_addr),
+    .cap_i_i       (cap_i),
+    .cap_q_i       (cap_q),
+    .field_start_i (field_start),
+    .lock_i        (lock),
+    .standard_i    (standard),
+    .active_set_i  (active_set),
+    .set_write_i   (set_write),
+    .reg_wr_i      (reg_wr),
+    .reg_addr_i    (reg_addr),
+    .reg_wdata_i   (reg_wdata),
+    .reg_rdata_o   (reg_rdata),
+    .mem_req_i     (mem_req),
+    .mem_we_i      (mem_we),
+    .mem_sel_i     (mem_sel),
+    .mem_addr_i    (mem_addr),
+    .mem_wdata_i   (mem_wdata),
+    .mem_done_o    (mem_done),
+    .mem_rdata_o   (mem_rdata),
+    .pass_done_o   (pass_done),
+    .coef_we_o     (coef_we),
+    .coef_tap_o    (coef_tap),
+    .coef_i_o      (coef_i),
+    .coef_q_o      (coef_q),
+    .bank0_en_o    (bank0_en),
+    .bank0_we_o    (bank0_we),
+    .bank0_addr_o  (bank0_addr),
+    .bank0_wdata_o (bank0_wdata),
+    .bank0_rdata_i (bank0_rdata),
+    .bank1_en_o    (bank1_en),
+    .bank1_we_o    (bank1_we),
+    .bank1_addr_o  (bank1_addr),
+    .bank1_wdata_o (bank1_wdata),
+    .bank1_rdata_i (bank1_rdata),
+    .ref_en_o      (ref_en),
+    .ref_we_o      (ref_we),
+    .ref_addr_o    (ref_addr),
+    .ref_wdata_o   (ref_wdata),
+    .ref_rdata_i   (ref_rdata),
+    .store_en_o    (store_en),
+    .store_we_o    (store_we),
+    .store_addr_o  (store_addr),
+    .store_wdata_o (store_wdata),
+    .store_rdata_i (store_rdata)
+  );
+
+  vif_sram_1024x32 u_bank0 (
+    .clk_i (clk), .rst_ni (rst_n), .en_i (bank0_en), .we_i (bank0_we), .addr_i (bank0_addr),
+    .wdata_i (bank0_wdata), .rdata_o (bank0_rdata)
+  );
+
+  vif_sram_1024x32 u_bank1 (
+    .clk_i (clk), .rst_ni (rst_n), .en_i (bank1_en), .we_i (bank1_we), .addr_i (bank1_addr),
+    .wdata_i (bank1_wdata), .rdata_o (bank1_rdata)
+  );
+
+  vif_sram_1024x16 u_ref_ram (
+    .clk_i (clk), .rst_ni (rst_n), .en_i (ref_en), .we_i (ref_we), .addr_i (ref_addr),
+    .wdata_i (ref_wdata), .rdata_o (ref_rdata)
+  );
+
+  vif_sram_512x32 u_coef_ram (
+    .clk_i (clk), .rst_ni (rst_n), .en_i (store_en), .we_i (store_we), .addr_i (store_addr),
+    .wdata_i (store_wdata), .rdata_o (store_rdata)
+  );
+
+  // VECTORS
+  logic [31:0] counts [6];
+  logic [31:0] stimulus [MAX_WORDS];
+  logic [31:0] coef_expect [MAX_WORDS];
+  logic [31:0] host_expect [MAX_WORDS];
+  logic [31:0] register_expect [MAX_WORDS];
+  logic [31:0] done_expect [1024];
+  int          host_events [$];
+  string       case_dir;
+
+  int cycle;
+  int issue_cycle;
+  int longest_access;
+  int errors;
+  int event_index;
+  int host_index;
+  int coef_index;
+  int done_index;
+  int host_done_index;
+  int register_index;
+  bit host_busy;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // OUTPUT CHECKS
+  task automatic check_outputs();
+    if (coef_we) begin
+      if (coef_index >= counts[1]) begin
+        fail($sformatf("unexpected coefficient write of tap %0d", coef_tap));
+      end else begin
+        if (coef_expect[3 * coef_index] != cycle || coef_expect[3 * coef_index + 1] != 32'(coef_tap)
+            || coef_expect[3 * coef_index + 2] != {2'd0, coef_q, 2'd0, coef_i}) begin
+          fail($sformatf("coefficient write tap %0d %h %h, expected cycle %0d tap %0d %h", coef_tap,
+                         coef_i, coef_q, coef_expect[3 * coef_index], coef_expect[3 * coef_index + 1],
+                         coef_expect[3 * coef_index + 2]));
+        end
+        coef_index++;
+      end
+    end
+
+    if (mem_done) begin
+      if (host_done_index >= counts[2]) begin
+        fail("unexpected memory done");
+      end else begin
+        if (host_expect[3 * host_done_index] != cycle) begin
+          fail($sformatf("memory access %0d done, expected at cycle %0d", host_done_index,
+                         host_expect[3 * host_done_index]));
+        end
+        if (host_expect[3 * host_done_index + 2] != 0 && host_expect[3 * host_done_index + 1] != mem_rdata) begin
+          fail($sformatf("memory access %0d read %h, expected %h", host_done_index, mem_rdata,
+                         host_expect[3 * host_done_index + 1]));
+        end
+        host_done_index++;
+      end
+      if (cycle - issue_cycle > EQ_TAPS + 13) begin
+        fail($sformatf("memory access took %0d cycles", cycle - issue_cycle));
+      end
+      if (cycle - issue_cycle > longest_access) begin
+        longest_access = cycle - issue_cycle;
+      end
+      host_busy = 1'b0;
+    end
+
+    if (register_index < counts[3] && register_expect[3 * register_index] == cycle) begin
+      if (register_expect[3 * register_index + 2] != reg_rdata) begin
+        fail($sformatf("register %h read %h, expected %h", register_expect[3 * register_index + 1], reg_rdata,
+                       register_expect[3 * register_index + 2]));
+      end
+      register_index++;
+    end
+
+    if (pass_done) begin
+      if (done_index >= counts[4] || done_expect[done_index] != cycle) begin
+        fail("unexpected pass done");
+      end
+      done_index++;
+    end
+  endtask
+
+  // INPUT DRIVE
+  task automatic drive_inputs();
+    drive_idle();
+
+    while (event_index < counts[0] && stimulus[4 * event_index] == cycle) begin
+      logic [31:0] kind;
+      logic [31:0] a;
+      logic [31:0] b;
+
+      kind = stimulus[4 * event_index + 1];
+      a    = stimulus[4 * event_index + 2];
+      b    = stimulus[4 * event_index + 3];
+      case (kind)
+        X_VALID: x_valid = 1'b1;
+        SYNC: begin
+          field_start = a[12];
+          cap_valid   = a[11];
+          cap_addr    = a[9:0];
+          cap_i       = b[13:0];
+          cap_q       = b[29:16];
+        end
+        LOCK: lock = a[0];
+        REG_WRITE: begin
+          reg_wr    = 1'b1;
+          reg_addr  = a[9:0];
+          reg_wdata = b;
+        end
+        REG_READ: reg_addr = a[9:0];
+        SET_WRITE: begin
+          set_write  = 1'b1;
+          active_set = a[3:0];
+          standard   = b[2:0];
+        end
+        default: begin
+        end
+      endcase
+      event_index++;
+    end
+
+    if (!host_busy && !mem_done && host_index < host_events.size() && stimulus[4 * host_events[host_index]] <= cycle) begin
+      int position;
+
+      position  = 4 * host_events[host_index];
+      mem_req   = 1'b1;
+      mem_we    = stimulus[position + 2][12];
+      mem_sel   = stimulus[position + 2][11:10];
+      mem_addr  = stimulus[position + 2][9:0];
+      mem_wdata = stimulus[position + 3];
+      host_busy   = 1'b1;
+      issue_cycle = cycle;
+      host_index++;
+    end
+  endtask
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases/units/trn";
+    end
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    $readmemh({case_dir, "/stimulus.hex"}, stimulus);
+    $readmemh({case_dir, "/coef.hex"}, coef_expect);
+    $readmemh({case_dir, "/host.hex"}, host_expect);
+    $readmemh({case_dir, "/registers.hex"}, register_expect);
+    $readmemh({case_dir, "/done.hex"}, done_expect);
+    for (int i = 0; i < counts[0]; i++) begin
+      if (stimulus[4 * i + 1] == HOST) begin
+        host_events.push_back(i);
+      end
+    end
+
+    lock       = 1'b0;
+    standard   = '0;
+    active_set = '0;
+    cap_addr   = '0;
+    cap_i      = '0;
+    cap_q      = '0;
+    reg_wdata  = '0;
+    mem_we     = 1'b0;
+    mem_sel    = '0;
+    mem_addr   = '0;
+    mem_wdata  = '0;
+    drive_idle();
+
+    // An edge on the reset is needed, because flops behind clock gates see no clock during reset.
+    #1 rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycle = 0;
+
+    while (cycle < counts[5]) begin
+      check_outputs();
+      drive_inputs();
+      @(negedge clk);
+      cycle++;
+    end
+
+    if (coef_index != counts[1]) fail($sformatf("%0d of %0d coefficient writes seen", coef_index, counts[1]));
+    if (host_done_index != counts[2]) fail($sformatf("%0d of %0d memory accesses done", host_done_index, counts[2]));
+    if (register_index != counts[3]) fail($sformatf("%0d of %0d register reads checked", register_index, counts[3]));
+    if (done_index != counts[4]) fail($sformatf("%0d of %0d passes done", done_index, counts[4]));
+    $display("%0d cycles, %0d coefficient writes, %0d memory accesses (longest %0d cycles), %0d register reads, %0d passes",
+             cycle, coef_index, host_done_index, longest_access, register_index, done_index);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+  task automatic drive_idle();
+    x_valid     = 1'b0;
+    cap_valid   = 1'b0;
+    field_start = 1'b0;
+    set_write   = 1'b0;
+    reg_wr      = 1'b0;
+    reg_addr    = '0;
+    mem_req     = 1'b0;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(10 * 400000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
