@@ -1,0 +1,500 @@
+Back end
+========
+
+The back end turns the two baseband streams into line-locked composite video and keeps the IF gain and the trainer's captures in step with the picture. It contains four units:
+
+* ``u_trap`` (``vif_trap``) removes the sound carriers from Re(y) with two notch biquads per standard.
+* ``u_sync`` (``vif_sync``) slices sync from low-passed Re(x), runs the line oscillator and the line and field counters, and produces the capture windows, the AGC window and the output sample grid.
+* ``u_agc`` (``vif_agc``) compares the low-passed Re(x) in its window with a target and steps ``agc_gain`` once per line.
+* ``u_farrow`` (``vif_farrow``) resamples the trapped video onto the output grid with a cubic interpolator and drives ``vid_*``.
+
+``u_sync`` and ``u_agc`` work on x, ahead of the equalizer, so that neither the windows nor the gain depend on the trained coefficients. ``u_trap`` and ``u_farrow`` work on y. Each x sample yields exactly one y and one trapped sample, and ``u_farrow`` pairs every trapped sample with the grid entry of the same x sample through a small FIFO, which absorbs the latency of the equalizer and the traps.
+
+All units run on clk_core, every output is a register, and every strobe is a one-cycle pulse. Input samples must be at least 8 cycles apart. Every narrowing rounds half up and saturates. The Python modules ``vif.trap``, ``vif.sync``, ``vif.agc`` and ``vif.farrow`` define each unit's output stream from reset, with all state zero, and the RTL matches them bit for bit.
+
+Sound traps
+-----------
+
+Each standard has two notch sections in cascade. A section computes
+
+.. math::
+
+   v_n = b_0 u_n + b_1 u_{n-1} + b_2 u_{n-2} + c_1 v_{n-1} + c_2 v_{n-2}
+
+with 14-bit coefficients that carry 12 fraction bits. The feedback coefficients are stored with the sign that makes every term an addition (c1 = -a1, c2 = -a2). The arithmetic is exact up to one narrowing per section:
+
+* Products are kept whole (14 x 14 bits in the live path).
+* The accumulator is 32 bits. It starts with b0 u_n and adds the other four products in the order b1, b2, c1, c2, saturating after each add.
+* The output is the accumulator rounded half up by 12 bits and saturated to the data width (14 bits in the live path).
+* The state holds the last two inputs and the last two narrowed outputs of each section. The output of the first section, narrowed, is the input of the second.
+
+The trainer's pre-pass runs the same sections on the 16-bit bank words. Only the data width changes, so inputs, state and outputs are 16 bits and the narrowing saturates to 16 bits. The package ``vif_trap_pkg`` holds the table (``trap_coefficient``), the saturating add (``trap_add``) and both narrowings (``trap_narrow14``, ``trap_narrow16``), and ``vif.trap`` takes the data width as an argument.
+
+Notch design
+~~~~~~~~~~~~
+
+Each section is a notch at frequency f0 with pole radius r = 0.9, scaled to unit gain at DC:
+
+.. math::
+
+   H(z) = g \frac{1 - 2\cos\omega_0 z^{-1} + z^{-2}}{1 - 2r\cos\omega_0 z^{-1} + r^2 z^{-2}}, \quad
+   g = \frac{1 - 2r\cos\omega_0 + r^2}{2 - 2\cos\omega_0}, \quad \omega_0 = 2\pi f_0 / 13.5\,\text{MHz}
+
+The coefficients are g, -2g cos w0, g, 2r cos w0 and -r^2, rounded to the nearest 1/4096. Since b0 = b2, the zeros stay on the unit circle after rounding. The radius gives a -3 dB width of about 430 kHz, which holds an FM carrier with 50 kHz deviation about 14 dB down while leaving the colour subcarrier within 0.4 dB. ``model/design_traps.py`` derives the table, checks it against ``vif.trap``, and prints the responses below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 40 22
+
+   * - Code
+     - Standard
+     - Notches (MHz)
+     - Sections (b0, b1, b2, c1, c2)
+     - At the carriers
+   * - 0
+     - B/G
+     - 5.5, 5.8
+     - (3698, 6179, 3698, -6160, -3318), (3697, 6683, 3697, -6664, -3318)
+     - 5.5 MHz -66 dB, 5.742 and 5.85 MHz -15 dB
+   * - 1
+     - D/K
+     - 6.5, 5.85
+     - (3697, 7343, 3697, -7323, -3318), (3697, 6755, 3697, -6735, -3318)
+     - 6.5 MHz -41 dB, 5.85 MHz -63 dB
+   * - 2
+     - I
+     - 6.0, 6.552
+     - (3697, 6948, 3697, -6928, -3318), (3697, 7362, 3697, -7342, -3318)
+     - 6.0 MHz -71 dB, 6.552 MHz -43 dB
+   * - 3
+     - L
+     - 6.5, 5.85
+     - as D/K
+     - as D/K
+   * - 4
+     - M/N
+     - 4.5, 4.724
+     - (3700, 3700, 3700, -3686, -3318), (3699, 4346, 3699, -4331, -3318)
+     - 4.5 MHz and 4.724 MHz below -60 dB
+
+The second B/G notch lies between the A2 carrier (5.742 MHz) and NICAM (5.85 MHz), so one section covers either. Codes 5 to 7 select the B/G table.
+
+The settling length ``TRAP_SETTLE`` is 72 samples. It is the longest impulse response of the five cascades, counted to the last sample of magnitude 2^-12 or more, rounded up to a multiple of 8. Each capture window's lead-in includes it.
+
+Schedule
+~~~~~~~~
+
+``u_trap`` registers ``y_valid_i`` and Re(y), then runs the two sections (``vif_biquad``) one after the other. Each section has one 14 x 14 multiplier with flops at both ends and forms its five products in five consecutive cycles. Each product is accumulated in the cycle after it is formed, and a final cycle narrows the sum and shifts the state through a gated clock. The first section works on sample n while the second works on sample n - 1. ``video_valid_o`` follows ``y_valid_i`` by 19 cycles.
+
+Ports
+~~~~~
+
+Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``u_trap``, ``u_sync`` and ``u_farrow``) also have ``scan_en_i``, the test enable of their gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``standard_i``
+     - in
+     - 3
+     - Standard code, selects the coefficient table
+   * - ``y_valid_i``, ``y_i_i``
+     - in
+     - 1, 14
+     - y sample strobe and Re(y)
+   * - ``video_valid_o``, ``video_o``
+     - out
+     - 1, 14
+     - Trapped video sample
+
+Sync and line timing
+--------------------
+
+``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order.
+
+Slicer
+~~~~~~
+
+The level is the sum of the last eight Re(x) samples, including the current one, rounded half up by 3 bits and saturated to 14 bits. The running sum equals that sum because it starts from zero with the delay line.
+
+Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer output is level > ``SLICE_LEVEL``, or level < ``SLICE_LEVEL`` for L. A sync edge is a sample whose slicer output is 1 after a 0. A run counter counts consecutive tip samples (it stops at 1023), and a line contains a broad pulse when the run reaches half the line length.
+
+Line oscillator
+~~~~~~~~~~~~~~~
+
+The line phase p counts x samples from the start of the line with 16 fraction bits (26 bits). For each sample:
+
+#. The increment is 1 + f + c, where f is the frequency offset (12 bits, 16 fraction bits, saturating at -2048 and +2047) and c the phase correction left by the previous edge (16 bits, saturating). c is cleared once used. The increment lies between about 0.47 and 1.53 samples.
+#. p advances by the increment. If p reaches ``LINE_LENGTH``, it wraps by ``LINE_LENGTH`` and the sample starts a line.
+#. If the sample is a sync edge, the error e is p read as a signed value, p - ``LINE_LENGTH`` when p is in the second half of the line.
+#. Without lock, the edge sets p to 0 and starts a line. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
+
+The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
+
+Lock
+~~~~
+
+An edge is good when \|e\| is at most 2 samples, whether or not it is accepted. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
+
+Line and field counters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The line counter advances at every line start and wraps to 0 after ``FIELD_LINES`` - 1. The first line that holds a broad pulse after a line without one is taken as line 0 of the field, so at its end the counter is set to line 1, whatever it held. ``field_start_o`` marks the first sample of line 0. A test signal can therefore shorten the field to a few lines, with one line of broad pulse in each.
+
+Capture windows
+~~~~~~~~~~~~~~~
+
+There are two windows, one on the sync tip and one on the test line. A window opens at the first sample of its start line whose integer line position is at least its start sample. It then captures ``LEAD_IN`` + length consecutive x samples, where ``LEAD_IN`` = ``EQ_TAPS`` - 1 + ``TRAP_SETTLE`` (95 at 24 taps). A window may run on into the following lines. Each captured sample is output with ``cap_valid_o``, its I and Q on ``cap_i_o`` and ``cap_q_o``, and its bank word on ``cap_addr_o``:
+
+* The sync-tip window writes bank words 0 upwards.
+* The test-line window writes bank words 512 upwards.
+
+``LEAD_IN`` + length must not exceed 512 for either window. If both windows are open on the same sample, the sync-tip window takes the capture and the test-line window skips that sample, while its word count still advances. The windows run whether or not the line is locked. The trainer uses ``lock_o`` to decide whether a capture counts.
+
+AGC window
+~~~~~~~~~~
+
+A sample is in the AGC window when its integer line position lies in [``AGC_START``, ``AGC_START`` + ``AGC_LENGTH``). ``u_sync`` passes every sample's level, window flag and line-start flag to ``u_agc``.
+
+Output grid
+~~~~~~~~~~~
+
+The output grid places ``OUT_SAMPLES`` output samples in every line, spaced by the step s = floor(2^16 x ``LINE_LENGTH`` / ``OUT_SAMPLES``) in line phase units. A serial divider computes s within 27 cycles of a write to ``LINE_LENGTH`` or ``OUT_SAMPLES``, and s is 0 when ``OUT_SAMPLES`` is 0.
+
+At each line start the output index k and the output time t are set to 0. For each sample, if k < ``OUT_SAMPLES`` and t < p, the sample carries an output:
+
+* mu = round((t - (p - increment)) / 16), clamped to [0, 8191], is the output's position after the previous x sample in 1/4096 of a sample. Here t, p and the increment are in units of 2^-16 samples.
+* hs is set for k = 0, and vs for k = 0 in line 0.
+* k advances by one and t by s.
+
+A sample carries at most one output. With ``OUT_SAMPLES`` at most 31/32 of ``LINE_LENGTH``, every locked line gets exactly ``OUT_SAMPLES`` outputs. An output that falls behind is taken on the next sample with mu clamped.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``standard_i``
+     - in
+     - 3
+     - Standard code. Code 3 (L) selects positive modulation.
+   * - ``x_valid_i``, ``x_i_i``, ``x_q_i``
+     - in
+     - 1, 14, 14
+     - x sample
+   * - ``reg_wr_i``, ``reg_addr_i``, ``reg_wdata_i``, ``reg_rdata_o``
+     - in, out
+     - 1, 10, 32, 32
+     - Register bus
+   * - ``cap_valid_o``, ``cap_addr_o``, ``cap_i_o``, ``cap_q_o``
+     - out
+     - 1, 10, 14, 14
+     - Capture strobe, bank word and x sample
+   * - ``field_start_o``, ``line_start_o``
+     - out
+     - 1
+     - First sample of a field and of a line
+   * - ``lock_o``
+     - out
+     - 1
+     - Line lock, a level that changes only together with a sample's outputs
+   * - ``agc_valid_o``, ``agc_level_o``, ``agc_window_o``, ``agc_line_o``
+     - out
+     - 1, 14, 1, 1
+     - Per-sample level, AGC window and line start for ``u_agc``
+   * - ``phase_valid_o``, ``phase_emit_o``, ``phase_mu_o``, ``phase_hs_o``, ``phase_vs_o``
+     - out
+     - 1, 1, 13, 1, 1
+     - Per-sample grid entry for ``u_farrow``
+
+``phase_valid_o``, ``agc_valid_o`` and the strobes of one sample are asserted in the same cycle, 9 cycles after the sample's ``x_valid_i``. The parameter ``EQ_TAPS`` must equal the equalizer's. ``scan_en_i`` is the test enable of the gate on the low-pass delay line.
+
+AGC
+---
+
+``u_agc`` measures the level in the AGC window of each line. In sync-tip mode it sums level - ``AGC_TARGET`` over the window's samples. In peak-white mode it keeps the white extreme of the level, the minimum under negative modulation and the maximum for L. At the first sample of the next line, if the window held at least one sample and the loop is enabled, it compares the measurement with the target:
+
+* Above the target (sum > 0, or extreme > target) the gain falls by ``AGC_STEP``, stopping at 0.
+* Below it the gain rises by ``AGC_STEP``, stopping at 1023.
+* Equal leaves the gain unchanged.
+
+The measurement then restarts with that first sample. ``agc_gain`` is 10 bits unsigned, 0 is the lowest IF gain and 1023 the highest, and the reset value is 512. A host write to ``AGC_GAIN`` sets the gain at once. With the loop disabled the gain holds, so that register then sets the gain by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``standard_i``
+     - in
+     - 3
+     - Standard code. Code 3 (L) selects the maximum as the white extreme.
+   * - ``sample_valid_i``, ``level_i``, ``window_i``, ``line_start_i``
+     - in
+     - 1, 14, 1, 1
+     - Per-sample level, window and line start from ``u_sync``
+   * - ``reg_wr_i``, ``reg_addr_i``, ``reg_wdata_i``, ``reg_rdata_o``
+     - in, out
+     - 1, 10, 32, 32
+     - Register bus
+   * - ``agc_gain_o``
+     - out
+     - 10
+     - IF gain
+
+Farrow converter
+----------------
+
+``u_farrow`` registers the grid entry of every x sample into an 8-entry FIFO and takes one entry out with every trapped sample. The trapped sample of x sample n must arrive between 10 and 72 cycles after that sample's ``x_valid_i`` at ``u_sync``. The equalizer and the traps take about 35, so both bounds hold with margin.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The entry of sample n is evaluated when trapped sample n + 1 arrives. The points are p0 to p3, the trapped samples n - 2 to n + 1, so the output lies between p1 and p2 at mu / 4096. The cubic is the Catmull-Rom interpolator in Farrow form:
+
+#. c1 = (p2 - p0 + 1) >> 1
+#. c2 = sat16((2 p0 - 5 p1 + 4 p2 - p3 + 1) >> 1)
+#. c3 = sat16((-p0 + 3 p1 - 3 p2 + p3 + 1) >> 1)
+#. s2 = sat16((4096 c2 + c3 mu + 2048) >> 12)
+#. s1 = sat16((4096 c1 + s2 mu + 2048) >> 12)
+#. v = 4096 p1 + s1 mu, negated under negative modulation
+#. vid_data = sat12((v + 16384 ``VIDEO_OFFSET`` + 8192) >> 14)
+
+Shifts are arithmetic. The three multiplies share one 16 x 14 multiplier with flops at both ends.
+
+Video format
+~~~~~~~~~~~~
+
+``vid_data`` is 12-bit two's complement with one LSB for four LSBs of the trapped video, plus ``VIDEO_OFFSET``. Higher values are whiter for every standard, so the video of negative-modulation standards is inverted and sync lies at the bottom. ``vid_valid`` is asserted once per output sample, ``vid_hs`` with the first output sample of every line and ``vid_vs`` with the first output sample of line 0. Both flags are valid only with ``vid_valid``. The output follows the trapped sample that completes its points by 12 cycles.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``standard_i``
+     - in
+     - 3
+     - Standard code, selects the video polarity
+   * - ``phase_valid_i``, ``phase_emit_i``, ``phase_mu_i``, ``phase_hs_i``, ``phase_vs_i``
+     - in
+     - 1, 1, 13, 1, 1
+     - Grid entry of each x sample from ``u_sync``
+   * - ``video_valid_i``, ``video_i``
+     - in
+     - 1, 14
+     - Trapped video from ``u_trap``
+   * - ``reg_wr_i``, ``reg_addr_i``, ``reg_wdata_i``, ``reg_rdata_o``
+     - in, out
+     - 1, 10, 32, 32
+     - Register bus
+   * - ``vid_valid_o``, ``vid_data_o``, ``vid_hs_o``, ``vid_vs_o``
+     - out
+     - 1, 12, 1, 1
+     - Composite video
+
+Registers
+---------
+
+All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change them only while no samples flow. Reads return 0 in unused fields and at unused addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 10 12 8 44
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x040
+     - ``LINE_LENGTH``
+     - [9:0]
+     - 864
+     - RW
+     - x samples per line, 64 to 1023
+   * - 0x041
+     - ``FIELD_LINES``
+     - [9:0]
+     - 312
+     - RW
+     - Lines per field, 2 or more
+   * - 0x042
+     - ``SLICE_LEVEL``
+     - [13:0]
+     - 4096
+     - RW
+     - Sync slicing level, signed
+   * - 0x043
+     - ``LOOP_GAIN``
+     - [3:0], [7:4]
+     - 2, 14
+     - RW
+     - ``PHASE_SHIFT`` and ``FREQUENCY_SHIFT`` of the line loop
+   * - 0x044
+     - ``TIP_START``
+     - [9:0], [25:16]
+     - 0, 0
+     - RW
+     - Start sample and start line of the sync-tip window
+   * - 0x045
+     - ``TIP_LENGTH``
+     - [8:0]
+     - 64
+     - RW
+     - Samples of the sync-tip window after its lead-in
+   * - 0x046
+     - ``TEST_START``
+     - [9:0], [25:16]
+     - 0, 1
+     - RW
+     - Start sample and start line of the test-line window
+   * - 0x047
+     - ``TEST_LENGTH``
+     - [8:0]
+     - 64
+     - RW
+     - Samples of the test-line window after its lead-in
+   * - 0x048
+     - ``AGC_WINDOW``
+     - [9:0], [25:16]
+     - 8, 16
+     - RW
+     - ``AGC_START`` and ``AGC_LENGTH`` in x samples
+   * - 0x049
+     - ``OUT_SAMPLES``
+     - [9:0]
+     - 852
+     - RW
+     - Output samples per line
+   * - 0x04A
+     - ``SYNC_STATUS``
+     - [0], [25:16]
+     - 0, 0
+     - RO
+     - Line lock and the current line number
+   * - 0x04B
+     - ``LINE_FREQUENCY``
+     - [31:0]
+     - 0
+     - RO
+     - Frequency offset f, sign-extended, 2^-16 samples per sample
+   * - 0x04C
+     - ``OUT_STEP``
+     - [25:0]
+     - 66459
+     - RO
+     - Output step s
+   * - 0x04D
+     - ``LEAD_IN``
+     - [9:0]
+     - 95
+     - RO
+     - Lead-in of each window (at 24 taps)
+   * - 0x050
+     - ``AGC_CONTROL``
+     - [0], [1], [7:4]
+     - 1, 0, 1
+     - RW
+     - Loop enable, peak-white mode, ``AGC_STEP``
+   * - 0x051
+     - ``AGC_TARGET``
+     - [13:0]
+     - 6144
+     - RW
+     - Target level, signed
+   * - 0x052
+     - ``AGC_GAIN``
+     - [9:0]
+     - 512
+     - RW
+     - Current gain. A write sets it.
+   * - 0x058
+     - ``VIDEO_OFFSET``
+     - [11:0]
+     - 0
+     - RW
+     - Offset added to ``vid_data``, signed
+
+Verification
+------------
+
+The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard, noise and an amplitude step after two fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 12 12 14
+
+   * - Run
+     - Signal
+     - Samples
+     - Video samples
+     - Gain changes
+     - Result
+   * - bg
+     - B/G, 128.0-sample lines, 6 lines per field
+     - 3072
+     - 2874
+     - 24
+     - pass
+   * - dk
+     - D/K, 128.37-sample lines, 5 lines per field
+     - 2567
+     - 2520
+     - 20
+     - pass
+   * - i
+     - I, 127.8-sample lines, a timing step of 4.4 samples and one of 21 samples that drops lock
+     - 3195
+     - 2784
+     - 25
+     - pass
+   * - l
+     - L, positive modulation, peak-white AGC
+     - 3072
+     - 2975
+     - 24
+     - pass
+   * - mn
+     - M/N, 128.2-sample lines
+     - 2564
+     - 2358
+     - 20
+     - pass
+   * - unused
+     - Standard code 6, which selects the B/G traps and negative modulation
+     - 1536
+     - 1487
+     - 12
+     - pass
+
+Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. To run them:
+
+.. code-block:: sh
+
+   python3 model/gen_back_vectors.py
+   verilator --binary --timing -j 2 --threads 1 -Wno-fatal --top-module backend_tb -f tb/units/backend.f -Mdir build/back/obj -o backend_tb
+   build/back/obj/backend_tb +case=tests/cases/units/back/bg
+
+The testbench fails when one word of any expected file is corrupted. It also fails on a trap coefficient changed by one LSB, on c1 without its rounding, and on a lock gate of 3 samples instead of 4. It does not cover register writes while samples flow, a second edge inside the gate, or ``OUT_SAMPLES`` above 31/32 of the line.

@@ -1,0 +1,203 @@
+from vif.fixed import narrow, round_half_up, saturate
+from vif.trap import SETTLE as TRAP_SETTLE
+
+FRACTION = 16
+FREQUENCY_BITS = 12
+CORRECTION_BITS = 16
+GATE = 4 << FRACTION
+LOCK_TOLERANCE = 2 << FRACTION
+LOCK_LINES = 4
+RUN_LIMIT = 1023
+MU_FRACTION = 12
+MU_LIMIT = (1 << 13) - 1
+TEST_BASE = 512
+STANDARD_L = 3
+
+REGISTERS = {
+    "line_length": 864,
+    "field_lines": 312,
+    "slice_level": 4096,
+    "phase_shift": 2,
+    "frequency_shift": 14,
+    "tip_line": 0,
+    "tip_sample": 0,
+    "tip_length": 64,
+    "test_line": 1,
+    "test_sample": 0,
+    "test_length": 64,
+    "agc_sample": 8,
+    "agc_length": 16,
+    "out_samples": 852,
+}
+
+
+def lead_in(eq_taps):
+    return eq_taps - 1 + TRAP_SETTLE
+
+
+def out_step(line_length, out_samples):
+    if out_samples == 0:
+        return 0
+    return (line_length << FRACTION) // out_samples
+
+
+class Sync:
+    def __init__(self, registers=None, standard=0, eq_taps=24):
+        self.registers = dict(REGISTERS)
+        if registers:
+            self.registers.update(registers)
+        self.standard = standard
+        self.lead = lead_in(eq_taps)
+
+        self.history = [0] * 7
+        self.tip_previous = 0
+        self.run = 0
+        self.phase = 0
+        self.frequency = 0
+        self.correction = 0
+        self.lock = 0
+        self.good_lines = 0
+        self.bad_lines = 0
+        self.good_seen = 0
+        self.line = 0
+        self.broad_line = 0
+        self.broad_previous = 0
+        self.tip_armed = 0
+        self.test_armed = 0
+        self.tip_count = 0
+        self.tip_index = 0
+        self.test_count = 0
+        self.test_index = 0
+        self.out_index = 0
+        self.out_time = 0
+
+    def step(self, x_i, x_q):
+        r = self.registers
+        line_full = r["line_length"] << FRACTION
+        half = (r["line_length"] >> 1) << FRACTION
+
+        # LOW-PASS AND SLICER
+        total = x_i + sum(self.history)
+        self.history = [x_i] + self.history[:-1]
+        level = narrow(total, 3, 14)
+        if self.standard == STANDARD_L:
+            tip = int(level < r["slice_level"])
+        else:
+            tip = int(level > r["slice_level"])
+        edge = tip and not self.tip_previous
+        self.tip_previous = tip
+        self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
+        broad = int(self.run >= (r["line_length"] >> 1))
+
+        # LINE OSCILLATOR
+        increment = (1 << FRACTION) + self.frequency + self.correction
+        self.correction = 0
+        previous = self.phase
+        phase = previous + increment
+        line_start = 0
+        if phase >= line_full:
+            phase -= line_full
+            line_start = 1
+
+        # PHASE DETECTOR
+        if edge:
+            error = phase if phase < half else phase - line_full
+            if abs(error) <= LOCK_TOLERANCE:
+                self.good_seen = 1
+            if not self.lock:
+                phase = 0
+                line_start = 1
+            elif abs(error) < GATE:
+                self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
+                self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
+        self.phase = phase
+
+        # LOCK DETECTOR
+        if not line_start and previous < half <= phase:
+            if self.good_seen:
+                self.good_lines = min(self.good_lines + 1, LOCK_LINES)
+                self.bad_lines = 0
+            else:
+                self.bad_lines = min(self.bad_lines + 1, LOCK_LINES)
+                self.good_lines = 0
+            if self.good_lines == LOCK_LINES:
+                self.lock = 1
+            if self.bad_lines == LOCK_LINES:
+                self.lock = 0
+            self.good_seen = 0
+
+        # LINE AND FIELD COUNTERS
+        field_start = 0
+        if line_start:
+            if self.broad_line and not self.broad_previous:
+                self.line = 1 if r["field_lines"] > 1 else 0
+            else:
+                self.line = 0 if self.line + 1 >= r["field_lines"] else self.line + 1
+            self.broad_previous = self.broad_line
+            self.broad_line = 0
+            field_start = int(self.line == 0)
+            self.tip_armed = int(self.line == r["tip_line"])
+            self.test_armed = int(self.line == r["test_line"])
+            self.out_index = 0
+            self.out_time = 0
+        self.broad_line |= broad
+        position = phase >> FRACTION
+
+        # CAPTURE WINDOWS
+        if self.tip_armed and position >= r["tip_sample"] and self.tip_count == 0:
+            self.tip_armed = 0
+            self.tip_count = self.lead + r["tip_length"]
+            self.tip_index = 0
+        if self.test_armed and position >= r["test_sample"] and self.test_count == 0:
+            self.test_armed = 0
+            self.test_count = self.lead + r["test_length"]
+            self.test_index = 0
+        capture = 0
+        address = 0
+        if self.test_count:
+            capture = 1
+            address = TEST_BASE + self.test_index
+            self.test_index += 1
+            self.test_count -= 1
+        if self.tip_count:
+            capture = 1
+            address = self.tip_index
+            self.tip_index += 1
+            self.tip_count -= 1
+
+        agc_window = int(r["agc_sample"] <= position < r["agc_sample"] + r["agc_length"])
+
+        # OUTPUT GRID
+        emit = 0
+        mu = 0
+        hs = 0
+        vs = 0
+        if self.out_index < r["out_samples"] and self.out_time < phase:
+            emit = 1
+            offset = self.out_time - (phase - increment)
+            mu = min(max(round_half_up(offset, FRACTION - MU_FRACTION), 0), MU_LIMIT)
+            hs = int(self.out_index == 0)
+            vs = int(hs and self.line == 0)
+            self.out_index += 1
+            self.out_time += out_step(r["line_length"], r["out_samples"])
+
+        return {
+            "level": level,
+            "capture": capture,
+            "address": address & 0x3FF,
+            "x_i": x_i,
+            "x_q": x_q,
+            "field_start": field_start,
+            "line_start": line_start,
+            "lock": self.lock,
+            "agc_window": agc_window,
+            "emit": emit,
+            "mu": mu,
+            "hs": hs,
+            "vs": vs,
+        }
+
+
+def run(samples, registers=None, standard=0, eq_taps=24):
+    sync = Sync(registers, standard, eq_taps)
+    return [sync.step(i, q) for i, q in samples]

@@ -1,0 +1,652 @@
+// Sync slicer, line oscillator, line and field counters, capture windows and output grid.
+module vif_sync
+  import vif_trap_pkg::*;
+#(
+  parameter int EQ_TAPS = 24
+) (
+  input  logic               clk_i,
+  input  logic               rst_ni,
+  input  logic               scan_en_i,
+  input  logic [2:0]         standard_i,
+  input  logic               x_valid_i,
+  input  logic signed [13:0] x_i_i,
+  input  logic signed [13:0] x_q_i,
+  input  logic               reg_wr_i,
+  input  logic [9:0]         reg_addr_i,
+  input  logic [31:0]        reg_wdata_i,
+  output logic [31:0]        reg_rdata_o,
+  output logic               cap_valid_o,
+  output logic [9:0]         cap_addr_o,
+  output logic signed [13:0] cap_i_o,
+  output logic signed [13:0] cap_q_o,
+  output logic               field_start_o,
+  output logic               line_start_o,
+  output logic               lock_o,
+  output logic               agc_valid_o,
+  output logic signed [13:0] agc_level_o,
+  output logic               agc_window_o,
+  output logic               agc_line_o,
+  output logic               phase_valid_o,
+  output logic               phase_emit_o,
+  output logic [12:0]        phase_mu_o,
+  output logic               phase_hs_o,
+  output logic               phase_vs_o
+);
+
+  localparam int LEAD_IN = EQ_TAPS - 1 + TRAP_SETTLE;
+  localparam logic [9:0] LEAD_IN_WORDS = 10'(LEAD_IN);
+  localparam logic [2:0] STANDARD_L = 3'd3;
+  localparam logic signed [26:0] GATE = 27'sd4 <<< 16;
+  localparam logic signed [26:0] TOLERANCE = 27'sd2 <<< 16;
+  localparam logic [2:0] LOCK_LINES = 3'd4;
+
+  // REGISTER ADDRESSES
+  localparam logic [9:0] ADDR_LINE_LENGTH = 10'h040;
+  localparam logic [9:0] ADDR_FIELD_LINES = 10'h041;
+  localparam logic [9:0] ADDR_SLICE_LEVEL = 10'h042;
+  localparam logic [9:0] ADDR_LOOP_GAIN   = 10'h043;
+  localparam logic [9:0] ADDR_TIP_START   = 10'h044;
+  localparam logic [9:0] ADDR_TIP_LENGTH  = 10'h045;
+  localparam logic [9:0] ADDR_TEST_START  = 10'h046;
+  localparam logic [9:0] ADDR_TEST_LENGTH = 10'h047;
+  localparam logic [9:0] ADDR_AGC_WINDOW  = 10'h048;
+  localparam logic [9:0] ADDR_OUT_SAMPLES = 10'h049;
+  localparam logic [9:0] ADDR_SYNC_STATUS = 10'h04A;
+  localparam logic [9:0] ADDR_LINE_FREQ   = 10'h04B;
+  localparam logic [9:0] ADDR_OUT_STEP    = 10'h04C;
+  localparam logic [9:0] ADDR_LEAD_IN     = 10'h04D;
+
+  // REGISTERS
+  logic [9:0]         line_length_q;
+  logic [9:0]         field_lines_q;
+  logic signed [13:0] slice_level_q;
+  logic [3:0]         phase_shift_q;
+  logic [3:0]         frequency_shift_q;
+  logic [9:0]         tip_sample_q;
+  logic [9:0]         tip_line_q;
+  logic [8:0]         tip_length_q;
+  logic [9:0]         test_sample_q;
+  logic [9:0]         test_line_q;
+  logic [8:0]         test_length_q;
+  logic [9:0]         agc_sample_q;
+  logic [9:0]         agc_length_q;
+  logic [9:0]         out_samples_q;
+  logic [25:0]        out_step_q;  // x samples per output sample, 16 fraction bits
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      line_length_q <= 10'd864;
+      field_lines_q <= 10'd312;
+      slice_level_q <= 14'sd4096;
+      phase_shift_q <= 4'd2;
+      frequency_shift_q <= 4'd14;
+      tip_sample_q <= 10'd0;
+      tip_line_q <= 10'd0;
+      tip_length_q <= 9'd64;
+      test_sample_q <= 10'd0;
+      test_line_q <= 10'd1;
+      test_length_q <= 9'd64;
+      agc_sample_q <= 10'd8;
+      agc_length_q <= 10'd16;
+      out_samples_q <= 10'd852;
+    end else if (reg_wr_i) begin
+      case (reg_addr_i)
+        ADDR_LINE_LENGTH: line_length_q <= reg_wdata_i[9:0];
+        ADDR_FIELD_LINES: field_lines_q <= reg_wdata_i[9:0];
+        ADDR_SLICE_LEVEL: slice_level_q <= reg_wdata_i[13:0];
+        ADDR_LOOP_GAIN: begin
+          phase_shift_q <= reg_wdata_i[3:0];
+          frequency_shift_q <= reg_wdata_i[7:4];
+        end
+        ADDR_TIP_START: begin
+          tip_sample_q <= reg_wdata_i[9:0];
+          tip_line_q <= reg_wdata_i[25:16];
+        end
+        ADDR_TIP_LENGTH: tip_length_q <= reg_wdata_i[8:0];
+        ADDR_TEST_START: begin
+          test_sample_q <= reg_wdata_i[9:0];
+          test_line_q <= reg_wdata_i[25:16];
+        end
+        ADDR_TEST_LENGTH: test_length_q <= reg_wdata_i[8:0];
+        ADDR_AGC_WINDOW: begin
+          agc_sample_q <= reg_wdata_i[9:0];
+          agc_length_q <= reg_wdata_i[25:16];
+        end
+        ADDR_OUT_SAMPLES: out_samples_q <= reg_wdata_i[9:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // OUTPUT STEP DIVIDER
+  // The divider restarts after a write of the line length or the output sample count and takes
+  // 27 cycles. Those registers only change while no samples flow.
+  logic        divide_start_q;
+  logic [4:0]  divide_count_q;
+  logic [10:0] remainder_q;
+  logic [25:0] quotient_q;
+  logic [10:0] remainder_shifted;
+  logic        quotient_bit;
+
+  assign remainder_shifted = {remainder_q[9:0], quotient_q[25]};
+  assign quotient_bit = remainder_shifted >= {1'b0, out_samples_q};
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      divide_start_q <= 1'b0;
+      divide_count_q <= '0;
+      remainder_q <= '0;
+      quotient_q <= '0;
+      out_step_q <= 26'd66459;
+    end else begin
+      divide_start_q <= reg_wr_i && (reg_addr_i == ADDR_LINE_LENGTH || reg_addr_i == ADDR_OUT_SAMPLES);
+      if (divide_start_q) begin
+        divide_count_q <= 5'd26;
+        remainder_q <= '0;
+        quotient_q <= {line_length_q, 16'd0};
+      end else if (divide_count_q != 5'd0) begin
+        divide_count_q <= divide_count_q - 5'd1;
+        remainder_q <= quotient_bit ? remainder_shifted - {1'b0, out_samples_q} : remainder_shifted;
+        quotient_q <= {quotient_q[24:0], quotient_bit};
+        if (divide_count_q == 5'd1) begin
+          out_step_q <= (out_samples_q == 10'd0) ? 26'd0 : {quotient_q[24:0], quotient_bit};
+        end
+      end
+    end
+  end
+
+  // INPUT
+  logic [7:0]         stage_q;  // stage_q[k] is high k+1 cycles after x_valid_i
+  logic signed [13:0] in_i_q;
+  logic signed [13:0] in_q_q;
+  logic signed [13:0] hold_i_q;
+  logic signed [13:0] hold_q_q;
+  logic [2:0]         standard_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      stage_q <= '0;
+      in_i_q <= '0;
+      in_q_q <= '0;
+      standard_q <= '0;
+    end else begin
+      stage_q <= {stage_q[6:0], x_valid_i};
+      standard_q <= standard_i;
+      if (x_valid_i) begin
+        in_i_q <= x_i_i;
+        in_q_q <= x_q_i;
+      end
+    end
+  end
+
+  // LOW-PASS
+  logic               history_clk;
+  logic signed [13:0] history_q [8];
+  logic signed [16:0] total_q;
+  logic signed [17:0] total_next;
+
+  vif_clock_gate u_cg_history (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[0]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      for (int k = 0; k < 8; k++) begin
+        history_q[k] <= '0;
+      end
+      hold_i_q <= '0;
+      hold_q_q <= '0;
+    end else begin
+      history_q[0] <= in_i_q;
+      for (int k = 1; k < 8; k++) begin
+        history_q[k] <= history_q[k-1];
+      end
+      hold_i_q <= in_i_q;
+      hold_q_q <= in_q_q;
+    end
+  end
+
+  // The running sum equals the sum of the last eight samples because both start from zero.
+  assign total_next = 18'(total_q) + 18'(in_i_q) - 18'(history_q[7]);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      total_q <= '0;
+    end else if (stage_q[0]) begin
+      total_q <= total_next[16:0];
+    end
+  end
+
+  logic signed [13:0] level_q;
+  logic signed [14:0] level_rounded;
+
+  assign level_rounded = 15'((18'(total_q) + 18'sd4) >>> 3);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      level_q <= '0;
+    end else if (stage_q[1]) begin
+      if (level_rounded > 15'sd8191) begin
+        level_q <= 14'sd8191;
+      end else if (level_rounded < -15'sd8192) begin
+        level_q <= -14'sd8192;
+      end else begin
+        level_q <= level_rounded[13:0];
+      end
+    end
+  end
+
+  // SLICER
+  logic       tip;
+  logic       tip_q;
+  logic       edge_q;
+  logic [9:0] run_q;
+  logic [9:0] run_next;
+  logic       broad_now_q;
+
+  assign tip = (standard_q == STANDARD_L) ? (level_q < slice_level_q) : (level_q > slice_level_q);
+  assign run_next = !tip ? 10'd0 : (run_q == 10'd1023) ? run_q : run_q + 10'd1;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tip_q <= 1'b0;
+      edge_q <= 1'b0;
+      run_q <= '0;
+      broad_now_q <= 1'b0;
+    end else if (stage_q[2]) begin
+      tip_q <= tip;
+      edge_q <= tip && !tip_q;
+      run_q <= run_next;
+      broad_now_q <= run_next >= {1'b0, line_length_q[9:1]};
+    end
+  end
+
+  // LINE OSCILLATOR
+  logic [25:0]        line_full;
+  logic [25:0]        half_line;
+  logic [25:0]        phase_q;
+  logic [25:0]        phase_old_q;
+  logic [17:0]        increment_q;
+  logic [26:0]        phase_sum_q;
+  logic signed [27:0] wrap_difference;
+  logic               wrap_q;
+  logic [25:0]        phase_wrapped_q;
+  logic signed [11:0] frequency_q;
+  logic signed [15:0] correction_q;
+
+  assign line_full = {line_length_q, 16'd0};
+  assign half_line = {1'b0, line_length_q[9:1], 16'd0};
+  assign wrap_difference = $signed({1'b0, phase_sum_q}) - $signed({2'b00, line_full});
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      increment_q <= '0;
+      phase_sum_q <= '0;
+      phase_old_q <= '0;
+      wrap_q <= 1'b0;
+      phase_wrapped_q <= '0;
+    end else begin
+      if (stage_q[0]) begin
+        increment_q <= 18'(18'sd65536 + 18'(frequency_q) + 18'(correction_q));
+      end
+      if (stage_q[1]) begin
+        phase_sum_q <= 27'(phase_q) + 27'(increment_q);
+        phase_old_q <= phase_q;
+      end
+      if (stage_q[2]) begin
+        wrap_q <= !wrap_difference[27];
+        phase_wrapped_q <= wrap_difference[27] ? phase_sum_q[25:0] : wrap_difference[25:0];
+      end
+    end
+  end
+
+  // PHASE DETECTOR
+  logic signed [26:0] error_q;
+  logic signed [26:0] rounded_phase_q;
+  logic signed [26:0] rounded_frequency_q;
+  logic               good_now_q;
+  logic               accept_q;
+  logic               line_start_q;
+  logic               lock_q;
+  logic               snap;
+  logic               within_gate;
+  logic               within_tolerance;
+
+  function automatic logic signed [26:0] round_shift(input logic signed [26:0] value, input logic [3:0] shift);
+    logic signed [27:0] sum;
+
+    if (shift == 4'd0) begin
+      return value;
+    end
+    sum = 28'(value) + (28'sd1 <<< (shift - 4'd1));
+    return 27'(sum >>> shift);
+  endfunction
+
+  assign within_gate = (error_q > -GATE) && (error_q < GATE);
+  assign within_tolerance = (error_q >= -TOLERANCE) && (error_q <= TOLERANCE);
+  assign snap = edge_q && !lock_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      error_q <= '0;
+      rounded_phase_q <= '0;
+      rounded_frequency_q <= '0;
+      good_now_q <= 1'b0;
+      accept_q <= 1'b0;
+      line_start_q <= 1'b0;
+      phase_q <= '0;
+    end else begin
+      if (stage_q[3]) begin
+        if (phase_wrapped_q < half_line) begin
+          error_q <= $signed({1'b0, phase_wrapped_q});
+        end else begin
+          error_q <= $signed({1'b0, phase_wrapped_q}) - $signed({1'b0, line_full});
+        end
+      end
+      if (stage_q[4]) begin
+        good_now_q <= edge_q && within_tolerance;
+        accept_q <= edge_q && lock_q && within_gate;
+        line_start_q <= wrap_q || snap;
+        phase_q <= snap ? 26'd0 : phase_wrapped_q;
+        rounded_phase_q <= round_shift(error_q, phase_shift_q);
+        rounded_frequency_q <= round_shift(error_q, frequency_shift_q);
+      end
+    end
+  end
+
+  // LOOP FILTER
+  logic signed [27:0] correction_next;
+  logic signed [27:0] frequency_next;
+
+  assign correction_next = -28'(rounded_phase_q);
+  assign frequency_next = 28'(frequency_q) - 28'(rounded_frequency_q);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      correction_q <= '0;
+      frequency_q <= '0;
+    end else if (stage_q[0]) begin
+      correction_q <= '0;
+    end else if (stage_q[5] && accept_q) begin
+      if (correction_next > 28'sd32767) begin
+        correction_q <= 16'sd32767;
+      end else if (correction_next < -28'sd32768) begin
+        correction_q <= -16'sd32768;
+      end else begin
+        correction_q <= correction_next[15:0];
+      end
+      if (frequency_next > 28'sd2047) begin
+        frequency_q <= 12'sd2047;
+      end else if (frequency_next < -28'sd2048) begin
+        frequency_q <= -12'sd2048;
+      end else begin
+        frequency_q <= frequency_next[11:0];
+      end
+    end
+  end
+
+  // LOCK DETECTOR
+  logic       crossing;
+  logic       good_seen_q;
+  logic       good_seen;
+  logic [2:0] good_lines_q;
+  logic [2:0] bad_lines_q;
+  logic [2:0] good_lines_next;
+  logic [2:0] bad_lines_next;
+
+  assign crossing = !line_start_q && (phase_old_q < half_line) && (phase_q >= half_line);
+  assign good_seen = good_seen_q || good_now_q;
+  assign good_lines_next = !good_seen ? 3'd0 : (good_lines_q == LOCK_LINES) ? good_lines_q : good_lines_q + 3'd1;
+  assign bad_lines_next = good_seen ? 3'd0 : (bad_lines_q == LOCK_LINES) ? bad_lines_q : bad_lines_q + 3'd1;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      good_seen_q <= 1'b0;
+      good_lines_q <= '0;
+      bad_lines_q <= '0;
+      lock_q <= 1'b0;
+    end else if (stage_q[5]) begin
+      if (crossing) begin
+        good_seen_q <= 1'b0;
+        good_lines_q <= good_lines_next;
+        bad_lines_q <= bad_lines_next;
+        if (good_lines_next == LOCK_LINES) begin
+          lock_q <= 1'b1;
+        end
+        if (bad_lines_next == LOCK_LINES) begin
+          lock_q <= 1'b0;
+        end
+      end else begin
+        good_seen_q <= good_seen;
+      end
+    end
+  end
+
+  // LINE AND FIELD COUNTERS
+  logic [9:0]  line_q;
+  logic [9:0]  line_next;
+  logic [10:0] line_plus_one;
+  logic        broad_line_q;
+  logic        broad_previous_q;
+  logic        field_start_q;
+  logic        tip_armed_q;
+  logic        test_armed_q;
+
+  assign line_plus_one = {1'b0, line_q} + 11'd1;
+
+  always_comb begin
+    if (broad_line_q && !broad_previous_q) begin
+      line_next = (field_lines_q > 10'd1) ? 10'd1 : 10'd0;
+    end else if (line_plus_one >= {1'b0, field_lines_q}) begin
+      line_next = 10'd0;
+    end else begin
+      line_next = line_plus_one[9:0];
+    end
+  end
+
+  // OUTPUT GRID STATE
+  logic [9:0]         out_index_q;
+  logic [26:0]        out_time_q;
+  logic signed [27:0] previous_phase_q;
+
+  // CAPTURE WINDOWS
+  logic [9:0] position;
+  logic [9:0] tip_count_q;
+  logic [9:0] tip_index_q;
+  logic [9:0] test_count_q;
+  logic [9:0] test_index_q;
+  logic       tip_begin;
+  logic       test_begin;
+  logic [9:0] tip_count;
+  logic [9:0] tip_index;
+  logic [9:0] test_count;
+  logic [9:0] test_index;
+  logic       capture_q;
+  logic [9:0] address_q;
+  logic       agc_window_q;
+  logic [10:0] agc_end;
+
+  assign position = phase_q[25:16];
+  assign tip_begin = tip_armed_q && (position >= tip_sample_q) && (tip_count_q == 10'd0);
+  assign test_begin = test_armed_q && (position >= test_sample_q) && (test_count_q == 10'd0);
+  assign tip_count = tip_begin ? LEAD_IN_WORDS + {1'b0, tip_length_q} : tip_count_q;
+  assign tip_index = tip_begin ? 10'd0 : tip_index_q;
+  assign test_count = test_begin ? LEAD_IN_WORDS + {1'b0, test_length_q} : test_count_q;
+  assign test_index = test_begin ? 10'd0 : test_index_q;
+  assign agc_end = {1'b0, agc_sample_q} + {1'b0, agc_length_q};
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      line_q <= '0;
+      broad_line_q <= 1'b0;
+      broad_previous_q <= 1'b0;
+      field_start_q <= 1'b0;
+      tip_armed_q <= 1'b0;
+      test_armed_q <= 1'b0;
+      tip_count_q <= '0;
+      tip_index_q <= '0;
+      test_count_q <= '0;
+      test_index_q <= '0;
+      capture_q <= 1'b0;
+      address_q <= '0;
+      agc_window_q <= 1'b0;
+      previous_phase_q <= '0;
+    end else begin
+      if (stage_q[5]) begin
+        previous_phase_q <= $signed({2'b00, phase_q}) - $signed({10'd0, increment_q});
+        field_start_q <= 1'b0;
+        if (line_start_q) begin
+          line_q <= line_next;
+          broad_previous_q <= broad_line_q;
+          broad_line_q <= broad_now_q;
+          field_start_q <= line_next == 10'd0;
+          tip_armed_q <= line_next == tip_line_q;
+          test_armed_q <= line_next == test_line_q;
+        end else begin
+          broad_line_q <= broad_line_q || broad_now_q;
+        end
+      end
+      if (stage_q[6]) begin
+        if (tip_begin) begin
+          tip_armed_q <= 1'b0;
+        end
+        if (test_begin) begin
+          test_armed_q <= 1'b0;
+        end
+        capture_q <= (tip_count != 10'd0) || (test_count != 10'd0);
+        if (tip_count != 10'd0) begin
+          address_q <= tip_index;
+        end else begin
+          address_q <= 10'd512 + test_index;
+        end
+        if (tip_count != 10'd0) begin
+          tip_count_q <= tip_count - 10'd1;
+          tip_index_q <= tip_index + 10'd1;
+        end
+        if (test_count != 10'd0) begin
+          test_count_q <= test_count - 10'd1;
+          test_index_q <= test_index + 10'd1;
+        end
+        agc_window_q <= ({1'b0, position} >= {1'b0, agc_sample_q}) && ({1'b0, position} < agc_end);
+      end
+    end
+  end
+
+  // OUTPUT GRID
+  logic               emit;
+  logic               emit_q;
+  logic               hs_q;
+  logic               vs_q;
+  logic signed [27:0] offset_q;
+  logic signed [24:0] offset_rounded;
+  logic [12:0]        mu;
+
+  assign emit = (out_index_q < out_samples_q) && (out_time_q < {1'b0, phase_q});
+  assign offset_rounded = 25'((offset_q + 28'sd8) >>> 4);
+
+  always_comb begin
+    if (offset_rounded < 25'sd0) begin
+      mu = 13'd0;
+    end else if (offset_rounded > 25'sd8191) begin
+      mu = 13'd8191;
+    end else begin
+      mu = offset_rounded[12:0];
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      out_index_q <= '0;
+      out_time_q <= '0;
+      emit_q <= 1'b0;
+      hs_q <= 1'b0;
+      vs_q <= 1'b0;
+      offset_q <= '0;
+    end else begin
+      if (stage_q[5] && line_start_q) begin
+        out_index_q <= '0;
+        out_time_q <= '0;
+      end
+      if (stage_q[6]) begin
+        emit_q <= emit;
+        hs_q <= emit && (out_index_q == 10'd0);
+        vs_q <= emit && (out_index_q == 10'd0) && (line_q == 10'd0);
+        offset_q <= $signed({1'b0, out_time_q}) - previous_phase_q;
+        if (emit) begin
+          out_index_q <= out_index_q + 10'd1;
+          out_time_q <= out_time_q + {1'b0, out_step_q};
+        end
+      end
+    end
+  end
+
+  // OUTPUTS
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      cap_valid_o <= 1'b0;
+      cap_addr_o <= '0;
+      cap_i_o <= '0;
+      cap_q_o <= '0;
+      field_start_o <= 1'b0;
+      line_start_o <= 1'b0;
+      lock_o <= 1'b0;
+      agc_valid_o <= 1'b0;
+      agc_level_o <= '0;
+      agc_window_o <= 1'b0;
+      agc_line_o <= 1'b0;
+      phase_valid_o <= 1'b0;
+      phase_emit_o <= 1'b0;
+      phase_mu_o <= '0;
+      phase_hs_o <= 1'b0;
+      phase_vs_o <= 1'b0;
+    end else begin
+      cap_valid_o <= stage_q[7] && capture_q;
+      field_start_o <= stage_q[7] && field_start_q;
+      line_start_o <= stage_q[7] && line_start_q;
+      agc_valid_o <= stage_q[7];
+      agc_line_o <= stage_q[7] && line_start_q;
+      phase_valid_o <= stage_q[7];
+      if (stage_q[7]) begin
+        lock_o <= lock_q;
+        cap_addr_o <= address_q;
+        cap_i_o <= hold_i_q;
+        cap_q_o <= hold_q_q;
+        agc_level_o <= level_q;
+        agc_window_o <= agc_window_q;
+        phase_emit_o <= emit_q;
+        phase_mu_o <= mu;
+        phase_hs_o <= hs_q;
+        phase_vs_o <= vs_q;
+      end
+    end
+  end
+
+  // READ-BACK
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      reg_rdata_o <= '0;
+    end else begin
+      case (reg_addr_i)
+        ADDR_LINE_LENGTH: reg_rdata_o <= {22'd0, line_length_q};
+        ADDR_FIELD_LINES: reg_rdata_o <= {22'd0, field_lines_q};
+        ADDR_SLICE_LEVEL: reg_rdata_o <= {18'd0, slice_level_q};
+        ADDR_LOOP_GAIN:   reg_rdata_o <= {24'd0, frequency_shift_q, phase_shift_q};
+        ADDR_TIP_START:   reg_rdata_o <= {6'd0, tip_line_q, 6'd0, tip_sample_q};
+        ADDR_TIP_LENGTH:  reg_rdata_o <= {23'd0, tip_length_q};
+        ADDR_TEST_START:  reg_rdata_o <= {6'd0, test_line_q, 6'd0, test_sample_q};
+        ADDR_TEST_LENGTH: reg_rdata_o <= {23'd0, test_length_q};
+        ADDR_AGC_WINDOW:  reg_rdata_o <= {6'd0, agc_length_q, 6'd0, agc_sample_q};
+        ADDR_OUT_SAMPLES: reg_rdata_o <= {22'd0, out_samples_q};
+        ADDR_SYNC_STATUS: reg_rdata_o <= {6'd0, line_q, 15'd0, lock_q};
+        ADDR_LINE_FREQ:   reg_rdata_o <= {{20{frequency_q[11]}}, frequency_q};
+        ADDR_OUT_STEP:    reg_rdata_o <= {6'd0, out_step_q};
+        ADDR_LEAD_IN:     reg_rdata_o <= {22'd0, LEAD_IN_WORDS};
+        default:          reg_rdata_o <= '0;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,332 @@
+`timescale 1ns / 1ps
+
+module backend_tb;
+
+  localparam int MAX_SAMPLES = 8192;
+  localparam int MAX_WRITES = 64;
+  localparam int Y_DELAY = 17;
+  localparam int WATCHDOG_CYCLES = 200000;
+  localparam int ERROR_LIMIT = 10;
+
+  // VECTORS
+  logic [31:0] counts [6];
+  logic [27:0] x_words [MAX_SAMPLES];
+  logic [43:0] writes [MAX_WRITES];
+  logic [31:0] readbacks [MAX_WRITES];
+  logic [31:0] status_words [4];
+  logic [15:0] trap_words [MAX_SAMPLES];
+  logic [30:0] sync_words [MAX_SAMPLES];
+  logic [11:0] agc_words [MAX_SAMPLES];
+  logic [13:0] vid_words [MAX_SAMPLES];
+  string       case_dir;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4.6295 clk = ~clk;
+
+  // DESIGN
+  logic        reg_wr;
+  logic [9:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] sync_rdata;
+  logic [31:0] agc_rdata;
+  logic [31:0] farrow_rdata;
+  logic [31:0] reg_rdata;
+  logic [2:0]  standard;
+
+  logic               x_valid;
+  logic signed [13:0] x_i;
+  logic signed [13:0] x_q;
+  logic [Y_DELAY-1:0] y_valid_line = '0;
+  logic signed [13:0] y_line [Y_DELAY];
+
+  logic               cap_valid;
+  logic [9:0]         cap_addr;
+  logic signed [13:0] cap_i;
+  logic signed [13:0] cap_q;
+  logic               field_start;
+  logic               line_start;
+  logic               lock;
+  logic               agc_valid;
+  logic signed [13:0] agc_level;
+  logic               agc_window;
+  logic               agc_line;
+  logic               phase_valid;
+  logic               phase_emit;
+  logic [12:0]        phase_mu;
+  logic               phase_hs;
+  logic               phase_vs;
+  logic [9:0]         agc_gain;
+  logic               video_valid;
+  logic signed [13:0] video;
+  logic               vid_valid;
+  logic [11:0]        vid_data;
+  logic               vid_hs;
+  logic               vid_vs;
+
+  assign reg_rdata = sync_rdata | agc_rdata | farrow_rdata;
+
+  vif_sync #(.EQ_TAPS(24)) u_sync (
+    .clk_i         (clk),
+    .rst_ni        (rst_n),
+    .scan_en_i     (1'b0),
+    .standard_i    (standard),
+    .x_valid_i     (x_valid),
+    .x_i_i         (x_i),
+    .x_q_i         (x_q),
+    .reg_wr_i      (reg_wr),
+    .reg_addr_i    (reg_addr),
+    .reg_wdata_i   (reg_wdata),
+    .reg_rdata_o   (sync_rdata),
+    .cap_valid_o   (cap_valid),
+    .cap_addr_o    (cap_addr),
+    .cap_i_o       (cap_i),
+    .cap_q_o       (cap_q),
+    .field_start_o (field_start),
+    .line_start_o  (line_start),
+    .lock_o        (lock),
+    .agc_valid_o   (agc_valid),
+    .agc_level_o   (agc_level),
+    .agc_window_o  (agc_window),
+    .agc_line_o    (agc_line),
+    .phase_valid_o (phase_valid),
+    .phase_emit_o  (phase_emit),
+    .phase_mu_o    (phase_mu),
+    .phase_hs_o    (phase_hs),
+    .phase_vs_o    (phase_vs)
+  );
+
+  vif_agc u_agc (
+    .clk_i          (clk),
+    .rst_ni         (rst_n),
+    .standard_i     (standard),
+    .sample_valid_i (agc_valid),
+    .level_i        (agc_level),
+    .window_i       (agc_window),
+    .line_start_i   (agc_line),
+    .reg_wr_i       (reg_wr),
+    .reg_addr_i     (reg_addr),
+    .reg_wdata_i    (reg_wdata),
+    .reg_rdata_o    (agc_rdata),
+    .agc_gain_o     (agc_gain)
+  );
+
+  vif_trap u_trap (
+    .clk_i         (clk),
+    .rst_ni        (rst_n),
+    .scan_en_i     (1'b0),
+    .standard_i    (standard),
+    .y_valid_i     (y_valid_line[Y_DELAY-1]),
+    .y_i_i         (y_line[Y_DELAY-1]),
+    .video_valid_o (video_valid),
+    .video_o       (video)
+  );
+
+  vif_farrow u_farrow (
+    .clk_i         (clk),
+    .rst_ni        (rst_n),
+    .scan_en_i     (1'b0),
+    .standard_i    (standard),
+    .phase_valid_i (phase_valid),
+    .phase_emit_i  (phase_emit),
+    .phase_mu_i    (phase_mu),
+    .phase_hs_i    (phase_hs),
+    .phase_vs_i    (phase_vs),
+    .video_valid_i (video_valid),
+    .video_i       (video),
+    .reg_wr_i      (reg_wr),
+    .reg_addr_i    (reg_addr),
+    .reg_wdata_i   (reg_wdata),
+    .reg_rdata_o   (farrow_rdata),
+    .vid_valid_o   (vid_valid),
+    .vid_data_o    (vid_data),
+    .vid_hs_o      (vid_hs),
+    .vid_vs_o      (vid_vs)
+  );
+
+  // EQUALIZER LATENCY STAND-IN
+  always_ff @(posedge clk) begin
+    y_valid_line <= {y_valid_line[Y_DELAY-2:0], x_valid};
+    y_line[0] <= x_i;
+    for (int k = 1; k < Y_DELAY; k++) begin
+      y_line[k] <= y_line[k-1];
+    end
+  end
+
+  // CHECKERS
+  int errors = 0;
+  int sync_count = 0;
+  int trap_count = 0;
+  int agc_count = 0;
+  int vid_count = 0;
+  logic [9:0] gain_previous;
+  logic       checking = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("MISMATCH %s", message);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (checking) begin
+      if (phase_valid) begin
+        logic [30:0] word;
+        word = {lock, field_start, line_start, cap_valid, cap_valid ? cap_addr : 10'd0, agc_window,
+                phase_emit, phase_emit ? phase_mu : 13'd0, phase_hs, phase_vs};
+        if (sync_count >= counts[0]) begin
+          fail($sformatf("extra sync sample %0d", sync_count));
+        end else if (word !== sync_words[sync_count]) begin
+          fail($sformatf("sync sample %0d: got %08h, expected %08h", sync_count, word, sync_words[sync_count]));
+        end
+        if (cap_valid && {cap_i, cap_q} !== x_words[sync_count]) begin
+          fail($sformatf("capture data at sample %0d", sync_count));
+        end
+        if (!agc_valid) begin
+          fail($sformatf("AGC strobe missing at sample %0d", sync_count));
+        end
+        sync_count++;
+      end
+
+      if (video_valid) begin
+        if (trap_count >= counts[2]) begin
+          fail($sformatf("extra trap sample %0d", trap_count));
+        end else if (video !== 14'(trap_words[trap_count])) begin
+          fail($sformatf("trap sample %0d: got %0d, expected %0d", trap_count, video, $signed(14'(trap_words[trap_count]))));
+        end
+        trap_count++;
+      end
+
+      if (agc_gain !== gain_previous) begin
+        if (agc_count >= counts[4]) begin
+          fail($sformatf("extra gain change to %0d", agc_gain));
+        end else if (agc_gain !== agc_words[agc_count][9:0]) begin
+          fail($sformatf("gain change %0d: got %0d, expected %0d", agc_count, agc_gain, agc_words[agc_count]));
+        end
+        agc_count++;
+      end
+      gain_previous = agc_gain;
+
+      if (vid_valid) begin
+        if (vid_count >= counts[3]) begin
+          fail($sformatf("extra video sample %0d", vid_count));
+        end else if ({vid_hs, vid_vs, vid_data} !== vid_words[vid_count]) begin
+          fail($sformatf("video sample %0d: got %04h, expected %04h", vid_count, {vid_hs, vid_vs, vid_data}, vid_words[vid_count]));
+        end
+        vid_count++;
+      end
+    end
+  end
+
+  // REGISTER ACCESS
+  task automatic write_register(input logic [9:0] address, input logic [31:0] data);
+    @(posedge clk);
+    reg_wr <= 1'b1;
+    reg_addr <= address;
+    reg_wdata <= data;
+    @(posedge clk);
+    reg_wr <= 1'b0;
+  endtask
+
+  task automatic read_register(input logic [9:0] address, output logic [31:0] data);
+    @(posedge clk);
+    reg_addr <= address;
+    repeat (2) @(posedge clk);
+    data = reg_rdata;
+  endtask
+
+  // STIMULUS
+  initial begin
+    logic [31:0] value;
+    int interval;
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = "tests/cases/units/back/bg";
+    end
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    $readmemh({case_dir, "/x.hex"}, x_words);
+    $readmemh({case_dir, "/regs.hex"}, writes);
+    $readmemh({case_dir, "/readback.hex"}, readbacks);
+    $readmemh({case_dir, "/status.hex"}, status_words);
+    $readmemh({case_dir, "/trap.hex"}, trap_words);
+    $readmemh({case_dir, "/sync.hex"}, sync_words);
+    $readmemh({case_dir, "/agc.hex"}, agc_words);
+    $readmemh({case_dir, "/vid.hex"}, vid_words);
+    $display("case %s: %0d samples, %0d writes", case_dir, counts[0], counts[1]);
+
+    standard = counts[5][2:0];
+    reg_wr = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    x_valid = 1'b0;
+    x_i = '0;
+    x_q = '0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+
+    // Registers and their read-back
+    for (int k = 0; k < int'(counts[1]); k++) begin
+      write_register(writes[k][41:32], writes[k][31:0]);
+      read_register(writes[k][41:32], value);
+      if (value !== readbacks[k]) begin
+        fail($sformatf("read-back of %03h: got %08h, expected %08h", writes[k][41:32], value, readbacks[k]));
+      end
+    end
+    repeat (40) @(posedge clk);
+    gain_previous = agc_gain;
+    checking = 1'b1;
+
+    // Samples, mostly 8 cycles apart with some longer gaps
+    for (int n = 0; n < int'(counts[0]); n++) begin
+      @(posedge clk);
+      x_valid <= 1'b1;
+      x_i <= x_words[n][27:14];
+      x_q <= x_words[n][13:0];
+      @(posedge clk);
+      x_valid <= 1'b0;
+      interval = (n % 13 == 5) ? 12 : 8;
+      repeat (interval - 2) @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+
+    // Status read-back after the last sample
+    for (int k = 0; k < 4; k++) begin
+      read_register(10'h04A + 10'(k), value);
+      if (value !== status_words[k]) begin
+        fail($sformatf("read-back of %03h: got %08h, expected %08h", 10'h04A + 10'(k), value, status_words[k]));
+      end
+    end
+
+    if (sync_count != int'(counts[0])) begin
+      fail($sformatf("%0d sync samples, expected %0d", sync_count, counts[0]));
+    end
+    if (trap_count != int'(counts[2])) begin
+      fail($sformatf("%0d trap samples, expected %0d", trap_count, counts[2]));
+    end
+    if (agc_count != int'(counts[4])) begin
+      fail($sformatf("%0d gain changes, expected %0d", agc_count, counts[4]));
+    end
+    if (vid_count != int'(counts[3])) begin
+      fail($sformatf("%0d video samples, expected %0d", vid_count, counts[3]));
+    end
+    $display("checked %0d sync, %0d trap, %0d gain and %0d video samples", sync_count, trap_count, agc_count, vid_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("BENCH FAIL watchdog after %0d cycles", WATCHDOG_CYCLES);
+    $finish;
+  end
+
+endmodule
