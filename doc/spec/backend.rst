@@ -31,7 +31,7 @@ with 14-bit coefficients that carry 12 fraction bits. The feedback coefficients 
 The trainer's pre-pass runs the same sections on the 16-bit bank words. Only the data width changes, so inputs, state and outputs are 16 bits and the narrowing saturates to 16 bits. The package ``vif_trap_pkg`` holds the table (``trap_coefficient``), the saturating add (``trap_add``) and both narrowings (``trap_narrow14``, ``trap_narrow16``), and ``vif.trap`` takes the data width as an argument.
 
 Notch design
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 Each section is a notch at frequency f0 with pole radius r = 0.9, scaled to unit gain at DC:
 
@@ -82,12 +82,12 @@ The second B/G notch lies between the A2 carrier (5.742 MHz) and NICAM (5.85 MHz
 The settling length ``TRAP_SETTLE`` is 72 samples. It is the longest impulse response of the five cascades, counted to the last sample of magnitude 2^-12 or more, rounded up to a multiple of 8. Each capture window's lead-in includes it.
 
 Schedule
-~~~~~~~~
+^^^^^^^^
 
 ``u_trap`` registers ``y_valid_i`` and Re(y), then runs the two sections (``vif_biquad``) one after the other. Each section has one 14 x 14 multiplier with flops at both ends and forms its five products in five consecutive cycles. Each product is accumulated in the cycle after it is formed, and a final cycle narrows the sum and shifts the state through a gated clock. The first section works on sample n while the second works on sample n - 1. ``video_valid_o`` follows ``y_valid_i`` by 19 cycles.
 
 Ports
-~~~~~
+^^^^^
 
 Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``u_trap``, ``u_sync`` and ``u_farrow``) also have ``scan_en_i``, the test enable of their gates.
 
@@ -118,14 +118,14 @@ Sync and line timing
 ``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order.
 
 Slicer
-~~~~~~
+^^^^^^
 
 The level is the sum of the last eight Re(x) samples, including the current one, rounded half up by 3 bits and saturated to 14 bits. The running sum equals that sum because it starts from zero with the delay line.
 
 Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer output is level > ``SLICE_LEVEL``, or level < ``SLICE_LEVEL`` for L. A sync edge is a sample whose slicer output is 1 after a 0. A run counter counts consecutive tip samples (it stops at 1023), and a line contains a broad pulse when the run reaches half the line length.
 
 Line oscillator
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 The line phase p counts x samples from the start of the line with 16 fraction bits (26 bits). For each sample:
 
@@ -137,17 +137,17 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
 Lock
-~~~~
+^^^^
 
 An edge is good when \|e\| is at most 2 samples, whether or not it is accepted. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
 
 Line and field counters
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The line counter advances at every line start and wraps to 0 after ``FIELD_LINES`` - 1. The first line that holds a broad pulse after a line without one is taken as line 0 of the field, so at its end the counter is set to line 1, whatever it held. ``field_start_o`` marks the first sample of line 0. A test signal can therefore shorten the field to a few lines, with one line of broad pulse in each.
 
 Capture windows
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 There are two windows, one on the sync tip and one on the test line. A window opens at the first sample of its start line whose integer line position is at least its start sample. It then captures ``LEAD_IN`` + length consecutive x samples, where ``LEAD_IN`` = ``EQ_TAPS`` - 1 + ``TRAP_SETTLE`` (95 at 24 taps). A window may run on into the following lines. Each captured sample is output with ``cap_valid_o``, its I and Q on ``cap_i_o`` and ``cap_q_o``, and its bank word on ``cap_addr_o``:
 
@@ -157,12 +157,12 @@ There are two windows, one on the sync tip and one on the test line. A window op
 ``LEAD_IN`` + length must not exceed 512 for either window. If both windows are open on the same sample, the sync-tip window takes the capture and the test-line window skips that sample, while its word count still advances. The windows run whether or not the line is locked. The trainer uses ``lock_o`` to decide whether a capture counts.
 
 AGC window
-~~~~~~~~~~
+^^^^^^^^^^
 
 A sample is in the AGC window when its integer line position lies in [``AGC_START``, ``AGC_START`` + ``AGC_LENGTH``). ``u_sync`` passes every sample's level, window flag and line-start flag to ``u_agc``.
 
 Output grid
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The output grid places ``OUT_SAMPLES`` output samples in every line, spaced by the step s = floor(2^16 x ``LINE_LENGTH`` / ``OUT_SAMPLES``) in line phase units. A serial divider computes s within 27 cycles of a write to ``LINE_LENGTH`` or ``OUT_SAMPLES``, and s is 0 when ``OUT_SAMPLES`` is 0.
 
@@ -175,7 +175,7 @@ At each line start the output index k and the output time t are set to 0. For ea
 A sample carries at most one output. With ``OUT_SAMPLES`` at most 31/32 of ``LINE_LENGTH``, every locked line gets exactly ``OUT_SAMPLES`` outputs. An output that falls behind is taken on the next sample with mu clamped.
 
 Ports
-~~~~~
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Farrow converter
 ``u_farrow`` registers the grid entry of every x sample into an 8-entry FIFO and takes one entry out with every trapped sample. The trapped sample of x sample n must arrive between 10 and 72 cycles after that sample's ``x_valid_i`` at ``u_sync``. The equalizer and the traps take about 35, so both bounds hold with margin.
 
 Interpolation
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 The entry of sample n is evaluated when trapped sample n + 1 arrives. The points are p0 to p3, the trapped samples n - 2 to n + 1, so the output lies between p1 and p2 at mu / 4096. The cubic is the Catmull-Rom interpolator in Farrow form:
 
@@ -277,12 +277,12 @@ The entry of sample n is evaluated when trapped sample n + 1 arrives. The points
 Shifts are arithmetic. The three multiplies share one 16 x 14 multiplier with flops at both ends.
 
 Video format
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 ``vid_data`` is 12-bit two's complement with one LSB for four LSBs of the trapped video, plus ``VIDEO_OFFSET``. Higher values are whiter for every standard, so the video of negative-modulation standards is inverted and sync lies at the bottom. ``vid_valid`` is asserted once per output sample, ``vid_hs`` with the first output sample of every line and ``vid_vs`` with the first output sample of line 0. Both flags are valid only with ``vid_valid``. The output follows the trapped sample that completes its points by 12 cycles.
 
 Ports
-~~~~~
+^^^^^
 
 .. list-table::
    :header-rows: 1

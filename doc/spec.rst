@@ -1,0 +1,564 @@
+==========================
+vif_demod specification
+==========================
+
+vif_demod is the IF demodulator of the TV tuner-demodulator chip. It takes 12-bit IF samples from the ADC at 54 MS/s, brings the vision carrier to complex baseband, equalizes the channel with an adaptive complex FIR filter, and delivers two streams: the equalized baseband (``bb_*``) for the audio demodulator and line-locked composite video (``vid_*``) for the video path. It also drives the gain of the IF amplifier (``agc_gain``). The equalizer corrects the Nyquist slope and the group delay of the channel. Its coefficients come from a trainer that averages sync-tip and test-line captures over up to four fields and fits them by sign-error LMS to a stored reference. Sixteen coefficient sets are kept in a store for fast channel change.
+
+The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 32,000 standard cells and four single-port SRAMs. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
+
+The ports, the register map and the outcome of every conflict between requests are given in the interface document (``doc/interface.rst``). This specification gives the structure, the arithmetic and the timing behind them.
+
+Signal chain
+============
+
+Every stage runs on clk_core. Samples move as one-cycle strobes with their data, and each stage keeps the sample order, so the chain needs no flow control. With ``adc_valid`` high every second cycle, an x sample comes every 8 cycles and so does every later sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 22 12 14
+
+   * - Stage
+     - Instance
+     - Input
+     - Output
+     - Cycles per sample
+     - Section
+   * - NCO and mixer
+     - ``u_nco``
+     - 12-bit real IF
+     - 14-bit I and Q, channel centred at 0 Hz
+     - 2
+     - Front end
+   * - Halfband 1
+     - ``u_hb1``
+     - 14-bit I and Q
+     - 14-bit I and Q at 27 MS/s
+     - 4
+     - Front end
+   * - Halfband 2
+     - ``u_hb2``
+     - 14-bit I and Q
+     - 14-bit I and Q at 13.5 MS/s
+     - 8
+     - Front end
+   * - Carrier rotator
+     - ``u_rot``
+     - 14-bit I and Q
+     - x, 14-bit, vision carrier at 0 Hz
+     - 8
+     - Front end
+   * - Carrier loop
+     - ``u_cpll``
+     - x
+     - 32-bit frequency word to ``u_nco``
+     - 8
+     - Front end
+   * - Equalizer
+     - ``u_eq``
+     - x
+     - y, 14-bit, to ``bb_*``
+     - 8
+     - Equalizer
+   * - Trainer and store
+     - ``u_trn``
+     - captured x, banks, reference
+     - coefficient sets, load bursts to ``u_eq``
+     - off-line pass
+     - Trainer
+   * - Sound traps
+     - ``u_trap``
+     - Re(y)
+     - 14-bit video
+     - 8
+     - Back end
+   * - Sync and line timing
+     - ``u_sync``
+     - low-passed Re(x)
+     - windows, line and field starts, lock, output grid
+     - 8
+     - Back end
+   * - AGC
+     - ``u_agc``
+     - low-passed Re(x) in its window
+     - ``agc_gain``, 10-bit unsigned
+     - once per line
+     - Back end
+   * - Farrow converter
+     - ``u_farrow``
+     - trapped video and the grid of the same x sample
+     - ``vid_*``, 12-bit
+     - line-locked
+     - Back end
+   * - Register port
+     - ``u_host``, ``u_regs``
+     - ``host_*``
+     - register bus, memory window
+     -
+     - Register port
+
+The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps.
+
+Narrowing points
+----------------
+
+Products are kept whole and accumulators are 32 bits wide. Every narrowing rounds half up and then saturates, ``narrow(v, s, b) = sat_b((v + 2^(s-1)) >> s)`` with an arithmetic shift. The NCO phase is the only value that wraps. The table lists every point where a value loses bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - Unit
+     - Value
+     - Shift
+     - Result
+   * - ``u_nco``
+     - ADC sample times the 14-bit cosine or sine
+     - 11
+     - 14 bits
+   * - ``u_hb1``, ``u_hb2``
+     - 32-bit saturating sum of the taps
+     - 14
+     - 14 bits
+   * - ``u_rot``
+     - 32-bit sum of the complex product
+     - 13
+     - 14 bits
+   * - ``u_cpll``
+     - integrator, loop sum and frequency word
+     - 0
+     - 32 bits, saturating
+   * - ``u_eq``
+     - 32-bit saturating lane sums and tree
+     - 12
+     - 14 bits (y)
+   * - ``u_trap``
+     - 32-bit saturating biquad sum
+     - 12
+     - 14 bits
+   * - ``u_sync``
+     - sum of eight Re(x)
+     - 3
+     - 14 bits
+   * - ``u_farrow``
+     - polynomial coefficients, Horner steps, output
+     - 1, 12, 14
+     - 16, 16, 12 bits
+   * - ``u_trn``
+     - bank sums of 1, 2 or 4 fields
+     - 0
+     - 16 bits, saturating
+   * - ``u_trn``
+     - trapped bank words in the pre-pass
+     - 12
+     - 16 bits
+   * - ``u_trn``
+     - Re(y) of a fitted sample
+     - 12 + A
+     - 14 bits
+   * - ``u_trn``
+     - coefficient update
+     - MU_SHIFT + A
+     - 14 bits
+
+A is 0, 1 or 2 for averages over 1, 2 or 4 fields. The unit sections give the exact order of the sums.
+
+Frequency plan
+--------------
+
+The NCO is set to the vision carrier plus 2.625 MHz. This centres the channel (-1.25 to +6.9 MHz around the vision carrier) at 0 Hz, so both halfbands need to pass only +-4.3 MHz, and ``u_rot`` then moves the vision carrier to 0 Hz with an exact step of 7/36 of a turn per x sample.
+
+The real IF also carries the mirror of the channel, which the mixer puts at minus twice the NCO frequency. It must fall into a halfband stopband, or it folds into x on top of the lower sideband. This holds when the NCO frequency lies within about 0.2 MHz of 13.5 MHz (the mirror falls at 27 MHz, in the stopband of ``u_hb1``) or of 6.75 or 20.25 MHz (the mirror falls at 13.5 MHz after ``u_hb1``, in the stopband of ``u_hb2``). The tuner is therefore programmed to an IF that puts the vision carrier at one of the frequencies below after sampling. A tuner delivers the IF with the sound below the vision carrier, and sampling in the second Nyquist zone turns the spectrum round, so the sound lies above the vision carrier after sampling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 20 14 26
+
+   * - Standard
+     - STANDARD
+     - Tuner IF of the vision carrier
+     - Vision carrier after sampling
+     - NCO_BASE
+     - Sound carriers above vision
+   * - B/G
+     - 0
+     - 36.375 MHz
+     - 17.625 MHz
+     - ``32'h6000_0000``
+     - 5.5 MHz FM, 5.742 MHz FM (A2)
+   * - D/K
+     - 1
+     - 36.375 MHz
+     - 17.625 MHz
+     - ``32'h6000_0000``
+     - 6.5 MHz FM, 5.85 MHz NICAM
+   * - I
+     - 2
+     - 43.125 MHz
+     - 10.875 MHz
+     - ``32'h4000_0000``
+     - 6.0 MHz FM, 6.552 MHz NICAM
+   * - L
+     - 3
+     - 43.125 MHz
+     - 10.875 MHz
+     - ``32'h4000_0000``
+     - 6.5 MHz AM, 5.85 MHz NICAM
+   * - M/N
+     - 4
+     - 49.875 MHz
+     - 4.125 MHz
+     - ``32'h2000_0000``
+     - 4.5 MHz FM
+
+The common 38.9 MHz IF would fold the vision carrier to 15.1 MHz. With the NCO at 17.725 MHz the model then shows the mirror of the vision carrier in x at -3 MHz, only 37 dB below the carrier. With the frequencies in the table, nothing in x between -6.5 and -1.5 MHz comes within 58 dB of the carrier.
+
+Sizes
+=====
+
+``EQ_TAPS`` sets the equalizer length and takes 16, 24 or 32. It is 24 until the first synthesis. Each lane of eight taps costs about 5,000 cells, so after the first synthesis ``EQ_TAPS`` takes the value whose logic-cell count lies nearest 32,000. The design is neither padded nor cut to reach that figure.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 16 36 16 32
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+   * - ``u_bank0``, ``u_bank1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 1024 x 32
+     - averaged captures, I sum in [15:0] and Q sum in [31:16]
+   * - ``u_ref_ram``
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 1024 x 16
+     - reference waveform, trapped video, loaded by the host
+   * - ``u_coef_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - 16 coefficient sets of 32 words
+
+The cell counts below are estimates in logic cells without buffers at ``EQ_TAPS`` = 24. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells. The last column is filled from the report of the first synthesis, together with the ``EQ_TAPS`` value it decides.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Unit
+     - Contents
+     - Estimate
+     - First synthesis
+   * - ``u_nco``
+     - 32-bit phase accumulator, quarter-wave table, two 12x14 multipliers
+     - 2,500
+     - not run
+   * - ``u_hb1``, ``u_hb2``, ``u_rot``
+     - time-shared halfbands and the 36-step rotator
+     - 3,500
+     - not run
+   * - ``u_cpll``
+     - phase detector, envelope floor, PI loop filter, polarity check
+     - 1,500
+     - not run
+   * - ``u_eq``
+     - tap line, coefficient registers, 3 lanes of four 14x14 multipliers, lane sum
+     - 15,500
+     - not run
+   * - ``u_trn``
+     - capture averager, complex MAC, pre-pass, sign-error update, store port
+     - 5,500
+     - not run
+   * - ``u_trap``
+     - two biquad notches, coefficient table
+     - 2,000
+     - not run
+   * - ``u_sync``, ``u_agc``, ``u_farrow``
+     - slicer, line loop, counters, AGC loop, cubic Farrow
+     - 3,500
+     - not run
+   * - ``u_host``, ``u_regs``
+     - handshake, synchronizers, registers, memory window
+     - 2,000
+     - not run
+   * - Total
+     - about 6,000 flops
+     - 36,000
+     - not run
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 9.259 ns
+     - the whole sample path, the registers and the SRAMs, eight times the BT.601 rate from the video PLL
+   * - ``clk_host``
+     - 20.0 ns
+     - the register port, asynchronous to ``clk_core``
+
+``host_req`` crosses into clk_core through a two-flop synchronizer, and the done level crosses back the same way. Address, data, window select and pointer are held stable by the four-phase protocol and cross as qualified data. No other signal crosses between the domains except ``host_irq``, which is synchronized into clk_host.
+
+The block has two modes. In the functional mode ``scan_en`` and ``test_mode`` are low. In the shift mode both are high and both clocks run at 40 ns. ``test_mode`` makes each reset pin drive its domain directly. Every flop is a scan flop, on seven chains in clk_core and one in clk_host. The tap line, the coefficient registers, the trainer, the filters' delay lines and the host capture registers sit on clock gates (``vif_clock_gate``), whose test enable is ``scan_en``.
+
+Resets
+======
+
+Both reset pins are active low. Outside test mode ``rst_core_n`` is taken through two clk_core flops for assertion as well as release, so that no register, and above all no SRAM enable, changes between clock edges. ``rst_host_n`` is asserted at once and released through two clk_host flops. Each domain can be reset alone, and no port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone has these effects:
+
+- Every core register returns to its reset value, including the global registers, the unit registers, the coefficient registers of ``u_eq`` (all zero, so ``bb_*`` is zero until a set is loaded) and the trainer's state. ``agc_gain`` returns to 512.
+- The SRAM contents are kept. Only the enables of the wrappers are reset, so an access in progress never writes a wrong word.
+- Window select and pointer live in the clk_host domain and keep their values.
+- A host request made during the reset waits and is served after release. An access in flight at the reset is either acknowledged with its data or performed again after release with the same result. The core's read-data register has no reset and holds until the request falls.
+- ``adc_valid`` is ignored while the core is in reset. After release, the first accepted sample starts the chain from its reset state.
+
+A host reset alone has these effects:
+
+- ``host_ack``, ``host_irq``, the window select and the pointer are cleared.
+- An access whose request falls because of the reset ends without done. The core returns to idle only once it sees the request low, so a done that belongs to the dropped access never acknowledges the next request.
+- The core keeps running. Samples, training, load bursts and the core registers are not affected.
+
+Register map
+============
+
+Every register is a 32-bit word at a word address. Each unit decodes its own range from the register bus and documents its registers in its section. The interface document assembles them into one map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Range
+     - Owner
+     - Contents
+   * - 0x000 to 0x00F
+     - ``u_regs``
+     - ID (``32'h5649_4601``), CONTROL, STANDARD, ACTIVE_SET, STATUS, IRQ_MASK, IRQ
+   * - 0x010 to 0x01F
+     - front end
+     - NCO base frequency, carrier loop control, envelope floor, frequency and status read-back
+   * - 0x020 to 0x02F
+     - ``u_eq``
+     - none
+   * - 0x030 to 0x03F
+     - ``u_trn``
+     - trainer control, window ranges, lead-in, status, pass and discard counters
+   * - 0x040 to 0x05F
+     - back end
+     - line length, lines per field, slicing level, windows, AGC, output grid, video offset
+   * - 0x100 to 0x102
+     - ``u_host``, ``u_regs``
+     - memory window: select, pointer and data
+
+Registers take effect when written, except ACTIVE_SET, whose load waits for the next field start. A write of ACTIVE_SET or STANDARD also stops a running pass. Other datapath registers are changed only while no ADC samples flow.
+
+.. include:: spec/frontend.rst
+
+.. include:: spec/equalizer.rst
+
+.. include:: spec/trainer.rst
+
+.. include:: spec/backend.rst
+
+.. include:: spec/host.rst
+
+.. include:: spec/floorplan.rst
+
+Verification
+============
+
+The reference model in ``model/vif/`` defines every arithmetic step. Each unit has a model of its own, bit-exact with its RTL at the level of its output stream, and ``model/vif/top.py`` runs the whole chain from ADC samples and host operations to the expected ``bb_*``, ``vid_*`` and ``agc_gain`` streams and read data. The front end and the trainer are modelled cycle by cycle, because the carrier loop delay and the pass timing change values. The other units are modelled per sample.
+
+The top model places x at ``u_eq``, ``u_sync`` and ``u_trn`` in the cycle after ``u_rot`` puts it out, and the outputs of ``u_sync`` 9 cycles later. Pipeline registers that the top level adds on these paths must give all three units the same delay, because the load bursts and the pass timing depend on the cycle of ``x_valid`` at ``u_eq`` and ``u_trn`` relative to ``field_start``. A host operation takes effect a fixed nominal time after its sample index. The exact crossing delay of the register port is not modelled, so every case is built to give the same results for any delay within a wide range. The case writer runs each case again with the trainer's slot counter at other phases and with three times the nominal host delay, and stops with an error if any output or read differs.
+
+Test cases
+----------
+
+``model/gen_cases.py`` synthesizes the IF of each case with ``model/vif/signals.py`` and writes the expected streams with the top model into ``tests/cases/<run>/``. The signals are composite video with vestigial-sideband AM on the vision carrier, placed as the table of the frequency plan gives, with the sound carriers of the standard. Fields are shortened by register so that every run stays under 50,000 clk_core cycles.
+
+.. list-table:: Test signal
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Line
+     - 128 x samples (512 ADC samples), sync 16 samples, burst, active video from sample 28 to 124
+   * - Field
+     - 10 lines: one broad-pulse line, one blank line, the test line, seven picture lines
+   * - Test line
+     - white bar, 2T pulse, five-step staircase, bursts at 1 and 3 MHz
+   * - Levels, negative modulation
+     - sync tip 100%, blanking 73% to 76%, peak white 10% to 20% of the carrier, by standard
+   * - Levels, L
+     - sync tip 3%, blanking 32%, peak white 100% of the carrier
+   * - Amplitude
+     - 1,150 ADC steps of carrier at sync tip, noise 1.5 steps rms
+   * - Carrier
+     - offset of 1 to 2.5 kHz and a start phase that differs per run
+
+The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``bg``, ``dk``, ``i``, ``l``, ``mn``
+     - One standard each with its sound carriers. Training with the pre-pass and auto-apply, and the trained set applied in the last field. Reads of ID and of the reference memory.
+   * - ``overmod_bg``
+     - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
+   * - ``multipath_train``
+     - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back.
+   * - ``channel_change``
+     - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
+   * - ``resets``
+     - Two core resets, one during a window write and one followed by an access in its first host cycle, then a host reset during a store read followed by an access in the first cycle after release, and a second host reset. Every reference word written is read back. Fields of 4 lines give each segment a loaded set.
+   * - ``workload``
+     - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
+
+The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
+
+.. list-table:: Run sizes
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Run
+     - ADC samples
+     - Operations
+     - bb samples
+     - vid samples
+     - agc changes
+     - clk_core cycles
+   * - ``bg``
+     - 21,500
+     - 126
+     - 5,375
+     - 5,037
+     - 42
+     - 46,203
+   * - ``dk``
+     - 21,500
+     - 126
+     - 5,375
+     - 5,036
+     - 43
+     - 46,211
+   * - ``i``
+     - 21,500
+     - 126
+     - 5,375
+     - 5,028
+     - 44
+     - 46,211
+   * - ``l``
+     - 21,500
+     - 126
+     - 5,375
+     - 5,035
+     - 43
+     - 46,211
+   * - ``mn``
+     - 21,500
+     - 126
+     - 5,375
+     - 5,028
+     - 45
+     - 46,211
+   * - ``overmod_bg``
+     - 21,500
+     - 126
+     - 5,375
+     - 5,036
+     - 44
+     - 46,203
+   * - ``multipath_train``
+     - 21,500
+     - 131
+     - 5,375
+     - 5,033
+     - 43
+     - 46,203
+   * - ``channel_change``
+     - 21,500
+     - 192
+     - 5,375
+     - 5,037
+     - 43
+     - 47,008
+   * - ``resets``
+     - 17,000
+     - 217
+     - 4,250
+     - 3,978
+     - 38
+     - 38,759
+   * - ``workload``
+     - 21,000
+     - 419
+     - 5,250
+     - 4,916
+     - 43
+     - 46,770
+
+A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
+
+``python3 model/gen_cases.py --settle`` runs the model alone over 40 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply. The check passes when more than 10 passes complete, ``agc_gain`` moves by at most 8 steps over the last 10 fields, and the main tap stays between 2,048 and 6,144. In the present model 37 passes complete, ``agc_gain`` stays between 496 and 500, and the main tap moves between 3,965 and 4,145. The main tap does not settle to a fixed value within the run. Over 100 fields it drifts down by about 9%, with the same drift at a ratio of 1.0, while the gain stays put. With MU_SHIFT at 0 the main tap runs away and the check fails.
+
+Case files
+----------
+
+Every file in a case directory is read with ``$readmemh`` and begins with a ``// generated by`` comment line. Words are hexadecimal, one per line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Words
+   * - ``counts.hex``
+     - number of ADC samples, host operations, bb samples, vid samples and agc values
+   * - ``adc.hex``
+     - one 12-bit two's-complement sample per word
+   * - ``ops.hex``
+     - four words per operation: ADC sample index, kind, address, data
+   * - ``bb.hex``
+     - one word per ``bb_valid``, ``{bb_i, bb_q}`` (28 bits)
+   * - ``vid.hex``
+     - one word per ``vid_valid``, ``{vid_hs, vid_vs, vid_data}`` (14 bits)
+   * - ``agc.hex``
+     - the value of ``agc_gain`` after each change
+
+The testbench drives the samples on ``adc_valid`` every second cycle. An operation with index k starts once samples 0 to k - 1 have been driven and the operation before it has finished. The stream holds before sample 0, and before sample k when a core reset has index k, until every operation up to index k has finished and the core has been out of reset for 8 cycles. Before a core reset the testbench waits until no ``bb_valid`` or ``vid_valid`` has come for 128 cycles. The ``agc_gain`` stream starts from the value held when the first reset ends, which is 512. At the start the testbench raises both reset nets for a moment through the test-mode bypass and then asserts them, so that each falls once after time zero. A two-state simulator starts these nets at 0, and without that falling edge the flops on gated clocks with an asynchronous reset keep their start values.
+
+.. list-table:: Operation kinds
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Kind
+     - Operation
+     - Address and data
+   * - 0
+     - write
+     - register address and the word written
+   * - 1
+     - read and compare
+     - register address and the expected ``host_rdata``
+   * - 2
+     - core reset pulse
+     - address 0. Data bits [15:0] give the length in clk_core cycles (0 means 16) and bits [31:24] a delay (0 means 4 cycles).
+   * - 3
+     - host reset pulse
+     - address 0. Data bits [15:0] give the length in clk_host cycles (0 means 4) and bits [31:24] a delay (0 means 2 cycles).
+   * - 4
+     - wait for ``host_irq``
+     - zero
+
+A reset normally starts after the operation before it has finished, and the next operation starts in the first clk_host cycle after the reset ends. Data bit 16 starts the next operation while the reset is still asserted. Data bit 17 starts the next operation first and asserts the reset the delay after its request rises. An operation cut by a host reset in this way is abandoned unchecked, and the model leaves it out.
