@@ -20,7 +20,8 @@ LEAD = TAPS - 1 + trap.SETTLE
 TIMING = signals.Timing(lines_per_field=10)
 ADC_LIMIT = 21500
 WORKLOAD_SAMPLES = 21000
-START = 3680.0
+START = 0.0
+ACQUIRE_LINES = 12
 
 # CARRIER LOOP
 LOOP_CONTROL = (9 << 16) | (4 << 8) | (10 << 4) | 3
@@ -208,10 +209,18 @@ def same_outputs(first, second):
             and [op.data for op in first.ops] == [op.data for op in second.ops])
 
 
-def tone_level(expected, frequency, first, last):
+def carrier_level(expected, frequency, first, last, width=150e3):
+    """Power of y within `width` of a carrier, in dB.
+
+    A coherent average would also follow the FM phase over the span and can move by several dB
+    between two spans of the same carrier, so the power is taken from a windowed spectrum.
+    """
     y = np.array([complex(y_i, y_q) for y_i, y_q in expected.y[first:last]])
-    n = np.arange(len(y))
-    return 20 * np.log10(abs(np.mean(y * np.exp(-2j * np.pi * frequency / signals.X_RATE * n))) + 1e-9)
+    window = np.hanning(len(y))
+    spectrum = np.fft.fft(y * window)
+    frequencies = np.fft.fftfreq(len(y), 1.0 / signals.X_RATE)
+    power = np.sum(np.abs(spectrum[np.abs(frequencies - frequency) <= width]) ** 2) / np.sum(window ** 2)
+    return 10 * np.log10(power + 1e-9)
 
 
 def trained_frame(expected):
@@ -228,11 +237,30 @@ def sound_check(name, scene, expected):
         return True
     carrier = scene.standard.sound[0].offset
     span = min(512, frame - 2600, len(expected.y) - frame - 8)
-    before = tone_level(expected, carrier, frame - span, frame)
-    after = tone_level(expected, carrier, frame + 8, frame + 8 + span)
+    before = carrier_level(expected, carrier, frame - span, frame)
+    after = carrier_level(expected, carrier, frame + 8, frame + 8 + span)
     print(f"{name}: sound carrier at {carrier / 1e6:.3f} MHz in bb, {before:.1f} dB before the trained set "
           f"and {after:.1f} dB after")
     return after > before - 3.0
+
+
+def lock_check(name, expected):
+    """Line lock held to the end of every stretch of samples between core resets.
+
+    A stretch long enough must also acquire lock within ACQUIRE_LINES lines of its start.
+    """
+    limit = ACQUIRE_LINES * TIMING.line_x
+    first = 0
+    good = True
+    for _, _, count in expected.segments:
+        states = expected.sync[first:first + count]
+        lock = next((n for n, state in enumerate(states) if state["lock"]), None)
+        losses = sum(1 for before, after in zip(states, states[1:]) if before["lock"] and not after["lock"])
+        print(f"{name}: x samples {first} to {first + count - 1}, lock from {lock}, lost {losses} times")
+        if losses or (count > limit and (lock is None or lock > limit)):
+            good = False
+        first += count
+    return good
 
 
 def summary(name, expected):
@@ -354,7 +382,7 @@ def reset_op(ops, kind, index, length, delay=0, flags=0):
 
 def run_resets():
     timing = replace(TIMING, lines_per_field=4)
-    scene = scene_for("bg", timing=timing, start=300.0, samples=17000, carrier_phase=0.45, carrier_offset=-2e3)
+    scene = scene_for("bg", timing=timing, samples=17000, carrier_phase=0.45, carrier_offset=-2e3)
     adc = signals.if_samples(scene)
     pattern = [0x0000A5A5 ^ (0x1111 * k) for k in range(24)]
 
@@ -439,7 +467,7 @@ def run_workload():
             else:
                 read(ops, top.WINDOW_DATA, index)
             read(ops, top.ID, index)
-            if number == 52:
+            if number == 54:
                 write(ops, top.ACTIVE_SET, 2, index)
             if number == 60:
                 read(ops, trn.ADDR_DISCARDS, index)
@@ -526,6 +554,8 @@ def generate(name, check):
     changes = any(op.address == top.ACTIVE_SET and op.index > 0 for op in ops)
     if not changes and not sound_check(name, scene, expected):
         raise top.ModelError(f"{name}: training removes the sound carrier from bb")
+    if not lock_check(name, expected):
+        raise top.ModelError(f"{name}: line lock not acquired within {ACQUIRE_LINES} lines or not held")
     if check:
         for phase, host_cycles in ((3, top.HOST_CYCLES), (6, 3 * top.HOST_CYCLES)):
             other = top.run(adc, [replace(op) for op in ops], slot_phase=phase, host_cycles=host_cycles)

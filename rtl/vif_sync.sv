@@ -39,6 +39,8 @@ module vif_sync
   localparam logic signed [26:0] GATE = 27'sd4 <<< 16;
   localparam logic signed [26:0] TOLERANCE = 27'sd2 <<< 16;
   localparam logic [2:0] LOCK_LINES = 3'd4;
+  localparam logic [9:0] SYNC_WIDTH = 10'd4;
+  localparam logic [9:0] EDGE_OFFSET = SYNC_WIDTH - 10'd1;  // line position of a qualified edge
 
   // REGISTER ADDRESSES
   localparam logic [9:0] ADDR_LINE_LENGTH = 10'h040;
@@ -55,11 +57,13 @@ module vif_sync
   localparam logic [9:0] ADDR_LINE_FREQ   = 10'h04B;
   localparam logic [9:0] ADDR_OUT_STEP    = 10'h04C;
   localparam logic [9:0] ADDR_LEAD_IN     = 10'h04D;
+  localparam logic [9:0] ADDR_HYSTERESIS  = 10'h04E;
 
   // REGISTERS
   logic [9:0]         line_length_q;
   logic [9:0]         field_lines_q;
   logic signed [13:0] slice_level_q;
+  logic [12:0]        hysteresis_q;
   logic [3:0]         phase_shift_q;
   logic [3:0]         frequency_shift_q;
   logic [9:0]         tip_sample_q;
@@ -78,6 +82,7 @@ module vif_sync
       line_length_q <= 10'd864;
       field_lines_q <= 10'd312;
       slice_level_q <= 14'sd4096;
+      hysteresis_q <= 13'd128;
       phase_shift_q <= 4'd2;
       frequency_shift_q <= 4'd14;
       tip_sample_q <= 10'd0;
@@ -94,6 +99,7 @@ module vif_sync
         ADDR_LINE_LENGTH: line_length_q <= reg_wdata_i[9:0];
         ADDR_FIELD_LINES: field_lines_q <= reg_wdata_i[9:0];
         ADDR_SLICE_LEVEL: slice_level_q <= reg_wdata_i[13:0];
+        ADDR_HYSTERESIS: hysteresis_q <= reg_wdata_i[12:0];
         ADDR_LOOP_GAIN: begin
           phase_shift_q <= reg_wdata_i[3:0];
           frequency_shift_q <= reg_wdata_i[7:4];
@@ -184,6 +190,9 @@ module vif_sync
   logic signed [13:0] history_q [8];
   logic signed [16:0] total_q;
   logic signed [17:0] total_next;
+  logic signed [16:0] total_history_q [4];
+  logic signed [18:0] smooth_q;
+  logic signed [19:0] smooth_next;
 
   vif_clock_gate u_cg_history (
     .clk_i     (clk_i),
@@ -197,20 +206,29 @@ module vif_sync
       for (int k = 0; k < 8; k++) begin
         history_q[k] <= '0;
       end
+      for (int k = 0; k < 4; k++) begin
+        total_history_q[k] <= '0;
+      end
       hold_i_q <= '0;
       hold_q_q <= '0;
     end else begin
       history_q[0] <= in_i_q;
+      total_history_q[0] <= total_q;
       for (int k = 1; k < 8; k++) begin
         history_q[k] <= history_q[k-1];
+      end
+      for (int k = 1; k < 4; k++) begin
+        total_history_q[k] <= total_history_q[k-1];
       end
       hold_i_q <= in_i_q;
       hold_q_q <= in_q_q;
     end
   end
 
-  // The running sum equals the sum of the last eight samples because both start from zero.
+  // The running sums equal the sums over their windows because they start from zero with their
+  // delay lines. The second delay line shifts with the first and so holds the sums one sample late.
   assign total_next = 18'(total_q) + 18'(in_i_q) - 18'(history_q[7]);
+  assign smooth_next = 20'(smooth_q) + 20'(total_q) - 20'(total_history_q[3]);
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -227,6 +245,14 @@ module vif_sync
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
+      smooth_q <= '0;
+    end else if (stage_q[1]) begin
+      smooth_q <= smooth_next[18:0];
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
       level_q <= '0;
     end else if (stage_q[1]) begin
       if (level_rounded > 15'sd8191) begin
@@ -239,15 +265,47 @@ module vif_sync
     end
   end
 
-  // SLICER
-  logic       tip;
-  logic       tip_q;
-  logic       edge_q;
-  logic [9:0] run_q;
-  logic [9:0] run_next;
-  logic       broad_now_q;
+  // SLICER THRESHOLDS
+  // The slicer compares the smoothed sum with 32 v + 16 instead of narrowing it to a level first,
+  // which gives the same result for every v and saves a stage. For L the tip lies below the
+  // threshold, so v is taken one lower.
+  logic               negative_q;
+  logic signed [14:0] enter_level_q;
+  logic signed [14:0] leave_level_q;
+  logic signed [14:0] hysteresis_signed;
 
-  assign tip = (standard_q == STANDARD_L) ? (level_q < slice_level_q) : (level_q > slice_level_q);
+  assign hysteresis_signed = $signed({2'b00, hysteresis_q});
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      negative_q <= 1'b1;
+      enter_level_q <= 15'sd4096;
+      leave_level_q <= 15'sd3968;
+    end else begin
+      negative_q <= standard_q != STANDARD_L;
+      if (standard_q == STANDARD_L) begin
+        enter_level_q <= 15'(slice_level_q) - 15'sd1;
+        leave_level_q <= 15'(slice_level_q) + hysteresis_signed - 15'sd1;
+      end else begin
+        enter_level_q <= 15'(slice_level_q);
+        leave_level_q <= 15'(slice_level_q) - hysteresis_signed;
+      end
+    end
+  end
+
+  // SLICER
+  logic               tip;
+  logic               tip_q;
+  logic               edge_q;
+  logic [9:0]         run_q;
+  logic [9:0]         run_next;
+  logic               broad_now_q;
+  logic signed [19:0] threshold;
+  logic               above;
+
+  assign threshold = tip_q ? {leave_level_q, 5'd16} : {enter_level_q, 5'd16};
+  assign above = 20'(smooth_q) >= threshold;
+  assign tip = negative_q ? above : !above;
   assign run_next = !tip ? 10'd0 : (run_q == 10'd1023) ? run_q : run_q + 10'd1;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -258,7 +316,7 @@ module vif_sync
       broad_now_q <= 1'b0;
     end else if (stage_q[2]) begin
       tip_q <= tip;
-      edge_q <= tip && !tip_q;
+      edge_q <= tip && (run_q == EDGE_OFFSET);
       run_q <= run_next;
       broad_now_q <= run_next >= {1'b0, line_length_q[9:1]};
     end
@@ -267,6 +325,8 @@ module vif_sync
   // LINE OSCILLATOR
   logic [25:0]        line_full;
   logic [25:0]        half_line;
+  logic [10:0]        line_offset_q;
+  logic [10:0]        half_offset_q;
   logic [25:0]        phase_q;
   logic [25:0]        phase_old_q;
   logic [17:0]        increment_q;
@@ -304,6 +364,18 @@ module vif_sync
   end
 
   // PHASE DETECTOR
+  // An edge is qualified EDGE_OFFSET samples after the slicer crossing, so the error is taken
+  // from that position and an unlocked edge sets the phase to it.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      line_offset_q <= 11'd867;
+      half_offset_q <= 11'd435;
+    end else begin
+      line_offset_q <= {1'b0, line_length_q} + {1'b0, EDGE_OFFSET};
+      half_offset_q <= {2'b00, line_length_q[9:1]} + {1'b0, EDGE_OFFSET};
+    end
+  end
+
   logic signed [26:0] error_q;
   logic signed [26:0] rounded_phase_q;
   logic signed [26:0] rounded_frequency_q;
@@ -340,17 +412,17 @@ module vif_sync
       phase_q <= '0;
     end else begin
       if (stage_q[3]) begin
-        if (phase_wrapped_q < half_line) begin
-          error_q <= $signed({1'b0, phase_wrapped_q});
+        if ({1'b0, phase_wrapped_q} < {half_offset_q, 16'd0}) begin
+          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({2'b00, EDGE_OFFSET, 16'd0}));
         end else begin
-          error_q <= $signed({1'b0, phase_wrapped_q}) - $signed({1'b0, line_full});
+          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({1'b0, line_offset_q, 16'd0}));
         end
       end
       if (stage_q[4]) begin
         good_now_q <= edge_q && within_tolerance;
         accept_q <= edge_q && lock_q && within_gate;
-        line_start_q <= wrap_q || snap;
-        phase_q <= snap ? 26'd0 : phase_wrapped_q;
+        line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > EDGE_OFFSET);
+        phase_q <= snap ? {EDGE_OFFSET, 16'd0} : phase_wrapped_q;
         rounded_phase_q <= round_shift(error_q, phase_shift_q);
         rounded_frequency_q <= round_shift(error_q, frequency_shift_q);
       end
@@ -644,6 +716,7 @@ module vif_sync
         ADDR_LINE_FREQ:   reg_rdata_o <= {{20{frequency_q[11]}}, frequency_q};
         ADDR_OUT_STEP:    reg_rdata_o <= {6'd0, out_step_q};
         ADDR_LEAD_IN:     reg_rdata_o <= {22'd0, LEAD_IN_WORDS};
+        ADDR_HYSTERESIS:  reg_rdata_o <= {19'd0, hysteresis_q};
         default:          reg_rdata_o <= '0;
       endcase
     end

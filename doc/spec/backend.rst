@@ -120,9 +120,47 @@ Sync and line timing
 Slicer
 ^^^^^^
 
-The level is the sum of the last eight Re(x) samples, including the current one, rounded half up by 3 bits and saturated to 14 bits. The running sum equals that sum because it starts from zero with the delay line.
+Two running sums low-pass Re(x):
 
-Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer output is level > ``SLICE_LEVEL``, or level < ``SLICE_LEVEL`` for L. A sync edge is a sample whose slicer output is 1 after a 0. A run counter counts consecutive tip samples (it stops at 1023), and a line contains a broad pulse when the run reaches half the line length.
+* The first is the sum of the last eight Re(x) samples, including the current one. Rounded half up by 3 bits and saturated to 14 bits, it is the level that ``u_agc`` receives.
+* The second is the sum of the last four first sums. Rounded half up by 5 bits and saturated to 14 bits, it is the smoothed level, which only the slicer uses.
+
+Both running sums equal the sums they stand for because they start from zero with their delay lines.
+
+The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has sidelobes near -18 dB. A carrier at -10 dB would leave a ripple of about 4% of the sync-tip carrier, some 15% of the sync height, and the slicer would cross several times on each sync edge. With the second sum every carrier stays at least 30 dB down, as the table shows in dB. The smoothed level has its -3 dB point at 0.68 MHz and lags the first sum by 1.5 samples. It reaches the full sync height on pulses of 11 samples or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Carrier (MHz)
+     - Standards
+     - 8-sample mean
+     - Smoothed level
+   * - 4.5
+     - M/N
+     - -18.1
+     - -30.1
+   * - 5.5, 5.742
+     - B/G
+     - -20.5, -18.2
+     - -32.9, -31.9
+   * - 5.85
+     - D/K, L (NICAM)
+     - -17.9
+     - -32.3
+   * - 6.0, 6.552
+     - I
+     - -18.1, -26.9
+     - -33.8, -53.7
+   * - 6.5
+     - D/K, L
+     - -25.0
+     - -49.8
+
+Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above ``SLICE_LEVEL`` and stays in it while the level is above ``SLICE_LEVEL`` - ``SLICE_HYSTERESIS``. For L the tip is entered below ``SLICE_LEVEL`` and held below ``SLICE_LEVEL`` + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
+
+A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
 
 Line oscillator
 ^^^^^^^^^^^^^^^
@@ -131,8 +169,10 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 
 #. The increment is 1 + f + c, where f is the frequency offset (12 bits, 16 fraction bits, saturating at -2048 and +2047) and c the phase correction left by the previous edge (16 bits, saturating). c is cleared once used. The increment lies between about 0.47 and 1.53 samples.
 #. p advances by the increment. If p reaches ``LINE_LENGTH``, it wraps by ``LINE_LENGTH`` and the sample starts a line.
-#. If the sample is a sync edge, the error e is p read as a signed value, p - ``LINE_LENGTH`` when p is in the second half of the line.
-#. Without lock, the edge sets p to 0 and starts a line. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
+#. If the sample is a sync edge, the error is e = p - 3, which places the line start at the slicer crossing three samples earlier. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
+#. Without lock, the edge sets p to 3 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
+
+Line position 0 is thus the sample at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
@@ -412,6 +452,12 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - 95
      - RO
      - Lead-in of each window (at 24 taps)
+   * - 0x04E
+     - ``SLICE_HYSTERESIS``
+     - [12:0]
+     - 128
+     - RW
+     - Slicer hysteresis in level steps, unsigned
    * - 0x050
      - ``AGC_CONTROL``
      - [0], [1], [7:4]
@@ -440,54 +486,88 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
 Verification
 ------------
 
-The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard, noise and an amplitude step after two fields.
+The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip of 9.5 samples, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard at 18 and 26 dB below the sync tip, noise and an amplitude step after two fields.
+
+Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. The slicing level lies halfway up the sync. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
+
+The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 12 12 12 14
+   :widths: 14 40 11 11 12 12
 
    * - Run
      - Signal
      - Samples
      - Video samples
      - Gain changes
-     - Result
+     - Lock from sample
    * - bg
      - B/G, 128.0-sample lines, 6 lines per field
      - 3072
-     - 2874
-     - 24
-     - pass
+     - 2882
+     - 25
+     - 657
    * - dk
      - D/K, 128.37-sample lines, 5 lines per field
      - 2567
-     - 2520
-     - 20
-     - pass
+     - 2524
+     - 21
+     - 622
    * - i
      - I, 127.8-sample lines, a timing step of 4.4 samples and one of 21 samples that drops lock
      - 3195
-     - 2784
+     - 2801
      - 25
-     - pass
+     - 683
    * - l
      - L, positive modulation, peak-white AGC
      - 3072
-     - 2975
+     - 2981
      - 24
-     - pass
+     - 646
    * - mn
      - M/N, 128.2-sample lines
      - 2564
-     - 2358
-     - 20
-     - pass
+     - 2366
+     - 21
+     - 698
    * - unused
      - Standard code 6, which selects the B/G traps and negative modulation
      - 1536
-     - 1487
+     - 1490
      - 12
-     - pass
+     - 684
+   * - i_sound
+     - I, 6.0 MHz at -10 dB and 6.552 MHz at -20 dB
+     - 2556
+     - 2240
+     - 20
+     - 683
+   * - mn_sound
+     - M/N, 4.5 MHz at -10 dB
+     - 2564
+     - 2368
+     - 22
+     - 595
+   * - echo
+     - B/G with an echo of 0.3 at 11 samples
+     - 3072
+     - 2888
+     - 27
+     - 598
+   * - hysteresis
+     - B/G, slicer thresholds met exactly
+     - 4096
+     - 3854
+     - 35
+     - 1158
+   * - hysteresis_l
+     - L, slicer thresholds met exactly
+     - 4096
+     - 3982
+     - 33
+     - 1158
 
 Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. To run them:
 
@@ -497,4 +577,4 @@ Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. 
    verilator --binary --timing -j 2 --threads 1 -Wno-fatal --top-module backend_tb -f tb/units/backend.f -Mdir build/back/obj -o backend_tb
    build/back/obj/backend_tb +case=tests/cases/units/back/bg
 
-The testbench fails when one word of any expected file is corrupted. It also fails on a trap coefficient changed by one LSB, on c1 without its rounding, and on a lock gate of 3 samples instead of 4. It does not cover register writes while samples flow, a second edge inside the gate, or ``OUT_SAMPLES`` above 31/32 of the line.
+The testbench fails when one word of any expected file is corrupted. It also fails on a trap coefficient changed by one LSB, on c1 without its rounding, on a lock gate of 3 samples instead of 4, on a sync width of 3, on a second sum over three first sums, on an unlocked edge that sets p to 0 or always starts a line, and on any of the four slicer thresholds moved by one level step. It does not cover register writes while samples flow, a second edge inside the gate, or ``OUT_SAMPLES`` above 31/32 of the line.

@@ -7,6 +7,10 @@ CORRECTION_BITS = 16
 GATE = 4 << FRACTION
 LOCK_TOLERANCE = 2 << FRACTION
 LOCK_LINES = 4
+SMOOTH_LENGTH = 4
+SMOOTH_SHIFT = 5
+SYNC_WIDTH = 4
+EDGE_OFFSET = (SYNC_WIDTH - 1) << FRACTION
 RUN_LIMIT = 1023
 MU_FRACTION = 12
 MU_LIMIT = (1 << 13) - 1
@@ -17,6 +21,7 @@ REGISTERS = {
     "line_length": 864,
     "field_lines": 312,
     "slice_level": 4096,
+    "slice_hysteresis": 128,
     "phase_shift": 2,
     "frequency_shift": 14,
     "tip_line": 0,
@@ -50,6 +55,7 @@ class Sync:
         self.lead = lead_in(eq_taps)
 
         self.history = [0] * 7
+        self.sums = [0] * (SMOOTH_LENGTH - 1)
         self.tip_previous = 0
         self.run = 0
         self.phase = 0
@@ -76,17 +82,26 @@ class Sync:
         line_full = r["line_length"] << FRACTION
         half = (r["line_length"] >> 1) << FRACTION
 
-        # LOW-PASS AND SLICER
+        # LOW-PASS
         total = x_i + sum(self.history)
         self.history = [x_i] + self.history[:-1]
         level = narrow(total, 3, 14)
+        smooth_total = total + sum(self.sums)
+        self.sums = [total] + self.sums[:-1]
+        smooth = narrow(smooth_total, SMOOTH_SHIFT, 14)
+
+        # SLICER
+        slice_level = r["slice_level"]
+        hysteresis = r["slice_hysteresis"]
         if self.standard == STANDARD_L:
-            tip = int(level < r["slice_level"])
+            threshold = slice_level + hysteresis if self.tip_previous else slice_level
+            tip = int(smooth < threshold)
         else:
-            tip = int(level > r["slice_level"])
-        edge = tip and not self.tip_previous
+            threshold = slice_level - hysteresis if self.tip_previous else slice_level
+            tip = int(smooth > threshold)
         self.tip_previous = tip
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
+        edge = self.run == SYNC_WIDTH
         broad = int(self.run >= (r["line_length"] >> 1))
 
         # LINE OSCILLATOR
@@ -101,12 +116,15 @@ class Sync:
 
         # PHASE DETECTOR
         if edge:
-            error = phase if phase < half else phase - line_full
+            error = phase - EDGE_OFFSET
+            if error >= half:
+                error -= line_full
             if abs(error) <= LOCK_TOLERANCE:
                 self.good_seen = 1
             if not self.lock:
-                phase = 0
-                line_start = 1
+                if phase >> FRACTION > SYNC_WIDTH - 1:
+                    line_start = 1
+                phase = EDGE_OFFSET
             elif abs(error) < GATE:
                 self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
                 self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
