@@ -423,9 +423,9 @@ Trainer and store
    * - 0x033
      - LEAD
      - [9:0]
-     - T - 1 + 72
+     - 87
      - RW
-     - Samples of each window that are not fitted
+     - Samples of each window that are not fitted (``EQ_TAPS`` - 1 + 72 at reset)
    * - 0x034
      - PASS_DONE
      - [0]
@@ -575,9 +575,9 @@ Back end
    * - 0x04D
      - LEAD_IN
      - [9:0]
-     - 95
+     - 87
      - RO
-     - Lead-in of each window (at 24 taps)
+     - Lead-in of each window, ``EQ_TAPS`` - 1 + 72
    * - 0x050
      - AGC_CONTROL
      - [0], [1], [7:4]

@@ -215,7 +215,7 @@ The common 38.9 MHz IF would fold the vision carrier to 15.1 MHz. With the NCO a
 Sizes
 =====
 
-``EQ_TAPS`` sets the equalizer length and takes 16, 24 or 32. It is 24 until the first synthesis. Each lane of eight taps costs about 5,000 cells, so after the first synthesis ``EQ_TAPS`` takes the value whose logic-cell count lies nearest 32,000. The design is neither padded nor cut to reach that figure.
+``EQ_TAPS`` sets the equalizer length and takes 16, 24 or 32, one lane for each eight taps. It was 24 until the first synthesis, and is now 16, the value whose logic-cell count lies nearest the planned 32,000 cells. The design was neither padded nor cut to reach that figure.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -238,52 +238,69 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The cell counts below are estimates in logic cells without buffers at ``EQ_TAPS`` = 24. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells. The last column is filled from the report of the first synthesis, together with the ``EQ_TAPS`` value it decides.
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps and then at 16 taps, both after the slicer change of the sync unit. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
 
 .. list-table:: Cell counts
    :header-rows: 1
-   :widths: 22 48 14 16
+   :widths: 22 42 12 12 12
 
    * - Unit
      - Contents
      - Estimate
-     - First synthesis
+     - 24 taps
+     - 16 taps
    * - ``u_nco``
      - 32-bit phase accumulator, quarter-wave table, two 12x14 multipliers
      - 2,500
-     - not run
+     - 2,820
+     - 2,810
    * - ``u_hb1``, ``u_hb2``, ``u_rot``
      - time-shared halfbands and the 36-step rotator
      - 3,500
-     - not run
+     - 7,148
+     - 7,114
    * - ``u_cpll``
      - phase detector, envelope floor, PI loop filter, polarity check
      - 1,500
-     - not run
+     - 1,815
+     - 1,756
    * - ``u_eq``
-     - tap line, coefficient registers, 3 lanes of four 14x14 multipliers, lane sum
+     - tap line, coefficient registers, lanes of four 14x14 multipliers, lane sum
      - 15,500
-     - not run
+     - 13,875
+     - 9,052
    * - ``u_trn``
      - capture averager, complex MAC, pre-pass, sign-error update, store port
      - 5,500
-     - not run
+     - 7,680
+     - 7,715
    * - ``u_trap``
      - two biquad notches, coefficient table
      - 2,000
-     - not run
+     - 2,488
+     - 2,543
    * - ``u_sync``, ``u_agc``, ``u_farrow``
      - slicer, line loop, counters, AGC loop, cubic Farrow
      - 3,500
-     - not run
+     - 8,318
+     - 8,375
    * - ``u_host``, ``u_regs``
      - handshake, synchronizers, registers, memory window
      - 2,000
-     - not run
+     - 874
+     - 904
+   * - Top and wrappers
+     - port registers, reset synchronizers, SRAM wrapper registers
+     - 0
+     - 347
+     - 347
    * - Total
-     - about 6,000 flops
+     - 
      - 36,000
-     - not run
+     - 45,365
+     - 40,616
+
+At 16 taps the block has 7,532 flops and 46,907 cells in all, buffers included. The logic count is still about 27% above 32,000, so we correct the planned size to about 41,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
 Clocks and modes
 ================

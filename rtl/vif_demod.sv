@@ -1,6 +1,6 @@
 // Multistandard TV IF demodulator with adaptive equalizer.
 module vif_demod #(
-  parameter int EQ_TAPS = 24
+  parameter int EQ_TAPS = 16
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
