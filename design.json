@@ -72,7 +72,8 @@
       "+test=multipath_train",
       "+test=channel_change",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=averaging"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,12 +41,12 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The first EQ_TAPS - 1 samples of a window took their history from another window or from words never written.
      - medium
      - Each window starts with a lead-in of EQ_TAPS - 1 samples plus the trap settling length, and the pass fits only samples whose history lies in the window.
-     - Run ``multipath_train`` starts from banks never written. The model stops with an error when a capture or a pass reads a word that was never written.
+     - Run ``multipath_train`` starts from banks never written, and in run ``averaging`` the second pass trains from bank 1, which its own average of two fields writes first. The model stops with an error when a capture or a pass reads a word that was never written.
    * - F7
      - A host reset dropped a slow read, and the done of that read acknowledged the next request, which was never performed.
      - medium
      - Done is raised only for a request that stayed high throughout, and the core waits for the request to fall before it goes idle.
-     - Run ``resets`` has a host reset during a store read and an access in the first cycle after release. Host unit bench.
+     - Run ``resets`` has a host reset during a store read and an access in the first cycle after release. In run ``multipath_train`` a host reset comes while ``host_irq`` is high, and the testbench checks that ``host_irq`` returns at the fifth clk_host edge after ``rst_host_n`` rises and not before. Host unit bench.
    * - F8
      - With shortened fields a pass outlasted the next average, and the bank swap during a pass was undefined.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The detector Q sign(I) is also stable half a turn off, which leaves Re(x) negated and the sync pointing the wrong way.
      - high
      - ``u_cpll`` sums Re(x) over a fixed number of x samples and toggles ``invert`` when the sum is negative, and ``u_rot`` then adds half a turn.
-     - Runs ``dk``, ``l`` and ``mn`` start with the carrier more than a quarter turn off, and the polarity check toggles the half turn once in each. Front-end unit bench case ``invert``.
+     - Runs ``dk``, ``l`` and ``mn`` start with the carrier more than a quarter turn off and run ``averaging`` half a turn off. The polarity check toggles the half turn once in each, and each run reads the toggle count back from CPLL_STATUS. Runs ``bg`` and ``i`` read back no toggle. Front-end unit bench case ``invert``.
    * - R2
      - The ADC clock is not line-locked, so field averaging adds captures taken at different fractional sample positions and smears the test line.
      - medium

@@ -429,17 +429,19 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - Run
      - Contents
    * - ``bg``, ``dk``, ``i``, ``l``, ``mn``
-     - One standard each with its sound carriers. Training with the pre-pass and auto-apply, and the trained set applied in the last field. Reads of ID and of the reference memory.
+     - One standard each with its sound carriers. Training with the pre-pass and auto-apply, and the trained set applied in the last field. Reads of ID and of the reference memory. A read of CPLL_STATUS in the blank line of the last field shows one polarity toggle in ``dk``, ``l`` and ``mn`` and none in ``bg`` and ``i``. In ``l`` the peak-white AGC target is 2.5% above nominal white, among the overshoots of the white bars, so the gain steps both ways and each step depends on the exact maximum.
    * - ``overmod_bg``
      - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
    * - ``multipath_train``
-     - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back.
+     - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
    * - ``channel_change``
      - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
    * - ``resets``
      - Two core resets, one during a window write and one followed by an access in its first host cycle, then a host reset during a store read followed by an access in the first cycle after release, and a second host reset. Every reference word written is read back. Fields of 4 lines give each segment a loaded set.
    * - ``workload``
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
+   * - ``averaging``
+     - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
 
 The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -456,74 +458,81 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - clk_core cycles
    * - ``bg``
      - 21,500
-     - 126
+     - 119
      - 5,375
-     - 5,037
+     - 5,042
      - 42
-     - 46,203
+     - 45,941
    * - ``dk``
      - 21,500
-     - 126
+     - 119
      - 5,375
-     - 5,036
+     - 5,041
      - 43
-     - 46,211
+     - 45,941
    * - ``i``
      - 21,500
-     - 126
+     - 119
      - 5,375
-     - 5,028
-     - 44
-     - 46,211
+     - 5,045
+     - 42
+     - 45,941
    * - ``l``
      - 21,500
-     - 126
+     - 119
      - 5,375
-     - 5,035
-     - 43
-     - 46,211
+     - 5,043
+     - 42
+     - 45,941
    * - ``mn``
      - 21,500
-     - 126
+     - 119
      - 5,375
-     - 5,028
-     - 45
-     - 46,211
+     - 5,042
+     - 42
+     - 45,949
    * - ``overmod_bg``
      - 21,500
-     - 126
+     - 118
      - 5,375
-     - 5,036
+     - 5,049
      - 44
-     - 46,203
+     - 45,941
    * - ``multipath_train``
      - 21,500
-     - 131
+     - 116
      - 5,375
-     - 5,033
-     - 43
-     - 46,203
+     - 5,047
+     - 44
+     - 45,949
    * - ``channel_change``
      - 21,500
-     - 192
+     - 168
      - 5,375
-     - 5,037
-     - 43
-     - 47,008
+     - 5,044
+     - 44
+     - 46,512
    * - ``resets``
      - 17,000
-     - 217
+     - 193
      - 4,250
-     - 3,978
-     - 38
-     - 38,759
+     - 4,004
+     - 41
+     - 38,000
    * - ``workload``
      - 21,000
-     - 419
+     - 403
      - 5,250
-     - 4,916
+     - 4,929
      - 43
-     - 46,770
+     - 46,277
+   * - ``averaging``
+     - 21,500
+     - 97
+     - 5,375
+     - 5,041
+     - 42
+     - 45,941
 
 A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
 
@@ -553,7 +562,9 @@ Every file in a case directory is read with ``$readmemh`` and begins with a ``//
    * - ``agc.hex``
      - the value of ``agc_gain`` after each change
 
-The testbench drives the samples on ``adc_valid`` every second cycle. An operation with index k starts once samples 0 to k - 1 have been driven and the operation before it has finished. The stream holds before sample 0, and before sample k when a core reset has index k, until every operation up to index k has finished and the core has been out of reset for 8 cycles. Before a core reset the testbench waits until no ``bb_valid`` or ``vid_valid`` has come for 128 cycles. The ``agc_gain`` stream starts from the value held when the first reset ends, which is 512. At the start the testbench raises both reset nets for a moment through the test-mode bypass and then asserts them, so that each falls once after time zero. A two-state simulator starts these nets at 0, and without that falling edge the flops on gated clocks with an asynchronous reset keep their start values.
+The testbench drives the samples on ``adc_valid`` every second cycle. An operation with index k starts once samples 0 to k - 1 have been driven and the operation before it has finished. The stream holds before sample 0, and before sample k when a core reset has index k, until every operation up to index k has finished and the core has been out of reset for 8 cycles. Before a core reset the testbench waits until no ``bb_valid`` or ``vid_valid`` has come for 128 cycles. The ``agc_gain`` stream starts from the value held when the first reset ends, which is 512. At the start the testbench raises both reset nets for a moment through the test-mode bypass and then asserts them, so that each falls once after time zero. A two-state simulator starts these nets at 0, and without that falling edge the flops on gated clocks with an asynchronous reset keep their start values. Before either clock has an edge, the testbench checks that every output already shows its reset value.
+
+The host domain leaves reset at the second clk_host edge after ``rst_host_n`` rises, and ``host_irq`` then takes two synchronizer flops and its own flop. After every host reset the testbench checks that ``host_irq`` stays low up to the fifth clk_host edge after the pin rises and, if it was high when the reset began, that it is high again at that edge.
 
 .. list-table:: Operation kinds
    :header-rows: 1

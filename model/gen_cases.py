@@ -26,6 +26,10 @@ ACQUIRE_LINES = 12
 # CARRIER LOOP
 LOOP_CONTROL = (9 << 16) | (4 << 8) | (10 << 4) | 3
 ENVELOPE_FLOOR = 300
+STATUS_READ = 21100    # blank line of the last field, where the envelope stays above the floor
+
+# AGC
+WHITE_TARGET = 1.025
 
 # CAPTURE WINDOWS
 TIP_LINE = 3
@@ -106,8 +110,10 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.OUT_SAMPLES, 120)
     peak_white = standard.positive
     if peak_white:
+        # The target lies among the overshoots of the white bars rather than at the nominal
+        # white level, so that the gain steps both ways and each step depends on the exact maximum.
         write(ops, top.AGC_WINDOW, 24 | (96 << 16))
-        write(ops, top.AGC_TARGET, int(round(white_level)))
+        write(ops, top.AGC_TARGET, int(round(WHITE_TARGET * white_level)))
     else:
         write(ops, top.AGC_WINDOW, 2 | (6 << 16))
         write(ops, top.AGC_TARGET, int(round(sync_level)))
@@ -322,7 +328,12 @@ def light_traffic(ops, start, count=6, spacing=2500):
 
 def run_standard(name, **settings):
     scene = scene_for(name, **settings)
-    return trained_run(scene, dict(mu_shift=7), lambda ops: light_traffic(ops, 1000))
+
+    def extra(ops):
+        light_traffic(ops, 1000)
+        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
+
+    return trained_run(scene, dict(mu_shift=7), extra)
 
 
 def run_overmodulated():
@@ -337,6 +348,7 @@ def run_multipath():
     def extra(ops):
         index = 17000
         ops.append(Op(index, top.WAIT_IRQ))
+        reset_op(ops, top.HOST_RESET, index, 4)
         write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
         read(ops, trn.ADDR_PASSES, index)
         write(ops, top.WINDOW_SELECT, top.STORE, index)
@@ -452,6 +464,18 @@ def datapath_setup_at(ops, scene, index):
     ops.extend(block)
 
 
+def run_averaging():
+    timing = replace(TIMING, lines_per_field=5)
+    scene = scene_for("bg", timing=timing, carrier_phase=0.5, carrier_offset=-1.5e3)
+
+    def extra(ops):
+        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
+        read(ops, trn.ADDR_PASSES, STATUS_READ)
+        read(ops, trn.ADDR_DISCARDS, STATUS_READ)
+
+    return trained_run(scene, dict(mu_shift=7, average=1), extra)
+
+
 def run_workload():
     scene = scene_for("bg", samples=WORKLOAD_SAMPLES, echo_gain=0.2, echo_delay=6 / signals.X_RATE,
                       echo_phase=0.15, carrier_phase=0.2, carrier_offset=1.5e3)
@@ -544,6 +568,7 @@ RUNS = {
     "channel_change": run_channel_change,
     "resets": run_resets,
     "workload": run_workload,
+    "averaging": run_averaging,
 }
 
 

@@ -11,12 +11,16 @@ module vif_demod_tb;
   // F5   resets: core reset in the middle of a reference write burst, every
   //      word read back
   // F6   multipath_train: training from banks never written
+  //      averaging: second pass from bank 1, first written by its average
   // F7   resets: host reset during a store read, then an access in the
   //      first cycle after release
   // F8   workload: passes longer than a field, discard counter read back
   // F10  resets: memory contents read back after each core reset
-  // R1   dk, l, mn: carrier more than a quarter turn off at the start
+  // R1   dk, l, mn, averaging: carrier more than a quarter turn off at the
+  //      start, one polarity toggle read back from CPLL_STATUS (none in bg
+  //      and i)
   // R3   resets: both resets during window accesses
+  //      multipath_train: host reset with host_irq pending, its return timed
   // R4   resets: core reset pulses off the clock edge, with ADC samples
   //      offered while the core is held
   // F4 and F9 are synthesis and timing results, R2 is not built, and the
@@ -302,6 +306,36 @@ module vif_demod_tb;
     end
   end
 
+  function automatic void check_reset_outputs(string moment);
+    if ({bb_valid, bb_i, bb_q, vid_valid, vid_hs, vid_vs, vid_data} !== '0 || agc_gain !== 10'd512
+        || {host_ack, host_irq, host_rdata} !== '0) begin
+      report_error($sformatf("outputs %s: bb %b %07h vid %b %04h agc %03h ack %b irq %b rdata %08h", moment,
+                             bb_valid, {bb_i, bb_q}, vid_valid, {vid_hs, vid_vs, vid_data}, agc_gain, host_ack,
+                             host_irq, host_rdata));
+    end
+  endfunction
+
+  // HOST RESET RELEASE
+  // The host domain leaves reset at the second clk_host edge after rst_host_n
+  // rises, and host_irq follows the core through a two-flop synchronizer and
+  // its own flop. It therefore stays low up to the fifth edge and shows the
+  // core's level from that edge on.
+  localparam int IRQ_RETURN_EDGES = 5;
+  bit irq_before_reset = 1'b0;  // host_irq when the last host reset began
+
+  always @(posedge rst_host_n) begin
+    for (int edge_count = 1; edge_count <= IRQ_RETURN_EDGES; edge_count++) begin
+      @(posedge clk_host);
+      #1.0;
+      if (edge_count < IRQ_RETURN_EDGES && host_irq !== 1'b0) begin
+        report_error($sformatf("host_irq high at clk_host edge %0d after rst_host_n rose", edge_count));
+      end
+      if (edge_count == IRQ_RETURN_EDGES && irq_before_reset && host_irq !== 1'b1) begin
+        report_error($sformatf("host_irq not back at clk_host edge %0d after rst_host_n rose", edge_count));
+      end
+    end
+  end
+
   // PROTOCOL CHECKS
   property single_pulse(logic strobe);
     @(posedge clk_core) disable iff (!monitor_on) strobe |=> !strobe;
@@ -426,6 +460,7 @@ module vif_demod_tb;
   task automatic pulse_host_reset(int length);
     host_step();
     #5.3;
+    irq_before_reset = host_irq === 1'b1;
     rst_host_n = 1'b0;
     host_req = 1'b0;
     $display("NOTE %0t: rst_host_n low for %0d cycles", $realtime, length);
@@ -689,6 +724,11 @@ module vif_demod_tb;
     #(core_period_ns / 8.0);
     rst_core_n = 1'b0;
     rst_host_n = 1'b0;
+
+    // Test mode takes each reset pin straight to its domain, so the outputs
+    // hold their reset values before either clock has an edge.
+    #(core_period_ns / 16.0);
+    check_reset_outputs("in reset before the first clock edge");
     repeat (4) core_step();
     test_mode = 1'b0;
     repeat (20) core_step();
