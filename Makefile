@@ -1,0 +1,193 @@
+include tools/tools.mk
+
+DESIGN_TOP := vif_demod
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+PYTHON ?= python3
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAMS := RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+MACRO_SLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+MACRO_FAST_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Synthesis maps to plain flops and the flow swaps in the scan flops, so only synthesis bars
+# the scan flops. The clock gates come from the RTL alone.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+
+# DESIGN
+DESIGN_JSON ?= design.json
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+UNIT_MODULES ?= vif_nco vif_hb1 vif_hb2 vif_rot vif_cpll vif_eq vif_trn vif_trap vif_sync vif_agc vif_farrow vif_host vif_regs
+FLOW_SDC := constraints/flow.sdc
+SDC_FILES := constraints/flow.sdc constraints/interface.sdc
+
+export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB MACRO_LEFS
+export MACRO_SLOW_LIBS MACRO_FAST_LIBS RCX_RULES DONT_USE_CELLS SYNTH_DONT_USE FLOW_SDC
+
+SYNTH_DIR := $(FLOW_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
+
+.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture units units-simulator ci FORCE
+all: gds views
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a stage reruns on a
+# real change and never on a new date alone.
+define stamp
+$(FLOW_DIR)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@for file in $$(sort $(2)); do printf '%s ' "$$$$file"; sha256sum < "$$$$file"; done > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(NETLIST): $(FLOW_DIR)/stamps/synth
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) UNIT_MODULES="$(UNIT_MODULES)" RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	$(PYTHON) scripts/unit_counts.py $(SYNTH_DIR)/$(DESIGN_TOP).v > $(SYNTH_DIR)/unit_counts.rpt
+synth: $(NETLIST)
+
+# LAYOUT STAGES
+# $(1) stage, $(2) script, $(3) database it starts from, $(4) further inputs, $(5) settings.
+define pnr_stage
+$(eval $(call stamp,$(1),$(3) $(2) $(STAGE_SCRIPTS) $(SDC_FILES) $(4)))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports NETLIST=$(NETLIST) \
+	  $(if $(filter %.odb,$(3)),IN_DB=$(3)) $(5) \
+	  $(PNR) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(1).log; false)
+$(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call pnr_stage,2_pins,flow/pins.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pins.odb))
+$(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_scan_swap.odb))
+$(eval $(call pnr_stage,5_place,flow/place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/slice_sites.tcl flow/scan_stitch.tcl flow/checks.tcl))
+$(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(FLOW_DIR)/5_place.odb))
+$(eval $(call pnr_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_cts.odb,,CLOCK_TREE_BUILT=1))
+$(eval $(call pnr_stage,8_final,flow/final.tcl,$(FLOW_DIR)/7_route.odb,,CLOCK_TREE_BUILT=1))
+
+# SLICE PLACEMENT
+$(eval $(call stamp,slice_sites,$(FLOW_DIR)/4_pdn.def scripts/slice_place.py))
+$(FLOW_DIR)/slice_sites.tcl: $(FLOW_DIR)/stamps/slice_sites
+	$(PYTHON) scripts/slice_place.py --def $(FLOW_DIR)/4_pdn.def --lef $(CELL_LEF) --out $@ --report $(FLOW_DIR)/reports/slice_order.rpt
+
+# GDS
+GDS := $(FLOW_DIR)/$(DESIGN_TOP).gds
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+$(eval $(call stamp,gds,$(FLOW_DIR)/8_final.def scripts/def_to_gds.py))
+$(GDS): $(FLOW_DIR)/stamps/gds
+	$(PYTHON) scripts/def_to_gds.py --def $(FLOW_DIR)/8_final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_TOP) --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1
+
+# HAND-OFF VIEWS
+VIEW_DIR := $(FLOW_DIR)/views
+views: $(FLOW_DIR)/8_final.odb $(GDS)
+	@mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb VIEW_DIR=$(VIEW_DIR) \
+	  CLOCK_TREE_BUILT=1 CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1) || exit 1; \
+	done
+	cp $(GDS) constraints/func.sdc constraints/shift.sdc constraints/interface.sdc scripts/slice_place.py $(VIEW_DIR)/
+
+floorplan: $(FLOW_DIR)/4_pdn.odb
+place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FLOW_DIR)/8_final.odb
+gds: $(GDS)
+
+# TIMING BY MODE
+# The placed design is timed under each sign-off mode's own constraints.
+timing-modes: $(FLOW_DIR)/5_place.odb
+	for mode in func shift; do \
+	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/5_place.odb \
+	  FLOW_SDC=constraints/$$mode.sdc REPORT_NAME=place_$$mode \
+	  $(PNR) flow/timing_report.tcl > $(FLOW_DIR)/logs/timing_$$mode.log 2>&1 || exit 1; \
+	  echo "$$mode: $$(head -n 1 $(FLOW_DIR)/reports/place_$$mode.wns.rpt)"; \
+	done
+
+# EQUIVALENCE
+# The scan outputs are taken off both sides, since the RTL ties them low, and the scan
+# enable is held low. The check runs in the real folder with its inputs one level below.
+EQUIV_DIR := $(FLOW_DIR)/equiv
+equiv: $(FLOW_DIR)/5_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_REFERENCE) --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	$(PYTHON) scripts/drop_port.py scan_out $(FLOW_DIR)/5_place.v > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_DIR),in/reference.v,in/netlist.v)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 || (tail -20 equiv.log; false)
+	tail -3 $(EQUIV_DIR)/equiv.log
+
+# SIGN-OFF BEFORE ROUTING
+early: $(FLOW_DIR)/5_place.def
+	signoff run signoff/vif_demod.toml --early $(FLOW_DIR)/5_place.def
+
+# FLOORPLAN AND SCAN TARGETS
+check: $(FLOW_DIR)/5_place.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/5_place.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl
+
+check-routed: $(FLOW_DIR)/8_final.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/8_final.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl
+
+# PICTURE
+picture: $(FLOW_DIR)/5_place.def
+	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_FILE=$(FLOW_DIR)/reports/placed.png PICTURE_GRID=false \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# UNIT BENCHES
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))
+UNIT_DIR := $(FLOW_DIR)/units
+units: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).pass)
+$(UNIT_DIR)/%.pass: tb/units/%.f FORCE
+	@mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal --Mdir $(UNIT_DIR)/$* --top-module $*_tb -f $< -o $*_tb \
+	  > $(UNIT_DIR)/$*.build.log 2>&1 || (tail -20 $(UNIT_DIR)/$*.build.log; false)
+	$(UNIT_DIR)/$*/$*_tb +verilator+quiet > $(UNIT_DIR)/$*.log 2>&1 || true
+	@grep -v '^- ' $(UNIT_DIR)/$*.log | tail -n 1
+	@grep -v '^- ' $(UNIT_DIR)/$*.log | tail -n 1 | grep -qx "BENCH PASS" && touch $@
+
+units-simulator: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).simulator)
+$(UNIT_DIR)/%.simulator: tb/units/%.f FORCE
+	@mkdir -p $(UNIT_DIR)
+	$(SIMULATE) -f $< --top $*_tb > $(UNIT_DIR)/$*.simulator.log 2>&1 || true
+	@grep -v '^- ' $(UNIT_DIR)/$*.simulator.log | tail -n 1
+	@grep -v '^- ' $(UNIT_DIR)/$*.simulator.log | tail -n 1 | grep -qx "BENCH PASS"
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so that one run reports all of them.
+CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench" "$(MAKE) units" "$(MAKE) place" \
+  "$(MAKE) timing-modes" "$(MAKE) equiv" "$(MAKE) early" "$(MAKE) check"
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "CI FAIL:$$failed\n"; exit 1; fi; \
+	echo "CI PASS"

@@ -1,0 +1,243 @@
+Floorplan
+=========
+
+vif_demod is laid out flat in a die of 1,800 x 1,385 um (1.30:1), with the origin at the south-west corner. Samples enter from the ADC on the west edge, flow east through the front end and the equalizer, and leave as baseband and video on the east edge. The four SRAMs form a row along the north edge, the register port sits on the south edge, and the video PLL of the chip owns the south-west corner. The floorplan scripts in ``flow/`` find every macro, port and register by query, so the numbers below are the only place where the plan is fixed.
+
+Outline and rows
+----------------
+
+The core stands inside the die by 10.08 um on the west and east and by 11.34 um on the south, which puts it on whole sites (0.48 um) and rows (3.78 um). It holds 360 rows of 3,708 sites, from (10.08, 11.34) to (1,789.92, 1,372.14).
+
+The utilization target of 53% counts the standard cells (without fill, decap and antenna cells) and the macros over the core less the keep-out. We derive the room for cells from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Core
+     - 2,422,006
+   * - Keep-out and halo inside the core
+     - 78,003
+   * - Free core
+     - 2,344,004
+   * - SRAMs (2 x 140,183, 79,674, 79,720)
+     - 439,760
+   * - Cells and macros at 53%
+     - 1,242,322
+   * - Room for standard cells
+     - 802,562
+
+The outline stays as it is while the routed utilization lies within 8 points of the target. Otherwise it is derived again from the new cell area before RTL freeze.
+
+With EQ_TAPS = 16 the routed design has 920,700 um\ :sup:`2` of standard cells with scan, clock trees and repair, which is 58.0% and inside the band. With 24 taps it had 1,028,400 um\ :sup:`2` (62.6%), which would have needed a die of about 1,945 x 1,505 um.
+
+PLL keep-out
+------------
+
+The keep-out covers (0, 0) to (280, 280), and its 10 um halo extends it to (290, 290). The floorplan puts a hard placement blockage and a routing blockage on every metal and via layer over the whole square, and removes the rows that enter it. The power grid is built after the blockages, so no rail or strap reaches the square either.
+
+SRAM row
+--------
+
+The macros stand in data-flow order from west to east, all at R0 so that their pins (Metal2, south edge) face the logic. Their north edges lie on the north edge of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - West edge (um)
+   * - ``u_ref_ram``
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 236.80 x 336.46
+     - 81.60
+   * - ``u_bank0``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 368.16
+   * - ``u_bank1``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 834.72
+   * - ``u_coef_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 1,301.28
+
+The macros are 1,486.72 um wide together. Three channels of 50 um take the row to 1,636.72 um, and the 143 um that remain of the core's width are split between the west and east ends. The channels are wider than the 40 um minimum to give the pin escapes of neighbouring macros room. They carry soft placement blockages, so that only buffers go there. Rows stop 10 um short of every macro.
+
+Regions
+-------
+
+No unit is fenced. The pins, the SRAM pins and the scripted equalizer columns draw each unit to its place, and the placer keeps the units apart by their connections. The placer closes a fenced region to every cell outside its group. With 24 taps, when 61% of the free core was in use at placement, a fence around the whole front end left too little room beside it, and global routing overflowed along its edge, where some 3,500 nets leave the front end.
+
+The table gives where the cells of each unit stand in the placed design (the middle 80% of each unit's cells, in um, with 16 taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - x
+     - y
+     - Planned place
+   * - ``u_nco``, ``u_hb1``
+     - 53 to 376
+     - 314 to 737
+     - west, above the keep-out
+   * - ``u_hb2``, ``u_rot``
+     - 376 to 884
+     - 53 to 333
+     - west, beside the keep-out
+   * - ``u_cpll``
+     - 505 to 711
+     - 367 to 665
+     - west
+   * - ``u_sync``, ``u_agc``
+     - 1,178 to 1,719
+     - 624 to 1,126
+     - west (see below)
+   * - ``u_eq``
+     - 907 to 1,404
+     - 91 to 522
+     - centre
+   * - ``u_trn``
+     - 84 to 1,136
+     - 756 to 983
+     - between the equalizer and the bank pins
+   * - ``u_trap``, ``u_farrow``
+     - 1,369 to 1,760
+     - 45 to 809
+     - east
+   * - ``u_host``, ``u_regs``
+     - 852 to 1,070
+     - 19 to 764
+     - south, east of the keep-out
+
+The sample path runs from west to east as planned. Two parts stand elsewhere. ``u_sync`` and ``u_agc`` settle east of the centre, next to the trainer's capture port and the Farrow converter, which take most of their outputs, so the AGC gain crosses the die to its port register on the west edge through flops at both ends. ``u_regs`` settles in the middle of the units whose registers it serves, while most of ``u_host`` stays near the register port pins on the south edge. Every such wire starts and ends at a flop, and the placed design meets timing with them.
+
+The equalizer's scripted columns start at (640, 400), which is 110 um north of the keep-out halo and 350 um east of it, and end below y = 545 with 16 taps, which is 490 um south of the SRAM row.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Ports
+   * - West
+     - Metal3
+     - y 400 to 950
+     - ``adc_data``, ``adc_valid``, ``agc_gain`` (23 pins)
+   * - East
+     - Metal3
+     - y 350 to 1,000
+     - ``bb_i``, ``bb_q``, ``bb_valid``, ``vid_*`` (44 pins)
+   * - South
+     - Metal2
+     - x 300 and 310
+     - ``clk_core``, ``rst_core_n``
+   * - South
+     - Metal2
+     - x 330 to 1,750
+     - ``host_*``, ``clk_host``, ``rst_host_n``, ``scan_*``, ``test_mode`` (98 pins)
+
+``clk_core`` and its reset enter just east of the keep-out halo, because the PLL that drives them sits in the corner. The other pins are placed by the pin placer inside their spans. Every port register is drawn to 12 um inside its pin before legalization, well within the 50 um allowed, and every port gets one buffer between its pin and the logic. Signals route on Metal2 to Metal5, and Metal1 carries only the cell pins and the rails.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Purpose
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 3.78
+     - cell supply
+   * - TopMetal1
+     - vertical straps, VSS and VDD 12 um apart
+     - 6.0
+     - 75
+     - core straps and the block's supply pins
+   * - Metal5
+     - horizontal straps over each SRAM
+     - 2.2
+     - 20
+     - cross the SRAM supply pins (VDD!, VDDARRAY!, VSS!) on Metal4
+
+The rails join the TopMetal1 straps through via stacks at every crossing. Metal5 is used only over the SRAMs. Straps on Metal5 across the logic would run parallel to the rails and cut the via stacks of the rails beside them, and the grid builder finds no repair for those rails. VDDARRAY! is tied to VDD. Nothing is drawn on TopMetal2, which belongs to the chip, and no shape of the grid enters the keep-out.
+
+The drop is analysed with feed points on the TopMetal1 straps every 150 um along each strap, where the chip's TopMetal2 straps will cross them, as listed under ``[power]`` in ``signoff/vif_demod.toml``. We estimate the drop for a current of 40 mA spread over the free core (1.7e-8 A/um\ :sup:`2`):
+
+- A Metal1 rail (0.31 ohm/um) between two straps of its net 75 um apart carries 6.5e-8 A/um and drops 14 uV at its middle.
+- A TopMetal1 strap (3.5 mohm/um) collects 75 um of core, 1.3e-6 A/um, and drops 13 uV between feed points 150 um apart.
+- Each via stack from a rail to a strap carries 4.8 uA and drops about 0.15 mV at about 30 ohm.
+
+The sum is under 0.2 mV, far below the limit of 2% of the supply (24 mV at 1.2 V). The estimate assumes the current of the plan. The sign-off run measures it.
+
+Clock plan
+----------
+
+Each clock has one tree, built after placement with a buffer of strength 16 at the root and clusters of at most 8 sinks, because the library allows a fanout of 8 on every net. The clk_core tree serves the flops, the clock gates and the SRAM clock pins together, and the clk_host tree serves the register port. The port budgets are read again once the trees exist, and then count from the mean clock arrival at the registers. The clock tree stage writes the skew and the insertion delay of each clock to ``reports/cts_skew.rpt`` and ``reports/cts_latency.rpt``.
+
+Scan
+----
+
+After the floorplan every flop is rebuilt in place as its scan twin (``sg13g2_sdfrbp*``), with the scan enable on SCE. After a first global placement the flops are stitched into eight chains by location:
+
+- Chains 0 to 6 hold the clk_core flops. The flops are sorted from west to east and cut into seven strips of equal count, so the chain lengths differ by one flop at most when they are stitched. Each chain runs north through the west half of its strip and back south through the east half, ending near its ports on the south edge.
+- Chain 7 holds the clk_host flops.
+- A synchronizer's first stage (``stage1_q``) is always followed by its own second stage, so that it drives one flop only and never ends a chain.
+
+The scan outputs, tied low in the RTL, are cut from their tie cells and joined to the last flop of each chain. The scan enable gets a buffer tree from the placement repair.
+
+Slice placement
+---------------
+
+``scripts/slice_place.py`` places the equalizer's tap line, coefficient registers and lane accumulators before global placement, as FIRM cells. The tools place all other cells of the equalizer around them.
+
+- Each bit has a column: I bits 0 to 13, then Q bits 0 to 13, from west to east, at a pitch of 17.76 um (the scan flop of 16.8 um and two sites).
+- Along each column the registers of one vector follow in tap order. A vector is one lane's eight taps or one lane's eight coefficients, and two free rows separate the vectors for the lane multiplexers.
+- The order of the vectors from south to north comes from the linear-ordering method of the reference on data-path synthesis by regularity extraction (section Schematic and floorplan editing). With eight vectors or fewer, every order is tried and the shortest total wire length wins. The cost counts the 224 wires from each lane's taps and coefficients to its multiplexers, the 28-bit shift from lane to lane and the coefficient writes from the store in the north, and only orders that keep the taps in tap order are allowed. With 16 taps the result is tap0, coef0, tap1, coef1, and with 24 taps tap0, coef0, tap1, coef1, tap2, coef2.
+- Each lane's accumulators (``acc_i_q``, ``acc_q_q``) stand 260 um east of the slice block, beyond the lane multipliers, as four columns of 16 bits with bit 0 at the south end, level with the lane's taps.
+
+The script writes ``slice_sites.tcl`` beside the databases and the order it chose to ``reports/slice_order.rpt``.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed or routed DEF and the flow's settings to these rules, and fails on any miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Outline
+     - 1,800 x 1,385 um
+   * - Utilization
+     - within 8 points of 53%, counted as above
+   * - Keep-out
+     - no cell, pin or supply wire inside (0, 0) to (290, 290)
+   * - Pin sides
+     - each port on its edge and layer as in the pin table, ``clk_core`` and ``rst_core_n`` between x = 290 and 350, supply pins on TopMetal1
+   * - Macro orientation
+     - the four SRAMs at R0 on the north edge, in order, with channels of at least 40 um
+   * - Scan chains
+     - eight chains from ``scan_in[n]`` to ``scan_out[n]`` through every scan flop, chains 0 to 6 within 5% of each other, no plain flop, no chain ending on or branching from a first synchronizer stage
+   * - Routing layers
+     - signal wires on Metal1 to Metal5 only, supply wires up to TopMetal1, and no flow setting above Metal5
+   * - Slice placement
+     - every scripted register within one row (3.78 um) of its site
+
+``make check`` runs it on the placed design, and ``make check-routed`` on the final one.

@@ -1,0 +1,18 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# PICTURE
+set options [list \
+  {Nets/Power} $::env(PICTURE_GRID) \
+  {Nets/Ground} $::env(PICTURE_GRID) \
+  {Instances/Physical/Fill cell} false \
+  {Misc/Scale bar} true]
+set display {}
+foreach {option value} $options {
+  lappend display -display_option [list $option $value]
+}
+save_image -width 1600 {*}$display $::env(PICTURE_FILE)
