@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture units units-simulator ci FORCE
+.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -179,15 +179,34 @@ $(UNIT_DIR)/%.simulator: tb/units/%.f FORCE
 	@grep -v '^- ' $(UNIT_DIR)/$*.simulator.log | tail -n 1
 	@grep -v '^- ' $(UNIT_DIR)/$*.simulator.log | tail -n 1 | grep -qx "BENCH PASS"
 
+# FOUR-STATE RESET CHECK
+# A short run in the team simulator, from unknown state, in which no control output may stay
+# unknown once the resets have acted.
+SIM_DIR := $(FLOW_DIR)/sim
+SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+xcheck:
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) +define+FUNCTIONAL tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) tb/xcheck_tb.sv \
+	  --top xcheck_tb > $(SIM_DIR)/xcheck.log 2>&1 || true
+	@grep -v '^- ' $(SIM_DIR)/xcheck.log | grep BENCH | tail -n 1
+	@grep -v '^- ' $(SIM_DIR)/xcheck.log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS"
+
+# CARRIER LOOP LATENCY
+# Register stages from the phase-error register to the NCO phase register in the netlist.
+loop-latency: $(NETLIST)
+	$(PYTHON) scripts/loop_latency.py $(NETLIST)
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run reports all of them.
-CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench" "$(MAKE) units" "$(MAKE) place" \
-  "$(MAKE) timing-modes" "$(MAKE) equiv" "$(MAKE) early" "$(MAKE) check"
+CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench,mutants --out $(FLOW_DIR)/signoff_function" \
+  "$(MAKE) units" "$(MAKE) units-simulator" "$(MAKE) xcheck" "$(MAKE) place" "$(MAKE) loop-latency" "$(MAKE) timing-modes" "$(MAKE) equiv" \
+  "$(MAKE) early" "$(MAKE) check"
 ci:
-	@failed=""; \
+	@failed=""; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  $$step || failed="$$failed\n  $$step"; \
+	  if $$step; then passed=$$((passed + 1)); else failed="$$failed\n  $$step"; count=$$((count + 1)); fi; \
 	done; \
-	if [ -n "$$failed" ]; then printf "CI FAIL:$$failed\n"; exit 1; fi; \
-	echo "CI PASS"
+	if [ -n "$$failed" ]; then printf "failed steps:$$failed\n"; fi; \
+	echo "$$passed passed, $$count failed"; \
+	test -z "$$failed"

@@ -55,6 +55,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+# DECKS
+# The block has over 10,000 cells, so the main rules run as at a release; the extra rules
+# did not finish in 90 minutes on this die.
+[decks]
+extra_rules = false
+
 # SRAMS
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
