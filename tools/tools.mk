@@ -8,6 +8,8 @@ export FLOW_HOOKS = tools/hooks
 
 # SIMULATION
 SIMULATE = poppy sim
+# Netlists run without the cell models' timing blocks, which hold only zero delays.
+SIMULATE_NETLIST_OPTIONS = -nospecify --threads 2 --build-threads 2
 
 # EQUIVALENCE
 EQUIV = eqcheck
