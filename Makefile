@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -160,6 +160,16 @@ picture: $(FLOW_DIR)/5_place.def
 	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_FILE=$(FLOW_DIR)/reports/placed.png PICTURE_GRID=false \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+# IR-DROP FEED POINTS
+power-sources: $(FLOW_DIR)/8_final.def
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/8_final.def signoff/vif_demod.toml
+
+# README PICTURE
+# The small picture of the routed block that the README shows.
+readme-picture: $(FLOW_DIR)/8_final.def
+	PICTURE_DEF=$(FLOW_DIR)/8_final.def PICTURE_FILE=doc/layout.png PICTURE_GRID=false PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/readme_picture.log 2>&1
+
 # UNIT BENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))
 UNIT_DIR := $(FLOW_DIR)/units
@@ -191,6 +201,54 @@ xcheck:
 	@grep -v '^- ' $(SIM_DIR)/xcheck.log | grep BENCH | tail -n 1
 	@grep -v '^- ' $(SIM_DIR)/xcheck.log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS"
 
+# SCAN SHIFT
+# The chains are traced in the stitched netlist from each scan output back to its scan input,
+# and the bench reads their lengths from the include written here. In shift mode every chain
+# of the routed netlist must then pass a pattern longer than the longest chain unchanged, so
+# that a chain broken after stitching fails at its own bit. Both netlists are read as they
+# stand, so the flow must have reached the final stage first.
+SCAN_DIR := build/scan
+SCAN_CHAIN_NETLIST ?= $(FLOW_DIR)/5_place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/8_final.v
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# A simulator that runs the zero-delay clock tree and the flops in the wrong order lets a bit
+# pass two flops at one edge. SCAN_Q_DELAY (ns) gives every flop output that delay in a
+# run-time copy of the cell models. The team simulator orders them correctly and needs none.
+SCAN_Q_DELAY ?=
+SCAN_CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v \
+  $(if $(SCAN_Q_DELAY),$(SCAN_DIR)/sg13g2_stdcell_q_delay.v,$(CELL_MODEL_DIR)/sg13g2_stdcell.v)
+$(SCAN_DIR)/sg13g2_stdcell_q_delay.v: $(CELL_MODEL_DIR)/sg13g2_stdcell.v FORCE
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #($(SCAN_Q_DELAY)) (\2, /' $< > $@
+
+.PHONY: scan-shift
+scan-shift: $(if $(SCAN_Q_DELAY),$(SCAN_DIR)/sg13g2_stdcell_q_delay.v)
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_CHAIN_NETLIST) --include $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/scan_chains.rpt
+	$(SIMULATE) $(SIMULATE_NETLIST_OPTIONS) +define+FUNCTIONAL +incdir+$(SCAN_DIR) $(SCAN_CELL_MODELS) $(SRAM_MODELS) \
+	  $(SCAN_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_DIR)/scan_shift.log 2>&1 || true
+	@grep -v '^- ' $(SCAN_DIR)/scan_shift.log | grep -E '^chain|BENCH' | tail -n 9
+	@grep -v '^- ' $(SCAN_DIR)/scan_shift.log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS"
+
+# Verilator takes no UDP tables, so it runs the netlist on cell models built from the slow
+# Liberty by Yosys. Those leave out the clock gates, whose model comes from tb/cells.
+SCAN_VERILATOR_DIR := $(SCAN_DIR)/verilator
+$(SCAN_DIR)/liberty_cells.v: $(SLOW_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+.PHONY: scan-shift-verilator
+scan-shift-verilator: $(SCAN_DIR)/liberty_cells.v
+	$(PYTHON) scripts/scan_chains.py $(SCAN_CHAIN_NETLIST) --include $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/scan_chains.rpt
+	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  +define+FUNCTIONAL -I$(SCAN_DIR) --Mdir $(SCAN_VERILATOR_DIR) --top-module scan_shift_tb -o scan_shift_tb \
+	  $(SCAN_DIR)/liberty_cells.v tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/scan_shift_verilator.build.log 2>&1 || (tail -20 $(SCAN_DIR)/scan_shift_verilator.build.log; false)
+	$(SCAN_VERILATOR_DIR)/scan_shift_tb +verilator+rand+reset+2 +verilator+quiet > $(SCAN_DIR)/scan_shift_verilator.log 2>&1 || true
+	@grep -v '^- ' $(SCAN_DIR)/scan_shift_verilator.log | grep -E '^chain|BENCH' | tail -n 9
+	@grep -v '^- ' $(SCAN_DIR)/scan_shift_verilator.log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS"
+
 # CARRIER LOOP LATENCY
 # Register stages from the phase-error register to the NCO phase register in the netlist.
 loop-latency: $(NETLIST)
@@ -199,7 +257,7 @@ loop-latency: $(NETLIST)
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run reports all of them.
 CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench,mutants --out $(FLOW_DIR)/signoff_function" \
-  "$(MAKE) units" "$(MAKE) units-simulator" "$(MAKE) xcheck" "$(MAKE) place" "$(MAKE) loop-latency" "$(MAKE) timing-modes" "$(MAKE) equiv" \
+  "$(MAKE) units" "$(MAKE) units-simulator" "$(MAKE) xcheck" "$(MAKE) place" "$(MAKE) loop-latency" "$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/5_place.v" "$(MAKE) timing-modes" "$(MAKE) equiv" \
   "$(MAKE) early" "$(MAKE) check"
 ci:
 	@failed=""; passed=0; count=0; \

@@ -15,4 +15,5 @@ set display {}
 foreach {option value} $options {
   lappend display -display_option [list $option $value]
 }
-save_image -width 1600 {*}$display $::env(PICTURE_FILE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$display $::env(PICTURE_FILE)

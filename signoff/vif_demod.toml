@@ -118,9 +118,10 @@ reason = "the layout flow swaps every flop for a scan flop and stitches eight ch
 
 # POWER
 # Feed points on the TopMetal1 straps, every 150 um along each strap, where the chip's
-# TopMetal2 straps cross them.
+# TopMetal2 straps cross them. make power-sources rewrites them from the routed DEF.
 [power]
 mode = "func"
+# FEED POINTS (written by scripts/power_sources.py)
 sources.VDD = [
   ["TopMetal1", 42.08, 375.0],
   ["TopMetal1", 42.08, 525.0],
@@ -482,7 +483,7 @@ sources.VSS = [
   ["TopMetal1", 1230.08, 975.0],
   ["TopMetal1", 1230.08, 1125.0],
   ["TopMetal1", 1230.08, 1275.0],
-  ["TopMetal1", 1285.10, 1275.0],
+  ["TopMetal1", 1285.1, 1275.0],
   ["TopMetal1", 1305.08, 75.0],
   ["TopMetal1", 1305.08, 225.0],
   ["TopMetal1", 1305.08, 375.0],
@@ -547,3 +548,4 @@ sources.VSS = [
   ["TopMetal1", 1755.08, 1125.0],
   ["TopMetal1", 1755.08, 1275.0],
 ]
+# END OF FEED POINTS

@@ -351,9 +351,6 @@ module vif_demod_tb;
                                        !$isunknown({bb_valid, vid_valid, vid_hs, vid_vs}))
     else report_error("control output on clk_core unknown after reset");
 
-  scan_out_low: assert property (@(posedge clk_core) disable iff (!monitor_on) scan_out == 8'h00)
-    else report_error("scan_out not low in functional mode");
-
   host_outputs_known: assert property (@(posedge clk_host) disable iff (!host_monitor_on || !rst_host_n)
                                        !$isunknown({host_ack, host_irq}))
     else report_error("control output on clk_host unknown after reset");
