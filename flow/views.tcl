@@ -13,6 +13,11 @@ write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
 # ABSTRACT AND NETLIST
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  # The keep-out's routing blockages are the block's own rule, not metal. Taken off the
+  # abstract, they leave the corner free for the chip's PLL and the chip's own wiring.
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_abstract_lef -bloat_factor 10 $views/$top.lef
   write_verilog $views/$top.v
 }
