@@ -4,7 +4,7 @@ vif_demod specification
 
 vif_demod is the IF demodulator of the TV tuner-demodulator chip. It takes 12-bit IF samples from the ADC at 54 MS/s, brings the vision carrier to complex baseband, equalizes the channel with an adaptive complex FIR filter, and delivers two streams: the equalized baseband (``bb_*``) for the audio demodulator and line-locked composite video (``vid_*``) for the video path. It also drives the gain of the IF amplifier (``agc_gain``). The equalizer corrects the Nyquist slope and the group delay of the channel. Its coefficients come from a trainer that averages sync-tip and test-line captures over up to four fields and fits them by sign-error LMS to a stored reference. Sixteen coefficient sets are kept in a store for fast channel change.
 
-The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 32,000 standard cells and four single-port SRAMs. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
+The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 47,000 standard cells (41,000 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the counts of the first synthesis. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
 
 The ports, the register map and the outcome of every conflict between requests are given in the interface document (``doc/interface.rst``). This specification gives the structure, the arithmetic and the timing behind them.
 

@@ -3,7 +3,7 @@ source flow/setup.tcl
 # OUTLINE
 # The core stands about 10 um inside the die on every side, on whole sites and rows, which
 # leaves the edge to the pins.
-initialize_floorplan -die_area {0 0 1800 1385} -core_area {10.08 11.34 1789.92 1372.14} -site CoreSite
+initialize_floorplan -die_area {0 0 1888 1452} -core_area {10.08 11.34 1877.28 1436.40} -site CoreSite
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # SRAM ROW

@@ -4,10 +4,10 @@ import re
 import sys
 
 # TARGETS
-DIE = (0.0, 0.0, 1800.0, 1385.0)
+DIE = (0.0, 0.0, 1888.0, 1452.0)
 KEEPOUT = (0.0, 0.0, 290.0, 290.0)
 UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.08
+UTILIZATION_TOLERANCE = 0.015
 SRAM_ORDER = ["u_ref_ram", "u_bank0", "u_bank1", "u_coef_ram"]
 SRAM_CHANNEL = 40.0
 PIN_SIDES = [

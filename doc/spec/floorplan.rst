@@ -1,36 +1,44 @@
 Floorplan
 =========
 
-vif_demod is laid out flat in a die of 1,800 x 1,385 um (1.30:1), with the origin at the south-west corner. Samples enter from the ADC on the west edge, flow east through the front end and the equalizer, and leave as baseband and video on the east edge. The four SRAMs form a row along the north edge, the register port sits on the south edge, and the video PLL of the chip owns the south-west corner. The floorplan scripts in ``flow/`` find every macro, port and register by query, so the numbers below are the only place where the plan is fixed.
+vif_demod is laid out flat in a die of 1,888 x 1,452 um (1.30:1), with the origin at the south-west corner. Samples enter from the ADC on the west edge, flow east through the front end and the equalizer, and leave as baseband and video on the east edge. The four SRAMs form a row along the north edge, the register port sits on the south edge, and the video PLL of the chip owns the south-west corner. The floorplan scripts in ``flow/`` find every macro, port and register by query, so the numbers below are the only place where the plan is fixed.
 
 Outline and rows
 ----------------
 
-The core stands inside the die by 10.08 um on the west and east and by 11.34 um on the south, which puts it on whole sites (0.48 um) and rows (3.78 um). It holds 360 rows of 3,708 sites, from (10.08, 11.34) to (1,789.92, 1,372.14).
+The core stands inside the die by 10.08 um on the west and east, 11.34 um on the south and 15.60 um on the north, which puts it on whole sites (0.48 um) and rows (3.78 um). It holds 377 rows of 3,890 sites, from (10.08, 11.34) to (1,877.28, 1,436.40).
 
-The utilization target of 53% counts the standard cells (without fill, decap and antenna cells) and the macros over the core less the keep-out. We derive the room for cells from it:
+The outline was first drawn at 1,800 x 1,385 um from the plan's estimate of 36,000 cells, and was derived again from the routed cell area at RTL freeze. Utilization counts the standard cells (without fill, decap and antenna cells) and the macros over the core less the keep-out and its halo, and the target is 53%.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um\ :sup:`2`)
-   * - Core
+     - First outline
+     - RTL freeze
+   * - Die (um)
+     - 1,800 x 1,385
+     - 1,888 x 1,452
+   * - Core (um\ :sup:`2`)
      - 2,422,006
-   * - Keep-out and halo inside the core
+     - 2,661,785
+   * - Keep-out and halo inside the core (um\ :sup:`2`)
      - 78,003
-   * - Free core
+     - 78,003
+   * - Free core (um\ :sup:`2`)
      - 2,344,004
-   * - SRAMs (2 x 140,183, 79,674, 79,720)
+     - 2,583,782
+   * - SRAMs (um\ :sup:`2`)
      - 439,760
-   * - Cells and macros at 53%
-     - 1,242,322
-   * - Room for standard cells
-     - 802,562
+     - 439,760
+   * - Routed standard cells at 16 taps (um\ :sup:`2`)
+     - 920,700
+     - 920,327
+   * - Utilization
+     - 58.0%
+     - 52.6%
 
-The outline stays as it is while the routed utilization lies within 8 points of the target. Otherwise it is derived again from the new cell area before RTL freeze.
-
-With EQ_TAPS = 16 the routed design has 920,700 um\ :sup:`2` of standard cells with scan, clock trees and repair, which is 58.0% and inside the band. With 24 taps it had 1,028,400 um\ :sup:`2` (62.6%), which would have needed a die of about 1,945 x 1,505 um.
+The routed standard-cell area at 16 taps (920,700 um\ :sup:`2` with scan, clock trees and repair, in the routed layout of the first outline) and the SRAMs need a free core of (920,700 + 439,760) / 0.53 = 2,566,900 um\ :sup:`2`, and so a core of 2,644,900 um\ :sup:`2` with the keep-out. At 1.3:1 with the margins above, the die is 1,881 x 1,447 um. We round the core to whole rows and sites, which gives the die of 1,888 x 1,452 um. Laid out at that outline, the routed design reaches 52.6%.
 
 PLL keep-out
 ------------
@@ -224,9 +232,9 @@ Checks
    * - Check
      - Rule
    * - Outline
-     - 1,800 x 1,385 um
+     - 1,888 x 1,452 um
    * - Utilization
-     - within 8 points of 53%, counted as above
+     - within 1.5 points of 53%, counted as above
    * - Keep-out
      - no cell, pin or supply wire inside (0, 0) to (290, 290)
    * - Pin sides
