@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -253,6 +253,19 @@ scan-shift-verilator: $(SCAN_DIR)/liberty_cells.v
 # Register stages from the phase-error register to the NCO phase register in the netlist.
 loop-latency: $(NETLIST)
 	$(PYTHON) scripts/loop_latency.py $(NETLIST)
+
+# WHOLE SIGN-OFF
+# The whole flow from the committed files, the sign-off command, and the project's own checks.
+# Every step runs even after a failure, so that one run reports all of them.
+SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) units"
+signoff: all power-sources
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run reports all of them.

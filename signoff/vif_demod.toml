@@ -130,6 +130,7 @@ sources.VDD = [
   ["TopMetal1", 42.08, 975.0],
   ["TopMetal1", 42.08, 1125.0],
   ["TopMetal1", 42.08, 1275.0],
+  ["TopMetal1", 42.08, 1425.0],
   ["TopMetal1", 117.08, 375.0],
   ["TopMetal1", 117.08, 525.0],
   ["TopMetal1", 117.08, 675.0],
@@ -137,6 +138,7 @@ sources.VDD = [
   ["TopMetal1", 117.08, 975.0],
   ["TopMetal1", 117.08, 1125.0],
   ["TopMetal1", 117.08, 1275.0],
+  ["TopMetal1", 117.08, 1425.0],
   ["TopMetal1", 192.08, 375.0],
   ["TopMetal1", 192.08, 525.0],
   ["TopMetal1", 192.08, 675.0],
@@ -144,6 +146,7 @@ sources.VDD = [
   ["TopMetal1", 192.08, 975.0],
   ["TopMetal1", 192.08, 1125.0],
   ["TopMetal1", 192.08, 1275.0],
+  ["TopMetal1", 192.08, 1425.0],
   ["TopMetal1", 267.08, 375.0],
   ["TopMetal1", 267.08, 525.0],
   ["TopMetal1", 267.08, 675.0],
@@ -151,6 +154,7 @@ sources.VDD = [
   ["TopMetal1", 267.08, 975.0],
   ["TopMetal1", 267.08, 1125.0],
   ["TopMetal1", 267.08, 1275.0],
+  ["TopMetal1", 267.08, 1425.0],
   ["TopMetal1", 342.08, 75.0],
   ["TopMetal1", 342.08, 225.0],
   ["TopMetal1", 342.08, 375.0],
@@ -160,6 +164,10 @@ sources.VDD = [
   ["TopMetal1", 342.08, 975.0],
   ["TopMetal1", 342.08, 1125.0],
   ["TopMetal1", 342.08, 1275.0],
+  ["TopMetal1", 342.08, 1425.0],
+  ["TopMetal1", 382.22, 1125.0],
+  ["TopMetal1", 382.22, 1275.0],
+  ["TopMetal1", 382.22, 1425.0],
   ["TopMetal1", 417.08, 75.0],
   ["TopMetal1", 417.08, 225.0],
   ["TopMetal1", 417.08, 375.0],
@@ -169,6 +177,7 @@ sources.VDD = [
   ["TopMetal1", 417.08, 975.0],
   ["TopMetal1", 417.08, 1125.0],
   ["TopMetal1", 417.08, 1275.0],
+  ["TopMetal1", 417.08, 1425.0],
   ["TopMetal1", 492.08, 75.0],
   ["TopMetal1", 492.08, 225.0],
   ["TopMetal1", 492.08, 375.0],
@@ -178,6 +187,7 @@ sources.VDD = [
   ["TopMetal1", 492.08, 975.0],
   ["TopMetal1", 492.08, 1125.0],
   ["TopMetal1", 492.08, 1275.0],
+  ["TopMetal1", 492.08, 1425.0],
   ["TopMetal1", 567.08, 75.0],
   ["TopMetal1", 567.08, 225.0],
   ["TopMetal1", 567.08, 375.0],
@@ -187,6 +197,7 @@ sources.VDD = [
   ["TopMetal1", 567.08, 975.0],
   ["TopMetal1", 567.08, 1125.0],
   ["TopMetal1", 567.08, 1275.0],
+  ["TopMetal1", 567.08, 1425.0],
   ["TopMetal1", 642.08, 75.0],
   ["TopMetal1", 642.08, 225.0],
   ["TopMetal1", 642.08, 375.0],
@@ -196,6 +207,7 @@ sources.VDD = [
   ["TopMetal1", 642.08, 975.0],
   ["TopMetal1", 642.08, 1125.0],
   ["TopMetal1", 642.08, 1275.0],
+  ["TopMetal1", 642.08, 1425.0],
   ["TopMetal1", 717.08, 75.0],
   ["TopMetal1", 717.08, 225.0],
   ["TopMetal1", 717.08, 375.0],
@@ -205,6 +217,7 @@ sources.VDD = [
   ["TopMetal1", 717.08, 975.0],
   ["TopMetal1", 717.08, 1125.0],
   ["TopMetal1", 717.08, 1275.0],
+  ["TopMetal1", 717.08, 1425.0],
   ["TopMetal1", 792.08, 75.0],
   ["TopMetal1", 792.08, 225.0],
   ["TopMetal1", 792.08, 375.0],
@@ -214,8 +227,7 @@ sources.VDD = [
   ["TopMetal1", 792.08, 975.0],
   ["TopMetal1", 792.08, 1125.0],
   ["TopMetal1", 792.08, 1275.0],
-  ["TopMetal1", 800.21, 1125.0],
-  ["TopMetal1", 800.21, 1275.0],
+  ["TopMetal1", 792.08, 1425.0],
   ["TopMetal1", 867.08, 75.0],
   ["TopMetal1", 867.08, 225.0],
   ["TopMetal1", 867.08, 375.0],
@@ -225,6 +237,7 @@ sources.VDD = [
   ["TopMetal1", 867.08, 975.0],
   ["TopMetal1", 867.08, 1125.0],
   ["TopMetal1", 867.08, 1275.0],
+  ["TopMetal1", 867.08, 1425.0],
   ["TopMetal1", 942.08, 75.0],
   ["TopMetal1", 942.08, 225.0],
   ["TopMetal1", 942.08, 375.0],
@@ -234,6 +247,7 @@ sources.VDD = [
   ["TopMetal1", 942.08, 975.0],
   ["TopMetal1", 942.08, 1125.0],
   ["TopMetal1", 942.08, 1275.0],
+  ["TopMetal1", 942.08, 1425.0],
   ["TopMetal1", 1017.08, 75.0],
   ["TopMetal1", 1017.08, 225.0],
   ["TopMetal1", 1017.08, 375.0],
@@ -243,6 +257,7 @@ sources.VDD = [
   ["TopMetal1", 1017.08, 975.0],
   ["TopMetal1", 1017.08, 1125.0],
   ["TopMetal1", 1017.08, 1275.0],
+  ["TopMetal1", 1017.08, 1425.0],
   ["TopMetal1", 1092.08, 75.0],
   ["TopMetal1", 1092.08, 225.0],
   ["TopMetal1", 1092.08, 375.0],
@@ -252,6 +267,7 @@ sources.VDD = [
   ["TopMetal1", 1092.08, 975.0],
   ["TopMetal1", 1092.08, 1125.0],
   ["TopMetal1", 1092.08, 1275.0],
+  ["TopMetal1", 1092.08, 1425.0],
   ["TopMetal1", 1167.08, 75.0],
   ["TopMetal1", 1167.08, 225.0],
   ["TopMetal1", 1167.08, 375.0],
@@ -261,6 +277,7 @@ sources.VDD = [
   ["TopMetal1", 1167.08, 975.0],
   ["TopMetal1", 1167.08, 1125.0],
   ["TopMetal1", 1167.08, 1275.0],
+  ["TopMetal1", 1167.08, 1425.0],
   ["TopMetal1", 1242.08, 75.0],
   ["TopMetal1", 1242.08, 225.0],
   ["TopMetal1", 1242.08, 375.0],
@@ -270,7 +287,7 @@ sources.VDD = [
   ["TopMetal1", 1242.08, 975.0],
   ["TopMetal1", 1242.08, 1125.0],
   ["TopMetal1", 1242.08, 1275.0],
-  ["TopMetal1", 1271.42, 1275.0],
+  ["TopMetal1", 1242.08, 1425.0],
   ["TopMetal1", 1317.08, 75.0],
   ["TopMetal1", 1317.08, 225.0],
   ["TopMetal1", 1317.08, 375.0],
@@ -280,6 +297,7 @@ sources.VDD = [
   ["TopMetal1", 1317.08, 975.0],
   ["TopMetal1", 1317.08, 1125.0],
   ["TopMetal1", 1317.08, 1275.0],
+  ["TopMetal1", 1317.08, 1425.0],
   ["TopMetal1", 1392.08, 75.0],
   ["TopMetal1", 1392.08, 225.0],
   ["TopMetal1", 1392.08, 375.0],
@@ -289,6 +307,7 @@ sources.VDD = [
   ["TopMetal1", 1392.08, 975.0],
   ["TopMetal1", 1392.08, 1125.0],
   ["TopMetal1", 1392.08, 1275.0],
+  ["TopMetal1", 1392.08, 1425.0],
   ["TopMetal1", 1467.08, 75.0],
   ["TopMetal1", 1467.08, 225.0],
   ["TopMetal1", 1467.08, 375.0],
@@ -298,6 +317,7 @@ sources.VDD = [
   ["TopMetal1", 1467.08, 975.0],
   ["TopMetal1", 1467.08, 1125.0],
   ["TopMetal1", 1467.08, 1275.0],
+  ["TopMetal1", 1467.08, 1425.0],
   ["TopMetal1", 1542.08, 75.0],
   ["TopMetal1", 1542.08, 225.0],
   ["TopMetal1", 1542.08, 375.0],
@@ -307,6 +327,7 @@ sources.VDD = [
   ["TopMetal1", 1542.08, 975.0],
   ["TopMetal1", 1542.08, 1125.0],
   ["TopMetal1", 1542.08, 1275.0],
+  ["TopMetal1", 1542.08, 1425.0],
   ["TopMetal1", 1617.08, 75.0],
   ["TopMetal1", 1617.08, 225.0],
   ["TopMetal1", 1617.08, 375.0],
@@ -316,6 +337,7 @@ sources.VDD = [
   ["TopMetal1", 1617.08, 975.0],
   ["TopMetal1", 1617.08, 1125.0],
   ["TopMetal1", 1617.08, 1275.0],
+  ["TopMetal1", 1617.08, 1425.0],
   ["TopMetal1", 1692.08, 75.0],
   ["TopMetal1", 1692.08, 225.0],
   ["TopMetal1", 1692.08, 375.0],
@@ -325,6 +347,7 @@ sources.VDD = [
   ["TopMetal1", 1692.08, 975.0],
   ["TopMetal1", 1692.08, 1125.0],
   ["TopMetal1", 1692.08, 1275.0],
+  ["TopMetal1", 1692.08, 1425.0],
   ["TopMetal1", 1767.08, 75.0],
   ["TopMetal1", 1767.08, 225.0],
   ["TopMetal1", 1767.08, 375.0],
@@ -334,6 +357,17 @@ sources.VDD = [
   ["TopMetal1", 1767.08, 975.0],
   ["TopMetal1", 1767.08, 1125.0],
   ["TopMetal1", 1767.08, 1275.0],
+  ["TopMetal1", 1767.08, 1425.0],
+  ["TopMetal1", 1842.08, 75.0],
+  ["TopMetal1", 1842.08, 225.0],
+  ["TopMetal1", 1842.08, 375.0],
+  ["TopMetal1", 1842.08, 525.0],
+  ["TopMetal1", 1842.08, 675.0],
+  ["TopMetal1", 1842.08, 825.0],
+  ["TopMetal1", 1842.08, 975.0],
+  ["TopMetal1", 1842.08, 1125.0],
+  ["TopMetal1", 1842.08, 1275.0],
+  ["TopMetal1", 1842.08, 1425.0],
 ]
 sources.VSS = [
   ["TopMetal1", 30.08, 375.0],
@@ -343,6 +377,7 @@ sources.VSS = [
   ["TopMetal1", 30.08, 975.0],
   ["TopMetal1", 30.08, 1125.0],
   ["TopMetal1", 30.08, 1275.0],
+  ["TopMetal1", 30.08, 1425.0],
   ["TopMetal1", 105.08, 375.0],
   ["TopMetal1", 105.08, 525.0],
   ["TopMetal1", 105.08, 675.0],
@@ -350,6 +385,7 @@ sources.VSS = [
   ["TopMetal1", 105.08, 975.0],
   ["TopMetal1", 105.08, 1125.0],
   ["TopMetal1", 105.08, 1275.0],
+  ["TopMetal1", 105.08, 1425.0],
   ["TopMetal1", 180.08, 375.0],
   ["TopMetal1", 180.08, 525.0],
   ["TopMetal1", 180.08, 675.0],
@@ -357,6 +393,7 @@ sources.VSS = [
   ["TopMetal1", 180.08, 975.0],
   ["TopMetal1", 180.08, 1125.0],
   ["TopMetal1", 180.08, 1275.0],
+  ["TopMetal1", 180.08, 1425.0],
   ["TopMetal1", 255.08, 375.0],
   ["TopMetal1", 255.08, 525.0],
   ["TopMetal1", 255.08, 675.0],
@@ -364,6 +401,7 @@ sources.VSS = [
   ["TopMetal1", 255.08, 975.0],
   ["TopMetal1", 255.08, 1125.0],
   ["TopMetal1", 255.08, 1275.0],
+  ["TopMetal1", 255.08, 1425.0],
   ["TopMetal1", 330.08, 75.0],
   ["TopMetal1", 330.08, 225.0],
   ["TopMetal1", 330.08, 375.0],
@@ -373,6 +411,10 @@ sources.VSS = [
   ["TopMetal1", 330.08, 975.0],
   ["TopMetal1", 330.08, 1125.0],
   ["TopMetal1", 330.08, 1275.0],
+  ["TopMetal1", 330.08, 1425.0],
+  ["TopMetal1", 391.34, 1125.0],
+  ["TopMetal1", 391.34, 1275.0],
+  ["TopMetal1", 391.34, 1425.0],
   ["TopMetal1", 405.08, 75.0],
   ["TopMetal1", 405.08, 225.0],
   ["TopMetal1", 405.08, 375.0],
@@ -382,6 +424,7 @@ sources.VSS = [
   ["TopMetal1", 405.08, 975.0],
   ["TopMetal1", 405.08, 1125.0],
   ["TopMetal1", 405.08, 1275.0],
+  ["TopMetal1", 405.08, 1425.0],
   ["TopMetal1", 480.08, 75.0],
   ["TopMetal1", 480.08, 225.0],
   ["TopMetal1", 480.08, 375.0],
@@ -391,6 +434,7 @@ sources.VSS = [
   ["TopMetal1", 480.08, 975.0],
   ["TopMetal1", 480.08, 1125.0],
   ["TopMetal1", 480.08, 1275.0],
+  ["TopMetal1", 480.08, 1425.0],
   ["TopMetal1", 555.08, 75.0],
   ["TopMetal1", 555.08, 225.0],
   ["TopMetal1", 555.08, 375.0],
@@ -400,6 +444,7 @@ sources.VSS = [
   ["TopMetal1", 555.08, 975.0],
   ["TopMetal1", 555.08, 1125.0],
   ["TopMetal1", 555.08, 1275.0],
+  ["TopMetal1", 555.08, 1425.0],
   ["TopMetal1", 630.08, 75.0],
   ["TopMetal1", 630.08, 225.0],
   ["TopMetal1", 630.08, 375.0],
@@ -409,6 +454,7 @@ sources.VSS = [
   ["TopMetal1", 630.08, 975.0],
   ["TopMetal1", 630.08, 1125.0],
   ["TopMetal1", 630.08, 1275.0],
+  ["TopMetal1", 630.08, 1425.0],
   ["TopMetal1", 705.08, 75.0],
   ["TopMetal1", 705.08, 225.0],
   ["TopMetal1", 705.08, 375.0],
@@ -418,6 +464,7 @@ sources.VSS = [
   ["TopMetal1", 705.08, 975.0],
   ["TopMetal1", 705.08, 1125.0],
   ["TopMetal1", 705.08, 1275.0],
+  ["TopMetal1", 705.08, 1425.0],
   ["TopMetal1", 780.08, 75.0],
   ["TopMetal1", 780.08, 225.0],
   ["TopMetal1", 780.08, 375.0],
@@ -427,8 +474,7 @@ sources.VSS = [
   ["TopMetal1", 780.08, 975.0],
   ["TopMetal1", 780.08, 1125.0],
   ["TopMetal1", 780.08, 1275.0],
-  ["TopMetal1", 810.86, 1125.0],
-  ["TopMetal1", 810.86, 1275.0],
+  ["TopMetal1", 780.08, 1425.0],
   ["TopMetal1", 855.08, 75.0],
   ["TopMetal1", 855.08, 225.0],
   ["TopMetal1", 855.08, 375.0],
@@ -438,6 +484,7 @@ sources.VSS = [
   ["TopMetal1", 855.08, 975.0],
   ["TopMetal1", 855.08, 1125.0],
   ["TopMetal1", 855.08, 1275.0],
+  ["TopMetal1", 855.08, 1425.0],
   ["TopMetal1", 930.08, 75.0],
   ["TopMetal1", 930.08, 225.0],
   ["TopMetal1", 930.08, 375.0],
@@ -447,6 +494,7 @@ sources.VSS = [
   ["TopMetal1", 930.08, 975.0],
   ["TopMetal1", 930.08, 1125.0],
   ["TopMetal1", 930.08, 1275.0],
+  ["TopMetal1", 930.08, 1425.0],
   ["TopMetal1", 1005.08, 75.0],
   ["TopMetal1", 1005.08, 225.0],
   ["TopMetal1", 1005.08, 375.0],
@@ -456,6 +504,7 @@ sources.VSS = [
   ["TopMetal1", 1005.08, 975.0],
   ["TopMetal1", 1005.08, 1125.0],
   ["TopMetal1", 1005.08, 1275.0],
+  ["TopMetal1", 1005.08, 1425.0],
   ["TopMetal1", 1080.08, 75.0],
   ["TopMetal1", 1080.08, 225.0],
   ["TopMetal1", 1080.08, 375.0],
@@ -465,6 +514,7 @@ sources.VSS = [
   ["TopMetal1", 1080.08, 975.0],
   ["TopMetal1", 1080.08, 1125.0],
   ["TopMetal1", 1080.08, 1275.0],
+  ["TopMetal1", 1080.08, 1425.0],
   ["TopMetal1", 1155.08, 75.0],
   ["TopMetal1", 1155.08, 225.0],
   ["TopMetal1", 1155.08, 375.0],
@@ -474,6 +524,7 @@ sources.VSS = [
   ["TopMetal1", 1155.08, 975.0],
   ["TopMetal1", 1155.08, 1125.0],
   ["TopMetal1", 1155.08, 1275.0],
+  ["TopMetal1", 1155.08, 1425.0],
   ["TopMetal1", 1230.08, 75.0],
   ["TopMetal1", 1230.08, 225.0],
   ["TopMetal1", 1230.08, 375.0],
@@ -483,7 +534,7 @@ sources.VSS = [
   ["TopMetal1", 1230.08, 975.0],
   ["TopMetal1", 1230.08, 1125.0],
   ["TopMetal1", 1230.08, 1275.0],
-  ["TopMetal1", 1285.1, 1275.0],
+  ["TopMetal1", 1230.08, 1425.0],
   ["TopMetal1", 1305.08, 75.0],
   ["TopMetal1", 1305.08, 225.0],
   ["TopMetal1", 1305.08, 375.0],
@@ -493,6 +544,7 @@ sources.VSS = [
   ["TopMetal1", 1305.08, 975.0],
   ["TopMetal1", 1305.08, 1125.0],
   ["TopMetal1", 1305.08, 1275.0],
+  ["TopMetal1", 1305.08, 1425.0],
   ["TopMetal1", 1380.08, 75.0],
   ["TopMetal1", 1380.08, 225.0],
   ["TopMetal1", 1380.08, 375.0],
@@ -502,6 +554,7 @@ sources.VSS = [
   ["TopMetal1", 1380.08, 975.0],
   ["TopMetal1", 1380.08, 1125.0],
   ["TopMetal1", 1380.08, 1275.0],
+  ["TopMetal1", 1380.08, 1425.0],
   ["TopMetal1", 1455.08, 75.0],
   ["TopMetal1", 1455.08, 225.0],
   ["TopMetal1", 1455.08, 375.0],
@@ -511,6 +564,7 @@ sources.VSS = [
   ["TopMetal1", 1455.08, 975.0],
   ["TopMetal1", 1455.08, 1125.0],
   ["TopMetal1", 1455.08, 1275.0],
+  ["TopMetal1", 1455.08, 1425.0],
   ["TopMetal1", 1530.08, 75.0],
   ["TopMetal1", 1530.08, 225.0],
   ["TopMetal1", 1530.08, 375.0],
@@ -520,6 +574,7 @@ sources.VSS = [
   ["TopMetal1", 1530.08, 975.0],
   ["TopMetal1", 1530.08, 1125.0],
   ["TopMetal1", 1530.08, 1275.0],
+  ["TopMetal1", 1530.08, 1425.0],
   ["TopMetal1", 1605.08, 75.0],
   ["TopMetal1", 1605.08, 225.0],
   ["TopMetal1", 1605.08, 375.0],
@@ -529,6 +584,7 @@ sources.VSS = [
   ["TopMetal1", 1605.08, 975.0],
   ["TopMetal1", 1605.08, 1125.0],
   ["TopMetal1", 1605.08, 1275.0],
+  ["TopMetal1", 1605.08, 1425.0],
   ["TopMetal1", 1680.08, 75.0],
   ["TopMetal1", 1680.08, 225.0],
   ["TopMetal1", 1680.08, 375.0],
@@ -538,6 +594,7 @@ sources.VSS = [
   ["TopMetal1", 1680.08, 975.0],
   ["TopMetal1", 1680.08, 1125.0],
   ["TopMetal1", 1680.08, 1275.0],
+  ["TopMetal1", 1680.08, 1425.0],
   ["TopMetal1", 1755.08, 75.0],
   ["TopMetal1", 1755.08, 225.0],
   ["TopMetal1", 1755.08, 375.0],
@@ -547,5 +604,16 @@ sources.VSS = [
   ["TopMetal1", 1755.08, 975.0],
   ["TopMetal1", 1755.08, 1125.0],
   ["TopMetal1", 1755.08, 1275.0],
+  ["TopMetal1", 1755.08, 1425.0],
+  ["TopMetal1", 1830.08, 75.0],
+  ["TopMetal1", 1830.08, 225.0],
+  ["TopMetal1", 1830.08, 375.0],
+  ["TopMetal1", 1830.08, 525.0],
+  ["TopMetal1", 1830.08, 675.0],
+  ["TopMetal1", 1830.08, 825.0],
+  ["TopMetal1", 1830.08, 975.0],
+  ["TopMetal1", 1830.08, 1125.0],
+  ["TopMetal1", 1830.08, 1275.0],
+  ["TopMetal1", 1830.08, 1425.0],
 ]
 # END OF FEED POINTS
