@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -164,6 +164,16 @@ picture: $(FLOW_DIR)/5_place.def
 power-sources: $(FLOW_DIR)/8_final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/8_final.def signoff/vif_demod.toml
 
+# CLOCK TREE REPORT
+# Skew and insertion delay of both trees at the slow and fast corners, from the routed layout.
+clock-report: $(FLOW_DIR)/8_final.odb
+	for corner in slow fast; do \
+	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb CLOCK_TREE_BUILT=1 \
+	  CORNER=$$corner $(PNR) flow/clock_report.tcl > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/clock_$$corner.log; exit 1) || exit 1; \
+	  grep -E "skew|^ *[0-9.]+ +[0-9.]+ latency" $(FLOW_DIR)/reports/clock_$$corner.rpt | sed "s/^/$$corner: /"; \
+	done
+
 # README PICTURE
 # The small picture of the routed block that the README shows.
 readme-picture: $(FLOW_DIR)/8_final.def
@@ -258,7 +268,7 @@ loop-latency: $(NETLIST)
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) units"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) units"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
