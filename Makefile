@@ -174,11 +174,13 @@ clock-report: $(FLOW_DIR)/8_final.odb
 	  grep -E "skew|^ *[0-9.]+ +[0-9.]+ latency" $(FLOW_DIR)/reports/clock_$$corner.rpt | sed "s/^/$$corner: /"; \
 	done
 
-# README PICTURE
-# The small picture of the routed block that the README shows.
-readme-picture: $(FLOW_DIR)/8_final.def
+# COMMITTED PICTURES
+# The small pictures of the routed block (README) and of the placed block (runs).
+readme-picture: $(FLOW_DIR)/8_final.def $(FLOW_DIR)/5_place.def
 	PICTURE_DEF=$(FLOW_DIR)/8_final.def PICTURE_FILE=doc/layout.png PICTURE_GRID=false PICTURE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/readme_picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_FILE=runs/placed.png PICTURE_GRID=false PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/placed_picture.log 2>&1
 
 # UNIT BENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))

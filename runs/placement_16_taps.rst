@@ -33,3 +33,15 @@ Slice placement
 ---------------
 
 The slice script placed 1,024 registers in bit-slice columns. The linear ordering by exhaustive enumeration gave, from south to north, tap0 coef0 tap1 coef1 (cost 616 wire units, report ``slice_order.rpt``).
+
+At the frozen outline
+---------------------
+
+Placed again at 1,888 x 1,452 um (commit b47e93f, ``make place timing-modes``), worst setup slack is +0.793 ns in func mode and +1.428 ns in shift mode. The worst register-to-register ends in func mode (``place_func.ends.rpt``)::
+
+   Endpoint                                 Required   Actual    Slack
+   u_bank0.rdata_q[4]$_DFF_P_/D                8.627    7.834    0.793 (MET)
+   u_bank0.rdata_q[8]$_DFF_P_/D                8.625    7.823    0.803 (MET)
+   u_hb2.prod_q_q[28]$_DFFE_PN0P_/D            8.582    7.749    0.834 (MET)
+
+The first two are SRAM reads into the wrapper's read-data register, where the macro's clock-to-output (up to 7.6 ns at the slow corner) leaves less than a nanosecond, as the plan's budget expected. The third is a 14x14 product in the second halfband. The placed picture is ``placed.png`` beside this record.
