@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The lane-sum stage (two saturating adds, rounding and saturation) did not fit the 7.7 ns left per stage.
      - medium
      - One saturating add per stage, and the final rounding in a stage of its own.
-     - Placed slow-corner timing with scan, clock gates, OCV and uncertainty. Not run yet.
+     - Placed slow-corner timing with scan, clock gates, OCV and uncertainty: +0.793 ns worst setup slack in func mode at the frozen outline (record ``runs/placement_16_taps.rst``), with the lane-sum tree off the worst paths. Whole sign-off: setup slack positive in both modes at both corners.
    * - F10
      - An asynchronous core reset during a write could move the SRAM wrapper's address flops inside the macro's setup window.
      - low

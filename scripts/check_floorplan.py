@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", default=[], help="flow scripts that set the routing layers")
     parser.add_argument("--slice-sites")
+    parser.add_argument("--routed", action="store_true", help="hold the routed design to the lower bound of utilization too")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -130,7 +131,12 @@ def main():
             cell_area += width * height
     free_area = (core_east - core_west) * (core_north - core_south) - (KEEPOUT[2] - core_west) * (KEEPOUT[3] - core_south)
     utilization = (cell_area + macro_area) / free_area
-    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    # Before the clock tree and repair the cells still grow (by about 3.5% of their area here), so
+    # a placed design is held only to the upper bound.
+    in_band = utilization <= UTILIZATION + UTILIZATION_TOLERANCE
+    if args.routed:
+        in_band = in_band and utilization >= UTILIZATION - UTILIZATION_TOLERANCE
+    check("utilization", in_band,
           f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, free core {free_area:.0f} um2)")
 
     # KEEP-OUT

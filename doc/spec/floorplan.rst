@@ -234,7 +234,7 @@ Checks
    * - Outline
      - 1,888 x 1,452 um
    * - Utilization
-     - within 1.5 points of 53%, counted as above
+     - at most 54.5% from placement on, and at least 51.5% after routing, counted as above
    * - Keep-out
      - no cell, pin or supply wire inside (0, 0) to (290, 290)
    * - Pin sides
