@@ -74,7 +74,7 @@ The other targets that matter for hand-off are these:
    * - ``make scan-shift``
      - a shift simulation of every chain in the final netlist
 
-The full sign-off runs as ``signoff run signoff/vif_demod.toml``. It reads the synthesized netlist, the final DEF and the GDS from the build folder. ``tools/README.rst`` lists the tools behind each step.
+``make signoff`` rebuilds the layout, runs the sign-off command (``signoff run signoff/vif_demod.toml``), which reads the synthesized netlist, the final DEF and the GDS from the build folder, and then the project's own checks. ``tools/README.rst`` lists the tools behind each step.
 
 The slice-placement script is needed only where the block is implemented again. It reads the DEF of the floorplanned design with its power grid (``--def``) and the cell LEF (``--lef``), and writes the site of every tap, coefficient and accumulator register of the equalizer as a Tcl file (``--out``), which the placement stage sources before global placement, together with the order it chose (``--report``). The Slice placement section of the specification gives the rules.
 
@@ -133,9 +133,9 @@ Power
 
 The supply pins are the TopMetal1 straps of the core grid. They run north to south at a pitch of 75 um, 6 um wide, as pairs of VSS and VDD 12 um apart (centre to centre). The straps west of x = 290 um stop at the halo. The Metal1 rails of the cells join them through via stacks at every crossing, and Metal5 straps over each SRAM join the macro supply pins on Metal4 to the same TopMetal1 straps. The SRAM array supply (``VDDARRAY!``) is tied to VDD inside the block, so the block has one supply and one ground.
 
-The chip supplies the block from horizontal TopMetal2 straps at a pitch of 150 um. Each chip strap must be joined by vias to every TopMetal1 strap of its own net that it crosses. The drop analysis of the block takes a feed point on every TopMetal1 strap at y = 75, 225, 375 and so on up to 1,275 um, on both nets (``[power]`` in ``signoff/vif_demod.toml``). The chip's VDD and VSS straps should therefore cross near these heights. Sparser straps, or crossings left without vias, leave the block with a larger drop than it was signed off with.
+The chip supplies the block from horizontal TopMetal2 straps at a pitch of 150 um. Each chip strap must be joined by vias to every TopMetal1 strap of its own net that it crosses. The drop analysis of the block takes a feed point on every TopMetal1 strap at y = 75, 225, 375 and so on up to 1,425 um, on both nets (``[power]`` in ``signoff/vif_demod.toml``). The chip's VDD and VSS straps should therefore cross near these heights. Sparser straps, or crossings left without vias, leave the block with a larger drop than the sign-off run measured.
 
-The static IR drop of the block is limited to 2% of the supply on each rail (24 mV at 1.2 V), counted from the feed points down to the cell rails. In the chip the drops of the chip grid and of the block grid add at every cell, so the limit is shared out between the two levels. The chip must keep the drop from its supply pads to the TopMetal2 crossings within its own share, so that the two together stay inside the limit of the chip. The Power grid section of the specification estimates the block's drop for the planned current. The measured figure comes from the power check of the sign-off run, and the README's table gives it.
+The static IR drop of the block is limited to 2% of the supply on each rail (24 mV at 1.2 V), counted from the feed points down to the cell rails. In the chip the drops of the chip grid and of the block grid add at every cell, so the limit is shared out between the two levels. The chip must keep the drop from its supply pads to the TopMetal2 crossings within its own share, so that the two together stay inside the limit of the chip. The measured figure comes from the IR check of the sign-off run (0.03% in the run recorded as ``runs/signoff_2.rst``), and the README's table gives it.
 
 Clocks and resets
 =================
@@ -303,10 +303,10 @@ Known limits and open items
 
 Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets. The block has these open items:
 
-- The design review table still lists the placed slow-corner timing that covers the lane-sum stage (finding F9) as not run. The run record Placement at 16 taps (``runs/``) has since timed the placed design, with a worst setup slack of +0.983 ns in func and +1.417 ns in shift. The routed figures come from the sign-off run.
 - Field averaging assumes that the captures of one average are taken at the same line phase. The ADC clock is not line-locked, and the fix is not built yet (finding R2). The run with a fractional line length that would check it is planned but not written.
 - In the model check over 40 fields (``model/gen_cases.py --settle``) the gain settles, but the main tap of the equalizer only stays bounded. Over 100 fields it drifts down by about 9%, so its settling is not shown (finding F2 and the Test cases section of the specification).
 - The extra DRC rules of the kit are not run on this block, because they did not finish in 90 minutes on this die. The main rules run as at a release.
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - ``interface.sdc`` reads ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A chip flow that reads the handed-over constraints needs that file or a procedure of the same name.
-- The abstract is written with every occupied layer bloated (``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``). Its obstructions cover the whole outline on Metal1 to TopMetal2, the keep-out included, although the GDS has no shape on TopMetal2 and none in the keep-out other than the boundary marker. Until the abstract is cut back, the chip must remove the TopMetal2 obstruction and the obstruction over (0, 0) to (290, 290) before it places the PLL and routes its supply straps.
+- The SRAM clock pins are reached earlier than the flops (0.54 against up to 1.32 ns of insertion delay at the slow corner, ``make clock-report``). Timing passes with it, but the SRAMs are not balanced to the flops.
+- No unit is fenced, so the sync, AGC and register units do not sit in the regions of the floorplan plan.
