@@ -59,3 +59,5 @@ Figures
 The drop is far below the 2% limit because the TopMetal1 straps stand 75 um apart and each is fed every 150 um, while the block draws about 33 mA. In a chip the drop of the chip's own grid comes on top of this figure.
 
 Not covered by this run: the kit's extra DRC rules and the density rules. The equivalence of RTL and layout rests on 20,000 random cycles for 478 of 23,259 compare points (the carrier loop's phase-error and envelope registers among them), as the rtl check notes.
+
+Global routing of this layout leaves two gcell edges over their adjusted capacity by two tracks, both with free tracks (``7_route.log``, GRT-9010), which is the overflow figure in the table of runs. The router clears them, and the routing check finds no violation. No picture of the global-route congestion was made: the router draws none, and the picture tool cannot read its database.
