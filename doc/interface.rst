@@ -578,6 +578,12 @@ Back end
      - 87
      - RO
      - Lead-in of each window, ``EQ_TAPS`` - 1 + 72
+   * - 0x04E
+     - SLICE_HYSTERESIS
+     - [12:0]
+     - 128
+     - RW
+     - Slicer hysteresis in level steps, unsigned
    * - 0x050
      - AGC_CONTROL
      - [0], [1], [7:4]

@@ -449,9 +449,9 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
    * - 0x04D
      - ``LEAD_IN``
      - [9:0]
-     - 95
+     - 87
      - RO
-     - Lead-in of each window (at 24 taps)
+     - Lead-in of each window, ``EQ_TAPS`` - 1 + 72 (87 at the block's 16 taps)
    * - 0x04E
      - ``SLICE_HYSTERESIS``
      - [12:0]
