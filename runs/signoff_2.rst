@@ -61,3 +61,17 @@ The drop is far below the 2% limit because the TopMetal1 straps stand 75 um apar
 Not covered by this run: the kit's extra DRC rules and the density rules. The equivalence of RTL and layout rests on 20,000 random cycles for 478 of 23,259 compare points (the carrier loop's phase-error and envelope registers among them), as the rtl check notes.
 
 Global routing of this layout leaves two gcell edges over their adjusted capacity by two tracks, both with free tracks (``7_route.log``, GRT-9010), which is the overflow figure in the table of runs. The router clears them, and the routing check finds no violation. No picture of the global-route congestion was made: the router draws none, and the picture tool cannot read its database.
+
+From a clean checkout
+---------------------
+
+``make signoff`` was then run in a fresh clone of commit ddb1f78, with an empty home folder and no build folder. It rebuilt synthesis, the layout, the GDS and the views, wrote the feed points, and ran the sign-off command and the project's own checks in 34 minutes (8 threads)::
+
+   SIGNOFF PASS vif_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FLOORPLAN CHECK PASS
+   scan shift: BENCH PASS
+   four-state check: BENCH PASS
+   carrier_loop_cycles 5
+   unit benches: 6 of 6 BENCH PASS
+
+The record check passed as well (17 of 17 figures within 2% of ``runs/signoff.csv``), so the layout rebuilt from the committed files matches the recorded one.
