@@ -1,9 +1,11 @@
 source flow/setup.tcl
 
 # CLOCK TREES
-# The library limits every fanout to 8, which binds the leaves of the tree as well.
+# The library limits every fanout to 8, which binds the leaves of the tree as well. The skew
+# bound makes the tree delay the SRAM clock pins to the insertion delay of the flops. Without
+# it the SRAMs were clocked about 0.5 ns ahead of them.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS ON THE TREE

@@ -196,7 +196,7 @@ The sum is under 0.2 mV, far below the limit of 2% of the supply (24 mV at 1.2 V
 Clock plan
 ----------
 
-Each clock has one tree, built after placement with a buffer of strength 16 at the root and clusters of at most 8 sinks, because the library allows a fanout of 8 on every net. The clk_core tree serves the flops, the clock gates and the SRAM clock pins together, and the clk_host tree serves the register port. The port budgets are read again once the trees exist, and then count from the mean clock arrival at the registers. The clock tree stage writes the skew and the insertion delay of each clock to ``reports/cts_skew.rpt`` and ``reports/cts_latency.rpt``.
+Each clock has one tree, built after placement with a buffer of strength 16 at the root and clusters of at most 8 sinks, because the library allows a fanout of 8 on every net. The clk_core tree serves the flops, the clock gates and the SRAM clock pins together, and the clk_host tree serves the register port. The tree builder gets a skew bound of 0.15 ns. Without it the builder stopped at the SRAM clock pins as early as at the clock gates, and the SRAMs were clocked 0.5 ns ahead of the flops. With it their clock pins lie inside the insertion-delay range of the flops at both corners. The SRAM read paths lose about as much setup slack, which they can spare. The port budgets are read again once the trees exist, and then count from the mean clock arrival at the registers. The clock tree stage writes the skew and the insertion delay of each clock to ``reports/cts_skew.rpt`` and ``reports/cts_latency.rpt``.
 
 Scan
 ----
