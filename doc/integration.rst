@@ -308,5 +308,4 @@ Misses of the sign-off run stand in ``signoff/pending`` with their figures, and 
 - The extra DRC rules of the kit are not run on this block, because they did not finish in 90 minutes on this die. The main rules run as at a release.
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - ``interface.sdc`` reads ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A chip flow that reads the handed-over constraints needs that file or a procedure of the same name.
-- The SRAM clock pins are reached earlier than the flops (0.54 against up to 1.32 ns of insertion delay at the slow corner, ``make clock-report``). Timing passes with it, but the SRAMs are not balanced to the flops.
-- No unit is fenced, so the sync, AGC and register units do not sit in the regions of the floorplan plan.
+- No unit is fenced, so the sync, AGC and register units do not sit in the regions of the floorplan plan. Trials of regions that put them there cost setup slack and routing room (``runs/clock_and_regions.rst``).
