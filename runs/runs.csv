@@ -7,3 +7,4 @@ signoff_1,c98fc53,1800x1385,16,whole sign-off,+1.134,0.000,+0.077,,0,920680,58.0
 outline_freeze,b47e93f,1888x1452,16,final,+1.351,0.000,-0.165,2,0,920327,52.6,signoff_1.rst
 signoff_2,e0f74c1,1888x1452,16,whole sign-off,+1.200,0.000,+0.076,2,0,920327,52.6,signoff_2.rst
 clean_signoff,ddb1f78,1888x1452,16,whole sign-off from a clean clone,+1.200,0.000,+0.076,2,0,920327,52.6,signoff_2.rst
+signoff_3,eef5c5e,1888x1452,16,whole sign-off,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
