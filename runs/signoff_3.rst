@@ -43,4 +43,6 @@ The third whole run of the sign-off command (``signoff run signoff/vif_demod.tom
 
 The func setup slack fell by the half nanosecond that the early SRAM clock used to give the SRAM reads, as the trial predicted (``runs/clock_and_regions.rst``). Coverage (96.8% of lines, 95.1% of branches) and mutants (96.7% over all modules, 90% in control logic) are unchanged.
 
-Not covered by this run: the kit's extra DRC rules and the density rules. No clean-clone ``make signoff`` was repeated after this change. The clean run of commit ddb1f78 (``runs/signoff_2.rst``) covers the same scripts with the tree unbounded, and CI passed from a clean clone of commit eef5c5e (11 steps, 0 failed).
+``make signoff`` was then run in a fresh clone of commit 6a29b67, with an empty home folder and no build folder. It rebuilt everything and ended SIGNOFF PASS (30 passed, the record check among them with 17 of 17 figures within 2%), with the same setup and hold slack, and every own check passed (floorplan check, scan shift, four-state check, carrier loop 5 cycles, clock report, six unit benches), in 40 minutes on 8 threads. CI also passed from a clean clone of commit eef5c5e (11 steps, 0 failed).
+
+Not covered by these runs: the kit's extra DRC rules and the density rules.
