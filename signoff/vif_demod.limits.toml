@@ -92,3 +92,10 @@ load_ff = 20
 figure = "bench_eq_cycles_per_sample"
 min = 8
 max = 8
+
+# OUTLINE AT RTL FREEZE
+# 1,888 x 1,452 um, from the 53% utilization target over the core less the keep-out.
+[[goal]]
+figure = "die_area_um2"
+min = 2741376
+max = 2741376
