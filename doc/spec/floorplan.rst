@@ -81,49 +81,86 @@ Regions
 
 No unit is fenced. The pins, the SRAM pins and the scripted equalizer columns draw each unit to its place, and the placer keeps the units apart by their connections. The placer closes a fenced region to every cell outside its group. With 24 taps, when 61% of the free core was in use at placement, a fence around the whole front end left too little room beside it, and global routing overflowed along its edge, where some 3,500 nets leave the front end.
 
-The table gives where the cells of each unit stand in the placed design (the middle 80% of each unit's cells, in um, with 16 taps).
+The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of commit d59fee6 (16 taps).
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 14 14 26 32
 
    * - Unit
      - x
      - y
-     - Planned place
-   * - ``u_nco``, ``u_hb1``
-     - 53 to 376
-     - 314 to 737
+     - Place
+     - Nets that decide it
+   * - ``u_nco``
+     - 50 to 345
+     - 616 to 850
      - west, above the keep-out
-   * - ``u_hb2``, ``u_rot``
-     - 376 to 884
-     - 53 to 333
+     - ADC pins on the west edge
+   * - ``u_hb1``
+     - 65 to 249
+     - 325 to 559
+     - west, above the keep-out
+     - the sample path from ``u_nco``
+   * - ``u_hb2``
+     - 373 to 645
+     - 68 to 336
      - west, beside the keep-out
-   * - ``u_cpll``
-     - 505 to 711
-     - 367 to 665
-     - west
-   * - ``u_sync``, ``u_agc``
-     - 1,178 to 1,719
-     - 624 to 1,126
-     - west (see below)
-   * - ``u_eq``
-     - 907 to 1,404
-     - 91 to 522
-     - centre
-   * - ``u_trn``
-     - 84 to 1,136
-     - 756 to 983
-     - between the equalizer and the bank pins
-   * - ``u_trap``, ``u_farrow``
-     - 1,369 to 1,760
-     - 45 to 809
-     - east
-   * - ``u_host``, ``u_regs``
-     - 852 to 1,070
-     - 19 to 764
+     - the sample path from ``u_hb1``
+   * - ``u_rot``
+     - 738 to 924
+     - 57 to 291
      - south, east of the keep-out
+     - the sample path to ``u_eq``
+   * - ``u_cpll``
+     - 536 to 760
+     - 367 to 722
+     - west
+     - ``u_rot`` and ``u_nco``, the carrier loop
+   * - ``u_eq``
+     - 924 to 1,415
+     - 94 to 525
+     - centre, south
+     - the scripted columns
+   * - ``u_trap``
+     - 1,481 to 1,797
+     - 144 to 321
+     - east, south
+     - ``u_eq`` and the baseband pins on the east edge
+   * - ``u_farrow``
+     - 1,686 to 1,848
+     - 465 to 1,002
+     - east
+     - video pins on the east edge
+   * - ``u_sync``
+     - 1,331 to 1,669
+     - 711 to 1,149
+     - east of the centre, between the trainer's capture port and the Farrow converter
+     - 69 nets to ``u_regs``, 69 to ``u_trn``, 50 to ``u_cpll``, 36 to ``u_agc``, 32 to ``u_farrow``, 31 to ``u_eq``
+   * - ``u_agc``
+     - 1,191 to 1,407
+     - 639 to 745
+     - east of the centre, beside ``u_sync``
+     - nets to ``u_regs``, ``u_sync`` and ``u_farrow``
+   * - ``u_trn``
+     - 126 to 1,160
+     - 786 to 1,043
+     - north, along the bank and reference pins
+     - SRAM pins on the south side of the SRAM row
+   * - ``u_regs``
+     - 891 to 1,085
+     - 631 to 820
+     - centre
+     - the register bus hub: 146 nets to ``u_trn``, 91 to ``u_host``, 69 to ``u_sync``, 64 to ``u_cpll``, 52 to ``u_agc``, 44 to ``u_farrow``
+   * - ``u_host``
+     - 903 to 1,058
+     - 19 to 643
+     - south edge, above the register port pins, reaching north to ``u_regs``
+     - 79 nets to its pins, 91 to ``u_regs``
 
-The sample path runs from west to east as planned. Two parts stand elsewhere. ``u_sync`` and ``u_agc`` settle east of the centre, next to the trainer's capture port and the Farrow converter, which take most of their outputs, so the AGC gain crosses the die to its port register on the west edge through flops at both ends. ``u_regs`` settles in the middle of the units whose registers it serves, while most of ``u_host`` stays near the register port pins on the south edge. Every such wire starts and ends at a flop, and the placed design meets timing with them.
+The sample path runs from west to east. The AGC gain crosses the die from ``u_agc`` to its port register on the west edge, and the register bus spans the die from ``u_regs``. Every such wire starts and ends at a flop, and the placed design meets timing with them.
+
+An earlier plan put ``u_sync`` and ``u_agc`` with the front end in the west, and ``u_regs`` with ``u_host`` on the south edge. Regions that forced them there cost up to 0.66 ns of placed slack and multiplied the global-route overflow by about twenty (record ``runs/clock_and_regions.rst``), so the plan follows the nets instead.
 
 The equalizer's scripted columns start at (640, 400), which is 110 um north of the keep-out halo and 350 um east of it, and end below y = 545 with 16 taps, which is 490 um south of the SRAM row.
 

@@ -1,7 +1,7 @@
 Register port
 =============
 
-The register port connects the host to every register of the block and, through an indirect window, to the four memories. It is split at the clock boundary. ``u_host`` (module ``vif_host``) runs on clk_host and holds the pin registers, the handshake, the window select and pointer and the host's side of the crossings. ``u_regs`` (module ``vif_regs``) runs on clk_core and performs each access. It holds the global registers at 0x000 to 0x00F, drives the register bus to the units and passes window accesses to ``u_trn``. Both units and the two reset synchronizers are placed south, east of the PLL keep-out, next to the host pins.
+The register port connects the host to every register of the block and, through an indirect window, to the four memories. It is split at the clock boundary. ``u_host`` (module ``vif_host``) runs on clk_host and holds the pin registers, the handshake, the window select and pointer and the host's side of the crossings. ``u_regs`` (module ``vif_regs``) runs on clk_core and performs each access. It holds the global registers at 0x000 to 0x00F, drives the register bus to the units and passes window accesses to ``u_trn``. ``u_host`` is placed on the south edge, east of the PLL keep-out, next to the host pins, and ``u_regs`` in the centre, among the units whose registers it serves (see the floorplan section).
 
 What the host sees at the ports, the register map and the order of competing requests are given in the interface document.
 
