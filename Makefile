@@ -281,7 +281,7 @@ signoff: all power-sources
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run reports all of them.
-CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench,mutants --out $(FLOW_DIR)/signoff_function" \
+CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench,mutants,coverage --out $(FLOW_DIR)/signoff_function" \
   "$(MAKE) units" "$(MAKE) units-simulator" "$(MAKE) xcheck" "$(MAKE) place" "$(MAKE) loop-latency" "$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/5_place.v" "$(MAKE) timing-modes" "$(MAKE) equiv" \
   "$(MAKE) early" "$(MAKE) check"
 ci:
