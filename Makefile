@@ -100,15 +100,28 @@ $(GDS): $(FLOW_DIR)/stamps/gds
 	  --gds $(CELL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_TOP) --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1
 
 # HAND-OFF VIEWS
+# Each corner's views come from a session that loads that corner alone, because with both
+# loaded the fast view takes the slow delays and hides hold misses. The checksums are written
+# last, so a views folder without them is incomplete.
 VIEW_DIR := $(FLOW_DIR)/views
-views: $(FLOW_DIR)/8_final.odb $(GDS)
-	@mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
+VIEW_INPUTS := flow/views.tcl flow/abstract.tcl flow/parasitics.tcl constraints/views.sdc scripts/chip_sdc.py scripts/slice_place.py doc/slice_place.rst
+$(eval $(call stamp,views,$(FLOW_DIR)/8_final.odb $(GDS) $(VIEW_INPUTS)))
+$(VIEW_DIR)/SHA256SUMS: $(FLOW_DIR)/stamps/views
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	for corner in fast slow; do \
 	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb VIEW_DIR=$(VIEW_DIR) \
-	  CLOCK_TREE_BUILT=1 CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	  FLOW_SDC=constraints/views.sdc CLOCK_TREE_BUILT=1 CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1) || exit 1; \
 	done
-	cp $(GDS) constraints/func.sdc constraints/shift.sdc constraints/interface.sdc scripts/slice_place.py $(VIEW_DIR)/
+	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb VIEW_DIR=$(VIEW_DIR) \
+	  FLOW_SDC=constraints/views.sdc CLOCK_TREE_BUILT=1 CORNER=slow $(PNR) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/abstract.log; false)
+	$(PYTHON) scripts/chip_sdc.py --late $(FLOW_DIR)/reports/views_arrival_slow.txt \
+	  --early $(FLOW_DIR)/reports/views_arrival_fast.txt --out $(VIEW_DIR)
+	cp $(GDS) scripts/slice_place.py doc/slice_place.rst $(VIEW_DIR)/
+	cd $(VIEW_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+views: $(VIEW_DIR)/SHA256SUMS
 
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
