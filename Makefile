@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route final gds views macro-check timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -122,6 +122,14 @@ $(VIEW_DIR)/SHA256SUMS: $(FLOW_DIR)/stamps/views
 	cp $(GDS) scripts/slice_place.py doc/slice_place.rst $(VIEW_DIR)/
 	cd $(VIEW_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 views: $(VIEW_DIR)/SHA256SUMS
+
+# MACRO CHECK
+# A small chip top (tests/cases/macro_top.v) reads the abstract and the slow timing view in a
+# fresh session and times a path into the block and one out of it.
+macro-check: views
+	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports VIEW_DIR=$(VIEW_DIR) \
+	  $(PNR) flow/macro_check.tcl > $(FLOW_DIR)/logs/macro_check.log 2>&1 || (tail -5 $(FLOW_DIR)/logs/macro_check.log; false)
+	cat $(FLOW_DIR)/reports/macro_check.rpt
 
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
@@ -283,7 +291,7 @@ loop-latency: $(NETLIST)
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) units"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) units"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
