@@ -117,8 +117,9 @@ $(VIEW_DIR)/SHA256SUMS: $(FLOW_DIR)/stamps/views
 	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb VIEW_DIR=$(VIEW_DIR) \
 	  FLOW_SDC=constraints/views.sdc CLOCK_TREE_BUILT=1 CORNER=slow $(PNR) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/abstract.log; false)
-	$(PYTHON) scripts/chip_sdc.py --late $(FLOW_DIR)/reports/views_arrival_slow.txt \
-	  --early $(FLOW_DIR)/reports/views_arrival_fast.txt --out $(VIEW_DIR)
+	for corner in fast slow; do \
+	  $(PYTHON) scripts/chip_sdc.py --corner $$corner --arrivals $(FLOW_DIR)/reports/views_arrival_$$corner.txt --out $(VIEW_DIR) || exit 1; \
+	done
 	cp $(GDS) scripts/slice_place.py doc/slice_place.rst $(VIEW_DIR)/
 	cd $(VIEW_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 views: $(VIEW_DIR)/SHA256SUMS

@@ -35,23 +35,23 @@ def read_arrivals(path):
     return arrivals
 
 
-def port_lines(direction, clock, ports, budget, late, early):
+def port_lines(direction, clock, ports, budget, arrivals):
     # An input budget grows by the insertion delay and an output budget shrinks by it,
     # because the chip counts from the clock at the block's pin.
     command = f"set_{direction}_delay"
     sign = 1 if direction == "input" else -1
-    maximum = budget + sign * late[clock]
-    minimum = sign * early[clock]
+    maximum = budget + sign * arrivals[clock]
+    minimum = sign * arrivals[clock]
     return [
         f"{command} -clock {clock} -max {maximum:.3f} [get_ports {ports}]",
         f"{command} -clock {clock} -min {minimum:.3f} [get_ports {ports}]",
     ]
 
 
-def write_mode(path, mode, late, early, late_name, early_name):
+def write_mode(path, mode, corner, arrivals):
     settings = MODES[mode]
     lines = [
-        f"# Written by scripts/chip_sdc.py from the final layout ({late_name} and {early_name}); not edited by hand.",
+        f"# Written by scripts/chip_sdc.py from the final layout at the {corner} corner; not edited by hand.",
         "",
         "# CLOCKS",
         "# clk_core comes from the chip's video PLL, which also clocks the ADC, and clk_host from the",
@@ -87,24 +87,23 @@ def write_mode(path, mode, late, early, late_name, early_name):
         "# PORT BUDGETS",
         "# Each delay counts from the clock edge at the block's clock pin. The block was signed off",
         "# against the mean clock arrival at its registers, which lies "
-        + ", ".join(f"{late[clock]:.3f} ns ({clock})" for clock in ("clk_core", "clk_host"))
-        + f" after the pin at the {late_name} corner",
-        "# and " + ", ".join(f"{early[clock]:.3f} ns" for clock in ("clk_core", "clk_host"))
-        + f" at the {early_name} corner. The -max delays take the first and the -min delays the second.",
+        + " and ".join(f"{arrivals[clock]:.3f} ns ({clock})" for clock in ("clk_core", "clk_host")),
+        f"# after the pin at the {corner} corner. The insertion delay differs by corner, so each corner",
+        "# has its own file.",
     ]
     for clock, ports, budget in INPUTS:
-        lines += port_lines("input", clock, ports, budget, late, early)
+        lines += port_lines("input", clock, ports, budget, arrivals)
     for clock, ports, budget in OUTPUTS:
-        lines += port_lines("output", clock, ports, budget, late, early)
+        lines += port_lines("output", clock, ports, budget, arrivals)
 
     lines += ["", "# SCAN PORTS", "# Chain 7 is the clk_host chain, so its ports are timed on that clock."]
     if mode == "func":
         lines += ["# The scan ports carry no data in this mode. Their budget fits the core period, so they stay timed."]
     budget = settings["scan_budget"]
-    lines += port_lines("input", "clk_core", CORE_SCAN_INPUTS, budget, late, early)
-    lines += port_lines("output", "clk_core", CORE_SCAN_OUTPUTS, budget, late, early)
-    lines += port_lines("input", "clk_host", "{scan_in[7]}", budget, late, early)
-    lines += port_lines("output", "clk_host", "{scan_out[7]}", budget, late, early)
+    lines += port_lines("input", "clk_core", CORE_SCAN_INPUTS, budget, arrivals)
+    lines += port_lines("output", "clk_core", CORE_SCAN_OUTPUTS, budget, arrivals)
+    lines += port_lines("input", "clk_host", "{scan_in[7]}", budget, arrivals)
+    lines += port_lines("output", "clk_host", "{scan_out[7]}", budget, arrivals)
 
     lines += [
         "",
@@ -134,15 +133,14 @@ def write_mode(path, mode, late, early, late_name, early_name):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the constraints of each mode at the block's pins for the chip.")
-    parser.add_argument("--late", required=True, help="mean clock arrivals at the slow corner, one 'clock ns' a line")
-    parser.add_argument("--early", required=True, help="mean clock arrivals at the fast corner")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--arrivals", required=True, help="mean clock arrivals at the corner, one 'clock ns' a line")
     parser.add_argument("--out", required=True, help="folder of the views")
     args = parser.parse_args()
 
-    late = read_arrivals(args.late)
-    early = read_arrivals(args.early)
+    arrivals = read_arrivals(args.arrivals)
     for mode in MODES:
-        write_mode(os.path.join(args.out, f"{mode}.sdc"), mode, late, early, "slow", "fast")
+        write_mode(os.path.join(args.out, f"{mode}_{args.corner}.sdc"), mode, args.corner, arrivals)
 
 
 if __name__ == "__main__":
