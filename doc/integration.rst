@@ -2,310 +2,533 @@
 vif_demod integration notes
 ===============================
 
-vif_demod is the IF demodulator of the TV tuner-demodulator chip, hardened flat on IHP SG13G2 as one hard block. It takes the ADC samples on its west edge, drives the IF amplifier gain back out on the same edge, and delivers equalized baseband and line-locked video on its east edge. The host reaches its registers and its four SRAMs through a request and acknowledge port on the south edge. The video PLL of the chip sits in a keep-out in the south-west corner of the block and clocks both the block and the ADC. At 16 taps synthesis gives 46,907 cells, 7,532 of them flops (Sizes section of the specification, from ``make synth``).
+vif_demod is the IF demodulator of the TV tuner-demodulator chip, hardened flat on IHP SG13G2 as one block of 1,888 x 1,452 um. It takes the ADC samples on its west edge and drives the IF amplifier gain back out on the same edge. Equalized baseband and line-locked video leave on the east edge, and the host reaches the registers and the four SRAMs through a request and acknowledge port on the south edge. The chip's video PLL sits in a keep-out in the south-west corner of the block and clocks the block and the ADC.
 
-These notes give what the chip needs in order to place, supply, clock and time the block. The behaviour at the ports and the register map are in the interface document, and the structure behind them in the specification.
+The behaviour at the ports and the register map are in the interface document, and the structure behind them in the specification. These notes give what the chip needs to place, supply, clock, time and test the block.
+
+Figures and their sources
+=========================
+
+Every figure below comes from one of these runs. All of them read the same layout, built from commit eef5c5e and unchanged since, whose whole sign-off passed (run record Whole sign-off with the balanced SRAM clocks). The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 34
+
+   * - Mark
+     - Run
+     - Commit
+     - Gives
+   * - V
+     - ``make views``
+     - 271bd04
+     - pin positions, timing views, mean clock arrivals, chip constraints
+   * - C
+     - ``make clock-report``
+     - f48a848
+     - insertion delay and skew of both trees at both corners
+   * - S
+     - ``signoff run signoff/vif_demod.toml --only slack,electrical``
+     - b9700c1
+     - port slack in both modes at both corners (passed)
+   * - W
+     - whole sign-off, run record Whole sign-off with the balanced SRAM clocks
+     - eef5c5e
+     - IR drop, port register skew, crossings, DRC and LVS
+   * - T
+     - ``make scan-shift``
+     - 271bd04
+     - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
+   * - M
+     - ``make macro-check``, run record Hand-off views read as a macro
+     - 271bd04
+     - the abstract and the slow timing view read as a macro
 
 Hand-off views
 ==============
 
-Every view is built from the checkout by make and collected in ``build/flow/views/`` (``FLOW_DIR`` moves the build folder). ``make views`` runs the whole flow as far as it is needed, from synthesis through the final database and the GDS, and then writes the timing views once for each corner. Nothing in the views is edited by hand.
+``make views`` writes every view from the final database into ``build/flow/views/``, and ``make`` (``all``) includes it. The views are rebuilt only when the final database, the GDS or one of their scripts changes. ``SHA256SUMS`` is written last, so a folder without it is incomplete. Nothing in the folder is edited by hand.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 24 38 38
 
-   * - View
-     - File
-     - Source
-   * - Layout
-     - ``vif_demod.gds``
-     - ``make gds``. ``scripts/def_to_gds.py`` merges the final DEF with the GDS of the standard cells and the SRAMs, so the layout is complete.
-   * - Abstract
-     - ``vif_demod.lef``
-     - ``flow/views.tcl``, from the final database
-   * - Timing, slow
-     - ``vif_demod_slow.lib``
-     - ``flow/views.tcl``, library ``vif_demod_slow``, 1.08 V and 125 C
-   * - Timing, fast
-     - ``vif_demod_fast.lib``
-     - ``flow/views.tcl``, library ``vif_demod_fast``, 1.32 V and -40 C. The SRAM models of this corner are characterized at -55 C.
-   * - Netlist
-     - ``vif_demod.v``
-     - ``flow/views.tcl``, the final netlist with scan chains, clock trees and repair buffers
-   * - Parasitics
-     - ``vif_demod_slow.spef``, ``vif_demod_fast.spef``
-     - ``flow/views.tcl``, extracted from the final database for each corner
-   * - Constraints, functional mode
-     - ``func.sdc``
-     - copy of ``constraints/func.sdc``
-   * - Constraints, shift mode
-     - ``shift.sdc``
-     - copy of ``constraints/shift.sdc``
-   * - Interface constraints
-     - ``interface.sdc``
-     - copy of ``constraints/interface.sdc``, read by both mode files
-   * - Slice placement
-     - ``slice_place.py``
-     - copy of ``scripts/slice_place.py``
+   * - File
+     - Contents
+     - Made by
+   * - ``vif_demod.gds``
+     - the layout, top cell ``vif_demod``, with the layouts of the standard cells and the SRAMs merged in, and pin labels on Metal2, Metal3 and TopMetal1
+     - ``make gds`` (``scripts/def_to_gds.py``, KLayout) from the final DEF
+   * - ``vif_demod.lef``
+     - the abstract: outline, signal pins with their layers, ``VDD`` and ``VSS`` on TopMetal1, obstructions on Metal1 to Metal5 over the whole block and on TopMetal1 between the supply straps, nothing in the keep-out and its halo, nothing on TopMetal2
+     - ``flow/abstract.tcl``
+   * - ``vif_demod_slow.lib``, ``vif_demod_fast.lib``
+     - the block as one cell at 1.08 V and 125 C, and at 1.32 V and -40 C: setup and hold arcs of every input, clock-to-output arcs of every output, minimum period and pulse width, and the insertion delay of each clock (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - ``flow/views.tcl``, in one session per corner, on the corner's extracted wires, under ``constraints/views.sdc``
+   * - ``vif_demod_slow.spef``, ``vif_demod_fast.spef``
+     - the extracted wires, with the capacitance 12% above and below the extraction rules
+     - ``flow/views.tcl`` with ``flow/parasitics.tcl``
+   * - ``vif_demod.v``
+     - the final netlist with the scan flops, the eight chains, the clock trees and the repair buffers, without fill cells
+     - ``flow/abstract.tcl``
+   * - ``vif_demod_power.v``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell and SRAM, fill cells included, for the chip's LVS
+     - ``flow/abstract.tcl``
+   * - ``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``, ``shift_fast.sdc``
+     - the constraints of each mode at each corner, with the budgets at the block's pins and the written reason of every exception
+     - ``scripts/chip_sdc.py``, from the mean clock arrivals of each views session
+   * - ``slice_place.py``, ``slice_place.rst``
+     - the slice-placement script, and a note on how to rerun it on a changed netlist
+     - copies of ``scripts/slice_place.py`` and of the note Rerunning the slice placement
 
-Each timing view is written in a session that loads one corner alone, with propagated clocks and the extracted parasitics. The netlist and the abstract come from the slow session. The mode files read ``interface.sdc`` from their own folder, so the three files must stay together.
+The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``, which only the bounds between the two clocks do, and no port path crosses the clocks.
 
-The other targets that matter for hand-off are these:
+``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay both paths meet setup and hold (M: adc_data 7.959 and 0.660 ns, agc_gain 7.211 and 1.427 ns). Clocked straight from the pin, the ADC path misses hold by 0.755 ns, which is the reason to balance (see Clocks).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
+Pins
+====
 
-   * - Target
-     - Result
-   * - ``make`` (``all``)
-     - the GDS and the views
-   * - ``make gds``
-     - ``build/flow/vif_demod.gds`` from the final database
-   * - ``make final``
-     - the routed and filled database ``build/flow/8_final.odb``, with its DEF and netlist
-   * - ``make check-routed``
-     - the floorplan and scan rules on the final DEF, including the displacement of every scripted register from its site
-   * - ``make timing-modes``
-     - the placed design timed under ``func.sdc`` and under ``shift.sdc``
-   * - ``make equiv``
-     - equivalence of the placed netlist with the RTL
-   * - ``make scan-shift``
-     - a shift simulation of every chain in the final netlist
-
-``make signoff`` rebuilds the layout, runs the sign-off command (``signoff run signoff/vif_demod.toml``), which reads the synthesized netlist, the final DEF and the GDS from the build folder, and then the project's own checks. ``tools/README.rst`` lists the tools behind each step.
-
-The slice-placement script is needed only where the block is implemented again. It reads the DEF of the floorplanned design with its power grid (``--def``) and the cell LEF (``--lef``), and writes the site of every tap, coefficient and accumulator register of the equalizer as a Tcl file (``--out``), which the placement stage sources before global placement, together with the order it chose (``--report``). The Slice placement section of the specification gives the rules.
-
-Outline and pins
-================
-
-The die is 1,888 x 1,452 um, with the origin at its south-west corner. The block is placed at R0 so that the pin edges below face the ADC, the video path and the host. The pins are placed by the pin placer inside the spans of the table, except for ``clk_core`` and ``rst_core_n``, whose positions are fixed. The exact position of every pin is in the abstract.
+The block is placed at R0, with the origin at the south-west corner of the die. ``clk_core`` and ``rst_core_n`` are fixed just east of the keep-out halo, where the PLL reaches them. The pin placer puts every other pin inside the window of its edge (west y 400 to 950 um, east y 350 to 1,000 um, south x 330 to 1,750 um, in ``flow/pins.tcl``). The spans below are where the pins landed (V). The abstract gives every position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 22 58
+   :widths: 10 12 46 32
 
    * - Edge
      - Layer
-     - Span (um)
      - Ports
+     - Span of pin centres (um)
    * - West
      - Metal3
-     - y 400 to 950
-     - ``adc_data[11:0]``, ``adc_valid``, ``agc_gain[9:0]`` (23 pins)
+     - ``agc_gain[9:0]``
+     - y 466.1 to 521.8
+   * - West
+     - Metal3
+     - ``adc_valid``, ``adc_data[11:0]``
+     - y 661.0, 747.4 to 799.2
    * - East
      - Metal3
-     - y 350 to 1,000
-     - ``bb_i[13:0]``, ``bb_q[13:0]``, ``bb_valid``, ``vid_data[11:0]``, ``vid_valid``, ``vid_hs``, ``vid_vs`` (44 pins)
+     - ``vid_hs``, ``vid_vs``, ``vid_valid``, ``vid_data[11:0]``
+     - y 379.7 to 420.0
+   * - East
+     - Metal3
+     - ``bb_i[13:0]``, ``bb_valid``
+     - y 645.6 to 667.7
+   * - East
+     - Metal3
+     - ``bb_q[13:0]``
+     - y 758.9 to 803.0
    * - South
      - Metal2
-     - x 300
-     - ``clk_core``
+     - ``clk_core``, ``rst_core_n``
+     - x 299.9, 310.0
    * - South
      - Metal2
-     - x 310
-     - ``rst_core_n``
+     - ``host_addr[9:0]``, ``host_wdata[31:0]``, ``host_we``, ``host_req``, ``rst_host_n``
+     - x 842.1 to 947.1
    * - South
      - Metal2
-     - x 330 to 1,750
-     - ``host_*``, ``clk_host``, ``rst_host_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (98 pins)
+     - ``host_ack``, ``clk_host``, ``host_rdata[31:0]``, ``host_irq``
+     - x 958.9 to 1,072.3
+   * - South
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - x 330.5 to 1,747.6 (see Test)
    * - Over the core
      - TopMetal1
-     - vertical straps
      - ``VDD``, ``VSS``
+     - see Power
 
-``clk_core`` and ``rst_core_n`` enter on the south edge just east of the keep-out halo, because the PLL that drives them sits in the corner. The floorplan check holds both between x = 290 and 350 um. Every sample and host input goes through one buffer into a port register, and every sample and host output is driven from a port register through one buffer, so the paths behind a pin are short and fixed.
-
-PLL keep-out
-------------
-
-The square from (0, 0) to (280, 280) um belongs to the video PLL. Its halo of 10 um takes the keep-out to (290, 290). The block puts nothing there on any layer. The floorplan places a hard placement blockage and a routing blockage on every metal and via layer over the whole square and removes the rows that enter it, and the power grid is built after the blockages. The chip places the PLL inside this square and connects it to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
-
-Routing layers
---------------
-
-Signals of the block use Metal1 to Metal5. Metal1 carries only the cell pins and the rails, and the router is held to Metal2 to Metal5. The block's grid uses Metal5 (over the SRAMs only) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline.
-
-Power
-=====
-
-The supply pins are the TopMetal1 straps of the core grid. They run north to south at a pitch of 75 um, 6 um wide, as pairs of VSS and VDD 12 um apart (centre to centre). The straps west of x = 290 um stop at the halo. The Metal1 rails of the cells join them through via stacks at every crossing, and Metal5 straps over each SRAM join the macro supply pins on Metal4 to the same TopMetal1 straps. The SRAM array supply (``VDDARRAY!``) is tied to VDD inside the block, so the block has one supply and one ground.
-
-The chip supplies the block from horizontal TopMetal2 straps at a pitch of 150 um. Each chip strap must be joined by vias to every TopMetal1 strap of its own net that it crosses. The drop analysis of the block takes a feed point on every TopMetal1 strap at y = 75, 225, 375 and so on up to 1,425 um, on both nets (``[power]`` in ``signoff/vif_demod.toml``). The chip's VDD and VSS straps should therefore cross near these heights. Sparser straps, or crossings left without vias, leave the block with a larger drop than the sign-off run measured.
-
-The static IR drop of the block is limited to 2% of the supply on each rail (24 mV at 1.2 V), counted from the feed points down to the cell rails. In the chip the drops of the chip grid and of the block grid add at every cell, so the limit is shared out between the two levels. The chip must keep the drop from its supply pads to the TopMetal2 crossings within its own share, so that the two together stay inside the limit of the chip. The measured figure comes from the IR check of the sign-off run (0.03% in the run recorded as ``runs/signoff_2.rst``), and the README's table gives it.
-
-Clocks and resets
-=================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 16 54
-
-   * - Clock
-     - Frequency
-     - Period
-     - Source and use
-   * - ``clk_core``
-     - 108 MHz
-     - 9.259 ns
-     - The chip's video PLL, which also clocks the ADC. Runs the sample path, the registers and the SRAMs.
-   * - ``clk_host``
-     - 50 MHz
-     - 20.0 ns
-     - The host. Runs the register port and is asynchronous to ``clk_core``.
-
-The block was closed with a setup uncertainty of 0.3 ns on ``clk_core`` and 0.6 ns on ``clk_host``, and with 50 ps of hold uncertainty on both. Jitter of the PLL beyond these figures must be covered at chip level. Each clock has one tree inside the block, rooted at its pin. Every crossing between the two clocks is synchronized inside the block, so the chip needs no synchronizer at any port. ``clk_host`` may have any phase to ``clk_core`` and any period up to 40 ns, which is the limit that the read-data margin of the register port allows (Register port section of the specification). The host must keep to the four-phase protocol of the interface document.
-
-Both resets are active low, and each domain can be reset alone.
-
-- ``rst_core_n`` is taken through two ``clk_core`` flops for assertion as well as release, so that no register, and above all no SRAM enable, changes between clock edges. ``clk_core`` must therefore run while the pin is low, and a low that spans no rising edge of ``clk_core`` is not seen.
-- ``rst_host_n`` resets the host domain at once and is released through two ``clk_host`` flops. The host domain leaves reset at the second ``clk_host`` edge after the pin rises.
-
-A core reset alone returns every core register to its reset value. ``bb_*`` and ``vid_*`` go to zero and ``agc_gain`` to 512, so the IF amplifier sees mid-scale gain. The SRAM contents, the window select and the pointer are kept. ``adc_valid`` is ignored during the reset. A host request made during the reset waits and is served after release, and an access in flight is either acknowledged with its data or performed again after release with the same result. The first access after a core reset can wait up to six more ``clk_core`` cycles.
-
-A host reset alone clears ``host_ack``, ``host_rdata``, ``host_irq``, the window select and the pointer. A transfer in progress is dropped without acknowledge, and a request raised in the first ``clk_host`` cycle after release is served normally. The core keeps running, so samples, training and the core registers are not affected.
-
-Modes and scan
-==============
-
-The block has two modes, each with its own constraint file. ``scan_en`` and ``test_mode`` are fixed by case analysis in each.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 12 12 16 16 16
-
-   * - Mode
-     - File
-     - ``scan_en``
-     - ``test_mode``
-     - ``clk_core``
-     - ``clk_host``
-     - Scan port budget
-   * - func
-     - ``func.sdc``
-     - 0
-     - 0
-     - 9.259 ns
-     - 20.0 ns
-     - 4.0 ns
-   * - shift
-     - ``shift.sdc``
-     - 1
-     - 1
-     - 40.0 ns
-     - 40.0 ns
-     - 10.0 ns
-
-In the functional mode both test inputs must be held low. A high ``scan_en`` selects the scan data of every flop and opens every clock gate. A high ``test_mode`` takes each reset pin straight to its domain, past the synchronizer. Both inputs are static for a whole test.
-
-Every flop is a scan flop, and the layout flow stitches them into eight chains by location. The chains run from ``scan_in[n]`` to ``scan_out[n]``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 68
-
-   * - Chains
-     - Clock
-     - Contents
-   * - 0 to 6
-     - ``clk_core``
-     - The ``clk_core`` flops, cut into seven strips of equal count from west to east. Each chain ends near its ports on the south edge.
-   * - 7
-     - ``clk_host``
-     - The ``clk_host`` flops
-
-``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan simulation or pattern run needs the final netlist. The ports of chain 7 are timed on ``clk_host``, the others on ``clk_core``.
+Every sample and host input goes through one buffer into a port register, and every sample and host output is driven from a port register through one buffer.
 
 Port budgets
-============
+------------
 
-The budgets below are those of ``interface.sdc``, which both mode files read. In shift mode the functional ports keep their functional budgets, and in the functional mode the scan ports keep 4.0 ns, so every port is timed in both modes.
+The block was signed off with the budgets below, each counted from the mean arrival of the port's clock at the block's registers (``constraints/interface.sdc``). The functional ports keep these budgets in shift mode too, and the scan ports keep 4.0 ns in the functional mode, so every port is timed in both modes. The sign-off drove every input with ``sg13g2_buf_2`` and loaded every output with 20 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 10 10 10 18
+   :widths: 30 12 8 12 19 19
 
    * - Ports
      - Clock
      - Dir
-     - Min (ns)
-     - Max (ns)
-     - Driver or load
+     - Max / min (ns)
+     - Worst setup slack, func, slow (S, ns)
+     - Worst hold slack, func, fast (S, ns)
    * - ``adc_data``, ``adc_valid``
      - ``clk_core``
      - in
-     - 0.0
-     - 3.7
-     - ``sg13g2_buf_2``
+     - 3.7 / 0.0
+     - 4.144
+     - 0.108
    * - ``agc_gain``
      - ``clk_core``
      - out
-     - 0.0
-     - 4.6
-     - 20 fF
-   * - ``bb_i``, ``bb_q``, ``bb_valid``, ``vid_data``, ``vid_valid``, ``vid_hs``, ``vid_vs``
+     - 4.6 / 0.0
+     - 2.628
+     - 0.380
+   * - ``bb_*``, ``vid_*``
      - ``clk_core``
      - out
-     - 0.0
-     - 4.2
-     - 20 fF
+     - 4.2 / 0.0
+     - 3.847
+     - 0.125
    * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
      - ``clk_host``
      - in
-     - 0.0
-     - 10.0
-     - ``sg13g2_buf_2``
+     - 10.0 / 0.0
+     - 8.533
+     - 0.095
    * - ``host_ack``, ``host_rdata``, ``host_irq``
      - ``clk_host``
      - out
-     - 0.0
-     - 10.0
-     - 20 fF
-   * - ``scan_in[6:0]``
+     - 10.0 / 0.0
+     - 8.226
+     - 0.175
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
-     - in
-     - 0.0
-     - 4.0 (func), 10.0 (shift)
-     - ``sg13g2_buf_2``
-   * - ``scan_out[6:0]``
-     - ``clk_core``
-     - out
-     - 0.0
-     - 4.0 (func), 10.0 (shift)
-     - 20 fF
+     - in, out
+     - 4.0 (func), 10.0 (shift) / 0.0
+     - 4.082, 3.711
+     - 0.084, 0.175
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_host``
      - in, out
-     - 0.0
-     - 4.0 (func), 10.0 (shift)
+     - as above
+     - as above
      - as above
 
-Every budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. ``interface.sdc`` gets that reference from ``at_mean_arrival`` in the sign-off kit (``/opt/signoff/sdc.tcl``). Before the clock tree exists the procedure returns the clock alone, so the budgets count from the ideal edge. Once the tree is built it adds the register whose clock arrival lies nearest the mean as the reference pin. An input delay of 3.7 ns thus means that ADC data must reach the pin within 3.7 ns after ``clk_core`` reaches the block's registers, and the block keeps the remaining 5.56 ns less its uncertainty for the path from the pin to its port register. The Liberty views carry the pin timing of the block with its own clock trees included.
+In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.115 ns and ``-min`` 1.415 ns, and at the fast corner 4.294 and 0.594 ns (V). Read back onto the block at its corner, each file gives port slack within 0.3 ns of the block's own constraints (from 0.02 ns less to 0.29 ns more), mostly because it leaves out the driver and the load (run record Hand-off views read as a macro). None of the files calls into the sign-off kit.
 
-The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, and has no hold check. Paths between the two clocks are bounded to 9.0 ns in the same way and have no hold check, because a synchronizer or a held handshake field ends each of them.
+The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: recovery slack 6.176 ns in func and 2.185 ns in shift at the slow corner).
 
-The chip must provide the following:
+Clocks
+======
 
-- ``clk_core`` at 9.259 ns from the video PLL on the pin at x = 300 um, and ``clk_host`` at 20.0 ns. Both clocks run at 40 ns in shift mode.
-- ADC data and ``adc_valid`` at the pin within 3.7 ns after the mean ``clk_core`` arrival at the block's registers, and not before that arrival. ``adc_valid`` is high every second cycle.
-- Receivers behind ``agc_gain`` that need at most 4.6 ns, and behind the baseband and video outputs at most 4.2 ns, setup time included. The outputs change no earlier than the mean clock arrival, so the chip covers the hold time of its receivers with its own wires and skew.
-- Host inputs within 10.0 ns of the mean ``clk_host`` arrival, and host receivers that need at most 10.0 ns.
-- A driver at least as strong as ``sg13g2_buf_2`` at every input pin, and at most 20 fF on every output pin. A longer chip wire needs a buffer near the pin.
-- ``scan_en`` and ``test_mode`` low in functional operation.
-- TopMetal2 supply straps at 150 um pitch with vias to every TopMetal1 strap they cross, and a chip drop that leaves the block its 2% share.
-- The PLL inside the keep-out. Elsewhere over the block the chip routes on TopMetal2 only.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 14 46
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Shift period
+     - Source
+   * - ``clk_core``
+     - 9.259 ns
+     - 0.3 / 0.05 ns
+     - 40 ns
+     - the chip's video PLL, which also clocks the ADC
+   * - ``clk_host``
+     - 20.0 ns
+     - 0.6 / 0.05 ns
+     - 40 ns
+     - the host, asynchronous to ``clk_core``
+
+Jitter of the PLL beyond the setup uncertainty must be covered at chip level. ``clk_host`` may take any phase to ``clk_core`` and any period up to 40 ns, the limit that the read-data margin of the register port allows (Register port section of the specification).
+
+Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_core`` serves the flops, the clock gates and the SRAM clock pins. The table gives the insertion delay from the pin to the register clock pins on the routed, extracted layout, with the block's own derates (early for the shortest, late for the longest) and the sign-off's driver on the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 16 32
+
+   * - Clock
+     - Corner
+     - Insertion delay, rise (C, ns)
+     - Skew (C, ns)
+     - Mean arrival at the registers (V, ns)
+   * - ``clk_core``
+     - slow
+     - 1.350 to 1.689
+     - 0.339
+     - 1.415
+   * - ``clk_core``
+     - fast
+     - 0.562 to 0.708
+     - 0.146
+     - 0.594
+   * - ``clk_host``
+     - slow
+     - 0.895 to 1.011
+     - 0.117
+     - 0.838
+   * - ``clk_host``
+     - fast
+     - 0.362 to 0.424
+     - 0.062
+     - 0.353
+
+The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.337 to 1.525 ns slow and 0.559 to 0.642 ns fast, at zero input slew). The port registers lie within 0.186 ns of the mean (W). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
+
+Resets
+======
+
+Both resets are active low, and each domain can be reset alone. No port accepts a transfer while the logic behind it is in reset. The Resets section of the specification and of the interface document give the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - 
+     - ``rst_core_n``
+     - ``rst_host_n``
+   * - Assertion
+     - through two ``clk_core`` flops (``u_core_reset``), so no register and no SRAM enable changes between clock edges
+     - at once, without a clock (``u_host_reset``)
+   * - Release
+     - through the same two flops
+     - through two ``clk_host`` flops
+   * - Low time needed
+     - at least 2 ``clk_core`` cycles (18.5 ns) with ``clk_core`` running. A low that spans no rising edge is not seen.
+     - no clock cycles. Any low longer than the reset pulse width of the flops (0.2 to 0.9 ns in the slow library) resets the domain. ``clk_host`` must run for the release.
+   * - What it does
+     - Every core register returns to its reset value. ``bb_*`` and ``vid_*`` go to zero and ``agc_gain`` to 512. STATUS is cleared, so ``host_irq`` falls. The SRAM contents, the window select and the pointer are kept, and ``adc_valid`` is ignored. A host request made meanwhile waits and is served after release.
+     - ``host_ack``, ``host_rdata``, ``host_irq``, the window select and the pointer are cleared. A transfer in progress is dropped without acknowledge. The core keeps running, so samples, training and the core registers are not affected.
+
+The first transfer after a reset ends is counted in rising edges of the port's clock after the reset pin rises. Edge 1 is the first that samples the pin high. If the pin rises inside the sampling window of that edge, every figure can move one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - After ``rst_core_n`` alone
+     - After ``rst_host_n`` alone
+   * - ADC (``adc_data``, ``adc_valid``)
+     - a sample presented at ``clk_core`` edge 3 or later
+     - not affected
+   * - Register port, host side
+     - not in reset. A request is taken in as usual and waits for the core.
+     - a request high at ``clk_host`` edge 3 is taken in at edge 5
+   * - Register port, core side
+     - starts the waiting access at ``clk_core`` edge 11
+     - starts each access 2 to 3 ``clk_core`` cycles after the host side takes it in, as in normal operation
+
+We read these numbers from the RTL as follows:
+
+- ``u_core_reset`` (``vif_reset_sync`` with ``ASYNC_ASSERT`` off) samples the pin at edge 1 into ``stage1_q`` and passes it to ``stage2_q`` at edge 2, which releases the core. Edge 3 is the first at which the core registers load, so the ADC port registers take the sample at edge 3. The same two flops explain the low time: with the pin low for two cycles, at least one rising edge samples a level that was stable for a whole period.
+- ``u_regs`` (``vif_regs``) leaves reset in its ``HOLD`` state and counts ``hold_q`` from 0 to 7 at edges 3 to 10, then enters ``IDLE``. It takes the synchronized request at edge 11. Its request synchronizer is out of reset from edge 3 and has the level by edge 5.
+- ``u_host_reset`` (``ASYNC_ASSERT`` on) releases the host domain at ``clk_host`` edge 2. At edge 3 ``req_q`` loads ``host_req`` and the done synchronizer, which resets to 1, loads the core's done level. Done reads low after edge 4, so the capture enable is high for edge 5, which loads the request fields and raises the core request. The core's done has fallen by then, because it follows the request, which the reset cleared at once, within three ``clk_core`` cycles.
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Effect
+   * - func
+     - 0
+     - 0
+     - every flop takes its data pin, every clock gate follows its own enable, and both resets pass their synchronizers
+   * - shift
+     - 1
+     - 1
+     - every flop takes its scan pin, every clock gate is open, both clocks run at 40 ns (25 MHz), and each reset pin drives its domain directly
+
+Both inputs are static for a whole test. In shift mode the reset pins reach the flops without a synchronizer, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts.
+
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,126 bits unchanged in the shift simulation of the final netlist (T).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 30 30
+
+   * - Chain
+     - Clock
+     - Flops (T)
+     - ``scan_in`` pin x (V, um)
+     - ``scan_out`` pin x (V, um)
+   * - 0
+     - ``clk_core``
+     - 1,061
+     - 330.5
+     - 882.4
+   * - 1
+     - ``clk_core``
+     - 1,060
+     - 331.4
+     - 1,055.5
+   * - 2
+     - ``clk_core``
+     - 1,062
+     - 332.2
+     - 1,052.9
+   * - 3
+     - ``clk_core``
+     - 1,061
+     - 333.1
+     - 1,058.8
+   * - 4
+     - ``clk_core``
+     - 1,061
+     - 333.9
+     - 885.8
+   * - 5
+     - ``clk_core``
+     - 1,060
+     - 334.7
+     - 1,054.6
+   * - 6
+     - ``clk_core``
+     - 1,061
+     - 1,746.8
+     - 879.9
+   * - 7
+     - ``clk_host``
+     - 111
+     - 1,747.6
+     - 1,073.9
+
+The SRAMs are not on any chain. Their wrappers' address, data and output registers are, so the logic around each SRAM is tested. The SRAMs' built-in test pins are tied inside the block and cannot be reached from the chip: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0, and ``A_BM`` to all ones. ``A_DLY`` is tied to 1, as the SRAM datasheet asks.
+
+Crossings
+=========
+
+Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The whole sign-off found no crossing without a scheme (W).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 28 32
+
+   * - Signal
+     - Direction
+     - Scheme and synchronizer
+     - Constraint that bounds it
+   * - ``rst_core_n``
+     - pin to ``clk_core``
+     - reset, two flops for assertion and release (``u_core_reset``)
+     - ``set_max_delay 9.0 -ignore_clock_latency`` from the pin, ``set_false_path -hold`` from the pin
+   * - ``rst_host_n``
+     - pin to ``clk_host``
+     - reset, asynchronous assertion and two-flop release (``u_host_reset``)
+     - as for ``rst_core_n``
+   * - both resets in shift mode
+     - pins to both domains
+     - ``test_mode`` takes each pin past its synchronizer
+     - as for ``rst_core_n``
+   * - ``u_host.core_req_q``
+     - ``clk_host`` to ``clk_core``
+     - two-flop synchronizer ``u_regs.u_req_sync``
+     - ``set_max_delay 9.0 -ignore_clock_latency`` between the clocks, ``set_false_path -hold`` between the clocks
+   * - ``u_host.we_q``, ``addr_q``, ``wdata_q``, ``select_copy_q``, ``pointer_copy_q``
+     - ``clk_host`` to ``clk_core``
+     - qualified: held still until the synchronized request has been served
+     - as for ``core_req_q``
+   * - ``u_regs.done_q``
+     - ``clk_core`` to ``clk_host``
+     - two-flop synchronizer ``u_host.u_done_sync``, reset value 1
+     - as for ``core_req_q``
+   * - ``u_regs.rdata_q``
+     - ``clk_core`` to ``clk_host``
+     - qualified: held until the request falls, sampled on the synchronized done
+     - as for ``core_req_q``
+   * - ``u_regs.irq_q``
+     - ``clk_core`` to ``clk_host``
+     - two-flop synchronizer ``u_host.u_irq_sync``, then ``host_irq`` from a flop
+     - as for ``core_req_q``
+
+The bound of 9.0 ns is one core period less margin. It keeps each crossing timed, so a long detour is still caught, where a false path would hide it. The same lines stand in the chip's constraints.
+
+Power
+=====
+
+The block has one supply and one ground. The SRAM array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Pin
+     - Layer
+     - Shapes (V)
+   * - ``VDD``
+     - TopMetal1
+     - 25 straps of 6 um running north to south at a pitch of 75 um, centres x = 42.08 to 1,842.08 um, and one strap of 3 um over an SRAM at x = 382.2 um, y 1,084.6 to 1,437.0 um
+   * - ``VSS``
+     - TopMetal1
+     - 25 straps of 6 um at the same pitch, 12 um west of the ``VDD`` straps (x = 30.08 to 1,830.08 um), and one strap of 3 um at x = 391.3 um
+
+The straps west of x = 290 um start at y = 291.6 um, above the halo. The others run from y = 11 um to 1,437 um. The Metal1 rails of the cells join the straps through via stacks at every crossing, and Metal5 straps over each SRAM join its Metal4 supply pins to the same TopMetal1 straps.
+
+The chip supplies the block from horizontal TopMetal2 straps at a pitch of 150 um, joined by vias to every TopMetal1 strap of their net that they cross. The drop analysis of the block takes a feed point on every TopMetal1 strap at y = 75, 225, 375 um and so on up to 1,425 um, where a strap exists, 245 points on each net (``[power]`` in ``signoff/vif_demod.toml``, written by ``make power-sources``). The chip's ``VDD`` and ``VSS`` straps should cross at these heights. Sparser straps, or crossings without vias, leave the block with more drop than we measured.
+
+The static IR drop is limited to 2% of the supply on each rail (24 mV at 1.2 V), counted from the chip's supply pads to the cell rails. The drops of the chip grid and of the block grid add at every cell, so the limit is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Share
+     - Limit
+     - Measured
+   * - Block, from the feed points to the cell rails
+     - 0.5% (6 mV)
+     - 0.03%, 0.34 mV, worst rail, workload power 40.2 mW at the typical corner (W)
+   * - Chip, from the pads to the TopMetal2 crossings above the feed points
+     - 1.5% (18 mV)
+     - for the chip to measure
+
+We keep 0.5% for the block, well above the measured drop, so that the block can be laid out again after RTL changes without taking share from the chip.
+
+Layout
+======
+
+- The square from (0, 0) to (280, 280) um belongs to the video PLL, and its halo of 10 um takes the keep-out to (290, 290). The block puts nothing there on any layer, and the abstract has no obstruction there (V). The floorplan places a hard placement blockage and a routing blockage on every layer over the square and removes the rows that enter it, and the power grid is built after them.
+- The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
+- Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
+- Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
+- The main DRC rules of the kit pass at sign-off with no marker (W). The kit's extra rules were not run in the release, because they did not finish in 90 minutes on this die. A run of them on its own is under way, and its record gives the result.
+
+Refreshing the figures
+======================
+
+After the next layout, every figure marked V, C, S, T or M must be refreshed from the final layout, and those marked W from the next whole sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Tables
+     - Refresh with
+     - Read from
+   * - Pin spans, supply straps, scan pin positions
+     - ``make views``
+     - ``build/flow/views/vif_demod.lef``
+   * - Mean clock arrivals, chip constraints, clock tree paths
+     - ``make views``
+     - ``build/flow/reports/views_arrival_*.txt``, the Liberty views
+   * - Insertion delay and skew
+     - ``make clock-report``
+     - ``build/flow/reports/clock_*.rpt``
+   * - Port slack, reset recovery slack
+     - ``signoff run ... --only slack,electrical``
+     - ``timing/MODE/CORNER/sta.tsv`` of that run
+   * - Chain lengths
+     - ``make scan-shift``
+     - ``build/scan/scan_chains.rpt``
+   * - Macro check
+     - ``make macro-check``
+     - ``build/flow/reports/macro_check.rpt``
+   * - IR drop, port register skew, DRC
+     - ``make signoff``
+     - the sign-off report
+
+The reset cycle counts, the budgets, the crossings and the tied SRAM pins follow the RTL and the constraints, and change only with them.
 
 Known limits and open items
 ===========================
 
-Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets. The block has these open items:
+Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets.
 
-- Field averaging assumes that the captures of one average are taken at the same line phase. The ADC clock is not line-locked, and the fix is not built yet (finding R2). The run with a fractional line length that would check it is planned but not written.
-- In the model check over 40 fields (``model/gen_cases.py --settle``) the gain settles, but the main tap of the equalizer only stays bounded. Over 100 fields it drifts down by about 9%, so its settling is not shown (finding F2 and the Test cases section of the specification).
-- The extra DRC rules of the kit are not run on this block, because they did not finish in 90 minutes on this die. The main rules run as at a release.
+- Field averaging assumes that the captures of one average are taken at the same line phase. The ADC clock is not line-locked, and the fix is not built yet (finding R2).
+- In the model check over 40 fields the gain settles, but the main tap of the equalizer only stays bounded (finding F2 and the Test cases section of the specification).
+- The kit's extra DRC rules are not part of the release run (see Layout).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
-- ``interface.sdc`` reads ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A chip flow that reads the handed-over constraints needs that file or a procedure of the same name.
-- No unit is fenced, so the sync, AGC and register units do not sit in the regions of the floorplan plan. Trials of regions that put them there cost setup slack and routing room (``runs/clock_and_regions.rst``).
+- No chip router has yet routed to the abstract's pins or joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.

@@ -70,7 +70,7 @@ With the top registers clocked straight from the pin, the chip sees the block's 
 
 The block's own column converts its sign-off port slack (``signoff run --only slack,electrical``, same layout: adc_data[0] setup 4.413 ns with a budget of 3.7 ns, hold 0.333 ns, agc_gain[0] output setup 2.649 ns with 4.6 ns) to the small top's register, whose path takes 0.239 ns of the input budget. The model is 85 ps more generous on both setup and hold. The sign-off counts the budget from the late (setup) and the early (hold) arrival of the register nearest the mean, where the check here counts from the mean itself, and it adds the driver of the input pin.
 
-The chip constraints were read back onto the block, at the corner of each file, and give port slack within 0.02 to 0.3 ns above that of the block's own constraints, because they leave out the driver and the 20 fF load. The worst were adc_data setup 4.348 ns against 4.164 ns (func, slow) and video hold 0.107 ns against 0.091 ns (func, fast).
+The chip constraints were read back onto the block in a session of their own, at the corner of each file, and give port slack within 0.3 ns of the block's own constraints, from 0.02 ns less (host outputs, hold) to 0.29 ns more (agc_gain, setup). Most of the difference is the driver and the 20 fF load that they leave out. The worst were adc_data setup 4.348 ns against 4.164 ns (func, slow) and video hold 0.107 ns against 0.091 ns (func, fast).
 
 Taking ``adc_data[0]`` out of a copy of the abstract made the check stop with ``ports without a pin in the abstract: {adc_data[0]}``.
 
