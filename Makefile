@@ -126,7 +126,8 @@ views: $(VIEW_DIR)/SHA256SUMS
 
 # MACRO CHECK
 # A small chip top (tests/cases/macro_top.v) reads the abstract and the slow timing view in a
-# fresh session and times a path into the block and one out of it.
+# fresh session, times a path into the block and one out of it, joins a chip grid to the
+# block's supply pins and routes its nets to the block's pins.
 macro-check: views
 	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports VIEW_DIR=$(VIEW_DIR) \
 	  $(PNR) flow/macro_check.tcl > $(FLOW_DIR)/logs/macro_check.log 2>&1 || (tail -5 $(FLOW_DIR)/logs/macro_check.log; false)

@@ -1,7 +1,7 @@
 Hand-off views read as a macro
 ==============================
 
-We rebuilt the hand-off views from the final database of the frozen layout (the layout of commit b9700c1, unchanged since) and read the abstract and the slow Liberty into a fresh session of the router's timer, as the chip will. The small top in ``tests/cases/macro_top.v`` clocks a register into ``adc_data[0]`` and takes ``agc_gain[0]`` into another register. ``make macro-check`` (commit 271bd04, 4 threads) runs it.
+We rebuilt the hand-off views from the final database of the frozen layout (built from commit eef5c5e and unchanged since) and read the abstract and the slow Liberty into a fresh session of the router, as the chip will. The small top in ``tests/cases/macro_top.v`` clocks a register into ``adc_data[0]`` and takes ``agc_gain[0]`` into another register. ``make macro-check`` (commit 271bd04 for the timing, and the commit of this record for the grid and routing part, 4 threads) runs it.
 
 Cause
 -----
@@ -33,6 +33,10 @@ Results
      adc_data hold slack 0.660 ns
      agc_gain setup slack 7.211 ns
      agc_gain hold slack 1.427 ns
+
+   VDD: 227 vias onto the block's straps, 6 chip grid shapes in the keep-out
+   VSS: 227 vias onto the block's straps, 6 chip grid shapes in the keep-out
+   routing: adc_data[0], agc_gain[0], clk and rst_n routed to the block's pins, 0 violations
 
 With the top registers clocked straight from the pin, the chip sees the block's registers 1.4 ns later than its own, and the ADC path misses hold by 0.755 ns. Balanced to the insertion delay that the view gives, both paths meet setup and hold. The old views are shown with the same small top, from the old script run on the same database.
 
@@ -72,11 +76,14 @@ The block's own column converts its sign-off port slack (``signoff run --only sl
 
 The chip constraints were read back onto the block in a session of their own, at the corner of each file, and give port slack within 0.3 ns of the block's own constraints, from 0.02 ns less (host outputs, hold) to 0.29 ns more (agc_gain, setup). Most of the difference is the driver and the 20 fF load that they leave out. The worst were adc_data setup 4.348 ns against 4.164 ns (func, slow) and video hold 0.107 ns against 0.091 ns (func, fast).
 
-Taking ``adc_data[0]`` out of a copy of the abstract made the check stop with ``ports without a pin in the abstract: {adc_data[0]}``.
+The second part places the block at (400, 300) um in a chip of 2,400 x 2,000 um, builds a chip grid with TopMetal1 and TopMetal2 straps and a macro grid that joins TopMetal2 to the block's TopMetal1 pins, and routes the top's nets. The chip's TopMetal2 straps at a pitch of 150 um land on every one of the block's straps with 227 vias a net (25 straps of 6 um and one of 3 um). The chip's own TopMetal1 straps run into the keep-out and stop at its edge, and the signal nets reach the block's pins on the west and south edges with no routing violation.
+
+Taking ``adc_data[0]`` out of a copy of the abstract made the check stop with ``ports without a pin in the abstract: {adc_data[0]}``. Taking the ``VDD`` pin out made it stop with ``the abstract has no VDD pin``, and moving the ``VDD`` pin to Metal5 stopped the grid builder (PDN-0006).
 
 Not checked
 -----------
 
 - The fast Liberty was not read into the small top. Its clock tree paths (0.559 to 0.642 ns at zero slew) differ from the slow ones, so it was written apart.
-- No chip router has routed to the abstract's pins or joined its supply pins. The abstract writer puts an obstruction on every signal pin's own wire and on each TopMetal1 strap under its pin shape, as it did before.
+- Only four signal pins were routed to. The abstract writer puts an obstruction on every signal pin's own wire and on each TopMetal1 strap under its pin shape, as it did before, and the router reached the pins despite it.
+- The chip grid was built, but no drop was analysed at chip level.
 - The GDS was not read by a chip-level DRC or LVS run. Its top cell is ``vif_demod``, and it holds the 167 signal labels on Metal2 and Metal3 and the two supply labels on TopMetal1.
