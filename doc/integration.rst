@@ -41,7 +41,7 @@ Every figure below comes from one of these runs. All of them read the same layou
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
    * - M
      - ``make macro-check``, run record Hand-off views read as a macro
-     - 271bd04
+     - 271bd04, 6ae7d9b
      - the abstract and the slow timing view read as a macro
 
 Hand-off views

@@ -1,7 +1,7 @@
 Hand-off views read as a macro
 ==============================
 
-We rebuilt the hand-off views from the final database of the frozen layout (built from commit eef5c5e and unchanged since) and read the abstract and the slow Liberty into a fresh session of the router, as the chip will. The small top in ``tests/cases/macro_top.v`` clocks a register into ``adc_data[0]`` and takes ``agc_gain[0]`` into another register. ``make macro-check`` (commit 271bd04 for the timing, and the commit of this record for the grid and routing part, 4 threads) runs it.
+We rebuilt the hand-off views from the final database of the frozen layout (built from commit eef5c5e and unchanged since) and read the abstract and the slow Liberty into a fresh session of the router, as the chip will. The small top in ``tests/cases/macro_top.v`` clocks a register into ``adc_data[0]`` and takes ``agc_gain[0]`` into another register. ``make macro-check`` (commit 271bd04 for the timing, and 6ae7d9b for the grid and routing part, 4 threads) runs it.
 
 Cause
 -----
