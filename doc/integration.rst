@@ -39,6 +39,10 @@ Every figure below comes from one of these runs. All of them read the same layou
      - ``make scan-shift``
      - 271bd04
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
+   * - U
+     - ``make units`` (``reset_edges`` bench)
+     - adafe00
+     - the first transfer after each reset (passed)
    * - M
      - ``make macro-check``, run record Hand-off views read as a macro
      - 271bd04, 6ae7d9b
@@ -287,7 +291,7 @@ Both resets are active low, and each domain can be reset alone. No port accepts 
      - Every core register returns to its reset value. ``bb_*`` and ``vid_*`` go to zero and ``agc_gain`` to 512. STATUS is cleared, so ``host_irq`` falls. The SRAM contents, the window select and the pointer are kept, and ``adc_valid`` is ignored. A host request made meanwhile waits and is served after release.
      - ``host_ack``, ``host_rdata``, ``host_irq``, the window select and the pointer are cleared. A transfer in progress is dropped without acknowledge. The core keeps running, so samples, training and the core registers are not affected.
 
-The first transfer after a reset ends is counted in rising edges of the port's clock after the reset pin rises. Edge 1 is the first that samples the pin high. If the pin rises inside the sampling window of that edge, every figure can move one edge later.
+The first transfer after a reset ends is counted (U) in rising edges of the port's clock after the reset pin rises. Edge 1 is the first that samples the pin high. If the pin rises inside the sampling window of that edge, every figure can move one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +313,10 @@ The first transfer after a reset ends is counted in rising edges of the port's c
 We read these numbers from the RTL as follows:
 
 - ``u_core_reset`` (``vif_reset_sync`` with ``ASYNC_ASSERT`` off) samples the pin at edge 1 into ``stage1_q`` and passes it to ``stage2_q`` at edge 2, which releases the core. Edge 3 is the first at which the core registers load, so the ADC port registers take the sample at edge 3. The same two flops explain the low time: with the pin low for two cycles, at least one rising edge samples a level that was stable for a whole period.
-- ``u_regs`` (``vif_regs``) leaves reset in its ``HOLD`` state and counts ``hold_q`` from 0 to 7 at edges 3 to 10, then enters ``IDLE``. It takes the synchronized request at edge 11. Its request synchronizer is out of reset from edge 3 and has the level by edge 5.
+- ``u_regs`` (``vif_regs``) leaves reset in its ``HOLD`` state, counts ``hold_q`` up from 0 to 7 at edges 3 to 9, and enters ``IDLE`` at edge 10. It takes the synchronized request at edge 11. Its request synchronizer is out of reset from edge 3 and has the level by edge 5.
 - ``u_host_reset`` (``ASYNC_ASSERT`` on) releases the host domain at ``clk_host`` edge 2. At edge 3 ``req_q`` loads ``host_req`` and the done synchronizer, which resets to 1, loads the core's done level. Done reads low after edge 4, so the capture enable is high for edge 5, which loads the request fields and raises the core request. The core's done has fallen by then, because it follows the request, which the reset cleared at once, within three ``clk_core`` cycles.
+
+The unit bench ``tb/units/reset_edges_tb.sv`` (``make units``, commit adafe00) checks edges 3, 11 and 5 and the reset by a low across one edge, in both simulators. It failed, as it should, with the hold count of ``u_regs`` cut by one.
 
 Test
 ====
