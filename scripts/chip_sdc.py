@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import textwrap
 
 # MODES
 # Periods, uncertainties, test controls and scan port budgets of constraints/func.sdc and
@@ -85,12 +86,15 @@ def write_mode(path, mode, corner, arrivals):
     lines += [
         "",
         "# PORT BUDGETS",
-        "# Each delay counts from the clock edge at the block's clock pin. The block was signed off",
-        "# against the mean clock arrival at its registers, which lies "
-        + " and ".join(f"{arrivals[clock]:.3f} ns ({clock})" for clock in ("clk_core", "clk_host")),
-        f"# after the pin at the {corner} corner. The insertion delay differs by corner, so each corner",
-        "# has its own file.",
     ]
+    note = (
+        "Each delay counts from the clock edge at the block's clock pin. The block was signed off "
+        "against the mean clock arrival at its registers, which lies "
+        + " and ".join(f"{arrivals[clock]:.3f} ns ({clock})" for clock in ("clk_core", "clk_host"))
+        + f" after the pin at the {corner} corner. The insertion delay differs by corner, so each "
+        "corner has its own file. Drivers, loads and derates are the chip's own."
+    )
+    lines += ["# " + line for line in textwrap.wrap(note, 92)]
     for clock, ports, budget in INPUTS:
         lines += port_lines("input", clock, ports, budget, arrivals)
     for clock, ports, budget in OUTPUTS:
@@ -118,8 +122,9 @@ def write_mode(path, mode, corner, arrivals):
         "set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]",
         "",
         "# RESETS",
-        "# Both resets are asserted asynchronously and released through a synchronizer in their own",
-        "# domain. In test mode they drive the reset pins directly, so they are bounded from the pin.",
+        "# rst_core_n is asserted and released through two clk_core flops, and rst_host_n is asserted",
+        "# at once and released through two clk_host flops. In test mode both pins drive their domain",
+        "# directly, so they are bounded from the pin.",
         "# The zero input delay only gives the pins an arrival, so that the bound applies.",
         "set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]",
         "set_input_delay -clock clk_host 0.0 [get_ports rst_host_n]",
