@@ -85,7 +85,7 @@ Hand-off views
      - the slice-placement script, and a note on how to rerun it on a changed netlist
      - copies of ``scripts/slice_place.py`` and of the note Rerunning the slice placement
 
-The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``, which only the bounds between the two clocks do, and no port path crosses the clocks.
+The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and no port path crosses the clocks.
 
 ``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay both paths meet setup and hold (M: adc_data 7.959 and 0.660 ns, agc_gain 7.211 and 1.427 ns). Clocked straight from the pin, the ADC path misses hold by 0.755 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
 
