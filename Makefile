@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route final gds views macro-check timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -100,15 +100,38 @@ $(GDS): $(FLOW_DIR)/stamps/gds
 	  --gds $(CELL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_TOP) --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1
 
 # HAND-OFF VIEWS
+# Each corner's views come from a session that loads that corner alone, because with both
+# loaded the fast view takes the slow delays and hides hold misses. The checksums are written
+# last, so a views folder without them is incomplete.
 VIEW_DIR := $(FLOW_DIR)/views
-views: $(FLOW_DIR)/8_final.odb $(GDS)
-	@mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
+VIEW_INPUTS := flow/views.tcl flow/abstract.tcl flow/parasitics.tcl constraints/views.sdc scripts/chip_sdc.py scripts/slice_place.py doc/slice_place.rst
+$(eval $(call stamp,views,$(FLOW_DIR)/8_final.odb $(GDS) $(VIEW_INPUTS)))
+$(VIEW_DIR)/SHA256SUMS: $(FLOW_DIR)/stamps/views
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	for corner in fast slow; do \
 	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb VIEW_DIR=$(VIEW_DIR) \
-	  CLOCK_TREE_BUILT=1 CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	  FLOW_SDC=constraints/views.sdc CLOCK_TREE_BUILT=1 CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1) || exit 1; \
 	done
-	cp $(GDS) constraints/func.sdc constraints/shift.sdc constraints/interface.sdc scripts/slice_place.py $(VIEW_DIR)/
+	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb VIEW_DIR=$(VIEW_DIR) \
+	  FLOW_SDC=constraints/views.sdc CLOCK_TREE_BUILT=1 CORNER=slow $(PNR) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/abstract.log; false)
+	for corner in fast slow; do \
+	  $(PYTHON) scripts/chip_sdc.py --corner $$corner --arrivals $(FLOW_DIR)/reports/views_arrival_$$corner.txt --out $(VIEW_DIR) || exit 1; \
+	done
+	cp $(GDS) scripts/slice_place.py doc/slice_place.rst $(VIEW_DIR)/
+	cd $(VIEW_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+views: $(VIEW_DIR)/SHA256SUMS
+
+# MACRO CHECK
+# A small chip top (tests/cases/macro_top.v) reads the abstract and the slow timing view in a
+# fresh session, times a path into the block and one out of it, joins a chip grid to the
+# block's supply pins and routes its nets to the block's pins.
+macro-check: views
+	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports VIEW_DIR=$(VIEW_DIR) \
+	  $(PNR) flow/macro_check.tcl > $(FLOW_DIR)/logs/macro_check.log 2>&1 || (tail -5 $(FLOW_DIR)/logs/macro_check.log; false)
+	cat $(FLOW_DIR)/reports/macro_check.rpt
 
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
@@ -270,7 +293,7 @@ loop-latency: $(NETLIST)
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) units"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) units"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
