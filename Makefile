@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -84,7 +84,8 @@ $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_scan_swap.odb))
 $(eval $(call pnr_stage,5_place,flow/place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/slice_sites.tcl flow/scan_stitch.tcl flow/checks.tcl))
 $(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(FLOW_DIR)/5_place.odb))
 $(eval $(call pnr_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_cts.odb,,CLOCK_TREE_BUILT=1))
-$(eval $(call pnr_stage,8_final,flow/final.tcl,$(FLOW_DIR)/7_route.odb,,CLOCK_TREE_BUILT=1))
+$(eval $(call pnr_stage,7_eco,flow/eco.tcl,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/7_route.def,CLOCK_TREE_BUILT=1))
+$(eval $(call pnr_stage,8_final,flow/final.tcl,$(FLOW_DIR)/7_eco.odb,,CLOCK_TREE_BUILT=1))
 
 # SLICE PLACEMENT
 $(eval $(call stamp,slice_sites,$(FLOW_DIR)/4_pdn.def scripts/slice_place.py))
@@ -114,6 +115,7 @@ floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 final: $(FLOW_DIR)/8_final.odb
 gds: $(GDS)
 
