@@ -55,31 +55,32 @@ proc report_eco {name} {
       unset_case_analysis $test_controls
     }
   }
-  set result [dict create setup [worst_slack -max] hold [worst_slack -min]]
+  set counts {}
   foreach kind {max_slew max_capacitance max_fanout} {
-    dict set result $kind [limit_violations $kind]
-    puts $summary "$kind violations [dict get $result $kind]"
+    lappend counts [limit_violations $kind]
+    puts $summary "$kind violations [lindex $counts end]"
   }
   close $summary
   report_checks -path_delay max -group_path_count 5 -digits 3 > $prefix.setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 3 > $prefix.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
-  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d violations" $name \
-    [dict get $result setup] [dict get $result hold] \
-    [dict get $result max_slew] [dict get $result max_capacitance] [dict get $result max_fanout]]
+  set result [dict create setup [worst_slack -max] hold [worst_slack -min] limits [tcl::mathop::+ {*}$counts]]
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, pins over the slew, capacitance and fanout limits %s" $name \
+    [dict get $result setup] [dict get $result hold] [join $counts {, }]]
   return $result
+}
+
+proc violated {result} {
+  expr {[dict get $result setup] < 0 || [dict get $result hold] < 0 || [dict get $result limits] > 0}
 }
 
 read_corner_parasitics
 set before [report_eco before]
-set setup_miss [expr {[dict get $before setup] < 0}]
-set hold_miss [expr {[dict get $before hold] < 0}]
-set limit_miss [expr {[dict get $before max_slew] + [dict get $before max_capacitance] + [dict get $before max_fanout] > 0}]
 
 # NOTHING TO FIX
 # The routed database is passed on byte for byte, and dated now so that make sees it newer
 # than its stamp.
-if {!$setup_miss && !$hold_miss && !$limit_miss} {
+if {![violated $before]} {
   puts "ECO: no setup, hold, slew, capacitance or fanout violations; database unchanged"
   set routed [file rootname $::env(IN_DB)]
   foreach extension {odb def} {
@@ -116,18 +117,15 @@ set cells_before [cell_records $block]
 set nets_before [net_connections $block]
 
 # REPAIR
+# Buffers for slew and load can cost setup and hold, so both timing repairs follow any repair.
 global_route -start_incremental
-if {$limit_miss} {
+if {[dict get $before limits] > 0} {
   repair_design
 }
-if {$setup_miss} {
-  repair_timing -setup
-}
+repair_timing -setup
 set hold_repair_options {}
 run_hook eco
-if {$hold_miss || $setup_miss} {
-  repair_timing -hold -hold_margin 0.05 {*}$hold_repair_options
-}
+repair_timing -hold -hold_margin 0.05 {*}$hold_repair_options
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move and
@@ -207,4 +205,7 @@ save_stage 7_eco
 
 read_corner_parasitics
 set after [report_eco after]
+if {[violated $after]} {
+  puts "ECO: violations remain after the repair"
+}
 puts "ECO: [expr {[clock seconds] - $started}] s"
