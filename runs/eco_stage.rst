@@ -1,18 +1,18 @@
 ECO stage on the routed database
 ================================
 
-The flow has a stage between routing and the final stage (``flow/eco.tcl``, database ``7_eco.odb``, commits 20d07d7 and 3738c20). It extracts the routed layout with the kit's rules and reads one SPEF per corner, slow with the capacitance raised by 12% and fast with it lowered by 12%, as sign-off does. It then reports setup and hold in both modes and the slew, capacitance and fanout limits. A negative slack or a broken limit starts an incremental repair, as the floorplan specification describes (section ECO stage). Otherwise the routed database is copied unchanged. We ran it on the current layout and on a copy with one hold buffer taken out. Slack in ns.
+The flow has a stage between routing and the final stage (``flow/eco.tcl``, database ``7_eco.odb``). The runs below are of the stage at commit 6280878, unless stated. It extracts the routed layout with the kit's rules and reads one SPEF per corner, slow with the capacitance raised by 12% and fast with it lowered by 12%, as sign-off does. It then reports setup and hold in both modes and the slew, capacitance and fanout limits. A negative slack or a broken limit starts an incremental repair, as the floorplan specification describes (section ECO stage). Otherwise the routed database is copied unchanged. We ran it on the current layout and on a copy with one hold buffer taken out. Slack in ns.
 
 Current layout
 --------------
 
-``make gds THREADS=4`` at commit 3738c20 rebuilt every layout stage, because the new hook changes the stamps of all of them. Every DEF came out identical to the previous build, so the GDS was not rebuilt. The ECO stage log reads::
+``make gds THREADS=4`` at commit 3738c20 rebuilt every layout stage, because the new hook changes the stamps of all of them. Every DEF came out identical to the previous build, so the GDS was not rebuilt. ``make eco THREADS=4`` then ran the stage as it stands now. Its log reads::
 
-   ECO before: setup 0.788 ns, hold 0.074 ns, slew 0, capacitance 0, fanout 0 violations
+   ECO before: setup 0.788 ns, hold 0.074 ns, pins over the slew, capacitance and fanout limits 0, 0, 0
    ECO: no setup, hold, slew, capacitance or fanout violations; database unchanged
    ECO: 8 s
 
-``7_eco.odb`` and ``7_eco.def`` are byte copies of ``7_route.odb`` and ``7_route.def``, and ``8_final.def`` is unchanged. The stage took 12 s under make. Its figures against ``signoff run signoff/vif_demod.toml --only slack,electrical -j 4`` on the same layout (SIGNOFF PARTIAL, slack and electrical passed):
+``7_eco.odb`` and ``7_eco.def`` are byte copies of ``7_route.odb`` and ``7_route.def``, and ``8_final.def`` is unchanged. The stage took 13 s under make. Its figures against ``signoff run signoff/vif_demod.toml --only slack,electrical -j 4`` on the same layout (SIGNOFF PARTIAL, slack and electrical passed):
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +60,12 @@ The hold repair put one ``sg13g2_dlygate4sd2_1`` (``hold12071``) back on ``u_ban
 
    ECO: 1 cells new, resized or moved, 0 removed, 2 nets touched, 0 wires removed
    ECO: router DRC violations 0
-   ECO after: setup 0.788 ns, hold 0.074 ns, slew 0, capacitance 0, fanout 0 violations
-   ECO: 23 s
+   ECO after: setup 0.788 ns, hold 0.074 ns, pins over the slew, capacitance and fanout limits 0, 0, 0
+   ECO: 33 s
 
 The repair removes the wires of the nets that it changes by itself, so no wire was left for the stage to remove. The floorplan check passes on the repaired DEF (52.7%, slice placement 0.00 rows).
 
-The first run on this input had no hook. The hold repair then also padded ends that met the 0.05 ns margin. It added 32 ``sg13g2_buf_1`` and one delay cell, resized two cells, and rerouted 70 nets, mostly at SRAM inputs that already had +0.074 or more. The hook (``tools/hooks/eco.tcl``) restricts the repair to the failing ends.
+The first run on this input (commit 3738c20 without the hook, and with setup repair only on a setup miss) had no hook. The hold repair then also padded ends that met the 0.05 ns margin. It added 32 ``sg13g2_buf_1`` and one delay cell, resized two cells, and rerouted 70 nets, mostly at SRAM inputs that already had +0.074 or more. The hook (``tools/hooks/eco.tcl``) restricts the repair to the failing ends.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,41 @@ The first run on this input had no hook. The hold repair then also padded ends t
    * - Stage time
      - 
      - 25 s
-     - 23 s
+     - 33 s
 
-What was not checked: sign-off was not run on the repaired copy. The stage's own extracted timing and the router's check are the only judges there. Neither a setup miss nor a limit violation was provoked, so the ``repair_design`` and ``repair_timing -setup`` branches have not run on this design. An ECO that moves cells next to slice registers was not tried either.
+Setup and limit repairs
+-----------------------
+
+The other two branches were run once each on ``7_route.odb``, with copies of the flow constraints in ``build/eco_demo``. One had clk_core at 8.3 ns, and the other added ``set_max_transition 0.25`` on the whole design. Neither is a target of the design. Both runs only show that these branches route clean and report what they leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clk_core at 8.3 ns
+     - Slew limit 0.25 ns
+   * - Before: setup / hold / pins over a limit
+     - -0.171 / +0.074 / 0
+     - +0.788 / +0.074 / 49,554
+   * - Repair
+     - 30 cells resized
+     - 1,298 resized, 6,643 buffers, 1 hold buffer
+   * - Nets touched, wires removed
+     - 90, 72
+     - 15,244, 2,005
+   * - Router violations after
+     - 0
+     - 0
+   * - After: setup / hold / pins over a limit
+     - -0.151 / +0.074 / 0
+     - +0.716 / +0.070 / 636
+   * - Cell area (um\ :sup:`2`), utilization
+     - 922,113, 52.7%
+     - 977,648, 54.9%
+   * - Stage time
+     - 43 s
+     - 40 s
+
+Both logs end with the line "ECO: violations remain after the repair". The setup misses at 8.3 ns are SRAM reads into the bank registers (``u_bank0.rdata_q[8]``), whose 7.7 ns from clock to data out at the slow corner no sizing can mend. The limit run also broke the utilization bound of the floorplan check (54.5%), which the stage does not check itself. ``make check-routed`` on the final database would fail on it. The same run shows why both timing repairs follow any repair: the new buffers took hold from +0.074 to +0.029, below the margin, and the hold repair added one buffer.
+
+What was not checked: sign-off was not run on the repaired copy. The stage's own extracted timing and the router's check are the only judges there. The setup and limit branches ran only against constraints that are not the design's. An ECO that moves cells next to slice registers was not tried.

@@ -9,6 +9,8 @@ signoff_2,e0f74c1,1888x1452,16,whole sign-off,+1.200,0.000,+0.076,2,0,920327,52.
 clean_signoff,ddb1f78,1888x1452,16,whole sign-off from a clean clone,+1.200,0.000,+0.076,2,0,920327,52.6,signoff_2.rst
 signoff_3,eef5c5e,1888x1452,16,whole sign-off,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
 clean_signoff_3,6a29b67,1888x1452,16,whole sign-off from a clean clone,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
-eco_unchanged,3738c20,1888x1452,16,ECO stage (nothing to fix, database unchanged),+0.788,0.000,+0.074,,0,922029,52.7,eco_stage.rst
+eco_unchanged,6280878,1888x1452,16,ECO stage (nothing to fix, database unchanged),+0.788,0.000,+0.074,,0,922029,52.7,eco_stage.rst
 eco_hold_buffer_first,3738c20,1888x1452,16,ECO stage on a copy without hold11852 (before the hook),+0.788,0.000,+0.084,,0,922261,52.7,eco_stage.rst
-eco_hold_buffer,3738c20,1888x1452,16,ECO stage on a copy without hold11852,+0.788,0.000,+0.074,,0,922029,52.7,eco_stage.rst
+eco_hold_buffer,6280878,1888x1452,16,ECO stage on a copy without hold11852,+0.788,0.000,+0.074,,0,922029,52.7,eco_stage.rst
+eco_trial_setup_8p3,6280878,1888x1452,16,ECO stage with clk_core at 8.3 ns (trial constraints),-0.151,-1.747,+0.074,,0,922113,52.7,eco_stage.rst
+eco_trial_slew_0p25,6280878,1888x1452,16,ECO stage with a 0.25 ns slew limit (trial constraints),+0.716,0.000,+0.070,,0,977648,54.9,eco_stage.rst
