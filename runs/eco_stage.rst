@@ -65,7 +65,7 @@ The hold repair put one ``sg13g2_dlygate4sd2_1`` (``hold12071``) back on ``u_ban
 
 The repair removes the wires of the nets that it changes by itself, so no wire was left for the stage to remove. The floorplan check passes on the repaired DEF (52.7%, slice placement 0.00 rows).
 
-The first run on this input (commit 3738c20 without the hook, and with setup repair only on a setup miss) had no hook. The hold repair then also padded ends that met the 0.05 ns margin. It added 32 ``sg13g2_buf_1`` and one delay cell, resized two cells, and rerouted 70 nets, mostly at SRAM inputs that already had +0.074 or more. The hook (``tools/hooks/eco.tcl``) restricts the repair to the failing ends.
+The first run on this input used the stage of commit 3738c20 without the hook. Its hold repair also padded ends that met the 0.05 ns margin. It added 32 ``sg13g2_buf_1`` and one delay cell, resized two cells, and rerouted 70 nets, mostly at SRAM inputs that already had +0.074 or more. The hook (``tools/hooks/eco.tcl``) restricts the repair to the failing ends.
 
 .. list-table::
    :header-rows: 1

@@ -227,9 +227,9 @@ ECO stage
 Routing is followed by an ECO stage (``flow/eco.tcl``, database ``7_eco.odb``), and the final stage starts from its database. The stage extracts the routed layout with the kit's rules and reads one SPEF per corner, with the capacitance scaled to the sign-off corners (slow +12%, fast -12%). It reports setup and hold at both corners in functional mode and in shift mode, and the slew, capacitance and fanout limits, to ``reports/eco_before.rpt``. Shift mode is set by case analysis on the flow constraints, and so it is timed at the functional periods.
 
 - With no negative slack and no broken limit, the stage copies the routed database unchanged and says so in its log. This takes about 13 s.
-- Otherwise it repairs the limits, then setup, then hold with the flow's margin of 0.05 ns. Unchanged cells are locked during legalization, so only new and resized cells move. The wires of every net whose pins changed or moved are removed, and those nets are routed again incrementally. Fill and the supply connections follow, and the stage reports again to ``reports/eco_after.rpt``. Repairing one removed hold buffer on a copy of the layout took 33 s and left no router violation.
+- Otherwise it repairs the limits, then setup, then hold with the flow's margin of 0.05 ns. Unchanged cells are locked during legalization, so only new and resized cells move. The wires of every net whose pins changed or moved are removed, and those nets are routed again incrementally. Fill and the supply connections follow, and the stage reports again to ``reports/eco_after.rpt``. Repairing one removed hold buffer on a copy of the layout took 33 s and left no router violation. The stage does not hold the result to the utilization bound, which is left to ``make check-routed``.
 
-On the current layout (``make eco``) the stage finds nothing to fix. It reads setup +0.788 ns and hold +0.074 ns, where sign-off reads +0.820 and +0.072. The run record "ECO stage on the routed database" holds both runs.
+On the current layout (``make eco``) the stage finds nothing to fix. It reads setup +0.788 ns and hold +0.074 ns, where sign-off reads +0.820 and +0.072. The run record "ECO stage on the routed database" holds these runs.
 
 Checks
 ------
