@@ -44,14 +44,14 @@ The flow constraints leave ``scan_en`` and ``test_mode`` free. The stage therefo
 Removed hold buffer
 -------------------
 
-The demonstration input was made outside the normal build, in ``build/eco_demo``, from a copy of ``7_route.odb``. The script took out ``hold11852`` (``sg13g2_dlygate4sd2_1``), which delays ``u_bank1.we_q`` into the write and read enables of SRAM bank 1. The removal also took off the wire of the joined net, which was then routed again with no router violations::
+The trial input was made outside the normal build, in ``build/eco_trial``, from a copy of ``7_route.odb``. The script took out ``hold11852`` (``sg13g2_dlygate4sd2_1``), which delays ``u_bank1.we_q`` into the write and read enables of SRAM bank 1. The removal also took off the wire of the joined net, which was then routed again with no router violations::
 
    global_route -start_incremental
    remove_buffers hold11852
    global_route -end_incremental
    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5
 
-The stage was then run on that copy with ``IN_DB``, ``STAGE_DIR`` and ``REPORT_DIR`` pointed into ``build/eco_demo``. It found the two SRAM ends::
+The stage was then run on that copy with ``IN_DB``, ``STAGE_DIR`` and ``REPORT_DIR`` pointed into ``build/eco_trial``. It found the two SRAM ends::
 
    u_bank1.u_macro/A_WEN (RM_IHPSG13_1P_1024x32_c2_bm_bist)    0.800    0.777   -0.023 (VIOLATED)
    u_bank1.u_macro/A_REN (RM_IHPSG13_1P_1024x32_c2_bm_bist)    0.803    0.800   -0.003 (VIOLATED)
@@ -114,7 +114,7 @@ The first run on this input used the stage of commit 3738c20 without the hook. I
 Setup and limit repairs
 -----------------------
 
-The other two branches were run once each on ``7_route.odb``, with copies of the flow constraints in ``build/eco_demo``. One had clk_core at 8.3 ns, and the other added ``set_max_transition 0.25`` on the whole design. Neither is a target of the design. Both runs only show that these branches route clean and report what they leave.
+The other two branches were run once each on ``7_route.odb``, with copies of the flow constraints in ``build/eco_trial``. One had clk_core at 8.3 ns, and the other added ``set_max_transition 0.25`` on the whole design. Neither is a target of the design. Both runs only show that these branches route clean and report what they leave.
 
 .. list-table::
    :header-rows: 1
