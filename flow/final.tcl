@@ -14,6 +14,12 @@ save_stage 8_final
 set reports $::env(REPORT_DIR)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing takes the extracted wires only from a SPEF, so the file is written and read back
+# into each corner. Without it the report timed the layout with no wires at all.
+write_spef $::env(STAGE_DIR)/8_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(STAGE_DIR)/8_final.spef
+}
 check_antennas -report_file $reports/final_antennas.rpt
 report_worst_slack -max -digits 3 > $reports/final_wns.rpt
 report_worst_slack -min -digits 3 >> $reports/final_wns.rpt
