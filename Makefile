@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route final gds views timing-modes equiv early check check-routed picture readme-picture power-sources clock-report reset-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -81,7 +81,7 @@ $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
 $(eval $(call pnr_stage,2_pins,flow/pins.tcl,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pins.odb))
 $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_scan_swap.odb))
-$(eval $(call pnr_stage,5_place,flow/place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/slice_sites.tcl flow/scan_stitch.tcl flow/checks.tcl))
+$(eval $(call pnr_stage,5_place,flow/place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/slice_sites.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/checks.tcl))
 $(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(FLOW_DIR)/5_place.odb))
 $(eval $(call pnr_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_cts.odb,,CLOCK_TREE_BUILT=1))
 $(eval $(call pnr_stage,8_final,flow/final.tcl,$(FLOW_DIR)/7_route.odb,,CLOCK_TREE_BUILT=1))
@@ -172,6 +172,17 @@ clock-report: $(FLOW_DIR)/8_final.odb
 	  CORNER=$$corner $(PNR) flow/clock_report.tcl > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/clock_$$corner.log; exit 1) || exit 1; \
 	  grep -E "skew|^ *[0-9.]+ +[0-9.]+ latency" $(FLOW_DIR)/reports/clock_$$corner.rpt | sed "s/^/$$corner: /"; \
+	done
+
+# RESET TREE REPORT
+# Shape, insertion delay, recovery and removal of the core reset tree at the slow and fast
+# corners, one corner per session, on the routed layout and the final stage's parasitics.
+reset-report: $(FLOW_DIR)/8_final.odb
+	for corner in slow fast; do \
+	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb CLOCK_TREE_BUILT=1 \
+	  CORNER=$$corner $(PNR) flow/reset_report.tcl > $(FLOW_DIR)/logs/reset_$$corner.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/reset_$$corner.log; exit 1) || exit 1; \
+	  grep -E "levels|insertion|slack" $(FLOW_DIR)/reports/reset_$$corner.rpt | sed "s/^/$$corner: /"; \
 	done
 
 # COMMITTED PICTURES
@@ -270,7 +281,7 @@ loop-latency: $(NETLIST)
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) units"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) reset-report" "$(MAKE) units"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -11,6 +11,11 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# RESET TREE
+# The core reset reaches about 7,000 reset pins. It gets a tree of its own, planned from the
+# placed flops, before timing-driven placement and repair buffer it as one net.
+source flow/reset_tree.tcl
+
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
