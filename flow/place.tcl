@@ -11,10 +11,8 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# RESET TREE
-# The core reset reaches about 7,000 reset pins. It gets a tree of its own, planned from the
-# placed flops, before timing-driven placement and repair buffer it as one net.
-source flow/reset_tree.tcl
+# RESET NET
+source flow/reset_net.tcl
 
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
@@ -53,6 +51,11 @@ foreach bterm [$block getBTerms] {
 # PORT BUFFERS
 # Sign-off asks for a buffer at every port that switches, between the pin and the logic.
 buffer_ports -inputs -outputs
+
+# RESET TREE
+# The core reset reaches about 7,000 reset pins. It gets a tree of its own, planned from the
+# placed flops and port registers, before repair would buffer it as one net.
+source flow/reset_tree.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

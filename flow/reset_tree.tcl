@@ -1,57 +1,3 @@
-# RESET SOURCE
-# The core reset leaves the synchronizer's second flop, passes the test-mode mux, and reaches
-# the reset pins through inverters. Walk forward from the flop to the nets that drive them.
-set reset_flop [sta::sta_to_db_inst [get_cells {u_core_reset.stage2_q*}]]
-set reset_nets {}
-set frontier [list [[$reset_flop findITerm Q] getNet]]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        if {$net ni $reset_nets} {
-          lappend reset_nets $net
-        }
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_(inv|buf|mux2)_} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-
-# ONE ROOT
-# Synthesis splits the reset between parallel inverters of one signal. Their loads move to the
-# first inverter and the others are removed, so that a single tree serves every flop.
-set root_net [lindex $reset_nets 0]
-set root_driver [[$root_net getFirstOutput] getInst]
-foreach net [lrange $reset_nets 1 end] {
-  set driver [[$net getFirstOutput] getInst]
-  if {[[[$driver findITerm A] getNet] getName] ne [[[$root_driver findITerm A] getNet] getName]
-      || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-    error "reset tree: [$net getName] is not driven by an inverter parallel to [$root_driver getName]"
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $root_net
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-}
-
 # CLUSTERS
 # Points {pin x y} are cut in two across the longer side of their bounding box, in proportion
 # to the groups that each half gets, until every group holds one cluster of at most $size.
@@ -78,6 +24,7 @@ proc split_clusters {points groups size} {
 # Built from the flops up, each buffer at the centroid of the pins it drives, until a single
 # root buffer remains under the inverter. The fanout is the library's limit of 8.
 set fanout 8
+unset_dont_touch [lmap net $source_nets {get_nets [$net getName]}]
 set level_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set loads {}
 foreach iterm [$root_net getITerms] {
@@ -113,9 +60,20 @@ while {[llength $loads] > 1} {
   set loads $next
 }
 
+# SYNCHRONIZER AT THE ROOT
+# The synchronizer, the test-mode mux and the inverter go beside the root buffer, so that the
+# release leaves the flop at the centre of the tree. Only the asynchronous paths from the pin
+# grow longer, and they keep the pin's own bound.
+lassign [[lindex $tree_buffers end] getLocation] x y
+foreach inst $source_cells {
+  $inst setLocation $x $y
+}
+
 # KEEP THE TREE
-# Repair would otherwise buffer the tree's nets again, as it did the flat reset net.
-set_dont_touch [lmap net $tree_nets {get_nets [$net getName]}]
+# Repair would otherwise buffer the tree's nets again, as it did the flat reset net. The
+# flop's own output stays free, since the scan chain runs on it as well.
+set source_nets [lsearch -all -inline -not -exact $source_nets [[$reset_flop findITerm Q] getNet]]
+set_dont_touch [lmap net [lsort -unique [concat $source_nets $tree_nets]] {get_nets [$net getName]}]
 set_dont_touch [lmap buffer $tree_buffers {get_cells [$buffer getName]}]
 
 # TREE REPORT
