@@ -9,3 +9,7 @@ signoff_2,e0f74c1,1888x1452,16,whole sign-off,+1.200,0.000,+0.076,2,0,920327,52.
 clean_signoff,ddb1f78,1888x1452,16,whole sign-off from a clean clone,+1.200,0.000,+0.076,2,0,920327,52.6,signoff_2.rst
 signoff_3,eef5c5e,1888x1452,16,whole sign-off,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
 clean_signoff_3,6a29b67,1888x1452,16,whole sign-off from a clean clone,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
+hold_report_spef,37012eb,1888x1452,16,final report with the SPEF read back on the layout of b9700c1,,,+0.081,2,0,922029,52.7,hold_ref_ram.rst
+reset_tree_first,045f15d,1888x1452,16,final,+1.006,0.000,+0.075,,,918212,52.6,reset_tree.rst
+reset_tree,7f44cc6,1888x1452,16,final,+0.814,0.000,+0.080,2,0,925280,52.8,reset_tree.rst
+reset_tree_slack,7f44cc6,1888x1452,16,sign-off slack and electrical,+0.815,0.000,+0.072,2,0,925280,52.8,reset_tree.rst

@@ -198,6 +198,40 @@ Clock plan
 
 Each clock has one tree, built after placement with a buffer of strength 16 at the root and clusters of at most 8 sinks, because the library allows a fanout of 8 on every net. The clk_core tree serves the flops, the clock gates and the SRAM clock pins together, and the clk_host tree serves the register port. The tree builder gets a skew bound of 0.15 ns. Without it the builder stopped at the SRAM clock pins as early as at the clock gates, and the SRAMs were clocked 0.5 ns ahead of the flops. With it their clock pins lie inside the insertion-delay range of the flops at both corners. The SRAM read paths lose about as much setup slack, which they can spare. The port budgets are read again once the trees exist, and then count from the mean clock arrival at the registers. The clock tree stage writes the skew and the insertion delay of each clock to ``reports/cts_skew.rpt`` and ``reports/cts_latency.rpt``.
 
+Reset distribution
+------------------
+
+The core reset is asserted and released through the two clk_core flops of ``u_core_reset``, passes the test-mode mux and one inverter, and reaches the 7,129 reset pins of the clk_core flops through a tree of its own. The placement stage builds it after global placement and the port registers, and before repair and the clock tree (``flow/reset_net.tcl``, ``flow/reset_tree.tcl``):
+
+- Synthesis drives the reset pins from two parallel inverters. Their loads are joined on one inverter, and the path from the synchronizer to it is kept from timing-driven placement, which would buffer the flat net.
+- The reset pins are cut into clusters of at most 8 by recursive bisection across the longer side of their bounding box. Each cluster gets a buffer at the centroid of its pins. The buffers are clustered again in the same way, level by level, until one root buffer remains.
+- The synchronizer, the mux and the inverter stand beside the root buffer, near the centre of the core. Only the paths from the ``rst_core_n`` pin grow longer, and they keep the pin's bound of 9 ns.
+- The tree's nets and buffers are marked dont_touch, so that repair leaves the tree as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Cell
+   * - 5 (root)
+     - 1
+     - sg13g2_buf_16
+   * - 4
+     - 2
+     - sg13g2_buf_16
+   * - 3
+     - 14
+     - sg13g2_buf_8
+   * - 2
+     - 112
+     - sg13g2_buf_4
+   * - 1
+     - 892
+     - sg13g2_buf_2
+
+Every net of the tree drives at most 8 pins, and the synchronizer reaches each reset pin through 3 cells and 5 buffers. In the routed layout of commit 7f44cc6 (``make reset-report``) the insertion delay from the root buffer to the pins is 0.95 to 1.20 ns at the slow corner and 0.40 to 0.51 ns at the fast corner. The recovery slack is 6.60 ns (slow) and the removal slack 0.64 ns (fast). ``make reset-report`` fails when a net of the tree drives more than 8 pins, when a cell other than the tree's own lies inside it, or when a reset pin is off the tree. In shift mode the reset comes from the pin, past the synchronizer, and reaches the flops through the same tree.
+
 Scan
 ----
 
