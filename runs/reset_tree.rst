@@ -99,11 +99,11 @@ Figures from ``signoff run signoff/vif_demod.toml --only slack,electrical -j 4``
 
 The shift-mode path from the pin is longer with the synchronizer at the centre (+3.387 against +4.223 ns in the first tree), and still 1.2 ns better than with the chains. The worst func setup path is now in u_nco, with the SRAM reads close behind. The setup slack moved by placement alone, as it did between the first and second tree; the area rose by 0.4% against b9700c1, and its cause was not analysed.
 
-Other checks on commit 7f44cc6: ``make check-routed`` passes (utilization 52.8%, worst slice displacement 0.00 rows), ``make check`` passes, the equivalence check of the placed netlist passes (the joined inverters included), ``make scan-shift`` passes on all eight chains of the routed netlist, ``make timing-modes`` gives +0.732 ns (func) and +5.080 ns (shift) at placement, and ``make early`` passes.
+Other checks on commit 7f44cc6: ``make check-routed`` passes (utilization 52.8%, worst slice displacement 0.00 rows), ``make check`` passes, the equivalence check of the placed netlist passes (the joined inverters included), ``make scan-shift`` passes on all eight chains of the routed netlist, ``make timing-modes`` gives +0.732 ns (func) and +5.080 ns (shift) at placement, and ``make early`` passes. ``signoff run signoff/vif_demod.toml --only crossings,clocks -j 4`` passes both checks, the reset's two crossing entries (func through the synchronizer, shift from the pin) included.
 
 Not covered
 -----------
 
-- No whole sign-off run was made, so the crossings, clocks, DRC, LVS and IR-drop checks were not run on this layout.
+- No whole sign-off run was made, so the DRC, LVS, antenna and IR-drop checks were not run on this layout.
 - The four-state reset check and the top testbench run on the RTL and were not rerun. The gate-level bench was not run on the new netlist.
 - The hand-off views were not rebuilt.
