@@ -15,3 +15,7 @@ eco_hold_buffer_first,3738c20,1888x1452,16,ECO stage on a copy without hold11852
 eco_hold_buffer,6280878,1888x1452,16,ECO stage on a copy without hold11852,+0.788,0.000,+0.074,,0,922029,52.7,eco_stage.rst
 eco_trial_setup_8p3,6280878,1888x1452,16,ECO stage with clk_core at 8.3 ns (trial constraints),-0.151,-1.747,+0.074,,0,922113,52.7,eco_stage.rst
 eco_trial_slew_0p25,6280878,1888x1452,16,ECO stage with a 0.25 ns slew limit (trial constraints),+0.716,0.000,+0.070,,0,977648,54.9,eco_stage.rst
+hold_report_spef,37012eb,1888x1452,16,final report with the SPEF read back on the layout of b9700c1,,,+0.081,2,0,922029,52.7,hold_ref_ram.rst
+reset_tree_first,045f15d,1888x1452,16,final,+1.006,0.000,+0.075,,,918212,52.6,reset_tree.rst
+reset_tree,7f44cc6,1888x1452,16,final,+0.814,0.000,+0.080,2,0,925280,52.8,reset_tree.rst
+reset_tree_slack,7f44cc6,1888x1452,16,sign-off slack and electrical,+0.815,0.000,+0.072,2,0,925280,52.8,reset_tree.rst
