@@ -1,5 +1,6 @@
 import argparse
 import sys
+from multiprocessing import Pool
 from dataclasses import replace
 from pathlib import Path
 
@@ -7,7 +8,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from vif import frontend, signals, sync, top, trap, trn
+from vif import frontend, interp, signals, sync, top, trap, trn
 from vif.top import Op
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -149,17 +150,18 @@ def front_delay(scene, expected):
     return best[1]
 
 
-def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR):
+def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, align=True):
     """Trapped ideal video at the fitted addresses of each window.
 
-    The traps run from the first word of the window, as in the pre-pass, but only the
-    words after the lead-in are returned, because the pass reads no others.
+    Each window holds x at the line phase latched when it opened, which lies a fraction of a
+    sample before its captured samples, so the ideal video is taken at that fraction. The traps
+    run from the first word of the window, as in the pre-pass, but only the words after the
+    lead-in are returned, because the pass reads no others.
     """
     video = signals.composite(scene, scene.samples + 4096)
     spectrum = np.fft.rfft(signals.envelope(scene, video))
     frequency = np.fft.rfftfreq(len(video), 1.0 / signals.ADC_RATE)
     spectrum *= frequency < scene.standard.video_bandwidth
-    ideal = 2.0 * scene.level * np.fft.irfft(spectrum, len(video))
     delay = front_delay(scene, expected)
 
     # Take the captures of the first field that starts with line lock, as training
@@ -168,14 +170,20 @@ def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR):
     locked = [n for n in starts if expected.sync[n]["lock"]]
     first_field = (locked or starts)[0]
     addresses = {}
+    phases = {}
     for n, state in enumerate(expected.sync[first_field:], first_field):
         if state["capture"] and state["address"] not in addresses:
             addresses[state["address"]] = n
+            phases[state["address"]] = state["phase"]
     blocks = []
     for base, length in ((TIP_BASE, LEAD + TIP_LENGTH), (TEST_BASE, LEAD + test_length)):
         if any(base + k not in addresses for k in range(length)):
             raise top.ModelError(f"window at {base} is never captured")
-        times = [4 * (addresses[base + k] - cursor) - delay for k in range(length)]
+        early = (interp.PHASES - phases[base]) * signals.ADC_PER_X / interp.PHASES if align else 0.0
+        whole = int(np.ceil(early))
+        shift = np.exp(2j * np.pi * frequency * (whole - early) / signals.ADC_RATE)
+        ideal = 2.0 * scene.level * np.fft.irfft(spectrum * shift, len(video))
+        times = [4 * (addresses[base + k] - cursor) - delay - whole for k in range(length)]
         values = [int(round(ideal[t])) for t in times]
         trapped = trap.run(values, scene.standard.index)
         blocks.append((base + LEAD, [value & 0xFFFF for value in trapped[LEAD:]]))
@@ -476,6 +484,27 @@ def run_averaging():
     return trained_run(scene, dict(mu_shift=7, average=1), extra)
 
 
+def run_fractional():
+    scene = scene_for("bg", timing=FRACTION_TIMING, samples=FRACTION_SAMPLES, carrier_phase=0.35,
+                      carrier_offset=1e3)
+
+    def extra(ops):
+        index = 17000
+        ops.append(Op(index, top.WAIT_IRQ))
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
+        read(ops, trn.ADDR_PASSES, index)
+        write(ops, top.WINDOW_SELECT, 0, index)
+        write(ops, top.WINDOW_POINTER, TEST_BASE + LEAD, index)
+        for _ in range(8):
+            read(ops, top.WINDOW_DATA, index)
+        write(ops, top.WINDOW_SELECT, top.STORE, index)
+        write(ops, top.WINDOW_POINTER, 0, index)
+        for _ in range(TAPS):
+            read(ops, top.WINDOW_DATA, index)
+
+    return trained_run(scene, dict(mu_shift=7, average=2, lock_fields=2), extra)
+
+
 def run_workload():
     scene = scene_for("bg", samples=WORKLOAD_SAMPLES, echo_gain=0.2, echo_delay=6 / signals.X_RATE,
                       echo_phase=0.15, carrier_phase=0.2, carrier_offset=1.5e3)
@@ -557,6 +586,135 @@ def settle_check(fields=40, ratio=1.02):
     return passes > fields // 4 and max(gains) - min(gains) <= 8 and 2048 <= min(taps) and max(taps) <= 6144
 
 
+# FRACTIONAL LINE
+FRACTION_TIMING = replace(TIMING, lines_per_field=5, line_x=128.05, bursts=(1.0e6, 5.0e6))
+FRACTION_FIELDS = 4
+FRACTION_TEST_LENGTH = 96
+BURST_FREQUENCY = 5.0e6
+BURST_WORDS = (161, 172)     # test-window words on the 5 MHz packet
+FRACTION_SAMPLES = 23000
+
+
+def window_runs(expected, base, after=0):
+    """Words of each window at `base` that opens at or after x sample `after`, one dict per window."""
+    runs = []
+    current = None
+    for sample, address, cap_i, cap_q in expected.captures:
+        if address == base:
+            current = {} if sample >= after else None
+            if current is not None:
+                runs.append(current)
+        if current is not None and base <= address < base + TEST_BASE:
+            current[address - base] = complex(cap_i, cap_q)
+    return runs
+
+
+def burst_component(words, standard=0, frequency=BURST_FREQUENCY, span=BURST_WORDS):
+    """Complex level of the packet after the standard's traps, as the pre-pass leaves it."""
+    length = max(words) + 1
+    real = trap.run([int(words[k].real) for k in range(length)], standard, trn.BANK_BITS)
+    imaginary = trap.run([int(words[k].imag) for k in range(length)], standard, trn.BANK_BITS)
+    index = np.arange(*span)
+    window = np.hanning(len(index))
+    values = np.array([complex(real[k], imaginary[k]) for k in index])
+    return np.sum(window * values * np.exp(-2j * np.pi * frequency / signals.X_RATE * index))
+
+
+def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2):
+    """Worst 5 MHz level of an average of `fields` test-line captures against its captures, in dB.
+
+    Averages start from the field start at which lock has held for `lock_fields` field starts,
+    as in the trainer. Also returns the spread of the latched line phase against the true line
+    position of the samples that open the windows.
+    """
+    scene = scene_for("bg", timing=timing, samples=24 * int(timing.line_adc) * timing.lines_per_field,
+                      carrier_phase=0.5, carrier_offset=-1.5e3, sound=False)
+    adc = signals.if_samples(scene)
+    ops = []
+    window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+    datapath_setup(ops, scene, None, FRACTION_TEST_LENGTH)
+    write(ops, top.ACTIVE_SET, 0)
+    expected = top.run(adc, ops, align=align)
+    starts = [n for n, state in enumerate(expected.sync) if state["field_start"] and state["lock"]]
+    first = starts[lock_fields - 1]
+    runs = [words for words in window_runs(expected, TEST_BASE, first) if len(words) == LEAD + FRACTION_TEST_LENGTH]
+    components = [burst_component(words) for words in runs]
+    losses = []
+    for start in range(0, len(components) - fields + 1):
+        group = components[start:start + fields]
+        losses.append(20 * np.log10(abs(sum(group)) / sum(abs(value) for value in group)))
+
+    delay = front_delay(scene, expected) / signals.ADC_PER_X
+    errors = []
+    for n, state in enumerate(expected.sync[first:], first):
+        if state["capture"] and state["address"] == TEST_BASE:
+            time = n - delay - scene.start / signals.ADC_PER_X
+            true = time - np.floor(time / timing.line_x) * timing.line_x
+            errors.append(true - (1 - state["phase"] / interp.PHASES))
+    return min(losses), len(losses), max(errors) - min(errors)
+
+
+DELAY_TIMING = replace(TIMING, lines_per_field=5)
+DELAY_FIELDS = 80
+DELAY_SHIFTS = (0, 1, 2, 3)  # ADC samples, so quarters of an x sample
+DELAY_BAND = (0.25e6, 3.0e6)
+
+
+def set_delay(coefs):
+    """Group delay of a coefficient set over DELAY_BAND, in x samples."""
+    taps = np.array([complex(coef_i, coef_q) for coef_i, coef_q in coefs])
+    frequency = np.linspace(*DELAY_BAND, 12)
+    omega = 2 * np.pi * frequency / signals.X_RATE
+    phase = np.unwrap(np.angle(np.exp(-1j * np.outer(omega, np.arange(len(taps)))) @ taps))
+    return -np.polyfit(omega, phase, 1)[0]
+
+
+def trained_delay(shift, reference, align):
+    field_length = int(DELAY_TIMING.line_adc) * DELAY_TIMING.lines_per_field
+    scene = scene_for("bg", timing=DELAY_TIMING, samples=DELAY_FIELDS * field_length, start=float(shift),
+                      carrier_phase=0.1, carrier_offset=1e3)
+    ops = []
+    window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+    reference_setup(ops, reference)
+    datapath_setup(ops, scene, dict(mu_shift=6, average=2, lock_fields=2))
+    write(ops, top.ACTIVE_SET, 0)
+    chain = top.Chain(align=align)
+    expected = chain.run(signals.if_samples(scene), ops)
+    passes = sum(kind == "done" for kind, _, _, _ in expected.passes)
+    coefs = [trn.coefficient_pair(word) for word in chain.trainer.store[:TAPS]]
+    return set_delay(coefs), passes
+
+
+def delay_reference(align):
+    field_length = int(DELAY_TIMING.line_adc) * DELAY_TIMING.lines_per_field
+    scene = scene_for("bg", timing=DELAY_TIMING, samples=8 * field_length, carrier_phase=0.1, carrier_offset=1e3)
+    ops = []
+    window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+    datapath_setup(ops, scene, None)
+    write(ops, top.ACTIVE_SET, 0)
+    expected = top.run(signals.if_samples(scene), ops, align=align)
+    return reference_words(scene, expected, align=align)
+
+
+def fraction_check(align=True):
+    """Averaging at a fractional line length, and the trained delay over capture phases."""
+    loss, groups, wander = averaging_loss(align)
+    print(f"fraction: line of {FRACTION_TIMING.line_x} x samples, latched phase within {wander:.3f} samples "
+          f"peak to peak of the true line position")
+    print(f"fraction: averages of {FRACTION_FIELDS} fields, worst 5 MHz level {loss:.2f} dB against "
+          f"the captures over {groups} averages")
+    reference = delay_reference(align)
+    with Pool(min(3, len(DELAY_SHIFTS))) as pool:
+        results = pool.starmap(trained_delay, [(shift, reference, align) for shift in DELAY_SHIFTS])
+    delays = [delay for delay, _ in results]
+    for shift, (delay, passes) in zip(DELAY_SHIFTS, results):
+        print(f"fraction: capture phase {shift / signals.ADC_PER_X:.2f} sample, {passes} passes, "
+              f"trained delay {delay:.3f} samples")
+    spread = max(delays) - min(delays)
+    print(f"fraction: trained delay spread {spread:.3f} samples")
+    return loss >= -0.2 and spread <= 0.125
+
+
 RUNS = {
     "bg": lambda: run_standard("bg", carrier_phase=0.1, carrier_offset=1e3),
     "dk": lambda: run_standard("dk", carrier_phase=0.55, carrier_offset=-2e3),
@@ -569,6 +727,7 @@ RUNS = {
     "resets": run_resets,
     "workload": run_workload,
     "averaging": run_averaging,
+    "fractional": run_fractional,
 }
 
 
@@ -595,9 +754,13 @@ def main():
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--no-check", action="store_true")
     parser.add_argument("--settle", action="store_true")
+    parser.add_argument("--fraction", action="store_true")
+    parser.add_argument("--unaligned", action="store_true")
     arguments = parser.parse_args()
     if arguments.settle:
         sys.exit(0 if settle_check() else 1)
+    if arguments.fraction:
+        sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
     for name in arguments.runs:
         generate(name, not arguments.no_check)
 

@@ -80,6 +80,7 @@ class Timing:
     broad_length: float = 96.0 # single broad pulse in each vertical sync line
     vsync_lines: int = 1
     test_line: int = 2
+    bursts: tuple = (1.0e6, 3.0e6)   # frequencies of the two packets on the test line
 
     @property
     def line_adc(self):
@@ -128,7 +129,7 @@ def test_line(position, timing, standard):
     inside = (u >= 0.42) & (u < 0.66)
     value += np.where(inside, white * steps / 5.0, 0.0)
     burst = (u >= 0.70) & (u < 0.94)
-    frequency = np.where(u < 0.82, 1.0e6, 3.0e6)
+    frequency = np.where(u < 0.82, timing.bursts[0], timing.bursts[1])
     phase = 2.0 * np.pi * frequency * (u - 0.70) * span * t_x
     value += np.where(burst, 0.5 * white + 0.3 * white * np.sin(phase), 0.0)
     return value

@@ -1,4 +1,5 @@
 from vif.fixed import narrow, round_half_up, saturate
+from vif.interp import phase_index
 from vif.trap import SETTLE as TRAP_SETTLE
 
 FRACTION = 16
@@ -11,6 +12,7 @@ SMOOTH_LENGTH = 4
 SMOOTH_SHIFT = 5
 SYNC_WIDTH = 4
 EDGE_OFFSET = (SYNC_WIDTH - 1) << FRACTION
+CROSSING_BITS = 8
 RUN_LIMIT = 1023
 MU_FRACTION = 12
 MU_LIMIT = (1 << 13) - 1
@@ -46,6 +48,14 @@ def out_step(line_length, out_samples):
     return (line_length << FRACTION) // out_samples
 
 
+def crossing_fraction(past, span):
+    """Time from the slicer crossing to the first tip sample, in 1/256 of a sample."""
+    if span <= past:
+        return (1 << CROSSING_BITS) - 1
+    quotient = (past << (CROSSING_BITS + 1)) // span
+    return min((quotient + 1) >> 1, (1 << CROSSING_BITS) - 1)
+
+
 class Sync:
     def __init__(self, registers=None, standard=0, eq_taps=24):
         self.registers = dict(REGISTERS)
@@ -57,6 +67,8 @@ class Sync:
         self.history = [0] * 7
         self.sums = [0] * (SMOOTH_LENGTH - 1)
         self.tip_previous = 0
+        self.smooth_previous = 0
+        self.crossing = 0
         self.run = 0
         self.phase = 0
         self.frequency = 0
@@ -74,6 +86,8 @@ class Sync:
         self.tip_index = 0
         self.test_count = 0
         self.test_index = 0
+        self.tip_phase = 0
+        self.test_phase = 0
         self.out_index = 0
         self.out_time = 0
 
@@ -99,6 +113,16 @@ class Sync:
         else:
             threshold = slice_level - hysteresis if self.tip_previous else slice_level
             tip = int(smooth > threshold)
+        # CROSSING FRACTION
+        if tip and not self.tip_previous:
+            if self.standard == STANDARD_L:
+                past = 32 * (slice_level - 1) + 16 - smooth_total
+                span = self.smooth_previous - smooth_total
+            else:
+                past = smooth_total - 32 * slice_level - 16
+                span = smooth_total - self.smooth_previous
+            self.crossing = crossing_fraction(past, span)
+        self.smooth_previous = smooth_total
         self.tip_previous = tip
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
         edge = self.run == SYNC_WIDTH
@@ -116,7 +140,8 @@ class Sync:
 
         # PHASE DETECTOR
         if edge:
-            error = phase - EDGE_OFFSET
+            offset = EDGE_OFFSET + (self.crossing << (FRACTION - CROSSING_BITS))
+            error = phase - offset
             if error >= half:
                 error -= line_full
             if abs(error) <= LOCK_TOLERANCE:
@@ -124,7 +149,7 @@ class Sync:
             if not self.lock:
                 if phase >> FRACTION > SYNC_WIDTH - 1:
                     line_start = 1
-                phase = EDGE_OFFSET
+                phase = offset
             elif abs(error) < GATE:
                 self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
                 self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
@@ -166,20 +191,25 @@ class Sync:
             self.tip_armed = 0
             self.tip_count = self.lead + r["tip_length"]
             self.tip_index = 0
+            self.tip_phase = phase_index(phase & 0xFFFF)
         if self.test_armed and position >= r["test_sample"] and self.test_count == 0:
             self.test_armed = 0
             self.test_count = self.lead + r["test_length"]
             self.test_index = 0
+            self.test_phase = phase_index(phase & 0xFFFF)
         capture = 0
         address = 0
+        capture_phase = 0
         if self.test_count:
             capture = 1
             address = TEST_BASE + self.test_index
+            capture_phase = self.test_phase
             self.test_index += 1
             self.test_count -= 1
         if self.tip_count:
             capture = 1
             address = self.tip_index
+            capture_phase = self.tip_phase
             self.tip_index += 1
             self.tip_count -= 1
 
@@ -203,6 +233,7 @@ class Sync:
             "level": level,
             "capture": capture,
             "address": address & 0x3FF,
+            "phase": capture_phase,
             "x_i": x_i,
             "x_q": x_q,
             "field_start": field_start,

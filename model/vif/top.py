@@ -1,7 +1,7 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-from vif import agc, eq, farrow, frontend, regs, sync, trap, trn
+from vif import agc, eq, farrow, frontend, interp, regs, sync, trap, trn
 from vif.fixed import saturate
 
 # OPERATION KINDS
@@ -54,6 +54,7 @@ GAIN_RESET = agc.REGISTERS["gain"]
 # PIPELINE TIMING
 X_TO_UNITS = 1       # x leaves u_rot and reaches u_eq, u_sync and u_trn in the next cycle
 SYNC_DELAY = 9       # x_valid_i of u_sync to its capture and field outputs
+INTERP_DELAY = 12    # sample strobe of u_sync to the interpolated capture at u_trn
 FRAME_END = 9        # cycles after x_valid_i of u_eq by which every write of its frame is known
 HOST_CYCLES = 48     # nominal clk_core cycles from a host request to its effect in the core
 DRAIN_CYCLES = 512
@@ -80,6 +81,7 @@ class Expected:
     passes: list = field(default_factory=list)
     loads: list = field(default_factory=list)
     segments: list = field(default_factory=list)
+    captures: list = field(default_factory=list)
 
 
 class ModelError(Exception):
@@ -136,8 +138,9 @@ def backend_settings(registers):
 
 
 class Chain:
-    def __init__(self, taps=EQ_TAPS, slot_phase=0, host_cycles=HOST_CYCLES):
+    def __init__(self, taps=EQ_TAPS, slot_phase=0, host_cycles=HOST_CYCLES, align=True):
         self.taps = taps
+        self.align = align
         self.slot_phase = slot_phase
         self.host_cycles = host_cycles
         self.port = regs.RegisterPort(self.memory_access, self.bus_write, self.bus_read)
@@ -234,6 +237,7 @@ class Chain:
         line = sync.Sync(sync_registers, standard, self.taps)
         gain = agc.Agc(agc_registers, standard)
         self.show_gain(gain.gain)
+        aligner = interp.Interpolator()
         equalizer = eq.Equalizer(self.taps)
         notch = trap.Trap(standard)
         resampler = farrow.Farrow(standard, offset)
@@ -291,8 +295,16 @@ class Chain:
                 unit_inputs.setdefault(arrival, {})["x_valid"] = 1
                 late = unit_inputs.setdefault(arrival + SYNC_DELAY, {})
                 late["lock"] = state["lock"]
-                if state["capture"]:
-                    late.update(cap_valid=1, cap_addr=state["address"], cap_i=x_i, cap_q=x_q)
+                aligned = aligner.step(x_i, x_q, state["capture"], state["address"], state["phase"])
+                if not self.align:
+                    if state["capture"]:
+                        late.update(cap_valid=1, cap_addr=state["address"], cap_i=x_i, cap_q=x_q)
+                        expected.captures.append((len(expected.x) - 1, state["address"], x_i, x_q))
+                elif aligned is not None:
+                    address, cap_i, cap_q = aligned
+                    unit_inputs.setdefault(arrival + SYNC_DELAY + INTERP_DELAY, {}).update(
+                        cap_valid=1, cap_addr=address, cap_i=cap_i, cap_q=cap_q)
+                    expected.captures.append((len(expected.x) - 1, address, cap_i, cap_q))
                 if state["field_start"]:
                     late["field_start"] = 1
                     field_starts += 1
@@ -367,5 +379,5 @@ class Chain:
         return self.expected
 
 
-def run(adc, ops, taps=EQ_TAPS, slot_phase=0, host_cycles=HOST_CYCLES):
-    return Chain(taps, slot_phase, host_cycles).run(adc, ops)
+def run(adc, ops, taps=EQ_TAPS, slot_phase=0, host_cycles=HOST_CYCLES, align=True):
+    return Chain(taps, slot_phase, host_cycles, align).run(adc, ops)
