@@ -59,9 +59,15 @@ Every stage runs on clk_core. Samples move as one-cycle strobes with their data,
      - y, 14-bit, to ``bb_*``
      - 8
      - Equalizer
+   * - Capture interpolator
+     - ``u_interp``
+     - x of every sample, capture marks and phase index from ``u_sync``
+     - captured words at the line phase of their window
+     - 8
+     - Trainer
    * - Trainer and store
      - ``u_trn``
-     - captured x, banks, reference
+     - captured words, banks, reference
      - coefficient sets, load bursts to ``u_eq``
      - off-line pass
      - Trainer
@@ -96,7 +102,7 @@ Every stage runs on clk_core. Samples move as one-cycle strobes with their data,
      -
      - Register port
 
-The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps.
+The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps. The capture interpolator resamples each captured x sample to the line phase at which its window opened, so that the averages of the trainer add captures of the same line position although the ADC clock is not locked to the line.
 
 Narrowing points
 ----------------
@@ -138,6 +144,18 @@ Products are kept whole and accumulators are 32 bits wide. Every narrowing round
    * - ``u_sync``
      - sum of eight Re(x)
      - 3
+     - 14 bits
+   * - ``u_sync``
+     - crossing fraction, 9-bit quotient
+     - 1
+     - 8 bits unsigned, at most 255
+   * - ``u_sync``
+     - phase index, 2^16 minus the fraction of p
+     - 11
+     - 0 to 32
+   * - ``u_interp``
+     - 32-bit sums of the complex tap products
+     - 10
      - 14 bits
    * - ``u_farrow``
      - polynomial coefficients, Horner steps, output
@@ -284,6 +302,11 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 3,500
      - 8,318
      - 8,375
+   * - ``u_interp``
+     - six-sample history, tap table, three multipliers, two accumulators
+     - 3,500
+     - 
+     - 
    * - ``u_host``, ``u_regs``
      - handshake, synchronizers, registers, memory window
      - 2,000
@@ -392,7 +415,7 @@ Verification
 
 The reference model in ``model/vif/`` defines every arithmetic step. Each unit has a model of its own, bit-exact with its RTL at the level of its output stream, and ``model/vif/top.py`` runs the whole chain from ADC samples and host operations to the expected ``bb_*``, ``vid_*`` and ``agc_gain`` streams and read data. The front end and the trainer are modelled cycle by cycle, because the carrier loop delay and the pass timing change values. The other units are modelled per sample.
 
-The top model places x at ``u_eq``, ``u_sync`` and ``u_trn`` in the cycle after ``u_rot`` puts it out, and the outputs of ``u_sync`` 9 cycles later. Pipeline registers that the top level adds on these paths must give all three units the same delay, because the load bursts and the pass timing depend on the cycle of ``x_valid`` at ``u_eq`` and ``u_trn`` relative to ``field_start``. A host operation takes effect a fixed nominal time after its sample index. The exact crossing delay of the register port is not modelled, so every case is built to give the same results for any delay within a wide range. The case writer runs each case again with the trainer's slot counter at other phases and with three times the nominal host delay, and stops with an error if any output or read differs.
+The top model places x at ``u_eq``, ``u_sync`` and ``u_trn`` in the cycle after ``u_rot`` puts it out, the outputs of ``u_sync`` 9 cycles later, and the captured words of ``u_interp`` at ``u_trn`` 10 cycles after the ``u_sync`` outputs of the sample two later. Pipeline registers that the top level adds on these paths must give all three units the same delay, because the load bursts and the pass timing depend on the cycle of ``x_valid`` at ``u_eq`` and ``u_trn`` relative to ``field_start``. A host operation takes effect a fixed nominal time after its sample index. The exact crossing delay of the register port is not modelled, so every case is built to give the same results for any delay within a wide range. The case writer runs each case again with the trainer's slot counter at other phases and with three times the nominal host delay, and stops with an error if any output or read differs.
 
 Test cases
 ----------
@@ -442,6 +465,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
    * - ``averaging``
      - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
+   * - ``fractional``
+     - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
 
 The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -534,7 +559,32 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 42
      - 45,941
 
-A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
+``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
+
+* The scene of ``fractional`` without sound runs for 24 fields with a test-line window of 96 fitted words. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum is compared with the sum of the packets' magnitudes. The target is at most 0.2 dB of loss.
+* B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.
+
+.. list-table:: Fractional averaging in the model
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - With ``u_interp``
+     - Captures added as sampled
+   * - Latched line phase against the true line position, peak to peak
+     - 0.094 samples
+     - 0.094 samples
+   * - Worst 5 MHz level of a four-field average, 18 averages
+     - -0.03 dB
+     - -1.89 dB
+   * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
+     - 3.522, 3.546, 3.466, 3.529
+     - 3.560, 3.405, 3.914, 3.734
+   * - Spread of the trained delay
+     - 0.080 samples
+     - 0.509 samples
+
+The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 916ea12, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
 ``python3 model/gen_cases.py --settle`` runs the model alone over 40 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply. The check passes when more than 10 passes complete, ``agc_gain`` moves by at most 8 steps over the last 10 fields, and the main tap stays between 2,048 and 6,144. In the present model 37 passes complete, ``agc_gain`` stays between 496 and 500, and the main tap moves between 3,965 and 4,145. The main tap does not settle to a fixed value within the run. Over 100 fields it drifts down by about 9%, with the same drift at a ratio of 1.0, while the gain stays put. With MU_SHIFT at 0 the main tap runs away and the check fails.
 

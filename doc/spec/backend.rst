@@ -162,6 +162,14 @@ Sync tip is the envelope maximum under negative modulation and the minimum under
 
 A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
 
+The first sample of a run also gives the time of the crossing within the sample before it. Let s\ :sub:`n` be the smoothed sum (the second running sum before narrowing) of that sample, s\ :sub:`n-1` that of the sample before, and T the entry threshold in the same units (32 ``SLICE_LEVEL`` + 16, or 32 ``SLICE_LEVEL`` - 16 for L). The crossing fraction is
+
+.. math::
+
+   q = \min\left(255,\ \mathrm{round}\left(256\,\frac{|s_n - T|}{|s_n - s_{n-1}|}\right)\right)
+
+in 1/256 of a sample, and 255 when the denominator is not larger than the numerator. The hardware forms it by restoring division to 9 bits and rounds the quotient half up, which gives the same value. The smoothed level rises over about 11 samples, so the straight line between the two samples places the crossing within a few hundredths of a sample. q is kept until the next run starts.
+
 Line oscillator
 ^^^^^^^^^^^^^^^
 
@@ -169,10 +177,10 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 
 #. The increment is 1 + f + c, where f is the frequency offset (12 bits, 16 fraction bits, saturating at -2048 and +2047) and c the phase correction left by the previous edge (16 bits, saturating). c is cleared once used. The increment lies between about 0.47 and 1.53 samples.
 #. p advances by the increment. If p reaches ``LINE_LENGTH``, it wraps by ``LINE_LENGTH`` and the sample starts a line.
-#. If the sample is a sync edge, the error is e = p - 3, which places the line start at the slicer crossing three samples earlier. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
-#. Without lock, the edge sets p to 3 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
+#. If the sample is a sync edge, the error is e = p - (3 + q / 256), which places the line start at the slicer crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
+#. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
 
-Line position 0 is thus the sample at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it.
+Line position 0 is thus the instant at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 916ea12), the fraction latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
@@ -189,12 +197,14 @@ The line counter advances at every line start and wraps to 0 after ``FIELD_LINES
 Capture windows
 ^^^^^^^^^^^^^^^
 
-There are two windows, one on the sync tip and one on the test line. A window opens at the first sample of its start line whose integer line position is at least its start sample. It then captures ``LEAD_IN`` + length consecutive x samples, where ``LEAD_IN`` = ``EQ_TAPS`` - 1 + ``TRAP_SETTLE`` (95 at 24 taps). A window may run on into the following lines. Each captured sample is output with ``cap_valid_o``, its I and Q on ``cap_i_o`` and ``cap_q_o``, and its bank word on ``cap_addr_o``:
+There are two windows, one on the sync tip and one on the test line. A window opens at the first sample of its start line whose integer line position is at least its start sample. It then captures ``LEAD_IN`` + length consecutive x samples, where ``LEAD_IN`` = ``EQ_TAPS`` - 1 + ``TRAP_SETTLE`` (95 at 24 taps). A window may run on into the following lines. Each captured sample is marked with ``cap_valid_o`` and its bank word on ``cap_addr_o``:
 
 * The sync-tip window writes bank words 0 upwards.
 * The test-line window writes bank words 512 upwards.
 
-``LEAD_IN`` + length must not exceed 512 for either window. If both windows are open on the same sample, the sync-tip window takes the capture and the test-line window skips that sample, while its word count still advances. The windows run whether or not the line is locked. The trainer uses ``lock_o`` to decide whether a capture counts.
+When a window opens, ``u_sync`` latches the phase index J = round(32 (1 - f)) of the fraction f of p at the opening sample, with f in units of 2^-16 and J from 0 to 32, rounded half up. Every capture of the window carries its J on ``cap_phase_o``. The capture interpolator ``u_interp`` (section Capture interpolator of the trainer) uses J to bring the window's words to the line phase of its start. ``cap_i_o`` and ``cap_q_o`` carry the x of every sample, captured or not, with ``phase_valid_o``, because the interpolator needs the samples around each captured one.
+
+``LEAD_IN`` + length must not exceed 512 for either window. A window must close at least 4 samples before the sample that carries the next field start, because the interpolator delivers each word to the trainer 2 samples and 10 cycles after its own sample. If both windows are open on the same sample, the sync-tip window takes the capture and the test-line window skips that sample, while its word count still advances. The windows run whether or not the line is locked. The trainer uses ``lock_o`` to decide whether a capture counts.
 
 AGC window
 ^^^^^^^^^^
@@ -237,10 +247,14 @@ Ports
      - in, out
      - 1, 10, 32, 32
      - Register bus
-   * - ``cap_valid_o``, ``cap_addr_o``, ``cap_i_o``, ``cap_q_o``
+   * - ``cap_valid_o``, ``cap_addr_o``, ``cap_phase_o``
      - out
-     - 1, 10, 14, 14
-     - Capture strobe, bank word and x sample
+     - 1, 10, 6
+     - Capture strobe, bank word and phase index J of the window
+   * - ``cap_i_o``, ``cap_q_o``
+     - out
+     - 14, 14
+     - x of every sample, valid with ``phase_valid_o``
    * - ``field_start_o``, ``line_start_o``
      - out
      - 1

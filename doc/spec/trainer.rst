@@ -31,7 +31,7 @@ Ports
    * - ``cap_valid_i``, ``cap_addr_i``, ``cap_i_i``, ``cap_q_i``
      - in
      - 1, 10, 14, 14
-     - Captured sample from ``u_sync`` with its bank word. Strobes are at least 8 cycles apart.
+     - Captured word from ``u_interp`` with its bank word. Strobes are at least 8 cycles apart.
    * - ``field_start_i``
      - in
      - 1
@@ -116,13 +116,164 @@ A free-running counter numbers the cycles 0 to 7. It is 0 in the first cycle aft
 
 The trainer uses 6 of every 8 store cycles. A load burst holds off the host, and a pass never overlaps a burst, as shown under `Load bursts`_.
 
+Capture interpolator
+--------------------
+
+The ADC clock is not locked to the line, so the sample that opens a window lies a different fraction of a sample after the window's start position in every field. Added as they are, the captures of one average are shifted against each other by up to one sample. With the line moving by a quarter sample per field, the 5 MHz content of a four-field average then comes to about 0.8 of the proper sum (-1.89 dB in the model check of the Test cases section). The capture interpolator (``u_interp``, module ``vif_interp``) therefore sits between the capture outputs of ``u_sync`` and the capture inputs of ``u_trn``, and brings every captured sample to the line phase at which its window opened before the trainer adds it.
+
+Interpolation rule
+^^^^^^^^^^^^^^^^^^
+
+Let n\ :sub:`0` be the sample that opens a window, P its integer line position and J its phase index from ``u_sync`` (section Capture windows of the back end). Word k of the window holds x at time n\ :sub:`0` + k - 1 + J / 32 in samples, which is line position P + k within 1/64 of a sample in every field. It is formed from the six samples around that time with complex taps h\ :sub:`J`:
+
+.. math::
+
+   w_k = \sum_{t=-2}^{3} h_J[t]\; x_{n_0 + k - 1 + t}
+
+The I and Q sums are exact integers over the 14-bit samples and the 12-bit taps:
+
+.. math::
+
+   S_I = \sum_t \left(h_{re}[t]\, x_I - h_{im}[t]\, x_Q\right), \qquad S_Q = \sum_t \left(h_{re}[t]\, x_Q + h_{im}[t]\, x_I\right)
+
+and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 0 and J = 32 pass a sample through unchanged. ``model/vif/interp.py`` holds the table, and ``model/design_interpolator.py`` derives it and checks it against the model.
+
+The interpolator keeps the last six samples of x from every sample, captured or not, so word 0 already has its whole history and the first words of a window need no settling. The lead-in rule under `Windows`_ is unchanged, and a word still means what it did, x at its line position, now at the same fraction in every field.
+
+Interpolator size
+^^^^^^^^^^^^^^^^^
+
+x carries the channel from the vestige at -1.25 MHz to the top of the video band, 4.2 MHz for M/N, 5.0 MHz for B/G, 5.5 MHz for I and 6.0 MHz for D/K and L. The interpolator must be flat over -1.25 to 6.0 MHz at every phase. That band is 7.25 MHz wide but lies off centre in the 13.5 MHz of x. Real taps give a response that is symmetric about 0 Hz, so they would have to be flat out to 6.0 MHz on both sides, 0.89 of the Nyquist frequency. Complex taps need to cover only the occupied band. We compared least-squares designs of both kinds over all phases (``python3 model/design_interpolator.py`` at commit 916ea12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 18 18 16
+
+   * - Taps
+     - Count
+     - Real products per word
+     - Worst gain (dB)
+     - Worst delay (samples)
+     - Worst error (dB)
+   * - complex
+     - 4
+     - 16
+     - 0.49
+     - 0.029
+     - -25
+   * - complex
+     - 6
+     - 24
+     - 0.10
+     - 0.006
+     - -39
+   * - complex
+     - 8
+     - 32
+     - 0.02
+     - 0.001
+     - -53
+   * - real
+     - 8
+     - 16
+     - 3.26
+     - 0.060
+     - -10
+   * - real
+     - 16
+     - 32
+     - 0.71
+     - 0.013
+     - -22
+   * - real
+     - 24
+     - 48
+     - 0.16
+     - 0.003
+     - -35
+
+A 4-tap cubic, for comparison, is about 5 dB down at 5 MHz at mid-phase. We take 6 complex taps, the smallest size that stays within 0.1 dB, with:
+
+* 32 phases, so that the phase steps add at most 1/64 of a sample of delay error, well below the 0.094-sample spread of the latched line phase itself.
+* 12-bit taps with 10 fraction bits. The largest tap is 1024 and the largest sum or difference of a tap pair used below is 1106, both within 12 bits. Rounding the taps moves the worst error from -39.2 to -38.7 dB.
+
+The table as quantized gives these figures over each standard's band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Standard
+     - Band (MHz)
+     - Worst gain (dB)
+     - Worst delay (samples)
+     - Worst error (dB)
+   * - B/G
+     - -1.25 to 5.0
+     - 0.098
+     - 0.020
+     - -39.0
+   * - D/K, L
+     - -1.25 to 6.0
+     - 0.101
+     - 0.020
+     - -38.7
+   * - I
+     - -1.25 to 5.5
+     - 0.098
+     - 0.020
+     - -39.0
+   * - M/N
+     - -1.25 to 4.2
+     - 0.098
+     - 0.020
+     - -39.0
+
+Interpolator schedule
+^^^^^^^^^^^^^^^^^^^^^
+
+A word needs 24 real products, and the words of a window come every 8 cycles. Each complex product is formed with three multipliers as k\ :sub:`1` = h\ :sub:`re` (x\ :sub:`I` + x\ :sub:`Q`), k\ :sub:`2` = x\ :sub:`I` (h\ :sub:`im` - h\ :sub:`re`) and k\ :sub:`3` = x\ :sub:`Q` (h\ :sub:`re` + h\ :sub:`im`), so that S\ :sub:`I` gains k\ :sub:`1` - k\ :sub:`3` and S\ :sub:`Q` gains k\ :sub:`1` + k\ :sub:`2`, exactly as in the sums above. The three multipliers (15 x 12, 14 x 12 and 14 x 12 bits, flops at both ends) take one tap per cycle, six cycles per word. The table stores h\ :sub:`re`, h\ :sub:`im` - h\ :sub:`re` and h\ :sub:`re` + h\ :sub:`im` for rows 0 to 16. A mirrored row swaps the last two and negates them, which the accumulators take as a change of sign.
+
+With the strobe of sample s from ``u_sync`` in cycle c, the history shifts in x\ :sub:`s` and, if sample s - 2 was captured, the word of sample s - 2 is formed. ``cap_valid_o`` is high with the word in cycle c + 10, so each word reaches ``u_trn`` 2 samples and 10 cycles after the strobe of its own sample. The strobes keep the 8-cycle spacing of the samples. A window must therefore close at least 4 samples before the next field start, so that its last word is added in its own field. The history is zero after reset, as in the model.
+
+Interpolator ports
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_i``, ``rst_ni``, ``scan_en_i``
+     - in
+     - 1
+     - Core clock, synchronized core reset and the test enable of the unit's clock gates
+   * - ``sample_valid_i``, ``x_i_i``, ``x_q_i``
+     - in
+     - 1, 14, 14
+     - Per-sample strobe and x of every sample, from ``phase_valid_o``, ``cap_i_o`` and ``cap_q_o`` of ``u_sync``
+   * - ``cap_valid_i``, ``cap_addr_i``, ``cap_phase_i``
+     - in
+     - 1, 10, 6
+     - Capture mark, bank word and phase index J, in the cycle of the strobe
+   * - ``cap_valid_o``, ``cap_addr_o``, ``cap_i_o``, ``cap_q_o``
+     - out
+     - 1, 10, 14, 14
+     - Interpolated word and its bank word, to ``u_trn``
+
+Every output is a flop. The unit has no registers of its own.
+
 Capture and averaging
 ---------------------
 
 The bank that capture writes is CAPTURE_BANK. The other bank holds the last completed average and is read by the pass. An average spans 1, 2 or 4 fields (AVERAGE, latched when the average starts). Capture runs while TRAIN_ENABLE is set and line lock holds:
 
 * Fields are counted at each ``field_start_i``. The sample that carries the field start belongs to the new field.
-* A captured sample is added into its bank word by read-add-write. I and Q are 16-bit sums that saturate, and the 14-bit sample is sign-extended. The first field of an average writes the sample instead of adding it.
+* Every captured sample reaches the trainer as a word of ``u_interp``, brought to the line phase at which its window opened (section `Capture interpolator`_). The words of one address therefore hold x at the same line position in every field, and the average adds them without smearing.
+* A word is added into its bank word by read-add-write. I and Q are 16-bit sums that saturate, and the 14-bit word is sign-extended. The first field of an average writes the word instead of adding it.
 * At the field start that ends an average, the banks swap if no pass is pending or running, and a pass is started. Otherwise the average is discarded and DISCARDS counts it. In both cases the new field is the first field of the next average, in the bank that is then CAPTURE_BANK.
 * Capture starts at the field start at which lock has held for LOCK_FIELDS field starts in a row. A ``set_write_i`` pulse or a cycle with ``lock_i`` low discards the average in progress and clears that count. Clearing TRAIN_ENABLE also discards it, but lets a running pass finish.
 
@@ -335,7 +486,7 @@ A testbench must give ``rst_ni`` a falling edge, because flops behind a closed g
 Model and verification
 ----------------------
 
-``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
+``model/vif/interp.py`` models ``u_interp`` per sample, and ``model/vif/top.py`` places its words at ``u_trn`` with the delay given under `Interpolator schedule`_. ``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
 
 ``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 16 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
