@@ -179,7 +179,7 @@ def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, ali
     for base, length in ((TIP_BASE, LEAD + TIP_LENGTH), (TEST_BASE, LEAD + test_length)):
         if any(base + k not in addresses for k in range(length)):
             raise top.ModelError(f"window at {base} is never captured")
-        early = (interp.PHASES - phases[base]) * signals.ADC_PER_X / interp.PHASES if align else 0.0
+        early = (2 * interp.PHASES - phases[base]) * signals.ADC_PER_X / interp.PHASES if align else 0.0
         whole = int(np.ceil(early))
         shift = np.exp(2j * np.pi * frequency * (whole - early) / signals.ADC_RATE)
         ideal = 2.0 * scene.level * np.fft.irfft(spectrum * shift, len(video))
@@ -275,6 +275,17 @@ def lock_check(name, expected):
             good = False
         first += count
     return good
+
+
+def window_check(name, expected, ops):
+    """Every capture of a training run lies at least 4 samples before the next field start."""
+    if not any(op.address == trn.ADDR_CONTROL and op.data & TRAIN for op in ops):
+        return True
+    sync_states = expected.sync
+    late = [n for n, state in enumerate(sync_states) if state["field_start"] and state["lock"]
+            and any(sync_states[m]["capture"] for m in range(max(n - 3, 0), n))]
+    print(f"{name}: {len(late)} locked field starts within 3 samples of a capture")
+    return not late
 
 
 def summary(name, expected):
@@ -620,12 +631,32 @@ def burst_component(words, standard=0, frequency=BURST_FREQUENCY, span=BURST_WOR
     return np.sum(window * values * np.exp(-2j * np.pi * frequency / signals.X_RATE * index))
 
 
-def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2):
-    """Worst 5 MHz level of an average of `fields` test-line captures against its captures, in dB.
+def aligned_words(expected, first, length):
+    """x at the time of every word of each test-line window from sample `first`, by ideal interpolation.
 
-    Averages start from the field start at which lock has held for `lock_fields` field starts,
-    as in the trainer. Also returns the spread of the latched line phase against the true line
-    position of the samples that open the windows.
+    These are the captures that an ADC clock locked to the line phase of each window would give.
+    """
+    x = np.array([complex(x_i, x_q) for x_i, x_q in expected.x])
+    spectrum = np.fft.fft(x)
+    omega = 2 * np.pi * np.fft.fftfreq(len(x))
+    windows = []
+    for n, state in enumerate(expected.sync[first:], first):
+        if state["capture"] and state["address"] == TEST_BASE:
+            whole, fraction = divmod(state["phase"], interp.PHASES)
+            shifted = np.fft.ifft(spectrum * np.exp(1j * omega * fraction / interp.PHASES))
+            base = n - 2 + whole
+            windows.append({k: complex(round(value.real), round(value.imag))
+                            for k, value in enumerate(shifted[base:base + length])})
+    return windows
+
+
+def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2):
+    """Worst 5 MHz level of an average of `fields` test-line windows against aligned captures, in dB.
+
+    The aligned captures are x at the same times, formed by ideal interpolation, so the figure holds
+    both the interpolator's own error and the spread of the latched phases. Averages start from the
+    field start at which lock has held for `lock_fields` field starts, as in the trainer. Also returns
+    the spread of the latched line phase against the true line position of the opening samples.
     """
     scene = scene_for("bg", timing=timing, samples=24 * int(timing.line_adc) * timing.lines_per_field,
                       carrier_phase=0.5, carrier_offset=-1.5e3, sound=False)
@@ -637,12 +668,17 @@ def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, l
     expected = top.run(adc, ops, align=align)
     starts = [n for n, state in enumerate(expected.sync) if state["field_start"] and state["lock"]]
     first = starts[lock_fields - 1]
-    runs = [words for words in window_runs(expected, TEST_BASE, first) if len(words) == LEAD + FRACTION_TEST_LENGTH]
-    components = [burst_component(words) for words in runs]
+    length = LEAD + FRACTION_TEST_LENGTH
+    captured = window_runs(expected, TEST_BASE, first)
+    aligned = aligned_words(expected, first, length)
+    if len(captured) != len(aligned):
+        raise top.ModelError("test-line windows and their captures do not pair up")
+    pairs = [(burst_component(words), burst_component(ideal))
+             for words, ideal in zip(captured, aligned) if len(words) == length]
     losses = []
-    for start in range(0, len(components) - fields + 1):
-        group = components[start:start + fields]
-        losses.append(20 * np.log10(abs(sum(group)) / sum(abs(value) for value in group)))
+    for start in range(0, len(pairs) - fields + 1):
+        group = pairs[start:start + fields]
+        losses.append(20 * np.log10(abs(sum(word for word, _ in group)) / sum(abs(ideal) for _, ideal in group)))
 
     delay = front_delay(scene, expected) / signals.ADC_PER_X
     errors = []
@@ -650,7 +686,7 @@ def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, l
         if state["capture"] and state["address"] == TEST_BASE:
             time = n - delay - scene.start / signals.ADC_PER_X
             true = time - np.floor(time / timing.line_x) * timing.line_x
-            errors.append(true - (1 - state["phase"] / interp.PHASES))
+            errors.append(true - (2 - state["phase"] / interp.PHASES))
     return min(losses), len(losses), max(errors) - min(errors)
 
 
@@ -738,6 +774,8 @@ def generate(name, check):
     changes = any(op.address == top.ACTIVE_SET and op.index > 0 for op in ops)
     if not changes and not sound_check(name, scene, expected):
         raise top.ModelError(f"{name}: training removes the sound carrier from bb")
+    if not window_check(name, expected, ops):
+        raise top.ModelError(f"{name}: a capture window closes less than 4 samples before a field start")
     if not lock_check(name, expected):
         raise top.ModelError(f"{name}: line lock not acquired within {ACQUIRE_LINES} lines or not held")
     if check:

@@ -6,7 +6,7 @@ COEF_BITS = 12
 COEF_FRACTION = 10
 ACC_BITS = 32
 LATENCY = TAPS // 2 - 1     # x samples from a captured sample to its interpolated word
-PHASE_ROUND = 16 - 5
+PHASE_ROUND = 16 - 5       # 2^16 line phase units to 1/32 sample
 
 # Complex taps (re, im) of phases 0 to PHASES / 2 for the offsets -2 to 3 from the sample before
 # the output. Phase PHASES - j is row j reversed and conjugated.
@@ -31,9 +31,13 @@ HALF_TABLE = (
 )
 
 
-def phase_index(fraction):
-    """Phase of the output after the sample before it, from the 16-bit line phase fraction."""
-    return ((1 << 16) - fraction + (1 << (PHASE_ROUND - 1))) >> PHASE_ROUND
+def phase_index(offset):
+    """Phase of the window's words, from the opening sample's line position past its start sample.
+
+    With lock the offset is below 1.53 samples, so the index lies between 15 and 64. An edge without
+    lock can move the line phase past the start sample by more, and the index then stops at 0.
+    """
+    return max(((2 << 16) - offset + (1 << (PHASE_ROUND - 1))) >> PHASE_ROUND, 0)
 
 
 def row(phase):
@@ -54,15 +58,16 @@ def interpolate(samples, phase):
 
 
 class Interpolator:
-    """Brings each captured x sample to the line phase latched when its window opened.
+    """Brings each captured x sample to the line position of its word.
 
-    Word k of a window opening on a sample at line position start + f holds x at line position
-    start + k, formed from x[n0 + k - 3] to x[n0 + k + 2], so it leaves LATENCY samples after the
+    Word k of a window whose opening sample n0 lies d samples past the start sample S holds x at
+    time n0 + k - 2 + J / 32, with J = round(32 (2 - d)), which is line position S + k. It is formed
+    from x[m - 2] to x[m + 3] around m = n0 + k - 2 + J // 32 and leaves LATENCY samples after the
     capture of x[n0 + k].
     """
 
     def __init__(self):
-        self.history = [(0, 0)] * TAPS
+        self.history = [(0, 0)] * (TAPS + 1)
         self.pending = [None] * LATENCY
 
     def step(self, x_i, x_q, capture, address, phase):
@@ -72,4 +77,6 @@ class Interpolator:
         if due is None:
             return None
         address, phase = due
-        return (address, *interpolate(self.history, phase))
+        if phase >= PHASES:
+            return (address, *interpolate(self.history[1:], phase - PHASES))
+        return (address, *interpolate(self.history[:-1], phase))

@@ -116,10 +116,10 @@ class Sync:
         # CROSSING FRACTION
         if tip and not self.tip_previous:
             if self.standard == STANDARD_L:
-                past = 32 * (slice_level - 1) + 16 - smooth_total
+                past = 32 * (threshold - 1) + 16 - smooth_total
                 span = self.smooth_previous - smooth_total
             else:
-                past = smooth_total - 32 * slice_level - 16
+                past = smooth_total - 32 * threshold - 16
                 span = smooth_total - self.smooth_previous
             self.crossing = crossing_fraction(past, span)
         self.smooth_previous = smooth_total
@@ -191,12 +191,12 @@ class Sync:
             self.tip_armed = 0
             self.tip_count = self.lead + r["tip_length"]
             self.tip_index = 0
-            self.tip_phase = phase_index(phase & 0xFFFF)
+            self.tip_phase = phase_index(phase - (r["tip_sample"] << FRACTION))
         if self.test_armed and position >= r["test_sample"] and self.test_count == 0:
             self.test_armed = 0
             self.test_count = self.lead + r["test_length"]
             self.test_index = 0
-            self.test_phase = phase_index(phase & 0xFFFF)
+            self.test_phase = phase_index(phase - (r["test_sample"] << FRACTION))
         capture = 0
         address = 0
         capture_phase = 0

@@ -54,7 +54,7 @@ GAIN_RESET = agc.REGISTERS["gain"]
 # PIPELINE TIMING
 X_TO_UNITS = 1       # x leaves u_rot and reaches u_eq, u_sync and u_trn in the next cycle
 SYNC_DELAY = 9       # x_valid_i of u_sync to its capture and field outputs
-INTERP_DELAY = 12    # sample strobe of u_sync to the interpolated capture at u_trn
+INTERP_DELAY = 10    # strobe of u_sync to the word of the sample two earlier at u_trn
 FRAME_END = 9        # cycles after x_valid_i of u_eq by which every write of its frame is known
 HOST_CYCLES = 48     # nominal clk_core cycles from a host request to its effect in the core
 DRAIN_CYCLES = 512
