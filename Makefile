@@ -32,7 +32,7 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 # DESIGN
 DESIGN_JSON ?= design.json
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
-UNIT_MODULES ?= vif_nco vif_hb1 vif_hb2 vif_rot vif_cpll vif_eq vif_trn vif_trap vif_sync vif_agc vif_farrow vif_host vif_regs
+UNIT_MODULES ?= vif_nco vif_hb1 vif_hb2 vif_rot vif_cpll vif_eq vif_trn vif_interp vif_trap vif_sync vif_agc vif_farrow vif_host vif_regs
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := constraints/flow.sdc constraints/interface.sdc
 

@@ -13,6 +13,7 @@
     "rtl/vif_hb1.sv",
     "rtl/vif_hb2.sv",
     "rtl/vif_host.sv",
+    "rtl/vif_interp.sv",
     "rtl/vif_nco.sv",
     "rtl/vif_regs.sv",
     "rtl/vif_reset_sync.sv",
@@ -73,7 +74,8 @@
       "+test=channel_change",
       "+test=resets",
       "+test=workload",
-      "+test=averaging"
+      "+test=averaging",
+      "+test=fractional"
     ]
   },
   "spec": "doc/spec.rst",

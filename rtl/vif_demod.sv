@@ -184,10 +184,11 @@ module vif_demod #(
 
   // SYNC AND LINE TIMING
   logic [2:0]  standard;
-  logic        cap_valid;
-  logic [9:0]  cap_addr;
-  logic [13:0] cap_i;
-  logic [13:0] cap_q;
+  logic        cap_mark;
+  logic [9:0]  cap_mark_addr;
+  logic [6:0]  cap_phase;
+  logic [13:0] sample_i;
+  logic [13:0] sample_q;
   logic        field_start;
   logic        lock;
   logic        agc_valid;
@@ -214,10 +215,11 @@ module vif_demod #(
     .reg_addr_i   (reg_addr),
     .reg_wdata_i  (reg_wdata),
     .reg_rdata_o  (reg_rdata[1]),
-    .cap_valid_o  (cap_valid),
-    .cap_addr_o   (cap_addr),
-    .cap_i_o      (cap_i),
-    .cap_q_o      (cap_q),
+    .cap_valid_o  (cap_mark),
+    .cap_addr_o   (cap_mark_addr),
+    .cap_phase_o  (cap_phase),
+    .cap_i_o      (sample_i),
+    .cap_q_o      (sample_q),
     .field_start_o(field_start),
     .line_start_o (),
     .lock_o       (lock),
@@ -230,6 +232,28 @@ module vif_demod #(
     .phase_mu_o   (phase_mu),
     .phase_hs_o   (phase_hs),
     .phase_vs_o   (phase_vs)
+  );
+
+  // CAPTURE INTERPOLATOR
+  logic        cap_valid;
+  logic [9:0]  cap_addr;
+  logic [13:0] cap_i;
+  logic [13:0] cap_q;
+
+  vif_interp u_interp (
+    .clk_i         (clk_core),
+    .rst_ni        (core_rst_n),
+    .scan_en_i     (scan_en),
+    .sample_valid_i(phase_valid),
+    .x_i_i         (sample_i),
+    .x_q_i         (sample_q),
+    .cap_valid_i   (cap_mark),
+    .cap_addr_i    (cap_mark_addr),
+    .cap_phase_i   (cap_phase),
+    .cap_valid_o   (cap_valid),
+    .cap_addr_o    (cap_addr),
+    .cap_i_o       (cap_i),
+    .cap_q_o       (cap_q)
   );
 
   // TRAINER AND MEMORIES

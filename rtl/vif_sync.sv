@@ -17,6 +17,7 @@ module vif_sync
   output logic [31:0]        reg_rdata_o,
   output logic               cap_valid_o,
   output logic [9:0]         cap_addr_o,
+  output logic [6:0]         cap_phase_o,
   output logic signed [13:0] cap_i_o,
   output logic signed [13:0] cap_q_o,
   output logic               field_start_o,
@@ -243,11 +244,15 @@ module vif_sync
 
   assign level_rounded = 15'((18'(total_q) + 18'sd4) >>> 3);
 
+  logic signed [18:0] smooth_previous_q;
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       smooth_q <= '0;
+      smooth_previous_q <= '0;
     end else if (stage_q[1]) begin
       smooth_q <= smooth_next[18:0];
+      smooth_previous_q <= smooth_q;
     end
   end
 
@@ -319,6 +324,56 @@ module vif_sync
       edge_q <= tip && (run_q == EDGE_OFFSET);
       run_q <= run_next;
       broad_now_q <= run_next >= {1'b0, line_length_q[9:1]};
+    end
+  end
+
+  // CROSSING FRACTION
+  // The first sample of a run gives the time of the crossing within the sample before it, as
+  // 256 (sum - threshold) / (sum - previous sum) rounded half up. A restoring division forms nine
+  // quotient bits in the cycles after the sample, well before the run reaches its edge.
+  logic               entry;
+  logic signed [20:0] crossing_past;
+  logic signed [20:0] crossing_span;
+  logic [3:0]         crossing_steps_q;
+  logic [20:0]        crossing_remainder_q;
+  logic [20:0]        crossing_divisor_q;
+  logic [7:0]         crossing_quotient_q;
+  logic [21:0]        crossing_shifted;
+  logic               crossing_bit;
+  logic [9:0]         crossing_rounded;
+  logic [7:0]         crossing_q;
+
+  assign entry = tip && !tip_q;
+  assign crossing_past = negative_q ? 21'(smooth_q) - 21'(threshold) : 21'(threshold) - 21'(smooth_q);
+  assign crossing_span = negative_q ? 21'(smooth_q) - 21'(smooth_previous_q) : 21'(smooth_previous_q) - 21'(smooth_q);
+  assign crossing_shifted = {crossing_remainder_q, 1'b0};
+  assign crossing_bit = crossing_shifted >= {1'b0, crossing_divisor_q};
+  assign crossing_rounded = {1'b0, crossing_quotient_q[7:0], crossing_bit} + 10'd1;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      crossing_steps_q <= '0;
+      crossing_remainder_q <= '0;
+      crossing_divisor_q <= '0;
+      crossing_quotient_q <= '0;
+      crossing_q <= '0;
+    end else if (stage_q[2] && entry) begin
+      if (crossing_span <= crossing_past) begin
+        crossing_steps_q <= '0;
+        crossing_q <= 8'd255;
+      end else begin
+        crossing_steps_q <= 4'd9;
+        crossing_remainder_q <= crossing_past[20:0];
+        crossing_divisor_q <= crossing_span[20:0];
+        crossing_quotient_q <= '0;
+      end
+    end else if (crossing_steps_q != 4'd0) begin
+      crossing_steps_q <= crossing_steps_q - 4'd1;
+      crossing_remainder_q <= crossing_bit ? 21'(crossing_shifted - {1'b0, crossing_divisor_q}) : crossing_shifted[20:0];
+      crossing_quotient_q <= {crossing_quotient_q[6:0], crossing_bit};
+      if (crossing_steps_q == 4'd1) begin
+        crossing_q <= crossing_rounded[9] ? 8'd255 : crossing_rounded[8:1];
+      end
     end
   end
 
@@ -412,17 +467,17 @@ module vif_sync
       phase_q <= '0;
     end else begin
       if (stage_q[3]) begin
-        if ({1'b0, phase_wrapped_q} < {half_offset_q, 16'd0}) begin
-          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({2'b00, EDGE_OFFSET, 16'd0}));
+        if ({1'b0, phase_wrapped_q} < {half_offset_q, crossing_q, 8'd0}) begin
+          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({2'b00, EDGE_OFFSET, crossing_q, 8'd0}));
         end else begin
-          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({1'b0, line_offset_q, 16'd0}));
+          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({1'b0, line_offset_q, crossing_q, 8'd0}));
         end
       end
       if (stage_q[4]) begin
         good_now_q <= edge_q && within_tolerance;
         accept_q <= edge_q && lock_q && within_gate;
         line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > EDGE_OFFSET);
-        phase_q <= snap ? {EDGE_OFFSET, 16'd0} : phase_wrapped_q;
+        phase_q <= snap ? {EDGE_OFFSET, crossing_q, 8'd0} : phase_wrapped_q;
         rounded_phase_q <= round_shift(error_q, phase_shift_q);
         rounded_frequency_q <= round_shift(error_q, frequency_shift_q);
       end
@@ -538,6 +593,11 @@ module vif_sync
   logic [9:0] test_index;
   logic       capture_q;
   logic [9:0] address_q;
+  logic [6:0] tip_phase_q;
+  logic [6:0] test_phase_q;
+  logic [6:0] tip_phase;
+  logic [6:0] test_phase;
+  logic [6:0] capture_phase_q;
   logic       agc_window_q;
   logic [10:0] agc_end;
 
@@ -549,6 +609,23 @@ module vif_sync
   assign test_count = test_begin ? LEAD_IN_WORDS + {1'b0, test_length_q} : test_count_q;
   assign test_index = test_begin ? 10'd0 : test_index_q;
   assign agc_end = {1'b0, agc_sample_q} + {1'b0, agc_length_q};
+  assign tip_phase = tip_begin ? phase_index(phase_q, tip_sample_q) : tip_phase_q;
+  assign test_phase = test_begin ? phase_index(phase_q, test_sample_q) : test_phase_q;
+
+  // Phase of the window's words: round(32 (2 - d)) for the opening sample d samples past the start
+  // sample, rounded half up. An edge without lock can move the phase two samples or more past the
+  // start, and the index then stops at 0.
+  function automatic logic [6:0] phase_index(input logic [25:0] phase, input logic [9:0] start);
+    logic signed [27:0] offset;
+    logic signed [27:0] value;
+
+    offset = $signed({2'b00, phase}) - $signed({2'b00, start, 16'd0});
+    value = 28'sd132096 - offset;
+    if (value < 28'sd0) begin
+      return 7'd0;
+    end
+    return 7'(value >>> 11);
+  endfunction
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -564,6 +641,9 @@ module vif_sync
       test_index_q <= '0;
       capture_q <= 1'b0;
       address_q <= '0;
+      tip_phase_q <= '0;
+      test_phase_q <= '0;
+      capture_phase_q <= '0;
       agc_window_q <= 1'b0;
       previous_phase_q <= '0;
     end else begin
@@ -588,11 +668,15 @@ module vif_sync
         if (test_begin) begin
           test_armed_q <= 1'b0;
         end
+        tip_phase_q <= tip_phase;
+        test_phase_q <= test_phase;
         capture_q <= (tip_count != 10'd0) || (test_count != 10'd0);
         if (tip_count != 10'd0) begin
           address_q <= tip_index;
+          capture_phase_q <= tip_phase;
         end else begin
           address_q <= 10'd512 + test_index;
+          capture_phase_q <= test_phase;
         end
         if (tip_count != 10'd0) begin
           tip_count_q <= tip_count - 10'd1;
@@ -660,6 +744,7 @@ module vif_sync
     if (!rst_ni) begin
       cap_valid_o <= 1'b0;
       cap_addr_o <= '0;
+      cap_phase_o <= '0;
       cap_i_o <= '0;
       cap_q_o <= '0;
       field_start_o <= 1'b0;
@@ -684,6 +769,7 @@ module vif_sync
       if (stage_q[7]) begin
         lock_o <= lock_q;
         cap_addr_o <= address_q;
+        cap_phase_o <= capture_phase_q;
         cap_i_o <= hold_i_q;
         cap_q_o <= hold_q_q;
         agc_level_o <= level_q;
