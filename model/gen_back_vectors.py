@@ -5,7 +5,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from vif import agc, farrow, sync, trap
+from vif import agc, farrow, interp, sync, trap
 from vif.fixed import narrow, saturate
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -248,6 +248,7 @@ def sync_word(s):
         (s["line_start"], 1),
         (s["capture"], 1),
         (s["address"], 10),
+        (s["phase"] if s["capture"] else 0, 7),
         (s["agc_window"], 1),
         (s["emit"], 1),
         (s["mu"], 13),
@@ -266,6 +267,13 @@ def generate(name, config):
 
     line = sync.Sync(sync_registers, standard, EQ_TAPS)
     sync_outputs = [line.step(i, q) for i, q in samples]
+    aligner = interp.Interpolator()
+    words = []
+    for n, ((x_i, x_q), s) in enumerate(zip(samples, sync_outputs)):
+        word = aligner.step(x_i, x_q, s["capture"], s["address"], s["phase"])
+        if word is not None:
+            address, word_i, word_q = word
+            words.append((n << 38) | (address << 28) | ((word_i & 0x3FFF) << 14) | (word_q & 0x3FFF))
     status = [
         line.lock | (line.line << 16),
         line.frequency,
@@ -285,13 +293,15 @@ def generate(name, config):
 
     directory = CASES / name
     directory.mkdir(parents=True, exist_ok=True)
-    write_hex(directory / "counts.hex", [len(samples), len(writes), len(trapped), len(videos), len(changes), standard], 8)
+    write_hex(directory / "counts.hex", [len(samples), len(writes), len(trapped), len(videos), len(changes), standard,
+                                         len(words)], 8)
     write_hex(directory / "x.hex", [((i & 0x3FFF) << 14) | (q & 0x3FFF) for i, q in samples], 7)
     write_hex(directory / "regs.hex", [(address << 32) | (data & 0xFFFFFFFF) for address, data in writes], 11)
     write_hex(directory / "readback.hex", [data & READ_MASKS[address] for address, data in writes], 8)
     write_hex(directory / "status.hex", status, 8)
     write_hex(directory / "trap.hex", trapped, 4)
-    write_hex(directory / "sync.hex", [sync_word(s) for s in sync_outputs], 8)
+    write_hex(directory / "sync.hex", [sync_word(s) for s in sync_outputs], 10)
+    write_hex(directory / "interp.hex", words, 13)
     write_hex(directory / "agc.hex", changes, 3)
     write_hex(directory / "vid.hex", [(hs << 13) | (vs << 12) | (data & 0xFFF) for hs, vs, data in videos], 4)
 
@@ -300,7 +310,7 @@ def generate(name, config):
     fields = sum(s["field_start"] for s in sync_outputs)
     captures = sum(s["capture"] for s in sync_outputs)
     print(f"{name}: {len(samples)} samples, lock from {locked}, lost {losses} times, {fields} field starts, "
-          f"{captures} captures, {len(videos)} video samples, {len(changes)} gain changes")
+          f"{captures} captures, {len(words)} interpolated words, {len(videos)} video samples, {len(changes)} gain changes")
 
     # A receiver must acquire these signals within 8 lines and keep lock to the end
     if config.get("hold_lock") and (locked is None or locked > ACQUIRE_LINES * LINE_SAMPLES or losses):

@@ -9,13 +9,14 @@ module backend_tb;
   localparam int ERROR_LIMIT = 10;
 
   // VECTORS
-  logic [31:0] counts [6];
+  logic [31:0] counts [7];
   logic [27:0] x_words [MAX_SAMPLES];
   logic [43:0] writes [MAX_WRITES];
   logic [31:0] readbacks [MAX_WRITES];
   logic [31:0] status_words [4];
   logic [15:0] trap_words [MAX_SAMPLES];
-  logic [30:0] sync_words [MAX_SAMPLES];
+  logic [37:0] sync_words [MAX_SAMPLES];
+  logic [50:0] interp_words [MAX_SAMPLES];
   logic [11:0] agc_words [MAX_SAMPLES];
   logic [13:0] vid_words [MAX_SAMPLES];
   string       case_dir;
@@ -44,6 +45,7 @@ module backend_tb;
 
   logic               cap_valid;
   logic [9:0]         cap_addr;
+  logic [6:0]         cap_phase;
   logic signed [13:0] cap_i;
   logic signed [13:0] cap_q;
   logic               field_start;
@@ -65,6 +67,10 @@ module backend_tb;
   logic [11:0]        vid_data;
   logic               vid_hs;
   logic               vid_vs;
+  logic               word_valid;
+  logic [9:0]         word_addr;
+  logic signed [13:0] word_i;
+  logic signed [13:0] word_q;
 
   assign reg_rdata = sync_rdata | agc_rdata | farrow_rdata;
 
@@ -82,6 +88,7 @@ module backend_tb;
     .reg_rdata_o   (sync_rdata),
     .cap_valid_o   (cap_valid),
     .cap_addr_o    (cap_addr),
+    .cap_phase_o   (cap_phase),
     .cap_i_o       (cap_i),
     .cap_q_o       (cap_q),
     .field_start_o (field_start),
@@ -96,6 +103,22 @@ module backend_tb;
     .phase_mu_o    (phase_mu),
     .phase_hs_o    (phase_hs),
     .phase_vs_o    (phase_vs)
+  );
+
+  vif_interp u_interp (
+    .clk_i          (clk),
+    .rst_ni         (rst_n),
+    .scan_en_i      (1'b0),
+    .sample_valid_i (phase_valid),
+    .x_i_i          (cap_i),
+    .x_q_i          (cap_q),
+    .cap_valid_i    (cap_valid),
+    .cap_addr_i     (cap_addr),
+    .cap_phase_i    (cap_phase),
+    .cap_valid_o    (word_valid),
+    .cap_addr_o     (word_addr),
+    .cap_i_o        (word_i),
+    .cap_q_o        (word_q)
   );
 
   vif_agc u_agc (
@@ -161,6 +184,9 @@ module backend_tb;
   int trap_count = 0;
   int agc_count = 0;
   int vid_count = 0;
+  int word_count = 0;
+  int cycle = 0;
+  int strobe_cycles [MAX_SAMPLES];
   logic [9:0] gain_previous;
   logic       checking = 1'b0;
 
@@ -172,11 +198,13 @@ module backend_tb;
   endfunction
 
   always @(posedge clk) begin
+    cycle++;
     if (checking) begin
       if (phase_valid) begin
-        logic [30:0] word;
-        word = {lock, field_start, line_start, cap_valid, cap_valid ? cap_addr : 10'd0, agc_window,
-                phase_emit, phase_emit ? phase_mu : 13'd0, phase_hs, phase_vs};
+        logic [37:0] word;
+        word = {lock, field_start, line_start, cap_valid, cap_valid ? cap_addr : 10'd0, cap_valid ? cap_phase : 7'd0,
+                agc_window, phase_emit, phase_emit ? phase_mu : 13'd0, phase_hs, phase_vs};
+        strobe_cycles[sync_count] = cycle;
         if (sync_count >= counts[0]) begin
           fail($sformatf("extra sync sample %0d", sync_count));
         end else if (word !== sync_words[sync_count]) begin
@@ -189,6 +217,20 @@ module backend_tb;
           fail($sformatf("AGC strobe missing at sample %0d", sync_count));
         end
         sync_count++;
+      end
+
+      // Each word leaves 10 cycles after the strobe of the sample two after its own.
+      if (word_valid) begin
+        if (word_count >= counts[6]) begin
+          fail($sformatf("extra interpolated word %0d", word_count));
+        end else if ({word_addr, word_i, word_q} !== interp_words[word_count][37:0]) begin
+          fail($sformatf("interpolated word %0d: got %010h, expected %010h", word_count, {word_addr, word_i, word_q},
+                         interp_words[word_count][37:0]));
+        end else if (cycle != strobe_cycles[interp_words[word_count][50:38]] + 10) begin
+          fail($sformatf("interpolated word %0d in cycle %0d, expected %0d", word_count, cycle,
+                         strobe_cycles[interp_words[word_count][50:38]] + 10));
+        end
+        word_count++;
       end
 
       if (video_valid) begin
@@ -253,6 +295,7 @@ module backend_tb;
     $readmemh({case_dir, "/status.hex"}, status_words);
     $readmemh({case_dir, "/trap.hex"}, trap_words);
     $readmemh({case_dir, "/sync.hex"}, sync_words);
+    $readmemh({case_dir, "/interp.hex"}, interp_words);
     $readmemh({case_dir, "/agc.hex"}, agc_words);
     $readmemh({case_dir, "/vid.hex"}, vid_words);
     $display("case %s: %0d samples, %0d writes", case_dir, counts[0], counts[1]);
@@ -310,10 +353,14 @@ module backend_tb;
     if (agc_count != int'(counts[4])) begin
       fail($sformatf("%0d gain changes, expected %0d", agc_count, counts[4]));
     end
+    if (word_count != int'(counts[6])) begin
+      fail($sformatf("%0d interpolated words, expected %0d", word_count, counts[6]));
+    end
     if (vid_count != int'(counts[3])) begin
       fail($sformatf("%0d video samples, expected %0d", vid_count, counts[3]));
     end
-    $display("checked %0d sync, %0d trap, %0d gain and %0d video samples", sync_count, trap_count, agc_count, vid_count);
+    $display("checked %0d sync, %0d interpolated, %0d trap, %0d gain and %0d video samples", sync_count, word_count,
+             trap_count, agc_count, vid_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
