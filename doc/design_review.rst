@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6 came from the review of the capture interpolator, which changed the architecture to fix R2. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,8 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - R2
      - The ADC clock is not line-locked, so field averaging adds captures taken at different fractional sample positions and smears the test line.
      - medium
-     - Not built yet. The rule is that captures of one average must be taken at the same fractional line phase, or be resampled to it, before they are added.
-     - Planned run with a fractional line length (for example 128.25 x samples) that checks the averaged test line against the model. Not written yet.
+     - The line oscillator takes the slicer crossing to 1/256 sample, so that its phase follows the line between samples. ``u_sync`` latches a phase index when each window opens, and the capture interpolator ``u_interp`` (six complex taps, 32 phases per sample) brings every captured sample to its line position before the trainer adds it.
+     - Run ``fractional`` (line of 128.05 samples, four-field average, averaged bank words and trained set read back) is bit-exact on the RTL in 48,949 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.06 dB against aligned captures and a trained-delay spread of 0.080 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -1.83 dB and 0.509 samples without the interpolator. Back-end unit bench.
    * - R3
      - A reset during a host access could write the wrong memory word: a core reset repeated an acknowledged write at the advanced pointer, and a host reset cleared the pointer while the synchronized request was still high.
      - high
@@ -82,3 +82,33 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - medium
      - Outside test mode the core reset is asserted and released through two clk_core flops.
      - Run ``resets`` (core reset pulses at any cycle) and the four-state check ``tb/xcheck_tb.sv``.
+   * - A1
+     - The crossing fraction took its threshold from SLICE_LEVEL, while the slicer change on another branch takes the entry level from measured tip and black levels. With the measured level at 3,500 and SLICE_LEVEL at 4,096, every edge would give q = 255 and the sub-sample tracking would be lost. A level that moves between the fields of one average also moves the crossing, by about 0.11 samples for 1% of the sync height.
+     - high
+     - The threshold of the crossing fraction is the entry threshold that the slicer applies to the sample, in the model and in the RTL (``enter_level_q``), so it follows any slicing level. The Slicer section states that the entry level must stay within about 1% of the sync height over one average. The figures of the specification were measured with the fixed level. A trial merge with the slicer change (commit 93ed659) in a scratch checkout, not committed, gave -0.10 dB, a latched-phase spread of 0.219 samples and a trained-delay spread of 0.070 samples, within both targets.
+     - Model check ``model/gen_cases.py --fraction`` and the back-end unit bench with the fixed level. The check must be run again on the merged design.
+   * - A2
+     - The cell-count table gained ``u_interp`` but its total and the opening counts did not change, and the floorplan gave the unit no place. At the frozen outline the estimate would take utilization to about 55.7%.
+     - medium
+     - The totals and the synthesis counts with ``u_interp`` are in the Sizes section, and the floorplan's region table places the unit between ``u_sync`` and the trainer's capture port. The outline stays as frozen, and the placed utilization is given as an estimate from the synthesized area.
+     - ``make synth`` (unit counts). Placement and routing at the frozen outline with ``u_interp`` have not been run.
+   * - A3
+     - The 5 MHz check compared the sum of four interpolated captures with the sum of their magnitudes, so a gain error common to all captures, such as the table's 0.098 dB at 5 MHz, cancelled out of it.
+     - medium
+     - The check compares each average with x formed by ideal band-limited interpolation at the times of the same words, which holds both the interpolator's own error and the spread of the latched phases.
+     - ``model/gen_cases.py --fraction``: -0.06 dB, and -1.83 dB without the interpolator, which fails the check.
+   * - A4
+     - A window that opened more than one sample past its start sample, after a phase correction or a wrap just above the line length, was aligned to the next line position, so that the average added words one sample apart.
+     - low
+     - The phase index counts the offset of the opening sample past the start sample over two samples (J from 0 to 64), and the interpolator keeps seven samples, so word k always lies at line position S + k. Offsets of two samples or more occur only without lock and give J = 0.
+     - Back-end unit bench, whose windows open with J below 32 in seven of its eleven cases, with J = 0 before lock in six of them.
+   * - A5
+     - The rule that a window closes 4 samples before a field start had no stated outcome and no check, although field starts follow the signal rather than the registers.
+     - low
+     - The trainer section states that a late word belongs to the new field and what that does to the average. The case writer stops when a training run has a capture within 3 samples before a field start with lock.
+     - Every top-bench run passes the case writer's check.
+   * - A6
+     - The ``fractional`` run had no size in the run sizes table.
+     - low
+     - The table gives its size from the testbench.
+     - Run ``fractional``: 48,949 cycles.

@@ -4,7 +4,7 @@ vif_demod specification
 
 vif_demod is the IF demodulator of the TV tuner-demodulator chip. It takes 12-bit IF samples from the ADC at 54 MS/s, brings the vision carrier to complex baseband, equalizes the channel with an adaptive complex FIR filter, and delivers two streams: the equalized baseband (``bb_*``) for the audio demodulator and line-locked composite video (``vid_*``) for the video path. It also drives the gain of the IF amplifier (``agc_gain``). The equalizer corrects the Nyquist slope and the group delay of the channel. Its coefficients come from a trainer that averages sync-tip and test-line captures over up to four fields and fits them by sign-error LMS to a stored reference. Sixteen coefficient sets are kept in a store for fast channel change.
 
-The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 47,000 standard cells (41,000 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the counts of the first synthesis. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
+The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 53,000 standard cells (46,000 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the counts of the first synthesis. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
 
 The ports, the register map and the outcome of every conflict between requests are given in the interface document (``doc/interface.rst``). This specification gives the structure, the arithmetic and the timing behind them.
 
@@ -150,9 +150,9 @@ Products are kept whole and accumulators are 32 bits wide. Every narrowing round
      - 1
      - 8 bits unsigned, at most 255
    * - ``u_sync``
-     - phase index, 2^16 minus the fraction of p
+     - phase index, 2^17 minus the offset of p past the start sample
      - 11
-     - 0 to 32
+     - 0 to 64
    * - ``u_interp``
      - 32-bit sums of the complex tap products
      - 10
@@ -256,74 +256,86 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff) and then at 16 taps (commit 298bbdb). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last at 16 taps with the capture interpolator and the crossing fraction of ``u_sync`` (commit 54d5df8). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
 
 .. list-table:: Cell counts
    :header-rows: 1
-   :widths: 22 42 12 12 12
+   :widths: 20 36 11 11 11 11
 
    * - Unit
      - Contents
      - Estimate
      - 24 taps
      - 16 taps
+     - 16 taps, interpolator
    * - ``u_nco``
      - 32-bit phase accumulator, quarter-wave table, two 12x14 multipliers
      - 2,500
      - 2,820
      - 2,810
+     - 2,833
    * - ``u_hb1``, ``u_hb2``, ``u_rot``
      - time-shared halfbands and the 36-step rotator
      - 3,500
      - 7,148
      - 7,114
+     - 7,120
    * - ``u_cpll``
      - phase detector, envelope floor, PI loop filter, polarity check
      - 1,500
      - 1,815
      - 1,756
+     - 1,765
    * - ``u_eq``
      - tap line, coefficient registers, lanes of four 14x14 multipliers, lane sum
      - 15,500
      - 13,875
      - 9,052
+     - 9,175
    * - ``u_trn``
      - capture averager, complex MAC, pre-pass, sign-error update, store port
      - 5,500
      - 7,680
      - 7,715
+     - 7,722
+   * - ``u_interp``
+     - seven-sample history, tap table, three multipliers, two accumulators
+     - 3,500
+     - 0
+     - 0
+     - 4,223
    * - ``u_trap``
      - two biquad notches, coefficient table
      - 2,000
      - 2,488
      - 2,543
+     - 2,494
    * - ``u_sync``, ``u_agc``, ``u_farrow``
-     - slicer, line loop, counters, AGC loop, cubic Farrow
+     - slicer, crossing divider, line loop, counters, AGC loop, cubic Farrow
      - 3,500
      - 8,318
      - 8,375
-   * - ``u_interp``
-     - six-sample history, tap table, three multipliers, two accumulators
-     - 3,500
-     - 
-     - 
+     - 9,205
    * - ``u_host``, ``u_regs``
      - handshake, synchronizers, registers, memory window
      - 2,000
      - 874
      - 904
+     - 939
    * - Top and wrappers
      - port registers, reset synchronizers, SRAM wrapper registers
      - 0
      - 347
      - 347
+     - 347
    * - Total
      - 
-     - 36,000
+     - 39,500
      - 45,365
      - 40,616
+     - 45,823
 
-At 16 taps the block has 7,532 flops and 46,907 cells in all, buffers included. The logic count is still about 27% above 32,000, so we correct the planned size to about 41,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
+At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
 Clocks and modes
 ================
@@ -468,7 +480,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``fractional``
      - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
 
-The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
+The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
 .. list-table:: Run sizes
    :header-rows: 1
@@ -485,49 +497,49 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 21,500
      - 119
      - 5,375
-     - 5,042
+     - 5,043
      - 42
-     - 45,941
+     - 45,949
    * - ``dk``
      - 21,500
      - 119
      - 5,375
-     - 5,041
+     - 5,042
      - 43
-     - 45,941
+     - 45,949
    * - ``i``
+     - 21,500
+     - 119
+     - 5,375
+     - 5,046
+     - 42
+     - 45,949
+   * - ``l``
      - 21,500
      - 119
      - 5,375
      - 5,045
      - 42
-     - 45,941
-   * - ``l``
-     - 21,500
-     - 119
-     - 5,375
-     - 5,043
-     - 42
-     - 45,941
+     - 45,949
    * - ``mn``
      - 21,500
      - 119
      - 5,375
-     - 5,042
-     - 42
+     - 5,043
+     - 43
      - 45,949
    * - ``overmod_bg``
      - 21,500
      - 118
      - 5,375
-     - 5,049
+     - 5,051
      - 44
-     - 45,941
+     - 45,949
    * - ``multipath_train``
      - 21,500
      - 116
      - 5,375
-     - 5,047
+     - 5,049
      - 44
      - 45,949
    * - ``channel_change``
@@ -541,27 +553,34 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 17,000
      - 193
      - 4,250
-     - 4,004
+     - 4,005
      - 41
      - 38,000
    * - ``workload``
      - 21,000
      - 403
      - 5,250
-     - 4,929
+     - 4,930
      - 43
      - 46,277
    * - ``averaging``
      - 21,500
      - 97
      - 5,375
-     - 5,041
+     - 5,042
      - 42
-     - 45,941
+     - 45,949
+   * - ``fractional``
+     - 23,000
+     - 125
+     - 5,750
+     - 5,404
+     - 49
+     - 48,949
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
 
-* The scene of ``fractional`` without sound runs for 24 fields with a test-line window of 96 fitted words. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum is compared with the sum of the packets' magnitudes. The target is at most 0.2 dB of loss.
+* The scene of ``fractional`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
 * B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.
 
 .. list-table:: Fractional averaging in the model
@@ -574,9 +593,9 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
    * - Latched line phase against the true line position, peak to peak
      - 0.094 samples
      - 0.094 samples
-   * - Worst 5 MHz level of a four-field average, 18 averages
-     - -0.03 dB
-     - -1.89 dB
+   * - Worst 5 MHz level of a four-field average against aligned captures, 18 averages
+     - -0.06 dB
+     - -1.83 dB
    * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
      - 3.522, 3.546, 3.466, 3.529
      - 3.560, 3.405, 3.914, 3.734
@@ -584,7 +603,7 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 0.080 samples
      - 0.509 samples
 
-The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 916ea12, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 54d5df8, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
 ``python3 model/gen_cases.py --settle`` runs the model alone over 40 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply. The check passes when more than 10 passes complete, ``agc_gain`` moves by at most 8 steps over the last 10 fields, and the main tap stays between 2,048 and 6,144. In the present model 37 passes complete, ``agc_gain`` stays between 496 and 500, and the main tap moves between 3,965 and 4,145. The main tap does not settle to a fixed value within the run. Over 100 fields it drifts down by about 9%, with the same drift at a ratio of 1.0, while the gain stays put. With MU_SHIFT at 0 the main tap runs away and the check fails.
 

@@ -162,13 +162,15 @@ Sync tip is the envelope maximum under negative modulation and the minimum under
 
 A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
 
-The first sample of a run also gives the time of the crossing within the sample before it. Let s\ :sub:`n` be the smoothed sum (the second running sum before narrowing) of that sample, s\ :sub:`n-1` that of the sample before, and T the entry threshold in the same units (32 ``SLICE_LEVEL`` + 16, or 32 ``SLICE_LEVEL`` - 16 for L). The crossing fraction is
+The first sample of a run also gives the time of the crossing within the sample before it. Let s\ :sub:`n` be the smoothed sum (the second running sum before narrowing) of that sample, s\ :sub:`n-1` that of the sample before, and T the entry threshold that the slicer applies to that sample, in the units of the sum. With an entry level v, T is 32 v + 16, or 32 v - 16 for L. The crossing fraction is
 
 .. math::
 
    q = \min\left(255,\ \mathrm{round}\left(256\,\frac{|s_n - T|}{|s_n - s_{n-1}|}\right)\right)
 
 in 1/256 of a sample, and 255 when the denominator is not larger than the numerator. The hardware forms it by restoring division to 9 bits and rounds the quotient half up, which gives the same value. The smoothed level rises over about 11 samples, so the straight line between the two samples places the crossing within a few hundredths of a sample. q is kept until the next run starts.
+
+For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The entry level must therefore stay within about 1% of H over the fields of one average, which moves the latched phase by 0.11 samples, or the averages smear again.
 
 Line oscillator
 ^^^^^^^^^^^^^^^
@@ -180,7 +182,7 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 #. If the sample is a sync edge, the error is e = p - (3 + q / 256), which places the line start at the slicer crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
 #. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
 
-Line position 0 is thus the instant at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 916ea12), the fraction latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
+Line position 0 is thus the instant at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 54d5df8), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
@@ -202,7 +204,7 @@ There are two windows, one on the sync tip and one on the test line. A window op
 * The sync-tip window writes bank words 0 upwards.
 * The test-line window writes bank words 512 upwards.
 
-When a window opens, ``u_sync`` latches the phase index J = round(32 (1 - f)) of the fraction f of p at the opening sample, with f in units of 2^-16 and J from 0 to 32, rounded half up. Every capture of the window carries its J on ``cap_phase_o``. The capture interpolator ``u_interp`` (section Capture interpolator of the trainer) uses J to bring the window's words to the line phase of its start. ``cap_i_o`` and ``cap_q_o`` carry the x of every sample, captured or not, with ``phase_valid_o``, because the interpolator needs the samples around each captured one.
+When a window opens, ``u_sync`` latches the phase index J = round(32 (2 - d)), rounded half up, where d = p - S is the line position of the opening sample past the window's start sample S. With lock, d lies between 0 and 1.53 samples (the largest increment), so J lies between 15 and 64. An edge without lock can move p further past S, and J then stops at 0. Every capture of the window carries its J on ``cap_phase_o``. The capture interpolator ``u_interp`` (section Capture interpolator of the trainer) uses J to bring word k of the window to line position S + k. ``cap_i_o`` and ``cap_q_o`` carry the x of every sample, captured or not, with ``phase_valid_o``, because the interpolator needs the samples around each captured one.
 
 ``LEAD_IN`` + length must not exceed 512 for either window. A window must close at least 4 samples before the sample that carries the next field start, because the interpolator delivers each word to the trainer 2 samples and 10 cycles after its own sample. If both windows are open on the same sample, the sync-tip window takes the capture and the test-line window skips that sample, while its word count still advances. The windows run whether or not the line is locked. The trainer uses ``lock_o`` to decide whether a capture counts.
 
@@ -249,7 +251,7 @@ Ports
      - Register bus
    * - ``cap_valid_o``, ``cap_addr_o``, ``cap_phase_o``
      - out
-     - 1, 10, 6
+     - 1, 10, 7
      - Capture strobe, bank word and phase index J of the window
    * - ``cap_i_o``, ``cap_q_o``
      - out

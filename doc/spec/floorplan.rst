@@ -40,6 +40,8 @@ The outline was first drawn at 1,800 x 1,385 um from the plan's estimate of 36,0
 
 The routed standard-cell area at 16 taps (920,700 um\ :sup:`2` with scan, clock trees and repair, in the routed layout of the first outline) and the SRAMs need a free core of (920,700 + 439,760) / 0.53 = 2,566,900 um\ :sup:`2`, and so a core of 2,644,900 um\ :sup:`2` with the keep-out. At 1.3:1 with the margins above, the die is 1,881 x 1,447 um. We round the core to whole rows and sites, which gives the die of 1,888 x 1,452 um. Laid out at that outline, the routed design reaches 52.6%.
 
+The capture interpolator and the crossing fraction of ``u_sync`` came after the freeze and add 5,780 synthesized cells (section Sizes). The outline stays as frozen. At the 19.6 um\ :sup:`2` per cell of the routed design, the routed cell area grows to about 1,034,000 um\ :sup:`2` and utilization to about 57%, an estimate from the synthesized count that no placement has confirmed yet.
+
 PLL keep-out
 ------------
 
@@ -122,6 +124,10 @@ The table gives where the cells of each unit stand in the placed design (the mid
      - 852 to 1,070
      - 19 to 764
      - south, east of the keep-out
+   * - ``u_interp``
+     - not placed yet
+     - not placed yet
+     - between ``u_sync`` and the trainer's capture port
 
 The sample path runs from west to east as planned. Two parts stand elsewhere. ``u_sync`` and ``u_agc`` settle east of the centre, next to the trainer's capture port and the Farrow converter, which take most of their outputs, so the AGC gain crosses the die to its port register on the west edge through flops at both ends. ``u_regs`` settles in the middle of the units whose registers it serves, while most of ``u_host`` stays near the register port pins on the south edge. Every such wire starts and ends at a flop, and the placed design meets timing with them.
 

@@ -119,16 +119,16 @@ The trainer uses 6 of every 8 store cycles. A load burst holds off the host, and
 Capture interpolator
 --------------------
 
-The ADC clock is not locked to the line, so the sample that opens a window lies a different fraction of a sample after the window's start position in every field. Added as they are, the captures of one average are shifted against each other by up to one sample. With the line moving by a quarter sample per field, the 5 MHz content of a four-field average then comes to about 0.8 of the proper sum (-1.89 dB in the model check of the Test cases section). The capture interpolator (``u_interp``, module ``vif_interp``) therefore sits between the capture outputs of ``u_sync`` and the capture inputs of ``u_trn``, and brings every captured sample to the line phase at which its window opened before the trainer adds it.
+The ADC clock is not locked to the line, so the sample that opens a window lies a different fraction of a sample after the window's start position in every field. Added as they are, the captures of one average are shifted against each other by up to one sample. With the line moving by a quarter sample per field, the 5 MHz content of a four-field average then comes to about 0.8 of that of aligned captures (-1.83 dB in the model check of the Test cases section). The capture interpolator (``u_interp``, module ``vif_interp``) therefore sits between the capture outputs of ``u_sync`` and the capture inputs of ``u_trn``, and brings every captured sample to its line position before the trainer adds it.
 
 Interpolation rule
 ^^^^^^^^^^^^^^^^^^
 
-Let n\ :sub:`0` be the sample that opens a window, P its integer line position and J its phase index from ``u_sync`` (section Capture windows of the back end). Word k of the window holds x at time n\ :sub:`0` + k - 1 + J / 32 in samples, which is line position P + k within 1/64 of a sample in every field. It is formed from the six samples around that time with complex taps h\ :sub:`J`:
+Let n\ :sub:`0` be the sample that opens a window, S the window's start sample and J its phase index from ``u_sync`` (section Capture windows of the back end). The opening sample lies d = 2 - J / 32 samples past line position S, within 1/64 of a sample. Word k of the window holds x at time n\ :sub:`0` + k - 2 + J / 32 in samples, which is line position S + k in every field. With m = n\ :sub:`0` + k - 1 and the row j = J - 32 when J is 32 or more, and m = n\ :sub:`0` + k - 2 and j = J otherwise, the word is formed from the six samples around that time with complex taps h\ :sub:`j`:
 
 .. math::
 
-   w_k = \sum_{t=-2}^{3} h_J[t]\; x_{n_0 + k - 1 + t}
+   w_k = \sum_{t=-2}^{3} h_j[t]\; x_{m + t}
 
 The I and Q sums are exact integers over the 14-bit samples and the 12-bit taps:
 
@@ -136,9 +136,9 @@ The I and Q sums are exact integers over the 14-bit samples and the 12-bit taps:
 
    S_I = \sum_t \left(h_{re}[t]\, x_I - h_{im}[t]\, x_Q\right), \qquad S_Q = \sum_t \left(h_{re}[t]\, x_Q + h_{im}[t]\, x_I\right)
 
-and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 0 and J = 32 pass a sample through unchanged. ``model/vif/interp.py`` holds the table, and ``model/design_interpolator.py`` derives it and checks it against the model.
+and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 32 and J = 64 pass a sample through unchanged. ``model/vif/interp.py`` holds the table, and ``model/design_interpolator.py`` derives it and checks it against the model.
 
-The interpolator keeps the last six samples of x from every sample, captured or not, so word 0 already has its whole history and the first words of a window need no settling. The lead-in rule under `Windows`_ is unchanged, and a word still means what it did, x at its line position, now at the same fraction in every field.
+The interpolator keeps the last seven samples of x from every sample, captured or not, so word 0 already has its whole history and the first words of a window need no settling. The lead-in rule under `Windows`_ is unchanged, and a word still means what it did, x at its line position, now at the same fraction in every field.
 
 Interpolator size
 ^^^^^^^^^^^^^^^^^
@@ -194,7 +194,7 @@ x carries the channel from the vestige at -1.25 MHz to the top of the video band
 
 A 4-tap cubic, for comparison, is about 5 dB down at 5 MHz at mid-phase. We take 6 complex taps, the smallest size that stays within 0.1 dB, with:
 
-* 32 phases, so that the phase steps add at most 1/64 of a sample of delay error, well below the 0.094-sample spread of the latched line phase itself.
+* 32 phases per sample, so that the phase steps add at most 1/64 of a sample of delay error, well below the 0.094-sample spread of the latched line phase itself. The phase index J covers two samples (0 to 64), because a window can open up to 1.53 samples past its start sample.
 * 12-bit taps with 10 fraction bits. The largest tap is 1024 and the largest sum or difference of a tap pair used below is 1106, both within 12 bits. Rounding the taps moves the worst error from -39.2 to -38.7 dB.
 
 The table as quantized gives these figures over each standard's band:
@@ -232,9 +232,11 @@ The table as quantized gives these figures over each standard's band:
 Interpolator schedule
 ^^^^^^^^^^^^^^^^^^^^^
 
-A word needs 24 real products, and the words of a window come every 8 cycles. Each complex product is formed with three multipliers as k\ :sub:`1` = h\ :sub:`re` (x\ :sub:`I` + x\ :sub:`Q`), k\ :sub:`2` = x\ :sub:`I` (h\ :sub:`im` - h\ :sub:`re`) and k\ :sub:`3` = x\ :sub:`Q` (h\ :sub:`re` + h\ :sub:`im`), so that S\ :sub:`I` gains k\ :sub:`1` - k\ :sub:`3` and S\ :sub:`Q` gains k\ :sub:`1` + k\ :sub:`2`, exactly as in the sums above. The three multipliers (15 x 12, 14 x 12 and 14 x 12 bits, flops at both ends) take one tap per cycle, six cycles per word. The table stores h\ :sub:`re`, h\ :sub:`im` - h\ :sub:`re` and h\ :sub:`re` + h\ :sub:`im` for rows 0 to 16. A mirrored row swaps the last two and negates them, which the accumulators take as a change of sign.
+A word needs 24 real products, and the words of a window come every 8 cycles. Each complex product is formed with three multipliers as k\ :sub:`1` = h\ :sub:`re` (x\ :sub:`I` + x\ :sub:`Q`), k\ :sub:`2` = x\ :sub:`I` (h\ :sub:`im` - h\ :sub:`re`) and k\ :sub:`3` = x\ :sub:`Q` (h\ :sub:`re` + h\ :sub:`im`), so that S\ :sub:`I` gains k\ :sub:`1` - k\ :sub:`3` and S\ :sub:`Q` gains k\ :sub:`1` + k\ :sub:`2`, exactly as in the sums above. The three multipliers (15 x 12, 14 x 12 and 14 x 12 bits, flops at both ends) take one tap per cycle, six cycles per word. The table stores h\ :sub:`re` and h\ :sub:`im` of rows 0 to 16. For a mirrored row the taps are read in reverse order and h\ :sub:`im` is negated, and the operand stage forms h\ :sub:`im` - h\ :sub:`re` and h\ :sub:`re` + h\ :sub:`im` before the multipliers.
 
-With the strobe of sample s from ``u_sync`` in cycle c, the history shifts in x\ :sub:`s` and, if sample s - 2 was captured, the word of sample s - 2 is formed. ``cap_valid_o`` is high with the word in cycle c + 10, so each word reaches ``u_trn`` 2 samples and 10 cycles after the strobe of its own sample. The strobes keep the 8-cycle spacing of the samples. A window must therefore close at least 4 samples before the next field start, so that its last word is added in its own field. The history is zero after reset, as in the model.
+With the strobe of sample s from ``u_sync`` in cycle c, the history shifts in x\ :sub:`s` and, if sample s - 2 was captured, the word of sample s - 2 is formed from x\ :sub:`s-5` to x\ :sub:`s` (J of 32 or more) or from x\ :sub:`s-6` to x\ :sub:`s-1` (J below 32). ``cap_valid_o`` is high with the word in cycle c + 10, so each word reaches ``u_trn`` 2 samples and 10 cycles after the strobe of its own sample. The strobes keep the 8-cycle spacing of the samples. A window must therefore close at least 4 samples before the next field start, so that its last word is added in its own field. The history is zero after reset, as in the model.
+
+Field starts follow the broad pulses of the signal, so the registers alone cannot keep that rule. A word that reaches ``u_trn`` after a field start belongs to the new field, as the rules under `Capture and averaging`_ give for any capture. If that field start ends an average, the word is written into the new capture bank as the first field of the next average, and the finished average lacks that word's last field. The case writer stops with an error when a training run has a capture within 3 samples before a field start with lock.
 
 Interpolator ports
 ^^^^^^^^^^^^^^^^^^
@@ -257,7 +259,7 @@ Interpolator ports
      - Per-sample strobe and x of every sample, from ``phase_valid_o``, ``cap_i_o`` and ``cap_q_o`` of ``u_sync``
    * - ``cap_valid_i``, ``cap_addr_i``, ``cap_phase_i``
      - in
-     - 1, 10, 6
+     - 1, 10, 7
      - Capture mark, bank word and phase index J, in the cycle of the strobe
    * - ``cap_valid_o``, ``cap_addr_o``, ``cap_i_o``, ``cap_q_o``
      - out
