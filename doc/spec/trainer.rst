@@ -136,7 +136,7 @@ The I and Q sums are exact integers over the 14-bit samples and the 12-bit taps:
 
    S_I = \sum_t \left(h_{re}[t]\, x_I - h_{im}[t]\, x_Q\right), \qquad S_Q = \sum_t \left(h_{re}[t]\, x_Q + h_{im}[t]\, x_I\right)
 
-and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 32 and J = 64 pass a sample through unchanged. ``model/vif/interp.py`` holds the table, and ``model/design_interpolator.py`` derives it and checks it against the model.
+and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 0, 32 and 64 pass a sample through unchanged. ``model/vif/interp.py`` holds the table, and ``model/design_interpolator.py`` derives it and checks it against the model.
 
 The interpolator keeps the last seven samples of x from every sample, captured or not, so word 0 already has its whole history and the first words of a window need no settling. The lead-in rule under `Windows`_ is unchanged, and a word still means what it did, x at its line position, now at the same fraction in every field.
 
