@@ -31,6 +31,10 @@ STATUS_READ = 21100    # blank line of the last field, where the envelope stays 
 # AGC
 WHITE_TARGET = 1.025
 
+# MAIN TAP SETTLING
+LEAK_SHIFT = 3
+SETTLE_BAND = 0.01
+
 # CAPTURE WINDOWS
 TIP_LINE = 3
 TIP_LENGTH = 8
@@ -524,8 +528,12 @@ class GainedInput:
         return int(signals.quantize(self.signal[index] * gain / self.nominal))
 
 
-def settle_check(fields=40, ratio=1.02):
-    """Long closed-loop training with the test line off the reference by `ratio`."""
+def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
+    """Long closed-loop training with the test line off the reference by `ratio`.
+
+    The main tap counts as settled from the first field after which every field's value lies
+    within SETTLE_BAND of the mean over the second half of the run.
+    """
     field_length = int(TIMING.line_adc) * TIMING.lines_per_field
     scene = scene_for("bg", samples=fields * field_length, carrier_phase=0.1, carrier_offset=1e3)
     short = replace(scene, samples=ADC_LIMIT)
@@ -535,6 +543,7 @@ def settle_check(fields=40, ratio=1.02):
         for base, words in reference or ():
             window_block(ops, top.REFERENCE, base, words)
         datapath_setup(ops, scene, train)
+        write(ops, trn.ADDR_LEAKAGE, leak_shift | (CURSOR << 8))
         write(ops, top.ACTIVE_SET, 0)
 
     reference = first_pass(short, signals.if_samples(short), setup)
@@ -552,9 +561,15 @@ def settle_check(fields=40, ratio=1.02):
     passes = sum(kind == "done" for kind, _, _, _ in expected.passes)
     gains = [gain for gain, _ in source.history[-(fields // 4):]]
     taps = [tap for _, tap in source.history if tap is not None]
-    print(f"settle: {passes} passes, agc_gain {min(gains)} to {max(gains)} over the last {fields // 4} fields, "
-          f"main tap {min(taps)} to {max(taps)}")
-    return passes > fields // 4 and max(gains) - min(gains) <= 8 and 2048 <= min(taps) and max(taps) <= 6144
+    settled = sum(taps[len(taps) // 2:]) / (len(taps) - len(taps) // 2)
+    outside = [n for n, tap in enumerate(taps) if abs(tap - settled) > SETTLE_BAND * settled]
+    start = outside[-1] + 1 if outside else 0
+    late = taps[len(taps) // 2:]
+    print(f"settle: leak shift {leak_shift}, {passes} passes, agc_gain {min(gains)} to {max(gains)} over the last "
+          f"{fields // 4} fields, main tap {min(taps)} to {max(taps)}, {min(late)} to {max(late)} over the last "
+          f"{len(late)} fields, mean {settled:.0f}, within {100 * SETTLE_BAND:.0f}% of it from field {start} of "
+          f"{len(taps)}")
+    return passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
 
 
 RUNS = {
@@ -595,9 +610,12 @@ def main():
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--no-check", action="store_true")
     parser.add_argument("--settle", action="store_true")
+    parser.add_argument("--fields", type=int, default=100)
+    parser.add_argument("--leak-shift", type=int, default=LEAK_SHIFT)
+    parser.add_argument("--ratio", type=float, default=1.02)
     arguments = parser.parse_args()
     if arguments.settle:
-        sys.exit(0 if settle_check() else 1)
+        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift) else 1)
     for name in arguments.runs:
         generate(name, not arguments.no_check)
 

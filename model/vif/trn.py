@@ -20,6 +20,7 @@ ADDR_LEAD = 0x033
 ADDR_STATUS = 0x034
 ADDR_PASSES = 0x035
 ADDR_DISCARDS = 0x036
+ADDR_LEAKAGE = 0x03A
 
 CONTROL_RESET = (1 << 2) | (6 << 8) | (2 << 12)
 
@@ -84,6 +85,18 @@ def real_output(coefs, samples, shift):
     for (coef_i, coef_q), (sample_i, sample_q) in zip(coefs, samples):
         accumulator = saturate(accumulator + coef_i * sample_i - coef_q * sample_q, ACC_BITS)
     return narrow(accumulator, COEF_FRACTION + shift, 14)
+
+
+def leak_coefficients(coefs, shift, main_tap):
+    """Move every tap by 2^-shift of its distance from the unity set, rounded half up."""
+    if shift == 0:
+        return coefs
+    half = 1 << (shift - 1)
+    leaked = []
+    for tap, (coef_i, coef_q) in enumerate(coefs):
+        unity = 1 << COEF_FRACTION if tap == main_tap else 0
+        leaked.append((coef_i - ((coef_i - unity + half) >> shift), coef_q - ((coef_q + half) >> shift)))
+    return leaked
 
 
 def lms_update(coefs, samples, direction, shift):
@@ -159,6 +172,10 @@ class PassJob:
         coefs = [coefficient_pair(word) for word in words]
         direction = 0 if index == 0 else self.direction
         shift = self.params["mu_shift"] + self.params["average"]
+        if index == 0 and self.params["leak_shift"]:
+            coefs = leak_coefficients(coefs, self.params["leak_shift"], self.params["main_tap"])
+            for tap in range(taps):
+                model.store[base + tap] = with_coefficients(words[tap], *coefs[tap])
         if direction != 0:
             samples = [self.bank_read(current - tap) for tap in range(taps)]
             coefs = lms_update(coefs, samples, direction, shift)
@@ -194,6 +211,8 @@ class Trainer:
         self.control = CONTROL_RESET
         self.windows = [(0, 0), (512, 0)]
         self.lead = lead_reset(taps)
+        self.leak_shift = 0
+        self.main_tap = 0
         self.done_flag = 0
         self.abort_flag = 0
         self.passes = 0
@@ -293,6 +312,8 @@ class Trainer:
             return (self.passes & 0xFFFF) | ((self.aborts & 0xFFFF) << 16)
         if address == ADDR_DISCARDS:
             return self.discards & 0xFFFF
+        if address == ADDR_LEAKAGE:
+            return self.leak_shift | (self.main_tap << 8)
         return 0
 
     # CYCLE
@@ -513,6 +534,8 @@ class Trainer:
             "standard": self.standard_q if self.standard_q < len(trap.STANDARDS) else 0,
             "mu_shift": self.mu_shift,
             "average": self.pass_average,
+            "leak_shift": self.leak_shift,
+            "main_tap": self.main_tap,
         }
         self.job = PassJob(self, params)
 
@@ -527,6 +550,9 @@ class Trainer:
             self.windows[address - ADDR_WINDOW0] = (data & 0x3FF, (data >> 16) & 0x7FF)
         elif address == ADDR_LEAD:
             self.lead = data & 0x3FF
+        elif address == ADDR_LEAKAGE:
+            self.leak_shift = data & 0xF
+            self.main_tap = (data >> 8) & 0x1F
         elif address == ADDR_STATUS:
             self.done_flag &= ~data & 1
             self.abort_flag &= ~(data >> 1) & 1
