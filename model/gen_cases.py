@@ -561,14 +561,15 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
     passes = sum(kind == "done" for kind, _, _, _ in expected.passes)
     gains = [gain for gain, _ in source.history[-(fields // 4):]]
     taps = [tap for _, tap in source.history if tap is not None]
-    settled = sum(taps[len(taps) // 2:]) / (len(taps) - len(taps) // 2)
+    late = taps[len(taps) // 2:]
+    settled = sum(late) / len(late)
     outside = [n for n, tap in enumerate(taps) if abs(tap - settled) > SETTLE_BAND * settled]
     start = outside[-1] + 1 if outside else 0
-    late = taps[len(taps) // 2:]
+    spread = max(abs(tap - settled) for tap in late) / settled
     print(f"settle: leak shift {leak_shift}, {passes} passes, agc_gain {min(gains)} to {max(gains)} over the last "
-          f"{fields // 4} fields, main tap {min(taps)} to {max(taps)}, {min(late)} to {max(late)} over the last "
-          f"{len(late)} fields, mean {settled:.0f}, within {100 * SETTLE_BAND:.0f}% of it from field {start} of "
-          f"{len(taps)}")
+          f"{fields // 4} fields, main tap {min(taps)} to {max(taps)}, {min(late)} to {max(late)} over fields "
+          f"{len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, up to {100 * spread:.2f}% from it there, "
+          f"inside {100 * SETTLE_BAND:.0f}% of it from field {start} on")
     return passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
 
 
