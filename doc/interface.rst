@@ -480,6 +480,18 @@ Trainer and store
      - 0
      - RO
      - Averages discarded because a pass was running
+   * - 0x03A
+     - LEAK_SHIFT
+     - [3:0]
+     - 0
+     - RW
+     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per window, 0 for none
+   * - 0x03A
+     - MAIN_TAP
+     - [12:8]
+     - 0
+     - RW
+     - Tap that leaks towards 4096 + 0j, the others leak towards 0
 
 Back end
 --------

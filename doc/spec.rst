@@ -96,7 +96,7 @@ Every stage runs on clk_core. Samples move as one-cycle strobes with their data,
      -
      - Register port
 
-The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps.
+The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The AGC scales x to the reference, and the trainer's tap leakage holds the gain of y near unity, so that the two loops settle together when training runs field after field. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps.
 
 Narrowing points
 ----------------
@@ -442,6 +442,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
    * - ``averaging``
      - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
+   * - ``agc_loop``
+     - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with leakage (LEAK_SHIFT 3, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end.
 
 The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -536,7 +538,42 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
 
 A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
 
-``python3 model/gen_cases.py --settle`` runs the model alone over 40 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply. The check passes when more than 10 passes complete, ``agc_gain`` moves by at most 8 steps over the last 10 fields, and the main tap stays between 2,048 and 6,144. In the present model 37 passes complete, ``agc_gain`` stays between 496 and 500, and the main tap moves between 3,965 and 4,145. The main tap does not settle to a fixed value within the run. Over 100 fields it drifts down by about 9%, with the same drift at a ratio of 1.0, while the gain stays put. With MU_SHIFT at 0 the main tap runs away and the check fails.
+``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 3 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, and the main tap stays within 1% of its settled value from field 50 on at the latest. ``--leak-shift`` and ``--ratio`` change the leakage and the test-line ratio. The figures below come from the model at commit 6dddfa4.
+
+.. list-table:: Main tap settling over 100 fields
+   :header-rows: 1
+   :widths: 16 10 12 14 14 16 18
+
+   * - Leakage
+     - Ratio
+     - ``agc_gain``, last 25 fields
+     - Main tap, fields 50 to 99
+     - Settled value
+     - Largest distance from it, fields 50 to 99
+     - Inside 1% from field
+   * - none (LEAK_SHIFT 0)
+     - 1.02
+     - 495 to 501
+     - 4,132 to 4,269
+     - 4,200
+     - 1.63%
+     - 99, fails
+   * - LEAK_SHIFT 3
+     - 1.02
+     - 495 to 501
+     - 4,155 to 4,214
+     - 4,185
+     - 0.72%
+     - 5, passes
+   * - LEAK_SHIFT 3
+     - 1.00
+     - 495 to 501
+     - 4,142 to 4,211
+     - 4,174
+     - 0.88%
+     - 3, passes
+
+In every row 98 passes complete. Without leakage the main tap rises to 4,309 and then wanders back, so it has no settled value.
 
 Case files
 ----------

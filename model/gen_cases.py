@@ -34,6 +34,9 @@ WHITE_TARGET = 1.025
 # MAIN TAP SETTLING
 LEAK_SHIFT = 3
 SETTLE_BAND = 0.01
+AGC_NOMINAL = 500      # agc_gain at which the IF has its scene level
+AGC_LOOP_START = 488
+AGC_LOOP_READ = 21000
 
 # CAPTURE WINDOWS
 TIP_LINE = 3
@@ -516,6 +519,7 @@ class GainedInput:
         self.nominal = nominal
         self.field_length = field_length
         self.history = []
+        self.samples = {}
 
     def __len__(self):
         return len(self.signal)
@@ -525,7 +529,9 @@ class GainedInput:
         if index % self.field_length == 0:
             word = self.chain.trainer.store[CURSOR]
             self.history.append((gain, top.signed(word, 14) if word is not None else None))
-        return int(signals.quantize(self.signal[index] * gain / self.nominal))
+        sample = int(signals.quantize(self.signal[index] * gain / self.nominal))
+        self.samples[index] = sample
+        return sample
 
 
 def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
@@ -573,6 +579,47 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
     return passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
 
 
+def run_agc_loop():
+    """Training with leakage while the IF amplitude follows agc_gain.
+
+    The ADC stream is recorded from a closed-loop model run, in which the IF amplifier
+    follows the model's own agc_gain. Because the RTL matches the model, the recorded
+    stream is the one that the closed loop would give on the RTL too.
+    """
+    field_length = int(TIMING.line_adc) * TIMING.lines_per_field
+    scene = scene_for("bg", carrier_phase=0.1, carrier_offset=1e3)
+
+    def setup(ops, reference):
+        window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+        if reference is not None:
+            reference_setup(ops, reference)
+        datapath_setup(ops, scene, dict(mu_shift=7) if reference is not None else None)
+        write(ops, top.AGC_GAIN, AGC_LOOP_START)
+        write(ops, trn.ADDR_LEAKAGE, LEAK_SHIFT | (CURSOR << 8))
+        write(ops, top.CONTROL, 1)
+        write(ops, top.ACTIVE_SET, 0)
+
+    reference = first_pass(scene, signals.if_samples(scene), setup)
+    ops = []
+    setup(ops, reference)
+    index = AGC_LOOP_READ
+    read(ops, trn.ADDR_LEAKAGE, index)
+    read(ops, trn.ADDR_PASSES, index)
+    write(ops, top.WINDOW_SELECT, top.STORE, index)
+    write(ops, top.WINDOW_POINTER, 0, index)
+    for _ in range(TAPS):
+        read(ops, top.WINDOW_DATA, index)
+
+    chain = top.Chain()
+    source = GainedInput(signals.if_signal(scene), chain, AGC_NOMINAL, field_length)
+    closed = chain.run(source, [replace(op) for op in ops])
+    adc = np.array([source.samples[n] for n in range(len(source))], dtype=np.int64)
+    replay = top.run(adc, [replace(op) for op in ops])
+    if not same_outputs(closed, replay):
+        raise top.ModelError("agc_loop: the recorded ADC stream does not repeat the closed-loop run")
+    return scene, adc, ops
+
+
 RUNS = {
     "bg": lambda: run_standard("bg", carrier_phase=0.1, carrier_offset=1e3),
     "dk": lambda: run_standard("dk", carrier_phase=0.55, carrier_offset=-2e3),
@@ -585,6 +632,7 @@ RUNS = {
     "resets": run_resets,
     "workload": run_workload,
     "averaging": run_averaging,
+    "agc_loop": run_agc_loop,
 }
 
 
