@@ -174,9 +174,9 @@ With LEAK_SHIFT = L above 0, the first loop of each window moves every tap of th
 
 The result lies between the old tap and u\ :sub:`k`, so it needs no saturation. The loop writes every tap back and multiplies the leaked taps, so y of the first sample already uses them. A tap with -2\ :sup:`L-1` <= c - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. With L = 0 the first loop writes nothing. The leakage adds no cycles, so the pass timing below does not depend on it.
 
-Leakage is needed whenever the trainer runs field after field. Sign-error LMS minimizes the mean absolute error over the fitted samples, 48 of them in the test cases for 32 real unknowns at 16 taps. The misfit that the taps cannot remove sets most error signs, so that cost is nearly flat along a family of sets that differ in gain and shape, and the updates have no restoring force along it. The AGC holds the level of x, but without leakage nothing holds the gain of y, and capture noise and the AGC's gain steps move the set along that family from pass to pass (see the settling figures under Verification). Leakage gives the family one fixed point near the unity set. The unity gain is the right anchor, because the AGC already scales x to the reference.
+Leakage is needed whenever the trainer runs field after field. Sign-error LMS minimizes the mean absolute error over the fitted samples, 48 of them in the test cases for 32 real unknowns at 16 taps. The misfit that the taps cannot remove sets most error signs, so that cost is nearly flat along a family of sets that differ mainly in how the response is shared between the main tap and its neighbours, and the updates have no restoring force along it. The AGC holds the level of x, but without leakage nothing holds the set to one member of the family, and capture noise and the AGC's gain steps move it along the family from pass to pass (see the settling figures under Verification). Leakage gives the family one fixed point near the unity set. The unity gain is the right anchor, because the AGC already scales x to the reference.
 
-We recommend LEAK_SHIFT = 3 with MAIN_TAP at the cursor of the loaded set. It pulls every tap by an eighth of its distance from u twice per pass, while the LMS moves a tap by up to a few hundred LSB per window. The leak also pulls against a real echo correction, so a stronger leak than the drift needs leaves more of the echo. Holding the main tap fixed was also considered. It settles the main tap by construction, but leaves the rest of the family free, so the gain of y would then wander through the other taps.
+We recommend LEAK_SHIFT = 3 with MAIN_TAP at the cursor of the loaded set. It pulls every tap by an eighth of its distance from u twice per pass, while the LMS moves a tap by up to a few hundred LSB per window. The leak also pulls against a real echo correction, so a stronger leak than the drift needs leaves more of the echo. Holding the main tap fixed was also considered. It settles the main tap by construction, but the other taps then keep drifting along the rest of the family.
 
 Pass timing
 -----------
