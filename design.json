@@ -73,7 +73,8 @@
       "+test=channel_change",
       "+test=resets",
       "+test=workload",
-      "+test=averaging"
+      "+test=averaging",
+      "+test=agc_loop"
     ]
   },
   "spec": "doc/spec.rst",

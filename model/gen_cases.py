@@ -594,7 +594,9 @@ def run_agc_loop():
         if reference is not None:
             reference_setup(ops, reference)
         datapath_setup(ops, scene, dict(mu_shift=7) if reference is not None else None)
-        write(ops, top.AGC_GAIN, AGC_LOOP_START)
+        for op in ops:
+            if op.kind == top.WRITE and op.address == top.AGC_GAIN:
+                op.data = AGC_LOOP_START
         write(ops, trn.ADDR_LEAKAGE, LEAK_SHIFT | (CURSOR << 8))
         write(ops, top.CONTROL, 1)
         write(ops, top.ACTIVE_SET, 0)
