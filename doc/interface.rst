@@ -485,11 +485,11 @@ Trainer and store
      - [3:0]
      - 0
      - RW
-     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per window, 0 for none
+     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per pass, 0 for none
    * - 0x03A
      - MAIN_TAP
      - [12:8]
-     - 0
+     - 4
      - RW
      - Tap that leaks towards 4096 + 0j, the others leak towards 0
 

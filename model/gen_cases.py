@@ -32,8 +32,9 @@ STATUS_READ = 21100    # blank line of the last field, where the envelope stays 
 WHITE_TARGET = 1.025
 
 # MAIN TAP SETTLING
-LEAK_SHIFT = 3
+LEAK_SHIFT = 2
 SETTLE_BAND = 0.01
+SETTLE_SHIFT = 0.005
 AGC_NOMINAL = 500      # agc_gain at which the IF has its scene level
 AGC_LOOP_START = 488
 AGC_LOOP_READ = 21000
@@ -534,11 +535,12 @@ class GainedInput:
         return sample
 
 
-def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
+def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
     """Long closed-loop training with the test line off the reference by `ratio`.
 
     The main tap counts as settled from the first field after which every field's value lies
-    within SETTLE_BAND of the mean over the second half of the run.
+    within SETTLE_BAND of the mean over the second half of the run. The means of the two
+    quarters of that half must also agree within SETTLE_SHIFT, so that a steady ramp fails.
     """
     field_length = int(TIMING.line_adc) * TIMING.lines_per_field
     scene = scene_for("bg", samples=fields * field_length, carrier_phase=0.1, carrier_offset=1e3)
@@ -559,10 +561,10 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
             words = [int(round(ratio * top.signed(word, 16))) & 0xFFFF for word in words]
         scaled.append((base, words))
     ops = []
-    setup(ops, scaled, dict(mu_shift=7))
+    setup(ops, scaled, dict(mu_shift=mu_shift))
 
     chain = top.Chain()
-    source = GainedInput(signals.if_signal(scene), chain, 500, field_length)
+    source = GainedInput(signals.if_signal(scene), chain, AGC_NOMINAL, field_length)
     expected = chain.run(source, ops)
     passes = sum(kind == "done" for kind, _, _, _ in expected.passes)
     gains = [gain for gain, _ in source.history[-(fields // 4):]]
@@ -572,11 +574,15 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT):
     outside = [n for n, tap in enumerate(taps) if abs(tap - settled) > SETTLE_BAND * settled]
     start = outside[-1] + 1 if outside else 0
     spread = max(abs(tap - settled) for tap in late) / settled
-    print(f"settle: leak shift {leak_shift}, {passes} passes, agc_gain {min(gains)} to {max(gains)} over the last "
-          f"{fields // 4} fields, main tap {min(taps)} to {max(taps)}, {min(late)} to {max(late)} over fields "
-          f"{len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, up to {100 * spread:.2f}% from it there, "
-          f"inside {100 * SETTLE_BAND:.0f}% of it from field {start} on")
-    return passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
+    quarter = len(late) // 2
+    shift = abs(sum(late[quarter:]) / (len(late) - quarter) - sum(late[:quarter]) / quarter) / settled
+    print(f"settle: MU_SHIFT {mu_shift}, LEAK_SHIFT {leak_shift}, ratio {ratio}, {passes} passes, agc_gain "
+          f"{min(gains)} to {max(gains)} over the last {fields // 4} fields, main tap {min(taps)} to {max(taps)}, "
+          f"{min(late)} to {max(late)} over fields {len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, "
+          f"up to {100 * spread:.2f}% from it there, inside {100 * SETTLE_BAND:.0f}% of it from field {start} on, "
+          f"quarter means {100 * shift:.2f}% apart")
+    return (passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
+            and shift < SETTLE_SHIFT)
 
 
 def run_agc_loop():
@@ -664,9 +670,10 @@ def main():
     parser.add_argument("--fields", type=int, default=100)
     parser.add_argument("--leak-shift", type=int, default=LEAK_SHIFT)
     parser.add_argument("--ratio", type=float, default=1.02)
+    parser.add_argument("--mu-shift", type=int, default=7)
     arguments = parser.parse_args()
     if arguments.settle:
-        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift) else 1)
+        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift, arguments.mu_shift) else 1)
     for name in arguments.runs:
         generate(name, not arguments.no_check)
 

@@ -83,6 +83,9 @@ def make_scenario(seed):
             other = generator.getrandbits(32) & 0xC000C000
             scenario.host(cycle, 1, 3, set_number * 32 + tap,
                           other | (coef_i & 0x3FFF) | ((coef_q & 0x3FFF) << 16))
+    # set 1 trains first: taps at the ends of the range and in the leakage's dead band
+    for tap, coef_i, coef_q in ((2, -8192, 0), (5, 8191, -8192), (9, -1, 0), (10, 1, -1)):
+        scenario.host(cycle, 1, 3, 32 + tap, (coef_i & 0x3FFF) | ((coef_q & 0x3FFF) << 16))
     for start, length in WINDOWS:
         for address in range(start, start + length + 1):
             scenario.host(cycle, 1, 2, address, generator.randint(-2500, 2500) & 0xFFFF)
@@ -94,6 +97,8 @@ def make_scenario(seed):
     add(32, REG_WRITE, trn.ADDR_CONTROL, control(mu=3))
     add(33, REG_READ, trn.ADDR_CONTROL)
     add(34, REG_READ, trn.ADDR_LEAD)
+    add(35, REG_WRITE, trn.ADDR_LEAKAGE, 1 | (2 << 8))
+    add(36, REG_READ, trn.ADDR_LEAKAGE)
     add(field_cycle(0) + 100, LOCK, 1)
     add(field_cycle(0) + 200, SET_WRITE, 1, 0)
 
@@ -121,6 +126,8 @@ def make_scenario(seed):
     # second pass is stopped by a set write, the third by a loss of lock
     add(field_cycle(8) + 1500, SET_WRITE, 2, 1)
     add(field_cycle(8) + 1600, REG_WRITE, trn.ADDR_CONTROL, control(average=0, mu=2))
+    add(field_cycle(8) + 1601, REG_WRITE, trn.ADDR_LEAKAGE, 4 | (30 << 8))
+    add(field_cycle(8) + 1602, REG_READ, trn.ADDR_LEAKAGE)
     add(field_cycle(10) + 3000, LOCK, 0)
     add(field_cycle(10) + 3600, LOCK, 1)
     add(field_cycle(10) + 3700, REG_WRITE, trn.ADDR_STATUS, 3)

@@ -160,23 +160,23 @@ The pass latches the active set, the windows, LEAD, MU_SHIFT, LEAK_SHIFT, MAIN_T
 
 Here r\ :sub:`n` is the reference word n as a 16-bit signed value, M = MU_SHIFT + A, and sign(0) = 0, so that a sample with no error leaves the set unchanged and writes nothing. Only Re(y\ :sub:`n`) is formed, because the error uses nothing else. The shift by A scales the sums back to one field, so mu is 2\ :sup:`-MU_SHIFT` coefficient LSBs per sample LSB. Every tap is updated before the next sample's y is formed, so sample n sees all updates of sample n - 1. Bits 15:14 and 31:30 of a store word are written back as they were read.
 
-The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only applies the leakage below and forms y of the first sample, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window.
+The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only forms y of the first sample, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop writes nothing, except that with leakage the first loop of a pass writes every tap (see `Tap leakage`_). The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window.
 
 Tap leakage
 -----------
 
-With LEAK_SHIFT = L above 0, the first loop of each window moves every tap of the latched set towards the unity set before it forms y. The unity set u has 4096 + 0j at tap MAIN_TAP and 0 at every other tap. For each tap k:
+With LEAK_SHIFT = L above 0, the first LMS loop of a pass moves every tap of the latched set towards the unity set before it forms y. This happens once per pass, in the first loop of the first window that has fitted samples. The unity set u has 4096 + 0j at tap MAIN_TAP and 0 at every other tap. The leak works on the same 14-bit coefficient, with 12 fraction bits, as the LMS update. For each tap k:
 
 .. math::
 
    c_{k,I} \leftarrow c_{k,I} - \left\lfloor \frac{c_{k,I} - u_k + 2^{L-1}}{2^{L}} \right\rfloor, \qquad
    c_{k,Q} \leftarrow c_{k,Q} - \left\lfloor \frac{c_{k,Q} + 2^{L-1}}{2^{L}} \right\rfloor
 
-The result lies between the old tap and u\ :sub:`k`, so it needs no saturation. The loop writes every tap back and multiplies the leaked taps, so y of the first sample already uses them. A tap with -2\ :sup:`L-1` <= c - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. With L = 0 the first loop writes nothing. The leakage adds no cycles, so the pass timing below does not depend on it.
+The result lies between the old tap and u\ :sub:`k`, so it needs no saturation. A tap with -2\ :sup:`L-1` <= c - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. The loop writes every tap back, as a loop with an update does, and multiplies the leaked taps, so y of the first sample already uses them. Bits 15:14 and 31:30 are written back as they were read. The leakage adds no cycles, so the pass timing below does not depend on it.
 
 Leakage is needed whenever the trainer runs field after field. Sign-error LMS minimizes the mean absolute error over the fitted samples, 48 of them in the test cases for 32 real unknowns at 16 taps. The misfit that the taps cannot remove sets most error signs, so that cost is nearly flat along a family of sets that differ mainly in how the response is shared between the main tap and its neighbours, and the updates have no restoring force along it. The AGC holds the level of x, but without leakage nothing holds the set to one member of the family, and capture noise and the AGC's gain steps move it along the family from pass to pass (see the settling figures under Verification). Leakage gives the family one fixed point near the unity set. The unity gain is the right anchor, because the AGC already scales x to the reference.
 
-We recommend LEAK_SHIFT = 3 with MAIN_TAP at the cursor of the loaded set. It pulls every tap by an eighth of its distance from u twice per pass, while the LMS moves a tap by up to a few hundred LSB per window. The leak also pulls against a real echo correction, so a stronger leak than the drift needs leaves more of the echo. Holding the main tap fixed was also considered. It settles the main tap by construction, but the other taps then keep drifting along the rest of the family.
+The leak must stay small against the LMS steps of a pass, because it also pulls against a real echo correction. It therefore comes once per pass, however the pass repeats its windows, and it must weaken by one bit for each bit by which a pass trains with a smaller step than MU_SHIFT gives. With MU_SHIFT 7 we recommend LEAK_SHIFT 2, a quarter of the distance to u per pass, with MAIN_TAP at the cursor of the loaded set. At MU_SHIFT 6 the steps of the LMS alone scatter the main tap by more than 1% from pass to pass, so continuous training should run at MU_SHIFT 7 or above. Holding the main tap fixed was also considered. It settles the main tap by construction, but the other taps then keep drifting along the rest of the family.
 
 Pass timing
 -----------
@@ -214,7 +214,7 @@ An access on ``mem_req_i`` in cycle h takes the first host slot at or after cycl
 An access therefore ends at most 13 cycles after its request without a burst, and at most ``EQ_TAPS`` + 13 cycles after it with one. Where the host and the trainer meet on one word, the outcome follows the order of their slots:
 
 * A host write to a capture-bank word between the capture's read and write of that word is lost.
-* A host write to a word of the latched set during a pass is lost if it falls between the pass's read and write of that tap, in the leaking first loop as in every other loop. A host read of such a word returns the value before or after the current loop.
+* A host write to a word of the latched set during a pass is lost if it falls between the pass's read and write of that tap, in the first loop of a pass with leakage as in every loop with an update. A host read of such a word returns the value before or after the current loop.
 * A host write to the pass bank's windows during the pre-pass has the same outcome as for the set. The reference is only read by the pass.
 
 Registers
@@ -343,11 +343,11 @@ Registers
      - 3:0
      - 0
      - RW
-     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per window, 0 for none
+     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per pass, 0 for none
    * - 0x03A
      - MAIN_TAP
      - 12:8
-     - 0
+     - 4
      - RW
      - Tap that leaks towards 4096, the others leak towards 0
 

@@ -22,6 +22,8 @@ ADDR_PASSES = 0x035
 ADDR_DISCARDS = 0x036
 ADDR_LEAKAGE = 0x03A
 
+MAIN_TAP_RESET = 4
+
 CONTROL_RESET = (1 << 2) | (6 << 8) | (2 << 12)
 
 IDLE, WAIT, ALIGN, RUN = range(4)
@@ -131,6 +133,7 @@ class PassJob:
         self.lead = lead
         self.traps = {}
         self.direction = 0
+        self.leaked = False
 
     def run(self, unit):
         kind, window, index, _ = unit
@@ -172,10 +175,11 @@ class PassJob:
         coefs = [coefficient_pair(word) for word in words]
         direction = 0 if index == 0 else self.direction
         shift = self.params["mu_shift"] + self.params["average"]
-        if index == 0 and self.params["leak_shift"]:
+        if index == 0 and self.params["leak_shift"] and not self.leaked:
             coefs = leak_coefficients(coefs, self.params["leak_shift"], self.params["main_tap"])
             for tap in range(taps):
                 model.store[base + tap] = with_coefficients(words[tap], *coefs[tap])
+            self.leaked = True
         if direction != 0:
             samples = [self.bank_read(current - tap) for tap in range(taps)]
             coefs = lms_update(coefs, samples, direction, shift)
@@ -212,7 +216,7 @@ class Trainer:
         self.windows = [(0, 0), (512, 0)]
         self.lead = lead_reset(taps)
         self.leak_shift = 0
-        self.main_tap = 0
+        self.main_tap = MAIN_TAP_RESET
         self.done_flag = 0
         self.abort_flag = 0
         self.passes = 0
