@@ -61,6 +61,7 @@ module vif_trn
   localparam int TRAP_PERIOD   = 24;
   localparam int LEAD_RESET    = EQ_TAPS - 1 + TRAP_SETTLE;
   localparam int MIN_LEAD      = EQ_TAPS - 1;
+  localparam int MAIN_TAP_RESET = 4;
 
   localparam logic [9:0] ADDR_CONTROL  = 10'h030;
   localparam logic [9:0] ADDR_WINDOW0  = 10'h031;
@@ -69,6 +70,7 @@ module vif_trn
   localparam logic [9:0] ADDR_STATUS   = 10'h034;
   localparam logic [9:0] ADDR_PASSES   = 10'h035;
   localparam logic [9:0] ADDR_DISCARDS = 10'h036;
+  localparam logic [9:0] ADDR_LEAKAGE  = 10'h03A;
 
   localparam logic [2:0] HOST_DECISION = 3'd6;  // decided one cycle ahead of the host slot 7
 
@@ -162,6 +164,8 @@ module vif_trn
   logic [9:0]  window_start_q [2];
   logic [10:0] window_length_q [2];
   logic [9:0]  lead_q;
+  logic [3:0]  leak_shift_q;
+  logic [4:0]  main_tap_q;
   logic        reg_write;
   logic        gclk_regs;
 
@@ -185,6 +189,8 @@ module vif_trn
       window_start_q   <= '{10'd0, 10'd512};
       window_length_q  <= '{default: '0};
       lead_q           <= 10'(LEAD_RESET);
+      leak_shift_q     <= '0;
+      main_tap_q       <= 5'(MAIN_TAP_RESET);
     end else begin
       case (reg_addr_i)
         ADDR_CONTROL: begin
@@ -205,6 +211,10 @@ module vif_trn
         end
         ADDR_LEAD: begin
           lead_q <= reg_wdata_i[9:0];
+        end
+        ADDR_LEAKAGE: begin
+          leak_shift_q <= reg_wdata_i[3:0];
+          main_tap_q   <= reg_wdata_i[12:8];
         end
         default: begin
         end
@@ -375,6 +385,9 @@ module vif_trn
   logic [9:0]  pass_start_q [2];
   logic [10:0] pass_length_q [2];
   logic [9:0]  pass_lead_q;
+  logic [3:0]  pass_leak_shift_q;
+  logic [4:0]  pass_main_tap_q;
+  logic        leak_armed_q;  // the pass's first LMS loop still leaks
   logic [1:0]  phase_q;      // {lms, window}
   logic [10:0] count_q;
   logic [6:0]  step_q;
@@ -470,6 +483,9 @@ module vif_trn
       pass_start_q    <= '{default: '0};
       pass_length_q   <= '{default: '0};
       pass_lead_q     <= '0;
+      pass_leak_shift_q <= '0;
+      pass_main_tap_q <= '0;
+      leak_armed_q    <= 1'b0;
       phase_q         <= '0;
       count_q         <= '0;
       step_q          <= '0;
@@ -499,6 +515,9 @@ module vif_trn
             pass_start_q    <= window_start_q;
             pass_length_q   <= window_length_q;
             pass_lead_q     <= lead_effective;
+            pass_leak_shift_q <= leak_shift_q;
+            pass_main_tap_q <= main_tap_q;
+            leak_armed_q    <= leak_shift_q != 4'd0;
           end
         end
         PASS_ALIGN: begin
@@ -514,6 +533,9 @@ module vif_trn
         default: begin
           if (unit_end) begin
             step_q <= '0;
+            if (lms) begin
+              leak_armed_q <= 1'b0;
+            end
             if (abort_end || done_event) begin
               pass_state_q <= PASS_IDLE;
             end else if (unit_last) begin
@@ -578,6 +600,7 @@ module vif_trn
                                   pass_state_q != PASS_IDLE, abort_flag_q, done_flag_q};
       ADDR_PASSES:   reg_value = {aborts_q, passes_q};
       ADDR_DISCARDS: reg_value = {16'd0, discards_q};
+      ADDR_LEAKAGE:  reg_value = {19'd0, main_tap_q, 4'd0, leak_shift_q};
       default:       reg_value = '0;
     endcase
   end
@@ -676,6 +699,7 @@ module vif_trn
   logic        train_store_write;
   logic [31:0] new_word_q;
   logic signed [1:0] direction;
+  logic        leaking;
   logic signed [1:0] sign_q;
   logic signed [15:0] trap_out_i_q;
   logic signed [15:0] trap_out_q_q;
@@ -686,6 +710,7 @@ module vif_trn
   assign prime        = count_q == 11'd0;
   assign final_loop   = unit_last;
   assign direction    = prime ? 2'sd0 : sign_q;
+  assign leaking      = run && lms && leak_armed_q;
 
   assign tap_slot    = step_q[2:0] == 3'd1 || step_q[2:0] == 3'd3 || step_q[2:0] == 3'd5;
   assign tap_read    = run && lms && tap_slot && tap_q < 6'(EQ_TAPS);
@@ -889,6 +914,7 @@ module vif_trn
   // PASS DATAPATH
   logic               gclk_pass;
   logic [6:0]         tap_tag_q;     // tap read events, one stage per cycle
+  logic [4:0]         unity_tag_q;   // the read tap is MAIN_TAP
   logic [4:0]         sample_tag_q;  // loop sample read events
   logic [3:0]         mac_tag_q;
   logic [2:0]         mac_first_q;
@@ -932,6 +958,17 @@ module vif_trn
     value = negate ? -18'(sample) : 18'(sample);
     half  = (shift == 5'd0) ? 18'sd0 : (18'sd1 <<< (shift - 5'd1));
     return (value + half) >>> shift;
+  endfunction
+
+  // Leak towards the unity tap: -floor((coef - unity + 2^(shift-1)) / 2^shift).
+  function automatic logic signed [17:0] leak_term(input logic signed [13:0] coef, input logic unity,
+                                                   input logic [3:0] shift);
+    logic signed [16:0] distance;
+    logic signed [16:0] half;
+
+    distance = 17'(coef) - (unity ? 17'sd4096 : 17'sd0);
+    half     = (shift == 4'd0) ? 17'sd0 : (17'sd1 <<< (shift - 4'd1));
+    return -18'((distance + half) >>> shift);
   endfunction
 
   function automatic logic signed [13:0] add14(input logic signed [13:0] coef, input logic signed [17:0] term);
@@ -1094,6 +1131,7 @@ module vif_trn
   always_ff @(posedge gclk_pass or negedge rst_ni) begin
     if (!rst_ni) begin
       tap_tag_q          <= '0;
+      unity_tag_q        <= '0;
       sample_tag_q       <= '0;
       mac_tag_q          <= '0;
       mac_first_q        <= '0;
@@ -1123,6 +1161,7 @@ module vif_trn
       reference_q        <= '0;
     end else begin
       tap_tag_q    <= {tap_tag_q[5:0], tap_read};
+      unity_tag_q  <= {unity_tag_q[3:0], tap_q[4:0] == pass_main_tap_q};
       sample_tag_q <= {sample_tag_q[3:0], sample_read};
       mac_tag_q    <= {mac_tag_q[2:0], tap_tag_q[6]};
       mac_first_q  <= {mac_first_q[1:0], tap_tag_q[6] && write_tap_q == 5'd0};
@@ -1145,7 +1184,10 @@ module vif_trn
       // update term
       if (tap_tag_q[4]) begin
         old_word_q <= store_rdata;
-        if (direction == 2'sd0) begin
+        if (leaking) begin
+          term_i_q <= leak_term(store_rdata[13:0], unity_tag_q[4], pass_leak_shift_q);
+          term_q_q <= leak_term(store_rdata[29:16], 1'b0, pass_leak_shift_q);
+        end else if (direction == 2'sd0) begin
           term_i_q <= '0;
           term_q_q <= '0;
         end else begin
@@ -1161,7 +1203,7 @@ module vif_trn
       end
 
       // store write and MAC operands
-      train_write_q <= tap_tag_q[5] && direction != 2'sd0;
+      train_write_q <= tap_tag_q[5] && (direction != 2'sd0 || leaking);
       if (step_q == 7'd0) begin
         write_tap_q <= '0;
       end else if (tap_tag_q[6]) begin
