@@ -443,7 +443,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``averaging``
      - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
    * - ``agc_loop``
-     - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with leakage (LEAK_SHIFT 3, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
+     - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
 The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -538,42 +538,62 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
 
 A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
 
-``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 3 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, and the main tap stays within 1% of its settled value from field 50 on at the latest. ``--leak-shift`` and ``--ratio`` change the leakage and the test-line ratio. The figures below come from the model at commit 6dddfa4.
+``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 2 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. ``--leak-shift``, ``--mu-shift`` and ``--ratio`` change the settings. The figures below come from the model at commit ffef6bc.
 
 .. list-table:: Main tap settling over 100 fields
    :header-rows: 1
-   :widths: 16 10 12 14 14 16 18
+   :widths: 12 12 8 14 10 14 14 16
 
-   * - Leakage
+   * - MU_SHIFT
+     - LEAK_SHIFT
      - Ratio
-     - ``agc_gain``, last 25 fields
      - Main tap, fields 50 to 99
      - Settled value
-     - Largest distance from it, fields 50 to 99
-     - Inside 1% from field
-   * - none (LEAK_SHIFT 0)
+     - Largest distance from it
+     - Quarter means apart
+     - Result
+   * - 7
+     - 0
      - 1.02
-     - 495 to 501
      - 4,132 to 4,269
      - 4,200
      - 1.63%
-     - 99, fails
-   * - LEAK_SHIFT 3
+     - 1.44%
+     - fails
+   * - 7
+     - 2
      - 1.02
-     - 495 to 501
-     - 4,155 to 4,214
-     - 4,185
-     - 0.72%
-     - 5, passes
-   * - LEAK_SHIFT 3
+     - 4,147 to 4,211
+     - 4,180
+     - 0.80%
+     - 0.27%
+     - passes, inside 1% from field 3
+   * - 7
+     - 2
      - 1.00
-     - 495 to 501
-     - 4,142 to 4,211
-     - 4,174
-     - 0.88%
-     - 3, passes
+     - 4,140 to 4,196
+     - 4,169
+     - 0.69%
+     - 0.12%
+     - passes, inside 1% from field 3
+   * - 6
+     - 0
+     - 1.02
+     - 4,125 to 4,295
+     - 4,224
+     - 2.34%
+     - 0.97%
+     - fails
+   * - 6
+     - 2
+     - 1.02
+     - 4,165 to 4,282
+     - 4,224
+     - 1.39%
+     - 0.32%
+     - fails, inside 1% only from field 85
 
-In every row 98 passes complete. Without leakage the main tap rises to 4,309 and then wanders back, so it has no settled value.
+In every row 98 passes complete and ``agc_gain`` stays between 495 and 501 over the last 25 fields. Without leakage the main tap rises to 4,309 at MU_SHIFT 7 and 4,351 at MU_SHIFT 6 and then wanders back, so it has no settled value. At MU_SHIFT 6 the leak holds the mean, but each pass's steps move the main tap by up to about 36 LSB, so the scatter alone exceeds 1%. The check as the project runs it, with its default settings, is the second row.
 
 Case files
 ----------
