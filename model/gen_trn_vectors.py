@@ -92,6 +92,7 @@ def make_scenario(seed):
 
     # registers and lock
     add(25, REG_READ, trn.ADDR_WINDOW1)
+    add(26, REG_READ, trn.ADDR_LEAKAGE)
     add(30, REG_WRITE, trn.ADDR_WINDOW0, WINDOWS[0][0] | (WINDOWS[0][1] << 16))
     add(31, REG_WRITE, trn.ADDR_WINDOW1, WINDOWS[1][0] | (WINDOWS[1][1] << 16))
     add(32, REG_WRITE, trn.ADDR_CONTROL, control(mu=3))
