@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. G1 to G7 came from the review of the tap leakage that closes F2. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,8 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - F2
      - AGC and capture windows worked on equalized video, so the gain loop and the LMS had no joint fixed point, and a trained delay moved the windows.
      - high
-     - ``u_sync`` and ``u_agc`` work on low-passed Re(x) ahead of the equalizer. The Farrow takes the line phase through a FIFO that absorbs the equalizer and trap latency.
-     - Every top-bench run compares each ``agc_gain`` change and every video sample. The model check ``model/gen_cases.py --settle`` trains for 40 fields with the IF gain following ``agc_gain`` and the test line 2% off the reference. The gain settles within 4 steps, and the main tap stays bounded but drifts slowly, so its settling is not shown.
+     - ``u_sync`` and ``u_agc`` work on low-passed Re(x) ahead of the equalizer. The Farrow takes the line phase through a FIFO that absorbs the equalizer and trap latency. The main tap still wandered under continuous training, because sign-error LMS has no restoring force along a family of sets that fit the windows about equally well. The trainer now leaks every tap towards the unity set once per pass (LEAKAGE register, LEAK_SHIFT 2 and MAIN_TAP at the cursor recommended, with MU_SHIFT 7).
+     - ``model/gen_cases.py --settle`` trains for 100 fields with the IF gain following ``agc_gain`` and the test line 2% off the reference, and fails unless the main tap stays within 1% of its settled value from field 50 on and the quarter means of fields 50 to 99 agree within 0.5%. It passes with leakage (0.80%, from field 3) and fails without (1.63%), figures in the Verification section. Run ``agc_loop`` repeats a closed AGC loop on the RTL with two leaking passes, bit for bit, and fails on the RTL without leakage (1,519 of 5,375 bb samples differ). Trainer unit bench with leaks at the ends of the coefficient range and in the dead band.
    * - F3
      - A pass took every store cycle, a load burst and the host competed for the same port, and a set change during a pass sent the remaining updates into the new channel's set.
      - high
@@ -82,3 +82,38 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - medium
      - Outside test mode the core reset is asserted and released through two clk_core flops.
      - Run ``resets`` (core reset pulses at any cycle) and the four-state check ``tb/xcheck_tb.sv``.
+   * - G1
+     - A leak in the first loop of every window would run once per window and per sweep of the windows. With the step schedule and four sweeps of the echo-cancellation change it pulls a tap 66% of the way to the unity set per pass, while the smallest steps move a tap by at most about 328 LSB per pass, so a -1,024 LSB echo tap cannot be held.
+     - high
+     - The leak runs once per pass, in the first loop of the first window with fitted samples, and must weaken by one bit for each bit by which a pass trains with a smaller step than MU_SHIFT gives. On a trial merge with the step-schedule change (not committed), the echo check failed at +13.4 dB with a fixed LEAK_SHIFT 2 and passed at +1.2 dB with LEAK_SHIFT 2 plus the schedule's step count.
+     - ``--settle`` and run ``agc_loop`` with one leak per pass. The step-following rule has no effect until the schedule is merged and must then be covered by the echo check with leakage on.
+   * - G2
+     - The leak took the 14-bit coefficient and wrote bits 15:14 and 31:30 back unchanged, while the echo-cancellation change makes those bits guard bits of the value that the update works on, so a merged design had two results (for example 4,099 or 4,100 for c = 4,100 with guard bits 3 at LEAK_SHIFT 3).
+     - high
+     - The leak works on the same value as the LMS update. Here that is the 14-bit coefficient with u = 4096. With guard bits it is the 16-bit value with u = 16,384, written back as coefficient and guard bits.
+     - Trainer unit bench (14-bit rule). The merged rule needs its own vectors.
+   * - G3
+     - The figures did not show the fix at MU_SHIFT 6, the register's reset value, so the gain of the table might have come from a smaller step.
+     - medium
+     - Rows at MU_SHIFT 6 were added. The check before the change already trained at MU_SHIFT 7, so the step was not changed by the fix. At MU_SHIFT 6 leakage holds the mean, but the LMS steps alone scatter the main tap by up to 1.39%, so MU_SHIFT 7 or above is part of the recommended settings.
+     - ``--settle --mu-shift 6`` with and without ``--leak-shift 0``, figures in the Verification section.
+   * - G4
+     - The check passed a main tap that ramps steadily across the 1% band over fields 50 to 99, a drift of up to 4% per 100 fields.
+     - medium
+     - The means over fields 50 to 74 and 75 to 99 must also agree within 0.5% of the settled value.
+     - ``--settle``: 0.27% with leakage, 1.44% without.
+   * - G5
+     - Run ``agc_loop`` had no size, and a second pass with its own load was estimated to need about 56,000 cycles.
+     - medium
+     - The estimate does not hold, because the run uses LOCK_FIELDS 1 like every trained run, so its two passes and both loads fit in 21,500 samples. The run's settings and its size were added to the specification.
+     - Run ``agc_loop``: 45,945 cycles in the testbench.
+   * - G6
+     - The first loop of a window was described both as writing nothing and as writing the leaked taps.
+     - low
+     - One rule: the first loop writes nothing, except that with leakage the first loop of a pass writes every tap.
+     - Trainer unit bench.
+   * - G7
+     - MAIN_TAP reset to 0 while the starting unity set and every run put the cursor at tap 4, so enabling LEAK_SHIFT alone pulled the set towards one four samples early.
+     - low
+     - MAIN_TAP resets to 4.
+     - Trainer unit bench reads LEAKAGE, and run ``agc_loop`` reads it back.

@@ -535,6 +535,13 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 5,041
      - 42
      - 45,941
+   * - ``agc_loop``
+     - 21,500
+     - 114
+     - 5,375
+     - 5,042
+     - 43
+     - 45,945
 
 A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
 
