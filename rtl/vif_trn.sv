@@ -386,6 +386,8 @@ module vif_trn
   logic [10:0] pass_length_q [2];
   logic [9:0]  pass_lead_q;
   logic [3:0]  pass_leak_shift_q;
+  logic signed [15:0] pass_leak_half_q;  // 2^(LEAK_SHIFT-1), 0 without leakage
+  logic signed [15:0] pass_leak_main_q;  // the same less the unity tap's 4096
   logic [4:0]  pass_main_tap_q;
   logic        leak_armed_q;  // the pass's first LMS loop still leaks
   logic [1:0]  phase_q;      // {lms, window}
@@ -405,12 +407,14 @@ module vif_trn
   logic        done_event;
   logic        abort_end;
   logic [9:0]  lead_effective;
+  logic signed [15:0] leak_half;
   logic        load_request;
 
   assign run  = pass_state_q == PASS_RUN;
   assign lms  = phase_q[1];
   assign trap = !phase_q[1];
   assign lead_effective = (lead_q < 10'(MIN_LEAD)) ? 10'(MIN_LEAD) : lead_q;
+  assign leak_half = (leak_shift_q == 4'd0) ? 16'sd0 : (16'sd1 <<< (leak_shift_q - 4'd1));
 
   always_comb begin
     logic signed [11:0] usable;
@@ -484,6 +488,8 @@ module vif_trn
       pass_length_q   <= '{default: '0};
       pass_lead_q     <= '0;
       pass_leak_shift_q <= '0;
+      pass_leak_half_q <= '0;
+      pass_leak_main_q <= '0;
       pass_main_tap_q <= '0;
       leak_armed_q    <= 1'b0;
       phase_q         <= '0;
@@ -516,6 +522,8 @@ module vif_trn
             pass_length_q   <= window_length_q;
             pass_lead_q     <= lead_effective;
             pass_leak_shift_q <= leak_shift_q;
+            pass_leak_half_q <= leak_half;
+            pass_leak_main_q <= leak_half - 16'sd4096;
             pass_main_tap_q <= main_tap_q;
             leak_armed_q    <= leak_shift_q != 4'd0;
           end
@@ -960,21 +968,22 @@ module vif_trn
     return (value + half) >>> shift;
   endfunction
 
-  // Leak towards the unity tap: -floor((coef - unity + 2^(shift-1)) / 2^shift).
-  function automatic logic signed [17:0] leak_term(input logic signed [13:0] coef, input logic unity,
-                                                   input logic [3:0] shift);
-    logic signed [16:0] distance;
-    logic signed [16:0] half;
+  // Leak amount floor((coef - unity + 2^(shift-1)) / 2^shift), with the unity tap and the
+  // rounding folded into one offset latched with the pass.
+  function automatic logic signed [17:0] leak_amount(input logic signed [13:0] coef,
+                                                     input logic signed [15:0] offset, input logic [3:0] shift);
+    logic signed [16:0] biased;
 
-    distance = 17'(coef) - (unity ? 17'sd4096 : 17'sd0);
-    half     = (shift == 4'd0) ? 17'sd0 : (17'sd1 <<< (shift - 4'd1));
-    return -18'((distance + half) >>> shift);
+    biased = 17'(coef) + 17'(offset);
+    return 18'(biased >>> shift);
   endfunction
 
-  function automatic logic signed [13:0] add14(input logic signed [13:0] coef, input logic signed [17:0] term);
+  // The leak subtracts its amount, so the add takes the inverted term and a carry in.
+  function automatic logic signed [13:0] add14(input logic signed [13:0] coef, input logic signed [17:0] term,
+                                               input logic subtract);
     logic signed [18:0] sum;
 
-    sum = 19'(coef) + 19'(term);
+    sum = 19'(coef) + (subtract ? ~19'(term) : 19'(term)) + (subtract ? 19'sd1 : 19'sd0);
     if (sum > 19'sd8191) begin
       return 14'sh1fff;
     end
@@ -1185,8 +1194,9 @@ module vif_trn
       if (tap_tag_q[4]) begin
         old_word_q <= store_rdata;
         if (leaking) begin
-          term_i_q <= leak_term(store_rdata[13:0], unity_tag_q[4], pass_leak_shift_q);
-          term_q_q <= leak_term(store_rdata[29:16], 1'b0, pass_leak_shift_q);
+          term_i_q <= leak_amount(store_rdata[13:0], unity_tag_q[4] ? pass_leak_main_q : pass_leak_half_q,
+                                  pass_leak_shift_q);
+          term_q_q <= leak_amount(store_rdata[29:16], pass_leak_half_q, pass_leak_shift_q);
         end else if (direction == 2'sd0) begin
           term_i_q <= '0;
           term_q_q <= '0;
@@ -1198,8 +1208,8 @@ module vif_trn
 
       // new coefficient
       if (tap_tag_q[5]) begin
-        new_word_q <= {old_word_q[31:30], add14(old_word_q[29:16], term_q_q),
-                       old_word_q[15:14], add14(old_word_q[13:0], term_i_q)};
+        new_word_q <= {old_word_q[31:30], add14(old_word_q[29:16], term_q_q, leaking),
+                       old_word_q[15:14], add14(old_word_q[13:0], term_i_q, leaking)};
       end
 
       // store write and MAC operands
