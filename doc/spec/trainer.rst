@@ -172,7 +172,7 @@ With LEAK_SHIFT = L above 0, the first LMS loop of a pass moves every tap of the
    c_{k,I} \leftarrow c_{k,I} - \left\lfloor \frac{c_{k,I} - u_k + 2^{L-1}}{2^{L}} \right\rfloor, \qquad
    c_{k,Q} \leftarrow c_{k,Q} - \left\lfloor \frac{c_{k,Q} + 2^{L-1}}{2^{L}} \right\rfloor
 
-The result lies between the old tap and u\ :sub:`k`, so it needs no saturation. A tap with -2\ :sup:`L-1` <= c - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. The loop writes every tap back, as a loop with an update does, and multiplies the leaked taps, so y of the first sample already uses them. Bits 15:14 and 31:30 are written back as they were read. The leakage adds no cycles, so the pass timing below does not depend on it.
+The result lies between the old tap and u\ :sub:`k`, so it needs no saturation. A tap with -2\ :sup:`L-1` <= c - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. The loop writes every tap back, as a loop with an update does, and multiplies the leaked taps, so y of the first sample already uses them. Bits 15:14 and 31:30 are written back as they were read. The leakage adds no cycles, so the pass timing below does not depend on it. The hardware forms the leak amount in place of the update term, from an offset latched with the pass that holds the rounding and, at MAIN_TAP, the unity value, and the coefficient add then subtracts it.
 
 Leakage is needed whenever the trainer runs field after field. Sign-error LMS minimizes the mean absolute error over the fitted samples, 48 of them in the test cases for 32 real unknowns at 16 taps. The misfit that the taps cannot remove sets most error signs, so that cost is nearly flat along a family of sets that differ mainly in how the response is shared between the main tap and its neighbours, and the updates have no restoring force along it. The AGC holds the level of x, but without leakage nothing holds the set to one member of the family, and capture noise and the AGC's gain steps move it along the family from pass to pass (see the settling figures under Verification). Leakage gives the family one fixed point near the unity set. The unity gain is the right anchor, because the AGC already scales x to the reference.
 
