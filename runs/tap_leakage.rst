@@ -62,11 +62,6 @@ Synthesis
      - 1,195,090
      - -1.920
 
-The first RTL of the leak (commit e2b3d77) put a new path among the worst endpoints of synthesis::
-
-   Endpoint u_trn/term_q_q[15]$_DFFE_PN0P_/D, slack -1.646
-   Startpoint u_trn/pass_leak_shift_q[1]$_DFFE_PN0P_/CLK, rising edge of clk_core
-
-It ran through the rounding decode, the subtraction of the unity value, the rounding add, the shifter and a negation. Commit 6cfa83a latches the rounding offset, with the unity value folded in, at the start of the pass, and lets the coefficient add subtract the leak amount through its carry input. No trainer path from the leak is among the worst endpoints since.
+The first RTL of the leak (commit e2b3d77) put a new path among the 20 worst endpoints of the synthesis timing report, from ``pass_leak_shift_q[1]`` to ``term_q_q[15]`` of ``u_trn`` at -1.646 ns. It ran through the rounding decode, the subtraction of the unity value, the rounding add, the shifter and a negation. Commit 6cfa83a latches the rounding offset, with the unity value folded in, at the start of the pass, and lets the coefficient add subtract the leak amount through its carry input. No trainer path from the leak is among the worst endpoints since.
 
 The other units did not change, but their buffer counts moved by up to 277 cells between the two synthesis runs, so the change in all cells (+1,234) is mostly buffering. The cell area grew by 1.0%, of which the trainer accounts for 7,557 um2. The layout was not run again, so the utilization at the frozen outline and the placed timing with the leak are not checked.
