@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=workload",
       "+test=averaging",
-      "+test=fractional"
+      "+test=fractional",
+      "+test=agc_loop"
     ]
   },
   "spec": "doc/spec.rst",

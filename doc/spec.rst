@@ -102,7 +102,7 @@ Every stage runs on clk_core. Samples move as one-cycle strobes with their data,
      -
      - Register port
 
-The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps. The capture interpolator resamples each captured x sample to the line phase at which its window opened, so that the averages of the trainer add captures of the same line position although the ADC clock is not locked to the line.
+The sync slicer and the AGC work on x, ahead of the equalizer. Their windows and the gain therefore never depend on the trained coefficients, so the AGC loop and the LMS cannot chase each other. The AGC scales x to the reference, and the trainer's tap leakage holds the gain of y near unity, so that the two loops settle together when training runs field after field. The Farrow converter takes the line phase of each x sample through a FIFO, which absorbs the fixed latency of the equalizer and the traps. The capture interpolator resamples each captured x sample to the line phase at which its window opened, so that the averages of the trainer add captures of the same line position although the ADC clock is not locked to the line.
 
 Narrowing points
 ----------------
@@ -479,6 +479,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
    * - ``fractional``
      - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
+   * - ``agc_loop``
+     - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
 The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -577,6 +579,13 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 5,404
      - 49
      - 48,949
+   * - ``agc_loop``
+     - 21,500
+     - 114
+     - 5,375
+     - 5,042
+     - 43
+     - 45,945
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
 
@@ -605,7 +614,62 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
 
 The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 54d5df8, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
-``python3 model/gen_cases.py --settle`` runs the model alone over 40 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply. The check passes when more than 10 passes complete, ``agc_gain`` moves by at most 8 steps over the last 10 fields, and the main tap stays between 2,048 and 6,144. In the present model 37 passes complete, ``agc_gain`` stays between 496 and 500, and the main tap moves between 3,965 and 4,145. The main tap does not settle to a fixed value within the run. Over 100 fields it drifts down by about 9%, with the same drift at a ratio of 1.0, while the gain stays put. With MU_SHIFT at 0 the main tap runs away and the check fails.
+``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 2 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. ``--leak-shift``, ``--mu-shift`` and ``--ratio`` change the settings. The figures below come from the model at commit ffef6bc.
+
+.. list-table:: Main tap settling over 100 fields
+   :header-rows: 1
+   :widths: 12 12 8 14 10 14 14 16
+
+   * - MU_SHIFT
+     - LEAK_SHIFT
+     - Ratio
+     - Main tap, fields 50 to 99
+     - Settled value
+     - Largest distance from it
+     - Quarter means apart
+     - Result
+   * - 7
+     - 0
+     - 1.02
+     - 4,132 to 4,269
+     - 4,200
+     - 1.63%
+     - 1.44%
+     - fails
+   * - 7
+     - 2
+     - 1.02
+     - 4,147 to 4,211
+     - 4,180
+     - 0.80%
+     - 0.27%
+     - passes, inside 1% from field 3
+   * - 7
+     - 2
+     - 1.00
+     - 4,140 to 4,196
+     - 4,169
+     - 0.69%
+     - 0.12%
+     - passes, inside 1% from field 3
+   * - 6
+     - 0
+     - 1.02
+     - 4,125 to 4,295
+     - 4,224
+     - 2.34%
+     - 0.97%
+     - fails
+   * - 6
+     - 2
+     - 1.02
+     - 4,165 to 4,282
+     - 4,224
+     - 1.39%
+     - 0.32%
+     - fails, inside 1% only from field 85
+
+In every row 98 passes complete and ``agc_gain`` stays between 495 and 501 over the last 25 fields. Without leakage the main tap rises to 4,309 at MU_SHIFT 7 and 4,351 at MU_SHIFT 6 and then wanders back, so it has no settled value. At MU_SHIFT 6 the leak holds the mean, but each pass's steps move the main tap by up to about 36 LSB, so the scatter alone exceeds 1%. The check as the project runs it, with its default settings, is the second row.
 
 Case files
 ----------

@@ -32,6 +32,14 @@ STATUS_READ = 21100    # blank line of the last field, where the envelope stays 
 # AGC
 WHITE_TARGET = 1.025
 
+# MAIN TAP SETTLING
+LEAK_SHIFT = 2
+SETTLE_BAND = 0.01
+SETTLE_SHIFT = 0.005
+AGC_NOMINAL = 500      # agc_gain at which the IF has its scene level
+AGC_LOOP_START = 488
+AGC_LOOP_READ = 21000
+
 # CAPTURE WINDOWS
 TIP_LINE = 3
 TIP_LENGTH = 8
@@ -552,6 +560,7 @@ class GainedInput:
         self.nominal = nominal
         self.field_length = field_length
         self.history = []
+        self.samples = {}
 
     def __len__(self):
         return len(self.signal)
@@ -561,11 +570,18 @@ class GainedInput:
         if index % self.field_length == 0:
             word = self.chain.trainer.store[CURSOR]
             self.history.append((gain, top.signed(word, 14) if word is not None else None))
-        return int(signals.quantize(self.signal[index] * gain / self.nominal))
+        sample = int(signals.quantize(self.signal[index] * gain / self.nominal))
+        self.samples[index] = sample
+        return sample
 
 
-def settle_check(fields=40, ratio=1.02):
-    """Long closed-loop training with the test line off the reference by `ratio`."""
+def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
+    """Long closed-loop training with the test line off the reference by `ratio`.
+
+    The main tap counts as settled from the first field after which every field's value lies
+    within SETTLE_BAND of the mean over the second half of the run. The means of the two
+    quarters of that half must also agree within SETTLE_SHIFT, so that a steady ramp fails.
+    """
     field_length = int(TIMING.line_adc) * TIMING.lines_per_field
     scene = scene_for("bg", samples=fields * field_length, carrier_phase=0.1, carrier_offset=1e3)
     short = replace(scene, samples=ADC_LIMIT)
@@ -575,6 +591,7 @@ def settle_check(fields=40, ratio=1.02):
         for base, words in reference or ():
             window_block(ops, top.REFERENCE, base, words)
         datapath_setup(ops, scene, train)
+        write(ops, trn.ADDR_LEAKAGE, leak_shift | (CURSOR << 8))
         write(ops, top.ACTIVE_SET, 0)
 
     reference = first_pass(short, signals.if_samples(short), setup)
@@ -584,17 +601,71 @@ def settle_check(fields=40, ratio=1.02):
             words = [int(round(ratio * top.signed(word, 16))) & 0xFFFF for word in words]
         scaled.append((base, words))
     ops = []
-    setup(ops, scaled, dict(mu_shift=7))
+    setup(ops, scaled, dict(mu_shift=mu_shift))
 
     chain = top.Chain()
-    source = GainedInput(signals.if_signal(scene), chain, 500, field_length)
+    source = GainedInput(signals.if_signal(scene), chain, AGC_NOMINAL, field_length)
     expected = chain.run(source, ops)
     passes = sum(kind == "done" for kind, _, _, _ in expected.passes)
     gains = [gain for gain, _ in source.history[-(fields // 4):]]
     taps = [tap for _, tap in source.history if tap is not None]
-    print(f"settle: {passes} passes, agc_gain {min(gains)} to {max(gains)} over the last {fields // 4} fields, "
-          f"main tap {min(taps)} to {max(taps)}")
-    return passes > fields // 4 and max(gains) - min(gains) <= 8 and 2048 <= min(taps) and max(taps) <= 6144
+    late = taps[len(taps) // 2:]
+    settled = sum(late) / len(late)
+    outside = [n for n, tap in enumerate(taps) if abs(tap - settled) > SETTLE_BAND * settled]
+    start = outside[-1] + 1 if outside else 0
+    spread = max(abs(tap - settled) for tap in late) / settled
+    quarter = len(late) // 2
+    shift = abs(sum(late[quarter:]) / (len(late) - quarter) - sum(late[:quarter]) / quarter) / settled
+    print(f"settle: MU_SHIFT {mu_shift}, LEAK_SHIFT {leak_shift}, ratio {ratio}, {passes} passes, agc_gain "
+          f"{min(gains)} to {max(gains)} over the last {fields // 4} fields, main tap {min(taps)} to {max(taps)}, "
+          f"{min(late)} to {max(late)} over fields {len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, "
+          f"up to {100 * spread:.2f}% from it there, inside {100 * SETTLE_BAND:.0f}% of it from field {start} on, "
+          f"quarter means {100 * shift:.2f}% apart")
+    return (passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
+            and shift < SETTLE_SHIFT)
+
+
+def run_agc_loop():
+    """Training with leakage while the IF amplitude follows agc_gain.
+
+    The ADC stream is recorded from a closed-loop model run, in which the IF amplifier
+    follows the model's own agc_gain. Because the RTL matches the model, the recorded
+    stream is the one that the closed loop would give on the RTL too.
+    """
+    field_length = int(TIMING.line_adc) * TIMING.lines_per_field
+    scene = scene_for("bg", carrier_phase=0.1, carrier_offset=1e3)
+
+    def setup(ops, reference):
+        window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+        if reference is not None:
+            reference_setup(ops, reference)
+        datapath_setup(ops, scene, dict(mu_shift=7) if reference is not None else None)
+        for op in ops:
+            if op.kind == top.WRITE and op.address == top.AGC_GAIN:
+                op.data = AGC_LOOP_START
+        write(ops, trn.ADDR_LEAKAGE, LEAK_SHIFT | (CURSOR << 8))
+        write(ops, top.CONTROL, 1)
+        write(ops, top.ACTIVE_SET, 0)
+
+    reference = first_pass(scene, signals.if_samples(scene), setup)
+    ops = []
+    setup(ops, reference)
+    index = AGC_LOOP_READ
+    read(ops, trn.ADDR_LEAKAGE, index)
+    read(ops, trn.ADDR_PASSES, index)
+    write(ops, top.WINDOW_SELECT, top.STORE, index)
+    write(ops, top.WINDOW_POINTER, 0, index)
+    for _ in range(TAPS):
+        read(ops, top.WINDOW_DATA, index)
+
+    chain = top.Chain()
+    source = GainedInput(signals.if_signal(scene), chain, AGC_NOMINAL, field_length)
+    closed = chain.run(source, [replace(op) for op in ops])
+    adc = np.array([source.samples[n] for n in range(len(source))], dtype=np.int64)
+    replay = top.run(adc, [replace(op) for op in ops])
+    if not same_outputs(closed, replay):
+        raise top.ModelError("agc_loop: the recorded ADC stream does not repeat the closed-loop run")
+    return scene, adc, ops
 
 
 # FRACTIONAL LINE
@@ -764,6 +835,7 @@ RUNS = {
     "workload": run_workload,
     "averaging": run_averaging,
     "fractional": run_fractional,
+    "agc_loop": run_agc_loop,
 }
 
 
@@ -794,9 +866,13 @@ def main():
     parser.add_argument("--settle", action="store_true")
     parser.add_argument("--fraction", action="store_true")
     parser.add_argument("--unaligned", action="store_true")
+    parser.add_argument("--fields", type=int, default=100)
+    parser.add_argument("--leak-shift", type=int, default=LEAK_SHIFT)
+    parser.add_argument("--ratio", type=float, default=1.02)
+    parser.add_argument("--mu-shift", type=int, default=7)
     arguments = parser.parse_args()
     if arguments.settle:
-        sys.exit(0 if settle_check() else 1)
+        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift, arguments.mu_shift) else 1)
     if arguments.fraction:
         sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
     for name in arguments.runs:

@@ -20,3 +20,5 @@ reset_tree_first,045f15d,1888x1452,16,final,+1.006,0.000,+0.075,,,918212,52.6,re
 reset_tree,7f44cc6,1888x1452,16,final,+0.814,0.000,+0.080,2,0,925280,52.8,reset_tree.rst
 reset_tree_slack,7f44cc6,1888x1452,16,sign-off slack and electrical,+0.815,0.000,+0.072,2,0,925280,52.8,reset_tree.rst
 interpolator_synthesis,54d5df8,1888x1452,16,synthesis,,,,,,,,interpolator_synthesis.rst
+synth_leakage_first,e2b3d77,1888x1452,16,synthesis,,,,,,,,tap_leakage.rst
+synth_leakage,6cfa83a,1888x1452,16,synthesis,,,,,,,,tap_leakage.rst
