@@ -372,7 +372,7 @@ Ports
 Registers
 ---------
 
-All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change them only while no samples flow. Reads return 0 in unused fields and at unused addresses.
+All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change them only while no samples flow. Reads return 0 in unused fields and at unused addresses. Each unit registers ``reg_rdata_o`` from ``reg_addr_i`` every cycle, so the read data leaves every back-end unit from a flop.
 
 .. list-table::
    :header-rows: 1

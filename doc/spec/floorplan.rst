@@ -128,7 +128,7 @@ The table is the plan of unit places. Each place follows the nets that the unit 
      - 1,481 to 1,797
      - 144 to 321
      - east, south
-     - ``u_eq`` and the baseband pins on the east edge
+     - Re(y) from ``u_eq`` and the trapped video to ``u_farrow``
    * - ``u_farrow``
      - 1,686 to 1,848
      - 465 to 1,002
