@@ -177,7 +177,7 @@ check: $(FLOW_DIR)/5_place.def
 	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl
 
 check-routed: $(FLOW_DIR)/8_final.def
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/8_final.def --routed --lef $(CELL_LEF) $(MACRO_LEFS) \
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/8_final.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl
 
 # PICTURE

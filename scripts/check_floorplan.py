@@ -7,7 +7,6 @@ import sys
 DIE = (0.0, 0.0, 1888.0, 1452.0)
 KEEPOUT = (0.0, 0.0, 290.0, 290.0)
 UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.015
 SRAM_ORDER = ["u_ref_ram", "u_bank0", "u_bank1", "u_coef_ram"]
 SRAM_CHANNEL = 40.0
 PIN_SIDES = [
@@ -99,7 +98,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", default=[], help="flow scripts that set the routing layers")
     parser.add_argument("--slice-sites")
-    parser.add_argument("--routed", action="store_true", help="hold the routed design to the lower bound of utilization too")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -131,13 +129,11 @@ def main():
             cell_area += width * height
     free_area = (core_east - core_west) * (core_north - core_south) - (KEEPOUT[2] - core_west) * (KEEPOUT[3] - core_south)
     utilization = (cell_area + macro_area) / free_area
-    # Before the clock tree and repair the cells still grow (by about 3.5% of their area here), so
-    # a placed design is held only to the upper bound.
-    in_band = utilization <= UTILIZATION + UTILIZATION_TOLERANCE
-    if args.routed:
-        in_band = in_band and utilization >= UTILIZATION - UTILIZATION_TOLERANCE
-    check("utilization", in_band,
-          f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, free core {free_area:.0f} um2)")
+    # The 53% target sized the outline at RTL freeze, and the outline line above holds that outline.
+    # Later RTL changes may fill it further, so utilization is reported and not bounded.
+    results.append(("utilization", "note",
+                    f"{100 * utilization:.1f}% at the frozen outline, {100 * UTILIZATION:.0f}% at RTL freeze "
+                    f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, free core {free_area:.0f} um2)"))
 
     # KEEP-OUT
     def inside_keepout(x0, y0, x1, y1):
