@@ -1,5 +1,6 @@
 import argparse
 import sys
+from multiprocessing import Pool
 from dataclasses import replace
 from pathlib import Path
 
@@ -8,11 +9,17 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from vif import top, trn
+from vif import signals, top, trn
 from vif.fixed import wrap
 
 PASSES = 16
 MARGIN_DB = 2.0
+
+# TRAINING OF THE CHECK
+TIP_LENGTH = 36
+TEST_LENGTH = 128
+TRAINING = dict(mu_shift=5, average=1, lock_fields=2, mu_final=12, step_passes=2, sweeps=4)
+FIELDS = 6
 
 
 class RecordingTrainer(trn.Trainer):
@@ -28,9 +35,19 @@ class RecordingTrainer(trn.Trainer):
                             list(self.store[base:base + self.taps])))
 
 
+def training_run(training=TRAINING, **echo):
+    """multipath_train's signal with the windows and training settings of a full-length field."""
+    field_length = int(gen_cases.TIMING.line_adc) * gen_cases.TIMING.lines_per_field
+    scene = gen_cases.multipath_scene(samples=FIELDS * field_length, **echo)
+    return gen_cases.trained_run(scene, training, test_length=TEST_LENGTH, tip_length=TIP_LENGTH,
+                                 reference_scene=gen_cases.multipath_scene(**echo))
+
+
 def first_capture(run):
-    """Pass bank, settings, reference and starting set of the first pass of a top run."""
+    """Pass bank, settings, reference and starting set of the first pass of a top run, and the
+    trainer registers written before it."""
     scene, adc, ops = run()
+    registers = {op.address: op.data for op in ops if op.kind == top.WRITE and op.index == 0}
     RecordingTrainer.starts = []
     plain = trn.Trainer
     top.trn.Trainer = RecordingTrainer
@@ -40,7 +57,7 @@ def first_capture(run):
         top.trn.Trainer = plain
     if not RecordingTrainer.starts:
         raise top.ModelError("no pass starts in the run")
-    return RecordingTrainer.starts[0]
+    return RecordingTrainer.starts[0] + (registers,)
 
 
 class Bench:
@@ -102,24 +119,25 @@ def least_squares(bench, params, lead):
     return solution, float(np.sqrt(np.mean(test ** 2)))
 
 
-def pass_settings(params, number):
-    return dict(params)
-
-
-def echo_check(run=gen_cases.run_multipath, passes=PASSES):
-    bank, params, reference, words = first_capture(run)
+def echo_check(run=training_run, passes=PASSES):
+    bank, params, reference, words, registers = first_capture(run)
+    schedule = trn.Trainer(top.EQ_TAPS)
+    for address in (trn.ADDR_CONTROL, trn.ADDR_SCHEDULE):
+        schedule.write_register(address, registers.get(address, 0))
     bench = Bench(bank, reference, words)
     lead = bench.run_pass(params, lms=False)
     errors = [test_error(bench, params, lead)]
     shifts = []
     for number in range(passes):
-        settings = pass_settings(params, number)
+        settings = dict(params, mu_shift=schedule.pass_shift, sweeps=schedule.sweeps)
         shifts.append(settings["mu_shift"])
         bench.run_pass(settings)
+        schedule.advance_schedule()
         errors.append(test_error(bench, params, lead))
     solution, optimum = least_squares(bench, params, lead)
     limit = optimum * 10 ** (MARGIN_DB / 20)
-    print(f"echo: windows {params['windows']}, lead {lead}, average {1 << params['average']} fields")
+    print(f"echo: windows {params['windows']}, lead {lead}, average {1 << params['average']} fields, "
+          f"{params['sweeps']} sweeps per pass")
     print(f"echo: least-squares optimum {optimum:.1f} rms on the test line (largest tap {np.abs(solution).max():.2f}), "
           f"limit {limit:.1f} rms")
     print("pass  MU_SHIFT  test-line error")
@@ -134,9 +152,49 @@ def echo_check(run=gen_cases.run_multipath, passes=PASSES):
     return good
 
 
+# ECHOES THAT THE SET CAN CANCEL
+
+RANGE_DELAYS = (-4, -2, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 16, 20)
+RANGE_GAINS = (0.1, 0.2, 0.3, 0.5)
+
+
+def optimum_for(echo):
+    """Least-squares optimum and starting error on the first capture of a scene with this echo.
+
+    The capture is of one field, because the line phase of two fields can differ by a sample.
+    """
+    delay, gain = echo
+    try:
+        bank, params, reference, words, _ = first_capture(
+            lambda: training_run(dict(TRAINING, average=0), echo_gain=gain, echo_delay=delay / signals.X_RATE))
+    except (top.ModelError, trn.UnwrittenWord) as error:
+        return echo, None, str(error)
+    bench = Bench(bank, reference, words)
+    lead = bench.run_pass(params, lms=False)
+    start = test_error(bench, params, lead)
+    _, optimum = least_squares(bench, params, lead)
+    return echo, (start, optimum), None
+
+
+def echo_range(threads=3):
+    echoes = [(0, 0.0)] + [(delay, gain) for gain in RANGE_GAINS for delay in RANGE_DELAYS]
+    with Pool(threads) as pool:
+        results = pool.map(optimum_for, echoes)
+    print("delay  gain  starting error  least-squares optimum")
+    for (delay, gain), figures, error in results:
+        if figures is None:
+            print(f"{delay:5d}  {gain:4.2f}  {error}")
+        else:
+            print(f"{delay:5d}  {gain:4.2f}  {figures[0]:14.1f}  {figures[1]:21.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.parse_args()
+    parser.add_argument("--range", action="store_true", help="least-squares optimum over echo delay and gain")
+    arguments = parser.parse_args()
+    if arguments.range:
+        echo_range()
+        return
     sys.exit(0 if echo_check() else 1)
 
 

@@ -54,6 +54,13 @@ def trainer_control(enable=True, auto_apply=True, average=0, mu_shift=7, lock_fi
     return value
 
 
+def trainer_schedule(mu_final=0, step_passes=1, sweeps=1):
+    return mu_final | ((step_passes.bit_length() - 1) << 4) | ((sweeps - 1) << 8)
+
+
+SCHEDULE_KEYS = ("mu_final", "step_passes", "sweeps")
+
+
 def x_levels(scene):
     """Sync, blanking and peak-white levels of Re(x) for a scene."""
     standard = scene.standard
@@ -89,7 +96,7 @@ def unity_set(cursor=CURSOR, taps=TAPS):
     return [(4096 if tap == cursor else 0, 0) for tap in range(taps)]
 
 
-def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
+def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH, tip_length=TIP_LENGTH):
     standard = scene.standard
     sync_level, blank_level, white_level = x_levels(scene)
     write(ops, top.STANDARD, standard.index)
@@ -103,7 +110,7 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))
-    write(ops, top.TIP_LENGTH, TIP_LENGTH)
+    write(ops, top.TIP_LENGTH, tip_length)
     test_start = int(scene.timing.line_x) + 26 - LEAD
     write(ops, top.TEST_START, test_start | (TEST_LINE << 16))
     write(ops, top.TEST_LENGTH, test_length)
@@ -121,8 +128,12 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.AGC_GAIN, 500)
     write(ops, top.VIDEO_OFFSET, -1000 if standard.positive else 1200)
 
-    write(ops, trn.ADDR_WINDOW0, TIP_BASE | ((LEAD + TIP_LENGTH) << 16))
+    write(ops, trn.ADDR_WINDOW0, TIP_BASE | ((LEAD + tip_length) << 16))
     write(ops, trn.ADDR_WINDOW1, TEST_BASE | ((LEAD + test_length) << 16))
+    train = dict(train) if train is not None else None
+    schedule = {key: train.pop(key) for key in SCHEDULE_KEYS if key in train} if train else {}
+    if schedule:
+        write(ops, trn.ADDR_SCHEDULE, trainer_schedule(**schedule))
     write(ops, trn.ADDR_CONTROL, trainer_control(**train) if train is not None
           else trainer_control(enable=False, auto_apply=False))
 
@@ -149,7 +160,7 @@ def front_delay(scene, expected):
     return best[1]
 
 
-def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR):
+def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, lock_fields=1, tip_length=TIP_LENGTH):
     """Trapped ideal video at the fitted addresses of each window.
 
     The traps run from the first word of the window, as in the pre-pass, but only the
@@ -162,17 +173,19 @@ def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR):
     ideal = 2.0 * scene.level * np.fft.irfft(spectrum, len(video))
     delay = front_delay(scene, expected)
 
-    # Take the captures of the first field that starts with line lock, as training
-    # does. A run that never locks falls back to its first field.
+    # Take the captures of the field in which training starts, after lock_fields field
+    # starts with line lock. A run that never locks falls back to its first field. Where
+    # that field captures a word twice, the bank keeps the later sample.
     starts = [n for n, state in enumerate(expected.sync) if state["field_start"]]
     locked = [n for n in starts if expected.sync[n]["lock"]]
-    first_field = (locked or starts)[0]
+    first_field = (locked[lock_fields - 1:] or starts)[0]
+    end = min([n for n in starts if n > first_field], default=len(expected.sync))
     addresses = {}
-    for n, state in enumerate(expected.sync[first_field:], first_field):
-        if state["capture"] and state["address"] not in addresses:
+    for n, state in enumerate(expected.sync[first_field:end], first_field):
+        if state["capture"]:
             addresses[state["address"]] = n
     blocks = []
-    for base, length in ((TIP_BASE, LEAD + TIP_LENGTH), (TEST_BASE, LEAD + test_length)):
+    for base, length in ((TIP_BASE, LEAD + tip_length), (TEST_BASE, LEAD + test_length)):
         if any(base + k not in addresses for k in range(length)):
             raise top.ModelError(f"window at {base} is never captured")
         times = [4 * (addresses[base + k] - cursor) - delay for k in range(length)]
@@ -287,15 +300,16 @@ def scene_for(name, **settings):
     return signals.Scene(standard, **values)
 
 
-def first_pass(scene, adc, setup, test_length=TEST_LENGTH):
+def first_pass(scene, adc, setup, test_length=TEST_LENGTH, lock_fields=1, tip_length=TIP_LENGTH):
     """Model run without training, to find the bank address of every captured sample."""
     ops = []
     setup(ops, None)
     expected = top.run(adc, ops)
-    return reference_words(scene, expected, test_length)
+    return reference_words(scene, expected, test_length, lock_fields=lock_fields, tip_length=tip_length)
 
 
-def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None):
+def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None, tip_length=TIP_LENGTH,
+                reference_scene=None):
     adc = signals.if_samples(scene)
     sets = sets or {0: unity_set()}
 
@@ -304,12 +318,15 @@ def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None):
             window_block(ops, top.STORE, number * top.SET_WORDS, coefficient_words(coefs))
         if reference is not None:
             reference_setup(ops, reference)
-        datapath_setup(ops, scene, train if reference is not None else None, test_length)
+        datapath_setup(ops, scene, train if reference is not None else None, test_length, tip_length)
         write(ops, top.CONTROL, 1)
         write(ops, top.IRQ_MASK, top.STATUS_PASS_DONE)
         write(ops, top.ACTIVE_SET, 0)
 
-    reference = first_pass(scene, adc, setup, test_length)
+    # A long run takes its reference from a run of the usual length, which holds the same field.
+    short = reference_scene or scene
+    reference = first_pass(short, signals.if_samples(short) if reference_scene else adc, setup, test_length,
+                           train.get("lock_fields", 1), tip_length)
     ops = []
     setup(ops, reference)
     if extra:
@@ -341,9 +358,15 @@ def run_overmodulated():
     return trained_run(scene, dict(mu_shift=7), lambda ops: light_traffic(ops, 1500))
 
 
+def multipath_scene(**settings):
+    values = dict(echo_gain=0.25, echo_delay=7 / signals.X_RATE, echo_phase=0.2, carrier_phase=0.1,
+                  carrier_offset=2e3)
+    values.update(settings)
+    return scene_for("bg", **values)
+
+
 def run_multipath():
-    scene = scene_for("bg", echo_gain=0.25, echo_delay=7 / signals.X_RATE, echo_phase=0.2,
-                      carrier_phase=0.1, carrier_offset=2e3)
+    scene = multipath_scene()
 
     def extra(ops):
         index = 17000

@@ -20,6 +20,7 @@ ADDR_LEAD = 0x033
 ADDR_STATUS = 0x034
 ADDR_PASSES = 0x035
 ADDR_DISCARDS = 0x036
+ADDR_SCHEDULE = 0x037
 
 CONTROL_RESET = (1 << 2) | (6 << 8) | (2 << 12)
 
@@ -31,13 +32,13 @@ def loop_period(taps):
     return 8 * (-(-taps // 3) + 2)
 
 
-def pass_cycles(taps, windows, lead, prepass):
+def pass_cycles(taps, windows, lead, prepass, sweeps=1):
     """Cycles from the first cycle of a pass to its pass_done pulse."""
     lead = max(lead, taps - 1)
     total = PREPASS_PERIOD * sum(length for _, length in windows) if prepass else 0
     for _, length in windows:
         if length - lead >= 1:
-            total += loop_period(taps) * (length - lead + 1)
+            total += sweeps * loop_period(taps) * (length - lead + 1)
     return total
 
 
@@ -65,17 +66,21 @@ def coefficient_pair(word):
     return wrap(word & 0x3FFF, COEF_BITS), wrap((word >> 16) & 0x3FFF, COEF_BITS)
 
 
-def with_coefficients(word, coef_i, coef_q):
-    keep = word & 0xC000C000
-    return keep | (coef_i & 0x3FFF) | ((coef_q & 0x3FFF) << 16)
+def tap_value(half_word):
+    """Coefficient with its two guard bits, in quarters of the coefficient LSB."""
+    return wrap(half_word & 0x3FFF, COEF_BITS) * 4 + ((half_word >> 14) & 3)
 
 
-def update_coefficient(coef, sample, direction, shift):
-    """narrow((coef << shift) + direction * sample, shift, 14) for direction in -1, 0, 1."""
+def value_half_word(value):
+    return ((value >> 2) & 0x3FFF) | ((value & 3) << 14)
+
+
+def update_value(value, sample, direction, shift):
+    """narrow((value << shift) + 4 * direction * sample, shift, 16) for direction in -1, 0, 1."""
     if direction == 0:
-        return coef
+        return value
     half = (1 << (shift - 1)) if shift > 0 else 0
-    return saturate(coef + ((direction * sample + half) >> shift), COEF_BITS)
+    return saturate(value + ((4 * direction * sample + half) >> shift), COEF_BITS + 2)
 
 
 def real_output(coefs, samples, shift):
@@ -86,11 +91,14 @@ def real_output(coefs, samples, shift):
     return narrow(accumulator, COEF_FRACTION + shift, 14)
 
 
-def lms_update(coefs, samples, direction, shift):
-    """c_k - mu * sign(e) * conj(x[n-k]) for every tap."""
-    return [(update_coefficient(coef_i, sample_i, -direction, shift),
-             update_coefficient(coef_q, sample_q, direction, shift))
-            for (coef_i, coef_q), (sample_i, sample_q) in zip(coefs, samples)]
+def lms_update(words, samples, direction, shift):
+    """Store words of c_k - mu * sign(e) * conj(x[n-k]) for every tap."""
+    updated = []
+    for word, (sample_i, sample_q) in zip(words, samples):
+        value_i = update_value(tap_value(word & 0xFFFF), sample_i, -direction, shift)
+        value_q = update_value(tap_value(word >> 16), sample_q, direction, shift)
+        updated.append(value_half_word(value_i) | (value_half_word(value_q) << 16))
+    return updated
 
 
 class UnwrittenWord(Exception):
@@ -110,11 +118,12 @@ class PassJob:
             for window, (start, length) in enumerate(params["windows"]):
                 for index in range(length):
                     self.units.append(("trap", window, index, PREPASS_PERIOD))
-        for window, (start, length) in enumerate(params["windows"]):
-            usable = length - lead
-            if usable >= 1:
-                for index in range(usable + 1):
-                    self.units.append(("lms", window, index, loop_period(taps)))
+        for _ in range(params["sweeps"]):
+            for window, (start, length) in enumerate(params["windows"]):
+                usable = length - lead
+                if usable >= 1:
+                    for index in range(usable + 1):
+                        self.units.append(("lms", window, index, loop_period(taps)))
         self.lead = lead
         self.traps = {}
         self.direction = 0
@@ -161,9 +170,10 @@ class PassJob:
         shift = self.params["mu_shift"] + self.params["average"]
         if direction != 0:
             samples = [self.bank_read(current - tap) for tap in range(taps)]
-            coefs = lms_update(coefs, samples, direction, shift)
+            words = lms_update(words, samples, direction, shift)
+            coefs = [coefficient_pair(word) for word in words]
             for tap in range(taps):
-                model.store[base + tap] = with_coefficients(words[tap], *coefs[tap])
+                model.store[base + tap] = words[tap]
         if index < usable:
             samples = [self.bank_read(current + 1 - tap) for tap in range(taps)]
             y = real_output(coefs, samples, self.params["average"])
@@ -199,6 +209,9 @@ class Trainer:
         self.passes = 0
         self.aborts = 0
         self.discards = 0
+        self.schedule = 0
+        self.step_offset = 0
+        self.step_count = 0
 
         # input registers
         self.x_valid_q = 0
@@ -225,6 +238,7 @@ class Trainer:
         self.abort_q = 0
         self.pass_average = 0
         self.pass_set = 0
+        self.pass_final = 0
         self.job = None
         self.unit = 0
         self.step = 0
@@ -274,6 +288,35 @@ class Trainer:
     def lock_fields(self):
         return (self.control >> 12) & 15
 
+    @property
+    def mu_final(self):
+        return self.schedule & 15
+
+    @property
+    def step_passes(self):
+        return 1 << ((self.schedule >> 4) & 3)
+
+    @property
+    def sweeps(self):
+        return ((self.schedule >> 8) & 3) + 1
+
+    @property
+    def pass_shift(self):
+        return self.mu_shift + self.step_offset
+
+    def restart_schedule(self):
+        self.step_offset = 0
+        self.step_count = 0
+
+    def advance_schedule(self):
+        """Step after a completed pass: the shift rises by one every step_passes passes up to MU_FINAL."""
+        if self.step_count + 1 < self.step_passes:
+            self.step_count += 1
+            return
+        self.step_count = 0
+        if self.pass_shift < self.mu_final:
+            self.step_offset += 1
+
     def status(self):
         return (self.done_flag | (self.abort_flag << 1) | (int(self.state != IDLE) << 2)
                 | (self.capturing << 3) | (self.cap_bank << 4) | (self.load_pending << 5)
@@ -293,6 +336,8 @@ class Trainer:
             return (self.passes & 0xFFFF) | ((self.aborts & 0xFFFF) << 16)
         if address == ADDR_DISCARDS:
             return self.discards & 0xFFFF
+        if address == ADDR_SCHEDULE:
+            return self.schedule | (self.pass_shift << 16)
         return 0
 
     # CYCLE
@@ -442,7 +487,7 @@ class Trainer:
             load_next = 0
         if self.set_write_q:
             load_next = 1
-        if pass_done_next and self.auto_apply and self.pass_set == self.active_set_q:
+        if pass_done_next and self.auto_apply and self.pass_final and self.pass_set == self.active_set_q:
             load_next = 1
 
         # host accesses
@@ -468,6 +513,10 @@ class Trainer:
         self.passes += pass_done_next
         self.aborts += aborted
         self.discards += int(discard)
+        if self.set_write_q:
+            self.restart_schedule()
+        elif pass_done_next:
+            self.advance_schedule()
         if reg_wr:
             self.write_register(reg_addr, reg_wdata)
         self.done_flag |= pass_done_next
@@ -504,6 +553,7 @@ class Trainer:
 
     def latch_pass(self):
         self.pass_set = self.active_set_q
+        self.pass_final = int(self.pass_shift >= self.mu_final)
         params = {
             "bank": self.cap_bank ^ 1,
             "set": self.active_set_q,
@@ -511,7 +561,8 @@ class Trainer:
             "lead": self.lead,
             "prepass": self.prepass_enable,
             "standard": self.standard_q if self.standard_q < len(trap.STANDARDS) else 0,
-            "mu_shift": self.mu_shift,
+            "mu_shift": self.pass_shift,
+            "sweeps": self.sweeps,
             "average": self.pass_average,
         }
         self.job = PassJob(self, params)
@@ -521,12 +572,16 @@ class Trainer:
         return int(completed)
 
     def write_register(self, address, data):
+        if address in (ADDR_CONTROL, ADDR_SCHEDULE):
+            self.restart_schedule()
         if address == ADDR_CONTROL:
             self.control = data & 0xFF37
         elif address in (ADDR_WINDOW0, ADDR_WINDOW1):
             self.windows[address - ADDR_WINDOW0] = (data & 0x3FF, (data >> 16) & 0x7FF)
         elif address == ADDR_LEAD:
             self.lead = data & 0x3FF
+        elif address == ADDR_SCHEDULE:
+            self.schedule = data & 0x33F
         elif address == ADDR_STATUS:
             self.done_flag &= ~data & 1
             self.abort_flag &= ~(data >> 1) & 1
