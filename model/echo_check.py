@@ -23,9 +23,11 @@ FIELDS = 6
 
 
 class RecordingTrainer(trn.Trainer):
-    """Trainer that keeps the pass bank, the settings and the set as each pass starts."""
+    """Trainer that keeps the pass bank, the settings and the set as each pass starts, and the
+    set as each pass completes."""
 
     starts = []
+    finished = []
 
     def latch_pass(self):
         super().latch_pass()
@@ -34,12 +36,18 @@ class RecordingTrainer(trn.Trainer):
         self.starts.append((list(self.banks[params["bank"]]), params, list(self.reference),
                             list(self.store[base:base + self.taps])))
 
+    def finish(self, completed):
+        if completed:
+            base = self.pass_set * trn.SET_WORDS
+            self.finished.append(list(self.store[base:base + self.taps]))
+        return super().finish(completed)
 
-def training_run(training=TRAINING, **echo):
+
+def training_run(training=TRAINING, tip_length=TIP_LENGTH, test_length=TEST_LENGTH, **echo):
     """multipath_train's signal with the windows and training settings of a full-length field."""
     field_length = int(gen_cases.TIMING.line_adc) * gen_cases.TIMING.lines_per_field
     scene = gen_cases.multipath_scene(samples=FIELDS * field_length, **echo)
-    return gen_cases.trained_run(scene, training, test_length=TEST_LENGTH, tip_length=TIP_LENGTH,
+    return gen_cases.trained_run(scene, training, test_length=test_length, tip_length=tip_length,
                                  reference_scene=gen_cases.multipath_scene(**echo))
 
 
@@ -49,6 +57,7 @@ def first_capture(run):
     scene, adc, ops = run()
     registers = {op.address: op.data for op in ops if op.kind == top.WRITE and op.index == 0}
     RecordingTrainer.starts = []
+    RecordingTrainer.finished = []
     plain = trn.Trainer
     top.trn.Trainer = RecordingTrainer
     try:
@@ -140,16 +149,32 @@ def echo_check(run=training_run, passes=PASSES):
           f"{params['sweeps']} sweeps per pass")
     print(f"echo: least-squares optimum {optimum:.1f} rms on the test line (largest tap {np.abs(solution).max():.2f}), "
           f"limit {limit:.1f} rms")
-    print("pass  MU_SHIFT  test-line error")
-    print(f"   0         -  {errors[0]:7.1f}")
+    print("pass  shift  test-line error")
+    print(f"   0      -  {errors[0]:14.1f}")
     for number, (shift, error) in enumerate(zip(shifts, errors[1:]), 1):
-        print(f"{number:4d}  {shift:8d}  {error:7.1f}")
+        print(f"{number:4d}  {shift:5d}  {error:14.1f}")
     reached = next((number for number, error in enumerate(errors) if error <= limit), None)
     good = errors[-1] <= limit
     print(f"echo: {'PASS' if good else 'FAIL'}, pass {passes} at {errors[-1]:.1f} rms, "
           f"{20 * np.log10(errors[-1] / optimum):+.1f} dB from the optimum"
           + (f", first within the limit at pass {reached}" if reached is not None else ""))
     return good
+
+
+def live_training(fields):
+    """Sets of a long run, in which every pass trains on a new average, on the first capture."""
+    global FIELDS
+    FIELDS = fields
+    bank, params, reference, words, _ = first_capture(training_run)
+    bench = Bench(bank, reference, words)
+    lead = bench.run_pass(params, lms=False)
+    _, optimum = least_squares(bench, params, lead)
+    print(f"live: {len(RecordingTrainer.finished)} passes in {fields} fields, optimum {optimum:.1f} rms "
+          f"on the first capture")
+    print("pass  shift  test-line error on the first capture")
+    for number, (words, start) in enumerate(zip(RecordingTrainer.finished, RecordingTrainer.starts), 1):
+        bench.store[:bench.taps] = words
+        print(f"{number:4d}  {start[1]['mu_shift']:5d}  {test_error(bench, params, lead):14.1f}")
 
 
 # ECHOES THAT THE SET CAN CANCEL
@@ -191,11 +216,25 @@ def echo_range(threads=3):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--range", action="store_true", help="least-squares optimum over echo delay and gain")
+    parser.add_argument("--live", type=int, metavar="FIELDS", help="train over new averages for this many fields")
+    parser.add_argument("--tip-length", type=int, default=TIP_LENGTH)
+    parser.add_argument("--test-length", type=int, default=TEST_LENGTH)
+    parser.add_argument("settings", nargs="*", metavar="KEY=VALUE", help="training settings other than the check's")
     arguments = parser.parse_args()
     if arguments.range:
         echo_range()
         return
-    sys.exit(0 if echo_check() else 1)
+    if arguments.live:
+        live_training(arguments.live)
+        return
+    training = dict(TRAINING)
+    for setting in arguments.settings:
+        key, value = setting.split("=")
+        if key not in training:
+            parser.error(f"unknown training setting {key}")
+        training[key] = int(value)
+    good = echo_check(lambda: training_run(training, arguments.tip_length, arguments.test_length))
+    sys.exit(0 if good else 1)
 
 
 if __name__ == "__main__":

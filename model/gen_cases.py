@@ -382,6 +382,26 @@ def run_multipath():
     return trained_run(scene, dict(mu_shift=6, average=1), extra)
 
 
+def run_echo_passes():
+    timing = replace(TIMING, lines_per_field=5)
+    scene = multipath_scene(timing=timing)
+    train = dict(mu_shift=6, mu_final=7, step_passes=1, sweeps=2)
+
+    def extra(ops):
+        for index in (10000, 15000):
+            ops.append(Op(index, top.WAIT_IRQ))
+            write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
+            read(ops, trn.ADDR_PASSES, index)
+            read(ops, trn.ADDR_SCHEDULE, index)
+        # The next pass writes the set only after its pre-pass, so the read-back is not raced.
+        write(ops, top.WINDOW_SELECT, top.STORE, 15000)
+        write(ops, top.WINDOW_POINTER, 0, 15000)
+        for _ in range(TAPS):
+            read(ops, top.WINDOW_DATA, 15000)
+
+    return trained_run(scene, train, extra, test_length=24)
+
+
 def run_channel_change():
     scene = scene_for("bg", echo_gain=0.15, echo_delay=12 / signals.X_RATE, echo_phase=0.3,
                       carrier_phase=0.7, carrier_offset=1e3)
@@ -588,6 +608,7 @@ RUNS = {
     "mn": lambda: run_standard("mn", carrier_phase=0.85, carrier_offset=1.5e3),
     "overmod_bg": run_overmodulated,
     "multipath_train": run_multipath,
+    "echo_passes": run_echo_passes,
     "channel_change": run_channel_change,
     "resets": run_resets,
     "workload": run_workload,
