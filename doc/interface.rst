@@ -401,7 +401,7 @@ Trainer and store
      - [11:8]
      - 6
      - RW
-     - mu = 2\ :sup:`-MU_SHIFT`
+     - Step shift of the first pass of the schedule, mu = 2\ :sup:`-MU_SHIFT`
    * - 0x030
      - LOCK_FIELDS
      - [15:12]
@@ -480,6 +480,30 @@ Trainer and store
      - 0
      - RO
      - Averages discarded because a pass was running
+   * - 0x037
+     - MU_FINAL
+     - [3:0]
+     - 0
+     - RW
+     - Step shift at which the step schedule stops
+   * - 0x037
+     - STEP_PASSES
+     - [5:4]
+     - 0
+     - RW
+     - Completed passes per step of the schedule: 1, 2, 4 or 8
+   * - 0x037
+     - SWEEPS
+     - [9:8]
+     - 0
+     - RW
+     - LMS sweeps per pass, 1 to 4
+   * - 0x037
+     - PASS_SHIFT
+     - [19:16]
+     - 6
+     - RO
+     - Step shift of the next pass, MU_SHIFT plus the steps taken
 
 Back end
 --------
@@ -666,7 +690,7 @@ The host reaches the four memories through three registers. The select and the p
    * - 3
      - Coefficient store
      - 512
-     - Word set * 32 + tap. [13:0] coefficient I, [29:16] coefficient Q, 12 fraction bits. Bits 15:14 and 31:30 are stored as written.
+     - Word set * 32 + tap. [13:0] coefficient I, [29:16] coefficient Q, 12 fraction bits. [15:14] and [31:30] are the guard bits of I and Q, two fraction bits below the coefficient that only the LMS update uses; write them as 0.
 
 The store has 512 words, so it takes pointer bits 8:0 and pointer values 512 to 1023 reach the same words as 0 to 511. The memories are not cleared by any reset, and a word never written reads as an unknown value.
 
@@ -693,7 +717,9 @@ A load burst reads the active set right after a field start, eight taps in each 
 ACTIVE_SET, STANDARD and training
 ---------------------------------
 
-A write of ACTIVE_SET or STANDARD during a pass stops the pass at the next sample boundary. The stopped pass writes nothing more to the store, does not raise PASS_DONE, and is not applied. It counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET.
+A write of ACTIVE_SET or STANDARD during a pass stops the pass at the next sample boundary. The stopped pass writes nothing more to the store, does not raise PASS_DONE, and is not applied. It counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET and it ran at a step shift of MU_FINAL or more.
+
+The step schedule restarts (PASS_SHIFT returns to MU_SHIFT) on a write of ACTIVE_SET, STANDARD, CONTROL or SCHEDULE. A completed pass steps it as its PASS_DONE is set. Where a restarting write and the end of a pass meet, the restart wins, so the order decides whether the pass's step is lost. A write of CONTROL or SCHEDULE does not stop a running pass, which keeps the shift it latched.
 
 Resets
 ======

@@ -157,10 +157,10 @@ Products are kept whole and accumulators are 32 bits wide. Every narrowing round
      - 14 bits
    * - ``u_trn``
      - coefficient update
-     - MU_SHIFT + A
-     - 14 bits
+     - S + A
+     - 16 bits (14 and two guard bits)
 
-A is 0, 1 or 2 for averages over 1, 2 or 4 fields. The unit sections give the exact order of the sums.
+A is 0, 1 or 2 for averages over 1, 2 or 4 fields, and S is the step shift of the pass. The unit sections give the exact order of the sums.
 
 Frequency plan
 --------------
@@ -434,6 +434,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
    * - ``multipath_train``
      - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
+   * - ``echo_passes``
+     - The signal of ``multipath_train`` with fields of 5 lines and one-field averages, a test-line window of 24 fitted samples and two sweeps per pass. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, so the first pass is an acquisition pass whose set auto-apply does not load, and the second pass's set is loaded. After each ``host_irq`` the host reads PASSES and SCHEDULE, and after the second it reads the set back with its guard bits.
    * - ``channel_change``
      - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
    * - ``resets``
@@ -535,6 +537,8 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 45,941
 
 A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
+
+``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
 
 ``python3 model/gen_cases.py --settle`` runs the model alone over 40 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply. The check passes when more than 10 passes complete, ``agc_gain`` moves by at most 8 steps over the last 10 fields, and the main tap stays between 2,048 and 6,144. In the present model 37 passes complete, ``agc_gain`` stays between 496 and 500, and the main tap moves between 3,965 and 4,145. The main tap does not settle to a fixed value within the run. Over 100 fields it drifts down by about 9%, with the same drift at a ratio of 1.0, while the gain stays put. With MU_SHIFT at 0 the main tap runs away and the check fails.
 

@@ -143,7 +143,7 @@ With PREPASS_ENABLE set, the pass first runs the selected standard's trap cascad
 LMS pass
 --------
 
-The pass latches the active set, the windows, LEAD, MU_SHIFT, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. For each window, and for each sample n from start + LEAD to start + length - 1 in order:
+The pass latches the active set, the windows, LEAD, the step shift S of the schedule (see `Step schedule`_), SWEEPS, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. The LMS runs over the windows SWEEPS times, window 0 before window 1 in each sweep. In each sweep, for each window, and for each sample n from start + LEAD to start + length - 1 in order:
 
 .. math::
 
@@ -155,12 +155,23 @@ The pass latches the active set, the windows, LEAD, MU_SHIFT, PREPASS_ENABLE and
 
 .. math::
 
-   c_{k,I} \leftarrow \mathrm{narrow}\left(2^{M} c_{k,I} - s_n\,x_{n-k,I},\ M,\ 14\right), \qquad
-   c_{k,Q} \leftarrow \mathrm{narrow}\left(2^{M} c_{k,Q} + s_n\,x_{n-k,Q},\ M,\ 14\right)
+   v_{k,I} \leftarrow \mathrm{narrow}\left(2^{M} v_{k,I} - 4 s_n\,x_{n-k,I},\ M,\ 16\right), \qquad
+   v_{k,Q} \leftarrow \mathrm{narrow}\left(2^{M} v_{k,Q} + 4 s_n\,x_{n-k,Q},\ M,\ 16\right)
 
-Here r\ :sub:`n` is the reference word n as a 16-bit signed value, M = MU_SHIFT + A, and sign(0) = 0, so that a sample with no error leaves the set unchanged and writes nothing. Only Re(y\ :sub:`n`) is formed, because the error uses nothing else. The shift by A scales the sums back to one field, so mu is 2\ :sup:`-MU_SHIFT` coefficient LSBs per sample LSB. Every tap is updated before the next sample's y is formed, so sample n sees all updates of sample n - 1. Bits 15:14 and 31:30 of a store word are written back as they were read.
+Here r\ :sub:`n` is the reference word n as a 16-bit signed value, M = S + A, and sign(0) = 0, so that a sample with no error leaves the set unchanged and writes nothing. Only Re(y\ :sub:`n`) is formed, because the error uses nothing else. The shift by A scales the sums back to one field, so mu is 2\ :sup:`-S` coefficient LSBs per sample LSB. Every tap is updated before the next sample's y is formed, so sample n sees all updates of sample n - 1.
 
-The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only forms y of the first sample and writes nothing, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window.
+The update works on v = 4c + g, the 14-bit coefficient c (bits 13:0 and 29:16 of the store word) extended by two guard bits g (bits 15:14 and 31:30, unsigned). After the update, c = floor(v / 4) and g = v mod 4 are written back, and the saturation of v at 16 bits is that of c at 14 bits. The product and y use c alone, and a load burst sends c alone, so the equalizer still sees 14-bit coefficients with 12 fraction bits. The guard bits keep updates down to a quarter LSB. At the end of the step schedule (M = 13 with two-field averages) every update is below one LSB, and without guard bits only samples of 4,096 or more would move a tap. A set written by the host starts with the guard bits it was written with, normally 0.
+
+The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only forms y of the first sample and writes nothing, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window. A sweep repeats the same loops for both windows, and the pre-pass runs once, before the first sweep.
+
+Step schedule
+-------------
+
+The step shift S of a pass is MU_SHIFT + G, where G counts the steps that the schedule has taken. G and a pass count are cleared at reset, by a ``set_write_i`` pulse and by any write of CONTROL or SCHEDULE. At the end of every completed pass the pass count rises by one. When it reaches STEP_PASSES it returns to 0, and G rises by one if MU_SHIFT + G is below MU_FINAL. A stopped pass does not count. A clearing event in the cycle of a pass end wins. PASS_SHIFT reads the S of the next pass.
+
+So the step halves every STEP_PASSES passes from 2\ :sup:`-MU_SHIFT` to 2\ :sup:`-MU_FINAL` and then stays there. The early passes take large steps to reach the slow parts of the fit, and the late ones small steps, which leave little jitter in the set. With MU_FINAL at or below MU_SHIFT (MU_FINAL resets to 0) every pass runs at MU_SHIFT.
+
+A pass with S below MU_FINAL is an acquisition pass. Its set is not loaded by AUTO_APPLY, because a set taken with a large step can be worse than the set the pass started from (see `Echo cancellation`_). The host can still load it by a write of ACTIVE_SET, which also restarts the schedule.
 
 Pass timing
 -----------
@@ -168,9 +179,10 @@ Pass timing
 The pass timing is fixed, so that a model can tell the field in which a finished set is loaded:
 
 #. At the field start that swaps the banks (``field_start_i`` in cycle f), the pass waits for x sample number T / 8 + 1 after cycle f, counting the ``x_valid_i`` strobes, so that it never meets a load burst of the same field start. With ``x_valid_i`` of that sample in cycle c, the pass starts in the first cycle at or after c + 3 whose slot is 0. Call it S.
-#. The pass takes D = 24 L + P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, and a window with N < 1 counts 0 instead of N + 1.
+#. The pass takes D = 24 L + K P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, K is SWEEPS, and a window with N < 1 counts 0 instead of N + 1.
 #. ``pass_done_o`` is high in cycle S + D. BUSY is clear from that cycle on.
-#. With AUTO_APPLY set and ``active_set_i`` in cycle S + D - 2 still equal to the latched set, the set is loaded at the first ``field_start_i`` in cycle S + D - 1 or later.
+#. With AUTO_APPLY set, a step shift at or above MU_FINAL, and ``active_set_i`` in cycle S + D - 2 still equal to the latched set, the set is loaded at the first ``field_start_i`` in cycle S + D - 1 or later.
+#. The schedule steps in cycle S + D - 1, so PASSES and PASS_SHIFT read the new values from cycle S + D on.
 
 With 24 taps, 8-cycle x samples and 600-sample fields, the unit testbench's windows of 120 and 140 words give L = 260 and N = 25 and 45, so D = 6,240 + 5,760 = 12,000 cycles.
 
@@ -243,7 +255,7 @@ Registers
      - 11:8
      - 6
      - RW
-     - mu = 2\ :sup:`-MU_SHIFT`
+     - Step shift of the first pass of the schedule, mu = 2\ :sup:`-MU_SHIFT`
    * - 0x030
      - LOCK_FIELDS
      - 15:12
@@ -322,6 +334,30 @@ Registers
      - 0
      - RO
      - Averages discarded because a pass was running
+   * - 0x037
+     - MU_FINAL
+     - 3:0
+     - 0
+     - RW
+     - Step shift at which the schedule stops
+   * - 0x037
+     - STEP_PASSES
+     - 5:4
+     - 0
+     - RW
+     - Completed passes per step: 1, 2, 4 or 8
+   * - 0x037
+     - SWEEPS
+     - 9:8
+     - 0
+     - RW
+     - LMS sweeps per pass, 1 to 4
+   * - 0x037
+     - PASS_SHIFT
+     - 19:16
+     - 6
+     - RO
+     - Step shift S of the next pass
 
 Other addresses in the range read as 0. A status event in the same cycle as a write-1-to-clear wins. ``reg_rdata_o`` is registered from ``reg_addr_i`` every cycle.
 
@@ -332,10 +368,225 @@ Every flop of the unit is reset by ``rst_ni``. After a core reset the registers 
 
 A testbench must give ``rst_ni`` a falling edge, because flops behind a closed gate see no clock edge during reset.
 
+Echo cancellation
+-----------------
+
+The equalizer's main job on a terrestrial channel is to cancel echoes. A set of T = 16 taps with the cursor at tap 4 spans 15 sample periods, 1.11 us at 13.5 MS/s (1.19 us for the 16 taps). It reaches echoes from 4 samples before the main path (taps 0 to 3) to 11 samples after it (taps 5 to 15). An echo of complex gain a at delay d calls for the tap -a at 4 + d, which itself leaves a\ :sup:`2` at 2d, and so on. The set therefore cancels the terms a\ :sup:`k` with kd up to 11 and leaves the first one beyond, of relative size \|a\|\ :sup:`m+1` with m = floor(11 / d).
+
+Training settings
+~~~~~~~~~~~~~~~~~
+
+The short windows of the bench runs (8 and 40 fitted samples) give 48 equations for the 32 real unknowns of the set. Their least-squares fit follows the noise, with taps up to 7 (the coefficients end at 2), so it neither measures the channel nor makes a target. For echo cancellation we fit the fixed lines of the field only, over longer windows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Setting
+     - Value
+   * - Sync-tip window
+     - 36 fitted samples, from 8 samples before the sync edge of line 4 to the end of its burst
+   * - Test-line window
+     - 128 fitted samples, from sample 26 of the test line to the end of the next line's burst
+   * - LEAD
+     - 87 (``EQ_TAPS`` - 1 + 72)
+   * - AVERAGE, LOCK_FIELDS
+     - 2 fields, 2
+   * - MU_SHIFT, MU_FINAL, STEP_PASSES
+     - 5, 12, 2
+   * - SWEEPS
+     - 4
+   * - Pass length
+     - D = 24 x 338 + 4 x 64 x 166 = 50,608 cycles (0.47 ms, 2.3% of a 625-line field)
+
+LOCK_FIELDS is 2 because the first locked field of the multipath signal starts a line early, and ``u_sync`` captures the test window twice in it. With 128 samples the second capture starts 56 samples late, so an average that starts in that field adds two different stretches of the line.
+
+Four sweeps and the step schedule are the answer to the spread of the fit. Video puts most of its power into a few directions of the 32 unknowns (blanking and sync level, then the low frequencies). On the check's capture the singular values of the fit fall to a fifth of the largest at the second and to 0.012 at the fifteenth. A step small enough for the strong directions moves the weak ones by too little in one sweep of 164 samples, and a large step leaves the set jumping from pass to pass. The schedule starts large and halves every two passes, and the sweeps give the weak directions four times the updates per average. A pass takes well under a field, so the sweeps cost no fields.
+
+Check
+~~~~~
+
+``python3 model/echo_check.py`` takes multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers, fields of 10 lines) with the settings above and keeps the pass bank of the first pass, an average of two fields. It then runs the pass model 16 times over that capture, each time with a fresh pre-pass and the step shift of the schedule, and after each pass forms y of every fitted test-line sample exactly as the pass does. The test-line error is the rms of y - r over those 128 samples. The least-squares optimum is the unconstrained set of 16 complex taps that fits both windows (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when the error after pass 16 is more than 2 dB above the optimum.
+
+At commit dbc4fdd the optimum is 27.4 rms, with a largest tap of 3.24, and the limit is 34.5 rms:
+
+.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit dbc4fdd)
+   :header-rows: 1
+   :widths: 10 10 20 10 10 20
+
+   * - Pass
+     - S
+     - Error (rms)
+     - Pass
+     - S
+     - Error (rms)
+   * - 0
+     - 
+     - 207.1
+     - 
+     - 
+     - 
+   * - 1
+     - 5
+     - 285.9
+     - 9
+     - 9
+     - 39.0
+   * - 2
+     - 5
+     - 104.1
+     - 10
+     - 9
+     - 30.4
+   * - 3
+     - 6
+     - 58.2
+     - 11
+     - 10
+     - 36.3
+   * - 4
+     - 6
+     - 109.3
+     - 12
+     - 10
+     - 40.0
+   * - 5
+     - 7
+     - 47.1
+     - 13
+     - 11
+     - 34.1
+   * - 6
+     - 7
+     - 33.7
+     - 14
+     - 11
+     - 30.0
+   * - 7
+     - 8
+     - 32.1
+     - 15
+     - 12
+     - 28.7
+   * - 8
+     - 8
+     - 33.0
+     - 16
+     - 12
+     - 28.6
+
+After 16 passes the error is 28.6 rms, 0.4 dB above the optimum. It first comes within the limit at pass 6 but leaves it again at passes 9, 11, 12 and 13, while the step is still large. Pass 1 makes the test line worse than the starting set, which is why auto-apply waits for the end of the schedule.
+
+Causes
+~~~~~~
+
+Before the change one pass cut the test-line error of multipath_train only a little, and repeated passes did not approach the optimum. By the check's measure the design before the change starts at 970 rms, ends its first pass at 837 rms and its sixteenth at 629 rms. We found five causes. The table gives the check's result for each stage. The first row is the check at commit 8c97a6c, and the others are the check at commit dbc4fdd with the settings given on its command line (for example ``python3 model/echo_check.py sweeps=1``, or ``--tip-length 8 --test-length 40 mu_shift=6 mu_final=0 sweeps=1 lock_fields=1`` for the second row).
+
+.. list-table:: Error after 16 passes
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Training
+     - Optimum
+     - Pass 16
+     - Above optimum
+   * - Design before the change (check at commit 8c97a6c)
+     - 155.1
+     - 629.1
+     - 12.2 dB
+   * - Reference of the captured line, windows of 8 and 40, MU_SHIFT 6, one sweep
+     - 25.5
+     - 109.5
+     - 12.7 dB
+   * - Windows of 36 and 128, LOCK_FIELDS 2, MU_SHIFT 6, one sweep
+     - 27.4
+     - 199.7
+     - 17.2 dB
+   * - MU_SHIFT 9, four sweeps
+     - 27.4
+     - 45.4
+     - 4.4 dB
+   * - Schedule from 5 to 12, one sweep
+     - 27.4
+     - 58.2
+     - 6.5 dB
+   * - Schedule and four sweeps (the check)
+     - 27.4
+     - 28.6
+     - 0.4 dB
+
+* The reference. The case writer took the reference from the first capture of each word in the first locked field. In multipath_train that field captures the test window twice, a blank line first, and the bank keeps the second capture. The reference of the test window was therefore blanking, and the first row of the table measures that. The case writer now takes the last capture of each word in the field where training starts (``reference_words`` in ``model/gen_cases.py``).
+* The fitted span. With 48 samples the optimum is a fit to noise (largest tap 7.1) that no 14-bit set can reach. The longer windows above are register settings.
+* The step size. A fixed step either jitters (MU_SHIFT 6, 200 rms after 16 passes) or is too slow for the weak directions of the fit (MU_SHIFT 9, 4.4 dB). This is fixed in the trainer by the step schedule.
+* Too few updates for each average. Even with the schedule, one sweep of 164 samples per pass ends 6.5 dB above the optimum. This is fixed in the trainer by the sweeps.
+* The quantization of the update. Without guard bits, an update rounds to the nearest coefficient LSB, and at the last step (M = 13) only samples of at least 4,096 (sync tips of a two-field sum) move a tap. A trial of the model without the guard bits, not kept, ended at 30.0 rms (0.9 dB) instead of 28.6 rms. The guard bits lower the threshold to 1,024.
+
+The step schedule is in the trainer rather than in the host, because it must restart with every set write (a channel change) and must not depend on the host's response time to ``host_irq``. The host chooses it once through SCHEDULE.
+
+Echoes that the set cancels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/echo_check.py --range`` builds multipath_train's signal with other echoes (phase 0.2 turns) and computes the least-squares optimum on the first capture, with the windows above but an average of one field, because the line phase of two fields can differ by a sample. Without an echo the optimum is 11.5 rms, and we count an echo as cancelled when the optimum stays within 3 dB of that, at 16.3 rms or less. At commit dbc4fdd:
+
+.. list-table:: Least-squares optimum on the test line in rms (``python3 model/echo_check.py --range``, commit dbc4fdd)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Gain
+     - d = -4
+     - -2
+     - 1 to 5
+     - 6
+     - 7 to 11
+     - 12
+     - 13 to 20
+   * - 0.1
+     - 12.6
+     - 10.8
+     - 10.4 to 11.9
+     - 11.4
+     - 11.4 to 12.6
+     - 16.1
+     - 19.3 to 22.1
+   * - 0.2
+     - 16.1
+     - 10.6
+     - 10.4 to 12.3
+     - 11.7
+     - 14.2 to 16.2
+     - 21.9
+     - 29.4 to 43.7
+   * - 0.3
+     - 23.9
+     - 11.5
+     - 11.3 to 12.8
+     - 14.2
+     - 19.0 to 23.8
+     - 32.7
+     - 42.3 to 64.2
+   * - 0.5
+     - no lock
+     - no lock
+     - 17.5 at d = 4, no lock below
+     - 37.6
+     - 37.4 to 49.4
+     - no lock
+     - no lock
+
+So the set cancels echoes of up to 0.2 (-14 dB) from 4 samples before to 11 samples after the main path (-0.30 to +0.81 us), and echoes of 0.3 (-10.5 dB) from 2 samples before to 6 after (-0.15 to +0.44 us). At 0.3 and 7 to 11 samples the second term of the echo, 0.09 at 14 to 22 samples, lies beyond the last tap, as the span rule predicts. Echoes later than 11 samples are not cancelled. With an echo of 0.5 ``u_sync`` loses lock at most delays, which is a limit of the slicer, not of the set.
+
+Limits
+~~~~~~
+
+* The target holds for the two-field capture of the check. On a capture of one field the optimum is lower (17.1 rms) and 16 passes end 5.0 dB above it, because that optimum uses directions of the fit weaker than those the schedule reaches.
+* The check trains over one capture. In live training every pass has a new average, and successive fields of the multipath signal are captured one sample apart now and then, because the line phase of ``u_sync`` sits near a sample boundary. In a model run of 100 fields with the same settings (``python3 model/echo_check.py --live 100``, commit dbc4fdd), the sets of passes 14 to 16 give 61 to 63 rms on the check's capture. Captures aligned to one line phase are the subject of the fractional averaging work.
+
 Model and verification
 ----------------------
 
 ``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
+
+``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, and ran so on the design before the change (commit 8c97a6c). ``--range`` and ``--live FIELDS`` print the other two results of that section and check nothing.
 
 ``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 16 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
