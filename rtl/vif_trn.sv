@@ -69,6 +69,7 @@ module vif_trn
   localparam logic [9:0] ADDR_STATUS   = 10'h034;
   localparam logic [9:0] ADDR_PASSES   = 10'h035;
   localparam logic [9:0] ADDR_DISCARDS = 10'h036;
+  localparam logic [9:0] ADDR_SCHEDULE = 10'h037;
 
   localparam logic [2:0] HOST_DECISION = 3'd6;  // decided one cycle ahead of the host slot 7
 
@@ -162,6 +163,9 @@ module vif_trn
   logic [9:0]  window_start_q [2];
   logic [10:0] window_length_q [2];
   logic [9:0]  lead_q;
+  logic [3:0]  mu_final_q;
+  logic [1:0]  step_passes_q;   // 2^field completed passes per step
+  logic [1:0]  sweeps_q;        // field + 1 sweeps per pass
   logic        reg_write;
   logic        gclk_regs;
 
@@ -185,6 +189,9 @@ module vif_trn
       window_start_q   <= '{10'd0, 10'd512};
       window_length_q  <= '{default: '0};
       lead_q           <= 10'(LEAD_RESET);
+      mu_final_q       <= '0;
+      step_passes_q    <= '0;
+      sweeps_q         <= '0;
     end else begin
       case (reg_addr_i)
         ADDR_CONTROL: begin
@@ -205,6 +212,11 @@ module vif_trn
         end
         ADDR_LEAD: begin
           lead_q <= reg_wdata_i[9:0];
+        end
+        ADDR_SCHEDULE: begin
+          mu_final_q    <= reg_wdata_i[3:0];
+          step_passes_q <= reg_wdata_i[5:4];
+          sweeps_q      <= reg_wdata_i[9:8];
         end
         default: begin
         end
@@ -369,7 +381,10 @@ module vif_trn
   logic        pass_done_q;
   logic [1:0]  pass_average_q;
   logic [3:0]  pass_set_q;
-  logic [4:0]  pass_shift_q;  // MU_SHIFT plus the average's log2
+  logic [4:0]  pass_shift_q;  // step shift plus the average's log2
+  logic        pass_final_q;  // step shift at or above MU_FINAL
+  logic [1:0]  pass_sweeps_q;
+  logic [1:0]  sweep_q;
   logic        pass_prepass_q;
   logic [2:0]  pass_standard_q;
   logic [9:0]  pass_start_q [2];
@@ -389,10 +404,13 @@ module vif_trn
   logic [1:0]  phase_next;
   logic        first_valid;
   logic [1:0]  first_phase;
+  logic [1:0]  first_lms_phase;
+  logic        sweep_again;
   logic        done_event;
   logic        abort_end;
   logic [9:0]  lead_effective;
   logic        load_request;
+  logic [4:0]  step_shift;
 
   assign run  = pass_state_q == PASS_RUN;
   assign lms  = phase_q[1];
@@ -430,6 +448,10 @@ module vif_trn
     end
   end
 
+  // After the last LMS window the pass goes back to the first one until its sweeps are done.
+  assign first_lms_phase = busy_phase[2] ? 2'd2 : 2'd3;
+  assign sweep_again     = lms && sweep_q != pass_sweeps_q;
+
   assign unit_end  = run && step_q == (lms ? 7'(LOOP_PERIOD - 1) : 7'(TRAP_PERIOD - 1));
   assign unit_last = count_q == totals[phase_q] - 11'd1;
   assign wait_done = pass_state_q == PASS_WAIT && !abort_q && x_valid_q && wait_count_q == 3'd1;
@@ -447,14 +469,14 @@ module vif_trn
       end
       PASS_RUN: begin
         abort_end  = unit_end && abort_q;
-        done_event = unit_end && !abort_q && unit_last && !phase_next_valid;
+        done_event = unit_end && !abort_q && unit_last && !phase_next_valid && !sweep_again;
       end
       default: begin
       end
     endcase
   end
 
-  assign load_request = set_write_q || (done_event && auto_apply_q && pass_set_q == active_set_q);
+  assign load_request = set_write_q || (done_event && auto_apply_q && pass_final_q && pass_set_q == active_set_q);
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -465,6 +487,9 @@ module vif_trn
       pass_average_q  <= '0;
       pass_set_q      <= '0;
       pass_shift_q    <= '0;
+      pass_final_q    <= 1'b0;
+      pass_sweeps_q   <= '0;
+      sweep_q         <= '0;
       pass_prepass_q  <= 1'b0;
       pass_standard_q <= '0;
       pass_start_q    <= '{default: '0};
@@ -493,7 +518,9 @@ module vif_trn
           if (wait_done) begin
             pass_state_q    <= PASS_ALIGN;
             pass_set_q      <= active_set_q;
-            pass_shift_q    <= 5'(mu_shift_q) + 5'(pass_average_q);
+            pass_shift_q    <= step_shift + 5'(pass_average_q);
+            pass_final_q    <= step_shift >= 5'(mu_final_q);
+            pass_sweeps_q   <= sweeps_q;
             pass_prepass_q  <= prepass_enable_q;
             pass_standard_q <= standard_q;
             pass_start_q    <= window_start_q;
@@ -509,6 +536,7 @@ module vif_trn
             phase_q      <= first_phase;
             count_q      <= '0;
             step_q       <= '0;
+            sweep_q      <= '0;
           end
         end
         default: begin
@@ -517,8 +545,11 @@ module vif_trn
             if (abort_end || done_event) begin
               pass_state_q <= PASS_IDLE;
             end else if (unit_last) begin
-              phase_q <= phase_next;
+              phase_q <= phase_next_valid ? phase_next : first_lms_phase;
               count_q <= '0;
+              if (!phase_next_valid) begin
+                sweep_q <= sweep_q + 2'd1;
+              end
             end else begin
               count_q <= count_q + 11'd1;
             end
@@ -527,6 +558,31 @@ module vif_trn
           end
         end
       endcase
+    end
+  end
+
+  // STEP SCHEDULE
+  logic [3:0] step_offset_q;
+  logic [2:0] step_count_q;
+  logic       schedule_restart;
+  logic       step_due;
+
+  assign step_shift       = 5'(mu_shift_q) + 5'(step_offset_q);
+  assign schedule_restart = set_write_q || (reg_wr_i && (reg_addr_i == ADDR_CONTROL || reg_addr_i == ADDR_SCHEDULE));
+  assign step_due         = step_count_q == 3'((4'd1 << step_passes_q) - 4'd1);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      step_offset_q <= '0;
+      step_count_q  <= '0;
+    end else if (schedule_restart) begin
+      step_offset_q <= '0;
+      step_count_q  <= '0;
+    end else if (done_event) begin
+      step_count_q <= step_due ? 3'd0 : step_count_q + 3'd1;
+      if (step_due && step_shift < 5'(mu_final_q)) begin
+        step_offset_q <= step_offset_q + 4'd1;
+      end
     end
   end
 
@@ -578,6 +634,7 @@ module vif_trn
                                   pass_state_q != PASS_IDLE, abort_flag_q, done_flag_q};
       ADDR_PASSES:   reg_value = {aborts_q, passes_q};
       ADDR_DISCARDS: reg_value = {16'd0, discards_q};
+      ADDR_SCHEDULE: reg_value = {12'd0, step_shift[3:0], 6'd0, sweeps_q, 2'd0, step_passes_q, mu_final_q};
       default:       reg_value = '0;
     endcase
   end
@@ -899,8 +956,8 @@ module vif_trn
   logic signed [15:0] history_a_q_q;
   logic signed [15:0] history_b_i_q;
   logic signed [15:0] history_b_q_q;
-  logic signed [17:0] term_i_q;
-  logic signed [17:0] term_q_q;
+  logic signed [19:0] term_i_q;
+  logic signed [19:0] term_q_q;
   logic [31:0]        old_word_q;
   logic signed [13:0] operand_coef_a_q;
   logic signed [13:0] operand_coef_b_q;
@@ -923,28 +980,32 @@ module vif_trn
     .gclk_o    (gclk_pass)
   );
 
-  // The Q part of the update takes the sample negated, for conj(x).
-  function automatic logic signed [17:0] update_term(input logic signed [15:0] sample,
+  // The Q part of the update takes the sample negated, for conj(x). The term is in
+  // quarters of a coefficient LSB, the unit of the coefficient with its guard bits.
+  function automatic logic signed [19:0] update_term(input logic signed [15:0] sample,
                                                      input logic negate, input logic [4:0] shift);
-    logic signed [17:0] value;
-    logic signed [17:0] half;
+    logic signed [19:0] value;
+    logic signed [19:0] half;
 
-    value = negate ? -18'(sample) : 18'(sample);
-    half  = (shift == 5'd0) ? 18'sd0 : (18'sd1 <<< (shift - 5'd1));
+    value = negate ? -(20'(sample) <<< 2) : (20'(sample) <<< 2);
+    half  = (shift == 5'd0) ? 20'sd0 : (20'sd1 <<< (shift - 5'd1));
     return (value + half) >>> shift;
   endfunction
 
-  function automatic logic signed [13:0] add14(input logic signed [13:0] coef, input logic signed [17:0] term);
-    logic signed [18:0] sum;
+  // Coefficient in bits 13:0 and guard bits in bits 15:14 of a half word
+  function automatic logic [15:0] add_guarded(input logic [15:0] half_word, input logic signed [19:0] term);
+    logic signed [20:0] sum;
+    logic signed [15:0] value;
 
-    sum = 19'(coef) + 19'(term);
-    if (sum > 19'sd8191) begin
-      return 14'sh1fff;
+    sum = 21'($signed({half_word[13:0], half_word[15:14]})) + 21'(term);
+    if (sum > 21'sd32767) begin
+      value = 16'sh7fff;
+    end else if (sum < -21'sd32768) begin
+      value = 16'sh8000;
+    end else begin
+      value = sum[15:0];
     end
-    if (sum < -19'sd8192) begin
-      return 14'sh2000;
-    end
-    return sum[13:0];
+    return {value[1:0], value[15:2]};
   endfunction
 
   function automatic logic signed [13:0] narrow_output(input trap_acc_t accumulator, input logic [1:0] average);
@@ -1156,8 +1217,7 @@ module vif_trn
 
       // new coefficient
       if (tap_tag_q[5]) begin
-        new_word_q <= {old_word_q[31:30], add14(old_word_q[29:16], term_q_q),
-                       old_word_q[15:14], add14(old_word_q[13:0], term_i_q)};
+        new_word_q <= {add_guarded(old_word_q[31:16], term_q_q), add_guarded(old_word_q[15:0], term_i_q)};
       end
 
       // store write and MAC operands
