@@ -16,6 +16,7 @@ FIELD_SAMPLES = 600
 WINDOWS = ((0, 120), (512, 140))
 WINDOW_POSITIONS = (50, 300)
 SAFE_WORDS = range(900, 1000)
+FIELDS = 19
 
 X_VALID, SYNC, LOCK, REG_WRITE, REG_READ, SET_WRITE, HOST = range(1, 8)
 
@@ -69,8 +70,12 @@ def control(enable=1, auto=1, prepass=1, average=1, mu=4, lock_fields=1):
     return enable | (auto << 1) | (prepass << 2) | (average << 4) | (mu << 8) | (lock_fields << 12)
 
 
+def schedule(final=0, step_passes=1, sweeps=1):
+    return final | ((step_passes.bit_length() - 1) << 4) | ((sweeps - 1) << 8)
+
+
 def make_scenario(seed):
-    scenario = Scenario(seed).build(fields=16)
+    scenario = Scenario(seed).build(fields=FIELDS)
     generator = scenario.random
     add = scenario.add
 
@@ -94,6 +99,8 @@ def make_scenario(seed):
     add(32, REG_WRITE, trn.ADDR_CONTROL, control(mu=3))
     add(33, REG_READ, trn.ADDR_CONTROL)
     add(34, REG_READ, trn.ADDR_LEAD)
+    add(35, REG_WRITE, trn.ADDR_SCHEDULE, schedule(final=3, sweeps=2))
+    add(36, REG_READ, trn.ADDR_SCHEDULE)
     add(field_cycle(0) + 100, LOCK, 1)
     add(field_cycle(0) + 200, SET_WRITE, 1, 0)
 
@@ -117,19 +124,22 @@ def make_scenario(seed):
         add(field_cycle(field) + 4000, REG_READ, trn.ADDR_STATUS)
         add(field_cycle(field) + 4001, REG_READ, trn.ADDR_PASSES)
         add(field_cycle(field) + 4002, REG_READ, trn.ADDR_DISCARDS)
+        add(field_cycle(field) + 4003, REG_READ, trn.ADDR_SCHEDULE)
 
     # second pass is stopped by a set write, the third by a loss of lock
     add(field_cycle(8) + 1500, SET_WRITE, 2, 1)
     add(field_cycle(8) + 1600, REG_WRITE, trn.ADDR_CONTROL, control(average=0, mu=2))
+    add(field_cycle(8) + 1601, REG_WRITE, trn.ADDR_SCHEDULE, schedule(final=3))
     add(field_cycle(10) + 3000, LOCK, 0)
     add(field_cycle(10) + 3600, LOCK, 1)
     add(field_cycle(10) + 3700, REG_WRITE, trn.ADDR_STATUS, 3)
-    add(field_cycle(16) - 50, REG_READ, trn.ADDR_STATUS)
-    add(field_cycle(16) - 49, REG_READ, trn.ADDR_PASSES)
-    add(field_cycle(16) - 48, REG_READ, trn.ADDR_DISCARDS)
+    add(field_cycle(17) + 100, REG_WRITE, trn.ADDR_CONTROL, control(enable=0, average=0, mu=2))
+    add(field_cycle(FIELDS) - 50, REG_READ, trn.ADDR_STATUS)
+    add(field_cycle(FIELDS) - 49, REG_READ, trn.ADDR_PASSES)
+    add(field_cycle(FIELDS) - 48, REG_READ, trn.ADDR_DISCARDS)
 
     # final contents of every memory
-    cycle = field_cycle(16)
+    cycle = field_cycle(FIELDS)
     for sel, words in ((0, 1024), (1, 1024), (2, 1024), (3, 512)):
         for address in range(words):
             scenario.host(cycle, 0, sel, address)
@@ -244,12 +254,13 @@ def main():
     for (kind, start, params), (end_kind, end, _) in zip(events, events[1:]):
         if kind != "start" or end_kind != "done":
             continue
-        duration = trn.pass_cycles(args.taps, params["windows"], params["lead"], params["prepass"])
+        duration = trn.pass_cycles(args.taps, params["windows"], params["lead"], params["prepass"],
+                                   params["sweeps"])
         if end - start != duration:
             raise SystemExit(f"pass from cycle {start} took {end - start} cycles, formula gives {duration}")
 
     for kind, cycle, params in model.pass_events:
-        detail = "" if params is None else f" set {params['set']} bank {params['bank']}"
+        detail = "" if params is None else f" set {params['set']} bank {params['bank']} shift {params['mu_shift']}"
         print(f"pass {kind} at cycle {cycle}{detail}")
     print(f"{len(model.coef_writes)} coefficient writes, {len(host_expect)} host accesses, "
           f"longest host access {max(latency for _, latency, _, _ in host_expect)} cycles, "
