@@ -70,6 +70,7 @@
       "+test=mn",
       "+test=overmod_bg",
       "+test=multipath_train",
+      "+test=echo_passes",
       "+test=channel_change",
       "+test=resets",
       "+test=workload",

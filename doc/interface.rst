@@ -491,13 +491,13 @@ Trainer and store
      - [5:4]
      - 0
      - RW
-     - Completed passes per step of the schedule: 1, 2, 4 or 8
+     - A value n steps the schedule every 2\ :sup:`n` completed passes (1, 2, 4 or 8)
    * - 0x037
      - SWEEPS
      - [9:8]
      - 0
      - RW
-     - LMS sweeps per pass, 1 to 4
+     - A value n runs n + 1 LMS sweeps per pass (1 to 4)
    * - 0x037
      - PASS_SHIFT
      - [19:16]
@@ -719,7 +719,7 @@ ACTIVE_SET, STANDARD and training
 
 A write of ACTIVE_SET or STANDARD during a pass stops the pass at the next sample boundary. The stopped pass writes nothing more to the store, does not raise PASS_DONE, and is not applied. It counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET and it ran at a step shift of MU_FINAL or more.
 
-The step schedule restarts (PASS_SHIFT returns to MU_SHIFT) on a write of ACTIVE_SET, STANDARD, CONTROL or SCHEDULE. A completed pass steps it as its PASS_DONE is set. Where a restarting write and the end of a pass meet, the restart wins, so the order decides whether the pass's step is lost. A write of CONTROL or SCHEDULE does not stop a running pass, which keeps the shift it latched.
+The step schedule restarts (PASS_SHIFT returns to MU_SHIFT) on a write of ACTIVE_SET, STANDARD, or of address 0x030 or 0x037. A completed pass steps it one cycle before PASS_DONE is set. A restart in that cycle wins and the pass's step is lost, and a restart in any later cycle comes after the step. The host cannot place its write to the cycle, so where a restarting write meets the end of a pass the order is free. A write of 0x030 or 0x037 does not stop a running pass, which keeps the shift it latched.
 
 Resets
 ======

@@ -174,8 +174,9 @@ def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, loc
     delay = front_delay(scene, expected)
 
     # Take the captures of the field in which training starts, after lock_fields field
-    # starts with line lock. A run that never locks falls back to its first field. Where
-    # that field captures a word twice, the bank keeps the later sample.
+    # starts with line lock. A run that never locks falls back to its first field. A field
+    # that starts out of turn can arm a window again while it is open, so that the field
+    # captures a word twice, and the bank then keeps the later sample.
     starts = [n for n, state in enumerate(expected.sync) if state["field_start"]]
     locked = [n for n in starts if expected.sync[n]["lock"]]
     first_field = (locked[lock_fields - 1:] or starts)[0]

@@ -189,7 +189,7 @@ The line counter advances at every line start and wraps to 0 after ``FIELD_LINES
 Capture windows
 ^^^^^^^^^^^^^^^
 
-There are two windows, one on the sync tip and one on the test line. A window opens at the first sample of its start line whose integer line position is at least its start sample. It then captures ``LEAD_IN`` + length consecutive x samples, where ``LEAD_IN`` = ``EQ_TAPS`` - 1 + ``TRAP_SETTLE`` (95 at 24 taps). A window may run on into the following lines. Each captured sample is output with ``cap_valid_o``, its I and Q on ``cap_i_o`` and ``cap_q_o``, and its bank word on ``cap_addr_o``:
+There are two windows, one on the sync tip and one on the test line. A window opens at the first sample of its start line whose integer line position is at least its start sample. It then captures ``LEAD_IN`` + length consecutive x samples, where ``LEAD_IN`` = ``EQ_TAPS`` - 1 + ``TRAP_SETTLE`` (95 at 24 taps). A window may run on into the following lines. A line is armed for a window at its line start when the line counter gives the start line, and disarmed at the next line start. A window that is still open runs to its end, and if its line is armed again meanwhile (after a field start out of turn), it opens again from word 0 at the first sample after its end at which the rule above holds. Each captured sample is output with ``cap_valid_o``, its I and Q on ``cap_i_o`` and ``cap_q_o``, and its bank word on ``cap_addr_o``:
 
 * The sync-tip window writes bank words 0 upwards.
 * The test-line window writes bank words 512 upwards.

@@ -143,7 +143,7 @@ With PREPASS_ENABLE set, the pass first runs the selected standard's trap cascad
 LMS pass
 --------
 
-The pass latches the active set, the windows, LEAD, the step shift S of the schedule (see `Step schedule`_), SWEEPS, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. The LMS runs over the windows SWEEPS times, window 0 before window 1 in each sweep. In each sweep, for each window, and for each sample n from start + LEAD to start + length - 1 in order:
+The pass latches the active set, the windows, LEAD, the step shift S of the schedule (see `Step schedule`_), SWEEPS, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. The LMS runs over the windows K = SWEEPS + 1 times, window 0 before window 1 in each sweep. In each sweep, for each window, and for each sample n from start + LEAD to start + length - 1 in order:
 
 .. math::
 
@@ -167,9 +167,11 @@ The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 2
 Step schedule
 -------------
 
-The step shift S of a pass is MU_SHIFT + G, where G counts the steps that the schedule has taken. G and a pass count are cleared at reset, by a ``set_write_i`` pulse and by any write of CONTROL or SCHEDULE. At the end of every completed pass the pass count rises by one. When it reaches STEP_PASSES it returns to 0, and G rises by one if MU_SHIFT + G is below MU_FINAL. A stopped pass does not count. A clearing event in the cycle of a pass end wins. PASS_SHIFT reads the S of the next pass.
+The step shift S of a pass is MU_SHIFT + G, where G counts the steps that the schedule has taken. G and a pass count are cleared at reset, by a ``set_write_i`` pulse and by any write of address 0x030 or 0x037. In cycle S + D - 1 of every completed pass (see `Pass timing`_) the pass count rises by one. When it reaches 2\ :sup:`STEP_PASSES` it returns to 0, and G rises by one if MU_SHIFT + G is below MU_FINAL. A stopped pass does not count. A clearing event in cycle S + D - 1 wins over the step, and one in cycle S + D or later comes after it. PASS_SHIFT reads the S of the next pass.
 
-So the step halves every STEP_PASSES passes from 2\ :sup:`-MU_SHIFT` to 2\ :sup:`-MU_FINAL` and then stays there. The early passes take large steps to reach the slow parts of the fit, and the late ones small steps, which leave little jitter in the set. With MU_FINAL at or below MU_SHIFT (MU_FINAL resets to 0) every pass runs at MU_SHIFT.
+So the step halves every 2\ :sup:`STEP_PASSES` passes from 2\ :sup:`-MU_SHIFT` to 2\ :sup:`-MU_FINAL` and then stays there. The early passes take large steps to reach the slow parts of the fit, and the late ones small steps, which leave little jitter in the set. With MU_FINAL at or below MU_SHIFT (MU_FINAL resets to 0) every pass runs at MU_SHIFT.
+
+Anything else that changes a set within a pass, such as a pull of the main tap towards its nominal value, must work on v with its guard bits and act once per pass, not once per sweep or window, so that the sweeps do not multiply it.
 
 A pass with S below MU_FINAL is an acquisition pass. Its set is not loaded by AUTO_APPLY, because a set taken with a large step can be worse than the set the pass started from (see `Echo cancellation`_). The host can still load it by a write of ACTIVE_SET, which also restarts the schedule.
 
@@ -179,7 +181,7 @@ Pass timing
 The pass timing is fixed, so that a model can tell the field in which a finished set is loaded:
 
 #. At the field start that swaps the banks (``field_start_i`` in cycle f), the pass waits for x sample number T / 8 + 1 after cycle f, counting the ``x_valid_i`` strobes, so that it never meets a load burst of the same field start. With ``x_valid_i`` of that sample in cycle c, the pass starts in the first cycle at or after c + 3 whose slot is 0. Call it S.
-#. The pass takes D = 24 L + K P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, K is SWEEPS, and a window with N < 1 counts 0 instead of N + 1.
+#. The pass takes D = 24 L + K P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, K = SWEEPS + 1, and a window with N < 1 counts 0 instead of N + 1.
 #. ``pass_done_o`` is high in cycle S + D. BUSY is clear from that cycle on.
 #. With AUTO_APPLY set, a step shift at or above MU_FINAL, and ``active_set_i`` in cycle S + D - 2 still equal to the latched set, the set is loaded at the first ``field_start_i`` in cycle S + D - 1 or later.
 #. The schedule steps in cycle S + D - 1, so PASSES and PASS_SHIFT read the new values from cycle S + D on.
@@ -345,13 +347,13 @@ Registers
      - 5:4
      - 0
      - RW
-     - Completed passes per step: 1, 2, 4 or 8
+     - A value n steps the schedule every 2\ :sup:`n` completed passes (1, 2, 4 or 8)
    * - 0x037
      - SWEEPS
      - 9:8
      - 0
      - RW
-     - LMS sweeps per pass, 1 to 4
+     - A value n runs n + 1 LMS sweeps per pass (1 to 4)
    * - 0x037
      - PASS_SHIFT
      - 19:16
@@ -392,14 +394,16 @@ The short windows of the bench runs (8 and 40 fitted samples) give 48 equations 
      - 87 (``EQ_TAPS`` - 1 + 72)
    * - AVERAGE, LOCK_FIELDS
      - 2 fields, 2
-   * - MU_SHIFT, MU_FINAL, STEP_PASSES
-     - 5, 12, 2
+   * - MU_SHIFT, MU_FINAL
+     - 5, 12
+   * - STEP_PASSES
+     - 1 (a step every two passes)
    * - SWEEPS
-     - 4
+     - 3 (four sweeps)
    * - Pass length
      - D = 24 x 338 + 4 x 64 x 166 = 50,608 cycles (0.47 ms, 2.3% of a 625-line field)
 
-LOCK_FIELDS is 2 because the first locked field of the multipath signal starts a line early, and ``u_sync`` captures the test window twice in it. With 128 samples the second capture starts 56 samples late, so an average that starts in that field adds two different stretches of the line.
+LOCK_FIELDS is 2 because the first locked field of the multipath signal starts a line early, and ``u_sync`` captures the test window twice in it, as the rule for a start line that comes again while the window is open gives (see the back end's capture windows). With 128 samples the second capture starts 56 samples late, so an average that starts in that field adds two different stretches of the line.
 
 Four sweeps and the step schedule are the answer to the spread of the fit. Video puts most of its power into a few directions of the 32 unknowns (blanking and sync level, then the low frequencies). On the check's capture the singular values of the fit fall to a fifth of the largest at the second and to 0.012 at the fifteenth. A step small enough for the strong directions moves the weak ones by too little in one sweep of 164 samples, and a large step leaves the set jumping from pass to pass. The schedule starts large and halves every two passes, and the sweeps give the weak directions four times the updates per average. A pass takes well under a field, so the sweeps cost no fields.
 
