@@ -208,12 +208,16 @@ RANGE_GAINS = (0.1, 0.2, 0.3, 0.5)
 
 
 def optimum_for(echo):
-    """Least-squares optimum on the first average of a scene with this echo, free and with the taps
-    bounded to the coefficient range."""
+    """Least-squares optimum on the first capture of a scene with this echo, free and with the taps
+    bounded to the coefficient range.
+
+    The capture is of one field. The optimum of a two-field average moves from average to average
+    by more than the echo changes it, and two fields may lie a sample apart.
+    """
     delay, gain = echo
     try:
-        starts, _, positions = record(lambda: training_run(fields=6, echo_gain=gain,
-                                                           echo_delay=delay / signals.X_RATE))
+        starts, _, positions = record(lambda: training_run(dict(TRAINING, average=0), fields=6, echo_gain=gain,
+                                                           echo_delay=delay / signals.X_RATE), passes=1)
     except (top.ModelError, trn.UnwrittenWord, IndexError) as error:
         return echo, None, str(error)
     if not starts:
@@ -228,14 +232,13 @@ def echo_range(threads=3):
     echoes = [(0, 0.0)] + [(delay, gain) for gain in RANGE_GAINS for delay in RANGE_DELAYS]
     with Pool(threads) as pool:
         results = pool.map(optimum_for, echoes)
-    print("delay  gain  starting error  optimum  largest tap  bounded optimum  one line phase")
+    print("delay  gain  starting error  optimum  largest tap  bounded optimum")
     for (delay, gain), figures, error in results:
         if figures is None:
             print(f"{delay:5d}  {gain:4.2f}  {error}")
         else:
-            start, free, largest, bounded, phase = figures
-            print(f"{delay:5d}  {gain:4.2f}  {start:14.1f}  {free:7.1f}  {largest:11.2f}  {bounded:15.1f}  "
-                  f"{'yes' if phase else 'no'}")
+            start, free, largest, bounded, _ = figures
+            print(f"{delay:5d}  {gain:4.2f}  {start:14.1f}  {free:7.1f}  {largest:11.2f}  {bounded:15.1f}")
 
 
 def main():
