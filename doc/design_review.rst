@@ -82,3 +82,43 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - medium
      - Outside test mode the core reset is asserted and released through two clk_core flops.
      - Run ``resets`` (core reset pulses at any cycle) and the four-state check ``tb/xcheck_tb.sv``.
+   * - E1
+     - The echo check trained 16 times over one stored capture, which the trainer never does, since every pass starts from a new average. With a new average per pass, passes 14 to 16 ended 7 dB above the optimum.
+     - high
+     - The check now records 16 passes of live training and measures each set on its own average. With the first line at ADC sample 0, ``u_sync`` captures successive fields a sample apart now and then (the line phase sits at a sample boundary), and pass 16 ends 6.2 dB above its optimum. With the first line 3 ADC samples later every average is captured at one line phase and pass 16 ends 0.7 dB above it. The check fails when the averages are not captured at one line phase.
+     - ``python3 model/echo_check.py`` (passes). ``python3 model/echo_check.py --line-start 0`` fails and stays a listed miss until captures are resampled to one line phase (R2).
+   * - E2
+     - A pull of the main tap towards unity that runs in the first loop of every window would run eight times per pass with four sweeps, and on the 14-bit coefficient without its guard bits.
+     - high
+     - The design has no such pull. The trainer section requires any other change of a set within a pass to act on the coefficient with its guard bits and once per pass, not per sweep or window.
+     - ``python3 model/echo_check.py``, to be run again on any design that adds such a change. Not run with one.
+   * - E3
+     - The codes of SWEEPS and STEP_PASSES were not given, so a bench and the RTL could read a field of 0 as no LMS sweep, and STEP_PASSES 2 as two or four passes per step.
+     - medium
+     - The register tables give SWEEPS n as n + 1 sweeps and STEP_PASSES n as 2\ :sup:`n` passes, and the text and the settings use them.
+     - Trainer unit bench (SCHEDULE written and read back, a pass with two sweeps, a step every pass). Run ``echo_passes``.
+   * - E4
+     - "A write of CONTROL" restarted the schedule, but CONTROL is the global register at 0x001, which the trainer cannot see.
+     - medium
+     - The restart is by a write of address 0x030 or 0x037, in the trainer section and the interface.
+     - Trainer unit bench (writes of 0x030 and 0x037 between passes, PASS_SHIFT read every field).
+   * - E5
+     - The back end did not say what a capture window does when its start line comes again while it is open, which the first locked field of the multipath signal does.
+     - medium
+     - The back end now states the arming rule that the model and RTL follow: an open window runs to its end and opens again from word 0 if its line is armed again. The case writer takes the reference from the last capture of each word.
+     - Run ``multipath_train`` (first locked field) and ``python3 model/echo_check.py``, which uses LOCK_FIELDS 2 to skip that field.
+   * - E6
+     - The trainer section stepped the schedule in cycle S + D - 1 and the interface at PASS_DONE, one cycle later, so a restart in cycle S + D had two outcomes.
+     - low
+     - Both documents give cycle S + D - 1. A restart in that cycle wins, and one later comes after the step.
+     - Trainer unit bench.
+   * - E7
+     - The cancellation range rested on an unconstrained optimum that can use taps beyond 2, on one-field averages, skipped some delays, and had no trained figure at its corners.
+     - low
+     - The range table now gives the optimum with the taps bounded to the coefficient range next to the free one, on the two-field averages of the check, for delays -4 to 20, and the check runs trained at the corners of the stated range.
+     - ``python3 model/echo_check.py --range`` and the check with ``--echo-gain`` and ``--echo-delay``.
+   * - E8
+     - Run ``echo_passes`` had no size and no stated sync-tip window.
+     - low
+     - Its row is in the run sizes table (45,458 cycles), and its windows are given.
+     - Run ``echo_passes`` on the RTL.

@@ -435,7 +435,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``multipath_train``
      - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
    * - ``echo_passes``
-     - The signal of ``multipath_train`` with fields of 5 lines and one-field averages, a test-line window of 24 fitted samples and two sweeps per pass. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, so the first pass is an acquisition pass whose set auto-apply does not load, and the second pass's set is loaded. After each ``host_irq`` the host reads PASSES and SCHEDULE, and after the second it reads the set back with its guard bits.
+     - The signal of ``multipath_train`` with fields of 5 lines and one-field averages, windows of 8 (sync tip) and 24 (test line) fitted samples, and two sweeps per pass, so that a pass takes 9,296 cycles. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, so the first pass is an acquisition pass whose set auto-apply does not load, and the second pass's set is loaded. After each ``host_irq`` the host reads PASSES and SCHEDULE, and after the second it reads the set back with its guard bits.
    * - ``channel_change``
      - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
    * - ``resets``
@@ -507,6 +507,13 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - 5,047
      - 44
      - 45,949
+   * - ``echo_passes``
+     - 21,500
+     - 105
+     - 5,375
+     - 5,048
+     - 44
+     - 45,458
    * - ``channel_change``
      - 21,500
      - 168

@@ -378,7 +378,7 @@ The equalizer's main job on a terrestrial channel is to cancel echoes. A set of 
 Training settings
 ~~~~~~~~~~~~~~~~~
 
-The short windows of the bench runs (8 and 40 fitted samples) give 48 equations for the 32 real unknowns of the set. Their least-squares fit follows the noise, with taps up to 7 (the coefficients end at 2), so it neither measures the channel nor makes a target. For echo cancellation we fit the fixed lines of the field only, over longer windows:
+The short windows of the bench runs (8 and 40 fitted samples) give 48 equations for the 32 real unknowns of the set. Their least-squares fit follows the noise, with taps of 7 and more (the coefficients end at 2), so it neither measures the channel nor makes a target. For echo cancellation we fit the fixed lines of the field only, over longer windows:
 
 .. list-table::
    :header-rows: 1
@@ -410,189 +410,225 @@ Four sweeps and the step schedule are the answer to the spread of the fit. Video
 Check
 ~~~~~
 
-``python3 model/echo_check.py`` takes multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers, fields of 10 lines) with the settings above and keeps the pass bank of the first pass, an average of two fields. It then runs the pass model 16 times over that capture, each time with a fresh pre-pass and the step shift of the schedule, and after each pass forms y of every fitted test-line sample exactly as the pass does. The test-line error is the rms of y - r over those 128 samples. The least-squares optimum is the unconstrained set of 16 complex taps that fits both windows (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when the error after pass 16 is more than 2 dB above the optimum.
+``python3 model/echo_check.py`` runs the top model over 110 fields (of 10 lines) of multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers) with the settings above, so that every pass trains on a new average, as in the trainer. For each of the first 16 passes it takes that pass's own average with a fresh pre-pass, forms y of every fitted test-line sample with the set that the pass leaves, exactly as the pass forms it, and takes the rms of y - r over those 128 samples. The least-squares optimum of the pass is the unconstrained set of 16 complex taps that fits both windows of the same average (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when pass 16 is more than 2 dB above its optimum, when fewer than 16 passes complete, or when the windows of these averages do not all open at one sample of the line.
 
-At commit dbc4fdd the optimum is 27.4 rms, with a largest tap of 3.24, and the limit is 34.5 rms:
+The last condition needs a remark. With the first line at ADC sample 0, the line phase of ``u_sync`` settles within noise of a sample boundary, and successive fields are captured one sample apart now and then, which neither the reference nor the set can follow. The check therefore moves the first line 3 ADC samples later (``--line-start``, 0.75 of an x sample), where the windows of all 32 fields of the 16 averages open at samples 45 and 79 of their lines. The run with the line start at 0 is kept as a listed miss (see `Limits`_).
 
-.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit dbc4fdd)
+.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 1960d77)
    :header-rows: 1
-   :widths: 10 10 20 10 10 20
+   :widths: 10 10 16 16 16
 
    * - Pass
      - S
      - Error (rms)
-     - Pass
-     - S
-     - Error (rms)
+     - Optimum (rms)
+     - Above optimum
    * - 0
      - 
-     - 207.1
-     - 
-     - 
-     - 
+     - 211.9
+     - 27.2
+     - 17.8 dB
    * - 1
      - 5
-     - 285.9
-     - 9
-     - 9
-     - 39.0
+     - 95.8
+     - 27.2
+     - 10.9 dB
    * - 2
      - 5
-     - 104.1
-     - 10
-     - 9
-     - 30.4
+     - 263.5
+     - 24.4
+     - 20.7 dB
    * - 3
      - 6
-     - 58.2
-     - 11
-     - 10
-     - 36.3
+     - 147.3
+     - 39.3
+     - 11.5 dB
    * - 4
      - 6
-     - 109.3
-     - 12
-     - 10
-     - 40.0
+     - 206.7
+     - 48.0
+     - 12.7 dB
    * - 5
      - 7
-     - 47.1
-     - 13
-     - 11
-     - 34.1
+     - 39.2
+     - 35.0
+     - 1.0 dB
    * - 6
      - 7
-     - 33.7
-     - 14
-     - 11
-     - 30.0
+     - 63.6
+     - 24.0
+     - 8.4 dB
    * - 7
      - 8
-     - 32.1
-     - 15
-     - 12
-     - 28.7
+     - 85.9
+     - 30.3
+     - 9.1 dB
    * - 8
      - 8
-     - 33.0
-     - 16
+     - 38.3
+     - 45.3
+     - -1.5 dB
+   * - 9
+     - 9
+     - 52.0
+     - 43.8
+     - 1.5 dB
+   * - 10
+     - 9
+     - 39.6
+     - 27.3
+     - 3.2 dB
+   * - 11
+     - 10
+     - 34.3
+     - 24.5
+     - 2.9 dB
+   * - 12
+     - 10
+     - 35.4
+     - 36.4
+     - -0.3 dB
+   * - 13
+     - 11
+     - 30.8
+     - 47.5
+     - -3.7 dB
+   * - 14
+     - 11
+     - 34.7
+     - 38.0
+     - -0.8 dB
+   * - 15
      - 12
-     - 28.6
+     - 29.2
+     - 22.9
+     - 2.1 dB
+   * - 16
+     - 12
+     - 30.9
+     - 28.3
+     - 0.7 dB
 
-After 16 passes the error is 28.6 rms, 0.4 dB above the optimum. It first comes within the limit at pass 6 but leaves it again at passes 9, 11, 12 and 13, while the step is still large. Pass 1 makes the test line worse than the starting set, which is why auto-apply waits for the end of the schedule.
+Pass 0 is the starting set on the first average. After 16 passes the error is 30.9 rms, 0.7 dB above the optimum of its average, and the set has cut the error of the starting set by 16.7 dB. From pass 12 on every pass is within 2.1 dB of its optimum. The optimum itself moves from 23 to 48 rms from one average to the next, with the noise and the sound carriers left after the traps, and a set trained over many averages can lie below the optimum of one of them. Passes 1 to 4 leave the test line worse than the starting set at times, which is why auto-apply waits for the end of the schedule.
 
 Causes
 ~~~~~~
 
-Before the change one pass cut the test-line error of multipath_train only a little, and repeated passes did not approach the optimum. By the check's measure the design before the change starts at 970 rms, ends its first pass at 837 rms and its sixteenth at 629 rms. We found five causes. The table gives the check's result for each stage. The first row is the check at commit 8c97a6c, and the others are the check at commit dbc4fdd with the settings given on its command line (for example ``python3 model/echo_check.py sweeps=1``, or ``--tip-length 8 --test-length 40 mu_shift=6 mu_final=0 sweeps=1 lock_fields=1`` for the second row).
+Before the change, repeated passes did not approach the optimum. By the first form of the check, which repeated the pass over one capture of multipath_train with the design before the change (commit 8c97a6c), the error went from 970 to 837 rms in the first pass and to 629 rms after 16 passes, against an optimum of 155 rms. We found five causes. The table gives the check at commit 1960d77 for each stage, with the settings given on its command line (for example ``python3 model/echo_check.py sweeps=1``).
 
-.. list-table:: Error after 16 passes
+.. list-table:: Pass 16 against its optimum (``python3 model/echo_check.py``, commit 1960d77)
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 46 24 15 15
 
    * - Training
-     - Optimum
-     - Pass 16
+     - Command line
+     - Pass 16 (rms)
      - Above optimum
-   * - Design before the change (check at commit 8c97a6c)
-     - 155.1
-     - 629.1
-     - 12.2 dB
-   * - Reference of the captured line, windows of 8 and 40, MU_SHIFT 6, one sweep
-     - 25.5
-     - 109.5
-     - 12.7 dB
+   * - Windows of 8 and 40, LOCK_FIELDS 1, MU_SHIFT 6, one sweep
+     - ``--tip-length 8 --test-length 40 mu_shift=6 mu_final=0 sweeps=1 lock_fields=1``
+     - 110.1
+     - 14.9 dB
    * - Windows of 36 and 128, LOCK_FIELDS 2, MU_SHIFT 6, one sweep
-     - 27.4
-     - 199.7
-     - 17.2 dB
+     - ``mu_shift=6 mu_final=0 sweeps=1``
+     - 81.6
+     - 10.6 dB
    * - MU_SHIFT 9, four sweeps
-     - 27.4
-     - 45.4
-     - 4.4 dB
+     - ``mu_shift=9 mu_final=0``
+     - 53.7
+     - 5.6 dB
    * - Schedule from 5 to 12, one sweep
-     - 27.4
-     - 58.2
-     - 6.5 dB
-   * - Schedule and four sweeps (the check)
-     - 27.4
-     - 28.6
-     - 0.4 dB
+     - ``sweeps=1``
+     - 68.6
+     - 9.1 dB
+   * - Schedule and four sweeps
+     - (none)
+     - 30.9
+     - 0.7 dB
 
-* The reference. The case writer took the reference from the first capture of each word in the first locked field. In multipath_train that field captures the test window twice, a blank line first, and the bank keeps the second capture. The reference of the test window was therefore blanking, and the first row of the table measures that. The case writer now takes the last capture of each word in the field where training starts (``reference_words`` in ``model/gen_cases.py``).
-* The fitted span. With 48 samples the optimum is a fit to noise (largest tap 7.1) that no 14-bit set can reach. The longer windows above are register settings.
-* The step size. A fixed step either jitters (MU_SHIFT 6, 200 rms after 16 passes) or is too slow for the weak directions of the fit (MU_SHIFT 9, 4.4 dB). This is fixed in the trainer by the step schedule.
-* Too few updates for each average. Even with the schedule, one sweep of 164 samples per pass ends 6.5 dB above the optimum. This is fixed in the trainer by the sweeps.
-* The quantization of the update. Without guard bits, an update rounds to the nearest coefficient LSB, and at the last step (M = 13) only samples of at least 4,096 (sync tips of a two-field sum) move a tap. A trial of the model without the guard bits, not kept, ended at 30.0 rms (0.9 dB) instead of 28.6 rms. The guard bits lower the threshold to 1,024.
+* The reference. The case writer took the reference from the first capture of each word in the first locked field. In multipath_train that field captures the test window twice, a blank line first, and the bank keeps the second capture. The reference of the test window was therefore blanking, which the figures of commit 8c97a6c measure. The case writer now takes the last capture of each word in the field where training starts (``reference_words`` in ``model/gen_cases.py``). The same fault gave a wrong test-line reference in the runs ``dk``, ``i``, ``mn``, ``overmod_bg`` and ``workload``.
+* The fitted span. With 48 samples the optimum is a fit to noise (largest tap 13.7 in the first row) that no 14-bit set can reach. The longer windows are register settings.
+* The step size. A fixed step either jitters (MU_SHIFT 6) or is too slow for the weak directions of the fit (MU_SHIFT 9, 5.6 dB). This is fixed in the trainer by the step schedule.
+* Too few updates for each average. With the schedule but one sweep per pass, pass 16 is 9.1 dB above its optimum. This is fixed in the trainer by the sweeps.
+* The quantization of the update. Without guard bits, an update rounds to the nearest coefficient LSB, and at the last step (M = 13) only samples of 4,096 or more (sync tips of a two-field sum) move a tap. The guard bits lower that to 1,024. In a trial of the model without the guard bits, on the earlier form of the check, the last pass ended 0.9 dB instead of 0.4 dB above the optimum. That trial was not kept.
 
 The step schedule is in the trainer rather than in the host, because it must restart with every set write (a channel change) and must not depend on the host's response time to ``host_irq``. The host chooses it once through SCHEDULE.
 
 Echoes that the set cancels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 model/echo_check.py --range`` builds multipath_train's signal with other echoes (phase 0.2 turns) and computes the least-squares optimum on the first capture, with the windows above but an average of one field, because the line phase of two fields can differ by a sample. Without an echo the optimum is 11.5 rms, and we count an echo as cancelled when the optimum stays within 3 dB of that, at 16.3 rms or less. At commit dbc4fdd:
+``python3 model/echo_check.py --range`` builds multipath_train's signal with other echoes (phase 0.2 turns) and computes the least-squares optimum on the first capture, with the windows above, once free and once with every tap bounded to the coefficient range of +-2. The capture is of one field, because the optimum of a two-field average moves from average to average (23 to 48 rms in the check) by more than most echoes change it, and because two fields may lie a sample apart. Without an echo the optimum is 10.6 rms, and we count an echo as cancelled when the optimum stays within 3 dB of that, at 15.0 rms or less. Within that range the largest free tap is 1.7 and the bounded optimum equals the free one. At commit e2d8a41:
 
-.. list-table:: Least-squares optimum on the test line in rms (``python3 model/echo_check.py --range``, commit dbc4fdd)
+.. list-table:: Least-squares optimum on the test line in rms (``python3 model/echo_check.py --range``, commit e2d8a41)
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 10 10 10 10 10 13 9 13 9 13
 
    * - Gain
      - d = -4
+     - -3
      - -2
+     - -1
      - 1 to 5
      - 6
      - 7 to 11
      - 12
      - 13 to 20
    * - 0.1
-     - 12.6
-     - 10.8
-     - 10.4 to 11.9
-     - 11.4
-     - 11.4 to 12.6
-     - 16.1
-     - 19.3 to 22.1
-   * - 0.2
-     - 16.1
-     - 10.6
-     - 10.4 to 12.3
      - 11.7
-     - 14.2 to 16.2
-     - 21.9
-     - 29.4 to 43.7
+     - 10.4
+     - 11.0
+     - 11.0
+     - 8.8 to 12.6
+     - 10.9
+     - 11.0 to 12.8
+     - 15.7
+     - 17.1 to 22.3
+   * - 0.2
+     - 15.1
+     - 11.9
+     - 11.1
+     - 10.7
+     - 10.5 to 12.2
+     - 10.7
+     - 12.7 to 14.4
+     - 21.2
+     - 33.3 to 41.4
    * - 0.3
-     - 23.9
-     - 11.5
-     - 11.3 to 12.8
-     - 14.2
-     - 19.0 to 23.8
-     - 32.7
-     - 42.3 to 64.2
+     - 22.3
+     - 17.2
+     - 12.4
+     - 11.3
+     - 11.2 to 12.0
+     - 13.7
+     - 19.1 to 23.9
+     - 34.0
+     - 47.6 to 64.0
    * - 0.5
      - no lock
      - no lock
-     - 17.5 at d = 4, no lock below
-     - 37.6
-     - 37.4 to 49.4
+     - no lock
+     - no lock
+     - no lock to 3, 17.8 at 4, 27.4 at 5
+     - 37.3
+     - 37.6 to 46.2, lock lost at 11
      - no lock
      - no lock
 
-So the set cancels echoes of up to 0.2 (-14 dB) from 4 samples before to 11 samples after the main path (-0.30 to +0.81 us), and echoes of 0.3 (-10.5 dB) from 2 samples before to 6 after (-0.15 to +0.44 us). At 0.3 and 7 to 11 samples the second term of the echo, 0.09 at 14 to 22 samples, lies beyond the last tap, as the span rule predicts. Echoes later than 11 samples are not cancelled. With an echo of 0.5 ``u_sync`` loses lock at most delays, which is a limit of the slicer, not of the set.
+So the set cancels echoes of up to 0.2 (-14 dB) from 3 samples before to 11 samples after the main path (-0.22 to +0.81 us), and echoes of 0.3 (-10.5 dB) from 2 samples before to 6 after (-0.15 to +0.44 us). At 0.3 and 7 to 11 samples the second term of the echo, 0.09 at 14 to 22 samples, lies beyond the last tap, and at 0.3 and 3 or 4 samples before, the second term, 0.09 at 6 or 8 samples before, lies ahead of the first tap, as the span rule predicts for the 4 taps ahead of the cursor. Echoes later than 11 samples are not cancelled. With an echo of 0.5 ``u_sync`` does not lock at most delays, which is a limit of the slicer, not of the set. These figures are optima. Trained sets reach them only where the averages are captured at one line phase (see `Limits`_).
 
 Limits
 ~~~~~~
 
-* The target holds for the two-field capture of the check. On a capture of one field the optimum is lower (17.1 rms) and 16 passes end 5.0 dB above it, because that optimum uses directions of the fit weaker than those the schedule reaches.
-* The check trains over one capture. In live training every pass has a new average, and successive fields of the multipath signal are captured one sample apart now and then, because the line phase of ``u_sync`` sits near a sample boundary. In a model run of 100 fields with the same settings (``python3 model/echo_check.py --live 100``, commit dbc4fdd), the sets of passes 14 to 16 give 61 to 63 rms on the check's capture. Captures aligned to one line phase are the subject of the fractional averaging work.
+* The target holds only for averages captured at one line phase (figures of the check at commit 1960d77). With multipath_train's own line start (``--line-start 0``) the windows of the 16 averages open at samples 78 and 79 of the test line, and pass 16 ends 6.2 dB above its optimum (94.2 against 46.2 rms). The same happens for most other echoes: at the corners of the range below (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples, ``--echo-gain`` and ``--echo-delay``) the averages lie at two line phases and pass 16 ends 5.9, 8.9, 6.0 and 0.5 dB above its optimum. Captures resampled to one line phase (see R2 of the design review) remove the cause. Until then the check with ``--line-start 0`` stays a listed miss.
+* Pass 15 ends 2.1 dB above its optimum and pass 16 0.7 dB, so the margin at the end of the schedule is small.
 
 Model and verification
 ----------------------
 
 ``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
 
-``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, and ran so on the design before the change (commit 8c97a6c). ``--range`` and ``--live FIELDS`` print the other two results of that section and check nothing.
+``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, as it does with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``). Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
 
-``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 16 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
+``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, and after the set write one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
 .. list-table::
    :header-rows: 1
@@ -602,22 +638,24 @@ Model and verification
      - Result
    * - Load burst after a set write, before training
      - 24 writes match
-   * - First pass with pre-pass and LMS, auto-apply load
-     - done in cycle 26,488, 24 writes match
+   * - First pass with pre-pass and two LMS sweeps, auto-apply load
+     - done in cycle 32,248, 24 writes match
    * - Averages ending during a pass
-     - 3 discards counted
+     - 5 discards counted
    * - Pass stopped by a set write in its first LMS loop, burst of the new set
      - stopped in cycle 40,008, 24 writes match
    * - Pass stopped by a loss of lock during its pre-pass, capture restarted
      - stopped in cycle 51,064
-   * - Two more passes, the first with auto-apply load
+   * - An acquisition pass at S = 2, not loaded, then a pass at S = 3 with auto-apply load
      - done in cycles 69,688 and 84,088, 24 writes match
+   * - SCHEDULE read every field, PASS_SHIFT stepping from 2 to 3
+     - 51 register reads match
    * - Host accesses during passes and bursts
      - 4,842 match, longest 31 cycles
    * - Final bank, reference and store contents
      - match
 
-The run passes in the simulator both in two states and in four states, where the unwritten SRAM words are unknown. The same scenario also passes at 16 and 32 taps, with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. The file list takes the SRAM models from ``$PDK_ROOT``:
+The scenario passes in Verilator at 24 taps (``make units``), and at 16 and 32 taps with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. The run in the simulator in four states, where the unwritten SRAM words are unknown, passed before the schedule and the guard bits were added and has not been repeated since. The file list takes the SRAM models from ``$PDK_ROOT``:
 
 .. code-block:: sh
 
