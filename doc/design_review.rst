@@ -111,12 +111,12 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The trainer section stepped the schedule in cycle S + D - 1 and the interface at PASS_DONE, one cycle later, so a restart in cycle S + D had two outcomes.
      - low
      - Both documents give cycle S + D - 1. A restart in that cycle wins, and one later comes after the step.
-     - Trainer unit bench.
+     - Trainer unit bench, which reads PASS_SHIFT every field and compares it with the model. No run places a restart in the cycle of a pass end.
    * - E7
      - The cancellation range rested on an unconstrained optimum that can use taps beyond 2, on one-field averages, skipped some delays, and had no trained figure at its corners.
      - low
-     - The range table now gives the optimum with the taps bounded to the coefficient range next to the free one, on the two-field averages of the check, for delays -4 to 20, and the check runs trained at the corners of the stated range.
-     - ``python3 model/echo_check.py --range`` and the check with ``--echo-gain`` and ``--echo-delay``.
+     - The range table now gives the optimum with the taps bounded to the coefficient range next to the free one, for delays -4 to 20. It stays on one-field captures, because the optimum of a two-field average moves from average to average (23 to 48 rms in the check) by more than most echoes change it. Within the stated range the largest tap is 1.7 and both optima agree. Trained at the corners of the range, pass 16 ends 0.5 to 8.9 dB above its optimum, with the averages at two line phases as in E1.
+     - ``python3 model/echo_check.py --range``, and the check with ``--echo-gain`` and ``--echo-delay`` (fails at three corners, listed with E1).
    * - E8
      - Run ``echo_passes`` had no size and no stated sync-tip window.
      - low

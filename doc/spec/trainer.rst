@@ -655,7 +655,7 @@ Model and verification
    * - Final bank, reference and store contents
      - match
 
-The scenario passes in Verilator at 24 taps (``make units``), and at 16 and 32 taps with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. The run in the simulator in four states, where the unwritten SRAM words are unknown, passed before the schedule and the guard bits were added and has not been repeated since. The file list takes the SRAM models from ``$PDK_ROOT``:
+The scenario passes in Verilator at 24 taps (``make units``), and at 16 and 32 taps with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. It also passes at 24 taps in the simulator in four states (``make build/flow/units/trn.simulator``), where the unwritten SRAM words are unknown. The file list takes the SRAM models from ``$PDK_ROOT``:
 
 .. code-block:: sh
 
