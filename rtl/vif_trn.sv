@@ -383,6 +383,8 @@ module vif_trn
   logic [3:0]  pass_set_q;
   logic [4:0]  pass_shift_q;  // step shift plus the average's log2
   logic        pass_final_q;  // step shift at or above MU_FINAL
+  logic [16:0] pass_half_q;   // rounding half of the update shift
+  logic [17:0] pass_half_up_q;
   logic [1:0]  pass_sweeps_q;
   logic [1:0]  sweep_q;
   logic        pass_prepass_q;
@@ -411,6 +413,8 @@ module vif_trn
   logic [9:0]  lead_effective;
   logic        load_request;
   logic [4:0]  step_shift;
+  logic [4:0]  update_shift;
+  logic [16:0] update_half;
 
   assign run  = pass_state_q == PASS_RUN;
   assign lms  = phase_q[1];
@@ -488,6 +492,8 @@ module vif_trn
       pass_set_q      <= '0;
       pass_shift_q    <= '0;
       pass_final_q    <= 1'b0;
+      pass_half_q     <= '0;
+      pass_half_up_q  <= '0;
       pass_sweeps_q   <= '0;
       sweep_q         <= '0;
       pass_prepass_q  <= 1'b0;
@@ -518,8 +524,10 @@ module vif_trn
           if (wait_done) begin
             pass_state_q    <= PASS_ALIGN;
             pass_set_q      <= active_set_q;
-            pass_shift_q    <= step_shift + 5'(pass_average_q);
+            pass_shift_q    <= update_shift;
             pass_final_q    <= step_shift >= 5'(mu_final_q);
+            pass_half_q     <= update_half;
+            pass_half_up_q  <= 18'(update_half) + 18'd1;
             pass_sweeps_q   <= sweeps_q;
             pass_prepass_q  <= prepass_enable_q;
             pass_standard_q <= standard_q;
@@ -568,6 +576,8 @@ module vif_trn
   logic       step_due;
 
   assign step_shift       = 5'(mu_shift_q) + 5'(step_offset_q);
+  assign update_shift     = step_shift + 5'(pass_average_q);
+  assign update_half      = (update_shift == 5'd0) ? 17'd0 : (17'd1 << (update_shift - 5'd1));
   assign schedule_restart = set_write_q || (reg_wr_i && (reg_addr_i == ADDR_CONTROL || reg_addr_i == ADDR_SCHEDULE));
   assign step_due         = step_count_q == 3'((4'd1 << step_passes_q) - 4'd1);
 
@@ -982,14 +992,19 @@ module vif_trn
 
   // The Q part of the update takes the sample negated, for conj(x). The term is in
   // quarters of a coefficient LSB, the unit of the coefficient with its guard bits.
-  function automatic logic signed [19:0] update_term(input logic signed [15:0] sample,
-                                                     input logic negate, input logic [4:0] shift);
+  // The rounding half and half + 1 come from registers, so that the negation and the
+  // rounding share one adder ahead of the shifter: -v + h = ~v + (h + 1).
+  function automatic logic signed [19:0] update_term(input logic signed [15:0] sample, input logic negate,
+                                                     input logic [4:0] shift, input logic [16:0] half,
+                                                     input logic [17:0] half_up);
     logic signed [19:0] value;
-    logic signed [19:0] half;
+    logic signed [19:0] operand;
+    logic signed [19:0] offset;
 
-    value = negate ? -(20'(sample) <<< 2) : (20'(sample) <<< 2);
-    half  = (shift == 5'd0) ? 20'sd0 : (20'sd1 <<< (shift - 5'd1));
-    return (value + half) >>> shift;
+    value   = 20'(sample) <<< 2;
+    operand = negate ? ~value : value;
+    offset  = negate ? 20'(half_up) : 20'(half);
+    return (operand + offset) >>> shift;
   endfunction
 
   // Coefficient in bits 13:0 and guard bits in bits 15:14 of a half word
@@ -1210,8 +1225,8 @@ module vif_trn
           term_i_q <= '0;
           term_q_q <= '0;
         end else begin
-          term_i_q <= update_term(pass_rdata[15:0], direction > 2'sd0, pass_shift_q);
-          term_q_q <= update_term(pass_rdata[31:16], direction < 2'sd0, pass_shift_q);
+          term_i_q <= update_term(pass_rdata[15:0], direction > 2'sd0, pass_shift_q, pass_half_q, pass_half_up_q);
+          term_q_q <= update_term(pass_rdata[31:16], direction < 2'sd0, pass_shift_q, pass_half_q, pass_half_up_q);
         end
       end
 
