@@ -302,7 +302,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
 
 At 16 taps the block has 7,532 flops and 46,907 cells in all, buffers included. The logic count is still about 27% above 32,000, so we correct the planned size to about 41,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
-The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 7,906 logic cells and from 1,524 to 1,548 flops. The block goes from 40,616 to 40,931 logic cells and from 46,907 to 47,124 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit 9de2d3b). The other units move by up to 65 logic cells between the two runs, because synthesis optimizes the block as a whole.
+The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block goes from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units move by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 
 Clocks and modes
 ================
