@@ -9,3 +9,5 @@ signoff_2,e0f74c1,1888x1452,16,whole sign-off,+1.200,0.000,+0.076,2,0,920327,52.
 clean_signoff,ddb1f78,1888x1452,16,whole sign-off from a clean clone,+1.200,0.000,+0.076,2,0,920327,52.6,signoff_2.rst
 signoff_3,eef5c5e,1888x1452,16,whole sign-off,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
 clean_signoff_3,6a29b67,1888x1452,16,whole sign-off from a clean clone,+0.820,0.000,+0.072,2,0,922029,52.7,signoff_3.rst
+echo_synthesis_1,9de2d3b,1888x1452,16,synthesis,,,,,,,,echo_training.rst
+echo_synthesis_2,fbef5b0,1888x1452,16,synthesis,,,,,,,,echo_training.rst
