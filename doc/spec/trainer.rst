@@ -405,7 +405,7 @@ The short windows of the bench runs (8 and 40 fitted samples) give 48 equations 
 
 LOCK_FIELDS is 2 because the first locked field of the multipath signal starts a line early, and ``u_sync`` captures the test window twice in it, as the rule for a start line that comes again while the window is open gives (see the back end's capture windows). With 128 samples the second capture starts 56 samples late, so an average that starts in that field adds two different stretches of the line.
 
-Four sweeps and the step schedule are the answer to the spread of the fit. Video puts most of its power into a few directions of the 32 unknowns (blanking and sync level, then the low frequencies). On the check's capture the singular values of the fit fall to a fifth of the largest at the second and to 0.012 at the fifteenth. A step small enough for the strong directions moves the weak ones by too little in one sweep of 164 samples, and a large step leaves the set jumping from pass to pass. The schedule starts large and halves every two passes, and the sweeps give the weak directions four times the updates per average. A pass takes well under a field, so the sweeps cost no fields.
+Four sweeps and the step schedule are the answer to the spread of the fit. Video puts most of its power into a few directions of the 32 unknowns (blanking and sync level, then the low frequencies). On the first average of the check the singular values of the fit fall to a fifth of the largest at the second and to 0.012 at the fifteenth. A step small enough for the strong directions moves the weak ones by too little in one sweep of 164 samples, and a large step leaves the set jumping from pass to pass. The schedule starts large and halves every two passes, and the sweeps give the weak directions four times the updates per average. A pass takes well under a field, so the sweeps cost no fields.
 
 Check
 ~~~~~
@@ -618,7 +618,7 @@ So the set cancels echoes of up to 0.2 (-14 dB) from 3 samples before to 11 samp
 Limits
 ~~~~~~
 
-* The target holds only for averages captured at one line phase (figures of the check at commit 1960d77). With multipath_train's own line start (``--line-start 0``) the windows of the 16 averages open at samples 78 and 79 of the test line, and pass 16 ends 6.2 dB above its optimum (94.2 against 46.2 rms). The same happens for most other echoes: at the corners of the range below (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples, ``--echo-gain`` and ``--echo-delay``) the averages lie at two line phases and pass 16 ends 5.9, 8.9, 6.0 and 0.5 dB above its optimum. Captures resampled to one line phase (see R2 of the design review) remove the cause. Until then the check with ``--line-start 0`` stays a listed miss.
+* The target holds only for averages captured at one line phase (figures of the check at commit 1960d77). With multipath_train's own line start (``--line-start 0``) the windows of the 16 averages open at samples 78 and 79 of the test line, and pass 16 ends 6.2 dB above its optimum (94.2 against 46.2 rms). The same happens for most other echoes: near the corners of the range above (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples, ``--echo-gain`` and ``--echo-delay``) the averages lie at two line phases and pass 16 ends 5.9, 8.9, 6.0 and 0.5 dB above its optimum. Captures resampled to one line phase (see R2 of the design review) remove the cause. Until then the check with ``--line-start 0`` stays a listed miss.
 * Pass 15 ends 2.1 dB above its optimum and pass 16 0.7 dB, so the margin at the end of the schedule is small.
 
 Model and verification
