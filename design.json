@@ -71,6 +71,7 @@
       "+test=mn",
       "+test=overmod_bg",
       "+test=multipath_train",
+      "+test=echo_passes",
       "+test=channel_change",
       "+test=resets",
       "+test=workload",

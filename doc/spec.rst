@@ -175,10 +175,10 @@ Products are kept whole and accumulators are 32 bits wide. Every narrowing round
      - 14 bits
    * - ``u_trn``
      - coefficient update
-     - MU_SHIFT + A
-     - 14 bits
+     - S + A
+     - 16 bits (14 and two guard bits)
 
-A is 0, 1 or 2 for averages over 1, 2 or 4 fields. The unit sections give the exact order of the sums.
+A is 0, 1 or 2 for averages over 1, 2 or 4 fields, and S is the step shift of the pass. The unit sections give the exact order of the sums.
 
 Frequency plan
 --------------
@@ -337,6 +337,8 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
 
 At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
+The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block goes from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units move by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
+
 Clocks and modes
 ================
 
@@ -469,6 +471,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
    * - ``multipath_train``
      - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
+   * - ``echo_passes``
+     - The signal of ``multipath_train`` with fields of 5 lines and one-field averages, windows of 8 (sync tip) and 24 (test line) fitted samples, and two sweeps per pass, so that a pass takes 9,296 cycles. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, so the first pass is an acquisition pass whose set auto-apply does not load, and the second pass's set is loaded. After each ``host_irq`` the host reads PASSES and SCHEDULE, and after the second it reads the set back with its guard bits.
    * - ``channel_change``
      - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
    * - ``resets``
@@ -544,6 +548,13 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 5,049
      - 44
      - 45,949
+   * - ``echo_passes``
+     - 21,500
+     - 105
+     - 5,375
+     - 5,048
+     - 44
+     - 45,458
    * - ``channel_change``
      - 21,500
      - 168
@@ -613,6 +624,8 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 0.509 samples
 
 The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 54d5df8, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+
+``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
 
 ``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 2 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. ``--leak-shift``, ``--mu-shift`` and ``--ratio`` change the settings. The figures below come from the model at commit ffef6bc.
 

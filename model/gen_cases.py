@@ -40,6 +40,11 @@ AGC_NOMINAL = 500      # agc_gain at which the IF has its scene level
 AGC_LOOP_START = 488
 AGC_LOOP_READ = 21000
 
+# RECOMMENDED TRAINING
+RECOMMENDED = dict(mu_shift=5, average=1, lock_fields=2, mu_final=12, step_passes=2, sweeps=4, leak_shift=LEAK_SHIFT)
+RECOMMENDED_TIP = 36
+RECOMMENDED_TEST = 128
+
 # CAPTURE WINDOWS
 TIP_LINE = 3
 TIP_LENGTH = 8
@@ -61,6 +66,13 @@ def trainer_control(enable=True, auto_apply=True, average=0, mu_shift=7, lock_fi
     if auto_apply:
         value |= AUTO_APPLY
     return value
+
+
+def trainer_schedule(mu_final=0, step_passes=1, sweeps=1):
+    return mu_final | ((step_passes.bit_length() - 1) << 4) | ((sweeps - 1) << 8)
+
+
+SCHEDULE_KEYS = ("mu_final", "step_passes", "sweeps")
 
 
 def x_levels(scene):
@@ -98,7 +110,7 @@ def unity_set(cursor=CURSOR, taps=TAPS):
     return [(4096 if tap == cursor else 0, 0) for tap in range(taps)]
 
 
-def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
+def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH, tip_length=TIP_LENGTH):
     standard = scene.standard
     sync_level, blank_level, white_level = x_levels(scene)
     write(ops, top.STANDARD, standard.index)
@@ -112,7 +124,7 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))
-    write(ops, top.TIP_LENGTH, TIP_LENGTH)
+    write(ops, top.TIP_LENGTH, tip_length)
     test_start = int(scene.timing.line_x) + 26 - LEAD
     write(ops, top.TEST_START, test_start | (TEST_LINE << 16))
     write(ops, top.TEST_LENGTH, test_length)
@@ -130,8 +142,15 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.AGC_GAIN, 500)
     write(ops, top.VIDEO_OFFSET, -1000 if standard.positive else 1200)
 
-    write(ops, trn.ADDR_WINDOW0, TIP_BASE | ((LEAD + TIP_LENGTH) << 16))
+    write(ops, trn.ADDR_WINDOW0, TIP_BASE | ((LEAD + tip_length) << 16))
     write(ops, trn.ADDR_WINDOW1, TEST_BASE | ((LEAD + test_length) << 16))
+    train = dict(train) if train is not None else None
+    schedule = {key: train.pop(key) for key in SCHEDULE_KEYS if key in train} if train else {}
+    if schedule:
+        write(ops, trn.ADDR_SCHEDULE, trainer_schedule(**schedule))
+    leak_shift = train.pop("leak_shift", 0) if train else 0
+    if leak_shift:
+        write(ops, trn.ADDR_LEAKAGE, leak_shift | (CURSOR << 8))
     write(ops, trn.ADDR_CONTROL, trainer_control(**train) if train is not None
           else trainer_control(enable=False, auto_apply=False))
 
@@ -158,7 +177,8 @@ def front_delay(scene, expected):
     return best[1]
 
 
-def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, align=True):
+def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, lock_fields=1, tip_length=TIP_LENGTH,
+                    align=True):
     """Trapped ideal video at the fitted addresses of each window.
 
     Each window holds x at the line phase latched when it opened, which lies a fraction of a
@@ -172,19 +192,22 @@ def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, ali
     spectrum *= frequency < scene.standard.video_bandwidth
     delay = front_delay(scene, expected)
 
-    # Take the captures of the first field that starts with line lock, as training
-    # does. A run that never locks falls back to its first field.
+    # Take the captures of the field in which training starts, after lock_fields field
+    # starts with line lock. A run that never locks falls back to its first field. A field
+    # that starts out of turn can arm a window again while it is open, so that the field
+    # captures a word twice, and the bank then keeps the later sample.
     starts = [n for n, state in enumerate(expected.sync) if state["field_start"]]
     locked = [n for n in starts if expected.sync[n]["lock"]]
-    first_field = (locked or starts)[0]
+    first_field = (locked[lock_fields - 1:] or starts)[0]
+    end = min([n for n in starts if n > first_field], default=len(expected.sync))
     addresses = {}
     phases = {}
-    for n, state in enumerate(expected.sync[first_field:], first_field):
-        if state["capture"] and state["address"] not in addresses:
+    for n, state in enumerate(expected.sync[first_field:end], first_field):
+        if state["capture"]:
             addresses[state["address"]] = n
             phases[state["address"]] = state["phase"]
     blocks = []
-    for base, length in ((TIP_BASE, LEAD + TIP_LENGTH), (TEST_BASE, LEAD + test_length)):
+    for base, length in ((TIP_BASE, LEAD + tip_length), (TEST_BASE, LEAD + test_length)):
         if any(base + k not in addresses for k in range(length)):
             raise top.ModelError(f"window at {base} is never captured")
         early = (2 * interp.PHASES - phases[base]) * signals.ADC_PER_X / interp.PHASES if align else 0.0
@@ -314,15 +337,16 @@ def scene_for(name, **settings):
     return signals.Scene(standard, **values)
 
 
-def first_pass(scene, adc, setup, test_length=TEST_LENGTH):
+def first_pass(scene, adc, setup, test_length=TEST_LENGTH, lock_fields=1, tip_length=TIP_LENGTH):
     """Model run without training, to find the bank address of every captured sample."""
     ops = []
     setup(ops, None)
     expected = top.run(adc, ops)
-    return reference_words(scene, expected, test_length)
+    return reference_words(scene, expected, test_length, lock_fields=lock_fields, tip_length=tip_length)
 
 
-def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None):
+def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None, tip_length=TIP_LENGTH,
+                reference_scene=None):
     adc = signals.if_samples(scene)
     sets = sets or {0: unity_set()}
 
@@ -331,12 +355,15 @@ def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None):
             window_block(ops, top.STORE, number * top.SET_WORDS, coefficient_words(coefs))
         if reference is not None:
             reference_setup(ops, reference)
-        datapath_setup(ops, scene, train if reference is not None else None, test_length)
+        datapath_setup(ops, scene, train if reference is not None else None, test_length, tip_length)
         write(ops, top.CONTROL, 1)
         write(ops, top.IRQ_MASK, top.STATUS_PASS_DONE)
         write(ops, top.ACTIVE_SET, 0)
 
-    reference = first_pass(scene, adc, setup, test_length)
+    # A long run takes its reference from a run of the usual length, which holds the same field.
+    short = reference_scene or scene
+    reference = first_pass(short, signals.if_samples(short) if reference_scene else adc, setup, test_length,
+                           train.get("lock_fields", 1), tip_length)
     ops = []
     setup(ops, reference)
     if extra:
@@ -368,9 +395,15 @@ def run_overmodulated():
     return trained_run(scene, dict(mu_shift=7), lambda ops: light_traffic(ops, 1500))
 
 
+def multipath_scene(**settings):
+    values = dict(echo_gain=0.25, echo_delay=7 / signals.X_RATE, echo_phase=0.2, carrier_phase=0.1,
+                  carrier_offset=2e3)
+    values.update(settings)
+    return scene_for("bg", **values)
+
+
 def run_multipath():
-    scene = scene_for("bg", echo_gain=0.25, echo_delay=7 / signals.X_RATE, echo_phase=0.2,
-                      carrier_phase=0.1, carrier_offset=2e3)
+    scene = multipath_scene()
 
     def extra(ops):
         index = 17000
@@ -384,6 +417,26 @@ def run_multipath():
             read(ops, top.WINDOW_DATA, index)
 
     return trained_run(scene, dict(mu_shift=6, average=1), extra)
+
+
+def run_echo_passes():
+    timing = replace(TIMING, lines_per_field=5)
+    scene = multipath_scene(timing=timing)
+    train = dict(mu_shift=6, mu_final=7, step_passes=1, sweeps=2)
+
+    def extra(ops):
+        for index in (10000, 15000):
+            ops.append(Op(index, top.WAIT_IRQ))
+            write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
+            read(ops, trn.ADDR_PASSES, index)
+            read(ops, trn.ADDR_SCHEDULE, index)
+        # The next pass writes the set only after its pre-pass, so the read-back is not raced.
+        write(ops, top.WINDOW_SELECT, top.STORE, 15000)
+        write(ops, top.WINDOW_POINTER, 0, 15000)
+        for _ in range(TAPS):
+            read(ops, top.WINDOW_DATA, 15000)
+
+    return trained_run(scene, train, extra, test_length=24)
 
 
 def run_channel_change():
@@ -575,7 +628,7 @@ class GainedInput:
         return sample
 
 
-def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
+def settle_check(fields=100, ratio=1.02, training=None, tip_length=RECOMMENDED_TIP, test_length=RECOMMENDED_TEST):
     """Long closed-loop training with the test line off the reference by `ratio`.
 
     The main tap counts as settled from the first field after which every field's value lies
@@ -590,18 +643,19 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
         window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
         for base, words in reference or ():
             window_block(ops, top.REFERENCE, base, words)
-        datapath_setup(ops, scene, train)
-        write(ops, trn.ADDR_LEAKAGE, leak_shift | (CURSOR << 8))
+        datapath_setup(ops, scene, train, test_length, tip_length)
         write(ops, top.ACTIVE_SET, 0)
 
-    reference = first_pass(short, signals.if_samples(short), setup)
+    training = dict(RECOMMENDED, **(training or {}))
+    reference = first_pass(short, signals.if_samples(short), setup, test_length, training["lock_fields"],
+                           tip_length)
     scaled = []
     for base, words in reference:
         if base >= TEST_BASE:
             words = [int(round(ratio * top.signed(word, 16))) & 0xFFFF for word in words]
         scaled.append((base, words))
     ops = []
-    setup(ops, scaled, dict(mu_shift=mu_shift))
+    setup(ops, scaled, training)
 
     chain = top.Chain()
     source = GainedInput(signals.if_signal(scene), chain, AGC_NOMINAL, field_length)
@@ -616,7 +670,8 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
     spread = max(abs(tap - settled) for tap in late) / settled
     quarter = len(late) // 2
     shift = abs(sum(late[quarter:]) / (len(late) - quarter) - sum(late[:quarter]) / quarter) / settled
-    print(f"settle: MU_SHIFT {mu_shift}, LEAK_SHIFT {leak_shift}, ratio {ratio}, {passes} passes, agc_gain "
+    settings = ", ".join(f"{key} {value}" for key, value in training.items())
+    print(f"settle: {settings}, windows {tip_length}/{test_length}, ratio {ratio}, {passes} passes, agc_gain "
           f"{min(gains)} to {max(gains)} over the last {fields // 4} fields, main tap {min(taps)} to {max(taps)}, "
           f"{min(late)} to {max(late)} over fields {len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, "
           f"up to {100 * spread:.2f}% from it there, inside {100 * SETTLE_BAND:.0f}% of it from field {start} on, "
@@ -830,6 +885,7 @@ RUNS = {
     "mn": lambda: run_standard("mn", carrier_phase=0.85, carrier_offset=1.5e3),
     "overmod_bg": run_overmodulated,
     "multipath_train": run_multipath,
+    "echo_passes": run_echo_passes,
     "channel_change": run_channel_change,
     "resets": run_resets,
     "workload": run_workload,
@@ -867,12 +923,18 @@ def main():
     parser.add_argument("--fraction", action="store_true")
     parser.add_argument("--unaligned", action="store_true")
     parser.add_argument("--fields", type=int, default=100)
-    parser.add_argument("--leak-shift", type=int, default=LEAK_SHIFT)
     parser.add_argument("--ratio", type=float, default=1.02)
-    parser.add_argument("--mu-shift", type=int, default=7)
+    parser.add_argument("--training", nargs="*", default=[], metavar="KEY=VALUE",
+                        help="training settings other than the recommended ones")
     arguments = parser.parse_args()
     if arguments.settle:
-        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift, arguments.mu_shift) else 1)
+        training = {}
+        for setting in arguments.training:
+            key, value = setting.split("=")
+            if key not in RECOMMENDED:
+                parser.error(f"unknown training setting {key}")
+            training[key] = int(value)
+        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, training) else 1)
     if arguments.fraction:
         sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
     for name in arguments.runs:

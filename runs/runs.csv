@@ -22,3 +22,5 @@ reset_tree_slack,7f44cc6,1888x1452,16,sign-off slack and electrical,+0.815,0.000
 interpolator_synthesis,54d5df8,1888x1452,16,synthesis,,,,,,,,interpolator_synthesis.rst
 synth_leakage_first,e2b3d77,1888x1452,16,synthesis,,,,,,,,tap_leakage.rst
 synth_leakage,6cfa83a,1888x1452,16,synthesis,,,,,,,,tap_leakage.rst
+echo_synthesis_1,9de2d3b,1888x1452,16,synthesis,,,,,,,,echo_training.rst
+echo_synthesis_2,fbef5b0,1888x1452,16,synthesis,,,,,,,,echo_training.rst

@@ -296,7 +296,7 @@ With PREPASS_ENABLE set, the pass first runs the selected standard's trap cascad
 LMS pass
 --------
 
-The pass latches the active set, the windows, LEAD, MU_SHIFT, LEAK_SHIFT, MAIN_TAP, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. For each window, and for each sample n from start + LEAD to start + length - 1 in order:
+The pass latches the active set, the windows, LEAD, the step shift S of the schedule (see `Step schedule`_), SWEEPS, LEAK_SHIFT, MAIN_TAP, PREPASS_ENABLE and STANDARD when it leaves its wait, and it reads and writes only the latched set. Let T be ``EQ_TAPS``, F the fields of the average with A = log2 F, and x the bank words of the pass bank, which hold F times the sample. The LMS runs over the windows K = SWEEPS + 1 times, window 0 before window 1 in each sweep. In each sweep, for each window, and for each sample n from start + LEAD to start + length - 1 in order:
 
 .. math::
 
@@ -308,28 +308,41 @@ The pass latches the active set, the windows, LEAD, MU_SHIFT, LEAK_SHIFT, MAIN_T
 
 .. math::
 
-   c_{k,I} \leftarrow \mathrm{narrow}\left(2^{M} c_{k,I} - s_n\,x_{n-k,I},\ M,\ 14\right), \qquad
-   c_{k,Q} \leftarrow \mathrm{narrow}\left(2^{M} c_{k,Q} + s_n\,x_{n-k,Q},\ M,\ 14\right)
+   v_{k,I} \leftarrow \mathrm{narrow}\left(2^{M} v_{k,I} - 4 s_n\,x_{n-k,I},\ M,\ 16\right), \qquad
+   v_{k,Q} \leftarrow \mathrm{narrow}\left(2^{M} v_{k,Q} + 4 s_n\,x_{n-k,Q},\ M,\ 16\right)
 
-Here r\ :sub:`n` is the reference word n as a 16-bit signed value, M = MU_SHIFT + A, and sign(0) = 0, so that a sample with no error leaves the set unchanged and writes nothing. Only Re(y\ :sub:`n`) is formed, because the error uses nothing else. The shift by A scales the sums back to one field, so mu is 2\ :sup:`-MU_SHIFT` coefficient LSBs per sample LSB. Every tap is updated before the next sample's y is formed, so sample n sees all updates of sample n - 1. Bits 15:14 and 31:30 of a store word are written back as they were read.
+Here r\ :sub:`n` is the reference word n as a 16-bit signed value, M = S + A, and sign(0) = 0, so that a sample with no error leaves the set unchanged and writes nothing. Only Re(y\ :sub:`n`) is formed, because the error uses nothing else. The shift by A scales the sums back to one field, so mu is 2\ :sup:`-S` coefficient LSBs per sample LSB. Every tap is updated before the next sample's y is formed, so sample n sees all updates of sample n - 1.
 
-The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only forms y of the first sample, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop writes nothing, except that with leakage the first loop of a pass writes every tap (see `Tap leakage`_). The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window.
+The update works on v = 4c + g, the 14-bit coefficient c (bits 13:0 and 29:16 of the store word) extended by two guard bits g (bits 15:14 and 31:30, unsigned). After the update, c = floor(v / 4) and g = v mod 4 are written back, and the saturation of v at 16 bits is that of c at 14 bits. The product and y use c alone, and a load burst sends c alone, so the equalizer still sees 14-bit coefficients with 12 fraction bits. The guard bits keep updates down to a quarter LSB. At the end of the step schedule (M = 13 with two-field averages) every update is below one LSB, and without guard bits only samples of 4,096 or more would move a tap. A set written by the host starts with the guard bits it was written with, normally 0.
+
+The hardware runs one loop of P = 8 (ceil(T / 3) + 2) cycles per sample (80 at 24 taps). Loop i reads tap k of the set and x\ :sub:`n-k`, updates the tap with s\ :sub:`n` and writes it back, and meanwhile multiplies the new tap with x\ :sub:`n+1-k`, which is the history word of the previous tap. It ends with s\ :sub:`n+1`. The first loop of a window only forms y of the first sample, and the last loop of a window only updates, so a window of N = length - LEAD fitted samples takes N + 1 loops. The first loop writes nothing, except that with leakage the first loop of a pass writes every tap (see `Tap leakage`_). The first loop skips its last history read and the last loop skips its sample and reference reads, which would lie outside the window. A sweep repeats the same loops for both windows, and the pre-pass runs once, before the first sweep.
+
+Step schedule
+-------------
+
+The step shift S of a pass is MU_SHIFT + G, where G counts the steps that the schedule has taken. G and a pass count are cleared at reset, by a ``set_write_i`` pulse and by any write of address 0x030 or 0x037. In cycle S + D - 1 of every completed pass (see `Pass timing`_) the pass count rises by one. When it reaches 2\ :sup:`STEP_PASSES` it returns to 0, and G rises by one if MU_SHIFT + G is below MU_FINAL. A stopped pass does not count. A clearing event in cycle S + D - 1 wins over the step, and one in cycle S + D or later comes after it. PASS_SHIFT reads the S of the next pass.
+
+So the step halves every 2\ :sup:`STEP_PASSES` passes from 2\ :sup:`-MU_SHIFT` to 2\ :sup:`-MU_FINAL` and then stays there. The early passes take large steps to reach the slow parts of the fit, and the late ones small steps, which leave little jitter in the set. With MU_FINAL at or below MU_SHIFT (MU_FINAL resets to 0) every pass runs at MU_SHIFT.
+
+A pass with S below MU_FINAL is an acquisition pass. Its set is not loaded by AUTO_APPLY, because a set taken with a large step can be worse than the set the pass started from (see `Echo cancellation`_). The host can still load it by a write of ACTIVE_SET, which also restarts the schedule.
 
 Tap leakage
 -----------
 
-With LEAK_SHIFT = L above 0, the first LMS loop of a pass moves every tap of the latched set towards the unity set before it forms y. This happens once per pass, in the first loop of the first window that has fitted samples. The unity set u has 4096 + 0j at tap MAIN_TAP and 0 at every other tap. The leak works on the same 14-bit coefficient, with 12 fraction bits, as the LMS update. For each tap k:
+With LEAK_SHIFT above 0, the first LMS loop of a pass moves every tap of the latched set towards the unity set before it forms y. This happens once per pass, in the first loop of the first window that has fitted samples in the first sweep, so the sweeps do not repeat it. The leak works on the value v = 4c + g of the update, and the unity set u has 16,384 + 0j (4096 in c) at tap MAIN_TAP and 0 at every other tap. The leak shift of a pass is L = LEAK_SHIFT + G, where G is the step count of the schedule latched with the pass (S - MU_SHIFT), so the leak weakens by one bit for each halving of the step. For each tap k:
 
 .. math::
 
-   c_{k,I} \leftarrow c_{k,I} - \left\lfloor \frac{c_{k,I} - u_k + 2^{L-1}}{2^{L}} \right\rfloor, \qquad
-   c_{k,Q} \leftarrow c_{k,Q} - \left\lfloor \frac{c_{k,Q} + 2^{L-1}}{2^{L}} \right\rfloor
+   v_{k,I} \leftarrow v_{k,I} - \left\lfloor \frac{v_{k,I} - u_k + 2^{L-1}}{2^{L}} \right\rfloor, \qquad
+   v_{k,Q} \leftarrow v_{k,Q} - \left\lfloor \frac{v_{k,Q} + 2^{L-1}}{2^{L}} \right\rfloor
 
-The result lies between the old tap and u\ :sub:`k`, so it needs no saturation. A tap with -2\ :sup:`L-1` <= c - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. The loop writes every tap back, as a loop with an update does, and multiplies the leaked taps, so y of the first sample already uses them. Bits 15:14 and 31:30 are written back as they were read. The leakage adds no cycles, so the pass timing below does not depend on it. The hardware forms the leak amount in place of the update term, from an offset latched with the pass that holds the rounding and, at MAIN_TAP, the unity value, and the coefficient add then subtracts it.
+The new c = floor(v / 4) and g = v mod 4 are written back. The result lies between the old value and u\ :sub:`k`, so it needs no saturation. A value with -2\ :sup:`L-1` <= v - u\ :sub:`k` < 2\ :sup:`L-1` is left as it is, and from L = 17 on no 16-bit value moves. A MAIN_TAP of ``EQ_TAPS`` or more leaks every tap towards 0. The loop writes every tap back, as a loop with an update does, and multiplies the leaked taps, so y of the first sample already uses them. The leakage adds no cycles, so the pass timing below does not depend on it.
+
+The hardware forms the negated amount floor((u\ :sub:`k` + 2\ :sup:`L-1` - 1 - v) / 2\ :sup:`L`) in place of the update term, from an offset latched with the pass that holds the rounding and, at MAIN_TAP, the unity value, and adds it as it adds an update. It holds L at 17, where the result is the same, so that the offset fits 18 bits.
 
 Leakage is needed whenever the trainer runs field after field. Sign-error LMS minimizes the mean absolute error over the fitted samples, 48 of them in the test cases for 32 real unknowns at 16 taps. The misfit that the taps cannot remove sets most error signs, so that cost is nearly flat along a family of sets that differ mainly in how the response is shared between the main tap and its neighbours, and the updates have no restoring force along it. The AGC holds the level of x, but without leakage nothing holds the set to one member of the family, and capture noise and the AGC's gain steps move it along the family from pass to pass (see the settling figures under Verification). Leakage gives the family one fixed point near the unity set. The unity gain is the right anchor, because the AGC already scales x to the reference.
 
-The leak must stay small against the LMS steps of a pass, because it also pulls against a real echo correction. It therefore comes once per pass, however the pass repeats its windows, and it must weaken by one bit for each bit by which a pass trains with a smaller step than MU_SHIFT gives. With MU_SHIFT 7 we recommend LEAK_SHIFT 2, a quarter of the distance to u per pass, with MAIN_TAP at the cursor of the loaded set. At MU_SHIFT 6 the steps of the LMS alone scatter the main tap by more than 1% from pass to pass, so continuous training should run at MU_SHIFT 7 or above. Holding the main tap fixed was also considered. It settles the main tap by construction, but the other taps then keep drifting along the rest of the family.
+The leak must stay small against the LMS steps of a pass, because it also pulls against a real echo correction. It therefore comes once per pass, however the pass repeats its windows, and it weakens with the step. We recommend LEAK_SHIFT 2, a quarter of the distance to u per pass at MU_SHIFT, with MAIN_TAP at the cursor of the loaded set, together with the schedule settings under `Echo cancellation`_. Holding the main tap fixed was also considered. It settles the main tap by construction, but the other taps then keep drifting along the rest of the family.
 
 Pass timing
 -----------
@@ -337,9 +350,10 @@ Pass timing
 The pass timing is fixed, so that a model can tell the field in which a finished set is loaded:
 
 #. At the field start that swaps the banks (``field_start_i`` in cycle f), the pass waits for x sample number T / 8 + 1 after cycle f, counting the ``x_valid_i`` strobes, so that it never meets a load burst of the same field start. With ``x_valid_i`` of that sample in cycle c, the pass starts in the first cycle at or after c + 3 whose slot is 0. Call it S.
-#. The pass takes D = 24 L + P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, and a window with N < 1 counts 0 instead of N + 1.
+#. The pass takes D = 24 L + K P (N\ :sub:`0` + 1 + N\ :sub:`1` + 1) cycles, where L is the sum of the window lengths when PREPASS_ENABLE is set and 0 otherwise, K = SWEEPS + 1, and a window with N < 1 counts 0 instead of N + 1.
 #. ``pass_done_o`` is high in cycle S + D. BUSY is clear from that cycle on.
-#. With AUTO_APPLY set and ``active_set_i`` in cycle S + D - 2 still equal to the latched set, the set is loaded at the first ``field_start_i`` in cycle S + D - 1 or later.
+#. With AUTO_APPLY set, a step shift at or above MU_FINAL, and ``active_set_i`` in cycle S + D - 2 still equal to the latched set, the set is loaded at the first ``field_start_i`` in cycle S + D - 1 or later.
+#. The schedule steps in cycle S + D - 1, so PASSES and PASS_SHIFT read the new values from cycle S + D on.
 
 With 24 taps, 8-cycle x samples and 600-sample fields, the unit testbench's windows of 120 and 140 words give L = 260 and N = 25 and 45, so D = 6,240 + 5,760 = 12,000 cycles.
 
@@ -412,7 +426,7 @@ Registers
      - 11:8
      - 6
      - RW
-     - mu = 2\ :sup:`-MU_SHIFT`
+     - Step shift of the first pass of the schedule, mu = 2\ :sup:`-MU_SHIFT`
    * - 0x030
      - LOCK_FIELDS
      - 15:12
@@ -491,12 +505,36 @@ Registers
      - 0
      - RO
      - Averages discarded because a pass was running
+   * - 0x037
+     - MU_FINAL
+     - 3:0
+     - 0
+     - RW
+     - Step shift at which the schedule stops
+   * - 0x037
+     - STEP_PASSES
+     - 5:4
+     - 0
+     - RW
+     - A value n steps the schedule every 2\ :sup:`n` completed passes (1, 2, 4 or 8)
+   * - 0x037
+     - SWEEPS
+     - 9:8
+     - 0
+     - RW
+     - A value n runs n + 1 LMS sweeps per pass (1 to 4)
+   * - 0x037
+     - PASS_SHIFT
+     - 19:16
+     - 6
+     - RO
+     - Step shift S of the next pass
    * - 0x03A
      - LEAK_SHIFT
      - 3:0
      - 0
      - RW
-     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per pass, 0 for none
+     - Tap leakage 2\ :sup:`-(LEAK_SHIFT + G)` per pass, 0 for none
    * - 0x03A
      - MAIN_TAP
      - 12:8
@@ -513,12 +551,265 @@ Every flop of the unit is reset by ``rst_ni``. After a core reset the registers 
 
 A testbench must give ``rst_ni`` a falling edge, because flops behind a closed gate see no clock edge during reset.
 
+Echo cancellation
+-----------------
+
+The equalizer's main job on a terrestrial channel is to cancel echoes. A set of T = 16 taps with the cursor at tap 4 spans 15 sample periods, 1.11 us at 13.5 MS/s (1.19 us for the 16 taps). It reaches echoes from 4 samples before the main path (taps 0 to 3) to 11 samples after it (taps 5 to 15). An echo of complex gain a at delay d calls for the tap -a at 4 + d, which itself leaves a\ :sup:`2` at 2d, and so on. The set therefore cancels the terms a\ :sup:`k` with kd up to 11 and leaves the first one beyond, of relative size \|a\|\ :sup:`m+1` with m = floor(11 / d).
+
+Training settings
+~~~~~~~~~~~~~~~~~
+
+The short windows of the bench runs (8 and 40 fitted samples) give 48 equations for the 32 real unknowns of the set. Their least-squares fit follows the noise, with taps of 7 and more (the coefficients end at 2), so it neither measures the channel nor makes a target. For echo cancellation we fit the fixed lines of the field only, over longer windows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Setting
+     - Value
+   * - Sync-tip window
+     - 36 fitted samples, from 8 samples before the sync edge of line 4 to the end of its burst
+   * - Test-line window
+     - 128 fitted samples, from sample 26 of the test line to the end of the next line's burst
+   * - LEAD
+     - 87 (``EQ_TAPS`` - 1 + 72)
+   * - AVERAGE, LOCK_FIELDS
+     - 2 fields, 2
+   * - MU_SHIFT, MU_FINAL
+     - 5, 12
+   * - STEP_PASSES
+     - 1 (a step every two passes)
+   * - SWEEPS
+     - 3 (four sweeps)
+   * - Pass length
+     - D = 24 x 338 + 4 x 64 x 166 = 50,608 cycles (0.47 ms, 2.3% of a 625-line field)
+
+LOCK_FIELDS is 2 because the first locked field of the multipath signal starts a line early, and ``u_sync`` captures the test window twice in it, as the rule for a start line that comes again while the window is open gives (see the back end's capture windows). With 128 samples the second capture starts 56 samples late, so an average that starts in that field adds two different stretches of the line.
+
+Four sweeps and the step schedule are the answer to the spread of the fit. Video puts most of its power into a few directions of the 32 unknowns (blanking and sync level, then the low frequencies). On the first average of the check the singular values of the fit fall to a fifth of the largest at the second and to 0.012 at the fifteenth. A step small enough for the strong directions moves the weak ones by too little in one sweep of 164 samples, and a large step leaves the set jumping from pass to pass. The schedule starts large and halves every two passes, and the sweeps give the weak directions four times the updates per average. A pass takes well under a field, so the sweeps cost no fields.
+
+Check
+~~~~~
+
+``python3 model/echo_check.py`` runs the top model over 110 fields (of 10 lines) of multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers) with the settings above, so that every pass trains on a new average, as in the trainer. For each of the first 16 passes it takes that pass's own average with a fresh pre-pass, forms y of every fitted test-line sample with the set that the pass leaves, exactly as the pass forms it, and takes the rms of y - r over those 128 samples. The least-squares optimum of the pass is the unconstrained set of 16 complex taps that fits both windows of the same average (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when pass 16 is more than 2 dB above its optimum, when fewer than 16 passes complete, or when the windows of these averages do not all open at one sample of the line.
+
+The last condition needs a remark. With the first line at ADC sample 0, the line phase of ``u_sync`` settles within noise of a sample boundary, and successive fields are captured one sample apart now and then, which neither the reference nor the set can follow. The check therefore moves the first line 3 ADC samples later (``--line-start``, 0.75 of an x sample), where the windows of all 32 fields of the 16 averages open at samples 45 and 79 of their lines. The run with the line start at 0 is kept as a listed miss (see `Limits`_).
+
+.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 1960d77)
+   :header-rows: 1
+   :widths: 10 10 16 16 16
+
+   * - Pass
+     - S
+     - Error (rms)
+     - Optimum (rms)
+     - Above optimum
+   * - 0
+     - 
+     - 211.9
+     - 27.2
+     - 17.8 dB
+   * - 1
+     - 5
+     - 95.8
+     - 27.2
+     - 10.9 dB
+   * - 2
+     - 5
+     - 263.5
+     - 24.4
+     - 20.7 dB
+   * - 3
+     - 6
+     - 147.3
+     - 39.3
+     - 11.5 dB
+   * - 4
+     - 6
+     - 206.7
+     - 48.0
+     - 12.7 dB
+   * - 5
+     - 7
+     - 39.2
+     - 35.0
+     - 1.0 dB
+   * - 6
+     - 7
+     - 63.6
+     - 24.0
+     - 8.4 dB
+   * - 7
+     - 8
+     - 85.9
+     - 30.3
+     - 9.1 dB
+   * - 8
+     - 8
+     - 38.3
+     - 45.3
+     - -1.5 dB
+   * - 9
+     - 9
+     - 52.0
+     - 43.8
+     - 1.5 dB
+   * - 10
+     - 9
+     - 39.6
+     - 27.3
+     - 3.2 dB
+   * - 11
+     - 10
+     - 34.3
+     - 24.5
+     - 2.9 dB
+   * - 12
+     - 10
+     - 35.4
+     - 36.4
+     - -0.3 dB
+   * - 13
+     - 11
+     - 30.8
+     - 47.5
+     - -3.7 dB
+   * - 14
+     - 11
+     - 34.7
+     - 38.0
+     - -0.8 dB
+   * - 15
+     - 12
+     - 29.2
+     - 22.9
+     - 2.1 dB
+   * - 16
+     - 12
+     - 30.9
+     - 28.3
+     - 0.7 dB
+
+Pass 0 is the starting set on the first average. After 16 passes the error is 30.9 rms, 0.7 dB above the optimum of its average, and the set has cut the error of the starting set by 16.7 dB. From pass 12 on every pass is within 2.1 dB of its optimum. The optimum itself moves from 23 to 48 rms from one average to the next, with the noise and the sound carriers left after the traps, and a set trained over many averages can lie below the optimum of one of them. Passes 1 to 4 leave the test line worse than the starting set at times, which is why auto-apply waits for the end of the schedule.
+
+Causes
+~~~~~~
+
+Before the change, repeated passes did not approach the optimum. By the first form of the check, which repeated the pass over one capture of multipath_train with the design before the change (commit 8c97a6c), the error went from 970 to 837 rms in the first pass and to 629 rms after 16 passes, against an optimum of 155 rms. We found five causes. The table gives the check at commit 1960d77 for each stage, with the settings given on its command line (for example ``python3 model/echo_check.py sweeps=1``).
+
+.. list-table:: Pass 16 against its optimum (``python3 model/echo_check.py``, commit 1960d77)
+   :header-rows: 1
+   :widths: 46 24 15 15
+
+   * - Training
+     - Command line
+     - Pass 16 (rms)
+     - Above optimum
+   * - Windows of 8 and 40, LOCK_FIELDS 1, MU_SHIFT 6, one sweep
+     - ``--tip-length 8 --test-length 40 mu_shift=6 mu_final=0 sweeps=1 lock_fields=1``
+     - 110.1
+     - 14.9 dB
+   * - Windows of 36 and 128, LOCK_FIELDS 2, MU_SHIFT 6, one sweep
+     - ``mu_shift=6 mu_final=0 sweeps=1``
+     - 81.6
+     - 10.6 dB
+   * - MU_SHIFT 9, four sweeps
+     - ``mu_shift=9 mu_final=0``
+     - 53.7
+     - 5.6 dB
+   * - Schedule from 5 to 12, one sweep
+     - ``sweeps=1``
+     - 68.6
+     - 9.1 dB
+   * - Schedule and four sweeps
+     - (none)
+     - 30.9
+     - 0.7 dB
+
+* The reference. The case writer took the reference from the first capture of each word in the first locked field. In multipath_train that field captures the test window twice, a blank line first, and the bank keeps the second capture. The reference of the test window was therefore blanking, which the figures of commit 8c97a6c measure. The case writer now takes the last capture of each word in the field where training starts (``reference_words`` in ``model/gen_cases.py``). The same fault gave a wrong test-line reference in the runs ``dk``, ``i``, ``mn``, ``overmod_bg`` and ``workload``.
+* The fitted span. With 48 samples the optimum is a fit to noise (largest tap 13.7 in the first row) that no 14-bit set can reach. The longer windows are register settings.
+* The step size. A fixed step either jitters (MU_SHIFT 6) or is too slow for the weak directions of the fit (MU_SHIFT 9, 5.6 dB). This is fixed in the trainer by the step schedule.
+* Too few updates for each average. With the schedule but one sweep per pass, pass 16 is 9.1 dB above its optimum. This is fixed in the trainer by the sweeps.
+* The quantization of the update. Without guard bits, an update rounds to the nearest coefficient LSB, and at the last step (M = 13) only samples of 4,096 or more (sync tips of a two-field sum) move a tap. The guard bits lower that to 1,024. In a trial of the model without the guard bits, on the earlier form of the check, the last pass ended 0.9 dB instead of 0.4 dB above the optimum. That trial was not kept.
+
+The step schedule is in the trainer rather than in the host, because it must restart with every set write (a channel change) and must not depend on the host's response time to ``host_irq``. The host chooses it once through SCHEDULE.
+
+Echoes that the set cancels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/echo_check.py --range`` builds multipath_train's signal with other echoes (phase 0.2 turns) and computes the least-squares optimum on the first capture, with the windows above, once free and once with every tap bounded to the coefficient range of +-2. The capture is of one field, because the optimum of a two-field average moves from average to average (23 to 48 rms in the check) by more than most echoes change it, and because two fields may lie a sample apart. Without an echo the optimum is 10.6 rms, and we count an echo as cancelled when the optimum stays within 3 dB of that, at 15.0 rms or less. Within that range the largest free tap is 1.7 and the bounded optimum equals the free one. At commit e2d8a41:
+
+.. list-table:: Least-squares optimum on the test line in rms (``python3 model/echo_check.py --range``, commit e2d8a41)
+   :header-rows: 1
+   :widths: 10 10 10 10 10 13 9 13 9 13
+
+   * - Gain
+     - d = -4
+     - -3
+     - -2
+     - -1
+     - 1 to 5
+     - 6
+     - 7 to 11
+     - 12
+     - 13 to 20
+   * - 0.1
+     - 11.7
+     - 10.4
+     - 11.0
+     - 11.0
+     - 8.8 to 12.6
+     - 10.9
+     - 11.0 to 12.8
+     - 15.7
+     - 17.1 to 22.3
+   * - 0.2
+     - 15.1
+     - 11.9
+     - 11.1
+     - 10.7
+     - 10.5 to 12.2
+     - 10.7
+     - 12.7 to 14.4
+     - 21.2
+     - 33.3 to 41.4
+   * - 0.3
+     - 22.3
+     - 17.2
+     - 12.4
+     - 11.3
+     - 11.2 to 12.0
+     - 13.7
+     - 19.1 to 23.9
+     - 34.0
+     - 47.6 to 64.0
+   * - 0.5
+     - no lock
+     - no lock
+     - no lock
+     - no lock
+     - no lock to 3, 17.8 at 4, 27.4 at 5
+     - 37.3
+     - 37.6 to 46.2, lock lost at 11
+     - no lock
+     - no lock
+
+So the set cancels echoes of up to 0.2 (-14 dB) from 3 samples before to 11 samples after the main path (-0.22 to +0.81 us), and echoes of 0.3 (-10.5 dB) from 2 samples before to 6 after (-0.15 to +0.44 us). At 0.3 and 7 to 11 samples the second term of the echo, 0.09 at 14 to 22 samples, lies beyond the last tap, and at 0.3 and 3 or 4 samples before, the second term, 0.09 at 6 or 8 samples before, lies ahead of the first tap, as the span rule predicts for the 4 taps ahead of the cursor. Echoes later than 11 samples are not cancelled. With an echo of 0.5 ``u_sync`` does not lock at most delays, which is a limit of the slicer, not of the set. These figures are optima. Trained sets reach them only where the averages are captured at one line phase (see `Limits`_).
+
+Limits
+~~~~~~
+
+* The target holds only for averages captured at one line phase (figures of the check at commit 1960d77). With multipath_train's own line start (``--line-start 0``) the windows of the 16 averages open at samples 78 and 79 of the test line, and pass 16 ends 6.2 dB above its optimum (94.2 against 46.2 rms). The same happens for most other echoes: near the corners of the range above (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples, ``--echo-gain`` and ``--echo-delay``) the averages lie at two line phases and pass 16 ends 5.9, 8.9, 6.0 and 0.5 dB above its optimum. Captures resampled to one line phase (see R2 of the design review) remove the cause. Until then the check with ``--line-start 0`` stays a listed miss.
+* Pass 15 ends 2.1 dB above its optimum and pass 16 0.7 dB, so the margin at the end of the schedule is small.
+
 Model and verification
 ----------------------
 
 ``model/vif/interp.py`` models ``u_interp`` per sample, and ``model/vif/top.py`` places its words at ``u_trn`` with the delay given under `Interpolator schedule`_. ``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
 
-``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 16 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
+``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, as it does with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``). Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
+
+``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, and after the set write one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
 .. list-table::
    :header-rows: 1
@@ -528,22 +819,24 @@ Model and verification
      - Result
    * - Load burst after a set write, before training
      - 24 writes match
-   * - First pass with pre-pass and LMS, auto-apply load
-     - done in cycle 26,488, 24 writes match
+   * - First pass with pre-pass and two LMS sweeps, auto-apply load
+     - done in cycle 32,248, 24 writes match
    * - Averages ending during a pass
-     - 3 discards counted
+     - 5 discards counted
    * - Pass stopped by a set write in its first LMS loop, burst of the new set
      - stopped in cycle 40,008, 24 writes match
    * - Pass stopped by a loss of lock during its pre-pass, capture restarted
      - stopped in cycle 51,064
-   * - Two more passes, the first with auto-apply load
+   * - An acquisition pass at S = 2, not loaded, then a pass at S = 3 with auto-apply load
      - done in cycles 69,688 and 84,088, 24 writes match
+   * - SCHEDULE read every field, PASS_SHIFT stepping from 2 to 3
+     - 51 register reads match
    * - Host accesses during passes and bursts
      - 4,842 match, longest 31 cycles
    * - Final bank, reference and store contents
      - match
 
-The run passes in the simulator both in two states and in four states, where the unwritten SRAM words are unknown. The same scenario also passes at 16 and 32 taps, with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. The file list takes the SRAM models from ``$PDK_ROOT``:
+The scenario passes in Verilator at 24 taps (``make units``), and at 16 and 32 taps with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. It also passes at 24 taps in the simulator in four states (``make build/flow/units/trn.simulator``), where the unwritten SRAM words are unknown. The file list takes the SRAM models from ``$PDK_ROOT``:
 
 .. code-block:: sh
 
