@@ -9,12 +9,13 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from vif import signals, top, trn
+from vif import interp, signals, top, trn
 from vif.fixed import wrap
 
 PASSES = 16
 MARGIN_DB = 2.0
 COEF_LIMIT = 2.0
+ALIGN_SPREAD = 0.25   # x samples
 
 # TRAINING OF THE CHECK
 TIP_LENGTH = gen_cases.RECOMMENDED_TIP
@@ -22,10 +23,7 @@ TEST_LENGTH = gen_cases.RECOMMENDED_TEST
 TRAINING = gen_cases.RECOMMENDED
 FIELDS = 110
 
-# The line phase of u_sync settles within noise of a sample boundary with the line starting at
-# ADC sample 0, and successive fields are then captured a sample apart. Three ADC samples later
-# every window of the run starts at the same sample of its line.
-LINE_START = 3.0
+LINE_START = 0.0
 
 
 class RecordingTrainer(trn.Trainer):
@@ -82,7 +80,8 @@ def record(run, passes=PASSES):
         first, last = field_starts[max(index - fields, 0)], field_starts[index]
         for n, state in enumerate(expected.sync[first:last], first):
             if state["capture"] and state["address"] in positions:
-                positions[state["address"]].add(n % int(scene.timing.line_x))
+                early = (2 * interp.PHASES - state["phase"]) / interp.PHASES
+                positions[state["address"]].add((n - early) % scene.timing.line_x)
     positions = {base: sorted(found) for base, found in positions.items()}
     return RecordingTrainer.starts, RecordingTrainer.finished, positions
 
@@ -165,13 +164,14 @@ def bounded_least_squares(matrix, target, limit):
 
 
 def aligned(positions):
-    return all(len(found) == 1 for found in positions.values())
+    return all(max(found) - min(found) <= ALIGN_SPREAD for found in positions.values())
 
 
 def echo_check(run=training_run, passes=PASSES):
     starts, finished, positions = record(run, passes)
-    print(f"echo: windows open at line samples {positions[gen_cases.TIP_BASE]} (sync tip) and "
-          f"{positions[gen_cases.TEST_BASE]} (test line) in the averages of the first {passes} passes")
+    spans = {base: f"{min(found):.3f} to {max(found):.3f}" for base, found in positions.items()}
+    print(f"echo: first words at line positions {spans[gen_cases.TIP_BASE]} (sync tip) and "
+          f"{spans[gen_cases.TEST_BASE]} (test line) in the averages of the first {passes} passes")
     if len(finished) < passes:
         print(f"echo: FAIL, only {len(finished)} passes complete in the run")
         return False
@@ -197,7 +197,7 @@ def echo_check(run=training_run, passes=PASSES):
           f"optimum of its own average (largest tap {largest:.2f}), limit {MARGIN_DB:.0f} dB"
           + (f", first within the limit at pass {reached}" if reached is not None else ""))
     if not aligned(positions):
-        print("echo: FAIL, the averages are not captured at one line phase")
+        print(f"echo: FAIL, the first words of a window spread by more than {ALIGN_SPREAD} samples")
     return good
 
 
