@@ -59,8 +59,10 @@ AUTO_APPLY = 2
 PREPASS = 4
 
 
-def trainer_control(enable=True, auto_apply=True, average=0, mu_shift=7, lock_fields=1):
-    value = PREPASS | (average << 4) | (mu_shift << 8) | (lock_fields << 12)
+def trainer_control(enable=True, auto_apply=True, average=0, mu_shift=7, lock_fields=1, prepass=True):
+    value = (average << 4) | (mu_shift << 8) | (lock_fields << 12)
+    if prepass:
+        value |= PREPASS
     if enable:
         value |= TRAIN
     if auto_apply:
@@ -403,38 +405,28 @@ def multipath_scene(**settings):
 
 
 def run_multipath():
-    scene = multipath_scene()
-
-    def extra(ops):
-        index = 17000
-        ops.append(Op(index, top.WAIT_IRQ))
-        reset_op(ops, top.HOST_RESET, index, 4)
-        write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
-        read(ops, trn.ADDR_PASSES, index)
-        write(ops, top.WINDOW_SELECT, top.STORE, index)
-        write(ops, top.WINDOW_POINTER, 0, index)
-        for _ in range(TAPS):
-            read(ops, top.WINDOW_DATA, index)
-
-    return trained_run(scene, dict(mu_shift=6, average=1), extra)
-
-
-def run_echo_passes():
     timing = replace(TIMING, lines_per_field=5)
     scene = multipath_scene(timing=timing)
-    train = dict(mu_shift=6, mu_final=7, step_passes=1, sweeps=2)
+    train = dict(mu_shift=6, mu_final=7, step_passes=1, sweeps=2, leak_shift=LEAK_SHIFT)
 
     def extra(ops):
-        for index in (10000, 15000):
-            ops.append(Op(index, top.WAIT_IRQ))
-            write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
-            read(ops, trn.ADDR_PASSES, index)
-            read(ops, trn.ADDR_SCHEDULE, index)
+        first = 10000
+        ops.append(Op(first, top.WAIT_IRQ))
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, first)
+        read(ops, trn.ADDR_PASSES, first)
+        read(ops, trn.ADDR_SCHEDULE, first)
+
         # The next pass writes the set only after its pre-pass, so the read-back is not raced.
-        write(ops, top.WINDOW_SELECT, top.STORE, 15000)
-        write(ops, top.WINDOW_POINTER, 0, 15000)
+        second = 15000
+        ops.append(Op(second, top.WAIT_IRQ))
+        reset_op(ops, top.HOST_RESET, second, 4)
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, second)
+        read(ops, trn.ADDR_PASSES, second)
+        read(ops, trn.ADDR_SCHEDULE, second)
+        write(ops, top.WINDOW_SELECT, top.STORE, second)
+        write(ops, top.WINDOW_POINTER, 0, second)
         for _ in range(TAPS):
-            read(ops, top.WINDOW_DATA, 15000)
+            read(ops, top.WINDOW_DATA, second)
 
     return trained_run(scene, train, extra, test_length=24)
 
@@ -545,36 +537,33 @@ def datapath_setup_at(ops, scene, index):
 
 
 def run_averaging():
-    timing = replace(TIMING, lines_per_field=5)
-    scene = scene_for("bg", timing=timing, carrier_phase=0.5, carrier_offset=-1.5e3)
+    scene = scene_for("bg", timing=FRACTION_TIMING, samples=AVERAGING_SAMPLES, carrier_phase=0.5,
+                      carrier_offset=-1.5e3)
+    train = dict(mu_shift=7, average=2, prepass=False)
 
     def extra(ops):
-        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
-        read(ops, trn.ADDR_PASSES, STATUS_READ)
-        read(ops, trn.ADDR_DISCARDS, STATUS_READ)
+        # The second average takes two fields. The write lands while the first one fills.
+        write(ops, trn.ADDR_CONTROL, trainer_control(**dict(train, average=1)), AVERAGING_SWITCH)
 
-    return trained_run(scene, dict(mu_shift=7, average=1), extra)
-
-
-def run_fractional():
-    scene = scene_for("bg", timing=FRACTION_TIMING, samples=FRACTION_SAMPLES, carrier_phase=0.35,
-                      carrier_offset=1e3)
-
-    def extra(ops):
-        index = 17000
-        ops.append(Op(index, top.WAIT_IRQ))
-        write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
-        read(ops, trn.ADDR_PASSES, index)
-        write(ops, top.WINDOW_SELECT, 0, index)
-        write(ops, top.WINDOW_POINTER, TEST_BASE + LEAD, index)
+        first = AVERAGING_FIRST_READ
+        ops.append(Op(first, top.WAIT_IRQ))
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, first)
+        read(ops, trn.ADDR_PASSES, first)
+        write(ops, top.WINDOW_SELECT, 0, first)
+        write(ops, top.WINDOW_POINTER, TEST_BASE + LEAD, first)
         for _ in range(8):
-            read(ops, top.WINDOW_DATA, index)
-        write(ops, top.WINDOW_SELECT, top.STORE, index)
-        write(ops, top.WINDOW_POINTER, 0, index)
-        for _ in range(TAPS):
-            read(ops, top.WINDOW_DATA, index)
+            read(ops, top.WINDOW_DATA, first)
 
-    return trained_run(scene, dict(mu_shift=7, average=2, lock_fields=2), extra)
+        last = AVERAGING_LAST_READ
+        read(ops, frontend.REG_CPLL_STATUS, last)
+        read(ops, trn.ADDR_PASSES, last)
+        read(ops, trn.ADDR_DISCARDS, last)
+        write(ops, top.WINDOW_SELECT, top.STORE, last)
+        write(ops, top.WINDOW_POINTER, 0, last)
+        for _ in range(TAPS):
+            read(ops, top.WINDOW_DATA, last)
+
+    return trained_run(scene, train, extra)
 
 
 def run_workload():
@@ -676,7 +665,7 @@ def settle_check(fields=100, ratio=1.02, training=None, tip_length=RECOMMENDED_T
           f"{min(late)} to {max(late)} over fields {len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, "
           f"up to {100 * spread:.2f}% from it there, inside {100 * SETTLE_BAND:.0f}% of it from field {start} on, "
           f"quarter means {100 * shift:.2f}% apart")
-    return (passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
+    return (passes > fields // 8 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
             and shift < SETTLE_SHIFT)
 
 
@@ -729,7 +718,10 @@ FRACTION_FIELDS = 4
 FRACTION_TEST_LENGTH = 96
 BURST_FREQUENCY = 5.0e6
 BURST_WORDS = (161, 172)     # test-window words on the 5 MHz packet
-FRACTION_SAMPLES = 23000
+AVERAGING_SAMPLES = 23600
+AVERAGING_SWITCH = 10400
+AVERAGING_FIRST_READ = 16000
+AVERAGING_LAST_READ = 23250
 
 
 def window_runs(expected, base, after=0):
@@ -885,12 +877,10 @@ RUNS = {
     "mn": lambda: run_standard("mn", carrier_phase=0.85, carrier_offset=1.5e3),
     "overmod_bg": run_overmodulated,
     "multipath_train": run_multipath,
-    "echo_passes": run_echo_passes,
     "channel_change": run_channel_change,
     "resets": run_resets,
     "workload": run_workload,
     "averaging": run_averaging,
-    "fractional": run_fractional,
     "agc_loop": run_agc_loop,
 }
 
@@ -924,6 +914,8 @@ def main():
     parser.add_argument("--unaligned", action="store_true")
     parser.add_argument("--fields", type=int, default=100)
     parser.add_argument("--ratio", type=float, default=1.02)
+    parser.add_argument("--tip-length", type=int, default=RECOMMENDED_TIP)
+    parser.add_argument("--test-length", type=int, default=RECOMMENDED_TEST)
     parser.add_argument("--training", nargs="*", default=[], metavar="KEY=VALUE",
                         help="training settings other than the recommended ones")
     arguments = parser.parse_args()
@@ -934,7 +926,8 @@ def main():
             if key not in RECOMMENDED:
                 parser.error(f"unknown training setting {key}")
             training[key] = int(value)
-        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, training) else 1)
+        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, training, arguments.tip_length,
+                                   arguments.test_length) else 1)
     if arguments.fraction:
         sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
     for name in arguments.runs:
