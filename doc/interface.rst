@@ -143,7 +143,7 @@ The ADC drives ``adc_valid`` high in every second ``clk_core`` cycle. A valid in
 
 ``bb_i`` and ``bb_q`` hold one y sample in the cycle of ``bb_valid``. With a continuous ADC stream ``bb_valid`` comes exactly every 8 cycles. ``vid_data``, ``vid_hs`` and ``vid_vs`` are read in the cycle of ``vid_valid``. The number of video samples per line is the register OUT_SAMPLES. ``agc_gain`` changes at most once per line, or when the host writes AGC_GAIN, and holds its value in between.
 
-The values on these ports are defined bit for bit by the reference model (``model/vif/top.py``), from the ADC samples and the host operations. A register that shapes the sample path is changed only while no ADC samples flow, except ACTIVE_SET, which takes effect at the next field start, and NCO_BASE, which retunes the carrier.
+The values on these ports are defined bit for bit by the reference model (``model/vif/top.py``), from the ADC samples and the host operations. A register that shapes the sample path is changed only while no ADC samples flow, except ACTIVE_SET, which takes effect at the next field start, NCO_BASE, which retunes the carrier, and the trainer's registers, which are latched when an average or a pass starts.
 
 Register port
 =============

@@ -410,7 +410,7 @@ Every register is a 32-bit word at a word address. Each unit decodes its own ran
      - ``u_host``, ``u_regs``
      - memory window: select, pointer and data
 
-Registers take effect when written, except ACTIVE_SET, whose load waits for the next field start. A write of ACTIVE_SET or STANDARD also stops a running pass. Other datapath registers are changed only while no ADC samples flow.
+Registers take effect when written, except ACTIVE_SET, whose load waits for the next field start. A write of ACTIVE_SET or STANDARD also stops a running pass. The trainer's registers (0x030 to 0x03F) can be written at any time, because the trainer latches them when an average or a pass starts. Other datapath registers are changed only while no ADC samples flow.
 
 .. include:: spec/frontend.rst
 

@@ -177,7 +177,7 @@ class Chain:
         if address == TRAINER_STATUS:
             self.trainer.write_register(address, data)
             return
-        if self.flowing:
+        if self.flowing and not 0x030 <= address < 0x040:
             raise ModelError(f"datapath register {address:#05x} written while samples flow")
         self.registers[address] = data
         if address < 0x020:
