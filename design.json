@@ -71,12 +71,10 @@
       "+test=mn",
       "+test=overmod_bg",
       "+test=multipath_train",
-      "+test=echo_passes",
       "+test=channel_change",
       "+test=resets",
       "+test=workload",
       "+test=averaging",
-      "+test=fractional",
       "+test=agc_loop"
     ]
   },

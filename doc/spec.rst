@@ -470,9 +470,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``overmod_bg``
      - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
    * - ``multipath_train``
-     - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
-   * - ``echo_passes``
-     - The signal of ``multipath_train`` with fields of 5 lines and one-field averages, windows of 8 (sync tip) and 24 (test line) fitted samples, and two sweeps per pass, so that a pass takes 9,296 cycles. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, so the first pass is an acquisition pass whose set auto-apply does not load, and the second pass's set is loaded. After each ``host_irq`` the host reads PASSES and SCHEDULE, and after the second it reads the set back with its guard bits.
+     - B/G with an echo of -12 dB at 7 samples and fields of 5 lines, training from banks never written, with one-field averages, windows of 8 (sync tip) and 24 (test line) fitted samples and two sweeps per pass. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, with leakage (LEAK_SHIFT 2, MAIN_TAP 4), so the first pass is an acquisition pass whose set auto-apply does not load, its leak shift is 2 and that of the second pass is 3. After each ``host_irq`` the host reads PASSES and SCHEDULE. After the second it resets the host interface while ``host_irq`` is high, which the testbench times, and reads the set back with its guard bits.
    * - ``channel_change``
      - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
    * - ``resets``
@@ -480,9 +478,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``workload``
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
    * - ``averaging``
-     - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
-   * - ``fractional``
-     - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
+     - B/G with the carrier half a turn off at the start, a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. The first average spans 4 fields in bank 0. The host writes AVERAGE for two fields while it fills, so the second average goes to bank 1 and the second pass trains from it. The passes run without the pre-pass, so that the second set is loaded within the run. After the first ``host_irq`` the host reads PASSES and the first 8 fitted words of the test-line window in bank 0 (the four-field sums). After the second set is applied it reads CPLL_STATUS (one toggle), PASSES, DISCARDS and the trained set.
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
@@ -600,7 +596,7 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
 
-* The scene of ``fractional`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
+* The scene of ``averaging`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
 * B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.
 
 .. list-table:: Fractional averaging in the model
