@@ -554,7 +554,9 @@ def run_averaging():
         for _ in range(8):
             read(ops, top.WINDOW_DATA, first)
 
+        # The second set is read once its pass is done, while it waits for the field start.
         last = AVERAGING_LAST_READ
+        ops.append(Op(last, top.WAIT_IRQ))
         read(ops, frontend.REG_CPLL_STATUS, last)
         read(ops, trn.ADDR_PASSES, last)
         read(ops, trn.ADDR_DISCARDS, last)
@@ -718,10 +720,10 @@ FRACTION_FIELDS = 4
 FRACTION_TEST_LENGTH = 96
 BURST_FREQUENCY = 5.0e6
 BURST_WORDS = (161, 172)     # test-window words on the 5 MHz packet
-AVERAGING_SAMPLES = 23600
+AVERAGING_SAMPLES = 23250
 AVERAGING_SWITCH = 10400
 AVERAGING_FIRST_READ = 16000
-AVERAGING_LAST_READ = 23250
+AVERAGING_LAST_READ = 21500
 
 
 def window_runs(expected, base, after=0):
