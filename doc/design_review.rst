@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The ADC clock is not line-locked, so field averaging adds captures taken at different fractional sample positions and smears the test line.
      - medium
      - The line oscillator takes the slicer crossing to 1/256 sample, so that its phase follows the line between samples. ``u_sync`` latches a phase index when each window opens, and the capture interpolator ``u_interp`` (six complex taps, 32 phases per sample) brings every captured sample to its line position before the trainer adds it.
-     - Run ``fractional`` (line of 128.05 samples, four-field average, averaged bank words and trained set read back) is bit-exact on the RTL in 48,949 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.06 dB against aligned captures and a trained-delay spread of 0.080 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -1.83 dB and 0.509 samples without the interpolator. Back-end unit bench.
+     - Run ``averaging`` (line of 128.05 samples, a four-field average and then a two-field one, averaged bank words and trained set read back) is bit-exact on the RTL in 49,445 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.06 dB against aligned captures and a trained-delay spread of 0.080 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -1.83 dB and 0.509 samples without the interpolator. Back-end unit bench.
    * - R3
      - A reset during a host access could write the wrong memory word: a core reset repeated an acknowledged write at the advanced pointer, and a host reset cleared the pointer while the synchronized request was still high.
      - high
@@ -111,32 +111,32 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The ``fractional`` run had no size in the run sizes table.
      - low
      - The table gives its size from the testbench.
-     - Run ``fractional``: 48,949 cycles.
+     - Run ``averaging``, into which the run was folded: 49,445 cycles.
    * - G1
      - A leak in the first loop of every window would run once per window and per sweep of the windows. With the step schedule and four sweeps of the echo-cancellation change it pulls a tap 66% of the way to the unity set per pass, while the smallest steps move a tap by at most about 328 LSB per pass, so a -1,024 LSB echo tap cannot be held.
      - high
-     - The leak runs once per pass, in the first loop of the first window with fitted samples, and must weaken by one bit for each bit by which a pass trains with a smaller step than MU_SHIFT gives. On a trial merge with the step-schedule change (not committed), the echo check failed at +13.4 dB with a fixed LEAK_SHIFT 2 and passed at +1.2 dB with LEAK_SHIFT 2 plus the schedule's step count.
-     - ``--settle`` and run ``agc_loop`` with one leak per pass. The step-following rule has no effect until the schedule is merged and must then be covered by the echo check with leakage on.
+     - The leak runs once per pass, in the first loop of the first window with fitted samples in the first sweep, and its shift is LEAK_SHIFT + G, where G is the schedule's step count, so it weakens by one bit for each halving of the step. With the recommended settings the echo check ends 0.5 dB below its optimum (limit 2 dB) and the settling check passes, with the main tap within 0.23% of its settled value from field 50.
+     - ``python3 model/echo_check.py`` and ``--settle`` with the same settings. Trainer unit bench (leak shifts 1 to 2 and 4 to 5 as the schedule steps). Run ``multipath_train`` (leak shifts 2 and 3).
    * - G2
      - The leak took the 14-bit coefficient and wrote bits 15:14 and 31:30 back unchanged, while the echo-cancellation change makes those bits guard bits of the value that the update works on, so a merged design had two results (for example 4,099 or 4,100 for c = 4,100 with guard bits 3 at LEAK_SHIFT 3).
      - high
-     - The leak works on the same value as the LMS update. Here that is the 14-bit coefficient with u = 4096. With guard bits it is the 16-bit value with u = 16,384, written back as coefficient and guard bits.
-     - Trainer unit bench (14-bit rule). The merged rule needs its own vectors.
+     - The leak works on the same value as the LMS update, the 16-bit v = 4c + g with u = 16,384 at MAIN_TAP, and writes back c = floor(v / 4) and g = v mod 4.
+     - Trainer unit bench, whose store starts with random guard bits. Runs ``multipath_train`` and ``agc_loop``.
    * - G3
      - The figures did not show the fix at MU_SHIFT 6, the register's reset value, so the gain of the table might have come from a smaller step.
      - medium
-     - Rows at MU_SHIFT 6 were added. The check before the change already trained at MU_SHIFT 7, so the step was not changed by the fix. At MU_SHIFT 6 leakage holds the mean, but the LMS steps alone scatter the main tap by up to 1.39%, so MU_SHIFT 7 or above is part of the recommended settings.
-     - ``--settle --mu-shift 6`` with and without ``--leak-shift 0``, figures in the Verification section.
+     - Rows at MU_SHIFT 6 were added. The check before the change already trained at MU_SHIFT 7, so the step was not changed by the fix. At MU_SHIFT 6 leakage holds the mean, but the LMS steps alone scatter the main tap by up to 1.39%, so MU_SHIFT 7 or above was part of the recommended settings. On the merged design the recommended settings take the step schedule from MU_SHIFT 5 to MU_FINAL 12 instead, and the settling table gives them with and without leakage.
+     - ``--settle`` with and without ``--training leak_shift=0``, figures in the Verification section.
    * - G4
      - The check passed a main tap that ramps steadily across the 1% band over fields 50 to 99, a drift of up to 4% per 100 fields.
      - medium
      - The means over fields 50 to 74 and 75 to 99 must also agree within 0.5% of the settled value.
-     - ``--settle``: 0.27% with leakage, 1.44% without.
+     - ``--settle`` with the recommended settings: 0.03% with leakage, 0.24% without.
    * - G5
      - Run ``agc_loop`` had no size, and a second pass with its own load was estimated to need about 56,000 cycles.
      - medium
      - The estimate does not hold, because the run uses LOCK_FIELDS 1 like every trained run, so its two passes and both loads fit in 21,500 samples. The run's settings and its size were added to the specification.
-     - Run ``agc_loop``: 45,945 cycles in the testbench.
+     - Run ``agc_loop``: 45,953 cycles in the testbench.
    * - G6
      - The first loop of a window was described both as writing nothing and as writing the leaked taps.
      - low
@@ -150,18 +150,18 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - E1
      - The echo check trained 16 times over one stored capture, which the trainer never does, since every pass starts from a new average. With a new average per pass, passes 14 to 16 ended 7 dB above the optimum.
      - high
-     - The check now records 16 passes of live training and measures each set on its own average. With the first line at ADC sample 0, ``u_sync`` captures successive fields a sample apart now and then (the line phase sits at a sample boundary), and pass 16 ends 6.2 dB above its optimum. With the first line 3 ADC samples later every average is captured at one line phase and pass 16 ends 0.7 dB above it. The check fails when the averages are not captured at one line phase.
-     - ``python3 model/echo_check.py`` (passes). ``python3 model/echo_check.py --line-start 0`` fails and stays a listed miss until captures are resampled to one line phase (R2).
+     - The check now records 16 passes of live training and measures each set on its own average. With the first line at ADC sample 0, ``u_sync`` captures successive fields a sample apart now and then (the line phase sits at a sample boundary), and pass 16 ends 6.2 dB above its optimum. With the first line 3 ADC samples later every average is captured at one line phase and pass 16 ends 0.7 dB above it. With the sub-sample line crossing and ``u_interp`` (R2) the check runs at the line start of multipath_train, where the first words of the 16 averages lie within 0.22 samples and pass 16 ends 0.5 dB below its optimum. The check fails when they spread by more than a quarter sample.
+     - ``python3 model/echo_check.py`` (passes).
    * - E2
      - A pull of the main tap towards unity that runs in the first loop of every window would run eight times per pass with four sweeps, and on the 14-bit coefficient without its guard bits.
      - high
-     - The design has no such pull. The trainer section requires any other change of a set within a pass to act on the coefficient with its guard bits and once per pass, not per sweep or window.
-     - ``python3 model/echo_check.py``, to be run again on any design that adds such a change. Not run with one.
+     - The tap leakage of G1 and G2 acts once per pass on the value with its guard bits, and its shift follows the step schedule.
+     - ``python3 model/echo_check.py`` with LEAK_SHIFT 2 (passes).
    * - E3
      - The codes of SWEEPS and STEP_PASSES were not given, so a bench and the RTL could read a field of 0 as no LMS sweep, and STEP_PASSES 2 as two or four passes per step.
      - medium
      - The register tables give SWEEPS n as n + 1 sweeps and STEP_PASSES n as 2\ :sup:`n` passes, and the text and the settings use them.
-     - Trainer unit bench (SCHEDULE written and read back, a pass with two sweeps, a step every pass). Run ``echo_passes``.
+     - Trainer unit bench (SCHEDULE written and read back, a pass with two sweeps, a step every pass). Run ``multipath_train``.
    * - E4
      - "A write of CONTROL" restarted the schedule, but CONTROL is the global register at 0x001, which the trainer cannot see.
      - medium
@@ -185,5 +185,5 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - E8
      - Run ``echo_passes`` had no size and no stated sync-tip window.
      - low
-     - Its row is in the run sizes table (45,458 cycles), and its windows are given.
-     - Run ``echo_passes`` on the RTL.
+     - The run is folded into ``multipath_train``, whose windows are given and whose row in the run sizes table gives 45,480 cycles.
+     - Run ``multipath_train`` on the RTL.

@@ -457,7 +457,7 @@ Test cases
    * - Carrier
      - offset of 1 to 2.5 kHz and a start phase that differs per run
 
-The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
+The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase, and in ``multipath_train`` it has 24. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -482,7 +482,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
-The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
+The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 81858ec. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
 .. list-table:: Run sizes
    :header-rows: 1
@@ -539,18 +539,11 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 45,949
    * - ``multipath_train``
      - 21,500
-     - 116
+     - 107
      - 5,375
      - 5,049
      - 44
-     - 45,949
-   * - ``echo_passes``
-     - 21,500
-     - 105
-     - 5,375
-     - 5,048
-     - 44
-     - 45,458
+     - 45,480
    * - ``channel_change``
      - 21,500
      - 168
@@ -573,26 +566,19 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 43
      - 46,277
    * - ``averaging``
-     - 21,500
-     - 97
-     - 5,375
-     - 5,042
-     - 42
-     - 45,949
-   * - ``fractional``
-     - 23,000
-     - 125
-     - 5,750
-     - 5,404
-     - 49
-     - 48,949
+     - 23,250
+     - 130
+     - 5,812
+     - 5,453
+     - 48
+     - 49,445
    * - ``agc_loop``
      - 21,500
      - 114
      - 5,375
-     - 5,042
-     - 43
-     - 45,945
+     - 5,043
+     - 42
+     - 45,953
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
 
@@ -623,13 +609,15 @@ The figures come from ``python3 model/gen_cases.py --fraction`` with and without
 
 ``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
 
-``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 2 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. ``--leak-shift``, ``--mu-shift`` and ``--ratio`` change the settings. The figures below come from the model at commit ffef6bc.
+Both model checks train with one set of recommended settings: MU_SHIFT 5, MU_FINAL 12, STEP_PASSES 1 (a step every two passes), SWEEPS 3 (four sweeps), two-field averages, LOCK_FIELDS 2, LEAK_SHIFT 2 and MAIN_TAP 4, with windows of 36 (sync tip) and 128 (test line) fitted samples.
+
+``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply and the recommended settings. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than one pass per 8 fields completes, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. A pass of four sweeps takes about five fields, and it starts at the next completed average, so 16 passes complete in 100 fields. ``--training KEY=VALUE``, ``--tip-length``, ``--test-length`` and ``--ratio`` change the settings. The figures below come from the model at commit 7a3b237. The last two rows use the former settings (MU_SHIFT 7 on every pass, one sweep, one-field averages, LOCK_FIELDS 1, windows of 8 and 40), with 98 passes.
 
 .. list-table:: Main tap settling over 100 fields
    :header-rows: 1
-   :widths: 12 12 8 14 10 14 14 16
+   :widths: 14 10 8 16 10 12 12 18
 
-   * - MU_SHIFT
+   * - Settings
      - LEAK_SHIFT
      - Ratio
      - Main tap, fields 50 to 99
@@ -637,48 +625,48 @@ The figures come from ``python3 model/gen_cases.py --fraction`` with and without
      - Largest distance from it
      - Quarter means apart
      - Result
-   * - 7
-     - 0
-     - 1.02
-     - 4,132 to 4,269
-     - 4,200
-     - 1.63%
-     - 1.44%
-     - fails
-   * - 7
+   * - recommended
      - 2
      - 1.02
-     - 4,147 to 4,211
-     - 4,180
-     - 0.80%
-     - 0.27%
-     - passes, inside 1% from field 3
-   * - 7
+     - 4,910 to 4,930
+     - 4,921
+     - 0.23%
+     - 0.03%
+     - passes, inside 1% from field 19
+   * - recommended
      - 2
      - 1.00
-     - 4,140 to 4,196
-     - 4,169
-     - 0.69%
-     - 0.12%
-     - passes, inside 1% from field 3
-   * - 6
+     - 4,849 to 4,867
+     - 4,860
+     - 0.23%
+     - 0.09%
+     - passes, inside 1% from field 35
+   * - recommended
      - 0
      - 1.02
-     - 4,125 to 4,295
-     - 4,224
-     - 2.34%
-     - 0.97%
-     - fails
-   * - 6
+     - 4,981 to 5,021
+     - 4,990
+     - 0.62%
+     - 0.24%
+     - passes, inside 1% from field 17
+   * - former
      - 2
      - 1.02
-     - 4,165 to 4,282
-     - 4,224
-     - 1.39%
-     - 0.32%
-     - fails, inside 1% only from field 85
+     - 4,191 to 4,244
+     - 4,213
+     - 0.74%
+     - 0.11%
+     - passes, inside 1% from field 5
+   * - former
+     - 0
+     - 1.02
+     - 4,633 to 4,692
+     - 4,664
+     - 0.67%
+     - 0.08%
+     - passes, inside 1% only from field 50
 
-In every row 98 passes complete and ``agc_gain`` stays between 495 and 501 over the last 25 fields. Without leakage the main tap rises to 4,309 at MU_SHIFT 7 and 4,351 at MU_SHIFT 6 and then wanders back, so it has no settled value. At MU_SHIFT 6 the leak holds the mean, but each pass's steps move the main tap by up to about 36 LSB, so the scatter alone exceeds 1%. The check as the project runs it, with its default settings, is the second row.
+In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. With the guard bits and the decreasing step the main tap settles without leakage too, but the leak cuts the shift between the quarter means from 0.24% to 0.03%. With the recommended windows the settled main tap lies about 20% above unity, against about 3% with the former ones.
 
 Case files
 ----------

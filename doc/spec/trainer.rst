@@ -581,6 +581,8 @@ The short windows of the bench runs (8 and 40 fitted samples) give 48 equations 
      - 1 (a step every two passes)
    * - SWEEPS
      - 3 (four sweeps)
+   * - LEAK_SHIFT, MAIN_TAP
+     - 2, 4 (see `Tap leakage`_)
    * - Pass length
      - D = 24 x 338 + 4 x 64 x 166 = 50,608 cycles (0.47 ms, 2.3% of a 625-line field)
 
@@ -591,11 +593,11 @@ Four sweeps and the step schedule are the answer to the spread of the fit. Video
 Check
 ~~~~~
 
-``python3 model/echo_check.py`` runs the top model over 110 fields (of 10 lines) of multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers) with the settings above, so that every pass trains on a new average, as in the trainer. For each of the first 16 passes it takes that pass's own average with a fresh pre-pass, forms y of every fitted test-line sample with the set that the pass leaves, exactly as the pass forms it, and takes the rms of y - r over those 128 samples. The least-squares optimum of the pass is the unconstrained set of 16 complex taps that fits both windows of the same average (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when pass 16 is more than 2 dB above its optimum, when fewer than 16 passes complete, or when the windows of these averages do not all open at one sample of the line.
+``python3 model/echo_check.py`` runs the top model over 110 fields (of 10 lines) of multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers) with the settings above, so that every pass trains on a new average, as in the trainer. For each of the first 16 passes it takes that pass's own average with a fresh pre-pass, forms y of every fitted test-line sample with the set that the pass leaves, exactly as the pass forms it, and takes the rms of y - r over those 128 samples. The least-squares optimum of the pass is the unconstrained set of 16 complex taps that fits both windows of the same average (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when pass 16 is more than 2 dB above its optimum, when fewer than 16 passes complete, or when the first words of a window lie more than a quarter sample apart over these averages. The position of a first word is its capture sample less the interpolator's offset (2 - J / 32 samples), taken modulo the line.
 
-The last condition needs a remark. With the first line at ADC sample 0, the line phase of ``u_sync`` settles within noise of a sample boundary, and successive fields are captured one sample apart now and then, which neither the reference nor the set can follow. The check therefore moves the first line 3 ADC samples later (``--line-start``, 0.75 of an x sample), where the windows of all 32 fields of the 16 averages open at samples 45 and 79 of their lines. The run with the line start at 0 is kept as a listed miss (see `Limits`_).
+The check runs with the first line at ADC sample 0, the line start of multipath_train, and with LEAK_SHIFT 2. With the sub-sample line crossing and ``u_interp`` the first words of the 16 averages lie at line positions 42.84 to 43.06 (sync tip) and 77.34 to 77.56 (test line), a spread of 0.22 samples. Before them, windows opened one sample apart now and then, which the set could not follow.
 
-.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 1960d77)
+.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 7a3b237)
    :header-rows: 1
    :widths: 10 10 16 16 16
 
@@ -606,91 +608,91 @@ The last condition needs a remark. With the first line at ADC sample 0, the line
      - Above optimum
    * - 0
      - 
-     - 211.9
-     - 27.2
-     - 17.8 dB
+     - 208.6
+     - 31.8
+     - 16.3 dB
    * - 1
      - 5
-     - 95.8
-     - 27.2
-     - 10.9 dB
+     - 141.0
+     - 31.8
+     - 12.9 dB
    * - 2
      - 5
-     - 263.5
-     - 24.4
-     - 20.7 dB
+     - 258.4
+     - 28.1
+     - 19.3 dB
    * - 3
      - 6
-     - 147.3
-     - 39.3
-     - 11.5 dB
+     - 62.9
+     - 46.1
+     - 2.7 dB
    * - 4
      - 6
-     - 206.7
-     - 48.0
-     - 12.7 dB
+     - 100.1
+     - 60.3
+     - 4.4 dB
    * - 5
      - 7
-     - 39.2
-     - 35.0
-     - 1.0 dB
+     - 43.3
+     - 43.9
+     - -0.1 dB
    * - 6
      - 7
-     - 63.6
-     - 24.0
-     - 8.4 dB
+     - 63.2
+     - 27.4
+     - 7.2 dB
    * - 7
      - 8
-     - 85.9
-     - 30.3
-     - 9.1 dB
+     - 44.9
+     - 34.7
+     - 2.2 dB
    * - 8
      - 8
-     - 38.3
-     - 45.3
+     - 47.4
+     - 56.5
      - -1.5 dB
    * - 9
      - 9
-     - 52.0
-     - 43.8
-     - 1.5 dB
+     - 39.0
+     - 55.5
+     - -3.1 dB
    * - 10
      - 9
-     - 39.6
-     - 27.3
-     - 3.2 dB
+     - 36.8
+     - 32.6
+     - 1.1 dB
    * - 11
      - 10
      - 34.3
-     - 24.5
-     - 2.9 dB
+     - 27.2
+     - 2.0 dB
    * - 12
      - 10
-     - 35.4
-     - 36.4
-     - -0.3 dB
+     - 34.8
+     - 45.1
+     - -2.2 dB
    * - 13
      - 11
-     - 30.8
-     - 47.5
-     - -3.7 dB
+     - 36.1
+     - 60.5
+     - -4.5 dB
    * - 14
      - 11
-     - 34.7
-     - 38.0
-     - -0.8 dB
+     - 36.3
+     - 45.3
+     - -1.9 dB
    * - 15
      - 12
-     - 29.2
-     - 22.9
-     - 2.1 dB
+     - 31.1
+     - 26.4
+     - 1.4 dB
    * - 16
      - 12
-     - 30.9
-     - 28.3
-     - 0.7 dB
+     - 31.6
+     - 33.5
+     - -0.5 dB
 
-Pass 0 is the starting set on the first average. After 16 passes the error is 30.9 rms, 0.7 dB above the optimum of its average, and the set has cut the error of the starting set by 16.7 dB. From pass 12 on every pass is within 2.1 dB of its optimum. The optimum itself moves from 23 to 48 rms from one average to the next, with the noise and the sound carriers left after the traps, and a set trained over many averages can lie below the optimum of one of them. Passes 1 to 4 leave the test line worse than the starting set at times, which is why auto-apply waits for the end of the schedule.
+Pass 0 is the starting set on the first average. After 16 passes the error is 31.6 rms, 0.5 dB below the optimum of its average, and the set has cut the error of the starting set by 16.4 dB. From pass 7 on every pass is within 2.2 dB of its optimum. The optimum itself moves from 26 to 61 rms from one average to the next, with the noise and the sound carriers left after the traps, and a set trained over many averages can lie below the optimum of one of them. Passes 1 to 4 leave the test line worse than the starting set at times, which is why auto-apply waits for the end of the schedule. Without leakage (``leak_shift=0``) pass 16 ends at 28.6 rms, 1.4 dB below its optimum, so the leak costs 0.9 dB here.
 
 Causes
 ~~~~~~
@@ -799,8 +801,8 @@ So the set cancels echoes of up to 0.2 (-14 dB) from 3 samples before to 11 samp
 Limits
 ~~~~~~
 
-* The target holds only for averages captured at one line phase (figures of the check at commit 1960d77). With multipath_train's own line start (``--line-start 0``) the windows of the 16 averages open at samples 78 and 79 of the test line, and pass 16 ends 6.2 dB above its optimum (94.2 against 46.2 rms). The same happens for most other echoes: near the corners of the range above (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples, ``--echo-gain`` and ``--echo-delay``) the averages lie at two line phases and pass 16 ends 5.9, 8.9, 6.0 and 0.5 dB above its optimum. Captures resampled to one line phase (see R2 of the design review) remove the cause. Until then the check with ``--line-start 0`` stays a listed miss.
-* Pass 15 ends 2.1 dB above its optimum and pass 16 0.7 dB, so the margin at the end of the schedule is small.
+* The corners of the range above (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples) were trained at commit 1960d77, before the interpolator, when their averages lay at two line phases, and ended 0.5 to 8.9 dB above their optimum. They have not been trained again on the merged design.
+* Pass 15 ends 1.4 dB above its optimum and pass 16 0.5 dB below it, so the margin at the end of the schedule is small.
 
 Model and verification
 ----------------------
@@ -809,7 +811,7 @@ Model and verification
 
 ``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, as it does with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``). Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
 
-``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, and after the set write one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
+``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and a step from MU_SHIFT 3 to MU_FINAL 4, with LEAK_SHIFT 1 at MAIN_TAP 2, so the leak shift goes from 1 to 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
 .. list-table::
    :header-rows: 1
