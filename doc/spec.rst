@@ -339,6 +339,8 @@ At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 ce
 
 The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block goes from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units move by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 
+With the tap leakage and the capture interpolator merged as well, ``u_trn`` has 8,401 logic cells and 1,644 flops, and the block 46,410 logic cells, 8,280 flops and 54,263 cells in all (``make synth`` on the RTL of commit dec7ca3). The worst synthesis endpoint is in ``u_interp`` at -1.891 ns, and no path of the leak is among the 20 worst.
+
 Clocks and modes
 ================
 

@@ -24,3 +24,4 @@ synth_leakage_first,e2b3d77,1888x1452,16,synthesis,,,,,,,,tap_leakage.rst
 synth_leakage,6cfa83a,1888x1452,16,synthesis,,,,,,,,tap_leakage.rst
 echo_synthesis_1,9de2d3b,1888x1452,16,synthesis,,,,,,,,echo_training.rst
 echo_synthesis_2,fbef5b0,1888x1452,16,synthesis,,,,,,,,echo_training.rst
+trainer_merge_synthesis,dec7ca3,1888x1452,16,synthesis,,,,,,1278751,,trainer_merge.rst
