@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The ADC clock is not line-locked, so field averaging adds captures taken at different fractional sample positions and smears the test line.
      - medium
      - The line oscillator takes the slicer crossing to 1/256 sample, so that its phase follows the line between samples. ``u_sync`` latches a phase index when each window opens, and the capture interpolator ``u_interp`` (six complex taps, 32 phases per sample) brings every captured sample to its line position before the trainer adds it.
-     - Run ``averaging`` (line of 128.05 samples, a four-field average and then a two-field one, averaged bank words and trained set read back) is bit-exact on the RTL in 49,445 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.06 dB against aligned captures and a trained-delay spread of 0.080 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -1.83 dB and 0.509 samples without the interpolator. Back-end unit bench.
+     - Run ``averaging`` (line of 128.05 samples, a four-field average and then a two-field one, averaged bank words and trained set read back) is bit-exact on the RTL in 49,445 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.06 dB against aligned captures and a trained-delay spread of 0.070 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -1.83 dB and 0.547 samples without the interpolator (commit 4043dce). Back-end unit bench.
    * - R3
      - A reset during a host access could write the wrong memory word: a core reset repeated an acknowledged write at the advanced pointer, and a host reset cleared the pointer while the synchronized request was still high.
      - high

@@ -601,13 +601,13 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - -0.06 dB
      - -1.83 dB
    * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
-     - 3.522, 3.546, 3.466, 3.529
-     - 3.560, 3.405, 3.914, 3.734
+     - 3.491, 3.522, 3.452, 3.457
+     - 3.509, 3.387, 3.934, 3.705
    * - Spread of the trained delay
-     - 0.080 samples
-     - 0.509 samples
+     - 0.070 samples
+     - 0.547 samples
 
-The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 54d5df8, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 4043dce, both with the sub-sample crossing of the line oscillator. The trained delays moved from those of commit 54d5df8 (spread 0.080 samples) with the merge of the trainer changes. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
 ``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
 
