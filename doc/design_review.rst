@@ -116,7 +116,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - A leak in the first loop of every window would run once per window and per sweep of the windows. With the step schedule and four sweeps of the echo-cancellation change it pulls a tap 66% of the way to the unity set per pass, while the smallest steps move a tap by at most about 328 LSB per pass, so a -1,024 LSB echo tap cannot be held.
      - high
      - The leak runs once per pass, in the first loop of the first window with fitted samples in the first sweep, and its shift is LEAK_SHIFT + G, where G is the schedule's step count, so it weakens by one bit for each halving of the step. With the recommended settings the echo check ends 0.5 dB below its optimum (limit 2 dB) and the settling check passes, with the main tap within 0.23% of its settled value from field 50.
-     - ``python3 model/echo_check.py`` and ``--settle`` with the same settings. Trainer unit bench (leak shifts 1 to 2 and 4 to 5 as the schedule steps). Run ``multipath_train`` (leak shifts 2 and 3).
+     - ``python3 model/echo_check.py`` and ``--settle`` with the same settings. Trainer unit bench (leak shift 1 with two sweeps, and 4 to 5 as the schedule steps). Run ``multipath_train`` (leak shifts 2 and 3).
    * - G2
      - The leak took the 14-bit coefficient and wrote bits 15:14 and 31:30 back unchanged, while the echo-cancellation change makes those bits guard bits of the value that the update works on, so a merged design had two results (for example 4,099 or 4,100 for c = 4,100 with guard bits 3 at LEAK_SHIFT 3).
      - high

@@ -103,7 +103,7 @@ def make_scenario(seed):
     add(32, REG_WRITE, trn.ADDR_CONTROL, control(mu=3))
     add(33, REG_READ, trn.ADDR_CONTROL)
     add(34, REG_READ, trn.ADDR_LEAD)
-    add(35, REG_WRITE, trn.ADDR_SCHEDULE, schedule(final=4, sweeps=2))
+    add(35, REG_WRITE, trn.ADDR_SCHEDULE, schedule(final=3, sweeps=2))
     add(36, REG_READ, trn.ADDR_SCHEDULE)
     add(37, REG_WRITE, trn.ADDR_LEAKAGE, 1 | (2 << 8))
     add(38, REG_READ, trn.ADDR_LEAKAGE)

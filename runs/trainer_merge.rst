@@ -35,7 +35,7 @@ The settling check passes 16 passes in 100 fields with these settings, because a
 Bench and units
 ---------------
 
-``make units`` passes all seven unit benches. The trainer scenario leaks at shifts 1 to 2 and 4 to 5 as the schedule steps. The sign-off bench check (``--only design,bench -j 2``, cases of commit 81858ec) passes all twelve runs bit-exact.
+``make units`` passes all seven unit benches. The trainer scenario leaks at shift 1 with two sweeps, and at shifts 4 to 5 as the schedule steps. The sign-off bench check (``--only design,bench -j 2``, cases of commit 81858ec) passes all twelve runs bit-exact.
 
 .. list-table::
    :header-rows: 1

@@ -811,7 +811,7 @@ Model and verification
 
 ``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, as it does with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``, +10.9 dB at commit 4043dce). Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
 
-``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and a step from MU_SHIFT 3 to MU_FINAL 4, with LEAK_SHIFT 1 at MAIN_TAP 2, so the leak shift goes from 1 to 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
+``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, with LEAK_SHIFT 1 at MAIN_TAP 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
 .. list-table::
    :header-rows: 1
@@ -831,10 +831,10 @@ Model and verification
      - stopped in cycle 51,064
    * - An acquisition pass at S = 2, not loaded, then a pass at S = 3 with auto-apply load
      - done in cycles 69,688 and 84,088, 24 writes match
-   * - SCHEDULE read every field, PASS_SHIFT stepping from 2 to 3
-     - 51 register reads match
+   * - SCHEDULE read every field, PASS_SHIFT stepping from 2 to 3, LEAKAGE read back twice
+     - 54 register reads match
    * - Host accesses during passes and bursts
-     - 4,842 match, longest 31 cycles
+     - 4,846 match, longest 31 cycles
    * - Final bank, reference and store contents
      - match
 
