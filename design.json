@@ -75,7 +75,6 @@
       "+test=resets",
       "+test=workload",
       "+test=averaging",
-      "+test=fractional",
       "+test=agc_loop"
     ]
   },

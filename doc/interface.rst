@@ -143,7 +143,7 @@ The ADC drives ``adc_valid`` high in every second ``clk_core`` cycle. A valid in
 
 ``bb_i`` and ``bb_q`` hold one y sample in the cycle of ``bb_valid``. With a continuous ADC stream ``bb_valid`` comes exactly every 8 cycles. ``vid_data``, ``vid_hs`` and ``vid_vs`` are read in the cycle of ``vid_valid``. The number of video samples per line is the register OUT_SAMPLES. ``agc_gain`` changes at most once per line, or when the host writes AGC_GAIN, and holds its value in between.
 
-The values on these ports are defined bit for bit by the reference model (``model/vif/top.py``), from the ADC samples and the host operations. A register that shapes the sample path is changed only while no ADC samples flow, except ACTIVE_SET, which takes effect at the next field start, and NCO_BASE, which retunes the carrier.
+The values on these ports are defined bit for bit by the reference model (``model/vif/top.py``), from the ADC samples and the host operations. A register that shapes the sample path is changed only while no ADC samples flow, except ACTIVE_SET, which takes effect at the next field start, NCO_BASE, which retunes the carrier, and the trainer's registers, which are latched when an average or a pass starts.
 
 Register port
 =============
@@ -401,7 +401,7 @@ Trainer and store
      - [11:8]
      - 6
      - RW
-     - mu = 2\ :sup:`-MU_SHIFT`
+     - Step shift of the first pass of the schedule, mu = 2\ :sup:`-MU_SHIFT`
    * - 0x030
      - LOCK_FIELDS
      - [15:12]
@@ -480,12 +480,36 @@ Trainer and store
      - 0
      - RO
      - Averages discarded because a pass was running
+   * - 0x037
+     - MU_FINAL
+     - [3:0]
+     - 0
+     - RW
+     - Step shift at which the step schedule stops
+   * - 0x037
+     - STEP_PASSES
+     - [5:4]
+     - 0
+     - RW
+     - A value n steps the schedule every 2\ :sup:`n` completed passes (1, 2, 4 or 8)
+   * - 0x037
+     - SWEEPS
+     - [9:8]
+     - 0
+     - RW
+     - A value n runs n + 1 LMS sweeps per pass (1 to 4)
+   * - 0x037
+     - PASS_SHIFT
+     - [19:16]
+     - 6
+     - RO
+     - Step shift of the next pass, MU_SHIFT plus the steps taken
    * - 0x03A
      - LEAK_SHIFT
      - [3:0]
      - 0
      - RW
-     - Tap leakage 2\ :sup:`-LEAK_SHIFT` per pass, 0 for none
+     - Tap leakage 2\ :sup:`-(LEAK_SHIFT + G)` per pass, 0 for none
    * - 0x03A
      - MAIN_TAP
      - [12:8]
@@ -678,7 +702,7 @@ The host reaches the four memories through three registers. The select and the p
    * - 3
      - Coefficient store
      - 512
-     - Word set * 32 + tap. [13:0] coefficient I, [29:16] coefficient Q, 12 fraction bits. Bits 15:14 and 31:30 are stored as written.
+     - Word set * 32 + tap. [13:0] coefficient I, [29:16] coefficient Q, 12 fraction bits. [15:14] and [31:30] are the guard bits of I and Q, two fraction bits below the coefficient that only the LMS update uses; write them as 0.
 
 The store has 512 words, so it takes pointer bits 8:0 and pointer values 512 to 1023 reach the same words as 0 to 511. The memories are not cleared by any reset, and a word never written reads as an unknown value.
 
@@ -705,7 +729,9 @@ A load burst reads the active set right after a field start, eight taps in each 
 ACTIVE_SET, STANDARD and training
 ---------------------------------
 
-A write of ACTIVE_SET or STANDARD during a pass stops the pass at the next sample boundary. The stopped pass writes nothing more to the store, does not raise PASS_DONE, and is not applied. It counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET.
+A write of ACTIVE_SET or STANDARD during a pass stops the pass at the next sample boundary. The stopped pass writes nothing more to the store, does not raise PASS_DONE, and is not applied. It counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET and it ran at a step shift of MU_FINAL or more.
+
+The step schedule restarts (PASS_SHIFT returns to MU_SHIFT) on a write of ACTIVE_SET, STANDARD, or of address 0x030 or 0x037. A completed pass steps it one cycle before PASS_DONE is set. A restart in that cycle wins and the pass's step is lost, and a restart in any later cycle comes after the step. The host cannot place its write to the cycle, so where a restarting write meets the end of a pass the order is free. A write of 0x030 or 0x037 does not stop a running pass, which keeps the shift it latched.
 
 Resets
 ======

@@ -175,10 +175,10 @@ Products are kept whole and accumulators are 32 bits wide. Every narrowing round
      - 14 bits
    * - ``u_trn``
      - coefficient update
-     - MU_SHIFT + A
-     - 14 bits
+     - S + A
+     - 16 bits (14 and two guard bits)
 
-A is 0, 1 or 2 for averages over 1, 2 or 4 fields. The unit sections give the exact order of the sums.
+A is 0, 1 or 2 for averages over 1, 2 or 4 fields, and S is the step shift of the pass. The unit sections give the exact order of the sums.
 
 Frequency plan
 --------------
@@ -337,6 +337,10 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
 
 At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
+The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block goes from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units move by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
+
+With the tap leakage and the capture interpolator merged as well, ``u_trn`` has 8,401 logic cells and 1,644 flops, and the block 46,410 logic cells, 8,280 flops and 54,263 cells in all (``make synth`` on the RTL of commit dec7ca3). The worst synthesis endpoint is in ``u_interp`` at -1.891 ns, and no path of the leak is among the 20 worst.
+
 Clocks and modes
 ================
 
@@ -408,7 +412,7 @@ Every register is a 32-bit word at a word address. Each unit decodes its own ran
      - ``u_host``, ``u_regs``
      - memory window: select, pointer and data
 
-Registers take effect when written, except ACTIVE_SET, whose load waits for the next field start. A write of ACTIVE_SET or STANDARD also stops a running pass. Other datapath registers are changed only while no ADC samples flow.
+Registers take effect when written, except ACTIVE_SET, whose load waits for the next field start. A write of ACTIVE_SET or STANDARD also stops a running pass. The trainer's registers (0x030 to 0x03F) can be written at any time, because the trainer latches them when an average or a pass starts. Other datapath registers are changed only while no ADC samples flow.
 
 .. include:: spec/frontend.rst
 
@@ -455,7 +459,7 @@ Test cases
    * - Carrier
      - offset of 1 to 2.5 kHz and a start phase that differs per run
 
-The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
+The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase, and in ``multipath_train`` it has 24. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -468,7 +472,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``overmod_bg``
      - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
    * - ``multipath_train``
-     - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
+     - B/G with an echo of -12 dB at 7 samples and fields of 5 lines, training from banks never written, with one-field averages, windows of 8 (sync tip) and 24 (test line) fitted samples and two sweeps per pass. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, with leakage (LEAK_SHIFT 2, MAIN_TAP 4), so the first pass is an acquisition pass whose set auto-apply does not load, its leak shift is 2 and that of the second pass is 3. After each ``host_irq`` the host reads PASSES and SCHEDULE. After the second it resets the host interface while ``host_irq`` is high, which the testbench times, and reads the set back with its guard bits.
    * - ``channel_change``
      - B/G with an echo. ACTIVE_SET changes from 0 to 1 during a pass while the host writes set 3, the new set is loaded at the next field start, and set 1 is read back unchanged.
    * - ``resets``
@@ -476,13 +480,11 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``workload``
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
    * - ``averaging``
-     - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
-   * - ``fractional``
-     - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
+     - B/G with the carrier half a turn off at the start, a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. The first average spans 4 fields in bank 0. The host writes AVERAGE for two fields while it fills, so the second average goes to bank 1 and the second pass trains from it. The passes run without the pre-pass, so that the second set is loaded within the run. After the first ``host_irq`` the host reads PASSES and the first 8 fitted words of the test-line window in bank 0 (the four-field sums). After the second set is applied it reads CPLL_STATUS (one toggle), PASSES, DISCARDS and the trained set.
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
-The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
+The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 81858ec. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
 .. list-table:: Run sizes
    :header-rows: 1
@@ -539,11 +541,11 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 45,949
    * - ``multipath_train``
      - 21,500
-     - 116
+     - 107
      - 5,375
      - 5,049
      - 44
-     - 45,949
+     - 45,480
    * - ``channel_change``
      - 21,500
      - 168
@@ -566,30 +568,23 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 43
      - 46,277
    * - ``averaging``
-     - 21,500
-     - 97
-     - 5,375
-     - 5,042
-     - 42
-     - 45,949
-   * - ``fractional``
-     - 23,000
-     - 125
-     - 5,750
-     - 5,404
-     - 49
-     - 48,949
+     - 23,250
+     - 130
+     - 5,812
+     - 5,453
+     - 48
+     - 49,445
    * - ``agc_loop``
      - 21,500
      - 114
      - 5,375
-     - 5,042
-     - 43
-     - 45,945
+     - 5,043
+     - 42
+     - 45,953
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
 
-* The scene of ``fractional`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
+* The scene of ``averaging`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
 * B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.
 
 .. list-table:: Fractional averaging in the model
@@ -606,21 +601,25 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - -0.06 dB
      - -1.83 dB
    * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
-     - 3.522, 3.546, 3.466, 3.529
-     - 3.560, 3.405, 3.914, 3.734
+     - 3.491, 3.522, 3.452, 3.457
+     - 3.509, 3.387, 3.934, 3.705
    * - Spread of the trained delay
-     - 0.080 samples
-     - 0.509 samples
+     - 0.070 samples
+     - 0.547 samples
 
-The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 54d5df8, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 4043dce, both with the sub-sample crossing of the line oscillator. The trained delays moved from those of commit 54d5df8 (spread 0.080 samples) with the merge of the trainer changes. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
-``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 2 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. ``--leak-shift``, ``--mu-shift`` and ``--ratio`` change the settings. The figures below come from the model at commit ffef6bc.
+``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
+
+Both model checks train with one set of recommended settings: MU_SHIFT 5, MU_FINAL 12, STEP_PASSES 1 (a step every two passes), SWEEPS 3 (four sweeps), two-field averages, LOCK_FIELDS 2, LEAK_SHIFT 2 and MAIN_TAP 4, with windows of 36 (sync tip) and 128 (test line) fitted samples.
+
+``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply and the recommended settings. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than one pass per 8 fields completes, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. A pass of four sweeps takes about five fields, and it starts at the next completed average, so 16 passes complete in 100 fields. ``--training KEY=VALUE``, ``--tip-length``, ``--test-length`` and ``--ratio`` change the settings. The figures below come from the model at commit 7a3b237. The last two rows use the former settings (MU_SHIFT 7 on every pass, one sweep, one-field averages, LOCK_FIELDS 1, windows of 8 and 40), with 98 passes.
 
 .. list-table:: Main tap settling over 100 fields
    :header-rows: 1
-   :widths: 12 12 8 14 10 14 14 16
+   :widths: 14 10 8 16 10 12 12 18
 
-   * - MU_SHIFT
+   * - Settings
      - LEAK_SHIFT
      - Ratio
      - Main tap, fields 50 to 99
@@ -628,48 +627,48 @@ The figures come from ``python3 model/gen_cases.py --fraction`` with and without
      - Largest distance from it
      - Quarter means apart
      - Result
-   * - 7
-     - 0
-     - 1.02
-     - 4,132 to 4,269
-     - 4,200
-     - 1.63%
-     - 1.44%
-     - fails
-   * - 7
+   * - recommended
      - 2
      - 1.02
-     - 4,147 to 4,211
-     - 4,180
-     - 0.80%
-     - 0.27%
-     - passes, inside 1% from field 3
-   * - 7
+     - 4,910 to 4,930
+     - 4,921
+     - 0.23%
+     - 0.03%
+     - passes, inside 1% from field 19
+   * - recommended
      - 2
      - 1.00
-     - 4,140 to 4,196
-     - 4,169
-     - 0.69%
-     - 0.12%
-     - passes, inside 1% from field 3
-   * - 6
+     - 4,849 to 4,867
+     - 4,860
+     - 0.23%
+     - 0.09%
+     - passes, inside 1% from field 35
+   * - recommended
      - 0
      - 1.02
-     - 4,125 to 4,295
-     - 4,224
-     - 2.34%
-     - 0.97%
-     - fails
-   * - 6
+     - 4,981 to 5,021
+     - 4,990
+     - 0.62%
+     - 0.24%
+     - passes, inside 1% from field 17
+   * - former
      - 2
      - 1.02
-     - 4,165 to 4,282
-     - 4,224
-     - 1.39%
-     - 0.32%
-     - fails, inside 1% only from field 85
+     - 4,191 to 4,244
+     - 4,213
+     - 0.74%
+     - 0.11%
+     - passes, inside 1% from field 5
+   * - former
+     - 0
+     - 1.02
+     - 4,633 to 4,692
+     - 4,664
+     - 0.67%
+     - 0.08%
+     - passes, inside 1% only from field 50
 
-In every row 98 passes complete and ``agc_gain`` stays between 495 and 501 over the last 25 fields. Without leakage the main tap rises to 4,309 at MU_SHIFT 7 and 4,351 at MU_SHIFT 6 and then wanders back, so it has no settled value. At MU_SHIFT 6 the leak holds the mean, but each pass's steps move the main tap by up to about 36 LSB, so the scatter alone exceeds 1%. The check as the project runs it, with its default settings, is the second row.
+In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. With the guard bits and the decreasing step the main tap settles without leakage too, but the leak cuts the shift between the quarter means from 0.24% to 0.03%. With the recommended windows the settled main tap lies about 20% above unity, against about 3% with the former ones.
 
 Case files
 ----------

@@ -40,6 +40,11 @@ AGC_NOMINAL = 500      # agc_gain at which the IF has its scene level
 AGC_LOOP_START = 488
 AGC_LOOP_READ = 21000
 
+# RECOMMENDED TRAINING
+RECOMMENDED = dict(mu_shift=5, average=1, lock_fields=2, mu_final=12, step_passes=2, sweeps=4, leak_shift=LEAK_SHIFT)
+RECOMMENDED_TIP = 36
+RECOMMENDED_TEST = 128
+
 # CAPTURE WINDOWS
 TIP_LINE = 3
 TIP_LENGTH = 8
@@ -54,13 +59,22 @@ AUTO_APPLY = 2
 PREPASS = 4
 
 
-def trainer_control(enable=True, auto_apply=True, average=0, mu_shift=7, lock_fields=1):
-    value = PREPASS | (average << 4) | (mu_shift << 8) | (lock_fields << 12)
+def trainer_control(enable=True, auto_apply=True, average=0, mu_shift=7, lock_fields=1, prepass=True):
+    value = (average << 4) | (mu_shift << 8) | (lock_fields << 12)
+    if prepass:
+        value |= PREPASS
     if enable:
         value |= TRAIN
     if auto_apply:
         value |= AUTO_APPLY
     return value
+
+
+def trainer_schedule(mu_final=0, step_passes=1, sweeps=1):
+    return mu_final | ((step_passes.bit_length() - 1) << 4) | ((sweeps - 1) << 8)
+
+
+SCHEDULE_KEYS = ("mu_final", "step_passes", "sweeps")
 
 
 def x_levels(scene):
@@ -98,7 +112,7 @@ def unity_set(cursor=CURSOR, taps=TAPS):
     return [(4096 if tap == cursor else 0, 0) for tap in range(taps)]
 
 
-def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
+def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH, tip_length=TIP_LENGTH):
     standard = scene.standard
     sync_level, blank_level, white_level = x_levels(scene)
     write(ops, top.STANDARD, standard.index)
@@ -112,7 +126,7 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))
-    write(ops, top.TIP_LENGTH, TIP_LENGTH)
+    write(ops, top.TIP_LENGTH, tip_length)
     test_start = int(scene.timing.line_x) + 26 - LEAD
     write(ops, top.TEST_START, test_start | (TEST_LINE << 16))
     write(ops, top.TEST_LENGTH, test_length)
@@ -130,8 +144,15 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
     write(ops, top.AGC_GAIN, 500)
     write(ops, top.VIDEO_OFFSET, -1000 if standard.positive else 1200)
 
-    write(ops, trn.ADDR_WINDOW0, TIP_BASE | ((LEAD + TIP_LENGTH) << 16))
+    write(ops, trn.ADDR_WINDOW0, TIP_BASE | ((LEAD + tip_length) << 16))
     write(ops, trn.ADDR_WINDOW1, TEST_BASE | ((LEAD + test_length) << 16))
+    train = dict(train) if train is not None else None
+    schedule = {key: train.pop(key) for key in SCHEDULE_KEYS if key in train} if train else {}
+    if schedule:
+        write(ops, trn.ADDR_SCHEDULE, trainer_schedule(**schedule))
+    leak_shift = train.pop("leak_shift", 0) if train else 0
+    if leak_shift:
+        write(ops, trn.ADDR_LEAKAGE, leak_shift | (CURSOR << 8))
     write(ops, trn.ADDR_CONTROL, trainer_control(**train) if train is not None
           else trainer_control(enable=False, auto_apply=False))
 
@@ -158,7 +179,8 @@ def front_delay(scene, expected):
     return best[1]
 
 
-def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, align=True):
+def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, lock_fields=1, tip_length=TIP_LENGTH,
+                    align=True):
     """Trapped ideal video at the fitted addresses of each window.
 
     Each window holds x at the line phase latched when it opened, which lies a fraction of a
@@ -172,19 +194,22 @@ def reference_words(scene, expected, test_length=TEST_LENGTH, cursor=CURSOR, ali
     spectrum *= frequency < scene.standard.video_bandwidth
     delay = front_delay(scene, expected)
 
-    # Take the captures of the first field that starts with line lock, as training
-    # does. A run that never locks falls back to its first field.
+    # Take the captures of the field in which training starts, after lock_fields field
+    # starts with line lock. A run that never locks falls back to its first field. A field
+    # that starts out of turn can arm a window again while it is open, so that the field
+    # captures a word twice, and the bank then keeps the later sample.
     starts = [n for n, state in enumerate(expected.sync) if state["field_start"]]
     locked = [n for n in starts if expected.sync[n]["lock"]]
-    first_field = (locked or starts)[0]
+    first_field = (locked[lock_fields - 1:] or starts)[0]
+    end = min([n for n in starts if n > first_field], default=len(expected.sync))
     addresses = {}
     phases = {}
-    for n, state in enumerate(expected.sync[first_field:], first_field):
-        if state["capture"] and state["address"] not in addresses:
+    for n, state in enumerate(expected.sync[first_field:end], first_field):
+        if state["capture"]:
             addresses[state["address"]] = n
             phases[state["address"]] = state["phase"]
     blocks = []
-    for base, length in ((TIP_BASE, LEAD + TIP_LENGTH), (TEST_BASE, LEAD + test_length)):
+    for base, length in ((TIP_BASE, LEAD + tip_length), (TEST_BASE, LEAD + test_length)):
         if any(base + k not in addresses for k in range(length)):
             raise top.ModelError(f"window at {base} is never captured")
         early = (2 * interp.PHASES - phases[base]) * signals.ADC_PER_X / interp.PHASES if align else 0.0
@@ -314,15 +339,16 @@ def scene_for(name, **settings):
     return signals.Scene(standard, **values)
 
 
-def first_pass(scene, adc, setup, test_length=TEST_LENGTH):
+def first_pass(scene, adc, setup, test_length=TEST_LENGTH, lock_fields=1, tip_length=TIP_LENGTH):
     """Model run without training, to find the bank address of every captured sample."""
     ops = []
     setup(ops, None)
     expected = top.run(adc, ops)
-    return reference_words(scene, expected, test_length)
+    return reference_words(scene, expected, test_length, lock_fields=lock_fields, tip_length=tip_length)
 
 
-def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None):
+def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None, tip_length=TIP_LENGTH,
+                reference_scene=None):
     adc = signals.if_samples(scene)
     sets = sets or {0: unity_set()}
 
@@ -331,12 +357,15 @@ def trained_run(scene, train, extra=None, test_length=TEST_LENGTH, sets=None):
             window_block(ops, top.STORE, number * top.SET_WORDS, coefficient_words(coefs))
         if reference is not None:
             reference_setup(ops, reference)
-        datapath_setup(ops, scene, train if reference is not None else None, test_length)
+        datapath_setup(ops, scene, train if reference is not None else None, test_length, tip_length)
         write(ops, top.CONTROL, 1)
         write(ops, top.IRQ_MASK, top.STATUS_PASS_DONE)
         write(ops, top.ACTIVE_SET, 0)
 
-    reference = first_pass(scene, adc, setup, test_length)
+    # A long run takes its reference from a run of the usual length, which holds the same field.
+    short = reference_scene or scene
+    reference = first_pass(short, signals.if_samples(short) if reference_scene else adc, setup, test_length,
+                           train.get("lock_fields", 1), tip_length)
     ops = []
     setup(ops, reference)
     if extra:
@@ -368,22 +397,38 @@ def run_overmodulated():
     return trained_run(scene, dict(mu_shift=7), lambda ops: light_traffic(ops, 1500))
 
 
+def multipath_scene(**settings):
+    values = dict(echo_gain=0.25, echo_delay=7 / signals.X_RATE, echo_phase=0.2, carrier_phase=0.1,
+                  carrier_offset=2e3)
+    values.update(settings)
+    return scene_for("bg", **values)
+
+
 def run_multipath():
-    scene = scene_for("bg", echo_gain=0.25, echo_delay=7 / signals.X_RATE, echo_phase=0.2,
-                      carrier_phase=0.1, carrier_offset=2e3)
+    timing = replace(TIMING, lines_per_field=5)
+    scene = multipath_scene(timing=timing)
+    train = dict(mu_shift=6, mu_final=7, step_passes=1, sweeps=2, leak_shift=LEAK_SHIFT)
 
     def extra(ops):
-        index = 17000
-        ops.append(Op(index, top.WAIT_IRQ))
-        reset_op(ops, top.HOST_RESET, index, 4)
-        write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
-        read(ops, trn.ADDR_PASSES, index)
-        write(ops, top.WINDOW_SELECT, top.STORE, index)
-        write(ops, top.WINDOW_POINTER, 0, index)
-        for _ in range(TAPS):
-            read(ops, top.WINDOW_DATA, index)
+        first = 10000
+        ops.append(Op(first, top.WAIT_IRQ))
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, first)
+        read(ops, trn.ADDR_PASSES, first)
+        read(ops, trn.ADDR_SCHEDULE, first)
 
-    return trained_run(scene, dict(mu_shift=6, average=1), extra)
+        # The next pass writes the set only after its pre-pass, so the read-back is not raced.
+        second = 15000
+        ops.append(Op(second, top.WAIT_IRQ))
+        reset_op(ops, top.HOST_RESET, second, 4)
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, second)
+        read(ops, trn.ADDR_PASSES, second)
+        read(ops, trn.ADDR_SCHEDULE, second)
+        write(ops, top.WINDOW_SELECT, top.STORE, second)
+        write(ops, top.WINDOW_POINTER, 0, second)
+        for _ in range(TAPS):
+            read(ops, top.WINDOW_DATA, second)
+
+    return trained_run(scene, train, extra, test_length=24)
 
 
 def run_channel_change():
@@ -492,36 +537,35 @@ def datapath_setup_at(ops, scene, index):
 
 
 def run_averaging():
-    timing = replace(TIMING, lines_per_field=5)
-    scene = scene_for("bg", timing=timing, carrier_phase=0.5, carrier_offset=-1.5e3)
+    scene = scene_for("bg", timing=FRACTION_TIMING, samples=AVERAGING_SAMPLES, carrier_phase=0.5,
+                      carrier_offset=-1.5e3)
+    train = dict(mu_shift=7, average=2, prepass=False)
 
     def extra(ops):
-        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
-        read(ops, trn.ADDR_PASSES, STATUS_READ)
-        read(ops, trn.ADDR_DISCARDS, STATUS_READ)
+        # The second average takes two fields. The write lands while the first one fills.
+        write(ops, trn.ADDR_CONTROL, trainer_control(**dict(train, average=1)), AVERAGING_SWITCH)
 
-    return trained_run(scene, dict(mu_shift=7, average=1), extra)
-
-
-def run_fractional():
-    scene = scene_for("bg", timing=FRACTION_TIMING, samples=FRACTION_SAMPLES, carrier_phase=0.35,
-                      carrier_offset=1e3)
-
-    def extra(ops):
-        index = 17000
-        ops.append(Op(index, top.WAIT_IRQ))
-        write(ops, top.STATUS, top.STATUS_PASS_DONE, index)
-        read(ops, trn.ADDR_PASSES, index)
-        write(ops, top.WINDOW_SELECT, 0, index)
-        write(ops, top.WINDOW_POINTER, TEST_BASE + LEAD, index)
+        first = AVERAGING_FIRST_READ
+        ops.append(Op(first, top.WAIT_IRQ))
+        write(ops, top.STATUS, top.STATUS_PASS_DONE, first)
+        read(ops, trn.ADDR_PASSES, first)
+        write(ops, top.WINDOW_SELECT, 0, first)
+        write(ops, top.WINDOW_POINTER, TEST_BASE + LEAD, first)
         for _ in range(8):
-            read(ops, top.WINDOW_DATA, index)
-        write(ops, top.WINDOW_SELECT, top.STORE, index)
-        write(ops, top.WINDOW_POINTER, 0, index)
-        for _ in range(TAPS):
-            read(ops, top.WINDOW_DATA, index)
+            read(ops, top.WINDOW_DATA, first)
 
-    return trained_run(scene, dict(mu_shift=7, average=2, lock_fields=2), extra)
+        # The second set is read once its pass is done, while it waits for the field start.
+        last = AVERAGING_LAST_READ
+        ops.append(Op(last, top.WAIT_IRQ))
+        read(ops, frontend.REG_CPLL_STATUS, last)
+        read(ops, trn.ADDR_PASSES, last)
+        read(ops, trn.ADDR_DISCARDS, last)
+        write(ops, top.WINDOW_SELECT, top.STORE, last)
+        write(ops, top.WINDOW_POINTER, 0, last)
+        for _ in range(TAPS):
+            read(ops, top.WINDOW_DATA, last)
+
+    return trained_run(scene, train, extra)
 
 
 def run_workload():
@@ -575,7 +619,7 @@ class GainedInput:
         return sample
 
 
-def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
+def settle_check(fields=100, ratio=1.02, training=None, tip_length=RECOMMENDED_TIP, test_length=RECOMMENDED_TEST):
     """Long closed-loop training with the test line off the reference by `ratio`.
 
     The main tap counts as settled from the first field after which every field's value lies
@@ -590,18 +634,19 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
         window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
         for base, words in reference or ():
             window_block(ops, top.REFERENCE, base, words)
-        datapath_setup(ops, scene, train)
-        write(ops, trn.ADDR_LEAKAGE, leak_shift | (CURSOR << 8))
+        datapath_setup(ops, scene, train, test_length, tip_length)
         write(ops, top.ACTIVE_SET, 0)
 
-    reference = first_pass(short, signals.if_samples(short), setup)
+    training = dict(RECOMMENDED, **(training or {}))
+    reference = first_pass(short, signals.if_samples(short), setup, test_length, training["lock_fields"],
+                           tip_length)
     scaled = []
     for base, words in reference:
         if base >= TEST_BASE:
             words = [int(round(ratio * top.signed(word, 16))) & 0xFFFF for word in words]
         scaled.append((base, words))
     ops = []
-    setup(ops, scaled, dict(mu_shift=mu_shift))
+    setup(ops, scaled, training)
 
     chain = top.Chain()
     source = GainedInput(signals.if_signal(scene), chain, AGC_NOMINAL, field_length)
@@ -616,12 +661,13 @@ def settle_check(fields=100, ratio=1.02, leak_shift=LEAK_SHIFT, mu_shift=7):
     spread = max(abs(tap - settled) for tap in late) / settled
     quarter = len(late) // 2
     shift = abs(sum(late[quarter:]) / (len(late) - quarter) - sum(late[:quarter]) / quarter) / settled
-    print(f"settle: MU_SHIFT {mu_shift}, LEAK_SHIFT {leak_shift}, ratio {ratio}, {passes} passes, agc_gain "
+    settings = ", ".join(f"{key} {value}" for key, value in training.items())
+    print(f"settle: {settings}, windows {tip_length}/{test_length}, ratio {ratio}, {passes} passes, agc_gain "
           f"{min(gains)} to {max(gains)} over the last {fields // 4} fields, main tap {min(taps)} to {max(taps)}, "
           f"{min(late)} to {max(late)} over fields {len(taps) - len(late)} to {len(taps) - 1}, mean {settled:.0f}, "
           f"up to {100 * spread:.2f}% from it there, inside {100 * SETTLE_BAND:.0f}% of it from field {start} on, "
           f"quarter means {100 * shift:.2f}% apart")
-    return (passes > fields // 4 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
+    return (passes > fields // 8 and max(gains) - min(gains) <= 8 and start <= len(taps) // 2
             and shift < SETTLE_SHIFT)
 
 
@@ -674,7 +720,10 @@ FRACTION_FIELDS = 4
 FRACTION_TEST_LENGTH = 96
 BURST_FREQUENCY = 5.0e6
 BURST_WORDS = (161, 172)     # test-window words on the 5 MHz packet
-FRACTION_SAMPLES = 23000
+AVERAGING_SAMPLES = 23250
+AVERAGING_SWITCH = 10400
+AVERAGING_FIRST_READ = 16000
+AVERAGING_LAST_READ = 21500
 
 
 def window_runs(expected, base, after=0):
@@ -834,7 +883,6 @@ RUNS = {
     "resets": run_resets,
     "workload": run_workload,
     "averaging": run_averaging,
-    "fractional": run_fractional,
     "agc_loop": run_agc_loop,
 }
 
@@ -867,12 +915,21 @@ def main():
     parser.add_argument("--fraction", action="store_true")
     parser.add_argument("--unaligned", action="store_true")
     parser.add_argument("--fields", type=int, default=100)
-    parser.add_argument("--leak-shift", type=int, default=LEAK_SHIFT)
     parser.add_argument("--ratio", type=float, default=1.02)
-    parser.add_argument("--mu-shift", type=int, default=7)
+    parser.add_argument("--tip-length", type=int, default=RECOMMENDED_TIP)
+    parser.add_argument("--test-length", type=int, default=RECOMMENDED_TEST)
+    parser.add_argument("--training", nargs="*", default=[], metavar="KEY=VALUE",
+                        help="training settings other than the recommended ones")
     arguments = parser.parse_args()
     if arguments.settle:
-        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift, arguments.mu_shift) else 1)
+        training = {}
+        for setting in arguments.training:
+            key, value = setting.split("=")
+            if key not in RECOMMENDED:
+                parser.error(f"unknown training setting {key}")
+            training[key] = int(value)
+        sys.exit(0 if settle_check(arguments.fields, arguments.ratio, training, arguments.tip_length,
+                                   arguments.test_length) else 1)
     if arguments.fraction:
         sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
     for name in arguments.runs:
