@@ -266,7 +266,7 @@ Interpolator ports
      - 1, 10, 14, 14
      - Interpolated word and its bank word, to ``u_trn``
 
-Every output is a flop. The unit has no registers of its own.
+Every input path ends at a flop of the unit or at the enable of its clock gate, and every output is a flop, so the unit can be placed anywhere between ``u_sync`` and the trainer's capture port. The unit has no registers of its own.
 
 Capture and averaging
 ---------------------
