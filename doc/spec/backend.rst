@@ -158,7 +158,55 @@ The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has side
      - -25.0
      - -49.8
 
-Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above ``SLICE_LEVEL`` and stays in it while the level is above ``SLICE_LEVEL`` - ``SLICE_HYSTERESIS``. For L the tip is entered below ``SLICE_LEVEL`` and held below ``SLICE_LEVEL`` + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
+Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
+
+Slicing level
+^^^^^^^^^^^^^
+
+The slicing level is the mean of two measured levels, rounded half up:
+
+* The tip level t is taken once per line, from the smoothed level of the first sample of the line whose integer line position is at least ``SLICE_TIP``.
+* The black level k is the smoothed level nearest the tip side (the maximum, or for L the minimum) over the samples of a line whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). It is taken at the next line start, and only if the line held at least one such sample and no broad pulse.
+
+Each new value v replaces t or k by round((t + v) / 2) or round((k + v) / 2), so a step in the signal is followed within a few lines. A level that no longer fits the signal, as after a polarity change of the carrier loop, is dropped. At each line start, after k is taken, both t and k are set to ``SLICE_LEVEL`` if t does not lie on the tip side of k (t <= k, or t >= k for L) or if every sample of the window was in the tip.
+
+A write of ``SLICE_LEVEL`` sets both t and k to the written value, which is therefore the slicing level until the first line is measured. Samples are taken whether or not the line is locked. Before lock the windows follow the free-running line phase, and the slicing level settles as soon as an edge has set it on the sync.
+
+``SLICE_TIP`` must place its sample on the sync tip, ahead of the step that an echo of the sync's own leading edge makes in the tip. ``SLICE_BLACK`` must place the window after the sync's trailing edge has left the smoothed level. The window ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_TIP`` = 10 and ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 6 and 22.
+
+Echoes
+^^^^^^
+
+An echo of relative amplitude g, delay d and phase phi adds g e^(j phi) times the envelope delayed by d. The carrier loop follows the mean carrier, so Re(x) gains about c = g cos(phi) times the delayed envelope, and the rest goes to Im(x). In units of the sync-tip carrier, let blanking lie at b (0.73 for B/G and D/K, 0.76 for I, 0.75 for M/N) and peak white at w (0.10, 0.20, 0.125). Black equals blanking.
+
+A fixed slicing level fails because an echo moves every level. On long flat parts of the line every level is scaled by about 1 + c, and the picture's echo adds up to g (1 - w) line by line. The level of the top-level runs lies 0.4 of the sync height below the tip and 0.6 of it above blanking, some 0.11 and 0.16 of the carrier, so the sync is lost beyond about c = -0.11 or +0.2.
+
+With measured levels the slicer needs only that the sync tip stays apart from every level outside the sync. For d up to the front porch (22 samples at 625 lines, 20 at 525 lines), the first d samples of the sync carry the echo of the front porch, so the tip sample reads t = 1 + c b whatever the picture. Outside the sync the level nearest the tip is b + c for c > 0 (the echo of the sync on the back porch) and b - |c| w for c < 0 (black just after white). The gap between them is:
+
+* (1 - b)(1 - c) for c > 0, which stays open for every c below 1.
+* (1 - b) - |c| (b - w) for c < 0, which closes at |c| = (1 - b) / (b - w), that is 0.43 for B/G, D/K and I and 0.40 for M/N.
+
+For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives a gap of 0.29 (1 - c) for c > 0 and 0.29 - 0.68 |c| for c < 0, which closes at 0.43. The black level k is the nearest level outside the sync, so the slicing level lies in the middle of the gap, at least 0.08 of the sync height from either side for g up to 0.33 (M/N at c = -0.33 is the closest).
+
+The tip sample must come before the echo's step, that is less than d after the slicer crossing minus the 6 samples by which the smoothed level reaches back. With ``SLICE_TIP`` = 10 this holds from d = 16. Sync separation is therefore specified for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. Shorter echoes with c < 0 lower the tip sample to 1 - |c| and are held to g of about 0.3. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so these echoes are not specified there.
+
+``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. The first slicing level is set 60% of the way from blanking to sync for the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Slicer
+     - Signals locked
+     - Run
+   * - ``SLICE_LEVEL`` alone
+     - 29 of 60
+     - ``model/sync_stress.py`` at the commit before the measured levels
+   * - Measured tip and black levels
+     - 58 of 60
+     - ``model/sync_stress.py``, this revision
+
+The two misses are l05 (L, g = 0.286 at 17.2 samples, phi = 0.47 turn), which never locks, and mn11 (M/N, g = 0.256 at 19.2 samples, phi = 0.41 turn), which locks after 13.5 lines and loses lock once.
 
 A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
 
@@ -172,7 +220,7 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 #. If the sample is a sync edge, the error is e = p - 3, which places the line start at the slicer crossing three samples earlier. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
 #. Without lock, the edge sets p to 3 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
 
-Line position 0 is thus the sample at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it.
+Line position 0 is thus the sample at which the smoothed level crosses the slicing level, and every window is placed relative to it.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
@@ -385,7 +433,7 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - [13:0]
      - 4096
      - RW
-     - Sync slicing level, signed
+     - Slicing level until the first measurement. A write sets the tip and black levels, signed
    * - 0x043
      - ``LOOP_GAIN``
      - [3:0], [7:4]
@@ -458,6 +506,12 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - 128
      - RW
      - Slicer hysteresis in level steps, unsigned
+   * - 0x04F
+     - ``SLICE_WINDOW``
+     - [9:0], [25:16]
+     - 10, 70
+     - RW
+     - ``SLICE_TIP`` and ``SLICE_BLACK`` in x samples
    * - 0x050
      - ``AGC_CONTROL``
      - [0], [1], [7:4]

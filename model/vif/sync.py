@@ -16,12 +16,15 @@ MU_FRACTION = 12
 MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
 STANDARD_L = 3
+BLACK_GUARD = 8
 
 REGISTERS = {
     "line_length": 864,
     "field_lines": 312,
     "slice_level": 4096,
     "slice_hysteresis": 128,
+    "slice_tip": 10,
+    "slice_black": 70,
     "phase_shift": 2,
     "frequency_shift": 14,
     "tip_line": 0,
@@ -76,6 +79,52 @@ class Sync:
         self.test_index = 0
         self.out_index = 0
         self.out_time = 0
+        self.tip_level = self.registers["slice_level"]
+        self.black_level = self.registers["slice_level"]
+        self.tip_sample_armed = 0
+        self.window_seen = 0
+        self.outside_seen = 0
+        self.black_extreme = 0
+
+    def slicer(self, smooth):
+        slice_level = round_half_up(self.tip_level + self.black_level, 1)
+        hysteresis = self.registers["slice_hysteresis"]
+        if self.standard == STANDARD_L:
+            threshold = slice_level + hysteresis if self.tip_previous else slice_level
+            tip = int(smooth < threshold)
+        else:
+            threshold = slice_level - hysteresis if self.tip_previous else slice_level
+            tip = int(smooth > threshold)
+        self.tip_previous = tip
+        return tip
+
+    def measure(self, smooth, tip, position, line_start):
+        r = self.registers
+        if line_start:
+            if self.window_seen and self.outside_seen and not self.broad_previous:
+                self.black_level = round_half_up(self.black_level + self.black_extreme, 1)
+            if self.standard == STANDARD_L:
+                ordered = self.tip_level < self.black_level
+            else:
+                ordered = self.tip_level > self.black_level
+            if not ordered or (self.window_seen and not self.outside_seen):
+                self.tip_level = r["slice_level"]
+                self.black_level = r["slice_level"]
+            self.window_seen = 0
+            self.outside_seen = 0
+            self.tip_sample_armed = 1
+        if self.tip_sample_armed and position >= r["slice_tip"]:
+            self.tip_level = round_half_up(self.tip_level + smooth, 1)
+            self.tip_sample_armed = 0
+        if r["slice_black"] <= position < r["line_length"] - BLACK_GUARD:
+            if self.standard == STANDARD_L:
+                nearer = smooth < self.black_extreme
+            else:
+                nearer = smooth > self.black_extreme
+            if nearer or not self.window_seen:
+                self.black_extreme = smooth
+            self.window_seen = 1
+            self.outside_seen |= 1 - tip
 
     def step(self, x_i, x_q):
         r = self.registers
@@ -91,15 +140,7 @@ class Sync:
         smooth = narrow(smooth_total, SMOOTH_SHIFT, 14)
 
         # SLICER
-        slice_level = r["slice_level"]
-        hysteresis = r["slice_hysteresis"]
-        if self.standard == STANDARD_L:
-            threshold = slice_level + hysteresis if self.tip_previous else slice_level
-            tip = int(smooth < threshold)
-        else:
-            threshold = slice_level - hysteresis if self.tip_previous else slice_level
-            tip = int(smooth > threshold)
-        self.tip_previous = tip
+        tip = self.slicer(smooth)
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
         edge = self.run == SYNC_WIDTH
         broad = int(self.run >= (r["line_length"] >> 1))
@@ -160,6 +201,7 @@ class Sync:
             self.out_time = 0
         self.broad_line |= broad
         position = phase >> FRACTION
+        self.measure(smooth, tip, position, line_start)
 
         # CAPTURE WINDOWS
         if self.tip_armed and position >= r["tip_sample"] and self.tip_count == 0:

@@ -1,0 +1,155 @@
+import argparse
+import sys
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases
+from vif import frontend, signals, sync, top
+
+GROUPS = ("bg", "dk", "i", "l", "mn")
+PER_GROUP = 12
+SEED = 2026
+ACQUIRE_LINES = gen_cases.ACQUIRE_LINES
+START_TOLERANCE = 4
+
+# BROADCAST TIMING
+# Lines of 64 us with the sync, porches and broad pulses of 625-line systems, in fields
+# shortened to ten lines.
+TIMING = signals.Timing(line_x=864.0, lines_per_field=10, sync_width=63.5, burst_start=75.0,
+                        burst_length=30.0, active_start=142.0, active_end=842.0, broad_length=368.0)
+LINE = TIMING.line_x
+LINES = 20
+SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14,
+                      slice_tip=10, slice_black=70)
+
+# STRESS RANGE
+ECHO_GAIN = (0.2, 0.33)
+ECHO_DELAY = (16.0, 20.0)    # x samples
+LEVEL = (950.0, 1150.0)
+NOISE = (0.5, 3.0)
+CARRIER_OFFSET = 3e3
+
+
+def stress_scenes():
+    rng = np.random.default_rng(SEED)
+    scenes = []
+    for group in GROUPS:
+        for number in range(PER_GROUP):
+            echo_gain = rng.uniform(*ECHO_GAIN)
+            echo_delay = rng.uniform(*ECHO_DELAY)
+            settings = dict(
+                echo_gain=echo_gain,
+                echo_delay=echo_delay / signals.X_RATE,
+                echo_phase=rng.uniform(0.0, 1.0),
+                carrier_phase=rng.uniform(0.0, 1.0),
+                carrier_offset=rng.uniform(-CARRIER_OFFSET, CARRIER_OFFSET),
+                level=rng.uniform(*LEVEL),
+                noise=rng.uniform(*NOISE),
+                start=-rng.uniform(0.0, signals.ADC_PER_X * LINE),
+                overmodulation=rng.choice((0.0, 0.12)) if group == "bg" else 0.0,
+                seed=int(rng.integers(1, 1 << 30)),
+                timing=TIMING,
+                samples=int(signals.ADC_PER_X * LINE * LINES),
+            )
+            scenes.append((f"{group}{number:02d}", gen_cases.scene_for(group, **settings)))
+    return scenes
+
+
+def x_samples(scene):
+    """x of a scene through the front end, set up as the top-level runs set it up."""
+    ops = []
+    gen_cases.datapath_setup(ops, scene)
+    front = frontend.FrontEnd()
+    for op in ops:
+        if op.address < 0x020:
+            front.write(op.address, op.data)
+    for _ in range(top.SETTLE_CYCLES):
+        front.clock(0, 0)
+    x = []
+    for sample in signals.if_samples(scene):
+        for valid in (1, 0):
+            front.clock(valid, int(sample) if valid else 0)
+            if front.rot.out_valid:
+                x.append((front.rot.out_i, front.rot.out_q))
+    return x
+
+
+def sync_registers(scene):
+    """Broadcast line timing, with the first slicing level 60% of the way from blanking to sync."""
+    sync_level, blank_level, _ = gen_cases.x_levels(scene)
+    registers = dict(SYNC_REGISTERS)
+    registers["slice_level"] = int(round(blank_level + 0.6 * (sync_level - blank_level)))
+    return registers
+
+
+def line_starts(scene, states):
+    return [n for n, state in enumerate(states) if state["line_start"] and state["lock"]]
+
+
+def judge(scene, states, delay):
+    """Lock within ACQUIRE_LINES lines, never lost, with line starts on the sync of the scene."""
+    lock = next((n for n, state in enumerate(states) if state["lock"]), None)
+    losses = sum(1 for before, after in zip(states, states[1:]) if before["lock"] and not after["lock"])
+    expected = (scene.start / signals.ADC_PER_X + delay) % LINE
+    misses = []
+    for n in line_starts(scene, states):
+        offset = (n - expected + LINE / 2) % LINE - LINE / 2
+        if abs(offset) > START_TOLERANCE:
+            misses.append(offset)
+    good = lock is not None and lock <= ACQUIRE_LINES * LINE and losses == 0 and not misses
+    return good, lock, losses, misses
+
+
+def sync_states(scene):
+    return sync.run(x_samples(scene), sync_registers(scene), scene.standard.index, top.EQ_TAPS)
+
+
+def run_scene(item):
+    name, scene, delay = item
+    good, lock, losses, misses = judge(scene, sync_states(scene), delay)
+    return name, scene, good, lock, losses, misses
+
+
+def reference_start(group):
+    """Line start of the group's echo-free scene, in x samples after the line's start in the IF."""
+    scene = gen_cases.scene_for(group, timing=TIMING, samples=int(signals.ADC_PER_X * LINE * LINES))
+    states = sync_states(scene)
+    starts = line_starts(scene, states)
+    if not starts:
+        raise SystemExit(f"{group}: the echo-free scene does not lock, so there is no reference line start")
+    return float(np.median([n % LINE for n in starts]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--only", nargs="*", default=None, help="signal names to run")
+    arguments = parser.parse_args()
+
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        delays = dict(zip(GROUPS, pool.map(reference_start, GROUPS)))
+    items = [(name, scene, delays[scene.standard.name]) for name, scene in stress_scenes()
+             if arguments.only is None or name in arguments.only]
+    failures = []
+    print(f"{'signal':8} {'gain':>5} {'delay':>6} {'phase':>6} {'level':>6}  lock    losses  off-sync")
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        for name, scene, good, lock, losses, misses in pool.map(run_scene, items):
+            delay = scene.echo_delay * signals.X_RATE
+            lines = "never" if lock is None else f"{lock / LINE:5.1f}"
+            print(f"{name:8} {scene.echo_gain:5.3f} {delay:6.2f} {scene.echo_phase:6.3f} {scene.level:6.0f}  "
+                  f"{lines:>6}  {losses:6}  {len(misses):8}  {'' if good else 'FAIL'}")
+            if not good:
+                failures.append(name)
+    print(f"{len(items) - len(failures)} of {len(items)} signals lock within {ACQUIRE_LINES} lines, "
+          f"hold lock and start lines on the sync")
+    if failures:
+        print("not locking: " + " ".join(failures))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
