@@ -511,7 +511,7 @@ Back end
      - [13:0]
      - 4096
      - RW
-     - Sync slicing level, signed
+     - Blanking level of the echo-free signal. A write sets the slicer's tip and black levels, signed
    * - 0x043
      - LOOP_GAIN
      - [3:0], [7:4]
@@ -584,6 +584,12 @@ Back end
      - 128
      - RW
      - Slicer hysteresis in level steps, unsigned
+   * - 0x04F
+     - SLICE_BLACK
+     - [9:0]
+     - 70
+     - RW
+     - Start of the slicer's black window in x samples
    * - 0x050
      - AGC_CONTROL
      - [0], [1], [7:4]

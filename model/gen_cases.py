@@ -31,9 +31,8 @@ STATUS_READ = 21100    # blank line of the last field, where the envelope stays 
 # AGC
 WHITE_TARGET = 1.025
 
-# SLICING LEVEL MEASUREMENT
-SLICE_TIP = 6
-SLICE_BLACK = 22
+# SLICER
+BLACK_START = 22
 
 # CAPTURE WINDOWS
 TIP_LINE = 3
@@ -103,8 +102,8 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
 
     write(ops, top.LINE_LENGTH, int(scene.timing.line_x))
     write(ops, top.FIELD_LINES, scene.timing.lines_per_field)
-    write(ops, top.SLICE_LEVEL, int(round(blank_level + 0.6 * (sync_level - blank_level))))
-    write(ops, top.SLICE_WINDOW, SLICE_TIP | (SLICE_BLACK << 16))
+    write(ops, top.SLICE_LEVEL, int(round(blank_level)))
+    write(ops, top.SLICE_BLACK, BLACK_START)
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))

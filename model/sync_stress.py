@@ -23,8 +23,7 @@ TIMING = signals.Timing(line_x=864.0, lines_per_field=10, sync_width=63.5, burst
                         burst_length=30.0, active_start=142.0, active_end=842.0, broad_length=368.0)
 LINE = TIMING.line_x
 LINES = 20
-SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14,
-                      slice_tip=10, slice_black=70)
+SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14, slice_black=70)
 
 # STRESS RANGE
 ECHO_GAIN = (0.2, 0.33)
@@ -79,10 +78,10 @@ def x_samples(scene):
 
 
 def sync_registers(scene):
-    """Broadcast line timing, with the first slicing level 60% of the way from blanking to sync."""
-    sync_level, blank_level, _ = gen_cases.x_levels(scene)
+    """Broadcast line timing, with the blanking level of the echo-free signal as the first black level."""
+    _, blank_level, _ = gen_cases.x_levels(scene)
     registers = dict(SYNC_REGISTERS)
-    registers["slice_level"] = int(round(blank_level + 0.6 * (sync_level - blank_level)))
+    registers["slice_level"] = int(round(blank_level))
     return registers
 
 

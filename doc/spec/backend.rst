@@ -160,37 +160,39 @@ The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has side
 
 Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
 
+A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
+
 Slicing level
 ^^^^^^^^^^^^^
 
-The slicing level is the mean of two measured levels, rounded half up:
+The slicing level is the mean of two measured levels, the tip level t and the black level k, rounded half up. Both are smoothed levels and are updated at every line start from the line that has just ended:
 
-* The tip level t is taken once per line, from the smoothed level of the first sample of the line whose integer line position is at least ``SLICE_TIP``.
-* The black level k is the smoothed level nearest the tip side (the maximum, or for L the minimum) over the samples of a line whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). It is taken at the next line start, and only if the line held at least one such sample and no broad pulse.
+* t moves to round((t + m) / 2), where m is the level of the line nearest the tip side (its maximum, or for L its minimum). If no sample of the line was in the tip, t is set to m instead.
+* k moves to round((k + n) / 2), where n is the level nearest the tip side over the black window, the samples whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). k is not updated if the line held a broad pulse or no sample of the window, or if n equals m, which means that the window held the sync.
+* If every sample of the black window was in the tip, the slicing level lies below blanking, and k is set to the new t instead.
+* After these steps, k is set to ``SLICE_LEVEL`` if it lies on the tip side of t (k > t, or k < t for L).
 
-Each new value v replaces t or k by round((t + v) / 2) or round((k + v) / 2), so a step in the signal is followed within a few lines. A level that no longer fits the signal, as after a polarity change of the carrier loop, is dropped. At each line start, after k is taken, both t and k are set to ``SLICE_LEVEL`` if t does not lie on the tip side of k (t <= k, or t >= k for L) or if every sample of the window was in the tip.
+Writing ``SLICE_LEVEL`` sets both t and k to the written value. It should be the blanking level of the echo-free signal, which lies on the far side of the tip level for every echo in the specified range, so a level that has gone wrong is replaced by one that fits. This happens after a polarity change of the carrier loop, when the line's extreme briefly belongs to the inverted picture. The levels are measured whether or not the line is locked. t needs no line timing, so the slicing level lies between tip and blanking from the second line on, and the black window finds its place once an edge has set the line phase. The two rules that load t or k directly keep a level that has missed the sync, or one that lies below blanking, from being halved back over several lines.
 
-A write of ``SLICE_LEVEL`` sets both t and k to the written value, which is therefore the slicing level until the first line is measured. Samples are taken whether or not the line is locked. Before lock the windows follow the free-running line phase, and the slicing level settles as soon as an edge has set it on the sync.
-
-``SLICE_TIP`` must place its sample on the sync tip, ahead of the step that an echo of the sync's own leading edge makes in the tip. ``SLICE_BLACK`` must place the window after the sync's trailing edge has left the smoothed level. The window ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_TIP`` = 10 and ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 6 and 22.
+The black window starts once the sync's trailing edge has left the smoothed level and ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 22.
 
 Echoes
 ^^^^^^
 
 An echo of relative amplitude g, delay d and phase phi adds g e^(j phi) times the envelope delayed by d. The carrier loop follows the mean carrier, so Re(x) gains about c = g cos(phi) times the delayed envelope, and the rest goes to Im(x). In units of the sync-tip carrier, let blanking lie at b (0.73 for B/G and D/K, 0.76 for I, 0.75 for M/N) and peak white at w (0.10, 0.20, 0.125). Black equals blanking.
 
-A fixed slicing level fails because an echo moves every level. On long flat parts of the line every level is scaled by about 1 + c, and the picture's echo adds up to g (1 - w) line by line. The level of the top-level runs lies 0.4 of the sync height below the tip and 0.6 of it above blanking, some 0.11 and 0.16 of the carrier, so the sync is lost beyond about c = -0.11 or +0.2.
+A fixed slicing level fails because an echo moves every level. On long flat parts of the line every level is scaled by about 1 + c, and the picture's echo adds up to g (1 - w) line by line. A level 0.4 of the sync height below the tip and 0.6 of it above blanking lies only 0.11 and 0.16 of the carrier from them, so the sync is lost beyond about c = -0.11 or +0.2.
 
-With measured levels the slicer needs only that the sync tip stays apart from every level outside the sync. For d up to the front porch (22 samples at 625 lines, 20 at 525 lines), the first d samples of the sync carry the echo of the front porch, so the tip sample reads t = 1 + c b whatever the picture. Outside the sync the level nearest the tip is b + c for c > 0 (the echo of the sync on the back porch) and b - |c| w for c < 0 (black just after white). The gap between them is:
+With measured levels the slicer needs only a gap between the sync tip and every level outside the sync, and the slicing level in it. Take d between 12 samples, the rise of the smoothed level, and the front porch (22 samples at 625 lines, 20 at 525 lines). The first d samples of the sync then carry the echo of the front porch and read 1 + c b whatever the picture, and the rest of the sync reads 1 + c.
 
-* (1 - b)(1 - c) for c > 0, which stays open for every c below 1.
-* (1 - b) - |c| (b - w) for c < 0, which closes at |c| = (1 - b) / (b - w), that is 0.43 for B/G, D/K and I and 0.40 for M/N.
+* For c > 0 the tip level is t = 1 + c. Outside the sync the highest level is b + c, the echo of the sync on the back porch, which joins the sync's own run, and otherwise b (1 + c), black with the echo of black. The slicing level lies at most (1 + b) / 2 + c and so stays below the first part of the sync, 1 + c b, for every c below 0.5.
+* For c < 0 the tip level is t = 1 - |c| b, and the highest level outside the sync is b - |c| w, black just after white. The gap (1 - b) - |c| (b - w) closes at |c| = (1 - b) / (b - w), which is 0.43 for B/G, D/K and I and 0.40 for M/N.
 
-For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives a gap of 0.29 (1 - c) for c > 0 and 0.29 - 0.68 |c| for c < 0, which closes at 0.43. The black level k is the nearest level outside the sync, so the slicing level lies in the middle of the gap, at least 0.08 of the sync height from either side for g up to 0.33 (M/N at c = -0.33 is the closest).
+For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 |c| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
 
-The tip sample must come before the echo's step, that is less than d after the slicer crossing minus the 6 samples by which the smoothed level reaches back. With ``SLICE_TIP`` = 10 this holds from d = 16. Sync separation is therefore specified for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. Shorter echoes with c < 0 lower the tip sample to 1 - |c| and are held to g of about 0.3. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so these echoes are not specified there.
+Sync separation is therefore specified for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
 
-``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. The first slicing level is set 60% of the way from blanking to sync for the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
+``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
 
 .. list-table::
    :header-rows: 1
@@ -199,16 +201,14 @@ The tip sample must come before the echo's step, that is less than d after the s
    * - Slicer
      - Signals locked
      - Run
-   * - ``SLICE_LEVEL`` alone
+   * - Fixed ``SLICE_LEVEL``, 60% of the way from blanking to sync
      - 29 of 60
-     - ``model/sync_stress.py`` at the commit before the measured levels
+     - ``model/sync_stress.py`` of commit 93ed659 on the model of commit b9700c1
    * - Measured tip and black levels
-     - 58 of 60
+     - 59 of 60
      - ``model/sync_stress.py``, this revision
 
-The two misses are l05 (L, g = 0.286 at 17.2 samples, phi = 0.47 turn), which never locks, and mn11 (M/N, g = 0.256 at 19.2 samples, phi = 0.41 turn), which locks after 13.5 lines and loses lock once.
-
-A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
+The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
 
 Line oscillator
 ^^^^^^^^^^^^^^^
@@ -433,7 +433,7 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - [13:0]
      - 4096
      - RW
-     - Slicing level until the first measurement. A write sets the tip and black levels, signed
+     - Blanking level of the echo-free signal. A write sets the tip and black levels, signed
    * - 0x043
      - ``LOOP_GAIN``
      - [3:0], [7:4]
@@ -507,11 +507,11 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - RW
      - Slicer hysteresis in level steps, unsigned
    * - 0x04F
-     - ``SLICE_WINDOW``
-     - [9:0], [25:16]
-     - 10, 70
+     - ``SLICE_BLACK``
+     - [9:0]
+     - 70
      - RW
-     - ``SLICE_TIP`` and ``SLICE_BLACK`` in x samples
+     - Start of the black window in x samples
    * - 0x050
      - ``AGC_CONTROL``
      - [0], [1], [7:4]

@@ -23,7 +23,6 @@ REGISTERS = {
     "field_lines": 312,
     "slice_level": 4096,
     "slice_hysteresis": 128,
-    "slice_tip": 10,
     "slice_black": 70,
     "phase_shift": 2,
     "frequency_shift": 14,
@@ -81,10 +80,12 @@ class Sync:
         self.out_time = 0
         self.tip_level = self.registers["slice_level"]
         self.black_level = self.registers["slice_level"]
-        self.tip_sample_armed = 0
+        self.line_seen = 0
+        self.tip_seen = 0
+        self.line_extreme = 0
         self.window_seen = 0
         self.outside_seen = 0
-        self.black_extreme = 0
+        self.window_extreme = 0
 
     def slicer(self, smooth):
         slice_level = round_half_up(self.tip_level + self.black_level, 1)
@@ -101,30 +102,34 @@ class Sync:
     def measure(self, smooth, tip, position, line_start):
         r = self.registers
         if line_start:
-            if self.window_seen and self.outside_seen and not self.broad_previous:
-                self.black_level = round_half_up(self.black_level + self.black_extreme, 1)
-            if self.standard == STANDARD_L:
-                ordered = self.tip_level < self.black_level
-            else:
-                ordered = self.tip_level > self.black_level
-            if not ordered or (self.window_seen and not self.outside_seen):
-                self.tip_level = r["slice_level"]
+            if self.line_seen and not self.tip_seen:
+                self.tip_level = self.line_extreme
+            elif self.line_seen:
+                self.tip_level = round_half_up(self.tip_level + self.line_extreme, 1)
+            if self.window_seen and not self.outside_seen:
+                self.black_level = self.tip_level
+            elif self.window_seen and self.window_extreme != self.line_extreme and not self.broad_previous:
+                self.black_level = round_half_up(self.black_level + self.window_extreme, 1)
+            if self.nearer_tip(self.black_level, self.tip_level):
                 self.black_level = r["slice_level"]
+            self.line_seen = 0
+            self.tip_seen = 0
             self.window_seen = 0
             self.outside_seen = 0
-            self.tip_sample_armed = 1
-        if self.tip_sample_armed and position >= r["slice_tip"]:
-            self.tip_level = round_half_up(self.tip_level + smooth, 1)
-            self.tip_sample_armed = 0
+        if self.line_seen == 0 or self.nearer_tip(smooth, self.line_extreme):
+            self.line_extreme = smooth
+        self.line_seen = 1
+        self.tip_seen |= tip
         if r["slice_black"] <= position < r["line_length"] - BLACK_GUARD:
-            if self.standard == STANDARD_L:
-                nearer = smooth < self.black_extreme
-            else:
-                nearer = smooth > self.black_extreme
-            if nearer or not self.window_seen:
-                self.black_extreme = smooth
+            if self.window_seen == 0 or self.nearer_tip(smooth, self.window_extreme):
+                self.window_extreme = smooth
             self.window_seen = 1
             self.outside_seen |= 1 - tip
+
+    def nearer_tip(self, level, other):
+        if self.standard == STANDARD_L:
+            return level < other
+        return level > other
 
     def step(self, x_i, x_q):
         r = self.registers

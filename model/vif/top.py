@@ -34,7 +34,7 @@ TEST_START = 0x046
 TEST_LENGTH = 0x047
 AGC_WINDOW = 0x048
 OUT_SAMPLES = 0x049
-SLICE_WINDOW = 0x04F
+SLICE_BLACK = 0x04F
 AGC_CONTROL = 0x050
 AGC_TARGET = 0x051
 AGC_GAIN = 0x052
@@ -121,9 +121,8 @@ def backend_settings(registers):
         sync_registers["agc_length"] = (value(AGC_WINDOW) >> 16) & 0x3FF
     if OUT_SAMPLES in registers:
         sync_registers["out_samples"] = value(OUT_SAMPLES) & 0x3FF
-    if SLICE_WINDOW in registers:
-        sync_registers["slice_tip"] = value(SLICE_WINDOW) & 0x3FF
-        sync_registers["slice_black"] = (value(SLICE_WINDOW) >> 16) & 0x3FF
+    if SLICE_BLACK in registers:
+        sync_registers["slice_black"] = value(SLICE_BLACK) & 0x3FF
 
     agc_registers = dict(agc.REGISTERS)
     if AGC_CONTROL in registers:
