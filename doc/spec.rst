@@ -419,6 +419,8 @@ Test cases
      - 1,150 ADC steps of carrier at sync tip, noise 1.5 steps rms
    * - Carrier
      - offset of 1 to 2.5 kHz and a start phase that differs per run
+   * - Slicer
+     - ``SLICE_LEVEL`` at the blanking level of the signal, ``SLICE_BLACK`` = 22
 
 The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
 

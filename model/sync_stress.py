@@ -18,9 +18,10 @@ START_TOLERANCE = 4
 
 # BROADCAST TIMING
 # Lines of 64 us with the sync, porches and broad pulses of 625-line systems, in fields
-# shortened to ten lines.
+# shortened to ten lines of which the first three hold a broad pulse.
 TIMING = signals.Timing(line_x=864.0, lines_per_field=10, sync_width=63.5, burst_start=75.0,
-                        burst_length=30.0, active_start=142.0, active_end=842.0, broad_length=368.0)
+                        burst_length=30.0, active_start=142.0, active_end=842.0, broad_length=368.0,
+                        vsync_lines=3, test_line=4)
 LINE = TIMING.line_x
 LINES = 20
 SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14, slice_black=70)

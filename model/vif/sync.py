@@ -17,6 +17,8 @@ MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
 STANDARD_L = 3
 BLACK_GUARD = 8
+K_SHIFT = 1
+K_ATTACK = 0
 
 REGISTERS = {
     "line_length": 864,
@@ -85,6 +87,7 @@ class Sync:
         self.line_extreme = 0
         self.window_seen = 0
         self.outside_seen = 0
+        self.pulse_seen = 0
         self.window_extreme = 0
 
     def slicer(self, smooth):
@@ -108,14 +111,18 @@ class Sync:
                 self.tip_level = round_half_up(self.tip_level + self.line_extreme, 1)
             if self.window_seen and not self.outside_seen:
                 self.black_level = self.tip_level
-            elif self.window_seen and self.window_extreme != self.line_extreme and not self.broad_previous:
-                self.black_level = round_half_up(self.black_level + self.window_extreme, 1)
+            elif self.window_seen and self.window_extreme != self.line_extreme and not self.pulse_seen:
+                if K_ATTACK and self.nearer_tip(self.window_extreme, self.black_level):
+                    self.black_level = self.window_extreme
+                else:
+                    self.black_level = round_half_up(((1 << K_SHIFT) - 1) * self.black_level + self.window_extreme, K_SHIFT)
             if self.nearer_tip(self.black_level, self.tip_level):
                 self.black_level = r["slice_level"]
             self.line_seen = 0
             self.tip_seen = 0
             self.window_seen = 0
             self.outside_seen = 0
+            self.pulse_seen = 0
         if self.line_seen == 0 or self.nearer_tip(smooth, self.line_extreme):
             self.line_extreme = smooth
         self.line_seen = 1
@@ -125,6 +132,7 @@ class Sync:
                 self.window_extreme = smooth
             self.window_seen = 1
             self.outside_seen |= 1 - tip
+            self.pulse_seen |= int(self.run >= SYNC_WIDTH)
 
     def nearer_tip(self, level, other):
         if self.standard == STANDARD_L:
