@@ -6,7 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from vif import agc, farrow, sync, trap
-from vif.fixed import narrow, saturate
+from vif.fixed import narrow, round_half_up, saturate
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "units" / "back"
@@ -15,6 +15,7 @@ SAMPLE_RATE = 13.5e6
 EQ_TAPS = 24
 LINE_SAMPLES = 128
 ACQUIRE_LINES = 8
+BLACK_START = 22
 
 # REGISTER ADDRESSES
 LINE_LENGTH = 0x040
@@ -28,6 +29,7 @@ TEST_LENGTH = 0x047
 AGC_WINDOW = 0x048
 OUT_SAMPLES = 0x049
 SLICE_HYSTERESIS = 0x04E
+SLICE_BLACK = 0x04F
 AGC_CONTROL = 0x050
 AGC_TARGET = 0x051
 AGC_GAIN = 0x052
@@ -45,6 +47,7 @@ READ_MASKS = {
     AGC_WINDOW: 0x03FF03FF,
     OUT_SAMPLES: 0x3FF,
     SLICE_HYSTERESIS: 0x1FFF,
+    SLICE_BLACK: 0x3FF,
     AGC_CONTROL: 0xF3,
     AGC_TARGET: 0x3FFF,
     AGC_GAIN: 0x3FF,
@@ -66,33 +69,37 @@ RUNS = {
     "mn": dict(standard=4, period=128.2, lines=5, fields=4, start=4.1, sound=(4.5e6, 4.724e6),
                levels=(6200, 6500), out_samples=118, peak_white=0, offset=1100, seed=5),
     "i_sound": dict(standard=2, period=127.8, lines=5, fields=4, start=1.2, sound=(6.0e6, 6.552e6),
-                    strengths=(0.316, 0.1), levels=(4200, 3900), slice=3675, target=4000,
+                    strengths=(0.316, 0.1), levels=(4200, 3900), target=4000,
                     out_samples=112, peak_white=0, offset=1100, seed=7, hold_lock=True),
     "mn_sound": dict(standard=4, period=128.2, lines=5, fields=4, start=0.9, sound=(4.5e6,),
-                     strengths=(0.316,), levels=(4300, 4500), slice=3762, target=4300,
+                     strengths=(0.316,), levels=(4300, 4500), target=4300,
                      out_samples=118, peak_white=0, offset=1100, seed=8, hold_lock=True),
     "echo": dict(standard=0, period=128.0, lines=6, fields=4, start=1.9, sound=(5.5e6, 5.742e6),
-                 strengths=(0.224, 0.1), levels=(4400, 4200), slice=4840, target=5300,
+                 strengths=(0.224, 0.1), levels=(4400, 4200), target=5300,
                  echo=(0.3, 11, 0.0), out_samples=120, peak_white=0, offset=1200, seed=9, hold_lock=True),
     "hysteresis": dict(standard=0, period=128.0, lines=4, fields=8, start=0.5, sound=(), noise=0.0,
-                       levels=(4000, 4000), slice=3500, hysteresis=160, field_lines=8,
-                       broad=(None, ("dip", 3340), ("dip", 3341), ("flat", 3500), ("flat", 3501),
-                              ("dip", 3340), ("flat", 3500), ("dip", 3341)),
+                       levels=(4000, 4000), hysteresis=160, field_lines=8,
+                       broad=(None, ("dip", 0), ("dip", 1), ("flat", 0), ("flat", 1),
+                              ("dip", 0), ("flat", 0), ("dip", 1)),
                        out_samples=120, peak_white=0, offset=1200, seed=10),
     "hysteresis_l": dict(standard=3, period=128.0, lines=4, fields=8, start=0.5, sound=(), noise=0.0,
-                         levels=(4000, 4000), slice=820, hysteresis=160, field_lines=8,
-                         broad=(None, ("dip", 980), ("dip", 979), ("flat", 820), ("flat", 819),
-                                ("dip", 980), ("flat", 820), ("dip", 979)),
+                         levels=(4000, 4000), hysteresis=160, field_lines=8,
+                         broad=(None, ("dip", 0), ("dip", 1), ("flat", 0), ("flat", 1),
+                                ("dip", 0), ("flat", 0), ("dip", 1)),
                          out_samples=124, peak_white=1, offset=-1000, seed=11),
 }
 
 # The hysteresis runs give the broad pulse of a field a dip or a flat top that takes the smoothed
 # level exactly to one side of a slicer threshold, which decides whether the line counts as a
-# broad-pulse line. FIELD_LINES is set above the lines per field, so that a missed broad pulse
-# shows in the line count.
+# broad-pulse line. A broad pulse is given as (kind, inside): a dip meets the exit threshold and a
+# flat top the entry threshold, at the first level outside the tip or the last level inside it.
+# The slicing level is measured, so the model is run up to each broad pulse to find it.
+# FIELD_LINES is set above the lines per field, so that a missed broad pulse shows in the line
+# count.
 DIP_START = 40
 DIP_END = 48
 DIP_WEIGHT = 28  # largest weight of the smoothing sums on an 8-sample dip, out of 32
+SLICE_SETTLED = 24  # samples into the broad-pulse line by which its line start has updated the levels
 
 
 # Carrier level relative to sync tip under negative modulation, with blanking at 0.75. Line 0
@@ -135,7 +142,38 @@ def broad_shape(broad, amplitude, positive):
     raise ValueError(f"no dip reaches {target}")
 
 
-def synthesize(config):
+def blanking(config):
+    positive = config["standard"] == sync.STANDARD_L
+    return round(config["levels"][0] * ((1.08 - 0.75) if positive else 0.75))
+
+
+def broad_target(config, field, kind, inside, shapes):
+    """Smoothed level that puts the broad pulse of a field on one side of its slicer threshold."""
+    samples = synthesize(config, shapes)
+    sync_registers, _, _ = model_registers(registers(config))
+    line = sync.Sync(sync_registers, config["standard"], EQ_TAPS)
+    first = int(field * config["lines"] * config["period"] - config["start"] * config["period"])
+    for x_i, x_q in samples[:first + SLICE_SETTLED]:
+        line.step(x_i, x_q)
+    slice_level = round_half_up(line.tip_level + line.black_level, 1)
+    sign = -1 if config["standard"] == sync.STANDARD_L else 1
+    threshold = slice_level - sign * config["hysteresis"] if kind == "dip" else slice_level
+    return threshold + sign * inside
+
+
+def broad_shapes(config):
+    positive = config["standard"] == sync.STANDARD_L
+    shapes = []
+    for field, broad in enumerate(config.get("broad", ())):
+        amplitude = config["levels"][0 if field < 2 else 1]
+        if broad is not None:
+            kind, inside = broad
+            broad = broad_shape((kind, broad_target(config, field, kind, inside, shapes)), amplitude, positive)
+        shapes.append(broad)
+    return shapes
+
+
+def synthesize(config, shapes=None):
     rng = random.Random(config["seed"])
     period = config["period"]
     lines = config["lines"]
@@ -145,8 +183,7 @@ def synthesize(config):
     samples = []
     jumps = config.get("jumps", ())
     strengths = config.get("strengths", (0.12, 0.05))
-    shapes = [broad_shape(broad, config["levels"][0 if field < 2 else 1], positive)
-              for field, broad in enumerate(config.get("broad", ()))]
+    shapes = shapes or []
     clean = []
     for n in range(total):
         time = start + n - sum(shift for first, shift in jumps if n >= first)
@@ -177,8 +214,6 @@ def synthesize(config):
 
 
 def registers(config):
-    positive = config["standard"] == sync.STANDARD_L
-    slice_level = config.get("slice", 1300 if positive else 5400)
     if config["peak_white"]:
         agc_window = 24 | (96 << 16)
     else:
@@ -186,8 +221,9 @@ def registers(config):
     return [
         (LINE_LENGTH, LINE_SAMPLES),
         (FIELD_LINES, config.get("field_lines", config["lines"])),
-        (SLICE_LEVEL, slice_level),
+        (SLICE_LEVEL, blanking(config)),
         (SLICE_HYSTERESIS, config.get("hysteresis", 160)),
+        (SLICE_BLACK, BLACK_START),
         (LOOP_GAIN, 2 | (11 << 4)),
         (TIP_START, 2),
         (TIP_LENGTH, 8),
@@ -209,6 +245,7 @@ def model_registers(writes):
         "field_lines": values[FIELD_LINES] & 0x3FF,
         "slice_level": saturate(values[SLICE_LEVEL], 14),
         "slice_hysteresis": values[SLICE_HYSTERESIS] & 0x1FFF,
+        "slice_black": values[SLICE_BLACK] & 0x3FF,
         "phase_shift": values[LOOP_GAIN] & 0xF,
         "frequency_shift": (values[LOOP_GAIN] >> 4) & 0xF,
         "tip_sample": values[TIP_START] & 0x3FF,
@@ -259,7 +296,7 @@ def sync_word(s):
 
 
 def generate(name, config):
-    samples = synthesize(config)
+    samples = synthesize(config, broad_shapes(config))
     writes = registers(config)
     sync_registers, agc_registers, offset = model_registers(writes)
     standard = config["standard"]

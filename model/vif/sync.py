@@ -17,8 +17,6 @@ MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
 STANDARD_L = 3
 BLACK_GUARD = 8
-K_SHIFT = 1
-K_ATTACK = 0
 
 REGISTERS = {
     "line_length": 864,
@@ -112,10 +110,7 @@ class Sync:
             if self.window_seen and not self.outside_seen:
                 self.black_level = self.tip_level
             elif self.window_seen and self.window_extreme != self.line_extreme and not self.pulse_seen:
-                if K_ATTACK and self.nearer_tip(self.window_extreme, self.black_level):
-                    self.black_level = self.window_extreme
-                else:
-                    self.black_level = round_half_up(((1 << K_SHIFT) - 1) * self.black_level + self.window_extreme, K_SHIFT)
+                self.black_level = round_half_up(self.black_level + self.window_extreme, 1)
             if self.nearer_tip(self.black_level, self.tip_level):
                 self.black_level = r["slice_level"]
             self.line_seen = 0
