@@ -82,3 +82,38 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - medium
      - Outside test mode the core reset is asserted and released through two clk_core flops.
      - Run ``resets`` (core reset pulses at any cycle) and the four-state check ``tb/xcheck_tb.sv``.
+   * - S1
+     - The sync change's own 60-signal stress run, with echoes of 0.2 to 0.33 at 16 to 20 samples, failed two signals inside the stated range (l05, L at c = -0.28, and mn11, M/N at c = -0.22), although the gap count predicts both.
+     - high
+     - l05 came from a tip sample at a fixed line position that an edge on picture content had misplaced. The tip level is now the line's extreme, which needs no line timing. mn11 still fails: its edges move by up to 5 samples over the first 13 lines and lock comes after 13.5 lines, then its carrier loop slips for five lines. The range is given as the design range, and the miss stays in the open items.
+     - ``model/sync_stress.py``: 59 of 60 signals lock (29 with the fixed level).
+   * - S2
+     - The black level is the extreme of the picture, so under an echo with c < 0 it changes with the picture, and the crossing moves by up to 2.9 samples between lines, against the 1/8 sample that field averaging needs.
+     - high
+     - Holds, not fixed. A black level from the back porch alone would not move, but it lies below black after white and would close the gap at c = -0.21, short of the range. The extreme is kept, and the specification states the movement. The line loop takes a quarter of each edge's error.
+     - None yet. The line-start spread of the stress run is not checked against the averaging need.
+   * - S3
+     - In broadcast vertical intervals the equalizing and broad pulses stand in the black window without a run of half a line, so the black level took the tip level and lock could drop every field. The broad-pulse rule of half a line never fires on 625-line or 525-line broad pulses, so ``field_start_o`` never comes on broadcast signals.
+     - high
+     - A window sample that belongs to a tip run of ``SYNC_WIDTH`` or more leaves the black level alone. The broad-pulse threshold belongs to the base plan and is left as it is.
+     - ``model/sync_stress.py`` with three broad-pulse lines per field. Equalizing pulses are not synthesized.
+   * - S4
+     - A tip sample at ``SLICE_TIP`` = 10 lay 10 to 11 samples after the crossing and met the echo's step at d = 16.
+     - medium
+     - The tip sample is gone. The tip level is the extreme of the whole line.
+     - ``model/sync_stress.py`` (d from 16 samples).
+   * - S5
+     - The interface document lacked the new register and the old meaning of ``SLICE_LEVEL``, and no run wrote it.
+     - medium
+     - Both register rows are in the interface document (``SLICE_BLACK`` at 0x04F), and the Test cases section gives the slicer settings that every run writes.
+     - Every top-level run and the back-end unit bench write and read back 0x04F.
+   * - S6
+     - The crossing fraction of the averaging change refers to ``SLICE_LEVEL``, so merged as written it would use the register, not the level in force.
+     - medium
+     - Every rule that refers to the slicing level uses the level in force at that sample. The averaging change takes its crossing against it.
+     - Checked after the merge of the averaging change.
+   * - S7
+     - The sample from which a new level applies, and the levels after a core reset, were not given.
+     - low
+     - New levels apply from the sample after the line start that produced them. A core reset sets both to 4096.
+     - Back-end unit bench, which compares every slicer decision with the model.
