@@ -58,12 +58,14 @@ module vif_sync
   localparam logic [9:0] ADDR_OUT_STEP    = 10'h04C;
   localparam logic [9:0] ADDR_LEAD_IN     = 10'h04D;
   localparam logic [9:0] ADDR_HYSTERESIS  = 10'h04E;
+  localparam logic [9:0] ADDR_SLICE_BLACK = 10'h04F;
 
   // REGISTERS
   logic [9:0]         line_length_q;
   logic [9:0]         field_lines_q;
   logic signed [13:0] slice_level_q;
   logic [12:0]        hysteresis_q;
+  logic [9:0]         slice_black_q;
   logic [3:0]         phase_shift_q;
   logic [3:0]         frequency_shift_q;
   logic [9:0]         tip_sample_q;
@@ -83,6 +85,7 @@ module vif_sync
       field_lines_q <= 10'd312;
       slice_level_q <= 14'sd4096;
       hysteresis_q <= 13'd128;
+      slice_black_q <= 10'd70;
       phase_shift_q <= 4'd2;
       frequency_shift_q <= 4'd14;
       tip_sample_q <= 10'd0;
@@ -100,6 +103,7 @@ module vif_sync
         ADDR_FIELD_LINES: field_lines_q <= reg_wdata_i[9:0];
         ADDR_SLICE_LEVEL: slice_level_q <= reg_wdata_i[13:0];
         ADDR_HYSTERESIS: hysteresis_q <= reg_wdata_i[12:0];
+        ADDR_SLICE_BLACK: slice_black_q <= reg_wdata_i[9:0];
         ADDR_LOOP_GAIN: begin
           phase_shift_q <= reg_wdata_i[3:0];
           frequency_shift_q <= reg_wdata_i[7:4];
@@ -265,6 +269,15 @@ module vif_sync
     end
   end
 
+  // SLICING LEVEL
+  logic signed [13:0] tip_level_q;    // measured tip level t
+  logic signed [13:0] black_level_q;  // measured black level k
+  logic signed [14:0] level_sum;
+  logic signed [13:0] slice_now;
+
+  assign level_sum = 15'(tip_level_q) + 15'(black_level_q) + 15'sd1;
+  assign slice_now = level_sum[14:1];
+
   // SLICER THRESHOLDS
   // The slicer compares the smoothed sum with 32 v + 16 instead of narrowing it to a level first,
   // which gives the same result for every v and saves a stage. For L the tip lies below the
@@ -284,11 +297,11 @@ module vif_sync
     end else begin
       negative_q <= standard_q != STANDARD_L;
       if (standard_q == STANDARD_L) begin
-        enter_level_q <= 15'(slice_level_q) - 15'sd1;
-        leave_level_q <= 15'(slice_level_q) + hysteresis_signed - 15'sd1;
+        enter_level_q <= 15'(slice_now) - 15'sd1;
+        leave_level_q <= 15'(slice_now) + hysteresis_signed - 15'sd1;
       end else begin
-        enter_level_q <= 15'(slice_level_q);
-        leave_level_q <= 15'(slice_level_q) - hysteresis_signed;
+        enter_level_q <= 15'(slice_now);
+        leave_level_q <= 15'(slice_now) - hysteresis_signed;
       end
     end
   end
@@ -607,6 +620,116 @@ module vif_sync
     end
   end
 
+  // LEVEL MEASUREMENT
+  // The extremes of a line are taken at stage 5 of each sample. At a line start the tip and black
+  // levels are updated from the line that has just ended before the sample itself is counted, and
+  // the black level is checked against the new tip level in the next cycle.
+  logic signed [13:0] smooth_level_q;
+  logic signed [14:0] smooth_rounded;
+  logic signed [13:0] line_extreme_q;
+  logic signed [13:0] window_extreme_q;
+  logic               line_seen_q;
+  logic               tip_seen_q;
+  logic               window_seen_q;
+  logic               outside_seen_q;
+  logic               pulse_seen_q;
+  logic               in_window;
+  logic               pulse_sample;
+  logic               line_nearer;
+  logic               window_nearer;
+  logic               black_beyond;
+  logic signed [14:0] tip_sum;
+  logic signed [14:0] black_sum;
+  logic signed [13:0] tip_next;
+  logic [10:0]        window_end;
+
+  function automatic logic nearer_tip(input logic negative, input logic signed [13:0] level,
+                                      input logic signed [13:0] other);
+    return negative ? (level > other) : (level < other);
+  endfunction
+
+  assign smooth_rounded = 15'((20'(smooth_q) + 20'sd16) >>> 5);
+  assign window_end = {1'b0, line_length_q} - 11'd8;
+  assign in_window = (position >= slice_black_q) && ({1'b0, position} < window_end);
+  assign pulse_sample = run_q >= SYNC_WIDTH;
+  assign line_nearer = nearer_tip(negative_q, smooth_level_q, line_extreme_q);
+  assign window_nearer = nearer_tip(negative_q, smooth_level_q, window_extreme_q);
+  assign black_beyond = nearer_tip(negative_q, black_level_q, tip_level_q);
+  assign tip_sum = 15'(tip_level_q) + 15'(line_extreme_q) + 15'sd1;
+  assign black_sum = 15'(black_level_q) + 15'(window_extreme_q) + 15'sd1;
+  assign tip_next = tip_seen_q ? tip_sum[14:1] : line_extreme_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      smooth_level_q <= '0;
+    end else if (stage_q[2]) begin
+      if (smooth_rounded > 15'sd8191) begin
+        smooth_level_q <= 14'sd8191;
+      end else if (smooth_rounded < -15'sd8192) begin
+        smooth_level_q <= -14'sd8192;
+      end else begin
+        smooth_level_q <= smooth_rounded[13:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      line_extreme_q <= '0;
+      window_extreme_q <= '0;
+      line_seen_q <= 1'b0;
+      tip_seen_q <= 1'b0;
+      window_seen_q <= 1'b0;
+      outside_seen_q <= 1'b0;
+      pulse_seen_q <= 1'b0;
+    end else if (stage_q[5]) begin
+      line_seen_q <= 1'b1;
+      if (line_start_q || !line_seen_q || line_nearer) begin
+        line_extreme_q <= smooth_level_q;
+      end
+      if (line_start_q) begin
+        tip_seen_q <= tip_q;
+        window_seen_q <= in_window;
+        outside_seen_q <= in_window && !tip_q;
+        pulse_seen_q <= in_window && pulse_sample;
+        if (in_window) begin
+          window_extreme_q <= smooth_level_q;
+        end
+      end else begin
+        tip_seen_q <= tip_seen_q || tip_q;
+        if (in_window) begin
+          window_seen_q <= 1'b1;
+          outside_seen_q <= outside_seen_q || !tip_q;
+          pulse_seen_q <= pulse_seen_q || pulse_sample;
+          if (!window_seen_q || window_nearer) begin
+            window_extreme_q <= smooth_level_q;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tip_level_q <= 14'sd4096;
+      black_level_q <= 14'sd4096;
+    end else if (reg_wr_i && reg_addr_i == ADDR_SLICE_LEVEL) begin
+      tip_level_q <= reg_wdata_i[13:0];
+      black_level_q <= reg_wdata_i[13:0];
+    end else if (stage_q[5] && line_start_q) begin
+      if (line_seen_q) begin
+        tip_level_q <= tip_next;
+      end
+      if (window_seen_q && !outside_seen_q) begin
+        black_level_q <= tip_next;
+      end else if (window_seen_q && window_extreme_q != line_extreme_q && !pulse_seen_q) begin
+        black_level_q <= black_sum[14:1];
+      end
+    end else if (stage_q[6] && line_start_q && black_beyond) begin
+      black_level_q <= slice_level_q;
+    end
+  end
+
   // OUTPUT GRID
   logic               emit;
   logic               emit_q;
@@ -717,6 +840,7 @@ module vif_sync
         ADDR_OUT_STEP:    reg_rdata_o <= {6'd0, out_step_q};
         ADDR_LEAD_IN:     reg_rdata_o <= {22'd0, LEAD_IN_WORDS};
         ADDR_HYSTERESIS:  reg_rdata_o <= {19'd0, hysteresis_q};
+        ADDR_SLICE_BLACK: reg_rdata_o <= {22'd0, slice_black_q};
         default:          reg_rdata_o <= '0;
       endcase
     end

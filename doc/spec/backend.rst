@@ -546,9 +546,9 @@ Verification
 
 The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip of 9.5 samples, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard at 18 and 26 dB below the sync tip, noise and an amplitude step after two fields.
 
-Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. The slicing level lies halfway up the sync. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
+Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field and ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
 
-The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
+The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
 .. list-table::
    :header-rows: 1
