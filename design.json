@@ -73,7 +73,8 @@
       "+test=channel_change",
       "+test=resets",
       "+test=workload",
-      "+test=averaging"
+      "+test=averaging",
+      "+test=sync_echo"
     ]
   },
   "spec": "doc/spec.rst",

@@ -444,6 +444,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
    * - ``averaging``
      - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
+   * - ``sync_echo``
+     - B/G with an echo of 0.25 at 9 samples in antiphase, which lowers the sync tip below the fixed slicing level that the runs used before the slicing level was measured. That slicer never locks on this signal. The measured level locks within 8 lines. Training as in ``bg``, with reads of ID, of the reference memory and of CPLL_STATUS.
 
 The sizes of the runs follow. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -460,81 +462,88 @@ The sizes of the runs follow. The cycle counts are those of the testbench from t
      - clk_core cycles
    * - ``bg``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,042
-     - 42
-     - 45,941
+     - 5,049
+     - 45
+     - 45,972
    * - ``dk``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,041
-     - 43
-     - 45,941
+     - 5,049
+     - 46
+     - 45,972
    * - ``i``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,045
-     - 42
-     - 45,941
+     - 5,047
+     - 43
+     - 45,972
    * - ``l``
      - 21,500
-     - 119
-     - 5,375
-     - 5,043
-     - 42
-     - 45,941
-   * - ``mn``
-     - 21,500
-     - 119
-     - 5,375
-     - 5,042
-     - 42
-     - 45,949
-   * - ``overmod_bg``
-     - 21,500
-     - 118
+     - 120
      - 5,375
      - 5,049
      - 44
-     - 45,941
-   * - ``multipath_train``
+     - 45,972
+   * - ``mn``
      - 21,500
-     - 116
+     - 120
+     - 5,375
+     - 5,052
+     - 46
+     - 45,972
+   * - ``overmod_bg``
+     - 21,500
+     - 119
      - 5,375
      - 5,047
      - 44
-     - 45,949
-   * - ``channel_change``
+     - 45,972
+   * - ``multipath_train``
      - 21,500
-     - 168
+     - 117
      - 5,375
      - 5,044
      - 44
-     - 46,512
+     - 45,972
+   * - ``channel_change``
+     - 21,500
+     - 169
+     - 5,375
+     - 5,049
+     - 46
+     - 46,530
    * - ``resets``
      - 17,000
-     - 193
+     - 196
      - 4,250
-     - 4,004
-     - 41
-     - 38,000
+     - 4,013
+     - 47
+     - 38,054
    * - ``workload``
      - 21,000
-     - 403
+     - 404
      - 5,250
-     - 4,929
+     - 4,928
      - 43
-     - 46,277
+     - 46,296
    * - ``averaging``
      - 21,500
-     - 97
+     - 98
      - 5,375
-     - 5,041
-     - 42
-     - 45,941
+     - 5,053
+     - 47
+     - 45,972
+   * - ``sync_echo``
+     - 21,500
+     - 120
+     - 5,375
+     - 5,050
+     - 44
+     - 45,972
 
 A run with a fractional line length (128.25 x samples, so that the ADC clock is not line-locked) is planned but not written. It will check field averaging once captures of one average are aligned to the same line phase.
 

@@ -480,6 +480,17 @@ def run_averaging():
     return trained_run(scene, dict(mu_shift=7, average=1), extra)
 
 
+def run_sync_echo():
+    scene = scene_for("bg", echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5,
+                      carrier_phase=0.3, carrier_offset=1e3)
+
+    def extra(ops):
+        light_traffic(ops, 1200)
+        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
+
+    return trained_run(scene, dict(mu_shift=7), extra)
+
+
 def run_workload():
     scene = scene_for("bg", samples=WORKLOAD_SAMPLES, echo_gain=0.2, echo_delay=6 / signals.X_RATE,
                       echo_phase=0.15, carrier_phase=0.2, carrier_offset=1.5e3)
@@ -573,6 +584,7 @@ RUNS = {
     "resets": run_resets,
     "workload": run_workload,
     "averaging": run_averaging,
+    "sync_echo": run_sync_echo,
 }
 
 
