@@ -238,7 +238,7 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff) and then at 16 taps (commit 298bbdb). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff) and then at 16 taps (commit 298bbdb). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The measured slicing level of the sync unit adds 577 logic cells and 85 flops to ``u_sync`` (4,757 to 5,334 logic cells at 16 taps, ``make synth`` at commit 96c4190 against commit b9700c1), and no ``u_sync`` path is among the 20 worst of that synthesis. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
 
 .. list-table:: Cell counts
    :header-rows: 1
