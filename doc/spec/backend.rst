@@ -210,7 +210,7 @@ Sync separation is therefore designed for echoes of any phase with g up to 0.33 
      - ``model/sync_stress.py`` of commit 93ed659 on the model of commit b9700c1
    * - Measured tip and black levels
      - 59 of 60
-     - ``model/sync_stress.py``, this revision
+     - ``model/sync_stress.py`` at commit 7a4eacf
 
 The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
 
