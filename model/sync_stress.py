@@ -86,7 +86,7 @@ def sync_registers(scene):
     return registers
 
 
-def line_starts(scene, states):
+def line_starts(states):
     return [n for n, state in enumerate(states) if state["line_start"] and state["lock"]]
 
 
@@ -96,7 +96,7 @@ def judge(scene, states, delay):
     losses = sum(1 for before, after in zip(states, states[1:]) if before["lock"] and not after["lock"])
     expected = (scene.start / signals.ADC_PER_X + delay) % LINE
     misses = []
-    for n in line_starts(scene, states):
+    for n in line_starts(states):
         offset = (n - expected + LINE / 2) % LINE - LINE / 2
         if abs(offset) > START_TOLERANCE:
             misses.append(offset)
@@ -118,7 +118,7 @@ def reference_start(group):
     """Line start of the group's echo-free scene, in x samples after the line's start in the IF."""
     scene = gen_cases.scene_for(group, timing=TIMING, samples=int(signals.ADC_PER_X * LINE * LINES))
     states = sync_states(scene)
-    starts = line_starts(scene, states)
+    starts = line_starts(states)
     if not starts:
         raise SystemExit(f"{group}: the echo-free scene does not lock, so there is no reference line start")
     return float(np.median([n % LINE for n in starts]))
