@@ -76,7 +76,8 @@
       "+test=workload",
       "+test=averaging",
       "+test=fractional",
-      "+test=agc_loop"
+      "+test=agc_loop",
+      "+test=sync_echo"
     ]
   },
   "spec": "doc/spec.rst",

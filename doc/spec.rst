@@ -256,7 +256,7 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last at 16 taps with the capture interpolator and the crossing fraction of ``u_sync`` (commit 54d5df8). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last at 16 taps with the capture interpolator and the crossing fraction of ``u_sync`` (commit 54d5df8). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The measured slicing level of the sync unit added 577 logic cells and 85 flops to ``u_sync`` (4,757 to 5,334 logic cells at 16 taps, ``make synth`` at commit 96c4190 against commit b9700c1). The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -454,6 +454,8 @@ Test cases
      - 1,150 ADC steps of carrier at sync tip, noise 1.5 steps rms
    * - Carrier
      - offset of 1 to 2.5 kHz and a start phase that differs per run
+   * - Slicer
+     - ``SLICE_LEVEL`` at the blanking level of the signal, ``SLICE_BLACK`` = 22
 
 The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
 
@@ -481,6 +483,8 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
+   * - ``sync_echo``
+     - B/G with an echo of 0.25 at 9 samples in antiphase, which lowers the sync tip below the fixed slicing level that the runs used before the slicing level was measured. That slicer never locks on this signal. The measured level locks within 8 lines. Training as in ``bg``, with reads of ID, of the reference memory and of CPLL_STATUS.
 
 The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -586,6 +590,13 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 5,042
      - 43
      - 45,945
+   * - ``sync_echo``
+     - 21,500
+     - 120
+     - 5,375
+     - 5,050
+     - 44
+     - 45,972
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
 

@@ -40,6 +40,9 @@ AGC_NOMINAL = 500      # agc_gain at which the IF has its scene level
 AGC_LOOP_START = 488
 AGC_LOOP_READ = 21000
 
+# SLICER
+BLACK_START = 22
+
 # CAPTURE WINDOWS
 TIP_LINE = 3
 TIP_LENGTH = 8
@@ -108,7 +111,8 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH):
 
     write(ops, top.LINE_LENGTH, int(scene.timing.line_x))
     write(ops, top.FIELD_LINES, scene.timing.lines_per_field)
-    write(ops, top.SLICE_LEVEL, int(round(blank_level + 0.6 * (sync_level - blank_level))))
+    write(ops, top.SLICE_LEVEL, int(round(blank_level)))
+    write(ops, top.SLICE_BLACK, BLACK_START)
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))
@@ -524,6 +528,17 @@ def run_fractional():
     return trained_run(scene, dict(mu_shift=7, average=2, lock_fields=2), extra)
 
 
+def run_sync_echo():
+    scene = scene_for("bg", echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5,
+                      carrier_phase=0.3, carrier_offset=1e3)
+
+    def extra(ops):
+        light_traffic(ops, 1200)
+        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
+
+    return trained_run(scene, dict(mu_shift=7), extra)
+
+
 def run_workload():
     scene = scene_for("bg", samples=WORKLOAD_SAMPLES, echo_gain=0.2, echo_delay=6 / signals.X_RATE,
                       echo_phase=0.15, carrier_phase=0.2, carrier_offset=1.5e3)
@@ -836,6 +851,7 @@ RUNS = {
     "averaging": run_averaging,
     "fractional": run_fractional,
     "agc_loop": run_agc_loop,
+    "sync_echo": run_sync_echo,
 }
 
 

@@ -158,7 +158,7 @@ The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has side
      - -25.0
      - -49.8
 
-Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above ``SLICE_LEVEL`` and stays in it while the level is above ``SLICE_LEVEL`` - ``SLICE_HYSTERESIS``. For L the tip is entered below ``SLICE_LEVEL`` and held below ``SLICE_LEVEL`` + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
+Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
 
 A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
 
@@ -172,6 +172,58 @@ in 1/256 of a sample, and 255 when the denominator is not larger than the numera
 
 For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The entry level must therefore stay within about 1% of H over the fields of one average, which moves the latched phase by 0.11 samples, or the averages smear again.
 
+Slicing level
+^^^^^^^^^^^^^
+
+The slicing level is the mean of two measured levels, the tip level t and the black level k, rounded half up. Both are smoothed levels and are updated at every line start from the line that has just ended:
+
+* t moves to round((t + m) / 2), where m is the level of the line nearest the tip side (its maximum, or for L its minimum). If no sample of the line was in the tip, t is set to m instead.
+* k moves to round((k + n) / 2), where n is the level nearest the tip side over the black window, the samples whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). k is not updated if the window held no sample, if one of its samples belonged to a tip run of ``SYNC_WIDTH`` or more (a broad or equalizing pulse, or the sync's own echo joined to its run), or if n equals m, which means that the window held the sync.
+* If every sample of the black window was in the tip, the slicing level lies below blanking, and k is set to the new t instead.
+* After these steps, k is set to ``SLICE_LEVEL`` if it lies on the tip side of t (k > t, or k < t for L).
+
+New values of t and k apply from the sample after the line start. A core reset sets both to the reset value of ``SLICE_LEVEL`` (4096), and writing ``SLICE_LEVEL`` sets both to the written value. Every rule that refers to the slicing level uses the level in force at that sample.
+
+``SLICE_LEVEL`` should be the blanking level of the echo-free signal, which lies on the far side of the tip level for every echo in the specified range, so a level that has gone wrong is replaced by one that fits. This happens after a polarity change of the carrier loop, when the line's extreme briefly belongs to the inverted picture. The levels are measured whether or not the line is locked. t needs no line timing, so the slicing level lies between tip and blanking from the second line on, and the black window finds its place once an edge has set the line phase. The two rules that load t or k directly keep a level that has missed the sync, or one that lies below blanking, from being halved back over several lines.
+
+k follows the darkest level of the picture, and under an echo with c < 0 that level changes from line to line (b - |c| w after a white-to-black step, b (1 - |c|) without one), so the crossing moves by up to about 3 samples between lines. A level taken from the back porch alone would not move, but it would lie below black after white and close the gap at |c| = (1 - b) / (2 (b - w)), about 0.21, so the extreme is kept. The line loop takes a quarter of each edge's error.
+
+The black window starts once the sync's trailing edge has left the smoothed level and ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 22.
+
+Echoes
+^^^^^^
+
+An echo of relative amplitude g, delay d and phase phi adds g e^(j phi) times the envelope delayed by d. The carrier loop follows the mean carrier, so Re(x) gains about c = g cos(phi) times the delayed envelope, and the rest goes to Im(x). In units of the sync-tip carrier, let blanking lie at b (0.73 for B/G and D/K, 0.76 for I, 0.75 for M/N) and peak white at w (0.10, 0.20, 0.125). Black equals blanking.
+
+A fixed slicing level fails because an echo moves every level. On long flat parts of the line every level is scaled by about 1 + c, and the picture's echo adds up to g (1 - w) line by line. A level 0.4 of the sync height below the tip and 0.6 of it above blanking lies only 0.11 and 0.16 of the carrier from them, so the sync is lost beyond about c = -0.11 or +0.2.
+
+With measured levels the slicer needs only a gap between the sync tip and every level outside the sync, and the slicing level in it. Take d between 12 samples, the rise of the smoothed level, and the front porch (22 samples at 625 lines, 20 at 525 lines). The first d samples of the sync then carry the echo of the front porch and read 1 + c b whatever the picture, and the rest of the sync reads 1 + c.
+
+* For c > 0 the tip level is t = 1 + c. Outside the sync the highest level is b + c, the echo of the sync on the back porch, which joins the sync's own run, and otherwise b (1 + c), black with the echo of black. The slicing level lies at most (1 + b) / 2 + c and so stays below the first part of the sync, 1 + c b, for every c below 0.5.
+* For c < 0 the tip level is t = 1 - |c| b, and the highest level outside the sync is b - |c| w, black just after white. The gap (1 - b) - |c| (b - w) closes at |c| = (1 - b) / (b - w), which is 0.43 for B/G, D/K and I and 0.40 for M/N.
+
+For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 |c| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
+
+Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. The stress run below does not yet pass in full, and its miss is listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
+
+``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, the first three of them with a broad pulse, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Slicer
+     - Signals locked
+     - Run
+   * - Fixed ``SLICE_LEVEL``, 60% of the way from blanking to sync
+     - 29 of 60
+     - ``model/sync_stress.py`` of commit 93ed659 on the model of commit b9700c1
+   * - Measured tip and black levels
+     - 59 of 60
+     - ``model/sync_stress.py`` at commit 7a4eacf
+
+The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
+
 Line oscillator
 ^^^^^^^^^^^^^^^
 
@@ -182,7 +234,7 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 #. If the sample is a sync edge, the error is e = p - (3 + q / 256), which places the line start at the slicer crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
 #. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
 
-Line position 0 is thus the instant at which the smoothed level crosses ``SLICE_LEVEL``, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 54d5df8), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
+Line position 0 is thus the instant at which the smoothed level crosses the slicing level in force, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 54d5df8), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
@@ -401,7 +453,7 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - [13:0]
      - 4096
      - RW
-     - Sync slicing level, signed
+     - Blanking level of the echo-free signal. A write sets the tip and black levels, signed
    * - 0x043
      - ``LOOP_GAIN``
      - [3:0], [7:4]
@@ -474,6 +526,12 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - 128
      - RW
      - Slicer hysteresis in level steps, unsigned
+   * - 0x04F
+     - ``SLICE_BLACK``
+     - [9:0]
+     - 70
+     - RW
+     - Start of the black window in x samples
    * - 0x050
      - ``AGC_CONTROL``
      - [0], [1], [7:4]
@@ -504,9 +562,9 @@ Verification
 
 The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip of 9.5 samples, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard at 18 and 26 dB below the sync tip, noise and an amplitude step after two fields.
 
-Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. The slicing level lies halfway up the sync. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
+Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field and ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
 
-The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
+The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
 .. list-table::
    :header-rows: 1

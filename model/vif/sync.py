@@ -18,12 +18,14 @@ MU_FRACTION = 12
 MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
 STANDARD_L = 3
+BLACK_GUARD = 8
 
 REGISTERS = {
     "line_length": 864,
     "field_lines": 312,
     "slice_level": 4096,
     "slice_hysteresis": 128,
+    "slice_black": 70,
     "phase_shift": 2,
     "frequency_shift": 14,
     "tip_line": 0,
@@ -90,6 +92,73 @@ class Sync:
         self.test_phase = 0
         self.out_index = 0
         self.out_time = 0
+        self.tip_level = self.registers["slice_level"]
+        self.black_level = self.registers["slice_level"]
+        self.line_seen = 0
+        self.tip_seen = 0
+        self.line_extreme = 0
+        self.window_seen = 0
+        self.outside_seen = 0
+        self.pulse_seen = 0
+        self.window_extreme = 0
+
+    def slicer(self, smooth, smooth_total):
+        slice_level = round_half_up(self.tip_level + self.black_level, 1)
+        hysteresis = self.registers["slice_hysteresis"]
+        if self.standard == STANDARD_L:
+            threshold = slice_level + hysteresis if self.tip_previous else slice_level
+            tip = int(smooth < threshold)
+        else:
+            threshold = slice_level - hysteresis if self.tip_previous else slice_level
+            tip = int(smooth > threshold)
+        if tip and not self.tip_previous:
+            self.crossing = self.cross(slice_level, smooth_total)
+        self.smooth_previous = smooth_total
+        self.tip_previous = tip
+        return tip
+
+    def cross(self, enter_level, smooth_total):
+        if self.standard == STANDARD_L:
+            past = 32 * (enter_level - 1) + 16 - smooth_total
+            span = self.smooth_previous - smooth_total
+        else:
+            past = smooth_total - 32 * enter_level - 16
+            span = smooth_total - self.smooth_previous
+        return crossing_fraction(past, span)
+
+    def measure(self, smooth, tip, position, line_start):
+        r = self.registers
+        if line_start:
+            if self.line_seen and not self.tip_seen:
+                self.tip_level = self.line_extreme
+            elif self.line_seen:
+                self.tip_level = round_half_up(self.tip_level + self.line_extreme, 1)
+            if self.window_seen and not self.outside_seen:
+                self.black_level = self.tip_level
+            elif self.window_seen and self.window_extreme != self.line_extreme and not self.pulse_seen:
+                self.black_level = round_half_up(self.black_level + self.window_extreme, 1)
+            if self.nearer_tip(self.black_level, self.tip_level):
+                self.black_level = r["slice_level"]
+            self.line_seen = 0
+            self.tip_seen = 0
+            self.window_seen = 0
+            self.outside_seen = 0
+            self.pulse_seen = 0
+        if self.line_seen == 0 or self.nearer_tip(smooth, self.line_extreme):
+            self.line_extreme = smooth
+        self.line_seen = 1
+        self.tip_seen |= tip
+        if r["slice_black"] <= position < r["line_length"] - BLACK_GUARD:
+            if self.window_seen == 0 or self.nearer_tip(smooth, self.window_extreme):
+                self.window_extreme = smooth
+            self.window_seen = 1
+            self.outside_seen |= 1 - tip
+            self.pulse_seen |= int(self.run >= SYNC_WIDTH)
+
+    def nearer_tip(self, level, other):
+        if self.standard == STANDARD_L:
+            return level < other
+        return level > other
 
     def step(self, x_i, x_q):
         r = self.registers
@@ -105,25 +174,7 @@ class Sync:
         smooth = narrow(smooth_total, SMOOTH_SHIFT, 14)
 
         # SLICER
-        slice_level = r["slice_level"]
-        hysteresis = r["slice_hysteresis"]
-        if self.standard == STANDARD_L:
-            threshold = slice_level + hysteresis if self.tip_previous else slice_level
-            tip = int(smooth < threshold)
-        else:
-            threshold = slice_level - hysteresis if self.tip_previous else slice_level
-            tip = int(smooth > threshold)
-        # CROSSING FRACTION
-        if tip and not self.tip_previous:
-            if self.standard == STANDARD_L:
-                past = 32 * (threshold - 1) + 16 - smooth_total
-                span = self.smooth_previous - smooth_total
-            else:
-                past = smooth_total - 32 * threshold - 16
-                span = smooth_total - self.smooth_previous
-            self.crossing = crossing_fraction(past, span)
-        self.smooth_previous = smooth_total
-        self.tip_previous = tip
+        tip = self.slicer(smooth, smooth_total)
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
         edge = self.run == SYNC_WIDTH
         broad = int(self.run >= (r["line_length"] >> 1))
@@ -185,6 +236,7 @@ class Sync:
             self.out_time = 0
         self.broad_line |= broad
         position = phase >> FRACTION
+        self.measure(smooth, tip, position, line_start)
 
         # CAPTURE WINDOWS
         if self.tip_armed and position >= r["tip_sample"] and self.tip_count == 0:
