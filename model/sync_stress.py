@@ -1,6 +1,7 @@
 import argparse
 import sys
 from concurrent.futures import ProcessPoolExecutor
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -25,6 +26,19 @@ TIMING = signals.Timing(line_x=864.0, lines_per_field=10, sync_width=63.5, burst
 LINE = TIMING.line_x
 LINES = 20
 SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14, slice_black=70)
+
+# FIELD TIMING
+# Fields of 16 lines that start with the equalizing and broad pulses of 625- and 525-line
+# broadcast, two of each per line, with the vertical interval rounded to whole lines.
+FIELD_TIMINGS = {
+    625: replace(TIMING, lines_per_field=16, broad_length=368.6, vsync_lines=3, equalizing_lines=2,
+                 equalizing_width=31.7, test_line=1),
+    525: replace(TIMING, line_x=858.0, lines_per_field=16, burst_start=71.6, active_start=127.0,
+                 active_end=838.0, broad_length=365.9, vsync_lines=3, equalizing_lines=3,
+                 equalizing_width=31.0, test_line=1),
+}
+FIELDS = 3
+PICTURE_LEAD = 8      # lines of picture ahead of the first vertical interval
 
 # STRESS RANGE
 ECHO_GAIN = (0.2, 0.33)
@@ -124,11 +138,63 @@ def reference_start(group):
     return float(np.median([n % LINE for n in starts]))
 
 
+def field_scenes():
+    scenes = []
+    for group in GROUPS:
+        timing = FIELD_TIMINGS[525 if group == "mn" else 625]
+        start = (PICTURE_LEAD + 0.3 + 0.1 * GROUPS.index(group)) * timing.line_adc
+        scene = gen_cases.scene_for(group, timing=timing, start=start, carrier_phase=0.2, carrier_offset=1e3,
+                                    samples=int(timing.line_adc * timing.lines_per_field * FIELDS))
+        scenes.append((f"{group}-{525 if group == 'mn' else 625}", scene))
+    return scenes
+
+
+def run_field(item):
+    """Rows of the signal at which the locked field starts come, by field."""
+    name, scene = item
+    timing = scene.timing
+    registers = sync_registers(scene)
+    registers.update(line_length=int(timing.line_x), field_lines=timing.lines_per_field)
+    states = sync.run(x_samples(scene), registers, scene.standard.index, top.EQ_TAPS)
+    origin = scene.start / signals.ADC_PER_X
+    starts = line_starts(states)
+    if not starts:
+        return name, None
+    delay = float(np.median([(n - origin) % timing.line_x for n in starts]))
+    rows = {}
+    for n, state in enumerate(states):
+        if state["field_start"] and state["lock"]:
+            line = int(round((n - origin - delay) / timing.line_x))
+            field, row = divmod(line, timing.lines_per_field)
+            if field >= 0:
+                rows.setdefault(field, []).append(row)
+    return name, rows
+
+
+def field_check(jobs):
+    """Every field after the first has one locked field start, at its first broad-pulse line."""
+    items = field_scenes()
+    failures = []
+    with ProcessPoolExecutor(jobs) as pool:
+        for (name, rows), (_, scene) in zip(pool.map(run_field, items), items):
+            wanted = scene.timing.equalizing_lines
+            good = rows is not None and all(rows.get(field) == [wanted] for field in range(1, FIELDS))
+            print(f"field {name:8} field starts by field {rows}, wanted row {wanted}  {'' if good else 'FAIL'}")
+            if not good:
+                failures.append(name)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*", default=None, help="signal names to run")
+    parser.add_argument("--fields", action="store_true", help="run only the broadcast field check")
     arguments = parser.parse_args()
+
+    field_failures = field_check(arguments.jobs)
+    if arguments.fields:
+        sys.exit(1 if field_failures else 0)
 
     with ProcessPoolExecutor(arguments.jobs) as pool:
         delays = dict(zip(GROUPS, pool.map(reference_start, GROUPS)))
@@ -148,6 +214,9 @@ def main():
           f"hold lock and start lines on the sync")
     if failures:
         print("not locking: " + " ".join(failures))
+    if field_failures:
+        print("field start missed: " + " ".join(field_failures))
+    if failures or field_failures:
         sys.exit(1)
 
 

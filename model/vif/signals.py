@@ -79,6 +79,8 @@ class Timing:
     active_end: float = 124.0
     broad_length: float = 96.0 # single broad pulse in each vertical sync line
     vsync_lines: int = 1
+    equalizing_lines: int = 0  # lines of equalizing pulses before and after the broad pulses
+    equalizing_width: float = 0.0
     test_line: int = 2
     bursts: tuple = (1.0e6, 3.0e6)   # frequencies of the two packets on the test line
 
@@ -176,7 +178,17 @@ def composite(scene, count):
         def pulse(begin, end):
             return raised_edge(p - begin, edge) - raised_edge(p - end, edge)
 
-        if row < timing.vsync_lines:
+        if timing.equalizing_lines:
+            # BROADCAST VERTICAL INTERVAL
+            half = timing.line_x / 2
+            first = timing.equalizing_lines
+            last = first + timing.vsync_lines
+            if row < last + timing.equalizing_lines:
+                width = timing.broad_length if first <= row < last else timing.equalizing_width
+                video[where] = sync * (pulse(edge / 2, width) + pulse(half + edge / 2, half + width))
+                continue
+            row -= last + timing.equalizing_lines
+        elif row < timing.vsync_lines:
             video[where] = sync * pulse(edge / 2, timing.broad_length)
             continue
         value = sync * pulse(edge / 2, timing.sync_width)
