@@ -177,7 +177,7 @@ class Sync:
         tip = self.slicer(smooth, smooth_total)
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
         edge = self.run == SYNC_WIDTH
-        broad = int(self.run >= (r["line_length"] >> 1))
+        broad = int(self.run >= (3 * r["line_length"]) >> 3)
 
         # LINE OSCILLATOR
         increment = (1 << FRACTION) + self.frequency + self.correction
