@@ -318,6 +318,7 @@ module vif_sync
   logic [9:0]         run_q;
   logic [9:0]         run_next;
   logic               broad_now_q;
+  logic [9:0]         broad_run;      // 3/8 of the line
   logic signed [19:0] threshold;
   logic               above;
 
@@ -325,6 +326,7 @@ module vif_sync
   assign above = 20'(smooth_q) >= threshold;
   assign tip = negative_q ? above : !above;
   assign run_next = !tip ? 10'd0 : (run_q == 10'd1023) ? run_q : run_q + 10'd1;
+  assign broad_run = 10'(({2'b00, line_length_q} + {1'b0, line_length_q, 1'b0}) >> 3);
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -336,7 +338,7 @@ module vif_sync
       tip_q <= tip;
       edge_q <= tip && (run_q == EDGE_OFFSET);
       run_q <= run_next;
-      broad_now_q <= run_next >= {1'b0, line_length_q[9:1]};
+      broad_now_q <= run_next >= broad_run;
     end
   end
 
