@@ -690,6 +690,7 @@ FRACTION_TEST_LENGTH = 96
 BURST_FREQUENCY = 5.0e6
 BURST_WORDS = (161, 172)     # test-window words on the 5 MHz packet
 FRACTION_SAMPLES = 23000
+FRACTION_ECHO = dict(echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5)
 
 
 def window_runs(expected, base, after=0):
@@ -736,7 +737,7 @@ def aligned_words(expected, first, length):
     return windows
 
 
-def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2):
+def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2, echo=None):
     """Worst 5 MHz level of an average of `fields` test-line windows against aligned captures, in dB.
 
     The aligned captures are x at the same times, formed by ideal interpolation, so the figure holds
@@ -745,7 +746,7 @@ def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, l
     the spread of the latched line phase against the true line position of the opening samples.
     """
     scene = scene_for("bg", timing=timing, samples=24 * int(timing.line_adc) * timing.lines_per_field,
-                      carrier_phase=0.5, carrier_offset=-1.5e3, sound=False)
+                      carrier_phase=0.5, carrier_offset=-1.5e3, sound=False, **(echo or {}))
     adc = signals.if_samples(scene)
     ops = []
     window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
@@ -791,10 +792,10 @@ def set_delay(coefs):
     return -np.polyfit(omega, phase, 1)[0]
 
 
-def trained_delay(shift, reference, align):
+def trained_delay(shift, reference, align, echo=None):
     field_length = int(DELAY_TIMING.line_adc) * DELAY_TIMING.lines_per_field
     scene = scene_for("bg", timing=DELAY_TIMING, samples=DELAY_FIELDS * field_length, start=float(shift),
-                      carrier_phase=0.1, carrier_offset=1e3)
+                      carrier_phase=0.1, carrier_offset=1e3, **(echo or {}))
     ops = []
     window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
     reference_setup(ops, reference)
@@ -807,9 +808,10 @@ def trained_delay(shift, reference, align):
     return set_delay(coefs), passes
 
 
-def delay_reference(align):
+def delay_reference(align, echo=None):
     field_length = int(DELAY_TIMING.line_adc) * DELAY_TIMING.lines_per_field
-    scene = scene_for("bg", timing=DELAY_TIMING, samples=8 * field_length, carrier_phase=0.1, carrier_offset=1e3)
+    scene = scene_for("bg", timing=DELAY_TIMING, samples=8 * field_length, carrier_phase=0.1, carrier_offset=1e3,
+                      **(echo or {}))
     ops = []
     window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
     datapath_setup(ops, scene, None)
@@ -818,16 +820,16 @@ def delay_reference(align):
     return reference_words(scene, expected, align=align)
 
 
-def fraction_check(align=True):
+def fraction_check(align=True, echo=None):
     """Averaging at a fractional line length, and the trained delay over capture phases."""
-    loss, groups, wander = averaging_loss(align)
+    loss, groups, wander = averaging_loss(align, echo=echo)
     print(f"fraction: line of {FRACTION_TIMING.line_x} x samples, latched phase within {wander:.3f} samples "
           f"peak to peak of the true line position")
     print(f"fraction: averages of {FRACTION_FIELDS} fields, worst 5 MHz level {loss:.2f} dB against "
           f"the captures over {groups} averages")
-    reference = delay_reference(align)
+    reference = delay_reference(align, echo)
     with Pool(min(3, len(DELAY_SHIFTS))) as pool:
-        results = pool.starmap(trained_delay, [(shift, reference, align) for shift in DELAY_SHIFTS])
+        results = pool.starmap(trained_delay, [(shift, reference, align, echo) for shift in DELAY_SHIFTS])
     delays = [delay for delay, _ in results]
     for shift, (delay, passes) in zip(DELAY_SHIFTS, results):
         print(f"fraction: capture phase {shift / signals.ADC_PER_X:.2f} sample, {passes} passes, "
@@ -882,6 +884,7 @@ def main():
     parser.add_argument("--settle", action="store_true")
     parser.add_argument("--fraction", action="store_true")
     parser.add_argument("--unaligned", action="store_true")
+    parser.add_argument("--echo", action="store_true", help="antiphase echo in the --fraction scenes")
     parser.add_argument("--fields", type=int, default=100)
     parser.add_argument("--leak-shift", type=int, default=LEAK_SHIFT)
     parser.add_argument("--ratio", type=float, default=1.02)
@@ -890,7 +893,7 @@ def main():
     if arguments.settle:
         sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift, arguments.mu_shift) else 1)
     if arguments.fraction:
-        sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
+        sys.exit(0 if fraction_check(not arguments.unaligned, FRACTION_ECHO if arguments.echo else None) else 1)
     for name in arguments.runs:
         generate(name, not arguments.no_check)
 

@@ -19,6 +19,7 @@ MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
 STANDARD_L = 3
 BLACK_GUARD = 8
+LEVEL_SHIFT = 5
 
 REGISTERS = {
     "line_length": 864,
@@ -129,14 +130,15 @@ class Sync:
     def measure(self, smooth, tip, position, line_start):
         r = self.registers
         if line_start:
+            shift = LEVEL_SHIFT if self.lock else 1
             if self.line_seen and not self.tip_seen:
                 self.tip_level = self.line_extreme
             elif self.line_seen:
-                self.tip_level = round_half_up(self.tip_level + self.line_extreme, 1)
+                self.tip_level += round_half_up(self.line_extreme - self.tip_level, shift)
             if self.window_seen and not self.outside_seen:
                 self.black_level = self.tip_level
             elif self.window_seen and self.window_extreme != self.line_extreme and not self.pulse_seen:
-                self.black_level = round_half_up(self.black_level + self.window_extreme, 1)
+                self.black_level += round_half_up(self.window_extreme - self.black_level, shift)
             if self.nearer_tip(self.black_level, self.tip_level):
                 self.black_level = r["slice_level"]
             self.line_seen = 0
