@@ -41,6 +41,7 @@ module vif_sync
   localparam logic signed [26:0] TOLERANCE = 27'sd2 <<< 16;
   localparam logic [2:0] LOCK_LINES = 3'd4;
   localparam logic [9:0] SYNC_WIDTH = 10'd4;
+  localparam int LEVEL_SHIFT = 5;                            // level step once locked
   localparam logic [9:0] EDGE_OFFSET = SYNC_WIDTH - 10'd1;  // line position of a qualified edge
 
   // REGISTER ADDRESSES
@@ -724,10 +725,22 @@ module vif_sync
   logic               line_nearer;
   logic               window_nearer;
   logic               black_beyond;
-  logic signed [14:0] tip_sum;
-  logic signed [14:0] black_sum;
   logic signed [13:0] tip_next;
+  logic signed [13:0] black_next;
   logic [10:0]        window_end;
+
+  // Once locked, a level moves by 1/32 of the difference instead of half of it.
+  function automatic logic signed [13:0] approach(input logic signed [13:0] level,
+                                                 input logic signed [13:0] target, input logic locked);
+    logic signed [15:0] difference;
+    difference = 16'(target) - 16'(level);
+    if (locked) begin
+      difference = (difference + 16'sd16) >>> LEVEL_SHIFT;
+    end else begin
+      difference = (difference + 16'sd1) >>> 1;
+    end
+    return 14'(16'(level) + difference);
+  endfunction
 
   function automatic logic nearer_tip(input logic negative, input logic signed [13:0] level,
                                       input logic signed [13:0] other);
@@ -741,9 +754,8 @@ module vif_sync
   assign line_nearer = nearer_tip(negative_q, smooth_level_q, line_extreme_q);
   assign window_nearer = nearer_tip(negative_q, smooth_level_q, window_extreme_q);
   assign black_beyond = nearer_tip(negative_q, black_level_q, tip_level_q);
-  assign tip_sum = 15'(tip_level_q) + 15'(line_extreme_q) + 15'sd1;
-  assign black_sum = 15'(black_level_q) + 15'(window_extreme_q) + 15'sd1;
-  assign tip_next = tip_seen_q ? tip_sum[14:1] : line_extreme_q;
+  assign tip_next = tip_seen_q ? approach(tip_level_q, line_extreme_q, lock_q) : line_extreme_q;
+  assign black_next = approach(black_level_q, window_extreme_q, lock_q);
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -809,7 +821,7 @@ module vif_sync
       if (window_seen_q && !outside_seen_q) begin
         black_level_q <= tip_next;
       end else if (window_seen_q && window_extreme_q != line_extreme_q && !pulse_seen_q) begin
-        black_level_q <= black_sum[14:1];
+        black_level_q <= black_next;
       end
     end else if (stage_q[6] && line_start_q && black_beyond) begin
       black_level_q <= slice_level_q;
