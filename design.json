@@ -75,9 +75,7 @@
       "+test=resets",
       "+test=workload",
       "+test=averaging",
-      "+test=fractional",
-      "+test=agc_loop",
-      "+test=sync_echo"
+      "+test=agc_loop"
     ]
   },
   "spec": "doc/spec.rst",

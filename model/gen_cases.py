@@ -42,6 +42,7 @@ AGC_LOOP_READ = 21000
 
 # SLICER
 BLACK_START = 22
+SYNC_ECHO = dict(echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5)
 
 # CAPTURE WINDOWS
 TIP_LINE = 3
@@ -368,8 +369,13 @@ def run_standard(name, **settings):
 
 
 def run_overmodulated():
-    scene = scene_for("bg", overmodulation=0.16, carrier_phase=0.3, carrier_offset=-1.5e3)
-    return trained_run(scene, dict(mu_shift=7), lambda ops: light_traffic(ops, 1500))
+    scene = scene_for("bg", overmodulation=0.16, carrier_phase=0.3, carrier_offset=-1.5e3, **SYNC_ECHO)
+
+    def extra(ops):
+        light_traffic(ops, 1200)
+        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
+
+    return trained_run(scene, dict(mu_shift=7), extra)
 
 
 def run_multipath():
@@ -528,17 +534,6 @@ def run_fractional():
     return trained_run(scene, dict(mu_shift=7, average=2, lock_fields=2), extra)
 
 
-def run_sync_echo():
-    scene = scene_for("bg", echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5,
-                      carrier_phase=0.3, carrier_offset=1e3)
-
-    def extra(ops):
-        light_traffic(ops, 1200)
-        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
-
-    return trained_run(scene, dict(mu_shift=7), extra)
-
-
 def run_workload():
     scene = scene_for("bg", samples=WORKLOAD_SAMPLES, echo_gain=0.2, echo_delay=6 / signals.X_RATE,
                       echo_phase=0.15, carrier_phase=0.2, carrier_offset=1.5e3)
@@ -690,7 +685,6 @@ FRACTION_TEST_LENGTH = 96
 BURST_FREQUENCY = 5.0e6
 BURST_WORDS = (161, 172)     # test-window words on the 5 MHz packet
 FRACTION_SAMPLES = 23000
-FRACTION_ECHO = dict(echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5)
 
 
 def window_runs(expected, base, after=0):
@@ -853,7 +847,6 @@ RUNS = {
     "averaging": run_averaging,
     "fractional": run_fractional,
     "agc_loop": run_agc_loop,
-    "sync_echo": run_sync_echo,
 }
 
 
@@ -893,7 +886,7 @@ def main():
     if arguments.settle:
         sys.exit(0 if settle_check(arguments.fields, arguments.ratio, arguments.leak_shift, arguments.mu_shift) else 1)
     if arguments.fraction:
-        sys.exit(0 if fraction_check(not arguments.unaligned, FRACTION_ECHO if arguments.echo else None) else 1)
+        sys.exit(0 if fraction_check(not arguments.unaligned, SYNC_ECHO if arguments.echo else None) else 1)
     for name in arguments.runs:
         generate(name, not arguments.no_check)
 
