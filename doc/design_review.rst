@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The crossing fraction took its threshold from SLICE_LEVEL, while the slicer change on another branch takes the entry level from measured tip and black levels. With the measured level at 3,500 and SLICE_LEVEL at 4,096, every edge would give q = 255 and the sub-sample tracking would be lost. A level that moves between the fields of one average also moves the crossing, by about 0.11 samples for 1% of the sync height.
      - high
      - The threshold of the crossing fraction is the entry threshold that the slicer applies to the sample, in the model and in the RTL (``enter_level_q``), so it follows any slicing level. The Slicer section states that the entry level must stay within about 1% of the sync height over one average. The figures of the specification were measured with the fixed level. A trial merge with the slicer change (commit 93ed659) in a scratch checkout, not committed, gave -0.10 dB, a latched-phase spread of 0.219 samples and a trained-delay spread of 0.070 samples, within both targets.
-     - Model check ``model/gen_cases.py --fraction`` and the back-end unit bench with the fixed level. The check must be run again on the merged design.
+     - Model check ``model/gen_cases.py --fraction`` and the back-end unit bench. On the merged design the check passes with the figures of the Test cases section.
    * - A2
      - The cell-count table gained ``u_interp`` but its total and the opening counts did not change, and the floorplan gave the unit no place. At the frozen outline the estimate would take utilization to about 55.7%.
      - medium
@@ -155,13 +155,13 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - S2
      - The black level is the extreme of the picture, so under an echo with c < 0 it changes with the picture, and the crossing moves by up to 2.9 samples between lines, against the 1/8 sample that field averaging needs.
      - high
-     - Holds, not fixed. A black level from the back porch alone would not move, but it lies below black after white and would close the gap at c = -0.21, short of the range. The extreme is kept, and the specification states the movement. The line loop takes a quarter of each edge's error.
-     - None yet. The line-start spread of the stress run is not checked against the averaging need.
+     - Holds. A black level from the back porch alone would not move, but it lies below black after white and would close the gap at c = -0.21, short of the range, so the extreme is kept. Once locked, t and k move by 1/32 of each line's difference instead of half of it, which holds the slicing level steady over an average. Before lock the half step keeps acquisition as fast as before.
+     - ``model/gen_cases.py --fraction --echo`` (antiphase echo of 0.25 at 9 samples): latched-phase spread 0.875 samples and -2.46 dB at 5 MHz with the half step, 0.500 samples and -0.54 dB with the step of 1/32, and 0.469 samples and -0.49 dB with the level held. The rest comes from the picture's echo on the sync edge in 128-sample lines, outside the specified echo range. Figures in the Slicing level section.
    * - S3
      - In broadcast vertical intervals the equalizing and broad pulses stand in the black window without a run of half a line, so the black level took the tip level and lock could drop every field. The broad-pulse rule of half a line never fires on 625-line or 525-line broad pulses, so ``field_start_o`` never comes on broadcast signals.
      - high
-     - A window sample that belongs to a tip run of ``SYNC_WIDTH`` or more leaves the black level alone. The broad-pulse threshold belongs to the base plan and is left as it is.
-     - ``model/sync_stress.py`` with three broad-pulse lines per field. Equalizing pulses are not synthesized.
+     - A window sample that belongs to a tip run of ``SYNC_WIDTH`` or more leaves the black level alone. A broad pulse is now a tip run of 3/8 of a line, which lies between every sync or equalizing run and every broad pulse at 625 and 525 lines.
+     - ``model/sync_stress.py``: 5 of 5 broadcast field checks with real equalizing and broad pulses, 0 of 5 with the half-line rule.
    * - S4
      - A tip sample at ``SLICE_TIP`` = 10 lay 10 to 11 samples after the crossing and met the echo's step at d = 16.
      - medium
@@ -176,7 +176,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The crossing fraction of the averaging change refers to ``SLICE_LEVEL``, so merged as written it would use the register, not the level in force.
      - medium
      - Every rule that refers to the slicing level uses the level in force at that sample. The averaging change takes its crossing against it.
-     - Checked after the merge of the averaging change.
+     - ``model/gen_cases.py --fraction`` on the merged model and the back-end unit bench, whose eleven cases compare every crossing fraction with the model.
    * - S7
      - The sample from which a new level applies, and the levels after a core reset, were not given.
      - low

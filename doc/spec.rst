@@ -468,7 +468,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``bg``, ``dk``, ``i``, ``l``, ``mn``
      - One standard each with its sound carriers. Training with the pre-pass and auto-apply, and the trained set applied in the last field. Reads of ID and of the reference memory. A read of CPLL_STATUS in the blank line of the last field shows one polarity toggle in ``dk``, ``l`` and ``mn`` and none in ``bg`` and ``i``. In ``l`` the peak-white AGC target is 2.5% above nominal white, among the overshoots of the white bars, so the gain steps both ways and each step depends on the exact maximum.
    * - ``overmod_bg``
-     - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
+     - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor, and an echo of 0.25 at 9 samples in antiphase. The echo lowers the sync tip below the fixed slicing level that the runs used before the slicing level was measured, and that slicer never locks on this signal. The measured level locks within 8 lines. A read of CPLL_STATUS in the blank line of the last field.
    * - ``multipath_train``
      - B/G with an echo of -12 dB at 7 samples. Averaging over two fields, training from banks never written, the trained set applied, the host waiting for ``host_irq`` and reading the trained set back. A host reset follows while ``host_irq`` is high, and the testbench times its return.
    * - ``channel_change``
@@ -483,8 +483,6 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
      - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
-   * - ``sync_echo``
-     - B/G with an echo of 0.25 at 9 samples in antiphase, which lowers the sync tip below the fixed slicing level that the runs used before the slicing level was measured. That slicer never locks on this signal. The measured level locks within 8 lines. Training as in ``bg``, with reads of ID, of the reference memory and of CPLL_STATUS.
 
 The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
@@ -590,15 +588,8 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 5,042
      - 43
      - 45,945
-   * - ``sync_echo``
-     - 21,500
-     - 120
-     - 5,375
-     - 5,050
-     - 44
-     - 45,972
 
-``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
+``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails. ``--echo`` adds the echo of ``overmod_bg`` (0.25 at 9 samples in antiphase) to every scene of the check.
 
 * The scene of ``fractional`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
 * B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.

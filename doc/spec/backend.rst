@@ -160,9 +160,38 @@ The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has side
 
 Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
 
-A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches half the line length.
+A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches floor(3 ``LINE_LENGTH`` / 8) samples.
 
-The first sample of a run also gives the time of the crossing within the sample before it. Let s\ :sub:`n` be the smoothed sum (the second running sum before narrowing) of that sample, s\ :sub:`n-1` that of the sample before, and T the entry threshold that the slicer applies to that sample, in the units of the sum. With an entry level v, T is 32 v + 16, or 32 v - 16 for L. The crossing fraction is
+The bound lies between the longest sync-level run that is not a broad pulse and the shortest broad pulse, at both broadcast line counts. A run lasts about as long as its pulse, because the smoothed level crosses the entry level about half-way up both edges.
+
+.. list-table:: Broad-pulse bound
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Timing
+     - Line (samples)
+     - 3/8 of the line
+     - Broad pulse
+     - Longest other run
+   * - 625 lines
+     - 864
+     - 324
+     - 27.3 us, 369
+     - 84
+   * - 525 lines
+     - 858
+     - 321
+     - 27.1 us, 366
+     - 84
+   * - Top-level runs
+     - 128
+     - 48
+     - 96
+     - 25
+
+The longest other run is the line sync (4.7 us, 63.5 samples) with the echo of the sync joined to it, up to 20 samples at broadcast timing and 9 in the top-level runs. Equalizing pulses (2.35 us, 32 samples) are shorter still. The bound keeps 45 samples from the broad pulse and 237 from the sync. Half a line (432 samples at 625 lines) lies above every broadcast broad pulse, which are separated by serrations at the half line.
+
+The first sample of a run also gives the time of the crossing within the sample before it. Let s\ :sub:`n` be the smoothed sum (the second running sum before narrowing) of that sample, s\ :sub:`n-1` that of the sample before, and T the entry threshold that the slicer applies to that sample, in the units of the sum. With the slicing level v in force at that sample (section Slicing level), T is 32 v + 16, or 32 v - 16 for L. The crossing fraction is
 
 .. math::
 
@@ -170,23 +199,54 @@ The first sample of a run also gives the time of the crossing within the sample 
 
 in 1/256 of a sample, and 255 when the denominator is not larger than the numerator. The hardware forms it by restoring division to 9 bits and rounds the quotient half up, which gives the same value. The smoothed level rises over about 11 samples, so the straight line between the two samples places the crossing within a few hundredths of a sample. q is kept until the next run starts.
 
-For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The entry level must therefore stay within about 1% of H over the fields of one average, which moves the latched phase by 0.11 samples, or the averages smear again.
+For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The entry level must therefore stay within about 1% of H over the fields of one average, which moves the latched phase by 0.11 samples, or the averages smear again. The slicing level is moved in small steps once the line is locked for this reason.
 
 Slicing level
 ^^^^^^^^^^^^^
 
 The slicing level is the mean of two measured levels, the tip level t and the black level k, rounded half up. Both are smoothed levels and are updated at every line start from the line that has just ended:
 
-* t moves to round((t + m) / 2), where m is the level of the line nearest the tip side (its maximum, or for L its minimum). If no sample of the line was in the tip, t is set to m instead.
-* k moves to round((k + n) / 2), where n is the level nearest the tip side over the black window, the samples whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). k is not updated if the window held no sample, if one of its samples belonged to a tip run of ``SYNC_WIDTH`` or more (a broad or equalizing pulse, or the sync's own echo joined to its run), or if n equals m, which means that the window held the sync.
+* t moves to t + round((m - t) / 2\ :sup:`s`), where m is the level of the line nearest the tip side (its maximum, or for L its minimum). If no sample of the line was in the tip, t is set to m instead.
+* k moves to k + round((n - k) / 2\ :sup:`s`), where n is the level nearest the tip side over the black window, the samples whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). k is not updated if the window held no sample, if one of its samples belonged to a tip run of ``SYNC_WIDTH`` or more (a broad or equalizing pulse, or the sync's own echo joined to its run), or if n equals m, which means that the window held the sync.
 * If every sample of the black window was in the tip, the slicing level lies below blanking, and k is set to the new t instead.
 * After these steps, k is set to ``SLICE_LEVEL`` if it lies on the tip side of t (k > t, or k < t for L).
+
+The step s is 1 without lock, which halves the difference, and 5 with lock, the state of ``lock_o`` at the line start. Rounding is half up.
 
 New values of t and k apply from the sample after the line start. A core reset sets both to the reset value of ``SLICE_LEVEL`` (4096), and writing ``SLICE_LEVEL`` sets both to the written value. Every rule that refers to the slicing level uses the level in force at that sample.
 
 ``SLICE_LEVEL`` should be the blanking level of the echo-free signal, which lies on the far side of the tip level for every echo in the specified range, so a level that has gone wrong is replaced by one that fits. This happens after a polarity change of the carrier loop, when the line's extreme briefly belongs to the inverted picture. The levels are measured whether or not the line is locked. t needs no line timing, so the slicing level lies between tip and blanking from the second line on, and the black window finds its place once an edge has set the line phase. The two rules that load t or k directly keep a level that has missed the sync, or one that lies below blanking, from being halved back over several lines.
 
-k follows the darkest level of the picture, and under an echo with c < 0 that level changes from line to line (b - |c| w after a white-to-black step, b (1 - |c|) without one), so the crossing moves by up to about 3 samples between lines. A level taken from the back porch alone would not move, but it would lie below black after white and close the gap at |c| = (1 - b) / (2 (b - w)), about 0.21, so the extreme is kept. The line loop takes a quarter of each edge's error.
+k follows the darkest level of the picture, and under an echo with c < 0 that level changes from line to line (b - |c| w after a white-to-black step, b (1 - |c|) without one). With the half step the crossing then moves by up to about 3 samples between lines. A level taken from the back porch alone would not move, but it would lie below black after white and close the gap at |c| = (1 - b) / (2 (b - w)), about 0.21, so the extreme is kept.
+
+With lock the levels take 1/32 of each line's difference. The slicing level then averages the picture over about 32 lines and holds steady over the fields of an average, while it still follows a change of the signal level within a field. The half step before lock lets the level settle within a few lines of acquisition. The table gives the latched-phase spread and the 5 MHz level of the fraction check of the Test cases section, without and with an antiphase echo (``model/gen_cases.py --fraction`` and ``--fraction --echo``, averaging part). The row of 1/32 comes from commit a3562e9, the row of 1/2 from the merge at commit 0741e48, and the held row from a trial with a step of 2\ :sup:`-14`, which was not committed.
+
+.. list-table:: Step of the slicing level with lock
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Step with lock
+     - Spread, no echo
+     - 5 MHz, no echo
+     - Spread, echo
+     - 5 MHz, echo
+   * - 1/2
+     - 0.219 samples
+     - -0.10 dB
+     - 0.875 samples
+     - -2.46 dB
+   * - 1/32
+     - 0.125 samples
+     - -0.07 dB
+     - 0.500 samples
+     - -0.54 dB
+   * - held (1/16,384)
+     - 0.062 samples
+     - -0.05 dB
+     - 0.469 samples
+     - -0.49 dB
+
+The echo is 0.25 at 9 samples in antiphase, as in run ``overmod_bg``. With 128-sample lines its echo of the picture's last samples falls on the sync's leading edge, so the edge itself moves with the picture and part of the spread remains even with a held level. That echo lies outside the range in which sync separation is specified (section Echoes). At broadcast timing the echo of the front porch covers the edge, and only the level's movement remains.
 
 The black window starts once the sync's trailing edge has left the smoothed level and ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 22.
 
@@ -208,6 +268,8 @@ Sync separation is therefore designed for echoes of any phase with g up to 0.33 
 
 ``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, the first three of them with a broad pulse, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
 
+The same script checks field detection at broadcast timing on 5 signals, one per standard group, without echo. They have fields of 16 lines that begin with two lines of equalizing pulses, three lines of broad pulses and two more lines of equalizing pulses at 625 lines (three, three and three at 525 lines, with 858-sample lines), two pulses to a line at the line start and the half line. Each starts 8 lines ahead of a field and runs for 48 lines with ``FIELD_LINES`` set to 16. A signal passes when each of its second and third fields has exactly one ``field_start_o`` with lock, at the start of its first broad-pulse line. With the former rule of a run of half a line all 5 fail, because no broadcast broad pulse reaches half a line, and the field starts fall wherever the free-running line counter wraps (``model/sync_stress.py --fields`` with that rule restored in the model, not committed).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
@@ -221,6 +283,9 @@ Sync separation is therefore designed for echoes of any phase with g up to 0.33 
    * - Measured tip and black levels
      - 59 of 60
      - ``model/sync_stress.py`` at commit 7a4eacf
+   * - Measured levels, crossing fraction, step of 1/32 with lock, broad pulses at 3/8 of a line
+     - 59 of 60, and 5 of 5 field checks
+     - ``model/sync_stress.py`` at commit ec2fd5a
 
 The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
 
@@ -246,7 +311,7 @@ An edge is good when \|e\| is at most 2 samples, whether or not it is accepted. 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The line counter advances at every line start and wraps to 0 after ``FIELD_LINES`` - 1. The first line that holds a broad pulse after a line without one is taken as line 0 of the field, so at its end the counter is set to line 1, whatever it held. ``field_start_o`` marks the first sample of line 0. A test signal can therefore shorten the field to a few lines, with one line of broad pulse in each.
+The line counter advances at every line start and wraps to 0 after ``FIELD_LINES`` - 1. The first line that holds a broad pulse after a line without one is taken as line 0 of the field, so at its end the counter is set to line 1, whatever it held. ``field_start_o`` marks the first sample of line 0. A test signal can therefore shorten the field to a few lines, with one line of broad pulse in each. At broadcast timing the first of the lines with broad pulses is line 0, which holds two of them.
 
 Capture windows
 ^^^^^^^^^^^^^^^
