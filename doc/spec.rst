@@ -335,7 +335,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 40,616
      - 45,823
 
-At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
+At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed. With the measured slicing level, its step with lock and the 3/8 broad-pulse rule merged (``make synth`` on the RTL of commit 9694fe3), the block has 47,066 logic cells, 8,301 flops and 54,387 cells in all. ``u_sync`` has 6,462 logic cells and 1,263 flops, and the total rose by 1,700 cells against the run with the capture interpolator.
 
 Clocks and modes
 ================
@@ -480,11 +480,11 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``averaging``
      - B/G with the carrier half a turn off at the start and fields of 5 lines. Averages over two fields go to both banks in turn, so the first pass trains from bank 0 and the second from bank 1, and the set of the second is applied in the last field. Reads of CPLL_STATUS (one toggle), PASSES and DISCARDS.
    * - ``fractional``
-     - B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
+     - Written with the others but not in the bench list, which the sign-off limits to twelve runs. B/G with a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. LOCK_FIELDS is 2 and the average spans 4 fields. The host waits for ``host_irq`` and then reads PASSES, the first 8 fitted words of the test-line window in bank 0 (the trapped four-field sums) and the trained set.
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
-The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 54d5df8. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
+The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 9694fe3, and for ``fractional`` of commit f1fa385, whose case is the same. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
 .. list-table:: Run sizes
    :header-rows: 1
@@ -499,95 +499,95 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - clk_core cycles
    * - ``bg``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,043
-     - 42
-     - 45,949
+     - 5,050
+     - 45
+     - 45,972
    * - ``dk``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,042
-     - 43
-     - 45,949
+     - 5,050
+     - 46
+     - 45,972
    * - ``i``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,046
-     - 42
-     - 45,949
+     - 5,047
+     - 43
+     - 45,972
    * - ``l``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,045
-     - 42
-     - 45,949
+     - 5,050
+     - 44
+     - 45,972
    * - ``mn``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,043
-     - 43
-     - 45,949
+     - 5,054
+     - 47
+     - 45,972
    * - ``overmod_bg``
      - 21,500
-     - 118
+     - 120
      - 5,375
-     - 5,051
-     - 44
-     - 45,949
+     - 5,055
+     - 45
+     - 45,972
    * - ``multipath_train``
      - 21,500
-     - 116
+     - 117
      - 5,375
-     - 5,049
+     - 5,045
      - 44
-     - 45,949
+     - 45,964
    * - ``channel_change``
      - 21,500
-     - 168
+     - 169
      - 5,375
-     - 5,044
-     - 44
-     - 46,512
+     - 5,050
+     - 46
+     - 46,530
    * - ``resets``
      - 17,000
-     - 193
+     - 196
      - 4,250
-     - 4,005
-     - 41
-     - 38,000
+     - 4,019
+     - 47
+     - 38,057
    * - ``workload``
      - 21,000
-     - 403
+     - 404
      - 5,250
-     - 4,930
+     - 4,929
      - 43
-     - 46,277
+     - 46,296
    * - ``averaging``
      - 21,500
-     - 97
+     - 98
      - 5,375
-     - 5,042
-     - 42
-     - 45,949
+     - 5,054
+     - 46
+     - 45,972
    * - ``fractional``
      - 23,000
-     - 125
+     - 126
      - 5,750
-     - 5,404
-     - 49
-     - 48,949
+     - 5,403
+     - 48
+     - 48,972
    * - ``agc_loop``
      - 21,500
-     - 114
+     - 115
      - 5,375
-     - 5,042
-     - 43
-     - 45,945
+     - 5,050
+     - 45
+     - 45,972
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails. ``--echo`` adds the echo of ``overmod_bg`` (0.25 at 9 samples in antiphase) to every scene of the check.
 
