@@ -596,25 +596,30 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
 
 .. list-table:: Fractional averaging in the model
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Figure
-     - With ``u_interp``
-     - Captures added as sampled
+     - Measured level, with ``u_interp``
+     - Fixed level, with ``u_interp``
+     - Fixed level, captures added as sampled
    * - Latched line phase against the true line position, peak to peak
+     - 0.125 samples
      - 0.094 samples
      - 0.094 samples
-   * - Worst 5 MHz level of a four-field average against aligned captures, 18 averages
-     - -0.06 dB
+   * - Worst 5 MHz level of a four-field average against aligned captures
+     - -0.07 dB (17 averages)
+     - -0.06 dB (18 averages)
      - -1.83 dB
    * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
+     - 3.650, 3.673, 3.667, 3.703
      - 3.522, 3.546, 3.466, 3.529
      - 3.560, 3.405, 3.914, 3.734
    * - Spread of the trained delay
+     - 0.053 samples
      - 0.080 samples
      - 0.509 samples
 
-The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 54d5df8, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+The first column comes from ``python3 model/gen_cases.py --fraction`` at commit 9694fe3, with the measured slicing level and its step of 1/32 with lock. The other two come from the same check with and without ``--unaligned`` at commit 54d5df8, before the slicing level was measured, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
 ``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs field after field with auto-apply, MU_SHIFT 7, LEAK_SHIFT 2 and MAIN_TAP 4. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than 25 passes complete, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. ``--leak-shift``, ``--mu-shift`` and ``--ratio`` change the settings. The figures below come from the model at commit ffef6bc.
 

@@ -299,7 +299,7 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 #. If the sample is a sync edge, the error is e = p - (3 + q / 256), which places the line start at the slicer crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
 #. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
 
-Line position 0 is thus the instant at which the smoothed level crosses the slicing level in force, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 54d5df8), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
+Line position 0 is thus the instant at which the smoothed level crosses the slicing level in force, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 9694fe3), the phase latched at the opening of the test-line window stays within 0.125 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 

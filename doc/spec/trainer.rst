@@ -194,7 +194,7 @@ x carries the channel from the vestige at -1.25 MHz to the top of the video band
 
 A 4-tap cubic, for comparison, is about 5 dB down at 5 MHz at mid-phase. We take 6 complex taps, the smallest size that stays within 0.1 dB, with:
 
-* 32 phases per sample, so that the phase steps add at most 1/64 of a sample of delay error, well below the 0.094-sample spread of the latched line phase itself. The phase index J covers two samples (0 to 64), because a window can open up to 1.53 samples past its start sample.
+* 32 phases per sample, so that the phase steps add at most 1/64 of a sample of delay error, well below the 0.125-sample spread of the latched line phase itself. The phase index J covers two samples (0 to 64), because a window can open up to 1.53 samples past its start sample.
 * 12-bit taps with 10 fraction bits. The largest tap is 1024 and the largest sum or difference of a tap pair used below is 1106, both within 12 bits. Rounding the taps moves the worst error from -39.2 to -38.7 dB.
 
 The table as quantized gives these figures over each standard's band:
