@@ -217,7 +217,7 @@ New values of t and k apply from the sample after the line start. A core reset s
 
 ``SLICE_LEVEL`` should be the blanking level of the echo-free signal, which lies on the far side of the tip level for every echo in the specified range, so a level that has gone wrong is replaced by one that fits. This happens after a polarity change of the carrier loop, when the line's extreme briefly belongs to the inverted picture. The levels are measured whether or not the line is locked. t needs no line timing, so the slicing level lies between tip and blanking from the second line on, and the black window finds its place once an edge has set the line phase. The two rules that load t or k directly keep a level that has missed the sync, or one that lies below blanking, from being halved back over several lines.
 
-k follows the darkest level of the picture, and under an echo with c < 0 that level changes from line to line (b - |c| w after a white-to-black step, b (1 - |c|) without one). With the half step the crossing then moves by up to about 3 samples between lines. A level taken from the back porch alone would not move, but it would lie below black after white and close the gap at |c| = (1 - b) / (2 (b - w)), about 0.21, so the extreme is kept.
+k follows the darkest level of the picture, and under an echo with c < 0 that level changes from line to line (b - \|c\| w after a white-to-black step, b (1 - \|c\|) without one). With the half step the crossing then moves by up to about 3 samples between lines. A level taken from the back porch alone would not move, but it would lie below black after white and close the gap at \|c\| = (1 - b) / (2 (b - w)), about 0.21, so the extreme is kept.
 
 With lock the levels take 1/32 of each line's difference. The slicing level then averages the picture over about 32 lines and holds steady over the fields of an average, while it still follows a change of the signal level within a field. The half step before lock lets the level settle within a few lines of acquisition. The table gives the latched-phase spread and the 5 MHz level of the fraction check of the Test cases section, without and with an antiphase echo (``model/gen_cases.py --fraction`` and ``--fraction --echo``, averaging part). The row of 1/32 comes from commit a3562e9, the row of 1/2 from the merge at commit 0741e48, and the held row from a trial with a step of 2\ :sup:`-14`, which was not committed.
 
@@ -260,9 +260,9 @@ A fixed slicing level fails because an echo moves every level. On long flat part
 With measured levels the slicer needs only a gap between the sync tip and every level outside the sync, and the slicing level in it. Take d between 12 samples, the rise of the smoothed level, and the front porch (22 samples at 625 lines, 20 at 525 lines). The first d samples of the sync then carry the echo of the front porch and read 1 + c b whatever the picture, and the rest of the sync reads 1 + c.
 
 * For c > 0 the tip level is t = 1 + c. Outside the sync the highest level is b + c, the echo of the sync on the back porch, which joins the sync's own run, and otherwise b (1 + c), black with the echo of black. The slicing level lies at most (1 + b) / 2 + c and so stays below the first part of the sync, 1 + c b, for every c below 0.5.
-* For c < 0 the tip level is t = 1 - |c| b, and the highest level outside the sync is b - |c| w, black just after white. The gap (1 - b) - |c| (b - w) closes at |c| = (1 - b) / (b - w), which is 0.43 for B/G, D/K and I and 0.40 for M/N.
+* For c < 0 the tip level is t = 1 - \|c\| b, and the highest level outside the sync is b - \|c\| w, black just after white. The gap (1 - b) - \|c\| (b - w) closes at \|c\| = (1 - b) / (b - w), which is 0.43 for B/G, D/K and I and 0.40 for M/N.
 
-For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 |c| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
+For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 \|c\| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
 
 Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. The stress run below does not yet pass in full, and its miss is listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
 
