@@ -256,7 +256,7 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last at 16 taps with the capture interpolator and the crossing fraction of ``u_sync`` (commit 54d5df8). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last at 16 taps with the capture interpolator and the crossing fraction of ``u_sync`` (commit 54d5df8). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The measured slicing level of the sync unit added 577 logic cells and 85 flops to ``u_sync`` (4,757 to 5,334 logic cells at 16 taps, ``make synth`` at commit 96c4190 against commit b9700c1). The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -335,7 +335,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 40,616
      - 45,823
 
-At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
+At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed. With the measured slicing level, its step with lock and the 3/8 broad-pulse rule merged (``make synth`` on the RTL of commit 9694fe3), the block has 47,066 logic cells, 8,301 flops and 54,387 cells in all. ``u_sync`` has 6,462 logic cells and 1,263 flops, and the total rose by 1,700 cells against the run with the capture interpolator.
 
 The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block goes from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units move by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 
@@ -458,6 +458,8 @@ Test cases
      - 1,150 ADC steps of carrier at sync tip, noise 1.5 steps rms
    * - Carrier
      - offset of 1 to 2.5 kHz and a start phase that differs per run
+   * - Slicer
+     - ``SLICE_LEVEL`` at the blanking level of the signal, ``SLICE_BLACK`` = 22
 
 The capture windows are set so that the fitted part of the sync-tip window (8 samples) spans the leading sync edge of line 4, and that of the test-line window (40 samples) covers the bar and the 2T pulse. In ``workload`` the test-line window has 64 samples and also covers the staircase, and in ``multipath_train`` it has 24. The reference is the ideal video of the same signal, band-limited to the video bandwidth, delayed by the cursor (tap 4 of the starting unity set) and run through the standard's traps from the first word of each window. The case writer fails if the first sound carrier in ``bb_*`` drops by 3 dB or more once a trained set is applied.
 
@@ -470,7 +472,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``bg``, ``dk``, ``i``, ``l``, ``mn``
      - One standard each with its sound carriers. Training with the pre-pass and auto-apply, and the trained set applied in the last field. Reads of ID and of the reference memory. A read of CPLL_STATUS in the blank line of the last field shows one polarity toggle in ``dk``, ``l`` and ``mn`` and none in ``bg`` and ``i``. In ``l`` the peak-white AGC target is 2.5% above nominal white, among the overshoots of the white bars, so the gain steps both ways and each step depends on the exact maximum.
    * - ``overmod_bg``
-     - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor.
+     - B/G with peaks 0.16 above white on every other picture line, so the envelope passes through zero and the carrier loop holds below the floor, and an echo of 0.25 at 9 samples in antiphase. The echo lowers the sync tip below the fixed slicing level that the runs used before the slicing level was measured, and that slicer never locks on this signal. The measured level locks within 8 lines. A read of CPLL_STATUS in the blank line of the last field.
    * - ``multipath_train``
      - B/G with an echo of -12 dB at 7 samples and fields of 5 lines, training from banks never written, with one-field averages, windows of 8 (sync tip) and 24 (test line) fitted samples and two sweeps per pass. The schedule runs from MU_SHIFT 6 to MU_FINAL 7 in one step per pass, with leakage (LEAK_SHIFT 2, MAIN_TAP 4), so the first pass is an acquisition pass whose set auto-apply does not load, its leak shift is 2 and that of the second pass is 3. After each ``host_irq`` the host reads PASSES and SCHEDULE. After the second it resets the host interface while ``host_irq`` is high, which the testbench times, and reads the set back with its guard bits.
    * - ``channel_change``
@@ -499,74 +501,74 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - clk_core cycles
    * - ``bg``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,043
-     - 42
-     - 45,949
+     - 5,050
+     - 45
+     - 45,972
    * - ``dk``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,042
-     - 43
-     - 45,949
+     - 5,050
+     - 46
+     - 45,972
    * - ``i``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,046
-     - 42
-     - 45,949
+     - 5,047
+     - 43
+     - 45,972
    * - ``l``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,045
-     - 42
-     - 45,949
+     - 5,050
+     - 44
+     - 45,972
    * - ``mn``
      - 21,500
-     - 119
+     - 120
      - 5,375
-     - 5,043
-     - 43
-     - 45,949
+     - 5,054
+     - 47
+     - 45,972
    * - ``overmod_bg``
      - 21,500
-     - 118
+     - 120
      - 5,375
-     - 5,051
-     - 44
-     - 45,949
+     - 5,055
+     - 45
+     - 45,972
    * - ``multipath_train``
      - 21,500
      - 107
      - 5,375
-     - 5,049
+     - 5,045
      - 44
      - 45,480
    * - ``channel_change``
      - 21,500
-     - 168
+     - 169
      - 5,375
-     - 5,044
-     - 44
-     - 46,512
+     - 5,050
+     - 46
+     - 46,530
    * - ``resets``
      - 17,000
-     - 193
+     - 196
      - 4,250
-     - 4,005
-     - 41
-     - 38,000
+     - 4,019
+     - 47
+     - 38,057
    * - ``workload``
      - 21,000
-     - 403
+     - 404
      - 5,250
-     - 4,930
+     - 4,929
      - 43
-     - 46,277
+     - 46,296
    * - ``averaging``
      - 23,250
      - 130
@@ -576,38 +578,43 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 49,445
    * - ``agc_loop``
      - 21,500
-     - 114
+     - 115
      - 5,375
      - 5,043
      - 42
      - 45,953
 
-``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails.
+``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails. ``--echo`` adds the echo of ``overmod_bg`` (0.25 at 9 samples in antiphase) to every scene of the check.
 
 * The scene of ``averaging`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
 * B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.
 
 .. list-table:: Fractional averaging in the model
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Figure
-     - With ``u_interp``
-     - Captures added as sampled
+     - Measured level, with ``u_interp``
+     - Fixed level, with ``u_interp``
+     - Fixed level, captures added as sampled
    * - Latched line phase against the true line position, peak to peak
+     - 0.125 samples
      - 0.094 samples
      - 0.094 samples
-   * - Worst 5 MHz level of a four-field average against aligned captures, 18 averages
-     - -0.06 dB
+   * - Worst 5 MHz level of a four-field average against aligned captures
+     - -0.07 dB (17 averages)
+     - -0.06 dB (18 averages)
      - -1.83 dB
    * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
-     - 3.491, 3.522, 3.452, 3.457
-     - 3.509, 3.387, 3.934, 3.705
+     - 3.650, 3.673, 3.667, 3.703
+     - 3.522, 3.546, 3.466, 3.529
+     - 3.560, 3.405, 3.914, 3.734
    * - Spread of the trained delay
-     - 0.070 samples
-     - 0.547 samples
+     - 0.053 samples
+     - 0.080 samples
+     - 0.509 samples
 
-The figures come from ``python3 model/gen_cases.py --fraction`` with and without ``--unaligned`` at commit 4043dce, both with the sub-sample crossing of the line oscillator. The trained delays moved from those of commit 54d5df8 (spread 0.080 samples) with the merge of the trainer changes. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+The first column comes from ``python3 model/gen_cases.py --fraction`` at commit 9694fe3, with the measured slicing level and its step of 1/32 with lock. The other two come from the same check with and without ``--unaligned`` at commit 54d5df8, before the slicing level was measured, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
 
 ``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
 

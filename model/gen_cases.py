@@ -45,6 +45,10 @@ RECOMMENDED = dict(mu_shift=5, average=1, lock_fields=2, mu_final=12, step_passe
 RECOMMENDED_TIP = 36
 RECOMMENDED_TEST = 128
 
+# SLICER
+BLACK_START = 22
+SYNC_ECHO = dict(echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5)
+
 # CAPTURE WINDOWS
 TIP_LINE = 3
 TIP_LENGTH = 8
@@ -122,7 +126,8 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH, tip_length=T
 
     write(ops, top.LINE_LENGTH, int(scene.timing.line_x))
     write(ops, top.FIELD_LINES, scene.timing.lines_per_field)
-    write(ops, top.SLICE_LEVEL, int(round(blank_level + 0.6 * (sync_level - blank_level))))
+    write(ops, top.SLICE_LEVEL, int(round(blank_level)))
+    write(ops, top.SLICE_BLACK, BLACK_START)
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))
@@ -393,8 +398,13 @@ def run_standard(name, **settings):
 
 
 def run_overmodulated():
-    scene = scene_for("bg", overmodulation=0.16, carrier_phase=0.3, carrier_offset=-1.5e3)
-    return trained_run(scene, dict(mu_shift=7), lambda ops: light_traffic(ops, 1500))
+    scene = scene_for("bg", overmodulation=0.16, carrier_phase=0.3, carrier_offset=-1.5e3, **SYNC_ECHO)
+
+    def extra(ops):
+        light_traffic(ops, 1200)
+        read(ops, frontend.REG_CPLL_STATUS, STATUS_READ)
+
+    return trained_run(scene, dict(mu_shift=7), extra)
 
 
 def multipath_scene(**settings):
@@ -770,7 +780,7 @@ def aligned_words(expected, first, length):
     return windows
 
 
-def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2):
+def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, lock_fields=2, echo=None):
     """Worst 5 MHz level of an average of `fields` test-line windows against aligned captures, in dB.
 
     The aligned captures are x at the same times, formed by ideal interpolation, so the figure holds
@@ -779,7 +789,7 @@ def averaging_loss(align=True, timing=FRACTION_TIMING, fields=FRACTION_FIELDS, l
     the spread of the latched line phase against the true line position of the opening samples.
     """
     scene = scene_for("bg", timing=timing, samples=24 * int(timing.line_adc) * timing.lines_per_field,
-                      carrier_phase=0.5, carrier_offset=-1.5e3, sound=False)
+                      carrier_phase=0.5, carrier_offset=-1.5e3, sound=False, **(echo or {}))
     adc = signals.if_samples(scene)
     ops = []
     window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
@@ -825,10 +835,10 @@ def set_delay(coefs):
     return -np.polyfit(omega, phase, 1)[0]
 
 
-def trained_delay(shift, reference, align):
+def trained_delay(shift, reference, align, echo=None):
     field_length = int(DELAY_TIMING.line_adc) * DELAY_TIMING.lines_per_field
     scene = scene_for("bg", timing=DELAY_TIMING, samples=DELAY_FIELDS * field_length, start=float(shift),
-                      carrier_phase=0.1, carrier_offset=1e3)
+                      carrier_phase=0.1, carrier_offset=1e3, **(echo or {}))
     ops = []
     window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
     reference_setup(ops, reference)
@@ -841,9 +851,10 @@ def trained_delay(shift, reference, align):
     return set_delay(coefs), passes
 
 
-def delay_reference(align):
+def delay_reference(align, echo=None):
     field_length = int(DELAY_TIMING.line_adc) * DELAY_TIMING.lines_per_field
-    scene = scene_for("bg", timing=DELAY_TIMING, samples=8 * field_length, carrier_phase=0.1, carrier_offset=1e3)
+    scene = scene_for("bg", timing=DELAY_TIMING, samples=8 * field_length, carrier_phase=0.1, carrier_offset=1e3,
+                      **(echo or {}))
     ops = []
     window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
     datapath_setup(ops, scene, None)
@@ -852,16 +863,16 @@ def delay_reference(align):
     return reference_words(scene, expected, align=align)
 
 
-def fraction_check(align=True):
+def fraction_check(align=True, echo=None):
     """Averaging at a fractional line length, and the trained delay over capture phases."""
-    loss, groups, wander = averaging_loss(align)
+    loss, groups, wander = averaging_loss(align, echo=echo)
     print(f"fraction: line of {FRACTION_TIMING.line_x} x samples, latched phase within {wander:.3f} samples "
           f"peak to peak of the true line position")
     print(f"fraction: averages of {FRACTION_FIELDS} fields, worst 5 MHz level {loss:.2f} dB against "
           f"the captures over {groups} averages")
-    reference = delay_reference(align)
+    reference = delay_reference(align, echo)
     with Pool(min(3, len(DELAY_SHIFTS))) as pool:
-        results = pool.starmap(trained_delay, [(shift, reference, align) for shift in DELAY_SHIFTS])
+        results = pool.starmap(trained_delay, [(shift, reference, align, echo) for shift in DELAY_SHIFTS])
     delays = [delay for delay, _ in results]
     for shift, (delay, passes) in zip(DELAY_SHIFTS, results):
         print(f"fraction: capture phase {shift / signals.ADC_PER_X:.2f} sample, {passes} passes, "
@@ -914,6 +925,7 @@ def main():
     parser.add_argument("--settle", action="store_true")
     parser.add_argument("--fraction", action="store_true")
     parser.add_argument("--unaligned", action="store_true")
+    parser.add_argument("--echo", action="store_true", help="antiphase echo in the --fraction scenes")
     parser.add_argument("--fields", type=int, default=100)
     parser.add_argument("--ratio", type=float, default=1.02)
     parser.add_argument("--tip-length", type=int, default=RECOMMENDED_TIP)
@@ -931,7 +943,7 @@ def main():
         sys.exit(0 if settle_check(arguments.fields, arguments.ratio, training, arguments.tip_length,
                                    arguments.test_length) else 1)
     if arguments.fraction:
-        sys.exit(0 if fraction_check(not arguments.unaligned) else 1)
+        sys.exit(0 if fraction_check(not arguments.unaligned, SYNC_ECHO if arguments.echo else None) else 1)
     for name in arguments.runs:
         generate(name, not arguments.no_check)
 
