@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The first EQ_TAPS - 1 samples of a window took their history from another window or from words never written.
      - medium
      - Each window starts with a lead-in of EQ_TAPS - 1 samples plus the trap settling length, and the pass fits only samples whose history lies in the window.
-     - Run ``multipath_train`` starts from banks never written, and in run ``averaging`` the second pass trains from bank 1, which its own average of two fields writes first. The model stops with an error when a capture or a pass reads a word that was never written.
+     - Run ``multipath_train`` starts from banks never written, and in run ``averaging`` the second pass trains from bank 1, which its own one-field average writes first. The model stops with an error when a capture or a pass reads a word that was never written.
    * - F7
      - A host reset dropped a slow read, and the done of that read acknowledged the next request, which was never performed.
      - medium

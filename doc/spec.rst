@@ -482,7 +482,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``workload``
      - Continuous training with averages discarded during long passes, a set change, and a host access every 300 ADC samples. The testbench measures ``eq_cycles_per_sample``, which must be 8.
    * - ``averaging``
-     - B/G with the carrier half a turn off at the start, a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. The first average spans 4 fields in bank 0. The host writes AVERAGE for two fields while it fills, so the second average goes to bank 1 and the second pass trains from it. The passes run without the pre-pass, so that the second set is loaded within the run. After the first ``host_irq`` the host reads PASSES and the first 8 fitted words of the test-line window in bank 0 (the four-field sums). After the second set is applied it reads CPLL_STATUS (one toggle), PASSES, DISCARDS and the trained set.
+     - B/G with the carrier half a turn off at the start, a line of 128.05 x samples (512.2 ADC samples) and fields of 5 lines, so that the test line moves by a quarter sample per field against the sample grid, and a test line whose second packet is at 5 MHz. The first average spans 4 fields in bank 0. The host writes AVERAGE for one field while it fills, so the second average goes to bank 1, which its first field writes, and the second pass trains from it. The passes run without the pre-pass, so that the second set is loaded within the run. After the first ``host_irq`` the host reads PASSES and the first 8 fitted words of the test-line window in bank 0 (the four-field sums). After the second ``host_irq`` it clears TRAIN_ENABLE, so that no third pass changes the set, and reads CPLL_STATUS (one toggle), PASSES, DISCARDS and the trained set, which is applied at the next field start.
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 

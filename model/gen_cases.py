@@ -552,8 +552,9 @@ def run_averaging():
     train = dict(mu_shift=7, average=2, prepass=False)
 
     def extra(ops):
-        # The second average takes two fields. The write lands while the first one fills.
-        write(ops, trn.ADDR_CONTROL, trainer_control(**dict(train, average=1)), AVERAGING_SWITCH)
+        # The second average takes one field, so that its pass ends inside the run. The write
+        # lands while the first one fills.
+        write(ops, trn.ADDR_CONTROL, trainer_control(**dict(train, average=0)), AVERAGING_SWITCH)
 
         first = AVERAGING_FIRST_READ
         ops.append(Op(first, top.WAIT_IRQ))
@@ -567,6 +568,8 @@ def run_averaging():
         # The second set is read once its pass is done, while it waits for the field start.
         last = AVERAGING_LAST_READ
         ops.append(Op(last, top.WAIT_IRQ))
+        # Training stops here, so that no third pass changes the set while the host reads it.
+        write(ops, trn.ADDR_CONTROL, trainer_control(**dict(train, average=0, enable=False)), last)
         read(ops, frontend.REG_CPLL_STATUS, last)
         read(ops, trn.ADDR_PASSES, last)
         read(ops, trn.ADDR_DISCARDS, last)
