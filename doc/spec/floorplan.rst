@@ -83,7 +83,7 @@ Regions
 
 No unit is fenced. The pins, the SRAM pins and the scripted equalizer columns draw each unit to its place, and the placer keeps the units apart by their connections. The placer closes a fenced region to every cell outside its group. With 24 taps, when 61% of the free core was in use at placement, a fence around the whole front end left too little room beside it, and global routing overflowed along its edge, where some 3,500 nets leave the front end.
 
-The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of commit d59fee6 (16 taps).
+The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of commit 17fb4f0 (16 taps, with the capture interpolator). The net counts come from the synthesized netlist of the same commit. The reset synchronizers stand at the root of the reset tree (see Reset distribution).
 
 .. list-table::
    :header-rows: 1
@@ -95,79 +95,79 @@ The table is the plan of unit places. Each place follows the nets that the unit 
      - Place
      - Nets that decide it
    * - ``u_nco``
-     - 50 to 345
-     - 616 to 850
-     - west, above the keep-out
-     - ADC pins on the west edge
+     - 30 to 285
+     - 941 to 1,304
+     - north-west, beside the north end of the ADC pins
+     - ADC pins, 34 nets to ``u_cpll`` and 31 to ``u_hb1``
    * - ``u_hb1``
-     - 65 to 249
-     - 325 to 559
-     - west, above the keep-out
-     - the sample path from ``u_nco``
+     - 29 to 170
+     - 499 to 828
+     - west, on the ADC pin span
+     - 31 nets to ``u_nco`` and 32 to ``u_hb2``
    * - ``u_hb2``
-     - 373 to 645
-     - 68 to 336
-     - west, beside the keep-out
-     - the sample path from ``u_hb1``
+     - 162 to 461
+     - 117 to 420
+     - south-west, around the keep-out
+     - the sample path from ``u_hb1`` to ``u_rot``
    * - ``u_rot``
-     - 738 to 924
-     - 57 to 291
+     - 525 to 660
+     - 38 to 325
      - south, east of the keep-out
-     - the sample path to ``u_eq``
+     - the sample path to ``u_eq``, 31 nets to ``u_cpll``
    * - ``u_cpll``
-     - 536 to 760
-     - 367 to 722
-     - west
-     - ``u_rot`` and ``u_nco``, the carrier loop
+     - 511 to 731
+     - 420 to 775
+     - west of the centre
+     - 62 nets to ``u_regs``, 49 to ``u_sync``, 34 to ``u_nco``, 31 to ``u_rot``
    * - ``u_eq``
-     - 924 to 1,415
-     - 94 to 525
+     - 750 to 1,392
+     - 125 to 484
      - centre, south
      - the scripted columns
    * - ``u_trap``
-     - 1,481 to 1,797
-     - 144 to 321
-     - east, south
-     - Re(y) from ``u_eq`` and the trapped video to ``u_farrow``
+     - 1,091 to 1,509
+     - 38 to 174
+     - south, east of the equalizer
+     - 17 nets to ``u_eq`` and 20 to ``u_farrow``
    * - ``u_farrow``
-     - 1,686 to 1,848
-     - 465 to 1,002
-     - east
-     - video pins on the east edge
+     - 1,619 to 1,848
+     - 72 to 491
+     - south-east, at the south end of the video pins
+     - video pins, 42 nets to ``u_regs``, 28 to ``u_sync``, 25 to ``u_agc``
    * - ``u_sync``
-     - 1,331 to 1,669
-     - 711 to 1,149
-     - east of the centre, between the trainer's capture port and the Farrow converter
-     - 69 nets to ``u_regs``, 69 to ``u_trn``, 50 to ``u_cpll``, 36 to ``u_agc``, 32 to ``u_farrow``, 31 to ``u_eq``
+     - 1,339 to 1,803
+     - 450 to 900
+     - east
+     - 67 nets to ``u_regs``, 49 to ``u_interp``, 49 to ``u_cpll``, 33 to ``u_agc``, 30 to ``u_eq``, 28 to ``u_farrow``
    * - ``u_agc``
-     - 1,191 to 1,407
-     - 639 to 745
-     - east of the centre, beside ``u_sync``
-     - nets to ``u_regs``, ``u_sync`` and ``u_farrow``
-   * - ``u_trn``
-     - 126 to 1,160
-     - 786 to 1,043
-     - north, along the bank and reference pins
-     - SRAM pins on the south side of the SRAM row
-   * - ``u_regs``
-     - 891 to 1,085
-     - 631 to 820
-     - centre
-     - the register bus hub: 146 nets to ``u_trn``, 91 to ``u_host``, 69 to ``u_sync``, 64 to ``u_cpll``, 52 to ``u_agc``, 44 to ``u_farrow``
-   * - ``u_host``
-     - 903 to 1,058
-     - 19 to 643
-     - south edge, above the register port pins, reaching north to ``u_regs``
-     - 79 nets to its pins, 91 to ``u_regs``
+     - 1,148 to 1,295
+     - 491 to 624
+     - east of the centre, between ``u_sync`` and ``u_regs``
+     - 48 nets to ``u_regs``, 33 to ``u_sync``, 25 to ``u_farrow``
    * - ``u_interp``
-     - not placed yet
-     - not placed yet
-     - between ``u_sync`` and the trainer's capture port
-     - the x samples and phase index from ``u_sync``, and the capture port of ``u_trn``
+     - 243 to 540
+     - 692 to 983
+     - west, below the reference memory
+     - 49 nets to ``u_sync`` and 40 to ``u_trn``
+   * - ``u_trn``
+     - 825 to 1,776
+     - 805 to 1,179
+     - north, along the bank and store pins
+     - SRAM pins on the south side of the SRAM row, 143 nets to ``u_regs``
+   * - ``u_regs``
+     - 787 to 1,032
+     - 597 to 809
+     - centre
+     - the register bus hub: 143 nets to ``u_trn``, 91 to ``u_host``, 67 to ``u_sync``, 62 to ``u_cpll``, 48 to ``u_agc``, 42 to ``u_farrow``
+   * - ``u_host``
+     - 909 to 1,096
+     - 23 to 612
+     - south edge, above the register port pins, reaching north to ``u_regs``
+     - register port pins and 91 nets to ``u_regs``
 
-The sample path runs from west to east. The AGC gain crosses the die from ``u_agc`` to its port register on the west edge, and the register bus spans the die from ``u_regs``. Every such wire starts and ends at a flop, and the placed design meets timing with them.
+The sample path runs from the west edge through the south half to the equalizer and on to the east edge. The trainer spans the SRAM row, and the sync and AGC units sit east, between the Farrow converter and the register hub. ``u_interp`` sits west of the trainer, so its 40 capture nets to ``u_trn`` and 49 nets from ``u_sync`` cross the die. The AGC gain crosses the die to its port register on the west edge, and the register bus spans the die from ``u_regs``. Every such wire starts and ends at a flop, and the routed design meets timing with them.
 
-An earlier plan put ``u_sync`` and ``u_agc`` with the front end in the west, and ``u_regs`` with ``u_host`` on the south edge. Regions that forced them there cost up to 0.66 ns of placed slack and multiplied the global-route overflow by about twenty (record ``runs/clock_and_regions.rst``), so the plan follows the nets instead.
+An earlier plan put ``u_sync`` and ``u_agc`` with the front end in the west, and ``u_regs`` with ``u_host`` on the south edge. Regions that forced them there cost up to 0.66 ns of placed slack and multiplied the global-route overflow by about twenty (record ``runs/clock_and_regions.rst``), so the plan follows the nets instead. The places move when the netlist changes. Those above come from the layout of commit 17fb4f0, whose netlist gained the capture interpolator and the changes to the sync and the trainer after the RTL freeze.
 
 The equalizer's scripted columns start at (640, 400), which is 110 um north of the keep-out halo and 350 um east of it, and end below y = 545 with 16 taps, which is 490 um south of the SRAM row.
 
