@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - AGC and capture windows worked on equalized video, so the gain loop and the LMS had no joint fixed point, and a trained delay moved the windows.
      - high
      - ``u_sync`` and ``u_agc`` work on low-passed Re(x) ahead of the equalizer. The Farrow takes the line phase through a FIFO that absorbs the equalizer and trap latency. The main tap still wandered under continuous training, because sign-error LMS has no restoring force along a family of sets that fit the windows about equally well. The trainer now leaks every tap towards the unity set once per pass (LEAKAGE register, LEAK_SHIFT 2 and MAIN_TAP at the cursor recommended, with MU_SHIFT 7).
-     - ``model/gen_cases.py --settle`` trains for 100 fields with the IF gain following ``agc_gain`` and the test line 2% off the reference, and fails unless the main tap stays within 1% of its settled value from field 50 on and the quarter means of fields 50 to 99 agree within 0.5%. It passes with leakage (0.80%, from field 3) and fails without (1.63%), figures in the Verification section. Run ``agc_loop`` repeats a closed AGC loop on the RTL with two leaking passes, bit for bit, and fails on the RTL without leakage (1,519 of 5,375 bb samples differ). Trainer unit bench with leaks at the ends of the coefficient range and in the dead band.
+     - ``model/gen_cases.py --settle`` trains for 100 fields with the IF gain following ``agc_gain`` and the test line 2% off the reference, and fails unless the main tap stays within 1% of its settled value from field 50 on and the quarter means of fields 50 to 99 agree within 0.5%. At commit 17fb4f0 it passes with the recommended settings, with leakage (0.59%, inside 1% from field 42) and without it (0.31%). With the former settings (MU_SHIFT 7, one sweep, windows of 8 and 40) it passes with leakage (0.85%) and fails without (1.17%, quarter means 0.89% apart). Figures in the Verification section. Run ``agc_loop`` repeats a closed AGC loop on the RTL with two leaking passes, bit for bit, and fails on the RTL without leakage (1,519 of 5,375 bb samples differ). Trainer unit bench with leaks at the ends of the coefficient range and in the dead band.
    * - F3
      - A pass took every store cycle, a load burst and the host competed for the same port, and a set change during a pass sent the remaining updates into the new channel's set.
      - high
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The ADC clock is not line-locked, so field averaging adds captures taken at different fractional sample positions and smears the test line.
      - medium
      - The line oscillator takes the slicer crossing to 1/256 sample, so that its phase follows the line between samples. ``u_sync`` latches a phase index when each window opens, and the capture interpolator ``u_interp`` (six complex taps, 32 phases per sample) brings every captured sample to its line position before the trainer adds it.
-     - Run ``averaging`` (line of 128.05 samples, a four-field average and then a two-field one, averaged bank words and trained set read back) is bit-exact on the RTL in 49,445 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.06 dB against aligned captures and a trained-delay spread of 0.070 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -1.83 dB and 0.547 samples without the interpolator (commit 4043dce). Back-end unit bench.
+     - Run ``averaging`` (line of 128.05 samples, a four-field average and then a one-field one, averaged bank words and trained set read back) is bit-exact on the RTL in 49,468 cycles. The model check ``model/gen_cases.py --fraction`` gives a worst 5 MHz level of -0.07 dB against aligned captures and a trained-delay spread of 0.087 samples over four capture phases (targets 0.2 dB and 1/8 sample), against -2.04 dB and 0.407 samples without the interpolator (commit 17fb4f0). Back-end unit bench.
    * - R3
      - A reset during a host access could write the wrong memory word: a core reset repeated an acknowledged write at the advanced pointer, and a host reset cleared the pointer while the synchronized request was still high.
      - high
@@ -85,7 +85,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - A1
      - The crossing fraction took its threshold from SLICE_LEVEL, while the slicer change on another branch takes the entry level from measured tip and black levels. With the measured level at 3,500 and SLICE_LEVEL at 4,096, every edge would give q = 255 and the sub-sample tracking would be lost. A level that moves between the fields of one average also moves the crossing, by about 0.11 samples for 1% of the sync height.
      - high
-     - The threshold of the crossing fraction is the entry threshold that the slicer applies to the sample, in the model and in the RTL (``enter_level_q``), so it follows any slicing level. The Slicer section states that the entry level must stay within about 1% of the sync height over one average. The figures of the specification were measured with the fixed level. A trial merge with the slicer change (commit 93ed659) in a scratch checkout, not committed, gave -0.10 dB, a latched-phase spread of 0.219 samples and a trained-delay spread of 0.070 samples, within both targets.
+     - The threshold of the crossing fraction is the entry threshold that the slicer applies to the sample, in the model and in the RTL (``enter_level_q``), so it follows any slicing level. The Slicer section states that the entry level must stay within about 1% of the sync height over one average. The figures of the specification were first measured with the fixed level. A trial merge with the slicer change (commit 93ed659) in a scratch checkout, not committed, gave -0.10 dB, a latched-phase spread of 0.219 samples and a trained-delay spread of 0.070 samples, within both targets.
      - Model check ``model/gen_cases.py --fraction`` and the back-end unit bench. On the merged design the check passes with the figures of the Test cases section.
    * - A2
      - The cell-count table gained ``u_interp`` but its total and the opening counts did not change, and the floorplan gave the unit no place. At the frozen outline the estimate would take utilization to about 55.7%.
@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The 5 MHz check compared the sum of four interpolated captures with the sum of their magnitudes, so a gain error common to all captures, such as the table's 0.098 dB at 5 MHz, cancelled out of it.
      - medium
      - The check compares each average with x formed by ideal band-limited interpolation at the times of the same words, which holds both the interpolator's own error and the spread of the latched phases.
-     - ``model/gen_cases.py --fraction``: -0.06 dB, and -1.83 dB without the interpolator, which fails the check.
+     - ``model/gen_cases.py --fraction`` at commit 17fb4f0: -0.07 dB, and -2.04 dB without the interpolator, which fails the check.
    * - A4
      - A window that opened more than one sample past its start sample, after a phase correction or a wrap just above the line length, was aligned to the next line position, so that the average added words one sample apart.
      - low
@@ -111,12 +111,12 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The ``fractional`` run had no size in the run sizes table.
      - low
      - The table gives its size from the testbench.
-     - Run ``averaging``, into which the run was folded: 49,445 cycles.
+     - Run ``averaging``, into which the run was folded: 49,468 cycles.
    * - G1
      - A leak in the first loop of every window would run once per window and per sweep of the windows. With the step schedule and four sweeps of the echo-cancellation change it pulls a tap 66% of the way to the unity set per pass, while the smallest steps move a tap by at most about 328 LSB per pass, so a -1,024 LSB echo tap cannot be held.
      - high
-     - The leak runs once per pass, in the first loop of the first window with fitted samples in the first sweep, and its shift is LEAK_SHIFT + G, where G is the schedule's step count, so it weakens by one bit for each halving of the step. With the recommended settings the echo check ends 0.5 dB below its optimum (limit 2 dB) and the settling check passes, with the main tap within 0.23% of its settled value from field 50.
-     - ``python3 model/echo_check.py`` and ``--settle`` with the same settings. Trainer unit bench (leak shift 1 with two sweeps, and 4 to 5 as the schedule steps). Run ``multipath_train`` (leak shifts 2 and 3).
+     - The leak runs once per pass, in the first loop of the first window with fitted samples in the first sweep, and its shift is LEAK_SHIFT + G, where G is the schedule's step count, so it weakens by one bit for each halving of the step. With the recommended settings at commit 17fb4f0 pass 16 of the echo check ends 1.5 dB above its optimum (limit 2 dB), and the settling check passes, with the main tap within 0.59% of its settled value from field 50.
+     - ``python3 model/echo_check.py`` (fails on its alignment condition, see E1) and ``--settle`` with the same settings. Trainer unit bench (leak shift 1 with two sweeps, and 4 to 5 as the schedule steps). Run ``multipath_train`` (leak shifts 2 and 3).
    * - G2
      - The leak took the 14-bit coefficient and wrote bits 15:14 and 31:30 back unchanged, while the echo-cancellation change makes those bits guard bits of the value that the update works on, so a merged design had two results (for example 4,099 or 4,100 for c = 4,100 with guard bits 3 at LEAK_SHIFT 3).
      - high
@@ -131,12 +131,12 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The check passed a main tap that ramps steadily across the 1% band over fields 50 to 99, a drift of up to 4% per 100 fields.
      - medium
      - The means over fields 50 to 74 and 75 to 99 must also agree within 0.5% of the settled value.
-     - ``--settle`` with the recommended settings: 0.03% with leakage, 0.24% without.
+     - ``--settle`` with the recommended settings at commit 17fb4f0: 0.36% with leakage, 0.11% without.
    * - G5
      - Run ``agc_loop`` had no size, and a second pass with its own load was estimated to need about 56,000 cycles.
      - medium
      - The estimate does not hold, because the run uses LOCK_FIELDS 1 like every trained run, so its two passes and both loads fit in 21,500 samples. The run's settings and its size were added to the specification.
-     - Run ``agc_loop``: 45,953 cycles in the testbench.
+     - Run ``agc_loop``: 45,972 cycles in the testbench.
    * - G6
      - The first loop of a window was described both as writing nothing and as writing the leaked taps.
      - low
@@ -150,13 +150,13 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - E1
      - The echo check trained 16 times over one stored capture, which the trainer never does, since every pass starts from a new average. With a new average per pass, passes 14 to 16 ended 7 dB above the optimum.
      - high
-     - The check now records 16 passes of live training and measures each set on its own average. With the first line at ADC sample 0, ``u_sync`` captures successive fields a sample apart now and then (the line phase sits at a sample boundary), and pass 16 ends 6.2 dB above its optimum. With the first line 3 ADC samples later every average is captured at one line phase and pass 16 ends 0.7 dB above it. With the sub-sample line crossing and ``u_interp`` (R2) the check runs at the line start of multipath_train, where the first words of the 16 averages lie within 0.22 samples and pass 16 ends 0.5 dB below its optimum. The check fails when they spread by more than a quarter sample.
-     - ``python3 model/echo_check.py`` (passes).
+     - The check now records 16 passes of live training and measures each set on its own average. With the first line at ADC sample 0, ``u_sync`` captures successive fields a sample apart now and then (the line phase sits at a sample boundary), and pass 16 ends 6.2 dB above its optimum. With the first line 3 ADC samples later every average is captured at one line phase and pass 16 ends 0.7 dB above it. With the sub-sample line crossing and ``u_interp`` (R2) the check runs at the line start of multipath_train, and it fails when the first words of the 16 averages spread by more than a quarter sample. Before the measured slicing level was merged they lay within 0.22 samples. On the merged design (commit 17fb4f0) pass 16 ends 1.5 dB above its optimum, but the first words spread by 0.28 samples on the test line and 0.25 on the sync tip, because the measured slicing level moves the latched line phase under the echo (S2).
+     - ``python3 model/echo_check.py`` (fails on the alignment condition, listed in the open items).
    * - E2
      - A pull of the main tap towards unity that runs in the first loop of every window would run eight times per pass with four sweeps, and on the 14-bit coefficient without its guard bits.
      - high
      - The tap leakage of G1 and G2 acts once per pass on the value with its guard bits, and its shift follows the step schedule.
-     - ``python3 model/echo_check.py`` with LEAK_SHIFT 2 (passes).
+     - ``python3 model/echo_check.py`` with LEAK_SHIFT 2 (pass 16 within 2 dB of its optimum, the check failing on its alignment condition as in E1).
    * - E3
      - The codes of SWEEPS and STEP_PASSES were not given, so a bench and the RTL could read a field of 0 as no LMS sweep, and STEP_PASSES 2 as two or four passes per step.
      - medium
@@ -180,28 +180,28 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - E7
      - The cancellation range rested on an unconstrained optimum that can use taps beyond 2, on one-field averages, skipped some delays, and had no trained figure at its corners.
      - low
-     - The range table now gives the optimum with the taps bounded to the coefficient range next to the free one, for delays -4 to 20. It stays on one-field captures, because the optimum of a two-field average moves from average to average (23 to 48 rms in the check) by more than most echoes change it. Within the stated range the largest tap is 1.7 and both optima agree. Trained at the corners of the range, pass 16 ends 0.5 to 8.9 dB above its optimum, with the averages at two line phases as in E1.
+     - The range table now gives the optimum with the taps bounded to the coefficient range next to the free one, for delays -4 to 20. It stays on one-field captures, because the optimum of a two-field average moves from average to average (28.6 to 56.5 rms in the check at commit 17fb4f0) by more than most echoes change it. Within the stated range the largest tap is 1.7 and both optima agree. Trained at the corners of the range, pass 16 ends 0.5 to 8.9 dB above its optimum, with the averages at two line phases as in E1.
      - ``python3 model/echo_check.py --range``, and the check with ``--echo-gain`` and ``--echo-delay`` (fails at three corners, listed with E1).
    * - E8
      - Run ``echo_passes`` had no size and no stated sync-tip window.
      - low
-     - The run is folded into ``multipath_train``, whose windows are given and whose row in the run sizes table gives 45,480 cycles.
+     - The run is folded into ``multipath_train``, whose windows are given and whose row in the run sizes table gives 45,499 cycles.
      - Run ``multipath_train`` on the RTL.
    * - S1
      - The sync change's own 60-signal stress run, with echoes of 0.2 to 0.33 at 16 to 20 samples, failed two signals inside the stated range (l05, L at c = -0.28, and mn11, M/N at c = -0.22), although the gap count predicts both.
      - high
      - l05 came from a tip sample at a fixed line position that an edge on picture content had misplaced. The tip level is now the line's extreme, which needs no line timing. mn11 still fails: its edges move by up to 5 samples over the first 13 lines and lock comes after 13.5 lines, then its carrier loop slips for five lines. The range is given as the design range, and the miss stays in the open items.
-     - ``model/sync_stress.py``: 59 of 60 signals lock (29 with the fixed level).
+     - ``model/sync_stress.py`` at commit 17fb4f0: 59 of 60 signals lock (29 with the fixed level).
    * - S2
      - The black level is the extreme of the picture, so under an echo with c < 0 it changes with the picture, and the crossing moves by up to 2.9 samples between lines, against the 1/8 sample that field averaging needs.
      - high
      - Holds. A black level from the back porch alone would not move, but it lies below black after white and would close the gap at c = -0.21, short of the range, so the extreme is kept. Once locked, t and k move by 1/32 of each line's difference instead of half of it, which holds the slicing level steady over an average. Before lock the half step keeps acquisition as fast as before.
-     - ``model/gen_cases.py --fraction --echo`` (antiphase echo of 0.25 at 9 samples): latched-phase spread 0.875 samples and -2.46 dB at 5 MHz with the half step, 0.500 samples and -0.54 dB with the step of 1/32, and 0.469 samples and -0.49 dB with the level held. The rest comes from the picture's echo on the sync edge in 128-sample lines, outside the specified echo range. Figures in the Slicing level section.
+     - ``model/gen_cases.py --fraction --echo`` (antiphase echo of 0.25 at 9 samples): latched-phase spread 0.875 samples and -2.46 dB at 5 MHz with the half step, 0.500 samples and -0.54 dB with the step of 1/32 (commit 17fb4f0), and 0.469 samples and -0.49 dB with the level held. The rest comes from the picture's echo on the sync edge in 128-sample lines, outside the specified echo range. Figures in the Slicing level section. The same movement fails the alignment condition of the echo check (E1).
    * - S3
      - In broadcast vertical intervals the equalizing and broad pulses stand in the black window without a run of half a line, so the black level took the tip level and lock could drop every field. The broad-pulse rule of half a line never fires on 625-line or 525-line broad pulses, so ``field_start_o`` never comes on broadcast signals.
      - high
      - A window sample that belongs to a tip run of ``SYNC_WIDTH`` or more leaves the black level alone. A broad pulse is now a tip run of 3/8 of a line, which lies between every sync or equalizing run and every broad pulse at 625 and 525 lines.
-     - ``model/sync_stress.py``: 5 of 5 broadcast field checks with real equalizing and broad pulses, 0 of 5 with the half-line rule.
+     - ``model/sync_stress.py`` at commit 17fb4f0: 5 of 5 broadcast field checks with real equalizing and broad pulses, 0 of 5 with the half-line rule.
    * - S4
      - A tip sample at ``SLICE_TIP`` = 10 lay 10 to 11 samples after the crossing and met the echo's step at d = 16.
      - medium

@@ -4,7 +4,7 @@ vif_demod specification
 
 vif_demod is the IF demodulator of the TV tuner-demodulator chip. It takes 12-bit IF samples from the ADC at 54 MS/s, brings the vision carrier to complex baseband, equalizes the channel with an adaptive complex FIR filter, and delivers two streams: the equalized baseband (``bb_*``) for the audio demodulator and line-locked composite video (``vid_*``) for the video path. It also drives the gain of the IF amplifier (``agc_gain``). The equalizer corrects the Nyquist slope and the group delay of the channel. Its coefficients come from a trainer that averages sync-tip and test-line captures over up to four fields and fits them by sign-error LMS to a stored reference. Sixteen coefficient sets are kept in a store for fast channel change.
 
-The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 53,000 standard cells (46,000 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the counts of the first synthesis. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
+The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 55,000 standard cells (47,000 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the synthesis counts. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
 
 The ports, the register map and the outcome of every conflict between requests are given in the interface document (``doc/interface.rst``). This specification gives the structure, the arithmetic and the timing behind them.
 
@@ -256,7 +256,7 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last at 16 taps with the capture interpolator and the crossing fraction of ``u_sync`` (commit 54d5df8). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The measured slicing level of the sync unit added 577 logic cells and 85 flops to ``u_sync`` (4,757 to 5,334 logic cells at 16 taps, ``make synth`` at commit 96c4190 against commit b9700c1). The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last on the merged design at 16 taps, with the capture interpolator, the measured slicing level and its crossing fraction in ``u_sync``, and the step schedule, sweeps, guard bits and tap leakage of ``u_trn`` (RTL of commit 17fb4f0). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -267,61 +267,61 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - Estimate
      - 24 taps
      - 16 taps
-     - 16 taps, interpolator
+     - 16 taps, merged
    * - ``u_nco``
      - 32-bit phase accumulator, quarter-wave table, two 12x14 multipliers
      - 2,500
      - 2,820
      - 2,810
-     - 2,833
+     - 2,787
    * - ``u_hb1``, ``u_hb2``, ``u_rot``
      - time-shared halfbands and the 36-step rotator
      - 3,500
      - 7,148
      - 7,114
-     - 7,120
+     - 7,114
    * - ``u_cpll``
      - phase detector, envelope floor, PI loop filter, polarity check
      - 1,500
      - 1,815
      - 1,756
-     - 1,765
+     - 1,776
    * - ``u_eq``
      - tap line, coefficient registers, lanes of four 14x14 multipliers, lane sum
      - 15,500
      - 13,875
      - 9,052
-     - 9,175
+     - 9,173
    * - ``u_trn``
      - capture averager, complex MAC, pre-pass, sign-error update, store port
      - 5,500
      - 7,680
      - 7,715
-     - 7,722
+     - 8,403
    * - ``u_interp``
      - seven-sample history, tap table, three multipliers, two accumulators
      - 3,500
      - 0
      - 0
-     - 4,223
+     - 4,222
    * - ``u_trap``
      - two biquad notches, coefficient table
      - 2,000
      - 2,488
      - 2,543
-     - 2,494
+     - 2,498
    * - ``u_sync``, ``u_agc``, ``u_farrow``
      - slicer, crossing divider, line loop, counters, AGC loop, cubic Farrow
      - 3,500
      - 8,318
      - 8,375
-     - 9,205
+     - 10,097
    * - ``u_host``, ``u_regs``
      - handshake, synchronizers, registers, memory window
      - 2,000
      - 874
      - 904
-     - 939
+     - 893
    * - Top and wrappers
      - port registers, reset synchronizers, SRAM wrapper registers
      - 0
@@ -333,13 +333,13 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 39,500
      - 45,365
      - 40,616
-     - 45,823
+     - 47,310
 
-At 16 taps with the capture interpolator the block has 8,160 flops and 52,687 cells in all, buffers included, against 7,532 and 46,907 before. ``u_interp`` takes 4,223 logic cells and 519 flops, and the crossing divider and the phase latch add 828 logic cells and 109 flops to ``u_sync``. The other units moved by less than 2% between the two runs. The logic count is now about 43% above 32,000, so we correct the planned size to about 46,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed. With the measured slicing level, its step with lock and the 3/8 broad-pulse rule merged (``make synth`` on the RTL of commit 9694fe3), the block has 47,066 logic cells, 8,301 flops and 54,387 cells in all. ``u_sync`` has 6,462 logic cells and 1,263 flops, and the total rose by 1,700 cells against the run with the capture interpolator.
+On the merged design the block has 47,310 logic cells, 8,365 flops and 54,692 cells in all, buffers included, against 40,616, 7,532 and 46,907 at 16 taps before the changes. ``u_interp`` takes 4,222 logic cells and 519 flops. ``u_sync`` grew from 4,757 to 6,482 logic cells and has 1,263 flops. Of that growth the crossing divider and the phase latch took 828 logic cells and 109 flops in their own run (commit 54d5df8), and the measured slicing level 577 logic cells and 85 flops in its own (commit 96c4190, 4,757 to 5,334 logic cells). ``u_trn`` grew from 7,715 to 8,403 logic cells and from 1,524 to 1,644 flops. The other units moved by less than 2%. The logic count is about 48% above 32,000, so we correct the planned size to about 47,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
-The step schedule, the LMS sweeps and the coefficient guard bits of the trainer raise ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block goes from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units move by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
+In their own run, the step schedule, the LMS sweeps and the coefficient guard bits of the trainer raised ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block went from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units moved by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 
-With the tap leakage and the capture interpolator merged as well, ``u_trn`` has 8,401 logic cells and 1,644 flops, and the block 46,410 logic cells, 8,280 flops and 54,263 cells in all (``make synth`` on the RTL of commit dec7ca3). The worst synthesis endpoint is in ``u_interp`` at -1.891 ns, and no path of the leak is among the 20 worst.
+In the synthesis of commit 17fb4f0 the worst endpoint by ideal clocks is in ``u_trap`` at -2.001 ns, and no path of ``u_trn``, ``u_interp`` or ``u_sync`` is among the 20 worst. The synthesis estimate of the layout meets the clock by 0.02 ns, with the latest path in ``u_hb2``.
 
 Clocks and modes
 ================
@@ -486,7 +486,7 @@ The capture windows are set so that the fitted part of the sync-tip window (8 sa
    * - ``agc_loop``
      - B/G with the IF amplitude following ``agc_gain`` (nominal 500) and AGC_GAIN written to 488, so the gain climbs 10 steps and then steps both ways. Training with MU_SHIFT 7, LOCK_FIELDS 1, leakage (LEAK_SHIFT 2, MAIN_TAP 4) and auto-apply. Two passes complete and both sets are applied, and LEAKAGE, PASSES and set 0 are read back at the end. The case writer records the ADC stream of a closed-loop model run, in which the IF amplifier follows the model's own ``agc_gain``, and fails if a replay of that stream differs from the closed-loop run. Because the RTL matches the model, the stream is also the closed loop's on the RTL.
 
-The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 81858ec. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
+The sizes of the runs follow, from the bench check of the sign-off command on the RTL and cases of commit 17fb4f0, in which all twelve runs are bit-exact. The cycle counts are those of the testbench from time zero to its last line, and each must stay under 50,000.
 
 .. list-table:: Run sizes
    :header-rows: 1
@@ -543,11 +543,11 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 45,972
    * - ``multipath_train``
      - 21,500
-     - 107
+     - 108
      - 5,375
-     - 5,045
+     - 5,046
      - 44
-     - 45,480
+     - 45,499
    * - ``channel_change``
      - 21,500
      - 169
@@ -571,56 +571,54 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 46,296
    * - ``averaging``
      - 23,250
-     - 130
+     - 132
      - 5,812
-     - 5,453
-     - 48
-     - 49,445
+     - 5,462
+     - 51
+     - 49,468
    * - ``agc_loop``
      - 21,500
      - 115
      - 5,375
-     - 5,043
-     - 42
-     - 45,953
+     - 5,050
+     - 45
+     - 45,972
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails. ``--echo`` adds the echo of ``overmod_bg`` (0.25 at 9 samples in antiphase) to every scene of the check.
 
 * The scene of ``averaging`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.
 * B/G with a line of 128 samples and fields of 5 lines is trained for 80 fields (averages of 4 fields, MU_SHIFT 6) at capture phases of 0, 1/4, 1/2 and 3/4 sample, which are scene starts of 0 to 3 ADC samples, against one reference taken at the line phase. The delay of each trained set is the slope of its phase from 0.25 to 3 MHz. The target is a spread of at most 1/8 sample.
 
-.. list-table:: Fractional averaging in the model
+.. list-table:: Fractional averaging in the model (``python3 model/gen_cases.py --fraction``, commit 17fb4f0)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Figure
-     - Measured level, with ``u_interp``
-     - Fixed level, with ``u_interp``
-     - Fixed level, captures added as sampled
+     - With ``u_interp``
+     - Captures added as sampled (``--unaligned``)
    * - Latched line phase against the true line position, peak to peak
      - 0.125 samples
-     - 0.094 samples
-     - 0.094 samples
+     - 0.125 samples
    * - Worst 5 MHz level of a four-field average against aligned captures
      - -0.07 dB (17 averages)
-     - -0.06 dB (18 averages)
-     - -1.83 dB
+     - -2.04 dB (17 averages)
    * - Trained delay at capture phases 0, 1/4, 1/2, 3/4
-     - 3.650, 3.673, 3.667, 3.703
-     - 3.522, 3.546, 3.466, 3.529
-     - 3.560, 3.405, 3.914, 3.734
+     - 3.607, 3.644, 3.694, 3.676
+     - 3.606, 3.365, 3.250, 3.198
    * - Spread of the trained delay
-     - 0.053 samples
-     - 0.080 samples
-     - 0.509 samples
+     - 0.087 samples
+     - 0.407 samples
+   * - Result
+     - passes
+     - fails
 
-The first column comes from ``python3 model/gen_cases.py --fraction`` at commit 9694fe3, with the measured slicing level and its step of 1/32 with lock. The other two come from the same check with and without ``--unaligned`` at commit 54d5df8, before the slicing level was measured, both with the sub-sample crossing of the line oscillator. All trained sets settle about half a sample from the starting cursor, with or without the interpolator, so that offset does not depend on the capture phase.
+Both columns come from the merged design, with the measured slicing level and its step of 1/32 with lock, and each of the eight training runs completes 18 passes. With ``u_interp`` the trained sets lie 0.31 to 0.39 samples ahead of the starting cursor whatever the capture phase. Without it the offset grows with the capture phase, from 0.39 to 0.80 samples. With ``--echo`` the check fails at 5 MHz (-0.54 dB, latched-phase spread 0.500 samples), while the trained-delay spread of 0.040 samples passes. The Slicing level section of the back end gives the cause, and the miss is listed among the open items.
 
-``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation.
+``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation. At commit 17fb4f0 pass 16 ends 1.5 dB above its optimum, within the 2 dB target, but the check fails its alignment condition, and the miss is listed among the open items.
 
 Both model checks train with one set of recommended settings: MU_SHIFT 5, MU_FINAL 12, STEP_PASSES 1 (a step every two passes), SWEEPS 3 (four sweeps), two-field averages, LOCK_FIELDS 2, LEAK_SHIFT 2 and MAIN_TAP 4, with windows of 36 (sync tip) and 128 (test line) fitted samples.
 
-``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply and the recommended settings. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than one pass per 8 fields completes, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. A pass of four sweeps takes about five fields, and it starts at the next completed average, so 16 passes complete in 100 fields. ``--training KEY=VALUE``, ``--tip-length``, ``--test-length`` and ``--ratio`` change the settings. The figures below come from the model at commit 7a3b237. The last two rows use the former settings (MU_SHIFT 7 on every pass, one sweep, one-field averages, LOCK_FIELDS 1, windows of 8 and 40), with 98 passes.
+``python3 model/gen_cases.py --settle`` runs the model alone over 100 B/G fields, which is too long for the testbench. The IF amplitude follows ``agc_gain``, the test-line part of the reference is 2% above the transmitted test line, and training runs continuously with auto-apply and the recommended settings. The main tap of set 0 is read at the first ADC sample of every field, and its settled value is the mean over fields 50 to 99. The check passes when more than one pass per 8 fields completes, ``agc_gain`` moves by at most 8 steps over the last 25 fields, the main tap stays within 1% of its settled value from field 50 on at the latest, and the means over fields 50 to 74 and 75 to 99 differ by less than 0.5% of it. The last condition fails a steady ramp of 2% per 100 fields or more, which could otherwise stay inside the band. A pass of four sweeps takes about five fields, and it starts at the next completed average, so 16 passes complete in 100 fields. ``--training KEY=VALUE``, ``--tip-length``, ``--test-length`` and ``--ratio`` change the settings. The figures below come from the check at commit 17fb4f0, with ``--ratio 1.00`` and ``--training leak_shift=0`` where the row says so. The last two rows use the former settings (MU_SHIFT 7 on every pass, one sweep, one-field averages, LOCK_FIELDS 1, windows of 8 and 40, that is ``--training mu_shift=7 mu_final=0 step_passes=1 sweeps=1 average=0 lock_fields=1 --tip-length 8 --test-length 40``), with 98 passes.
 
 .. list-table:: Main tap settling over 100 fields
    :header-rows: 1
@@ -637,45 +635,45 @@ Both model checks train with one set of recommended settings: MU_SHIFT 5, MU_FIN
    * - recommended
      - 2
      - 1.02
-     - 4,910 to 4,930
-     - 4,921
-     - 0.23%
-     - 0.03%
-     - passes, inside 1% from field 19
+     - 4,744 to 4,785
+     - 4,772
+     - 0.59%
+     - 0.36%
+     - passes, inside 1% from field 42
    * - recommended
      - 2
      - 1.00
-     - 4,849 to 4,867
-     - 4,860
-     - 0.23%
-     - 0.09%
-     - passes, inside 1% from field 35
+     - 4,669 to 4,706
+     - 4,697
+     - 0.60%
+     - 0.34%
+     - passes, inside 1% from field 42
    * - recommended
      - 0
      - 1.02
-     - 4,981 to 5,021
-     - 4,990
-     - 0.62%
-     - 0.24%
-     - passes, inside 1% from field 17
+     - 4,797 to 4,821
+     - 4,812
+     - 0.31%
+     - 0.11%
+     - passes, inside 1% from field 36
    * - former
      - 2
      - 1.02
-     - 4,191 to 4,244
-     - 4,213
-     - 0.74%
-     - 0.11%
-     - passes, inside 1% from field 5
+     - 4,192 to 4,253
+     - 4,217
+     - 0.85%
+     - 0.20%
+     - passes, inside 1% from field 6
    * - former
      - 0
      - 1.02
-     - 4,633 to 4,692
-     - 4,664
-     - 0.67%
-     - 0.08%
-     - passes, inside 1% only from field 50
+     - 4,646 to 4,756
+     - 4,701
+     - 1.17%
+     - 0.89%
+     - fails, inside 1% only from field 96
 
-In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. With the guard bits and the decreasing step the main tap settles without leakage too, but the leak cuts the shift between the quarter means from 0.24% to 0.03%. With the recommended windows the settled main tap lies about 20% above unity, against about 3% with the former ones.
+In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. With the recommended settings the main tap settles without leakage too, and at this commit more tightly than with it (0.31% against 0.59% from the settled value, quarter means 0.11% against 0.36% apart). With the former settings leakage is still needed, because without it the quarter means lie 0.89% apart and the main tap stays outside the band until field 96. With the recommended windows the settled main tap lies 15% to 17% above unity, against 3% with the former ones and leakage.
 
 Case files
 ----------

@@ -61,3 +61,5 @@ Synthesis
      - ``u_rot`` to ``u_cpll``, 5 ps to spare
 
 Not run: placement and routing at the frozen outline with the change, so the utilization and the placed timing are not known. The top-bench runs (``signoff run signoff/vif_demod.toml --only bench``) all pass on the RTL of fbef5b0, and so does the trainer unit bench at 16, 24 and 32 taps.
+
+On the merged design (commit 17fb4f0), with the capture interpolator, the tap leakage and the measured slicing level, ``python3 model/echo_check.py`` runs at the line start of multipath_train. Pass 16 ends at 42.0 rms, 1.5 dB above the optimum of its own average (35.1 rms), and pass 13 is the first within the 2 dB target. The check still fails, now on its alignment condition: over the averages of the first 16 passes the first words of a window spread by 0.28 samples on the test line and 0.25 on the sync tip, against its bound of a quarter sample. The measured slicing level moves the latched line phase with the picture under the echo (review finding S2), so the item stays open as echo_cancellation. Synthesis of the same commit gives ``u_trn`` 8,403 logic cells and 1,644 flops, and no trainer path is among the 20 worst endpoints.

@@ -30,3 +30,5 @@ The interpolator came out at 4,223 logic cells against the 3,500 of its estimate
 Both runs report the same kind of worst paths in the synthesis timing estimate, through the multipliers of ``u_trap``, ``u_hb1`` and ``u_hb2`` (worst slack -2.219 ns after the change and -2.275 ns before). No path of ``u_interp`` or ``u_sync`` is among the 20 worst.
 
 At the frozen outline the extra cells take the estimated utilization from 52.6% to about 57%. Placement and routing were not run with the change, so whether the design still places and routes at the frozen outline is open.
+
+On the merged design (commit 17fb4f0), with the measured slicing level and the trainer changes as well, ``make synth`` gives ``u_interp`` 4,222 logic cells and 519 flops, ``u_sync`` 6,482 logic cells and 1,263 flops, and the block 47,310 logic cells, 8,365 flops and 54,692 cells. The worst synthesis slack is -2.001 ns, in ``u_trap``, and no path of ``u_interp`` or ``u_sync`` is among the 20 worst endpoints.

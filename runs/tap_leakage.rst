@@ -65,3 +65,41 @@ Synthesis
 The first RTL of the leak (commit e2b3d77) put a new path among the 20 worst endpoints of the synthesis timing report, from ``pass_leak_shift_q[1]`` to ``term_q_q[15]`` of ``u_trn`` at -1.646 ns. It ran through the rounding decode, the subtraction of the unity value, the rounding add, the shifter and a negation. Commit 6cfa83a latches the rounding offset, with the unity value folded in, at the start of the pass, and lets the coefficient add subtract the leak amount through its carry input. No trainer path from the leak is among the worst endpoints since.
 
 The other units did not change, but their buffer counts moved by up to 277 cells between the two synthesis runs, so the change in all cells (+1,234) is mostly buffering. The cell area grew by 1.0%, of which the trainer accounts for 7,557 um2. The layout was not run again, so the utilization at the frozen outline and the placed timing with the leak are not checked.
+
+On the merged design (commit 17fb4f0) the settling check runs with the recommended settings of the echo-cancellation change (MU_SHIFT 5 to MU_FINAL 12, four sweeps, two-field averages, windows of 36 and 128), and with the former settings for comparison (MU_SHIFT 7, one sweep, one-field averages, windows of 8 and 40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - LEAK_SHIFT
+     - Main tap, fields 50 to 99
+     - Largest distance from the mean
+     - Quarter means apart
+     - Check
+   * - recommended
+     - 0
+     - 4,797 to 4,821
+     - 0.31%
+     - 0.11%
+     - passes
+   * - recommended
+     - 2
+     - 4,744 to 4,785
+     - 0.59%
+     - 0.36%
+     - passes
+   * - former
+     - 0
+     - 4,646 to 4,756
+     - 1.17%
+     - 0.89%
+     - fails
+   * - former
+     - 2
+     - 4,192 to 4,253
+     - 0.85%
+     - 0.20%
+     - passes
+
+With the recommended settings the main tap now settles more tightly without the leak than with it, while with the former settings the leak is still what makes the check pass. Run ``agc_loop`` is bit-exact on the RTL in 45,972 cycles, and synthesis gives ``u_trn`` 8,403 logic cells and 1,644 flops.

@@ -78,3 +78,31 @@ Synthesis
      - -1.891
 
 The worst endpoint is in ``u_interp``, and no trainer path from the leak or the guarded adder is among the 20 worst endpoints. The layout was not run again, so utilization at the frozen outline and placed timing are unchecked.
+
+On the merged design (commit 17fb4f0), which adds the measured slicing level, its step of 1/32 with lock and the 3/8 broad-pulse rule, the same checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit 7a3b237
+     - Commit 17fb4f0
+     - Target
+   * - ``python3 model/echo_check.py``, pass 16 against its optimum
+     - -0.5 dB (31.6 rms)
+     - +1.5 dB (42.0 rms)
+     - at most +2 dB
+   * - ``python3 model/echo_check.py``, spread of the first words
+     - 0.22 samples
+     - 0.28 samples (test line), 0.25 (sync tip)
+     - at most 0.25 samples
+   * - ``--settle`` at LEAK_SHIFT 2, largest distance and quarter means
+     - 0.23%, 0.03%
+     - 0.59%, 0.36%
+     - below 1% and 0.5%
+   * - ``--settle`` at LEAK_SHIFT 0, largest distance and quarter means
+     - 0.62%, 0.24%
+     - 0.31%, 0.11%
+     - below 1% and 0.5%
+
+The echo check fails on its alignment condition, because the measured slicing level moves the latched line phase under the echo, and it was not run without leakage on this commit. With the former settings the settling check now fails without leakage (1.17%, quarter means 0.89%). All twelve runs are bit-exact in the sign-off bench check, ``multipath_train`` in 45,499 cycles and ``averaging`` in 49,468. ``make synth`` gives ``u_trn`` 8,403 logic cells, 1,644 flops and 10,089 cells, and the block 47,310 logic cells, 8,365 flops and 54,692 cells. The worst synthesis endpoint is in ``u_trap`` at -2.001 ns.

@@ -219,7 +219,7 @@ New values of t and k apply from the sample after the line start. A core reset s
 
 k follows the darkest level of the picture, and under an echo with c < 0 that level changes from line to line (b - \|c\| w after a white-to-black step, b (1 - \|c\|) without one). With the half step the crossing then moves by up to about 3 samples between lines. A level taken from the back porch alone would not move, but it would lie below black after white and close the gap at \|c\| = (1 - b) / (2 (b - w)), about 0.21, so the extreme is kept.
 
-With lock the levels take 1/32 of each line's difference. The slicing level then averages the picture over about 32 lines and holds steady over the fields of an average, while it still follows a change of the signal level within a field. The half step before lock lets the level settle within a few lines of acquisition. The table gives the latched-phase spread and the 5 MHz level of the fraction check of the Test cases section, without and with an antiphase echo (``model/gen_cases.py --fraction`` and ``--fraction --echo``, averaging part). The row of 1/32 comes from commit a3562e9, the row of 1/2 from the merge at commit 0741e48, and the held row from a trial with a step of 2\ :sup:`-14`, which was not committed.
+With lock the levels take 1/32 of each line's difference. The slicing level then averages the picture over about 32 lines and holds steady over the fields of an average, while it still follows a change of the signal level within a field. The half step before lock lets the level settle within a few lines of acquisition. The table gives the latched-phase spread and the 5 MHz level of the fraction check of the Test cases section, without and with an antiphase echo (``model/gen_cases.py --fraction`` and ``--fraction --echo``, averaging part). The row of 1/32 is the merged design (commit 17fb4f0). The row of 1/2 comes from the merge at commit 0741e48, before the step with lock, and the held row from a trial with a step of 2\ :sup:`-14`, which was not committed.
 
 .. list-table:: Step of the slicing level with lock
    :header-rows: 1
@@ -285,7 +285,7 @@ The same script checks field detection at broadcast timing on 5 signals, one per
      - ``model/sync_stress.py`` at commit 7a4eacf
    * - Measured levels, crossing fraction, step of 1/32 with lock, broad pulses at 3/8 of a line
      - 59 of 60, and 5 of 5 field checks
-     - ``model/sync_stress.py`` at commit ec2fd5a
+     - ``model/sync_stress.py`` at commit 17fb4f0
 
 The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
 
@@ -299,7 +299,7 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 #. If the sample is a sync edge, the error is e = p - (3 + q / 256), which places the line start at the slicer crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
 #. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
 
-Line position 0 is thus the instant at which the smoothed level crosses the slicing level in force, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 9694fe3), the phase latched at the opening of the test-line window stays within 0.125 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
+Line position 0 is thus the instant at which the smoothed level crosses the slicing level in force, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 17fb4f0), the phase latched at the opening of the test-line window stays within 0.125 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 

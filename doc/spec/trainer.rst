@@ -119,7 +119,7 @@ The trainer uses 6 of every 8 store cycles. A load burst holds off the host, and
 Capture interpolator
 --------------------
 
-The ADC clock is not locked to the line, so the sample that opens a window lies a different fraction of a sample after the window's start position in every field. Added as they are, the captures of one average are shifted against each other by up to one sample. With the line moving by a quarter sample per field, the 5 MHz content of a four-field average then comes to about 0.8 of that of aligned captures (-1.83 dB in the model check of the Test cases section). The capture interpolator (``u_interp``, module ``vif_interp``) therefore sits between the capture outputs of ``u_sync`` and the capture inputs of ``u_trn``, and brings every captured sample to its line position before the trainer adds it.
+The ADC clock is not locked to the line, so the sample that opens a window lies a different fraction of a sample after the window's start position in every field. Added as they are, the captures of one average are shifted against each other by up to one sample. With the line moving by a quarter sample per field, the 5 MHz content of a four-field average then comes to about 0.8 of that of aligned captures (-2.04 dB in the model check of the Test cases section). The capture interpolator (``u_interp``, module ``vif_interp``) therefore sits between the capture outputs of ``u_sync`` and the capture inputs of ``u_trn``, and brings every captured sample to its line position before the trainer adds it.
 
 Interpolation rule
 ^^^^^^^^^^^^^^^^^^
@@ -557,7 +557,7 @@ Echo cancellation
 The equalizer's main job on a terrestrial channel is to cancel echoes. A set of T = 16 taps with the cursor at tap 4 spans 15 sample periods, 1.11 us at 13.5 MS/s (1.19 us for the 16 taps). It reaches echoes from 4 samples before the main path (taps 0 to 3) to 11 samples after it (taps 5 to 15). An echo of complex gain a at delay d calls for the tap -a at 4 + d, which itself leaves a\ :sup:`2` at 2d, and so on. The set therefore cancels the terms a\ :sup:`k` with kd up to 11 and leaves the first one beyond, of relative size \|a\|\ :sup:`m+1` with m = floor(11 / d).
 
 Training settings
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The short windows of the bench runs (8 and 40 fitted samples) give 48 equations for the 32 real unknowns of the set. Their least-squares fit follows the noise, with taps of 7 and more (the coefficients end at 2), so it neither measures the channel nor makes a target. For echo cancellation we fit the fixed lines of the field only, over longer windows:
 
@@ -591,13 +591,13 @@ LOCK_FIELDS is 2 because the first locked field of the multipath signal starts a
 Four sweeps and the step schedule are the answer to the spread of the fit. Video puts most of its power into a few directions of the 32 unknowns (blanking and sync level, then the low frequencies). On the first average of the check the singular values of the fit fall to a fifth of the largest at the second and to 0.012 at the fifteenth. A step small enough for the strong directions moves the weak ones by too little in one sweep of 164 samples, and a large step leaves the set jumping from pass to pass. The schedule starts large and halves every two passes, and the sweeps give the weak directions four times the updates per average. A pass takes well under a field, so the sweeps cost no fields.
 
 Check
-~~~~~
+^^^^^
 
 ``python3 model/echo_check.py`` runs the top model over 110 fields (of 10 lines) of multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers) with the settings above, so that every pass trains on a new average, as in the trainer. For each of the first 16 passes it takes that pass's own average with a fresh pre-pass, forms y of every fitted test-line sample with the set that the pass leaves, exactly as the pass forms it, and takes the rms of y - r over those 128 samples. The least-squares optimum of the pass is the unconstrained set of 16 complex taps that fits both windows of the same average (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when pass 16 is more than 2 dB above its optimum, when fewer than 16 passes complete, or when the first words of a window lie more than a quarter sample apart over these averages. The position of a first word is its capture sample less the interpolator's offset (2 - J / 32 samples), taken modulo the line.
 
-The check runs with the first line at ADC sample 0, the line start of multipath_train, and with LEAK_SHIFT 2. With the sub-sample line crossing and ``u_interp`` the first words of the 16 averages lie at line positions 42.84 to 43.06 (sync tip) and 77.34 to 77.56 (test line), a spread of 0.22 samples. Before them, windows opened one sample apart now and then, which the set could not follow.
+The check runs with the first line at ADC sample 0, the line start of multipath_train, and with LEAK_SHIFT 2. On the merged design the first words of the 16 averages lie at line positions 44.562 to 44.812 (sync tip) and 78.781 to 79.062 (test line), a spread of 0.25 and 0.28 samples. The test line is past the quarter sample, so the check fails. The measured slicing level moves with the picture under the echo and takes the latched line phase with it, as it does in the fraction check with an antiphase echo (back end, Slicing level). Before the sub-sample line crossing and ``u_interp``, windows opened one sample apart now and then, which the set could not follow.
 
-.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 7a3b237)
+.. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 17fb4f0)
    :header-rows: 1
    :widths: 10 10 16 16 16
 
@@ -608,94 +608,94 @@ The check runs with the first line at ADC sample 0, the line start of multipath_
      - Above optimum
    * - 0
      - 
-     - 208.6
-     - 31.8
-     - 16.3 dB
+     - 211.1
+     - 33.3
+     - 16.1 dB
    * - 1
      - 5
-     - 141.0
-     - 31.8
-     - 12.9 dB
+     - 285.5
+     - 33.3
+     - 18.7 dB
    * - 2
      - 5
-     - 258.4
-     - 28.1
-     - 19.3 dB
+     - 466.9
+     - 29.6
+     - 24.0 dB
    * - 3
      - 6
-     - 62.9
-     - 46.1
-     - 2.7 dB
+     - 328.5
+     - 47.6
+     - 16.8 dB
    * - 4
      - 6
-     - 100.1
-     - 60.3
-     - 4.4 dB
+     - 73.0
+     - 55.4
+     - 2.4 dB
    * - 5
      - 7
-     - 43.3
-     - 43.9
-     - -0.1 dB
+     - 170.5
+     - 40.1
+     - 12.6 dB
    * - 6
      - 7
-     - 63.2
-     - 27.4
-     - 7.2 dB
+     - 62.3
+     - 28.6
+     - 6.8 dB
    * - 7
      - 8
-     - 44.9
-     - 34.7
-     - 2.2 dB
+     - 64.6
+     - 37.7
+     - 4.7 dB
    * - 8
      - 8
-     - 47.4
-     - 56.5
-     - -1.5 dB
+     - 110.3
+     - 52.8
+     - 6.4 dB
    * - 9
      - 9
-     - 39.0
-     - 55.5
-     - -3.1 dB
+     - 86.9
+     - 50.6
+     - 4.7 dB
    * - 10
      - 9
-     - 36.8
-     - 32.6
-     - 1.1 dB
+     - 67.0
+     - 33.0
+     - 6.2 dB
    * - 11
      - 10
-     - 34.3
-     - 27.2
-     - 2.0 dB
+     - 41.5
+     - 30.1
+     - 2.8 dB
    * - 12
      - 10
-     - 34.8
-     - 45.1
-     - -2.2 dB
+     - 58.0
+     - 45.7
+     - 2.1 dB
    * - 13
      - 11
-     - 36.1
-     - 60.5
-     - -4.5 dB
+     - 60.6
+     - 56.5
+     - 0.6 dB
    * - 14
      - 11
-     - 36.3
-     - 45.3
-     - -1.9 dB
+     - 47.9
+     - 43.3
+     - 0.9 dB
    * - 15
      - 12
-     - 31.1
-     - 26.4
-     - 1.4 dB
+     - 39.8
+     - 29.0
+     - 2.7 dB
    * - 16
      - 12
-     - 31.6
-     - 33.5
-     - -0.5 dB
+     - 42.0
+     - 35.1
+     - 1.5 dB
 
-Pass 0 is the starting set on the first average. After 16 passes the error is 31.6 rms, 0.5 dB below the optimum of its average, and the set has cut the error of the starting set by 16.4 dB. From pass 7 on every pass is within 2.2 dB of its optimum. The optimum itself moves from 26 to 61 rms from one average to the next, with the noise and the sound carriers left after the traps, and a set trained over many averages can lie below the optimum of one of them. Passes 1 to 4 leave the test line worse than the starting set at times, which is why auto-apply waits for the end of the schedule. Without leakage (``leak_shift=0``) pass 16 ends at 28.6 rms, 1.4 dB below its optimum, so the leak costs 0.9 dB here.
+Pass 0 is the starting set on the first average. After 16 passes the error is 42.0 rms, 1.5 dB above the optimum of its average and within the 2 dB target, and the set has cut the error of the starting set by 14.0 dB. Pass 13 is the first within 2 dB of its optimum, and after it only pass 15 is outside (2.7 dB). The optimum itself moves from 28.6 to 56.5 rms from one average to the next, with the noise and the sound carriers left after the traps. Passes 1 to 3 leave the test line worse than the starting set, which is why auto-apply waits for the end of the schedule. The largest tap of the last optimum is 5.07, beyond the coefficient range of +-2. The check has not been run without leakage on the merged design.
 
 Causes
-~~~~~~
+^^^^^^
 
 Before the change, repeated passes did not approach the optimum. By the first form of the check, which repeated the pass over one capture of multipath_train with the design before the change (commit 8c97a6c), the error went from 970 to 837 rms in the first pass and to 629 rms after 16 passes, against an optimum of 155 rms. We found five causes. The table gives the check at commit 1960d77 for each stage, with the settings given on its command line (for example ``python3 model/echo_check.py sweeps=1``).
 
@@ -737,9 +737,9 @@ Before the change, repeated passes did not approach the optimum. By the first fo
 The step schedule is in the trainer rather than in the host, because it must restart with every set write (a channel change) and must not depend on the host's response time to ``host_irq``. The host chooses it once through SCHEDULE.
 
 Echoes that the set cancels
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``python3 model/echo_check.py --range`` builds multipath_train's signal with other echoes (phase 0.2 turns) and computes the least-squares optimum on the first capture, with the windows above, once free and once with every tap bounded to the coefficient range of +-2. The capture is of one field, because the optimum of a two-field average moves from average to average (23 to 48 rms in the check) by more than most echoes change it, and because two fields may lie a sample apart. Without an echo the optimum is 10.6 rms, and we count an echo as cancelled when the optimum stays within 3 dB of that, at 15.0 rms or less. Within that range the largest free tap is 1.7 and the bounded optimum equals the free one. At commit e2d8a41:
+``python3 model/echo_check.py --range`` builds multipath_train's signal with other echoes (phase 0.2 turns) and computes the least-squares optimum on the first capture, with the windows above, once free and once with every tap bounded to the coefficient range of +-2. The capture is of one field, because the optimum of a two-field average moves from average to average (28.6 to 56.5 rms in the check at commit 17fb4f0) by more than most echoes change it, and because two fields may lie a sample apart. Without an echo the optimum is 10.6 rms, and we count an echo as cancelled when the optimum stays within 3 dB of that, at 15.0 rms or less. Within that range the largest free tap is 1.7 and the bounded optimum equals the free one. At commit e2d8a41:
 
 .. list-table:: Least-squares optimum on the test line in rms (``python3 model/echo_check.py --range``, commit e2d8a41)
    :header-rows: 1
@@ -799,17 +799,18 @@ Echoes that the set cancels
 So the set cancels echoes of up to 0.2 (-14 dB) from 3 samples before to 11 samples after the main path (-0.22 to +0.81 us), and echoes of 0.3 (-10.5 dB) from 2 samples before to 6 after (-0.15 to +0.44 us). At 0.3 and 7 to 11 samples the second term of the echo, 0.09 at 14 to 22 samples, lies beyond the last tap, and at 0.3 and 3 or 4 samples before, the second term, 0.09 at 6 or 8 samples before, lies ahead of the first tap, as the span rule predicts for the 4 taps ahead of the cursor. Echoes later than 11 samples are not cancelled. With an echo of 0.5 ``u_sync`` does not lock at most delays, which is a limit of the slicer, not of the set. These figures are optima. Trained sets reach them only where the averages are captured at one line phase (see `Limits`_).
 
 Limits
-~~~~~~
+^^^^^^
 
 * The corners of the range above (0.2 at -4 and 11 samples, 0.3 at -2 and 6 samples) were trained at commit 1960d77, before the interpolator, when their averages lay at two line phases, and ended 0.5 to 8.9 dB above their optimum. They have not been trained again on the merged design.
-* Pass 15 ends 1.4 dB above its optimum and pass 16 0.5 dB below it, so the margin at the end of the schedule is small.
+* Pass 15 ends 2.7 dB above its optimum and pass 16 1.5 dB above it, so the margin at the end of the schedule is small.
+* The first words of the test-line window spread by 0.28 samples over the averages of the check, above its quarter sample, because the measured slicing level moves the latched line phase under the echo. The averages of a pass then add captures at slightly different line phases.
 
 Model and verification
 ----------------------
 
 ``model/vif/interp.py`` models ``u_interp`` per sample, and ``model/vif/top.py`` places its words at ``u_trn`` with the delay given under `Interpolator schedule`_. ``model/vif/trn.py`` models the unit cycle by cycle in its control (slots, capture state, pass sequencing, bursts, host slots and registers) and applies the arithmetic of a capture, a pre-pass sample or an LMS loop whole in the cycle the hardware starts it. It raises an error when capture, the pass or a burst would read a word that was never written.
 
-``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target is missed, as it does with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``, +10.9 dB at commit 4043dce). Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
+``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target or the alignment condition is missed. It failed with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``, 10.6 dB in the table under `Causes`_), and at commit 17fb4f0 it fails on the alignment condition alone. Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
 
 ``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, with LEAK_SHIFT 1 at MAIN_TAP 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
 
