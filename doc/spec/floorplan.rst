@@ -40,7 +40,7 @@ The outline was first drawn at 1,800 x 1,385 um from the plan's estimate of 36,0
 
 The routed standard-cell area at 16 taps (920,700 um\ :sup:`2` with scan, clock trees and repair, in the routed layout of the first outline) and the SRAMs need a free core of (920,700 + 439,760) / 0.53 = 2,566,900 um\ :sup:`2`, and so a core of 2,644,900 um\ :sup:`2` with the keep-out. At 1.3:1 with the margins above, the die is 1,881 x 1,447 um. We round the core to whole rows and sites, which gives the die of 1,888 x 1,452 um. Laid out at that outline, the routed design reaches 52.6%.
 
-The capture interpolator, the measured slicing level of ``u_sync`` and the trainer's step schedule, sweeps and tap leakage came after the freeze and add about 7,800 synthesized cells (section Sizes). The outline stays as frozen. Laid out at it with the same floorplan, the routed design of commit 17fb4f0 has 1,042,696 um\ :sup:`2` of standard cells and reaches 57.4% (``make check-routed``), and it meets timing and routes without overflow.
+The capture interpolator, the measured slicing level of ``u_sync`` and the trainer's step schedule, sweeps and tap leakage came after the freeze and add about 7,800 synthesized cells (section Sizes). The outline stays as frozen. Laid out at it with the same floorplan, the routed design of commit 17fb4f0 has 1,042,696 um\ :sup:`2` of standard cells and reaches 57.4% (``make check-routed``). It meets timing, global routing leaves 4 gcell edges over their adjusted capacity by 4 tracks in all (each with free tracks on the layer), and detailed routing ends with no violations.
 
 PLL keep-out
 ------------
