@@ -675,6 +675,24 @@ Both model checks train with one set of recommended settings: MU_SHIFT 5, MU_FIN
 
 In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. With the recommended settings the main tap settles without leakage too, and at this commit more tightly than with it (0.31% against 0.59% from the settled value, quarter means 0.11% against 0.36% apart). With the former settings leakage is still needed, because without it the quarter means lie 0.89% apart and the main tap stays outside the band until field 96. With the recommended windows the settled main tap lies 15% to 17% above unity, against 3% with the former ones and leakage.
 
+Mutants
+-------
+
+The mutant check of the sign-off command leaves three survivors on the RTL of commit e847069. None of them changes a port in the functional mode, where ``scan_en`` and ``test_mode`` are low, so no run is extended for them.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port changes
+   * - ``u_trap.valid_q`` without its reset
+     - The core reset is asserted through two flops, so it falls just after a clock edge. At the next edge ``valid_q`` loads ``y_valid`` of ``u_eq``, which the same reset already holds low, and the biquads see no edge out of reset in between. Only a core reset pulse between two edges in test mode would show it, and the testbench leaves test mode after its first reset.
+   * - Load condition of ``u_sync.phase_old_q`` inverted
+     - ``phase_old_q`` is read only in the cycle of ``stage_q[5]``. Every x sample ends a four-step run of ``u_rot``, so x samples are at least four cycles apart. ``stage_q[1]`` is then low in the three cycles before the read, and the mutant holds ``phase_q`` of the cycle just before it. ``phase_q`` moves only at the end of a cycle of ``stage_q[4]``, which for this sample is that same cycle, so it still has the value that the design took in the cycle of ``stage_q[1]``.
+   * - Load condition of ``u_hb1.center_i_q`` inverted
+     - ``center_i_q`` is read only three cycles after an even load. The NCO accepts no ADC sample in the cycle after another, so the odd delay line moves at the earliest at the end of the second cycle after the even load. The mutant loads it at the end of that cycle, and so still takes the word that the design took. With ``scan_en`` high the odd line would move every cycle and the mutant would show.
+
 Case files
 ----------
 
