@@ -9,7 +9,7 @@ The behaviour at the ports and the register map are in the interface document, a
 Figures and their sources
 =========================
 
-Every figure below comes from one of these runs. All of them read the same layout, built from commit eef5c5e and unchanged since, whose whole sign-off passed (run record Whole sign-off with the balanced SRAM clocks). The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+Every figure below comes from one of these runs. The figures marked V, C, S, T and M read the layout of commit 17fb4f0, which holds the changed design laid out again at the frozen outline (run record Layout of the changed design at the frozen outline). The whole sign-off of that layout has not been run yet, so the figures marked W still come from the frozen layout of commit eef5c5e, whose whole sign-off passed (run record Whole sign-off with the balanced SRAM clocks). The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -20,32 +20,32 @@ Every figure below comes from one of these runs. All of them read the same layou
      - Commit
      - Gives
    * - V
-     - ``make views``
-     - 271bd04
+     - ``make views`` (part of ``make all``)
+     - 17fb4f0
      - pin positions, timing views, mean clock arrivals, chip constraints
    * - C
      - ``make clock-report``
-     - f48a848
+     - 17fb4f0
      - insertion delay and skew of both trees at both corners
    * - S
-     - ``signoff run signoff/vif_demod.toml --only slack,electrical``
-     - b9700c1
-     - port slack in both modes at both corners (passed)
+     - ``signoff run signoff/vif_demod.toml --only slack,electrical,clocks,crossings``
+     - 17fb4f0
+     - port slack and reset recovery slack in both modes at both corners, port register skew, crossings (all four checks passed)
    * - W
      - whole sign-off, run record Whole sign-off with the balanced SRAM clocks
      - eef5c5e
-     - IR drop, port register skew, crossings, DRC and LVS
+     - IR drop, DRC and LVS of the frozen layout
    * - T
      - ``make scan-shift``
-     - 271bd04
+     - 17fb4f0
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
    * - U
      - ``make units`` (``reset_edges`` bench)
      - adafe00
      - the first transfer after each reset (passed)
    * - M
-     - ``make macro-check``, run record Hand-off views read as a macro
-     - 271bd04, 6ae7d9b
+     - ``make macro-check``, both cases of the run record Hand-off views read as a macro
+     - 17fb4f0
      - the abstract and the slow timing view read as a macro
 
 Hand-off views
@@ -73,7 +73,7 @@ Hand-off views
      - the extracted wires, with the capacitance 12% above and below the extraction rules
      - ``flow/views.tcl`` with ``flow/parasitics.tcl``
    * - ``vif_demod.v``
-     - the final netlist with the scan flops, the eight chains, the clock trees and the repair buffers, without fill cells
+     - the final netlist with the scan flops, the eight chains, the clock trees, the reset tree and the repair buffers, without fill cells
      - ``flow/abstract.tcl``
    * - ``vif_demod_power.v``
      - the same netlist with ``VDD`` and ``VSS`` on every cell and SRAM, fill cells included, for the chip's LVS
@@ -87,7 +87,7 @@ Hand-off views
 
 The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and no port path crosses the clocks.
 
-``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay both paths meet setup and hold (M: adc_data 7.959 and 0.660 ns, agc_gain 7.211 and 1.427 ns). Clocked straight from the pin, the ADC path misses hold by 0.755 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
+``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay both paths meet setup and hold (M: adc_data 7.921 and 0.676 ns, agc_gain 8.041 and 0.687 ns). Clocked straight from the pin, the ADC path misses hold by 0.940 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
 
 Pins
 ====
@@ -105,35 +105,39 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
    * - West
      - Metal3
      - ``agc_gain[9:0]``
-     - y 466.1 to 521.8
+     - y 400.8 to 421.0
    * - West
      - Metal3
      - ``adc_valid``, ``adc_data[11:0]``
-     - y 661.0, 747.4 to 799.2
+     - y 607.2, 794.4 to 886.6
    * - East
      - Metal3
      - ``vid_hs``, ``vid_vs``, ``vid_valid``, ``vid_data[11:0]``
-     - y 379.7 to 420.0
+     - y 350.9 to 375.8
    * - East
      - Metal3
      - ``bb_i[13:0]``, ``bb_valid``
-     - y 645.6 to 667.7
+     - y 619.7 to 665.8
    * - East
      - Metal3
      - ``bb_q[13:0]``
-     - y 758.9 to 803.0
+     - y 877.9 to 949.0
    * - South
      - Metal2
      - ``clk_core``, ``rst_core_n``
      - x 299.9, 310.0
    * - South
      - Metal2
-     - ``host_addr[9:0]``, ``host_wdata[31:0]``, ``host_we``, ``host_req``, ``rst_host_n``
-     - x 842.1 to 947.1
+     - ``rst_host_n``, ``host_rdata[31:0]``
+     - x 1,003.4, 1,009.3 to 1,066.4
    * - South
      - Metal2
-     - ``host_ack``, ``clk_host``, ``host_rdata[31:0]``, ``host_irq``
-     - x 958.9 to 1,072.3
+     - ``host_wdata[31:0]``, ``clk_host``, ``host_addr[9:0]``, ``host_we``, ``host_req``
+     - x 1,067.2 to 1,140.3
+   * - South
+     - Metal2
+     - ``host_ack``, ``host_irq``
+     - x 1,155.4, 1,162.1
    * - South
      - Metal2
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
@@ -143,12 +147,12 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
      - ``VDD``, ``VSS``
      - see Power
 
-Every sample and host input goes through one buffer into a port register, and every sample and host output is driven from a port register through one buffer.
+Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer, which is a delay cell on 11 inputs, and on 72 of the 145 ports repair added one or two buffers for hold or setup. The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
 
 Port budgets
 ------------
 
-The block was signed off with the budgets below, each counted from the mean arrival of the port's clock at the block's registers (``constraints/interface.sdc``). The functional ports keep these budgets in shift mode too, and the scan ports keep 4.0 ns in the functional mode, so every port is timed in both modes. The sign-off drove every input with ``sg13g2_buf_2`` and loaded every output with 20 fF.
+The block is timed with the budgets below, each counted from the mean arrival of the port's clock at the block's registers (``constraints/interface.sdc``). The functional ports keep these budgets in shift mode too, and the scan ports keep 4.0 ns in the functional mode, so every port is timed in both modes. The sign-off drove every input with ``sg13g2_buf_2`` and loaded every output with 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -164,48 +168,48 @@ The block was signed off with the budgets below, each counted from the mean arri
      - ``clk_core``
      - in
      - 3.7 / 0.0
-     - 4.144
-     - 0.108
+     - 4.306
+     - 0.097
    * - ``agc_gain``
      - ``clk_core``
      - out
      - 4.6 / 0.0
-     - 2.628
-     - 0.380
+     - 2.408
+     - 0.198
    * - ``bb_*``, ``vid_*``
      - ``clk_core``
      - out
      - 4.2 / 0.0
-     - 3.847
-     - 0.125
+     - 3.695
+     - 0.156
    * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
      - ``clk_host``
      - in
      - 10.0 / 0.0
-     - 8.533
-     - 0.095
+     - 8.548
+     - 0.089
    * - ``host_ack``, ``host_rdata``, ``host_irq``
      - ``clk_host``
      - out
      - 10.0 / 0.0
-     - 8.226
-     - 0.175
+     - 8.026
+     - 0.210
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
      - in, out
      - 4.0 (func), 10.0 (shift) / 0.0
-     - 4.082, 3.711
-     - 0.084, 0.175
+     - 3.776, 3.534
+     - 0.081, 0.168
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_host``
      - in, out
      - as above
-     - as above
-     - as above
+     - 14.779, 14.680
+     - 0.083, 0.201
 
-In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.115 ns and ``-min`` 1.415 ns, and at the fast corner 4.294 and 0.594 ns (V). Read back onto the block at its corner, each file gives port slack within 0.3 ns of the block's own constraints (from 0.02 ns less to 0.29 ns more), mostly because it leaves out the driver and the load (run record Hand-off views read as a macro). None of the files calls into the sign-off kit.
+In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.316 ns and ``-min`` 1.616 ns, and at the fast corner 4.370 and 0.670 ns (V). Read back onto the frozen layout at its corner, each file of that layout gave port slack within 0.3 ns of the block's own constraints (from 0.02 ns less to 0.29 ns more), mostly because it leaves out the driver and the load (run record Hand-off views read as a macro). This read-back has not been repeated on the files of commit 17fb4f0. None of the files calls into the sign-off kit.
 
-The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: recovery slack 6.176 ns in func and 2.185 ns in shift at the slow corner).
+The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: worst recovery slack at the slow corner 6.324 ns in func, behind the synchronizer, and 4.208 ns in shift, from the pin).
 
 Clocks
 ======
@@ -245,26 +249,26 @@ Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_c
      - Mean arrival at the registers (V, ns)
    * - ``clk_core``
      - slow
-     - 1.350 to 1.689
-     - 0.339
-     - 1.415
+     - 1.580 to 1.934
+     - 0.354
+     - 1.616
    * - ``clk_core``
      - fast
-     - 0.562 to 0.708
-     - 0.146
-     - 0.594
+     - 0.639 to 0.793
+     - 0.153
+     - 0.670
    * - ``clk_host``
      - slow
-     - 0.895 to 1.011
-     - 0.117
-     - 0.838
+     - 0.851 to 0.977
+     - 0.126
+     - 0.733
    * - ``clk_host``
      - fast
-     - 0.362 to 0.424
-     - 0.062
-     - 0.353
+     - 0.339 to 0.391
+     - 0.052
+     - 0.307
 
-The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.337 to 1.525 ns slow and 0.559 to 0.642 ns fast, at zero input slew). The port registers lie within 0.186 ns of the mean (W). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
+The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.525 to 1.704 ns slow and 0.626 to 0.708 ns fast, at zero input slew). The port registers lie within 0.077 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
 
 Resets
 ======
@@ -340,7 +344,7 @@ Test
 
 Both inputs are static for a whole test. In shift mode the reset pins reach the flops without a synchronizer, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,126 bits unchanged in the shift simulation of the final netlist (T).
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,245 bits unchanged in the shift simulation of the final netlist (T).
 
 .. list-table::
    :header-rows: 1
@@ -353,51 +357,51 @@ Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches the
      - ``scan_out`` pin x (V, um)
    * - 0
      - ``clk_core``
-     - 1,061
+     - 1,180
      - 330.5
-     - 882.4
+     - 856.4
    * - 1
      - ``clk_core``
-     - 1,060
+     - 1,179
      - 331.4
-     - 1,055.5
+     - 1,016.8
    * - 2
      - ``clk_core``
-     - 1,062
+     - 1,181
      - 332.2
-     - 1,052.9
+     - 854.7
    * - 3
      - ``clk_core``
-     - 1,061
+     - 1,180
      - 333.1
-     - 1,058.8
+     - 1,040.3
    * - 4
      - ``clk_core``
-     - 1,061
+     - 1,180
      - 333.9
-     - 885.8
+     - 1,026.1
    * - 5
      - ``clk_core``
-     - 1,060
+     - 1,179
      - 334.7
-     - 1,054.6
+     - 861.4
    * - 6
      - ``clk_core``
-     - 1,061
+     - 1,180
      - 1,746.8
-     - 879.9
+     - 858.9
    * - 7
      - ``clk_host``
      - 111
      - 1,747.6
-     - 1,073.9
+     - 1,000.0
 
 The SRAMs are not on any chain. Their wrappers' address, data and output registers are, so the logic around each SRAM is tested. The SRAMs' built-in test pins are tied inside the block and cannot be reached from the chip: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0, and ``A_BM`` to all ones. ``A_DLY`` is tied to 1, as the SRAM datasheet asks.
 
 Crossings
 =========
 
-Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The whole sign-off found no crossing without a scheme (W).
+Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The crossings check of the sign-off found no crossing without a scheme (S).
 
 .. list-table::
    :header-rows: 1
@@ -513,16 +517,16 @@ After the next layout, every figure marked V, C, S, T or M must be refreshed fro
    * - Insertion delay and skew
      - ``make clock-report``
      - ``build/flow/reports/clock_*.rpt``
-   * - Port slack, reset recovery slack
-     - ``signoff run ... --only slack,electrical``
-     - ``timing/MODE/CORNER/sta.tsv`` of that run
+   * - Port slack, reset recovery slack, port register skew, crossings
+     - ``signoff run ... --only slack,electrical,clocks,crossings``
+     - ``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of that run
    * - Chain lengths
      - ``make scan-shift``
      - ``build/scan/scan_chains.rpt``
    * - Macro check
      - ``make macro-check``
      - ``build/flow/reports/macro_check.rpt``
-   * - IR drop, port register skew, DRC
+   * - IR drop, DRC
      - ``make signoff``
      - the sign-off report
 
