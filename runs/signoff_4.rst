@@ -53,7 +53,7 @@ The fourth whole run of the sign-off command (``signoff run signoff/vif_demod.to
      - 0, 0, pass
      - 0, 0, pass
 
-The sign-off's utilization counts a larger free area than ``make check-routed`` (57.4%), which takes the keep-out and the rows' margins off the core. The bench ran twelve runs bit-exact on the RTL and on both netlists, with ``eq_cycles_per_sample`` 8 in the workload run. The power check notes that its activity comes from a run without cell delays, so glitch power is left out.
+The sign-off's utilization counts a larger free area than ``make check-routed`` (57.4%), which takes the keep-out off the core. The bench ran twelve runs bit-exact on the RTL and on both netlists, with ``eq_cycles_per_sample`` 8 in the workload run. The power check notes that its activity comes from a run without cell delays, so glitch power is left out.
 
 Three mutants survived, as the check allows: 22 (``u_trap.valid_q`` never reset), 103 (``u_sync`` load of ``phase_old_q``) and 110 (``u_hb1`` load of ``center_i_q``). The Mutants part of the specification's Verification section gives why none can change a port in the functional mode.
 
