@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 and on, S1 and on, and FP1 to FP4 came from a third review, of the changes for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, before their RTL was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,23 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - New levels apply from the sample after the line start that produced them. A core reset sets both to 4096.
      - Back-end unit bench, which compares every slicer decision with the model.
+   * - FP1
+     - The region plan had no place for the capture interpolator, and its specification did not say that its inputs end at flops, so the wires from ``u_sync`` could run 1,000 um through logic.
+     - medium
+     - The trainer section states that every input of ``u_interp`` ends at a flop or its clock gate's enable. The region table gives its measured place in the layout of the changed design.
+     - Layout of commit 17fb4f0 (``runs/layout_changed_design.rst``): ``u_interp`` west of the trainer, setup slack +0.688 ns with no ``u_interp`` path among the worst.
+   * - FP2
+     - The back-end sections did not say that their read data is registered, which the plan's flop-to-flop claim for the register bus needs.
+     - low
+     - The back-end Registers section states that each unit registers ``reg_rdata_o`` from ``reg_addr_i`` every cycle, as the RTL does.
+     - Sign-off slack on the routed layout.
+   * - FP3
+     - The reset synchronizers lost their place when the register port's sentence was revised.
+     - low
+     - The region section places them at the root of the planned reset tree (section Reset distribution).
+     - ``make reset-report``: 5 levels, fanout at most 8.
+   * - FP4
+     - The nets given for ``u_trap``'s place named the baseband pins, but baseband leaves ahead of the traps.
+     - low
+     - The table gives Re(y) from ``u_eq`` and the video to ``u_farrow``, with their net counts.
+     - Region table of the floorplan section.
