@@ -1,0 +1,59 @@
+The kit's extra DRC rules
+=========================
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out, so no sign-off run of this block checks them. They were run on their own, with the sign-off command's drc check and a configuration of their own (``signoff/vif_demod_drc_extra.toml``: ``decks.extra_rules = true``, ``patience = 12``), each run on a copy of one layout in a folder outside the build, given by ``-D layout=FOLDER``, with its own ``--out`` and 4 cores, in the background beside the other work::
+
+   signoff run signoff/vif_demod_drc_extra.toml --only drc -j 4 --out OUT -D layout=FOLDER
+
+Layout of the RTL freeze
+------------------------
+
+The first run checked the routed layout of the frozen RTL (the build of commit d59fee6, whose layout is that of eef5c5e, ``runs/signoff_3.rst``), because the changed design had not been laid out when it started. It passed with no marker in 3 hours 12 minutes::
+
+   PASS  drc          3 of 3 items passed, 11506 s
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the deck
+     - Rules
+     - Time (s)
+     - Markers
+   * - main rules, three parts
+     - front end, wells, back end
+     - 675, 1,150, 682
+     - 0
+   * - extra part 0
+     - 179 rules (NW.a and on)
+     - 8,040
+     - 0
+   * - extra part 1
+     - LU.a
+     - 1,392
+     - 0
+   * - extra part 2
+     - LU.d
+     - 1,582
+     - 0
+   * - extra part 3
+     - LU.d1
+     - 1,239
+     - 0
+   * - extra part 4
+     - LU.c, LU.c1
+     - 11,025
+     - 0
+   * - extra part 5
+     - 88 rules (M1.c and on)
+     - 792
+     - 0
+
+The latch-up rules LU.c and LU.c1 take most of the time, on one core. The run of the previous session stopped after 90 minutes for that reason.
+
+Layout of release 1.0
+---------------------
+
+The second run checks the routed layout of the changed design (commit 17fb4f0, the layout of release 1.0 at commit 98e2a0a). It started once that layout existed and was still running when this record was written: parts 1, 2, 3 and 5 of the extra rules had finished with no marker (LU.a, LU.d, LU.d1 and the 88 rules of part 5), while the main rules, part 0 and the latch-up part 4 were still running. Its result is not part of release 1.0.
+
+Density was checked in neither run, since fill and density are left to the chip.
