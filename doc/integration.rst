@@ -9,7 +9,7 @@ The behaviour at the ports and the register map are in the interface document, a
 Figures and their sources
 =========================
 
-Every figure below comes from one of these runs. The figures marked V, C, S, T and M read the layout of commit 17fb4f0, which holds the changed design laid out again at the frozen outline (run record Layout of the changed design at the frozen outline). The whole sign-off of that layout has not been run yet, so the figures marked W still come from the frozen layout of commit eef5c5e, whose whole sign-off passed (run record Whole sign-off with the balanced SRAM clocks). The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+Every figure below comes from one of these runs. The figures marked V, C, S, T and M read the layout of commit 17fb4f0, which holds the changed design laid out again at the frozen outline (run record Layout of the changed design at the frozen outline). The figures marked W come from the release run of that layout, at commit 98e2a0a (run record Release 1.0). The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ Every figure below comes from one of these runs. The figures marked V, C, S, T a
      - 17fb4f0
      - port slack and reset recovery slack in both modes at both corners, port register skew, crossings (all four checks passed)
    * - W
-     - whole sign-off, run record Whole sign-off with the balanced SRAM clocks
+     - release run, ``signoff run signoff/vif_demod.toml --release`` on a clean clone of commit 98e2a0a, run record Release 1.0
      - eef5c5e
      - IR drop, DRC and LVS of the frozen layout
    * - T
@@ -480,7 +480,7 @@ The static IR drop is limited to 2% of the supply on each rail (24 mV at 1.2 V),
      - Measured
    * - Block, from the feed points to the cell rails
      - 0.5% (6 mV)
-     - 0.03%, 0.34 mV, worst rail, workload power 40.2 mW at the typical corner (W)
+     - 0.05%, 0.63 mV, worst rail, workload power 43.0 mW at the typical corner (W)
    * - Chip, from the pads to the TopMetal2 crossings above the feed points
      - 1.5% (18 mV)
      - for the chip to measure
@@ -494,7 +494,7 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit pass at sign-off with no marker (W). The kit's extra rules were not run in the release, because they did not finish in 90 minutes on this die. A run of them on its own is under way, and its record gives the result.
+- The main DRC rules of the kit pass at sign-off with no marker, and LVS passes (W). A release of this size leaves the kit's extra rules out. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and their run on the release layout had found none in the parts that had finished when the record was written (run record The kit's extra DRC rules).
 
 Refreshing the figures
 ======================
