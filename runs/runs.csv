@@ -29,3 +29,6 @@ layout_changed_design,17fb4f0,1888x1452,16,final,+0.688,0.000,+0.073,4,0,1042696
 signoff_4,9bfb883,1888x1452,16,sign-off (SIGNOFF PASS),+0.688,0.000,+0.073,4,0,1042701,57.4,signoff_4.rst
 release_1_0,98e2a0a,1888x1452,16,release (SIGNOFF PASS),+0.688,0.000,+0.073,4,0,1042701,57.4,release_1_0.rst
 drc_extra_freeze,d59fee6,1888x1452,16,drc with the extra rules (pass),,,,,0,,,drc_extra_rules.rst
+sync_level_latched,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
+sync_level_narrow,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
+sync_level_acquire,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
