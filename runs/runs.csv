@@ -32,3 +32,4 @@ drc_extra_freeze,d59fee6,1888x1452,16,drc with the extra rules (pass),,,,,0,,,dr
 sync_level_latched,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
 sync_level_narrow,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
 sync_level_acquire,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
+ci_equivalence,a89ee47,1888x1452,16,equivalence of the placed netlist (undecided),,,,,,,,ci_equivalence.rst
