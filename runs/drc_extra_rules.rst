@@ -54,6 +54,6 @@ The latch-up rules LU.c and LU.c1 take most of the time, on one core. The run of
 Layout of release 1.0
 ---------------------
 
-The second run checks the routed layout of the changed design (commit 17fb4f0, the layout of release 1.0 at commit 98e2a0a). It started once that layout existed and was still running when this record was written: parts 1, 2, 3 and 5 of the extra rules had finished with no marker (LU.a, LU.d, LU.d1 and the 88 rules of part 5), while the main rules, part 0 and the latch-up part 4 were still running. Its result is not part of release 1.0.
+The second run checks the routed layout of the changed design (commit 17fb4f0, the layout of release 1.0 at commit 98e2a0a). It started once that layout existed (4 cores, beside the release runs). When this record was last written the main rules and extra parts 0, 1, 2, 3 and 5 had finished with no marker (part 0 in 7,668 s), and the latch-up part 4 (LU.c, LU.c1), which took 11,025 s on the freeze layout, was still running. Its result is not part of release 1.0.
 
 Density was checked in neither run, since fill and density are left to the chip.
