@@ -494,7 +494,7 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit pass at sign-off with no marker, and LVS passes (W). A release of this size leaves the kit's extra rules out. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and their run on the release layout had found none in the parts that had finished when the record was written (run record The kit's extra DRC rules).
+- The main DRC rules of the kit pass at sign-off with no marker, and LVS passes (W). A release of this size leaves the kit's extra rules out. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the release layout (2 hours 45 minutes, run record The kit's extra DRC rules).
 
 Refreshing the figures
 ======================

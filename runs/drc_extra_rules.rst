@@ -54,6 +54,25 @@ The latch-up rules LU.c and LU.c1 take most of the time, on one core. The run of
 Layout of release 1.0
 ---------------------
 
-The second run checks the routed layout of the changed design (commit 17fb4f0, the layout of release 1.0 at commit 98e2a0a). It started once that layout existed (4 cores, beside the release runs). When this record was last written the main rules and extra parts 0, 1, 2, 3 and 5 had finished with no marker (part 0 in 7,668 s), and the latch-up part 4 (LU.c, LU.c1), which took 11,025 s on the freeze layout, was still running. Its result is not part of release 1.0.
+The second run checked the routed layout of the changed design (commit 17fb4f0, the layout of release 1.0 at commit 98e2a0a). It started once that layout existed, on 4 cores beside the release runs, and passed with no marker in 2 hours 45 minutes::
+
+   PASS  drc          3 of 3 items passed, 9883 s
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the deck
+     - Time (s)
+     - Markers
+   * - main rules: front end, wells, back end
+     - 649, 951, 587
+     - 0
+   * - extra parts 0, 1, 2, 3, 5
+     - 7,668, 1,251, 1,446, 1,330, 847
+     - 0
+   * - extra part 4 (LU.c, LU.c1)
+     - 9,408
+     - 0
 
 Density was checked in neither run, since fill and density are left to the chip.

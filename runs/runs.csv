@@ -33,3 +33,4 @@ sync_level_latched,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
 sync_level_narrow,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
 sync_level_acquire,98e2a0a,1888x1452,16,model,,,,,,,,sync_level_attempts.rst
 ci_equivalence,a89ee47,1888x1452,16,equivalence of the placed netlist (undecided),,,,,,,,ci_equivalence.rst
+drc_extra_release,17fb4f0,1888x1452,16,drc with the extra rules (pass),,,,,0,,,drc_extra_rules.rst
