@@ -306,7 +306,7 @@ The frequency path adds phase on every sample of the line, so its gain over a li
 Lock
 ^^^^
 
-An edge is good when \|e\| is at most 2 samples, whether or not it is accepted. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
+An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it is accepted. Without lock every edge sets p, so e is the step between two raw crossings, each with its own error, while with lock e compares one crossing with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^

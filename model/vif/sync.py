@@ -7,6 +7,7 @@ FREQUENCY_BITS = 12
 CORRECTION_BITS = 16
 GATE = 4 << FRACTION
 LOCK_TOLERANCE = 2 << FRACTION
+ACQUIRE_TOLERANCE = 3 << FRACTION
 LOCK_LINES = 4
 SMOOTH_LENGTH = 4
 SMOOTH_SHIFT = 5
@@ -197,7 +198,8 @@ class Sync:
             error = phase - offset
             if error >= half:
                 error -= line_full
-            if abs(error) <= LOCK_TOLERANCE:
+            tolerance = LOCK_TOLERANCE if self.lock else ACQUIRE_TOLERANCE
+            if abs(error) <= tolerance:
                 self.good_seen = 1
             if not self.lock:
                 if phase >> FRACTION > SYNC_WIDTH - 1:
