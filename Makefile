@@ -222,13 +222,22 @@ readme-picture: $(FLOW_DIR)/8_final.def $(FLOW_DIR)/5_place.def
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))
 UNIT_DIR := $(FLOW_DIR)/units
 units: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).pass)
+# The back-end and front-end benches run once for each case folder, the others once.
+UNIT_CASES_backend := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/back/*/x.hex)))
+UNIT_CASES_frontend := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/front/*/in.hex)))
 $(UNIT_DIR)/%.pass: tb/units/%.f FORCE
 	@mkdir -p $(UNIT_DIR)
+	@rm -f $@
 	verilator --binary --timing -j 2 -Wno-fatal --Mdir $(UNIT_DIR)/$* --top-module $*_tb -f $< -o $*_tb \
 	  > $(UNIT_DIR)/$*.build.log 2>&1 || (tail -20 $(UNIT_DIR)/$*.build.log; false)
-	$(UNIT_DIR)/$*/$*_tb +verilator+quiet > $(UNIT_DIR)/$*.log 2>&1 || true
-	@grep -v '^- ' $(UNIT_DIR)/$*.log | tail -n 1
-	@grep -v '^- ' $(UNIT_DIR)/$*.log | tail -n 1 | grep -qx "BENCH PASS" && touch $@
+	@failed=0; \
+	for case in $(or $(UNIT_CASES_$*),default); do \
+	  log=$(UNIT_DIR)/$*.$$(basename $$case).log; \
+	  $(UNIT_DIR)/$*/$*_tb +verilator+quiet $(if $(UNIT_CASES_$*),+case=$$case) > $$log 2>&1 || true; \
+	  printf '%s %s: %s\n' $* $$(basename $$case) "$$(grep -v '^- ' $$log | tail -n 1)"; \
+	  grep -v '^- ' $$log | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed = 0 && touch $@
 
 units-simulator: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).simulator)
 $(UNIT_DIR)/%.simulator: tb/units/%.f FORCE

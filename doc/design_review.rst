@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,18 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - The table gives Re(y) from ``u_eq`` and the video to ``u_farrow``, with their net counts.
      - Region table of the floorplan section.
+   * - L1
+     - A line 3 samples longer or shorter than ``LINE_LENGTH`` (861 or 867 samples against 864) gives e = 3 samples at every edge before lock, so with the bound of 3 it locks. The locked loop cannot pull the frequency that far (f reaches about -11 of the -228 needed), so lock drops after 4 lines and returns, about 10 times in 118 lines, with locked line starts up to 11 samples off. With the bound of 2 this line never locks, but a line 2 samples off already showed the same cycles under both bounds.
+     - medium
+     - No change. A line off by 2 samples or more is outside the pull-in range of the locked loop with either bound, and the specification now states that range (Lock). Training the frequency from the edges before lock held such lines at 864 samples, but it moved the latched phase of the fraction check from 0.125 to 0.344 samples (-0.30 dB at 5 MHz, against the 0.2 dB target), because the edges before lock jitter by up to 2 samples, so it was not kept.
+     - Model runs of the review (lines 861, 862, 867 at 864 and 125, 126, 131 at 128, 300 to 600 lines each); ``model/gen_cases.py --fraction`` for the rejected frequency training.
+   * - L2
+     - The first edge after lock still compares two raw crossings, since p holds the last snapped crossing, yet it is judged against 2. In the review's trace an e of +2.72 counted as bad one line after a step of that size counted as good.
+     - low
+     - No change. One bad line does not drop lock, which needs 4 in a row, and the edges that follow compare a crossing with the filtered phase.
+     - Back-end unit bench, all eleven cases, which compares every lock decision with the model.
+   * - L3
+     - The table of lock samples in the back-end Verification section did not match the model, before or after the change.
+     - low
+     - The table is regenerated from ``model/gen_back_vectors.py`` with the new bound.
+     - ``make units``, which now runs all eleven back-end cases.

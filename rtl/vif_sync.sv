@@ -39,6 +39,7 @@ module vif_sync
   localparam logic [2:0] STANDARD_L = 3'd3;
   localparam logic signed [26:0] GATE = 27'sd4 <<< 16;
   localparam logic signed [26:0] TOLERANCE = 27'sd2 <<< 16;
+  localparam logic signed [26:0] ACQUIRE_TOLERANCE = 27'sd3 <<< 16;  // edge step between two raw crossings
   localparam logic [2:0] LOCK_LINES = 3'd4;
   localparam logic [9:0] SYNC_WIDTH = 10'd4;
   localparam int LEVEL_SHIFT = 5;                            // level step once locked
@@ -457,6 +458,7 @@ module vif_sync
   logic               snap;
   logic               within_gate;
   logic               within_tolerance;
+  logic               within_acquire;
 
   function automatic logic signed [26:0] round_shift(input logic signed [26:0] value, input logic [3:0] shift);
     logic signed [27:0] sum;
@@ -470,6 +472,7 @@ module vif_sync
 
   assign within_gate = (error_q > -GATE) && (error_q < GATE);
   assign within_tolerance = (error_q >= -TOLERANCE) && (error_q <= TOLERANCE);
+  assign within_acquire = (error_q >= -ACQUIRE_TOLERANCE) && (error_q <= ACQUIRE_TOLERANCE);
   assign snap = edge_q && !lock_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -490,7 +493,7 @@ module vif_sync
         end
       end
       if (stage_q[4]) begin
-        good_now_q <= edge_q && within_tolerance;
+        good_now_q <= edge_q && (lock_q ? within_tolerance : within_acquire);
         accept_q <= edge_q && lock_q && within_gate;
         line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > EDGE_OFFSET);
         phase_q <= snap ? {EDGE_OFFSET, crossing_q, 8'd0} : phase_wrapped_q;

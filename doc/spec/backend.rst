@@ -306,7 +306,7 @@ The frequency path adds phase on every sample of the line, so its gain over a li
 Lock
 ^^^^
 
-An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it is accepted. Without lock every edge sets p, so e is the step between two raw crossings, each with its own error, while with lock e compares one crossing with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
+An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it is accepted. Without lock every edge sets p, so e is the step between two raw crossings, each with its own error, while with lock e compares one crossing with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. The loop holds lines within about 1 sample of ``LINE_LENGTH``. A line that is 2 samples or more longer or shorter lies outside its pull-in range, whatever the bound, and can lock and drop lock repeatedly. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -631,6 +631,8 @@ Three runs hold the conditions under which a receiver must keep line lock. ``i_s
 
 The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
+The table gives what ``model/gen_back_vectors.py`` prints for each run, with the lock bounds of section Lock.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 11 11 12 12
@@ -644,71 +646,71 @@ The two hysteresis runs have no sound and no noise. From field 1 on, the broad p
    * - bg
      - B/G, 128.0-sample lines, 6 lines per field
      - 3072
-     - 2882
-     - 25
-     - 657
+     - 2887
+     - 26
+     - 658
    * - dk
      - D/K, 128.37-sample lines, 5 lines per field
      - 2567
-     - 2524
-     - 21
-     - 622
+     - 2528
+     - 22
+     - 621
    * - i
      - I, 127.8-sample lines, a timing step of 4.4 samples and one of 21 samples that drops lock
      - 3195
-     - 2801
-     - 25
-     - 683
+     - 2812
+     - 28
+     - 682
    * - l
      - L, positive modulation, peak-white AGC
      - 3072
-     - 2981
+     - 2985
      - 24
-     - 646
+     - 645
    * - mn
      - M/N, 128.2-sample lines
      - 2564
-     - 2366
-     - 21
-     - 698
+     - 2370
+     - 22
+     - 697
    * - unused
      - Standard code 6, which selects the B/G traps and negative modulation
      - 1536
-     - 1490
-     - 12
-     - 684
+     - 1498
+     - 14
+     - 683
    * - i_sound
      - I, 6.0 MHz at -10 dB and 6.552 MHz at -20 dB
      - 2556
-     - 2240
-     - 20
+     - 2243
+     - 21
      - 683
    * - mn_sound
      - M/N, 4.5 MHz at -10 dB
      - 2564
-     - 2368
+     - 2370
      - 22
-     - 595
+     - 594
    * - echo
      - B/G with an echo of 0.3 at 11 samples
      - 3072
-     - 2888
-     - 27
-     - 598
+     - 2898
+     - 29
+     - 725
    * - hysteresis
      - B/G, slicer thresholds met exactly
      - 4096
-     - 3854
-     - 35
-     - 1158
+     - 3862
+     - 37
+     - 1157
    * - hysteresis_l
      - L, slicer thresholds met exactly
      - 4096
-     - 3982
+     - 3988
      - 33
-     - 1158
+     - 1157
 
-Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. To run them:
+Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. ``make units`` runs every case in Verilator. To run one:
 
 .. code-block:: sh
 
