@@ -242,9 +242,14 @@ $(UNIT_DIR)/%.pass: tb/units/%.f FORCE
 units-simulator: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).simulator)
 $(UNIT_DIR)/%.simulator: tb/units/%.f FORCE
 	@mkdir -p $(UNIT_DIR)
-	$(SIMULATE) -f $< --top $*_tb > $(UNIT_DIR)/$*.simulator.log 2>&1 || true
-	@grep -v '^- ' $(UNIT_DIR)/$*.simulator.log | tail -n 1
-	@grep -v '^- ' $(UNIT_DIR)/$*.simulator.log | tail -n 1 | grep -qx "BENCH PASS"
+	@failed=0; \
+	for case in $(or $(UNIT_CASES_$*),default); do \
+	  log=$(UNIT_DIR)/$*.$$(basename $$case).simulator.log; \
+	  $(SIMULATE) -f $< --top $*_tb $(if $(UNIT_CASES_$*),+case=$$case) > $$log 2>&1 || true; \
+	  printf '%s %s: %s\n' $* $$(basename $$case) "$$(grep -v '^- ' $$log | tail -n 1)"; \
+	  grep -v '^- ' $$log | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed = 0
 
 # FOUR-STATE RESET CHECK
 # A short run in the team simulator, from unknown state, in which no control output may stay
