@@ -710,7 +710,7 @@ The table gives what ``model/gen_back_vectors.py`` prints for each run, with the
      - 33
      - 1157
 
-Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. ``make units`` runs every case in Verilator. To run one:
+Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. ``make units`` runs every case in Verilator and ``make units-simulator`` in the four-state simulator. To run one:
 
 .. code-block:: sh
 
