@@ -678,7 +678,16 @@ In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. Wit
 Mutants
 -------
 
-The mutant check of the sign-off command leaves three survivors on the RTL of commit e847069. None of them changes a port in the functional mode, where ``scan_en`` and ``test_mode`` are low, so no run is extended for them.
+The mutant check of the sign-off command leaves three survivors on the RTL of commit e847069. None of them changes a port in the functional mode, where ``scan_en`` and ``test_mode`` are low, so no run is extended for them. On the RTL of commit 8535bc5 the check drew a fourth, which the trainer's unit bench now kills.
+
+.. list-table:: Mutant killed by a unit bench
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Test
+   * - ``train_read_i`` stuck at 1 in the store's request condition (``rtl/vif_store.sv``)
+     - The store SRAM is then enabled for a read at the trainer's address in every idle cycle. No read returns, so no port changes, but the SRAM draws read current when idle. The trainer's unit bench checks that the store SRAM is enabled only in the cycle after a request, and fails on this mutant (cycle 20, on a copy of the RTL of commit 8535bc5). The sign-off check runs only the top-level bench, so it still lists the mutant.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

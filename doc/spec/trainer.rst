@@ -116,6 +116,8 @@ A free-running counter numbers the cycles 0 to 7. It is 0 in the first cycle aft
 
 The trainer uses 6 of every 8 store cycles. A load burst holds off the host, and a pass never overlaps a burst, as shown under `Load bursts`_.
 
+The store SRAM is enabled only in the cycle after a request (a burst read, a host access, or a trainer read or write), so that it draws no read current when idle.
+
 Capture interpolator
 --------------------
 
@@ -812,7 +814,7 @@ Model and verification
 
 ``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target or the alignment condition is missed. It failed with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``, 10.6 dB in the table under `Causes`_), and at commit 17fb4f0 it fails on the alignment condition alone. Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
 
-``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, with LEAK_SHIFT 1 at MAIN_TAP 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, and finally reads back all four memories.
+``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, with LEAK_SHIFT 1 at MAIN_TAP 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, that the store SRAM is enabled only after a request, and finally reads back all four memories.
 
 .. list-table::
    :header-rows: 1

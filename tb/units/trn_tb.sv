@@ -160,8 +160,20 @@ module trn_tb #(
     end
   endtask
 
+  // STORE ENABLE
+  // The store SRAM is enabled only in the cycle after a request of the store port.
+  logic store_request_q;
+
+  always @(posedge clk) begin
+    store_request_q <= dut.u_store.burst_read || dut.u_store.host_go_i || dut.u_store.train_read_i
+                       || dut.u_store.train_write_i;
+  end
+
   // OUTPUT CHECKS
   task automatic check_outputs();
+    if (store_en && !store_request_q) begin
+      fail("store enabled without a request");
+    end
     if (coef_we) begin
       if (coef_index >= counts[1]) begin
         fail($sformatf("unexpected coefficient write of tap %0d", coef_tap));
