@@ -11,7 +11,8 @@ parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
 # NETLIST
-# Only cell instances matter. The routed netlist has no assign statements.
+# Cell instances carry the chains. An assign joins a port to the net of the flop that drives
+# it directly, where the port and the net keep their own names.
 instance = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 text = open(args.netlist).read()
@@ -21,6 +22,8 @@ buffers = ("sg13g2_buf_", "sg13g2_dlygate4sd")
 inverters = ("sg13g2_inv_",)
 cells = {}
 driver = {}
+assignment = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+alias = {left.strip(): right.strip() for left, right in assignment.findall(text)}
 for match in instance.finditer(text):
     cell, name, body = match.groups()
     if cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
@@ -36,6 +39,7 @@ for match in instance.finditer(text):
 # passed, inverters and Q_N taps are counted, and any other driver ends the walk in error.
 def trace_back(net, chain):
     inverted = False
+    net = alias.get(net, net)
     while net in driver:
         name, pin = driver[net]
         cell, pins = cells[name]
@@ -44,7 +48,7 @@ def trace_back(net, chain):
         if not cell.startswith(buffers + inverters):
             sys.exit(f"scan chains: chain {chain} passes {cell} {name} at net {net}")
         inverted ^= cell.startswith(inverters)
-        net = pins["A"]
+        net = alias.get(pins["A"], pins["A"])
     return net, inverted, None
 
 
