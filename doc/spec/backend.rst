@@ -287,7 +287,7 @@ The same script checks field detection at broadcast timing on 5 signals, one per
      - 59 of 60, and 5 of 5 field checks
      - ``model/sync_stress.py`` at commit 17fb4f0
 
-The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
+The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once. The committed seed understates the miss rate. With ``--seed`` 2027 to 2031 (model of commit 8535bc5) 12 of 300 signals fail, ten of them M/N or L, so about 4% of the signals in the stated range do not meet the check.
 
 Line oscillator
 ^^^^^^^^^^^^^^^
