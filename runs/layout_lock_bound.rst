@@ -70,7 +70,17 @@ Found on the way
 * The mutant check drew a new survivor, the store's read request stuck at 1, which enables the coefficient SRAM in every idle cycle without changing a port. The trainer's unit bench now checks that the store SRAM is enabled only after a request and fails on that mutant (specification, Verification, Mutants). The sign-off check runs only the top-level bench and still lists it.
 * The review of the lock bound (design review rows L1 to L3) showed that a line 2 or more samples longer or shorter than ``LINE_LENGTH`` lies outside the loop's pull-in range, with either bound. Training the line frequency before lock held such lines at 864 samples, but it moved the latched phase of the fraction check from 0.125 to 0.344 samples, so it was not kept.
 
+Clean clone
+-----------
+
+``make signoff`` from a fresh clone of commit ea36489 (the RTL and flow of 8535bc5 with the records above), with an empty home and no build folder, ended SIGNOFF PASS with 30 checks, the record included, and every own check passing (floorplan check, scan shift of 8 chains, four-state reset check, carrier loop of 5 cycles, clock, macro and reset reports, every unit case in Verilator). It took 43 minutes at 8 threads. Its figures equal those above::
+
+   figures: bench_cycles=46296 bench_eq_cycles_per_sample=8 synth_cells=55234 die_area_um2=2.7414e+06 core_area_um2=2.6609e+06 cell_area_um2=1.0486e+06 wire_length_um=3.1294e+06 power_mw=43.154 period_ns=9.259 setup_slack_ns=0.81335 hold_slack_ns=0.082178 ...
+   SIGNOFF PASS vif_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``) from a fresh clone of commit ede6852 with an empty home passed all 11 steps.
+
 What was not run
 ----------------
 
-The kit's extra DRC rules were not run on this layout. ``make signoff`` from a clean clone and the ``--release`` run were not made on this commit.
+The kit's extra DRC rules were not run on this layout, nor the ``--release`` run.
