@@ -16,6 +16,7 @@ EQ_TAPS = 24
 LINE_SAMPLES = 128
 ACQUIRE_LINES = 8
 BLACK_START = 32
+NOMINAL_SYNC = 12
 
 # REGISTER ADDRESSES
 LINE_LENGTH = 0x040
@@ -33,6 +34,7 @@ SLICE_BLACK = 0x04F
 AGC_CONTROL = 0x050
 AGC_TARGET = 0x051
 AGC_GAIN = 0x052
+SYNC_LENGTH = 0x053
 VIDEO_OFFSET = 0x058
 
 READ_MASKS = {
@@ -51,6 +53,7 @@ READ_MASKS = {
     AGC_CONTROL: 0xF3,
     AGC_TARGET: 0x3FFF,
     AGC_GAIN: 0x3FF,
+    SYNC_LENGTH: 0x3FF,
     VIDEO_OFFSET: 0xFFF,
 }
 
@@ -224,6 +227,7 @@ def registers(config):
         (SLICE_LEVEL, blanking(config)),
         (SLICE_HYSTERESIS, config.get("hysteresis", 160)),
         (SLICE_BLACK, BLACK_START),
+        (SYNC_LENGTH, NOMINAL_SYNC),
         (LOOP_GAIN, 2 | (11 << 4)),
         (TIP_START, 2),
         (TIP_LENGTH, 8),
@@ -246,6 +250,7 @@ def model_registers(writes):
         "slice_level": saturate(values[SLICE_LEVEL], 14),
         "slice_hysteresis": values[SLICE_HYSTERESIS] & 0x1FFF,
         "slice_black": values[SLICE_BLACK] & 0x3FF,
+        "sync_length": values[SYNC_LENGTH] & 0x3FF,
         "phase_shift": values[LOOP_GAIN] & 0xF,
         "frequency_shift": (values[LOOP_GAIN] >> 4) & 0xF,
         "tip_sample": values[TIP_START] & 0x3FF,

@@ -47,6 +47,7 @@ RECOMMENDED_TEST = 128
 
 # SLICER
 BLACK_START = 22
+NOMINAL_SYNC = 16
 SYNC_ECHO = dict(echo_gain=0.25, echo_delay=9 / signals.X_RATE, echo_phase=0.5)
 
 # CAPTURE WINDOWS
@@ -128,6 +129,7 @@ def datapath_setup(ops, scene, train=None, test_length=TEST_LENGTH, tip_length=T
     write(ops, top.FIELD_LINES, scene.timing.lines_per_field)
     write(ops, top.SLICE_LEVEL, int(round(blank_level)))
     write(ops, top.SLICE_BLACK, BLACK_START)
+    write(ops, top.SYNC_LENGTH, NOMINAL_SYNC)
     write(ops, top.LOOP_GAIN, 2 | (11 << 4))
     tip_start = int(scene.timing.line_x) - 8 - LEAD
     write(ops, top.TIP_START, tip_start | (TIP_LINE << 16))

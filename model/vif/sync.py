@@ -28,6 +28,7 @@ REGISTERS = {
     "slice_level": 4096,
     "slice_hysteresis": 128,
     "slice_black": 70,
+    "sync_length": 63,
     "phase_shift": 2,
     "frequency_shift": 14,
     "tip_line": 0,
@@ -73,10 +74,14 @@ class Sync:
         self.tip_previous = 0
         self.smooth_previous = 0
         self.crossing = 0
+        self.fall = 0
         self.run = 0
         self.phase = 0
         self.frequency = 0
         self.correction = 0
+        self.skew = 0
+        self.leading = None
+        self.pending = None
         self.lock = 0
         self.good_lines = 0
         self.bad_lines = 0
@@ -115,6 +120,8 @@ class Sync:
             tip = int(smooth > threshold)
         if tip and not self.tip_previous:
             self.crossing = self.cross(slice_level, smooth_total)
+        if self.tip_previous and not tip:
+            self.fall = self.leave(threshold, smooth_total)
         self.smooth_previous = smooth_total
         self.tip_previous = tip
         return tip
@@ -126,6 +133,15 @@ class Sync:
         else:
             past = smooth_total - 32 * enter_level - 16
             span = smooth_total - self.smooth_previous
+        return crossing_fraction(past, span)
+
+    def leave(self, exit_level, smooth_total):
+        if self.standard == STANDARD_L:
+            past = smooth_total - 32 * exit_level + 16
+            span = smooth_total - self.smooth_previous
+        else:
+            past = 32 * exit_level + 16 - smooth_total
+            span = self.smooth_previous - smooth_total
         return crossing_fraction(past, span)
 
     def measure(self, smooth, tip, position, line_start):
@@ -158,6 +174,11 @@ class Sync:
             self.outside_seen |= 1 - tip
             self.pulse_seen |= int(self.run >= SYNC_WIDTH)
 
+    def steer(self, error):
+        r = self.registers
+        self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
+        self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
+
     def nearer_tip(self, level, other):
         if self.standard == STANDARD_L:
             return level < other
@@ -178,6 +199,7 @@ class Sync:
 
         # SLICER
         tip = self.slicer(smooth, smooth_total)
+        ended = 0 if tip else self.run
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
         edge = self.run == SYNC_WIDTH
         broad = int(self.run >= (3 * r["line_length"]) >> 3)
@@ -191,6 +213,9 @@ class Sync:
         if phase >= line_full:
             phase -= line_full
             line_start = 1
+        if self.pending is not None:
+            self.steer(self.pending)
+            self.pending = None
 
         # PHASE DETECTOR
         if edge:
@@ -198,16 +223,38 @@ class Sync:
             error = phase - offset
             if error >= half:
                 error -= line_full
+            if self.lock:
+                error += self.skew
             tolerance = LOCK_TOLERANCE if self.lock else ACQUIRE_TOLERANCE
             if abs(error) <= tolerance:
                 self.good_seen = 1
+            self.leading = None
             if not self.lock:
                 if phase >> FRACTION > SYNC_WIDTH - 1:
                     line_start = 1
                 phase = offset
             elif abs(error) < GATE:
-                self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
-                self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
+                self.leading = error
+
+        # MID-POINT
+        # A pulse of about the sync's width steers the loop from the mid-point of its crossings
+        # at its end, and any other pulse from its leading edge, both in the next sample.
+        if ended >= SYNC_WIDTH:
+            nominal = r["sync_length"] << CROSSING_BITS
+            width = (ended << CROSSING_BITS) + self.crossing - self.fall
+            leading = self.leading
+            self.leading = None
+            sync_like = nominal - (nominal >> 2) <= width <= nominal + (nominal >> 3)
+            if sync_like and (leading is not None or not self.lock):
+                self.skew = (width - nominal) << (FRACTION - CROSSING_BITS - 1)
+                middle = (nominal + (ended << CROSSING_BITS) + self.crossing + self.fall) << (FRACTION - CROSSING_BITS - 1)
+                error = phase - middle
+                if error >= half:
+                    error -= line_full
+                if self.lock and abs(error) < GATE:
+                    self.pending = error
+            elif self.lock and leading is not None:
+                self.pending = leading
         self.phase = phase
 
         # LOCK DETECTOR

@@ -38,6 +38,7 @@ SLICE_BLACK = 0x04F
 AGC_CONTROL = 0x050
 AGC_TARGET = 0x051
 AGC_GAIN = 0x052
+SYNC_LENGTH = 0x053
 VIDEO_OFFSET = 0x058
 
 # MEMORY WINDOW
@@ -125,6 +126,8 @@ def backend_settings(registers):
         sync_registers["out_samples"] = value(OUT_SAMPLES) & 0x3FF
     if SLICE_BLACK in registers:
         sync_registers["slice_black"] = value(SLICE_BLACK) & 0x3FF
+    if SYNC_LENGTH in registers:
+        sync_registers["sync_length"] = value(SYNC_LENGTH) & 0x3FF
 
     agc_registers = dict(agc.REGISTERS)
     if AGC_CONTROL in registers:
