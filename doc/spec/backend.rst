@@ -115,7 +115,7 @@ Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``
 Sync and line timing
 --------------------
 
-``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order.
+``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order. The exit crossing fraction is the exception. It is complete within 12 cycles, and the next sample uses it only to steer the loop after its own increment.
 
 Slicer
 ^^^^^^
@@ -158,7 +158,7 @@ The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has side
      - -25.0
      - -49.8
 
-Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The edge timing depends on the entry threshold alone. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
+Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The leading edge is timed against the entry threshold and the trailing edge against the exit threshold. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
 
 A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches floor(3 ``LINE_LENGTH`` / 8) samples.
 
@@ -199,7 +199,9 @@ The first sample of a run also gives the time of the crossing within the sample 
 
 in 1/256 of a sample, and 255 when the denominator is not larger than the numerator. The hardware forms it by restoring division to 9 bits and rounds the quotient half up, which gives the same value. The smoothed level rises over about 11 samples, so the straight line between the two samples places the crossing within a few hundredths of a sample. q is kept until the next run starts.
 
-For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The entry level must therefore stay within about 1% of H over the fields of one average, which moves the latched phase by 0.11 samples, or the averages smear again. The slicing level is moved in small steps once the line is locked for this reason.
+The first sample after a run gives the exit crossing q' in the same way, with T the exit threshold in force at that sample, 32 (v - ``SLICE_HYSTERESIS``) + 16, or 32 (v + ``SLICE_HYSTERESIS``) - 16 for L, and s\ :sub:`n` the sum of the first sample outside the tip. A second divider of the same kind forms it, because a run can start in the sample after an exit. For a run of r samples the time between its two crossings, its width, is w = r + (q - q') / 256 samples. The exit threshold lies ``SLICE_HYSTERESIS`` further from the tip, so w exceeds the pulse width at the entry level by about 11 ``SLICE_HYSTERESIS`` / H samples. The ghost of an echo that joins the run lengthens w by the echo delay.
+
+For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The trailing edge moves by about as much in the other direction, so the mid-point of both crossings, from which the line oscillator takes the line phase, holds still to first order. The slicing level is still moved in small steps once the line is locked, because the leading edge alone judges lock and steers the loop at equalizing and broad pulses.
 
 Slicing level
 ^^^^^^^^^^^^^
@@ -246,7 +248,7 @@ With lock the levels take 1/32 of each line's difference. The slicing level then
      - 0.469 samples
      - -0.49 dB
 
-The echo is 0.25 at 9 samples in antiphase, as in run ``overmod_bg``. With 128-sample lines its echo of the picture's last samples falls on the sync's leading edge, so the edge itself moves with the picture and part of the spread remains even with a held level. That echo lies outside the range in which sync separation is specified (section Echoes). At broadcast timing the echo of the front porch covers the edge, and only the level's movement remains.
+The table was taken with the line phase at the leading edge. The echo is 0.25 at 9 samples in antiphase, as in run ``overmod_bg``. With 128-sample lines its echo of the picture's last samples falls on the sync's leading edge, so the edge itself moves with the picture and part of the spread remains even with a held level. The mid-point of the line oscillator halves that part and takes out the level's movement. It gives 0.313 samples and -0.22 dB with the echo, and 0.094 samples and -0.02 dB without it (commit c66e6d3). That echo lies outside the range in which sync separation is specified (section Echoes). At broadcast timing the echo of the front porch covers the edge, and only the level's movement remains.
 
 The black window starts once the sync's trailing edge has left the smoothed level and ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 22.
 
@@ -264,7 +266,7 @@ With measured levels the slicer needs only a gap between the sync tip and every 
 
 For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 \|c\| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
 
-Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. The stress run below does not yet pass in full, and its miss is listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
+Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. The stress run below does not yet pass in full, and its miss is listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. For echoes shorter than the sync the trailing edge carries only the echo of the sync itself, which is the same on every line, so the picture's echo enters the mid-point of the line oscillator at half its weight on the leading edge. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
 
 ``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, the first three of them with a broad pulse, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
 
@@ -292,21 +294,50 @@ The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its ed
 Line oscillator
 ^^^^^^^^^^^^^^^
 
-The line phase p counts x samples from the start of the line with 16 fraction bits (26 bits). For each sample:
+The line phase p counts x samples from the start of the line with 16 fraction bits (26 bits). Once locked, the loop takes its error from the mid-point of the two crossings of each line sync, which neither the picture's echo on the front porch nor a change of the slicing level moves much. For each sample:
 
-#. The increment is 1 + f + c, where f is the frequency offset (12 bits, 16 fraction bits, saturating at -2048 and +2047) and c the phase correction left by the previous edge (16 bits, saturating). c is cleared once used. The increment lies between about 0.47 and 1.53 samples.
+#. The increment is 1 + f + c, where f is the frequency offset (12 bits, 16 fraction bits, saturating at -2048 and +2047) and c the phase correction left by the previous steering (16 bits, saturating). c is cleared once used. The increment lies between about 0.47 and 1.53 samples.
 #. p advances by the increment. If p reaches ``LINE_LENGTH``, it wraps by ``LINE_LENGTH`` and the sample starts a line.
-#. If the sample is a sync edge, the error is e = p - (3 + q / 256), which places the line start at the slicer crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more.
-#. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples sets c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Other edges are ignored.
+#. If an error e is pending from the previous sample, the loop is steered with c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Both take effect from the next sample.
+#. If the sample is a sync edge, the edge error is e = p - (3 + q / 256), which places the edge's line start at its entry crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more. With lock the skew k is added to it.
+#. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already 3 or less. The line then started by wrapping a few samples before, and a second start would only repeat it. With lock, an edge with \|e\| below 4 samples is held until its run ends. Other edges are ignored.
+#. If the sample is the first after a run of r samples, r at least ``SYNC_WIDTH``, the run ends with width w (section Slicer). Let W be ``SYNC_LENGTH``. The run is a line sync when 3 W / 4 <= w <= 9 W / 8 and, with lock, its edge was held. A line sync sets k = (w - W) / 2, and with lock the mid-point error e = p - (W + r + (q + q') / 256) / 2 is pending for the next sample if \|e\| is below 4 samples. It is read as a signed value like the edge error. With lock, any other run whose edge was held makes its held edge error pending.
 
-Line position 0 is thus the instant at which the smoothed level crosses the slicing level in force, and every window is placed relative to it. Because the error carries the crossing fraction, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit 17fb4f0), the phase latched at the opening of the test-line window stays within 0.125 samples peak to peak of the true line position while the line drifts by 0.05 samples per line.
+Line position 0 therefore lies half a nominal sync width before the mid-point of the line sync. For a sync of width W that is the entry crossing, and otherwise (w - W) / 2 after it. The mid-point error and k are exact in 1/512 of a sample, and a core reset sets k to 0. The table gives ``SYNC_LENGTH`` for each timing. For broadcast lines we use the nominal 4.7 us rounded down to whole samples, while the echo-free widths at ``SLICE_HYSTERESIS`` = 128 lie between 62.2 and 63.5 samples. The unit runs have a 9.5-sample sync, on which the smoothed level does not reach the full sync height, and their widths range from about 8 to 17 samples with the amplitude and the sound carriers. Many of their syncs steer from the edge.
+
+.. list-table:: Nominal sync width
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Timing
+     - Sync (samples)
+     - ``SYNC_LENGTH``
+     - Window for w
+   * - 625 and 525 lines
+     - 63.5
+     - 63
+     - 47.25 to 70.875
+   * - Top-level runs
+     - 16
+     - 16
+     - 12 to 18
+   * - Unit runs
+     - 9.5
+     - 12
+     - 9 to 13.5
+
+The window keeps equalizing pulses (about W / 2) and broad pulses (3/8 of a line or more) from the mid-point rule, and it keeps out a sync with an echo of 16 samples or more joined to its run at broadcast timing, whose mid-point would lie half the echo delay late. Such runs, and a sync whose width the window misses, steer from the edge. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing, so at lock p lies k from line position 0 and moves there over the next lines. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
+
+Because the errors carry the crossing fractions, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit c66e6d3), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line. With the leading edge alone it was 0.125 samples.
 
 The frequency path adds phase on every sample of the line, so its gain over a line must stay well below one. ``FREQUENCY_SHIFT`` should be about log2(16 x ``LINE_LENGTH``), which is 14 for full lines and 11 for 128-sample lines.
 
 Lock
 ^^^^
 
-An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it is accepted. Without lock every edge sets p, so e is the step between two raw crossings, each with its own error, while with lock e compares one crossing with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
+An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it steers the loop. Without lock every edge sets p, so e is the step between two raw crossings, each with its own error, while with lock e compares one crossing, through the skew, with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
+
+Lock is judged at the edge, so every pulse counts, whatever its width. In the vertical interval of a 525-line field up to 9 lines in a row hold only equalizing or broad pulses, and their edges at the line start keep lock through it. Judged without the skew, the edges of the stress signals lie up to 3 samples from line position 0 under their echoes, and 7 of them lost lock in a trial.
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -615,6 +646,12 @@ All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change
      - 512
      - RW
      - Current gain. A write sets it.
+   * - 0x053
+     - ``SYNC_LENGTH``
+     - [9:0]
+     - 63
+     - RW
+     - Nominal sync width between the entry and exit crossings, in x samples
    * - 0x058
      - ``VIDEO_OFFSET``
      - [11:0]
@@ -627,7 +664,7 @@ Verification
 
 The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip of 9.5 samples, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard at 18 and 26 dB below the sync tip, noise and an amplitude step after two fields.
 
-Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field and ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
+Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field, ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo, and ``SYNC_LENGTH`` is 12. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
 
 The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
