@@ -223,14 +223,15 @@ class Sync:
             error = phase - offset
             if error >= half:
                 error -= line_full
-            if self.lock:
-                error += self.skew
+            error += self.skew
             tolerance = LOCK_TOLERANCE if self.lock else ACQUIRE_TOLERANCE
             if abs(error) <= tolerance:
                 self.good_seen = 1
             self.leading = None
             if not self.lock:
-                if phase >> FRACTION > SYNC_WIDTH - 1:
+                # A line sync before lock leaves p up to |k| past the entry crossing, so the line has
+                # already started while p lies within that distance of it.
+                if phase >> FRACTION > (offset + abs(self.skew)) >> FRACTION:
                     line_start = 1
                 phase = offset
             elif abs(error) < GATE:
@@ -238,7 +239,7 @@ class Sync:
 
         # MID-POINT
         # A pulse of about the sync's width steers the loop from the mid-point of its crossings
-        # at its end, and any other pulse from its leading edge, both in the next sample.
+        # at its end, and any other pulse from half its leading-edge error, both in the next sample.
         if ended >= SYNC_WIDTH:
             nominal = r["sync_length"] << CROSSING_BITS
             width = (ended << CROSSING_BITS) + self.crossing - self.fall
@@ -253,8 +254,13 @@ class Sync:
                     error -= line_full
                 if self.lock and abs(error) < GATE:
                     self.pending = error
+                if not self.lock:
+                    # Before lock the line sync sets p at its mid-point, where the locked loop holds it.
+                    phase -= error
             elif self.lock and leading is not None:
-                self.pending = leading
+                # Such a pulse has only its leading edge, which carries the whole of an echo of the
+                # line before it. Half its error gives that echo the weight it has in the mid-point.
+                self.pending = round_half_up(leading, 1)
         self.phase = phase
 
         # LOCK DETECTOR
