@@ -169,3 +169,150 @@ What failed or went unchecked
 * At lock p lies k from line position 0 and moves there over a few lines, because acquisition still snaps to the entry crossing. A snap to the entry crossing minus k, with k also in the error before lock, would remove that step. It was not tried.
 * The fraction and echo checks run at 128-sample lines only. At broadcast timing only the 20-line stress signals and the field checks were run.
 * No RTL was written, and neither the unit benches nor the top bench were run. The regenerated vectors write ``SYNC_LENGTH`` at 0x053, which the RTL of release 1.0 does not decode, so the unit bench would fail its readback there as well as the sync outputs.
+
+Half edge weight for other pulses and the mid-point before lock
+===============================================================
+
+Commit c66e6d3 left ``--fraction --echo`` at -0.22 dB against the target of -0.2 dB. The record named a snap to the entry crossing less k before lock as the next step. We first traced which averages set the figure, and the trace pointed at the broad pulse rather than at lock. The change is commit 49e31ed on branch sync-midpoint, with the unit and top-level vectors regenerated, and commit 6856100 proposes the matching text of the back-end specification. No RTL was written.
+
+Where the spread comes from
+---------------------------
+
+We ran the x of ``model/gen_cases.py --fraction --echo`` through the model of c66e6d3 with the same averaging as the check and logged every error that steers the loop. Lock comes at sample 1354 (line 10.6), and the first average starts with the test-line window of line 21.6, eleven lines later. The worst average is the eighth of 17 (windows of lines 56.6 to 71.6) at -0.216 dB, 46 lines after lock. The spread of 0.313 samples lies between the windows of lines 46.6 and 106.6. Neither is near lock, so the step at lock does not set the figure.
+
+.. list-table:: Steering errors of c66e6d3 by row of the field, lines 20 to 118 (samples)
+   :header-rows: 1
+
+   * - Row
+     - Range of the error
+     - Correlation with the next window's phase error
+   * - 0 (broad pulse, from its leading edge and k)
+     - 2.18
+     - 0.75
+   * - 1 (line sync, the last before the window)
+     - 0.40
+     - -0.99
+   * - 2 (line sync)
+     - 0.34
+     - -0.01
+   * - 3 (line sync)
+     - 0.38
+     - -0.20
+   * - 4 (line sync after a picture line)
+     - 0.77
+     - -0.27
+
+Row 1 measures the loop's own error just before the window, so its correlation of -0.99 only confirms the trace. Of the errors that disturb the loop, the broad pulse's is nearly three times the largest line sync's and follows the window error most closely. The windows with the highest phase (lines 21.6, 46.6 and 61.6) follow broad pulses with errors of -0.05, +0.59 and +0.46 samples, and the lowest (lines 71.6, 86.6, 91.6 and 106.6) follow errors of -0.71, -0.60, -0.75 and -0.95.
+
+The broad pulse has no trailing edge near its start, so it steers from its leading edge, and in 128-sample lines that edge carries the whole of the echo of the picture line before it (1.82 samples of range in the trace). The skew k added to it comes from the row-4 sync, which carries the echo of a different picture line, and adds 1.03 samples of range of its own. The mid-point of a line sync keeps only half of that echo. The slicing level moves k from about -0.9 to -1.3 samples over the run, slowly enough that the loop follows it. The picture's echo on the leading edge, entering through the broad pulse at full weight, therefore sets the figure.
+
+Rule
+----
+
+* With lock, a run that is not a line sync (equalizing and broad pulses, a joined echo, a sync outside the width window) steers with half its held edge error, rounded half up. This gives its leading edge the weight that the mid-point gives the leading edge of a line sync.
+* Without lock, a line sync sets p to p - e at its end, where e is its mid-point error. Acquisition then places line position 0 where the locked loop holds it.
+* The skew k enters the edge error with or without lock, so the edges after a line sync are judged against the mid-point before lock as well.
+* Without lock, an edge starts no line while the integer part of p is at most that of 3 + q / 256 + \|k\|. After a line sync has set p at its mid-point, the next edge finds p up to \|k\| past its entry crossing, and the bound of 3 samples then counted a second line start.
+
+The first rule alone reaches -0.07 dB, but dk10 and l05 of the stress run then lose lock once. They lock one line before their three broad-pulse lines with p at the entry crossing and k near -2 to -3 samples, and the halved steering no longer brings p to line position 0 before 4 lines of edges outside 2 samples have passed. The other three rules remove that disagreement between acquisition and the locked loop.
+
+Results
+-------
+
+Every check was run on commit c66e6d3 (before) and on commit 49e31ed (after), side by side. Spreads are in samples.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Check
+     - c66e6d3
+     - 49e31ed
+   * - ``--fraction --echo``: latched-phase spread, 5 MHz level
+     - 0.313, -0.22 dB (fails)
+     - 0.188, -0.07 dB
+   * - ``--fraction --echo``: trained-delay spread
+     - 0.039
+     - 0.026
+   * - ``--fraction``: latched-phase spread, 5 MHz level
+     - 0.094, -0.02 dB
+     - 0.062, -0.04 dB
+   * - ``--fraction``: trained-delay spread
+     - 0.022
+     - 0.074
+   * - ``echo_check.py``: first words, sync tip and test line
+     - 0.094, 0.188
+     - 0.094, 0.156
+   * - ``echo_check.py``: pass 16 above its optimum, first pass within 2 dB
+     - +1.5 dB, 12
+     - +1.8 dB, 13
+   * - ``sync_stress.py``
+     - 59 of 60, 5 of 5
+     - 59 of 60, 5 of 5
+   * - ``gen_back_vectors.py``: unit case echo
+     - lock after 725 samples (5.7 lines)
+     - lock after 725 samples (5.7 lines)
+   * - ``gen_cases.py``: 12 top-level cases
+     - all pass
+     - all pass
+
+Lines from the runs at 49e31ed::
+
+   fraction: line of 128.05 x samples, latched phase within 0.188 samples peak to peak of the true line position
+   fraction: averages of 4 fields, worst 5 MHz level -0.07 dB against the captures over 17 averages
+   fraction: trained delay spread 0.026 samples
+   echo: first words at line positions 44.812 to 44.906 (sync tip) and 78.875 to 79.031 (test line) in the averages of the first 16 passes
+   echo: PASS, pass 16 at 44.8 rms, +1.8 dB from the optimum of its own average (largest tap 4.46), limit 2 dB, first within the limit at pass 13
+   59 of 60 signals lock within 12 lines, hold lock and start lines on the sync
+
+In the trace at 49e31ed the broad pulse's steering error spans 1.03 samples after halving, and the worst average is now the first one, eleven lines after lock, at -0.07 dB. The miss of the stress run is still mn11. bg03 and mn10 lock one line later than before (7.2 and 7.1 lines), and dk06 0.1 lines earlier. In bg03 the first line sync, taken before the levels settle, sets k to -5.33 samples, and the next edge, judged with it, counts as bad.
+
+Acquisition now changes line starts before lock, so more of the vectors change than at c66e6d3. The bound on repeated line starts removes doubled starts that the old rule made before lock (unit case i_sound at samples 490 and 494, top-level case mn at 1163 and 1167). Those doubled starts had advanced the line counter, and without them the counter waits for the next broad pulse. The top-level case mn then has its first locked field start at 2572 instead of 1292 and runs one training pass fewer, overmod_bg gains a field start at 1033 and one pass, and bg's first field start moves from 1036 to 1164. The unit case i_sound loses the field start at 494, before its lock at 682, and captures 1089 samples instead of 1193. Every case still passes, and the unit cases with sound still lock within 8 lines and hold it.
+
+Other rules
+-----------
+
+We ran ``--fraction --echo`` through the same trace for each step on the way, and the stress run where it mattered.
+
+.. list-table:: Variants on top of c66e6d3
+   :header-rows: 1
+
+   * - Change
+     - ``--fraction --echo``
+     - ``sync_stress.py``
+   * - Snap to the entry crossing less k before lock, k in the edge error before lock
+     - 0.438, -0.47 dB
+     - not run
+   * - Half edge weight for other pulses alone
+     - 0.188, -0.07 dB
+     - 57 of 60 (dk10 and l05 lose lock once)
+   * - Both of the above
+     - 0.406, -0.62 dB
+     - not run
+   * - Half weight and the mid-point before lock, without k before lock or the bound
+     - 0.188, -0.07 dB
+     - dk10 and l05 fail (lock at 14.1 lines, 4 line starts off the sync), 8 signals run
+   * - Half weight, the mid-point and k before lock, without the bound
+     - 0.188, -0.07 dB
+     - 59 of 60, dk01 locks at 9.2 lines instead of 5.2
+   * - Rule of 49e31ed
+     - 0.188, -0.07 dB
+     - 59 of 60
+
+The named snap to the entry crossing less k makes the step at lock larger in this run. The last pulse before lock is a broad pulse, whose entry crossing carries the picture's echo in full, and the k it would subtract comes from the row-4 sync with a different echo. The first locked error grows from +1.17 to +1.81 samples, and the first average falls to -0.47 dB. The mid-point set by a line sync helps only where a line sync is the last pulse before lock, as in dk10 and l05. In dk01 without the bound, the mid-point set put p 4.9 samples after the wrap at the next edge, which counted a second line start, updated the levels over a 5-sample line and let a 6-sample pulse 330 samples into the line set p.
+
+RTL of u_sync
+-------------
+
+The rule adds a one-bit shift with rounding in front of the pending-error multiplexer, a load of p - e into the line phase before lock (a 26-bit subtractor and a multiplexer input), an absolute value of k and a 10-bit comparison for the line-start bound. k is already added to the edge error, and only its enable changes. We estimate 150 to 250 logic cells and no flops, without a synthesis run.
+
+What failed or went unchecked
+-----------------------------
+
+* fraction_echo passes in the model (-0.07 dB against -0.2 dB, trained-delay spread 0.026 against 0.125). The row can close only once the RTL follows.
+* The trained-delay spread without the echo grows from 0.022 to 0.074 samples, within the bound of 0.125. We have not found why.
+* The echo check still passes, but pass 16 lies 1.8 dB from its optimum against 1.5 dB before, and the first pass within 2 dB is pass 13 instead of 12.
+* bg03 and mn10 lock one line later. A first k taken before the levels settle can make the next edge bad, and we did not try to keep k out of the edge error until a second line sync.
+* mn11 is unchanged.
+* The line counter before lock now depends on the broad pulse alone. The top-level case mn loses its first locked field start and one training pass, overmod_bg gains one.
+* Every figure comes from one run of each check with its fixed seeds. The fraction and echo checks run at 128-sample lines only, and at broadcast timing only the stress signals and the field checks were run.
+* No RTL was written, and neither the unit benches nor the top bench were run. The regenerated vectors follow the model of 49e31ed, which the RTL of release 1.0 does not implement.
