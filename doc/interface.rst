@@ -644,6 +644,12 @@ Back end
      - 512
      - RW
      - Current gain. A write sets it.
+   * - 0x053
+     - SYNC_LENGTH
+     - [9:0]
+     - 63
+     - RW
+     - Nominal sync width W in x samples, from which pulses count as line syncs
    * - 0x058
      - VIDEO_OFFSET
      - [11:0]

@@ -62,6 +62,7 @@ module vif_sync
   localparam logic [9:0] ADDR_LEAD_IN     = 10'h04D;
   localparam logic [9:0] ADDR_HYSTERESIS  = 10'h04E;
   localparam logic [9:0] ADDR_SLICE_BLACK = 10'h04F;
+  localparam logic [9:0] ADDR_SYNC_LENGTH = 10'h053;
 
   // REGISTERS
   logic [9:0]         line_length_q;
@@ -69,6 +70,7 @@ module vif_sync
   logic signed [13:0] slice_level_q;
   logic [12:0]        hysteresis_q;
   logic [9:0]         slice_black_q;
+  logic [9:0]         sync_length_q;  // nominal sync width W
   logic [3:0]         phase_shift_q;
   logic [3:0]         frequency_shift_q;
   logic [9:0]         tip_sample_q;
@@ -89,6 +91,7 @@ module vif_sync
       slice_level_q <= 14'sd4096;
       hysteresis_q <= 13'd128;
       slice_black_q <= 10'd70;
+      sync_length_q <= 10'd63;
       phase_shift_q <= 4'd2;
       frequency_shift_q <= 4'd14;
       tip_sample_q <= 10'd0;
@@ -107,6 +110,7 @@ module vif_sync
         ADDR_SLICE_LEVEL: slice_level_q <= reg_wdata_i[13:0];
         ADDR_HYSTERESIS: hysteresis_q <= reg_wdata_i[12:0];
         ADDR_SLICE_BLACK: slice_black_q <= reg_wdata_i[9:0];
+        ADDR_SYNC_LENGTH: sync_length_q <= reg_wdata_i[9:0];
         ADDR_LOOP_GAIN: begin
           phase_shift_q <= reg_wdata_i[3:0];
           frequency_shift_q <= reg_wdata_i[7:4];
@@ -394,6 +398,61 @@ module vif_sync
     end
   end
 
+  // EXIT CROSSING
+  // Before lock a line sync moves p to its mid-point in the sample that ends its run, so q' must
+  // be ready by stage 5 of that sample. The divider loads in stage 1 of every sample from the
+  // running sums and forms three quotient bits per cycle in stages 2 to 4. The quotient is 255
+  // when the sum of the sample before already lay on the far side of the exit threshold.
+  logic signed [19:0] exit_threshold;
+  logic signed [20:0] exit_gap;
+  logic signed [20:0] exit_span;
+  logic signed [20:0] exit_past;
+  logic               exit_full_q;
+  logic [20:0]        exit_remainder_q;
+  logic [20:0]        exit_divisor_q;
+  logic [8:0]         exit_quotient_q;
+  logic [21:0]        exit_first;     // quotient bit and remainder after each step of a cycle
+  logic [21:0]        exit_second;
+  logic [21:0]        exit_third;
+  logic [8:0]         exit_rounded;
+  logic [7:0]         exit_fraction;  // q'
+
+  function automatic logic [21:0] divide_step(input logic [20:0] remainder, input logic [20:0] divisor);
+    logic [21:0] shifted;
+
+    shifted = {remainder, 1'b0};
+    if (shifted >= {1'b0, divisor}) begin
+      return {1'b1, 21'(shifted - {1'b0, divisor})};
+    end
+    return {1'b0, shifted[20:0]};
+  endfunction
+
+  assign exit_threshold = {leave_level_q, 5'd16};
+  assign exit_gap = negative_q ? 21'(exit_threshold) - 21'(smooth_q) : 21'(smooth_q) - 21'(exit_threshold);
+  assign exit_span = negative_q ? 21'(total_history_q[3]) - 21'(total_q) : 21'(total_q) - 21'(total_history_q[3]);
+  assign exit_past = exit_gap + exit_span;
+  assign exit_first = divide_step(exit_remainder_q, exit_divisor_q);
+  assign exit_second = divide_step(exit_first[20:0], exit_divisor_q);
+  assign exit_third = divide_step(exit_second[20:0], exit_divisor_q);
+  assign exit_rounded = {1'b0, exit_quotient_q[8:1]} + 9'(exit_quotient_q[0]);
+  assign exit_fraction = (exit_full_q || exit_rounded[8]) ? 8'd255 : exit_rounded[7:0];
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      exit_full_q <= 1'b0;
+      exit_remainder_q <= '0;
+      exit_divisor_q <= '0;
+      exit_quotient_q <= '0;
+    end else if (stage_q[1]) begin
+      exit_full_q <= !exit_gap[20];
+      exit_remainder_q <= exit_past;
+      exit_divisor_q <= exit_span[20:0];
+    end else if (stage_q[2] || stage_q[3] || stage_q[4]) begin
+      exit_remainder_q <= exit_third[20:0];
+      exit_quotient_q <= {exit_quotient_q[5:0], exit_first[21], exit_second[21], exit_third[21]};
+    end
+  end
+
   // LINE OSCILLATOR
   logic [25:0]        line_full;
   logic [25:0]        half_line;
@@ -448,17 +507,94 @@ module vif_sync
     end
   end
 
+  logic signed [16:0] skew_q;          // 2k in 1/256 sample
+  logic [16:0]        skew_magnitude;
+  logic signed [27:0] skew_scaled;
+  logic signed [27:0] edge_near_q;     // edge position less k
+  logic signed [27:0] edge_far_q;      // the same a line later
+  logic [9:0]         edge_bound_q;    // last line position that a snap leaves in the same line
   logic signed [26:0] error_q;
-  logic signed [26:0] rounded_phase_q;
-  logic signed [26:0] rounded_frequency_q;
+  logic               held_q;
+  logic signed [19:0] held_error_q;
   logic               good_now_q;
-  logic               accept_q;
   logic               line_start_q;
   logic               lock_q;
   logic               snap;
   logic               within_gate;
   logic               within_tolerance;
   logic               within_acquire;
+
+  assign skew_magnitude = skew_q[16] ? 17'(-skew_q) : skew_q;
+  assign skew_scaled = 28'(skew_q) <<< 7;
+
+  // The references change only with q and k, which settle several samples before an edge.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      edge_near_q <= 28'sd196608;
+      edge_far_q <= 28'sd56819712;
+      edge_bound_q <= EDGE_OFFSET;
+    end else begin
+      edge_near_q <= $signed({2'b00, EDGE_OFFSET, crossing_q, 8'd0}) - skew_scaled;
+      edge_far_q <= $signed({1'b0, line_offset_q, crossing_q, 8'd0}) - skew_scaled;
+      edge_bound_q <= 10'(({EDGE_OFFSET, crossing_q, 1'b0} + {2'd0, skew_magnitude}) >> 9);
+    end
+  end
+
+  assign within_gate = (error_q > -GATE) && (error_q < GATE);
+  assign within_tolerance = (error_q >= -TOLERANCE) && (error_q <= TOLERANCE);
+  assign within_acquire = (error_q >= -ACQUIRE_TOLERANCE) && (error_q <= ACQUIRE_TOLERANCE);
+  assign snap = edge_q && !lock_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      error_q <= '0;
+      held_q <= 1'b0;
+      held_error_q <= '0;
+      good_now_q <= 1'b0;
+      line_start_q <= 1'b0;
+    end else begin
+      if (stage_q[3]) begin
+        if ({1'b0, phase_wrapped_q} < {half_offset_q, crossing_q, 8'd0}) begin
+          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - edge_near_q);
+        end else begin
+          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - edge_far_q);
+        end
+      end
+      if (stage_q[4]) begin
+        good_now_q <= edge_q && (lock_q ? within_tolerance : within_acquire);
+        line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > edge_bound_q);
+        if (edge_q) begin
+          held_q <= lock_q && within_gate;
+          held_error_q <= error_q[19:0];
+        end
+      end
+    end
+  end
+
+  // MID-POINT
+  // A run end is known in stage 2. Everything but q' is prepared in stages 3 and 4, so that
+  // stage 5 only adds q' and compares it with the bounds of a line sync.
+  logic               run_end_q;
+  logic [9:0]         ended_q;              // r
+  logic [18:0]        middle_base_q;        // W + r + q / 256, in 1/256 sample
+  logic [19:0]        middle_far_q;         // the same a line later
+  logic signed [18:0] skew_base_q;          // r + q / 256 - W, in 1/256 sample
+  logic signed [19:0] fraction_low_q;       // q' range of a line sync
+  logic signed [19:0] fraction_high_q;
+  logic signed [27:0] middle_error_base_q;  // p less the mid-point without q'
+  logic signed [27:0] wrap_margin_q;
+  logic               middle_wrapped;
+  logic               sync_like;
+  logic               line_sync;
+  logic signed [27:0] middle_error;
+  logic [25:0]        middle_phase;
+  logic               steer_middle_q;
+  logic               steer_half_q;
+  logic signed [27:0] middle_error_q;
+  logic               steer_q;
+  logic signed [19:0] steer_error_q;
+  logic signed [26:0] rounded_phase_q;
+  logic signed [26:0] rounded_frequency_q;
 
   function automatic logic signed [26:0] round_shift(input logic signed [26:0] value, input logic [3:0] shift);
     logic signed [27:0] sum;
@@ -470,40 +606,79 @@ module vif_sync
     return 27'(sum >>> shift);
   endfunction
 
-  assign within_gate = (error_q > -GATE) && (error_q < GATE);
-  assign within_tolerance = (error_q >= -TOLERANCE) && (error_q <= TOLERANCE);
-  assign within_acquire = (error_q >= -ACQUIRE_TOLERANCE) && (error_q <= ACQUIRE_TOLERANCE);
-  assign snap = edge_q && !lock_q;
+  assign middle_wrapped = wrap_margin_q >= $signed({13'd0, exit_fraction, 7'd0});
+  assign sync_like = ($signed({12'd0, exit_fraction}) >= fraction_low_q) && ($signed({12'd0, exit_fraction}) <= fraction_high_q);
+  assign line_sync = run_end_q && sync_like && (held_q || !lock_q);
+  assign middle_error = middle_error_base_q - $signed({13'd0, exit_fraction, 7'd0}) - (middle_wrapped ? $signed({2'b00, line_full}) : 28'sd0);
+  assign middle_phase = middle_wrapped ? 26'({middle_far_q + 20'(exit_fraction), 7'd0}) : 26'({middle_base_q + 19'(exit_fraction), 7'd0});
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      error_q <= '0;
+      run_end_q <= 1'b0;
+      ended_q <= '0;
+      middle_base_q <= '0;
+      middle_far_q <= '0;
+      skew_base_q <= '0;
+      fraction_low_q <= '0;
+      fraction_high_q <= '0;
+      middle_error_base_q <= '0;
+      wrap_margin_q <= '0;
+      skew_q <= '0;
+      steer_middle_q <= 1'b0;
+      steer_half_q <= 1'b0;
+      middle_error_q <= '0;
+      steer_q <= 1'b0;
+      steer_error_q <= '0;
       rounded_phase_q <= '0;
       rounded_frequency_q <= '0;
-      good_now_q <= 1'b0;
-      accept_q <= 1'b0;
-      line_start_q <= 1'b0;
-      phase_q <= '0;
     end else begin
+      if (stage_q[2]) begin
+        run_end_q <= tip_q && !tip && (run_q >= SYNC_WIDTH);
+        ended_q <= run_q;
+      end
       if (stage_q[3]) begin
-        if ({1'b0, phase_wrapped_q} < {half_offset_q, crossing_q, 8'd0}) begin
-          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({2'b00, EDGE_OFFSET, crossing_q, 8'd0}));
-        end else begin
-          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - $signed({1'b0, line_offset_q, crossing_q, 8'd0}));
-        end
+        middle_base_q <= {1'b0, sync_length_q, 8'd0} + {1'b0, ended_q, crossing_q};
+        skew_base_q <= $signed({1'b0, ended_q, crossing_q}) - $signed({1'b0, sync_length_q, 8'd0});
       end
       if (stage_q[4]) begin
-        good_now_q <= edge_q && (lock_q ? within_tolerance : within_acquire);
-        accept_q <= edge_q && lock_q && within_gate;
-        line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > EDGE_OFFSET);
-        phase_q <= snap ? {EDGE_OFFSET, crossing_q, 8'd0} : phase_wrapped_q;
-        rounded_phase_q <= round_shift(error_q, phase_shift_q);
-        rounded_frequency_q <= round_shift(error_q, frequency_shift_q);
+        middle_far_q <= {1'b0, middle_base_q} + {2'b00, line_length_q, 8'd0};
+        fraction_low_q <= 20'(skew_base_q) - $signed({5'd0, sync_length_q, 5'd0});
+        fraction_high_q <= 20'(skew_base_q) + $signed({4'd0, sync_length_q, 6'd0});
+        middle_error_base_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0});
+        wrap_margin_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0}) - $signed({2'b00, half_line});
+      end
+      if (stage_q[5]) begin
+        if (line_sync) begin
+          skew_q <= 17'(skew_base_q - $signed({11'd0, exit_fraction}));
+        end
+        steer_middle_q <= line_sync && lock_q;
+        steer_half_q <= run_end_q && !line_sync && lock_q && held_q;
+        middle_error_q <= middle_error;
+      end
+      if (stage_q[6]) begin
+        steer_q <= (steer_middle_q && (middle_error_q > -28'(GATE)) && (middle_error_q < 28'(GATE))) || steer_half_q;
+        steer_error_q <= steer_middle_q ? middle_error_q[19:0] : 20'((21'(held_error_q) + 21'sd1) >>> 1);
+      end
+      if (stage_q[7]) begin
+        rounded_phase_q <= round_shift(27'(steer_error_q), phase_shift_q);
+        rounded_frequency_q <= round_shift(27'(steer_error_q), frequency_shift_q);
       end
     end
   end
 
+  // LINE PHASE
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      phase_q <= '0;
+    end else if (stage_q[4]) begin
+      phase_q <= snap ? {EDGE_OFFSET, crossing_q, 8'd0} : phase_wrapped_q;
+    end else if (stage_q[5] && line_sync && !lock_q) begin
+      phase_q <= middle_phase;
+    end
+  end
+
   // LOOP FILTER
+  // A pending error steers in stage 1 of the next sample, after its increment has been formed.
   logic signed [27:0] correction_next;
   logic signed [27:0] frequency_next;
 
@@ -516,7 +691,7 @@ module vif_sync
       frequency_q <= '0;
     end else if (stage_q[0]) begin
       correction_q <= '0;
-    end else if (stage_q[5] && accept_q) begin
+    end else if (stage_q[1] && steer_q) begin
       if (correction_next > 28'sd32767) begin
         correction_q <= 16'sd32767;
       end else if (correction_next < -28'sd32768) begin
@@ -554,7 +729,7 @@ module vif_sync
       good_lines_q <= '0;
       bad_lines_q <= '0;
       lock_q <= 1'b0;
-    end else if (stage_q[5]) begin
+    end else if (stage_q[6]) begin
       if (crossing) begin
         good_seen_q <= 1'b0;
         good_lines_q <= good_lines_next;
@@ -596,7 +771,6 @@ module vif_sync
   // OUTPUT GRID STATE
   logic [9:0]         out_index_q;
   logic [26:0]        out_time_q;
-  logic signed [27:0] previous_phase_q;
 
   // CAPTURE WINDOWS
   logic [9:0] position;
@@ -664,10 +838,8 @@ module vif_sync
       test_phase_q <= '0;
       capture_phase_q <= '0;
       agc_window_q <= 1'b0;
-      previous_phase_q <= '0;
     end else begin
       if (stage_q[5]) begin
-        previous_phase_q <= $signed({2'b00, phase_q}) - $signed({10'd0, increment_q});
         field_start_q <= 1'b0;
         if (line_start_q) begin
           line_q <= line_next;
@@ -711,7 +883,7 @@ module vif_sync
   end
 
   // LEVEL MEASUREMENT
-  // The extremes of a line are taken at stage 5 of each sample. At a line start the tip and black
+  // The extremes of a line are taken at stage 6 of each sample. At a line start the tip and black
   // levels are updated from the line that has just ended before the sample itself is counted, and
   // the black level is checked against the new tip level in the next cycle.
   logic signed [13:0] smooth_level_q;
@@ -783,7 +955,7 @@ module vif_sync
       window_seen_q <= 1'b0;
       outside_seen_q <= 1'b0;
       pulse_seen_q <= 1'b0;
-    end else if (stage_q[5]) begin
+    end else if (stage_q[6]) begin
       line_seen_q <= 1'b1;
       if (line_start_q || !line_seen_q || line_nearer) begin
         line_extreme_q <= smooth_level_q;
@@ -870,7 +1042,7 @@ module vif_sync
         emit_q <= emit;
         hs_q <= emit && (out_index_q == 10'd0);
         vs_q <= emit && (out_index_q == 10'd0) && (line_q == 10'd0);
-        offset_q <= $signed({1'b0, out_time_q}) - previous_phase_q;
+        offset_q <= $signed({1'b0, out_time_q}) + $signed({10'd0, increment_q}) - $signed({2'b00, phase_q});
         if (emit) begin
           out_index_q <= out_index_q + 10'd1;
           out_time_q <= out_time_q + {1'b0, out_step_q};
@@ -944,6 +1116,7 @@ module vif_sync
         ADDR_LEAD_IN:     reg_rdata_o <= {22'd0, LEAD_IN_WORDS};
         ADDR_HYSTERESIS:  reg_rdata_o <= {19'd0, hysteresis_q};
         ADDR_SLICE_BLACK: reg_rdata_o <= {22'd0, slice_black_q};
+        ADDR_SYNC_LENGTH: reg_rdata_o <= {22'd0, sync_length_q};
         default:          reg_rdata_o <= '0;
       endcase
     end
