@@ -186,11 +186,14 @@ def field_check(jobs):
 
 
 def main():
+    global SEED
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*", default=None, help="signal names to run")
     parser.add_argument("--fields", action="store_true", help="run only the broadcast field check")
+    parser.add_argument("--seed", type=int, default=SEED, help="seed of the 60 stress signals")
     arguments = parser.parse_args()
+    SEED = arguments.seed
 
     field_failures = field_check(arguments.jobs)
     if arguments.fields:

@@ -15,6 +15,9 @@ SYNC_WIDTH = 4
 EDGE_OFFSET = (SYNC_WIDTH - 1) << FRACTION
 CROSSING_BITS = 8
 RUN_LIMIT = 1023
+WINDOW_BELOW = 8
+WINDOW_ABOVE = 4
+START_MARGIN = 0
 MU_FRACTION = 12
 MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
@@ -225,15 +228,16 @@ class Sync:
                 error -= line_full
             error += self.skew
             tolerance = LOCK_TOLERANCE if self.lock else ACQUIRE_TOLERANCE
-            if abs(error) <= tolerance:
+            if abs(error) <= tolerance or (self.lock and abs(error - self.skew) <= tolerance):
                 self.good_seen = 1
             self.leading = None
             if not self.lock:
-                # A line sync before lock leaves p up to |k| past the entry crossing, so the line has
-                # already started while p lies within that distance of it.
-                if phase >> FRACTION > (offset + abs(self.skew)) >> FRACTION:
+                # A line sync before lock leaves p up to |k| past the next entry crossing, so the line
+                # has already started by wrapping while p lies within that distance and the tolerance.
+                if phase >> FRACTION > ((offset + abs(self.skew)) >> FRACTION) + START_MARGIN:
                     line_start = 1
                 phase = offset
+                self.skew = 0
             elif abs(error) < GATE:
                 self.leading = error
 
@@ -245,18 +249,22 @@ class Sync:
             width = (ended << CROSSING_BITS) + self.crossing - self.fall
             leading = self.leading
             self.leading = None
-            sync_like = nominal - (nominal >> 2) <= width <= nominal + (nominal >> 3)
-            if sync_like and (leading is not None or not self.lock):
+            sync_like = nominal - (WINDOW_BELOW << CROSSING_BITS) <= width <= nominal + (WINDOW_ABOVE << CROSSING_BITS)
+            middle = (nominal + (ended << CROSSING_BITS) + self.crossing + self.fall) << (FRACTION - CROSSING_BITS - 1)
+            if sync_like and not self.lock:
+                # Before lock the line sync sets p at its mid-point, where the locked loop holds it.
                 self.skew = (width - nominal) << (FRACTION - CROSSING_BITS - 1)
-                middle = (nominal + (ended << CROSSING_BITS) + self.crossing + self.fall) << (FRACTION - CROSSING_BITS - 1)
+                phase = middle
+            elif sync_like:
+                # With lock the line sync is judged by its own mid-point, whatever k was.
                 error = phase - middle
                 if error >= half:
                     error -= line_full
-                if self.lock and abs(error) < GATE:
+                if abs(error) < GATE:
+                    self.skew = (width - nominal) << (FRACTION - CROSSING_BITS - 1)
                     self.pending = error
-                if not self.lock:
-                    # Before lock the line sync sets p at its mid-point, where the locked loop holds it.
-                    phase -= error
+                    if abs(error) <= LOCK_TOLERANCE:
+                        self.good_seen = 1
             elif self.lock and leading is not None:
                 # Such a pulse has only its leading edge, which carries the whole of an echo of the
                 # line before it. Half its error gives that echo the weight it has in the mid-point.
