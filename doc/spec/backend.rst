@@ -248,7 +248,7 @@ With lock the levels take 1/32 of each line's difference. The slicing level then
      - 0.469 samples
      - -0.49 dB
 
-The table was taken with the line phase at the leading edge. The echo is 0.25 at 9 samples in antiphase, as in run ``overmod_bg``. With 128-sample lines its echo of the picture's last samples falls on the sync's leading edge, so the edge itself moves with the picture and part of the spread remains even with a held level. The mid-point of the line oscillator halves that part and takes out the level's movement. It gives 0.313 samples and -0.22 dB with the echo, and 0.094 samples and -0.02 dB without it (commit c66e6d3). With half weight on the edges of other pulses it gives 0.188 samples and -0.07 dB with the echo, and 0.062 samples and -0.04 dB without it (commit 49e31ed). That echo lies outside the range in which sync separation is specified (section Echoes). At broadcast timing the echo of the front porch covers the edge, and only the level's movement remains.
+The table was taken with the line phase at the leading edge. The echo is 0.25 at 9 samples in antiphase, as in run ``overmod_bg``. With 128-sample lines its echo of the picture's last samples falls on the sync's leading edge, so the edge itself moves with the picture and part of the spread remains even with a held level. The mid-point of the line oscillator halves that part and takes out the level's movement. It gives 0.313 samples and -0.22 dB with the echo, and 0.094 samples and -0.02 dB without it (commit c66e6d3). With half weight on the edges of other pulses it gives 0.188 samples and -0.07 dB with the echo, and 0.062 samples and -0.04 dB without it (commit 49e31ed). With line syncs judged by their own mid-point and the window of W - 8 to W + 4 it gives 0.219 samples and -0.10 dB with the echo, and 0.062 samples and -0.04 dB without it (commit 9e56f9d). That echo lies outside the range in which sync separation is specified (section Echoes). At broadcast timing the echo of the front porch covers the edge, and only the level's movement remains.
 
 The black window starts once the sync's trailing edge has left the smoothed level and ends 8 samples before the next line start, ahead of the leading edge of the next sync. For broadcast lines (864 samples, sync 63.5 samples) we use ``SLICE_BLACK`` = 70. The top-level runs, with 128-sample lines and a 16-sample sync, use 22.
 
@@ -288,6 +288,9 @@ The same script checks field detection at broadcast timing on 5 signals, one per
    * - Measured levels, crossing fraction, step of 1/32 with lock, broad pulses at 3/8 of a line
      - 59 of 60, and 5 of 5 field checks
      - ``model/sync_stress.py`` at commit 17fb4f0
+   * - Line phase from the mid-point of line syncs, each judged by its own mid-point
+     - 59 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2031, 290 of 300 (the leading edge alone, commit 1acbffa, 288 of 300)
+     - ``model/sync_stress.py`` at commit 9e56f9d
 
 The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once.
 
@@ -300,10 +303,12 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 #. p advances by the increment. If p reaches ``LINE_LENGTH``, it wraps by ``LINE_LENGTH`` and the sample starts a line.
 #. If an error e is pending from the previous sample, the loop is steered with c = -round(e / 2^``PHASE_SHIFT``) and f = f - round(e / 2^``FREQUENCY_SHIFT``). Both take effect from the next sample.
 #. If the sample is a sync edge, the edge error is e = p - (3 + q / 256), which places the edge's line start at its entry crossing, 3 samples plus the crossing fraction q of the run before the edge. It is read as a signed value, e - ``LINE_LENGTH`` when e is half the line length or more. The skew k is added to it, with or without lock.
-#. Without lock, the edge sets p to 3 + q / 256 and starts a line, unless the integer part of p was already at most the integer part of 3 + q / 256 + \|k\|. The line then started by wrapping a few samples before, and a second start would only repeat it. A line sync before lock leaves p up to \|k\| past the next entry crossing, which the bound allows for. With lock, an edge with \|e\| below 4 samples is held until its run ends. Other edges are ignored.
-#. If the sample is the first after a run of r samples, r at least ``SYNC_WIDTH``, the run ends with width w (section Slicer). Let W be ``SYNC_LENGTH``. The run is a line sync when 3 W / 4 <= w <= 9 W / 8 and, with lock, its edge was held. A line sync sets k = (w - W) / 2, and with lock the mid-point error e = p - (W + r + (q + q') / 256) / 2 is pending for the next sample if \|e\| is below 4 samples. It is read as a signed value like the edge error. With lock, any other run whose edge was held makes half its held edge error pending, rounded half up. Without lock, a line sync sets p to p - e in that sample, which places it at the mid-point where the locked loop holds it.
+#. Without lock, the edge sets p to 3 + q / 256, sets k to 0 and starts a line, unless the integer part of p was already at most the integer part of 3 + q / 256 + \|k\|, with the k before it is cleared. The line then started by wrapping a few samples before, and a second start would only repeat it. A line sync before lock leaves p up to \|k\| past the next entry crossing, which the bound allows for. The bound has no margin for the error of that crossing, so a line can still start twice a few samples apart before lock. With lock, an edge with \|e\| below 4 samples is held until its run ends. Other edges are ignored.
+#. If the sample is the first after a run of r samples, r at least ``SYNC_WIDTH``, the run ends with width w (section Slicer). Let W be ``SYNC_LENGTH`` and m = (W + r + (q + q') / 256) / 2 its mid-point, the line position that the sample has when line position 0 lies half a nominal width before the mid-point of the crossings. The run is a line sync when W - 8 <= w <= W + 4, whether or not its edge was held. Without lock, a line sync sets k = (w - W) / 2 and loads p with m. With lock, the mid-point error e = p - m, read as a signed value like the edge error, is pending for the next sample if \|e\| is below 4 samples, and the line sync then sets k = (w - W) / 2. A line sync whose mid-point error is 4 samples or more is ignored and leaves k as it was. With lock, any other run whose edge was held makes half its held edge error pending. The held error is in units of 2\ :sup:`-16` samples, and its half is rounded half up to the same unit before the rounding of step 3.
 
-Line position 0 therefore lies half a nominal sync width before the mid-point of the line sync. For a sync of width W that is the entry crossing, and otherwise (w - W) / 2 after it. The mid-point error and k are exact in 1/512 of a sample, and a core reset sets k to 0. The table gives ``SYNC_LENGTH`` for each timing. For broadcast lines we use the nominal 4.7 us rounded down to whole samples, while the echo-free widths at ``SLICE_HYSTERESIS`` = 128 lie between 62.2 and 63.5 samples. The unit runs have a 9.5-sample sync, on which the smoothed level does not reach the full sync height, and their widths range from about 8 to 17 samples with the amplitude and the sound carriers. Many of their syncs steer from the edge.
+Steps 4 to 6 use ``lock_o`` as the previous sample left it. The sample's own lock judgement (section Lock) comes after them.
+
+Line position 0 therefore lies half a nominal sync width before the mid-point of the line sync. For a sync of width W that is the entry crossing, and otherwise (w - W) / 2 after it. The mid-point error and k are exact in 1/512 of a sample, and a core reset sets k to 0. The table gives ``SYNC_LENGTH`` for each timing. For broadcast lines we use the nominal 4.7 us rounded down to whole samples. The echo-free widths at ``SLICE_HYSTERESIS`` = 128 lie between 62.2 and 63.5 samples, and over the 60 stress signals of commit c66e6d3 the widths ranged from 55.6 to 64.0 samples with lock and from 52.3 to 69.9 before lock (the design review, row 3). The unit runs have a 9.5-sample sync, on which the smoothed level does not reach the full sync height, and their widths range from about 8 to 17 samples with the amplitude and the sound carriers. Many of their syncs steer from the edge.
 
 .. list-table:: Nominal sync width
    :header-rows: 1
@@ -316,17 +321,17 @@ Line position 0 therefore lies half a nominal sync width before the mid-point of
    * - 625 and 525 lines
      - 63.5
      - 63
-     - 47.25 to 70.875
+     - 55 to 67
    * - Top-level runs
      - 16
      - 16
-     - 12 to 18
+     - 8 to 20
    * - Unit runs
      - 9.5
      - 12
-     - 9 to 13.5
+     - 4 to 16
 
-The window keeps equalizing pulses (about W / 2) and broad pulses (3/8 of a line or more) from the mid-point rule, and it keeps out a sync with an echo of 16 samples or more joined to its run at broadcast timing, whose mid-point would lie half the echo delay late. Such runs, and a sync whose width the window misses, steer from half the edge error. Their leading edge carries the whole of the echo of the line before them, which a line sync's mid-point takes at half its weight, and at full weight the broad pulse was the largest disturbance of the line phase under the echo of run ``overmod_bg``. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing and is judged with k, and a line sync then moves p to its mid-point, so acquisition and the locked loop place line position 0 alike when the last pulse before lock is a line sync. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
+The window follows from the gate of 4 samples. Below W its bound of 8 samples keeps \|k\| within the gate, so that an equalizing or broad pulse, judged with k, is never moved by more than the gate from its own entry crossing, and it admits the widths of 55 to 56 samples that an antiphase echo of 0.33 at 17 to 19 samples gives. Above W, where an in-phase echo lengthens the sync by about 1 sample with lock, its bound of 4 samples keeps k within the lock bound of 2 samples and keeps out a sync with the echo of its own tip joined to its run, 16 samples or more at broadcast timing and 9 in the top-level runs, whose mid-point would lie half the echo delay late. It also keeps out equalizing pulses (about W / 2) and broad pulses (3/8 of a line or more). The former window, 3 W / 4 to 9 W / 8, admitted k down to -7.9 samples at W = 63, and a fragment of a sync that a 2-sample dropout had cut then set k to -6 and shut every later edge out of the loop (the design review, row 2). Such runs, and a sync whose width the window misses, steer from half the edge error. Their leading edge carries the whole of the echo of the line before them, which a line sync's mid-point takes at half its weight, and at full weight the broad pulse was the largest disturbance of the line phase under the echo of run ``overmod_bg``. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing, clears k and is judged with the k it clears, and a line sync then moves p to its mid-point and sets k again, so acquisition and the locked loop place line position 0 alike when the last pulse before lock is a line sync. A pulse that is not a line sync leaves k at 0, so the next edge is judged against the entry crossing at which that pulse set p. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
 
 Because the errors carry the crossing fractions, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit c66e6d3), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line. With the leading edge alone it was 0.125 samples. With half weight on the edges of other pulses it is 0.062 samples (commit 49e31ed).
 
@@ -335,9 +340,9 @@ The frequency path adds phase on every sample of the line, so its gain over a li
 Lock
 ^^^^
 
-An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it steers the loop. Without lock every edge sets p and a line sync then moves it to its mid-point, so e is the step from the last pulse to a raw crossing, each with its own error, while with lock e compares one crossing, through the skew, with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
+An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it steers the loop. With lock, an edge is also good when \|e - k\| is at most 2 samples, which is the test of the leading edge alone, and a line sync whose mid-point error is at most 2 samples is good, whatever its edge error. k is measured on line syncs, whose trailing edge an antiphase echo moves by several samples, and the leading edge of an equalizing or broad pulse can lie nearer line position 0 than the line sync's does. With these two tests a wrong or unsuited k cannot shut a pulse out of the lock test that the leading edge alone would pass. Without lock every edge sets p and a line sync then moves it to its mid-point, so e is the step from the last pulse to a raw crossing, each with its own error, while with lock e compares one crossing, through the skew, with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
 
-Lock is judged at the edge, so every pulse counts, whatever its width. In the vertical interval of a 525-line field up to 9 lines in a row hold only equalizing or broad pulses, and their edges at the line start keep lock through it. Judged without the skew, the edges of the stress signals lie up to 3 samples from line position 0 under their echoes, and 7 of them lost lock in a trial.
+Lock is judged at the edge, so every pulse counts, whatever its width. The mid-point of a line sync and the leading edge alone give two tests that do not use k. With lock, k only refers the held edges of the other pulses to the line position that the line syncs set, and a line sync no longer needs its edge to be held. In the vertical interval of a 525-line field up to 9 lines in a row hold only equalizing or broad pulses, and their edges at the line start keep lock through it. Judged without the skew, the edges of the stress signals lie up to 3 samples from line position 0 under their echoes, and 7 of them lost lock in a trial.
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
