@@ -316,3 +316,196 @@ What failed or went unchecked
 * The line counter before lock now depends on the broad pulse alone. The top-level case mn loses its first locked field start and one training pass, overmod_bg gains one.
 * Every figure comes from one run of each check with its fixed seeds. The fraction and echo checks run at 128-sample lines only, and at broadcast timing only the stress signals and the field checks were run.
 * No RTL was written, and neither the unit benches nor the top bench were run. The regenerated vectors follow the model of 49e31ed, which the RTL of release 1.0 does not implement.
+
+Line syncs judged by their own mid-point, and the skew window from the gate
+===========================================================================
+
+The design review of the mid-point rule found four faults, and the design review of the refinement four more. We checked each at the branch head (commit e62726c, whose model is that of 49e31ed), fixed those that hold, and give here what we did not fix. The model change, with the unit and top-level vectors regenerated, is commit 9e56f9d, and commit 55c8f46 proposes the matching text of the back-end specification. No RTL was written.
+
+Faults at the head
+------------------
+
+We ran the stress signals of ``model/sync_stress.py`` on the committed seed 2026 and on seeds 2027 to 2031 (300 more signals in the specified echo range), through the models of commit 1acbffa (leading edge alone), of e62726c and of the change, side by side. The seed is now an option of the script (``--seed``).
+
+* Design review, row 1 (k in the hold and lock tests). It holds at e62726c. Of the signals that lock with 1acbffa, 8 fail at e62726c: mn09 and mn11 of seed 2027, mn04 of 2029, l07 and mn00 of 2030, l02, l06 and mn04 of 2031. With an antiphase echo the syncs measure 55 to 58 samples, k lies near -3, and an edge counts as held or good only if its error with k passes. Once k is wrong, the line syncs whose hold would correct it are shut out.
+* Design review, row 2 (a short hit on one sync). It holds at e62726c. A 2-sample dropout to x = 0, 48 samples into the first locked line sync after line 20 of the B/G signal without echo, loses lock at line 27.51 and regains it at 32.51, 5.0 lines without lock. A 2-sample impulse to peak white at the same place under L does the same. 1acbffa does not lose lock in either case.
+* Design review, row 3 (window against gate). It holds: the window 3 W / 4 to 9 W / 8 admits k from -7.9 to +3.9 samples.
+* Design review, row 4 (step at lock). It does not hold at e62726c in the stress signals. Since 49e31ed a line sync before lock sets p at its mid-point, so the loop does not step by k at lock. Over the 60 signals of seed 2026 the first steering error after lock has a median of 0.07 samples and a largest value of 0.88 samples (mn08), and dk10 starts with 0.05 samples. The step of -4.0 samples in dk10 was measured on c66e6d3. We left the loop gains as they are.
+* Refinement review, row 1 (a stale k before lock). It holds: a broad pulse sets p at its entry crossing, and the next edge is judged with the k of the last line sync. bg03 and mn10 lock at 7.2 and 7.1 lines instead of 6.2 and 6.1.
+* Refinement review, row 2 (no margin in the bound on a second line start). It holds: 70 doubled line starts, less than 20 samples apart, in 48 of the 60 signals at e62726c. We did not fix it (see below).
+* Refinement review, row 3 (p - e with a wrapped e before lock). It holds in the model and can give an extra wrap.
+* Refinement review, row 4 (specification text). The resolution of the halved error and the order of the lock judgement were not stated.
+
+Rule
+----
+
+* With lock, a line sync is judged by its own mid-point error e = p - m, where m = (W + r + (q + q') / 256) / 2. If \|e\| is below the gate of 4 samples, e steers the loop and the sync sets k = (w - W) / 2. Otherwise the sync is ignored and k stays. The edge of a line sync no longer needs to be held, so k does not decide whether a line sync steers.
+* A line sync is a run with W - 8 <= w <= W + 4 samples. The lower bound keeps \|k\| within the gate and admits the widths of 55 to 56 samples that an antiphase echo of 0.33 gives at W = 63. The upper bound keeps k within the lock bound and keeps out a sync with its own echo joined to its run (W + 16 or more at broadcast timing, W + 9 in the top-level runs).
+* With lock, an edge is good when \|e\| <= 2 with k, or when \|e - k\| <= 2 (the leading edge alone, as at 1acbffa), and a line sync is also good when its mid-point error is at most 2 samples. k is taken from line syncs, whose trailing edge an antiphase echo moves, and it does not always fit the leading edge of a broad pulse. In mn11 of seed 2027 two locked broad pulses lie at -0.11 and +0.14 samples from line position 0 without k and at -2.37 and -2.12 samples with it (k = -2.26), and the rule without this test lost lock there (variant 1 below).
+* Without lock, every edge clears k after it is judged, and a line sync then sets k and loads p with m instead of p - e. A pulse that is not a line sync leaves k at 0, so the next edge is judged against the entry crossing at which that pulse set p.
+* Other runs, and every rule of 49e31ed not named here, are unchanged. Halved errors are rounded half up at 2\ :sup:`-16` samples, and the lock judgement is the last step of a sample.
+
+In the hardware this adds no flop. The window becomes two comparisons of w - W with constants, the hold bit no longer gates the mid-point path, the lock test gains a comparison of the edge error before k is added, and the load of p takes m from the mid-point adder instead of p - e, which removes the 26-bit subtractor that 49e31ed added. We have not run synthesis.
+
+Results
+-------
+
+Every check was run on the model of e62726c (before) and on the model of commit 9e56f9d (after), side by side. Spreads are in samples.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Check
+     - e62726c
+     - 9e56f9d
+   * - ``--fraction --echo``: latched-phase spread, 5 MHz level
+     - 0.188, -0.07 dB
+     - 0.219, -0.10 dB
+   * - ``--fraction --echo``: trained-delay spread
+     - 0.026
+     - 0.043
+   * - ``--fraction``: latched-phase spread, 5 MHz level
+     - 0.062, -0.04 dB
+     - 0.062, -0.04 dB
+   * - ``--fraction``: trained-delay spread
+     - 0.074
+     - 0.074
+   * - ``echo_check.py``: first words, sync tip and test line
+     - 0.094, 0.156
+     - 0.094, 0.156
+   * - ``echo_check.py``: pass 16 above its optimum, first pass within 2 dB
+     - +1.8 dB, 13
+     - +1.8 dB, 13
+   * - ``sync_stress.py``, seed 2026
+     - 59 of 60 (mn11), 5 of 5
+     - 59 of 60 (mn11), 5 of 5
+   * - ``sync_stress.py``, seeds 2027 to 2031: failures, and of them signals that lock with 1acbffa
+     - 19 of 300, 8
+     - 10 of 300, 0
+   * - Dropout of 2 samples in a locked B/G sync: lines without lock after it
+     - 5.0 (lost at 27.51)
+     - 0, never lost
+   * - Impulse of 2 samples to peak white in a locked L sync
+     - 5.0 (lost at 27.51)
+     - 0, never lost
+   * - First steering error after lock, seed 2026, median and largest
+     - 0.07, 0.88
+     - 0.06, 0.88
+   * - Doubled line starts before lock, seed 2026
+     - 70 in 48 signals
+     - 73 in 49 signals
+   * - ``gen_back_vectors.py``: unit case echo
+     - lock after 725 samples (5.7 lines)
+     - lock after 725 samples (5.7 lines)
+   * - ``gen_cases.py``: 12 top-level cases
+     - all pass
+     - all pass
+
+The model of 1acbffa does not lose lock under either hit. The stress failures by seed are:
+
+.. list-table:: Stress signals that fail, by seed
+   :header-rows: 1
+
+   * - Seed
+     - 1acbffa
+     - e62726c
+     - 9e56f9d
+   * - 2026
+     - 1: mn11
+     - 1: mn11
+     - 1: mn11
+   * - 2027
+     - 1: l05
+     - 2: mn09, mn11
+     - 0
+   * - 2028
+     - 2: l06, mn10
+     - 2: l06, mn10
+     - 1: l06
+   * - 2029
+     - 3: mn01, mn03, mn06
+     - 4: mn01, mn03, mn04, mn06
+     - 3: mn01, mn03, mn06
+   * - 2030
+     - 1: mn09
+     - 3: l07, mn00, mn09
+     - 1: mn09
+   * - 2031
+     - 5: l04, mn01, mn02, mn03, mn09
+     - 8: l02, l04, l06, mn01, mn02, mn03, mn04, mn09
+     - 5: l04, mn01, mn02, mn03, mn09
+   * - 2027 to 2031
+     - 12
+     - 19
+     - 10
+
+Every signal that fails with the change also fails with 1acbffa, and two that fail with 1acbffa pass (l05 of 2027 and mn10 of 2028). Of the 11 failures over the six seeds, 9 are M/N signals and 2 are L signals (l06 of 2028, l04 of 2031).
+
+Lines from the runs at 9e56f9d::
+
+   fraction: line of 128.05 x samples, latched phase within 0.219 samples peak to peak of the true line position
+   fraction: averages of 4 fields, worst 5 MHz level -0.10 dB against the captures over 17 averages
+   fraction: trained delay spread 0.043 samples
+   echo: first words at line positions 44.812 to 44.906 (sync tip) and 78.875 to 79.031 (test line) in the averages of the first 16 passes
+   echo: PASS, pass 16 at 44.8 rms, +1.8 dB from the optimum of its own average (largest tap 4.46), limit 2 dB, first within the limit at pass 13
+   59 of 60 signals lock within 12 lines, hold lock and start lines on the sync
+
+At seed 2026, bg03 and mn10 lock at 6.2 and 6.1 lines again, as before 49e31ed. The unit and top-level vectors change because line starts before lock and the lock test move. The unit case i loses lock once, as it did at e62726c, and the unit cases with sound and echo lock within 8 lines and hold it.
+
+Other rules
+-----------
+
+We ran the stress signals of seeds 2026 to 2031 (360 signals) for each step on the way, and the fraction checks where they bear on the choice. Variant 1 is the rule above without the test of the leading edge alone and with a margin of 3 samples on the bound on a second line start before lock, as the design review of the refinement suggests (row 2).
+
+.. list-table:: Variants, seeds 2026 to 2031
+   :header-rows: 1
+
+   * - Variant
+     - Failures of 360
+     - Of them locking with 1acbffa
+     - ``--fraction --echo``
+   * - 1: window W - 8 to W + 4, margin 3
+     - 13
+     - 3: mn11 of 2027, l07 of 2030, l06 of 2031
+     - 0.219, -0.10 dB, trained delay 0.063
+   * - 2: as 1, window W - 4 to W + 4
+     - 14
+     - 4: those of 1 and mn04 of 2031
+     - 0.188, -0.07 dB, trained delay 0.066
+   * - 3: as 1, window W - 8 to W + 8
+     - 13
+     - 3: those of 1
+     - not run
+   * - 4: as 1, with the test of the leading edge alone
+     - 11
+     - 2: l07 of 2030, l06 of 2031
+     - not run
+   * - 5: as 4, without the margin (the rule above)
+     - 11
+     - 0
+     - 0.219, -0.10 dB, trained delay 0.043
+   * - 6: as 4, k not cleared by edges before lock
+     - 16
+     - 7
+     - not run
+   * - 1acbffa
+     - 13
+     - 
+     - 0.500, -0.54 dB (fails)
+   * - e62726c
+     - 20
+     - 8
+     - 0.188, -0.07 dB
+
+The margin removes the doubled line starts before lock (3 in 3 signals of seed 2026 instead of 73 in 49), but it changes which edges set p before lock in L signals with antiphase echoes, where picture content gives short runs near the sync. In l07 of 2030 such a run 18.6 samples before a broad pulse set p just before lock was declared, the loop locked 326 samples off the sync and lost lock 4 lines later. l06 of 2031 locked after 15.3 lines. Both lock with 1acbffa and without the margin, so we kept the bound of 49e31ed. Variant 6 shows that clearing k before lock is needed: with a stale k, i03 of 2028, i07 of 2029, dk03 of 2030 and bg03 of 2031 never lock. A window of 4 samples below W keeps out too many syncs under strong antiphase echoes (mn04 of 2031).
+
+What failed or went unchecked
+-----------------------------
+
+* The bound on a second line start before lock is unchanged, and before lock a line can still start twice a few samples apart (73 doubled starts in 49 of the 60 signals of seed 2026). Each advances the line counter and updates the levels over a short line. We found no margin that removes them without a new failure, and we tried only 0 and 3 samples.
+* The step at lock was not changed. The loop still needs about 25 lines to settle within 0.1 samples from a step, as the design review (row 4) found, but the step at lock is small in the stress signals (largest 0.88 samples at seed 2026). Only seed 2026 was measured for it.
+* ``--fraction --echo`` falls from -0.07 to -0.10 dB, within its bound of -0.2 dB, and its trained-delay spread grows from 0.026 to 0.043 samples. We have not traced which average sets the figure.
+* mn11 of seed 2026 still fails, and so do 10 signals of seeds 2027 to 2031 (8 M/N, 2 L), all of which also fail with 1acbffa. The echo range is specified for sync separation, and those failures stay open.
+* The dropout and impulse were placed at one place of one sync, 48 samples in, and at 20, 40 and 56 samples in a D/K sync (no loss with any model there). Other lengths and hits on signals with an echo were not run.
+* Every figure comes from one run of each check. The fraction and echo checks run at 128-sample lines only.
+* No RTL was written, and neither the unit benches nor the top bench were run. The regenerated vectors follow the model of 9e56f9d, which the RTL of release 1.0 does not implement.
