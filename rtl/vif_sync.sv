@@ -507,8 +507,8 @@ module vif_sync
     end
   end
 
-  logic signed [16:0] skew_q;          // 2k in 1/256 sample
-  logic [16:0]        skew_magnitude;
+  logic signed [12:0] skew_q;          // 2k in 1/256 sample
+  logic [12:0]        skew_magnitude;
   logic signed [27:0] skew_scaled;
   logic signed [27:0] edge_near_q;     // edge position less k
   logic signed [27:0] edge_far_q;      // the same a line later
@@ -523,8 +523,10 @@ module vif_sync
   logic               within_gate;
   logic               within_tolerance;
   logic               within_acquire;
+  logic signed [27:0] leading_error;   // e - k
+  logic               leading_good;
 
-  assign skew_magnitude = skew_q[16] ? 17'(-skew_q) : skew_q;
+  assign skew_magnitude = skew_q[12] ? 13'(-skew_q) : skew_q;
   assign skew_scaled = 28'(skew_q) <<< 7;
 
   // The references change only with q and k, which settle several samples before an edge.
@@ -536,7 +538,7 @@ module vif_sync
     end else begin
       edge_near_q <= $signed({2'b00, EDGE_OFFSET, crossing_q, 8'd0}) - skew_scaled;
       edge_far_q <= $signed({1'b0, line_offset_q, crossing_q, 8'd0}) - skew_scaled;
-      edge_bound_q <= 10'(({EDGE_OFFSET, crossing_q, 1'b0} + {2'd0, skew_magnitude}) >> 9);
+      edge_bound_q <= 10'(({EDGE_OFFSET, crossing_q, 1'b0} + {6'd0, skew_magnitude}) >> 9);
     end
   end
 
@@ -544,6 +546,8 @@ module vif_sync
   assign within_tolerance = (error_q >= -TOLERANCE) && (error_q <= TOLERANCE);
   assign within_acquire = (error_q >= -ACQUIRE_TOLERANCE) && (error_q <= ACQUIRE_TOLERANCE);
   assign snap = edge_q && !lock_q;
+  assign leading_error = 28'(error_q) - skew_scaled;
+  assign leading_good = (leading_error >= -28'(TOLERANCE)) && (leading_error <= 28'(TOLERANCE));
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -561,7 +565,7 @@ module vif_sync
         end
       end
       if (stage_q[4]) begin
-        good_now_q <= edge_q && (lock_q ? within_tolerance : within_acquire);
+        good_now_q <= edge_q && (lock_q ? (within_tolerance || leading_good) : within_acquire);
         line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > edge_bound_q);
         if (edge_q) begin
           held_q <= lock_q && within_gate;
@@ -577,7 +581,6 @@ module vif_sync
   logic               run_end_q;
   logic [9:0]         ended_q;              // r
   logic [18:0]        middle_base_q;        // W + r + q / 256, in 1/256 sample
-  logic [19:0]        middle_far_q;         // the same a line later
   logic signed [18:0] skew_base_q;          // r + q / 256 - W, in 1/256 sample
   logic signed [19:0] fraction_low_q;       // q' range of a line sync
   logic signed [19:0] fraction_high_q;
@@ -585,12 +588,13 @@ module vif_sync
   logic signed [27:0] wrap_margin_q;
   logic               middle_wrapped;
   logic               sync_like;
-  logic               line_sync;
   logic signed [27:0] middle_error;
   logic [25:0]        middle_phase;
-  logic               steer_middle_q;
+  logic               line_sync_q;
   logic               steer_half_q;
   logic signed [27:0] middle_error_q;
+  logic               middle_held;
+  logic               middle_good;
   logic               steer_q;
   logic signed [19:0] steer_error_q;
   logic signed [26:0] rounded_phase_q;
@@ -608,23 +612,25 @@ module vif_sync
 
   assign middle_wrapped = wrap_margin_q >= $signed({13'd0, exit_fraction, 7'd0});
   assign sync_like = ($signed({12'd0, exit_fraction}) >= fraction_low_q) && ($signed({12'd0, exit_fraction}) <= fraction_high_q);
-  assign line_sync = run_end_q && sync_like && (held_q || !lock_q);
   assign middle_error = middle_error_base_q - $signed({13'd0, exit_fraction, 7'd0}) - (middle_wrapped ? $signed({2'b00, line_full}) : 28'sd0);
-  assign middle_phase = middle_wrapped ? 26'({middle_far_q + 20'(exit_fraction), 7'd0}) : 26'({middle_base_q + 19'(exit_fraction), 7'd0});
+  assign middle_phase = {middle_base_q + 19'(exit_fraction), 7'd0};
+
+  // Stage 6 still reads q', which holds until the next sample's divider shifts in stage 2.
+  assign middle_held = line_sync_q && lock_q && (middle_error_q > -28'(GATE)) && (middle_error_q < 28'(GATE));
+  assign middle_good = line_sync_q && lock_q && (middle_error_q >= -28'(TOLERANCE)) && (middle_error_q <= 28'(TOLERANCE));
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       run_end_q <= 1'b0;
       ended_q <= '0;
       middle_base_q <= '0;
-      middle_far_q <= '0;
       skew_base_q <= '0;
       fraction_low_q <= '0;
       fraction_high_q <= '0;
       middle_error_base_q <= '0;
       wrap_margin_q <= '0;
       skew_q <= '0;
-      steer_middle_q <= 1'b0;
+      line_sync_q <= 1'b0;
       steer_half_q <= 1'b0;
       middle_error_q <= '0;
       steer_q <= 1'b0;
@@ -641,23 +647,28 @@ module vif_sync
         skew_base_q <= $signed({1'b0, ended_q, crossing_q}) - $signed({1'b0, sync_length_q, 8'd0});
       end
       if (stage_q[4]) begin
-        middle_far_q <= {1'b0, middle_base_q} + {2'b00, line_length_q, 8'd0};
-        fraction_low_q <= 20'(skew_base_q) - $signed({5'd0, sync_length_q, 5'd0});
-        fraction_high_q <= 20'(skew_base_q) + $signed({4'd0, sync_length_q, 6'd0});
+        fraction_low_q <= 20'(skew_base_q) - 20'sd1024;
+        fraction_high_q <= 20'(skew_base_q) + 20'sd2048;
         middle_error_base_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0});
         wrap_margin_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0}) - $signed({2'b00, half_line});
+        if (snap) begin
+          skew_q <= '0;
+        end
       end
       if (stage_q[5]) begin
-        if (line_sync) begin
-          skew_q <= 17'(skew_base_q - $signed({11'd0, exit_fraction}));
+        if (run_end_q && sync_like && !lock_q) begin
+          skew_q <= 13'(skew_base_q - $signed({11'd0, exit_fraction}));
         end
-        steer_middle_q <= line_sync && lock_q;
-        steer_half_q <= run_end_q && !line_sync && lock_q && held_q;
+        line_sync_q <= run_end_q && sync_like;
+        steer_half_q <= run_end_q && !sync_like && lock_q && held_q;
         middle_error_q <= middle_error;
       end
       if (stage_q[6]) begin
-        steer_q <= (steer_middle_q && (middle_error_q > -28'(GATE)) && (middle_error_q < 28'(GATE))) || steer_half_q;
-        steer_error_q <= steer_middle_q ? middle_error_q[19:0] : 20'((21'(held_error_q) + 21'sd1) >>> 1);
+        if (middle_held) begin
+          skew_q <= 13'(skew_base_q - $signed({11'd0, exit_fraction}));
+        end
+        steer_q <= middle_held || steer_half_q;
+        steer_error_q <= line_sync_q ? middle_error_q[19:0] : 20'((21'(held_error_q) + 21'sd1) >>> 1);
       end
       if (stage_q[7]) begin
         rounded_phase_q <= round_shift(27'(steer_error_q), phase_shift_q);
@@ -672,7 +683,7 @@ module vif_sync
       phase_q <= '0;
     end else if (stage_q[4]) begin
       phase_q <= snap ? {EDGE_OFFSET, crossing_q, 8'd0} : phase_wrapped_q;
-    end else if (stage_q[5] && line_sync && !lock_q) begin
+    end else if (stage_q[5] && run_end_q && sync_like && !lock_q) begin
       phase_q <= middle_phase;
     end
   end
@@ -719,7 +730,7 @@ module vif_sync
   logic [2:0] bad_lines_next;
 
   assign crossing = !line_start_q && (phase_old_q < half_line) && (phase_q >= half_line);
-  assign good_seen = good_seen_q || good_now_q;
+  assign good_seen = good_seen_q || good_now_q || middle_good;
   assign good_lines_next = !good_seen ? 3'd0 : (good_lines_q == LOCK_LINES) ? good_lines_q : good_lines_q + 3'd1;
   assign bad_lines_next = good_seen ? 3'd0 : (bad_lines_q == LOCK_LINES) ? bad_lines_q : bad_lines_q + 3'd1;
 
