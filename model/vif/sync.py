@@ -15,6 +15,9 @@ SYNC_WIDTH = 4
 EDGE_OFFSET = (SYNC_WIDTH - 1) << FRACTION
 CROSSING_BITS = 8
 RUN_LIMIT = 1023
+WINDOW_BELOW = 8
+WINDOW_ABOVE = 4
+START_MARGIN = 0
 MU_FRACTION = 12
 MU_LIMIT = (1 << 13) - 1
 TEST_BASE = 512
@@ -28,6 +31,7 @@ REGISTERS = {
     "slice_level": 4096,
     "slice_hysteresis": 128,
     "slice_black": 70,
+    "sync_length": 63,
     "phase_shift": 2,
     "frequency_shift": 14,
     "tip_line": 0,
@@ -73,10 +77,14 @@ class Sync:
         self.tip_previous = 0
         self.smooth_previous = 0
         self.crossing = 0
+        self.fall = 0
         self.run = 0
         self.phase = 0
         self.frequency = 0
         self.correction = 0
+        self.skew = 0
+        self.leading = None
+        self.pending = None
         self.lock = 0
         self.good_lines = 0
         self.bad_lines = 0
@@ -115,6 +123,8 @@ class Sync:
             tip = int(smooth > threshold)
         if tip and not self.tip_previous:
             self.crossing = self.cross(slice_level, smooth_total)
+        if self.tip_previous and not tip:
+            self.fall = self.leave(threshold, smooth_total)
         self.smooth_previous = smooth_total
         self.tip_previous = tip
         return tip
@@ -126,6 +136,15 @@ class Sync:
         else:
             past = smooth_total - 32 * enter_level - 16
             span = smooth_total - self.smooth_previous
+        return crossing_fraction(past, span)
+
+    def leave(self, exit_level, smooth_total):
+        if self.standard == STANDARD_L:
+            past = smooth_total - 32 * exit_level + 16
+            span = smooth_total - self.smooth_previous
+        else:
+            past = 32 * exit_level + 16 - smooth_total
+            span = self.smooth_previous - smooth_total
         return crossing_fraction(past, span)
 
     def measure(self, smooth, tip, position, line_start):
@@ -158,6 +177,11 @@ class Sync:
             self.outside_seen |= 1 - tip
             self.pulse_seen |= int(self.run >= SYNC_WIDTH)
 
+    def steer(self, error):
+        r = self.registers
+        self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
+        self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
+
     def nearer_tip(self, level, other):
         if self.standard == STANDARD_L:
             return level < other
@@ -178,6 +202,7 @@ class Sync:
 
         # SLICER
         tip = self.slicer(smooth, smooth_total)
+        ended = 0 if tip else self.run
         self.run = min(self.run + 1, RUN_LIMIT) if tip else 0
         edge = self.run == SYNC_WIDTH
         broad = int(self.run >= (3 * r["line_length"]) >> 3)
@@ -191,6 +216,9 @@ class Sync:
         if phase >= line_full:
             phase -= line_full
             line_start = 1
+        if self.pending is not None:
+            self.steer(self.pending)
+            self.pending = None
 
         # PHASE DETECTOR
         if edge:
@@ -198,16 +226,49 @@ class Sync:
             error = phase - offset
             if error >= half:
                 error -= line_full
+            error += self.skew
             tolerance = LOCK_TOLERANCE if self.lock else ACQUIRE_TOLERANCE
-            if abs(error) <= tolerance:
+            if abs(error) <= tolerance or (self.lock and abs(error - self.skew) <= tolerance):
                 self.good_seen = 1
+            self.leading = None
             if not self.lock:
-                if phase >> FRACTION > SYNC_WIDTH - 1:
+                # A line sync before lock leaves p up to |k| past the next entry crossing, so the line
+                # has already started by wrapping while p lies within that distance and the tolerance.
+                if phase >> FRACTION > ((offset + abs(self.skew)) >> FRACTION) + START_MARGIN:
                     line_start = 1
                 phase = offset
+                self.skew = 0
             elif abs(error) < GATE:
-                self.correction = saturate(-round_half_up(error, r["phase_shift"]), CORRECTION_BITS)
-                self.frequency = saturate(self.frequency - round_half_up(error, r["frequency_shift"]), FREQUENCY_BITS)
+                self.leading = error
+
+        # MID-POINT
+        # A pulse of about the sync's width steers the loop from the mid-point of its crossings
+        # at its end, and any other pulse from half its leading-edge error, both in the next sample.
+        if ended >= SYNC_WIDTH:
+            nominal = r["sync_length"] << CROSSING_BITS
+            width = (ended << CROSSING_BITS) + self.crossing - self.fall
+            leading = self.leading
+            self.leading = None
+            sync_like = nominal - (WINDOW_BELOW << CROSSING_BITS) <= width <= nominal + (WINDOW_ABOVE << CROSSING_BITS)
+            middle = (nominal + (ended << CROSSING_BITS) + self.crossing + self.fall) << (FRACTION - CROSSING_BITS - 1)
+            if sync_like and not self.lock:
+                # Before lock the line sync sets p at its mid-point, where the locked loop holds it.
+                self.skew = (width - nominal) << (FRACTION - CROSSING_BITS - 1)
+                phase = middle
+            elif sync_like:
+                # With lock the line sync is judged by its own mid-point, whatever k was.
+                error = phase - middle
+                if error >= half:
+                    error -= line_full
+                if abs(error) < GATE:
+                    self.skew = (width - nominal) << (FRACTION - CROSSING_BITS - 1)
+                    self.pending = error
+                    if abs(error) <= LOCK_TOLERANCE:
+                        self.good_seen = 1
+            elif self.lock and leading is not None:
+                # Such a pulse has only its leading edge, which carries the whole of an echo of the
+                # line before it. Half its error gives that echo the weight it has in the mid-point.
+                self.pending = round_half_up(leading, 1)
         self.phase = phase
 
         # LOCK DETECTOR
