@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,43 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - The table is regenerated from ``model/gen_back_vectors.py`` with the new bound.
      - ``make units``, which now runs all eleven back-end cases.
+   * - M1
+     - Antiphase echoes inside the specified range make the syncs 55 to 56 samples wide, so the skew k is about -3.6 samples. In the first form the locked edge error included k, so for stress signal i07 of seed 2029 the first locked errors were -4.25 to -4.50, all outside the 4-sample gate, k was never renewed and lock was lost at line 12.9. Over seeds 2027 to 2031 the first form failed 22 of 300 signals against 12 for the leading-edge design.
+     - high
+     - A line sync is judged by its own mid-point error and steers whenever that lies within the gate, so k no longer decides whether it steers. The lock test takes an edge as good with or without k. Over seeds 2027 to 2031 the design fails 10 of 300, none of which the leading-edge design locks.
+     - ``model/sync_stress.py --seed`` 2026 to 2031 (``runs/sync_midpoint.rst``).
+   * - M2
+     - A 2-sample dropout 48 samples into one locked B/G sync left a first piece 50.9 samples wide inside the window, which set k to -6.05. Every later sync then missed the gate and k was never corrected, so lock was lost at line 27.5 for 5 lines. A 2-sample impulse to peak white under L did the same.
+     - high
+     - k is set only by a line sync whose mid-point error passes the gate. Neither hit now drops lock.
+     - Model runs of the dropout and the impulse (``runs/sync_midpoint.rst``).
+   * - M3
+     - The width window 3W/4 to 9W/8 allowed k from -7.9 to +3.9 samples at W = 63, against a 4-sample gate and a 2-sample lock bound.
+     - medium
+     - The window is W - 8 to W + 4 samples, which keeps \|k\| within the gate and still admits the 55 to 56 samples of a 0.33 antiphase echo.
+     - ``model/sync_stress.py`` over six seeds.
+   * - M4
+     - The step at lock settled slowly, because acquisition placed p at the entry crossing and the locked loop steers to the mid-point.
+     - medium
+     - Before lock a line sync loads p with its mid-point, so the first locked error of dk10 is 0.05 samples. The loop still takes about 25 lines to settle from a step, which was not changed.
+     - ``model/sync_stress.py``, first steering errors after lock.
+   * - M5
+     - Before lock an equalizing or broad pulse set p at its entry crossing while the next edge was still judged with the last line sync's k. bg03 and mn10 locked a line later, and a stale k after a loss of lock delayed lock in 35 of 60 signals.
+     - medium
+     - Before lock every edge clears k after it is judged.
+     - ``model/sync_stress.py`` (bg03 and mn10 lock at 6.2 and 6.1 lines).
+   * - M6
+     - The bound that stops a second line start before lock, floor(p) at most floor(3 + q/256 + \|k\|), leaves 0 to 1 sample, so 70 doubled line starts remain before lock in the stress run.
+     - medium
+     - No change. A margin of 3 samples left 3 doubled starts but lost lock on l07 of seed 2030 and delayed l06 of seed 2031 to 15.3 lines, which the leading-edge design locks. The specification states that doubled starts before lock remain.
+     - ``model/sync_stress.py`` over six seeds.
+   * - M7
+     - Before lock p was set to p - e, which can pass ``LINE_LENGTH`` with a wrapped e and overflow the RTL's register.
+     - low
+     - A line sync before lock loads p with its mid-point directly.
+     - Back-end unit bench.
+   * - M8
+     - The text gave no resolution for the half edge error and did not place the lock judgement within the sample.
+     - low
+     - The half error is rounded half up at 2^-16 of a sample, and the lock judgement is the last step of a sample.
+     - Back-end unit bench, all eleven cases, which compares every per-sample output of ``u_sync`` with the model.

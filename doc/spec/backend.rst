@@ -115,7 +115,7 @@ Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``
 Sync and line timing
 --------------------
 
-``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order. The exit crossing fraction is the exception. It is complete within 12 cycles, and the next sample uses it only to steer the loop after its own increment.
+``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order. The exit crossing fraction is formed in stages 1 to 4 of the sample that ends a run, three quotient bits a cycle, because a line sync before lock loads p with its mid-point in that same sample. A pending steer is applied in the first stage of the next sample.
 
 Slicer
 ^^^^^^
@@ -343,6 +343,8 @@ Lock
 An edge is good when \|e\| is at most 3 samples without lock and at most 2 samples with lock, whether or not it steers the loop. With lock, an edge is also good when \|e - k\| is at most 2 samples, which is the test of the leading edge alone, and a line sync whose mid-point error is at most 2 samples is good, whatever its edge error. k is measured on line syncs, whose trailing edge an antiphase echo moves by several samples, and the leading edge of an equalizing or broad pulse can lie nearer line position 0 than the line sync's does. With these two tests a wrong or unsuited k cannot shut a pulse out of the lock test that the leading edge alone would pass. Without lock every edge sets p and a line sync then moves it to its mid-point, so e is the step from the last pulse to a raw crossing, each with its own error, while with lock e compares one crossing, through the skew, with the filtered line phase. The bound of 3 is 2 x sqrt(2) rounded up, the same test for the difference of two crossings. The loop holds lines within about 1 sample of ``LINE_LENGTH``. A line that is 2 samples or more longer or shorter lies outside its pull-in range, whatever the bound, and can lock and drop lock repeatedly. Lock is judged once per line, when p crosses half the line length without a line start. A line with a good edge since the previous judgement counts towards lock, one without counts against it. ``lock_o`` is asserted after 4 good lines in a row and deasserted after 4 lines without a good edge in a row. Acquisition therefore takes about 5 lines from the first edge.
 
 Lock is judged at the edge, so every pulse counts, whatever its width. The mid-point of a line sync and the leading edge alone give two tests that do not use k. With lock, k only refers the held edges of the other pulses to the line position that the line syncs set, and a line sync no longer needs its edge to be held. In the vertical interval of a 525-line field up to 9 lines in a row hold only equalizing or broad pulses, and their edges at the line start keep lock through it. Judged without the skew, the edges of the stress signals lie up to 3 samples from line position 0 under their echoes, and 7 of them lost lock in a trial.
+
+No unit or top-level run needs either of the two tests that do not use k. With either one taken out of the model, every output of every back-end unit run and of 153 further variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) stays the same, because each of their lines has another good edge. A line counts against lock only when every test fails, and lock drops only after 4 such lines in a row, which none of these signals reaches. The two tests therefore act only in the stress signals of the model, and no bench covers them in the RTL.
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -688,67 +690,67 @@ The table gives what ``model/gen_back_vectors.py`` prints for each run, with the
    * - bg
      - B/G, 128.0-sample lines, 6 lines per field
      - 3072
-     - 2887
-     - 26
-     - 658
+     - 2885
+     - 25
+     - 659
    * - dk
      - D/K, 128.37-sample lines, 5 lines per field
      - 2567
-     - 2528
-     - 22
+     - 2522
+     - 21
      - 621
    * - i
      - I, 127.8-sample lines, a timing step of 4.4 samples and one of 21 samples that drops lock
      - 3195
-     - 2812
-     - 28
-     - 682
+     - 2801
+     - 26
+     - 683
    * - l
      - L, positive modulation, peak-white AGC
      - 3072
-     - 2985
+     - 2980
      - 24
      - 645
    * - mn
      - M/N, 128.2-sample lines
      - 2564
-     - 2370
-     - 22
+     - 2365
+     - 21
      - 697
    * - unused
      - Standard code 6, which selects the B/G traps and negative modulation
      - 1536
-     - 1498
-     - 14
-     - 683
+     - 1493
+     - 13
+     - 684
    * - i_sound
      - I, 6.0 MHz at -10 dB and 6.552 MHz at -20 dB
      - 2556
-     - 2243
-     - 21
-     - 683
+     - 2241
+     - 20
+     - 682
    * - mn_sound
      - M/N, 4.5 MHz at -10 dB
      - 2564
-     - 2370
-     - 22
-     - 594
+     - 2361
+     - 20
+     - 595
    * - echo
      - B/G with an echo of 0.3 at 11 samples
      - 3072
-     - 2898
+     - 2896
      - 29
      - 725
    * - hysteresis
      - B/G, slicer thresholds met exactly
      - 4096
-     - 3862
-     - 37
+     - 3856
+     - 35
      - 1157
    * - hysteresis_l
      - L, slicer thresholds met exactly
      - 4096
-     - 3988
+     - 3984
      - 33
      - 1157
 
