@@ -508,4 +508,47 @@ What failed or went unchecked
 * mn11 of seed 2026 still fails, and so do 10 signals of seeds 2027 to 2031 (8 M/N, 2 L), all of which also fail with 1acbffa. The echo range is specified for sync separation, and those failures stay open.
 * The dropout and impulse were placed at one place of one sync, 48 samples in, and at 20, 40 and 56 samples in a D/K sync (no loss with any model there). Other lengths and hits on signals with an echo were not run.
 * Every figure comes from one run of each check. The fraction and echo checks run at 128-sample lines only.
-* No RTL was written, and neither the unit benches nor the top bench were run. The regenerated vectors follow the model of 9e56f9d, which the RTL of release 1.0 does not implement.
+* At 9e56f9d no RTL was written and no bench was run. The loop is now built (section Built in the RTL).
+
+Built in the RTL
+----------------
+
+The loop of the model of 9e56f9d was built in ``rtl/vif_sync.sv`` (commits 5b3f26c and bfde434, merged into main at 5bd77b0). A second restoring divider forms q' in stages 1 to 4 of the sample that ends a run, three quotient bits a cycle, so that a line sync before lock can load p with its mid-point in its own sample. A pending steer is applied in stage 1 of the next sample. The lock detector and the line extremes moved from stage 5 to stage 6, and every output still leaves 9 cycles after its sample. ``SYNC_LENGTH`` is register 0x053 (interface document).
+
+.. list-table:: RTL and layout, before and after the mid-point loop
+   :header-rows: 1
+
+   * - Figure
+     - 8535bc5 (leading-edge loop)
+     - 5bd77b0 (mid-point loop)
+   * - Back-end unit cases, both simulators
+     - 11 of 11
+     - 11 of 11
+   * - Top-level runs, RTL and both netlists
+     - 12 of 12
+     - 12 of 12
+   * - ``u_sync`` cells after placement
+     - 7,705
+     - 10,240
+   * - Synthesized cells, registers
+     - 55,234, 8,370
+     - 57,553, 8,690
+   * - Utilization of the core
+     - 55.9%
+     - 57.6%
+   * - Setup slack, func, slow corner (sign-off)
+     - +0.813 ns
+     - +0.804 ns
+   * - Hold slack, fast corner (sign-off)
+     - +0.082 ns
+     - +0.070 ns
+   * - Power over the workload run
+     - 43.2 mW
+     - 46.1 mW
+   * - Sign-off, whole run
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The sign-off figures come from ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working builds of commits 8535bc5 and eaf6910 (the design of 5bd77b0), the cell counts of ``u_sync`` from ``build/flow/synth/unit_counts.rpt`` after ``make place``. The loop took about 2,230 logic cells and 320 flops, twice the estimate of the first section, mostly in the three divider steps of a cycle and the wide terms prepared for the end of a run. The worst setup path is the SRAM read into ``u_bank1.rdata_q``, and the worst ``u_sync`` path at placement (+2.114 ns) lies in the new divider.
+
+With either of the two lock tests that do not use k taken out, the unit cases, the top-level runs and 153 further unit variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) give the same outputs. The RTL of those two tests is therefore covered by no bench (back-end specification, Lock).
