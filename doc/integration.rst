@@ -9,7 +9,7 @@ The behaviour at the ports and the register map are in the interface document, a
 Figures and their sources
 =========================
 
-Every figure below comes from one of these runs. The figures marked V, C, S, T and M read the layout of commit 17fb4f0, which holds the changed design laid out again at the frozen outline (run record Layout of the changed design at the frozen outline). The figures marked W come from the release run of that layout, at commit 98e2a0a (run record Release 1.0). The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+Every figure below comes from one of these runs. The figures marked V, C, T and M read the layout of the working build of commit eaf6910, whose design equals commit 5bd77b0, where the mid-point line loop of the sync unit was merged. The block was laid out again for that change at the frozen outline of 1,888 x 1,452 um. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks and crossings included, and passed all 29 that apply (SIGNOFF PASS). It replaces both the run of ``--only slack,electrical,clocks,crossings`` on the layout of commit 17fb4f0 and, for now, the release run of commit 98e2a0a (run record Release 1.0), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -20,32 +20,32 @@ Every figure below comes from one of these runs. The figures marked V, C, S, T a
      - Commit
      - Gives
    * - V
-     - ``make views`` (part of ``make all``)
-     - 17fb4f0
+     - ``make views`` (part of ``make all``) on the working build of commit eaf6910
+     - eaf6910
      - pin positions, timing views, mean clock arrivals, chip constraints
    * - C
-     - ``make clock-report``
-     - 17fb4f0
+     - ``make clock-report`` on the same build
+     - eaf6910
      - insertion delay and skew of both trees at both corners
    * - S
-     - ``signoff run signoff/vif_demod.toml --only slack,electrical,clocks,crossings``
-     - 17fb4f0
-     - port slack and reset recovery slack in both modes at both corners, port register skew, crossings (all four checks passed)
+     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit eaf6910 (SIGNOFF PASS, 29 checks)
+     - eaf6910
+     - port slack and reset recovery slack in both modes at both corners, port register skew, crossings (``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of the run; the slack, electrical, clocks and crossings checks passed)
    * - W
-     - release run, ``signoff run signoff/vif_demod.toml --release`` on a clean clone of commit 98e2a0a, run record Release 1.0
-     - eef5c5e
-     - IR drop, DRC and LVS of the frozen layout
+     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit eaf6910 (SIGNOFF PASS, 29 checks)
+     - eaf6910
+     - IR drop, DRC and LVS of the layout
    * - T
-     - ``make scan-shift``
-     - 17fb4f0
+     - ``make scan-shift`` on the same build
+     - eaf6910
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
    * - U
      - ``make units`` (``reset_edges`` bench)
      - adafe00
      - the first transfer after each reset (passed)
    * - M
-     - ``make macro-check``, both cases of the run record Hand-off views read as a macro
-     - 17fb4f0
+     - ``make macro-check`` on the same build, both cases of the run record Hand-off views read as a macro
+     - eaf6910
      - the abstract and the slow timing view read as a macro
 
 Hand-off views
@@ -87,7 +87,7 @@ Hand-off views
 
 The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and no port path crosses the clocks.
 
-``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay both paths meet setup and hold (M: adc_data 7.921 and 0.676 ns, agc_gain 8.041 and 0.687 ns). Clocked straight from the pin, the ADC path misses hold by 0.940 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
+``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.538 ns after the pin, both paths meet setup and hold (M: adc_data 7.956 and 0.648 ns, agc_gain 7.372 and 1.287 ns). Clocked straight from the pin, the ADC path misses hold by 0.890 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
 
 Pins
 ====
@@ -105,39 +105,43 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
    * - West
      - Metal3
      - ``agc_gain[9:0]``
-     - y 400.8 to 421.0
+     - y 502.6 to 529.4
    * - West
      - Metal3
      - ``adc_valid``, ``adc_data[11:0]``
-     - y 607.2, 794.4 to 886.6
+     - y 624.5, 939.4 to 949.9
    * - East
      - Metal3
      - ``vid_hs``, ``vid_vs``, ``vid_valid``, ``vid_data[11:0]``
-     - y 350.9 to 375.8
+     - y 350.9 to 364.3
    * - East
      - Metal3
      - ``bb_i[13:0]``, ``bb_valid``
-     - y 619.7 to 665.8
+     - y 586.1 to 661.9
    * - East
      - Metal3
      - ``bb_q[13:0]``
-     - y 877.9 to 949.0
+     - y 938.4 to 999.8
    * - South
      - Metal2
      - ``clk_core``, ``rst_core_n``
      - x 299.9, 310.0
    * - South
      - Metal2
-     - ``rst_host_n``, ``host_rdata[31:0]``
-     - x 1,003.4, 1,009.3 to 1,066.4
+     - ``rst_host_n``
+     - x 768.2
    * - South
      - Metal2
-     - ``host_wdata[31:0]``, ``clk_host``, ``host_addr[9:0]``, ``host_we``, ``host_req``
-     - x 1,067.2 to 1,140.3
+     - ``host_wdata[9:0]``, ``host_req``, ``host_addr[9:0]``, ``host_we``, ``host_ack``, ``clk_host``, interleaved, with ``scan_out[3]``, ``scan_out[6]``, ``scan_out[7]`` and ``scan_out[2]`` at their west end
+     - x 780.8 to 821.9 (scan outputs 778.3 to 790.0)
    * - South
      - Metal2
-     - ``host_ack``, ``host_irq``
-     - x 1,155.4, 1,162.1
+     - ``host_rdata[31:0]``, ``host_irq``
+     - x 823.6 to 869.8
+   * - South
+     - Metal2
+     - ``host_wdata[31:10]``
+     - x 878.2 to 959.7
    * - South
      - Metal2
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
@@ -147,7 +151,7 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
      - ``VDD``, ``VSS``
      - see Power
 
-Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer, which is a delay cell on 11 inputs, and on 72 of the 145 ports repair added one or two buffers for hold or setup. The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
+Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer, which is a delay cell on 13 inputs, and on 53 of the 145 ports repair added one or two buffers for hold or setup (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
 
 Port budgets
 ------------
@@ -168,48 +172,48 @@ The block is timed with the budgets below, each counted from the mean arrival of
      - ``clk_core``
      - in
      - 3.7 / 0.0
-     - 4.306
-     - 0.097
+     - 4.135
+     - 0.110
    * - ``agc_gain``
      - ``clk_core``
      - out
      - 4.6 / 0.0
-     - 2.408
-     - 0.198
+     - 2.572
+     - 0.389
    * - ``bb_*``, ``vid_*``
      - ``clk_core``
      - out
      - 4.2 / 0.0
-     - 3.695
-     - 0.156
+     - 3.652
+     - 0.153
    * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
      - ``clk_host``
      - in
      - 10.0 / 0.0
-     - 8.548
-     - 0.089
+     - 8.490
+     - 0.097
    * - ``host_ack``, ``host_rdata``, ``host_irq``
      - ``clk_host``
      - out
      - 10.0 / 0.0
-     - 8.026
-     - 0.210
+     - 8.431
+     - 0.158
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
      - in, out
      - 4.0 (func), 10.0 (shift) / 0.0
-     - 3.776, 3.534
-     - 0.081, 0.168
+     - 3.661, 3.365
+     - 0.070, 0.176
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_host``
      - in, out
      - as above
-     - 14.779, 14.680
-     - 0.083, 0.201
+     - 14.750, 14.576
+     - 0.101, 0.213
 
-In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.316 ns and ``-min`` 1.616 ns, and at the fast corner 4.370 and 0.670 ns (V). Read back onto the frozen layout at its corner, each file of that layout gave port slack within 0.3 ns of the block's own constraints (from 0.02 ns less to 0.29 ns more), mostly because it leaves out the driver and the load (run record Hand-off views read as a macro). This read-back has not been repeated on the files of commit 17fb4f0. None of the files calls into the sign-off kit.
+In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.238 ns and ``-min`` 1.538 ns, and at the fast corner 4.342 and 0.642 ns (V). Read back onto the frozen layout at its corner, each file of that layout gave port slack within 0.3 ns of the block's own constraints (from 0.02 ns less to 0.29 ns more), mostly because it leaves out the driver and the load (run record Hand-off views read as a macro). This read-back has not been repeated on the files of the later layouts, nor on those of the working build of commit eaf6910 that give the figures here. None of the files calls into the sign-off kit.
 
-The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: worst recovery slack at the slow corner 6.324 ns in func, behind the synchronizer, and 4.208 ns in shift, from the pin).
+The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: worst recovery slack at the slow corner 6.408 ns in func, behind the synchronizer, and 2.897 ns in shift, from the pin).
 
 Clocks
 ======
@@ -249,26 +253,26 @@ Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_c
      - Mean arrival at the registers (V, ns)
    * - ``clk_core``
      - slow
-     - 1.580 to 1.934
-     - 0.354
-     - 1.616
+     - 1.467 to 1.767
+     - 0.300
+     - 1.538
    * - ``clk_core``
      - fast
-     - 0.639 to 0.793
-     - 0.153
-     - 0.670
+     - 0.613 to 0.746
+     - 0.133
+     - 0.642
    * - ``clk_host``
      - slow
-     - 0.851 to 0.977
-     - 0.126
-     - 0.733
+     - 0.846 to 0.971
+     - 0.124
+     - 0.822
    * - ``clk_host``
      - fast
-     - 0.339 to 0.391
-     - 0.052
-     - 0.307
+     - 0.345 to 0.412
+     - 0.066
+     - 0.346
 
-The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.525 to 1.704 ns slow and 0.626 to 0.708 ns fast, at zero input slew). The port registers lie within 0.077 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
+The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.461 to 1.599 ns slow and 0.613 to 0.678 ns fast, at zero input slew). The port registers lie within 0.052 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
 
 Resets
 ======
@@ -344,7 +348,7 @@ Test
 
 Both inputs are static for a whole test. In shift mode the reset pins reach the flops without a synchronizer, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,245 bits unchanged in the shift simulation of the final netlist (T).
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,291 bits unchanged in the shift simulation of the final netlist (T).
 
 .. list-table::
    :header-rows: 1
@@ -357,51 +361,51 @@ Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches the
      - ``scan_out`` pin x (V, um)
    * - 0
      - ``clk_core``
-     - 1,180
+     - 1,225
      - 330.5
-     - 856.4
+     - 1,140.3
    * - 1
      - ``clk_core``
-     - 1,179
+     - 1,227
      - 331.4
-     - 1,016.8
+     - 1,114.3
    * - 2
      - ``clk_core``
-     - 1,181
+     - 1,226
      - 332.2
-     - 854.7
+     - 790.0
    * - 3
      - ``clk_core``
-     - 1,180
+     - 1,225
      - 333.1
-     - 1,040.3
+     - 778.3
    * - 4
      - ``clk_core``
-     - 1,180
+     - 1,225
      - 333.9
-     - 1,026.1
+     - 1,115.9
    * - 5
      - ``clk_core``
-     - 1,179
+     - 1,226
      - 334.7
-     - 861.4
+     - 1,130.2
    * - 6
      - ``clk_core``
-     - 1,180
+     - 1,225
      - 1,746.8
-     - 858.9
+     - 779.1
    * - 7
      - ``clk_host``
      - 111
      - 1,747.6
-     - 1,000.0
+     - 779.9
 
 The SRAMs are not on any chain. Their wrappers' address, data and output registers are, so the logic around each SRAM is tested. The SRAMs' built-in test pins are tied inside the block and cannot be reached from the chip: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0, and ``A_BM`` to all ones. ``A_DLY`` is tied to 1, as the SRAM datasheet asks.
 
 Crossings
 =========
 
-Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The crossings check of the sign-off found no crossing without a scheme (S).
+Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The crossings check of the sign-off found 93 crossings and none without a scheme (S).
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +484,7 @@ The static IR drop is limited to 2% of the supply on each rail (24 mV at 1.2 V),
      - Measured
    * - Block, from the feed points to the cell rails
      - 0.5% (6 mV)
-     - 0.05%, 0.63 mV, worst rail, workload power 43.0 mW at the typical corner (W)
+     - 0.05%, 0.62 mV, worst rail (``VDD``), workload power 46.1 mW at the typical corner (W)
    * - Chip, from the pads to the TopMetal2 crossings above the feed points
      - 1.5% (18 mV)
      - for the chip to measure
@@ -494,7 +498,7 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit pass at sign-off with no marker, and LVS passes (W). A release of this size leaves the kit's extra rules out. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the release layout (2 hours 45 minutes, run record The kit's extra DRC rules).
+- The main DRC rules of the kit (590 rules) pass at sign-off with no marker, and LVS passes, with 352,840 instances, 65,546 nets and 169 ports compared (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the release layout (2 hours 45 minutes, run record The kit's extra DRC rules). They have not been run on the layout of commit eaf6910.
 
 Refreshing the figures
 ======================
@@ -511,6 +515,9 @@ After the next layout, every figure marked V, C, S, T or M must be refreshed fro
    * - Pin spans, supply straps, scan pin positions
      - ``make views``
      - ``build/flow/views/vif_demod.lef``
+   * - Buffers on the port paths
+     - ``make views``
+     - ``build/flow/views/vif_demod.v``
    * - Mean clock arrivals, chip constraints, clock tree paths
      - ``make views``
      - ``build/flow/reports/views_arrival_*.txt``, the Liberty views
@@ -518,7 +525,7 @@ After the next layout, every figure marked V, C, S, T or M must be refreshed fro
      - ``make clock-report``
      - ``build/flow/reports/clock_*.rpt``
    * - Port slack, reset recovery slack, port register skew, crossings
-     - ``signoff run ... --only slack,electrical,clocks,crossings``
+     - the whole sign-off run, ``signoff run signoff/vif_demod.toml -j 8 --record`` (or ``--only slack,electrical,clocks,crossings`` for these alone)
      - ``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of that run
    * - Chain lengths
      - ``make scan-shift``
@@ -526,9 +533,9 @@ After the next layout, every figure marked V, C, S, T or M must be refreshed fro
    * - Macro check
      - ``make macro-check``
      - ``build/flow/reports/macro_check.rpt``
-   * - IR drop, DRC
-     - ``make signoff``
-     - the sign-off report
+   * - IR drop, DRC, LVS
+     - the whole sign-off run (a release run for a release)
+     - ``report.json`` of that run
 
 The reset cycle counts, the budgets, the crossings and the tied SRAM pins follow the RTL and the constraints, and change only with them.
 
@@ -539,6 +546,6 @@ Misses of the sign-off run stand in ``signoff/pending`` with their figures, and 
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2). With a strong antiphase echo the measured slicing level moves the latched line phase, and the averaged test line loses 0.54 dB at 5 MHz against the 0.2 dB target (row ``fraction_echo``). The same cause fails the alignment condition of the echo-cancellation check, whose error target is met (row ``echo_cancellation``).
 - The sync unit locks 59 of the 60 strongly echoed stress signals (row ``sync_strong_echo``), and the back-end unit case with an in-phase echo of 0.3 locks later than its generator requires (row ``sync_unit_echo``).
-- The kit's extra DRC rules are not part of the release run (see Layout).
+- The kit's extra DRC rules are not part of the whole sign-off run, and have not been run on the layout of commit eaf6910 (see Layout).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.
