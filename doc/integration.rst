@@ -544,8 +544,8 @@ Known limits and open items
 
 Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets.
 
-- Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2). With a strong antiphase echo the measured slicing level moves the latched line phase, and the averaged test line loses 0.54 dB at 5 MHz against the 0.2 dB target (row ``fraction_echo``). The same cause fails the alignment condition of the echo-cancellation check, whose error target is met (row ``echo_cancellation``).
-- The sync unit locks 59 of the 60 strongly echoed stress signals (row ``sync_strong_echo``), and the back-end unit case with an in-phase echo of 0.3 locks later than its generator requires (row ``sync_unit_echo``).
+- Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
+- The sync unit locks 59 of the 60 strongly echoed stress signals of the committed seed and 290 of 300 over five further seeds, nearly all misses M/N or L (row ``sync_strong_echo``).
 - The kit's extra DRC rules are not part of the whole sign-off run, and have not been run on the layout of commit eaf6910 (see Layout).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.
