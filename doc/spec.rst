@@ -612,9 +612,9 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - passes
      - fails
 
-Both columns come from the merged design, with the measured slicing level and its step of 1/32 with lock, and each of the eight training runs completes 18 passes. With ``u_interp`` the trained sets lie 0.31 to 0.39 samples ahead of the starting cursor whatever the capture phase. Without it the offset grows with the capture phase, from 0.39 to 0.80 samples. With ``--echo`` the check fails at 5 MHz (-0.54 dB, latched-phase spread 0.500 samples), while the trained-delay spread of 0.040 samples passes. The Slicing level section of the back end gives the cause, and the miss is listed among the open items.
+Both columns come from the merged design, with the measured slicing level and its step of 1/32 with lock, and each of the eight training runs completes 18 passes. With ``u_interp`` the trained sets lie 0.31 to 0.39 samples ahead of the starting cursor whatever the capture phase. Without it the offset grows with the capture phase, from 0.39 to 0.80 samples. With ``--echo`` the check failed at 5 MHz on that design (-0.54 dB, latched-phase spread 0.500 samples), while the trained-delay spread of 0.040 samples passed. The Slicing level section of the back end gives the cause. With the line loop steered from the mid-point of the line sync (commit 5bd77b0) it passes: -0.10 dB, latched-phase spread 0.219 samples, trained-delay spread 0.043 samples.
 
-``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation. At commit 17fb4f0 pass 16 ends 1.5 dB above its optimum, within the 2 dB target, but the check fails its alignment condition, and the miss is listed among the open items.
+``python3 model/echo_check.py`` checks in the model alone that repeated passes cancel the echo of ``multipath_train``, as given in the trainer section under Echo cancellation. At commit 17fb4f0 pass 16 ended 1.5 dB above its optimum, within the 2 dB target, but the check failed its alignment condition. At commit 5bd77b0 it passes, with pass 16 at +1.8 dB and the first words within 0.094 and 0.156 samples.
 
 Both model checks train with one set of recommended settings: MU_SHIFT 5, MU_FINAL 12, STEP_PASSES 1 (a step every two passes), SWEEPS 3 (four sweeps), two-field averages, LOCK_FIELDS 2, LEAK_SHIFT 2 and MAIN_TAP 4, with windows of 36 (sync tip) and 128 (test line) fitted samples.
 

@@ -597,7 +597,7 @@ Check
 
 ``python3 model/echo_check.py`` runs the top model over 110 fields (of 10 lines) of multipath_train's signal (B/G, an echo of 0.25 at 7 samples and 0.2 turns, noise and sound carriers) with the settings above, so that every pass trains on a new average, as in the trainer. For each of the first 16 passes it takes that pass's own average with a fresh pre-pass, forms y of every fitted test-line sample with the set that the pass leaves, exactly as the pass forms it, and takes the rms of y - r over those 128 samples. The least-squares optimum of the pass is the unconstrained set of 16 complex taps that fits both windows of the same average (164 samples, x taken as the bank word over 2\ :sup:`A`) with ``numpy.linalg.lstsq``, and its error is taken over the same 128 samples. The check fails, with exit status 1, when pass 16 is more than 2 dB above its optimum, when fewer than 16 passes complete, or when the first words of a window lie more than a quarter sample apart over these averages. The position of a first word is its capture sample less the interpolator's offset (2 - J / 32 samples), taken modulo the line.
 
-The check runs with the first line at ADC sample 0, the line start of multipath_train, and with LEAK_SHIFT 2. On the merged design the first words of the 16 averages lie at line positions 44.562 to 44.812 (sync tip) and 78.781 to 79.062 (test line), a spread of 0.25 and 0.28 samples. The test line is past the quarter sample, so the check fails. The measured slicing level moves with the picture under the echo and takes the latched line phase with it, as it does in the fraction check with an antiphase echo (back end, Slicing level). Before the sub-sample line crossing and ``u_interp``, windows opened one sample apart now and then, which the set could not follow.
+The check runs with the first line at ADC sample 0, the line start of multipath_train, and with LEAK_SHIFT 2. With the line phase at the leading edge of the sync (commit 17fb4f0) the first words of the 16 averages lay at line positions 44.562 to 44.812 (sync tip) and 78.781 to 79.062 (test line), a spread of 0.25 and 0.28 samples, so the check failed. The measured slicing level moved with the picture under the echo and took the latched line phase with it, as in the fraction check with an antiphase echo (back end, Slicing level). With the line loop steered from the mid-point of the line sync (commit 5bd77b0) the spreads are 0.094 and 0.156 samples and the check passes, with pass 16 at +1.8 dB from its optimum and the first pass within 2 dB at pass 13. Before the sub-sample line crossing and ``u_interp``, windows opened one sample apart now and then, which the set could not follow.
 
 .. list-table:: Test-line error per pass (``python3 model/echo_check.py``, commit 17fb4f0)
    :header-rows: 1
