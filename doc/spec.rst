@@ -4,7 +4,7 @@ vif_demod specification
 
 vif_demod is the IF demodulator of the TV tuner-demodulator chip. It takes 12-bit IF samples from the ADC at 54 MS/s, brings the vision carrier to complex baseband, equalizes the channel with an adaptive complex FIR filter, and delivers two streams: the equalized baseband (``bb_*``) for the audio demodulator and line-locked composite video (``vid_*``) for the video path. It also drives the gain of the IF amplifier (``agc_gain``). The equalizer corrects the Nyquist slope and the group delay of the channel. Its coefficients come from a trainer that averages sync-tip and test-line captures over up to four fields and fits them by sign-error LMS to a stored reference. Sixteen coefficient sets are kept in a store for fast channel change.
 
-The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 55,000 standard cells (47,000 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the synthesis counts. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
+The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 57,500 standard cells (49,700 of them logic cells, the rest buffers and ties) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the synthesis counts. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
 
 The ports, the register map and the outcome of every conflict between requests are given in the interface document (``doc/interface.rst``). This specification gives the structure, the arithmetic and the timing behind them.
 
@@ -336,6 +336,8 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 47,310
 
 On the merged design the block has 47,310 logic cells, 8,365 flops and 54,692 cells in all, buffers included, against 40,616, 7,532 and 46,907 at 16 taps before the changes. ``u_interp`` takes 4,222 logic cells and 519 flops. ``u_sync`` grew from 4,757 to 6,482 logic cells and has 1,263 flops. Of that growth the crossing divider and the phase latch took 828 logic cells and 109 flops in their own run (commit 54d5df8), and the measured slicing level 577 logic cells and 85 flops in its own (commit 96c4190, 4,757 to 5,334 logic cells). ``u_trn`` grew from 7,715 to 8,403 logic cells and from 1,524 to 1,644 flops. The other units moved by less than 2%. The logic count is about 48% above 32,000, so we correct the planned size to about 47,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
+
+The mid-point line loop of release 1.1 (commit 5bd77b0) raised ``u_sync`` from 6,423 logic cells (commit 8535bc5) to 8,652 and from 1,263 to 1,583 flops, mostly for the second crossing divider, which forms three quotient bits a cycle, and the wide terms that it prepares for the end of a run. The block now has 49,693 logic cells, 8,685 flops and 57,552 cells in all (``make synth`` on commit eaf6910). It stays within the locked ceiling of 64,000 cells, and the planned size is now about 50,000 logic cells.
 
 In their own run, the step schedule, the LMS sweeps and the coefficient guard bits of the trainer raised ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block went from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units moved by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 
