@@ -39,3 +39,4 @@ lock_bound,8535bc5,1888x1452,16,sign-off (pass),0.813,0.000,0.082,,0,1048593,55.
 lock_bound_clean,ea36489,1888x1452,16,make signoff from a clean clone (pass),0.813,0.000,0.082,,0,1048593,55.9,layout_lock_bound.rst
 sync_midpoint_model,9e56f9d,1888x1452,16,model,,,,,,,,sync_midpoint.rst
 midpoint_loop,eaf6910,1888x1452,16,sign-off (pass),0.804,0.000,0.070,,0,1092868,57.6,sync_midpoint.rst
+release_1_1,0da5aed,1888x1452,16,make signoff and --release from a clean clone (pass),0.804,0.000,0.070,,0,1092868,57.6,release_1_1.rst
