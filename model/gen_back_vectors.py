@@ -303,9 +303,53 @@ def sync_word(s):
 
 def generate(name, config):
     samples = synthesize(config, broad_shapes(config))
-    writes = registers(config)
+    write_case(name, samples, registers(config), config["standard"], config.get("hold_lock"))
+
+
+# STRESS CASES
+# Broadcast-timing signals of the sync stress run. In each of them a lock decision rests on one of
+# the two lock tests that leave out the skew: the mid-point test in mn11 of seed 2026, the leading
+# edge alone in mn10 of seed 2028. Every register is written, the AGC loop is left off.
+STRESS_RUNS = {
+    "stress_mn11": (2026, "mn11"),
+    "stress_mn10": (2028, "mn10"),
+}
+
+
+def stress_writes(registers):
+    return [
+        (LINE_LENGTH, registers["line_length"]),
+        (FIELD_LINES, registers["field_lines"]),
+        (SLICE_LEVEL, registers["slice_level"]),
+        (SLICE_HYSTERESIS, registers["slice_hysteresis"]),
+        (SLICE_BLACK, registers["slice_black"]),
+        (SYNC_LENGTH, registers["sync_length"]),
+        (LOOP_GAIN, registers["phase_shift"] | (registers["frequency_shift"] << 4)),
+        (TIP_START, registers["tip_sample"] | (registers["tip_line"] << 16)),
+        (TIP_LENGTH, registers["tip_length"]),
+        (TEST_START, registers["test_sample"] | (registers["test_line"] << 16)),
+        (TEST_LENGTH, registers["test_length"]),
+        (AGC_WINDOW, registers["agc_sample"] | (registers["agc_length"] << 16)),
+        (OUT_SAMPLES, registers["out_samples"]),
+        (AGC_CONTROL, 2 << 4),
+        (AGC_TARGET, 6100),
+        (AGC_GAIN, 500),
+        (VIDEO_OFFSET, 0),
+    ]
+
+
+def generate_stress(name, seed, signal):
+    import sync_stress
+
+    sync_stress.SEED = seed
+    scene = dict(sync_stress.stress_scenes())[signal]
+    registers = dict(sync.REGISTERS)
+    registers.update(sync_stress.sync_registers(scene))
+    write_case(name, sync_stress.x_samples(scene), stress_writes(registers), scene.standard.index, False)
+
+
+def write_case(name, samples, writes, standard, hold_lock):
     sync_registers, agc_registers, offset = model_registers(writes)
-    standard = config["standard"]
 
     line = sync.Sync(sync_registers, standard, EQ_TAPS)
     sync_outputs = [line.step(i, q) for i, q in samples]
@@ -343,7 +387,7 @@ def generate(name, config):
     write_hex(directory / "status.hex", status, 8)
     write_hex(directory / "trap.hex", trapped, 4)
     write_hex(directory / "sync.hex", [sync_word(s) for s in sync_outputs], 10)
-    write_hex(directory / "interp.hex", words, 13)
+    write_hex(directory / "interp.hex", words, 14)
     write_hex(directory / "agc.hex", changes, 3)
     write_hex(directory / "vid.hex", [(hs << 13) | (vs << 12) | (data & 0xFFF) for hs, vs, data in videos], 4)
 
@@ -355,14 +399,17 @@ def generate(name, config):
           f"{captures} captures, {len(words)} interpolated words, {len(videos)} video samples, {len(changes)} gain changes")
 
     # A receiver must acquire these signals within 8 lines and keep lock to the end
-    if config.get("hold_lock") and (locked is None or locked > ACQUIRE_LINES * LINE_SAMPLES or losses):
+    if hold_lock and (locked is None or locked > ACQUIRE_LINES * LINE_SAMPLES or losses):
         raise SystemExit(f"{name}: line lock not acquired within {ACQUIRE_LINES} lines or not held")
 
 
 def main():
-    names = sys.argv[1:] or list(RUNS)
+    names = sys.argv[1:] or list(RUNS) + list(STRESS_RUNS)
     for name in names:
-        generate(name, RUNS[name])
+        if name in STRESS_RUNS:
+            generate_stress(name, *STRESS_RUNS[name])
+        else:
+            generate(name, RUNS[name])
 
 
 if __name__ == "__main__":

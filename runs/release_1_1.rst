@@ -80,6 +80,6 @@ The figures of release 1.1 are those of the whole run on the working build of ea
 What the release leaves open
 ----------------------------
 
-``signoff/pending`` holds one row of the project's own, ``sync_strong_echo``: the stress run locks 59 of 60 signals on its committed seed and 290 of 300 over five further seeds. The two mutants that survive (22 and 110) cannot change a port in the functional mode, as the specification's Verification section explains. No bench decides lock by the two lock tests of the mid-point loop that do not use the skew (back-end specification, Lock).
+``signoff/pending`` holds one row of the project's own, ``sync_strong_echo``: the stress run locks 59 of 60 signals on its committed seed and 290 of 300 over five further seeds. The two mutants that survive (22 and 110) cannot change a port in the functional mode, as the specification's Verification section explains. After the release, two back-end unit runs from stress signals were added that exercise the two lock tests of the mid-point loop which leave out the skew, which no bench of the release decides (back-end specification, Lock and Verification).
 
 Not run in these runs: the kit's extra DRC rules and the density rules (their last run was on the layout of release 1.0, ``runs/drc_extra_rules.rst``), metal fill, and any chip-level DRC, LVS or timing beyond ``make macro-check``.

@@ -551,4 +551,4 @@ The loop of the model of 9e56f9d was built in ``rtl/vif_sync.sv`` (commits 5b3f2
 
 The sign-off figures come from ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working builds of commits 8535bc5 and eaf6910 (the design of 5bd77b0), the cell counts of ``u_sync`` from ``build/flow/synth/unit_counts.rpt`` after ``make place``. The loop took about 2,230 logic cells and 320 flops, twice the estimate of the first section, mostly in the three divider steps of a cycle and the wide terms prepared for the end of a run. The worst setup path is the SRAM read into ``u_bank1.rdata_q``, and the worst ``u_sync`` path at placement (+2.114 ns) lies in the new divider.
 
-With either of the two lock tests that do not use k taken out, the unit cases, the top-level runs and 153 further unit variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) give the same outputs. The RTL of those two tests is therefore covered by no bench (back-end specification, Lock).
+With either of the two lock tests that do not use k taken out, the unit cases, the top-level runs and 153 further unit variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) give the same outputs. In the stress signals of the model they decide lock in mn11 of seed 2026, mn11 of seed 2027 and mn10 of seed 2028. Two back-end unit runs now take the x of mn10 of seed 2028 and mn11 of seed 2026 (``stress_mn10``, ``stress_mn11``). Both pass on the RTL in both simulators, and each fails on a copy of the RTL of 5bd77b0 with its test taken out (12,974 and 2,066 mismatches), while the other passes.

@@ -344,7 +344,7 @@ An edge is good when \|e\| is at most 3 samples without lock and at most 2 sampl
 
 Lock is judged at the edge, so every pulse counts, whatever its width. The mid-point of a line sync and the leading edge alone give two tests that do not use k. With lock, k only refers the held edges of the other pulses to the line position that the line syncs set, and a line sync no longer needs its edge to be held. In the vertical interval of a 525-line field up to 9 lines in a row hold only equalizing or broad pulses, and their edges at the line start keep lock through it. Judged without the skew, the edges of the stress signals lie up to 3 samples from line position 0 under their echoes, and 7 of them lost lock in a trial.
 
-No unit or top-level run needs either of the two tests that do not use k. With either one taken out of the model, every output of every back-end unit run and of 153 further variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) stays the same, because each of their lines has another good edge. A line counts against lock only when every test fails, and lock drops only after 4 such lines in a row, which none of these signals reaches. The two tests therefore act only in the stress signals of the model, and no bench covers them in the RTL.
+No top-level run and none of the eleven synthesized back-end unit runs needs either of the two tests that do not use k. With either one taken out of the model, every output of those unit runs and of 153 further variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) stays the same, because each of their lines has another good edge. A line counts against lock only when every test fails, and lock drops only after 4 such lines in a row, which none of these signals reaches. The two tests act in a few of the stress signals of the model (mn11 of seed 2026, mn11 of seed 2027 and mn10 of seed 2028 among 240 signals and the 5 field checks), and the back-end unit runs ``stress_mn10`` and ``stress_mn11`` are taken from two of them (section Verification).
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -673,6 +673,8 @@ The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top
 
 Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field, ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo, and ``SYNC_LENGTH`` is 12. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
 
+The two stress runs take the x of two signals of ``model/sync_stress.py`` (864-sample lines, ``SYNC_LENGTH`` 63, every register written, the AGC loop off). In each of them one lock decision rests on one of the two lock tests that leave out the skew (section Lock): the leading edge alone in ``stress_mn10``, the mid-point of a line sync in ``stress_mn11``. With either test taken out of the RTL, its run fails and the other passes (copies of the RTL of commit 5bd77b0).
+
 The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
 The table gives what ``model/gen_back_vectors.py`` prints for each run, with the lock bounds of section Lock.
@@ -753,6 +755,18 @@ The table gives what ``model/gen_back_vectors.py`` prints for each run, with the
      - 3984
      - 33
      - 1157
+   * - stress_mn10
+     - M/N at broadcast timing, stress signal mn10 of seed 2028
+     - 17276
+     - 17049
+     - 0
+     - 4566
+   * - stress_mn11
+     - M/N at broadcast timing, stress signal mn11 of seed 2026
+     - 17276
+     - 17059
+     - 0
+     - 11686
 
 Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. ``make units`` runs every case in Verilator and ``make units-simulator`` in the four-state simulator. To run one:
 

@@ -2,7 +2,7 @@
 
 module backend_tb;
 
-  localparam int MAX_SAMPLES = 8192;
+  localparam int MAX_SAMPLES = 32768;
   localparam int MAX_WRITES = 64;
   localparam int Y_DELAY = 17;
   localparam int WATCHDOG_CYCLES = 200000;
@@ -16,7 +16,7 @@ module backend_tb;
   logic [31:0] status_words [4];
   logic [15:0] trap_words [MAX_SAMPLES];
   logic [37:0] sync_words [MAX_SAMPLES];
-  logic [50:0] interp_words [MAX_SAMPLES];
+  logic [53:0] interp_words [MAX_SAMPLES];  // sample index in bits 53:38
   logic [11:0] agc_words [MAX_SAMPLES];
   logic [13:0] vid_words [MAX_SAMPLES];
   string       case_dir;
@@ -226,9 +226,9 @@ module backend_tb;
         end else if ({word_addr, word_i, word_q} !== interp_words[word_count][37:0]) begin
           fail($sformatf("interpolated word %0d: got %010h, expected %010h", word_count, {word_addr, word_i, word_q},
                          interp_words[word_count][37:0]));
-        end else if (cycle != strobe_cycles[interp_words[word_count][50:38]] + 10) begin
+        end else if (cycle != strobe_cycles[interp_words[word_count][53:38]] + 10) begin
           fail($sformatf("interpolated word %0d in cycle %0d, expected %0d", word_count, cycle,
-                         strobe_cycles[interp_words[word_count][50:38]] + 10));
+                         strobe_cycles[interp_words[word_count][53:38]] + 10));
         end
         word_count++;
       end
