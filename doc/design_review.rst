@@ -296,4 +296,4 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The text gave no resolution for the half edge error and did not place the lock judgement within the sample.
      - low
      - The half error is rounded half up at 2^-16 of a sample, and the lock judgement is the last step of a sample.
-     - Back-end unit bench, all eleven cases, which compares every per-sample output of ``u_sync`` with the model.
+     - Back-end unit bench, every case, which compares every per-sample output of ``u_sync`` with the model.
