@@ -33,7 +33,7 @@ Run in the same clone right after, with the release bars. It took 35 minutes and
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS vif_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-CI (``.ci/run``) from a fresh clone of commit 759c1fd, which holds the same design with later documents, passed all 11 steps in about 12 minutes, the equivalence step of the placed netlist included.
+CI (``.ci/run``) from a fresh clone of commit 759c1fd, which holds the same design with later documents, passed all 11 steps in about 12 minutes, the equivalence step of the placed netlist included. CI from a fresh clone of commit 1506903, which adds the two back-end unit runs from stress signals, passed all 11 steps in about 13 minutes.
 
 .. list-table::
    :header-rows: 1
