@@ -8,11 +8,25 @@ source $::env(STAGE_DIR)/slice_sites.tcl
 # FIRST GLOBAL PLACEMENT
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
 # RESET NET
 source flow/reset_net.tcl
+
+# SPARE FLOP RESETS
+# The spare flops join the core reset here, so that the reset tree serves them and a fix
+# needs no reset wire of its own. The net is dont_touch until the tree is built.
+$root_net setDoNotTouch 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdfrbpq_* [$inst getName]]} {
+    [$inst findITerm RESET_B] connect $root_net
+  }
+}
+$root_net setDoNotTouch 1
 
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
