@@ -83,7 +83,7 @@ $(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pins.odb))
 $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_scan_swap.odb))
 $(eval $(call pnr_stage,5_place,flow/place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/slice_sites.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_net.tcl flow/reset_tree.tcl flow/checks.tcl))
 $(eval $(call pnr_stage,6_cts,flow/cts.tcl,$(FLOW_DIR)/5_place.odb))
-$(eval $(call pnr_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_cts.odb,,CLOCK_TREE_BUILT=1))
+$(eval $(call pnr_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_cts.odb,flow/decap.tcl,CLOCK_TREE_BUILT=1))
 $(eval $(call pnr_stage,7_eco,flow/eco.tcl,$(FLOW_DIR)/7_route.odb,$(FLOW_DIR)/7_route.def,CLOCK_TREE_BUILT=1))
 $(eval $(call pnr_stage,8_final,flow/final.tcl,$(FLOW_DIR)/7_eco.odb,,CLOCK_TREE_BUILT=1))
 

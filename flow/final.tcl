@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 # FILL
-# Only plain fill goes in after routing, since decap cells break the Metal1 rules of the kit.
+# Plain fill closes the gaps that the decap step left, the ECO slots included.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -20,6 +20,10 @@ global_route -end_incremental
 repair_antennas
 check_placement
 
+# DECOUPLING
+source flow/decap.tcl
+save_stage 7_decap
+
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $::env(REPORT_DIR)/route_drc.rpt
