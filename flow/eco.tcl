@@ -95,6 +95,9 @@ if {![violated $before]} {
 proc cell_records {block} {
   set records [dict create]
   foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
     dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $records
@@ -115,6 +118,19 @@ proc net_connections {block} {
 
 set cells_before [cell_records $block]
 set nets_before [net_connections $block]
+
+# DECAP AND FILL
+# With every unchanged cell locked, the rows hold room for new and resized cells only in the
+# slots that the decap step kept, and no slot takes a scan flop. Decap and fill are taken out
+# for the repair, and each decap cell goes back to its old place unless a cell now covers it.
+# The router saw them there, so no wire comes too near.
+set decap_places {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    lappend decap_places [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
 
 # REPAIR
 # Buffers for slew and load can cost setup and hold, so both timing repairs follow any repair.
@@ -143,6 +159,37 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# DECAP RETURN
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {y cells} $taken {
+  dict set taken $y [lsort -integer -index 0 $cells]
+}
+set returned 0
+foreach place $decap_places {
+  lassign $place name master x y orient
+  set east [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $taken $y]} {
+    set cells [dict get $taken $y]
+    set index [lsearch -bisect -integer -index 0 $cells [expr {$east - 1}]]
+    if {$index >= 0 && [lindex $cells $index 1] > $x} {
+      set free 0
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr returned
+  }
+}
+puts "ECO: $returned of [llength $decap_places] decap cells returned"
 check_placement
 
 # CHANGED CELLS AND NETS
