@@ -24,20 +24,36 @@ CHAIN_BALANCE = 0.05
 SLICE_LIMIT_ROWS = 1.0
 FILL = re.compile(r"sg13g2_(fill|decap|antennanp)")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|inv)")
+SPARE_CLUSTERS = 43
+SPARE_DISTANCE = 240.0
+SPARE_CELLS = {"sg13g2_inv_2": 2, "sg13g2_nand2_2": 2, "sg13g2_nor2_2": 2, "sg13g2_xor2_1": 1,
+               "sg13g2_mux2_2": 1, "sg13g2_buf_4": 1, "sg13g2_sdfrbpq_1": 2}
+SPARE_TIES = {"sg13g2_tielo": 2, "sg13g2_tiehi": 1}
+SPARE_FREE_PINS = ("CLK", "SCD", "SCE", "RESET_B")
+SPARE_SHARED_PINS = ("CLK", "SCE", "RESET_B")
+SPARE_TIE_LOADS = 7
+SPARE = re.compile(r"^(spare_\d+_\d+)_(\w+)$")
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    directions = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as text:
             for line in text:
                 words = line.split()
                 if words[:1] == ["MACRO"]:
                     macro = words[1]
+                    directions[macro] = {}
                 elif words[:1] == ["SIZE"] and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:1] == ["DIRECTION"] and pin:
+                    directions[macro][pin] = words[1]
+    return sizes, directions
 
 
 def read_def(path):
@@ -100,7 +116,7 @@ def main():
     parser.add_argument("--slice-sites")
     args = parser.parse_args()
 
-    sizes = read_lef_sizes(args.lef)
+    sizes, directions = read_lef(args.lef)
     design = read_def(args.def_file)
     units = design["units"]
     failures = []
@@ -120,20 +136,25 @@ def main():
     core_north = max(y for _, y in design["rows"]) / units + row_height
     core_east = die[2] - core_west
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     for name, master, at, orient in design["components"].values():
         width, height = sizes[master]
         if master.startswith("RM_IHPSG13"):
             macro_area += width * height
+        elif SPARE.match(name):
+            spare_area += width * height
         elif not FILL.match(master):
             cell_area += width * height
     free_area = (core_east - core_west) * (core_north - core_south) - (KEEPOUT[2] - core_west) * (KEEPOUT[3] - core_south)
-    utilization = (cell_area + macro_area) / free_area
+    utilization = (cell_area + spare_area + macro_area) / free_area
+    without_spares = (cell_area + macro_area) / free_area
     # The 53% target sized the outline at RTL freeze, and the outline line above holds that outline.
     # Later RTL changes may fill it further, so utilization is reported and not bounded.
     results.append(("utilization", "note",
-                    f"{100 * utilization:.1f}% at the frozen outline, {100 * UTILIZATION:.0f}% at RTL freeze "
-                    f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, free core {free_area:.0f} um2)"))
+                    f"{100 * utilization:.1f}% at the frozen outline, {100 * without_spares:.1f}% without spares, "
+                    f"{100 * UTILIZATION:.0f}% at RTL freeze (cells {cell_area:.0f} um2, spares {spare_area:.0f} um2, "
+                    f"macros {macro_area:.0f} um2, free core {free_area:.0f} um2)"))
 
     # KEEP-OUT
     def inside_keepout(x0, y0, x1, y1):
@@ -300,6 +321,114 @@ def main():
         check("slice placement", worst <= SLICE_LIMIT_ROWS and not missing,
               f"worst displacement {worst:.2f} rows" + (f" ({worst_name})" if worst_name else "")
               + (f", {missing} registers missing" if missing else ""))
+
+    # SPARE CELLS
+    members = {f"{master[len('sg13g2_'):]}_{serial}": master
+               for master, count in {**SPARE_CELLS, **SPARE_TIES}.items() for serial in range(1, count + 1)}
+    clusters = {}
+    for name, master, at, orient in design["components"].values():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = (name, master, at)
+    incomplete = [cluster for cluster, cells in clusters.items()
+                  if {member: master for member, (name, master, at) in cells.items() if at} != members]
+    spares = [cell for cells in clusters.values() for cell in cells.values() if cell[1] in SPARE_CELLS]
+    ties = sum(len(cells) for cells in clusters.values()) - len(spares)
+
+    # Tie connections
+    def master_of(inst):
+        return design["components"].get(inst, (None, ""))[1]
+
+    net_of = {connection: net for net in design["nets"].values() for connection in net["pins"]}
+    loose = []
+    for name, master, at in spares:
+        cluster = SPARE.match(name).group(1)
+        for pin, direction in directions[master].items():
+            if direction != "INPUT" or pin in SPARE_FREE_PINS:
+                continue
+            net = net_of.get((name, pin), {"pins": []})
+            drivers = [inst for inst, port in net["pins"]
+                       if inst == "PIN" or directions.get(master_of(inst), {}).get(port) == "OUTPUT"]
+            if len(drivers) != 1 or master_of(drivers[0]) not in SPARE_TIES or not drivers[0].startswith(cluster + "_"):
+                loose.append(f"{name} {pin}")
+
+    # Tie loads and trees
+    # A spare flop's clock must hang on the clk_core tree and its scan enable on the scan_en
+    # tree, both traced from their ports through buffers, and its reset must share a net with
+    # the reset of a working flop.
+    def tree_nets(port):
+        found = set()
+        stack = [name for name, net in design["nets"].items() if ("PIN", port) in net["pins"]]
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            for inst, pin in design["nets"][net]["pins"]:
+                if pin == "A" and BUFFER.match(master_of(inst)):
+                    stack += [outputs[(inst, out)] for out in ("X", "Y") if (inst, out) in outputs]
+        return found
+
+    trees = {"CLK": tree_nets("clk_core"), "SCE": tree_nets("scan_en")}
+    heavy = []
+    for cells in clusters.values():
+        for name, master, at in cells.values():
+            if master in SPARE_TIES:
+                net = next((net for net in design["nets"].values() if (name, "L_HI") in net["pins"]
+                            or (name, "L_LO") in net["pins"]), {"pins": []})
+                if len(net["pins"]) - 1 > SPARE_TIE_LOADS:
+                    heavy.append(name)
+    detached = []
+    for name, master, at in spares:
+        if not master.startswith("sg13g2_sdf"):
+            continue
+        for pin in SPARE_SHARED_PINS:
+            net = net_of.get((name, pin), {"name": None, "pins": []})
+            if pin in trees:
+                attached = net["name"] in trees[pin]
+            else:
+                attached = any(port == pin and master_of(inst).startswith("sg13g2_sdf") and not SPARE.match(inst)
+                               for inst, port in net["pins"])
+            if not attached:
+                detached.append(f"{name} {pin}")
+
+    # Register distances
+    # Distances run from the middle of each register to the middle of the bounding box of a cluster.
+    middles = []
+    for cells in clusters.values():
+        boxes = [(at[0] / units, at[1] / units, at[0] / units + sizes[master][0], at[1] / units + sizes[master][1])
+                 for name, master, at in cells.values() if at]
+        if boxes:
+            middles.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    farthest = 0.0
+    farthest_name = ""
+    for name, master, at, orient in design["components"].values():
+        if not middles or not master.startswith("sg13g2_sdf") or not at or SPARE.match(name):
+            continue
+        x = at[0] / units + sizes[master][0] / 2
+        y = at[1] / units + sizes[master][1] / 2
+        distance = min(abs(x - middle_x) + abs(y - middle_y) for middle_x, middle_y in middles)
+        if distance > farthest:
+            farthest, farthest_name = distance, name
+
+    spare_problems = []
+    if len(clusters) != SPARE_CLUSTERS:
+        spare_problems.append(f"{SPARE_CLUSTERS} clusters expected")
+    if incomplete:
+        spare_problems.append(f"incomplete {' '.join(incomplete[:5])}")
+    if loose:
+        spare_problems.append(f"{len(loose)} inputs not tied in their cluster, {' '.join(loose[:3])}")
+    if heavy:
+        spare_problems.append(f"tie cells over {SPARE_TIE_LOADS} loads, {' '.join(heavy[:3])}")
+    if detached:
+        spare_problems.append(f"{len(detached)} flop pins off the working trees, {' '.join(detached[:3])}")
+    if farthest > SPARE_DISTANCE:
+        spare_problems.append(f"register beyond {SPARE_DISTANCE:.0f} um")
+    check("spare cells", not spare_problems,
+          f"{len(clusters)} clusters, {len(spares)} spare cells, {ties} tie cells, "
+          + (f"farthest register {farthest:.1f} um ({farthest_name})" if middles else "no cluster placed")
+          + (f"; {', '.join(spare_problems)}" if spare_problems else ""))
 
     for name, verdict, figure in results:
         print(f"{name:<18} {verdict:<5} {figure}")
