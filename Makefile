@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route eco final gds views macro-check timing-modes equiv early check check-routed picture readme-picture power-sources clock-report reset-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views macro-check timing-modes equiv early check check-routed picture readme-picture cell-picture power-sources clock-report reset-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -217,6 +217,12 @@ readme-picture: $(FLOW_DIR)/8_final.def $(FLOW_DIR)/5_place.def
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/readme_picture.log 2>&1
 	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_FILE=runs/placed.png PICTURE_GRID=false PICTURE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/placed_picture.log 2>&1
+
+# Decap cells (blue) and spare clusters (red, each grown by 10 um) over the routed block, with
+# the SRAM macros in grey, the other cells in light grey and the fill cells left out.
+cell-picture: $(FLOW_DIR)/8_final.def
+	klayout -zz -r scripts/cell_picture.py -rd def=$(FLOW_DIR)/8_final.def -rd lef="$(CELL_LEF) $(MACRO_LEFS)" \
+	  -rd out=runs/decap_spares.png
 
 # UNIT BENCHES
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))
