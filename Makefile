@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route eco final gds views macro-check timing-modes equiv early check check-routed picture readme-picture cell-picture power-sources clock-report reset-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views macro-check chip-readback timing-modes equiv early check check-routed picture readme-picture cell-picture power-sources clock-report reset-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -133,6 +133,19 @@ macro-check: views
 	STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports VIEW_DIR=$(VIEW_DIR) \
 	  $(PNR) flow/macro_check.tcl > $(FLOW_DIR)/logs/macro_check.log 2>&1 || (tail -5 $(FLOW_DIR)/logs/macro_check.log; false)
 	cat $(FLOW_DIR)/reports/macro_check.rpt
+
+# CHIP READ-BACK
+# The abstract, each corner's timing view and the functional chip constraints are read into a
+# chip top whose ports stand for the block's pins, one corner a session, after the checksums.
+chip-readback: views
+	cd $(VIEW_DIR) && sha256sum --quiet -c SHA256SUMS
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	for corner in slow fast; do \
+	  REPORT_DIR=$(FLOW_DIR)/reports VIEW_DIR=$(VIEW_DIR) CORNER=$$corner \
+	  $(PNR) flow/chip_readback.tcl > $(FLOW_DIR)/logs/chip_readback_$$corner.log 2>&1 \
+	  || (tail -5 $(FLOW_DIR)/logs/chip_readback_$$corner.log; exit 1) || exit 1; \
+	done
+	cat $(FLOW_DIR)/reports/chip_readback_slow.rpt $(FLOW_DIR)/reports/chip_readback_fast.rpt
 
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
@@ -326,7 +339,7 @@ loop-latency: $(NETLIST)
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) reset-report" "$(MAKE) units"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -1,0 +1,58 @@
+// Chip top whose ports stand for the block's pins, for reading the chip constraints back.
+module chip_top (
+  input  wire        clk_core,
+  input  wire        rst_core_n,
+  input  wire        clk_host,
+  input  wire        rst_host_n,
+  input  wire [11:0] adc_data,
+  input  wire        adc_valid,
+  output wire [9:0]  agc_gain,
+  output wire [13:0] bb_i,
+  output wire [13:0] bb_q,
+  output wire        bb_valid,
+  output wire [11:0] vid_data,
+  output wire        vid_valid,
+  output wire        vid_hs,
+  output wire        vid_vs,
+  input  wire        host_req,
+  input  wire        host_we,
+  input  wire [9:0]  host_addr,
+  input  wire [31:0] host_wdata,
+  output wire        host_ack,
+  output wire [31:0] host_rdata,
+  output wire        host_irq,
+  input  wire        scan_en,
+  input  wire        test_mode,
+  input  wire [7:0]  scan_in,
+  output wire [7:0]  scan_out
+);
+
+  vif_demod u_block (
+    .clk_core  (clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_host  (clk_host),
+    .rst_host_n(rst_host_n),
+    .adc_data  (adc_data),
+    .adc_valid (adc_valid),
+    .agc_gain  (agc_gain),
+    .bb_i      (bb_i),
+    .bb_q      (bb_q),
+    .bb_valid  (bb_valid),
+    .vid_data  (vid_data),
+    .vid_valid (vid_valid),
+    .vid_hs    (vid_hs),
+    .vid_vs    (vid_vs),
+    .host_req  (host_req),
+    .host_we   (host_we),
+    .host_addr (host_addr),
+    .host_wdata(host_wdata),
+    .host_ack  (host_ack),
+    .host_rdata(host_rdata),
+    .host_irq  (host_irq),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+endmodule
