@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +297,48 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - The half error is rounded half up at 2^-16 of a sample, and the lock judgement is the last step of a sample.
      - Back-end unit bench, every case, which compares every per-sample output of ``u_sync`` with the model.
+   * - D1
+     - The ECO stage locked every unchanged cell, the 70,482 decap cells included, so only the eight-site slots were free and no resized scan flop (36 sites) could be placed. In a trial on the routed layout, locked as the stage locks it, 5 of 9 upsized cells failed to legalize, all three flops among them.
+     - high
+     - The stage takes decap and fill out before its repair and puts each decap cell back at its old place unless a new or moved cell covers it.
+     - ECO trial at an 8.3 ns clock: 79 cells changed, nine flops upsized, 70,466 of 70,500 decap cells returned, no router violation (``runs/decap_spares.rst``).
+   * - D2
+     - The first layout with decap came from an older decap step. In it the repair after routing could not fill beside a new hold buffer and undid its round, so the flow read hold at +0.046 ns, below its margin of 0.05 ns, and sign-off +0.037 ns.
+     - medium
+     - Gaps of one to three sites get plain fill after the decap, while the slots are held. The layout was built again, and the repair's round is kept.
+     - Whole sign-off run of release 1.2 (``runs/decap_spares.rst``).
+   * - D3
+     - The integration notes told a fix to join a spare flop's reset to a nearby reset net, but 1,030 of the 1,036 leaf nets of the reset tree already drive 8 pins, the library's limit.
+     - medium
+     - The spare flops join the core reset before the reset tree is built, so the tree serves them. A fix connects only D and Q.
+     - ``make check-routed`` (spare flops on the clock, scan enable and reset trees), ``make reset-report``.
+   * - D4
+     - The spare distance of 250 um came from the typical wire capacitance and the slack of release 1.1. With the slow corner's capacitance and the slack of the new layout it is about 230 um, and less for a fix through the weak ``sg13g2_xor2_1``.
+     - medium
+     - The derivation now uses the slow corner's wire capacitance and the slack of release 1.2, which gives 248 um, and the limit is 240 um. The weak gates drive long wires through the cluster's buffer.
+     - ``make check`` and ``make check-routed`` (farthest register 234 um, limit 240 um).
+   * - D5
+     - The request to the chip for more decoupling named a distance that was not derived and TopMetal2 straps that cannot hold decap cells, counted 0.4 nF for the nets at rest where about 0.2 nF is right, and did not say what the extra droop costs.
+     - medium
+     - The need is 3.2 nF of decap with 0.2 nF from the nets at rest, the block's own droop about 83 mV, and the chip is asked for 0.94 nF in its own rows along the block's edges. The notes say that the cost in setup slack is not known, since the slow corner is characterized only at 1.08 V.
+     - Floorplan, section Decoupling, and integration notes, section Power.
+   * - D6
+     - The leakage of the decap cells was not recorded: about 50 uW at the typical corner and 184 uW at the fast one, several times the block's leakage in release 1.1 (14.8 uW).
+     - low
+     - The run record gives the leakage and power before and after.
+     - Whole sign-off run of release 1.2 (``runs/decap_spares.rst``).
+   * - D7
+     - The slots were described as near every cell, but dense rows, such as those through the slice columns, have none for up to 665 um.
+     - low
+     - The floorplan text says so. The ECO stage no longer depends on the slots, since it lifts the decap for its repair.
+     - Floorplan, section Decoupling.
+   * - D8
+     - Decap fills the SRAM channels (1,824 cells, 60.7 pF), which were kept for buffers, and leaves one slot in each channel row. Hold into the SRAMs is the closest timing of the block.
+     - low
+     - No change. The channels keep logic out so that the wires from the SRAM pins have room, and decap cells add no wires. The SRAM pins face south, where their hold buffers stand, and the ECO stage lifts the decap for its repair.
+     - Whole sign-off run of release 1.2 (hold and routing).
+   * - D9
+     - The integration notes kept chain lengths and other figures of release 1.1, and the floorplan check did not hold tie fanout or the spare flops' clock and scan enable.
+     - low
+     - The notes are refreshed from the layout of release 1.2, and the check holds the tie loads and all three trees of the spare flops.
+     - ``make check-routed``.

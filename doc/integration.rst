@@ -9,7 +9,7 @@ The behaviour at the ports and the register map are in the interface document, a
 Figures and their sources
 =========================
 
-Every figure below comes from one of these runs. The figures marked V, C, T and M read the layout of the working build of commit eaf6910, whose design equals commit 5bd77b0, where the mid-point line loop of the sync unit was merged. The block was laid out again for that change at the frozen outline of 1,888 x 1,452 um. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks and crossings included, and passed all 29 that apply (SIGNOFF PASS). It replaces both the run of ``--only slack,electrical,clocks,crossings`` on the layout of commit 17fb4f0 and, for now, the release run of commit 98e2a0a (run record Release 1.0), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+Every figure below comes from one of these runs. The figures marked V, C, T, R and M read the layout of release 1.2, the working build of commit 9da29d5, which added the decap cells and the spare clusters at the frozen outline of 1,888 x 1,452 um. Its design equals commit 5bd77b0, where the mid-point line loop of the sync unit was merged, and the later commits up to ed069b3 change no input of the layout. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks and crossings included, and passed all 29 that apply (SIGNOFF PASS). It replaces the whole run on the layout of commit eaf6910 (release 1.1), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -20,32 +20,36 @@ Every figure below comes from one of these runs. The figures marked V, C, T and 
      - Commit
      - Gives
    * - V
-     - ``make views`` (part of ``make all``) on the working build of commit eaf6910
-     - eaf6910
+     - ``make views`` (part of ``make all``) on the working build of commit 9da29d5
+     - 9da29d5
      - pin positions, timing views, mean clock arrivals, chip constraints
    * - C
      - ``make clock-report`` on the same build
-     - eaf6910
+     - 9da29d5
      - insertion delay and skew of both trees at both corners
    * - S
-     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit eaf6910 (SIGNOFF PASS, 29 checks)
-     - eaf6910
+     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit 9da29d5 (SIGNOFF PASS, 29 checks)
+     - 9da29d5
      - port slack and reset recovery slack in both modes at both corners, port register skew, crossings (``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of the run; the slack, electrical, clocks and crossings checks passed)
    * - W
-     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit eaf6910 (SIGNOFF PASS, 29 checks)
-     - eaf6910
+     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit 9da29d5 (SIGNOFF PASS, 29 checks)
+     - 9da29d5
      - IR drop, DRC and LVS of the layout
    * - T
      - ``make scan-shift`` on the same build
-     - eaf6910
+     - 9da29d5
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
    * - U
      - ``make units`` (``reset_edges`` bench)
      - adafe00
      - the first transfer after each reset (passed)
+   * - R
+     - ``make chip-readback`` on the same build
+     - 9da29d5
+     - the abstract, both timing views and the functional chip constraints read into a chip top
    * - M
      - ``make macro-check`` on the same build, both cases of the run record Hand-off views read as a macro
-     - eaf6910
+     - 9da29d5
      - the abstract and the slow timing view read as a macro
 
 Hand-off views
@@ -87,7 +91,9 @@ Hand-off views
 
 The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and no port path crosses the clocks.
 
-``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.538 ns after the pin, both paths meet setup and hold (M: adc_data 7.956 and 0.648 ns, agc_gain 7.372 and 1.287 ns). Clocked straight from the pin, the ADC path misses hold by 0.890 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
+``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.561 ns after the pin, both paths meet setup and hold (M: adc_data 7.959 and 0.646 ns, agc_gain 7.415 and 1.247 ns). Clocked straight from the pin, the ADC path misses hold by 0.915 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
+
+``make chip-readback`` reads the abstract, each corner's timing view and the functional chip constraints of that corner into a chip top whose ports stand for the block's pins (``tests/cases/chip_top.v``), one corner a session. The chip constraints must be read with propagated clocks. With ideal clocks the timer takes the block's clock tree out of the model's arcs, while the budgets of the chip constraints already count the insertion delay, so the tree is counted twice and hold reads up to 1 ns short. The reset bounds read looser from the timing view than at the block, by about the clk_core insertion delay (1.76 ns slow, 0.81 ns fast), because the model's check arcs already hold it (R).
 
 Pins
 ====
@@ -151,7 +157,7 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
      - ``VDD``, ``VSS``
      - see Power
 
-Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer, which is a delay cell on 13 inputs, and on 53 of the 145 ports repair added one or two buffers for hold or setup (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
+Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer, which is a delay cell on 13 inputs, and on 58 of the 145 ports repair added one buffer for hold or setup (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
 
 Port budgets
 ------------
@@ -172,48 +178,48 @@ The block is timed with the budgets below, each counted from the mean arrival of
      - ``clk_core``
      - in
      - 3.7 / 0.0
-     - 4.135
-     - 0.110
+     - 4.259
+     - 0.089
    * - ``agc_gain``
      - ``clk_core``
      - out
      - 4.6 / 0.0
-     - 2.572
-     - 0.389
+     - 2.573
+     - 0.398
    * - ``bb_*``, ``vid_*``
      - ``clk_core``
      - out
      - 4.2 / 0.0
-     - 3.652
-     - 0.153
+     - 3.678
+     - 0.145
    * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
      - ``clk_host``
      - in
      - 10.0 / 0.0
-     - 8.490
-     - 0.097
+     - 8.644
+     - 0.068
    * - ``host_ack``, ``host_rdata``, ``host_irq``
      - ``clk_host``
      - out
      - 10.0 / 0.0
-     - 8.431
-     - 0.158
+     - 8.353
+     - 0.167
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
      - in, out
      - 4.0 (func), 10.0 (shift) / 0.0
-     - 3.661, 3.365
-     - 0.070, 0.176
+     - 3.739, 3.315
+     - 0.097, 0.195
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_host``
      - in, out
      - as above
-     - 14.750, 14.576
-     - 0.101, 0.213
+     - 14.767, 14.706
+     - 0.083, 0.184
 
-In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.238 ns and ``-min`` 1.538 ns, and at the fast corner 4.342 and 0.642 ns (V). Read back onto the frozen layout at its corner, each file of that layout gave port slack within 0.3 ns of the block's own constraints (from 0.02 ns less to 0.29 ns more), mostly because it leaves out the driver and the load (run record Hand-off views read as a macro). This read-back has not been repeated on the files of the later layouts, nor on those of the working build of commit eaf6910 that give the figures here. None of the files calls into the sign-off kit.
+In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.261 ns and ``-min`` 1.561 ns, and at the fast corner 4.345 and 0.645 ns (V). Read with the views into a chip top, the functional files give port slack from 0.05 ns less to 0.21 ns more than the sign-off at each corner (R against S). None of the files calls into the sign-off kit.
 
-The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: worst recovery slack at the slow corner 6.408 ns in func, behind the synchronizer, and 2.897 ns in shift, from the pin).
+The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: worst recovery slack at the slow corner 6.358 ns in func, behind the synchronizer, and 2.954 ns in shift, from the pin).
 
 Clocks
 ======
@@ -253,26 +259,26 @@ Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_c
      - Mean arrival at the registers (V, ns)
    * - ``clk_core``
      - slow
-     - 1.467 to 1.767
-     - 0.300
-     - 1.538
+     - 1.509 to 1.818
+     - 0.309
+     - 1.561
    * - ``clk_core``
      - fast
-     - 0.613 to 0.746
-     - 0.133
-     - 0.642
+     - 0.615 to 0.752
+     - 0.137
+     - 0.645
    * - ``clk_host``
      - slow
-     - 0.846 to 0.971
-     - 0.124
-     - 0.822
+     - 0.824 to 0.942
+     - 0.118
+     - 0.696
    * - ``clk_host``
      - fast
-     - 0.345 to 0.412
-     - 0.066
-     - 0.346
+     - 0.328 to 0.387
+     - 0.058
+     - 0.295
 
-The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.461 to 1.599 ns slow and 0.613 to 0.678 ns fast, at zero input slew). The port registers lie within 0.052 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
+The mean arrivals come from the views sessions, which have no driver on the clock pin, so they can lie below the delays of the clock report (``clk_host`` at both corners). The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.483 to 1.626 ns slow and 0.609 to 0.678 ns fast, at zero input slew). The port registers lie within 0.058 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
 
 Resets
 ======
@@ -348,7 +354,7 @@ Test
 
 Both inputs are static for a whole test. In shift mode the reset pins reach the flops without a synchronizer, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,291 bits unchanged in the shift simulation of the final netlist (T).
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,303 bits unchanged in the shift simulation of the final netlist (T).
 
 .. list-table::
    :header-rows: 1
@@ -361,37 +367,37 @@ Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches the
      - ``scan_out`` pin x (V, um)
    * - 0
      - ``clk_core``
-     - 1,225
+     - 1,238
      - 330.5
      - 1,140.3
    * - 1
      - ``clk_core``
-     - 1,227
+     - 1,238
      - 331.4
      - 1,114.3
    * - 2
      - ``clk_core``
-     - 1,226
+     - 1,239
      - 332.2
      - 790.0
    * - 3
      - ``clk_core``
-     - 1,225
+     - 1,237
      - 333.1
      - 778.3
    * - 4
      - ``clk_core``
-     - 1,225
+     - 1,238
      - 333.9
      - 1,115.9
    * - 5
      - ``clk_core``
-     - 1,226
+     - 1,237
      - 334.7
      - 1,130.2
    * - 6
      - ``clk_core``
-     - 1,225
+     - 1,238
      - 1,746.8
      - 779.1
    * - 7
@@ -401,6 +407,56 @@ Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches the
      - 779.9
 
 The SRAMs are not on any chain. Their wrappers' address, data and output registers are, so the logic around each SRAM is tested. The SRAMs' built-in test pins are tied inside the block and cannot be reached from the chip: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to 0, and ``A_BM`` to all ones. ``A_DLY`` is tied to 1, as the SRAM datasheet asks.
+
+Spare cells
+===========
+
+The block holds 43 clusters of spare cells for a fix in metal only, on a grid of 8 columns and 6 lines (233 x 238 um) over the core, so that every register lies within 240 um of a cluster (234 um at most in the layout of release 1.2). The grid cell of the keep-out and four under the SRAM row have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Cell
+     - Each cluster
+     - In all
+     - State
+   * - ``sg13g2_inv_2``
+     - 2
+     - 86
+     - input tied low
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 86
+     - inputs tied high
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 86
+     - inputs tied low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 43
+     - inputs tied low
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 43
+     - inputs tied low
+   * - ``sg13g2_buf_4``
+     - 1
+     - 43
+     - input tied low
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 86
+     - D tied low, clock on the clk_core tree, RESET_B on the core reset tree, on a core scan chain
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3
+     - 129
+     - hold the inputs, at most seven each
+
+Every spare cell is named ``spare_C_L_KIND_N``, with the grid column C (0 to 7, west to east), the line L (0 to 5, south to north), the cell kind without its library prefix and a serial number, for example ``spare_3_2_nand2_2_1``. ``get_cells spare_*`` finds all 602 in a timing session, ``get_cells spare_3_2_*`` one cluster, and ``get_nets spare_*_net`` the tie nets. The cluster of column C and line L stands near x = 10 + 233.4 (C + 0.5) um and y = 11 + 237.5 (L + 0.5) um, moved to the nearest free place in its grid cell. All are FIRM. The gates, the ties and the tie nets are dont_touch. The outputs of the gates are open.
+
+A fix takes a gate's input off its tie net and onto the signal, and its output onto the load. A spare flop is already clocked, reset and scanned, so a fix connects only D and Q. A spare flop's Q also drives the scan input of the next flop in its chain, which a fix must keep. The weaker gates (``sg13g2_xor2_1``, and ``sg13g2_nor2_2`` rising) should drive a wire of more than about 100 um through the cluster's ``sg13g2_buf_4``. The chains keep their order and length, so the shift test stays as it is. Capture patterns must be generated again after any fix, as after any change of logic.
 
 Crossings
 =========
@@ -484,12 +540,14 @@ The static IR drop is limited to 2% of the supply on each rail (24 mV at 1.2 V),
      - Measured
    * - Block, from the feed points to the cell rails
      - 0.5% (6 mV)
-     - 0.05%, 0.62 mV, worst rail (``VDD``), workload power 46.1 mW at the typical corner (W)
+     - 0.105%, 1.26 mV, worst rail (``VDD``), workload power 45.6 mW at the typical corner (W)
    * - Chip, from the pads to the TopMetal2 crossings above the feed points
      - 1.5% (18 mV)
      - for the chip to measure
 
 We keep 0.5% for the block, well above the measured drop, so that the block can be laid out again after RTL changes without taking share from the chip.
+
+The block holds 70,500 decap cells (V, ``vif_demod_power.v``) with 2.23 nF between ``VDD`` and ``VSS`` at the typical corner (2.13 nF at the slow corner), in every gap of four sites or more outside the ECO slots. The decap step placed 70,607 (``reports/decap.rpt``), and the repair after routing took 107 of them out for its hold buffers. The specification derives a need of 3.4 nF to hold the block's own droop within a cycle to 60 mV (5%) on the workload, of which the nets at rest give about 0.2 nF (Floorplan, section Decoupling). The frozen outline leaves room for 2.23 nF, so on its own the block droops about 83 mV (6.9%) a cycle. The chip should place at least 0.94 nF of decoupling of its own in rows along the block's edges, on the supply straps that feed the block, to hold the droop to 60 mV. The slow corner is characterized only at 1.08 V, so the setup slack that the further 23 mV would cost is not known.
 
 Layout
 ======
@@ -498,12 +556,12 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit (590 rules) pass at sign-off with no marker, and LVS passes, with 352,840 instances, 65,546 nets and 169 ports compared (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the release layout (2 hours 45 minutes, run record The kit's extra DRC rules). They have not been run on the layout of commit eaf6910.
+- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 197,846 instances, 66,005 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the layout of release 1.0 (2 hours 45 minutes). Their run on the layout of release 1.2 had not finished at the time of writing, and the run record The kit's extra DRC rules gives its result.
 
 Refreshing the figures
 ======================
 
-After the next layout, every figure marked V, C, S, T or M must be refreshed from the final layout, and those marked W from the next whole sign-off:
+After the next layout, every figure marked V, C, S, T, R or M must be refreshed from the final layout, and those marked W from the next whole sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +576,9 @@ After the next layout, every figure marked V, C, S, T or M must be refreshed fro
    * - Buffers on the port paths
      - ``make views``
      - ``build/flow/views/vif_demod.v``
+   * - Decap cells in the layout
+     - ``make views``
+     - ``build/flow/views/vif_demod_power.v``
    * - Mean clock arrivals, chip constraints, clock tree paths
      - ``make views``
      - ``build/flow/reports/views_arrival_*.txt``, the Liberty views
@@ -533,6 +594,9 @@ After the next layout, every figure marked V, C, S, T or M must be refreshed fro
    * - Macro check
      - ``make macro-check``
      - ``build/flow/reports/macro_check.rpt``
+   * - Chip read-back
+     - ``make chip-readback``
+     - ``build/flow/reports/chip_readback_*.rpt``
    * - IR drop, DRC, LVS
      - the whole sign-off run (a release run for a release)
      - ``report.json`` of that run
@@ -546,6 +610,7 @@ Misses of the sign-off run stand in ``signoff/pending`` with their figures, and 
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
 - The sync unit locks 59 of the 60 strongly echoed stress signals of the committed seed and 290 of 300 over five further seeds, nearly all misses M/N or L (row ``sync_strong_echo``).
-- The kit's extra DRC rules are not part of the whole sign-off run, and have not been run on the layout of commit eaf6910 (see Layout).
+- The kit's extra DRC rules are not part of the whole sign-off run, and their own run on the layout of release 1.2 had not finished at the time of writing (see Layout).
+- The decap cells that fit in the frozen outline hold the block's own droop to about 83 mV, not 60 mV, so the chip must place the rest of the decoupling, and the setup slack at the lower supply is not known (see Power).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.

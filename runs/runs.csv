@@ -40,3 +40,6 @@ lock_bound_clean,ea36489,1888x1452,16,make signoff from a clean clone (pass),0.8
 sync_midpoint_model,9e56f9d,1888x1452,16,model,,,,,,,,sync_midpoint.rst
 midpoint_loop,eaf6910,1888x1452,16,sign-off (pass),0.804,0.000,0.070,,0,1092868,57.6,sync_midpoint.rst
 release_1_1,0da5aed,1888x1452,16,make signoff and --release from a clean clone (pass),0.804,0.000,0.070,,0,1092868,57.6,release_1_1.rst
+decap_first,c4343e4,1888x1452,16,sign-off slack and electrical (pass; decap alone in the rows),0.780,0.000,0.037,,0,,,decap_spares.rst
+eco_trial_8p3,be5443d,1888x1452,16,ECO stage at an 8.3 ns clock (trial),-0.105,,0.068,,0,,,decap_spares.rst
+decap_spares,72ca392,1888x1452,16,sign-off (pass),0.850,0.000,0.068,8,0,1100131,57.9,decap_spares.rst

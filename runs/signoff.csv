@@ -1,16 +1,16 @@
 name,figure,value
 vif_demod,bench_cycles,46318
 vif_demod,bench_eq_cycles_per_sample,8
-vif_demod,cell_area_um2,1.09287e+06
+vif_demod,cell_area_um2,1.10013e+06
 vif_demod,core_area_um2,2.66087e+06
 vif_demod,die_area_um2,2.74138e+06
-vif_demod,excepted_endpoints,17048
+vif_demod,excepted_endpoints,17220
 vif_demod,exceptions,10
-vif_demod,hold_slack_ns,0.070126
+vif_demod,hold_slack_ns,0.068213
 vif_demod,max_delays_ns,9
 vif_demod,period_ns,9.259
-vif_demod,power_mw,46.1118
-vif_demod,setup_slack_ns,0.803802
+vif_demod,power_mw,45.6393
+vif_demod,setup_slack_ns,0.850476
 vif_demod,synth_cells,57553
-vif_demod,timed_endpoints,51916
-vif_demod,wire_length_um,3.23026e+06
+vif_demod,timed_endpoints,52260
+vif_demod,wire_length_um,3.26496e+06

@@ -76,7 +76,7 @@ The macros stand in data-flow order from west to east, all at R0 so that their p
      - 416.64 x 191.34
      - 1,301.28
 
-The macros are 1,486.72 um wide together. Three channels of 50 um take the row to 1,636.72 um, and the 143 um that remain of the core's width are split between the west and east ends. The channels are wider than the 40 um minimum to give the pin escapes of neighbouring macros room. They carry soft placement blockages, so that only buffers go there. Rows stop 10 um short of every macro.
+The macros are 1,486.72 um wide together. Three channels of 50 um take the row to 1,636.72 um, and the 143 um that remain of the core's width are split between the west and east ends. The channels are wider than the 40 um minimum to give the pin escapes of neighbouring macros room. They carry soft placement blockages, so that only buffers and decap cells go there. Rows stop 10 um short of every macro.
 
 Regions
 -------
@@ -237,6 +237,45 @@ The drop is analysed with feed points on the TopMetal1 straps every 150 um along
 
 The sum is under 0.2 mV, far below the limit of 2% of the supply (24 mV at 1.2 V). The estimate assumes the current of the plan. The sign-off run measures it.
 
+Decoupling
+----------
+
+The workload of release 1.1 draws 46.1 mW at 1.2 V and 108 MHz (sign-off run of commit 0da5aed), which is 38.4 mA on average and 356 pC a cycle, the charge of about 300 pF switched through the full supply. Most of it is drawn soon after the clock edge: the clock tree and the flops take 39.2 of the 46.1 mW, and at the typical corner every path settles within 6 ns of the edge. We take a cycle's charge as drawn within its first 4 ns, while the chip's grid delivers only the mean current, since the package cannot follow a change within one cycle. The block's own capacitance then gives the charge above the mean, 356 pC x (1 - 4 / 9.26) = 202 pC.
+
+The slow corner, at which the block is timed, lies 10% below the nominal supply. We give half of that to the regulator and the static drop of chip and block (the block's limit is 2%), and half, 60 mV, to the droop within a cycle. The block must hold its own share of that droop with its own capacitance, because the chip's capacitance elsewhere sits behind the resistance of its grid. Holding 202 pC to 60 mV takes 3.4 nF. The nets at rest give part of it, since each holds its level through one transistor. The extracted wires hold 438 pF at the typical corner (sign-off run of commit 0da5aed), and about half of that lies between a net and the opposite supply, so we count 0.2 nF for them and nothing for the SRAMs, whose views give no supply capacitance. The decap cells must then give 3.2 nF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Size (um)
+     - Capacitance, typical (fF)
+     - Per area (fF/um\ :sup:`2`)
+     - Slow and fast corners (fF)
+   * - ``sg13g2_decap_8``
+     - 3.36 x 3.78
+     - 35.5
+     - 2.79
+     - 33.8, 36.9
+   * - ``sg13g2_decap_4``
+     - 1.92 x 3.78
+     - 17.9
+     - 2.47
+     - 17.1, 18.6
+
+The capacitances come from ``scripts/decap_cap.py``, which simulates the kit's transistor netlist of each cell in ngspice at each corner's models, supply and temperature. At 2.79 fF/um\ :sup:`2`, 3.2 nF would take 1.15 mm\ :sup:`2` of rows. At the frozen outline, after placement, the clock tree, repair and antenna diodes, the rows hold 1.001 mm\ :sup:`2` of free sites, so the block cannot hold its whole share.
+
+The route stage (``flow/decap.tcl``) inserts the cells after global routing and before detailed routing, so that the router sees them:
+
+- A slot of eight sites is held by an unconnected placeholder in the first gap wide enough at or after every 80 um along each row. The slots keep room for the repair after routing. Dense stretches, such as the rows through the slice columns, have no such gap and get no slot for up to 665 um.
+- The supply drop is analysed, and the cells go in where the drop is highest first, which is where the power density is highest. The target of 3.2 nF exceeds the room, so every gap of four sites or more outside the slots is filled, and the order decides nothing at this size. The SRAM channels get decap too. The channels keep logic out so that the wires from the SRAM pins have room, and decap cells add no wires.
+- Gaps of one to three sites get plain fill while the slots are still held, and then the placeholders are removed. The repair after routing fills beside its new buffers, and with only decap in the rows it stopped on a gap of three sites that no decap cell fits, so its round was undone and hold stayed at +0.046 ns instead of +0.079 ns on the flow's extraction (run record "Decoupling and spare cells").
+- Plain fill closes the slots after routing.
+
+The ECO stage takes all decap and fill out before it repairs, since with every unchanged cell locked a resized scan flop fits in no slot. Each decap cell then goes back to its old place unless a new or moved cell covers it, where the router already saw it, and plain fill closes the rest.
+
+The layout holds 70,500 decap cells with 2.23 nF (2.13 nF at the slow corner), and 187,700 um\ :sup:`2` of rows (7.1% of the core) is left to slots and plain fill (``reports/decap.rpt``). With 0.2 nF of nets at rest the block holds 2.43 nF, and its own droop is about 83 mV (6.9%) on the workload. The chip must supply the remaining 0.94 nF to hold it to 60 mV (see the integration notes). The slow corner is characterized only at 1.08 V, so the setup slack that the further 23 mV costs is not known. The run record "Decoupling and spare cells" gives the capacitance by region, and the drop, leakage and power before and after.
+
 Clock plan
 ----------
 
@@ -287,6 +326,50 @@ After the floorplan every flop is rebuilt in place as its scan twin (``sg13g2_sd
 
 The scan outputs, tied low in the RTL, are cut from their tie cells and joined to the last flop of each chain. The scan enable gets a buffer tree from the placement repair.
 
+Spare cells
+-----------
+
+A logic fix found after the masks are made should need new metal masks only. The placement stage (``flow/spares.tcl``) therefore puts clusters of spare cells on a regular grid over the core after the first global placement, before the scan chains are stitched.
+
+Each cluster holds what a typical fix needs, and tie cells that hold its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held by
+   * - ``sg13g2_inv_2``
+     - 2
+     - tie low
+   * - ``sg13g2_nand2_2``
+     - 2
+     - tie high
+   * - ``sg13g2_nor2_2``
+     - 2
+     - tie low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - tie low
+   * - ``sg13g2_mux2_2``
+     - 1
+     - tie low
+   * - ``sg13g2_buf_4``
+     - 1
+     - tie low
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D tie low, clock, reset and scan connected
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2, 1
+     - at most seven inputs each
+
+A fix on a path of the worst setup slack (+0.85 ns at the slow corner in the sign-off run of release 1.2) may take a spare gate and two wires, one from the signal's driver to the cluster and one back to its load. We take ``sg13g2_mux2_2`` as the gate, 0.29 ns with a light load at the slow corner, which leaves 0.56 ns for the wires. A scan flop's output drives 5.0 ns/pF and the multiplexer 2.5 ns/pF. A signal wire has 0.194 fF/um at the slow corner (the platform's 0.173 fF/um and 12% more, as the ECO stage scales it) and 2.07 ohm/um. Each um of distance then costs 1.46 ps on the two wires, plus 4.0e-4 ps/um\ :sup:`2` times the length squared on their resistance, so 0.56 ns allows 350 um of wire. With routes 25% longer than the Manhattan distance, a register may lie 280 um from its nearest cluster. We take 240 um, which holds down to a worst slack of +0.76 ns, so that the grid keeps its reach if a later layout loses up to 90 ps. The weaker gates (``sg13g2_xor2_1`` at 9.3 ns/pF rising, ``sg13g2_nor2_2`` at 4.7 ns/pF rising) reach that far through the cluster's ``sg13g2_buf_4`` (0.15 ns, 1.2 ns/pF). With the XOR gate, for example, the pair takes 0.32 ns and the wires 1.19 ps/um, which allows 390 um of wire.
+
+In a square grid of pitch p the farthest point lies p (Manhattan) from the nearest centre, so the pitch is at most 240 um, and the grid has 8 columns and 6 lines of 233 x 238 um over the core. Each cluster goes to the free place nearest the middle of its grid cell, searched within the cell, outside the keep-out, the SRAMs, their channels and the slice columns with a margin of 10 um. The grid cell of the keep-out and four cells under the SRAM row have no free place and get no cluster. That gives 43 clusters with 473 spare cells, 0.95% of the 49,693 logic cells, and 129 tie cells. The farthest register lies 234 um from its nearest cluster (``make check-routed``, release 1.2).
+
+The spare cells and ties are FIRM, and the gates, the ties and the tie nets are dont_touch, so that no later stage moves, sizes or removes them. The spare flops are not dont_touch, because the tree builder stops at a dont_touch flop. They join the clk_core tree, a scan chain and the core reset tree, whose leaves already drive 8 pins each, so a fix could not add one. A flop that a fix takes into use then already has its clock at the tree's mean arrival, its reset and its test, and no fix needs to rebuild a clock, reset or scan branch in metal. The cost is 86 clock and reset pins and 12 or 13 more flops in each core chain.
+
 Slice placement
 ---------------
 
@@ -322,7 +405,7 @@ Checks
    * - Outline
      - 1,888 x 1,452 um
    * - Utilization
-     - at most 54.5% from placement on, and at least 51.5% after routing, counted as above
+     - reported with and without the spare cells, counted as above, and not bounded, since the outline is frozen
    * - Keep-out
      - no cell, pin or supply wire inside (0, 0) to (290, 290)
    * - Pin sides
@@ -335,5 +418,7 @@ Checks
      - signal wires on Metal1 to Metal5 only, supply wires up to TopMetal1, and no flow setting above Metal5
    * - Slice placement
      - every scripted register within one row (3.78 um) of its site
+   * - Spare cells
+     - 43 complete clusters, every input of a spare cell on a tie cell of its own cluster with at most seven loads, the spare flops on the clk_core, scan enable and reset trees, and every register within 240 um (Manhattan) of the middle of its nearest cluster
 
 ``make check`` runs it on the placed design, and ``make check-routed`` on the final one.
