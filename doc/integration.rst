@@ -556,7 +556,7 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 197,846 instances, 66,005 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the layout of release 1.0 (2 hours 45 minutes). Their run on the layout of release 1.2 had not finished at the time of writing, and the run record The kit's extra DRC rules gives its result.
+- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 197,846 instances, 66,005 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the layout of release 1.0 (2 hours 45 minutes). On the layout of release 1.2 they found no marker either (862 rules with the main ones, 83 minutes, run record The kit's extra DRC rules).
 
 Refreshing the figures
 ======================
@@ -610,7 +610,7 @@ Misses of the sign-off run stand in ``signoff/pending`` with their figures, and 
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
 - The sync unit locks 59 of the 60 strongly echoed stress signals of the committed seed and 290 of 300 over five further seeds, nearly all misses M/N or L (row ``sync_strong_echo``).
-- The kit's extra DRC rules are not part of the whole sign-off run, and their own run on the layout of release 1.2 had not finished at the time of writing (see Layout).
+- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout (see Layout).
 - The decap cells that fit in the frozen outline hold the block's own droop to about 83 mV, not 60 mV, so the chip must place the rest of the decoupling, and the setup slack at the lower supply is not known (see Power).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.

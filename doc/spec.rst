@@ -339,7 +339,26 @@ On the merged design the block has 47,310 logic cells, 8,365 flops and 54,692 ce
 
 The mid-point line loop of release 1.1 (commit 5bd77b0) raised ``u_sync`` from 6,423 logic cells (commit 8535bc5) to 8,652 and from 1,263 to 1,583 flops, mostly for the second crossing divider, which forms three quotient bits a cycle, and the wide terms that it prepares for the end of a run. The block now has 49,693 logic cells, 8,685 flops and 57,552 cells in all (``make synth`` on commit eaf6910). It stays within the locked ceiling of 64,000 cells, and the planned size is now about 50,000 logic cells.
 
-The layout adds cells that are not logic and are counted apart: 473 spare cells in 43 clusters (0.95% of the logic cells) and the 129 tie cells that hold their inputs, from release 1.2 on, and 70,500 decap cells with 2.23 nF. The floorplan sections Spare cells and Decoupling derive their numbers. Utilization at the frozen outline is 59.6% with the spare cells and 59.2% without them (``make check-routed``, which counts no decap or fill).
+The layout adds cells that are not logic, and they are counted apart from the table above. The floorplan sections Spare cells and Decoupling derive their numbers.
+
+.. list-table:: Cells added in the layout (release 1.2)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cells
+     - Count
+     - Share or size
+   * - Spare gates and flops, 43 clusters
+     - 473
+     - 0.95% of the logic cells
+   * - Tie cells of the spare clusters
+     - 129
+     - at most seven inputs each
+   * - Decap cells
+     - 70,500
+     - 2.23 nF on 812,267 um\ :sup:`2`
+
+Utilization at the frozen outline is 59.6% with the spare cells and 59.2% without them (``make check-routed``, which counts no decap or fill).
 
 In their own run, the step schedule, the LMS sweeps and the coefficient guard bits of the trainer raised ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block went from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units moved by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 

@@ -76,3 +76,26 @@ The second run checked the routed layout of the changed design (commit 17fb4f0, 
      - 0
 
 Density was checked in neither run, since fill and density are left to the chip.
+
+Layout of release 1.2
+---------------------
+
+The third run checked the layout of release 1.2, with 70,500 decap cells and 43 spare clusters (commit 6ec374e, ``runs/decap_spares.rst``), from a copy of its final DEF and GDS. It passed with no marker in 83 minutes, on 4 cores beside a whole sign-off run and the release runs::
+
+   PASS  drc          3 of 3 items passed, 4958 s
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the deck
+     - Time (s)
+     - Markers
+   * - main rules: front end, wells, back end
+     - 965, 729, 1,479
+     - 0
+   * - extra parts 0 to 5
+     - 4,368, 905, 1,926, 1,813, 1,795, 1,244
+     - 0
+
+The deck ran 862 rules in all. The latch-up part LU.c and LU.c1 (extra part 4) took 30 minutes here, against 2.6 hours on the layout of release 1.0. The parts ran side by side on the 4 cores, 4.2 hours of work in all.

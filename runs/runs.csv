@@ -43,3 +43,5 @@ release_1_1,0da5aed,1888x1452,16,make signoff and --release from a clean clone (
 decap_first,c4343e4,1888x1452,16,sign-off slack and electrical (pass; decap alone in the rows),0.780,0.000,0.037,,0,,,decap_spares.rst
 eco_trial_8p3,be5443d,1888x1452,16,ECO stage at an 8.3 ns clock (trial),-0.105,,0.068,,0,,,decap_spares.rst
 decap_spares,72ca392,1888x1452,16,sign-off (pass),0.850,0.000,0.068,8,0,1100131,57.9,decap_spares.rst
+drc_extra_release_1_2,6ec374e,1888x1452,16,drc with the extra rules (pass),,,,,0,,,drc_extra_rules.rst
+release_1_2,6ec374e,1888x1452,16,make signoff and --release from a clean clone (pass),0.850,0.000,0.068,8,0,1100131,57.9,release_1_2.rst

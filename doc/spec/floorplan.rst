@@ -269,7 +269,7 @@ The route stage (``flow/decap.tcl``) inserts the cells after global routing and 
 
 - A slot of eight sites is held by an unconnected placeholder in the first gap wide enough at or after every 80 um along each row. The slots keep room for the repair after routing. Dense stretches, such as the rows through the slice columns, have no such gap and get no slot for up to 665 um.
 - The supply drop is analysed, and the cells go in where the drop is highest first, which is where the power density is highest. The target of 3.2 nF exceeds the room, so every gap of four sites or more outside the slots is filled, and the order decides nothing at this size. The SRAM channels get decap too. The channels keep logic out so that the wires from the SRAM pins have room, and decap cells add no wires.
-- Gaps of one to three sites get plain fill while the slots are still held, and then the placeholders are removed. The repair after routing fills beside its new buffers, and with only decap in the rows it stopped on a gap of three sites that no decap cell fits, so its round was undone and hold stayed at +0.046 ns instead of +0.079 ns on the flow's extraction (run record "Decoupling and spare cells").
+- Gaps of one to three sites get plain fill while the slots are still held, and then the placeholders are removed. The repair after routing fills beside its new buffers, and with only decap in the rows it stopped on a gap of three sites that no decap cell fits, so its round was undone and hold stayed at +0.046 ns instead of +0.071 ns on the flow's extraction (run record "Decoupling and spare cells").
 - Plain fill closes the slots after routing.
 
 The ECO stage takes all decap and fill out before it repairs, since with every unchanged cell locked a resized scan flop fits in no slot. Each decap cell then goes back to its old place unless a new or moved cell covers it, where the router already saw it, and plain fill closes the rest.
