@@ -456,7 +456,7 @@ The block holds 43 clusters of spare cells for a fix in metal only, on a grid of
 
 Every spare cell is named ``spare_C_L_KIND_N``, with the grid column C (0 to 7, west to east), the line L (0 to 5, south to north), the cell kind without its library prefix and a serial number, for example ``spare_3_2_nand2_2_1``. ``get_cells spare_*`` finds all 602 in a timing session, ``get_cells spare_3_2_*`` one cluster, and ``get_nets spare_*_net`` the tie nets. The cluster of column C and line L stands near x = 10 + 233.4 (C + 0.5) um and y = 11 + 237.5 (L + 0.5) um, moved to the nearest free place in its grid cell. All are FIRM. The gates, the ties and the tie nets are dont_touch. The outputs of the gates are open.
 
-A fix takes a gate's input off its tie net and onto the signal, and its output onto the load. A spare flop is already clocked, reset and scanned, so a fix connects only D and Q. A spare flop's Q also drives the scan input of the next flop in its chain, which a fix must keep. The weaker gates (``sg13g2_xor2_1``, and ``sg13g2_nor2_2`` rising) should drive a wire of more than about 100 um through the cluster's ``sg13g2_buf_4``. The chains keep their order and length, so the shift test stays as it is. Capture patterns must be generated again after any fix, as after any change of logic.
+A fix first clears the dont_touch of the spare cell and of its tie net, since a dont_touch instance keeps its connections, then takes the gate's input off the tie net and onto the signal, and its output onto the load. The wires of every net it touches are removed and routed again incrementally. A trial that put a spare buffer into a net of the routed layout changed no cell and left no router violation (``runs/spare_fix_trial.rst``). A spare flop is already clocked, reset and scanned, so a fix connects only D and Q. A spare flop's Q also drives the scan input of the next flop in its chain, which a fix must keep. The weaker gates (``sg13g2_xor2_1``, and ``sg13g2_nor2_2`` rising) should drive a wire of more than about 100 um through the cluster's ``sg13g2_buf_4``. The chains keep their order and length, so the shift test stays as it is. Capture patterns must be generated again after any fix, as after any change of logic.
 
 Crossings
 =========

@@ -176,4 +176,4 @@ Not checked
 
 - The droop within a cycle is estimated in the specification, not simulated. No dynamic drop analysis was run.
 - The kit's extra DRC rules run on the layout apart from the whole sign-off (see the release record).
-- No metal-only fix was tried on the spare cells.
+- A metal-only edit on a spare cell was tried later, on the release layout (``runs/spare_fix_trial.rst``).

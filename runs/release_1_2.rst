@@ -148,4 +148,4 @@ What the release leaves open
 
 - The block's own decoupling holds its droop within a cycle to about 83 mV (6.9%), where 60 mV was the aim. The frozen outline holds no more decap with room kept for repairs, and the integration notes ask the chip for the remaining 0.94 nF. The droop is estimated, not simulated.
 - Row ``sync_strong_echo`` of ``signoff/pending`` is unchanged from release 1.1.
-- No metal-only fix was tried on the spare cells.
+- One metal-only edit was tried on a copy of the routed layout, a spare buffer put into a net with no change of function (``runs/spare_fix_trial.rst``). No fix that changes the logic was tried.
