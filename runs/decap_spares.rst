@@ -68,11 +68,7 @@ The north tiles hold less because the SRAMs take most of them, and the south-wes
 Repair after routing beside decap
 ---------------------------------
 
-The first route stage with decap put only decap in the rows before detailed routing. The repair on extracted parasitics that follows the detailed route could not fill beside a new hold buffer and undid its round (``tools/logs/decap.txt``)::
-
-   Routed: setup slack 0.799, total 0.000, hold slack 0.046, pins at or over limits 0.
-   Could not fill gap of 3 sites (1.44x3.78 um) at (315.84, 11.34) um between DECAP_60183 and hold11199
-   Round 1 undone
+The first route stage with decap put only decap in the rows before detailed routing. The repair on extracted parasitics that follows the detailed route read setup +0.799 ns and hold +0.046 ns, added hold buffers, could not fill a gap of three sites between a decap cell and one of them at (315.84, 11.34) um, and undid its round (log excerpt in ``tools/logs/decap.txt``).
 
 Sign-off read hold at +0.037 ns on that layout (``--only slack``, SRAM write enable of ``u_coef_ram``), against +0.070 in release 1.1. Gaps of one to three sites now get plain fill after the decap, while the slots are held. The stage then kept its round, which raised the flow's hold figure from +0.046 to +0.071 ns in the final build, and sign-off reads +0.068 ns.
 
