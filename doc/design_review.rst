@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. C1 to C11 came from two reviews of the carrier loop's detector for release 1.3, each with the changed front-end sections and the model of the change, the first of its first form (a hold on a negative in-phase part) and the second of its revision (weak samples at a sixteenth of the gain), and both reported before the RTL of the change was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,58 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - The notes are refreshed from the layout of release 1.2, and the check holds the tie loads and all three trees of the spare flops.
      - ``make check-routed``.
+   * - C1
+     - With a hold of the loop wherever I is below ``ENV_FLOOR``, a weak IF (sync tip about 730 in x) with no carrier offset that starts near a quarter turn has every sample below the floor. The loop never moves, and Re(x) stays positive, so the polarity check never toggles. B/G from 0.24 and -0.245 turn never locked in 24 lines, where release 1.2 locked in the first line.
+     - high
+     - The hold was dropped. Samples with I below the floor steer the loop at a sixteenth of the gain, so a carrier far from lock still pulls in (lock by line 2 in the same case).
+     - Run record *Carrier loop slip under strong echoes* (weak-IF case), front-end acquisition sweep in the model.
+   * - C2
+     - ``cpll_tb`` checks sign(0) with I = 0 at a floor of 400, which is a weak sample after the change, and the text kept a branch (-Q for negative I) that the hold made unreachable.
+     - medium
+     - sign(0) is checked at a floor of 0. Weak samples keep the sign of I, so the branch stays in use.
+     - ``tb/units/cpll_tb.sv`` (weak samples, negative I at floors 0 and 400).
+   * - C3
+     - The unit cases ``invert`` and ``quadrature`` and the top-level run ``mn`` changed their number of polarity toggles without any check failing, and the front-end generator checked only the final lock.
+     - medium
+     - The front-end generator fails unless ``invert`` toggles exactly once. The run ``mn`` starts at a carrier phase of 0.8 turn, so that it still toggles once, and the case writer of ``broadcast_echo`` checks its two reads of CPLL_STATUS.
+     - ``model/gen_front_vectors.py``, top-level runs ``mn`` and ``broadcast_echo``.
+   * - C4
+     - The polarity text said that negating x leaves the detector output unchanged, which the new detector does not keep.
+     - low
+     - Rewritten. After a toggle the same samples have I above the floor, and a false toggle makes every sample weak for one interval.
+     - Front end, section Polarity check.
+   * - C5
+     - The text did not say how the 15-bit floor is compared with a signed I, and a plain compare of ``x_i`` with ``floor_q`` in the RTL would be unsigned, so that negative I would never count as below.
+     - low
+     - The RTL compares ``$signed({{2{x_i[13]}}, x_i})`` with ``$signed({1'b0, floor_q})``, and the register tables say that above 8191 every sample that is not held is weak.
+     - ``tb/units/cpll_tb.sv`` (negative I at floors 0 and 400, I equal to the floor).
+   * - C6
+     - With the hold on I, BELOW_FLOOR would have changed meaning in L, whose sync tip and sound carrier put 6 to 25% of the samples of a line below 300.
+     - low
+     - The revision keeps the envelope floor and BELOW_FLOOR as they were.
+     - Front end, register table.
+   * - C7
+     - With a carrier offset, the weak samples cannot hold half a turn, and the polarity check can toggle a carrier that has already drifted near 0. At 30 kHz with the unit-case settings, starts between 135 and 315 degrees took up to 4 toggles and up to 1,184 x samples to lock, against one toggle and 256 samples before.
+     - medium
+     - No change of the design, since the stated offsets of the runs and the stress range are 3 kHz or less, where one toggle remains and lock comes up to 160 x samples later. The text gives the behaviour and the sweep's results.
+     - Front end, sections Phase detector and Verification (acquisition sweep).
+   * - C8
+     - With the revision the top-level run ``mn`` read no toggle, so the requirement of a toggle in ``mn`` lost its run.
+     - medium
+     - ``mn`` starts at 0.8 turn instead of 0.85, and toggles once.
+     - Top-level run ``mn`` (CPLL_STATUS read).
+   * - C9
+     - With the polarity check off, a weak IF (amplitude about 450 against a floor of 300) settled only after ten lines from a quarter turn and not at all from 0.4 turn, because full gain covers only the sector where I is above the floor and a sixteenth cannot unwind an overshoot.
+     - medium
+     - No change of the design. The loop-gain section states the sector and asks for a floor well below the carrier amplitude at sync tip and for ``POL_EN``, as every run sets them.
+     - Front end, section Loop gains.
+   * - C10
+     - The revision named no rounding cases for the weak samples.
+     - low
+     - The unit bench checks D = -8, -9, 7, 8, -24, -500, 500, -8192 and 8192 and negative I at floor 0.
+     - ``tb/units/cpll_tb.sv``.
+   * - C11
+     - The ENV_FLOOR row stands in two register tables and gave only the envelope floor.
+     - low
+     - Both tables give the second use in the same words.
+     - Front end and interface, register tables.
