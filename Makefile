@@ -189,9 +189,11 @@ check: $(FLOW_DIR)/5_place.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/5_place.def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl
 
+# An ECO's layout names the spares it took in USED_SPARES.
+USED_SPARES ?=
 check-routed: $(FLOW_DIR)/8_final.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/8_final.def --lef $(CELL_LEF) $(MACRO_LEFS) \
-	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl
+	  --flow flow/setup.tcl flow/route.tcl --slice-sites $(FLOW_DIR)/slice_sites.tcl $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 # PICTURE
 picture: $(FLOW_DIR)/5_place.def
@@ -335,11 +337,198 @@ scan-shift-verilator: $(SCAN_DIR)/liberty_cells.v
 loop-latency: $(NETLIST)
 	$(PYTHON) scripts/loop_latency.py $(NETLIST)
 
+# FUNCTIONAL ECO SOURCE
+# A functional change after release 1.2 comes as patches in eco/. They are applied to a copy
+# of the checkout's tracked files, in which every case and unit vector is written again from
+# the patched model, so that the released sources stay as they are.
+ECO_LAYOUT := eco-layout
+ECO_VIEWS := eco-views
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_JOBS ?= 4
+ECO_TRACKED := $(wildcard $(shell git ls-files 2>/dev/null))
+
+.PHONY: eco-src eco-synth eco-units eco-regenerate-check eco-long-run
+
+# $(1) folder of the copy, $(2) patches
+define eco_copy
+	$(if $(ECO_TRACKED),,$(error the copy is made from the tracked files of a git checkout))
+	rm -rf $(1) $(1).logs
+	mkdir -p $(1)
+	@echo "copying $(words $(ECO_TRACKED)) tracked files to $(1)"
+	@tar -cf - $(ECO_TRACKED) | tar -xf - -C $(1)
+	for patch in $(2); do patch -d $(1) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/regenerate_cases.py $(1) --jobs $(ECO_JOBS) --logs $(1).logs
+endef
+
+# COPY
+$(ECO_DIR)/stamps/src: $(ECO_TRACKED) $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(ECO_TRACKED) $(ECO_PATCHES)) > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO_DIR)/src.sha256: $(ECO_DIR)/stamps/src
+	rm -f $@
+	$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
+	cd $(ECO_SRC) && find . -type f | sort | xargs sha256sum > $(abspath $@).new
+	mv $@.new $@
+eco-src: $(ECO_DIR)/src.sha256
+
+# REGENERATION CHECK
+# A copy made without the patches must give the committed cases and vectors byte for byte,
+# which shows that the copy writes every generated file again.
+ECO_CHECK_PATCHES ?=
+eco-regenerate-check:
+	$(call eco_copy,$(ECO_DIR)/unpatched,$(ECO_CHECK_PATCHES))
+	diff -rq tests/cases $(ECO_DIR)/unpatched/tests/cases
+	@echo "$(ECO_DIR)/unpatched/tests/cases equals tests/cases"
+
+# SYNTHESIS AND UNIT BENCHES OF THE COPY
+ECO_IN_COPY := $(MAKE) -C $(ECO_SRC) FLOW_DIR=$(abspath $(ECO_FLOW_DIR))
+eco-synth: $(ECO_DIR)/src.sha256
+	$(ECO_IN_COPY) synth
+
+eco-units: $(ECO_DIR)/src.sha256
+	$(ECO_IN_COPY) -k -j 2 units
+
+# LONG RUN
+# The top-level run broadcast_echo needs more cycles than the standard runs allow, so it is
+# built and run on its own in the copy, with the watchdog raised.
+ECO_LONG_DIR := $(abspath $(ECO_DIR)/long_run)
+eco-long-run: $(ECO_DIR)/src.sha256
+	@mkdir -p $(ECO_LONG_DIR)
+	cd $(ECO_SRC) && verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL --Mdir $(ECO_LONG_DIR) \
+	  --top-module vif_demod_tb -o vif_demod_tb tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) tb/vif_demod_tb.sv \
+	  > $(ECO_LONG_DIR)/build.log 2>&1 || (tail -20 $(ECO_LONG_DIR)/build.log; false)
+	cd $(ECO_SRC) && $(ECO_LONG_DIR)/vif_demod_tb +verilator+quiet +test=broadcast_echo +max_cycles=80000 \
+	  > $(ECO_LONG_DIR)/broadcast_echo.log 2>&1 || true
+	@grep -v '^- ' $(ECO_LONG_DIR)/broadcast_echo.log | tail -n 1
+	@grep -v '^- ' $(ECO_LONG_DIR)/broadcast_echo.log | tail -n 1 | grep -qx "BENCH PASS"
+
+# CHECKS ON THE ECO LAYOUT
+# The layout side edits the routed release database, so these files are taken as they stand.
+# The stage rules would otherwise build them again from the new netlist. Without a placed
+# stage of its own, the scan chains are traced in the edited netlist.
+ECO_LAYOUT_FILES := 8_final.def 8_final.odb 8_final.v $(DESIGN_TOP).gds views/SHA256SUMS
+ECO_ON_LAYOUT := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_DIR)/scan SCAN_CHAIN_NETLIST=$(ECO_FLOW_DIR)/8_final.v \
+  USED_SPARES=$(ECO_FLOW_DIR)/reports/eco_size.rpt \
+  $(foreach file,$(ECO_LAYOUT_FILES),-o $(ECO_FLOW_DIR)/$(file))
+ECO_CHECKS := "$(ECO_ON_LAYOUT) check-routed" "$(ECO_ON_LAYOUT) scan-shift" "$(ECO_IN_COPY) xcheck" \
+  "$(ECO_IN_COPY) loop-latency" "$(ECO_ON_LAYOUT) clock-report" "$(ECO_ON_LAYOUT) macro-check" \
+  "$(ECO_ON_LAYOUT) chip-readback" "$(ECO_ON_LAYOUT) reset-report" "$(MAKE) eco-units" "$(MAKE) eco-long-run"
+ECO_SIGNOFF_STEPS := "$(MAKE) eco-src" "$(MAKE) eco-synth" "$(MAKE) $(ECO_LAYOUT)" "$(MAKE) $(ECO_VIEWS)" \
+  "signoff run signoff/vif_demod_eco.toml -j $(THREADS)" $(ECO_CHECKS)
+ECO_CI_STEPS := "$(MAKE) eco-src" \
+  "signoff run signoff/vif_demod_eco.toml --only lock,design,bench --out build/signoff_eco_function" "$(MAKE) eco-units" \
+  "$(MAKE) eco-long-run"
+
+# FUNCTIONAL ECO LAYOUT
+# The new netlist reaches the routed release database as an ECO. The cone comparison finds
+# the endpoints whose logic changed, the ECO stage copies their new cones into the database,
+# and the repair and final stages, the GDS and the views follow in the ECO's own folder under
+# the release's file names. The release folder is read as it stands and never built again.
+ECO_FLOW_DIR ?= build/eco/flow
+ECO_BASE_DIR ?= build/flow
+ECO_SYNTH_NETLIST := $(ECO_FLOW_DIR)/synth/$(DESIGN_TOP).v
+ECO_NEW_NETLIST ?= $(ECO_FLOW_DIR)/compose/$(DESIGN_TOP).v
+ECO_CONE_PATCH := $(ECO_FLOW_DIR)/eco_patch.tcl
+ECO_CONE_OPTIONS ?=
+ECO_BASE_FILES := $(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v $(ECO_BASE_DIR)/8_final.v $(ECO_BASE_DIR)/8_final.odb $(ECO_BASE_DIR)/8_final.def \
+  $(ECO_SYNTH_NETLIST) $(ECO_NEW_NETLIST)
+
+.PHONY: eco-compose eco-cones eco-layout eco-views eco-picture
+
+# The release's targets run on the ECO's folder with these files taken as they stand, and
+# there the rules below stay out of the way.
+ECO_AS_RELEASE := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) -o $(ECO_FLOW_DIR)/8_final.odb -o $(ECO_FLOW_DIR)/8_final.def
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
+
+# $(1) stamp, $(2) inputs. The release's files and the new netlist are hashed but are no
+# prerequisites, so that a changed stage script never builds the release again under the ECO.
+define eco_stamp
+$(ECO_FLOW_DIR)/stamps/$(1): $(filter-out $(ECO_BASE_FILES),$(2)) FORCE
+	@mkdir -p $$(@D)
+	@for file in $$(sort $(2)); do \
+	  test -f "$$$$file" || { echo "$$$$file is missing"; exit 1; }; printf '%s ' "$$$$file"; sha256sum < "$$$$file"; \
+	done > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# NETLIST OF THE CHANGE
+# Synthesis of the whole block restructures every unit, also those whose RTL is unchanged, and
+# their multipliers then cannot be proved equal to the released ones. The netlist of the change
+# is therefore the released synthesis with the instances of the changed modules taken from the
+# new synthesis, whose boundaries are registers. Sign-off proves the layout equal to it, and
+# compares the layout with the changed RTL.
+$(eval $(call eco_stamp,eco_compose,$(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v $(ECO_SYNTH_NETLIST) $(ECO_PATCHES) rtl/$(DESIGN_TOP).sv scripts/eco_compose.py))
+$(ECO_NEW_NETLIST): $(ECO_FLOW_DIR)/stamps/eco_compose
+	@mkdir -p $(@D) $(ECO_FLOW_DIR)/reports
+	$(PYTHON) scripts/eco_compose.py --old $(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v --new $(ECO_SYNTH_NETLIST) \
+	  --patches $(ECO_PATCHES) --top-rtl rtl/$(DESIGN_TOP).sv --out $@.new --report $(ECO_FLOW_DIR)/reports/eco_compose.rpt
+	mv $@.new $@
+eco-compose: $(ECO_NEW_NETLIST)
+
+# CONES
+$(eval $(call eco_stamp,eco_cones,$(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v $(ECO_NEW_NETLIST) $(ECO_BASE_DIR)/8_final.v scripts/eco_cones.py))
+$(ECO_CONE_PATCH): $(ECO_FLOW_DIR)/stamps/eco_cones $(ECO_NEW_NETLIST)
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v --new $(ECO_NEW_NETLIST) \
+	  --routed $(ECO_BASE_DIR)/8_final.v --cell-lib $(SLOW_LIB) --macro-lib $(MACRO_SLOW_LIBS) $(ECO_CONE_OPTIONS) \
+	  --patch $@.new --report $(ECO_FLOW_DIR)/reports/eco_cones.rpt > $(ECO_FLOW_DIR)/logs/eco_cones.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW_DIR)/logs/eco_cones.log; false)
+	mv $@.new $@
+eco-cones: $(ECO_CONE_PATCH)
+	head -n 8 $(ECO_FLOW_DIR)/reports/eco_cones.rpt
+
+# STAGES
+# $(1) stage, $(2) script, $(3) database it starts from, $(4) further inputs, $(5) settings.
+define eco_layout_stage
+$(eval $(call eco_stamp,$(1),$(3) $(2) $(STAGE_SCRIPTS) $(SDC_FILES) $(4)))
+$(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/stamps/$(1)
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	STAGE_DIR=$(ECO_FLOW_DIR) REPORT_DIR=$(ECO_FLOW_DIR)/reports IN_DB=$(3) CLOCK_TREE_BUILT=1 $(5) \
+	  $(PNR) $(2) > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 || (tail -30 $(ECO_FLOW_DIR)/logs/$(1).log; false)
+$(ECO_FLOW_DIR)/$(1).def: $(ECO_FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call eco_layout_stage,7_logic,flow/eco_logic.tcl,$(ECO_BASE_DIR)/8_final.odb,$(ECO_CONE_PATCH),ECO_PATCH=$(ECO_CONE_PATCH)))
+$(eval $(call eco_layout_stage,7_eco,flow/eco.tcl,$(ECO_FLOW_DIR)/7_logic.odb,$(ECO_FLOW_DIR)/7_logic.def))
+$(eval $(call eco_layout_stage,8_final,flow/final.tcl,$(ECO_FLOW_DIR)/7_eco.odb))
+
+# SIZE
+$(eval $(call eco_stamp,eco_size,$(ECO_BASE_DIR)/8_final.def $(ECO_FLOW_DIR)/8_final.def scripts/eco_size.py))
+$(ECO_FLOW_DIR)/reports/eco_size.rpt: $(ECO_FLOW_DIR)/stamps/eco_size
+	$(PYTHON) scripts/eco_size.py --start $(ECO_BASE_DIR)/8_final.def --final $(ECO_FLOW_DIR)/8_final.def \
+	  --drc $$(find $(ECO_FLOW_DIR)/reports -name 'eco*drc.rpt' -newer $(ECO_CONE_PATCH)) --report $@ \
+	  --frozen $(ECO_FLOW_DIR)/reports/eco_frozen_except.toml --config signoff/vif_demod_eco.toml
+
+# GDS AND VIEWS
+# The floorplan check reads the slice sites of the release, which the ECO keeps.
+eco-layout: $(ECO_FLOW_DIR)/8_final.odb $(ECO_FLOW_DIR)/reports/eco_size.rpt
+	cp $(ECO_BASE_DIR)/slice_sites.tcl $(ECO_FLOW_DIR)/slice_sites.tcl
+	$(ECO_AS_RELEASE) gds
+	head -n 6 $(ECO_FLOW_DIR)/reports/eco_size.rpt
+
+eco-views: eco-layout
+	$(ECO_AS_RELEASE) -o $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds views
+
+# PICTURE
+# Cells added (red), cells removed at their old places (blue) and spares used (orange), each
+# grown by 6 um, over the routed ECO layout.
+eco-picture: $(ECO_FLOW_DIR)/reports/eco_size.rpt
+	klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_FLOW_DIR)/8_final.def -rd start=$(ECO_BASE_DIR)/8_final.def \
+	  -rd size=$< -rd lef="$(CELL_LEF) $(MACRO_LEFS)" -rd out=runs/eco_1_3.png
+
+endif
+
 # WHOLE SIGN-OFF
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units" \
+  $(ECO_SIGNOFF_STEPS)
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -352,7 +541,7 @@ signoff: all power-sources
 # Every step runs even after a failure, so that one run reports all of them.
 CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench,mutants,coverage --out $(FLOW_DIR)/signoff_function" \
   "$(MAKE) units" "$(MAKE) units-simulator" "$(MAKE) xcheck" "$(MAKE) place" "$(MAKE) loop-latency" "$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/5_place.v" "$(MAKE) timing-modes" "$(MAKE) equiv" \
-  "$(MAKE) early" "$(MAKE) check"
+  "$(MAKE) early" "$(MAKE) check" $(ECO_CI_STEPS)
 ci:
 	@failed=""; passed=0; count=0; \
 	for step in $(CI_STEPS); do \

@@ -114,6 +114,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", default=[], help="flow scripts that set the routing layers")
     parser.add_argument("--slice-sites")
+    parser.add_argument("--used-spares", help="ECO size report whose list of spares used frees their inputs")
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef)
@@ -340,9 +341,19 @@ def main():
         return design["components"].get(inst, (None, ""))[1]
 
     net_of = {connection: net for net in design["nets"].values() for connection in net["pins"]}
+    # A spare that an ECO took drives logic from at least one input, and only those listed may.
+    used = set()
+    if args.used_spares:
+        section = open(args.used_spares).read().split("\nspares used\n")
+        if len(section) != 2:
+            check("spare cells", False, f"{args.used_spares} has no list of spares used")
+        else:
+            used = {line.split()[0] for line in section[1].split("\n\n")[0].splitlines() if line.strip()}
     loose = []
+    still_tied = []
     for name, master, at in spares:
         cluster = SPARE.match(name).group(1)
+        tied = True
         for pin, direction in directions[master].items():
             if direction != "INPUT" or pin in SPARE_FREE_PINS:
                 continue
@@ -350,7 +361,11 @@ def main():
             drivers = [inst for inst, port in net["pins"]
                        if inst == "PIN" or directions.get(master_of(inst), {}).get(port) == "OUTPUT"]
             if len(drivers) != 1 or master_of(drivers[0]) not in SPARE_TIES or not drivers[0].startswith(cluster + "_"):
-                loose.append(f"{name} {pin}")
+                tied = False
+                if name not in used:
+                    loose.append(f"{name} {pin}")
+        if tied and name in used:
+            still_tied.append(name)
 
     # Tie loads and trees
     # A spare flop's clock must hang on the clk_core tree and its scan enable on the scan_en
@@ -419,6 +434,8 @@ def main():
         spare_problems.append(f"incomplete {' '.join(incomplete[:5])}")
     if loose:
         spare_problems.append(f"{len(loose)} inputs not tied in their cluster, {' '.join(loose[:3])}")
+    if still_tied or len(used & {name for name, master, at in spares}) != len(used):
+        spare_problems.append(f"spares listed as used but tied or missing, {' '.join((still_tied or sorted(used))[:3])}")
     if heavy:
         spare_problems.append(f"tie cells over {SPARE_TIE_LOADS} loads, {' '.join(heavy[:3])}")
     if detached:
@@ -426,7 +443,7 @@ def main():
     if farthest > SPARE_DISTANCE:
         spare_problems.append(f"register beyond {SPARE_DISTANCE:.0f} um")
     check("spare cells", not spare_problems,
-          f"{len(clusters)} clusters, {len(spares)} spare cells, {ties} tie cells, "
+          f"{len(clusters)} clusters, {len(spares)} spare cells ({len(used)} used by an ECO), {ties} tie cells, "
           + (f"farthest register {farthest:.1f} um ({farthest_name})" if middles else "no cluster placed")
           + (f"; {', '.join(spare_problems)}" if spare_problems else ""))
 
