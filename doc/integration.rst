@@ -6,6 +6,19 @@ vif_demod is the IF demodulator of the TV tuner-demodulator chip, hardened flat 
 
 The behaviour at the ports and the register map are in the interface document, and the structure behind them in the specification. These notes give what the chip needs to place, supply, clock, time and test the block.
 
+Release 1.3
+===========
+
+Release 1.3 changes one unit of release 1.2 by an ECO on its routed layout. The carrier loop's phase detector (``u_cpll``) gives a sample whose in-phase part lies below ``ENV_FLOOR`` a sixteenth of the gain, so that a strong echo in antiphase no longer makes the carrier slip (the front-end specification, section Carrier loop). For the chip this means:
+
+- Ports, pin shapes and their order, the outline, the macros, the power grid, the clock tree and the scan chains (order and lengths) are those of release 1.2. The ECO added 124 cells and removed 48, all within about 150 um of the carrier loop's registers, and rerouted the nets around them.
+- The hand-off views come from the ECO's layout: ``make eco-views`` writes them to ``build/eco/flow/views`` with the same names as the release's.
+- The register map is unchanged. ``ENV_FLOOR`` keeps its envelope floor and now also sets the level below which a sample is weak. It should stay well below the carrier amplitude in x at sync tip (the runs use 300 against about 2,800), and ``POL_EN`` should be set.
+- The ECO took four spare gates of cluster ``spare_2_1`` (``spare_2_1_inv_2_1``, ``spare_2_1_inv_2_2``, ``spare_2_1_nor2_2_1``, ``spare_2_1_nor2_2_2``), so 469 spare cells remain.
+- Capture patterns must be generated again from the ECO's netlist, since its logic changed.
+
+The figures below were read on the layout of release 1.2. On the ECO's layout (``make signoff``, which runs the same checks on ``build/eco/flow``) the clock insertion delays moved by 2 ps or less, the chain lengths are the same, the slack of the macro check moved by 1 ps at most, and the chip read-back passes. The ECO's sign-off figures stand in the README and in the run record *ECO 1.3*.
+
 Figures and their sources
 =========================
 
@@ -609,7 +622,7 @@ Known limits and open items
 Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets.
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
-- The sync unit locks 59 of the 60 strongly echoed stress signals of the committed seed and 290 of 300 over five further seeds, nearly all misses M/N or L (row ``sync_strong_echo``).
+- With release 1.3 the sync unit locks all 60 strongly echoed stress signals of the committed seed, 298 of 300 over five further seeds and 297 of 300 over five new ones, with the carrier held in every miss. Release 1.2 locks 59 of 60 and 290 of 300 (row ``sync_strong_echo``).
 - The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout (see Layout).
 - The decap cells that fit in the frozen outline hold the block's own droop to about 83 mV, not 60 mV, so the chip must place the rest of the decoupling, and the setup slack at the lower supply is not known (see Power).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
