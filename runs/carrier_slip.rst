@@ -97,7 +97,7 @@ Each candidate ran on all 360 signals. A signal passes the stress check when syn
      - 358
      - no slip after lock in any of the 360 signals, 60 of 60 on the committed seed
 
-The register settings come first, since a fix by programming alone would have needed no change to the layout. None of them touches the cause, because the detector gives the negative samples their full gain at any floor and any loop gain, and no register changes which samples the detector trusts.
+The candidates that lost signals on this set against release 1.2 or against the chosen detector were not run on the other checks below, since the stress check decided against them. The register settings come first, since a fix by programming alone would have needed no change to the layout. None of them touches the cause, because the detector gives the negative samples their full gain at any floor and any loop gain, and no register changes which samples the detector trusts.
 
 The two misses of the chosen detector, 2029:mn01 and 2029:mn03 (M/N, 0.293 and 0.328 in antiphase), keep their carrier within 0.116 turn after lock and lose sync lock in the line timing. Lock comes after 6.29 lines on average and 11.7 at most, against 6.43 and 15.0 for release 1.2. The detector was chosen on the truncating form, and rounding half up, which the formats of the block require, gained one signal (2030:l03).
 
