@@ -171,7 +171,7 @@ RTL
 
 The change in ``rtl/vif_cpll.sv`` adds the weak test, the shift with its rounding and one more choice ahead of ``phase_error_q``. In a copy of the checkout with the patch and every vector written again from the patched model, the unit benches and the top-level runs gave:
 
-* ``make units``: every case passes (13 back-end, 4 front-end, cpll, eq, host, reset edges, trainer).
+* ``make units``: every case passes (13 back-end, 4 front-end, cpll, eq, host, reset edges, trainer), and ``make units-simulator`` passes the same 22 cases in the four-state simulator (copy of commit e542ade).
 * ``tb/units/cpll_tb.sv`` with its new checks of weak samples fails 34 checks on the RTL of release 1.2. Copies of the new RTL with the weak test at <= instead of <, the weak branch ahead of the hold, truncation instead of rounding, or one more register stage fail 6, 2, 16 checks and the latency check.
 * The front-end case ``stress_mn11`` passes, and the RTL of release 1.2 gives 119,302 mismatches on it, since its carrier slips as the model's did.
 * The 12 standard top-level runs pass in Verilator, in 38,108 to 49,486 cycles.
