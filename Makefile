@@ -436,7 +436,7 @@ ECO_NEW_NETLIST ?= $(ECO_FLOW_DIR)/compose/$(DESIGN_TOP).v
 ECO_CONE_PATCH := $(ECO_FLOW_DIR)/eco_patch.tcl
 ECO_CONE_OPTIONS ?=
 ECO_BASE_FILES := $(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v $(ECO_BASE_DIR)/8_final.v $(ECO_BASE_DIR)/8_final.odb $(ECO_BASE_DIR)/8_final.def \
-  $(ECO_SYNTH_NETLIST) $(ECO_NEW_NETLIST)
+  $(ECO_SYNTH_NETLIST)
 
 .PHONY: eco-compose eco-cones eco-layout eco-views eco-picture
 
