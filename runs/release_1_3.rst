@@ -1,0 +1,33 @@
+Release 1.3
+===========
+
+Release 1.3 of vif_demod is the functional ECO of ``eco/carrier_loop.patch`` on the routed layout of release 1.2, with its sign-off configuration ``signoff/vif_demod_eco.toml`` (record *ECO 1.3*). The runs below started from a fresh clone of commit c1c6ae5 in a folder of its own, with an empty home folder and no build folder, on 8 threads.
+
+In the clone, ``make`` rebuilt the database of release 1.2 byte for byte: its synthesized netlist and its final DEF equal those of the working build.
+
+``make signoff``
+----------------
+
+It rebuilds release 1.2 from the committed files and signs it off with ``signoff/vif_demod.toml``, runs the release's own checks, then applies the patch to a copy of the checkout, synthesizes it, composes the netlist of the change, makes the ECO on the rebuilt 1.2 database, writes its views, signs it off with ``signoff/vif_demod_eco.toml`` and runs every own check on the ECO's layout and the patched copy.
+
+The release steps passed. They took 59 minutes, the whole sign-off of ``signoff/vif_demod.toml`` included:
+
+::
+
+   SIGNOFF PASS vif_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   spare cells        pass  43 clusters, 473 spare cells (0 used by an ECO), 129 tie cells, farthest register 233.8 um (u_cpll.sum_q[27]$_DFF_PN0_)
+   FLOORPLAN CHECK PASS
+   chain 0 (1238 flops): 1303 bits passed    ... chain 7 (111 flops): 1303 bits passed
+   carrier_loop_cycles 5
+
+Every own check of the release passed: the floorplan, the scan shift, the four-state reset check, the carrier loop, the clock report, the macro check, the chip read-back, the reset-tree report (5 levels, 1,198 buffers, recovery +6.484 ns slow) and the 21 unit bench cases.
+
+The ECO steps then stopped at their first layout step. The cone comparison hashed the netlist of the change as if it were a file of the release, so make never built it, and the steps after it failed for want of the ECO's layout. The working build had made that netlist by hand. Commit e847ea2 makes it a prerequisite of the comparison, and the ECO steps were run again in the same clone at that commit with ``make signoff 'SIGNOFF_STEPS=$(ECO_SIGNOFF_STEPS)'``, which leaves out the release steps that had passed. The release database was not built again, since none of its inputs changed.
+
+The ECO steps at commit e847ea2 started at 02:31 UTC and had not ended when this record was written. Their result and the release run follow in this record once they end. Until then the ECO's sign-off rests on the whole run on the working build of commit e542ade (SIGNOFF PASS, record *ECO 1.3*), whose layout the clone's ECO steps rebuild from the same patch and scripts.
+
+``signoff run signoff/vif_demod_eco.toml --release``
+----------------------------------------------------
+
+Not run yet. It runs in the same clone after the ECO steps.
