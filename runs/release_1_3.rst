@@ -25,7 +25,24 @@ Every own check of the release passed: the floorplan, the scan shift, the four-s
 
 The ECO steps then stopped at their first layout step. The cone comparison hashed the netlist of the change as if it were a file of the release, so make never built it, and the steps after it failed for want of the ECO's layout. The working build had made that netlist by hand. Commit e847ea2 makes it a prerequisite of the comparison, and the ECO steps were run again in the same clone at that commit with ``make signoff 'SIGNOFF_STEPS=$(ECO_SIGNOFF_STEPS)'``, which leaves out the release steps that had passed. The release database was not built again, since none of its inputs changed.
 
-The ECO steps at commit e847ea2 started at 02:31 UTC and had not ended when this record was written. Their result and the release run follow in this record once they end. Until then the ECO's sign-off rests on the whole run on the working build of commit e542ade (SIGNOFF PASS, record *ECO 1.3*), whose layout the clone's ECO steps rebuild from the same patch and scripts.
+The ECO steps at commit e847ea2 passed in 54 minutes and exited 0. The clone's ECO layout (``build/eco/flow/8_final.def``) equals that of the working build byte for byte, and the frozen exception list that the layout step writes into the configuration came out as committed.
+
+::
+
+   cells added 124, removed 48, resized 0, moved 0, renamed 0
+   PASS  frozen       7 of 7 items passed, 564 s
+   PASS  rtl          7 of 7 items passed, 2767 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vif_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
+   spare cells        pass  43 clusters, 473 spare cells (4 used by an ECO), 129 tie cells, farthest register 233.8 um (u_cpll.sum_q[27]$_DFF_PN0_)
+   FLOORPLAN CHECK PASS
+   carrier_loop_cycles 5
+   pins: 167 signal pins (71 in, 96 out) match in the abstract, vif_demod_slow and the netlist, supply pins VDD VSS
+
+Every own check passed on the ECO's layout and the patched copy: the floorplan with the four spares used, the scan shift of all eight chains, the four-state reset check, the carrier loop, the clock report, the macro check, the chip read-back at both corners, the reset-tree report, the 22 unit bench cases of the copy and the long run ``broadcast_echo``. The record check compared the run with the figures of the working build's run (``runs/signoff.csv``) and found all within their bounds.
+
+So ``make signoff`` passed in the clone at both levels: release 1.2 at commit c1c6ae5 and the ECO at commit e847ea2, which changed only the order of the ECO's make rules.
 
 ``signoff run signoff/vif_demod_eco.toml --release``
 ----------------------------------------------------
