@@ -47,4 +47,17 @@ So ``make signoff`` passed in the clone at both levels: release 1.2 at commit c1
 ``signoff run signoff/vif_demod_eco.toml --release``
 ----------------------------------------------------
 
-Not run yet. It runs in the same clone after the ECO steps.
+Run in the same clone right after, at commit e847ea2, with the release bars. It took 43 minutes and exited 0.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 620 s
+   PASS  gatesim      24 of 24 items passed, 815 s
+   PASS  drc          3 of 3 items passed, 2186 s
+   PASS  rtl          7 of 7 items passed, 2622 s
+           note: not a full proof: 553 of 26952 compare points rest on 20000 random cycles (u_cpll.below_q, u_cpll.phase_error_q[0], u_cpll.phase_error_q[10] and 550 more)
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vif_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures of release 1.3 are those of the whole run on the working build of commit e542ade (record *ECO 1.3*), which both runs in the clone reproduced (their record check compares them). The kit's extra DRC rules were not run on the ECO's layout.

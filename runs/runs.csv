@@ -47,4 +47,4 @@ drc_extra_release_1_2,6ec374e,1888x1452,16,drc with the extra rules (pass),,,,,0
 release_1_2,6ec374e,1888x1452,16,make signoff and --release from a clean clone (pass),0.850,0.000,0.068,8,0,1100131,57.9,release_1_2.rst
 spare_fix_trial,6ec374e,1888x1452,16,metal-only fix on a spare buffer (trial),0.860,,0.071,,0,,,spare_fix_trial.rst
 eco_1_3,e542ade,1888x1452,16,functional ECO on the routed 1.2 database and whole sign-off (pass),0.850,0.000,0.068,,0,1100869,57.9,eco_1_3.rst
-release_1_3,e847ea2,1888x1452,16,make signoff from a clean clone (pass at both levels),0.850,0.000,0.068,,0,1100869,57.9,release_1_3.rst
+release_1_3,e847ea2,1888x1452,16,make signoff from a clean clone (pass at both levels) and ECO --release (pass),0.850,0.000,0.068,,0,1100869,57.9,release_1_3.rst
