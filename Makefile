@@ -395,17 +395,21 @@ eco-units: $(ECO_DIR)/src.sha256
 
 # LONG RUN
 # The top-level run broadcast_echo needs more cycles than the standard runs allow, so it is
-# built and run on its own in the copy, with the watchdog raised.
-ECO_LONG_DIR := $(abspath $(ECO_DIR)/long_run)
-eco-long-run: $(ECO_DIR)/src.sha256
-	@mkdir -p $(ECO_LONG_DIR)
-	cd $(ECO_SRC) && verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL --Mdir $(ECO_LONG_DIR) \
+# built and run on its own, with the watchdog raised. The ECO copy runs it in the copy.
+LONG_DIR := $(abspath $(FLOW_DIR)/long_run)
+.PHONY: long-run
+long-run:
+	@mkdir -p $(LONG_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL --Mdir $(LONG_DIR) \
 	  --top-module vif_demod_tb -o vif_demod_tb tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) tb/vif_demod_tb.sv \
-	  > $(ECO_LONG_DIR)/build.log 2>&1 || (tail -20 $(ECO_LONG_DIR)/build.log; false)
-	cd $(ECO_SRC) && $(ECO_LONG_DIR)/vif_demod_tb +verilator+quiet +test=broadcast_echo +max_cycles=80000 \
-	  > $(ECO_LONG_DIR)/broadcast_echo.log 2>&1 || true
-	@grep -v '^- ' $(ECO_LONG_DIR)/broadcast_echo.log | tail -n 1
-	@grep -v '^- ' $(ECO_LONG_DIR)/broadcast_echo.log | tail -n 1 | grep -qx "BENCH PASS"
+	  > $(LONG_DIR)/build.log 2>&1 || (tail -20 $(LONG_DIR)/build.log; false)
+	$(LONG_DIR)/vif_demod_tb +verilator+quiet +test=broadcast_echo +max_cycles=80000 \
+	  > $(LONG_DIR)/broadcast_echo.log 2>&1 || true
+	@grep -v '^- ' $(LONG_DIR)/broadcast_echo.log | tail -n 1
+	@grep -v '^- ' $(LONG_DIR)/broadcast_echo.log | tail -n 1 | grep -qx "BENCH PASS"
+
+eco-long-run: $(ECO_DIR)/src.sha256
+	$(ECO_IN_COPY) long-run
 
 # CHECKS ON THE ECO LAYOUT
 # The layout side edits the routed release database, so these files are taken as they stand.
@@ -418,6 +422,8 @@ ECO_ON_LAYOUT := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_DIR)/scan SCAN_
 ECO_CHECKS := "$(ECO_ON_LAYOUT) check-routed" "$(ECO_ON_LAYOUT) scan-shift" "$(ECO_IN_COPY) xcheck" \
   "$(ECO_IN_COPY) loop-latency" "$(ECO_ON_LAYOUT) clock-report" "$(ECO_ON_LAYOUT) macro-check" \
   "$(ECO_ON_LAYOUT) chip-readback" "$(ECO_ON_LAYOUT) reset-report" "$(MAKE) eco-units" "$(MAKE) eco-long-run"
+# A change made as an ECO adds these to SIGNOFF_STEPS and CI_STEPS with its configuration
+# signoff/vif_demod_eco.toml (eco/README.rst).
 ECO_SIGNOFF_STEPS := "$(MAKE) eco-src" "$(MAKE) eco-synth" "$(MAKE) $(ECO_LAYOUT)" "$(MAKE) $(ECO_VIEWS)" \
   "signoff run signoff/vif_demod_eco.toml -j $(THREADS)" $(ECO_CHECKS)
 ECO_CI_STEPS := "$(MAKE) eco-src" \
@@ -528,7 +534,7 @@ endif
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units" \
-  $(ECO_SIGNOFF_STEPS)
+  "$(MAKE) long-run"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -541,7 +547,7 @@ signoff: all power-sources
 # Every step runs even after a failure, so that one run reports all of them.
 CI_STEPS := "signoff run signoff/vif_demod.toml --only lock,design,bench,mutants,coverage --out $(FLOW_DIR)/signoff_function" \
   "$(MAKE) units" "$(MAKE) units-simulator" "$(MAKE) xcheck" "$(MAKE) place" "$(MAKE) loop-latency" "$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/5_place.v" "$(MAKE) timing-modes" "$(MAKE) equiv" \
-  "$(MAKE) early" "$(MAKE) check" $(ECO_CI_STEPS)
+  "$(MAKE) early" "$(MAKE) check" "$(MAKE) long-run"
 ci:
 	@failed=""; passed=0; count=0; \
 	for step in $(CI_STEPS); do \

@@ -328,7 +328,7 @@ Front end
      - [14:0]
      - 0
      - RW
-     - envelope floor, compared with ``abs(I) + abs(Q)`` of x (0 never holds the loop)
+     - envelope floor, compared with ``abs(I) + abs(Q)`` of x (0 never holds the loop), and the level below which a sample's signed I makes it weak, so that it steers the loop at a sixteenth of the gain (above 8191 every sample that is not held is weak)
    * - 0x013
      - NCO_FREQ
      - [31:0]

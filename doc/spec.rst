@@ -607,6 +607,8 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
      - 45
      - 45,972
 
+One more run stands apart from the twelve, because it needs 73,902 cycles. ``broadcast_echo`` is M/N at broadcast timing (864-sample lines, ``SYNC_LENGTH`` 63) for 10.5 lines behind the echo of stress signal mn11 of seed 2026 (0.256 at 19.2 samples and 0.414 turn): 36,288 ADC samples, 44 operations, 9,072 bb and 1,265 vid samples. Its carrier loop passes through the weak samples that this echo gives, and the case writer fails if, after line 5, the carrier leaves 0.15 turn, the invert state toggles, or the two reads of CPLL_STATUS differ from the model's, and unless lock comes within 12 lines. With the detector of release 1.2 the carrier reaches 0.2 turn in line 6.19 and lock is lost once. The sync holds lock through its lines 6 to 9 only by the two lock tests without the skew (section Lock of the back end), either of which is enough. The testbench takes ``+max_cycles=80000`` for it, where the standard runs keep the watchdog of 50,000 cycles. ``make long-run`` runs it on the RTL in Verilator.
+
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails. ``--echo`` adds the echo of ``overmod_bg`` (0.25 at 9 samples in antiphase) to every scene of the check.
 
 * The scene of ``averaging`` without sound runs for 24 fields with a test-line window of 96 fitted words. The aligned capture of a window is x at the times of its words, formed from the model's x by ideal band-limited interpolation, which is what an ADC clock locked to the line would sample. For each run of 4 consecutive test-line windows from the second field start with lock, the 5 MHz packet (words 161 to 171, after the B/G traps) of the sum of the words is compared with the sum of the packets of the aligned captures. The figure therefore holds the interpolator's own error as well as the spread of the latched phases. The target is at most 0.2 dB of loss.

@@ -307,9 +307,8 @@ def generate(name, config):
 
 
 # STRESS CASES
-# Broadcast-timing signals of the sync stress run. In each of them a lock decision rests on one of
-# the two lock tests that leave out the skew: the mid-point test in mn11 of seed 2026, the leading
-# edge alone in mn10 of seed 2028. Every register is written, the AGC loop is left off.
+# Broadcast-timing signals of the sync stress run, with x from the front-end model. Every register
+# is written, the AGC loop is left off.
 STRESS_RUNS = {
     "stress_mn11": (2026, "mn11"),
     "stress_mn10": (2028, "mn10"),

@@ -28,6 +28,9 @@ ACQUIRE_LINES = 12
 LOOP_CONTROL = (9 << 16) | (4 << 8) | (10 << 4) | 3
 ENVELOPE_FLOOR = 300
 STATUS_READ = 21100    # blank line of the last field, where the envelope stays above the floor
+CARRIER_BLOCK = 54     # x samples, 4 us
+CARRIER_LEVEL = 300
+CARRIER_TURN = 0.15
 
 # AGC
 WHITE_TARGET = 1.025
@@ -298,12 +301,12 @@ def sound_check(name, scene, expected):
     return after > before - 3.0
 
 
-def lock_check(name, expected):
+def lock_check(name, expected, line_x=TIMING.line_x):
     """Line lock held to the end of every stretch of samples between core resets.
 
     A stretch long enough must also acquire lock within ACQUIRE_LINES lines of its start.
     """
-    limit = ACQUIRE_LINES * TIMING.line_x
+    limit = ACQUIRE_LINES * line_x
     first = 0
     good = True
     for _, _, count in expected.segments:
@@ -326,6 +329,42 @@ def window_check(name, expected, ops):
             and any(sync_states[m]["capture"] for m in range(max(n - 3, 0), n))]
     print(f"{name}: {len(late)} locked field starts within 3 samples of a capture")
     return not late
+
+
+def carrier_excursions(x, first, block=CARRIER_BLOCK, level=CARRIER_LEVEL, turn=CARRIER_TURN):
+    """Blocks of x from sample `first` on whose mean exceeds `level` and lies more than `turn` from Re(x).
+
+    Returns the first sample and the angle in turns of each such block, and the largest angle of
+    all blocks above the level.
+    """
+    values = np.array([complex(x_i, x_q) for x_i, x_q in x[first:]])
+    excursions = []
+    largest = 0.0
+    for start in range(0, len(values) - block + 1, block):
+        mean = values[start:start + block].mean()
+        if abs(mean) <= level:
+            continue
+        angle = np.angle(mean) / (2 * np.pi)
+        largest = max(largest, abs(angle))
+        if abs(angle) > turn:
+            excursions.append((first + start, angle))
+    return excursions, largest
+
+
+def carrier_check(name, scene, expected):
+    """Carrier within CARRIER_TURN of Re(x) from the acquired line on, and no polarity toggle after it."""
+    if name not in CARRIER_RUNS:
+        return True
+    line_x = scene.timing.line_x
+    first = int(CARRIER_RUNS[name] * line_x)
+    excursions, largest = carrier_excursions(expected.x, first)
+    flips = [(op.data >> 8) & 0xFF for op in expected.ops
+             if op.kind == top.READ and op.address == frontend.REG_CPLL_STATUS]
+    print(f"{name}: from line {CARRIER_RUNS[name]} on the carrier stays within {largest:.3f} turn, "
+          f"{len(excursions)} blocks beyond {CARRIER_TURN}, polarity toggles read {flips}")
+    for sample, angle in excursions[:3]:
+        print(f"{name}: carrier at {angle:+.3f} turn in line {sample / line_x:.2f}")
+    return not excursions and len(flips) == 2 and flips[0] == flips[1]
 
 
 def summary(name, expected):
@@ -887,12 +926,45 @@ def fraction_check(align=True, echo=None):
     return loss >= -0.2 and spread <= 0.125
 
 
+# BROADCAST ECHO
+# M/N at broadcast timing behind the echo of stress signal mn11 of seed 2026. With the phase
+# detector of release 1.2 its carrier slipped in line 6. With the weak-sample detector the carrier
+# holds, and the sync keeps lock through lines 6 to 9 only because of the two lock tests that leave
+# out the skew (either one alone is enough). The run is longer than the cycle bound of the standard
+# runs, so it stands apart from RUNS.
+BROADCAST_ECHO = dict(echo_gain=0.256, echo_delay=19.19 / signals.X_RATE, echo_phase=0.414, carrier_phase=0.465,
+                      carrier_offset=2285.0, level=1102.0, noise=2.57, start=-2630.0)
+BROADCAST_LINES = 10.5
+ACQUIRED_LINE = 5
+
+
+def run_broadcast_echo():
+    import sync_stress
+
+    timing = sync_stress.TIMING
+    scene = scene_for("mn", timing=timing, samples=int(timing.line_adc * sync_stress.LINES), **BROADCAST_ECHO)
+    adc = signals.if_samples(scene)[:int(timing.line_adc * BROADCAST_LINES)]
+    line = sync_stress.SYNC_REGISTERS
+    broadcast = {top.SLICE_BLACK: line["slice_black"], top.SYNC_LENGTH: sync.REGISTERS["sync_length"],
+                 top.LOOP_GAIN: line["phase_shift"] | (line["frequency_shift"] << 4)}
+    ops = []
+    window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+    datapath_setup(ops, scene)
+    for op in ops:
+        if op.kind == top.WRITE and op.address in broadcast:
+            op.data = broadcast[op.address]
+    write(ops, top.ACTIVE_SET, 0)
+    read(ops, frontend.REG_CPLL_STATUS, int(timing.line_adc * ACQUIRED_LINE))
+    read(ops, frontend.REG_CPLL_STATUS, len(adc) - 1)
+    return scene, adc, ops
+
+
 RUNS = {
     "bg": lambda: run_standard("bg", carrier_phase=0.1, carrier_offset=1e3),
     "dk": lambda: run_standard("dk", carrier_phase=0.55, carrier_offset=-2e3),
     "i": lambda: run_standard("i", carrier_phase=0.3, carrier_offset=2.5e3),
     "l": lambda: run_standard("l", carrier_phase=0.6, carrier_offset=-1e3),
-    "mn": lambda: run_standard("mn", carrier_phase=0.85, carrier_offset=1.5e3),
+    "mn": lambda: run_standard("mn", carrier_phase=0.8, carrier_offset=1.5e3),
     "overmod_bg": run_overmodulated,
     "multipath_train": run_multipath,
     "channel_change": run_channel_change,
@@ -901,10 +973,14 @@ RUNS = {
     "averaging": run_averaging,
     "agc_loop": run_agc_loop,
 }
+LONG_RUNS = {
+    "broadcast_echo": run_broadcast_echo,
+}
+CARRIER_RUNS = {"broadcast_echo": ACQUIRED_LINE}
 
 
 def generate(name, check):
-    scene, adc, ops = RUNS[name]()
+    scene, adc, ops = {**RUNS, **LONG_RUNS}[name]()
     expected = top.run(adc, [replace(op) for op in ops])
     summary(name, expected)
     changes = any(op.address == top.ACTIVE_SET and op.index > 0 for op in ops)
@@ -912,8 +988,11 @@ def generate(name, check):
         raise top.ModelError(f"{name}: training removes the sound carrier from bb")
     if not window_check(name, expected, ops):
         raise top.ModelError(f"{name}: a capture window closes less than 4 samples before a field start")
-    if not lock_check(name, expected):
+    if not lock_check(name, expected, scene.timing.line_x):
         raise top.ModelError(f"{name}: line lock not acquired within {ACQUIRE_LINES} lines or not held")
+    if not carrier_check(name, scene, expected):
+        raise top.ModelError(f"{name}: carrier leaves {CARRIER_TURN} turn or the invert state toggles after "
+                             f"line {CARRIER_RUNS[name]}")
     if check:
         for phase, host_cycles in ((3, top.HOST_CYCLES), (6, 3 * top.HOST_CYCLES)):
             other = top.run(adc, [replace(op) for op in ops], slot_phase=phase, host_cycles=host_cycles)
@@ -925,7 +1004,7 @@ def generate(name, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*", default=list(RUNS) + list(LONG_RUNS))
     parser.add_argument("--no-check", action="store_true")
     parser.add_argument("--settle", action="store_true")
     parser.add_argument("--fraction", action="store_true")

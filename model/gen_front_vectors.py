@@ -6,7 +6,9 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from vif import frontend
+import gen_cases
+import sync_stress
+from vif import frontend, signals, top
 from vif.fixed import saturate
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -49,7 +51,7 @@ CASES = {
     "lock": dict(phase=60, offset=30e3, overmodulate=True, interval=8, error_at=9001,
                  floor=600, samples=12000, seed=1),
     "invert": dict(phase=180, offset=-10e3, overmodulate=False, interval=9, error_at=None,
-                   floor=300, samples=12000, seed=2),
+                   floor=300, samples=12000, seed=2, toggles=1),
     "quadrature": dict(phase=270, offset=-40e3, overmodulate=True, interval=9, error_at=None,
                        floor=300, samples=8000, seed=3),
 }
@@ -74,15 +76,13 @@ def case_cycles(case):
     return cycles + [(0, 0)] * TAIL_CYCLES
 
 
-def run(case):
+def run(writes, cycles):
     model = frontend.FrontEnd()
-    writes = case_writes(case)
     for address, data in writes:
         model.write(address, data)
 
     streams = {"mix": [], "hb1": [], "hb2": [], "x": [], "loop": []}
     errors = 0
-    cycles = case_cycles(case)
     for valid, data in cycles:
         model.clock(valid, data)
         nco, hb1, hb2, rot, cpll = model.nco, model.hb1, model.hb2, model.rot, model.cpll
@@ -96,7 +96,43 @@ def run(case):
         if rot.out_valid:
             streams["x"].append((rot.out_i, rot.out_q))
             streams["loop"].append((cpll.invert_q, cpll.freq_q & 0xFFFFFFFF))
-    return writes, cycles, streams, errors, model
+    return streams, errors, model
+
+
+# STRESS CASE
+# IF of a stress signal of model/sync_stress.py, set up as the top-level runs set up the carrier
+# loop. Its echo is strong and near antiphase, and with the release 1.2 detector its carrier
+# slipped in line 16 and the invert state toggled in line 18. From the acquired line on, the
+# carrier must stay within gen_cases.CARRIER_TURN of Re(x) and the invert state must hold.
+STRESS_CASES = {
+    "stress_mn11": dict(seed=2026, signal="mn11", lines=19, acquired_line=5),
+}
+
+
+def stress_input(case):
+    sync_stress.SEED = case["seed"]
+    scene = dict(sync_stress.stress_scenes())[case["signal"]]
+    ops = []
+    gen_cases.datapath_setup(ops, scene)
+    writes = [(op.address, op.data) for op in ops if frontend.REG_NCO_BASE <= op.address <= frontend.REG_CPLL_STATUS]
+    samples = signals.if_samples(scene)[:int(case["lines"] * scene.timing.line_adc)]
+    cycles = [(0, 0)] * top.SETTLE_CYCLES
+    for sample in samples:
+        cycles += [(1, int(sample)), (0, 0)]
+    return writes, cycles + [(0, 0)] * TAIL_CYCLES
+
+
+def carrier_held(streams, case):
+    """Reasons why a stress case fails after its acquired line, the largest angle and the late toggles."""
+    first = int(case["acquired_line"] * sync_stress.LINE)
+    excursions, largest = gen_cases.carrier_excursions(streams["x"], first)
+    reasons = [f"carrier at {angle:+.3f} turn in line {sample / sync_stress.LINE:.2f}"
+               for sample, angle in excursions[:3]]
+    inverts = [invert for invert, _ in streams["loop"]]
+    late = [n for n in range(max(first, 1), len(inverts)) if inverts[n] != inverts[n - 1]]
+    if late:
+        reasons.append(f"invert toggles in line {late[0] / sync_stress.LINE:.2f}")
+    return largest, len(late), reasons
 
 
 def pair_word(pair):
@@ -108,8 +144,8 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def write_case(name, case):
-    writes, cycles, streams, errors, _ = run(case)
+def write_case(name, writes, cycles):
+    streams, errors, model = run(writes, cycles)
     folder = CASE_ROOT / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "in.hex", [f"{(valid << 12) | (data & 0xFFF):04x}" for valid, data in cycles])
@@ -119,12 +155,31 @@ def write_case(name, case):
     write_lines(folder / "loop.hex", [f"{(invert << 32) | freq:09x}" for invert, freq in streams["loop"]])
     counts = [len(cycles), len(writes)] + [len(streams[s]) for s in ("mix", "hb1", "hb2", "x")] + [errors]
     write_lines(folder / "counts.hex", [f"{count:08x}" for count in counts])
+    return streams, errors, model
+
+
+def write_unit_case(name, case):
+    cycles = case_cycles(case)
+    streams, errors, model = write_case(name, case_writes(case), cycles)
     angle, mean = settled(streams)
     locked = abs(angle) < 5.0 and mean > 0
+    toggles = model.cpll.flips_q
+    wanted = case.get("toggles")
+    toggled = wanted is None or toggles == wanted
     print(f"{name}: {len(cycles)} cycles, {len(streams['x'])} x samples, {errors} dropped, "
-          f"invert {streams['loop'][-1][0]}, final error {angle:.2f} degrees, "
-          f"{'locked' if locked else 'NOT LOCKED'}")
-    return locked
+          f"invert {streams['loop'][-1][0]} after {toggles} toggles, final error {angle:.2f} degrees, "
+          f"{'locked' if locked else 'NOT LOCKED'}{'' if toggled else f', FAIL {wanted} toggles wanted'}")
+    return locked and toggled
+
+
+def write_stress_case(name, case):
+    writes, cycles = stress_input(case)
+    streams, errors, model = write_case(name, writes, cycles)
+    worst, late, reasons = carrier_held(streams, case)
+    print(f"{name}: {case['signal']} of seed {case['seed']}, {len(cycles)} cycles, {len(streams['x'])} x samples, "
+          f"{errors} dropped, {model.cpll.flips_q} toggles, from line {case['acquired_line']} carrier within "
+          f"{worst:.3f} turn and {late} toggles{''.join(', FAIL ' + reason for reason in reasons)}")
+    return not reasons
 
 
 # ACQUISITION SWEEP
@@ -140,7 +195,7 @@ def sweep():
     print("start  error_deg  mean_re_x  invert  result")
     for phase in range(0, 360, 30):
         case = dict(CASES["lock"], phase=phase, overmodulate=False, error_at=None)
-        _, _, streams, _, model = run(case)
+        streams, _, model = run(case_writes(case), case_cycles(case))
         angle, mean = settled(streams)
         locked = abs(angle) < 5.0 and mean > 0
         good &= locked
@@ -157,7 +212,9 @@ def main():
         return 0 if sweep() else 1
     good = True
     for name, case in CASES.items():
-        good &= write_case(name, case)
+        good &= write_unit_case(name, case)
+    for name, case in STRESS_CASES.items():
+        good &= write_stress_case(name, case)
     return 0 if good else 1
 
 

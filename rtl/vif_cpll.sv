@@ -33,6 +33,9 @@ module vif_cpll (
   logic        [14:0] abs_q;
   logic        [14:0] envelope;
   logic               below;
+  logic               weak_sample;
+  logic signed [14:0] detected;
+  logic signed [14:0] weak_error;
   logic signed [14:0] phase_error_q;
   logic               below_q;
   logic               error_valid_q;
@@ -109,6 +112,12 @@ module vif_cpll (
   assign envelope = abs_i + abs_q;
   assign below    = envelope < floor_q;
 
+  // A sample whose in-phase part lies below the floor, negative values included, steers the
+  // loop with a sixteenth of the gain, because an echo in antiphase can outweigh the carrier there.
+  assign weak_sample = $signed({{2{x_i[13]}}, x_i}) < $signed({1'b0, floor_q});
+  assign detected    = x_i[13] ? -15'(x_q) : 15'(x_q);
+  assign weak_error  = (detected + 15'sd8) >>> 4;
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       phase_error_q <= 15'sd0;
@@ -119,10 +128,10 @@ module vif_cpll (
         below_q <= below;
         if (below) begin
           phase_error_q <= 15'sd0;
-        end else if (x_i[13]) begin
-          phase_error_q <= -15'(x_q);
+        end else if (weak_sample) begin
+          phase_error_q <= weak_error;
         end else begin
-          phase_error_q <= 15'(x_q);
+          phase_error_q <= detected;
         end
       end
       error_valid_q <= x_valid_i;

@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// Case folders are found from the folder the run starts in, so a copy of the
+// checkout that runs from another folder defines its own.
+`ifndef CASE_ROOT
+`define CASE_ROOT "tests/cases"
+`endif
+
 module vif_demod_tb;
 
   // FINDINGS AND RUNS
@@ -25,14 +31,18 @@ module vif_demod_tb;
   //      offered while the core is held
   // F4 and F9 are synthesis and timing results, R2 is not built, and the
   // F2 settling run with a 2% sync-to-test-line error does not exist.
+  // broadcast_echo, outside the standard runs: M/N at broadcast timing behind
+  //      a strong echo near antiphase, with the carrier loop's weak samples
+  //      and the sync's lock tests without the skew. It runs for 73,902
+  //      cycles and needs +max_cycles=80000.
 
   // LIMITS
-  localparam int MAX_ADC = 32768;
+  localparam int MAX_ADC = 65536;
   localparam int MAX_OPS = 1024;
-  localparam int MAX_BB = 8192;
+  localparam int MAX_BB = 16384;
   localparam int MAX_VID = 16384;
   localparam int MAX_AGC = 8192;
-  localparam int MAX_CYCLES = 50000;
+  localparam int MAX_CYCLES = 50000;  // watchdog, +max_cycles=N sets another
   localparam int REPORT_LIMIT = 8;
   localparam int HOST_TIMEOUT = 4000;  // clk_host cycles for one handshake phase
   localparam int DRAIN_QUIET = 128;    // idle output cycles before a core reset
@@ -656,11 +666,14 @@ module vif_demod_tb;
   endtask
 
   // WATCHDOG
+  int max_cycles = MAX_CYCLES;
+
   initial begin
+    void'($value$plusargs("max_cycles=%d", max_cycles));
     #1;
-    while (core_cycle < MAX_CYCLES) @(posedge clk_core);
+    while (core_cycle < max_cycles) @(posedge clk_core);
     report_error($sformatf("watchdog after %0d clk_core cycles: %0d of %0d samples, %0d of %0d operations",
-                           MAX_CYCLES, adc_sent, adc_total, ops_done, op_total));
+                           max_cycles, adc_sent, adc_total, ops_done, op_total));
     finish_run();
   end
 
@@ -702,7 +715,7 @@ module vif_demod_tb;
       report_error("no +test=NAME given");
       finish_run();
     end
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {`CASE_ROOT, "/", test_name};
     load_case(loaded);
     if (!loaded) finish_run();
     $display("NOTE run %s, clk_core %0.3f ns: %0d samples, %0d operations, %0d bb, %0d vid, %0d agc", test_name,

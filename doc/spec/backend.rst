@@ -266,7 +266,7 @@ With measured levels the slicer needs only a gap between the sync tip and every 
 
 For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 \|c\| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
 
-Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. The stress run below does not yet pass in full, and its miss is listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. For echoes shorter than the sync the trailing edge carries only the echo of the sync itself, which is the same on every line, so the picture's echo enters the mid-point of the line oscillator at half its weight on the leading edge. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
+Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. With the weak samples of the carrier loop (front end, section Carrier loop) the stress run below passes on its committed seed, and the misses of further seeds are listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. For echoes shorter than the sync the trailing edge carries only the echo of the sync itself, which is the same on every line, so the picture's echo enters the mid-point of the line oscillator at half its weight on the leading edge. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
 
 ``model/sync_stress.py`` checks the range. It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, the first three of them with a broad pulse, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
 
@@ -291,8 +291,11 @@ The same script checks field detection at broadcast timing on 5 signals, one per
    * - Line phase from the mid-point of line syncs, each judged by its own mid-point
      - 59 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2031, 290 of 300 (the leading edge alone, commit 1acbffa, 288 of 300)
      - ``model/sync_stress.py`` at commit 9e56f9d
+   * - The same, with the carrier loop's weak samples at a sixteenth of the gain
+     - 60 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2031, 298 of 300, and with 2032 to 2036, run once after the change was chosen, 297 of 300
+     - ``model/sync_stress.py`` on the model of release 1.3
 
-The miss is mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges move by up to 5 samples from line to line over the first 13 lines, so lock comes after 13.5 lines. In lines 14 to 18 the carrier loop slips by about a quarter turn (the mean of Re(x) over a line falls from about 800 to about 0), and lock is lost once. The committed seed understates the miss rate. With ``--seed`` 2027 to 2031 (model of commit 8535bc5) 12 of 300 signals fail, ten of them M/N or L, so about 4% of the signals in the stated range do not meet the check.
+The former miss was mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges moved by up to 5 samples from line to line over the first 13 lines, so lock came after 13.5 lines, and in lines 14 to 18 the carrier loop slipped by about a quarter turn and then to half a turn, so lock was lost once. The slip came from samples that the echo had turned negative, which the carrier loop's detector took at full gain (run record *Carrier loop slip under strong echoes*). With the weak samples mn11 locks after 5.5 lines and its carrier stays within 0.062 turn. Over seeds 2026 to 2031 no signal leaves 0.15 turn or toggles after lock, where 16 of 360 did before. Two of the 360 fail, mn01 and mn03 of seed 2029 (0.29 and 0.33 in antiphase), which lose lock in the line timing with the carrier held. The new seeds 2032 to 2036 fail mn07 of 2032, mn00 of 2033 and l10 of 2035, so about 1% of the signals in the stated range still miss the check.
 
 Line oscillator
 ^^^^^^^^^^^^^^^
@@ -344,7 +347,7 @@ An edge is good when \|e\| is at most 3 samples without lock and at most 2 sampl
 
 Lock is judged at the edge, so every pulse counts, whatever its width. The mid-point of a line sync and the leading edge alone give two tests that do not use k. With lock, k only refers the held edges of the other pulses to the line position that the line syncs set, and a line sync no longer needs its edge to be held. In the vertical interval of a 525-line field up to 9 lines in a row hold only equalizing or broad pulses, and their edges at the line start keep lock through it. Judged without the skew, the edges of the stress signals lie up to 3 samples from line position 0 under their echoes, and 7 of them lost lock in a trial.
 
-No top-level run and none of the eleven synthesized back-end unit runs needs either of the two tests that do not use k. With either one taken out of the model, every output of those unit runs and of 153 further variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) stays the same, because each of their lines has another good edge. A line counts against lock only when every test fails, and lock drops only after 4 such lines in a row, which none of these signals reaches. The two tests act in a few of the stress signals of the model (mn11 of seed 2026, mn11 of seed 2027 and mn10 of seed 2028 among 240 signals and the 5 field checks), and the back-end unit runs ``stress_mn10`` and ``stress_mn11`` are taken from two of them (section Verification).
+No top-level run and none of the eleven synthesized back-end unit runs needs either of the two tests that do not use k. With either one taken out of the model, every output of those unit runs and of 153 further variants (other seeds, echoes, sync widths and ``SYNC_LENGTH`` values) stays the same, because each of their lines has another good edge. A line counts against lock only when every test fails, and lock drops only after 4 such lines in a row, which none of these signals reaches. With the carrier loop of release 1.2 the two tests acted in a few of the stress signals of the model (mn11 of seed 2026, mn11 of seed 2027 and mn10 of seed 2028 among 240 signals and the 5 field checks). With the weak samples of the carrier loop none of the 360 stress signals of seeds 2026 to 2031 changes any output with either test or both taken out, since their carrier no longer slips. Of 320 further M/N scenes with the echo of mn11, lock rests on the two tests together in 20, on the leading edge alone in 5, and on the mid-point alone in none. The top-level run ``broadcast_echo`` keeps lock through its lines 6 to 9 only with the two tests, either of which is enough (section Verification of the specification).
 
 Line and field counters
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -673,7 +676,7 @@ The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top
 
 Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field, ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo, and ``SYNC_LENGTH`` is 12. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
 
-The two stress runs take the x of two signals of ``model/sync_stress.py`` (864-sample lines, ``SYNC_LENGTH`` 63, every register written, the AGC loop off). In each of them one lock decision rests on one of the two lock tests that leave out the skew (section Lock): the leading edge alone in ``stress_mn10``, the mid-point of a line sync in ``stress_mn11``. With either test taken out of the RTL, its run fails and the other passes (copies of the RTL of commit 5bd77b0).
+The two stress runs take the x of two signals of ``model/sync_stress.py`` (864-sample lines, ``SYNC_LENGTH`` 63, every register written, the AGC loop off) through the front-end model. With the carrier loop of release 1.2, one lock decision in each rested on one of the two lock tests that leave out the skew (section Lock), the leading edge alone in ``stress_mn10`` and the mid-point of a line sync in ``stress_mn11``. With the weak samples their carrier no longer slips, and both runs pass with either test or both taken out of the RTL. No unit run now rests on one of the two tests alone.
 
 The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
@@ -758,15 +761,15 @@ The table gives what ``model/gen_back_vectors.py`` prints for each run, with the
    * - stress_mn10
      - M/N at broadcast timing, stress signal mn10 of seed 2028
      - 17276
-     - 17049
+     - 17050
      - 0
      - 4566
    * - stress_mn11
      - M/N at broadcast timing, stress signal mn11 of seed 2026
      - 17276
-     - 17059
+     - 17054
      - 0
-     - 11686
+     - 4775
 
 Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. ``make units`` runs every case in Verilator and ``make units-simulator`` in the four-state simulator. To run one:
 

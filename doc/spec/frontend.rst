@@ -118,12 +118,16 @@ Carrier loop
 Phase detector
 ^^^^^^^^^^^^^^
 
-For every x sample ``u_cpll`` computes the envelope ``abs(I) + abs(Q)`` of x and registers:
+For every x sample ``u_cpll`` computes the envelope ``abs(I) + abs(Q)`` of x and the detector value D = Q when I >= 0 and -Q when I < 0 (sign(0) is +1), and registers:
 
-* ``phase_error_q`` = Q when I >= 0 and -Q when I < 0 (sign(0) is +1), or 0 when the envelope is below ``ENV_FLOOR``
+* ``phase_error_q`` = 0 when the envelope is below ``ENV_FLOOR``
+* otherwise ``phase_error_q`` = (D + 8) >> 4, arithmetic and so rounded half up, when I is below ``ENV_FLOOR`` (a weak sample, I taken as a signed number, so that every negative I is below the floor)
+* otherwise ``phase_error_q`` = D
 * ``below_q``, the envelope-below-floor flag
 
-The detector is stable at 0 and at half a turn. The polarity check below removes the second case.
+Once the loop holds the carrier, I is the envelope with its sign. A sample with a large envelope but a small or negative I is a strong signal far from the carrier's phase. Under an echo in near antiphase this happens wherever the echo of a strong part of the line (the sync tip, or black in negative modulation) falls on a weak part (white), and its Q then comes from the echo's quadrature part rather than from a phase error. At full gain such samples steer the loop with the picture content, the integrator winds up, and the carrier phase moves by a quarter turn within a line and then slips to half a turn, which the sync sees as lost video. A sixteenth of the gain keeps them from steering the loop, while a carrier far from lock, whose samples are all weak, still pulls in. The run record *Carrier loop slip under strong echoes* gives the cause in detail and the other detectors and register settings that were tried.
+
+The detector is stable at 0 and, with its weak samples only, at half a turn, where every sample has a negative I. With a carrier offset the weak samples cannot hold half a turn, and the phase drifts towards 0 within a polarity interval. The check can then toggle a carrier that is already near 0, because the interval's sum is still negative, and the loop needs another interval to return. So the number of toggles during acquisition is not fixed. With the unit-case settings (``KP_SHIFT`` 12, ``KI_SHIFT`` 6, ``ENV_FLOOR`` 600, ``POL_LOG2`` 8) and a carrier offset of 30 kHz, starts between 135 and 315 degrees took up to 4 toggles and locked up to 1,184 x samples after the first, where the former detector took one toggle and 256 samples. At offsets up to 3 kHz one toggle remains and lock comes up to 160 x samples later.
 
 Loop filter
 ^^^^^^^^^^^
@@ -155,10 +159,12 @@ Loop gains
 
 For a carrier amplitude A in x, the proportional gain per x sample is G = A x 2^KP_SHIFT x 4 x 2 pi / 2^32 radians per radian, because one x sample spans four NCO steps. The delay around the loop is about 80 cycles (10 x samples), mostly the group delay of the halfbands. With a sync-tip amplitude of 2800 and the reset values (KP_SHIFT 12, KI_SHIFT 6), G is about 0.067, the integrator corner lies at 2^(KI_SHIFT - KP_SHIFT) = 1/64 radian per sample, about a quarter of the crossover, and the phase margin is about 40 degrees. A weaker IF needs a larger KP_SHIFT, and KI_SHIFT should stay about six below it.
 
+Weak samples act with G / 16, and full gain holds only where I is at least ``ENV_FLOOR``, that is within acos(ENV_FLOOR / A) of the carrier. With a floor near the amplitude that sector is narrow, and an overshoot of the acquisition leaves it with the integrator wound up, which a sixteenth of the gain unwinds slowly. With the polarity check off, a weak IF (A about 450 against a floor of 300) settled only after ten lines from a start at a quarter turn, and did not settle from 0.4 turn. ``ENV_FLOOR`` should therefore stay well below the carrier amplitude in x at sync tip (the runs use 300 against about 2,800), and ``POL_EN`` should be set.
+
 Polarity check
 ^^^^^^^^^^^^^^
 
-At half a turn the loop holds Re(x) negative, so sync points the wrong way. When ``LOOP_EN`` and ``POL_EN`` are set, ``u_cpll`` sums Re(x) in 32 bits (saturating) over 2^POL_LOG2 x samples. If the sum of an interval is negative, it toggles ``invert_o``, and ``u_rot`` adds half a turn from its next sample on. Negating x leaves the detector output unchanged, so the loop stays locked through the toggle. The interval should span several lines. A long interval averages out noise and the transients of acquisition, which could otherwise toggle the state falsely, and a false toggle lasts a whole interval. Clearing ``POL_EN`` holds the invert state and restarts the sum. Clearing ``LOOP_EN`` also clears the invert state.
+At half a turn the loop holds Re(x) negative, so sync points the wrong way. When ``LOOP_EN`` and ``POL_EN`` are set, ``u_cpll`` sums Re(x) in 32 bits (saturating) over 2^POL_LOG2 x samples. If the sum of an interval is negative, it toggles ``invert_o``, and ``u_rot`` adds half a turn from its next sample on. After the toggle the same samples have an in-phase part above the floor, so the loop goes on at its full gain from the same phase and stays locked through the toggle. A false toggle of a locked loop makes every sample weak for one interval, in which the loop keeps its phase at a sixteenth of its gain. The interval should span several lines. A long interval averages out noise and the transients of acquisition, which could otherwise toggle the state falsely, and a false toggle lasts a whole interval. Clearing ``POL_EN`` holds the invert state and restarts the sum. Clearing ``LOOP_EN`` also clears the invert state.
 
 Registers
 ---------
@@ -215,7 +221,7 @@ The registers sit on the core register bus at word addresses 0x010 to 0x01F. A w
      - [14:0]
      - 0
      - RW
-     - envelope floor, compared with ``abs(I) + abs(Q)`` of x (0 never holds the loop)
+     - envelope floor, compared with ``abs(I) + abs(Q)`` of x (0 never holds the loop), and the level below which a sample's signed I makes it weak, so that it steers the loop at a sixteenth of the gain (above 8191 every sample that is not held is weak)
    * - 0x013
      - ``NCO_FREQ``
      - [31:0]
@@ -297,9 +303,11 @@ Verification
      - -40 kHz
      - overmodulated segments with a floor of 300, polarity interval of 512 samples
 
+A fourth case, ``stress_mn11``, takes the IF of stress signal mn11 of seed 2026 of ``model/sync_stress.py`` (M/N at broadcast timing, an echo of 0.256 at 19.2 samples and 0.414 turn) for 19 lines (131,408 cycles), with the carrier loop set up as in the top-level runs. The generator fails unless, from line 5 on, every 54-sample block of x whose mean exceeds 300 lies within 0.15 turn of Re(x) and the invert state holds. With the detector of release 1.2 it fails (the carrier reaches +0.164 turn in line 16.56 and the invert state toggles in line 18.37), and with the weak samples the carrier stays within 0.062 turn. The generator also fails when the ``invert`` case does not toggle exactly once.
+
 Each case has ``in.hex`` (one word per cycle, bit 12 valid, bits 11:0 data), ``regs.hex`` (address and data of the writes made before the first sample), expected streams ``mix.hex``, ``hb1.hex``, ``hb2.hex`` and ``x.hex`` ({I, Q}, 28 bits), ``loop.hex`` ({invert, frequency word} at each x sample) and ``counts.hex`` (cycles, writes, samples of each stream, dropped samples).
 
-``tb/units/frontend_tb.sv`` runs a case (``+case=DIR``, default the ``lock`` case) and compares every stream with the model bit for bit, together with the sample counts and the number of dropped samples. ``tb/units/cpll_tb.sv`` checks the registers, the loop latency with a hierarchical reference to ``phase_error_q`` and ``phase_q``, the floor hold, sign(0), the polarity toggle and the saturation of the integrator and the frequency word. Both benches are built and run from the repository root::
+``tb/units/frontend_tb.sv`` runs a case (``+case=DIR``, default the ``lock`` case) and compares every stream with the model bit for bit, together with the sample counts and the number of dropped samples. ``tb/units/cpll_tb.sv`` checks the registers, the loop latency with a hierarchical reference to ``phase_error_q`` and ``phase_q``, the floor hold (with negative I too), sign(0) at a floor of 0, weak samples (I below the floor, negative I included) with their rounding half up (D = -8, -9, 7, 8, -24, -500, 500, -8192 and 8192 give 0, -1, 0, 1, -1, -31, 31, -512 and 512), the full gain at I equal to the floor, the latency of a weak sample, the polarity toggle and the saturation of the integrator and the frequency word. Both benches are built and run from the repository root::
 
     verilator --binary --timing -j 2 --threads 1 -Wno-fatal -f tb/units/frontend.f \
         --top-module frontend_tb -Mdir build/front/frontend_tb
@@ -320,7 +328,7 @@ Each case has ``in.hex`` (one word per cycle, bit 12 valid, bits 11:0 data), ``r
    * - ``cpll_tb``
      - pass, loop latency 4 and 5 cycles
    * - acquisition sweep in the model
-     - locked from all 12 phases, invert set from 150 to 300 degrees, residual error under 0.2 degrees
+     - locked from all 12 phases, invert set at 180 and 210 degrees, residual error under 0.1 degrees
    * - ``scripts/loop_latency.py`` on the synthesized front end
      - 4 register stages, ``carrier_loop_cycles 5``
 

@@ -19,6 +19,7 @@ REG_ENV_FLOOR = 0x012
 REG_NCO_FREQ = 0x013
 REG_CPLL_STATUS = 0x014
 
+WEAK_SHIFT = 4
 CTRL_RESET = (13 << 16) | (6 << 8) | (12 << 4)
 
 
@@ -416,8 +417,11 @@ class CarrierLoop:
         if x_valid:
             envelope = abs(x_i) + abs(x_q)
             below = envelope < self.floor_q
+            error = x_q if x_i >= 0 else -x_q
+            if x_i < self.floor_q:
+                error = (error + (1 << (WEAK_SHIFT - 1))) >> WEAK_SHIFT
             self.below_q = int(below)
-            self.phase_error_q = 0 if below else (x_q if x_i >= 0 else -x_q)
+            self.phase_error_q = 0 if below else error
         self.error_valid_q = int(x_valid)
 
         if not loop_enable or not polarity_enable:

@@ -109,21 +109,24 @@ module cpll_tb;
   // LOOP LATENCY
   // Counts the cycles from the phase error register taking the impulse to
   // the first NCO phase step that differs from the frequency word before it.
-  task automatic measure_latency(input int skew, output int latency);
+  task automatic measure_latency(input int skew, input logic signed [13:0] value_i,
+                                 input logic signed [13:0] value_q, input logic signed [14:0] error,
+                                 output int latency);
     logic [31:0] last_phase;
     logic [31:0] step;
     int start;
     repeat (20) @(negedge clk);
     repeat (skew) @(negedge clk);
     x_valid = 1'b1;
-    x_i = 14'sd2000;
-    x_q = 14'sd300;
+    x_i = value_i;
+    x_q = value_q;
     @(posedge clk);
     #1;
     x_valid = 1'b0;
     start = cycle;
-    if (u_cpll.phase_error_q != 15'sd300) begin
-      fail($sformatf("phase error register holds %0d after the impulse", u_cpll.phase_error_q));
+    if (u_cpll.phase_error_q != error) begin
+      fail($sformatf("phase error register holds %0d after the impulse (%0d, %0d), expected %0d",
+                     u_cpll.phase_error_q, value_i, value_q, error));
     end
     last_phase = u_nco.phase_q;
     step = freq;
@@ -145,6 +148,24 @@ module cpll_tb;
     repeat (10) @(negedge clk);
   endtask
 
+  // PHASE DETECTOR OUTPUT
+  // Sends one sample above the envelope floor and checks the registered error
+  // and the integrator step that follows from it.
+  task automatic expect_error(input logic signed [13:0] value_i, input logic signed [13:0] value_q,
+                              input logic signed [14:0] error, input string label);
+    logic signed [31:0] integ_before;
+    integ_before = u_cpll.integ_q;
+    send_x(value_i, value_q);
+    if (u_cpll.phase_error_q != error) begin
+      fail($sformatf("%s: phase error %0d for (%0d, %0d), expected %0d", label, u_cpll.phase_error_q,
+                     value_i, value_q, error));
+    end
+    if (u_cpll.integ_q != integ_before + (32'(error) <<< 6)) begin
+      fail($sformatf("%s: integrator stepped by %0d, expected %0d", label, u_cpll.integ_q - integ_before,
+                     32'(error) <<< 6));
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #2ms;
@@ -158,6 +179,8 @@ module cpll_tb;
     logic [31:0] integ_before;
     int latency_even;
     int latency_odd;
+    int weak_even;
+    int weak_odd;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -188,11 +211,23 @@ module cpll_tb;
     // impulse at both ADC phases with the loop closed
     adc_run = 1'b1;
     write_reg(10'h011, 32'h0004_06c1);
-    measure_latency(0, latency_even);
-    measure_latency(1, latency_odd);
+    measure_latency(0, 14'sd2000, 14'sd300, 15'sd300, latency_even);
+    measure_latency(1, 14'sd2000, 14'sd300, 15'sd300, latency_odd);
     $display("carrier loop latency %0d and %0d cycles", latency_even, latency_odd);
     if (latency_even == latency_odd) begin
       fail("both impulses met the same ADC phase");
+    end
+    if (latency_even + latency_odd != 9 || (latency_even != 4 && latency_even != 5)) begin
+      fail($sformatf("loop latency %0d and %0d cycles, expected 4 and 5", latency_even, latency_odd));
+    end
+
+    // a weak impulse takes the same path
+    measure_latency(0, 14'sd100, 14'sd3000, 15'sd188, weak_even);
+    measure_latency(1, 14'sd100, 14'sd3000, 15'sd188, weak_odd);
+    $display("carrier loop latency %0d and %0d cycles for a weak sample", weak_even, weak_odd);
+    if (weak_even != latency_even || weak_odd != latency_odd) begin
+      fail($sformatf("weak sample latency %0d and %0d cycles, full gain %0d and %0d", weak_even, weak_odd,
+                     latency_even, latency_odd));
     end
 
     // envelope below the floor holds the integrator
@@ -204,15 +239,43 @@ module cpll_tb;
     if (u_cpll.integ_q != integ_before) begin
       fail("integrator moved below the floor");
     end
+    send_x(-14'sd150, 14'sd200);
+    if (u_cpll.phase_error_q != 15'sd0) begin
+      fail("phase error not forced to zero below the floor with negative I");
+    end
+    if (u_cpll.integ_q != integ_before) begin
+      fail("integrator moved below the floor with negative I");
+    end
     expect_reg(10'h014, 32'h0000_0002);
-    send_x(14'sd0, -14'sd500);
-    if (u_cpll.phase_error_q != -15'sd500) begin
-      fail("sign(0) is not taken as positive");
-    end
-    if (u_cpll.integ_q != integ_before - (500 << 6)) begin
-      fail("integrator step differs from the phase error times 2^6");
-    end
+
+    // I below the floor with the envelope above it is weak, D / 16 rounded half up
+    expect_error(14'sd0, -14'sd500, -15'sd31, "I = 0 at floor 400");
     expect_reg(10'h014, 32'h0000_0000);
+    expect_error(14'sd395, -14'sd8, 15'sd0, "weak D = -8");
+    expect_error(14'sd395, -14'sd9, -15'sd1, "weak D = -9");
+    expect_error(14'sd395, 14'sd7, 15'sd0, "weak D = 7");
+    expect_error(14'sd395, 14'sd8, 15'sd1, "weak D = 8");
+    expect_error(14'sd399, -14'sd24, -15'sd1, "weak D = -24");
+    expect_error(14'sd399, -14'sd500, -15'sd31, "weak D = -500");
+    expect_error(14'sd100, 14'sd500, 15'sd31, "weak D = 500");
+    expect_error(14'sd100, -14'sd8192, -15'sd512, "weak D = -8192");
+    expect_error(-14'sd1000, 14'sd300, -15'sd19, "negative I at floor 400");
+    expect_error(-14'sd8192, -14'sd8192, 15'sd512, "weak D = 8192");
+
+    // I at the floor takes the full gain
+    expect_error(14'sd400, -14'sd500, -15'sd500, "I at the floor");
+    expect_error(14'sd400, 14'sd8, 15'sd8, "I at the floor, small Q");
+    expect_error(-14'sd400, 14'sd500, -15'sd31, "I at minus the floor");
+
+    // floor 0 makes only negative I weak
+    write_reg(10'h012, 32'd0);
+    expect_error(14'sd0, -14'sd500, -15'sd500, "sign(0) at floor 0");
+    expect_error(14'sd1, 14'sd9, 15'sd9, "I = 1 at floor 0");
+    expect_error(-14'sd1000, 14'sd300, -15'sd19, "negative I at floor 0");
+    expect_error(-14'sd1, -14'sd500, 15'sd31, "I = -1 at floor 0");
+    expect_error(-14'sd2000, 14'sd8, 15'sd0, "negative I at floor 0, D = -8");
+    expect_error(-14'sd2000, 14'sd9, -15'sd1, "negative I at floor 0, D = -9");
+    write_reg(10'h012, 32'd400);
 
     // polarity check over 16 samples
     write_reg(10'h011, 32'h0004_06c3);

@@ -2,7 +2,7 @@
 
 module frontend_tb;
 
-  localparam int DEPTH = 65536;
+  localparam int DEPTH = 262144;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -166,6 +166,11 @@ module frontend_tb;
       case_dir = "tests/cases/units/front/lock";
     end
     $readmemh({case_dir, "/counts.hex"}, counts);
+    if (counts[0] > DEPTH || counts[2] > DEPTH) begin
+      $display("BENCH FAIL case of %0d cycles and %0d mix samples exceeds the depth of %0d", counts[0], counts[2],
+               DEPTH);
+      $finish(0);
+    end
     $readmemh({case_dir, "/regs.hex"}, regs);
     $readmemh({case_dir, "/in.hex"}, stimulus);
     $readmemh({case_dir, "/mix.hex"}, mix_expect);
