@@ -204,6 +204,15 @@ picture: $(FLOW_DIR)/5_place.def
 power-sources: $(FLOW_DIR)/8_final.def
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/8_final.def signoff/vif_demod.toml
 
+# OWN DROOP
+# The block's droop within a cycle, from the power and wire capacitance of the whole sign-off
+# run and the decap cells of the routed DEF, as derived in the floorplan specification.
+SIGNOFF_REPORT ?= build/signoff/vif_demod/report.json
+.PHONY: droop-report
+droop-report: $(FLOW_DIR)/8_final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON) scripts/droop_estimate.py --report $(SIGNOFF_REPORT) --def $(FLOW_DIR)/8_final.def --out $(FLOW_DIR)/reports/droop.rpt
+
 # CLOCK TREE REPORT
 # Skew and insertion delay of both trees at the slow and fast corners, from the routed layout.
 clock-report: $(FLOW_DIR)/8_final.odb
@@ -532,7 +541,7 @@ endif
 # WHOLE SIGN-OFF
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
-SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
+SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) droop-report" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units" \
   "$(MAKE) long-run"
 signoff: all power-sources

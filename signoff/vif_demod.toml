@@ -116,6 +116,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches eight chains by location"
 
+# GOALS OF RELEASE 2.0
+# Power on the workload 30% below release 1.3's 45.67 mW, and synthesized cells 13% below its
+# 57,631. The own droop is checked by make droop-report.
+[[goal]]
+figure = "power_mw"
+max = 32
+
+[[goal]]
+figure = "synth_cells"
+max = 50000
+
 # POWER
 # Feed points on the TopMetal1 straps, every 150 um along each strap, where the chip's
 # TopMetal2 straps cross them. make power-sources rewrites them from the routed DEF.
