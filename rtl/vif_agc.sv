@@ -2,6 +2,7 @@
 module vif_agc (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic [2:0]         standard_i,
   input  logic               sample_valid_i,
   input  logic signed [13:0] level_i,

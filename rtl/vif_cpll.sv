@@ -2,6 +2,7 @@
 module vif_cpll (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic               x_valid_i,
   input  logic signed [13:0] x_i,
   input  logic signed [13:0] x_q,

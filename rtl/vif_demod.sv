@@ -89,6 +89,7 @@ module vif_demod #(
   vif_nco u_nco (
     .clk_i      (clk_core),
     .rst_ni     (core_rst_n),
+    .scan_en_i  (scan_en),
     .adc_valid_i(adc_valid_q),
     .adc_data_i (adc_data_q),
     .freq_i     (freq),
@@ -125,6 +126,7 @@ module vif_demod #(
   vif_rot u_rot (
     .clk_i   (clk_core),
     .rst_ni  (core_rst_n),
+    .scan_en_i (scan_en),
     .valid_i (hb2_valid),
     .i_i     (hb2_i),
     .q_i     (hb2_q),
@@ -143,6 +145,7 @@ module vif_demod #(
   vif_cpll u_cpll (
     .clk_i      (clk_core),
     .rst_ni     (core_rst_n),
+    .scan_en_i  (scan_en),
     .x_valid_i  (x_valid),
     .x_i        (x_i),
     .x_q        (x_q),
@@ -345,6 +348,7 @@ module vif_demod #(
   vif_sram_1024x32 u_bank0 (
     .clk_i  (clk_core),
     .rst_ni (core_rst_n),
+    .scan_en_i (scan_en),
     .en_i   (bank0_en),
     .we_i   (bank0_we),
     .addr_i (bank0_addr),
@@ -355,6 +359,7 @@ module vif_demod #(
   vif_sram_1024x32 u_bank1 (
     .clk_i  (clk_core),
     .rst_ni (core_rst_n),
+    .scan_en_i (scan_en),
     .en_i   (bank1_en),
     .we_i   (bank1_we),
     .addr_i (bank1_addr),
@@ -365,6 +370,7 @@ module vif_demod #(
   vif_sram_1024x16 u_ref_ram (
     .clk_i  (clk_core),
     .rst_ni (core_rst_n),
+    .scan_en_i (scan_en),
     .en_i   (ref_en),
     .we_i   (ref_we),
     .addr_i (ref_addr),
@@ -375,6 +381,7 @@ module vif_demod #(
   vif_sram_512x32 u_coef_ram (
     .clk_i  (clk_core),
     .rst_ni (core_rst_n),
+    .scan_en_i (scan_en),
     .en_i   (store_en),
     .we_i   (store_we),
     .addr_i (store_addr),
@@ -405,6 +412,7 @@ module vif_demod #(
   vif_agc u_agc (
     .clk_i         (clk_core),
     .rst_ni        (core_rst_n),
+    .scan_en_i     (scan_en),
     .standard_i    (standard),
     .sample_valid_i(agc_valid),
     .level_i       (agc_level),
@@ -477,6 +485,7 @@ module vif_demod #(
   ) u_regs (
     .clk_i         (clk_core),
     .rst_ni        (core_rst_n),
+    .scan_en_i     (scan_en),
     .port_req_i    (port_req),
     .port_we_i     (port_we),
     .port_addr_i   (port_addr),

@@ -2,6 +2,7 @@
 module vif_nco (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic               adc_valid_i,
   input  logic signed [11:0] adc_data_i,
   input  logic        [31:0] freq_i,

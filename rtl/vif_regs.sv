@@ -4,6 +4,7 @@ module vif_regs #(
 ) (
   input  logic                   clk_i,
   input  logic                   rst_ni,
+  input  logic                   scan_en_i,
   input  logic                   port_req_i,
   input  logic                   port_we_i,
   input  logic [9:0]             port_addr_i,

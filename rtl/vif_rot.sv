@@ -2,6 +2,7 @@
 module vif_rot (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic               valid_i,
   input  logic signed [13:0] i_i,
   input  logic signed [13:0] q_i,

@@ -2,6 +2,7 @@
 module vif_sram_1024x32 (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_en_i,
   input  logic        en_i,
   input  logic        we_i,
   input  logic [9:0]  addr_i,

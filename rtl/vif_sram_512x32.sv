@@ -2,6 +2,7 @@
 module vif_sram_512x32 (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_en_i,
   input  logic        en_i,
   input  logic        we_i,
   input  logic [8:0]  addr_i,

@@ -124,6 +124,7 @@ module backend_tb;
   vif_agc u_agc (
     .clk_i          (clk),
     .rst_ni         (rst_n),
+    .scan_en_i      (1'b0),
     .standard_i     (standard),
     .sample_valid_i (agc_valid),
     .level_i        (agc_level),

@@ -35,6 +35,7 @@ module cpll_tb;
   vif_cpll u_cpll (
     .clk_i      (clk),
     .rst_ni     (rst_n),
+    .scan_en_i  (1'b0),
     .x_valid_i  (x_valid),
     .x_i        (x_i),
     .x_q        (x_q),
@@ -49,6 +50,7 @@ module cpll_tb;
   vif_nco u_nco (
     .clk_i      (clk),
     .rst_ni     (rst_n),
+    .scan_en_i  (1'b0),
     .adc_valid_i(adc_valid),
     .adc_data_i (12'sd100),
     .freq_i     (freq),

@@ -51,6 +51,7 @@ module frontend_tb;
   vif_nco u_nco (
     .clk_i      (clk),
     .rst_ni     (rst_n),
+    .scan_en_i  (1'b0),
     .adc_valid_i(adc_valid),
     .adc_data_i (adc_data),
     .freq_i     (freq),
@@ -87,6 +88,7 @@ module frontend_tb;
   vif_rot u_rot (
     .clk_i   (clk),
     .rst_ni  (rst_n),
+    .scan_en_i (1'b0),
     .valid_i (hb2_valid),
     .i_i     (hb2_i),
     .q_i     (hb2_q),
@@ -99,6 +101,7 @@ module frontend_tb;
   vif_cpll u_cpll (
     .clk_i      (clk),
     .rst_ni     (rst_n),
+    .scan_en_i  (1'b0),
     .x_valid_i  (x_valid),
     .x_i        (x_i),
     .x_q        (x_q),

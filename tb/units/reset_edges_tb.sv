@@ -93,6 +93,7 @@ module reset_edges_tb;
   ) u_regs (
     .clk_i         (clk_core),
     .rst_ni        (core_rst_n),
+    .scan_en_i     (1'b0),
     .port_req_i    (core_req),
     .port_we_i     (core_we),
     .port_addr_i   (core_addr),

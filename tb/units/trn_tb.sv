@@ -112,22 +112,22 @@ module trn_tb #(
   );
 
   vif_sram_1024x32 u_bank0 (
-    .clk_i (clk), .rst_ni (rst_n), .en_i (bank0_en), .we_i (bank0_we), .addr_i (bank0_addr),
+    .clk_i (clk), .rst_ni (rst_n), .scan_en_i (1'b0), .en_i (bank0_en), .we_i (bank0_we), .addr_i (bank0_addr),
     .wdata_i (bank0_wdata), .rdata_o (bank0_rdata)
   );
 
   vif_sram_1024x32 u_bank1 (
-    .clk_i (clk), .rst_ni (rst_n), .en_i (bank1_en), .we_i (bank1_we), .addr_i (bank1_addr),
+    .clk_i (clk), .rst_ni (rst_n), .scan_en_i (1'b0), .en_i (bank1_en), .we_i (bank1_we), .addr_i (bank1_addr),
     .wdata_i (bank1_wdata), .rdata_o (bank1_rdata)
   );
 
   vif_sram_1024x16 u_ref_ram (
-    .clk_i (clk), .rst_ni (rst_n), .en_i (ref_en), .we_i (ref_we), .addr_i (ref_addr),
+    .clk_i (clk), .rst_ni (rst_n), .scan_en_i (1'b0), .en_i (ref_en), .we_i (ref_we), .addr_i (ref_addr),
     .wdata_i (ref_wdata), .rdata_o (ref_rdata)
   );
 
   vif_sram_512x32 u_coef_ram (
-    .clk_i (clk), .rst_ni (rst_n), .en_i (store_en), .we_i (store_we), .addr_i (store_addr),
+    .clk_i (clk), .rst_ni (rst_n), .scan_en_i (1'b0), .en_i (store_en), .we_i (store_we), .addr_i (store_addr),
     .wdata_i (store_wdata), .rdata_o (store_rdata)
   );
 
