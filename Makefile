@@ -420,6 +420,56 @@ long-run:
 eco-long-run: $(ECO_DIR)/src.sha256
 	$(ECO_IN_COPY) long-run
 
+# LOCKSTEP
+# The tree's RTL and the RTL of release 1.3, with its module names prefixed, run side by side
+# on the same inputs, and every output port must be equal at every rising edge of both clocks. The
+# runs are the top bench's cases and one random run.
+LOCKSTEP_DIR := $(abspath $(FLOW_DIR)/lockstep)
+LOCKSTEP_COMMIT ?= 52c2f40
+LOCKSTEP_SEED ?= 1
+LOCKSTEP_CYCLES ?= 200000
+LOCKSTEP_JOBS ?= 4
+LOCKSTEP_CASES := bg dk i l mn overmod_bg multipath_train channel_change resets workload averaging agc_loop broadcast_echo
+LOCKSTEP_RANDOM := +test=random +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES)
+LOCKSTEP_FILES = tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) -f $(LOCKSTEP_DIR)/reference/files.f tb/lockstep_tb.sv
+.PHONY: lockstep lockstep-reference lockstep-simulator
+lockstep-reference:
+	@mkdir -p $(LOCKSTEP_DIR)
+	$(PYTHON) scripts/reference_rtl.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_DIR)/reference
+
+# broadcast_echo needs the raised watchdog of the long run.
+lockstep: lockstep-reference
+	verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL --Mdir $(LOCKSTEP_DIR)/verilator \
+	  --top-module lockstep_tb -o lockstep_tb $(LOCKSTEP_FILES) \
+	  > $(LOCKSTEP_DIR)/build.log 2>&1 || (tail -20 $(LOCKSTEP_DIR)/build.log; false)
+	@rm -f $(LOCKSTEP_DIR)/*.run.log
+	@printf '%s\n' $(LOCKSTEP_CASES) random | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c \
+	  'case RUN in random) options="$(LOCKSTEP_RANDOM)";; broadcast_echo) options="+test=RUN +max_cycles=80000";; \
+	  *) options="+test=RUN";; esac; \
+	  $(LOCKSTEP_DIR)/verilator/lockstep_tb +verilator+quiet $$options > $(LOCKSTEP_DIR)/RUN.run.log 2>&1 || true'
+	@failed=0; \
+	for run in $(LOCKSTEP_CASES) random; do \
+	  log=$(LOCKSTEP_DIR)/$$run.run.log; \
+	  printf '%s: %s\n' $$run "$$(grep -v '^- ' $$log | tail -n 1)"; \
+	  grep -v '^- ' $$log | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed = 0
+
+# The simulator runs in four states, so an X that reaches an output on one side only fails.
+LOCKSTEP_SIMULATOR_RUNS ?= $(LOCKSTEP_CASES) random
+lockstep-simulator: lockstep-reference
+	@rm -f $(LOCKSTEP_DIR)/*.simulator.log
+	@failed=0; \
+	for run in $(LOCKSTEP_SIMULATOR_RUNS); do \
+	  case $$run in random) options="$(LOCKSTEP_RANDOM)";; broadcast_echo) options="+test=$$run +max_cycles=80000";; \
+	  *) options="+test=$$run";; esac; \
+	  log=$(LOCKSTEP_DIR)/$$run.simulator.log; \
+	  $(SIMULATE) +define+FUNCTIONAL $(LOCKSTEP_FILES) --top lockstep_tb $$options > $$log 2>&1 || true; \
+	  printf '%s: %s\n' $$run "$$(grep -v '^- ' $$log | grep BENCH | tail -n 1)"; \
+	  grep -v '^- ' $$log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed = 0
+
 # CHECKS ON THE ECO LAYOUT
 # The layout side edits the routed release database, so these files are taken as they stand.
 # The stage rules would otherwise build them again from the new netlist. Without a placed
