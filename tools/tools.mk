@@ -10,6 +10,8 @@ export FLOW_HOOKS = tools/hooks
 SIMULATE = poppy sim
 # Netlists run without the cell models' timing blocks, which hold only zero delays.
 SIMULATE_NETLIST_OPTIONS = -nospecify --threads 2 --build-threads 2
+# Long RTL runs that go side by side with others keep to four threads.
+SIMULATE_PINNED_OPTIONS = --threads 4 --build-threads 4
 
 # EQUIVALENCE
 EQUIV = eqcheck
