@@ -464,7 +464,7 @@ lockstep-simulator: lockstep-reference
 	  case $$run in random) options="$(LOCKSTEP_RANDOM)";; broadcast_echo) options="+test=$$run +max_cycles=80000";; \
 	  *) options="+test=$$run";; esac; \
 	  log=$(LOCKSTEP_DIR)/$$run.simulator.log; \
-	  $(SIMULATE) +define+FUNCTIONAL $(LOCKSTEP_FILES) --top lockstep_tb $$options > $$log 2>&1 || true; \
+	  $(SIMULATE) $(SIMULATE_PINNED_OPTIONS) +define+FUNCTIONAL $(LOCKSTEP_FILES) --top lockstep_tb $$options > $$log 2>&1 || true; \
 	  printf '%s: %s\n' $$run "$$(grep -v '^- ' $$log | grep BENCH | tail -n 1)"; \
 	  grep -v '^- ' $$log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
 	done; \
