@@ -163,14 +163,14 @@ module vif_interp (
   logic [9:0] pending_addr_q [2];
   logic [6:0] pending_phase_q [2];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge history_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       for (int k = 0; k < 2; k++) begin
         pending_valid_q[k] <= 1'b0;
         pending_addr_q[k] <= '0;
         pending_phase_q[k] <= '0;
       end
-    end else if (sample_valid_i) begin
+    end else begin
       pending_valid_q[0] <= pending_valid_q[1];
       pending_addr_q[0] <= pending_addr_q[1];
       pending_phase_q[0] <= pending_phase_q[1];
@@ -187,22 +187,36 @@ module vif_interp (
   logic [5:0] row_q;
   logic [9:0] word_addr_q;
   logic       start;
+  logic       start_clk;
 
   assign start = sample_valid_i && pending_valid_q[0];
+
+  vif_clock_gate u_cg_start (
+    .clk_i     (clk_i),
+    .enable_i  (start),
+    .test_en_i (scan_en_i),
+    .gclk_o    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      upper_q <= 1'b0;
+      row_q <= '0;
+      word_addr_q <= '0;
+    end else begin
+      upper_q <= pending_phase_q[0] >= 7'd32;
+      row_q <= (pending_phase_q[0] >= 7'd32) ? 6'(pending_phase_q[0] - 7'd32) : pending_phase_q[0][5:0];
+      word_addr_q <= pending_addr_q[0];
+    end
+  end
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       run_q <= 1'b0;
       tap_q <= '0;
-      upper_q <= 1'b0;
-      row_q <= '0;
-      word_addr_q <= '0;
     end else if (start) begin
       run_q <= 1'b1;
       tap_q <= '0;
-      upper_q <= pending_phase_q[0] >= 7'd32;
-      row_q <= (pending_phase_q[0] >= 7'd32) ? 6'(pending_phase_q[0] - 7'd32) : pending_phase_q[0][5:0];
-      word_addr_q <= pending_addr_q[0];
     end else if (run_q) begin
       if (tap_q == LAST_TAP) begin
         run_q <= 1'b0;
@@ -234,7 +248,7 @@ module vif_interp (
   assign sample_i = history_i_q[sample_index];
   assign sample_q = history_q_q[sample_index];
 
-  logic               datapath_clk;
+  logic               operand_clk;
   logic               operand_valid_q;
   logic               operand_first_q;
   logic               product_valid_q;
@@ -247,14 +261,14 @@ module vif_interp (
   logic signed [11:0] operand_difference_q;
   logic signed [11:0] operand_sum_q;
 
-  vif_clock_gate u_cg_datapath (
+  vif_clock_gate u_cg_operand (
     .clk_i     (clk_i),
-    .enable_i  (run_q || operand_valid_q),
+    .enable_i  (run_q),
     .test_en_i (scan_en_i),
-    .gclk_o    (datapath_clk)
+    .gclk_o    (operand_clk)
   );
 
-  always_ff @(posedge datapath_clk or negedge rst_ni) begin
+  always_ff @(posedge operand_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       sample_sum_q <= '0;
       operand_i_q <= '0;
@@ -262,7 +276,7 @@ module vif_interp (
       operand_re_q <= '0;
       operand_difference_q <= '0;
       operand_sum_q <= '0;
-    end else if (run_q) begin
+    end else begin
       sample_sum_q <= 15'(sample_i) + 15'(sample_q);
       operand_i_q <= sample_i;
       operand_q_q <= sample_q;
@@ -278,13 +292,21 @@ module vif_interp (
   logic signed [26:0] product_common_q;
   logic signed [25:0] product_i_q;
   logic signed [25:0] product_q_q;
+  logic               product_clk;
 
-  always_ff @(posedge datapath_clk or negedge rst_ni) begin
+  vif_clock_gate u_cg_product (
+    .clk_i     (clk_i),
+    .enable_i  (operand_valid_q),
+    .test_en_i (scan_en_i),
+    .gclk_o    (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       product_common_q <= '0;
       product_i_q <= '0;
       product_q_q <= '0;
-    end else if (operand_valid_q) begin
+    end else begin
       product_common_q <= sample_sum_q * operand_re_q;
       product_i_q <= operand_i_q * operand_difference_q;
       product_q_q <= operand_q_q * operand_sum_q;
@@ -308,18 +330,31 @@ module vif_interp (
       product_valid_q <= 1'b0;
       product_first_q <= 1'b0;
       sum_valid_q <= 1'b0;
-      sum_i_q <= '0;
-      sum_q_q <= '0;
     end else begin
       operand_valid_q <= run_q;
       operand_first_q <= run_q && (tap_q == 3'd0);
       product_valid_q <= operand_valid_q;
       product_first_q <= operand_first_q;
       sum_valid_q <= product_valid_q && !operand_valid_q;
-      if (product_valid_q) begin
-        sum_i_q <= base_i + 32'(product_common_q) - 32'(product_q_q);
-        sum_q_q <= base_q + 32'(product_common_q) + 32'(product_i_q);
-      end
+    end
+  end
+
+  logic sum_clk;
+
+  vif_clock_gate u_cg_sum (
+    .clk_i     (clk_i),
+    .enable_i  (product_valid_q),
+    .test_en_i (scan_en_i),
+    .gclk_o    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sum_i_q <= '0;
+      sum_q_q <= '0;
+    end else begin
+      sum_i_q <= base_i + 32'(product_common_q) - 32'(product_q_q);
+      sum_q_q <= base_q + 32'(product_common_q) + 32'(product_i_q);
     end
   end
 
@@ -342,17 +377,30 @@ module vif_interp (
     if (!rst_ni) begin
       cap_valid_o <= 1'b0;
       cap_addr_o <= '0;
-      cap_i_o <= '0;
-      cap_q_o <= '0;
     end else begin
       cap_valid_o <= sum_valid_q;
       if (run_q && tap_q == LAST_TAP) begin
         cap_addr_o <= word_addr_q;
       end
-      if (sum_valid_q) begin
-        cap_i_o <= narrow10(sum_i_q);
-        cap_q_o <= narrow10(sum_q_q);
-      end
+    end
+  end
+
+  logic word_clk;
+
+  vif_clock_gate u_cg_word (
+    .clk_i     (clk_i),
+    .enable_i  (sum_valid_q),
+    .test_en_i (scan_en_i),
+    .gclk_o    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      cap_i_o <= '0;
+      cap_q_o <= '0;
+    end else begin
+      cap_i_o <= narrow10(sum_i_q);
+      cap_q_o <= narrow10(sum_q_q);
     end
   end
 

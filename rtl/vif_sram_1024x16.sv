@@ -29,9 +29,27 @@ module vif_sram_1024x16 (
     end
   end
 
-  always_ff @(posedge clk_i) begin
+  // REQUEST
+  // The address and data load only with an access, which is the only edge the macro reads
+  // them at. They keep no reset, as before.
+  logic gclk_request;
+
+  vif_clock_gate u_cg_request (
+    .clk_i     (clk_i),
+    .enable_i  (en_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_request)
+  );
+
+  always_ff @(posedge gclk_request) begin
     addr_q  <= addr_i;
     wdata_q <= wdata_i;
+  end
+
+  // READ DATA
+  // Kept on the free clock. The datasheet and the Liberty arcs do not state that A_DOUT holds
+  // through a write, so the output register follows the macro every cycle.
+  always_ff @(posedge clk_i) begin
     rdata_q <= dout;
   end
 

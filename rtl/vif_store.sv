@@ -117,17 +117,30 @@ module vif_store #(
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      store_en_o    <= 1'b0;
-      store_we_o    <= 1'b0;
-      store_addr_o  <= '0;
-      store_wdata_o <= '0;
+      store_en_o <= 1'b0;
+      store_we_o <= 1'b0;
     end else begin
       store_en_o <= request_en;
       store_we_o <= request_we;
-      if (request_en) begin
-        store_addr_o  <= request_addr;
-        store_wdata_o <= host_go_i ? host_wdata_i : train_wdata_i;
-      end
+    end
+  end
+
+  logic gclk_request;
+
+  vif_clock_gate u_cg_request (
+    .clk_i     (clk_i),
+    .enable_i  (request_en),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_request)
+  );
+
+  always_ff @(posedge gclk_request or negedge rst_ni) begin
+    if (!rst_ni) begin
+      store_addr_o  <= '0;
+      store_wdata_o <= '0;
+    end else begin
+      store_addr_o  <= request_addr;
+      store_wdata_o <= host_go_i ? host_wdata_i : train_wdata_i;
     end
   end
 

@@ -354,7 +354,6 @@ module vif_trn
       cap_job_bank_q <= 1'b0;
       cap_first_q    <= 1'b0;
       cap_wait_q     <= '0;
-      cap_word_q     <= '0;
     end else begin
       case (cap_state_q)
         CAP_IDLE: begin
@@ -371,7 +370,6 @@ module vif_trn
         CAP_DATA: begin
           cap_wait_q <= cap_wait_q - 3'd1;
           if (cap_wait_q == 3'd0) begin
-            cap_word_q  <= {cap_sum_q, cap_sum_i};
             cap_state_q <= CAP_WRITE;
           end
         end
@@ -381,6 +379,26 @@ module vif_trn
           end
         end
       endcase
+    end
+  end
+
+  logic cap_word_load;
+  logic gclk_word;
+
+  assign cap_word_load = cap_state_q == CAP_DATA && cap_wait_q == 3'd0;
+
+  vif_clock_gate u_cg_word (
+    .clk_i     (clk_i),
+    .enable_i  (cap_word_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_word)
+  );
+
+  always_ff @(posedge gclk_word or negedge rst_ni) begin
+    if (!rst_ni) begin
+      cap_word_q <= '0;
+    end else begin
+      cap_word_q <= {cap_sum_q, cap_sum_i};
     end
   end
 
@@ -506,26 +524,7 @@ module vif_trn
       abort_q         <= 1'b0;
       pass_done_q     <= 1'b0;
       pass_average_q  <= '0;
-      pass_set_q      <= '0;
-      pass_shift_q    <= '0;
-      pass_final_q    <= 1'b0;
-      pass_half_q     <= '0;
-      pass_half_up_q  <= '0;
-      pass_sweeps_q   <= '0;
-      sweep_q         <= '0;
-      pass_prepass_q  <= 1'b0;
-      pass_standard_q <= '0;
-      pass_start_q    <= '{default: '0};
-      pass_length_q   <= '{default: '0};
-      pass_lead_q     <= '0;
-      pass_leak_shift_q <= '0;
-      pass_leak_offset_q <= '0;
-      pass_leak_main_q <= '0;
-      pass_main_tap_q <= '0;
       leak_armed_q    <= 1'b0;
-      phase_q         <= '0;
-      count_q         <= '0;
-      step_q          <= '0;
     end else begin
       pass_done_q <= done_event;
       abort_q     <= (abort_q || (abort_event && pass_state_q != PASS_IDLE)) && !abort_end && !done_event;
@@ -544,23 +543,8 @@ module vif_trn
             wait_count_q <= wait_count_q - 3'd1;
           end
           if (wait_done) begin
-            pass_state_q    <= PASS_ALIGN;
-            pass_set_q      <= active_set_q;
-            pass_shift_q    <= update_shift;
-            pass_final_q    <= step_shift >= 5'(mu_final_q);
-            pass_half_q     <= update_half;
-            pass_half_up_q  <= 18'(update_half) + 18'd1;
-            pass_sweeps_q   <= sweeps_q;
-            pass_prepass_q  <= prepass_enable_q;
-            pass_standard_q <= standard_q;
-            pass_start_q    <= window_start_q;
-            pass_length_q   <= window_length_q;
-            pass_lead_q     <= lead_effective;
-            pass_leak_shift_q <= leak_shift;
-            pass_leak_offset_q <= leak_offset;
-            pass_leak_main_q <= leak_offset + 18'sd16384;
-            pass_main_tap_q <= main_tap_q;
-            leak_armed_q    <= leak_shift_q != 4'd0;
+            pass_state_q <= PASS_ALIGN;
+            leak_armed_q <= leak_shift_q != 4'd0;
           end
         end
         PASS_ALIGN: begin
@@ -568,20 +552,99 @@ module vif_trn
             pass_state_q <= PASS_IDLE;
           end else if (slot_q == 3'd7) begin
             pass_state_q <= first_valid ? PASS_RUN : PASS_IDLE;
-            phase_q      <= first_phase;
-            count_q      <= '0;
-            step_q       <= '0;
-            sweep_q      <= '0;
           end
         end
         default: begin
           if (unit_end) begin
-            step_q <= '0;
             if (lms) begin
               leak_armed_q <= 1'b0;
             end
             if (abort_end || done_event) begin
               pass_state_q <= PASS_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Pass settings
+  logic gclk_latch;
+
+  vif_clock_gate u_cg_latch (
+    .clk_i     (clk_i),
+    .enable_i  (wait_done),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_latch)
+  );
+
+  always_ff @(posedge gclk_latch or negedge rst_ni) begin
+    if (!rst_ni) begin
+      pass_set_q         <= '0;
+      pass_shift_q       <= '0;
+      pass_final_q       <= 1'b0;
+      pass_half_q        <= '0;
+      pass_half_up_q     <= '0;
+      pass_sweeps_q      <= '0;
+      pass_prepass_q     <= 1'b0;
+      pass_standard_q    <= '0;
+      pass_start_q       <= '{default: '0};
+      pass_length_q      <= '{default: '0};
+      pass_lead_q        <= '0;
+      pass_leak_shift_q  <= '0;
+      pass_leak_offset_q <= '0;
+      pass_leak_main_q   <= '0;
+      pass_main_tap_q    <= '0;
+    end else begin
+      pass_set_q         <= active_set_q;
+      pass_shift_q       <= update_shift;
+      pass_final_q       <= step_shift >= 5'(mu_final_q);
+      pass_half_q        <= update_half;
+      pass_half_up_q     <= 18'(update_half) + 18'd1;
+      pass_sweeps_q      <= sweeps_q;
+      pass_prepass_q     <= prepass_enable_q;
+      pass_standard_q    <= standard_q;
+      pass_start_q       <= window_start_q;
+      pass_length_q      <= window_length_q;
+      pass_lead_q        <= lead_effective;
+      pass_leak_shift_q  <= leak_shift;
+      pass_leak_offset_q <= leak_offset;
+      pass_leak_main_q   <= leak_offset + 18'sd16384;
+      pass_main_tap_q    <= main_tap_q;
+    end
+  end
+
+  // Window position, in ALIGN and RUN only
+  logic gclk_sequence;
+
+  vif_clock_gate u_cg_sequence (
+    .clk_i     (clk_i),
+    .enable_i  (pass_state_q[1]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_sequence)
+  );
+
+  always_ff @(posedge gclk_sequence or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sweep_q <= '0;
+      phase_q <= '0;
+      count_q <= '0;
+      step_q  <= '0;
+    end else begin
+      case (pass_state_q)
+        PASS_ALIGN: begin
+          if (!abort_end && slot_q == 3'd7) begin
+            phase_q <= first_phase;
+            count_q <= '0;
+            step_q  <= '0;
+            sweep_q <= '0;
+          end
+        end
+        PASS_RUN: begin
+          if (unit_end) begin
+            step_q <= '0;
+            if (abort_end || done_event) begin
+              // the pass ends here and the position is left as it stands
             end else if (unit_last) begin
               phase_q <= phase_next_valid ? phase_next : first_lms_phase;
               count_q <= '0;
@@ -594,6 +657,8 @@ module vif_trn
           end else begin
             step_q <= step_q + 7'd1;
           end
+        end
+        default: begin
         end
       endcase
     end
@@ -651,12 +716,31 @@ module vif_trn
     if (!rst_ni) begin
       done_flag_q  <= 1'b0;
       abort_flag_q <= 1'b0;
-      passes_q     <= '0;
-      aborts_q     <= '0;
-      discards_q   <= '0;
     end else begin
       done_flag_q  <= (done_flag_q && !(status_write && reg_wdata_i[0])) || done_event;
       abort_flag_q <= (abort_flag_q && !(status_write && reg_wdata_i[1])) || abort_end;
+    end
+  end
+
+  // Pass counters
+  logic count_event;
+  logic gclk_status;
+
+  assign count_event = done_event || abort_end || discard;
+
+  vif_clock_gate u_cg_status (
+    .clk_i     (clk_i),
+    .enable_i  (count_event),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_status)
+  );
+
+  always_ff @(posedge gclk_status or negedge rst_ni) begin
+    if (!rst_ni) begin
+      passes_q   <= '0;
+      aborts_q   <= '0;
+      discards_q <= '0;
+    end else begin
       if (done_event) begin
         passes_q <= passes_q + 16'd1;
       end
@@ -749,10 +833,22 @@ module vif_trn
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  logic host_read_return;
+  logic gclk_memory;
+
+  assign host_read_return = host_return_q[3] && !host_we_q;
+
+  vif_clock_gate u_cg_memory (
+    .clk_i     (clk_i),
+    .enable_i  (host_read_return),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_memory)
+  );
+
+  always_ff @(posedge gclk_memory or negedge rst_ni) begin
     if (!rst_ni) begin
       mem_rdata_q <= '0;
-    end else if (host_return_q[3] && !host_we_q) begin
+    end else begin
       case (host_sel_q)
         2'd0:    mem_rdata_q <= bank0_rdata_i;
         2'd1:    mem_rdata_q <= bank1_rdata_i;
@@ -824,16 +920,6 @@ module vif_trn
   assign train_ref_read   = sample_read && !final_loop;
   assign train_store_read = tap_read;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      tap_q <= '0;
-    end else if (run && step_q == 7'd0) begin
-      tap_q <= '0;
-    end else if (tap_read) begin
-      tap_q <= tap_q + 6'd1;
-    end
-  end
-
   // BANK PORTS
   logic        host_bank [2];
   logic        cap_bank_go [2];
@@ -855,6 +941,7 @@ module vif_trn
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic gclk_return;
+    logic gclk_port;
 
     assign host_bank[b]     = host_go && host_sel_q == 2'(b);
     assign cap_bank_go[b]   = (cap_read || cap_write) && cap_bank == 1'(b);
@@ -884,17 +971,28 @@ module vif_trn
       if (!rst_ni) begin
         bank_en_q[b]     <= 1'b0;
         bank_we_q[b]     <= 1'b0;
-        bank_addr_q[b]   <= '0;
-        bank_wdata_q[b]  <= '0;
         bank_return_q[b] <= '0;
       end else begin
         bank_en_q[b]     <= bank_en[b];
         bank_we_q[b]     <= bank_we[b];
         bank_return_q[b] <= {bank_return_q[b][2:0], bank_en[b] && !bank_we[b] && !host_bank[b]};
-        if (bank_en[b]) begin
-          bank_addr_q[b]  <= bank_addr[b];
-          bank_wdata_q[b] <= bank_wdata[b];
-        end
+      end
+    end
+
+    vif_clock_gate u_cg_port (
+      .clk_i     (clk_i),
+      .enable_i  (bank_en[b]),
+      .test_en_i (scan_en_i),
+      .gclk_o    (gclk_port)
+    );
+
+    always_ff @(posedge gclk_port or negedge rst_ni) begin
+      if (!rst_ni) begin
+        bank_addr_q[b]  <= '0;
+        bank_wdata_q[b] <= '0;
+      end else begin
+        bank_addr_q[b]  <= bank_addr[b];
+        bank_wdata_q[b] <= bank_wdata[b];
       end
     end
 
@@ -935,24 +1033,39 @@ module vif_trn
   logic [3:0] ref_return_q;
   logic signed [15:0] reference_q;
 
+  logic       ref_go;
+  logic       gclk_ref_port;
+
   assign host_ref = host_go && host_sel_q == 2'd2;
+  assign ref_go   = host_ref || train_ref_read;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       ref_en_o     <= 1'b0;
       ref_we_o     <= 1'b0;
-      ref_addr_o   <= '0;
-      ref_wdata_o  <= '0;
       ref_return_q <= '0;
     end else begin
-      ref_en_o     <= host_ref || train_ref_read;
+      ref_en_o     <= ref_go;
       ref_we_o     <= host_ref && host_we_q;
       ref_return_q <= {ref_return_q[2:0], train_ref_read && !host_ref};
+    end
+  end
+
+  vif_clock_gate u_cg_ref_port (
+    .clk_i     (clk_i),
+    .enable_i  (ref_go),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_ref_port)
+  );
+
+  always_ff @(posedge gclk_ref_port or negedge rst_ni) begin
+    if (!rst_ni) begin
+      ref_addr_o  <= '0;
+      ref_wdata_o <= '0;
+    end else begin
+      ref_addr_o <= host_ref ? host_addr_q : loop_address;
       if (host_ref) begin
-        ref_addr_o  <= host_addr_q;
         ref_wdata_o <= host_wdata_q[15:0];
-      end else if (train_ref_read) begin
-        ref_addr_o <= loop_address;
       end
     end
   end
@@ -1033,6 +1146,16 @@ module vif_trn
     .test_en_i (scan_en_i),
     .gclk_o    (gclk_pass)
   );
+
+  always_ff @(posedge gclk_pass or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tap_q <= '0;
+    end else if (run && step_q == 7'd0) begin
+      tap_q <= '0;
+    end else if (tap_read) begin
+      tap_q <= tap_q + 6'd1;
+    end
+  end
 
   // The Q part of the update takes the sample negated, for conj(x). The term is in
   // quarters of a coefficient LSB, the unit of the coefficient with its guard bits.
@@ -1176,82 +1299,139 @@ module vif_trn
     endcase
   end
 
-  always_ff @(posedge gclk_pass or negedge rst_ni) begin
-    if (!rst_ni) begin
-      trap_x0_i_q  <= '0;
-      trap_x0_q_q  <= '0;
-      trap_x1_i_q  <= '{default: '0};
-      trap_x1_q_q  <= '{default: '0};
-      trap_x2_i_q  <= '{default: '0};
-      trap_x2_q_q  <= '{default: '0};
-      trap_y1_i_q  <= '{default: '0};
-      trap_y1_q_q  <= '{default: '0};
-      trap_y2_i_q  <= '{default: '0};
-      trap_y2_q_q  <= '{default: '0};
-      trap_out_i_q <= '0;
-      trap_out_q_q <= '0;
-    end else if (trap) begin
-      if (step_q == 7'd0 && count_q == 11'd0) begin
-        trap_x1_i_q <= '{default: '0};
-        trap_x1_q_q <= '{default: '0};
-        trap_x2_i_q <= '{default: '0};
-        trap_x2_q_q <= '{default: '0};
-        trap_y1_i_q <= '{default: '0};
-        trap_y1_q_q <= '{default: '0};
-        trap_y2_i_q <= '{default: '0};
-        trap_y2_q_q <= '{default: '0};
-      end
-      if (step_q == 7'd5) begin
-        trap_x0_i_q <= pass_rdata[15:0];
-        trap_x0_q_q <= pass_rdata[31:16];
-      end
-      if (trap_narrow) begin
-        trap_out_i_q <= narrow_i;
-        trap_out_q_q <= narrow_q;
-        trap_x2_i_q[narrow_stage] <= trap_x1_i_q[narrow_stage];
-        trap_x2_q_q[narrow_stage] <= trap_x1_q_q[narrow_stage];
-        trap_x1_i_q[narrow_stage] <= narrow_stage ? trap_out_i_q : trap_x0_i_q;
-        trap_x1_q_q[narrow_stage] <= narrow_stage ? trap_out_q_q : trap_x0_q_q;
-        trap_y2_i_q[narrow_stage] <= trap_y1_i_q[narrow_stage];
-        trap_y2_q_q[narrow_stage] <= trap_y1_q_q[narrow_stage];
-        trap_y1_i_q[narrow_stage] <= narrow_i;
-        trap_y1_q_q[narrow_stage] <= narrow_q;
+  // The window's first sample clears both stages, and each stage shifts at its own narrow step.
+  logic trap_clear;
+  logic trap_input;
+  logic gclk_trap_input;
+  logic gclk_trap_out;
+
+  assign trap_clear = run && trap && step_q == 7'd0 && count_q == 11'd0;
+  assign trap_input = run && trap && step_q == 7'd5;
+
+  for (genvar s = 0; s < 2; s++) begin : g_stage
+    logic trap_shift;
+    logic gclk_trap;
+
+    assign trap_shift = trap_narrow && narrow_stage == 1'(s);
+
+    vif_clock_gate u_cg_trap (
+      .clk_i     (clk_i),
+      .enable_i  (trap_clear || trap_shift),
+      .test_en_i (scan_en_i),
+      .gclk_o    (gclk_trap)
+    );
+
+    always_ff @(posedge gclk_trap or negedge rst_ni) begin
+      if (!rst_ni) begin
+        trap_x1_i_q[s] <= '0;
+        trap_x1_q_q[s] <= '0;
+        trap_x2_i_q[s] <= '0;
+        trap_x2_q_q[s] <= '0;
+        trap_y1_i_q[s] <= '0;
+        trap_y1_q_q[s] <= '0;
+        trap_y2_i_q[s] <= '0;
+        trap_y2_q_q[s] <= '0;
+      end else if (trap_clear) begin
+        trap_x1_i_q[s] <= '0;
+        trap_x1_q_q[s] <= '0;
+        trap_x2_i_q[s] <= '0;
+        trap_x2_q_q[s] <= '0;
+        trap_y1_i_q[s] <= '0;
+        trap_y1_q_q[s] <= '0;
+        trap_y2_i_q[s] <= '0;
+        trap_y2_q_q[s] <= '0;
+      end else begin
+        trap_x2_i_q[s] <= trap_x1_i_q[s];
+        trap_x2_q_q[s] <= trap_x1_q_q[s];
+        trap_x1_i_q[s] <= (s == 1) ? trap_out_i_q : trap_x0_i_q;
+        trap_x1_q_q[s] <= (s == 1) ? trap_out_q_q : trap_x0_q_q;
+        trap_y2_i_q[s] <= trap_y1_i_q[s];
+        trap_y2_q_q[s] <= trap_y1_q_q[s];
+        trap_y1_i_q[s] <= narrow_i;
+        trap_y1_q_q[s] <= narrow_q;
       end
     end
   end
 
+  vif_clock_gate u_cg_trap_input (
+    .clk_i     (clk_i),
+    .enable_i  (trap_input),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_trap_input)
+  );
+
+  always_ff @(posedge gclk_trap_input or negedge rst_ni) begin
+    if (!rst_ni) begin
+      trap_x0_i_q <= '0;
+      trap_x0_q_q <= '0;
+    end else begin
+      trap_x0_i_q <= pass_rdata[15:0];
+      trap_x0_q_q <= pass_rdata[31:16];
+    end
+  end
+
+  vif_clock_gate u_cg_trap_out (
+    .clk_i     (clk_i),
+    .enable_i  (trap_narrow),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_trap_out)
+  );
+
+  always_ff @(posedge gclk_trap_out or negedge rst_ni) begin
+    if (!rst_ni) begin
+      trap_out_i_q <= '0;
+      trap_out_q_q <= '0;
+    end else begin
+      trap_out_i_q <= narrow_i;
+      trap_out_q_q <= narrow_q;
+    end
+  end
+
   // LMS update and MAC
+  // Each group has its own gate, whose enable is the group's own load condition with run,
+  // because the tags stand still while the pass clock is off.
+  logic       history_load;
+  logic       update_load;
+  logic       new_word_load;
+  logic       operand_load;
+  logic       acc_i_load;
+  logic       acc_q_load;
+  logic       output_load;
+  logic       reference_load;
+  logic       acc_first;
+  trap_acc_t  acc_addend;
+  logic       gclk_history;
+  logic       gclk_update;
+  logic       gclk_new_word;
+  logic       gclk_operand;
+  logic       gclk_acc_i;
+  logic       gclk_acc_q;
+  logic       gclk_loop;
+
+  assign history_load   = run && shift_bank;
+  assign update_load    = run && tap_tag_q[4];
+  assign new_word_load  = run && tap_tag_q[5];
+  assign operand_load   = run && tap_tag_q[6] || trap_operand;
+  assign acc_i_load     = run && (trap_accumulate || mac_tag_q[2]);
+  assign acc_q_load     = trap_accumulate;
+  assign output_load    = run && mac_tag_q[3] && mac_last_q[3];
+  assign reference_load = run && ref_return_q[3];
+
   always_ff @(posedge gclk_pass or negedge rst_ni) begin
     if (!rst_ni) begin
-      tap_tag_q          <= '0;
-      unity_tag_q        <= '0;
-      sample_tag_q       <= '0;
-      mac_tag_q          <= '0;
-      mac_first_q        <= '0;
-      mac_last_q         <= '0;
-      y_valid_q          <= 1'b0;
-      history_a_i_q      <= '0;
-      history_a_q_q      <= '0;
-      history_b_i_q      <= '0;
-      history_b_q_q      <= '0;
-      term_i_q           <= '0;
-      term_q_q           <= '0;
-      old_word_q         <= '0;
-      new_word_q         <= '0;
-      write_tap_q        <= '0;
-      train_write_q      <= 1'b0;
-      operand_coef_a_q   <= '0;
-      operand_coef_b_q   <= '0;
-      operand_sample_a_q <= '0;
-      operand_sample_b_q <= '0;
-      product_a_q        <= '0;
-      product_b_q        <= '0;
-      difference_q       <= '0;
-      acc_i_q            <= '0;
-      acc_q_q            <= '0;
-      y_q                <= '0;
-      sign_q             <= '0;
-      reference_q        <= '0;
+      tap_tag_q     <= '0;
+      unity_tag_q   <= '0;
+      sample_tag_q  <= '0;
+      mac_tag_q     <= '0;
+      mac_first_q   <= '0;
+      mac_last_q    <= '0;
+      y_valid_q     <= 1'b0;
+      write_tap_q   <= '0;
+      train_write_q <= 1'b0;
+      product_a_q   <= '0;
+      product_b_q   <= '0;
+      difference_q  <= '0;
+      sign_q        <= '0;
     end else begin
       tap_tag_q    <= {tap_tag_q[5:0], tap_read};
       unity_tag_q  <= {unity_tag_q[3:0], tap_q[4:0] == pass_main_tap_q};
@@ -1261,57 +1441,12 @@ module vif_trn
       mac_last_q   <= {mac_last_q[2:0], tap_tag_q[6] && write_tap_q == 5'(EQ_TAPS - 1)};
       y_valid_q    <= mac_tag_q[3] && mac_last_q[3];
 
-      // reference word of the loop sample
-      if (ref_return_q[3]) begin
-        reference_q <= ref_rdata_i;
-      end
-
-      // history words x[n-k] and x[n+1-k]
-      if (shift_bank) begin
-        history_a_i_q <= pass_rdata[15:0];
-        history_a_q_q <= pass_rdata[31:16];
-        history_b_i_q <= history_a_i_q;
-        history_b_q_q <= history_a_q_q;
-      end
-
-      // update term
-      if (tap_tag_q[4]) begin
-        old_word_q <= store_rdata;
-        if (leaking) begin
-          term_i_q <= leak_term(store_rdata[15:0], unity_tag_q[4] ? pass_leak_main_q : pass_leak_offset_q,
-                                pass_leak_shift_q);
-          term_q_q <= leak_term(store_rdata[31:16], pass_leak_offset_q, pass_leak_shift_q);
-        end else if (direction == 2'sd0) begin
-          term_i_q <= '0;
-          term_q_q <= '0;
-        end else begin
-          term_i_q <= update_term(pass_rdata[15:0], direction > 2'sd0, pass_shift_q, pass_half_q, pass_half_up_q);
-          term_q_q <= update_term(pass_rdata[31:16], direction < 2'sd0, pass_shift_q, pass_half_q, pass_half_up_q);
-        end
-      end
-
-      // new coefficient
-      if (tap_tag_q[5]) begin
-        new_word_q <= {add_guarded(old_word_q[31:16], term_q_q), add_guarded(old_word_q[15:0], term_i_q)};
-      end
-
-      // store write and MAC operands
+      // store write and tap count
       train_write_q <= tap_tag_q[5] && (direction != 2'sd0 || leaking);
       if (step_q == 7'd0) begin
         write_tap_q <= '0;
       end else if (tap_tag_q[6]) begin
         write_tap_q <= write_tap_q + 5'd1;
-      end
-      if (tap_tag_q[6]) begin
-        operand_coef_a_q   <= new_word_q[13:0];
-        operand_coef_b_q   <= new_word_q[29:16];
-        operand_sample_a_q <= history_b_i_q;
-        operand_sample_b_q <= history_b_q_q;
-      end else if (trap_operand) begin
-        operand_coef_a_q   <= trap_coefficient(pass_standard_q, trap_stage, trap_term);
-        operand_coef_b_q   <= trap_coefficient(pass_standard_q, trap_stage, trap_term);
-        operand_sample_a_q <= trap_sample_i;
-        operand_sample_b_q <= trap_sample_q;
       end
 
       // products and real part
@@ -1319,20 +1454,167 @@ module vif_trn
       product_b_q  <= operand_coef_b_q * operand_sample_b_q;
       difference_q <= 31'(product_a_q) - 31'(product_b_q);
 
-      // accumulate
-      if (trap_accumulate) begin
-        acc_i_q <= trap_first_term ? 32'(product_a_q) : trap_add(acc_i_q, 32'(product_a_q));
-        acc_q_q <= trap_first_term ? 32'(product_b_q) : trap_add(acc_q_q, 32'(product_b_q));
-      end else if (mac_tag_q[2]) begin
-        acc_i_q <= mac_first_q[2] ? 32'(difference_q) : trap_add(acc_i_q, 32'(difference_q));
-      end
-
-      // output sample and error sign
-      if (mac_tag_q[3] && mac_last_q[3]) begin
-        y_q <= narrow_output(acc_i_q, pass_average_q);
-      end
+      // error sign
       if (y_valid_q && !final_loop) begin
         sign_q <= (18'(y_q) > 18'(reference_q)) ? 2'sd1 : (18'(y_q) < 18'(reference_q)) ? -2'sd1 : 2'sd0;
+      end
+    end
+  end
+
+  // history words x[n-k] and x[n+1-k]
+  vif_clock_gate u_cg_history (
+    .clk_i     (clk_i),
+    .enable_i  (history_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_history)
+  );
+
+  always_ff @(posedge gclk_history or negedge rst_ni) begin
+    if (!rst_ni) begin
+      history_a_i_q <= '0;
+      history_a_q_q <= '0;
+      history_b_i_q <= '0;
+      history_b_q_q <= '0;
+    end else begin
+      history_a_i_q <= pass_rdata[15:0];
+      history_a_q_q <= pass_rdata[31:16];
+      history_b_i_q <= history_a_i_q;
+      history_b_q_q <= history_a_q_q;
+    end
+  end
+
+  // update term
+  vif_clock_gate u_cg_update (
+    .clk_i     (clk_i),
+    .enable_i  (update_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_update)
+  );
+
+  always_ff @(posedge gclk_update or negedge rst_ni) begin
+    if (!rst_ni) begin
+      old_word_q <= '0;
+      term_i_q   <= '0;
+      term_q_q   <= '0;
+    end else begin
+      old_word_q <= store_rdata;
+      if (leaking) begin
+        term_i_q <= leak_term(store_rdata[15:0], unity_tag_q[4] ? pass_leak_main_q : pass_leak_offset_q,
+                              pass_leak_shift_q);
+        term_q_q <= leak_term(store_rdata[31:16], pass_leak_offset_q, pass_leak_shift_q);
+      end else if (direction == 2'sd0) begin
+        term_i_q <= '0;
+        term_q_q <= '0;
+      end else begin
+        term_i_q <= update_term(pass_rdata[15:0], direction > 2'sd0, pass_shift_q, pass_half_q, pass_half_up_q);
+        term_q_q <= update_term(pass_rdata[31:16], direction < 2'sd0, pass_shift_q, pass_half_q, pass_half_up_q);
+      end
+    end
+  end
+
+  // new coefficient
+  vif_clock_gate u_cg_new_word (
+    .clk_i     (clk_i),
+    .enable_i  (new_word_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_new_word)
+  );
+
+  always_ff @(posedge gclk_new_word or negedge rst_ni) begin
+    if (!rst_ni) begin
+      new_word_q <= '0;
+    end else begin
+      new_word_q <= {add_guarded(old_word_q[31:16], term_q_q), add_guarded(old_word_q[15:0], term_i_q)};
+    end
+  end
+
+  // MAC and pre-pass operands
+  vif_clock_gate u_cg_operand (
+    .clk_i     (clk_i),
+    .enable_i  (operand_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_operand)
+  );
+
+  always_ff @(posedge gclk_operand or negedge rst_ni) begin
+    if (!rst_ni) begin
+      operand_coef_a_q   <= '0;
+      operand_coef_b_q   <= '0;
+      operand_sample_a_q <= '0;
+      operand_sample_b_q <= '0;
+    end else if (tap_tag_q[6]) begin
+      operand_coef_a_q   <= new_word_q[13:0];
+      operand_coef_b_q   <= new_word_q[29:16];
+      operand_sample_a_q <= history_b_i_q;
+      operand_sample_b_q <= history_b_q_q;
+    end else begin
+      operand_coef_a_q   <= trap_coefficient(pass_standard_q, trap_stage, trap_term);
+      operand_coef_b_q   <= trap_coefficient(pass_standard_q, trap_stage, trap_term);
+      operand_sample_a_q <= trap_sample_i;
+      operand_sample_b_q <= trap_sample_q;
+    end
+  end
+
+  // accumulate
+  // The pre-pass and the MAC share the I accumulator and its saturating adder.
+  always_comb begin
+    if (trap_accumulate) begin
+      acc_addend = 32'(product_a_q);
+      acc_first  = trap_first_term;
+    end else begin
+      acc_addend = 32'(difference_q);
+      acc_first  = mac_first_q[2];
+    end
+  end
+
+  vif_clock_gate u_cg_acc_i (
+    .clk_i     (clk_i),
+    .enable_i  (acc_i_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_acc_i)
+  );
+
+  always_ff @(posedge gclk_acc_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      acc_i_q <= '0;
+    end else begin
+      acc_i_q <= acc_first ? acc_addend : trap_add(acc_i_q, acc_addend);
+    end
+  end
+
+  vif_clock_gate u_cg_acc_q (
+    .clk_i     (clk_i),
+    .enable_i  (acc_q_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_acc_q)
+  );
+
+  always_ff @(posedge gclk_acc_q or negedge rst_ni) begin
+    if (!rst_ni) begin
+      acc_q_q <= '0;
+    end else begin
+      acc_q_q <= trap_first_term ? 32'(product_b_q) : trap_add(acc_q_q, 32'(product_b_q));
+    end
+  end
+
+  // reference word and output sample of the loop
+  vif_clock_gate u_cg_loop (
+    .clk_i     (clk_i),
+    .enable_i  (reference_load || output_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (gclk_loop)
+  );
+
+  always_ff @(posedge gclk_loop or negedge rst_ni) begin
+    if (!rst_ni) begin
+      reference_q <= '0;
+      y_q         <= '0;
+    end else begin
+      if (reference_load) begin
+        reference_q <= ref_rdata_i;
+      end
+      if (output_load) begin
+        y_q <= narrow_output(acc_i_q, pass_average_q);
       end
     end
   end
