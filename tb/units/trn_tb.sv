@@ -169,6 +169,81 @@ module trn_tb #(
                        || dut.u_store.train_write_i;
   end
 
+  // GATE DUTY
+  // Each gate must pass exactly the edges its group loads at. The port and wrapper gates open
+  // once per access, and the pre-pass gates a fixed number of times per sample.
+  int port_edges [8];
+  int port_access [8];
+  int memory_edges, host_reads;
+  int status_edges, status_events;
+  int latch_edges;
+  int trap_input_edges, trap_out_edges, acc_q_edges;
+  int stage_edges [2];
+
+  always @(posedge dut.g_bank[0].gclk_port) if (rst_n) port_edges[0]++;
+  always @(posedge dut.g_bank[1].gclk_port) if (rst_n) port_edges[1]++;
+  always @(posedge dut.gclk_ref_port) if (rst_n) port_edges[2]++;
+  always @(posedge dut.u_store.gclk_request) if (rst_n) port_edges[3]++;
+  always @(posedge u_bank0.gclk_request) if (rst_n) port_edges[4]++;
+  always @(posedge u_bank1.gclk_request) if (rst_n) port_edges[5]++;
+  always @(posedge u_ref_ram.gclk_request) if (rst_n) port_edges[6]++;
+  always @(posedge u_coef_ram.gclk_request) if (rst_n) port_edges[7]++;
+  always @(posedge dut.gclk_memory) if (rst_n) memory_edges++;
+  always @(posedge dut.gclk_status) if (rst_n) status_edges++;
+  always @(posedge dut.gclk_latch) if (rst_n) latch_edges++;
+  always @(posedge dut.gclk_trap_input) if (rst_n) trap_input_edges++;
+  always @(posedge dut.gclk_trap_out) if (rst_n) trap_out_edges++;
+  always @(posedge dut.gclk_acc_q) if (rst_n) acc_q_edges++;
+  always @(posedge dut.g_stage[0].gclk_trap) if (rst_n) stage_edges[0]++;
+  always @(posedge dut.g_stage[1].gclk_trap) if (rst_n) stage_edges[1]++;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      port_access[0] += int'(bank0_en);
+      port_access[1] += int'(bank1_en);
+      port_access[2] += int'(ref_en);
+      port_access[3] += int'(store_en);
+      port_access[4] += int'(bank0_en);
+      port_access[5] += int'(bank1_en);
+      port_access[6] += int'(ref_en);
+      port_access[7] += int'(store_en);
+      host_reads     += int'(mem_done && !dut.host_we_q);
+      status_events  += int'(dut.done_event) + int'(dut.abort_end) + int'(dut.discard);
+    end
+  end
+
+  task automatic check_gates();
+    string port_name [8] = '{"bank0 port", "bank1 port", "reference port", "store request", "bank0 wrapper",
+                             "bank1 wrapper", "reference wrapper", "store wrapper"};
+
+    // the port registers load one cycle ahead of the enable output, so the last edge may lead it
+    for (int i = 0; i < 8; i++) begin
+      if (port_edges[i] - port_access[i] > 1 || port_edges[i] < port_access[i]) begin
+        fail($sformatf("%s gate passed %0d edges for %0d accesses", port_name[i], port_edges[i], port_access[i]));
+      end
+    end
+    if (memory_edges != host_reads) begin
+      fail($sformatf("memory read gate passed %0d edges for %0d host reads", memory_edges, host_reads));
+    end
+    if (status_edges != status_events) begin
+      fail($sformatf("status gate passed %0d edges for %0d pass events", status_edges, status_events));
+    end
+    if (latch_edges < done_index || latch_edges > status_events + 1) begin
+      fail($sformatf("pass settings gate passed %0d edges for %0d passes", latch_edges, done_index));
+    end
+    if (trap_out_edges != 2 * trap_input_edges || acc_q_edges != 10 * trap_input_edges) begin
+      fail($sformatf("pre-pass gates passed %0d output and %0d accumulator edges for %0d samples", trap_out_edges,
+                     acc_q_edges, trap_input_edges));
+    end
+    if (stage_edges[0] != stage_edges[1] || stage_edges[0] < trap_input_edges) begin
+      fail($sformatf("trap stage gates passed %0d and %0d edges for %0d samples", stage_edges[0], stage_edges[1],
+                     trap_input_edges));
+    end
+    $display("gate edges: ports %0d %0d %0d %0d, memory %0d, status %0d, settings %0d, pre-pass samples %0d",
+             port_edges[0], port_edges[1], port_edges[2], port_edges[3], memory_edges, status_edges, latch_edges,
+             trap_input_edges);
+  endtask
+
   // OUTPUT CHECKS
   task automatic check_outputs();
     if (store_en && !store_request_q) begin
@@ -329,6 +404,7 @@ module trn_tb #(
     if (host_done_index != counts[2]) fail($sformatf("%0d of %0d memory accesses done", host_done_index, counts[2]));
     if (register_index != counts[3]) fail($sformatf("%0d of %0d register reads checked", register_index, counts[3]));
     if (done_index != counts[4]) fail($sformatf("%0d of %0d passes done", done_index, counts[4]));
+    check_gates();
     $display("%0d cycles, %0d coefficient writes, %0d memory accesses (longest %0d cycles), %0d register reads, %0d passes",
              cycle, coef_index, host_done_index, longest_access, register_index, done_index);
     if (errors == 0) begin
