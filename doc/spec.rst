@@ -393,7 +393,7 @@ Both reset pins are active low. Outside test mode ``rst_core_n`` is taken throug
 A core reset alone has these effects:
 
 - Every core register returns to its reset value, including the global registers, the unit registers, the coefficient registers of ``u_eq`` (all zero, so ``bb_*`` is zero until a set is loaded) and the trainer's state. ``agc_gain`` returns to 512.
-- The SRAM contents are kept. Only the enables of the wrappers are reset, so an access in progress never writes a wrong word.
+- The SRAM contents are kept. Only the enables of the wrappers are reset, so an access in progress never writes a wrong word. The wrapper address and data registers load only with an access and keep their last value through the reset.
 - Window select and pointer live in the clk_host domain and keep their values.
 - A host request made during the reset waits and is served after release. An access in flight at the reset is either acknowledged with its data or performed again after release with the same result. The core's read-data register has no reset and holds until the request falls.
 - ``adc_valid`` is ignored while the core is in reset. After release, the first accepted sample starts the chain from its reset state.

@@ -268,7 +268,9 @@ Interpolator ports
      - 1, 10, 14, 14
      - Interpolated word and its bank word, to ``u_trn``
 
-Every input path ends at a flop of the unit or at the enable of its clock gate, and every output is a flop, so the unit can be placed anywhere between ``u_sync`` and the trainer's capture port. The unit has no registers of its own.
+Every input path ends at a flop of the unit or at the enable of one of its clock gates, and every output is a flop, so the unit can be placed anywhere between ``u_sync`` and the trainer's capture port. The unit has no registers of its own.
+
+Each stage of the interpolator loads on a gate of its own: the history and the pending captures with the sample strobe, the word's row and address at the start of a word, the operand stage while the taps run, the product stage one cycle later, the sums with each product and the output word with ``cap_valid_o`` one cycle ahead. The tap counter, the valid pipeline and ``cap_addr_o`` stay on the free clock.
 
 Capture and averaging
 ---------------------
@@ -549,9 +551,86 @@ Other addresses in the range read as 0. A status event in the same cycle as a wr
 Reset and clock gating
 ----------------------
 
-Every flop of the unit is reset by ``rst_ni``. After a core reset the registers hold their reset values, no pass or load is pending, capture will start in bank 0, and the four memories keep their contents. The capture inputs, the control registers, the host request, the read registers of each memory, the equalizer write port and the whole pass datapath load through clock gates (``vif_clock_gate``, test enable on ``scan_en_i``). The pass datapath runs only while a pass runs, which is also when its pipelines hold data: the last write of a loop or pre-pass sample lies inside its own loop or sample.
+Every flop of the unit is reset by ``rst_ni``. After a core reset the registers hold their reset values, no pass or load is pending, capture will start in bank 0, and the four memories keep their contents.
 
-A testbench must give ``rst_ni`` a falling edge, because flops behind a closed gate see no clock edge during reset.
+Most register groups load through a clock gate of their own (``vif_clock_gate``, test enable on ``scan_en_i``). The enable of each gate is exactly the group's load condition in the same cycle, so a gated group holds and loads as it would behind a hold multiplexer. Where a group loads on more than one condition, the enable is the OR of all of them and the register keeps its selection between them. The pass datapath runs only while a pass runs, which is also when its pipelines hold data: the last write of a loop or pre-pass sample lies inside its own loop or sample. Every gated register resets to zero, except the control registers.
+
+.. list-table:: Clock gates of ``u_trn`` and ``u_store``
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Gate
+     - Enable
+     - Registers
+   * - ``u_cg_input``
+     - ``cap_valid_i``
+     - capture address and data
+   * - ``u_cg_regs``
+     - register write in 0x030 to 0x03F
+     - control registers
+   * - ``u_cg_host``
+     - ``mem_req_i``
+     - host request
+   * - ``u_cg_latch``
+     - the pass leaves its wait
+     - settings latched with the pass
+   * - ``u_cg_sequence``
+     - pass in ALIGN or RUN
+     - step, count, window phase and sweep of the pass
+   * - ``u_cg_status``
+     - pass done, pass stopped or average discarded
+     - PASSES and DISCARDS counters
+   * - ``u_cg_word``
+     - last wait cycle of a capture read-add-write
+     - capture word
+   * - ``u_cg_memory``
+     - host read returns
+     - host read data
+   * - ``g_bank[b].u_cg_port``
+     - bank b is enabled
+     - bank b address and write data
+   * - ``g_bank[b].u_cg_return``
+     - trainer read of bank b returns
+     - bank b read register
+   * - ``u_cg_ref_port``
+     - reference memory is enabled
+     - reference address and write data
+   * - ``u_cg_pass``
+     - pass runs
+     - tags, tap counters, products, real part, error sign
+   * - ``u_cg_history``
+     - history word or loop sample returns
+     - the two history words
+   * - ``u_cg_update``, ``u_cg_new_word``
+     - tap returns from the store, one cycle later
+     - old word and update terms, new word
+   * - ``u_cg_operand``
+     - MAC tap or pre-pass term
+     - multiplier operands
+   * - ``u_cg_acc_i``, ``u_cg_acc_q``
+     - pre-pass accumulate, and for I also the MAC
+     - I and Q accumulators
+   * - ``u_cg_loop``
+     - reference word returns, or y of the loop is complete
+     - reference word and y
+   * - ``g_stage[s].u_cg_trap``
+     - first sample of a window, or the narrow step of stage s
+     - trap state of stage s
+   * - ``u_cg_trap_input``, ``u_cg_trap_out``
+     - sample read of the pre-pass, narrow steps
+     - trap input sample, stage outputs
+   * - ``u_store.u_cg_request``
+     - store is enabled
+     - store address and write data
+   * - ``u_store.u_cg_return``, ``u_store.u_cg_coef``
+     - store read returns, burst word returns
+     - store read register, equalizer write port
+
+The I accumulator has one saturating adder, which takes the pre-pass product in the pre-pass and the real part in the MAC. The two never add in the same cycle.
+
+Each SRAM wrapper loads its address and write data only in a cycle with ``en_i``, on a gate of its own (``u_cg_request``). The macro reads them only at the edge after such a cycle, so the memories see the same accesses as with free-running registers. The wrapper's read register stays on the free clock. The macro's datasheet and Liberty model do not state that ``A_DOUT`` holds through a write or an idle cycle, so the register takes it in every cycle.
+
+A testbench must give ``rst_ni`` a falling edge, because flops behind a closed gate see no clock edge during reset. In a four-state simulation a gated register that never saw such an edge stays unknown until its group first loads.
 
 Echo cancellation
 -----------------
