@@ -20,7 +20,6 @@ module vif_cpll (
   localparam logic [9:0]  ADDR_NCO_FREQ    = 10'h013;
   localparam logic [9:0]  ADDR_CPLL_STATUS = 10'h014;
   localparam logic [31:0] CTRL_RESET       = 32'h000d_06c0;
-  localparam logic [31:0] CTRL_MASK        = 32'h000f_0ff3;
 
   logic        [31:0] base_q;
   logic        [31:0] ctrl_q;
@@ -52,6 +51,21 @@ module vif_cpll (
   logic               invert_q;
   logic        [7:0]  flips_q;
   logic        [31:0] read_word;
+  logic               host_clk;
+  logic               detect_clk;
+  logic               prop_clk;
+  logic               integ_clk;
+  logic               sum_clk;
+  logic               freq_clk;
+  logic               polarity_clk;
+  logic               host_written_q;    // a register was written in the last cycle
+  logic               prop_load;
+  logic               integ_load;
+  logic               sum_load;
+  logic               freq_load;
+  logic               prop_loaded_q;
+  logic               integ_loaded_q;
+  logic               sum_loaded_q;
 
   function automatic logic signed [31:0] add_saturate(input logic signed [31:0] a,
                                                       input logic signed [31:0] b);
@@ -73,16 +87,41 @@ module vif_cpll (
   assign ki_shift        = ctrl_q[11:8];
   assign interval_log2   = ctrl_q[19:16];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // The gate is held open while the reset is asserted, so that the control
+  // fields take their nonzero reset value even when the reset was low from
+  // the first edge. The address decode stays inside, off the enable path.
+  vif_clock_gate u_cg_host (
+    .clk_i    (clk_i),
+    .enable_i (reg_wr_i | ~rst_ni),
+    .test_en_i(scan_en_i),
+    .gclk_o   (host_clk)
+  );
+
+  // Only the defined control bits are registers, the others read as zero.
+  assign ctrl_q[31:20] = 12'd0;
+  assign ctrl_q[15:12] = 4'd0;
+  assign ctrl_q[3:2]   = 2'd0;
+
+  always_ff @(posedge host_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      base_q  <= 32'd0;
-      ctrl_q  <= CTRL_RESET;
-      floor_q <= 15'd0;
+      base_q        <= 32'd0;
+      ctrl_q[19:16] <= CTRL_RESET[19:16];
+      ctrl_q[11:4]  <= CTRL_RESET[11:4];
+      ctrl_q[1:0]   <= CTRL_RESET[1:0];
+      floor_q       <= 15'd0;
     end else if (reg_wr_i) begin
       case (reg_addr_i)
-        ADDR_NCO_BASE:  base_q  <= reg_wdata_i;
-        ADDR_CPLL_CTRL: ctrl_q  <= reg_wdata_i & CTRL_MASK;
-        ADDR_ENV_FLOOR: floor_q <= reg_wdata_i[14:0];
+        ADDR_NCO_BASE: begin
+          base_q <= reg_wdata_i;
+        end
+        ADDR_CPLL_CTRL: begin
+          ctrl_q[19:16] <= reg_wdata_i[19:16];
+          ctrl_q[11:4]  <= reg_wdata_i[11:4];
+          ctrl_q[1:0]   <= reg_wdata_i[1:0];
+        end
+        ADDR_ENV_FLOOR: begin
+          floor_q <= reg_wdata_i[14:0];
+        end
         default: ;
       endcase
     end
@@ -119,45 +158,114 @@ module vif_cpll (
   assign detected    = x_i[13] ? -15'(x_q) : 15'(x_q);
   assign weak_error  = (detected + 15'sd8) >>> 4;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_detect (
+    .clk_i    (clk_i),
+    .enable_i (x_valid_i),
+    .test_en_i(scan_en_i),
+    .gclk_o   (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       phase_error_q <= 15'sd0;
       below_q       <= 1'b0;
-      error_valid_q <= 1'b0;
     end else begin
-      if (x_valid_i) begin
-        below_q <= below;
-        if (below) begin
-          phase_error_q <= 15'sd0;
-        end else if (weak_sample) begin
-          phase_error_q <= weak_error;
-        end else begin
-          phase_error_q <= detected;
-        end
+      below_q <= below;
+      if (below) begin
+        phase_error_q <= 15'sd0;
+      end else if (weak_sample) begin
+        phase_error_q <= weak_error;
+      end else begin
+        phase_error_q <= detected;
       end
-      error_valid_q <= x_valid_i;
     end
   end
 
   // LOOP FILTER
   // The integrator adds only once per x sample, and holds while the envelope
-  // is below the floor. The later stages run every cycle.
+  // is below the floor. Each later stage loads in the cycle after one of its
+  // sources changed, which gives the same values as loading every cycle. The
+  // sources are phase_error_q and ctrl_q for prop_q, prop_q and integ_q for
+  // sum_q, and sum_q and base_q for freq_q. A new input of the loop filter
+  // must be added to these enables.
   assign error_wide = 32'(phase_error_q);
+  assign integ_load = ~loop_enable | (error_valid_q & ~below_q);
+  assign prop_load  = error_valid_q | host_written_q;
+  assign sum_load   = prop_loaded_q | integ_loaded_q;
+  assign freq_load  = sum_loaded_q | host_written_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      prop_q  <= 32'sd0;
-      integ_q <= 32'sd0;
-      sum_q   <= 32'sd0;
-      freq_q  <= 32'sd0;
+      error_valid_q  <= 1'b0;
+      host_written_q <= 1'b0;
+      prop_loaded_q  <= 1'b0;
+      integ_loaded_q <= 1'b0;
+      sum_loaded_q   <= 1'b0;
     end else begin
-      if (!loop_enable) begin
-        integ_q <= 32'sd0;
-      end else if (error_valid_q && !below_q) begin
-        integ_q <= add_saturate(integ_q, error_wide <<< ki_shift);
-      end
+      error_valid_q  <= x_valid_i;
+      host_written_q <= reg_wr_i;
+      prop_loaded_q  <= prop_load;
+      integ_loaded_q <= integ_load;
+      sum_loaded_q   <= sum_load;
+    end
+  end
+
+  vif_clock_gate u_cg_integ (
+    .clk_i    (clk_i),
+    .enable_i (integ_load),
+    .test_en_i(scan_en_i),
+    .gclk_o   (integ_clk)
+  );
+
+  vif_clock_gate u_cg_prop (
+    .clk_i    (clk_i),
+    .enable_i (prop_load),
+    .test_en_i(scan_en_i),
+    .gclk_o   (prop_clk)
+  );
+
+  vif_clock_gate u_cg_sum (
+    .clk_i    (clk_i),
+    .enable_i (sum_load),
+    .test_en_i(scan_en_i),
+    .gclk_o   (sum_clk)
+  );
+
+  vif_clock_gate u_cg_freq (
+    .clk_i    (clk_i),
+    .enable_i (freq_load),
+    .test_en_i(scan_en_i),
+    .gclk_o   (freq_clk)
+  );
+
+  always_ff @(posedge integ_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      integ_q <= 32'sd0;
+    end else begin
+      integ_q <= loop_enable ? add_saturate(integ_q, error_wide <<< ki_shift) : 32'sd0;
+    end
+  end
+
+  always_ff @(posedge prop_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      prop_q <= 32'sd0;
+    end else begin
       prop_q <= loop_enable ? error_wide <<< kp_shift : 32'sd0;
-      sum_q  <= add_saturate(prop_q, integ_q);
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sum_q <= 32'sd0;
+    end else begin
+      sum_q <= add_saturate(prop_q, integ_q);
+    end
+  end
+
+  always_ff @(posedge freq_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      freq_q <= 32'sd0;
+    end else begin
       freq_q <= add_saturate(base_q, sum_q);
     end
   end
@@ -170,7 +278,14 @@ module vif_cpll (
   assign pol_total = add_saturate(pol_sum_q, 32'(x_i));
   assign pol_last  = (16'd1 << interval_log2) - 16'd1;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_polarity (
+    .clk_i    (clk_i),
+    .enable_i (x_valid_i | ~loop_enable | ~polarity_enable),
+    .test_en_i(scan_en_i),
+    .gclk_o   (polarity_clk)
+  );
+
+  always_ff @(posedge polarity_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       pol_sum_q   <= 32'sd0;
       pol_count_q <= 16'd0;
@@ -182,7 +297,7 @@ module vif_cpll (
       if (!loop_enable) begin
         invert_q <= 1'b0;
       end
-    end else if (x_valid_i) begin
+    end else begin
       if (pol_count_q == pol_last) begin
         pol_sum_q   <= 32'sd0;
         pol_count_q <= 16'd0;

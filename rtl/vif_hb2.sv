@@ -14,13 +14,17 @@ module vif_hb2 (
   localparam int                 PAIRS       = 5;
   localparam int                 EVEN_TAPS   = 2 * PAIRS;
   localparam logic signed [13:0] CENTER_COEF = 14'sd4096;  // center is fed as a doubled sample
-  localparam logic [69:0]        COEFS       = {14'sd46, -14'sd193, 14'sd545, -14'sd1390, 14'sd5088};  // Q14, nearest pair in the low bits
+  localparam logic signed [28:0] ROUND       = 29'sd8192;  // half an output step
 
   logic               phase_q;                  // next sample starts an output
   logic               even_load;
   logic               odd_load;
   logic               even_clk;
   logic               odd_clk;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               acc_clk;
+  logic               output_clk;
   logic signed [13:0] even_i_q [EVEN_TAPS];
   logic signed [13:0] even_q_q [EVEN_TAPS];
   logic signed [13:0] odd_i_q  [PAIRS];
@@ -29,7 +33,7 @@ module vif_hb2 (
   logic        [2:0]  step_q;
   logic signed [14:0] op_i_q;
   logic signed [14:0] op_q_q;
-  logic signed [13:0] coef_q;
+  logic        [2:0]  step_a_q;
   logic               first_a_q;
   logic               last_a_q;
   logic               valid_a_q;
@@ -38,35 +42,38 @@ module vif_hb2 (
   logic               first_b_q;
   logic               last_b_q;
   logic               valid_b_q;
-  logic signed [31:0] acc_i_q;
-  logic signed [31:0] acc_q_q;
+  logic signed [28:0] acc_i_q;
+  logic signed [28:0] acc_q_q;
   logic               done_q;
-  logic signed [14:0] pair_i;
-  logic signed [14:0] pair_q;
-  logic signed [13:0] pair_coef;
+  logic signed [13:0] near_i;
+  logic signed [13:0] far_i;
+  logic signed [13:0] near_q;
+  logic signed [13:0] far_q;
 
-  function automatic logic signed [31:0] add_saturate(input logic signed [31:0] a,
-                                                      input logic signed [28:0] b);
-    logic signed [32:0] sum;
-    sum = 33'(a) + 33'(b);
-    if (sum > 33'sh0_7fff_ffff) begin
-      add_saturate = 32'sh7fff_ffff;
-    end else if (sum < -33'sh0_8000_0000) begin
-      add_saturate = -32'sh8000_0000;
+  // Each product is written as a select of products by constants, which
+  // synthesis builds far smaller than one product by a selected coefficient.
+  function automatic logic signed [28:0] tap_product(input logic signed [14:0] op,
+                                                     input logic        [2:0]  step);
+    if (step[2]) begin
+      tap_product = step[0] ? op * 14'sd46 : op * -14'sd193;
+    end else if (step[1]) begin
+      tap_product = step[0] ? op * 14'sd545 : op * -14'sd1390;
     end else begin
-      add_saturate = sum[31:0];
+      tap_product = step[0] ? op * 14'sd5088 : op * CENTER_COEF;
     end
   endfunction
 
-  function automatic logic signed [13:0] narrow_sum(input logic signed [31:0] sum);
-    logic signed [32:0] rounded;
-    rounded = (33'(sum) + 33'sd8192) >>> 14;
-    if (rounded > 33'sd8191) begin
+  // The accumulators start from the rounding constant and stay below 2^28 in
+  // magnitude, so the narrow only shifts and saturates.
+  function automatic logic signed [13:0] narrow_sum(input logic signed [28:0] sum);
+    logic signed [14:0] shifted;
+    shifted = 15'(sum >>> 14);
+    if (shifted > 15'sd8191) begin
       narrow_sum = 14'sd8191;
-    end else if (rounded < -33'sd8192) begin
+    end else if (shifted < -15'sd8192) begin
       narrow_sum = -14'sd8192;
     end else begin
-      narrow_sum = rounded[13:0];
+      narrow_sum = shifted[13:0];
     end
   endfunction
 
@@ -150,84 +157,113 @@ module vif_hb2 (
   // Step 0 takes the center sample before the odd line moves, and steps
   // 1 to PAIRS add the symmetric pairs of the even line from the center out.
   always_comb begin
-    pair_i    = 15'(odd_i_q[PAIRS-1]) + 15'(odd_i_q[PAIRS-1]);
-    pair_q    = 15'(odd_q_q[PAIRS-1]) + 15'(odd_q_q[PAIRS-1]);
-    pair_coef = CENTER_COEF;
+    near_i = odd_i_q[PAIRS-1];
+    far_i  = odd_i_q[PAIRS-1];
+    near_q = odd_q_q[PAIRS-1];
+    far_q  = odd_q_q[PAIRS-1];
     for (int p = 1; p <= PAIRS; p++) begin
       if (step_q == 3'(p)) begin
-        pair_i    = 15'(even_i_q[PAIRS-p]) + 15'(even_i_q[PAIRS+p-1]);
-        pair_q    = 15'(even_q_q[PAIRS-p]) + 15'(even_q_q[PAIRS+p-1]);
-        pair_coef = COEFS[14*(p-1) +: 14];
+        near_i = even_i_q[PAIRS-p];
+        far_i  = even_i_q[PAIRS+p-1];
+        near_q = even_q_q[PAIRS-p];
+        far_q  = even_q_q[PAIRS+p-1];
       end
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_operand (
+    .clk_i    (clk_i),
+    .enable_i (run_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       op_i_q    <= 15'sd0;
       op_q_q    <= 15'sd0;
-      coef_q    <= 14'sd0;
+      step_a_q  <= 3'd0;
       first_a_q <= 1'b0;
       last_a_q  <= 1'b0;
-      valid_a_q <= 1'b0;
     end else begin
-      if (run_q) begin
-        op_i_q    <= pair_i;
-        op_q_q    <= pair_q;
-        coef_q    <= pair_coef;
-        first_a_q <= step_q == 3'd0;
-        last_a_q  <= step_q == 3'(PAIRS);
-      end
-      valid_a_q <= run_q;
+      op_i_q    <= 15'(near_i) + 15'(far_i);
+      op_q_q    <= 15'(near_q) + 15'(far_q);
+      step_a_q  <= step_q;
+      first_a_q <= step_q == 3'd0;
+      last_a_q  <= step_q == 3'(PAIRS);
     end
   end
 
   // PRODUCTS
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_product (
+    .clk_i    (clk_i),
+    .enable_i (valid_a_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       prod_i_q  <= 29'sd0;
       prod_q_q  <= 29'sd0;
       first_b_q <= 1'b0;
       last_b_q  <= 1'b0;
-      valid_b_q <= 1'b0;
     end else begin
-      if (valid_a_q) begin
-        prod_i_q  <= op_i_q * coef_q;
-        prod_q_q  <= op_q_q * coef_q;
-        first_b_q <= first_a_q;
-        last_b_q  <= last_a_q;
-      end
-      valid_b_q <= valid_a_q;
+      prod_i_q  <= tap_product(op_i_q, step_a_q);
+      prod_q_q  <= tap_product(op_q_q, step_a_q);
+      first_b_q <= first_a_q;
+      last_b_q  <= last_a_q;
     end
   end
 
   // ACCUMULATE
+  vif_clock_gate u_cg_acc (
+    .clk_i    (clk_i),
+    .enable_i (valid_b_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      acc_i_q <= 29'sd0;
+      acc_q_q <= 29'sd0;
+    end else begin
+      acc_i_q <= (first_b_q ? ROUND : acc_i_q) + prod_i_q;
+      acc_q_q <= (first_b_q ? ROUND : acc_q_q) + prod_q_q;
+    end
+  end
+
+  // PIPELINE STROBES
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      acc_i_q <= 32'sd0;
-      acc_q_q <= 32'sd0;
-      done_q  <= 1'b0;
+      valid_a_q <= 1'b0;
+      valid_b_q <= 1'b0;
+      done_q    <= 1'b0;
+      valid_o   <= 1'b0;
     end else begin
-      if (valid_b_q) begin
-        acc_i_q <= add_saturate(first_b_q ? 32'sd0 : acc_i_q, prod_i_q);
-        acc_q_q <= add_saturate(first_b_q ? 32'sd0 : acc_q_q, prod_q_q);
-      end
-      done_q <= valid_b_q & last_b_q;
+      valid_a_q <= run_q;
+      valid_b_q <= valid_a_q;
+      done_q    <= valid_b_q & last_b_q;
+      valid_o   <= done_q;
     end
   end
 
   // ROUND AND SATURATE
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_output (
+    .clk_i    (clk_i),
+    .enable_i (done_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      i_o     <= 14'sd0;
-      q_o     <= 14'sd0;
-      valid_o <= 1'b0;
+      i_o <= 14'sd0;
+      q_o <= 14'sd0;
     end else begin
-      if (done_q) begin
-        i_o <= narrow_sum(acc_i_q);
-        q_o <= narrow_sum(acc_q_q);
-      end
-      valid_o <= done_q;
+      i_o <= narrow_sum(acc_i_q);
+      q_o <= narrow_sum(acc_q_q);
     end
   end
 

@@ -14,6 +14,7 @@ module vif_rot (
 
   localparam logic [5:0] ADVANCE   = 6'd29;  // -7 steps of 1/36 turn
   localparam logic [5:0] HALF_TURN = 6'd18;
+  localparam logic signed [27:0] ROUND = 28'sd4096;  // half an output step
 
   logic        [5:0]  index_q;
   logic        [5:0]  angle_q;
@@ -36,10 +37,16 @@ module vif_rot (
   logic signed [27:0] prod_q;
   logic        [1:0]  step_b_q;
   logic               valid_b_q;
-  logic signed [31:0] acc_i_q;
-  logic signed [31:0] acc_q_q;
-  logic signed [31:0] acc_sum;
+  logic signed [27:0] acc_i_q;
+  logic signed [27:0] acc_q_q;
+  logic signed [27:0] acc_sum;
   logic               done_q;
+  logic               input_clk;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               acc_i_clk;
+  logic               acc_q_clk;
+  logic               output_clk;
 
   // ROTATION TABLE
   function automatic logic [27:0] rotation(input logic [5:0] angle);
@@ -84,28 +91,18 @@ module vif_rot (
     endcase
   endfunction
 
-  function automatic logic signed [31:0] add_saturate(input logic signed [31:0] a,
-                                                      input logic signed [27:0] b);
-    logic signed [32:0] sum;
-    sum = 33'(a) + 33'(b);
-    if (sum > 33'sh0_7fff_ffff) begin
-      add_saturate = 32'sh7fff_ffff;
-    end else if (sum < -33'sh0_8000_0000) begin
-      add_saturate = -32'sh8000_0000;
-    end else begin
-      add_saturate = sum[31:0];
-    end
-  endfunction
-
-  function automatic logic signed [13:0] narrow_sum(input logic signed [31:0] sum);
-    logic signed [32:0] rounded;
-    rounded = (33'(sum) + 33'sd4096) >>> 13;
-    if (rounded > 33'sd8191) begin
+  // Every table entry is at most 8191 in magnitude, so the accumulators with
+  // the rounding constant stay inside 28 bits and the narrow only shifts and
+  // saturates.
+  function automatic logic signed [13:0] narrow_sum(input logic signed [27:0] sum);
+    logic signed [14:0] shifted;
+    shifted = 15'(sum >>> 13);
+    if (shifted > 15'sd8191) begin
       narrow_sum = 14'sd8191;
-    end else if (rounded < -33'sd8192) begin
+    end else if (shifted < -15'sd8192) begin
       narrow_sum = -14'sd8192;
     end else begin
-      narrow_sum = rounded[13:0];
+      narrow_sum = shifted[13:0];
     end
   endfunction
 
@@ -114,13 +111,20 @@ module vif_rot (
   assign angle_sum  = 7'(index_q) + (invert_i ? 7'(HALF_TURN) : 7'd0);
   assign angle_next = angle_sum >= 7'd36 ? 6'(angle_sum - 7'd36) : angle_sum[5:0];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_input (
+    .clk_i    (clk_i),
+    .enable_i (valid_i),
+    .test_en_i(scan_en_i),
+    .gclk_o   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       index_q <= 6'd0;
       angle_q <= 6'd0;
       in_i_q  <= 14'sd0;
       in_q_q  <= 14'sd0;
-    end else if (valid_i) begin
+    end else begin
       index_q <= index_sum >= 7'd36 ? 6'(index_sum - 7'd36) : index_sum[5:0];
       angle_q <= angle_next;
       in_i_q  <= i_i;
@@ -171,71 +175,108 @@ module vif_rot (
     endcase
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_operand (
+    .clk_i    (clk_i),
+    .enable_i (run_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      op_a_q    <= 14'sd0;
-      op_b_q    <= 14'sd0;
-      step_a_q  <= 2'd0;
-      valid_a_q <= 1'b0;
+      op_a_q   <= 14'sd0;
+      op_b_q   <= 14'sd0;
+      step_a_q <= 2'd0;
     end else begin
-      if (run_q) begin
-        op_a_q   <= operand_a;
-        op_b_q   <= operand_b;
-        step_a_q <= step_q;
-      end
-      valid_a_q <= run_q;
+      op_a_q   <= operand_a;
+      op_b_q   <= operand_b;
+      step_a_q <= step_q;
     end
   end
 
   // PRODUCT
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_product (
+    .clk_i    (clk_i),
+    .enable_i (valid_a_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      prod_q    <= 28'sd0;
-      step_b_q  <= 2'd0;
-      valid_b_q <= 1'b0;
+      prod_q   <= 28'sd0;
+      step_b_q <= 2'd0;
     end else begin
-      if (valid_a_q) begin
-        prod_q   <= op_a_q * op_b_q;
-        step_b_q <= step_a_q;
-      end
-      valid_b_q <= valid_a_q;
+      prod_q   <= op_a_q * op_b_q;
+      step_b_q <= step_a_q;
     end
   end
 
   // ACCUMULATE
   // Steps 0 and 1 build the real part, steps 2 and 3 the imaginary part.
-  assign acc_sum = add_saturate(step_b_q[1] ? acc_q_q : acc_i_q, prod_q);
+  // The first step of each part starts from the rounding constant.
+  assign acc_sum = (step_b_q[0] ? (step_b_q[1] ? acc_q_q : acc_i_q) : ROUND) + prod_q;
 
+  vif_clock_gate u_cg_acc_i (
+    .clk_i    (clk_i),
+    .enable_i (valid_b_q & ~step_b_q[1]),
+    .test_en_i(scan_en_i),
+    .gclk_o   (acc_i_clk)
+  );
+
+  vif_clock_gate u_cg_acc_q (
+    .clk_i    (clk_i),
+    .enable_i (valid_b_q & step_b_q[1]),
+    .test_en_i(scan_en_i),
+    .gclk_o   (acc_q_clk)
+  );
+
+  always_ff @(posedge acc_i_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      acc_i_q <= 28'sd0;
+    end else begin
+      acc_i_q <= acc_sum;
+    end
+  end
+
+  always_ff @(posedge acc_q_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      acc_q_q <= 28'sd0;
+    end else begin
+      acc_q_q <= acc_sum;
+    end
+  end
+
+  // PIPELINE STROBES
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      acc_i_q <= 32'sd0;
-      acc_q_q <= 32'sd0;
-      done_q  <= 1'b0;
+      valid_a_q <= 1'b0;
+      valid_b_q <= 1'b0;
+      done_q    <= 1'b0;
+      valid_o   <= 1'b0;
     end else begin
-      if (valid_b_q) begin
-        case (step_b_q)
-          2'd0: acc_i_q <= 32'(prod_q);
-          2'd1: acc_i_q <= acc_sum;
-          2'd2: acc_q_q <= 32'(prod_q);
-          default: acc_q_q <= acc_sum;
-        endcase
-      end
-      done_q <= valid_b_q & (step_b_q == 2'd3);
+      valid_a_q <= run_q;
+      valid_b_q <= valid_a_q;
+      done_q    <= valid_b_q & (step_b_q == 2'd3);
+      valid_o   <= done_q;
     end
   end
 
   // ROUND AND SATURATE
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_output (
+    .clk_i    (clk_i),
+    .enable_i (done_q),
+    .test_en_i(scan_en_i),
+    .gclk_o   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      i_o     <= 14'sd0;
-      q_o     <= 14'sd0;
-      valid_o <= 1'b0;
+      i_o <= 14'sd0;
+      q_o <= 14'sd0;
     end else begin
-      if (done_q) begin
-        i_o <= narrow_sum(acc_i_q);
-        q_o <= narrow_sum(acc_q_q);
-      end
-      valid_o <= done_q;
+      i_o <= narrow_sum(acc_i_q);
+      q_o <= narrow_sum(acc_q_q);
     end
   end
 

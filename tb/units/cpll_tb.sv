@@ -67,6 +67,57 @@ module cpll_tb;
     adc_valid <= adc_run & ~adc_valid;
   end
 
+  // GATE DUTY
+  // Each loop stage may take a clock edge only in the cycle after one of its sources changed,
+  // so an enable that is too wide or stuck high fails here although no port would change.
+  int x_total = 0;
+  int write_total = 0;
+  int host_edges = 0;
+  int detect_edges = 0;
+  int integ_edges = 0;
+  int integ_enabled_edges = 0;
+  int prop_edges = 0;
+  int sum_edges = 0;
+  int freq_edges = 0;
+  int polarity_enabled_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      x_total <= x_total + int'(x_valid);
+      write_total <= write_total + int'(reg_wr);
+    end
+  end
+
+  always @(posedge u_cpll.host_clk) if (rst_n) host_edges++;
+  always @(posedge u_cpll.detect_clk) if (rst_n) detect_edges++;
+  always @(posedge u_cpll.prop_clk) if (rst_n) prop_edges++;
+  always @(posedge u_cpll.sum_clk) if (rst_n) sum_edges++;
+  always @(posedge u_cpll.freq_clk) if (rst_n) freq_edges++;
+
+  always @(posedge u_cpll.integ_clk) begin
+    if (rst_n) begin
+      integ_edges++;
+      if (u_cpll.ctrl_q[0]) integ_enabled_edges++;
+    end
+  end
+
+  always @(posedge u_cpll.polarity_clk) begin
+    if (rst_n && u_cpll.ctrl_q[1:0] == 2'b11) polarity_enabled_edges++;
+  end
+
+  task automatic check_duties();
+    if (host_edges != write_total) fail("host register gate opened without a write");
+    if (detect_edges != x_total) fail("detector gate opened without an x sample");
+    if (integ_enabled_edges > x_total) fail("integrator gate opened without an x sample");
+    if (polarity_enabled_edges > x_total) fail("polarity gate opened without an x sample");
+    if (prop_edges > x_total + write_total) fail("prop_q gate too wide");
+    if (sum_edges > prop_edges + integ_edges) fail("sum_q gate too wide");
+    if (freq_edges > sum_edges + write_total) fail("freq_q gate too wide");
+    $display("gate edges: host %0d detect %0d integ %0d prop %0d sum %0d freq %0d, x %0d writes %0d",
+             host_edges, detect_edges, integ_edges, prop_edges, sum_edges, freq_edges, x_total,
+             write_total);
+  endtask
+
   // BUS AND SAMPLE TASKS
   task automatic fail(input string reason);
     failures++;
@@ -310,6 +361,7 @@ module cpll_tb;
       fail("integrator did not saturate");
     end
 
+    check_duties();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -156,6 +156,64 @@ module frontend_tb;
     end
   end
 
+  // GATE DUTY
+  // A gated group takes one clock edge per load of release 1.3 and no more, so an enable that
+  // is too wide or stuck high fails here although every port would still match. The counts
+  // cover whole samples, less those still in the pipeline at the end.
+  int edges [string];
+
+  always @(posedge u_nco.sample_clk) if (rst_n) edges["nco sample"]++;
+  always @(posedge u_nco.product_clk) if (rst_n) edges["nco product"]++;
+  always @(posedge u_nco.output_clk) if (rst_n) edges["nco output"]++;
+  always @(posedge u_hb1.acc_i_clk) if (rst_n) edges["hb1 acc_i"]++;
+  always @(posedge u_hb1.acc_q_clk) if (rst_n) edges["hb1 acc_q"]++;
+  always @(posedge u_hb1.output_clk) if (rst_n) edges["hb1 output"]++;
+  always @(posedge u_hb2.operand_clk) if (rst_n) edges["hb2 operand"]++;
+  always @(posedge u_hb2.product_clk) if (rst_n) edges["hb2 product"]++;
+  always @(posedge u_hb2.acc_clk) if (rst_n) edges["hb2 acc"]++;
+  always @(posedge u_hb2.output_clk) if (rst_n) edges["hb2 output"]++;
+  always @(posedge u_rot.input_clk) if (rst_n) edges["rot input"]++;
+  always @(posedge u_rot.operand_clk) if (rst_n) edges["rot operand"]++;
+  always @(posedge u_rot.product_clk) if (rst_n) edges["rot product"]++;
+  always @(posedge u_rot.acc_i_clk) if (rst_n) edges["rot acc_i"]++;
+  always @(posedge u_rot.acc_q_clk) if (rst_n) edges["rot acc_q"]++;
+  always @(posedge u_rot.output_clk) if (rst_n) edges["rot output"]++;
+  always @(posedge u_cpll.host_clk) if (rst_n) edges["cpll host"]++;
+  always @(posedge u_cpll.detect_clk) if (rst_n) edges["cpll detect"]++;
+
+  int duty_failures = 0;
+
+  task automatic check_duty(input string name, input int per_sample, input int samples,
+                            input int in_flight);
+    int low = per_sample * samples;
+    int got = edges.exists(name) ? edges[name] : 0;
+    if (got < low || got > low + in_flight) begin
+      $display("GATE %s: %0d clock edges, expected %0d to %0d", name, got, low, low + in_flight);
+      duty_failures++;
+    end
+  endtask
+
+  task automatic check_duties();
+    check_duty("nco sample", 1, mix_count, 2);
+    check_duty("nco product", 1, mix_count, 1);
+    check_duty("nco output", 1, mix_count, 0);
+    check_duty("hb1 acc_i", 2, hb1_count, 2);
+    check_duty("hb1 acc_q", 2, hb1_count, 2);
+    check_duty("hb1 output", 1, hb1_count, 0);
+    check_duty("hb2 operand", 6, hb2_count, 6);
+    check_duty("hb2 product", 6, hb2_count, 6);
+    check_duty("hb2 acc", 6, hb2_count, 6);
+    check_duty("hb2 output", 1, hb2_count, 0);
+    check_duty("rot input", 1, x_count, 1);
+    check_duty("rot operand", 4, x_count, 4);
+    check_duty("rot product", 4, x_count, 4);
+    check_duty("rot acc_i", 2, x_count, 2);
+    check_duty("rot acc_q", 2, x_count, 2);
+    check_duty("rot output", 1, x_count, 0);
+    check_duty("cpll host", 1, counts[1], 0);
+    check_duty("cpll detect", 1, x_count, 0);
+  endtask
+
   // WATCHDOG
   initial begin
     #5ms;
@@ -202,6 +260,7 @@ module frontend_tb;
     adc_valid = 1'b0;
     repeat (2) @(negedge clk);
 
+    check_duties();
     if (mix_count != counts[2] || hb1_count != counts[3] || hb2_count != counts[4] ||
         x_count != counts[5]) begin
       $display("BENCH FAIL sample counts mix %0d hb1 %0d hb2 %0d x %0d, expected %0d %0d %0d %0d",
@@ -210,6 +269,8 @@ module frontend_tb;
       $display("BENCH FAIL %0d dropped samples, expected %0d", error_count, counts[6]);
     end else if (mismatches != 0) begin
       $display("BENCH FAIL %0d mismatches against the model", mismatches);
+    end else if (duty_failures != 0) begin
+      $display("BENCH FAIL clock gate duty");
     end else begin
       $display("frontend %s: %0d x samples, %0d dropped, invert %0d", case_dir, x_count,
                error_count, invert);
