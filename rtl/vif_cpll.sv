@@ -160,7 +160,7 @@ module vif_cpll (
 
   vif_clock_gate u_cg_detect (
     .clk_i    (clk_i),
-    .enable_i (x_valid_i),
+    .enable_i (x_valid_i | ~rst_ni),
     .test_en_i(scan_en_i),
     .gclk_o   (detect_clk)
   );
@@ -187,12 +187,14 @@ module vif_cpll (
   // sources changed, which gives the same values as loading every cycle. The
   // sources are phase_error_q and ctrl_q for prop_q, prop_q and integ_q for
   // sum_q, and sum_q and base_q for freq_q. A new input of the loop filter
-  // must be added to these enables.
+  // must be added to these enables. Every gate of the unit is held open while
+  // the reset is asserted, so that a reset held from the first edge still
+  // clears its registers.
   assign error_wide = 32'(phase_error_q);
-  assign integ_load = ~loop_enable | (error_valid_q & ~below_q);
-  assign prop_load  = error_valid_q | host_written_q;
-  assign sum_load   = prop_loaded_q | integ_loaded_q;
-  assign freq_load  = sum_loaded_q | host_written_q;
+  assign integ_load = ~loop_enable | (error_valid_q & ~below_q) | ~rst_ni;
+  assign prop_load  = error_valid_q | host_written_q | ~rst_ni;
+  assign sum_load   = prop_loaded_q | integ_loaded_q | ~rst_ni;
+  assign freq_load  = sum_loaded_q | host_written_q | ~rst_ni;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -280,7 +282,7 @@ module vif_cpll (
 
   vif_clock_gate u_cg_polarity (
     .clk_i    (clk_i),
-    .enable_i (x_valid_i | ~loop_enable | ~polarity_enable),
+    .enable_i (x_valid_i | ~loop_enable | ~polarity_enable | ~rst_ni),
     .test_en_i(scan_en_i),
     .gclk_o   (polarity_clk)
   );

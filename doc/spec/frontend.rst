@@ -33,7 +33,7 @@ NCO and mixer
 
 ``u_nco`` accepts a sample when ``adc_valid_i`` is high and no sample was accepted in the cycle before. A valid in the cycle right after an accepted sample is a protocol error: the sample is dropped and ``adc_error_o`` pulses for one cycle (``u_regs`` keeps the sticky bit). Accepted samples are therefore at least two cycles apart, and the later stages rely on that spacing.
 
-The 32-bit phase register ``phase_q`` wraps and advances by ``freq_i`` at every accepted sample. The sample uses the phase before the step. The top 10 bits of the phase index a quarter-wave table of 256 entries, round-half-up values of 8191 sin(2 pi (a + 0.5) / 1024). The half-step offset makes the four quadrants exact mirrors, so no extra entry is needed. The cosine uses the index plus 256.
+The 32-bit phase register ``phase_q`` wraps and advances by ``freq_i`` at every accepted sample. The sample uses the phase before the step. The top 10 bits of the phase index a quarter-wave table of 256 entries, round-half-up values of 8191 sin(2 pi (a + 0.5) / 1024). The half-step offset makes the four quadrants exact mirrors, so no extra entry is needed. The cosine uses the index plus 256. Within a quadrant the sine reads entry a and the cosine entry 255 - a, so the RTL stores both in one word per address and reads the table once. Phase bit 30 swaps the two halves, bit 31 sets the sign of the sine, and bits 31 and 30 together set the sign of the cosine.
 
 The two 12x14 products are narrowed by 11 bits to 14 bits (round half up, then saturate). The mixer output is four times x cos(theta), which gives a complex carrier of twice the real IF amplitude and leaves one bit of headroom at full scale.
 
@@ -96,7 +96,7 @@ Structure
 
 Each halfband splits its input into two polyphase delay lines. A phase bit, cleared by reset, toggles on every input sample. A sample that arrives with the bit clear enters the odd line (K entries, K being the number of pairs), and a sample that arrives with it set enters the even line (2K entries) and starts an output. Even entry j holds the input 2j samples before the newest, and the oldest odd entry is the center sample. Each line is on its own gated clock, enabled by its load strobe. The lines are reset to zero, so the first outputs after reset are defined.
 
-Every pair is formed as the sum of two even entries, K - 1 - p and K + p for pair p, and multiplied by its coefficient (15 x 14 bits). The products are summed in a saturating 32-bit accumulator and narrowed by 14 bits to 14 bits. The two filters share their multipliers differently, because their cycle budgets differ:
+Every pair is formed as the sum of two even entries, K - 1 - p and K + p for pair p, and multiplied by its coefficient (15 x 14 bits). The coefficient is not registered. The step number selects among products by constants, which synthesis builds much smaller than a product by a selected coefficient. The products are summed in a 29-bit accumulator that starts from the rounding constant 8192, and the sum is shifted right by 14 bits and saturated to 14 bits. This gives the same result as a saturating 32-bit sum rounded at the end, because the sum can never leave 29 bits (see Accumulator bounds). The two filters share their multipliers differently, because their cycle budgets differ:
 
 * ``u_hb1`` starts an output at most every 4 cycles and needs four products (two pairs on two rails), so one multiplier serves both rails in the order I outer, Q outer, I inner, Q inner. The center samples are copied at the start, because the odd line can move two cycles later, and the first product of each rail adds the center shifted left by 13 bits (0.5 in Q14). The output appears 8 cycles after the starting input.
 * ``u_hb2`` starts an output at most every 8 cycles and needs twelve products with the center, so it has one multiplier per rail. Step 0 adds the center to itself and multiplies by 4096, which gives 0.5 times the center without a separate path. It reads the odd line in the first cycle after the start, before the next input can move it. Steps 1 to 5 take the pairs from the center outwards. The output appears 10 cycles after the starting input.
@@ -108,7 +108,30 @@ Carrier rotator
 
 ``u_rot`` registers each sample with its table angle, m + 18 when ``invert_i`` is high and m otherwise, and then steps m by 29 modulo 36. It reads ``invert_i`` in the cycle of ``valid_i``. The 36-entry table holds round-half-up values of 8191 cos and 8191 sin of 2 pi m / 36, built from one quadrant so that entries half a turn apart are exact negatives.
 
-One 14x14 multiplier forms, in four consecutive cycles, I cos, Q sin, Q cos and -I sin. The real output is I cos + Q sin and the imaginary output is Q cos - I sin, each summed in 32 bits and narrowed by 13 bits to 14 bits. x appears 8 cycles after ``valid_i``, so x samples are 8 cycles apart with a continuous ADC input.
+One 14x14 multiplier forms, in four consecutive cycles, I cos, Q sin, Q cos and -I sin. The real output is I cos + Q sin and the imaginary output is Q cos - I sin, each summed in a 28-bit accumulator that starts from the rounding constant 4096, then shifted right by 13 bits and saturated to 14 bits. x appears 8 cycles after ``valid_i``, so x samples are 8 cycles apart with a continuous ADC input.
+
+Accumulator bounds
+^^^^^^^^^^^^^^^^^^
+
+The halfband and rotator accumulators have no saturation, which is exact because the largest magnitude they can reach, with every input at full scale and the rounding constant included, stays inside their width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - largest magnitude
+     - limit
+   * - ``u_hb1``
+     - 16384 x (4714 + 618) + 8192 x 8192 + 8192 = 154.5 M
+     - 2^28 = 268.4 M
+   * - ``u_hb2``
+     - 16384 x (46 + 193 + 545 + 1390 + 5088 + 4096) + 8192 = 186.1 M
+     - 2^28
+   * - ``u_rot``
+     - 2 x 8192 x 8191 + 4096 = 134,205,440
+     - 2^27 = 134,217,728
+
+The rotator bound holds only because every table entry is at most 8191 in magnitude. An entry of -8192 would overflow the 28-bit accumulator. A change of coefficients or table must check these bounds again.
 
 Adding half a turn negates both table values. It does not negate x exactly, because rounding half up is not symmetric about zero, and the model follows the table.
 
@@ -132,7 +155,7 @@ The detector is stable at 0 and, with its weak samples only, at half a turn, whe
 Loop filter
 ^^^^^^^^^^^
 
-The filter is a PI loop with power-of-two gains. The integrator adds ``phase_error_q << KI_SHIFT`` once per x sample, saturating at 32 bits, and holds while the envelope is below the floor. Below the floor the phase error is also zero, so the NCO keeps its last frequency and the phase runs on without correction through overmodulated video. The stages after the integrator run in every cycle.
+The filter is a PI loop with power-of-two gains. The integrator adds ``phase_error_q << KI_SHIFT`` once per x sample, saturating at 32 bits, and holds while the envelope is below the floor. Below the floor the phase error is also zero, so the NCO keeps its last frequency and the phase runs on without correction through overmodulated video. The stages after the integrator load in the cycle after one of their sources changed, which gives the same values as loading in every cycle: ``prop_q`` after ``phase_error_q`` or any register write (for ``CPLL_CTRL``), ``sum_q`` after ``prop_q`` or ``integ_q``, and ``freq_q`` after ``sum_q`` or any register write (for ``NCO_BASE``). Four flags, cleared by reset, hold the register write and the three stage loads of the cycle before. A new input of the loop filter must be added to these enables.
 
 .. list-table:: Carrier loop stages
    :header-rows: 1
@@ -259,19 +282,87 @@ Unit ports
      - inputs
      - outputs
    * - ``vif_nco``
-     - ``adc_valid_i``, ``adc_data_i[11:0]``, ``freq_i[31:0]``
+     - ``scan_en_i``, ``adc_valid_i``, ``adc_data_i[11:0]``, ``freq_i[31:0]``
      - ``mix_valid_o``, ``mix_i_o[13:0]``, ``mix_q_o[13:0]``, ``adc_error_o``
    * - ``vif_hb1``, ``vif_hb2``
      - ``scan_en_i``, ``valid_i``, ``i_i[13:0]``, ``q_i[13:0]``
      - ``valid_o``, ``i_o[13:0]``, ``q_o[13:0]``
    * - ``vif_rot``
-     - ``valid_i``, ``i_i[13:0]``, ``q_i[13:0]``, ``invert_i``
+     - ``scan_en_i``, ``valid_i``, ``i_i[13:0]``, ``q_i[13:0]``, ``invert_i``
      - ``valid_o``, ``i_o[13:0]``, ``q_o[13:0]``
    * - ``vif_cpll``
-     - ``x_valid_i``, ``x_i[13:0]``, ``x_q[13:0]``, ``reg_wr_i``, ``reg_addr_i[9:0]``, ``reg_wdata_i[31:0]``
+     - ``scan_en_i``, ``x_valid_i``, ``x_i[13:0]``, ``x_q[13:0]``, ``reg_wr_i``, ``reg_addr_i[9:0]``, ``reg_wdata_i[31:0]``
      - ``reg_rdata_o[31:0]``, ``freq_o[31:0]``, ``invert_o``
 
 Every unit also has ``clk_i`` and ``rst_ni``.
+
+Clock gates
+-----------
+
+Each register group that loads on a strobe is on its own gated clock, with ``scan_en_i`` on the test enable so that every flop shifts in scan mode. A group behind a gate has no hold multiplexer, because its gate opens exactly when release 1.3 loaded it. The enables are register outputs or one or two gates after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - enable
+     - registers
+     - clock edges per output sample
+   * - ``u_nco``
+     - ``u_cg_sample``, ``u_cg_product``, ``u_cg_output``
+     - accepted sample, ``valid_a_q``, ``valid_b_q``
+     - sample, cosine and minus sine; products; mixer output
+     - 1 each
+   * - ``u_hb1``
+     - ``u_cg_even``, ``u_cg_odd``
+     - even and odd load
+     - delay lines, the center copy with the even line
+     - 1 each
+   * - ``u_hb1``
+     - ``u_cg_acc_i``, ``u_cg_acc_q``, ``u_cg_output``
+     - ``valid_b_q`` and the rail bit, ``done_q``
+     - accumulators, output
+     - 2, 2, 1
+   * - ``u_hb2``
+     - ``u_cg_even``, ``u_cg_odd``
+     - even and odd load
+     - delay lines
+     - 1 each
+   * - ``u_hb2``
+     - ``u_cg_operand``, ``u_cg_product``, ``u_cg_acc``, ``u_cg_output``
+     - ``run_q``, ``valid_a_q``, ``valid_b_q``, ``done_q``
+     - operands, products, accumulators, output
+     - 6, 6, 6, 1
+   * - ``u_rot``
+     - ``u_cg_input``, ``u_cg_operand``, ``u_cg_product``
+     - ``valid_i``, ``run_q``, ``valid_a_q``
+     - sample and angle, operands, product
+     - 1, 4, 4
+   * - ``u_rot``
+     - ``u_cg_acc_i``, ``u_cg_acc_q``, ``u_cg_output``
+     - ``valid_b_q`` and the part bit, ``done_q``
+     - accumulators, output
+     - 2, 2, 1
+   * - ``u_cpll``
+     - ``u_cg_host``
+     - any register write
+     - ``NCO_BASE``, the control fields, ``ENV_FLOOR``
+     - writes only
+   * - ``u_cpll``
+     - ``u_cg_detect``, ``u_cg_integ``, ``u_cg_polarity``
+     - x sample (the integrator and the polarity check also while disabled)
+     - phase detector, integrator, polarity check
+     - 1 each
+   * - ``u_cpll``
+     - ``u_cg_prop``, ``u_cg_sum``, ``u_cg_freq``
+     - a change of a source (see Loop filter)
+     - ``prop_q``, ``sum_q``, ``freq_q``
+     - 1 each, plus register writes
+
+The ``u_hb1`` operand and product registers load in every cycle, because their values outside a run are never used, and ``u_nco.phase_q`` keeps its hold multiplexer on the free clock. Gating it added about 120 cells in synthesis.
+
+The gates of ``u_cpll`` are held open while the reset is asserted. The control fields reset to a nonzero value, and a flop behind a closed gate with the reset held from time 0 never sees an edge in a simulator. The other gated registers of the front end reset to zero. Only the 14 defined bits of ``CPLL_CTRL`` are registers.
 
 Model
 -----
@@ -307,7 +398,7 @@ A fourth case, ``stress_mn11``, takes the IF of stress signal mn11 of seed 2026 
 
 Each case has ``in.hex`` (one word per cycle, bit 12 valid, bits 11:0 data), ``regs.hex`` (address and data of the writes made before the first sample), expected streams ``mix.hex``, ``hb1.hex``, ``hb2.hex`` and ``x.hex`` ({I, Q}, 28 bits), ``loop.hex`` ({invert, frequency word} at each x sample) and ``counts.hex`` (cycles, writes, samples of each stream, dropped samples).
 
-``tb/units/frontend_tb.sv`` runs a case (``+case=DIR``, default the ``lock`` case) and compares every stream with the model bit for bit, together with the sample counts and the number of dropped samples. ``tb/units/cpll_tb.sv`` checks the registers, the loop latency with a hierarchical reference to ``phase_error_q`` and ``phase_q``, the floor hold (with negative I too), sign(0) at a floor of 0, weak samples (I below the floor, negative I included) with their rounding half up (D = -8, -9, 7, 8, -24, -500, 500, -8192 and 8192 give 0, -1, 0, 1, -1, -31, 31, -512 and 512), the full gain at I equal to the floor, the latency of a weak sample, the polarity toggle and the saturation of the integrator and the frequency word. Both benches are built and run from the repository root::
+``tb/units/frontend_tb.sv`` runs a case (``+case=DIR``, default the ``lock`` case) and compares every stream with the model bit for bit, together with the sample counts and the number of dropped samples. ``tb/units/cpll_tb.sv`` checks the registers, the loop latency with a hierarchical reference to ``phase_error_q`` and ``phase_q``, the floor hold (with negative I too), sign(0) at a floor of 0, weak samples (I below the floor, negative I included) with their rounding half up (D = -8, -9, 7, 8, -24, -500, 500, -8192 and 8192 give 0, -1, 0, 1, -1, -31, 31, -512 and 512), the full gain at I equal to the floor, the latency of a weak sample, the polarity toggle and the saturation of the integrator and the frequency word. Both benches count the clock edges of every gate and fail if a gate opens more often than the table in Clock gates allows. Both benches are built and run from the repository root::
 
     verilator --binary --timing -j 2 --threads 1 -Wno-fatal -f tb/units/frontend.f \
         --top-module frontend_tb -Mdir build/front/frontend_tb
