@@ -89,6 +89,15 @@ module vif_regs #(
   logic [1:0]  irq_mask_q;
   logic [1:0]  irq_pending;
   logic        irq_q;
+  logic        capture;
+  logic        capture_clk;
+  logic        bus_load;
+  logic        bus_clk;
+  logic        result_window;
+  logic        result_clk;
+  logic        read_load;
+  logic        read_clk;
+  logic        return_clk;
 
   // REQUEST SYNCHRONIZER
   vif_sync2 u_req_sync (
@@ -106,17 +115,9 @@ module vif_regs #(
       state_q     <= HOLD;
       hold_q      <= '0;
       seen_low_q  <= 1'b0;
-      we_q        <= 1'b0;
-      addr_q      <= '0;
-      wdata_q     <= '0;
-      select_q    <= '0;
-      pointer_q   <= '0;
-      result_q    <= '0;
       bus_wait_q  <= 1'b0;
       done_q      <= 1'b0;
       reg_wr_q    <= 1'b0;
-      reg_addr_q  <= '0;
-      reg_wdata_q <= '0;
       mem_req_q   <= 1'b0;
     end else begin
       reg_wr_q  <= 1'b0;
@@ -139,11 +140,6 @@ module vif_regs #(
 
         IDLE: begin
           if (req_sync) begin
-            we_q       <= port_we_i;
-            addr_q     <= port_addr_i;
-            wdata_q    <= port_wdata_i;
-            select_q   <= port_select_i;
-            pointer_q  <= port_pointer_i;
             seen_low_q <= 1'b0;
             state_q    <= DECODE;
           end
@@ -151,26 +147,16 @@ module vif_regs #(
 
         DECODE: begin
           if (own_access) begin
-            result_q <= own_rdata;
-            state_q  <= FINISH;
+            state_q <= FINISH;
           end else if (addr_q < WINDOW_SELECT) begin
-            reg_wr_q    <= we_q;
-            reg_addr_q  <= addr_q;
-            reg_wdata_q <= wdata_q;
-            bus_wait_q  <= 1'b0;
-            state_q     <= BUS_WAIT;
+            reg_wr_q   <= we_q;
+            bus_wait_q <= 1'b0;
+            state_q    <= BUS_WAIT;
           end else if (addr_q == WINDOW_DATA) begin
             mem_req_q <= 1'b1;
             state_q   <= MEMORY;
-          end else if (addr_q == WINDOW_SELECT) begin
-            result_q <= {30'd0, select_q};
-            state_q  <= FINISH;
-          end else if (addr_q == WINDOW_POINTER) begin
-            result_q <= {22'd0, pointer_q};
-            state_q  <= FINISH;
           end else begin
-            result_q <= '0;
-            state_q  <= FINISH;
+            state_q <= FINISH;
           end
         end
 
@@ -179,15 +165,13 @@ module vif_regs #(
         BUS_WAIT: begin
           bus_wait_q <= 1'b1;
           if (bus_wait_q) begin
-            result_q <= bus_rdata;
-            state_q  <= FINISH;
+            state_q <= FINISH;
           end
         end
 
         MEMORY: begin
           if (mem_done_q) begin
-            result_q <= mem_rdata_q;
-            state_q  <= FINISH;
+            state_q <= FINISH;
           end
         end
 
@@ -211,12 +195,113 @@ module vif_regs #(
     end
   end
 
+  // ACCESS CAPTURE
+  assign capture = (state_q == IDLE) & req_sync;
+
+  vif_clock_gate u_cg_capture (
+    .clk_i    (clk_i),
+    .enable_i (capture),
+    .test_en_i(scan_en_i),
+    .gclk_o   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      we_q      <= 1'b0;
+      addr_q    <= '0;
+      wdata_q   <= '0;
+      select_q  <= '0;
+      pointer_q <= '0;
+    end else begin
+      we_q      <= port_we_i;
+      addr_q    <= port_addr_i;
+      wdata_q   <= port_wdata_i;
+      select_q  <= port_select_i;
+      pointer_q <= port_pointer_i;
+    end
+  end
+
+  // REGISTER BUS ADDRESS
+  assign bus_load = (state_q == DECODE) & (addr_q[9:8] == 2'd0) & ~own_access;
+
+  vif_clock_gate u_cg_bus (
+    .clk_i    (clk_i),
+    .enable_i (bus_load),
+    .test_en_i(scan_en_i),
+    .gclk_o   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      reg_addr_q  <= '0;
+      reg_wdata_q <= '0;
+    end else begin
+      reg_addr_q  <= addr_q;
+      reg_wdata_q <= wdata_q;
+    end
+  end
+
+  // RESULT
+  // The gate opens in every cycle of the three states that can load the
+  // result, and the chain below still picks the loading cycle. The exact
+  // load term needs an address compare, which is too deep for an enable.
+  assign result_window = (state_q == DECODE) | (state_q == BUS_WAIT) | (state_q == MEMORY);
+
+  vif_clock_gate u_cg_result (
+    .clk_i    (clk_i),
+    .enable_i (result_window),
+    .test_en_i(scan_en_i),
+    .gclk_o   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      result_q <= '0;
+    end else begin
+      case (state_q)
+        DECODE: begin
+          if (own_access) begin
+            result_q <= own_rdata;
+          end else if (addr_q == WINDOW_SELECT) begin
+            result_q <= {30'd0, select_q};
+          end else if (addr_q == WINDOW_POINTER) begin
+            result_q <= {22'd0, pointer_q};
+          end else if (addr_q > WINDOW_DATA) begin
+            result_q <= '0;
+          end
+        end
+
+        BUS_WAIT: begin
+          if (bus_wait_q) begin
+            result_q <= bus_rdata;
+          end
+        end
+
+        MEMORY: begin
+          if (mem_done_q) begin
+            result_q <= mem_rdata_q;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // READ DATA
   // The read data has no reset, so that a core reset cannot change data
   // that the host side is about to sample.
-  always_ff @(posedge clk_i) begin
-    if (state_q == FINISH && !seen_low_q && req_sync && !we_q) begin
-      rdata_q <= result_q;
-    end
+  assign read_load = (state_q == FINISH) & ~seen_low_q & req_sync & ~we_q;
+
+  vif_clock_gate u_cg_read (
+    .clk_i    (clk_i),
+    .enable_i (read_load),
+    .test_en_i(scan_en_i),
+    .gclk_o   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_q <= result_q;
   end
 
   // REGISTER BUS READ
@@ -230,13 +315,24 @@ module vif_regs #(
   // MEMORY WINDOW RETURN
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      mem_done_q  <= 1'b0;
-      mem_rdata_q <= '0;
+      mem_done_q <= 1'b0;
     end else begin
       mem_done_q <= mem_done_i;
-      if (mem_done_i) begin
-        mem_rdata_q <= mem_rdata_i;
-      end
+    end
+  end
+
+  vif_clock_gate u_cg_return (
+    .clk_i    (clk_i),
+    .enable_i (mem_done_i),
+    .test_en_i(scan_en_i),
+    .gclk_o   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      mem_rdata_q <= '0;
+    end else begin
+      mem_rdata_q <= mem_rdata_i;
     end
   end
 

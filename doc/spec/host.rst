@@ -59,6 +59,36 @@ A flag records any cycle in which the synchronized request was low during the ac
 
 The read-data register (``rdata_q``) has no reset. It changes only in ``FINISH`` of a read whose request stayed high, so it holds from done until the request falls and through any core reset.
 
+Clock gates
+-----------
+
+Most core flops load once per access, so they sit on clock gates (``vif_clock_gate``). The test enable of every gate is ``scan_en_i``, which is tied to the block's ``scan_en``. Every register behind a gate keeps its asynchronous reset, and every one except ``rdata_q`` resets to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Gate
+     - Enable
+     - Registers
+   * - ``u_cg_capture``
+     - ``IDLE`` and the synchronized request
+     - we, address, data, select and pointer (55 bits)
+   * - ``u_cg_bus``
+     - ``DECODE`` of a bus address (0x010 to 0x0FF)
+     - ``reg_addr`` and ``reg_wdata`` (42 bits)
+   * - ``u_cg_result``
+     - ``DECODE``, ``BUS_WAIT`` or ``MEMORY``
+     - result (32 bits)
+   * - ``u_cg_read``
+     - ``FINISH`` of a read whose request stayed high
+     - ``rdata_q`` (32 bits)
+   * - ``u_cg_return``
+     - ``mem_done`` from ``u_trn``
+     - the registered ``mem_rdata`` (32 bits)
+
+Except for ``u_cg_result``, each enable is the exact load condition of its registers, and the registers take their inputs at every gated edge. The exact load condition of the result needs an address compare, which is too deep for a gate enable, because the gate's clock pin is reached earlier in the tree than the flops. So that gate opens in every cycle of its three states, and the result keeps its selection with a hold. The enables are built from flops that reset, so each one is known from the first clock edge in reset. The global registers, the status and interrupt flags, the state and the pulse flops stay on the free clock. The global registers are 10 flops, which is too few to pay for a gate.
+
 Crossings
 ---------
 
@@ -117,7 +147,7 @@ Model
 Verification
 ------------
 
-The unit bench ``tb/units/host_tb.sv`` (file list ``tb/units/host.f``) connects ``u_host`` and ``u_regs`` through the two reset synchronizers to two register units on the bus and to four memories that complete each window access after a random wait. The memories check every write against the word and data that the host addressed. The bench keeps its own copy of every register and memory word and checks every read and, at the end, every memory word. Where a reset leaves two outcomes allowed, it accepts either and settles on the one that a later read shows.
+The unit bench ``tb/units/host_tb.sv`` (file list ``tb/units/host.f``) connects ``u_host`` and ``u_regs`` through the two reset synchronizers to two register units on the bus and to four memories that complete each window access after a random wait. The memories check every write against the word and data that the host addressed. The bench keeps its own copy of every register and memory word and checks every read and, at the end, every memory word. Where a reset leaves two outcomes allowed, it accepts either and settles on the one that a later read shows. It also fails when a clock gate enable in ``u_regs`` is unknown at any clk_core edge after the core reset has fallen, which only the four-state simulator can show.
 
 Each run (``+seed=N``, default 1) has three phases with a clk_host period of 6 to 10 ns, 20 ns and 10 to 32 ns against the 9.259 ns clk_core, and each phase runs these cases:
 

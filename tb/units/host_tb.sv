@@ -180,6 +180,21 @@ module host_tb;
     end
   endtask
 
+  // CLOCK GATE ENABLES
+  // An unknown enable passes clock edges in a four-state simulator, so every gate enable in
+  // u_regs must be known from the first clk_core edge after the core reset has fallen.
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_seen = 1'b1;
+    end
+    if (core_reset_seen
+        && $isunknown({u_regs.capture, u_regs.bus_load, u_regs.result_window, u_regs.read_load, mem_done})) begin
+      fail("unknown clock gate enable in u_regs");
+    end
+  end
+
   // UNIT REGISTERS ON THE BUS
   // Two units, 0x010-0x01F and 0x040-0x05F, answer from registered contents.
   logic [31:0] front_regs [16];
