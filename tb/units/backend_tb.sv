@@ -265,17 +265,22 @@ module backend_tb;
   end
 
   // REGISTER ACCESS
+  // Inputs change in the low phase after the rising edge. Verilator would otherwise let a change made
+  // at the rising edge reach the enable of a clock gate at that same edge.
   task automatic write_register(input logic [9:0] address, input logic [31:0] data);
     @(posedge clk);
+    @(negedge clk);
     reg_wr <= 1'b1;
     reg_addr <= address;
     reg_wdata <= data;
     @(posedge clk);
+    @(negedge clk);
     reg_wr <= 1'b0;
   endtask
 
   task automatic read_register(input logic [9:0] address, output logic [31:0] data);
     @(posedge clk);
+    @(negedge clk);
     reg_addr <= address;
     repeat (2) @(posedge clk);
     data = reg_rdata;
@@ -309,6 +314,7 @@ module backend_tb;
     x_i = '0;
     x_q = '0;
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
@@ -327,10 +333,12 @@ module backend_tb;
     // Samples, mostly 8 cycles apart with some longer gaps
     for (int n = 0; n < int'(counts[0]); n++) begin
       @(posedge clk);
+      @(negedge clk);
       x_valid <= 1'b1;
       x_i <= x_words[n][27:14];
       x_q <= x_words[n][13:0];
       @(posedge clk);
+      @(negedge clk);
       x_valid <= 1'b0;
       interval = (n % 13 == 5) ? 12 : 8;
       repeat (interval - 2) @(posedge clk);
