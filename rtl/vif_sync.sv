@@ -83,8 +83,18 @@ module vif_sync
   logic [9:0]         agc_length_q;
   logic [9:0]         out_samples_q;
   logic [25:0]        out_step_q;  // x samples per output sample, 16 fraction bits
+  logic               config_clk;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // The gates of registers with a nonzero reset value stay open while the reset is asserted, so
+  // that a reset held from power-up reaches them through clock edges.
+  vif_clock_gate u_cg_config (
+    .clk_i     (clk_i),
+    .enable_i  (reg_wr_i || !rst_ni),
+    .test_en_i (scan_en_i),
+    .gclk_o    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       line_length_q <= 10'd864;
       field_lines_q <= 10'd312;
@@ -103,7 +113,7 @@ module vif_sync
       agc_sample_q <= 10'd8;
       agc_length_q <= 10'd16;
       out_samples_q <= 10'd852;
-    end else if (reg_wr_i) begin
+    end else begin
       case (reg_addr_i)
         ADDR_LINE_LENGTH: line_length_q <= reg_wdata_i[9:0];
         ADDR_FIELD_LINES: field_lines_q <= reg_wdata_i[9:0];
@@ -144,30 +154,44 @@ module vif_sync
   logic [25:0] quotient_q;
   logic [10:0] remainder_shifted;
   logic        quotient_bit;
+  logic        divide_busy;
+  logic        divide_clk;
 
   assign remainder_shifted = {remainder_q[9:0], quotient_q[25]};
   assign quotient_bit = remainder_shifted >= {1'b0, out_samples_q};
+  assign divide_busy = divide_count_q != 5'd0;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       divide_start_q <= 1'b0;
+    end else begin
+      divide_start_q <= reg_wr_i && (reg_addr_i == ADDR_LINE_LENGTH || reg_addr_i == ADDR_OUT_SAMPLES);
+    end
+  end
+
+  vif_clock_gate u_cg_divider (
+    .clk_i     (clk_i),
+    .enable_i  (divide_start_q || divide_busy || !rst_ni),
+    .test_en_i (scan_en_i),
+    .gclk_o    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       divide_count_q <= '0;
       remainder_q <= '0;
       quotient_q <= '0;
       out_step_q <= 26'd66459;
+    end else if (divide_start_q) begin
+      divide_count_q <= 5'd26;
+      remainder_q <= '0;
+      quotient_q <= {line_length_q, 16'd0};
     end else begin
-      divide_start_q <= reg_wr_i && (reg_addr_i == ADDR_LINE_LENGTH || reg_addr_i == ADDR_OUT_SAMPLES);
-      if (divide_start_q) begin
-        divide_count_q <= 5'd26;
-        remainder_q <= '0;
-        quotient_q <= {line_length_q, 16'd0};
-      end else if (divide_count_q != 5'd0) begin
-        divide_count_q <= divide_count_q - 5'd1;
-        remainder_q <= quotient_bit ? remainder_shifted - {1'b0, out_samples_q} : remainder_shifted;
-        quotient_q <= {quotient_q[24:0], quotient_bit};
-        if (divide_count_q == 5'd1) begin
-          out_step_q <= (out_samples_q == 10'd0) ? 26'd0 : {quotient_q[24:0], quotient_bit};
-        end
+      divide_count_q <= divide_count_q - 5'd1;
+      remainder_q <= quotient_bit ? remainder_shifted - {1'b0, out_samples_q} : remainder_shifted;
+      quotient_q <= {quotient_q[24:0], quotient_bit};
+      if (divide_count_q == 5'd1) begin
+        out_step_q <= (out_samples_q == 10'd0) ? 26'd0 : {quotient_q[24:0], quotient_bit};
       end
     end
   end
@@ -179,22 +203,94 @@ module vif_sync
   logic signed [13:0] hold_i_q;
   logic signed [13:0] hold_q_q;
   logic [2:0]         standard_q;
+  logic               input_clk;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       stage_q <= '0;
-      in_i_q <= '0;
-      in_q_q <= '0;
       standard_q <= '0;
     end else begin
       stage_q <= {stage_q[6:0], x_valid_i};
       standard_q <= standard_i;
-      if (x_valid_i) begin
-        in_i_q <= x_i_i;
-        in_q_q <= x_q_i;
-      end
     end
   end
+
+  vif_clock_gate u_cg_input (
+    .clk_i     (clk_i),
+    .enable_i  (x_valid_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      in_i_q <= '0;
+      in_q_q <= '0;
+    end else begin
+      in_i_q <= x_i_i;
+      in_q_q <= x_q_i;
+    end
+  end
+
+  // STAGE GATES
+  // A register that is formed every cycle but read in one stage alone is loaded only in the stage
+  // before that read. The stage 1 to 3 gates stay open in reset for the reset values of such copies.
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage4_clk;
+  logic stage5_clk;
+  logic stage6_clk;
+  logic stage7_clk;
+
+  vif_clock_gate u_cg_stage1 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[1] || !rst_ni),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage1_clk)
+  );
+
+  vif_clock_gate u_cg_stage2 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[2] || !rst_ni),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage2_clk)
+  );
+
+  vif_clock_gate u_cg_stage3 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[3] || !rst_ni),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage3_clk)
+  );
+
+  vif_clock_gate u_cg_stage4 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[4]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage4_clk)
+  );
+
+  vif_clock_gate u_cg_stage5 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[5]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage5_clk)
+  );
+
+  vif_clock_gate u_cg_stage6 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[6]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage6_clk)
+  );
+
+  vif_clock_gate u_cg_stage7 (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[7]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (stage7_clk)
+  );
 
   // LOW-PASS
   logic               history_clk;
@@ -241,10 +337,10 @@ module vif_sync
   assign total_next = 18'(total_q) + 18'(in_i_q) - 18'(history_q[7]);
   assign smooth_next = 20'(smooth_q) + 20'(total_q) - 20'(total_history_q[3]);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge history_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       total_q <= '0;
-    end else if (stage_q[0]) begin
+    end else begin
       total_q <= total_next[16:0];
     end
   end
@@ -256,20 +352,20 @@ module vif_sync
 
   logic signed [18:0] smooth_previous_q;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       smooth_q <= '0;
       smooth_previous_q <= '0;
-    end else if (stage_q[1]) begin
+    end else begin
       smooth_q <= smooth_next[18:0];
       smooth_previous_q <= smooth_q;
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       level_q <= '0;
-    end else if (stage_q[1]) begin
+    end else begin
       if (level_rounded > 15'sd8191) begin
         level_q <= 14'sd8191;
       end else if (level_rounded < -15'sd8192) begin
@@ -303,17 +399,25 @@ module vif_sync
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       negative_q <= 1'b1;
-      enter_level_q <= 15'sd4096;
       leave_level_q <= 15'sd3968;
     end else begin
       negative_q <= standard_q != STANDARD_L;
       if (standard_q == STANDARD_L) begin
-        enter_level_q <= 15'(slice_now) - 15'sd1;
         leave_level_q <= 15'(slice_now) + hysteresis_signed - 15'sd1;
       end else begin
-        enter_level_q <= 15'(slice_now);
         leave_level_q <= 15'(slice_now) - hysteresis_signed;
       end
+    end
+  end
+
+  // Read in stage 2 alone
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      enter_level_q <= 15'sd4096;
+    end else if (standard_q == STANDARD_L) begin
+      enter_level_q <= 15'(slice_now) - 15'sd1;
+    end else begin
+      enter_level_q <= 15'(slice_now);
     end
   end
 
@@ -334,13 +438,13 @@ module vif_sync
   assign run_next = !tip ? 10'd0 : (run_q == 10'd1023) ? run_q : run_q + 10'd1;
   assign broad_run = 10'(({2'b00, line_length_q} + {1'b0, line_length_q, 1'b0}) >> 3);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage2_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       tip_q <= 1'b0;
       edge_q <= 1'b0;
       run_q <= '0;
       broad_now_q <= 1'b0;
-    end else if (stage_q[2]) begin
+    end else begin
       tip_q <= tip;
       edge_q <= tip && (run_q == EDGE_OFFSET);
       run_q <= run_next;
@@ -351,7 +455,9 @@ module vif_sync
   // CROSSING FRACTION
   // The first sample of a run gives the time of the crossing within the sample before it, as
   // 256 (sum - threshold) / (sum - previous sum) rounded half up. A restoring division forms nine
-  // quotient bits in the cycles after the sample, well before the run reaches its edge.
+  // quotient bits in the cycles after the sample, well before the run reaches its edge. Remainder
+  // and quotient run on in a stage 2 without an entry, because nothing reads them once the steps
+  // are done and the next entry loads both.
   logic               entry;
   logic signed [20:0] crossing_past;
   logic signed [20:0] crossing_span;
@@ -363,6 +469,8 @@ module vif_sync
   logic               crossing_bit;
   logic [9:0]         crossing_rounded;
   logic [7:0]         crossing_q;
+  logic               crossing_busy;
+  logic               crossing_clk;
 
   assign entry = tip && !tip_q;
   assign crossing_past = negative_q ? 21'(smooth_q) - 21'(threshold) : 21'(threshold) - 21'(smooth_q);
@@ -370,8 +478,16 @@ module vif_sync
   assign crossing_shifted = {crossing_remainder_q, 1'b0};
   assign crossing_bit = crossing_shifted >= {1'b0, crossing_divisor_q};
   assign crossing_rounded = {1'b0, crossing_quotient_q[7:0], crossing_bit} + 10'd1;
+  assign crossing_busy = crossing_steps_q != 4'd0;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_crossing (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[2] || crossing_busy),
+    .test_en_i (scan_en_i),
+    .gclk_o    (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       crossing_steps_q <= '0;
       crossing_remainder_q <= '0;
@@ -388,10 +504,12 @@ module vif_sync
         crossing_divisor_q <= crossing_span[20:0];
         crossing_quotient_q <= '0;
       end
-    end else if (crossing_steps_q != 4'd0) begin
-      crossing_steps_q <= crossing_steps_q - 4'd1;
+    end else begin
       crossing_remainder_q <= crossing_bit ? 21'(crossing_shifted - {1'b0, crossing_divisor_q}) : crossing_shifted[20:0];
       crossing_quotient_q <= {crossing_quotient_q[6:0], crossing_bit};
+      if (crossing_busy) begin
+        crossing_steps_q <= crossing_steps_q - 4'd1;
+      end
       if (crossing_steps_q == 4'd1) begin
         crossing_q <= crossing_rounded[9] ? 8'd255 : crossing_rounded[8:1];
       end
@@ -416,6 +534,8 @@ module vif_sync
   logic [21:0]        exit_third;
   logic [8:0]         exit_rounded;
   logic [7:0]         exit_fraction;  // q'
+  logic               exit_step;
+  logic               exit_clk;
 
   function automatic logic [21:0] divide_step(input logic [20:0] remainder, input logic [20:0] divisor);
     logic [21:0] shifted;
@@ -436,18 +556,32 @@ module vif_sync
   assign exit_third = divide_step(exit_second[20:0], exit_divisor_q);
   assign exit_rounded = {1'b0, exit_quotient_q[8:1]} + 9'(exit_quotient_q[0]);
   assign exit_fraction = (exit_full_q || exit_rounded[8]) ? 8'd255 : exit_rounded[7:0];
+  assign exit_step = stage_q[2] || stage_q[3] || stage_q[4];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       exit_full_q <= 1'b0;
-      exit_remainder_q <= '0;
       exit_divisor_q <= '0;
+    end else begin
+      exit_full_q <= !exit_gap[20];
+      exit_divisor_q <= exit_span[20:0];
+    end
+  end
+
+  vif_clock_gate u_cg_exit (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[1] || exit_step),
+    .test_en_i (scan_en_i),
+    .gclk_o    (exit_clk)
+  );
+
+  always_ff @(posedge exit_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      exit_remainder_q <= '0;
       exit_quotient_q <= '0;
     end else if (stage_q[1]) begin
-      exit_full_q <= !exit_gap[20];
       exit_remainder_q <= exit_past;
-      exit_divisor_q <= exit_span[20:0];
-    end else if (stage_q[2] || stage_q[3] || stage_q[4]) begin
+    end else begin
       exit_remainder_q <= exit_third[20:0];
       exit_quotient_q <= {exit_quotient_q[5:0], exit_first[21], exit_second[21], exit_third[21]};
     end
@@ -456,7 +590,7 @@ module vif_sync
   // LINE OSCILLATOR
   logic [25:0]        line_full;
   logic [25:0]        half_line;
-  logic [10:0]        line_offset_q;
+  logic [9:0]         far_length_q;  // line length in force at stage 1
   logic [10:0]        half_offset_q;
   logic [25:0]        phase_q;
   logic [25:0]        phase_old_q;
@@ -472,37 +606,49 @@ module vif_sync
   assign half_line = {1'b0, line_length_q[9:1], 16'd0};
   assign wrap_difference = $signed({1'b0, phase_sum_q}) - $signed({2'b00, line_full});
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge history_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       increment_q <= '0;
+    end else begin
+      increment_q <= 18'(18'sd65536 + 18'(frequency_q) + 18'(correction_q));
+    end
+  end
+
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       phase_sum_q <= '0;
       phase_old_q <= '0;
+    end else begin
+      phase_sum_q <= 27'(phase_q) + 27'(increment_q);
+      phase_old_q <= phase_q;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       wrap_q <= 1'b0;
       phase_wrapped_q <= '0;
     end else begin
-      if (stage_q[0]) begin
-        increment_q <= 18'(18'sd65536 + 18'(frequency_q) + 18'(correction_q));
-      end
-      if (stage_q[1]) begin
-        phase_sum_q <= 27'(phase_q) + 27'(increment_q);
-        phase_old_q <= phase_q;
-      end
-      if (stage_q[2]) begin
-        wrap_q <= !wrap_difference[27];
-        phase_wrapped_q <= wrap_difference[27] ? phase_sum_q[25:0] : wrap_difference[25:0];
-      end
+      wrap_q <= !wrap_difference[27];
+      phase_wrapped_q <= wrap_difference[27] ? phase_sum_q[25:0] : wrap_difference[25:0];
     end
   end
 
   // PHASE DETECTOR
   // An edge is qualified EDGE_OFFSET samples after the slicer crossing, so the error is taken
   // from that position and an unlocked edge sets the phase to it.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      line_offset_q <= 11'd867;
+      far_length_q <= 10'd864;
+    end else begin
+      far_length_q <= line_length_q;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       half_offset_q <= 11'd435;
     end else begin
-      line_offset_q <= {1'b0, line_length_q} + {1'b0, EDGE_OFFSET};
       half_offset_q <= {2'b00, line_length_q[9:1]} + {1'b0, EDGE_OFFSET};
     end
   end
@@ -511,7 +657,6 @@ module vif_sync
   logic [12:0]        skew_magnitude;
   logic signed [27:0] skew_scaled;
   logic signed [27:0] edge_near_q;     // edge position less k
-  logic signed [27:0] edge_far_q;      // the same a line later
   logic [9:0]         edge_bound_q;    // last line position that a snap leaves in the same line
   logic signed [26:0] error_q;
   logic               held_q;
@@ -525,19 +670,24 @@ module vif_sync
   logic               within_acquire;
   logic signed [27:0] leading_error;   // e - k
   logic               leading_good;
+  logic               edge_clk;
 
   assign skew_magnitude = skew_q[12] ? 13'(-skew_q) : skew_q;
   assign skew_scaled = 28'(skew_q) <<< 7;
 
   // The references change only with q and k, which settle several samples before an edge.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage2_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       edge_near_q <= 28'sd196608;
-      edge_far_q <= 28'sd56819712;
-      edge_bound_q <= EDGE_OFFSET;
     end else begin
       edge_near_q <= $signed({2'b00, EDGE_OFFSET, crossing_q, 8'd0}) - skew_scaled;
-      edge_far_q <= $signed({1'b0, line_offset_q, crossing_q, 8'd0}) - skew_scaled;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      edge_bound_q <= EDGE_OFFSET;
+    end else begin
       edge_bound_q <= 10'(({EDGE_OFFSET, crossing_q, 1'b0} + {6'd0, skew_magnitude}) >> 9);
     end
   end
@@ -549,29 +699,40 @@ module vif_sync
   assign leading_error = 28'(error_q) - skew_scaled;
   assign leading_good = (leading_error >= -28'(TOLERANCE)) && (leading_error <= 28'(TOLERANCE));
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // A crossing in the far half of the line belongs to the next line, a line length later.
+  always_ff @(posedge stage3_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       error_q <= '0;
-      held_q <= 1'b0;
-      held_error_q <= '0;
+    end else begin
+      error_q <= 27'($signed({2'b00, phase_wrapped_q}) - edge_near_q
+                     - (({1'b0, phase_wrapped_q} < {half_offset_q, crossing_q, 8'd0}) ? 28'sd0 : $signed({2'b00, far_length_q, 16'd0})));
+    end
+  end
+
+  always_ff @(posedge stage4_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       good_now_q <= 1'b0;
       line_start_q <= 1'b0;
     end else begin
-      if (stage_q[3]) begin
-        if ({1'b0, phase_wrapped_q} < {half_offset_q, crossing_q, 8'd0}) begin
-          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - edge_near_q);
-        end else begin
-          error_q <= 27'($signed({2'b00, phase_wrapped_q}) - edge_far_q);
-        end
-      end
-      if (stage_q[4]) begin
-        good_now_q <= edge_q && (lock_q ? (within_tolerance || leading_good) : within_acquire);
-        line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > edge_bound_q);
-        if (edge_q) begin
-          held_q <= lock_q && within_gate;
-          held_error_q <= error_q[19:0];
-        end
-      end
+      good_now_q <= edge_q && (lock_q ? (within_tolerance || leading_good) : within_acquire);
+      line_start_q <= wrap_q || (snap && phase_wrapped_q[25:16] > edge_bound_q);
+    end
+  end
+
+  vif_clock_gate u_cg_edge (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[4] && edge_q),
+    .test_en_i (scan_en_i),
+    .gclk_o    (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      held_q <= 1'b0;
+      held_error_q <= '0;
+    end else begin
+      held_q <= lock_q && within_gate;
+      held_error_q <= error_q[19:0];
     end
   end
 
@@ -597,8 +758,13 @@ module vif_sync
   logic               middle_good;
   logic               steer_q;
   logic signed [19:0] steer_error_q;
-  logic signed [26:0] rounded_phase_q;
-  logic signed [26:0] rounded_frequency_q;
+  logic signed [19:0] rounded_phase_q;
+  logic signed [19:0] rounded_frequency_q;
+  logic               rounding_late_q;         // the cycle after stage 7
+  logic [3:0]         shift_amount_q;          // loop gain of the next rounding
+  logic signed [26:0] rounded;
+  logic               phase_clk;
+  logic               round_clk;
 
   function automatic logic signed [26:0] round_shift(input logic signed [26:0] value, input logic [3:0] shift);
     logic signed [27:0] sum;
@@ -619,66 +785,72 @@ module vif_sync
   assign middle_held = line_sync_q && lock_q && (middle_error_q > -28'(GATE)) && (middle_error_q < 28'(GATE));
   assign middle_good = line_sync_q && lock_q && (middle_error_q >= -28'(TOLERANCE)) && (middle_error_q <= 28'(TOLERANCE));
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage2_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       run_end_q <= 1'b0;
       ended_q <= '0;
+    end else begin
+      run_end_q <= tip_q && !tip && (run_q >= SYNC_WIDTH);
+      ended_q <= run_q;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       middle_base_q <= '0;
       skew_base_q <= '0;
+    end else begin
+      middle_base_q <= {1'b0, sync_length_q, 8'd0} + {1'b0, ended_q, crossing_q};
+      skew_base_q <= $signed({1'b0, ended_q, crossing_q}) - $signed({1'b0, sync_length_q, 8'd0});
+    end
+  end
+
+  always_ff @(posedge stage4_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       fraction_low_q <= '0;
       fraction_high_q <= '0;
       middle_error_base_q <= '0;
       wrap_margin_q <= '0;
-      skew_q <= '0;
+    end else begin
+      fraction_low_q <= 20'(skew_base_q) - 20'sd1024;
+      fraction_high_q <= 20'(skew_base_q) + 20'sd2048;
+      middle_error_base_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0});
+      wrap_margin_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0}) - $signed({2'b00, half_line});
+    end
+  end
+
+  always_ff @(posedge stage5_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       line_sync_q <= 1'b0;
       steer_half_q <= 1'b0;
       middle_error_q <= '0;
+    end else begin
+      line_sync_q <= run_end_q && sync_like;
+      steer_half_q <= run_end_q && !sync_like && lock_q && held_q;
+      middle_error_q <= middle_error;
+    end
+  end
+
+  always_ff @(posedge stage6_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       steer_q <= 1'b0;
       steer_error_q <= '0;
-      rounded_phase_q <= '0;
-      rounded_frequency_q <= '0;
     end else begin
-      if (stage_q[2]) begin
-        run_end_q <= tip_q && !tip && (run_q >= SYNC_WIDTH);
-        ended_q <= run_q;
-      end
-      if (stage_q[3]) begin
-        middle_base_q <= {1'b0, sync_length_q, 8'd0} + {1'b0, ended_q, crossing_q};
-        skew_base_q <= $signed({1'b0, ended_q, crossing_q}) - $signed({1'b0, sync_length_q, 8'd0});
-      end
-      if (stage_q[4]) begin
-        fraction_low_q <= 20'(skew_base_q) - 20'sd1024;
-        fraction_high_q <= 20'(skew_base_q) + 20'sd2048;
-        middle_error_base_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0});
-        wrap_margin_q <= $signed({2'b00, phase_wrapped_q}) - $signed({2'b00, middle_base_q, 7'd0}) - $signed({2'b00, half_line});
-        if (snap) begin
-          skew_q <= '0;
-        end
-      end
-      if (stage_q[5]) begin
-        if (run_end_q && sync_like && !lock_q) begin
-          skew_q <= 13'(skew_base_q - $signed({11'd0, exit_fraction}));
-        end
-        line_sync_q <= run_end_q && sync_like;
-        steer_half_q <= run_end_q && !sync_like && lock_q && held_q;
-        middle_error_q <= middle_error;
-      end
-      if (stage_q[6]) begin
-        if (middle_held) begin
-          skew_q <= 13'(skew_base_q - $signed({11'd0, exit_fraction}));
-        end
-        steer_q <= middle_held || steer_half_q;
-        steer_error_q <= line_sync_q ? middle_error_q[19:0] : 20'((21'(held_error_q) + 21'sd1) >>> 1);
-      end
-      if (stage_q[7]) begin
-        rounded_phase_q <= round_shift(27'(steer_error_q), phase_shift_q);
-        rounded_frequency_q <= round_shift(27'(steer_error_q), frequency_shift_q);
-      end
+      steer_q <= middle_held || steer_half_q;
+      steer_error_q <= line_sync_q ? middle_error_q[19:0] : 20'((21'(held_error_q) + 21'sd1) >>> 1);
     end
   end
 
   // LINE PHASE
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // p and k load in stages 4 to 6. The terms after each stage stay inside, off the gate enable.
+  vif_clock_gate u_cg_phase (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[4] || stage_q[5] || stage_q[6]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       phase_q <= '0;
     end else if (stage_q[4]) begin
@@ -688,21 +860,85 @@ module vif_sync
     end
   end
 
+  always_ff @(posedge phase_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      skew_q <= '0;
+    end else begin
+      if (stage_q[4] && snap) begin
+        skew_q <= '0;
+      end
+      if (stage_q[5] && run_end_q && sync_like && !lock_q) begin
+        skew_q <= 13'(skew_base_q - $signed({11'd0, exit_fraction}));
+      end
+      if (stage_q[6] && middle_held) begin
+        skew_q <= 13'(skew_base_q - $signed({11'd0, exit_fraction}));
+      end
+    end
+  end
+
+  // LOOP ROUNDING
+  // One shifter serves both paths, the phase term in stage 7 and the frequency term in the cycle
+  // after it. The shift comes from a register, loaded with the phase gain in stage 6 (a LOOP_GAIN
+  // write in that cycle is passed through, as the gain register takes it at the same edge) and with
+  // the frequency gain of stage 7. Both results are read in stage 1 of the next sample, and 20 bits
+  // hold every result of a 20-bit error.
+  logic loop_gain_write;
+
+  assign loop_gain_write = reg_wr_i && reg_addr_i == ADDR_LOOP_GAIN;
+  assign rounded = round_shift(27'(steer_error_q), shift_amount_q);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      rounding_late_q <= 1'b0;
+      shift_amount_q <= '0;
+    end else begin
+      rounding_late_q <= stage_q[7];
+      if (stage_q[6]) begin
+        shift_amount_q <= loop_gain_write ? reg_wdata_i[3:0] : phase_shift_q;
+      end else if (stage_q[7]) begin
+        shift_amount_q <= frequency_shift_q;
+      end
+    end
+  end
+
+  always_ff @(posedge stage7_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      rounded_phase_q <= '0;
+    end else begin
+      rounded_phase_q <= rounded[19:0];
+    end
+  end
+
+  vif_clock_gate u_cg_round (
+    .clk_i     (clk_i),
+    .enable_i  (rounding_late_q),
+    .test_en_i (scan_en_i),
+    .gclk_o    (round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      rounded_frequency_q <= '0;
+    end else begin
+      rounded_frequency_q <= rounded[19:0];
+    end
+  end
+
   // LOOP FILTER
   // A pending error steers in stage 1 of the next sample, after its increment has been formed.
+  // The correction is read in stage 0 alone, so it is written in every stage 1, with 0 when no
+  // error is pending.
   logic signed [27:0] correction_next;
   logic signed [27:0] frequency_next;
 
   assign correction_next = -28'(rounded_phase_q);
   assign frequency_next = 28'(frequency_q) - 28'(rounded_frequency_q);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage1_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       correction_q <= '0;
       frequency_q <= '0;
-    end else if (stage_q[0]) begin
-      correction_q <= '0;
-    end else if (stage_q[1] && steer_q) begin
+    end else if (steer_q) begin
       if (correction_next > 28'sd32767) begin
         correction_q <= 16'sd32767;
       end else if (correction_next < -28'sd32768) begin
@@ -717,6 +953,8 @@ module vif_sync
       end else begin
         frequency_q <= frequency_next[11:0];
       end
+    end else begin
+      correction_q <= '0;
     end
   end
 
@@ -734,13 +972,13 @@ module vif_sync
   assign good_lines_next = !good_seen ? 3'd0 : (good_lines_q == LOCK_LINES) ? good_lines_q : good_lines_q + 3'd1;
   assign bad_lines_next = good_seen ? 3'd0 : (bad_lines_q == LOCK_LINES) ? bad_lines_q : bad_lines_q + 3'd1;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage6_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       good_seen_q <= 1'b0;
       good_lines_q <= '0;
       bad_lines_q <= '0;
       lock_q <= 1'b0;
-    end else if (stage_q[6]) begin
+    end else begin
       if (crossing) begin
         good_seen_q <= 1'b0;
         good_lines_q <= good_lines_next;
@@ -831,14 +1069,27 @@ module vif_sync
     return 7'(value >>> 11);
   endfunction
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage5_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       line_q <= '0;
       broad_line_q <= 1'b0;
       broad_previous_q <= 1'b0;
       field_start_q <= 1'b0;
-      tip_armed_q <= 1'b0;
-      test_armed_q <= 1'b0;
+    end else begin
+      field_start_q <= 1'b0;
+      if (line_start_q) begin
+        line_q <= line_next;
+        broad_previous_q <= broad_line_q;
+        broad_line_q <= broad_now_q;
+        field_start_q <= line_next == 10'd0;
+      end else begin
+        broad_line_q <= broad_line_q || broad_now_q;
+      end
+    end
+  end
+
+  always_ff @(posedge stage6_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       tip_count_q <= '0;
       tip_index_q <= '0;
       test_count_q <= '0;
@@ -850,46 +1101,25 @@ module vif_sync
       capture_phase_q <= '0;
       agc_window_q <= 1'b0;
     end else begin
-      if (stage_q[5]) begin
-        field_start_q <= 1'b0;
-        if (line_start_q) begin
-          line_q <= line_next;
-          broad_previous_q <= broad_line_q;
-          broad_line_q <= broad_now_q;
-          field_start_q <= line_next == 10'd0;
-          tip_armed_q <= line_next == tip_line_q;
-          test_armed_q <= line_next == test_line_q;
-        end else begin
-          broad_line_q <= broad_line_q || broad_now_q;
-        end
+      tip_phase_q <= tip_phase;
+      test_phase_q <= test_phase;
+      capture_q <= (tip_count != 10'd0) || (test_count != 10'd0);
+      if (tip_count != 10'd0) begin
+        address_q <= tip_index;
+        capture_phase_q <= tip_phase;
+      end else begin
+        address_q <= 10'd512 + test_index;
+        capture_phase_q <= test_phase;
       end
-      if (stage_q[6]) begin
-        if (tip_begin) begin
-          tip_armed_q <= 1'b0;
-        end
-        if (test_begin) begin
-          test_armed_q <= 1'b0;
-        end
-        tip_phase_q <= tip_phase;
-        test_phase_q <= test_phase;
-        capture_q <= (tip_count != 10'd0) || (test_count != 10'd0);
-        if (tip_count != 10'd0) begin
-          address_q <= tip_index;
-          capture_phase_q <= tip_phase;
-        end else begin
-          address_q <= 10'd512 + test_index;
-          capture_phase_q <= test_phase;
-        end
-        if (tip_count != 10'd0) begin
-          tip_count_q <= tip_count - 10'd1;
-          tip_index_q <= tip_index + 10'd1;
-        end
-        if (test_count != 10'd0) begin
-          test_count_q <= test_count - 10'd1;
-          test_index_q <= test_index + 10'd1;
-        end
-        agc_window_q <= ({1'b0, position} >= {1'b0, agc_sample_q}) && ({1'b0, position} < agc_end);
+      if (tip_count != 10'd0) begin
+        tip_count_q <= tip_count - 10'd1;
+        tip_index_q <= tip_index + 10'd1;
       end
+      if (test_count != 10'd0) begin
+        test_count_q <= test_count - 10'd1;
+        test_index_q <= test_index + 10'd1;
+      end
+      agc_window_q <= ({1'b0, position} >= {1'b0, agc_sample_q}) && ({1'b0, position} < agc_end);
     end
   end
 
@@ -914,6 +1144,10 @@ module vif_sync
   logic signed [13:0] tip_next;
   logic signed [13:0] black_next;
   logic [10:0]        window_end;
+  logic               level_write;
+  logic               level_update;
+  logic               level_check;
+  logic               level_clk;
 
   // Once locked, a level moves by 1/32 of the difference instead of half of it.
   function automatic logic signed [13:0] approach(input logic signed [13:0] level,
@@ -943,10 +1177,10 @@ module vif_sync
   assign tip_next = tip_seen_q ? approach(tip_level_q, line_extreme_q, lock_q) : line_extreme_q;
   assign black_next = approach(black_level_q, window_extreme_q, lock_q);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage2_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       smooth_level_q <= '0;
-    end else if (stage_q[2]) begin
+    end else begin
       if (smooth_rounded > 15'sd8191) begin
         smooth_level_q <= 14'sd8191;
       end else if (smooth_rounded < -15'sd8192) begin
@@ -957,7 +1191,7 @@ module vif_sync
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage6_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       line_extreme_q <= '0;
       window_extreme_q <= '0;
@@ -966,7 +1200,7 @@ module vif_sync
       window_seen_q <= 1'b0;
       outside_seen_q <= 1'b0;
       pulse_seen_q <= 1'b0;
-    end else if (stage_q[6]) begin
+    end else begin
       line_seen_q <= 1'b1;
       if (line_start_q || !line_seen_q || line_nearer) begin
         line_extreme_q <= smooth_level_q;
@@ -993,14 +1227,27 @@ module vif_sync
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // The address and black_beyond decode stay off the gate enable, which takes the write strobe and
+  // the line start alone.
+  assign level_write = reg_wr_i;
+  assign level_update = stage_q[5] && line_start_q;
+  assign level_check = stage_q[6] && line_start_q;
+
+  vif_clock_gate u_cg_level (
+    .clk_i     (clk_i),
+    .enable_i  (level_write || level_update || level_check || !rst_ni),
+    .test_en_i (scan_en_i),
+    .gclk_o    (level_clk)
+  );
+
+  always_ff @(posedge level_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       tip_level_q <= 14'sd4096;
       black_level_q <= 14'sd4096;
-    end else if (reg_wr_i && reg_addr_i == ADDR_SLICE_LEVEL) begin
+    end else if (level_write && reg_addr_i == ADDR_SLICE_LEVEL) begin
       tip_level_q <= reg_wdata_i[13:0];
       black_level_q <= reg_wdata_i[13:0];
-    end else if (stage_q[5] && line_start_q) begin
+    end else if (level_update) begin
       if (line_seen_q) begin
         tip_level_q <= tip_next;
       end
@@ -1009,7 +1256,7 @@ module vif_sync
       end else if (window_seen_q && window_extreme_q != line_extreme_q && !pulse_seen_q) begin
         black_level_q <= black_next;
       end
-    end else if (stage_q[6] && line_start_q && black_beyond) begin
+    end else if (level_check && black_beyond) begin
       black_level_q <= slice_level_q;
     end
   end
@@ -1022,6 +1269,7 @@ module vif_sync
   logic signed [27:0] offset_q;
   logic signed [24:0] offset_rounded;
   logic [12:0]        mu;
+  logic               grid_clk;
 
   assign emit = (out_index_q < out_samples_q) && (out_time_q < {1'b0, phase_q});
   assign offset_rounded = 25'((offset_q + 28'sd8) >>> 4);
@@ -1036,27 +1284,51 @@ module vif_sync
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage6_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      out_index_q <= '0;
-      out_time_q <= '0;
       emit_q <= 1'b0;
       hs_q <= 1'b0;
       vs_q <= 1'b0;
       offset_q <= '0;
     end else begin
+      emit_q <= emit;
+      hs_q <= emit && (out_index_q == 10'd0);
+      vs_q <= emit && (out_index_q == 10'd0) && (line_q == 10'd0);
+      offset_q <= $signed({1'b0, out_time_q}) + $signed({10'd0, increment_q}) - $signed({2'b00, phase_q});
+    end
+  end
+
+  // Line start in stage 5, grid step and window start in stage 6
+  vif_clock_gate u_cg_grid (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[5] || stage_q[6]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (grid_clk)
+  );
+
+  always_ff @(posedge grid_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      out_index_q <= '0;
+      out_time_q <= '0;
+      tip_armed_q <= 1'b0;
+      test_armed_q <= 1'b0;
+    end else begin
       if (stage_q[5] && line_start_q) begin
         out_index_q <= '0;
         out_time_q <= '0;
+        tip_armed_q <= line_next == tip_line_q;
+        test_armed_q <= line_next == test_line_q;
       end
       if (stage_q[6]) begin
-        emit_q <= emit;
-        hs_q <= emit && (out_index_q == 10'd0);
-        vs_q <= emit && (out_index_q == 10'd0) && (line_q == 10'd0);
-        offset_q <= $signed({1'b0, out_time_q}) + $signed({10'd0, increment_q}) - $signed({2'b00, phase_q});
         if (emit) begin
           out_index_q <= out_index_q + 10'd1;
           out_time_q <= out_time_q + {1'b0, out_step_q};
+        end
+        if (tip_begin) begin
+          tip_armed_q <= 1'b0;
+        end
+        if (test_begin) begin
+          test_armed_q <= 1'b0;
         end
       end
     end
@@ -1066,22 +1338,11 @@ module vif_sync
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       cap_valid_o <= 1'b0;
-      cap_addr_o <= '0;
-      cap_phase_o <= '0;
-      cap_i_o <= '0;
-      cap_q_o <= '0;
       field_start_o <= 1'b0;
       line_start_o <= 1'b0;
-      lock_o <= 1'b0;
       agc_valid_o <= 1'b0;
-      agc_level_o <= '0;
-      agc_window_o <= 1'b0;
       agc_line_o <= 1'b0;
       phase_valid_o <= 1'b0;
-      phase_emit_o <= 1'b0;
-      phase_mu_o <= '0;
-      phase_hs_o <= 1'b0;
-      phase_vs_o <= 1'b0;
     end else begin
       cap_valid_o <= stage_q[7] && capture_q;
       field_start_o <= stage_q[7] && field_start_q;
@@ -1089,19 +1350,34 @@ module vif_sync
       agc_valid_o <= stage_q[7];
       agc_line_o <= stage_q[7] && line_start_q;
       phase_valid_o <= stage_q[7];
-      if (stage_q[7]) begin
-        lock_o <= lock_q;
-        cap_addr_o <= address_q;
-        cap_phase_o <= capture_phase_q;
-        cap_i_o <= hold_i_q;
-        cap_q_o <= hold_q_q;
-        agc_level_o <= level_q;
-        agc_window_o <= agc_window_q;
-        phase_emit_o <= emit_q;
-        phase_mu_o <= mu;
-        phase_hs_o <= hs_q;
-        phase_vs_o <= vs_q;
-      end
+    end
+  end
+
+  always_ff @(posedge stage7_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      lock_o <= 1'b0;
+      cap_addr_o <= '0;
+      cap_phase_o <= '0;
+      cap_i_o <= '0;
+      cap_q_o <= '0;
+      agc_level_o <= '0;
+      agc_window_o <= 1'b0;
+      phase_emit_o <= 1'b0;
+      phase_mu_o <= '0;
+      phase_hs_o <= 1'b0;
+      phase_vs_o <= 1'b0;
+    end else begin
+      lock_o <= lock_q;
+      cap_addr_o <= address_q;
+      cap_phase_o <= capture_phase_q;
+      cap_i_o <= hold_i_q;
+      cap_q_o <= hold_q_q;
+      agc_level_o <= level_q;
+      agc_window_o <= agc_window_q;
+      phase_emit_o <= emit_q;
+      phase_mu_o <= mu;
+      phase_hs_o <= hs_q;
+      phase_vs_o <= vs_q;
     end
   end
 

@@ -115,7 +115,73 @@ Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``
 Sync and line timing
 --------------------
 
-``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 7 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order. The exit crossing fraction is formed in stages 1 to 4 of the sample that ends a run, three quotient bits a cycle, because a line sync before lock loads p with its mid-point in that same sample. A pending steer is applied in the first stage of the next sample.
+``u_sync`` processes each x sample in an 8-stage pipeline. Every per-sample output appears 9 cycles after the ``x_valid_i`` of its sample. The state that one sample leaves for the next is complete within 8 cycles, so samples 8 cycles apart are processed exactly as the model processes them in order. The exit crossing fraction is formed in stages 1 to 4 of the sample that ends a run, three quotient bits a cycle, because a line sync before lock loads p with its mid-point in that same sample. A pending steer is applied in the first stage of the next sample. Both loop terms are rounded by one shifter, the phase term in stage 7 and the frequency term in the cycle after it. The shift is registered, with the phase gain in stage 6 (including a ``LOOP_GAIN`` write in that cycle) and the frequency gain in stage 7, so each term uses the gain that was in force in stage 7.
+
+Almost every register of ``u_sync`` loads in one stage, and we clock it through a gate that opens in that stage alone. A register that follows its inputs every cycle but is read in one stage only (the edge references, the offsets of the line length, the entry level) is loaded in the stage before its read, which gives the same value at the read. The table lists the gates. The enable of a gate is the OR of the stage and strobe terms of its registers' load conditions, and the slower parts of a condition stay inside, so that every enable is at most two gates after a flop. A gate whose registers have a nonzero reset value also stays open while ``rst_ni`` is low, so that a reset that is held low from power-up still loads them. ``stage_q``, the output strobes, ``standard_q``, ``negative_q``, the loop shift and the read-back register stay on the free clock. So does the slicer's leave level, which is read in stages 1 and 2 and has too few flops for a gate of its own.
+
+.. list-table:: Clock gates of u_sync
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Gate
+     - Enable
+     - Registers
+   * - ``u_cg_input``
+     - ``x_valid_i``
+     - Input sample
+   * - ``u_cg_history``
+     - stage 0
+     - Delay lines of both sums, first sum, increment
+   * - ``u_cg_stage1``
+     - stage 1, or reset
+     - Second sum, level, phase sum, exit divisor, entry level, line length for the far edge, loop filter
+   * - ``u_cg_exit``
+     - stages 1 to 4
+     - Exit divider remainder and quotient
+   * - ``u_cg_stage2``
+     - stage 2, or reset
+     - Slicer, wrapped phase, run end, near edge reference, half-line offset
+   * - ``u_cg_crossing``
+     - stage 2, or the entry divider busy
+     - Entry divider
+   * - ``u_cg_stage3``
+     - stage 3, or reset
+     - Edge error, mid-point bases, snap bound
+   * - ``u_cg_stage4``
+     - stage 4
+     - Good edge, line start, bounds of a line sync, mid-point error base, wrap margin
+   * - ``u_cg_edge``
+     - stage 4 with an edge
+     - Held edge and its error
+   * - ``u_cg_phase``
+     - stages 4 to 6
+     - Line phase p and skew k
+   * - ``u_cg_stage5``
+     - stage 5
+     - Line sync, half steer, mid-point error, line and field counters
+   * - ``u_cg_grid``
+     - stages 5 and 6
+     - Output grid index and time, window arming
+   * - ``u_cg_level``
+     - host write, or stage 5 or 6 of a line start, or reset
+     - Tip and black levels
+   * - ``u_cg_stage6``
+     - stage 6
+     - Lock detector, windows, level extremes, steer, grid entry
+   * - ``u_cg_stage7``
+     - stage 7
+     - Phase rounding, per-sample outputs
+   * - ``u_cg_round``
+     - the cycle after stage 7
+     - Frequency rounding
+   * - ``u_cg_config``
+     - host write, or reset
+     - Configuration registers
+   * - ``u_cg_divider``
+     - divider start or busy, or reset
+     - Output step divider and ``OUT_STEP``
+
+The remainder and quotient of the entry divider also step in a stage 2 without an entry. Nothing reads them before the next entry loads them again.
 
 Slicer
 ^^^^^^
@@ -432,7 +498,7 @@ Ports
      - 1, 1, 13, 1, 1
      - Per-sample grid entry for ``u_farrow``
 
-``phase_valid_o``, ``agc_valid_o`` and the strobes of one sample are asserted in the same cycle, 9 cycles after the sample's ``x_valid_i``. The parameter ``EQ_TAPS`` must equal the equalizer's. ``scan_en_i`` is the test enable of the gate on the low-pass delay line.
+``phase_valid_o``, ``agc_valid_o`` and the strobes of one sample are asserted in the same cycle, 9 cycles after the sample's ``x_valid_i``. The parameter ``EQ_TAPS`` must equal the equalizer's. ``scan_en_i`` is the test enable of every clock gate of the unit.
 
 AGC
 ---
