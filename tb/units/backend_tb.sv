@@ -264,6 +264,55 @@ module backend_tb;
     end
   end
 
+  // SYNC GATE DUTY
+  // Rising edges of the sync unit's gated clocks while samples flow. A gate opens once per sample
+  // in its stage, the exit divider four times, the line phase three times, the grid twice and the
+  // levels twice per line start. No host write falls in this time.
+  localparam int GATES = 15;
+  int    gate_edges [GATES];
+  int    line_starts = 0;
+  int    gate_expected [GATES] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 3, 2, 0, 0};
+  string gate_names [GATES] = '{"input", "history", "stage1", "stage2", "stage3", "stage4", "stage5", "stage6",
+                                "stage7", "round", "exit", "phase", "grid", "config", "divider"};
+
+  always @(posedge u_sync.input_clk)   if (checking) gate_edges[0]++;
+  always @(posedge u_sync.history_clk) if (checking) gate_edges[1]++;
+  always @(posedge u_sync.stage1_clk)  if (checking) gate_edges[2]++;
+  always @(posedge u_sync.stage2_clk)  if (checking) gate_edges[3]++;
+  always @(posedge u_sync.stage3_clk)  if (checking) gate_edges[4]++;
+  always @(posedge u_sync.stage4_clk)  if (checking) gate_edges[5]++;
+  always @(posedge u_sync.stage5_clk)  if (checking) gate_edges[6]++;
+  always @(posedge u_sync.stage6_clk)  if (checking) gate_edges[7]++;
+  always @(posedge u_sync.stage7_clk)  if (checking) gate_edges[8]++;
+  always @(posedge u_sync.round_clk)   if (checking) gate_edges[9]++;
+  always @(posedge u_sync.exit_clk)    if (checking) gate_edges[10]++;
+  always @(posedge u_sync.phase_clk)   if (checking) gate_edges[11]++;
+  always @(posedge u_sync.grid_clk)    if (checking) gate_edges[12]++;
+  always @(posedge u_sync.config_clk)  if (checking) gate_edges[13]++;
+  always @(posedge u_sync.divide_clk)  if (checking) gate_edges[14]++;
+
+  int level_edges = 0;
+  int edge_edges = 0;
+
+  always @(posedge u_sync.level_clk) if (checking) level_edges++;
+  always @(posedge u_sync.edge_clk)  if (checking) edge_edges++;
+  always @(posedge clk) if (checking && line_start) line_starts++;
+
+  task automatic check_gate_duty();
+    for (int k = 0; k < GATES; k++) begin
+      if (gate_edges[k] != gate_expected[k] * int'(counts[0])) begin
+        fail($sformatf("sync gate %s: %0d edges for %0d samples", gate_names[k], gate_edges[k], counts[0]));
+      end
+    end
+    if (level_edges != 2 * line_starts) begin
+      fail($sformatf("sync gate level: %0d edges for %0d line starts", level_edges, line_starts));
+    end
+    // an edge needs a run of SYNC_WIDTH tip samples after a sample off the tip
+    if (edge_edges > int'(counts[0]) / 5 + 1) begin
+      fail($sformatf("sync gate edge: %0d edges for %0d samples", edge_edges, counts[0]));
+    end
+  endtask
+
   // REGISTER ACCESS
   // Inputs change in the low phase after the rising edge. Verilator would otherwise let a change made
   // at the rising edge reach the enable of a clock gate at that same edge.
@@ -365,6 +414,7 @@ module backend_tb;
     if (word_count != int'(counts[6])) begin
       fail($sformatf("%0d interpolated words, expected %0d", word_count, counts[6]));
     end
+    check_gate_duty();
     if (vid_count != int'(counts[3])) begin
       fail($sformatf("%0d video samples, expected %0d", vid_count, counts[3]));
     end
