@@ -69,9 +69,6 @@ module vif_eq #(
   logic product_valid_q;
   logic product_first_q;
   logic product_last_q;
-  logic combine_valid_q;
-  logic combine_first_q;
-  logic combine_last_q;
   logic sum_valid_q;    // lane sums complete in the accumulators
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -82,9 +79,6 @@ module vif_eq #(
       product_valid_q <= 1'b0;
       product_first_q <= 1'b0;
       product_last_q  <= 1'b0;
-      combine_valid_q <= 1'b0;
-      combine_first_q <= 1'b0;
-      combine_last_q  <= 1'b0;
       sum_valid_q     <= 1'b0;
     end else begin
       operand_valid_q <= frame_active_q;
@@ -95,11 +89,7 @@ module vif_eq #(
       product_first_q <= operand_first_q;
       product_last_q  <= operand_last_q;
 
-      combine_valid_q <= product_valid_q;
-      combine_first_q <= product_first_q;
-      combine_last_q  <= product_last_q;
-
-      sum_valid_q <= combine_last_q;
+      sum_valid_q <= product_last_q;
     end
   end
 
@@ -187,8 +177,8 @@ module vif_eq #(
       .sample_q_i   (sample_q),
       .coef_i_i     (lane_coef_i),
       .coef_q_i     (lane_coef_q),
-      .accumulate_i (combine_valid_q),
-      .first_i      (combine_first_q),
+      .accumulate_i (product_valid_q),
+      .first_i      (product_first_q),
       .sum_i_o      (lane_sum_i[l]),
       .sum_q_o      (lane_sum_q[l])
     );
@@ -305,14 +295,25 @@ module vif_eq #(
   end
 
   // ROUND AND OUTPUT
+  // The lanes finish one cycle before the output is due, so the round waits a cycle and
+  // takes the total, which holds for at least 8 cycles.
   logic [13:0] y_i_q;
   logic [13:0] y_q_q;
   logic        y_valid_q;
+  logic        total_late_q;
   logic        y_clk;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      total_late_q <= 1'b0;
+    end else begin
+      total_late_q <= total_valid_q;
+    end
+  end
 
   vif_clock_gate u_cg_y (
     .clk_i     (clk_i),
-    .enable_i  (total_valid_q),
+    .enable_i  (total_late_q),
     .test_en_i (scan_en_i),
     .gclk_o    (y_clk)
   );
@@ -331,7 +332,7 @@ module vif_eq #(
     if (!rst_ni) begin
       y_valid_q <= 1'b0;
     end else begin
-      y_valid_q <= total_valid_q;
+      y_valid_q <= total_late_q;
     end
   end
 

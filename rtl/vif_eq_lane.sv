@@ -14,50 +14,68 @@ module vif_eq_lane (
   output logic signed [31:0]       sum_q_o
 );
 
+  // SELECT
+  // The packed inputs are unsigned, so every operand is taken as signed before the pre-adds
+  // widen it.
+  logic signed [13:0] sample_i;
+  logic signed [13:0] sample_q;
+  logic signed [13:0] coef_i;
+  logic signed [13:0] coef_q;
+
+  assign sample_i = $signed(sample_i_i[select_i]);
+  assign sample_q = $signed(sample_q_i[select_i]);
+  assign coef_i   = $signed(coef_i_i[select_i]);
+  assign coef_q   = $signed(coef_q_i[select_i]);
+
   logic signed [13:0] operand_x_i_q;
   logic signed [13:0] operand_x_q_q;
   logic signed [13:0] operand_coef_i_q;
-  logic signed [13:0] operand_coef_q_q;
-  logic signed [27:0] product_ii_q;
-  logic signed [27:0] product_qq_q;
-  logic signed [27:0] product_iq_q;
-  logic signed [27:0] product_qi_q;
+  logic signed [14:0] operand_x_sum_q;            // xI + xQ
+  logic signed [14:0] operand_coef_sum_q;         // cI + cQ
+  logic signed [14:0] operand_coef_difference_q;  // cQ - cI
+
+  // MULTIPLY AND COMBINE
+  // Three products give both rails: cI xI - cQ xQ = cI (xI + xQ) - xQ (cI + cQ) and
+  // cI xQ + cQ xI = cI (xI + xQ) + xI (cQ - cI). Every term is at most 2^27 in magnitude and
+  // so are the true sums, so 29-bit two's complement gives them exactly.
+  logic signed [28:0] product_common;
+  logic signed [28:0] product_i;
+  logic signed [28:0] product_q;
   logic signed [28:0] combine_i_q;
   logic signed [28:0] combine_q_q;
-  logic signed [31:0] acc_i_q;
-  logic signed [31:0] acc_q_q;
-  logic               acc_clk;
 
-  // SELECT, MULTIPLY, COMBINE
+  assign product_common = 29'(operand_coef_i_q) * 29'(operand_x_sum_q);
+  assign product_i      = 29'(operand_x_q_q) * 29'(operand_coef_sum_q);
+  assign product_q      = 29'(operand_x_i_q) * 29'(operand_coef_difference_q);
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      operand_x_i_q    <= '0;
-      operand_x_q_q    <= '0;
-      operand_coef_i_q <= '0;
-      operand_coef_q_q <= '0;
-      product_ii_q     <= '0;
-      product_qq_q     <= '0;
-      product_iq_q     <= '0;
-      product_qi_q     <= '0;
-      combine_i_q      <= '0;
-      combine_q_q      <= '0;
+      operand_x_i_q             <= '0;
+      operand_x_q_q             <= '0;
+      operand_coef_i_q          <= '0;
+      operand_x_sum_q           <= '0;
+      operand_coef_sum_q        <= '0;
+      operand_coef_difference_q <= '0;
+      combine_i_q               <= '0;
+      combine_q_q               <= '0;
     end else begin
-      operand_x_i_q    <= sample_i_i[select_i];
-      operand_x_q_q    <= sample_q_i[select_i];
-      operand_coef_i_q <= coef_i_i[select_i];
-      operand_coef_q_q <= coef_q_i[select_i];
+      operand_x_i_q             <= sample_i;
+      operand_x_q_q             <= sample_q;
+      operand_coef_i_q          <= coef_i;
+      operand_x_sum_q           <= 15'(sample_i) + 15'(sample_q);
+      operand_coef_sum_q        <= 15'(coef_i) + 15'(coef_q);
+      operand_coef_difference_q <= 15'(coef_q) - 15'(coef_i);
 
-      product_ii_q <= operand_coef_i_q * operand_x_i_q;
-      product_qq_q <= operand_coef_q_q * operand_x_q_q;
-      product_iq_q <= operand_coef_i_q * operand_x_q_q;
-      product_qi_q <= operand_coef_q_q * operand_x_i_q;
-
-      combine_i_q <= 29'(product_ii_q) - 29'(product_qq_q);
-      combine_q_q <= 29'(product_iq_q) + 29'(product_qi_q);
+      combine_i_q <= product_common - product_i;
+      combine_q_q <= product_common + product_q;
     end
   end
 
   // ACCUMULATE
+  logic signed [31:0] acc_i_q;
+  logic signed [31:0] acc_q_q;
+  logic               acc_clk;
+
   vif_clock_gate u_cg_acc (
     .clk_i     (clk_i),
     .enable_i  (accumulate_i),

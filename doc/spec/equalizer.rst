@@ -7,7 +7,7 @@ The equalizer (``u_eq``, module ``vif_eq``) is the complex FIR filter that turns
 
    y_n = \sum_{k=0}^{T-1} c_k \, x_{n-k}
 
-T is the parameter ``EQ_TAPS`` (16, 24 or 32). The filter is built from T / 8 lanes. Lane l holds taps 8l to 8l + 7 and four 14x14 multipliers, and works through its eight taps one per cycle in the 8-cycle frame that follows each x sample. The lanes run in parallel, so the equalizer yields one y for every x, which is one y per 8 cycles at the full sample rate.
+T is the parameter ``EQ_TAPS`` (16, 24 or 32). The filter is built from T / 8 lanes. Lane l holds taps 8l to 8l + 7 and three 14x15 multipliers, and works through its eight taps one per cycle in the 8-cycle frame that follows each x sample. The lanes run in parallel, so the equalizer yields one y for every x, which is one y per 8 cycles at the full sample rate.
 
 Ports
 -----
@@ -76,7 +76,13 @@ All values are two's complement. For each tap the lane forms the complex product
 
    p_I = c_I x_I - c_Q x_Q, \qquad p_Q = c_I x_Q + c_Q x_I
 
-Each of the four partial products has 28 bits and the sums have 29. The lane accumulates its eight products in 32 bits, starting from tap 8l. The lane sums are then added in a tree of 32-bit saturating adds, one level per pipeline stage. With 16 taps the tree is a single add of lanes 0 and 1. With 24 and 32 taps the pair level adds lanes 0 and 1 and lanes 2 and 3, or passes lane 2 on unchanged when there is no lane 3, and the total level adds the two pair sums. The tree output is rounded half up by 12 bits and saturated to 14 bits, which gives y.
+The lane uses three multipliers instead of four. It forms three 15-bit sums in the select stage, sign-extending every operand, and one product is shared by both rails:
+
+.. math::
+
+   p_I = c_I (x_I + x_Q) - x_Q (c_I + c_Q), \qquad p_Q = c_I (x_I + x_Q) + x_I (c_Q - c_I)
+
+Each of the three products, and each true sum, is at most 2\ :sup:`27` in magnitude, so the 29-bit two's complement results are exact and equal to the four-product form for every input. The lane accumulates its eight products in 32 bits, starting from tap 8l. The lane sums are then added in a tree of 32-bit saturating adds, one level per pipeline stage. With 16 taps the tree is a single add of lanes 0 and 1. With 24 and 32 taps the pair level adds lanes 0 and 1 and lanes 2 and 3, or passes lane 2 on unchanged when there is no lane 3, and the total level adds the two pair sums. The tree output is rounded half up by 12 bits and saturated to 14 bits, which gives y.
 
 Every accumulator in the design saturates. In this unit a product is at most 2\ :sup:`27` in magnitude, so a lane sum is at most 2\ :sup:`30` and the lane accumulator never reaches its limits. It is therefore built as a plain 32-bit adder. The model still saturates at that point, where the operation never changes a value. The tree adds do reach their limits. Two lanes of the largest positive ``p_Q`` sum to exactly 2\ :sup:`31`, and three or four lanes exceed the range in both directions.
 
@@ -124,27 +130,24 @@ An ``x_valid_i`` in cycle c0 shifts x into tap 0 at the end of c0, and every oth
      - ``tap_i_q``, ``tap_q_q``
    * - c0 + 1 + j
      - Select
-     - ``operand_x_i_q``, ``operand_x_q_q``, ``operand_coef_i_q``, ``operand_coef_q_q``
+     - ``operand_x_i_q``, ``operand_x_q_q``, ``operand_coef_i_q``, ``operand_x_sum_q``, ``operand_coef_sum_q``, ``operand_coef_difference_q``
    * - c0 + 2 + j
-     - Multiply
-     - ``product_ii_q``, ``product_qq_q``, ``product_iq_q``, ``product_qi_q``
-   * - c0 + 3 + j
-     - Combine
+     - Multiply and combine
      - ``combine_i_q``, ``combine_q_q``
-   * - c0 + 4 + j
+   * - c0 + 3 + j
      - Accumulate
      - ``acc_i_q``, ``acc_q_q`` (loaded rather than added at j = 0)
-   * - c0 + 12
+   * - c0 + 11
      - Pair add (24 and 32 taps)
      - ``pair_i_q``, ``pair_q_q``
-   * - c0 + 12 or c0 + 13
+   * - c0 + 11 or c0 + 12
      - Total add
      - ``total_i_q``, ``total_q_q``
    * - c0 + 13 or c0 + 14
      - Round
      - ``y_i_q``, ``y_q_q``
 
-The lane sums are complete in cycle c0 + 12, the cycle in which the next frame's first product is being accumulated, so the first tree level takes them directly from the accumulators. ``y_valid_o`` is asserted in the cycle after the round stage, together with the new y.
+The lane sums are complete in cycle c0 + 11, the cycle in which the next frame's first product is being accumulated, so the first tree level takes them directly from the accumulators. The total is loaded one cycle before the round stage needs it. It holds for at least 8 cycles, because the lane sums are complete at most once per frame, so the round stage reads it one cycle later through ``total_late_q``. ``y_valid_o`` is asserted in the cycle after the round stage, together with the new y.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +233,7 @@ The tap line and the coefficient registers load only through clock gates, and so
      - Tree inputs complete
      - Total
    * - ``u_cg_y``
-     - Tree output valid
+     - Total loaded two cycles before
      - y
 
 The equalizer has no registers of its own on the register bus. The range 0x020 to 0x02F is reserved for it.
