@@ -88,6 +88,8 @@ module eq_tb;
   int last_y_cycle;
   int expected_frame_cycle;
   int continuous_intervals;
+  logic [13:0] last_y_i;
+  logic [13:0] last_y_q;
 
   task automatic check_reset_values();
     if (y_valid !== 1'b0 || y_i !== '0 || y_q !== '0 || frame_cycle !== 3'd7) begin
@@ -123,6 +125,8 @@ module eq_tb;
     last_x_cycle = -1;
     last_y_cycle = -1;
     continuous_intervals = 0;
+    last_y_i     = '0;
+    last_y_q     = '0;
 
     rst_n    = 1'b0;
     x_valid  = 1'b0;
@@ -147,7 +151,11 @@ module eq_tb;
       if (rst_n === 1'b0) begin
         check_reset_values();
         rst_n = 1'b1;
+      end else if ((y_i !== last_y_i || y_q !== last_y_q) && y_valid !== 1'b1) begin
+        fail("y_i_o or y_q_o changed without y_valid_o");
       end
+      last_y_i = y_i;
+      last_y_q = y_q;
 
       // outputs of this cycle
       expected_frame_cycle = last_x_cycle < 0 ? 7 : (cycle - last_x_cycle - 1 < 7 ? cycle - last_x_cycle - 1 : 7);
@@ -187,6 +195,9 @@ module eq_tb;
       // inputs of this cycle
       x_valid = 1'b0;
       if (x_index < sample_count && word_cycle(x_words[x_index], 32) == cycle) begin
+        if (last_x_cycle >= 0 && cycle - last_x_cycle < 8) begin
+          fail($sformatf("x_valid_i %0d cycles after the previous one", cycle - last_x_cycle));
+        end
         x_valid      = 1'b1;
         x_i          = x_words[x_index][29:16];
         x_q          = x_words[x_index][13:0];
