@@ -40,37 +40,32 @@ module vif_farrow #(
     end
   end
 
+  // Only the offset bits can be nonzero, so the bits above them are tied off.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      reg_rdata_o <= '0;
+      reg_rdata_o[11:0] <= '0;
     end else if (reg_addr_i == ADDR_VIDEO_OFFSET) begin
-      reg_rdata_o <= {20'd0, offset_q};
+      reg_rdata_o[11:0] <= offset_q;
     end else begin
-      reg_rdata_o <= '0;
+      reg_rdata_o[11:0] <= '0;
     end
   end
 
+  assign reg_rdata_o[31:12] = '0;
+
   // INPUT REGISTERS
-  logic               phase_valid_q;
-  logic [15:0]        phase_entry_q;
   logic               video_valid_q;
   logic signed [13:0] video_q;
   logic               positive_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      phase_valid_q <= 1'b0;
-      phase_entry_q <= '0;
       video_valid_q <= 1'b0;
       video_q <= '0;
       positive_q <= 1'b0;
     end else begin
-      phase_valid_q <= phase_valid_i;
       video_valid_q <= video_valid_i;
       positive_q <= standard_i == STANDARD_L;
-      if (phase_valid_i) begin
-        phase_entry_q <= {phase_emit_i, phase_hs_i, phase_vs_i, phase_mu_i};
-      end
       if (video_valid_i) begin
         video_q <= video_i;
       end
@@ -83,16 +78,30 @@ module vif_farrow #(
   logic [15:0]             fifo_q [FIFO_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
+  logic [FIFO_DEPTH-1:0]   slot_clk;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      for (int k = 0; k < FIFO_DEPTH; k++) begin
-        fifo_q[k] <= '0;
-      end
       write_pointer_q <= '0;
-    end else if (phase_valid_q) begin
-      fifo_q[write_pointer_q] <= phase_entry_q;
+    end else if (phase_valid_i) begin
       write_pointer_q <= write_pointer_q + 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_slot
+    vif_clock_gate u_cg_slot (
+      .clk_i     (clk_i),
+      .enable_i  (phase_valid_i && write_pointer_q == POINTER_BITS'(k)),
+      .test_en_i (scan_en_i),
+      .gclk_o    (slot_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k] or negedge rst_ni) begin
+      if (!rst_ni) begin
+        fifo_q[k] <= '0;
+      end else begin
+        fifo_q[k] <= {phase_emit_i, phase_hs_i, phase_vs_i, phase_mu_i};
+      end
     end
   end
 
@@ -144,17 +153,15 @@ module vif_farrow #(
   end
 
   // POLYNOMIAL COEFFICIENTS
-  logic signed [17:0] sum_a_q;
-  logic signed [17:0] sum_b_q;
-  logic signed [17:0] sum_d_q;
-  logic signed [17:0] sum_e_q;
+  // The window and the current entry hold from stage 0 to the end of stage 7, because the next
+  // trapped sample is at least 8 cycles later. The coefficients are therefore formed straight
+  // from the points at stage 1, and p1, mu and the flags are read where they are needed.
   logic signed [15:0] c1_q;
   logic signed [15:0] c2_q;
-  logic signed [13:0] base_q;
-  logic [13:0]        mu_q;
-  logic [2:0]         flags_q;
+  logic signed [13:0] mu;
   logic signed [18:0] c2_full;
   logic signed [18:0] c3_full;
+  logic               coefficient_clk;
 
   function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -166,90 +173,115 @@ module vif_farrow #(
     return value[15:0];
   endfunction
 
-  assign c2_full = (19'(sum_a_q) - 19'(sum_b_q) + 19'sd1) >>> 1;
-  assign c3_full = (19'(sum_d_q) + 19'(sum_e_q) + (19'(sum_e_q) <<< 1) + 19'sd1) >>> 1;
+  assign mu = $signed({1'b0, current_q[12:0]});
+  assign c2_full = ((19'(p0_q) <<< 1) + (19'(p2_q) <<< 2) - (19'(p1_q) <<< 2) - 19'(p1_q) - 19'(p3_q) + 19'sd1) >>> 1;
+  assign c3_full = (19'(p3_q) - 19'(p0_q) + 19'(p1_q) + (19'(p1_q) <<< 1) - 19'(p2_q) - (19'(p2_q) <<< 1) + 19'sd1) >>> 1;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_coefficient (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[1]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      sum_a_q <= '0;
-      sum_b_q <= '0;
-      sum_d_q <= '0;
-      sum_e_q <= '0;
       c1_q <= '0;
       c2_q <= '0;
-      base_q <= '0;
-      mu_q <= '0;
-      flags_q <= '0;
     end else begin
-      if (stage_q[0]) begin
-        sum_a_q <= (18'(p0_q) <<< 1) + (18'(p2_q) <<< 2);
-        sum_b_q <= (18'(p1_q) <<< 2) + 18'(p1_q) + 18'(p3_q);
-        sum_d_q <= 18'(p3_q) - 18'(p0_q);
-        sum_e_q <= 18'(p1_q) - 18'(p2_q);
-        c1_q <= 16'((17'(p2_q) - 17'(p0_q) + 17'sd1) >>> 1);
-        base_q <= p1_q;
-        mu_q <= {1'b0, current_q[12:0]};
-        flags_q <= current_q[15:13];
-      end
-      if (stage_q[1]) begin
-        c2_q <= saturate16(c2_full);
-      end
+      c1_q <= 16'((17'(p2_q) - 17'(p0_q) + 17'sd1) >>> 1);
+      c2_q <= saturate16(c2_full);
     end
   end
 
   // HORNER STEPS
   // The operand register takes c3, then s2, then s1, so the multiplier has flops at both ends.
+  // The product is read only at stages 3, 5 and 7, so it loads only in the cycle before each.
   logic signed [15:0] operand_q;
   logic signed [29:0] product_q;
   logic signed [18:0] s2_sum;
   logic signed [18:0] s1_sum;
+  logic               operand_load;
+  logic               operand_clk;
+  logic               product_clk;
 
   assign s2_sum = 19'((30'($signed({c2_q, 12'h800})) + product_q) >>> 12);
   assign s1_sum = 19'((30'($signed({c1_q, 12'h800})) + product_q) >>> 12);
+  assign operand_load = stage_q[1] || stage_q[3] || stage_q[5];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_operand (
+    .clk_i     (clk_i),
+    .enable_i  (operand_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       operand_q <= '0;
+    end else if (stage_q[1]) begin
+      operand_q <= saturate16(c3_full);
+    end else if (stage_q[3]) begin
+      operand_q <= saturate16(s2_sum);
+    end else begin
+      operand_q <= saturate16(s1_sum);
+    end
+  end
+
+  vif_clock_gate u_cg_product (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[2] || stage_q[4] || stage_q[6]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       product_q <= '0;
     end else begin
-      product_q <= operand_q * $signed(mu_q);
-      if (stage_q[1]) begin
-        operand_q <= saturate16(c3_full);
-      end else if (stage_q[3]) begin
-        operand_q <= saturate16(s2_sum);
-      end else if (stage_q[5]) begin
-        operand_q <= saturate16(s1_sum);
-      end
+      product_q <= operand_q * mu;
     end
   end
 
   // OUTPUT NARROWING
+  // The sign is applied in the output add as a ones' complement and a carry in. negate_q takes
+  // the standard at stage 7, which is the value positive_q holds in stage 8.
   logic signed [31:0] total_q;
-  logic signed [31:0] signed_total_q;
+  logic               negate_q;
+  logic [2:0]         flags_late_q;
   logic signed [31:0] output_sum;
   logic signed [17:0] output_rounded;
-  logic [2:0]         flags_late_q;
+  logic               total_clk;
 
-  assign output_sum = 32'($signed({offset_q, 14'h2000})) + signed_total_q;
+  assign output_sum = 32'($signed({offset_q, 14'h2000})) + (total_q ^ {32{negate_q}}) + 32'(negate_q);
   assign output_rounded = 18'(output_sum >>> 14);
+
+  vif_clock_gate u_cg_total (
+    .clk_i     (clk_i),
+    .enable_i  (stage_q[7]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      total_q <= '0;
+      negate_q <= 1'b0;
+      flags_late_q <= '0;
+    end else begin
+      total_q <= $signed({{6{p1_q[13]}}, p1_q, 12'd0}) + 32'(product_q);
+      negate_q <= standard_i != STANDARD_L;
+      flags_late_q <= current_q[15:13];
+    end
+  end
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      total_q <= '0;
-      signed_total_q <= '0;
-      flags_late_q <= '0;
       vid_valid_o <= 1'b0;
       vid_data_o <= '0;
       vid_hs_o <= 1'b0;
       vid_vs_o <= 1'b0;
     end else begin
-      if (stage_q[7]) begin
-        total_q <= $signed({{6{base_q[13]}}, base_q, 12'd0}) + 32'(product_q);
-        flags_late_q <= flags_q;
-      end
-      if (stage_q[8]) begin
-        signed_total_q <= positive_q ? total_q : -total_q;
-      end
       vid_valid_o <= stage_q[9] && flags_late_q[2];
       if (stage_q[9] && flags_late_q[2]) begin
         vid_hs_o <= flags_late_q[1];
