@@ -15,7 +15,6 @@ module vif_biquad
 );
 
   logic [7:0]         step_q;      // step_q[k] is high k+1 cycles after valid_i
-  logic signed [13:0] x0_q;
   logic signed [13:0] x1_q;
   logic signed [13:0] x2_q;
   logic signed [13:0] y1_q;
@@ -25,9 +24,13 @@ module vif_biquad
   logic signed [13:0] sample;
   logic signed [13:0] coefficient_q;
   logic signed [13:0] sample_q;
-  logic signed [27:0] product_q;
-  trap_acc_t          accumulator_q;
+  logic signed [26:0] product_q;
+  logic signed [29:0] accumulator_q;
   logic signed [13:0] result;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               accumulator_clk;
+  logic               input_clk;
   logic               state_clk;
 
   // SEQUENCE
@@ -39,21 +42,16 @@ module vif_biquad
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      x0_q <= '0;
-    end else if (valid_i) begin
-      x0_q <= data_i;
-    end
-  end
-
   // OPERAND SELECT
+  // data_i is read as x0 at step 0 and again into the input history at step 2, so it must hold
+  // from valid_i to step 2. Both sources in vif_trap are registers that change only with their
+  // strobe, at least 8 cycles apart.
   always_comb begin
     term = 3'd4;
     sample = y2_q;
     if (step_q[0]) begin
       term = 3'd0;
-      sample = x0_q;
+      sample = data_i;
     end else if (step_q[1]) begin
       term = 3'd1;
       sample = x1_q;
@@ -67,7 +65,14 @@ module vif_biquad
     coefficient = trap_coefficient(standard_i, STAGE, term);
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_operand (
+    .clk_i     (clk_i),
+    .enable_i  (|step_q[4:0]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       coefficient_q <= '0;
       sample_q <= '0;
@@ -78,7 +83,16 @@ module vif_biquad
   end
 
   // MULTIPLY
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // Every table entry is at most 7362 in magnitude, so a product fits 27 bits. A coefficient of
+  // -8192 would overflow it.
+  vif_clock_gate u_cg_product (
+    .clk_i     (clk_i),
+    .enable_i  (|step_q[5:1]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       product_q <= '0;
     end else begin
@@ -87,18 +101,46 @@ module vif_biquad
   end
 
   // ACCUMULATE
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // The five products of one sample sum to less than 2^28 in magnitude (25,416 x 8192 at most
+  // over the table), so the live path needs neither the 32-bit width nor the saturation.
+  vif_clock_gate u_cg_accumulator (
+    .clk_i     (clk_i),
+    .enable_i  (|step_q[6:2]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       accumulator_q <= '0;
     end else if (step_q[2]) begin
-      accumulator_q <= trap_acc_t'(product_q);
-    end else if (|step_q[6:3]) begin
-      accumulator_q <= trap_add(accumulator_q, trap_acc_t'(product_q));
+      accumulator_q <= 30'(product_q);
+    end else begin
+      accumulator_q <= accumulator_q + 30'(product_q);
+    end
+  end
+
+  // INPUT HISTORY
+  // x1 and x2 are last read at steps 1 and 2, so they shift at step 2 while data_i still holds.
+  vif_clock_gate u_cg_input (
+    .clk_i     (clk_i),
+    .enable_i  (step_q[2]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      x1_q <= '0;
+      x2_q <= '0;
+    end else begin
+      x1_q <= data_i;
+      x2_q <= x1_q;
     end
   end
 
   // NARROW AND SHIFT STATE
-  assign result = trap_narrow14(accumulator_q);
+  assign result = trap_narrow14(trap_acc_t'(accumulator_q));
 
   vif_clock_gate u_cg_state (
     .clk_i     (clk_i),
@@ -109,19 +151,15 @@ module vif_biquad
 
   always_ff @(posedge state_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      x1_q <= '0;
-      x2_q <= '0;
       y1_q <= '0;
       y2_q <= '0;
-      data_o <= '0;
     end else begin
-      x1_q <= x0_q;
-      x2_q <= x1_q;
       y1_q <= result;
       y2_q <= y1_q;
-      data_o <= result;
     end
   end
+
+  assign data_o = y1_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
