@@ -55,24 +55,36 @@ module vif_agc (
   logic signed [13:0] level_q;
   logic signed [14:0] difference_q;
   logic               positive_q;
+  logic               input_clk;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       valid_q <= 1'b0;
-      window_q <= 1'b0;
-      line_start_q <= 1'b0;
-      level_q <= '0;
-      difference_q <= '0;
       positive_q <= 1'b0;
     end else begin
       valid_q <= sample_valid_i;
       positive_q <= standard_i == STANDARD_L;
-      if (sample_valid_i) begin
-        window_q <= window_i;
-        line_start_q <= line_start_i;
-        level_q <= level_i;
-        difference_q <= 15'(level_i) - 15'(target_q);
-      end
+    end
+  end
+
+  vif_clock_gate u_cg_input (
+    .clk_i     (clk_i),
+    .enable_i  (sample_valid_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      window_q <= 1'b0;
+      line_start_q <= 1'b0;
+      level_q <= '0;
+      difference_q <= '0;
+    end else begin
+      window_q <= window_i;
+      line_start_q <= line_start_i;
+      level_q <= level_i;
+      difference_q <= 15'(level_i) - 15'(target_q);
     end
   end
 
@@ -85,17 +97,25 @@ module vif_agc (
   logic signed [26:0] sum_base;
   logic               seen_base;
   logic               further;
+  logic               measure_clk;
 
   assign sum_base = line_start_q ? 27'sd0 : sum_q;
   assign seen_base = line_start_q ? 1'b0 : seen_q;
   assign further = positive_q ? (level_q > extreme_q) : (level_q < extreme_q);
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  vif_clock_gate u_cg_measure (
+    .clk_i     (clk_i),
+    .enable_i  (valid_q),
+    .test_en_i (scan_en_i),
+    .gclk_o    (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       sum_q <= '0;
       extreme_q <= '0;
       seen_q <= 1'b0;
-    end else if (valid_q) begin
+    end else begin
       sum_q <= window_q ? sum_base + 27'(difference_q) : sum_base;
       seen_q <= seen_base || window_q;
       if (window_q && (!seen_base || further)) begin
@@ -132,17 +152,20 @@ module vif_agc (
   assign agc_gain_o = gain_q;
 
   // READ-BACK
+  // Only bits 13:0 can be nonzero, so the bits above them are tied off.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      reg_rdata_o <= '0;
+      reg_rdata_o[13:0] <= '0;
     end else begin
       case (reg_addr_i)
-        ADDR_CONTROL: reg_rdata_o <= {24'd0, gain_step_q, 2'd0, peak_white_q, enable_q};
-        ADDR_TARGET:  reg_rdata_o <= {18'd0, target_q};
-        ADDR_GAIN:    reg_rdata_o <= {22'd0, gain_q};
-        default:      reg_rdata_o <= '0;
+        ADDR_CONTROL: reg_rdata_o[13:0] <= {6'd0, gain_step_q, 2'd0, peak_white_q, enable_q};
+        ADDR_TARGET:  reg_rdata_o[13:0] <= target_q;
+        ADDR_GAIN:    reg_rdata_o[13:0] <= {4'd0, gain_q};
+        default:      reg_rdata_o[13:0] <= '0;
       endcase
     end
   end
+
+  assign reg_rdata_o[31:14] = '0;
 
 endmodule
