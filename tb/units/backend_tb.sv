@@ -264,6 +264,127 @@ module backend_tb;
     end
   end
 
+  // INPUT RULES
+  // The back-end units rely on strobes at least 8 cycles apart, and each trap section reads its
+  // data_i up to step 2 of the sample.
+  localparam int MIN_SPACING = 8;
+
+  int spacing_last [4] = '{-100, -100, -100, -100};
+  logic signed [13:0] trap_data_held [2];
+  int trap_hold_left [2] = '{0, 0};
+
+  function automatic void check_spacing(input int index, input logic strobe, input string name);
+    if (strobe) begin
+      if (cycle - spacing_last[index] < MIN_SPACING) begin
+        fail($sformatf("%s strobes %0d cycles apart in cycle %0d", name, cycle - spacing_last[index], cycle));
+      end
+      spacing_last[index] = cycle;
+    end
+  endfunction
+
+  function automatic void check_hold(input int index, input logic valid, input logic signed [13:0] data);
+    if (valid) begin
+      trap_data_held[index] = data;
+      trap_hold_left[index] = 3;
+    end else if (trap_hold_left[index] > 0) begin
+      if (data !== trap_data_held[index]) begin
+        fail($sformatf("trap section %0d input changed before step 2 in cycle %0d", index, cycle));
+      end
+      trap_hold_left[index]--;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check_spacing(0, u_trap.y_valid_i, "y_valid_i");
+      check_spacing(1, u_farrow.video_valid_i, "video_valid_i");
+      check_spacing(2, u_farrow.phase_valid_i, "phase_valid_i");
+      check_spacing(3, u_agc.sample_valid_i, "sample_valid_i");
+      check_hold(0, u_trap.u_stage0.valid_i, u_trap.u_stage0.data_i);
+      check_hold(1, u_trap.u_stage1.valid_i, u_trap.u_stage1.data_i);
+    end
+  end
+
+  // GATE DUTY
+  // Every gated clock edge of the back-end gates is counted and checked against the strobes at
+  // the end. A gate that opens too often changes no output, so only these counts show it.
+  int strobes_video = 0;
+  int strobes_phase = 0;
+  int strobes_agc = 0;
+  int strobes_section [2] = '{0, 0};
+  int edges_slot = 0;
+  int edges_coefficient = 0;
+  int edges_operand = 0;
+  int edges_product = 0;
+  int edges_total = 0;
+  int edges_section [2][5];
+  int edges_input = 0;
+  int edges_measure = 0;
+
+  initial begin
+    foreach (edges_section[k, m]) begin
+      edges_section[k][m] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      strobes_video += int'(u_farrow.video_valid_i);
+      strobes_phase += int'(u_farrow.phase_valid_i);
+      strobes_agc += int'(u_agc.sample_valid_i);
+      strobes_section[0] += int'(u_trap.u_stage0.valid_i);
+      strobes_section[1] += int'(u_trap.u_stage1.valid_i);
+    end
+  end
+
+  always @(posedge u_farrow.slot_clk[0]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[1]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[2]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[3]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[4]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[5]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[6]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.slot_clk[7]) if (rst_n) edges_slot++;
+  always @(posedge u_farrow.coefficient_clk) if (rst_n) edges_coefficient++;
+  always @(posedge u_farrow.operand_clk) if (rst_n) edges_operand++;
+  always @(posedge u_farrow.product_clk) if (rst_n) edges_product++;
+  always @(posedge u_farrow.total_clk) if (rst_n) edges_total++;
+  always @(posedge u_trap.u_stage0.operand_clk) if (rst_n) edges_section[0][0]++;
+  always @(posedge u_trap.u_stage0.product_clk) if (rst_n) edges_section[0][1]++;
+  always @(posedge u_trap.u_stage0.accumulator_clk) if (rst_n) edges_section[0][2]++;
+  always @(posedge u_trap.u_stage0.input_clk) if (rst_n) edges_section[0][3]++;
+  always @(posedge u_trap.u_stage0.state_clk) if (rst_n) edges_section[0][4]++;
+  always @(posedge u_trap.u_stage1.operand_clk) if (rst_n) edges_section[1][0]++;
+  always @(posedge u_trap.u_stage1.product_clk) if (rst_n) edges_section[1][1]++;
+  always @(posedge u_trap.u_stage1.accumulator_clk) if (rst_n) edges_section[1][2]++;
+  always @(posedge u_trap.u_stage1.input_clk) if (rst_n) edges_section[1][3]++;
+  always @(posedge u_trap.u_stage1.state_clk) if (rst_n) edges_section[1][4]++;
+  always @(posedge u_agc.input_clk) if (rst_n) edges_input++;
+  always @(posedge u_agc.measure_clk) if (rst_n) edges_measure++;
+
+  function automatic void check_edges(input string name, input int edges, input int expected);
+    if (edges != expected) begin
+      fail($sformatf("%s: %0d gated clock edges, expected %0d", name, edges, expected));
+    end
+  endfunction
+
+  task automatic check_gate_duty();
+    check_edges("u_farrow slots", edges_slot, strobes_phase);
+    check_edges("u_farrow u_cg_coefficient", edges_coefficient, strobes_video);
+    check_edges("u_farrow u_cg_operand", edges_operand, 3 * strobes_video);
+    check_edges("u_farrow u_cg_product", edges_product, 3 * strobes_video);
+    check_edges("u_farrow u_cg_total", edges_total, strobes_video);
+    for (int k = 0; k < 2; k++) begin
+      check_edges($sformatf("u_trap section %0d u_cg_operand", k), edges_section[k][0], 5 * strobes_section[k]);
+      check_edges($sformatf("u_trap section %0d u_cg_product", k), edges_section[k][1], 5 * strobes_section[k]);
+      check_edges($sformatf("u_trap section %0d u_cg_accumulator", k), edges_section[k][2], 5 * strobes_section[k]);
+      check_edges($sformatf("u_trap section %0d u_cg_input", k), edges_section[k][3], strobes_section[k]);
+      check_edges($sformatf("u_trap section %0d u_cg_state", k), edges_section[k][4], strobes_section[k]);
+    end
+    check_edges("u_agc u_cg_input", edges_input, strobes_agc);
+    check_edges("u_agc u_cg_measure", edges_measure, strobes_agc);
+  endtask
+
   // REGISTER ACCESS
   task automatic write_register(input logic [9:0] address, input logic [31:0] data);
     @(posedge clk);
@@ -311,6 +432,18 @@ module backend_tb;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+
+    // Reset values of the AGC and video registers, read before the first write
+    begin
+      logic [9:0]  reset_addresses [4] = '{10'h050, 10'h051, 10'h052, 10'h058};
+      logic [31:0] reset_values [4] = '{32'h0000_0011, 32'h0000_1800, 32'h0000_0200, 32'h0000_0000};
+      for (int k = 0; k < 4; k++) begin
+        read_register(reset_addresses[k], value);
+        if (value !== reset_values[k]) begin
+          fail($sformatf("reset value of %03h: got %08h, expected %08h", reset_addresses[k], value, reset_values[k]));
+        end
+      end
+    end
 
     // Registers and their read-back
     for (int k = 0; k < int'(counts[1]); k++) begin
@@ -360,6 +493,9 @@ module backend_tb;
     if (vid_count != int'(counts[3])) begin
       fail($sformatf("%0d video samples, expected %0d", vid_count, counts[3]));
     end
+    check_gate_duty();
+    $display("gate edges: %0d slot, %0d operand, %0d section-0 operand, %0d AGC measure", edges_slot, edges_operand,
+             edges_section[0][0], edges_measure);
     $display("checked %0d sync, %0d interpolated, %0d trap, %0d gain and %0d video samples", sync_count, word_count,
              trap_count, agc_count, vid_count);
     if (errors == 0) begin
