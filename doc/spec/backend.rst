@@ -30,6 +30,13 @@ with 14-bit coefficients that carry 12 fraction bits. The feedback coefficients 
 
 The trainer's pre-pass runs the same sections on the 16-bit bank words. Only the data width changes, so inputs, state and outputs are 16 bits and the narrowing saturates to 16 bits. The package ``vif_trap_pkg`` holds the table (``trap_coefficient``), the saturating add (``trap_add``) and both narrowings (``trap_narrow14``, ``trap_narrow16``), and ``vif.trap`` takes the data width as an argument.
 
+In the live path the saturation of the sum can never act, so ``vif_biquad`` keeps narrower registers and a plain add. The bounds rest on the table, whose entries are all at most 7362 in magnitude:
+
+* A product is at most 7362 x 8192 = 60.3 M < 2^26 in magnitude and fits the 27-bit product register. A coefficient of -8192 would overflow it.
+* The largest sum of the five coefficient magnitudes of a section is 3697 + 7362 + 3697 + 7342 + 3318 = 25,416 (I, second section). Every partial sum is therefore at most 25,416 x 8192 = 208.2 M < 2^28 in magnitude, and the 30-bit accumulator holds it with a bit to spare.
+
+A table change must keep both bounds, or the live path must return to the package's 32-bit saturating add.
+
 Notch design
 ^^^^^^^^^^^^
 
@@ -84,12 +91,47 @@ The settling length ``TRAP_SETTLE`` is 72 samples. It is the longest impulse res
 Schedule
 ^^^^^^^^
 
-``u_trap`` registers ``y_valid_i`` and Re(y), then runs the two sections (``vif_biquad``) one after the other. Each section has one 14 x 14 multiplier with flops at both ends and forms its five products in five consecutive cycles. Each product is accumulated in the cycle after it is formed, and a final cycle narrows the sum and shifts the state through a gated clock. The first section works on sample n while the second works on sample n - 1. ``video_valid_o`` follows ``y_valid_i`` by 19 cycles.
+``u_trap`` registers ``y_valid_i`` and Re(y), then runs the two sections (``vif_biquad``) one after the other. Each section has one 14 x 14 multiplier with flops at both ends and forms its five products in five consecutive cycles. Each product is accumulated in the cycle after it is formed, and a final cycle narrows the sum and shifts the output state. The first section works on sample n while the second works on sample n - 1. ``video_valid_o`` follows ``y_valid_i`` by 19 cycles.
+
+A section counts steps 0 to 7 from the cycle after its ``valid_i``. It reads x0 straight from ``data_i`` at step 0 and shifts ``data_i`` into the input history at step 2, after x1 and x2 have been read. ``data_i`` must therefore hold from ``valid_i`` to step 2. Both sources meet this, because the input register of ``u_trap`` and the output of the first section change only with their own strobe. The output of a section is its y1 register.
+
+Every register group of a section that does not load in every cycle sits behind its own clock gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - Gate
+     - Enable
+     - Registers
+     - Edges per sample
+   * - ``u_cg_operand``
+     - steps 0 to 4
+     - coefficient and sample operands (28 bits)
+     - 5
+   * - ``u_cg_product``
+     - steps 1 to 5
+     - product (27 bits)
+     - 5
+   * - ``u_cg_accumulator``
+     - steps 2 to 6
+     - accumulator (30 bits)
+     - 5
+   * - ``u_cg_input``
+     - step 2
+     - x1, x2 (28 bits)
+     - 1
+   * - ``u_cg_state``
+     - step 7
+     - y1, y2 (28 bits)
+     - 1
+
+Each group is read only in the cycle after one of its enabled steps, so a gate that stays closed in the other cycles changes no value that is read. The step counters, the strobes and the registered ``standard_i`` and ``y_valid_i`` stay on the free clock, and so does the 14-bit input register, which is too small for a gate of its own.
 
 Ports
 ^^^^^
 
-Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``u_trap``, ``u_sync`` and ``u_farrow``) also have ``scan_en_i``, the test enable of their gates.
+Every back-end unit has ``clk_i``, ``rst_ni`` and ``scan_en_i``, the test enable of its clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +148,7 @@ Every back-end unit has ``clk_i`` and ``rst_ni``. The units with clock gates (``
    * - ``y_valid_i``, ``y_i_i``
      - in
      - 1, 14
-     - y sample strobe and Re(y)
+     - y sample strobe and Re(y). Strobes must be at least 8 cycles apart.
    * - ``video_valid_o``, ``video_o``
      - out
      - 1, 14
@@ -443,7 +485,9 @@ AGC
 * Below it the gain rises by ``AGC_STEP``, stopping at 1023.
 * Equal leaves the gain unchanged.
 
-The measurement then restarts with that first sample. ``agc_gain`` is 10 bits unsigned, 0 is the lowest IF gain and 1023 the highest, and the reset value is 512. A host write to ``AGC_GAIN`` sets the gain at once. With the loop disabled the gain holds, so that register then sets the gain by hand.
+The measurement then restarts with that first sample. ``agc_gain`` is 10 bits unsigned, 0 is the lowest IF gain and 1023 the highest, and the reset value is 512. A host write to ``AGC_GAIN`` sets the gain at once, and it wins over a line update in the same cycle. With the loop disabled the gain holds, so that register then sets the gain by hand.
+
+The input registers (window and line-start flags, level and its difference from the target, 31 bits) load behind ``u_cg_input`` on ``sample_valid_i``, and the measurement (sum, extreme and the seen flag, 42 bits) behind ``u_cg_measure`` one cycle later. ``AGC_CONTROL``, ``AGC_TARGET`` and the gain stay on the free clock. They reset to nonzero values, and a gate held open by the reset would put logic on the reset tree.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +517,7 @@ The measurement then restarts with that first sample. ``agc_gain`` is 10 bits un
 Farrow converter
 ----------------
 
-``u_farrow`` registers the grid entry of every x sample into an 8-entry FIFO and takes one entry out with every trapped sample. The trapped sample of x sample n must arrive between 10 and 72 cycles after that sample's ``x_valid_i`` at ``u_sync``. The equalizer and the traps take about 35, so both bounds hold with margin.
+``u_farrow`` writes the grid entry of every x sample into an 8-entry FIFO in the cycle of ``phase_valid_i`` and takes one entry out with every trapped sample. The trapped sample of x sample n must arrive between 10 and 72 cycles after that sample's ``x_valid_i`` at ``u_sync``, which is 1 to 63 cycles after its ``phase_valid_i``. The equalizer and the traps take about 35, so both bounds hold with margin.
 
 Interpolation
 ^^^^^^^^^^^^^
@@ -489,6 +533,43 @@ The entry of sample n is evaluated when trapped sample n + 1 arrives. The points
 #. vid_data = sat12((v + 16384 ``VIDEO_OFFSET`` + 8192) >> 14)
 
 Shifts are arithmetic. The three multiplies share one 16 x 14 multiplier with flops at both ends.
+
+The points and the entry are loaded together when a trapped sample arrives, and they hold through stage 7 of that sample, because the next trapped sample is at least 8 cycles later. Stage 1 therefore forms c1, c2 and c3 straight from the points, and p1, mu and the flags are read from the window registers where they are needed. The negation under negative modulation is folded into the output add as a ones' complement and a carry in, with the standard taken at stage 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Gate
+     - Enable
+     - Registers
+     - Edges per sample
+   * - ``u_cg_slot`` (one per entry)
+     - ``phase_valid_i`` at that entry
+     - FIFO entry (16 bits)
+     - 1 for the FIFO
+   * - ``u_cg_window``
+     - trapped sample, registered
+     - points, entries, read pointer (91 bits)
+     - 1
+   * - ``u_cg_coefficient``
+     - stage 1
+     - c1, c2 (32 bits)
+     - 1
+   * - ``u_cg_operand``
+     - stages 1, 3, 5
+     - multiplier operand (16 bits)
+     - 3
+   * - ``u_cg_product``
+     - stages 2, 4, 6
+     - product (30 bits)
+     - 3
+   * - ``u_cg_total``
+     - stage 7
+     - total, sign, flags (36 bits)
+     - 1
+
+The product is read only at stages 3, 5 and 7, so it loads only in the cycle before each. ``VIDEO_OFFSET``, the trapped-sample register, the write pointer, the stage counter and the ``vid_*`` port registers stay on the free clock.
 
 Video format
 ^^^^^^^^^^^^
@@ -513,11 +594,11 @@ Ports
    * - ``phase_valid_i``, ``phase_emit_i``, ``phase_mu_i``, ``phase_hs_i``, ``phase_vs_i``
      - in
      - 1, 1, 13, 1, 1
-     - Grid entry of each x sample from ``u_sync``
+     - Grid entry of each x sample from ``u_sync``. Strobes must be at least 8 cycles apart.
    * - ``video_valid_i``, ``video_i``
      - in
      - 1, 14
-     - Trapped video from ``u_trap``
+     - Trapped video from ``u_trap``. Strobes must be at least 8 cycles apart.
    * - ``reg_wr_i``, ``reg_addr_i``, ``reg_wdata_i``, ``reg_rdata_o``
      - in, out
      - 1, 10, 32, 32
@@ -530,7 +611,7 @@ Ports
 Registers
 ---------
 
-All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change them only while no samples flow. Reads return 0 in unused fields and at unused addresses. Each unit registers ``reg_rdata_o`` from ``reg_addr_i`` every cycle, so the read data leaves every back-end unit from a flop.
+All back-end registers lie at 0x040 to 0x05F. Writes apply at once. Tests change them only while no samples flow. Reads return 0 in unused fields and at unused addresses. Each unit registers ``reg_rdata_o`` from ``reg_addr_i`` every cycle, so every read data bit that can be nonzero leaves its unit from a flop. The bits above the widest field of ``u_agc`` (31:14) and ``u_farrow`` (31:12) are tied to 0.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +755,8 @@ Verification
 
 The unit testbench ``tb/units/backend_tb.sv`` connects the four units as the top does, with a 17-cycle delay standing in for the equalizer, so that Re(y) equals Re(x). It writes and reads back the registers, then drives x with 8 cycles between samples and 12 after every thirteenth. It compares every trapped sample, every per-sample output of ``u_sync`` (lock, field and line start, capture strobe and word, AGC window, grid entry), every change of ``agc_gain`` and every video sample with the model, and checks that each captured sample equals its x. After the last sample it reads the four status registers and compares them with the model's final state. ``model/gen_back_vectors.py`` synthesizes the baseband and writes the vectors to ``tests/cases/units/back/``. The signal has 128-sample lines with a sync tip of 9.5 samples, a porch, a staircase or a sweep on the test line and one broad-pulse line per field, both sound carriers of its standard at 18 and 26 dB below the sync tip, noise and an amplitude step after two fields.
 
+Before the first write the testbench reads the reset values of ``AGC_CONTROL``, ``AGC_TARGET``, ``AGC_GAIN`` and ``VIDEO_OFFSET``. Throughout a run it checks that the y, trapped-video, grid and AGC strobes are at least 8 cycles apart and that each trap section's ``data_i`` holds from ``valid_i`` to step 2. At the end it compares the clock edges of every gate of ``u_trap``, ``u_agc`` and ``u_farrow`` (except ``u_cg_window``) with the strobes, using the edges per sample of the gate tables, because a gate that opens too often changes no output.
+
 Three runs hold the conditions under which a receiver must keep line lock. ``i_sound`` and ``mn_sound`` carry their main sound carrier at -10 dB, and ``echo`` adds an in-phase echo of 0.3 at 11 samples to B/G with its carriers at -13 and -20 dB. In every unit run ``SLICE_LEVEL`` is the blanking level of the first field, ``SLICE_BLACK`` is 32, which places the black window after the 9.5-sample sync and its echo, and ``SYNC_LENGTH`` is 12. For these runs the generator stops with an error unless the model acquires lock within 8 lines and keeps it to the end. With the 8-sample mean as the only low-pass of the slicer, ``i_sound`` never locks and ``mn_sound`` and ``echo`` each lose lock once.
 
 The two stress runs take the x of two signals of ``model/sync_stress.py`` (864-sample lines, ``SYNC_LENGTH`` 63, every register written, the AGC loop off) through the front-end model. With the carrier loop of release 1.2, one lock decision in each rested on one of the two lock tests that leave out the skew (section Lock), the leading edge alone in ``stress_mn10`` and the mid-point of a line sync in ``stress_mn11``. With the weak samples their carrier no longer slips, and both runs pass with either test or both taken out of the RTL. No unit run now rests on one of the two tests alone.
@@ -779,4 +862,4 @@ Each run ends with ``BENCH PASS`` in Verilator and in the four-state simulator. 
    verilator --binary --timing -j 2 --threads 1 -Wno-fatal --top-module backend_tb -f tb/units/backend.f -Mdir build/back/obj -o backend_tb
    build/back/obj/backend_tb +case=tests/cases/units/back/bg
 
-The testbench fails when one word of any expected file is corrupted. It also fails on a trap coefficient changed by one LSB, on c1 without its rounding, on a lock gate of 3 samples instead of 4, on a sync width of 3, on a second sum over three first sums, on an unlocked edge that sets p to 0 or always starts a line, and on any of the four slicer thresholds moved by one level step. It does not cover register writes while samples flow, a second edge inside the gate, or ``OUT_SAMPLES`` above 31/32 of the line.
+The testbench fails when one word of any expected file is corrupted. It also fails on a trap coefficient changed by one LSB, on c1 without its rounding, on a lock gate of 3 samples instead of 4, on a sync width of 3, on a second sum over three first sums, on an unlocked edge that sets p to 0 or always starts a line, and on any of the four slicer thresholds moved by one level step. It fails on a trap operand gate that is one step too wide, on AGC control registers behind a gate that is closed during reset (they read 0 after a reset that starts at time zero), and on a trap section input that changes before step 2. It does not cover register writes while samples flow, a second edge inside the gate, or ``OUT_SAMPLES`` above 31/32 of the line.
