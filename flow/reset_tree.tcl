@@ -26,12 +26,20 @@ proc split_clusters {points groups size} {
 set fanout 8
 unset_dont_touch [lmap net $source_nets {get_nets [$net getName]}]
 set level_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Clock gates that the reset holds open read it through logic, which stays on the inverter's
+# net beside the tree, so that the tree drives reset pins and its own buffers alone.
 set loads {}
+set logic_loads 0
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list [sta::db_to_sta_pin $iterm] $x $y]
+  if {![$iterm isInputSignal]} {
+    continue
   }
+  if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+    incr logic_loads
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lappend loads [list [sta::db_to_sta_pin $iterm] $x $y]
 }
 set sink_count [llength $loads]
 set tree_nets [list $root_net]
@@ -83,7 +91,7 @@ foreach net $tree_nets {
 }
 set report [open $::env(REPORT_DIR)/reset_tree.rpt w]
 puts $report "reset pins $sink_count"
-puts $report "root [$root_driver getName] ([[$root_driver getMaster] getName]), [llength $reset_nets] reset nets joined"
+puts $report "root [$root_driver getName] ([[$root_driver getMaster] getName]), [llength $reset_nets] reset nets joined, $logic_loads logic loads beside the tree"
 dict for {level count} $level_counts {
   puts $report "level $level buffers $count cell [lindex $level_cells [expr {min($level, [llength $level_cells]) - 1}]]"
 }
