@@ -78,7 +78,7 @@ $(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).odb
 endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
-$(eval $(call pnr_stage,2_pins,flow/pins.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,2_pins,flow/pins.tcl,$(FLOW_DIR)/1_floorplan.odb,flow/pin_places.tcl))
 $(eval $(call pnr_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_pins.odb))
 $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_scan_swap.odb))
 $(eval $(call pnr_stage,5_place,flow/place.tcl,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/slice_sites.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_net.tcl flow/reset_tree.tcl flow/checks.tcl))

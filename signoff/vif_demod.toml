@@ -116,6 +116,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches eight chains by location"
 
+# DROP-IN
+# Release 2.0 keeps the outline, rows, pins, pin order and SRAM places of release 1.2. The frame
+# is written from the routed DEF of release 1.3, whose ECO kept them (scripts/frame_def.py).
+[frozen]
+start = "signoff/frame_1_2.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
 # GOALS OF RELEASE 2.0
 # Power on the workload 30% below release 1.3's 45.67 mW, and synthesized cells 13% below its
 # 57,631. The own droop is checked by make droop-report.
