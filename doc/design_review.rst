@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. C1 to C11 came from two reviews of the carrier loop's detector for release 1.3, each with the changed front-end sections and the model of the change, the first of its first form (a hold on a negative in-phase part) and the second of its revision (weak samples at a sixteenth of the gain), and both reported before the RTL of the change was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. C1 to C11 came from two reviews of the carrier loop's detector for release 1.3, each with the changed front-end sections and the model of the change, the first of its first form (a hold on a negative in-phase part) and the second of its revision (weak samples at a sixteenth of the gain), and both reported before the RTL of the change was written. P1 to P23 came from a review of the planned power and area changes of release 2.0 (clock gates keyed to the sample and stage enables, removed and merged registers, the datapath changes of the sync, the trainer, the front end and the back end, and the equalizer's lane on three multipliers), which had the requirements, the unit plans and the measurement of release 1.3, and reported before any RTL of these changes was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +397,118 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - Both tables give the second use in the same words.
      - Front end and interface, register tables.
+   * - P1
+     - A register behind a gate that is closed during reset keeps its start value when the reset is held low from time zero, because ``negedge rst_ni`` never fires in Verilator. The plans put registers with nonzero reset values on such gates (the sync configuration, ``out_step_q`` and the levels, and the ``u_agc`` control, target and gain), so the back-end bench would read ``LINE_LENGTH`` as 0 and the AGC disabled with gain 0. The cpll, front-end, host, reset-edges and equalizer benches start the same way.
+     - high
+     - A gated register resets to zero, or its gate is held open while ``rst_ni`` is low, or it stays on the free clock. ``u_sync`` holds its configuration, step-divider, level and stage 1 to 3 gates open during reset, and ``u_cpll`` all of its gates. The other new gated registers reset to zero, except the address and data of the SRAM wrappers, which have no reset as before. Unlike the review's fix, the ``u_agc`` control, target and gain stay on the free clock (0.16 mW), because a gate held open by the reset puts logic on the reset tree. That happened in the merged layout, where two synthesis buffers on the held-open enables of ``u_cpll`` and ``u_sync`` sat inside the reset tree, and the reset tree step now keeps loads other than reset pins beside the tree. The trainer's control registers, gated since release 1.3, keep their nonzero reset values, and the trainer section still requires a falling edge of ``rst_ni`` in a testbench.
+     - The unit benches still hold the reset low from time zero. ``tb/units/backend_tb.sv`` reads ``AGC_CONTROL``, ``AGC_TARGET``, ``AGC_GAIN`` and ``VIDEO_OFFSET`` before its first write and fails with the AGC control behind a gate closed in reset, but it reads no ``u_sync`` register before writing it. ``tb/units/cpll_tb.sv`` failed 7 checks in the four-state simulator until the ``u_cpll`` gates were held open. ``make xcheck`` and the top-bench runs pass on the trainer, front-end, sync and back-end branches, and ``make lockstep`` on the merged tree. ``make reset-report`` failed on the merged layout and passes with the changed reset tree step (commit e6bf750), with 7,869 reset pins, 1,126 buffers in 5 levels, recovery slack +6.485 ns at the slow corner and removal slack +0.638 ns at the fast corner.
+   * - P2
+     - The cell target rested on estimates with a 0.7% margin. The plans summed to -8,640 cells, or 49,624 against 50,000, much of it not synthesized, and the low ends of their ranges gave about 51,000.
+     - high
+     - Each group's commit gives its unit rows from a synthesis of the whole block (the front end alone took it from 58,264 to 54,871 cells), except the trainer's, which gives none. The merged tree synthesizes to 47,796 cells, 2,204 below the goal, so the reserve list was not started. The trainer's shared shifter and adder, which the review allowed only after a slack check, was not written for lack of time, which leaves about 250 cells of its estimate.
+     - ``make synth`` on the merged tree gives 47,796 cells (8,186 flops) against 58,264 for release 1.3. The layout places them at 55.8% utilization.
+   * - P3
+     - Nothing compared every port in every cycle at the top. The top bench checks bb, vid and ``agc_gain`` at their strobes and host data at ack, and each plan's proof of exactness rested on a private lockstep bench that did not run the integrated RTL. A stage copy loaded one stage late, for example, differs from release 1.3 only in the sample after an edge.
+     - high
+     - ``tb/lockstep_tb.sv`` runs the RTL of commit 52c2f40 (release 1.3 with the scan enable ports), its module names prefixed by ``scripts/reference_rtl.py``, beside the tree. ``make lockstep`` drives both with the twelve top-level cases, ``broadcast_echo`` and a random run of 200,000 cycles with legal ADC cadences, host accesses to every register and the window, channel changes, and core and host resets at any point of a cycle, some within 8 cycles of a release. It compares every output port, ``scan_out`` included, at every rising edge of clk_core and clk_host. ``make lockstep-simulator`` runs the same bench in the four-state simulator.
+     - ``make lockstep`` passed at each merge step and on the full merge, and it fails on wrong copies of a host gate enable, an hb1 gate enable and a trainer reset value. ``make lockstep-simulator`` passed after the trainer and front-end merges, and its run on the full merge is not recorded. The random run has one seed, and the stage of a sample in which its resets and writes fall is not counted (P4).
+   * - P4
+     - Groups that load on two or more conditions (the sync levels, ``skew_q`` and ``phase_q``, the ``u_agc`` gain, the trainer's I accumulator and trap state, the ``u_regs`` result) lose a rare load if their gate leaves out one term, such as the stage-6 ``black_beyond`` reload of the levels, and the back-end cases may never hit it.
+     - medium
+     - The trainer's gate enables use the same helper signals as its inner conditions. Where a term is too deep for an enable (P5), the gate opens on a wider condition and the inner ``if`` chain keeps the exact one. This is done in ``u_sync`` (address decode, ``black_beyond``, entry, ``sync_like`` and snap stay inside), in the ``u_regs`` result gate (state only) and in the ``u_cpll`` loop stages (one flag for any register write). A wider enable costs only clock power, which the gate-edge counts of P12 bound. The ``u_agc`` gain stays on the free clock, and a write of ``AGC_GAIN`` still wins over a line update in the same cycle (Back end, section AGC).
+     - ``make lockstep`` and the lockstep of each unit against release 1.3, kept outside the repository. No run counts the hits of each enable term or of the collisions that the review named (a ``SLICE_LEVEL`` write at stage 5 of a line start, an ``AGC_GAIN`` write at a line update, a ``LOOP_GAIN`` write in stage 7 and in the cycle after), so this part is open.
+   * - P5
+     - The clock pin of a gate is reached about 0.5 ns before its flops (0.49 to 0.74 ns against 0.99 to 1.32 ns in the routed tree of release 1.3), which synthesis with ideal clocks does not see. The deep enables were the trainer's bank, reference, pass-end and store request terms, the ``u_regs`` result decode, and the host-write compares in ``u_cpll``, ``u_agc``, ``u_farrow`` and ``u_sync``, which follow a wire across the die.
+     - medium
+     - The constraints were not given early clock pins at the gates. The enables were kept shallow instead. ``u_sync`` keeps its slow terms inside so that an enable is at most two gates after a flop, the ``u_regs`` result gate opens for its three states and keeps its hold, the host-write gates of ``u_sync`` and ``u_cpll`` open on any register write with the decode inside, and the host registers of ``u_agc`` and ``u_farrow`` stay on the free clock. The trainer keeps its deep enables, whose worst slack in synthesis is 3.35 ns, or 2.85 ns with the clock pin 0.5 ns early.
+     - The merged layout, as built before the reset tree change of P1, has +0.696 ns worst setup slack placed, +0.769 ns after the clock tree and +0.826 ns at the final stage, in the flow's own timing. No report groups the gate pins apart, and no run in both modes at both corners is recorded, so the enable timing rests on the layout's timing.
+   * - P6
+     - Thirteen planned gates drove 5 to 16 flops (for example ``u_cg_tap`` in ``u_store`` with 5 and ``u_cg_global`` in ``u_regs`` with 10). Each saves at most 0.05 mW and costs a gate cell clocked in every cycle, a subtree that the tree builder must match within the 0.15 ns skew bound, and hold repair on the paths into it.
+     - medium
+     - No new gate drives fewer than 16 flops. In the trainer the pass, abort and discard counters share ``u_cg_status``, the reference address and data share ``u_cg_ref_port`` and y shares ``u_cg_loop`` with the reference word, and ``u_cg_tap``, ``u_cg_burst`` and the interpolator's address gate were left out. The sync line counter joined the stage-5 gate. The sync leave level, ``u_cg_global`` of ``u_regs``, ``u_cg_window`` of ``u_host``, the offset, video and vid port registers of ``u_farrow`` and the trap input register stay on the free clock.
+     - The merged layout of P5 has +0.079 ns worst hold slack at the final stage, in the flow's own timing. The clock report of the gated nets is not recorded.
+   * - P7
+     - ``u_cg_read`` in ``u_host`` gated ``rdata_q``, which drives ``host_rdata`` directly. A gated branch ends about 0.15 ns from the mean arrival that the port budgets count from, and the host inputs already had the worst hold slack of the block (0.068 ns at the fast corner), all for 0.06 mW.
+     - medium
+     - ``u_cg_read`` in ``u_host`` and the optional bb and vid port gates were dropped. ``u_cg_window`` was dropped as well (P6), so ``u_host`` is as in release 1.3.
+     - Nothing new to cover, since no port register sits behind a gate. ``make lockstep`` compares ``host_rdata``, ``bb_*`` and ``vid_*`` at every edge.
+   * - P8
+     - Some plans rested on properties of other units. The removal of ``u_regs.mem_rdata_q`` relied on ``u_trn`` holding its read word, the bb and vid gates on outputs that change only with valid, and the trap change (3e) on ``data_i`` holding to step 2. The sync change 3d, the Farrow changes 3b and 3c and trap 3e relied on strobes at least 8 cycles apart, which the front end gives by its structure.
+     - medium
+     - The ``mem_rdata_q`` removal and sync 3d (capture data taken from the input register) were dropped, and ``mem_rdata_q`` sits on a gate of its own (``u_cg_return``). The bb and vid gates were not added (P7). The Farrow changes (FIFO written from the inputs, coefficients formed from the points at stage 1, negation folded into the output add) and the trap change (x0 read from ``data_i``, input history shifted at step 2) went in. The port tables of ``u_trap`` and ``u_farrow`` state the 8-cycle rule, and the trap schedule states that ``data_i`` holds from ``valid_i`` to step 2 (Back end, sections Schedule and Ports).
+     - ``tb/units/backend_tb.sv`` checks that the y, trapped-video, grid and AGC strobes are at least 8 cycles apart and that each trap section's ``data_i`` holds to step 2, and it fails on a section input that changes before step 2. ``tb/units/eq_tb.sv`` checks that x strobes are at least 8 cycles apart and that y changes only with ``y_valid_o``. The back-end unit lockstep (4 seeds of 1M cycles in both simulators) fails with strobes 7 cycles apart. ``make lockstep``. No bench checks the spacing at the input of ``u_sync``, which only 3d needed.
+   * - P9
+     - The lane inputs are packed unsigned, so the planned pre-adds, written as they stand, become unsigned 15-bit adds with zero extension, which is wrong for every negative sample. The coefficient sum and difference have the same fault.
+     - medium
+     - Every selected operand passes through ``$signed()`` before the pre-adds, which are formed in 15 bits and registered in the select stage, and the products and combine sums are signed 29-bit values. The identity and its bounds are given in the Equalizer section Arithmetic.
+     - A check of the old lane against the new one over all 1,296 combinations of {-8192, -8191, -1, 0, 1, 8191} and 220,000 random operands, which fails on a copy without the casts. ``tb/units/eq_tb.sv`` at 16, 24 and 32 taps in both simulators, and the equalizer's unit lockstep of 200,000 cycles at each size in both simulators. A formal proof of the lane arithmetic timed out after 600 s, so the equivalence of the old and new arithmetic that the review asked for is open.
+   * - P10
+     - The multiply alone takes about 7.1 ns of the 9.26 ns period in the layout of release 1.3, and variant E puts multiply and combine in one stage, 0.09 ns worse than before in the synthesis estimate.
+     - medium
+     - Variant E was merged with the tail retimed (the total loads one cycle earlier, and ``total_late_q`` keeps y on its cycle). Fallback D is written on branch ``r20-eq-d`` (commit d21b147) and not merged. In the synthesis of the whole block the worst slack of ``u_eq`` went from -1.484 to -1.840 ns (``combine_q_q``).
+     - The merged layout of P5 has +0.696 ns worst setup slack placed, +0.769 ns after the clock tree and +0.826 ns at the final stage. The slack on ``combine_*`` and ``acc_*`` is not recorded apart, and the placement came after the merge rather than before it. ``tb/units/eq_tb.sv`` checks the first-y latency at each size (14 at 16 taps, 15 at 24 and 32).
+   * - P11
+     - The plans claimed 19.0 mW against the 13.67 mW needed, about 73% of the review's ceiling (85% in ``u_sync``), without the new gate cells, the tree above each gate or the D-pin power of flops that lose their hold multiplexer. At 75% of the claims the target is met, but not if P1 were solved with free clocks.
+     - medium
+     - P1 was solved with gates held open in reset in ``u_sync`` and ``u_cpll``, but the ``u_agc`` control and gain stay free (0.16 mW). The SRAM wrapper read registers (about 0.5 mW, P13) and ``u_nco.phase_q`` (0.08 mW) also stay free. From the per-flop figures of release 1.3 the commits estimate 5.9 mW for ``u_sync``, 3.0 mW for the front end, 0.9 mW for ``u_eq``, 2.0 mW for ``u_farrow``, 0.5 mW for ``u_trap``, 0.4 mW for ``u_agc`` and about 1.0 mW for ``u_regs``. The trainer's commit gives no figure.
+     - None yet. No power run of the merged layout on the workload is recorded, so the saving, the hot-flop count of each group and the 32 mW goal are open.
+   * - P12
+     - A gate enable stuck at 1 or one term too wide changes no port where the gate has no inner condition (the ``u_farrow`` product, the trap operand, product and accumulator, the sync stage copies, the halfband groups). Neither the benches nor the lockstep comparison fails, and the sign-off mutant check will list new survivors.
+     - medium
+     - The unit benches count the clock edges of the new gates against their strobes and fail on a gate that opens too often. ``tb/units/trn_tb.sv`` counts the bank, reference and store ports, the wrappers, the memory read, the status, the pass settings and the pre-pass gates. ``tb/units/frontend_tb.sv`` and ``tb/units/cpll_tb.sv`` count every new front-end gate and bound each loop stage by its sources. ``tb/units/backend_tb.sv`` counts the ``u_sync`` gates and the gates of ``u_trap``, ``u_agc`` and ``u_farrow`` except ``u_cg_window``. The ``u_regs`` gates, several of the trainer's pass-datapath gates, the interpolator gates and the sync entry-divider gate have no count. The expected survivors are not yet in the specification's mutant table: the Farrow product and coefficient enables stuck at 1, the trap operand, product and accumulator enables stuck at 1, the trap input shift moved from step 2 to step 3, and a trainer gate on y that opens in every MAC cycle.
+     - The four benches, which fail on a sync grid enable widened to stage 4 (9,216 edges for 3,072 samples), on a trap operand gate one step too wide and on an hb2 gate held open. The sign-off mutant step and a power run per group are not recorded for release 2.0.
+   * - P13
+     - Gating the wrapper read register on ``read_q`` is exact in the behavioural SRAM model, but the hold of ``A_DOUT`` between reads in the real macro rests on that model alone, and the equivalence check treats the macro as a box. The plan also had the pin timing backwards, since gated branches end after the macro clock, which costs setup at ``A_ADDR`` and ``A_DIN`` rather than hold.
+     - medium
+     - Not applied. The read register stays on the free clock (about 0.5 mW given up), because the Liberty arc of ``A_DOUT`` has no condition and the macro's datasheet does not state that the output holds through a write. Address and write data load on ``en_i`` behind a gate in each wrapper (``u_cg_request``), as the review allowed (Trainer and coefficient store, section Reset and clock gating).
+     - ``tb/units/trn_tb.sv`` counts the wrapper gate edges against the accesses. The trainer's unit lockstep (5 seeds of 1M cycles at 16 taps and 3 at 24 taps in Verilator, 220,000 cycles in the four-state simulator), ``make xcheck`` and ``make lockstep``. Timing at the SRAM pins is not recorded apart from the layout's worst slack.
+   * - P14
+     - Dropping the stage-1 hold of ``exit_quotient_q`` and letting the entry divider step while idle are exact at the ports, but they break a register-level comparison and make the RTL comment on when q' holds wrong, for about 42 cells.
+     - low
+     - ``exit_quotient_q`` keeps its stage-1 hold, so the comment stays true. The remainder and quotient of the entry divider do step in a stage 2 without an entry, which the Back end section Sync and line timing states, since nothing reads them before the next entry loads them.
+     - ``make lockstep`` and the sync unit lockstep (3 seeds of 250,000 cycles in Verilator and 2 in the four-state simulator), which fail on wrong copies. No equivalence check of the RTL of release 1.3 against 2.0 per unit is recorded.
+   * - P15
+     - After the sync datapath changes the synthesis of ``u_sync`` alone met the clock by 0.004 ns, and 3b (dropping ``fraction_low_q`` and ``fraction_high_q``) puts a 20-bit subtract beside ``middle_error`` in stage 5, the stage that takes the exit divider's result.
+     - medium
+     - 3b was dropped, because with it the stage-5 endpoints had -1.69 ns of slack in synthesis. ``fraction_low_q`` and ``fraction_high_q`` stay, behind the stage-4 gate.
+     - Synthesis timing. The merged layout of P5 has +0.696 ns worst setup slack placed and +0.826 ns at the final stage.
+   * - P16
+     - 3c shares one rounding shifter between the two loop paths. It is exact, but it adds a stage-8 strobe flop and a held frequency shift, and the specification's 7 cycles for the state of a sample become 8.
+     - low
+     - 3c went in with a registered shift instead of a held frequency shift. ``shift_amount_q`` loads the phase gain in stage 6, passing on a ``LOOP_GAIN`` write of that cycle, and the frequency gain in stage 7, and ``rounding_late_q`` is the stage-8 strobe. Both reset to 0. The Back end section Sync and line timing now gives 8 cycles.
+     - ``make lockstep``, whose random run writes the listed registers and resets the core at random cycles, and the sync unit lockstep. No run aims a ``LOOP_GAIN`` write at stage 7 or 8 or a core reset at the stage-8 cycle, and none counts such hits.
+   * - P17
+     - The planned enables of ``prop_q``, ``sum_q`` and ``freq_q`` in ``u_cpll`` are change detectors rather than the RTL's load conditions, so a missed source would leave a stale frequency word. The review found the list of sources complete.
+     - low
+     - The stages load on change flags as planned, except that one flag for any register write stands in for the ``CPLL_CTRL`` and ``NCO_BASE`` write flags, which makes the enable wider and leaves four flags. They reset to 0. A comment at the enables and the Front end section Loop filter list the sources and ask that a new input of the loop filter be added to them.
+     - ``tb/units/cpll_tb.sv`` (loop latency, and gate counts that bound each stage by its sources), ``make loop-latency`` (5 cycles), the front-end unit lockstep (240,000 cycles in both simulators) and ``make lockstep``. No bench aims a ``CPLL_CTRL`` or ``NCO_BASE`` write at the cycle of ``x_valid`` or of ``error_valid_q``.
+   * - P18
+     - The halfband, rotator and trap accumulators lose their saturation. The review checked the bounds against the tables, and the rotator's bound (134,205,440 against 2^27) holds only because no table entry is -8192.
+     - low
+     - The bounds and the table properties they rest on are given in the Front end section Accumulator bounds and the Back end section Sound traps, with the note that a rotator entry or a trap coefficient of -8192 would overflow.
+     - The bounds hold for every 14-bit input by the arithmetic in those sections. ``tb/units/frontend_tb.sv`` (with its ``stress_mn11`` case), ``tb/units/backend_tb.sv``, the unit lockstep runs and ``make lockstep``. No case drives the traps with an impulse at -8192.
+   * - P19
+     - The review checked that no removed or merged register is read back, named by the slice placement or the constraints, or listed as a crossing. The removals shorten the scan chains, and tying off the upper read-data bits of ``u_farrow`` and ``u_agc`` conflicted with the back-end sentence that read data leaves every unit from a flop.
+     - low
+     - The Back end section Registers now says that every read-data bit that can be nonzero leaves its unit from a flop, and names the tied-off bits. The Equalizer section gives three 14x15 multipliers a lane and the new pipeline table.
+     - The scan-shift check and the equivalence check of RTL against the placed netlist read the new chains and registers, but neither is recorded on release 2.0, nor is a sign-off run.
+   * - P20
+     - Every new gate takes ``scan_en_i`` on its test enable, so every flop shifts. A gate whose test enable is tied to a constant by mistake is caught by the scan-shift run only if its functional enable happens to be low in shift.
+     - low
+     - Every new gate has ``scan_en_i`` on its test enable. ``u_nco``, ``u_rot``, ``u_cpll``, ``u_agc``, ``u_regs`` and the SRAM wrappers gained the port in commit 52c2f40.
+     - The test enables of the gates of the trainer, store, interpolator and wrappers were traced to ``scan_en`` in the netlist. No query over every gate cell and no scan-shift run on the routed netlist of release 2.0 are recorded.
+   * - P21
+     - In the four-state simulator an unknown enable passes a clock edge like an open gate, so ``make xcheck`` cannot see a gate whose enable depends on a flop without reset.
+     - low
+     - The gate enables come from flops that reset, or they include the reset term (``u_sync``, ``u_cpll``). The wrapper ``read_q`` was not added (P13).
+     - ``tb/units/host_tb.sv`` fails when a ``u_regs`` gate enable is unknown at a clk_core edge after the core reset has fallen. The trainer's four-state unit lockstep found every enable known from the first edge after reset. ``tb/units/cpll_tb.sv`` failed 7 checks in the four-state simulator until the ``u_cpll`` gates were held open in reset. ``make xcheck`` passes, but its bench has no check of the enables, so for the other units this rests on the RTL alone.
+   * - P22
+     - The plan's hb2 saving of 819 cells came from a form with the operand, product and accumulator free-running, while its power table counted gates on them, and the NCO count rose by 100 cells with the gates without an explanation.
+     - low
+     - ``u_hb2`` is built with gates on the operand, product, accumulator and output (Front end, section Clock gates). The NCO increase came from gating ``phase_q`` (about 120 cells for 0.08 mW), so ``phase_q`` stays on the free clock with its hold multiplexer.
+     - Synthesis of the whole block after the front-end change takes the front-end units from 13,558 to 10,419 cells (commit 9c740fc). A count of ``u_hb2`` alone is not recorded.
+   * - P23
+     - The 86 spare flops cost about 0.4 mW plus leaf buffers. A gate per cluster with its enable on a tie cell would keep them usable by a metal fix, but it adds 43 gates on 2 flops each (P6).
+     - low
+     - No change, as the review advised. The spares stay on the clk_core tree and are in no sum.
+     - None for release 2.0.
