@@ -83,7 +83,7 @@ Regions
 
 No unit is fenced. The pins, the SRAM pins and the scripted equalizer columns draw each unit to its place, and the placer keeps the units apart by their connections. The placer closes a fenced region to every cell outside its group. With 24 taps, when 61% of the free core was in use at placement, a fence around the whole front end left too little room beside it, and global routing overflowed along its edge, where some 3,500 nets leave the front end.
 
-The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of commit 17fb4f0 (16 taps, with the capture interpolator). The net counts come from the synthesized netlist of the same commit. The reset synchronizers stand at the root of the reset tree (see Reset distribution).
+The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of release 2.0, and the net counts come from ``scripts/unit_nets.py`` on its synthesized netlist. Release 2.0 took about a fifth of the cells out of the front end, ``u_sync``, ``u_farrow`` and ``u_regs``, so the places were derived again from that layout. The reset synchronizers stand at the root of the reset tree (see Reset distribution).
 
 .. list-table::
    :header-rows: 1
@@ -95,79 +95,79 @@ The table is the plan of unit places. Each place follows the nets that the unit 
      - Place
      - Nets that decide it
    * - ``u_nco``
-     - 30 to 285
-     - 941 to 1,304
+     - 36 to 211
+     - 816 to 1,145
      - north-west, beside the north end of the ADC pins
-     - ADC pins, 34 nets to ``u_cpll`` and 31 to ``u_hb1``
+     - ADC pins, 33 nets to ``u_cpll`` and 31 to ``u_hb1``
    * - ``u_hb1``
-     - 29 to 170
-     - 499 to 828
+     - 27 to 164
+     - 484 to 696
      - west, on the ADC pin span
-     - 31 nets to ``u_nco`` and 32 to ``u_hb2``
+     - 31 nets to ``u_nco`` and 31 to ``u_hb2``
    * - ``u_hb2``
-     - 162 to 461
-     - 117 to 420
+     - 204 to 447
+     - 94 to 427
      - south-west, around the keep-out
      - the sample path from ``u_hb1`` to ``u_rot``
    * - ``u_rot``
-     - 525 to 660
-     - 38 to 325
+     - 510 to 625
+     - 72 to 295
      - south, east of the keep-out
-     - the sample path to ``u_eq``, 31 nets to ``u_cpll``
+     - the sample path to ``u_eq``, 31 nets to ``u_cpll`` and 30 to ``u_sync``
    * - ``u_cpll``
-     - 511 to 731
-     - 420 to 775
+     - 447 to 618
+     - 442 to 741
      - west of the centre
-     - 62 nets to ``u_regs``, 49 to ``u_sync``, 34 to ``u_nco``, 31 to ``u_rot``
+     - 62 nets to ``u_regs``, 51 to ``u_sync``, 33 to ``u_nco``, 31 to ``u_rot``
+   * - ``u_agc``
+     - 671 to 765
+     - 280 to 605
+     - west of the register hub
+     - 38 nets to ``u_sync``, 32 to ``u_regs``, 30 to the gain pins, 21 to ``u_farrow``
    * - ``u_eq``
-     - 750 to 1,392
-     - 125 to 484
+     - 906 to 1,562
+     - 87 to 499
      - centre, south
      - the scripted columns
-   * - ``u_trap``
-     - 1,091 to 1,509
-     - 38 to 174
-     - south, east of the equalizer
-     - 17 nets to ``u_eq`` and 20 to ``u_farrow``
-   * - ``u_farrow``
-     - 1,619 to 1,848
-     - 72 to 491
-     - south-east, at the south end of the video pins
-     - video pins, 42 nets to ``u_regs``, 28 to ``u_sync``, 25 to ``u_agc``
    * - ``u_sync``
-     - 1,339 to 1,803
-     - 450 to 900
-     - east
-     - 67 nets to ``u_regs``, 49 to ``u_interp``, 49 to ``u_cpll``, 33 to ``u_agc``, 30 to ``u_eq``, 28 to ``u_farrow``
-   * - ``u_agc``
-     - 1,148 to 1,295
-     - 491 to 624
-     - east of the centre, between ``u_sync`` and ``u_regs``
-     - 48 nets to ``u_regs``, 33 to ``u_sync``, 25 to ``u_farrow``
+     - 898 to 1,560
+     - 200 to 790
+     - centre, over the equalizer
+     - 69 nets to ``u_regs``, 51 to ``u_cpll``, 49 to ``u_interp``, 38 to ``u_agc``, 31 to ``u_farrow``, 30 to ``u_eq`` and ``u_rot``
+   * - ``u_trap``
+     - 1,628 to 1,835
+     - 57 to 355
+     - south-east, east of the equalizer
+     - 17 nets to ``u_eq`` and 19 to ``u_farrow``
+   * - ``u_farrow``
+     - 1,721 to 1,850
+     - 525 to 881
+     - east edge, on the video pins
+     - video pins (37 nets), 31 to ``u_sync``, 25 to ``u_regs``, 21 to ``u_agc``
    * - ``u_interp``
-     - 243 to 540
-     - 692 to 983
+     - 237 to 507
+     - 752 to 1,040
      - west, below the reference memory
      - 49 nets to ``u_sync`` and 40 to ``u_trn``
    * - ``u_trn``
-     - 825 to 1,776
-     - 805 to 1,179
+     - 734 to 1,718
+     - 850 to 1,153
      - north, along the bank and store pins
      - SRAM pins on the south side of the SRAM row, 143 nets to ``u_regs``
    * - ``u_regs``
-     - 787 to 1,032
-     - 597 to 809
-     - centre
-     - the register bus hub: 143 nets to ``u_trn``, 91 to ``u_host``, 67 to ``u_sync``, 62 to ``u_cpll``, 48 to ``u_agc``, 42 to ``u_farrow``
+     - 801 to 923
+     - 144 to 722
+     - centre, a narrow column from the register port to the hub
+     - the register bus hub: 143 nets to ``u_trn``, 92 to ``u_host``, 69 to ``u_sync``, 62 to ``u_cpll``, 32 to ``u_agc``, 25 to ``u_farrow``
    * - ``u_host``
-     - 909 to 1,096
-     - 23 to 612
+     - 776 to 889
+     - 19 to 650
      - south edge, above the register port pins, reaching north to ``u_regs``
-     - register port pins and 91 nets to ``u_regs``
+     - register port pins and 92 nets to ``u_regs``
 
-The sample path runs from the west edge through the south half to the equalizer and on to the east edge. The trainer spans the SRAM row, and the sync and AGC units sit east, between the Farrow converter and the register hub. ``u_interp`` sits west of the trainer, so its 40 capture nets to ``u_trn`` and 49 nets from ``u_sync`` cross the die. The AGC gain crosses the die to its port register on the west edge, and the register bus spans the die from ``u_regs``. Every such wire starts and ends at a flop, and the routed design meets timing with them.
+The sample path runs from the west edge through the south half to the equalizer and on to the east edge. The trainer spans the SRAM row. With fewer cells ``u_sync`` moved west onto the equalizer and ``u_agc`` to the west side of the register hub, and ``u_farrow`` north along the video pins above the traps. ``u_interp`` sits west of the trainer, so its 40 capture nets to ``u_trn`` and 49 nets from ``u_sync`` cross the die. The register bus spans the die from ``u_regs``. Every such wire starts and ends at a flop, and the routed design meets timing with them.
 
-An earlier plan put ``u_sync`` and ``u_agc`` with the front end in the west, and ``u_regs`` with ``u_host`` on the south edge. Regions that forced them there cost up to 0.66 ns of placed slack and multiplied the global-route overflow by about twenty (record ``runs/clock_and_regions.rst``), so the plan follows the nets instead. The places move when the netlist changes. Those above come from the layout of commit 17fb4f0, whose netlist gained the capture interpolator and the changes to the sync and the trainer after the RTL freeze.
+An earlier plan put ``u_sync`` and ``u_agc`` with the front end in the west, and ``u_regs`` with ``u_host`` on the south edge. Regions that forced them there cost up to 0.66 ns of placed slack and multiplied the global-route overflow by about twenty (record ``runs/clock_and_regions.rst``), so the plan follows the nets instead. The places move when the netlist changes, and the table gives those of release 2.0.
 
 The equalizer's scripted columns start at (640, 400), which is 110 um north of the keep-out halo and 350 um east of it, and end below y = 545 with 16 taps, which is 490 um south of the SRAM row.
 
@@ -198,7 +198,7 @@ Pins
      - x 330 to 1,750
      - ``host_*``, ``clk_host``, ``rst_host_n``, ``scan_*``, ``test_mode`` (98 pins)
 
-``clk_core`` and its reset enter just east of the keep-out halo, because the PLL that drives them sits in the corner. The other pins are placed by the pin placer inside their spans. Every port register is drawn to 12 um inside its pin before legalization, well within the 50 um allowed, and every port gets one buffer between its pin and the logic. Signals route on Metal2 to Metal5, and Metal1 carries only the cell pins and the rails.
+``clk_core`` and its reset enter just east of the keep-out halo, because the PLL that drives them sits in the corner. The pin placer chose the other places inside their spans for release 1.2. Since release 2.0, which is a drop-in for release 1.2, the pin stage places every signal pin from a table of release 1.2's layers, shapes and places (``flow/pin_places.tcl``, written by ``scripts/pin_places.py`` from ``signoff/frame_1_2.def``), and the sign-off's frozen check compares pins, pin order, outline and SRAM places with that frame. Every port register is drawn to 12 um inside its pin before legalization, well within the 50 um allowed, and every port gets one buffer between its pin and the logic. Signals route on Metal2 to Metal5, and Metal1 carries only the cell pins and the rails.
 
 Power grid
 ----------
