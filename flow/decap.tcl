@@ -1,8 +1,8 @@
 # DECOUPLING
 # The decap cells go in after global routing and before detailed routing, so that the router
-# sees them. Placed after routing they can break spacing to the wires. The target is the
-# derived need, which is more than the free rows hold, so every gap of four sites or more
-# outside the ECO slots gets decap.
+# sees them. Placed after routing they can break spacing to the wires. The target lies above
+# what the free rows hold, so every gap of four sites or more outside the ECO slots gets decap.
+# That is more than the derived need of release 2.0, and holds the droop further below its aim.
 set decap_target_pf 3000.0
 set decap_cells {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
 set slot_sites 8
