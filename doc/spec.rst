@@ -703,29 +703,20 @@ In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. Wit
 Mutants
 -------
 
-The mutant check of the sign-off command leaves three survivors on the RTL of commit e847069. None of them changes a port in the functional mode, where ``scan_en`` and ``test_mode`` are low, so no run is extended for them. On the RTL of commit 8535bc5 the check drew a fourth, which the trainer's unit bench now kills.
+The mutant check of the sign-off command leaves two survivors on the RTL of release 2.0 (commit a5a40ff). The first changes no port in the functional mode, where ``scan_en`` and ``test_mode`` are low. The second does change ports in that mode, but only through a bank-1 average of more than one field. No top-level run adds a field into bank 1, because ``averaging`` is the only run with such averages and its four-field average is in bank 0. The trainer's unit bench kills the second mutant. The sign-off check runs only the top-level bench, so it still lists both, and the design is not changed for either.
 
-.. list-table:: Mutant killed by a unit bench
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Mutant
-     - Test
-   * - ``train_read_i`` stuck at 1 in the store's request condition (``rtl/vif_store.sv``)
-     - The store SRAM is then enabled for a read at the trainer's address in every idle cycle. No read returns, so no port changes, but the SRAM draws read current when idle. The trainer's unit bench checks that the store SRAM is enabled only in the cycle after a request, and fails on this mutant (cycle 20, on a copy of the RTL of commit 8535bc5). The sign-off check runs only the top-level bench, so it still lists the mutant.
+The earlier survivors on ``u_sync.phase_old_q`` and ``u_hb1.center_i_q`` are not drawn on this RTL. The center copy of ``u_hb1`` now loads on the even-line gate, so it has no load condition of its own. The store mutant (``train_read_i`` stuck at 1) is not drawn either, and its check stays in the trainer's unit bench.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - Mutant
-     - Why no port changes
+     - Effect and test
    * - ``u_trap.valid_q`` without its reset
-     - The core reset is asserted through two flops, so it falls just after a clock edge. At the next edge ``valid_q`` loads ``y_valid`` of ``u_eq``, which the same reset already holds low, and the biquads see no edge out of reset in between. Only a core reset pulse between two edges in test mode would show it, and the testbench leaves test mode after its first reset.
-   * - Load condition of ``u_sync.phase_old_q`` inverted
-     - ``phase_old_q`` is read only in the cycle of ``stage_q[5]``. Every x sample ends a four-step run of ``u_rot``, so x samples are at least four cycles apart. ``stage_q[1]`` is then low in the three cycles before the read, and the mutant holds ``phase_q`` of the cycle just before it. ``phase_q`` moves only at the end of a cycle of ``stage_q[4]``, which for this sample is that same cycle, so it still has the value that the design took in the cycle of ``stage_q[1]``.
-   * - Load condition of ``u_hb1.center_i_q`` inverted
-     - ``center_i_q`` is read only three cycles after an even load. The NCO accepts no ADC sample in the cycle after another, so the odd delay line moves at the earliest at the end of the second cycle after the even load. The mutant loads it at the end of that cycle, and so still takes the word that the design took. With ``scan_en`` high the odd line would move every cycle and the mutant would show.
+     - No port changes. The core reset is asserted through the two flops of its synchronizer, so it falls just after a clock edge. At the next edge ``valid_q`` loads ``y_valid`` of ``u_eq``, a flop on the free-running clock that the same reset already holds low. The biquads take ``valid_q`` only into their step registers, which are on the free-running clock and held by the same reset, so they see no edge out of reset before ``valid_q`` is low. Only a core reset pulse between two edges in test mode, where the synchronizer is bypassed, would show it, and the testbench leaves test mode after its first reset.
+   * - ``cap_read`` stuck at 0 in ``cap_read || cap_write`` of ``u_trn.cap_bank_go[1]`` (``rtl/vif_trn.sv``)
+     - The mutant is on the bank-1 copy of the condition alone. In the read cycle of a capture read-add-write into bank 1, the bank is then not enabled and the trainer's bank-1 read register is not loaded. The write still comes in its slot, with the capture word added to whatever that register holds (0 after reset, otherwise the last word the pass read from bank 1). The first field of an average writes the word unchanged, so only averages of 2 or 4 fields in bank 1 differ, and the write and every other access keep their cycles. A host read of such an average then changes ``host_rdata``, and a pass that trains from it works on other sums. In a scratch copy of ``averaging`` with AVERAGE at 2 fields for the second average and host reads of bank-1 words 512 to 527 at the end, the lockstep bench against release 1.3 passes on the tree and fails on the mutant at clk_core cycle 45,877 on ``host_rdata``. The trainer's unit bench follows both banks from the writes at their SRAM ports and checks every capture word that the trainer accepts, with the bank and first-field flag that it takes. The word must be read from its bank word and written back as the saturating sum, or unchanged in the first field of an average. It passes on the tree with 3,954 capture words checked, and fails on a copy of the RTL with the mutant from cycle 14,857, where every capture word of bank 1 is written without its read (2,014 errors).
 
 Case files
 ----------

@@ -169,6 +169,85 @@ module trn_tb #(
                        || dut.u_store.train_write_i;
   end
 
+  // CAPTURE READ-ADD-WRITE
+  // Every accepted capture word must be read from its bank word and written back as the
+  // saturating sum, or as the word itself in the first field of an average. The bank contents
+  // are followed from the writes at the SRAM ports, and host accesses in slot 7 are skipped.
+  logic [31:0] bank_shadow [2][1024];
+  logic [9:0]  strobe_address;
+  logic [31:0] strobe_word;
+  bit          capture_open;
+  bit          capture_read;
+  bit          capture_first;
+  int          capture_bank;
+  logic [9:0]  capture_address;
+  logic [31:0] capture_word;
+  logic [31:0] capture_old;
+  bit          host_port_q [2];
+  int          capture_checks;
+
+  function automatic logic [15:0] add_saturated(input logic [15:0] a, input logic [15:0] b);
+    logic signed [16:0] sum;
+
+    sum = 17'(signed'(a)) + 17'(signed'(b));
+    if (sum > 17'sd32767) return 16'h7fff;
+    if (sum < -17'sd32768) return 16'h8000;
+    return sum[15:0];
+  endfunction
+
+  task automatic check_capture_port(input int bank, input logic enable, input logic write, input logic [9:0] address,
+                                    input logic [31:0] data);
+    logic [31:0] expected;
+
+    if (!enable || host_port_q[bank] || !capture_open || bank != capture_bank || address != capture_address) begin
+      return;
+    end
+    if (!write) begin
+      capture_read = 1'b1;
+      capture_old  = bank_shadow[bank][address];
+      return;
+    end
+
+    expected = capture_first ? capture_word
+                             : {add_saturated(capture_old[31:16], capture_word[31:16]),
+                                add_saturated(capture_old[15:0], capture_word[15:0])};
+    if (!capture_read) begin
+      fail($sformatf("capture word %0d of bank %0d written without its read", address, bank));
+    end else if (data !== expected) begin
+      fail($sformatf("capture word %0d of bank %0d written %h, expected %h", address, bank, data, expected));
+    end
+    capture_open = 1'b0;
+    capture_checks++;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check_capture_port(0, bank0_en, bank0_we, bank0_addr, bank0_wdata);
+      check_capture_port(1, bank1_en, bank1_we, bank1_addr, bank1_wdata);
+      if (bank0_en && bank0_we) bank_shadow[0][bank0_addr] = bank0_wdata;
+      if (bank1_en && bank1_we) bank_shadow[1][bank1_addr] = bank1_wdata;
+
+      if (dut.cap_accept) begin
+        if (capture_open) begin
+          fail($sformatf("capture word %0d of bank %0d never written", capture_address, capture_bank));
+        end
+        capture_open    = 1'b1;
+        capture_read    = 1'b0;
+        capture_first   = dut.field_count_next == 2'd0;
+        capture_bank    = int'(dut.cap_bank_next);
+        capture_address = strobe_address;
+        capture_word    = strobe_word;
+      end
+      host_port_q[0] = dut.host_bank[0];
+      host_port_q[1] = dut.host_bank[1];
+
+      if (cap_valid) begin
+        strobe_address = cap_addr;
+        strobe_word    = {{2{cap_q[13]}}, cap_q, {2{cap_i[13]}}, cap_i};
+      end
+    end
+  end
+
   // GATE DUTY
   // Each gate must pass exactly the edges its group loads at. The port and wrapper gates open
   // once per access, and the pre-pass gates a fixed number of times per sample.
@@ -405,6 +484,8 @@ module trn_tb #(
     if (register_index != counts[3]) fail($sformatf("%0d of %0d register reads checked", register_index, counts[3]));
     if (done_index != counts[4]) fail($sformatf("%0d of %0d passes done", done_index, counts[4]));
     check_gates();
+    if (capture_open) fail($sformatf("capture word %0d of bank %0d never written", capture_address, capture_bank));
+    $display("capture read-add-writes: %0d checked", capture_checks);
     $display("%0d cycles, %0d coefficient writes, %0d memory accesses (longest %0d cycles), %0d register reads, %0d passes",
              cycle, coef_index, host_done_index, longest_access, register_index, done_index);
     if (errors == 0) begin
