@@ -593,7 +593,7 @@ endif
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) droop-report" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units" \
-  "$(MAKE) long-run"
+  "$(MAKE) long-run" "$(MAKE) lockstep"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
