@@ -411,7 +411,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - Nothing compared every port in every cycle at the top. The top bench checks bb, vid and ``agc_gain`` at their strobes and host data at ack, and each plan's proof of exactness rested on a private lockstep bench that did not run the integrated RTL. A stage copy loaded one stage late, for example, differs from release 1.3 only in the sample after an edge.
      - high
      - ``tb/lockstep_tb.sv`` runs the RTL of commit 52c2f40 (release 1.3 with the scan enable ports), its module names prefixed by ``scripts/reference_rtl.py``, beside the tree. ``make lockstep`` drives both with the twelve top-level cases, ``broadcast_echo`` and a random run of 200,000 cycles with legal ADC cadences, host accesses to every register and the window, channel changes, and core and host resets at any point of a cycle, some within 8 cycles of a release. It compares every output port, ``scan_out`` included, at every rising edge of clk_core and clk_host. ``make lockstep-simulator`` runs the same bench in the four-state simulator.
-     - ``make lockstep`` passed at each merge step and on the full merge, and it fails on wrong copies of a host gate enable, an hb1 gate enable and a trainer reset value. ``make lockstep-simulator`` passed after the trainer and front-end merges, and its run on the full merge is not recorded. The random run has one seed, and the stage of a sample in which its resets and writes fall is not counted (P4).
+     - ``make lockstep`` passed at each merge step and on the full merge, and it fails on wrong copies of a host gate enable, an hb1 gate enable and a trainer reset value. ``make lockstep-simulator`` passed after the trainer and front-end merges and on the full merge (all fourteen runs). The random run has one seed, and the stage of a sample in which its resets and writes fall is not counted (P4).
    * - P4
      - Groups that load on two or more conditions (the sync levels, ``skew_q`` and ``phase_q``, the ``u_agc`` gain, the trainer's I accumulator and trap state, the ``u_regs`` result) lose a rare load if their gate leaves out one term, such as the stage-6 ``black_beyond`` reload of the levels, and the back-end cases may never hit it.
      - medium
@@ -421,12 +421,12 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The clock pin of a gate is reached about 0.5 ns before its flops (0.49 to 0.74 ns against 0.99 to 1.32 ns in the routed tree of release 1.3), which synthesis with ideal clocks does not see. The deep enables were the trainer's bank, reference, pass-end and store request terms, the ``u_regs`` result decode, and the host-write compares in ``u_cpll``, ``u_agc``, ``u_farrow`` and ``u_sync``, which follow a wire across the die.
      - medium
      - The constraints were not given early clock pins at the gates. The enables were kept shallow instead. ``u_sync`` keeps its slow terms inside so that an enable is at most two gates after a flop, the ``u_regs`` result gate opens for its three states and keeps its hold, the host-write gates of ``u_sync`` and ``u_cpll`` open on any register write with the decode inside, and the host registers of ``u_agc`` and ``u_farrow`` stay on the free clock. The trainer keeps its deep enables, whose worst slack in synthesis is 3.35 ns, or 2.85 ns with the clock pin 0.5 ns early.
-     - The merged layout, as built before the reset tree change of P1, has +0.696 ns worst setup slack placed, +0.769 ns after the clock tree and +0.826 ns at the final stage, in the flow's own timing. No report groups the gate pins apart, and no run in both modes at both corners is recorded, so the enable timing rests on the layout's timing.
+     - The whole sign-off run on the layout built from commit ae8efb1 passed its slack check in both modes at the three corners, clock gating checks included: setup +0.800 ns (func) and +2.686 ns (shift) at the slow corner, hold +0.069 ns at the fast corner. No report groups the gate pins apart.
    * - P6
      - Thirteen planned gates drove 5 to 16 flops (for example ``u_cg_tap`` in ``u_store`` with 5 and ``u_cg_global`` in ``u_regs`` with 10). Each saves at most 0.05 mW and costs a gate cell clocked in every cycle, a subtree that the tree builder must match within the 0.15 ns skew bound, and hold repair on the paths into it.
      - medium
      - No new gate drives fewer than 16 flops. In the trainer the pass, abort and discard counters share ``u_cg_status``, the reference address and data share ``u_cg_ref_port`` and y shares ``u_cg_loop`` with the reference word, and ``u_cg_tap``, ``u_cg_burst`` and the interpolator's address gate were left out. The sync line counter joined the stage-5 gate. The sync leave level, ``u_cg_global`` of ``u_regs``, ``u_cg_window`` of ``u_host``, the offset, video and vid port registers of ``u_farrow`` and the trap input register stay on the free clock.
-     - The merged layout of P5 has +0.079 ns worst hold slack at the final stage, in the flow's own timing. The clock report of the gated nets is not recorded.
+     - In the whole sign-off run of P5 hold is +0.069 ns at the fast corner, and the clocks check passed with a register skew of 0.190 ns (0.123 ns in release 1.3) and a port register skew of 0.106 ns. ``make clock-report`` on the same build puts the clk_core sinks between 1.31 and 1.73 ns at the slow corner.
    * - P7
      - ``u_cg_read`` in ``u_host`` gated ``rdata_q``, which drives ``host_rdata`` directly. A gated branch ends about 0.15 ns from the mean arrival that the port budgets count from, and the host inputs already had the worst hold slack of the block (0.068 ns at the fast corner), all for 0.06 mW.
      - medium
@@ -446,22 +446,22 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The multiply alone takes about 7.1 ns of the 9.26 ns period in the layout of release 1.3, and variant E puts multiply and combine in one stage, 0.09 ns worse than before in the synthesis estimate.
      - medium
      - Variant E was merged with the tail retimed (the total loads one cycle earlier, and ``total_late_q`` keeps y on its cycle). Fallback D is written on branch ``r20-eq-d`` (commit d21b147) and not merged. In the synthesis of the whole block the worst slack of ``u_eq`` went from -1.484 to -1.840 ns (``combine_q_q``).
-     - The merged layout of P5 has +0.696 ns worst setup slack placed, +0.769 ns after the clock tree and +0.826 ns at the final stage. The slack on ``combine_*`` and ``acc_*`` is not recorded apart, and the placement came after the merge rather than before it. ``tb/units/eq_tb.sv`` checks the first-y latency at each size (14 at 16 taps, 15 at 24 and 32).
+     - In the whole sign-off run of P5 the worst setup path of the block ends at ``u_eq.g_lane[1].u_lane.combine_i_q[28]``, with +0.800 ns at the slow corner (release 1.3: +0.850 ns on another path), so variant E was kept. The placement came after the merge rather than before it. ``tb/units/eq_tb.sv`` checks the first-y latency at each size (14 at 16 taps, 15 at 24 and 32).
    * - P11
      - The plans claimed 19.0 mW against the 13.67 mW needed, about 73% of the review's ceiling (85% in ``u_sync``), without the new gate cells, the tree above each gate or the D-pin power of flops that lose their hold multiplexer. At 75% of the claims the target is met, but not if P1 were solved with free clocks.
      - medium
      - P1 was solved with gates held open in reset in ``u_sync`` and ``u_cpll``, but the ``u_agc`` control and gain stay free (0.16 mW). The SRAM wrapper read registers (about 0.5 mW, P13) and ``u_nco.phase_q`` (0.08 mW) also stay free. From the per-flop figures of release 1.3 the commits estimate 5.9 mW for ``u_sync``, 3.0 mW for the front end, 0.9 mW for ``u_eq``, 2.0 mW for ``u_farrow``, 0.5 mW for ``u_trap``, 0.4 mW for ``u_agc`` and about 1.0 mW for ``u_regs``. The trainer's commit gives no figure.
-     - None yet. No power run of the merged layout on the workload is recorded, so the saving, the hot-flop count of each group and the 32 mW goal are open.
+     - The sign-off power run on the layout built from commit ae8efb1 gives 28.68 mW on the workload (45.67 mW in release 1.3), and the goals check passed. By unit ``u_sync`` fell from 9.14 to 2.67 mW, ``u_trn`` from 5.35 to 2.54, ``u_farrow`` from 3.41 to 1.51, ``u_cpll`` from 2.07 to 0.78 and ``u_regs`` from 1.45 to 0.37, while ``u_eq`` rose from 6.55 to 6.79 mW (run record *Power and area recovery of release 2.0*).
    * - P12
      - A gate enable stuck at 1 or one term too wide changes no port where the gate has no inner condition (the ``u_farrow`` product, the trap operand, product and accumulator, the sync stage copies, the halfband groups). Neither the benches nor the lockstep comparison fails, and the sign-off mutant check will list new survivors.
      - medium
      - The unit benches count the clock edges of the new gates against their strobes and fail on a gate that opens too often. ``tb/units/trn_tb.sv`` counts the bank, reference and store ports, the wrappers, the memory read, the status, the pass settings and the pre-pass gates. ``tb/units/frontend_tb.sv`` and ``tb/units/cpll_tb.sv`` count every new front-end gate and bound each loop stage by its sources. ``tb/units/backend_tb.sv`` counts the ``u_sync`` gates and the gates of ``u_trap``, ``u_agc`` and ``u_farrow`` except ``u_cg_window``. The ``u_regs`` gates, several of the trainer's pass-datapath gates, the interpolator gates and the sync entry-divider gate have no count. The expected survivors are not yet in the specification's mutant table: the Farrow product and coefficient enables stuck at 1, the trap operand, product and accumulator enables stuck at 1, the trap input shift moved from step 2 to step 3, and a trainer gate on y that opens in every MAC cycle.
-     - The four benches, which fail on a sync grid enable widened to stage 4 (9,216 edges for 3,072 samples), on a trap operand gate one step too wide and on an hb2 gate held open. The sign-off mutant step and a power run per group are not recorded for release 2.0.
+     - The four benches, which fail on a sync grid enable widened to stage 4 (9,216 edges for 3,072 samples), on a trap operand gate one step too wide and on an hb2 gate held open. The sign-off mutant step on the RTL of release 2.0 (commit a5a40ff) left two survivors, neither of them a gate enable (specification, section Mutants). No power run was made for one group alone.
    * - P13
      - Gating the wrapper read register on ``read_q`` is exact in the behavioural SRAM model, but the hold of ``A_DOUT`` between reads in the real macro rests on that model alone, and the equivalence check treats the macro as a box. The plan also had the pin timing backwards, since gated branches end after the macro clock, which costs setup at ``A_ADDR`` and ``A_DIN`` rather than hold.
      - medium
      - Not applied. The read register stays on the free clock (about 0.5 mW given up), because the Liberty arc of ``A_DOUT`` has no condition and the macro's datasheet does not state that the output holds through a write. Address and write data load on ``en_i`` behind a gate in each wrapper (``u_cg_request``), as the review allowed (Trainer and coefficient store, section Reset and clock gating).
-     - ``tb/units/trn_tb.sv`` counts the wrapper gate edges against the accesses. The trainer's unit lockstep (5 seeds of 1M cycles at 16 taps and 3 at 24 taps in Verilator, 220,000 cycles in the four-state simulator), ``make xcheck`` and ``make lockstep``. Timing at the SRAM pins is not recorded apart from the layout's worst slack.
+     - ``tb/units/trn_tb.sv`` counts the wrapper gate edges against the accesses. The trainer's unit lockstep (5 seeds of 1M cycles at 16 taps and 3 at 24 taps in Verilator, 220,000 cycles in the four-state simulator), ``make xcheck`` and ``make lockstep``. The whole sign-off run of P5 passed setup and hold with the SRAM pins among the timed endpoints; their slack is not reported apart.
    * - P14
      - Dropping the stage-1 hold of ``exit_quotient_q`` and letting the entry divider step while idle are exact at the ports, but they break a register-level comparison and make the RTL comment on when q' holds wrong, for about 42 cells.
      - low
@@ -496,7 +496,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - Every new gate takes ``scan_en_i`` on its test enable, so every flop shifts. A gate whose test enable is tied to a constant by mistake is caught by the scan-shift run only if its functional enable happens to be low in shift.
      - low
      - Every new gate has ``scan_en_i`` on its test enable. ``u_nco``, ``u_rot``, ``u_cpll``, ``u_agc``, ``u_regs`` and the SRAM wrappers gained the port in commit 52c2f40.
-     - The test enables of the gates of the trainer, store, interpolator and wrappers were traced to ``scan_en`` in the netlist. No query over every gate cell and no scan-shift run on the routed netlist of release 2.0 are recorded.
+     - The test enables of the gates of the trainer, store, interpolator and wrappers were traced to ``scan_en`` in the netlist. On the routed netlist of release 2.0 (layout built from commit ae8efb1) all 135 gate cells' test enables reach ``scan_en`` through buffers and inverter pairs (a query over the netlist, run once), and ``make scan-shift`` shifts every bit of all 8 chains, which it could not do through a gate closed in shift.
    * - P21
      - In the four-state simulator an unknown enable passes a clock edge like an open gate, so ``make xcheck`` cannot see a gate whose enable depends on a flop without reset.
      - low
