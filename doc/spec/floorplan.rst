@@ -426,4 +426,4 @@ Checks
    * - Spare cells
      - 43 complete clusters, every input of a spare cell on a tie cell of its own cluster with at most seven loads, the spare flops on the clk_core, scan enable and reset trees, and every register within 240 um (Manhattan) of the middle of its nearest cluster
 
-``make check`` runs it on the placed design, and ``make check-routed`` on the final one.
+``make check`` runs it on the placed design, and ``make check-routed`` on the final one. The sign-off's frozen check compares the outline, pins, pin order and SRAM places of the routed layout with the frame of release 1.2 (``signoff/frame_1_2.def``), and ``make droop-report`` holds the own droop to 60 mV (see Decoupling).
