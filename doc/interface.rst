@@ -119,7 +119,7 @@ Every input port goes straight into a flop, and every output port is driven by a
      - in
      - 1
      -
-     - Scan shift enable, low in functional mode
+     - Scan shift enable, low in functional mode. It is also the test enable of every clock gate, so that every flop shifts
    * - ``test_mode``
      - in
      - 1
