@@ -406,7 +406,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - The cell target rested on estimates with a 0.7% margin. The plans summed to -8,640 cells, or 49,624 against 50,000, much of it not synthesized, and the low ends of their ranges gave about 51,000.
      - high
      - Each group's commit gives its unit rows from a synthesis of the whole block (the front end alone took it from 58,264 to 54,871 cells), except the trainer's, which gives none. The merged tree synthesizes to 47,796 cells, 2,204 below the goal, so the reserve list was not started. The trainer's shared shifter and adder, which the review allowed only after a slack check, was not written for lack of time, which leaves about 250 cells of its estimate.
-     - ``make synth`` on the merged tree gives 47,796 cells (8,186 flops) against 58,264 for release 1.3. The layout places them at 55.8% utilization.
+     - ``make synth`` on the merged tree gives 47,796 cells (8,186 flops) against 58,264 for release 1.3. The routed layout holds them at 56.2% utilization with the spare cells.
    * - P3
      - Nothing compared every port in every cycle at the top. The top bench checks bb, vid and ``agc_gain`` at their strobes and host data at ack, and each plan's proof of exactness rested on a private lockstep bench that did not run the integrated RTL. A stage copy loaded one stage late, for example, differs from release 1.3 only in the sample after an edge.
      - high

@@ -6,23 +6,25 @@ vif_demod is the IF demodulator of the TV tuner-demodulator chip, hardened flat 
 
 The behaviour at the ports and the register map are in the interface document, and the structure behind them in the specification. These notes give what the chip needs to place, supply, clock, time and test the block.
 
-Release 1.3
+Release 2.0
 ===========
 
-Release 1.3 changes one unit of release 1.2 by an ECO on its routed layout. The carrier loop's phase detector (``u_cpll``) gives a sample whose in-phase part lies below ``ENV_FLOOR`` a sixteenth of the gain, so that a strong echo in antiphase no longer makes the carrier slip (the front-end specification, section Carrier loop). For the chip this means:
+Release 2.0 is the power and area recovery of release 1.3. Clock gates keyed to the sample and stage enables stop registers between their loads, registers that repeated a value or never changed are removed, and several datapaths are smaller. The function stays exactly that of release 1.3. The block was synthesized and laid out again. For the chip this means:
 
-- Ports, pin shapes and their order, the outline, the macros, the power grid, the clock tree and the scan chains (order and lengths) are those of release 1.2. The ECO added 124 cells and removed 48, all within about 150 um of the carrier loop's registers, and rerouted the nets around them.
-- The hand-off views come from the ECO's layout: ``make eco-views`` writes them to ``build/eco/flow/views`` with the same names as the release's.
-- The register map is unchanged. ``ENV_FLOOR`` keeps its envelope floor and now also sets the level below which a sample is weak. It should stay well below the carrier amplitude in x at sync tip (the runs use 300 against about 2,800), and ``POL_EN`` should be set.
-- The ECO took four spare gates of cluster ``spare_2_1`` (``spare_2_1_inv_2_1``, ``spare_2_1_inv_2_2``, ``spare_2_1_nor2_2_1``, ``spare_2_1_nor2_2_2``), so 469 spare cells remain.
-- Capture patterns must be generated again from the ECO's netlist, since its logic changed.
+- The block is a drop-in for release 1.2. The outline, the ports, the pins (shapes, places and order), the SRAM places and the power grid are those of release 1.2. The sign-off's frozen check against the frame of release 1.2 finds no change, and the DEF section of the supply grid equals that of release 1.3 byte for byte.
+- The hand-off views come from the layout of release 2.0: ``make views`` (part of ``make all``) writes them to ``build/flow/views`` with the same names as before.
+- The placement, the clock tree (135 clock gates, against 40) and the scan chains are new. There are still eight chains, seven of 1,166 to 1,168 flops on ``clk_core`` and one of 111 on ``clk_host``. The timing views, the mean clock arrivals and the chip constraints are new too, so the chip's timing must be read again with them.
+- The block draws 28.68 mW on the workload at the typical corner, against 45.67 mW for release 1.3. Its own decap cells now hold its droop within a cycle to about 46 mV, so the 0.94 nF of decoupling that releases 1.2 and 1.3 asked of the chip is no longer needed (see Power).
+- The register map and the function are unchanged. ``make lockstep`` compares every output in every cycle with the RTL of release 1.3 (commit 52c2f40). ``ENV_FLOOR`` keeps its meaning from release 1.3. It should stay well below the carrier amplitude in x at sync tip (the runs use 300 against about 2,800), and ``POL_EN`` should be set.
+- The layout holds 43 spare clusters with 473 spare cells, none of them used.
+- Capture patterns must be generated again from the final netlist of release 2.0.
 
-The figures below were read on the layout of release 1.2. On the ECO's layout (``make signoff``, which runs the same checks on ``build/eco/flow``) the clock insertion delays moved by 2 ps or less, the chain lengths are the same, the slack of the macro check moved by 1 ps at most, and the chip read-back passes. The ECO's sign-off figures stand in the README and in the run record *ECO 1.3*.
+Release 1.3 changed one unit of release 1.2 by an ECO on its routed layout. The carrier loop's phase detector (``u_cpll``) gives a sample whose in-phase part lies below ``ENV_FLOOR`` a sixteenth of the gain, so that a strong echo in antiphase no longer makes the carrier slip (the front-end specification, section Carrier loop). It kept the pins, macros, grid, clock tree and scan chains of release 1.2, took four spare gates of cluster ``spare_2_1``, and needed new capture patterns. Its views came from ``make eco-views``.
 
 Figures and their sources
 =========================
 
-Every figure below comes from one of these runs. The figures marked V, C, T, R and M read the layout of release 1.2, the working build of commit 9da29d5, which added the decap cells and the spare clusters at the frozen outline of 1,888 x 1,452 um. Its design equals commit 5bd77b0, where the mid-point line loop of the sync unit was merged, and the later commits up to ed069b3 change no input of the layout. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks and crossings included, and passed all 29 that apply (SIGNOFF PASS). It replaces the whole run on the layout of commit eaf6910 (release 1.1), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+Every figure below comes from one of these runs. The figures marked V, C, T, R, M, D and F read the layout of release 2.0, the working build of commit ae8efb1. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks, crossings and the frozen frame included, and passed all 30 that apply (SIGNOFF PASS). It replaces the whole run on the layout of release 1.2 (commit 9da29d5), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -33,37 +35,45 @@ Every figure below comes from one of these runs. The figures marked V, C, T, R a
      - Commit
      - Gives
    * - V
-     - ``make views`` (part of ``make all``) on the working build of commit 9da29d5
-     - 9da29d5
+     - ``make views`` (part of ``make all``) on the working build of commit ae8efb1
+     - ae8efb1
      - pin positions, timing views, mean clock arrivals, chip constraints
    * - C
      - ``make clock-report`` on the same build
-     - 9da29d5
+     - ae8efb1
      - insertion delay and skew of both trees at both corners
    * - S
-     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit 9da29d5 (SIGNOFF PASS, 29 checks)
-     - 9da29d5
-     - port slack and reset recovery slack in both modes at both corners, port register skew, crossings (``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of the run; the slack, electrical, clocks and crossings checks passed)
+     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit ae8efb1 (SIGNOFF PASS, 30 checks)
+     - ae8efb1
+     - port slack and reset recovery slack in both modes at both corners, port register skew, crossings, frozen frame (``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of the run; the slack, electrical, clocks, crossings and frozen checks passed)
    * - W
-     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit 9da29d5 (SIGNOFF PASS, 29 checks)
-     - 9da29d5
-     - IR drop, DRC and LVS of the layout
+     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit ae8efb1 (SIGNOFF PASS, 30 checks)
+     - ae8efb1
+     - IR drop, workload power, DRC and LVS of the layout
    * - T
      - ``make scan-shift`` on the same build
-     - 9da29d5
+     - ae8efb1
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
    * - U
-     - ``make units`` (``reset_edges`` bench)
-     - adafe00
+     - ``make units`` and ``make units-simulator`` (``reset_edges`` bench) on a clean clone of commit f394d48, whose RTL is that of ae8efb1
+     - f394d48
      - the first transfer after each reset (passed)
    * - R
      - ``make chip-readback`` on the same build
-     - 9da29d5
+     - ae8efb1
      - the abstract, both timing views and the functional chip constraints read into a chip top
    * - M
      - ``make macro-check`` on the same build, both cases of the run record Hand-off views read as a macro
-     - 9da29d5
+     - ae8efb1
      - the abstract and the slow timing view read as a macro
+   * - D
+     - ``make droop-report`` on the same build and the whole run above
+     - ae8efb1
+     - decap cells of the routed layout and the block's own droop
+   * - F
+     - ``make check-routed`` (the floorplan check of the routed layout) on the same build
+     - ae8efb1
+     - spare clusters and the farthest register from a cluster
 
 Hand-off views
 ==============
@@ -104,14 +114,14 @@ Hand-off views
 
 The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and no port path crosses the clocks.
 
-``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.561 ns after the pin, both paths meet setup and hold (M: adc_data 7.959 and 0.646 ns, agc_gain 7.415 and 1.247 ns). Clocked straight from the pin, the ADC path misses hold by 0.915 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
+``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.434 ns after the pin, both paths meet setup and hold (M: adc_data 7.946 and 0.682 ns, agc_gain 7.983 and 0.742 ns). Clocked straight from the pin, the ADC path misses hold by 0.752 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
 
-``make chip-readback`` reads the abstract, each corner's timing view and the functional chip constraints of that corner into a chip top whose ports stand for the block's pins (``tests/cases/chip_top.v``), one corner a session. The chip constraints must be read with propagated clocks. With ideal clocks the timer takes the block's clock tree out of the model's arcs, while the budgets of the chip constraints already count the insertion delay, so the tree is counted twice and hold reads up to 1 ns short. The reset bounds read looser from the timing view than at the block, by about the clk_core insertion delay (1.76 ns slow, 0.81 ns fast), because the model's check arcs already hold it (R).
+``make chip-readback`` reads the abstract, each corner's timing view and the functional chip constraints of that corner into a chip top whose ports stand for the block's pins (``tests/cases/chip_top.v``), one corner a session. The chip constraints must be read with propagated clocks. With ideal clocks the timer takes the block's clock tree out of the model's arcs, while the budgets of the chip constraints already count the insertion delay, so the tree is counted twice and hold reads short (by up to 1 ns on the layout of release 1.2, not measured again on release 2.0). The reset bounds read 5.265 ns at the slow corner and 7.673 ns at the fast corner from the timing view (R), about 0.4 ns looser than the worst bound at the block, 4.831 and 7.254 ns from ``rst_core_n`` to the first flop of its synchronizer (S). The cause of the difference was not traced on this layout.
 
 Pins
 ====
 
-The block is placed at R0, with the origin at the south-west corner of the die. ``clk_core`` and ``rst_core_n`` are fixed just east of the keep-out halo, where the PLL reaches them. The pin placer puts every other pin inside the window of its edge (west y 400 to 950 um, east y 350 to 1,000 um, south x 330 to 1,750 um, in ``flow/pins.tcl``). The spans below are where the pins landed (V). The abstract gives every position.
+The block is placed at R0, with the origin at the south-west corner of the die. ``clk_core`` and ``rst_core_n`` are fixed just east of the keep-out halo, where the PLL reaches them. Every signal pin keeps the layer, shape and place that it had in release 1.2, where the pin placer put it inside the window of its edge (west y 400 to 950 um, east y 350 to 1,000 um, south x 330 to 1,750 um). The pin stage now places the pins from a table of those places (``flow/pin_places.tcl``), and the frozen check of the sign-off finds no pin moved and none out of order (S). The spans below are read from the abstract of release 2.0 (V), which gives every position.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +180,7 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
      - ``VDD``, ``VSS``
      - see Power
 
-Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer, which is a delay cell on 13 inputs, and on 58 of the 145 ports repair added one buffer for hold or setup (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
+Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer (``sg13g2_buf_1``), and on 80 of the 145 ports the hold repair added buffers of its own, one on 60 ports, two on 19 and three on ``adc_valid`` (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
 
 Port budgets
 ------------
@@ -191,48 +201,48 @@ The block is timed with the budgets below, each counted from the mean arrival of
      - ``clk_core``
      - in
      - 3.7 / 0.0
-     - 4.259
-     - 0.089
+     - 4.336
+     - 0.084
    * - ``agc_gain``
      - ``clk_core``
      - out
      - 4.6 / 0.0
-     - 2.573
-     - 0.398
+     - 3.420
+     - 0.186
    * - ``bb_*``, ``vid_*``
      - ``clk_core``
      - out
      - 4.2 / 0.0
-     - 3.678
-     - 0.145
+     - 3.831
+     - 0.173
    * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
      - ``clk_host``
      - in
      - 10.0 / 0.0
-     - 8.644
-     - 0.068
+     - 8.582
+     - 0.069
    * - ``host_ack``, ``host_rdata``, ``host_irq``
      - ``clk_host``
      - out
      - 10.0 / 0.0
-     - 8.353
-     - 0.167
+     - 8.617
+     - 0.158
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
      - in, out
      - 4.0 (func), 10.0 (shift) / 0.0
-     - 3.739, 3.315
-     - 0.097, 0.195
+     - 3.766, 3.451
+     - 0.094, 0.176
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_host``
      - in, out
      - as above
-     - 14.767, 14.706
-     - 0.083, 0.184
+     - 14.607, 14.713
+     - 0.114, 0.189
 
-In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.261 ns and ``-min`` 1.561 ns, and at the fast corner 4.345 and 0.645 ns (V). Read with the views into a chip top, the functional files give port slack from 0.05 ns less to 0.21 ns more than the sign-off at each corner (R against S). None of the files calls into the sign-off kit.
+In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.134 ns and ``-min`` 1.434 ns, and at the fast corner 4.317 and 0.617 ns (V). Read with the views into a chip top, the functional files give port slack from 0.06 ns less to 0.15 ns more than the sign-off at each corner (R against S). None of the files calls into the sign-off kit.
 
-The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S: worst recovery slack at the slow corner 6.358 ns in func, behind the synchronizer, and 2.954 ns in shift, from the pin).
+The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S, slow corner). In func the worst recovery slack is 6.425 ns behind the core synchronizer and 5.650 ns from ``rst_host_n`` to its own synchronizer. In shift it is 3.452 ns from the pin, and ``rst_core_n`` also reaches the data input of ``u_cpll.prop_loaded_q`` through logic, with 2.686 ns of slack against the same bound.
 
 Clocks
 ======
@@ -259,7 +269,7 @@ Clocks
 
 Jitter of the PLL beyond the setup uncertainty must be covered at chip level. ``clk_host`` may take any phase to ``clk_core`` and any period up to 40 ns, the limit that the read-data margin of the register port allows (Register port section of the specification).
 
-Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_core`` serves the flops, the clock gates and the SRAM clock pins. The table gives the insertion delay from the pin to the register clock pins on the routed, extracted layout, with the block's own derates (early for the shortest, late for the longest) and the sign-off's driver on the clock pin.
+Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_core`` serves the flops, the 135 clock gates and the SRAM clock pins, and the earliest of its sinks is an SRAM clock pin at both corners. The table gives the insertion delay from the pin to the register clock pins on the routed, extracted layout, with the block's own derates (early for the shortest, late for the longest) and the sign-off's driver on the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -272,26 +282,26 @@ Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_c
      - Mean arrival at the registers (V, ns)
    * - ``clk_core``
      - slow
-     - 1.509 to 1.818
-     - 0.309
-     - 1.561
+     - 1.312 to 1.733
+     - 0.422
+     - 1.434
    * - ``clk_core``
      - fast
-     - 0.615 to 0.752
-     - 0.137
-     - 0.645
+     - 0.558 to 0.732
+     - 0.174
+     - 0.617
    * - ``clk_host``
      - slow
-     - 0.824 to 0.942
-     - 0.118
-     - 0.696
+     - 1.101 to 1.251
+     - 0.150
+     - 1.068
    * - ``clk_host``
      - fast
-     - 0.328 to 0.387
-     - 0.058
-     - 0.295
+     - 0.460 to 0.530
+     - 0.070
+     - 0.457
 
-The mean arrivals come from the views sessions, which have no driver on the clock pin, so they can lie below the delays of the clock report (``clk_host`` at both corners). The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.483 to 1.626 ns slow and 0.609 to 0.678 ns fast, at zero input slew). The port registers lie within 0.058 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
+The mean arrivals come from the views sessions, which have no driver on the clock pin, so they can lie below the delays of the clock report (``clk_host`` at both corners). The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.254 to 1.524 ns slow and 0.543 to 0.653 ns fast, at zero input slew). The port registers lie within 0.106 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
 
 Resets
 ======
@@ -343,7 +353,7 @@ We read these numbers from the RTL as follows:
 - ``u_regs`` (``vif_regs``) leaves reset in its ``HOLD`` state, counts ``hold_q`` up from 0 to 7 at edges 3 to 9, and enters ``IDLE`` at edge 10. It takes the synchronized request at edge 11. Its request synchronizer is out of reset from edge 3 and has the level by edge 5.
 - ``u_host_reset`` (``ASYNC_ASSERT`` on) releases the host domain at ``clk_host`` edge 2. At edge 3 ``req_q`` loads ``host_req`` and the done synchronizer, which resets to 1, loads the core's done level. Done reads low after edge 4, so the capture enable is high for edge 5, which loads the request fields and raises the core request. The core's done has fallen by then, because it follows the request, which the reset cleared at once, within three ``clk_core`` cycles.
 
-The unit bench ``tb/units/reset_edges_tb.sv`` (``make units``, commit adafe00) checks edges 3, 11 and 5 and the reset by a low across one edge, in both simulators. It failed, as it should, with the hold count of ``u_regs`` cut by one.
+The unit bench ``tb/units/reset_edges_tb.sv`` (``make units``, since commit adafe00) checks edges 3, 11 and 5 and the reset by a low across one edge, in both simulators, and passes on the RTL of release 2.0 (U). It failed, as it should, with the hold count of ``u_regs`` cut by one.
 
 Test
 ====
@@ -367,7 +377,7 @@ Test
 
 Both inputs are static for a whole test. In shift mode the reset pins reach the flops without a synchronizer, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,303 bits unchanged in the shift simulation of the final netlist (T).
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,232 bits unchanged in the shift simulation of the final netlist (T).
 
 .. list-table::
    :header-rows: 1
@@ -380,37 +390,37 @@ Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches the
      - ``scan_out`` pin x (V, um)
    * - 0
      - ``clk_core``
-     - 1,238
+     - 1,166
      - 330.5
      - 1,140.3
    * - 1
      - ``clk_core``
-     - 1,238
+     - 1,168
      - 331.4
      - 1,114.3
    * - 2
      - ``clk_core``
-     - 1,239
+     - 1,167
      - 332.2
      - 790.0
    * - 3
      - ``clk_core``
-     - 1,237
+     - 1,166
      - 333.1
      - 778.3
    * - 4
      - ``clk_core``
-     - 1,238
+     - 1,166
      - 333.9
      - 1,115.9
    * - 5
      - ``clk_core``
-     - 1,237
+     - 1,167
      - 334.7
      - 1,130.2
    * - 6
      - ``clk_core``
-     - 1,238
+     - 1,166
      - 1,746.8
      - 779.1
    * - 7
@@ -424,7 +434,7 @@ The SRAMs are not on any chain. Their wrappers' address, data and output registe
 Spare cells
 ===========
 
-The block holds 43 clusters of spare cells for a fix in metal only, on a grid of 8 columns and 6 lines (233 x 238 um) over the core, so that every register lies within 240 um of a cluster (234 um at most in the layout of release 1.2). The grid cell of the keep-out and four under the SRAM row have none.
+The block holds 43 clusters of spare cells for a fix in metal only, on a grid of 8 columns and 6 lines (233 x 238 um) over the core, so that every register lies within 240 um of a cluster (233 um at most in the layout of release 2.0, F). None of the spare cells is used in release 2.0. The grid cell of the keep-out and four under the SRAM row have none.
 
 .. list-table::
    :header-rows: 1
@@ -553,14 +563,14 @@ The static IR drop is limited to 2% of the supply on each rail (24 mV at 1.2 V),
      - Measured
    * - Block, from the feed points to the cell rails
      - 0.5% (6 mV)
-     - 0.105%, 1.26 mV, worst rail (``VDD``), workload power 45.6 mW at the typical corner (W)
+     - 0.080%, 0.97 mV, worst rail (``VDD``), workload power 28.68 mW at the typical corner (W)
    * - Chip, from the pads to the TopMetal2 crossings above the feed points
      - 1.5% (18 mV)
      - for the chip to measure
 
 We keep 0.5% for the block, well above the measured drop, so that the block can be laid out again after RTL changes without taking share from the chip.
 
-The block holds 70,500 decap cells (V, ``vif_demod_power.v``) with 2.23 nF between ``VDD`` and ``VSS`` at the typical corner (2.13 nF at the slow corner), in every gap of four sites or more outside the ECO slots. The decap step placed 70,607 (``reports/decap.rpt``), and the repair after routing took 107 of them out for its hold buffers. The specification derives a need of 3.4 nF to hold the block's own droop within a cycle to 60 mV (5%) on the workload, of which the nets at rest give about 0.2 nF (Floorplan, section Decoupling). The frozen outline leaves room for 2.23 nF, so on its own the block droops about 83 mV (6.9%) a cycle. The chip should place at least 0.94 nF of decoupling of its own in rows along the block's edges, on the supply straps that feed the block, to hold the droop to 60 mV. The slow corner is characterized only at 1.08 V, so the setup slack that the further 23 mV would cost is not known.
+The block holds 77,472 decap cells (V, ``vif_demod_power.v``) with 2.52 nF between ``VDD`` and ``VSS`` at the typical corner (D), or 2.40 nF at the slow corner by the cell capacitances of the specification, in every gap of four sites or more outside the ECO slots. The decap step placed 77,605 (``reports/decap.rpt``), and the repair after routing took 133 of them out for its hold buffers. The block's own droop within a cycle is limited to 60 mV (5%) on the workload (Floorplan, section Decoupling). At 28.68 mW that takes 2.09 nF, and the decap cells and the nets at rest give 2.71 nF, so the block droops about 46 mV (3.9%) a cycle on its own (D). The chip need not place decoupling for the block. The layouts of releases 1.2 and 1.3 drooped more than 80 mV on their own, and the chip was asked for 0.94 nF, which release 2.0 no longer needs.
 
 Layout
 ======
@@ -569,12 +579,12 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 197,846 instances, 66,005 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), and none on the layout of release 1.0 (2 hours 45 minutes). On the layout of release 1.2 they found no marker either (862 rules with the main ones, 83 minutes, run record The kit's extra DRC rules).
+- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 191,000 instances, 56,890 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), none on the layout of release 1.0 (2 hours 45 minutes) and none on the layout of release 1.2 (862 rules with the main ones, 83 minutes, run record The kit's extra DRC rules). They have not been run on the layout of release 2.0.
 
 Refreshing the figures
 ======================
 
-After the next layout, every figure marked V, C, S, T, R or M must be refreshed from the final layout, and those marked W from the next whole sign-off:
+After the next layout, every figure marked V, C, T, R, M, D or F must be refreshed from the final layout, and those marked S and W from the next whole sign-off on it:
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +608,8 @@ After the next layout, every figure marked V, C, S, T, R or M must be refreshed 
    * - Insertion delay and skew
      - ``make clock-report``
      - ``build/flow/reports/clock_*.rpt``
-   * - Port slack, reset recovery slack, port register skew, crossings
-     - the whole sign-off run, ``signoff run signoff/vif_demod.toml -j 8 --record`` (or ``--only slack,electrical,clocks,crossings`` for these alone)
+   * - Port slack, reset recovery slack, port register skew, crossings, frozen frame
+     - the whole sign-off run, ``signoff run signoff/vif_demod.toml -j 8 --record`` (or ``--only slack,electrical,clocks,crossings,frozen`` for these alone)
      - ``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of that run
    * - Chain lengths
      - ``make scan-shift``
@@ -610,11 +620,20 @@ After the next layout, every figure marked V, C, S, T, R or M must be refreshed 
    * - Chip read-back
      - ``make chip-readback``
      - ``build/flow/reports/chip_readback_*.rpt``
-   * - IR drop, DRC, LVS
+   * - Own droop, decap capacitance
+     - ``make droop-report``, after the whole sign-off run
+     - ``build/flow/reports/droop.rpt``
+   * - Spare clusters, farthest register
+     - ``make check-routed``
+     - its output
+   * - IR drop, workload power, DRC, LVS
      - the whole sign-off run (a release run for a release)
      - ``report.json`` of that run
+   * - The kit's extra DRC rules
+     - their own run on the release layout
+     - its markers
 
-The reset cycle counts, the budgets, the crossings and the tied SRAM pins follow the RTL and the constraints, and change only with them.
+The reset cycle counts (U), the budgets, the crossings and the tied SRAM pins follow the RTL and the constraints, and change only with them.
 
 Known limits and open items
 ===========================
@@ -622,8 +641,7 @@ Known limits and open items
 Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets.
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
-- With release 1.3 the sync unit locks all 60 strongly echoed stress signals of the committed seed, 298 of 300 over five further seeds and 297 of 300 over five new ones, with the carrier held in every miss. Release 1.2 locks 59 of 60 and 290 of 300 (row ``sync_strong_echo``).
-- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout (see Layout).
-- The decap cells that fit in the frozen outline hold the block's own droop to about 83 mV, not 60 mV, so the chip must place the rest of the decoupling, and the setup slack at the lower supply is not known (see Power).
+- With release 1.3 the sync unit locks all 60 strongly echoed stress signals of the committed seed, 298 of 300 over five further seeds and 297 of 300 over five new ones, with the carrier held in every miss. Release 1.2 locks 59 of 60 and 290 of 300 (row ``sync_strong_echo``). Release 2.0 keeps the function of release 1.3 (``make lockstep``), and the stress runs were not repeated on it.
+- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout, and have not yet been run on the layout of release 2.0 (see Layout).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.

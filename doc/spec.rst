@@ -384,7 +384,7 @@ The layout adds cells that are not logic, and they are counted apart from the ta
      - 77,472
      - 2.52 nF on 913,557 um\ :sup:`2`
 
-Utilization at the frozen outline is 55.8% with the spare cells and 55.4% without them (``make check-routed``, which counts no decap or fill), against 59.6% and 59.2% in release 1.2.
+Utilization at the frozen outline is 56.2% with the spare cells and 55.7% without them (``make check-routed``, which counts no decap or fill), against 59.6% and 59.2% in release 1.2.
 
 In their own run, the step schedule, the LMS sweeps and the coefficient guard bits of the trainer raised ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block went from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units moved by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 

@@ -229,7 +229,7 @@ Both columns come from the whole sign-off run: release 1.3 on its ECO layout (re
      - 81.6 mV
      - 46.4 mV
 
-The clock skew and the port register skew grew with the gated branches, and the mean arrival of clk_host rose by 0.30 ns, whose cause was not traced. Every port stays within its budget, which counts from the mean arrival, and the clocks check passed. The setup slack fell by 50 ps, and the worst path now ends at ``combine_i_q`` of the second equalizer lane, the stage that merges multiply and combine (row P10). The project's own checks on the same build passed: the droop report, the floorplan check (utilization 55.8% with the spare cells, farthest register 234 um from a spare cluster), scan shift of all 8 chains, the four-state reset check, the carrier loop at 5 cycles, the clock report, the macro check, the chip read-back, the reset report, the unit benches, the long run and ``make lockstep``.
+The clock skew and the port register skew grew with the gated branches, and the mean arrival of clk_host rose by 0.30 ns, whose cause was not traced. Every port stays within its budget, which counts from the mean arrival, and the clocks check passed. The setup slack fell by 50 ps, and the worst path now ends at ``combine_i_q`` of the second equalizer lane, the stage that merges multiply and combine (row P10). The project's own checks on the same build passed: the droop report, the floorplan check (utilization 56.2% with the spare cells, farthest register 233 um from a spare cluster), scan shift of all 8 chains, the four-state reset check, the carrier loop at 5 cycles, the clock report, the macro check, the chip read-back, the reset report, the unit benches, the long run and ``make lockstep``.
 
 .. image:: ../doc/layout.png
    :alt: Routed layout of release 2.0

@@ -371,7 +371,7 @@ Each cluster holds what a typical fix needs, and tie cells that hold its inputs:
 
 A fix on a path of the worst setup slack (+0.85 ns at the slow corner in the sign-off run of release 1.2) may take a spare gate and two wires, one from the signal's driver to the cluster and one back to its load. We take ``sg13g2_mux2_2`` as the gate, 0.29 ns with a light load at the slow corner, which leaves 0.56 ns for the wires. A scan flop's output drives 5.0 ns/pF and the multiplexer 2.5 ns/pF. A signal wire has 0.194 fF/um at the slow corner (the platform's 0.173 fF/um and 12% more, as the ECO stage scales it) and 2.07 ohm/um. Each um of distance then costs 1.46 ps on the two wires, plus 4.0e-4 ps/um\ :sup:`2` times the length squared on their resistance, so 0.56 ns allows 350 um of wire. With routes 25% longer than the Manhattan distance, a register may lie 280 um from its nearest cluster. We take 240 um, which holds down to a worst slack of +0.76 ns, so that the grid keeps its reach if a later layout loses up to 90 ps. The weaker gates (``sg13g2_xor2_1`` at 9.3 ns/pF rising, ``sg13g2_nor2_2`` at 4.7 ns/pF rising) reach that far through the cluster's ``sg13g2_buf_4`` (0.15 ns, 1.2 ns/pF). With the XOR gate, for example, the pair takes 0.32 ns and the wires 1.19 ps/um, which allows 390 um of wire.
 
-In a square grid of pitch p the farthest point lies p (Manhattan) from the nearest centre, so the pitch is at most 240 um, and the grid has 8 columns and 6 lines of 233 x 238 um over the core. Each cluster goes to the free place nearest the middle of its grid cell, searched within the cell, outside the keep-out, the SRAMs, their channels and the slice columns with a margin of 10 um. The grid cell of the keep-out and four cells under the SRAM row have no free place and get no cluster. That gives 43 clusters with 473 spare cells, 0.95% of the 49,693 logic cells of release 1.2, and 129 tie cells. The farthest register lies 234 um from its nearest cluster (``make check-routed``, release 1.2). Release 2.0 keeps the grid. Its worst setup slack is +0.800 ns, above the +0.76 ns down to which 240 um holds, its 42,484 logic cells make the spares 1.1% of them, and its farthest register lies 234 um from a cluster (``make check-routed`` on the layout built from commit ae8efb1).
+In a square grid of pitch p the farthest point lies p (Manhattan) from the nearest centre, so the pitch is at most 240 um, and the grid has 8 columns and 6 lines of 233 x 238 um over the core. Each cluster goes to the free place nearest the middle of its grid cell, searched within the cell, outside the keep-out, the SRAMs, their channels and the slice columns with a margin of 10 um. The grid cell of the keep-out and four cells under the SRAM row have no free place and get no cluster. That gives 43 clusters with 473 spare cells, 0.95% of the 49,693 logic cells of release 1.2, and 129 tie cells. The farthest register lies 234 um from its nearest cluster (``make check-routed``, release 1.2). Release 2.0 keeps the grid. Its worst setup slack is +0.800 ns, above the +0.76 ns down to which 240 um holds, its 42,484 logic cells make the spares 1.1% of them, and its farthest register lies 233 um from a cluster (``make check-routed`` on the layout built from commit ae8efb1).
 
 The spare cells and ties are FIRM, and the gates, the ties and the tie nets are dont_touch, so that no later stage moves, sizes or removes them. The spare flops are not dont_touch, because the tree builder stops at a dont_touch flop. They join the clk_core tree, a scan chain and the core reset tree, whose leaves already drive 8 pins each, so a fix could not add one. A flop that a fix takes into use then already has its clock at the tree's mean arrival, its reset and its test, and no fix needs to rebuild a clock, reset or scan branch in metal. The cost is 86 clock and reset pins and 12 or 13 more flops in each core chain.
 
