@@ -445,7 +445,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - P10
      - The multiply alone takes about 7.1 ns of the 9.26 ns period in the layout of release 1.3, and variant E puts multiply and combine in one stage, 0.09 ns worse than before in the synthesis estimate.
      - medium
-     - Variant E was merged with the tail retimed (the total loads one cycle earlier, and ``total_late_q`` keeps y on its cycle). Fallback D is written on branch ``r20-eq-d`` (commit d21b147) and not merged. In the synthesis of the whole block the worst slack of ``u_eq`` went from -1.484 to -1.840 ns (``combine_q_q``).
+     - Variant E was merged with the tail retimed (the total loads one cycle earlier, and ``total_late_q`` keeps y on its cycle). Fallback D (four multipliers, the combine folded into the accumulator) was written and passed the same unit checks, but it was not merged and is not kept in the repository. In the synthesis of the whole block the worst slack of ``u_eq`` went from -1.484 to -1.840 ns (``combine_q_q``).
      - In the whole sign-off run of P5 the worst setup path of the block ends at ``u_eq.g_lane[1].u_lane.combine_i_q[28]``, with +0.800 ns at the slow corner (release 1.3: +0.850 ns on another path), so variant E was kept. The placement came after the merge rather than before it. ``tb/units/eq_tb.sv`` checks the first-y latency at each size (14 at 16 taps, 15 at 24 and 32).
    * - P11
      - The plans claimed 19.0 mW against the 13.67 mW needed, about 73% of the review's ceiling (85% in ``u_sync``), without the new gate cells, the tree above each gate or the D-pin power of flops that lose their hold multiplexer. At 75% of the claims the target is met, but not if P1 were solved with free clocks.
