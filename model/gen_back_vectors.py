@@ -310,8 +310,8 @@ def generate(name, config):
 # Broadcast-timing signals of the sync stress run, with x from the front-end model. Every register
 # is written, the AGC loop is left off.
 STRESS_RUNS = {
-    "stress_mn11": (2026, "mn11"),
-    "stress_mn10": (2028, "mn10"),
+    "stress_mn11": (2026, "mn11", "2.0"),
+    "stress_mn10": (2028, "mn10", "2.0"),
 }
 
 
@@ -337,13 +337,13 @@ def stress_writes(registers):
     ]
 
 
-def generate_stress(name, seed, signal):
+def generate_stress(name, seed, signal, release):
     import sync_stress
 
     sync_stress.SEED = seed
     scene = dict(sync_stress.stress_scenes())[signal]
     registers = dict(sync.REGISTERS)
-    registers.update(sync_stress.sync_registers(scene))
+    registers.update(sync_stress.sync_registers(scene, release))
     write_case(name, sync_stress.x_samples(scene), stress_writes(registers), scene.standard.index, False)
 
 

@@ -27,6 +27,16 @@ LINE = TIMING.line_x
 LINES = 20
 SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14, slice_black=70)
 
+# BROADCAST PROGRAMMING
+# Release 2.1 widens the slicer hysteresis under negative modulation, so that the part of a sync
+# that an antiphase echo lowers stays in the tip, and shortens the nominal sync, so that the window
+# of a line sync admits the width such a sync keeps. L keeps the hysteresis of release 2.0.
+PROGRAMMING = {
+    "2.0": dict(sync_length=63, negative_hysteresis=128, positive_hysteresis=128),
+    "2.1": dict(sync_length=61, negative_hysteresis=192, positive_hysteresis=128),
+}
+RELEASE = "2.1"
+
 # FIELD TIMING
 # Fields of 16 lines that start with the equalizing and broad pulses of 625- and 525-line
 # broadcast, two of each per line, with the vertical interval rounded to whole lines.
@@ -92,11 +102,15 @@ def x_samples(scene):
     return x
 
 
-def sync_registers(scene):
+def sync_registers(scene, release=None):
     """Broadcast line timing, with the blanking level of the echo-free signal as the first black level."""
     _, blank_level, _ = gen_cases.x_levels(scene)
+    programming = PROGRAMMING[release or RELEASE]
     registers = dict(SYNC_REGISTERS)
     registers["slice_level"] = int(round(blank_level))
+    registers["sync_length"] = programming["sync_length"]
+    kind = "positive" if scene.standard.positive else "negative"
+    registers["slice_hysteresis"] = programming[f"{kind}_hysteresis"]
     return registers
 
 
@@ -186,14 +200,17 @@ def field_check(jobs):
 
 
 def main():
-    global SEED
+    global SEED, RELEASE
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*", default=None, help="signal names to run")
     parser.add_argument("--fields", action="store_true", help="run only the broadcast field check")
     parser.add_argument("--seed", type=int, default=SEED, help="seed of the 60 stress signals")
+    parser.add_argument("--programming", choices=sorted(PROGRAMMING), default=RELEASE,
+                        help="broadcast programming of the release")
     arguments = parser.parse_args()
     SEED = arguments.seed
+    RELEASE = arguments.programming
 
     field_failures = field_check(arguments.jobs)
     if arguments.fields:
