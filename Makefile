@@ -431,40 +431,46 @@ LOCKSTEP_CYCLES ?= 200000
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_CASES := bg dk i l mn overmod_bg multipath_train channel_change resets workload averaging agc_loop broadcast_echo
 LOCKSTEP_RANDOM := +test=random +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_CYCLES)
-LOCKSTEP_FILES = tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) -f $(LOCKSTEP_DIR)/reference/files.f tb/lockstep_tb.sv
+LOCKSTEP_FILES = tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) -f $(LOCKSTEP_DIR)/reference/files.f tb/lockstep_hits.sv \
+  tb/lockstep_tb.sv
 .PHONY: lockstep lockstep-reference lockstep-simulator
 lockstep-reference:
 	@mkdir -p $(LOCKSTEP_DIR)
 	$(PYTHON) scripts/reference_rtl.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_DIR)/reference
 
-# broadcast_echo needs the raised watchdog of the long run.
+# broadcast_echo needs the raised watchdog of the long run. Each run writes its enable-term
+# counts, and the sum over all runs fails on a gate, term or collision that none of them hit.
 lockstep: lockstep-reference
 	verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL --Mdir $(LOCKSTEP_DIR)/verilator \
 	  --top-module lockstep_tb -o lockstep_tb $(LOCKSTEP_FILES) \
 	  > $(LOCKSTEP_DIR)/build.log 2>&1 || (tail -20 $(LOCKSTEP_DIR)/build.log; false)
-	@rm -f $(LOCKSTEP_DIR)/*.run.log
+	@rm -f $(LOCKSTEP_DIR)/*.run.log $(LOCKSTEP_DIR)/*.hits.txt $(LOCKSTEP_DIR)/enable_hits.rpt
 	@printf '%s\n' $(LOCKSTEP_CASES) random | xargs -P $(LOCKSTEP_JOBS) -I RUN sh -c \
 	  'case RUN in random) options="$(LOCKSTEP_RANDOM)";; broadcast_echo) options="+test=RUN +max_cycles=80000";; \
 	  *) options="+test=RUN";; esac; \
-	  $(LOCKSTEP_DIR)/verilator/lockstep_tb +verilator+quiet $$options > $(LOCKSTEP_DIR)/RUN.run.log 2>&1 || true'
+	  $(LOCKSTEP_DIR)/verilator/lockstep_tb +verilator+quiet $$options +hits=$(LOCKSTEP_DIR)/RUN.hits.txt \
+	  > $(LOCKSTEP_DIR)/RUN.run.log 2>&1 || true'
 	@failed=0; \
 	for run in $(LOCKSTEP_CASES) random; do \
 	  log=$(LOCKSTEP_DIR)/$$run.run.log; \
 	  printf '%s: %s\n' $$run "$$(grep -v '^- ' $$log | tail -n 1)"; \
 	  grep -v '^- ' $$log | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
 	done; \
+	$(PYTHON) scripts/enable_hits.py --dir $(LOCKSTEP_DIR) --runs $(LOCKSTEP_CASES) random \
+	  --out $(LOCKSTEP_DIR)/enable_hits.rpt || failed=1; \
 	test $$failed = 0
 
 # The simulator runs in four states, so an X that reaches an output on one side only fails.
 LOCKSTEP_SIMULATOR_RUNS ?= $(LOCKSTEP_CASES) random
 lockstep-simulator: lockstep-reference
-	@rm -f $(LOCKSTEP_DIR)/*.simulator.log
+	@rm -f $(LOCKSTEP_DIR)/*.simulator.log $(LOCKSTEP_DIR)/*.simulator.hits.txt
 	@failed=0; \
 	for run in $(LOCKSTEP_SIMULATOR_RUNS); do \
 	  case $$run in random) options="$(LOCKSTEP_RANDOM)";; broadcast_echo) options="+test=$$run +max_cycles=80000";; \
 	  *) options="+test=$$run";; esac; \
 	  log=$(LOCKSTEP_DIR)/$$run.simulator.log; \
-	  $(SIMULATE) $(SIMULATE_PINNED_OPTIONS) +define+FUNCTIONAL $(LOCKSTEP_FILES) --top lockstep_tb $$options > $$log 2>&1 || true; \
+	  $(SIMULATE) $(SIMULATE_PINNED_OPTIONS) +define+FUNCTIONAL $(LOCKSTEP_FILES) --top lockstep_tb $$options \
+	    +hits=$(LOCKSTEP_DIR)/$$run.simulator.hits.txt > $$log 2>&1 || true; \
 	  printf '%s: %s\n' $$run "$$(grep -v '^- ' $$log | grep BENCH | tail -n 1)"; \
 	  grep -v '^- ' $$log | grep BENCH | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
 	done; \

@@ -110,6 +110,9 @@ module lockstep_tb;
     .scan_out   (ref_out.scan_out)
   );
 
+  // Enable-term and collision counts of the tree
+  lockstep_hits hits ();
+
   // Stimulus reads the outputs of the tree
   logic [9:0] agc_gain;
   logic bb_valid;
@@ -609,6 +612,8 @@ module lockstep_tb;
   int random_host_resets = 0;
   int random_channel_changes = 0;
   int random_quick_resets = 0;
+  bit samples_held = 1'b0;
+  bit resets_held = 1'b0;
 
   // RANDOM ADC STREAM
   // A valid never follows a valid. Most samples come every second cycle, with
@@ -622,6 +627,7 @@ module lockstep_tb;
       core_step();
       adc_valid = 1'b0;
       adc_data = 12'(draw(STREAM_ADC));
+      while (samples_held && !random_done) core_step();
       gap = chance(STREAM_ADC, 95) ? 0 : 1 + below(STREAM_ADC, 16);
       if (below(STREAM_ADC, 5000) == 0) gap = below(STREAM_ADC, 3000);
       for (int step = 0; step < gap; step++) begin
@@ -715,11 +721,124 @@ module lockstep_tb;
     end
   endtask
 
+  // DIRECTED SEQUENCES
+  // Random traffic almost never puts a register write into the one cycle of a line event, nor
+  // a line start on the first sample after a core reset. Lines of four samples give a line
+  // start every 32 to 44 cycles, and each write is repeated until the counts show that it
+  // landed in the cycle that it was meant for. The flags and counts are set and read at the
+  // falling edge of clk_core, where no other stimulus process wakes, so that every simulator
+  // orders them alike and a seed still gives one run.
+  localparam int DIRECTED_ATTEMPTS = 400;
+  localparam int FIRST_LINE_TRIES = 8;
+  localparam int SETTLE_CYCLES = 300;  // a random core reset already begun runs out in this time
+  bit directed_due = 1'b0;
+  bit directed_done = 1'b0;
+  int directed_attempts = 0;
+  int first_line_tries = 0;
+
+  function automatic logic [31:0] setup_value(logic [9:0] address, logic [31:0] fallback);
+    for (int i = setup_total - 1; i >= 0; i--) begin
+      if (setup_address[i] == address) return setup_data[i];
+    end
+    return fallback;
+  endfunction
+
+  function automatic int unsigned collision_hits(string term);
+    return lockstep_hits_pkg::hits_of("collisions", term);
+  endfunction
+
+  task automatic directed_writes();
+    int unsigned slice_start [2];
+    int unsigned loop_start [3];
+    int unsigned gain_start;
+    bit slice_due;
+    bit gain_due;
+    bit loop_due;
+
+    // Short lines, with the AGC window over the whole line. A core reset would undo them.
+    @(negedge clk_core);
+    resets_held = 1'b1;
+    slice_start[0] = collision_hits("SLICE_LEVEL write at stage 5 of a line start");
+    slice_start[1] = collision_hits("SLICE_LEVEL write at stage 6 of a line start");
+    gain_start = collision_hits("AGC_GAIN write at a line update");
+    loop_start[0] = collision_hits("LOOP_GAIN write in stage 6");
+    loop_start[1] = collision_hits("LOOP_GAIN write in stage 7");
+    loop_start[2] = collision_hits("LOOP_GAIN write in the cycle after stage 7");
+    core_steps(SETTLE_CYCLES);
+    host_step();
+    random_access(1'b1, 10'h040, 32'd4);
+    random_access(1'b1, 10'h048, 32'h0004_0000);
+    random_access(1'b1, 10'h050, 32'h0000_0011);
+
+    do begin
+      @(negedge clk_core);
+      slice_due = collision_hits("SLICE_LEVEL write at stage 5 of a line start") == slice_start[0]
+                  || collision_hits("SLICE_LEVEL write at stage 6 of a line start") == slice_start[1];
+      gain_due = collision_hits("AGC_GAIN write at a line update") == gain_start;
+      loop_due = collision_hits("LOOP_GAIN write in stage 6") == loop_start[0]
+                 || collision_hits("LOOP_GAIN write in stage 7") == loop_start[1]
+                 || collision_hits("LOOP_GAIN write in the cycle after stage 7") == loop_start[2];
+      host_step();
+      if (slice_due) random_access(1'b1, 10'h042, register_value(10'h042));
+      if (gain_due) random_access(1'b1, 10'h052, draw(STREAM_HOST));
+      if (loop_due) random_access(1'b1, 10'h043, register_value(10'h043));
+      host_steps(below(STREAM_HOST, 4));
+      directed_attempts++;
+    end while ((slice_due || gain_due || loop_due) && directed_attempts < DIRECTED_ATTEMPTS && !random_done);
+
+    random_access(1'b1, 10'h040, setup_value(10'h040, 32'd864));
+    random_access(1'b1, 10'h048, setup_value(10'h048, 32'h0010_0008));
+    random_access(1'b1, 10'h050, setup_value(10'h050, 32'h0000_0011));
+    random_access(1'b1, 10'h043, setup_value(10'h043, 32'h0000_00e2));
+    @(negedge clk_core);
+    resets_held = 1'b0;
+    host_step();
+  endtask
+
+  // With LINE_LENGTH at 1 the first sample after a core reset starts a line, before any
+  // stage 6 has marked the line as seen, so the level gate opens with nothing to load.
+  task automatic directed_first_line();
+    int unsigned start;
+    bit landed;
+
+    @(negedge clk_core);
+    start = lockstep_hits_pkg::hits_of("u_sync tip and black levels", "line update, no load");
+    do begin
+      first_line_tries++;
+      @(negedge clk_core);
+      samples_held = 1'b1;
+      resets_held = 1'b1;
+      core_steps(SETTLE_CYCLES);
+      #2.0;
+      rst_core_n = 1'b0;
+      random_core_resets++;
+      core_steps(4);
+      rst_core_n = 1'b1;
+      host_step();
+      random_access(1'b1, 10'h040, 32'd1);
+      @(negedge clk_core);
+      samples_held = 1'b0;
+      core_steps(200);
+      @(negedge clk_core);
+      landed = lockstep_hits_pkg::hits_of("u_sync tip and black levels", "line update, no load") != start;
+    end while (!landed && first_line_tries < FIRST_LINE_TRIES && !random_done);
+    host_step();
+    random_access(1'b1, 10'h040, setup_value(10'h040, 32'd864));
+    @(negedge clk_core);
+    resets_held = 1'b0;
+    host_step();
+  endtask
+
   task automatic random_host();
     int pick;
     int burst;
     logic [9:0] address;
     while (!random_done) begin
+      if (directed_due && !directed_done) begin
+        directed_done = 1'b1;
+        directed_writes();
+        directed_first_line();
+      end
       pick = below(STREAM_HOST, 1000);
       if (pick < 3) begin
         channel_change();
@@ -764,6 +883,7 @@ module lockstep_tb;
     int length;
     while (!random_done) begin
       core_steps(1 + below(STREAM_CORE_RESET, 6000));
+      while (resets_held && !random_done) core_step();
       if (random_done) break;
       off_edge(STREAM_CORE_RESET, 4000);
       length = 1 + (chance(STREAM_CORE_RESET, 50) ? below(STREAM_CORE_RESET, 4) : below(STREAM_CORE_RESET, 40));
@@ -772,7 +892,7 @@ module lockstep_tb;
       core_steps(length);
       off_edge(STREAM_CORE_RESET, 4000);
       rst_core_n = 1'b1;
-      if (chance(STREAM_CORE_RESET, 25)) begin
+      if (!resets_held && chance(STREAM_CORE_RESET, 25)) begin
         core_steps(below(STREAM_CORE_RESET, 8));
         off_edge(STREAM_CORE_RESET, 4000);
         rst_core_n = 1'b0;
@@ -830,6 +950,10 @@ module lockstep_tb;
         while (core_cycle < random_cycles) @(posedge clk_core);
         random_done = 1'b1;
       end
+      begin
+        while (core_cycle < random_cycles / 4) @(negedge clk_core);
+        directed_due = 1'b1;
+      end
     join_any
     wait (random_done);
     repeat (200) @(posedge clk_core);
@@ -846,6 +970,8 @@ module lockstep_tb;
     $display("NOTE random: %0d of %0d listed addresses written, %0d read", covered_writes, REGISTER_TOTAL,
              covered_reads);
     $display("NOTE random: %0d bb, %0d vid, %0d agc changes", bb_seen, vid_seen, agc_seen);
+    $display("NOTE random: %0d rounds of directed writes, %0d tries of the first line after a reset",
+             directed_attempts, first_line_tries);
   endtask
 
   // SCAN INPUTS
@@ -870,7 +996,12 @@ module lockstep_tb;
 
   // MAIN SEQUENCE
   task automatic finish_run();
+    string hits_file = "";
+    int hits_errors;
     if (!run_finished) begin
+      void'($value$plusargs("hits=%s", hits_file));
+      hits_errors = lockstep_hits_pkg::finish(test_name, hits_file, core_cycle);
+      if (hits_errors != 0) report_error($sformatf("%0d errors in the enable-term counts", hits_errors));
       run_finished = 1'b1;
       $display("RESULT %0d clk_core and %0d clk_host cycles compared, %0d with a mismatch", core_cycle, host_cycle,
                mismatch_cycles);
