@@ -411,12 +411,12 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - Nothing compared every port in every cycle at the top. The top bench checks bb, vid and ``agc_gain`` at their strobes and host data at ack, and each plan's proof of exactness rested on a private lockstep bench that did not run the integrated RTL. A stage copy loaded one stage late, for example, differs from release 1.3 only in the sample after an edge.
      - high
      - ``tb/lockstep_tb.sv`` runs the RTL of commit 52c2f40 (release 1.3 with the scan enable ports), its module names prefixed by ``scripts/reference_rtl.py``, beside the tree. ``make lockstep`` drives both with the twelve top-level cases, ``broadcast_echo`` and a random run of 200,000 cycles with legal ADC cadences, host accesses to every register and the window, channel changes, and core and host resets at any point of a cycle, some within 8 cycles of a release. It compares every output port, ``scan_out`` included, at every rising edge of clk_core and clk_host. ``make lockstep-simulator`` runs the same bench in the four-state simulator.
-     - ``make lockstep`` passed at each merge step and on the full merge, and it fails on wrong copies of a host gate enable, an hb1 gate enable and a trainer reset value. ``make lockstep-simulator`` passed after the trainer and front-end merges and on the full merge (all fourteen runs). The random run has one seed, and the stage of a sample in which its resets and writes fall is not counted (P4).
+     - ``make lockstep`` passed at each merge step and on the full merge, and it fails on wrong copies of a host gate enable, an hb1 gate enable and a trainer reset value. ``make lockstep-simulator`` passed after the trainer and front-end merges and on the full merge (all fourteen runs). The random run has one seed. Its resets and writes are counted by the stage in which they fall where row P4 names a collision.
    * - P4
      - Groups that load on two or more conditions (the sync levels, ``skew_q`` and ``phase_q``, the ``u_agc`` gain, the trainer's I accumulator and trap state, the ``u_regs`` result) lose a rare load if their gate leaves out one term, such as the stage-6 ``black_beyond`` reload of the levels, and the back-end cases may never hit it.
      - medium
      - The trainer's gate enables use the same helper signals as its inner conditions. Where a term is too deep for an enable (P5), the gate opens on a wider condition and the inner ``if`` chain keeps the exact one. This is done in ``u_sync`` (address decode, ``black_beyond``, entry, ``sync_like`` and snap stay inside), in the ``u_regs`` result gate (state only) and in the ``u_cpll`` loop stages (one flag for any register write). A wider enable costs only clock power, which the gate-edge counts of P12 bound. The ``u_agc`` gain stays on the free clock, and a write of ``AGC_GAIN`` still wins over a line update in the same cycle (Back end, section AGC).
-     - ``make lockstep`` and the lockstep of each unit against release 1.3, kept outside the repository. No run counts the hits of each enable term or of the collisions that the review named (a ``SLICE_LEVEL`` write at stage 5 of a line start, an ``AGC_GAIN`` write at a line update, a ``LOOP_GAIN`` write in stage 7 and in the cycle after), so this part is open.
+     - ``make lockstep`` and the lockstep of each unit against release 1.3, kept outside the repository. Each run of ``make lockstep`` counts the cycles in which each term of a gate enable is true, and in which it is the only true term (``tb/lockstep_hits.sv``: a probe bound into each of the 135 gates, and the 120 terms of the 40 gates whose enable is an OR of two or more), the branches of the loads named above and the collisions. ``make lockstep`` fails on a gate whose terms differ from its enable and on a row that no run hits. On the tree of release 2.0 all 296 rows were hit in the 14 runs (822,014 cycles). The collisions come from directed writes in the random run, on lines of four samples: a ``SLICE_LEVEL`` write at stage 5 of a line start once and at stage 6 five times, an ``AGC_GAIN`` write at a line update once, and a ``LOOP_GAIN`` write in stage 6 twice, in stage 7 once and in the cycle after twice. Both copies stayed equal at every edge. The run failed with the gain address of the count set to 0x053 and with a wrong term in the level gate. The trainer's terms, the stage-6 load of ``skew_q`` and the AGC's downward and held updates are hit by the case runs alone, and the random run has one seed. The ``rst_ni`` term of the ``u_cpll`` integrator and polarity gates is never the only true term, because the loop resets disabled and its enable term already opens both gates.
    * - P5
      - The clock pin of a gate is reached about 0.5 ns before its flops (0.49 to 0.74 ns against 0.99 to 1.32 ns in the routed tree of release 1.3), which synthesis with ideal clocks does not see. The deep enables were the trainer's bank, reference, pass-end and store request terms, the ``u_regs`` result decode, and the host-write compares in ``u_cpll``, ``u_agc``, ``u_farrow`` and ``u_sync``, which follow a wire across the die.
      - medium

@@ -14,7 +14,7 @@ Changes
 - Gates held open while the core reset is asserted wherever a gated register has a nonzero reset value (the sync configuration and early stages, the carrier loop), so that a simulator whose reset never falls still resets them (row P1). The reset tree keeps the two logic loads that this gives beside the tree (commit e6bf750).
 - Pins placed from a table of release 1.2's pins (commit ae8efb1), and a [frozen] table in the sign-off configuration against the frame of release 1.2.
 
-Each group's engineer checked the group's units by their unit benches in both simulators, a lockstep comparison of the changed modules with release 1.3's, the top-level bench, the four-state reset check and the long run, before the merge. ``make lockstep`` then compared the merged tree with the RTL of release 1.3 (commit 52c2f40) at every edge of both clocks, on the twelve cases, ``broadcast_echo`` and a random run of 200,000 cycles, after each merge step.
+Before each merge the group's units were checked by their unit benches in both simulators, a lockstep comparison of the changed modules with release 1.3's, the top-level bench, the four-state reset check and the long run. ``make lockstep`` then compared the merged tree with the RTL of release 1.3 (commit 52c2f40) at every edge of both clocks, on the twelve cases, ``broadcast_echo`` and a random run of 200,000 cycles, after each merge step.
 
 Results by unit
 ---------------
@@ -229,7 +229,44 @@ Both columns come from the whole sign-off run: release 1.3 on its ECO layout (re
      - 81.6 mV
      - 46.4 mV
 
-The clock skew and the port register skew grew with the gated branches, and the mean arrival of clk_host rose by 0.30 ns, whose cause was not traced. Every port stays within its budget, which counts from the mean arrival, and the clocks check passed. The setup slack fell by 50 ps, and the worst path now ends at ``combine_i_q`` of the second equalizer lane, the stage that merges multiply and combine (row P10). The project's own checks on the same build passed: the droop report, the floorplan check (utilization 56.2% with the spare cells, farthest register 233 um from a spare cluster), scan shift of all 8 chains, the four-state reset check, the carrier loop at 5 cycles, the clock report, the macro check, the chip read-back, the reset report, the unit benches, the long run and ``make lockstep``.
+The clock skew and the port register skew grew with the gated branches, and the mean arrival of clk_host rose by 0.30 ns, because its tree grew from 5 to 8 to 10 levels (section Arrival of clk_host). The port budgets count from the mean arrival, so the rise does not reach them, and the clocks check passed. The setup slack fell by 50 ps, and the worst path now ends at ``combine_i_q`` of the second equalizer lane, the stage that merges multiply and combine (row P10). The project's own checks on the same build passed: the droop report, the floorplan check (utilization 56.2% with the spare cells, farthest register 233 um from a spare cluster), scan shift of all 8 chains, the four-state reset check, the carrier loop at 5 cycles, the clock report, the macro check, the chip read-back, the reset report, the unit benches, the long run and ``make lockstep``.
+
+Arrival of clk_host
+-------------------
+
+The clk_host pin stands at (821.94, 0.36) um in release 1.2's table and in both layouts, and the tree serves the same 111 registers and one gate, ``u_host.u_cg_capture`` on 55 of them. Both trees come from one call of the tree builder with the same options. We traced the tree from the pin to every register on the final databases of release 1.3 (its ECO layout) and release 2.0, with wires extracted at the slow corner, in a timing session of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - clk_host tree, slow corner, late arrivals
+     - Release 1.3
+     - Release 2.0
+   * - Levels from pin to register
+     - 5 (all)
+     - 8 to 10 (55, 37 and 19 registers)
+   * - Buffers, tree wire
+     - 38, 5.1 mm
+     - 65, 7.1 mm
+   * - Root buffer: wire from the pin, arrival at its input
+     - 223 um, 0.115 ns
+     - 48 um, 0.058 ns
+   * - Gate clock pin: level, arrival
+     - 2, 0.278 ns
+     - 5, 0.561 ns
+   * - Gate to its registers
+     - 0.657 ns
+     - 0.675 ns
+   * - Mean arrival, gated and free registers
+     - 0.935, 0.921 ns
+     - 1.236, 1.227 ns
+
+The root buffer now stands nearer the pin and gains 0.06 ns, and the gate's own subtree is unchanged. The gate, however, hangs four buffers below the root instead of on the root net. These buffers stand within 70 um of each other and add 0.34 ns, and the tree builder balances the free registers against the gated ones, which carries the later arrival to all 111 (-0.057 + 0.340 + 0.018 = +0.30 ns).
+
+We ran the tree builder again on the placed databases of releases 1.1 and 2.0 with the flow's options. Built alone, clk_host gets 5 levels at both placements (0.73 to 0.77 ns). Built together with clk_core, as the flow does, it gets 6 levels at release 1.1 and 8 to 10 at release 2.0 (1.17 to 1.19 ns, the flow's own result), where the builder reports a deep tree of distant cells joined in twos to fours. Without regard to the data paths the joint build of release 2.0 gives 6 levels. So the clk_core tree of release 2.0, with its 135 gates, drives the builder into the mode that also deepens the small clk_host tree. A separate build of clk_host was not tried in the flow.
+
+The budgets do not feel the rise. The port registers of clk_host lie 0.013 ns from their mean in the sign-off run of release 2.0 (0.017 ns in release 1.3), against a bound of 0.6 ns, and the worst hold of the block stays at a host input, +0.069 ns at the fast corner (release 1.3: +0.068 ns). The chip sees the rise at the pins, since the views shift the clk_host budgets by the insertion delay: the host outputs' delay falls from 9.304 to 8.932 ns and the inputs' hold delay rises from 0.696 to 1.068 ns at the slow corner. The removal slack of the host reset fell from +0.560 to +0.439 ns at the fast corner. The views of release 1.3 give a mean 0.19 ns below that of its sign-off run, which was not traced.
 
 .. image:: ../doc/layout.png
    :alt: Routed layout of release 2.0
@@ -242,5 +279,5 @@ What failed, and what was not done
 - The first mutant run on the merged RTL left a new survivor, ``u_trn.cap_read`` stuck at 0 in bank 1's access condition. It changes ports only in a bank-1 average of two or more fields, which no top-level run makes. The trainer's unit bench now checks every capture read-add-write and kills it, and the sign-off still lists it, since its check runs the top-level bench alone (specification, section Mutants).
 - Not applied: gating the SRAM wrappers' read data (row P13, about 0.5 mW, since the macro's output hold between reads rests on its model alone), a gate for the AGC control and gain (row P1, 0.16 mW), the trainer's shared shifter and adder (about 250 cells), one multiplier shared by the two trap sections (about 600 cells), gates for the 86 spare flops (about 0.5 mW with their leaves, row P23), and the gate of ``u_nco.phase_q`` (0.08 mW, 120 cells).
 - The formal proof of the equalizer lane's arithmetic timed out after 600 s. The lane rests on the exhaustive check of extreme operands, its benches at 16, 24 and 32 taps and the lockstep runs.
-- No run counts the hits of each gate enable's terms (row P4). ``make lockstep`` uses one random seed, and it runs in ``make signoff`` but not in CI, since it needs the commit of release 1.3 in the checkout's history.
+- ``make lockstep`` counts the hits of every gate enable's terms, the loads and the collisions of row P4, and all 296 were hit (added for release 2.1, on the unchanged RTL). It uses one random seed, and it runs in ``make signoff`` but not in CI, since it needs the commit of release 1.3 in the checkout's history.
 - The savings are measured by unit and by kind. No change was measured on its own within a unit, so the plan's figures for single gates and structures stay estimates.
