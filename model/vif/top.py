@@ -34,6 +34,7 @@ TEST_START = 0x046
 TEST_LENGTH = 0x047
 AGC_WINDOW = 0x048
 OUT_SAMPLES = 0x049
+SLICE_HYSTERESIS = 0x04E
 SLICE_BLACK = 0x04F
 AGC_CONTROL = 0x050
 AGC_TARGET = 0x051
@@ -124,6 +125,8 @@ def backend_settings(registers):
         sync_registers["agc_length"] = (value(AGC_WINDOW) >> 16) & 0x3FF
     if OUT_SAMPLES in registers:
         sync_registers["out_samples"] = value(OUT_SAMPLES) & 0x3FF
+    if SLICE_HYSTERESIS in registers:
+        sync_registers["slice_hysteresis"] = value(SLICE_HYSTERESIS) & 0x1FFF
     if SLICE_BLACK in registers:
         sync_registers["slice_black"] = value(SLICE_BLACK) & 0x3FF
     if SYNC_LENGTH in registers:
