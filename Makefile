@@ -252,9 +252,10 @@ cell-picture: $(FLOW_DIR)/8_final.def
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))
 UNIT_DIR := $(FLOW_DIR)/units
 units: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).pass)
-# The back-end and front-end benches run once for each case folder, the others once.
+# The back-end, front-end and chained benches run once for each case folder, the others once.
 UNIT_CASES_backend := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/back/*/x.hex)))
 UNIT_CASES_frontend := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/front/*/in.hex)))
+UNIT_CASES_frontsync := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/frontsync/*/in.hex)))
 $(UNIT_DIR)/%.pass: tb/units/%.f FORCE
 	@mkdir -p $(UNIT_DIR)
 	@rm -f $@
@@ -402,20 +403,31 @@ eco-synth: $(ECO_DIR)/src.sha256
 eco-units: $(ECO_DIR)/src.sha256
 	$(ECO_IN_COPY) -k -j 2 units
 
-# LONG RUN
-# The top-level run broadcast_echo needs more cycles than the standard runs allow, so it is
-# built and run on its own, with the watchdog raised. The ECO copy runs it in the copy.
+# The sync stress run at broadcast timing on its committed seed, with the field checks
+.PHONY: sync-stress
+sync-stress:
+	$(PYTHON) model/sync_stress.py --jobs $(THREADS)
+
+# LONG RUNS
+# The top-level runs broadcast_echo and broadcast_strong_echo need more cycles than the standard
+# runs allow, so they are built and run on their own, each with its watchdog raised (run:cycles).
+# The ECO copy runs them in the copy.
 LONG_DIR := $(abspath $(FLOW_DIR)/long_run)
+LONG_RUNS := broadcast_echo:80000 broadcast_strong_echo:110000
 .PHONY: long-run
 long-run:
 	@mkdir -p $(LONG_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL --Mdir $(LONG_DIR) \
 	  --top-module vif_demod_tb -o vif_demod_tb tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS) $(RTL_FILES) tb/vif_demod_tb.sv \
 	  > $(LONG_DIR)/build.log 2>&1 || (tail -20 $(LONG_DIR)/build.log; false)
-	$(LONG_DIR)/vif_demod_tb +verilator+quiet +test=broadcast_echo +max_cycles=80000 \
-	  > $(LONG_DIR)/broadcast_echo.log 2>&1 || true
-	@grep -v '^- ' $(LONG_DIR)/broadcast_echo.log | tail -n 1
-	@grep -v '^- ' $(LONG_DIR)/broadcast_echo.log | tail -n 1 | grep -qx "BENCH PASS"
+	@failed=0; \
+	for run in $(LONG_RUNS); do \
+	  name=$${run%%:*}; log=$(LONG_DIR)/$$name.log; \
+	  $(LONG_DIR)/vif_demod_tb +verilator+quiet +test=$$name +max_cycles=$${run##*:} > $$log 2>&1 || true; \
+	  printf '%s: %s\n' $$name "$$(grep -v '^- ' $$log | tail -n 1)"; \
+	  grep -v '^- ' $$log | tail -n 1 | grep -qx "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed = 0
 
 eco-long-run: $(ECO_DIR)/src.sha256
 	$(ECO_IN_COPY) long-run
@@ -599,7 +611,7 @@ endif
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) droop-report" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units" \
-  "$(MAKE) long-run" "$(MAKE) lockstep"
+  "$(MAKE) long-run" "$(MAKE) lockstep" "$(MAKE) sync-stress"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -367,6 +367,24 @@ def carrier_check(name, scene, expected):
     return not excursions and len(flips) == 2 and flips[0] == flips[1]
 
 
+def line_start_check(name, scene, expected):
+    """Lock within ACQUIRE_LINES lines, held, with every locked line start near that of the echo-free scene.
+
+    The echo-free scene runs under the same broadcast programming, because SYNC_LENGTH moves the line start.
+    """
+    if name not in LINE_START_RUNS:
+        return True
+    import sync_stress
+
+    delay = sync_stress.reference_start(scene.standard.name, LINE_START_RUNS[name])
+    good, lock, losses, misses = sync_stress.judge(scene, expected.sync, delay)
+    locked = "never" if lock is None else f"{lock / scene.timing.line_x:.2f}"
+    print(f"{name}: with the {LINE_START_RUNS[name]} programming lock in line {locked}, lost {losses} times, "
+          f"{len(misses)} locked line starts more than {sync_stress.START_TOLERANCE} samples off the echo-free "
+          f"start at {delay:.1f}{''.join(f', {offset:+.1f}' for offset in misses)}")
+    return good
+
+
 def summary(name, expected):
     lock = next((n for n, state in enumerate(expected.sync) if state["lock"]), None)
     fields = [n for n, state in enumerate(expected.sync) if state["field_start"]]
@@ -959,6 +977,37 @@ def run_broadcast_echo():
     return scene, adc, ops
 
 
+# STRONG BROADCAST ECHO
+# M/N at broadcast timing behind stress signal mn03 of seed 2029, whose echo (0.328 at 16.6
+# samples, 0.483 turn) lowers part of every line sync. With the broadcast programming of release
+# 2.0 the sync locks in line 6 and loses lock in line 10. The writes of broadcast_echo are made
+# with the sync length and slicer hysteresis of the programming of release 2.1. The run is longer
+# than the cycle bound of the standard runs, so it stands apart from RUNS.
+STRONG_ECHO_SIGNAL = (2029, "mn03")
+STRONG_ECHO_LINES = 14
+STRONG_ECHO_PROGRAMMING = "2.1"
+
+
+def run_broadcast_strong_echo():
+    import sync_stress
+
+    sync_stress.SEED, signal = STRONG_ECHO_SIGNAL
+    scene = dict(sync_stress.stress_scenes())[signal]
+    adc = signals.if_samples(scene)[:int(scene.timing.line_adc * STRONG_ECHO_LINES)]
+    line = sync_stress.sync_registers(scene, STRONG_ECHO_PROGRAMMING)
+    broadcast = {top.SLICE_BLACK: line["slice_black"], top.SYNC_LENGTH: line["sync_length"],
+                 top.LOOP_GAIN: line["phase_shift"] | (line["frequency_shift"] << 4)}
+    ops = []
+    window_block(ops, top.STORE, 0, coefficient_words(unity_set()))
+    datapath_setup(ops, scene)
+    for op in ops:
+        if op.kind == top.WRITE and op.address in broadcast:
+            op.data = broadcast[op.address]
+    write(ops, top.SLICE_HYSTERESIS, line["slice_hysteresis"])
+    write(ops, top.ACTIVE_SET, 0)
+    return scene, adc, ops
+
+
 RUNS = {
     "bg": lambda: run_standard("bg", carrier_phase=0.1, carrier_offset=1e3),
     "dk": lambda: run_standard("dk", carrier_phase=0.55, carrier_offset=-2e3),
@@ -975,8 +1024,10 @@ RUNS = {
 }
 LONG_RUNS = {
     "broadcast_echo": run_broadcast_echo,
+    "broadcast_strong_echo": run_broadcast_strong_echo,
 }
 CARRIER_RUNS = {"broadcast_echo": ACQUIRED_LINE}
+LINE_START_RUNS = {"broadcast_strong_echo": STRONG_ECHO_PROGRAMMING}
 
 
 def generate(name, check):
@@ -988,6 +1039,9 @@ def generate(name, check):
         raise top.ModelError(f"{name}: training removes the sound carrier from bb")
     if not window_check(name, expected, ops):
         raise top.ModelError(f"{name}: a capture window closes less than 4 samples before a field start")
+    if not line_start_check(name, scene, expected):
+        raise top.ModelError(f"{name}: line lock not acquired within {ACQUIRE_LINES} lines or not held, or a "
+                             f"locked line start lies off the line start of the echo-free signal")
     if not lock_check(name, expected, scene.timing.line_x):
         raise top.ModelError(f"{name}: line lock not acquired within {ACQUIRE_LINES} lines or not held")
     if not carrier_check(name, scene, expected):

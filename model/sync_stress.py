@@ -132,8 +132,8 @@ def judge(scene, states, delay):
     return good, lock, losses, misses
 
 
-def sync_states(scene):
-    return sync.run(x_samples(scene), sync_registers(scene), scene.standard.index, top.EQ_TAPS)
+def sync_states(scene, release=None):
+    return sync.run(x_samples(scene), sync_registers(scene, release), scene.standard.index, top.EQ_TAPS)
 
 
 def run_scene(item):
@@ -142,10 +142,10 @@ def run_scene(item):
     return name, scene, good, lock, losses, misses
 
 
-def reference_start(group):
+def reference_start(group, release=None):
     """Line start of the group's echo-free scene, in x samples after the line's start in the IF."""
     scene = gen_cases.scene_for(group, timing=TIMING, samples=int(signals.ADC_PER_X * LINE * LINES))
-    states = sync_states(scene)
+    states = sync_states(scene, release)
     starts = line_starts(states)
     if not starts:
         raise SystemExit(f"{group}: the echo-free scene does not lock, so there is no reference line start")
