@@ -1,0 +1,152 @@
+Release 2.1: sync line timing under strong echoes
+==================================================
+
+Release 2.0 missed the sync stress check on 5 of the 660 strongly echoed signals of the committed seed and seeds 2027 to 2036 (``model/sync_stress.py``, 655 pass), all with the carrier held. We traced every miss line by line in the model, tried register settings and changes to the model's line loop, and chose a change of the broadcast programming alone: ``SLICE_HYSTERESIS`` 192 under negative modulation (L keeps 128) and ``SYNC_LENGTH`` 61, where release 2.0 used 128 and 63. It passes 658 of the 660 and the five field checks. The RTL, netlist and layout of release 2.0 stay as they are, so no ECO was made, no spare cell is used and no mask changes.
+
+Cause
+-----
+
+``scripts/sync_trace.py`` runs the sync model on a stress signal and lists every edge, run end, line start and lock change, placed against the line start of the echo-free signal of the same standard, with the tip and black levels, the edge errors, the widths and the lock counts. ``runs/sync_trace_2_0.txt`` holds the five misses and one echoed M/N signal that locks, with the programming of release 2.0, and ``runs/sync_trace_2_1.txt`` the same signals with that of release 2.1. The echo-free sync edge lies at +3.0 samples, since the edge sample is 3 samples after the entry crossing.
+
+Four of the misses are M/N with an echo near antiphase (c from -0.29 to -0.33) and share one cause. In units of the sync-tip carrier, with blanking b = 0.75 and peak white w = 0.125, the first d samples of the sync read t = 1 - \|c\| b, the rest of the sync reads 1 - \|c\|, and the picture reaches b - \|c\| w after a white-to-black step. At \|c\| = 0.33 these are 0.753, 0.670 and 0.709, so the second part of the sync lies below the darkest picture level and below the slicing level (t + k) / 2, about 0.731 once k has followed the picture. The run lasts past the echo delay only by the hysteresis. At 128 steps (0.057 of the carrier at the level of these signals) the exit threshold sits at about 0.674, so noise, the sound carriers' ripple and the carrier's residual phase cut the run at the echo delay or end it a few samples early. Three things follow:
+
+- A cut run (13 to 20 samples) is no line sync, and a sync that ends early falls below the window W - 8 = 55 (widths down to 52.8). Such pulses steer the loop from their leading edge alone.
+- The slicing level lies near the top of the leading edge, so the edges cross late and move with the picture before them, at +3.8 to +8.4 samples against +3.0 without echo.
+- Before lock every edge sets the line phase, so lock can be declared with the line phase on a late edge. With lock, the mid-points of the later line syncs then lie 5 to 6 samples from it, beyond the 4-sample gate, and are ignored, while the late edges miss the lock bound of 2 samples. Lock is lost after 4 such lines.
+
+.. list-table:: Misses of release 2.0 (``runs/sync_trace_2_0.txt``, from line 2 on)
+   :header-rows: 1
+   :widths: 14 16 16 16 38
+
+   * - Signal
+     - Echo
+     - Sync edges
+     - Syncs
+     - What happens
+   * - mn01, 2029
+     - 0.293 at 19.97, c = -0.293
+     - +3.8 to +7.8
+     - 8 line syncs, 2 cut, 4 short (52.8 to 59.1)
+     - Lock at 8.9 lines on the late edge of a 54.8-sample sync. The mid-point errors of the next syncs (about -6 samples) lie beyond the gate, the three broad-pulse lines hold no line sync, and lock is lost at 12.9 lines. While acquiring again, a picture pulse at +414 of line 18 sets the line phase after that line's good edge, and the half-line judgement counts the line good, so lock returns at 19.4 lines 410 samples off the sync.
+   * - mn03, 2029
+     - 0.328 at 16.62, c = -0.326
+     - +4.9 to +7.9
+     - 11 line syncs, 3 cut
+     - The sync of line 5 is cut at 17 samples, its late edge (+7.9) sets the line phase, and the skew of the line sync before it (-3.75) brings its error within the bound of 3, so lock comes at 6.0 lines 4.9 samples late. The mid-point errors (-6.1) lie beyond the gate, and lock is lost at 10.0 lines.
+   * - mn00, 2033
+     - 0.328 at 16.67, c = -0.322
+     - +5.4 to +7.4
+     - 2 line syncs, 14 cut
+     - Nearly every sync is cut at the echo delay (runs of 16 to 20), so the locked loop steers from half the late edge errors only, and the line starts settle at +3.4 to +4.4, four of them beyond the 4-sample bound.
+   * - mn07, 2032
+     - 0.319 at 16.68, c = -0.305
+     - +3.4 to +8.4
+     - 12 line syncs, 1 cut, short ones down to 52.9
+     - Late edges and picture pulses make lines count against lock until 14.5 lines. Lock then comes as in mn01: a picture pulse at +329 of line 14 sets the line phase after that line's good edge, and the half-line judgement 432 samples later counts the line, so lock is 326 samples off and is lost at 18.5 lines.
+   * - l10, 2035
+     - 0.220 at 17.49, c = +0.212
+     - +17 to +27
+     - runs of 35 to 43 from the echo delay on
+     - L with an echo in phase. The carrier loop's polarity toggle in lines 1 and 2 inverts the levels (t reads -434 and -469), and k is then taken as 112, between the sync's second part (t = 69) and its first part. The slicing level lies beyond the first part, so each run starts at the echo delay, and the black window, which ends 8 samples before the late line start, holds the first part of the next sync and keeps k there (196). Lock at 9.3 lines, stable, 17 samples late.
+
+For comparison, mn06 of seed 2029 (0.269 at 16.17 samples, c = -0.260) locks at 8.6 lines with every line start on the sync. Its edges also cross late (+4.1 to +6.1), but at \|c\| = 0.26 the second part of the sync stays further above the exit threshold, no sync is cut, and all 14 syncs from line 2 on are line syncs (55.97 to 58.45 samples) whose mid-points hold the loop.
+
+So the four M/N misses share the gap between the second part of the sync and the slicing level, with two ways to a wrong lock (a late edge at acquisition, and a picture pulse that moves the line phase after the line's good edge). l10 has a cause of its own, a black level trapped next to the tip after the carrier's polarity toggle. None is beyond what a line timing can take from the samples. The first part of the sync stands 0.044 of the carrier above the darkest picture level even at \|c\| = 0.33, mn01, mn03 and mn00 lock on the sync once their syncs keep their length (below), mn07 has 14 line syncs in the window from line 2 on with the 2.1 programming and misses only by the order of a picture pulse and the half-line judgement, and in l10 the sync's first part lies on the tip side of every picture level.
+
+Fix by programming
+------------------
+
+The second part of the sync stays in the tip when the hysteresis exceeds the distance from the slicing level to it, (t + k) / 2 - (1 - \|c\|) = (b - 1) / 2 + \|c\| (1 - (b + w) / 2). At \|c\| = 0.33 that is 0.061 of the carrier for M/N, 0.058 for B/G and D/K and 0.052 for I, about 136 steps at the sync-tip level of the stress signals. We take 192, which leaves about 56 steps (0.025 of the carrier) for ripple and noise. Larger values keep noise in the picture in the tip, and from 256 on signals of I lose lock. L keeps 128, because at 160 and 192 the L signal l03 of seed 2028 falls into the trap of l10 (it passes at 128).
+
+With the wider hysteresis the syncs under antiphase echoes keep their whole length, but the trailing edge still comes early. ``runs/sync_widths_2_1.txt`` gives the widths of the runs of 40 to 100 samples over the 660 signals: under negative modulation with c below -0.25 they range from a 1st percentile of 54.6 to a 99th of 61.0 samples, without echo from 61.0 to 64.1, and under the other echoes up to a 99th percentile of 64.95 (one run reached 65.5). With ``SYNC_LENGTH`` 63 the window starts at 55 and leaves the shortest out, which was the miss of mn03 once the hysteresis was wider. With 61 the window is 53 to 65 and holds all but the widest 1% under weak echoes, which steer from their edge instead. Line position 0 lies half a nominal width before the mid-point of the line sync, so it moves by one sample later against the sync than with 63. The capture windows, the output grid and the AGC window all count from line position 0 and move with it.
+
+Candidates
+----------
+
+Every candidate was judged on the 660 stress signals and the five field checks. The register settings were applied to the committed model; the model changes were made in a copy of the sync model outside the repository, run on the front-end outputs of the same signals kept from one run, and none is committed. The unit cases and the twelve top-level runs program their own line timing (128-sample lines, their own hysteresis and ``SYNC_LENGTH``), so the register candidates leave them unchanged. The model candidates were rejected on the stress run and were not run on them. Lock time is the mean and largest line of lock over the signals that lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 10 30
+
+   * - Candidate
+     - Pass of 660
+     - Lock (lines)
+     - Misses, where they changed
+   * - Release 2.0 (hysteresis 128, ``SYNC_LENGTH`` 63)
+     - 655
+     - 6.32, 14.5
+     - mn01, mn03 (2029), mn07 (2032), mn00 (2033), l10 (2035)
+   * - Hysteresis 160, all standards
+     - 656
+     - 6.36, 14.5
+     - mn01 and mn00 pass, l03 (2028) new
+   * - Hysteresis 192, all standards
+     - 656
+     - 6.41, 14.5
+     - as 160
+   * - Hysteresis 256 / 320 / 384
+     - 648 / 614 / 526
+     - up to 7.24, 19.4
+     - I, L and M/N signals lose lock, field checks 5 / 2 / 0 of 5
+   * - ``SYNC_LENGTH`` 62 / 61
+     - 656 / 657
+     - 6.33, 14.5
+     - 61: mn01 and mn00 pass
+   * - ``PHASE_SHIFT`` 1 or 3, ``SLICE_BLACK`` 90
+     - 655
+     - 6.32, 14.5
+     - none
+   * - Hysteresis 192 under negative modulation
+     - 657
+     - 6.40, 14.5
+     - mn03, mn07 and l10 stay
+   * - The same with ``SYNC_LENGTH`` 60 / 62
+     - 657 / 657
+     - 6.40, 14.5
+     - 60: mn01 misses; 62: mn03 misses
+   * - The same with ``SYNC_LENGTH`` 61 (chosen), also with hysteresis 160, 176 or 224
+     - 658
+     - 6.41, 14.5
+     - mn07 and l10 stay
+   * - The same with hysteresis 256
+     - 649
+     - 6.59, 14.5
+     - I signals lose lock
+   * - Model: mid-point gate of 6 or 8 samples with lock
+     - 655
+     - 6.32, 14.5
+     - mn03 holds lock but starts one line off
+   * - Model: window below W of 10 or 12 samples
+     - 656
+     - 6.32, 14.5
+     - mn01 passes; with hysteresis 192 under negative modulation, 658 as the chosen programming
+   * - Model: an edge before lock outside the bound clears the line's good flag
+     - 655
+     - 6.32, 11.7
+     - mn03 and mn07 never lock, since picture pulses clear it in most lines
+   * - Model: before lock, a line counts only if a line sync set its phase
+     - 625 to 637
+     - up to 6.86, 16.4
+     - L signals with in-phase echoes have no line syncs and lock late or never
+   * - Model: black window ending 24 or 40 samples before the line start
+     - 618 to 620
+     - up to 6.54, 19.1
+     - many signals lock late
+
+The window of 10 samples below W, a change of one constant in the RTL, gives exactly the passes of ``SYNC_LENGTH`` 61. Of two changes that close the same misses we take the one that needs no cell, so the fix is the programming.
+
+Seeds 2037 to 2041, run once after the choice, pass 295 of 300 with the programming of release 2.1, and 295 of 300 with that of release 2.0 (misses l06, mn01 and mn02 of 2037, l09 of 2039, mn02 of 2040 in both). So on signals the fix was not chosen on it gained nothing. We read that as the limit of what the programming reaches: it closes the cut and short syncs, while acquisition with picture pulses and late edges, the second path in the table, needs a change of the lock test that the candidates above did not find. mn02 of 2037 (0.328 at 19.5 samples) never acquires, because picture pulses set the line phase in most lines before 4 good lines come together.
+
+Checks
+------
+
+- ``python3 model/sync_stress.py`` with each seed from 2026 to 2036: 658 of 660 (the committed seed 60 of 60), and 5 of 5 field checks. With ``--programming 2.0``: 655 of 660.
+- The unit runs and the twelve top-level runs keep their vectors. Two runs were added for the programming: the unit bench ``frontsync`` carries mn03 of seed 2029 from the IF through the front end and the sync, and the top-level run ``broadcast_strong_echo`` carries the same signal through the block at broadcast timing with the 2.1 programming. Both generators stop with an error with the 2.0 programming.
+- Design review rows T1 and on (``doc/design_review.rst``) worked the former misses, echo-free signals of each standard, lock loss and re-lock, field detection at broadcast timing, a channel change, a reset and register writes in mid-line through the change before the specification was written.
+
+What was not done
+-----------------
+
+- mn07 of seed 2032 and l10 of seed 2035 still miss, and so do the five misses of the new seeds. The row ``sync_strong_echo`` stays open with these figures and causes.
+- No ECO was made, so the metal-only stage that the spare cells were placed for was not written or tried on a functional change.
