@@ -981,7 +981,7 @@ def run_broadcast_echo():
 # M/N at broadcast timing behind stress signal mn03 of seed 2029, whose echo (0.328 at 16.6
 # samples, 0.483 turn) lowers part of every line sync. With the broadcast programming of release
 # 2.0 the sync locks in line 6 and loses lock in line 10. The writes of broadcast_echo are made
-# with the sync length and slicer hysteresis of the programming of release 2.1. The run is longer
+# with the sync length and slicer hysteresis of the programming tried for release 2.1. The run is longer
 # than the cycle bound of the standard runs, so it stands apart from RUNS.
 STRONG_ECHO_SIGNAL = (2029, "mn03")
 STRONG_ECHO_LINES = 14

@@ -28,14 +28,14 @@ LINES = 20
 SYNC_REGISTERS = dict(line_length=864, field_lines=10, phase_shift=2, frequency_shift=14, slice_black=70)
 
 # BROADCAST PROGRAMMING
-# Release 2.1 widens the slicer hysteresis under negative modulation, so that the part of a sync
-# that an antiphase echo lowers stays in the tip, and shortens the nominal sync, so that the window
-# of a line sync admits the width such a sync keeps. L keeps the hysteresis of release 2.0.
+# The host programs release 2.0's values. The set named 2.1 was tried for a release 2.1 and not
+# taken, because it loses acquisitions that start within a field (--starts). It widens the slicer
+# hysteresis under negative modulation and shortens the nominal sync.
 PROGRAMMING = {
     "2.0": dict(sync_length=63, negative_hysteresis=128, positive_hysteresis=128),
     "2.1": dict(sync_length=61, negative_hysteresis=192, positive_hysteresis=128),
 }
-RELEASE = "2.1"
+RELEASE = "2.0"
 
 # FIELD TIMING
 # Fields of 16 lines that start with the equalizing and broad pulses of 625- and 525-line
@@ -118,18 +118,76 @@ def line_starts(states):
     return [n for n, state in enumerate(states) if state["line_start"] and state["lock"]]
 
 
-def judge(scene, states, delay):
+def judge(scene, states, delay, first=0):
     """Lock within ACQUIRE_LINES lines, never lost, with line starts on the sync of the scene."""
     lock = next((n for n, state in enumerate(states) if state["lock"]), None)
     losses = sum(1 for before, after in zip(states, states[1:]) if before["lock"] and not after["lock"])
     expected = (scene.start / signals.ADC_PER_X + delay) % LINE
     misses = []
     for n in line_starts(states):
-        offset = (n - expected + LINE / 2) % LINE - LINE / 2
+        offset = (n + first - expected + LINE / 2) % LINE - LINE / 2
         if abs(offset) > START_TOLERANCE:
             misses.append(offset)
     good = lock is not None and lock <= ACQUIRE_LINES * LINE and losses == 0 and not misses
     return good, lock, losses, misses
+
+
+def outcome(good, lock, losses, misses):
+    if good:
+        return "ok"
+    if lock is None:
+        return "never"
+    if losses:
+        return "loss"
+    if misses:
+        return "off"
+    return "late"
+
+
+# START SWEEP
+# The stress run starts every signal at a field start. The sweep takes a 32-line form of each
+# signal and judges 20 lines from each of eight start points spread over the field.
+SWEEP_LINES = 32
+SWEEP_STARTS = (2.0, 3.13, 4.27, 5.41, 6.55, 7.69, 8.83, 9.97)
+
+
+def sweep_scene(item):
+    name, scene, delay = item
+    scene = replace(scene, samples=int(signals.ADC_PER_X * LINE * SWEEP_LINES))
+    x = x_samples(scene)
+    registers = sync_registers(scene)
+    outcomes = []
+    for start in SWEEP_STARTS:
+        first = int(start * LINE)
+        states = sync.run(x[first:first + int(LINES * LINE)], registers, scene.standard.index, top.EQ_TAPS)
+        outcomes.append(outcome(*judge(scene, states, delay, first)))
+    return name, scene, outcomes
+
+
+def start_sweep(seeds, jobs):
+    with ProcessPoolExecutor(jobs) as pool:
+        delays = dict(zip(GROUPS, pool.map(reference_start, GROUPS)))
+    global SEED
+    items = []
+    for seed in seeds:
+        SEED = seed
+        items += [(f"{seed} {name}", scene, delays[scene.standard.name]) for name, scene in stress_scenes()]
+    print(f"start sweep, programming {RELEASE}, seeds {seeds[0]} to {seeds[-1]}, starts at lines "
+          + " ".join(f"{start:g}" for start in SWEEP_STARTS))
+    by_start = [0] * len(SWEEP_STARTS)
+    whole = 0
+    with ProcessPoolExecutor(jobs) as pool:
+        for name, scene, outcomes in pool.map(sweep_scene, items, chunksize=2):
+            c = scene.echo_gain * np.cos(2 * np.pi * scene.echo_phase)
+            print(f"{name:10} c {c:+.3f}  " + " ".join(f"{kind:5}" for kind in outcomes))
+            for number, kind in enumerate(outcomes):
+                by_start[number] += kind == "ok"
+            whole += all(kind == "ok" for kind in outcomes)
+    runs = len(items) * len(SWEEP_STARTS)
+    print("passing runs by start: " + " ".join(str(count) for count in by_start))
+    print(f"{sum(by_start)} of {runs} runs lock within {ACQUIRE_LINES} lines, hold lock and start lines "
+          f"on the sync, {whole} of {len(items)} signals from every start")
+    return sum(by_start) < runs
 
 
 def sync_states(scene, release=None):
@@ -208,9 +266,15 @@ def main():
     parser.add_argument("--seed", type=int, default=SEED, help="seed of the 60 stress signals")
     parser.add_argument("--programming", choices=sorted(PROGRAMMING), default=RELEASE,
                         help="broadcast programming of the release")
+    parser.add_argument("--starts", nargs=2, type=int, metavar=("FIRST", "LAST"),
+                        help="run the start sweep over seeds FIRST to LAST instead")
     arguments = parser.parse_args()
     SEED = arguments.seed
     RELEASE = arguments.programming
+
+    if arguments.starts:
+        seeds = list(range(arguments.starts[0], arguments.starts[1] + 1))
+        sys.exit(1 if start_sweep(seeds, arguments.jobs) else 0)
 
     field_failures = field_check(arguments.jobs)
     if arguments.fields:
