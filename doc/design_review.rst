@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. C1 to C11 came from two reviews of the carrier loop's detector for release 1.3, each with the changed front-end sections and the model of the change, the first of its first form (a hold on a negative in-phase part) and the second of its revision (weak samples at a sixteenth of the gain), and both reported before the RTL of the change was written. P1 to P23 came from a review of the planned power and area changes of release 2.0 (clock gates keyed to the sample and stage enables, removed and merged registers, the datapath changes of the sync, the trainer, the front end and the back end, and the equalizer's lane on three multipliers), which had the requirements, the unit plans and the measurement of release 1.3, and reported before any RTL of these changes was written. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
+The plan was reviewed before design work by reviewers who had no part in it, and fixed as the table states. Findings F1 to F10 came from the first review and R1 to R4 from a second one. A1 to A6, G1 to G7, E1 to E8, S1 to S7 and FP1 to FP4 came from a third review, which had the requirements and the changed specification sections for field averaging at fractional sample positions, AGC and equalizer settling, echo cancellation over repeated passes, sync lock with strong echoes, and the revised region plan, and reported before any RTL of these changes was committed. L1 to L3 came from a fourth review, which had the requirements and the changed Lock section (a bound of 3 samples before lock) before its RTL was written. M1 to M8 came from two further reviews of the mid-point line loop, one of its first form and one of its refinement, each with the requirements and the changed sections of the sync, and each reported before any RTL of the loop was written. D1 to D9 came from a review of the decoupling and spare cells of release 1.2, which had the changed floorplan and integration sections, the flow scripts and the first layout with both, and reported before the layout was signed off. C1 to C11 came from two reviews of the carrier loop's detector for release 1.3, each with the changed front-end sections and the model of the change, the first of its first form (a hold on a negative in-phase part) and the second of its revision (weak samples at a sixteenth of the gain), and both reported before the RTL of the change was written. P1 to P23 came from a review of the planned power and area changes of release 2.0 (clock gates keyed to the sample and stage enables, removed and merged registers, the datapath changes of the sync, the trainer, the front end and the back end, and the equalizer's lane on three multipliers), which had the requirements, the unit plans and the measurement of release 1.3, and reported before any RTL of these changes was written. T1 to T10 came from a review of the broadcast programming tried for release 2.1, which had the requirements, the changed specification and integration sections and the model, and was made after the specification was written. Its finding T2 is the reason that programming was not released. Each row gives the failing case, the fix and the run or test that covers it. Top-bench runs are the cases in ``tests/cases``, and unit benches are in ``tb/units``.
 
 .. list-table::
    :header-rows: 1
@@ -512,3 +512,53 @@ The plan was reviewed before design work by reviewers who had no part in it, and
      - low
      - No change, as the review advised. The spares stay on the clk_core tree and are in no sum.
      - None for release 2.0.
+   * - T1
+     - The five misses of release 2.0 and the five of the new seeds, each run alone with the programming of release 2.1 and of 2.0 and placed against the echo-free line start of either (``model/sync_stress.py`` at seeds 2026 to 2041). mn01 of 2029 locks in line 8.88 with its 11 locked line starts from -1.2 to +0.8 samples of the echo-free start (2.0: lost in line 12.9, starts up to 410.8 samples off). mn03 of 2029 locks in line 6.04 with 14 starts from -1.1 to -0.1 (2.0: lost once, 4 starts at +4.9). mn00 of 2033 locks in line 10.74 with 9 starts from -1.6 to +2.4 (2.0: line 6.74, 4 of 13 starts at +3.4 to +4.4), so it now locks 4 lines later and 1.3 lines inside the bound. mn07 of 2032 (line 14.51, lost once, 4 starts at +326.4) and l10 of 2035 (line 9.26, 11 starts at +15.9) miss as before. Of the new seeds l06 of 2037 (+15.0) and l09 of 2039 (+16.2 to +19.2) lock stably off the sync, mn01 of 2037 locks 326.6 samples off and loses lock, mn02 of 2037 never locks, and mn02 of 2040 locks on the sync but in line 15.87. The echo of l09 lies near quadrature (c = +0.011), so the cause given for l10, an echo in phase, does not cover it.
+     - none
+     - No change. The totals of the run record hold: 658 of 660 and 295 of 300 (2.0: 655 and 295), with 5 of 5 field checks under either programming. The programming was not taken (T2), so the misses of release 2.0 stand in row ``sync_strong_echo``.
+     - ``make sync-stress`` on the committed seed. mn03 of 2029 is carried by the unit bench ``frontsync`` and the long run ``broadcast_strong_echo``, which both pass on the tree (``make units``, ``make long-run``). No committed run holds mn01 of 2029 or mn00 of 2033.
+   * - T2
+     - The stress run starts every signal at a field start, three broad-pulse lines ahead of its picture, so no acquisition passes through a vertical interval, as one does after a channel change or a dropout in mid-field. We started each stress signal of seeds 2026 to 2036 (a 32-line form of it) at eight other points from line 2.0 to line 9.97 and judged 20 lines from there as the stress run does. With release 2.0 4,784 of the 5,280 runs pass and with 2.1 4,342, and 211 signals do worse with 2.1 against 8 that do better. Over seeds 2026 to 2029 2.1 gives 1,595 of 1,920 runs, hysteresis 192 alone 1,600, ``SYNC_LENGTH`` 61 alone 1,717 and 2.0 1,736, and the loss lies in echoes in phase (c above +0.15, 338 of 472 runs with 2.0 and 242 with 2.1). Traced in bg05 of 2026 (c = +0.099 at 18.3 samples) from line 5.41: before the levels have settled the exit threshold (slicing level 1,960 less 192) lies below the level behind a broad pulse, where 1,960 less 128 lies above it, so the run lasts a whole line (865 samples), the black window sees no sample off the tip and k is set to t (2,352). The slicer then sees only the part of the sync behind its echo (runs of 41 to 43 samples) and locks 17 to 18 samples late. With 128 the broad pulses end after 386 samples and lock comes on the sync in line 11.9.
+     - high
+     - The programming of release 2.0 stays and release 2.1 was not made. ``model/sync_stress.py --starts`` now runs the sweep, and the grid of register values in the run record *Release 2.1: sync line timing under strong echoes* found no value that gains at the stress start without losing in the sweep. A host that writes 128 until ``SYNC_STATUS`` shows lock for a whole line, 192 after it and 128 again when lock drops passes 1,286 of the 1,536 runs of the negative-modulation signals of seeds 2026 to 2029 (2.1: 1,230, 2.0: 1,371) and 763 of 768 at the stress start of seeds 2026 to 2041, where mn03 of 2029 then misses, so it is no fix either. Release 2.0 also misses 9% of these runs, which row ``sync_strong_echo`` now counts.
+     - ``python3 model/sync_stress.py --starts 2026 2036`` with either programming, a listed miss that fails with both. The review's own runs were made with scripts kept outside the repository.
+   * - T3
+     - Echo-free signal of each standard at broadcast timing (20 lines, 1.5 steps of noise) with the programming of release 2.0 and of 2.1. Lock comes in line 6.51 and 6.52 (L 5.51 and 5.52), with 13 locked line starts (L 14) under both. Line position 0, taken from the fraction of p at each locked line start, moves by +1.458 samples for B/G, +1.444 for D/K, +1.541 for I, +1.481 for M/N at 864 samples, +1.445 for M/N at 858 and +1.000 for L. ``SYNC_LENGTH`` 61 alone gives +1.000 to +1.012, and hysteresis 192 alone +0.444 to +0.541, because the lower exit threshold lengthens the echo-free sync from 62.7 to 63.0 samples to 63.6 to 64.0. The integration notes, the back-end section Line oscillator, the README and the run record all said one sample.
+     - medium
+     - No change to the programming in use. The back end gives the shift of the programming that was tried, about 1.5 samples under negative modulation with both causes and one sample for L, and the run record says the same.
+     - None. The stress check, ``frontsync`` and ``broadcast_strong_echo`` judge the line starts against the echo-free start under the same programming, so none of them can see the shift.
+   * - T4
+     - A host that keeps the window starts and reference words of release 2.0. B/G at broadcast timing with an echo of 0.2 at 10 samples (0.3 turn), windows of 36 and 128 samples on the sync edge and the 2T pulse, the recommended training and 40 fields of the top-level model (18 passes). The test-line error after the last pass is 34.7 rms with 2.0, 34.0 rms with 2.1 and a reference formed under it, 74.2 rms with 2.1 and the windows and reference of 2.0 (6.7 dB worse), and 36.3 rms with ``TIP_START`` and ``TEST_START`` one sample lower. The trained delay is 3.87, 3.85, 4.47 and 4.12 samples and the main tap 1.02, 1.01, 0.91 and 1.03, since the leakage towards the unity set at the cursor keeps the set from following the whole shift. The integration notes said that nothing else needs to change.
+     - medium
+     - None needed with the programming of release 2.0. The integration notes say that a change of ``SYNC_LENGTH`` or ``SLICE_HYSTERESIS`` moves line position 0, so the window starts and reference words must follow it.
+     - None. Model runs with a script kept outside the repository, on B/G only.
+   * - T5
+     - Everything else that counts from line position 0. The notes left out the slicer's black window, which ends 8 samples before the next line start. On an echo-free B/G signal without noise the smoothed level at the last sample of the window lies 1.5% of t - k from k with 2.1 (2.2% with 2.0), and the next sync starts to raise it two samples after that sample, three with 2.0. The sync-tip AGC window of the runs (positions 2 to 7) and the reset window (8 to 23) stay inside the sync. Field detection counts line starts and broad-pulse runs and needs no change. The five field checks pass under either programming (field starts at row 2 of fields 1 and 2, row 3 for M/N at 525 lines). Over the 660 stress signals of seeds 2026 to 2036 every locked field start after the first lies at the first broad-pulse line with 2.1, and one (mn03 of 2029) does not with 2.0. The first locked field start lies one to three lines early in 185 signals with 2.1 and 227 with 2.0, which we did not trace.
+     - low
+     - The integration notes name the black window among the windows that count from line position 0.
+     - ``make sync-stress`` runs the five field checks. None for the margin of the black window.
+   * - T6
+     - Lock loss and re-lock with signals of 40 lines that drop to noise from line 15.37 to line 20.61, fade for 0.3 line, or step the carrier phase by half a turn at line 15.37. For the echo-free signal of each standard lock drops in line 19.5 after the dropout under either programming and returns 6.9 lines after the signal (I: 7.9 with 2.1, L: 11.9 with both), with every start on the echo-free start, and the fade and the phase step leave lock held. With the echoes of mn03 and mn01 of 2029 and mn00 of 2033 (signals regenerated at 40 lines) 2.1 keeps lock through the fade and the phase step, where 2.0 loses it in all three. After the dropout mn03 re-locks 15.4 lines after the signal with either programming, mn01 after 12.3 (2.0: 11.3) and mn00 not in the 19.4 lines that remain.
+     - low
+     - No change. The slow re-lock under strong echoes is the acquisition limit of T2, also with release 2.0, and belongs with row ``sync_strong_echo``.
+     - None.
+   * - T7
+     - A channel change between L and negative modulation with ``SLICE_HYSTERESIS`` written late or not at all, over the stress signals of seeds 2026 to 2036. L with 192 from the start passes 130 of 132 (l03 of 2028 locks in line 8.7, loses lock, 5 starts off the sync), and with 192 for the first 2, 4 or 8 lines and 128 after it still 130, since the trap of l10 entered in the first lines holds. Negative modulation with 128 passes 46 of the 48 signals with c below -0.25 (mn03 of 2029 misses), 47 when 192 comes after 2 or 4 lines and 46 after 8. The order of the ``STANDARD`` and ``SLICE_HYSTERESIS`` writes does not matter while no samples flow, because the RTL forms the exit level from both in every cycle. The integration notes asked only for writes before lock.
+     - medium
+     - With the programming of release 2.0 both standards use the same hysteresis. The integration notes say that the line timing registers are written while no samples flow, with ``STANDARD`` at a channel change and after every core reset.
+     - None.
+   * - T8
+     - Register writes in mid-line and a reset, on the RTL. The integration notes said the writes take effect in the next sample, while the interface and the top-level model allow datapath writes only while no samples flow. A bench of ``u_sync`` alone in the simulator, kept outside the repository, fed the x of an echo-free signal with samples 8 cycles apart and loaded the register at offset o, the rising edge counted from the edge that takes ``x_valid_i``, and its outputs were compared with the sync model switched at a sample boundary. ``SLICE_HYSTERESIS`` acts in the sample in progress for o of 0 or 1 and from the next sample for 2 to 7, ``SYNC_LENGTH`` for o up to 3 and from the next sample for 4 to 7, and all 12,092 outputs then equal the model's. A ``SLICE_HYSTERESIS`` write at o = 1 in the sample that ends a run under the new value matches no switch point, because the tip test takes the new exit level in stage 2 while the exit divider took the old one in stage 1 (B/G, I and M/N from 192 to 128: about 4,200 outputs differ, the grid phase by up to one sample, lock and line starts unchanged). Writes of both registers 6 samples apart in mid-line, from 2.0 to 2.1 in either order and back, kept lock in every standard, moved the line start by one sample within two lines and matched the model. Switched to 2.1 in line 7.37, mn01 of 2029 no longer loses lock. Both registers read 128 and 63 after a core reset, and after a reset in line 8.61 with the setup written again B/G re-locks in 6.9 lines and L in 3.9, while mn03 of 2029 does not re-lock in the 11.4 lines that remain, each as in the model.
+     - low
+     - The claim was taken out with the section of the integration notes that made it. The notes say when such a write acts in the RTL, that the model does not follow it, and that the host writes the line timing registers while no samples flow. A directed unit case was not added, because the unit benches write their registers only before the samples and count no configuration gate edge while samples flow, so it needs changes to a bench.
+     - None in the repository.
+   * - T9
+     - Scan shift and spare flops. The ``rtl/`` tree at the head is that of commit a5a40ff (the same tree object), the working tree changes nothing in it, and ``flow/``, ``constraints/``, ``eco/`` and ``tools/`` are unchanged since release 2.0 (commit ecff5b8). The netlist, the eight chains and the 86 spare flops are therefore those of release 2.0, and no spare cell is used.
+     - none
+     - No change.
+     - Read from the repository history. ``make units`` (23 of 23 bench runs) and ``make long-run`` (both runs) pass on the tree. Synthesis, ``make scan-shift`` and ``make lockstep`` were not run for this review.
+   * - T10
+     - The run record *Release 2.1: sync line timing under strong echoes* says in its section Checks that rows T1 and on worked these cases before the specification was written. The review was made after the specification was written, and its findings T2 to T8 are not reflected in the record.
+     - low
+     - The record now says that rows T1 to T10 worked these cases after the specification was written, and gives the outcome of T2.
+     - None.

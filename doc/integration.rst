@@ -6,29 +6,12 @@ vif_demod is the IF demodulator of the TV tuner-demodulator chip, hardened flat 
 
 The behaviour at the ports and the register map are in the interface document, and the structure behind them in the specification. These notes give what the chip needs to place, supply, clock, time and test the block.
 
-Release 2.1
-===========
+Broadcast programming
+=====================
 
-Release 2.1 is release 2.0 with a new broadcast programming of the sync. The RTL, netlist, layout and hand-off views are those of release 2.0, so no mask changes and no spare cell is used. For broadcast lines (864 or 858 samples) the host writes:
+The host keeps the broadcast line timing of release 2.0, ``SLICE_HYSTERESIS`` 128 and ``SYNC_LENGTH`` 63 for every standard. A wider hysteresis under negative modulation (192) with ``SYNC_LENGTH`` 61 was tried against the sync's misses under strong echoes. It closes three of them when acquisition starts at a field start, but it loses acquisitions that start elsewhere in the field under echoes in phase, so it should not be used (specification, back end, section Echoes).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 36
-
-   * - Register
-     - Release 2.0
-     - Release 2.1
-     - Applies to
-   * - ``SLICE_HYSTERESIS``
-     - 128
-     - 192
-     - B/G, D/K, I and M/N (L keeps 128)
-   * - ``SYNC_LENGTH``
-     - 63
-     - 61
-     - every standard at broadcast timing
-
-The wider hysteresis keeps a sync whose second part an antiphase echo has lowered in the tip, and the shorter nominal width places the window of a line sync over the widths such syncs keep (the back-end specification, sections Echoes and Line oscillator). Both are register values that the host knows from the standard, and the reset values stay 128 and 63. With ``SYNC_LENGTH`` 61 line position 0 lies one sample later against the sync than with 63, so the capture windows, the AGC window and the output grid move with it. A host that keeps its window starts keeps them relative to line position 0, so nothing else needs to change. The register writes take effect in the next sample, and the host should write them with the rest of the line timing before lock, as it does at a channel change.
+The capture windows, the slicer's black window, the AGC window and the output grid count from line position 0, and both registers move it against the sync. A host that changes either must move ``TIP_START`` and ``TEST_START`` and its reference words with it. Like the rest of the line timing, both are written while no ADC samples flow (interface, section Sample streams), with ``STANDARD`` at a channel change and again after every core reset. A write while samples flow acts in the RTL from the sample in progress or the next one, depending on the cycle in which it lands, and the model does not follow such writes.
 
 Release 2.0
 ===========

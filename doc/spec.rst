@@ -635,7 +635,7 @@ The sizes of the runs follow, from the bench check of the sign-off command on th
 
 One more run stands apart from the twelve, because it needs 73,902 cycles. ``broadcast_echo`` is M/N at broadcast timing (864-sample lines, ``SYNC_LENGTH`` 63) for 10.5 lines behind the echo of stress signal mn11 of seed 2026 (0.256 at 19.2 samples and 0.414 turn): 36,288 ADC samples, 44 operations, 9,072 bb and 1,265 vid samples. Its carrier loop passes through the weak samples that this echo gives, and the case writer fails if, after line 5, the carrier leaves 0.15 turn, the invert state toggles, or the two reads of CPLL_STATUS differ from the model's, and unless lock comes within 12 lines. With the detector of release 1.2 the carrier reaches 0.2 turn in line 6.19 and lock is lost once. The sync holds lock through its lines 6 to 9 only by the two lock tests without the skew (section Lock of the back end), either of which is enough. The testbench takes ``+max_cycles=80000`` for it, where the standard runs keep the watchdog of 50,000 cycles.
 
-A second long run, ``broadcast_strong_echo``, needs 98,116 cycles. It is M/N at broadcast timing for 14 lines behind stress signal mn03 of seed 2029 (0.328 at 16.6 samples and 0.483 turn), with the writes of ``broadcast_echo`` and the broadcast programming of release 2.1, ``SYNC_LENGTH`` 61 and ``SLICE_HYSTERESIS`` 192: 48,384 ADC samples, 43 operations, 12,096 bb and 1,686 vid samples. The echo lowers the second part of every line sync (back end, section Echoes). The case writer fails unless lock comes within 12 lines and holds to the end with every locked line start within 4 samples of the line start of the echo-free signal under the same programming. With the programming of release 2.0 it fails, since lock comes in line 6.04 on a late edge and is lost once, with 4 line starts 4.9 samples late. The testbench takes ``+max_cycles=110000`` for it. ``make long-run`` runs both long runs on the RTL in Verilator.
+A second long run, ``broadcast_strong_echo``, needs 98,116 cycles. It is M/N at broadcast timing for 14 lines behind stress signal mn03 of seed 2029 (0.328 at 16.6 samples and 0.483 turn), with the writes of ``broadcast_echo`` and the programming that was tried for release 2.1, ``SYNC_LENGTH`` 61 and ``SLICE_HYSTERESIS`` 192, under which this signal locks: 48,384 ADC samples, 43 operations, 12,096 bb and 1,686 vid samples. The echo lowers the second part of every line sync (back end, section Echoes). The case writer fails unless lock comes within 12 lines and holds to the end with every locked line start within 4 samples of the line start of the echo-free signal under the same programming. With the programming of release 2.0, which the host uses, the case writer fails, since lock comes in line 6.04 on a late edge and is lost once, with 4 line starts 4.9 samples late. That miss is listed in row ``sync_strong_echo``, and the run keeps the block's path through the echoed syncs bit-exact against the model. The testbench takes ``+max_cycles=110000`` for it. ``make long-run`` runs both long runs on the RTL in Verilator.
 
 ``python3 model/gen_cases.py --fraction`` checks the averaging at a fractional line length in the model alone, over runs too long for the testbench. It passes when both targets below hold, and with ``--unaligned`` it feeds the trainer the captured samples without ``u_interp`` for comparison, which fails. ``--echo`` adds the echo of ``overmod_bg`` (0.25 at 9 samples in antiphase) to every scene of the check.
 

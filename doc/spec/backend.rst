@@ -372,13 +372,13 @@ With measured levels the slicer needs only a gap between the sync tip and every 
 * For c > 0 the tip level is t = 1 + c. Outside the sync the highest level is b + c, the echo of the sync on the back porch, which joins the sync's own run, and otherwise b (1 + c), black with the echo of black. The slicing level lies at most (1 + b) / 2 + c and so stays below the first part of the sync, 1 + c b, for every c below 0.5.
 * For c < 0 the tip level is t = 1 - \|c\| b, and the highest level outside the sync is b - \|c\| w, black just after white. The gap (1 - b) - \|c\| (b - w) closes at \|c\| = (1 - b) / (b - w), which is 0.43 for B/G, D/K and I and 0.40 for M/N.
 
-For c < 0 the rest of the sync, 1 - \|c\|, also lies below the slicing level once k has followed the picture, by (t + k) / 2 - (1 - \|c\|) = (b - 1) / 2 + \|c\| (1 - (b + w) / 2). The run then lasts past the echo delay only by ``SLICE_HYSTERESIS``. At \|c\| = 0.33 the distance is 0.061 of the sync-tip carrier for M/N, 0.058 for B/G and D/K and 0.052 for I, about 136 level steps at the sync-tip level of the stress run. A hysteresis of 128 then lets noise and the sound carriers' ripple cut the sync at the echo delay or end it early, and the cut pulse steers the loop from its leading edge, which crosses late because the slicing level lies near the top of the edge. For broadcast lines under negative modulation we therefore use ``SLICE_HYSTERESIS`` = 192, which leaves about 56 steps for ripple and noise. From 256 on, noise in the picture stays in the tip and signals of I lose lock in the stress run. L keeps 128 (below).
+For c < 0 the rest of the sync, 1 - \|c\|, also lies below the slicing level once k has followed the picture, by (t + k) / 2 - (1 - \|c\|) = (b - 1) / 2 + \|c\| (1 - (b + w) / 2). The run then lasts past the echo delay only by ``SLICE_HYSTERESIS``. At \|c\| = 0.33 the distance is 0.061 of the sync-tip carrier for M/N, 0.058 for B/G and D/K and 0.052 for I, about 136 level steps at the sync-tip level of the stress run. A hysteresis of 128 then lets noise and the sound carriers' ripple cut the sync at the echo delay or end it early, and the cut pulse steers the loop from its leading edge, which crosses late because the slicing level lies near the top of the edge. A hysteresis of 192, which leaves about 56 steps for ripple and noise, keeps such syncs whole and closes three misses of the stress run, but it was not taken. When acquisition starts within a field under an echo in phase, the exit threshold then lies below the level behind a broad pulse before the levels have settled, so the run lasts a whole line, the black window sees no sample off the tip and k is set to t. The slicer then sees only the part of each sync behind its echo and locks 17 samples late (design review, row T2). Broadcast lines therefore keep 128 for every standard, and the cut syncs stay among the open items.
 
 For L (sync 0.03, blanking 0.32, peak white 1.0) the same count gives c below 0.5 for c > 0 and a gap of 0.29 - 0.68 \|c\| for c < 0, which closes at 0.43. The slicing level lies in the middle of the gap, so at g = 0.33 it keeps 0.09 of the sync height from either side for M/N, the closest case, and more for the others.
 
-Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. With the weak samples of the carrier loop (front end, section Carrier loop) and the broadcast programming below the stress run passes on its committed seed, and the misses of further seeds are listed among the open items. For L the stress run passes at a hysteresis of 128, while at 160 and 192 the L signal l03 of seed 2028 locks 30 samples late (the trap of l10 below), so L keeps 128. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. For echoes shorter than the sync the trailing edge carries only the echo of the sync itself, which is the same on every line, so the picture's echo enters the mid-point of the line oscillator at half its weight on the leading edge. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
+Sync separation is therefore designed for echoes of any phase with g up to 0.33 and d from 16 to 20 samples at broadcast timing. With the weak samples of the carrier loop (front end, section Carrier loop) the stress run below passes on its committed seed, and the misses of further seeds are listed among the open items. An echo longer than the front porch puts the picture's echo on the first part of the sync and holds c > 0 to about 0.15. For echoes shorter than the sync the trailing edge carries only the echo of the sync itself, which is the same on every line, so the picture's echo enters the mid-point of the line oscillator at half its weight on the leading edge. In the 128-sample lines of the top-level runs the echo of the sync covers the whole back porch and the front porch is 4 samples long, so such echoes are not specified there.
 
-``model/sync_stress.py`` checks the range with the broadcast programming of release 2.1 (``--programming 2.0`` gives that of release 2.0). It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, the first three of them with a broad pulse, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal, ``SYNC_LENGTH`` is 61, and ``SLICE_HYSTERESIS`` is 192, or 128 for L. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
+``model/sync_stress.py`` checks the range with the broadcast programming of release 2.0 (``--programming 2.1`` gives the programming that was tried for release 2.1). It runs 60 signals through the front-end and sync models, 12 for each standard group, with fixed seeds. Each has 20 broadcast lines in fields of ten lines, the first three of them with a broad pulse, an echo with g from 0.2 to 0.33, d from 16 to 20 samples and any phase, a sync-tip level of 950 to 1150 ADC steps, noise of 0.5 to 3 steps rms, a carrier offset up to 3 kHz, any carrier phase and line phase, sound at its standard's level, and for half the B/G signals overmodulation. ``SLICE_LEVEL`` is the blanking level of the echo-free signal, ``SYNC_LENGTH`` is 63, and ``SLICE_HYSTERESIS`` is 128. A signal passes when lock comes within 12 lines and is held to the end, and every locked line start lies within 4 samples of the line start of the same standard without echo. The script exits with an error on any failing signal.
 
 The same script checks field detection at broadcast timing on 5 signals, one per standard group, without echo. They have fields of 16 lines that begin with two lines of equalizing pulses, three lines of broad pulses and two more lines of equalizing pulses at 625 lines (three, three and three at 525 lines, with 858-sample lines), two pulses to a line at the line start and the half line. Each starts 8 lines ahead of a field and runs for 48 lines with ``FIELD_LINES`` set to 16. A signal passes when each of its second and third fields has exactly one ``field_start_o`` with lock, at the start of its first broad-pulse line. With the former rule of a run of half a line all 5 fail, because no broadcast broad pulse reaches half a line, and the field starts fall wherever the free-running line counter wraps (``model/sync_stress.py --fields`` with that rule restored in the model, not committed).
 
@@ -404,13 +404,18 @@ The same script checks field detection at broadcast timing on 5 signals, one per
    * - The same, with the carrier loop's weak samples at a sixteenth of the gain
      - 60 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2031, 298 of 300, and with 2032 to 2036, run once after the change was chosen, 297 of 300
      - ``model/sync_stress.py`` on the model of release 1.3
-   * - The same, with ``SLICE_HYSTERESIS`` 192 under negative modulation and ``SYNC_LENGTH`` 61
-     - 60 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2036, 598 of 600 (595 with the programming of release 2.0), and with 2037 to 2041, run once after the programming was chosen, 295 of 300 (295 with that of release 2.0)
-     - ``model/sync_stress.py`` at release 2.1
+   * - The same, on the model of release 2.0
+     - 60 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2036, 595 of 600, and with 2037 to 2041, 295 of 300
+     - ``model/sync_stress.py``
+   * - The same, with ``SLICE_HYSTERESIS`` 192 under negative modulation and ``SYNC_LENGTH`` 61 (tried, not taken)
+     - 60 of 60, and 5 of 5 field checks. With ``--seed`` 2027 to 2036, 598 of 600, and with 2037 to 2041, run once after the programming was chosen, 295 of 300
+     - ``model/sync_stress.py --programming 2.1``
 
 The former miss was mn11, M/N with g = 0.256 at 19.2 samples and phi = 0.41 turn. Its edges moved by up to 5 samples from line to line over the first 13 lines, so lock came after 13.5 lines, and in lines 14 to 18 the carrier loop slipped by about a quarter turn and then to half a turn, so lock was lost once. The slip came from samples that the echo had turned negative, which the carrier loop's detector took at full gain (run record *Carrier loop slip under strong echoes*). With the weak samples mn11 locks after 5.5 lines and its carrier stays within 0.062 turn. Over seeds 2026 to 2031 no signal leaves 0.15 turn or toggles after lock, where 16 of 360 did before. Two of the 360 fail, mn01 and mn03 of seed 2029 (0.29 and 0.33 in antiphase), which lose lock in the line timing with the carrier held. The new seeds 2032 to 2036 fail mn07 of 2032, mn00 of 2033 and l10 of 2035, so about 1% of the signals in the stated range still miss the check.
 
-Those five misses were traced line by line (run record *Release 2.1: sync line timing under strong echoes*). In mn01, mn03 and mn00 the hysteresis of 128 let the echo cut the sync or end it below the window, so the loop locked on or steered from late edges, and the broadcast programming of release 2.1 closes them. Two remain. In mn07 of 2032 a picture pulse before lock sets the line phase after the line's good edge, and the half-line judgement then counts that line good, so lock comes 326 samples off the sync. In l10 of 2035 (L, echo in phase) the carrier loop's polarity toggle at acquisition leaves k between the two parts of the sync, the slicing level then lies beyond the sync's first part, and the black window of the late line holds the first part of the next sync and keeps k there, a stable lock 17 samples late. The five misses of the new seeds 2037 to 2041 (l06, mn01 and mn02 of 2037, l09 of 2039, mn02 of 2040) are the same with either programming.
+Those five misses were traced line by line (run record *Release 2.1: sync line timing under strong echoes*). In mn01, mn03 and mn00 the hysteresis of 128 let the echo cut the sync or end it below the window, so the loop locked on or steered from late edges. A hysteresis of 192 with ``SYNC_LENGTH`` 61 closes them at the stress start but was not taken (above). The other two have causes of their own. In mn07 of 2032 a picture pulse before lock sets the line phase after the line's good edge, and the half-line judgement then counts that line good, so lock comes 326 samples off the sync. In l10 of 2035 (L, echo in phase) the carrier loop's polarity toggle at acquisition leaves k between the two parts of the sync, the slicing level then lies beyond the sync's first part, and the black window of the late line holds the first part of the next sync and keeps k there, a stable lock 17 samples late. The five misses of the new seeds 2037 to 2041 (l06, mn01 and mn02 of 2037, l09 of 2039, mn02 of 2040) are the same with either programming.
+
+The stress run starts every signal at a field start. ``model/sync_stress.py --starts FIRST LAST`` starts a 32-line form of each signal at eight points from line 2 to line 9.97 of the field and judges 20 lines from each with the same rule. Over seeds 2026 to 2036 4,784 of the 5,280 runs pass with the programming of release 2.0 and 4,342 with that of 2.1, so about 9% of the acquisitions that start within a field miss the check. Of the runs that miss with release 2.0, 339 of 496 have an echo in phase (c above +0.15), and 312 lock off the sync.
 
 Line oscillator
 ^^^^^^^^^^^^^^^
@@ -426,7 +431,7 @@ The line phase p counts x samples from the start of the line with 16 fraction bi
 
 Steps 4 to 6 use ``lock_o`` as the previous sample left it. The sample's own lock judgement (section Lock) comes after them.
 
-Line position 0 therefore lies half a nominal sync width before the mid-point of the line sync. For a sync of width W that is the entry crossing, and otherwise (w - W) / 2 after it. The mid-point error and k are exact in 1/512 of a sample, and a core reset sets k to 0. The table gives ``SYNC_LENGTH`` for each timing. For broadcast lines we use 61, which places the window of a line sync over the widths that the syncs keep under the echoes of the specified range. Over the 660 stress signals of seeds 2026 to 2036 with ``SLICE_HYSTERESIS`` 192 (128 for L), the runs of 40 to 100 samples under negative modulation with c below -0.25 range from a 1st percentile of 54.6 to a 99th of 61.0 samples, the echo-free syncs from 61.0 to 64.1, and those under weaker echoes up to a 99th percentile of 64.95 (``scripts/sync_trace.py --widths 2026 2036``). With 63 the window starts at 55, and the shortest of them steer from their late edge. With 61 the widest 1% under weak echoes steer from their edge instead. Release 2.0 used 63, the nominal 4.7 us rounded down to whole samples. With 61 line position 0 lies one sample later against the sync, and the capture windows, the AGC window and the output grid, which count from it, move with it. The unit runs have a 9.5-sample sync, on which the smoothed level does not reach the full sync height, and their widths range from about 8 to 17 samples with the amplitude and the sound carriers. Many of their syncs steer from the edge.
+Line position 0 therefore lies half a nominal sync width before the mid-point of the line sync. For a sync of width W that is the entry crossing, and otherwise (w - W) / 2 after it. The mid-point error and k are exact in 1/512 of a sample, and a core reset sets k to 0. The table gives ``SYNC_LENGTH`` for each timing. For broadcast lines we use the nominal 4.7 us rounded down to whole samples. The echo-free widths at ``SLICE_HYSTERESIS`` = 128 lie between 62.2 and 63.5 samples, and over the 60 stress signals of commit c66e6d3 the widths ranged from 55.6 to 64.0 samples with lock and from 52.3 to 69.9 before lock (the design review, row 3). Under antiphase echoes of 0.25 or more the syncs that a hysteresis of 192 keeps whole are 54.6 to 61.0 samples wide (1st and 99th percentiles over seeds 2026 to 2036, ``runs/sync_widths_2_1.txt``), so the window of 63 leaves the shortest out. ``SYNC_LENGTH`` 61 admits them, and with a hysteresis of 192 it moves line position 0 by 1.44 to 1.54 samples later against the sync under negative modulation and by one sample for L, but it was not taken (section Echoes). The unit runs have a 9.5-sample sync, on which the smoothed level does not reach the full sync height, and their widths range from about 8 to 17 samples with the amplitude and the sound carriers. Many of their syncs steer from the edge.
 
 .. list-table:: Nominal sync width
    :header-rows: 1
@@ -438,8 +443,8 @@ Line position 0 therefore lies half a nominal sync width before the mid-point of
      - Window for w
    * - 625 and 525 lines
      - 63.5
-     - 61
-     - 53 to 65
+     - 63
+     - 55 to 67
    * - Top-level runs
      - 16
      - 16
@@ -449,7 +454,7 @@ Line position 0 therefore lies half a nominal sync width before the mid-point of
      - 12
      - 4 to 16
 
-The window follows from the gate of 4 samples. Below W its bound of 8 samples keeps \|k\| within the gate, so that an equalizing or broad pulse, judged with k, is never moved by more than the gate from its own entry crossing, and at W = 61 it admits the widths down to 53 samples that an antiphase echo of 0.33 leaves. Above W, where an in-phase echo lengthens the sync by about 1 sample with lock, its bound of 4 samples keeps k within the lock bound of 2 samples and keeps out a sync with the echo of its own tip joined to its run, 16 samples or more at broadcast timing and 9 in the top-level runs, whose mid-point would lie half the echo delay late. It also keeps out equalizing pulses (about W / 2) and broad pulses (3/8 of a line or more). The former window, 3 W / 4 to 9 W / 8, admitted k down to -7.9 samples at W = 63, and a fragment of a sync that a 2-sample dropout had cut then set k to -6 and shut every later edge out of the loop (the design review, row 2). Such runs, and a sync whose width the window misses, steer from half the edge error. Their leading edge carries the whole of the echo of the line before them, which a line sync's mid-point takes at half its weight, and at full weight the broad pulse was the largest disturbance of the line phase under the echo of run ``overmod_bg``. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing, clears k and is judged with the k it clears, and a line sync then moves p to its mid-point and sets k again, so acquisition and the locked loop place line position 0 alike when the last pulse before lock is a line sync. A pulse that is not a line sync leaves k at 0, so the next edge is judged against the entry crossing at which that pulse set p. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
+The window follows from the gate of 4 samples. Below W its bound of 8 samples keeps \|k\| within the gate, so that an equalizing or broad pulse, judged with k, is never moved by more than the gate from its own entry crossing, and it admits the widths of 55 to 56 samples that an antiphase echo of 0.33 at 17 to 19 samples gives. Above W, where an in-phase echo lengthens the sync by about 1 sample with lock, its bound of 4 samples keeps k within the lock bound of 2 samples and keeps out a sync with the echo of its own tip joined to its run, 16 samples or more at broadcast timing and 9 in the top-level runs, whose mid-point would lie half the echo delay late. It also keeps out equalizing pulses (about W / 2) and broad pulses (3/8 of a line or more). The former window, 3 W / 4 to 9 W / 8, admitted k down to -7.9 samples at W = 63, and a fragment of a sync that a 2-sample dropout had cut then set k to -6 and shut every later edge out of the loop (the design review, row 2). Such runs, and a sync whose width the window misses, steer from half the edge error. Their leading edge carries the whole of the echo of the line before them, which a line sync's mid-point takes at half its weight, and at full weight the broad pulse was the largest disturbance of the line phase under the echo of run ``overmod_bg``. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing, clears k and is judged with the k it clears, and a line sync then moves p to its mid-point and sets k again, so acquisition and the locked loop place line position 0 alike when the last pulse before lock is a line sync. A pulse that is not a line sync leaves k at 0, so the next edge is judged against the entry crossing at which that pulse set p. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
 
 Because the errors carry the crossing fractions, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit c66e6d3), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line. With the leading edge alone it was 0.125 samples. With half weight on the edges of other pulses it is 0.062 samples (commit 49e31ed).
 
@@ -834,7 +839,7 @@ Three runs hold the conditions under which a receiver must keep line lock. ``i_s
 
 The two stress runs take the x of two signals of ``model/sync_stress.py`` (864-sample lines, the programming of release 2.0 with ``SYNC_LENGTH`` 63 and ``SLICE_HYSTERESIS`` 128, every register written, the AGC loop off) through the front-end model. With the carrier loop of release 1.2, one lock decision in each rested on one of the two lock tests that leave out the skew (section Lock), the leading edge alone in ``stress_mn10`` and the mid-point of a line sync in ``stress_mn11``. With the weak samples their carrier no longer slips, and both runs pass with either test or both taken out of the RTL. No unit run now rests on one of the two tests alone.
 
-The chained unit bench ``frontsync`` (``tb/units/frontsync_tb.sv``) joins the front-end units to ``u_sync`` as the top level does and runs the IF of stress signal mn03 of seed 2029 for 14 lines (96,848 cycles) with the broadcast programming of release 2.1. It compares x, the carrier loop's word and every per-sample output of the sync with ``model/gen_frontsync_vectors.py``, reads back every register write, and checks that each sync output follows its x by 9 cycles. The generator judges the run as the stress run does and fails unless lock comes within 12 lines and holds with every locked line start within 4 samples of the echo-free line start. With the programming of release 2.0 it fails (lock in line 6.04, lost once, 4 line starts 4.9 samples late), and the bench then passes on the vectors of that programming, so the RTL misses exactly as the model does.
+The chained unit bench ``frontsync`` (``tb/units/frontsync_tb.sv``) joins the front-end units to ``u_sync`` as the top level does and runs the IF of stress signal mn03 of seed 2029 for 14 lines (96,848 cycles) with the programming that was tried for release 2.1 (``SLICE_HYSTERESIS`` 192, ``SYNC_LENGTH`` 61), under which that signal locks. It compares x, the carrier loop's word and every per-sample output of the sync with ``model/gen_frontsync_vectors.py``, reads back every register write, and checks that each sync output follows its x by 9 cycles. The generator judges the run as the stress run does and fails unless lock comes within 12 lines and holds with every locked line start within 4 samples of the echo-free line start. With the programming of release 2.0 the generator fails (lock in line 6.04, lost once, 4 line starts 4.9 samples late), one of the misses of row ``sync_strong_echo``, and the bench then passes on the vectors of that programming, so the RTL misses exactly as the model does.
 
 The two hysteresis runs have no sound and no noise. From field 1 on, the broad pulse of each field has a dip or a flat top that takes the smoothed level to the last value inside the tip or the first value outside it, for the entry and for the exit threshold in turn. The slicing level is measured, so the generator runs the model up to each broad pulse and takes the thresholds in force there. ``FIELD_LINES`` is set above the lines per field, so a broad pulse that the slicer misses shows in the line count.
 
