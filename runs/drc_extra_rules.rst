@@ -103,7 +103,7 @@ The deck ran 862 rules in all. The latch-up part LU.c and LU.c1 (extra part 4) t
 Layout of release 2.0
 ---------------------
 
-The fourth run checked the layout of release 2.0, as ``make`` rebuilds it from commit 396b4af in a fresh clone (the layout of release 2.1, whose programming change leaves it as it is), from a copy of its synthesized netlist, final DEF and GDS. It passed with no marker in 26 minutes, on 4 cores beside the clone's ``make signoff``::
+The fourth run checked the layout of release 2.0, as ``make`` rebuilds it from commit 396b4af in a fresh clone, whose RTL and layout are those of release 2.0, from a copy of its synthesized netlist, final DEF and GDS. It passed with no marker in 26 minutes, on 4 cores beside the clone's ``make signoff``::
 
    PASS  drc          3 of 3 items passed, 1580 s
            note: density was not checked
@@ -121,4 +121,4 @@ The fourth run checked the layout of release 2.0, as ``make`` rebuilds it from c
      - 1,362, 323, 630, 649, 556, 415
      - 0
 
-The deck ran 862 rules, as on release 1.2, and the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 each reported 0 errors. The parts took 4,884 s of work in all, against 16,224 s on the layout of release 1.2. This run was made on another machine, so the times do not compare across the two. Release 2.1 made no ECO, so there is no second layout to check.
+The deck ran 862 rules, as on release 1.2, and the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 each reported 0 errors. The parts took 4,884 s of work in all, against 16,224 s on the layout of release 1.2. This run was made on another machine, so the times do not compare across the two. Release 2.1 was not made, so there is no ECO layout to check.

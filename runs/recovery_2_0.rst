@@ -279,5 +279,5 @@ What failed, and what was not done
 - The first mutant run on the merged RTL left a new survivor, ``u_trn.cap_read`` stuck at 0 in bank 1's access condition. It changes ports only in a bank-1 average of two or more fields, which no top-level run makes. The trainer's unit bench now checks every capture read-add-write and kills it, and the sign-off still lists it, since its check runs the top-level bench alone (specification, section Mutants).
 - Not applied: gating the SRAM wrappers' read data (row P13, about 0.5 mW, since the macro's output hold between reads rests on its model alone), a gate for the AGC control and gain (row P1, 0.16 mW), the trainer's shared shifter and adder (about 250 cells), one multiplier shared by the two trap sections (about 600 cells), gates for the 86 spare flops (about 0.5 mW with their leaves, row P23), and the gate of ``u_nco.phase_q`` (0.08 mW, 120 cells).
 - The formal proof of the equalizer lane's arithmetic timed out after 600 s. The lane rests on the exhaustive check of extreme operands, its benches at 16, 24 and 32 taps and the lockstep runs.
-- ``make lockstep`` counts the hits of every gate enable's terms, the loads and the collisions of row P4, and all 296 were hit (added for release 2.1, on the unchanged RTL). It uses one random seed, and it runs in ``make signoff`` but not in CI, since it needs the commit of release 1.3 in the checkout's history.
+- ``make lockstep`` counts the hits of every gate enable's terms, the loads and the collisions of row P4, and all 296 were hit (added after release 2.0, on the unchanged RTL). It uses one random seed, and it runs in ``make signoff`` but not in CI, since it needs the commit of release 1.3 in the checkout's history.
 - The savings are measured by unit and by kind. No change was measured on its own within a unit, so the plan's figures for single gates and structures stay estimates.
