@@ -192,6 +192,8 @@ The loss lies in echoes in phase. With 192, before the levels have settled, the 
 
 Every value that gains at the field start loses in the sweep, the hysteresis most. The review also tried a host that writes 192 only once lock has held for a line, and 128 again when lock drops. It passes 1,286 of the 1,536 sweep runs of the negative-modulation signals of seeds 2026 to 2029, against 1,371 with release 2.0, and loses mn03 of 2029 at the field start. A sweep with the broadcast field of the field check (16 lines with equalizing and broad pulses, starts from line 2 to line 14.4) in a scratch run gave the same order, with 174 signals worse and 12 better under 61 / 192 and 35 worse and 5 better under 61 / 128, but it passes only 2,817 of its 5,280 runs with release 2.0 (1,513 lock off the sync, 636 late, 257 never), in fields of which seven lines of 16 are vertical interval. We did not trace those misses.
 
+Part of the sweep's misses are late locks that no line timing of this sync avoids, because acquisition needs line syncs. In a scratch run with the broadcast field of the field check lengthened to 64 lines, echo-free signals that start within about five lines before the vertical interval or inside it lock four to five lines after it ends, 12.5 lines after a start in line 1 for B/G and up to 19.5 lines after the start for M/N. Of the 496 runs of the sweep that miss with release 2.0, 70 lock late, 312 lock off the sync and 114 lose lock. The sweep in those 64-line fields (starts in lines 2 to 58, 8 lines apart) passes 4,523 of 5,280 runs with release 2.0 and 4,111 with 61 / 192 (198 signals worse, 20 better), and from the five starts in the picture 618 to 645 of the 660 signals pass with release 2.0.
+
 Two changes of the black level aimed at that mechanism were run through both in the same harness. In the first, a window that holds a pulse of sync width or more no longer sets k to t, as it already keeps k from following the window. In the second, a window wholly in the tip sets k to ``SLICE_LEVEL`` in place of t. With the programming of release 2.0 they pass 562 and 561 of the 660 signals at the field start and 4,672 and 4,607 of the 5,280 sweep runs, and with 61 / 192 475 and 473 at the field start, losing signals of every standard. So the rule that sets k to t is needed elsewhere in acquisition. We did not trace where.
 
 Since no register value gains without a loss, and the five changes of the line loop and the black level above lost at the field start, release 2.1 was not made. The sweep also shows that release 2.0 misses about 9% of the acquisitions that start within a field, which row ``sync_strong_echo`` now states.
