@@ -300,7 +300,9 @@ module vif_cpll (
         invert_q <= 1'b0;
       end
     end else begin
-      if (pol_count_q == pol_last) begin
+      // A POL_LOG2 lowered in a stream gap can leave the count past the
+      // interval's end, which then ends at the next sample.
+      if (pol_count_q >= pol_last) begin
         pol_sum_q   <= 32'sd0;
         pol_count_q <= 16'd0;
         if (pol_total < 0) begin

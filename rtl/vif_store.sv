@@ -55,9 +55,10 @@ module vif_store #(
   assign burst_tap   = {lane_q, burst_index};
   assign last_lane   = lane_q == 2'(LANES - 1);
 
-  // The host is held off from the first burst read to the last, including the
-  // gaps between lanes, so that its wait is bounded by the burst and one slot.
-  assign blocked_o = armed_q && (burst_read || lane_q != 2'd0);
+  // The host is held off only in the cycles in which a lane is read. A lane
+  // starts on an x sample, so holding it off between lanes as well would make
+  // its wait depend on the ADC stream, which may stop in mid-burst.
+  assign blocked_o = armed_q && burst_read;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
