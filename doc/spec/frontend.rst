@@ -187,7 +187,7 @@ Weak samples act with G / 16, and full gain holds only where I is at least ``ENV
 Polarity check
 ^^^^^^^^^^^^^^
 
-At half a turn the loop holds Re(x) negative, so sync points the wrong way. When ``LOOP_EN`` and ``POL_EN`` are set, ``u_cpll`` sums Re(x) in 32 bits (saturating) over 2^POL_LOG2 x samples. If the sum of an interval is negative, it toggles ``invert_o``, and ``u_rot`` adds half a turn from its next sample on. After the toggle the same samples have an in-phase part above the floor, so the loop goes on at its full gain from the same phase and stays locked through the toggle. A false toggle of a locked loop makes every sample weak for one interval, in which the loop keeps its phase at a sixteenth of its gain. The interval should span several lines. A long interval averages out noise and the transients of acquisition, which could otherwise toggle the state falsely, and a false toggle lasts a whole interval. Clearing ``POL_EN`` holds the invert state and restarts the sum. Clearing ``LOOP_EN`` also clears the invert state.
+At half a turn the loop holds Re(x) negative, so sync points the wrong way. When ``LOOP_EN`` and ``POL_EN`` are set, ``u_cpll`` sums Re(x) in 32 bits (saturating) over 2^POL_LOG2 x samples. An interval ends once it has counted 2^POL_LOG2 samples or more, so when POL_LOG2 is lowered in a stream gap below the count already reached, the interval ends with the next x sample. If the sum of an interval is negative, it toggles ``invert_o``, and ``u_rot`` adds half a turn from its next sample on. After the toggle the same samples have an in-phase part above the floor, so the loop goes on at its full gain from the same phase and stays locked through the toggle. A false toggle of a locked loop makes every sample weak for one interval, in which the loop keeps its phase at a sixteenth of its gain. The interval should span several lines. A long interval averages out noise and the transients of acquisition, which could otherwise toggle the state falsely, and a false toggle lasts a whole interval. Clearing ``POL_EN`` holds the invert state and restarts the sum. Clearing ``LOOP_EN`` also clears the invert state.
 
 Registers
 ---------

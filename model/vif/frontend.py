@@ -431,7 +431,7 @@ class CarrierLoop:
                 self.invert_q = 0
         elif x_valid:
             total = sat32(self.pol_sum_q + x_i)
-            if self.pol_count_q == (1 << interval_log2) - 1:
+            if self.pol_count_q >= (1 << interval_log2) - 1:
                 self.pol_sum_q = 0
                 self.pol_count_q = 0
                 if total < 0:
