@@ -444,7 +444,7 @@ class Trainer:
             else:
                 burst_reading_next = 1
                 burst_index_next = index + 1
-        store_blocked = self.burst_armed and (self.burst_reading or lane_go or self.burst_lane > 0)
+        store_blocked = self.burst_armed and (self.burst_reading or lane_go)
         if burst_start:
             burst_armed_next = 1
             burst_lane_next = 0
