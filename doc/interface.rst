@@ -160,7 +160,7 @@ A transfer is a four-phase handshake:
 
 The host must hold ``host_we``, ``host_addr`` and ``host_wdata`` from the rise of ``host_req`` until ``host_ack`` rises, and must not raise ``host_req`` again until ``host_ack`` has fallen. It may raise the next request in the first cycle after that. ``host_rdata`` keeps the last word read until the next read is acknowledged, and a write leaves it unchanged. Reads have no side effects.
 
-Every access is served by the core, including those to the window select and pointer. An access is acknowledged about 150 ns after its request at the nominal clocks. A window access also waits for its memory slot, at most ``EQ_TAPS`` + 13 ``clk_core`` cycles. The register port section of the specification gives the exact latency.
+Every access is served by the core, including those to the window select and pointer. An access is acknowledged about 150 ns after its request at the nominal clocks. A window access also waits for its memory slot, at most ``EQ_TAPS`` + 13 ``clk_core`` cycles, whether or not ADC samples flow. The register port section of the specification gives the exact latency.
 
 Interrupt
 ---------
@@ -736,7 +736,7 @@ Banks and the reference give the host one fixed slot in every 8 cycles. In the c
 Host and load burst on the store
 --------------------------------
 
-A load burst reads the active set right after a field start, eight taps in each of the following frames. The host gets no store slot from the first read of the burst to its last, and a host store access then completes at most ``EQ_TAPS`` + 13 ``clk_core`` cycles after its request. A host write to the set being loaded is loaded if it took its slot before the burst. Otherwise it waits until the burst has read its last lane and reaches the equalizer only with the next load. No burst runs away from a field start, so a host write to a set made well before a field start is always in the next load of that set.
+A load burst reads the active set right after a field start, eight taps in each of the following frames. The host gets no store slot while a lane is read and is served between lanes, so a host store access completes at most ``EQ_TAPS`` + 13 ``clk_core`` cycles after its request, also when the ADC stream stops in mid-burst. A host write to the set being loaded is loaded by this burst if its slot comes before the read of the lane that holds its tap. A lane read before the write keeps the former word, and the written tap reaches the equalizer only with the next load. With a continuous ADC stream the lanes follow each other without a gap, so the write then falls before the burst or after it. No burst runs away from a field start, so a host write to a set made well before a field start is always in the next load of that set.
 
 ACTIVE_SET, STANDARD and training
 ---------------------------------

@@ -114,7 +114,7 @@ A free-running counter numbers the cycles 0 to 7. It is 0 in the first cycle aft
      - load burst
      - every slot, 8 consecutive cycles per lane
 
-The trainer uses 6 of every 8 store cycles. A load burst holds off the host, and a pass never overlaps a burst, as shown under `Load bursts`_.
+The trainer uses 6 of every 8 store cycles. A load burst holds off the host while it reads a lane, and a pass never overlaps a burst, as shown under `Load bursts`_.
 
 The store SRAM is enabled only in the cycle after a request (a burst read, a host access, or a trainer read or write), so that it draws no read current when idle.
 
@@ -375,14 +375,14 @@ The burst loads the set that ACTIVE_SET names at the field start. It reads lane 
 
 ``u_eq`` selects tap 8l + j only in frame cycle j (cycle c + 1 + j), so this write is used from sample s + 3 + l on, exactly as a write in frame cycle j would be. The rule holds for any write cycle from c + 1 + j to c + 8 + j, so ``u_eq`` may receive the strobe up to six cycles later or one cycle earlier than the trainer.
 
-From the first read of lane 0 to the last read of the last lane, the host gets no store slot. The trainer cannot be running then, because a request is served only while no pass runs and a pass started at the same field start waits for the burst's last lane.
+The host gets no store slot in the 8 cycles in which a lane is read and takes its slots between lanes, which follow each other without a gap only while x samples arrive every 8 cycles. A host write to the set being loaded is therefore loaded by the lanes read after its slot, and a lane read before it keeps the former word until the next load. The trainer cannot be running during a burst, because a request is served only while no pass runs and a pass started at the same field start waits for the burst's last lane.
 
 Host accesses
 -------------
 
-An access on ``mem_req_i`` in cycle h takes the first host slot at or after cycle h + 2, except that a store access waits until a burst in progress has read its last lane. ``mem_done_o`` is high 4 cycles after the slot, with the read word on ``mem_rdata_o``. A reference read returns the word in bits 15:0 with zeros above. ``mem_rdata_o`` keeps its value on a write.
+An access on ``mem_req_i`` in cycle h takes the first host slot at or after cycle h + 2, except that a store access passes over every host slot that falls within the reads of a lane. ``mem_done_o`` is high 4 cycles after the slot, with the read word on ``mem_rdata_o``. A reference read returns the word in bits 15:0 with zeros above. ``mem_rdata_o`` keeps its value on a write.
 
-An access therefore ends at most 13 cycles after its request without a burst, and at most ``EQ_TAPS`` + 13 cycles after it with one. Where the host and the trainer meet on one word, the outcome follows the order of their slots:
+An access therefore ends at most 13 cycles after its request without a burst. The 8 reads of a lane cover exactly one host slot, so a burst passes a store access over at most ``EQ_TAPS`` / 8 slots, and the access ends at most ``EQ_TAPS`` + 13 cycles after its request, whatever the x stream does. Where the host and the trainer meet on one word, the outcome follows the order of their slots:
 
 * A host write to a capture-bank word between the capture's read and write of that word is lost.
 * A host write to a word of the latched set during a pass is lost if it falls between the pass's read and write of that tap, in the first loop of a pass with leakage as in every loop with an update. A host read of such a word returns the value before or after the current loop.
