@@ -361,6 +361,31 @@ module cpll_tb;
       fail("integrator did not saturate");
     end
 
+    // polarity interval after a lower POL_LOG2
+    // 645 samples of a 4096-sample interval leave a sum of -1,466,625. POL_LOG2 then drops to 0
+    // in the stream gap, so the next sample ends the interval, which has counted past its length.
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    write_reg(10'h011, 32'h000c_06c3);
+    for (int n = 0; n < 645; n++) begin
+      send_x(n < 540 ? -14'sd2274 : -14'sd2273, n % 2 == 0 ? 14'sd6 : -14'sd6);
+    end
+    expect_reg(10'h014, 32'h0000_0000);
+    write_reg(10'h011, 32'h0000_06c3);
+    send_x(-14'sd2290, 14'sd6);
+    if (!invert) begin
+      fail("no polarity toggle at the first sample after POL_LOG2 was lowered");
+    end
+    expect_reg(10'h014, 32'h0000_0101);
+
+    // the rotator then turns x by half a turn, and each later sample is an interval of its own
+    send_x(14'sd2290, -14'sd6);
+    expect_reg(10'h014, 32'h0000_0101);
+    send_x(-14'sd2290, 14'sd6);
+    expect_reg(10'h014, 32'h0000_0200);
+
     check_duties();
     if (failures == 0) begin
       $display("BENCH PASS");
