@@ -268,7 +268,7 @@ The sound carriers lie in x at 4.5 to 6.55 MHz, where the 8-sample mean has side
 
 Sync tip is the envelope maximum under negative modulation and the minimum under positive modulation (L). The slicer has hysteresis. Under negative modulation a sample enters the tip when the smoothed level is above the slicing level and stays in it while the level is above the slicing level - ``SLICE_HYSTERESIS``. For L the tip is entered below the slicing level and held below the slicing level + ``SLICE_HYSTERESIS``. The leading edge is timed against the entry threshold and the trailing edge against the exit threshold. The hysteresis keeps noise, ripple and the ghost of an echo near the threshold on the trailing edge from starting a new run.
 
-A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when the run reaches floor(3 ``LINE_LENGTH`` / 8) samples.
+A run counter counts consecutive tip samples (it stops at 1023). A sync edge is the sample at which the run reaches ``SYNC_WIDTH`` = 4, so shorter runs are never taken as sync. A line contains a broad pulse when one of its samples is in a run that has reached floor(3 ``LINE_LENGTH`` / 8) samples, so a run longer than a line puts a broad pulse into every line that it covers from then on.
 
 The bound lies between the longest sync-level run that is not a broad pulse and the shortest broad pulse, at both broadcast line counts. A run lasts about as long as its pulse, because the smoothed level crosses the entry level about half-way up both edges.
 
@@ -303,11 +303,11 @@ The first sample of a run also gives the time of the crossing within the sample 
 
 .. math::
 
-   q = \min\left(255,\ \mathrm{round}\left(256\,\frac{|s_n - T|}{|s_n - s_{n-1}|}\right)\right)
+   q = \min\left(255,\ \mathrm{round}\left(256\,\frac{s_n - T}{s_n - s_{n-1}}\right)\right)
 
-in 1/256 of a sample, and 255 when the denominator is not larger than the numerator. The hardware forms it by restoring division to 9 bits and rounds the quotient half up, which gives the same value. The smoothed level rises over about 11 samples, so the straight line between the two samples places the crossing within a few hundredths of a sample. q is kept until the next run starts.
+in 1/256 of a sample under negative modulation. For L both differences are negated, so that each is taken in the direction of the crossing. q is 255 when the denominator is not larger than the numerator, which includes every case in which s\ :sub:`n-1` already lay at or beyond T, as when T has moved past it at a line start. The hardware forms it by restoring division to 9 bits and rounds the quotient half up, which gives the same value. The smoothed level rises over about 11 samples, so the straight line between the two samples places the crossing within a few hundredths of a sample. q is kept until the next run starts.
 
-The first sample after a run gives the exit crossing q' in the same way, with T the exit threshold in force at that sample, 32 (v - ``SLICE_HYSTERESIS``) + 16, or 32 (v + ``SLICE_HYSTERESIS``) - 16 for L, and s\ :sub:`n` the sum of the first sample outside the tip. A second divider of the same kind forms it, because a run can start in the sample after an exit. For a run of r samples the time between its two crossings, its width, is w = r + (q - q') / 256 samples. The exit threshold lies ``SLICE_HYSTERESIS`` further from the tip, so w exceeds the pulse width at the entry level by about 11 ``SLICE_HYSTERESIS`` / H samples. The ghost of an echo that joins the run lengthens w by the echo delay.
+The first sample after a run gives the exit crossing q' in the same way, with T the exit threshold in force at that sample, 32 (v - ``SLICE_HYSTERESIS``) + 16, or 32 (v + ``SLICE_HYSTERESIS``) - 16 for L, and s\ :sub:`n` the sum of the first sample outside the tip. Both differences are taken in the direction away from the tip, T - s\ :sub:`n` over s\ :sub:`n-1` - s\ :sub:`n` under negative modulation and their negatives for L. A second divider of the same kind forms it, because a run can start in the sample after an exit. For a run of r samples the time between its two crossings, its width, is w = r + (q - q') / 256 samples. The exit threshold lies ``SLICE_HYSTERESIS`` further from the tip, so w exceeds the pulse width at the entry level by about 11 ``SLICE_HYSTERESIS`` / H samples. The ghost of an echo that joins the run lengthens w by the echo delay.
 
 For the same reason a change dv of the entry level moves the crossing by about 11 dv / H samples, where H is the sync height of the smoothed level. The trailing edge moves by about as much in the other direction, so the mid-point of both crossings, from which the line oscillator takes the line phase, holds still to first order. The slicing level is still moved in small steps once the line is locked, because the leading edge alone judges lock and steers the loop at equalizing and broad pulses.
 
@@ -317,7 +317,7 @@ Slicing level
 The slicing level is the mean of two measured levels, the tip level t and the black level k, rounded half up. Both are smoothed levels and are updated at every line start from the line that has just ended:
 
 * t moves to t + round((m - t) / 2\ :sup:`s`), where m is the level of the line nearest the tip side (its maximum, or for L its minimum). If no sample of the line was in the tip, t is set to m instead.
-* k moves to k + round((n - k) / 2\ :sup:`s`), where n is the level nearest the tip side over the black window, the samples whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). k is not updated if the window held no sample, if one of its samples belonged to a tip run of ``SYNC_WIDTH`` or more (a broad or equalizing pulse, or the sync's own echo joined to its run), or if n equals m, which means that the window held the sync.
+* k moves to k + round((n - k) / 2\ :sup:`s`), where n is the level nearest the tip side over the black window, the samples whose integer line position lies in [``SLICE_BLACK``, ``LINE_LENGTH`` - 8). k is not updated if the window held no sample, if one of its samples was in a tip run that had reached ``SYNC_WIDTH`` samples at that sample (a broad or equalizing pulse, or the sync's own echo joined to its run), or if n equals m, which means that the window held the sync.
 * If every sample of the black window was in the tip, the slicing level lies below blanking, and k is set to the new t instead.
 * After these steps, k is set to ``SLICE_LEVEL`` if it lies on the tip side of t (k > t, or k < t for L).
 
@@ -454,7 +454,7 @@ Line position 0 therefore lies half a nominal sync width before the mid-point of
      - 12
      - 4 to 16
 
-The window follows from the gate of 4 samples. Below W its bound of 8 samples keeps \|k\| within the gate, so that an equalizing or broad pulse, judged with k, is never moved by more than the gate from its own entry crossing, and it admits the widths of 55 to 56 samples that an antiphase echo of 0.33 at 17 to 19 samples gives. Above W, where an in-phase echo lengthens the sync by about 1 sample with lock, its bound of 4 samples keeps k within the lock bound of 2 samples and keeps out a sync with the echo of its own tip joined to its run, 16 samples or more at broadcast timing and 9 in the top-level runs, whose mid-point would lie half the echo delay late. It also keeps out equalizing pulses (about W / 2) and broad pulses (3/8 of a line or more). The former window, 3 W / 4 to 9 W / 8, admitted k down to -7.9 samples at W = 63, and a fragment of a sync that a 2-sample dropout had cut then set k to -6 and shut every later edge out of the loop (the design review, row 2). Such runs, and a sync whose width the window misses, steer from half the edge error. Their leading edge carries the whole of the echo of the line before them, which a line sync's mid-point takes at half its weight, and at full weight the broad pulse was the largest disturbance of the line phase under the echo of run ``overmod_bg``. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing, clears k and is judged with the k it clears, and a line sync then moves p to its mid-point and sets k again, so acquisition and the locked loop place line position 0 alike when the last pulse before lock is a line sync. A pulse that is not a line sync leaves k at 0, so the next edge is judged against the entry crossing at which that pulse set p. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
+The window follows from the gate of 4 samples. Below W its bound of 8 samples keeps \|k\| within the gate, so that an equalizing or broad pulse, judged with k, is never moved by more than the gate from its own entry crossing, and it admits the widths of 55 to 56 samples that an antiphase echo of 0.33 at 17 to 19 samples gives. Above W, where an in-phase echo lengthens the sync by about 1 sample with lock, its bound of 4 samples keeps k within the lock bound of 2 samples and keeps out a sync with the echo of its own tip joined to its run, 16 samples or more at broadcast timing and 9 in the top-level runs, whose mid-point would lie half the echo delay late. It also keeps out broad pulses (3/8 of a line or more), and at broadcast timing equalizing pulses (about W / 2). In the top-level runs an 8-sample equalizing pulse gives a run of about 9 samples, which the window of 8 to 20 takes as a line sync, and the short test lines of those runs carry no equalizing pulses. The former window, 3 W / 4 to 9 W / 8, admitted k down to -7.9 samples at W = 63, and a fragment of a sync that a 2-sample dropout had cut then set k to -6 and shut every later edge out of the loop (the design review, row 2). Such runs, and a sync whose width the window misses, steer from half the edge error. Their leading edge carries the whole of the echo of the line before them, which a line sync's mid-point takes at half its weight, and at full weight the broad pulse was the largest disturbance of the line phase under the echo of run ``overmod_bg``. The skew refers that edge to the mid-point of the last line sync, so the equalizing and broad pulses of the vertical interval, which start where the line sync starts, steer the loop towards the same line position. Before lock every edge sets p at its entry crossing, clears k and is judged with the k it clears, and a line sync then moves p to its mid-point and sets k again, so acquisition and the locked loop place line position 0 alike when the last pulse before lock is a line sync. A pulse that is not a line sync leaves k at 0, so the next edge is judged against the entry crossing at which that pulse set p. When broad pulses did not steer, 3 of the stress signals that lock one line before their three broad-pulse lines lost lock there (their k lies between -1.8 and -2.8 samples).
 
 Because the errors carry the crossing fractions, the fraction of p follows the line between the samples. An edge taken at whole samples would leave the loop blind to a drift of less than a sample, so p would stay on the sample grid and then step by one sample, and the captures of one average could not be brought to a common line phase. In the model check of the Test cases section (``model/gen_cases.py --fraction`` at commit c66e6d3), the phase latched at the opening of the test-line window stays within 0.094 samples peak to peak of the true line position while the line drifts by 0.05 samples per line. With the leading edge alone it was 0.125 samples. With half weight on the edges of other pulses it is 0.062 samples (commit 49e31ed).
 
@@ -563,7 +563,7 @@ AGC
 * Below it the gain rises by ``AGC_STEP``, stopping at 1023.
 * Equal leaves the gain unchanged.
 
-The measurement then restarts with that first sample. ``agc_gain`` is 10 bits unsigned, 0 is the lowest IF gain and 1023 the highest, and the reset value is 512. A host write to ``AGC_GAIN`` sets the gain at once, and it wins over a line update in the same cycle. With the loop disabled the gain holds, so that register then sets the gain by hand.
+Both measurements run on every sample, whatever the mode, and the update compares the one of the mode in force when it is made, also when ``AGC_CONTROL`` has changed the mode in mid-line. Both then restart with that first sample. ``agc_gain`` is 10 bits unsigned, 0 is the lowest IF gain and 1023 the highest, and the reset value is 512. A host write to ``AGC_GAIN`` sets the gain at once, and it wins over a line update in the same cycle. With the loop disabled the gain holds, so that register then sets the gain by hand.
 
 The input registers (window and line-start flags, level and its difference from the target, 31 bits) load behind ``u_cg_input`` on ``sample_valid_i``, and the measurement (sum, extreme and the seen flag, 42 bits) behind ``u_cg_measure`` one cycle later. ``AGC_CONTROL``, ``AGC_TARGET`` and the gain stay on the free clock. They reset to nonzero values, and a gate held open by the reset would put logic on the reset tree.
 
