@@ -139,11 +139,11 @@ Every input port goes straight into a flop, and every output port is driven by a
 Sample streams
 ==============
 
-The ADC drives ``adc_valid`` high in every second ``clk_core`` cycle. A valid in the cycle right after a valid is a protocol error. That sample is dropped and STATUS.ADC_ERROR is set.
+The ADC drives ``adc_valid`` high in every second ``clk_core`` cycle. A valid in the cycle right after an accepted sample is a protocol error. That sample is dropped and STATUS.ADC_ERROR is set. In a run of three valids the first and the third are accepted.
 
 ``bb_i`` and ``bb_q`` hold one y sample in the cycle of ``bb_valid``. With a continuous ADC stream ``bb_valid`` comes exactly every 8 cycles. ``vid_data``, ``vid_hs`` and ``vid_vs`` are read in the cycle of ``vid_valid``. The number of video samples per line is the register OUT_SAMPLES. ``agc_gain`` changes at most once per line, or when the host writes AGC_GAIN, and holds its value in between.
 
-The values on these ports are defined bit for bit by the reference model (``model/vif/top.py``), from the ADC samples and the host operations. A register that shapes the sample path is changed only while no ADC samples flow, except ACTIVE_SET, which takes effect at the next field start, NCO_BASE, which retunes the carrier, and the trainer's registers, which are latched when an average or a pass starts.
+The values on these ports are defined bit for bit by the reference model (``model/vif/top.py``), from the ADC samples and the host operations. A register that shapes the sample path is changed only while no ADC samples flow, except ACTIVE_SET, which takes effect at the next field start, NCO_BASE, which retunes the carrier, and the trainer's registers, which are latched when an average or a pass starts. The outputs of the samples before a gap end with a ``vid_valid`` at most 76 ``clk_core`` cycles after the last ``adc_valid`` (77 with ``EQ_TAPS`` of 32). A register write that the core performs 73 cycles or more after that ``adc_valid`` (74) reaches none of them. At the nominal clocks the core performs a write 5 to 8 cycles after ``host_req`` rises.
 
 Register port
 =============
@@ -246,7 +246,7 @@ Global registers
      - [0]
      - 0
      - W1C
-     - ``adc_valid`` was high in two cycles in a row
+     - ``adc_valid`` was high in the cycle right after an accepted sample
    * - 0x004
      - STATUS.PASS_DONE
      - [1]
@@ -407,7 +407,7 @@ Trainer and store
      - [15:12]
      - 2
      - RW
-     - Field starts with lock before capture starts
+     - Field starts in a row with lock, counting the one at which capture starts. 0 acts as 1.
    * - 0x031, 0x032
      - WINDOW0_START, WINDOW1_START
      - [9:0]
@@ -431,19 +431,19 @@ Trainer and store
      - [0]
      - 0
      - W1C
-     - Set when a pass completes
+     - Set when a pass completes. It is a bit of its own beside STATUS.PASS_DONE (0x004 bit 1). A completed pass sets both, and each is cleared only by a write to its own address.
    * - 0x034
      - PASS_ABORTED
      - [1]
      - 0
      - W1C
-     - Set when a pass is stopped
+     - Set when a stopped pass is idle again
    * - 0x034
      - BUSY
      - [2]
      - 0
      - RO
-     - A pass is pending or running
+     - A pass is pending or running. A stopped pass clears it when it is idle again.
    * - 0x034
      - CAPTURING
      - [3]
@@ -473,7 +473,7 @@ Trainer and store
      - [15:0], [31:16]
      - 0
      - RO
-     - Completed and stopped passes, wrapping
+     - Completed and stopped passes, wrapping. A stopped pass counts when it is idle again.
    * - 0x036
      - DISCARDS
      - [15:0]
@@ -741,7 +741,7 @@ A load burst reads the active set right after a field start, eight taps in each 
 ACTIVE_SET, STANDARD and training
 ---------------------------------
 
-A write of ACTIVE_SET or STANDARD during a pass stops the pass at the next sample boundary. The stopped pass writes nothing more to the store, does not raise PASS_DONE, and is not applied. It counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET and it ran at a step shift of MU_FINAL or more.
+A write of ACTIVE_SET or STANDARD during a pass stops the pass. A pass that has not started yet ends without running. A running pass finishes the pre-pass sample or LMS loop in progress, with its writes, and starts no other. The stopped pass does not raise PASS_DONE, is not applied, and counts in ABORTS. The average in progress is discarded. A write of ACTIVE_SET requests a load of the new set at the next field start. With AUTO_APPLY set, a completed pass is loaded at the next field start only if its latched set is still ACTIVE_SET and it ran at a step shift of MU_FINAL or more.
 
 The step schedule restarts (PASS_SHIFT returns to MU_SHIFT) on a write of ACTIVE_SET, STANDARD, or of address 0x030 or 0x037. A completed pass steps it one cycle before PASS_DONE is set. A restart in that cycle wins and the pass's step is lost, and a restart in any later cycle comes after the step. The host cannot place its write to the cycle, so where a restarting write meets the end of a pass the order is free. A write of 0x030 or 0x037 does not stop a running pass, which keeps the shift it latched.
 
@@ -754,6 +754,7 @@ Core reset alone
 ----------------
 
 - Every core register returns to its reset value. ``bb_*`` and ``vid_*`` are zero and ``agc_gain`` is 512. STATUS is cleared, so ``host_irq`` falls.
+- A training pass or capture in progress ends at the reset. A memory word that it was writing holds its old or its new value.
 - ``adc_valid`` is ignored while the core is in reset.
 - A host request made during the core reset waits and is acknowledged after release.
 - An access in flight when the core reset arrives is either acknowledged with its data or performed again after release with the same result. A window write leaves its data in the word it addressed, and the pointer advances once. A register write may be undone by the reset, in which case the register holds its reset value. A read returns the value before the reset or after it.

@@ -281,7 +281,7 @@ The bank that capture writes is CAPTURE_BANK. The other bank holds the last comp
 * Every captured sample reaches the trainer as a word of ``u_interp``, brought to the line phase at which its window opened (section `Capture interpolator`_). The words of one address therefore hold x at the same line position in every field, and the average adds them without smearing.
 * A word is added into its bank word by read-add-write. I and Q are 16-bit sums that saturate, and the 14-bit word is sign-extended. The first field of an average writes the word instead of adding it.
 * At the field start that ends an average, the banks swap if no pass is pending or running, and a pass is started. Otherwise the average is discarded and DISCARDS counts it. In both cases the new field is the first field of the next average, in the bank that is then CAPTURE_BANK.
-* Capture starts at the field start at which lock has held for LOCK_FIELDS field starts in a row. A ``set_write_i`` pulse or a cycle with ``lock_i`` low discards the average in progress and clears that count. Clearing TRAIN_ENABLE also discards it, but lets a running pass finish.
+* Capture starts at the field start at which lock has held for LOCK_FIELDS field starts in a row, that field start included, and a LOCK_FIELDS of 0 acts as 1. A ``set_write_i`` pulse or a cycle with ``lock_i`` low discards the average in progress and clears that count. Clearing TRAIN_ENABLE also discards it, but lets a running pass finish.
 
 Bank words outside the windows are never written by capture, and the pass never reads them.
 
@@ -364,7 +364,7 @@ With 24 taps, 8-cycle x samples and 600-sample fields, the unit testbench's wind
 Stopping a pass
 ---------------
 
-A ``set_write_i`` pulse or ``lock_i`` low in cycle e stops a pending or running pass. A pass still waiting returns to idle in cycle e + 3. A running pass finishes the pre-pass sample or LMS loop that is in progress in cycle e + 2, with all of its store or bank writes, and starts no other. The stopped pass does not raise ``pass_done_o``, does not load its set, and counts in ABORTS. The average in progress is discarded as described above.
+A ``set_write_i`` pulse or ``lock_i`` low in cycle e stops a pending or running pass. A pass still waiting returns to idle in cycle e + 3. A running pass finishes the pre-pass sample or LMS loop that is in progress in cycle e + 2, with all of its store or bank writes, starts no other, and is idle from the cycle after the last cycle of that unit. BUSY clears, PASS_ABORTED is set and ABORTS counts the pass together, from the first cycle in which the stopped pass is idle. The stopped pass does not raise ``pass_done_o`` and does not load its set. The average in progress is discarded as described above.
 
 Load bursts
 -----------
@@ -436,7 +436,7 @@ Registers
      - 15:12
      - 2
      - RW
-     - Field starts with lock before capture starts
+     - Field starts in a row with lock, counting the one at which capture starts. 0 acts as 1.
    * - 0x031, 0x032
      - WINDOW0_START, WINDOW1_START
      - 9:0
@@ -466,13 +466,13 @@ Registers
      - 1
      - 0
      - W1C
-     - Set when a pass is stopped
+     - Set when a stopped pass is idle again
    * - 0x034
      - BUSY
      - 2
      - 0
      - RO
-     - A pass is pending or running
+     - A pass is pending or running. A stopped pass clears it when it is idle again.
    * - 0x034
      - CAPTURING
      - 3
@@ -502,7 +502,7 @@ Registers
      - 15:0, 31:16
      - 0
      - RO
-     - Completed and stopped passes, wrapping
+     - Completed and stopped passes, wrapping. A stopped pass counts when it is idle again.
    * - 0x036
      - DISCARDS
      - 15:0
