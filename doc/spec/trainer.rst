@@ -138,7 +138,138 @@ The I and Q sums are exact integers over the 14-bit samples and the 12-bit taps:
 
    S_I = \sum_t \left(h_{re}[t]\, x_I - h_{im}[t]\, x_Q\right), \qquad S_Q = \sum_t \left(h_{re}[t]\, x_Q + h_{im}[t]\, x_I\right)
 
-and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 0, 32 and 64 pass a sample through unchanged. ``model/vif/interp.py`` holds the table, and ``model/design_interpolator.py`` derives it and checks it against the model.
+and the word is narrow(S, 10, 14) for each. \|S\| stays below 2^27, so the 32-bit accumulators never saturate and the order of the sum does not matter. The table holds rows 0 to 16. Row 32 - j is row j in reverse tap order with the imaginary parts negated. Row 0 is 1024 at t = 0 and row 32 is 1024 at t = 1, so J = 0, 32 and 64 pass a sample through unchanged. ``model/vif/interp.py`` holds the table below, and ``model/design_interpolator.py`` derives it and checks it against the model. The RTL table (``tap_word`` in ``vif_interp``) holds the same values.
+
+.. list-table:: Taps h\ :sub:`j` [t] as h\ :sub:`re`, h\ :sub:`im` in units of 2\ :sup:`-10`
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - j
+     - t = -2
+     - t = -1
+     - t = 0
+     - t = 1
+     - t = 2
+     - t = 3
+   * - 0
+     - 0, 0
+     - 0, 0
+     - 1024, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - 1
+     - -2, 3
+     - -8, -18
+     - 1015, 35
+     - 16, -29
+     - 6, 9
+     - -2, 0
+   * - 2
+     - -4, 5
+     - -15, -35
+     - 1002, 69
+     - 34, -58
+     - 11, 18
+     - -5, 1
+   * - 3
+     - -7, 7
+     - -19, -51
+     - 985, 102
+     - 56, -87
+     - 16, 27
+     - -7, 1
+   * - 4
+     - -9, 9
+     - -22, -65
+     - 965, 134
+     - 79, -115
+     - 20, 37
+     - -10, 0
+   * - 5
+     - -11, 10
+     - -24, -79
+     - 941, 164
+     - 106, -143
+     - 24, 47
+     - -12, 0
+   * - 6
+     - -13, 12
+     - -24, -91
+     - 914, 192
+     - 135, -169
+     - 26, 57
+     - -14, 0
+   * - 7
+     - -15, 12
+     - -23, -102
+     - 884, 218
+     - 166, -195
+     - 28, 67
+     - -16, -1
+   * - 8
+     - -17, 13
+     - -21, -111
+     - 852, 242
+     - 200, -218
+     - 29, 76
+     - -18, -2
+   * - 9
+     - -19, 13
+     - -18, -119
+     - 816, 262
+     - 236, -240
+     - 29, 86
+     - -20, -3
+   * - 10
+     - -20, 14
+     - -15, -125
+     - 779, 280
+     - 274, -260
+     - 29, 95
+     - -21, -4
+   * - 11
+     - -22, 13
+     - -11, -130
+     - 740, 295
+     - 313, -278
+     - 27, 103
+     - -22, -5
+   * - 12
+     - -23, 13
+     - -7, -133
+     - 699, 308
+     - 354, -293
+     - 25, 110
+     - -23, -6
+   * - 13
+     - -24, 13
+     - -2, -135
+     - 657, 317
+     - 396, -305
+     - 23, 117
+     - -24, -7
+   * - 14
+     - -25, 12
+     - 2, -135
+     - 614, 322
+     - 439, -314
+     - 19, 123
+     - -25, -8
+   * - 15
+     - -25, 11
+     - 7, -134
+     - 570, 325
+     - 482, -321
+     - 16, 128
+     - -25, -9
+   * - 16
+     - -25, 10
+     - 12, -132
+     - 526, 325
+     - 526, -325
+     - 12, 132
+     - -25, -10
 
 The interpolator keeps the last seven samples of x from every sample, captured or not, so word 0 already has its whole history and the first words of a window need no settling. The lead-in rule under `Windows`_ is unchanged, and a word still means what it did, x at its line position, now at the same fraction in every field.
 
