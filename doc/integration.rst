@@ -276,6 +276,8 @@ Clocks
 
 Jitter of the PLL beyond the setup uncertainty must be covered at chip level. ``clk_host`` may take any phase to ``clk_core`` and any period up to 40 ns, the limit that the read-data margin of the register port allows (Register port section of the specification).
 
+``clk_core`` may be stopped low. The core then holds its state and the memories their contents, and a host access waits and is acknowledged once the clock runs again.
+
 Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_core`` serves the flops, the 135 clock gates and the SRAM clock pins, and the earliest of its sinks is an SRAM clock pin at both corners. The table gives the insertion delay from the pin to the register clock pins on the routed, extracted layout, with the block's own derates (early for the shortest, late for the longest) and the sign-off's driver on the clock pin.
 
 .. list-table::
