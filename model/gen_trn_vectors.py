@@ -17,6 +17,9 @@ WINDOWS = ((0, 120), (512, 140))
 WINDOW_POSITIONS = (50, 300)
 SAFE_WORDS = range(900, 1000)
 FIELDS = 19
+GAP_FIELD = 9
+GAP_SET = 2
+GAPS = (400, 240)
 
 X_VALID, SYNC, LOCK, REG_WRITE, REG_READ, SET_WRITE, HOST = range(1, 8)
 
@@ -61,6 +64,9 @@ class Scenario:
                 self.add(sample_cycle(sample) + SYNC_DELAY, SYNC, flags,
                          (cap_i & 0x3FFF) | ((cap_q & 0x3FFF) << 16))
         return self
+
+    def pause(self, cycle, length):
+        self.events = [(time + length if time >= cycle else time, kind, a, b) for time, kind, a, b in self.events]
 
     def sort(self):
         self.events.sort(key=lambda event: (event[0], event[1]))
@@ -155,6 +161,44 @@ def make_scenario(seed):
     return scenario
 
 
+def make_gap_scenario(seed):
+    scenario = make_scenario(seed)
+    generator = scenario.random
+    base = GAP_SET * trn.SET_WORDS
+
+    def word():
+        return (generator.randint(-4000, 4000) & 0x3FFF) | ((generator.randint(-4000, 4000) & 0x3FFF) << 16)
+
+    # The field-9 burst loads set 2 and reads lane l on x sample 2 + l of the field. The stream
+    # stops before samples 3 and 4, and every later event is delayed with it.
+    first_stop = sample_cycle(GAP_FIELD * FIELD_SAMPLES + 3)
+    scenario.pause(first_stop, GAPS[0])
+    first_resume = first_stop + GAPS[0]
+    second_stop = first_resume + X_PERIOD
+    scenario.pause(second_stop, GAPS[1])
+    second_resume = second_stop + GAPS[1]
+
+    # first gap: the read lane, both unread lanes and another set
+    for index, (we, address) in enumerate(((1, base + 3), (1, base + 12), (0, base + 3), (1, base + 20),
+                                           (0, base + 12), (0, 7 * trn.SET_WORDS + 5))):
+        scenario.host(first_stop + 40 + 24 * index, we, 3, address, word() if we else 0)
+
+    # a write whose host slot falls in the read of lane 1
+    scenario.host(first_resume, 1, 3, base + 12, word())
+
+    # second gap: lane 2 still to come
+    for index, (we, address) in enumerate(((1, base + 20), (0, base + 12), (0, base + 20))):
+        scenario.host(second_stop + 40 + 24 * index, we, 3, address, word() if we else 0)
+
+    # a read whose host slot falls in the read of lane 2
+    scenario.host(second_resume, 0, 3, base + 20)
+    scenario.sort()
+    return scenario
+
+
+CASES = {"trn": make_scenario, "trn_gap": make_gap_scenario}
+
+
 def run(scenario, taps=TAPS):
     model = trn.Trainer(taps)
     events = scenario.events
@@ -224,17 +268,9 @@ def write_hex(path, words, width=8):
             handle.write(f"{word & ((1 << (4 * width)) - 1):0{width}x}\n")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests/cases/units/trn"))
-    parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--taps", type=int, default=TAPS, choices=(16, 24, 32))
-    args = parser.parse_args()
-    out = Path(args.out)
+def write_case(name, scenario, out, taps):
     out.mkdir(parents=True, exist_ok=True)
-
-    scenario = make_scenario(args.seed)
-    model, host_expect, register_expect, cycles = run(scenario, args.taps)
+    model, host_expect, register_expect, cycles = run(scenario, taps)
 
     stimulus = []
     for cycle, kind, a, b in scenario.events:
@@ -262,17 +298,32 @@ def main():
     for (kind, start, params), (end_kind, end, _) in zip(events, events[1:]):
         if kind != "start" or end_kind != "done":
             continue
-        duration = trn.pass_cycles(args.taps, params["windows"], params["lead"], params["prepass"],
-                                   params["sweeps"])
+        duration = trn.pass_cycles(taps, params["windows"], params["lead"], params["prepass"], params["sweeps"])
         if end - start != duration:
-            raise SystemExit(f"pass from cycle {start} took {end - start} cycles, formula gives {duration}")
+            raise SystemExit(f"{name}: pass from cycle {start} took {end - start} cycles, formula gives {duration}")
 
     for kind, cycle, params in model.pass_events:
         detail = "" if params is None else f" set {params['set']} bank {params['bank']} shift {params['mu_shift']}"
-        print(f"pass {kind} at cycle {cycle}{detail}")
-    print(f"{len(model.coef_writes)} coefficient writes, {len(host_expect)} host accesses, "
+        print(f"{name}: pass {kind} at cycle {cycle}{detail}")
+    print(f"{name}: {len(model.coef_writes)} coefficient writes, {len(host_expect)} host accesses, "
           f"longest host access {max(latency for _, latency, _, _ in host_expect)} cycles, "
           f"{model.discards} averages discarded, {cycles} cycles")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case", choices=CASES, action="append", help="write this case alone (default every case)")
+    parser.add_argument("--out", help="folder of a single case (default tests/cases/units/CASE)")
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--taps", type=int, default=TAPS, choices=(16, 24, 32))
+    args = parser.parse_args()
+    names = args.case or list(CASES)
+    if args.out and len(names) != 1:
+        parser.error("--out takes a single --case")
+
+    for name in names:
+        out = Path(args.out) if args.out else Path(__file__).resolve().parent.parent / "tests/cases/units" / name
+        write_case(name, CASES[name](args.seed), out, args.taps)
 
 
 if __name__ == "__main__":
