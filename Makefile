@@ -252,10 +252,12 @@ cell-picture: $(FLOW_DIR)/8_final.def
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/units/*.f)))
 UNIT_DIR := $(FLOW_DIR)/units
 units: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).pass)
-# The back-end, front-end and chained benches run once for each case folder, the others once.
+# The back-end, front-end, chained and trainer benches run once for each case folder, the others
+# once.
 UNIT_CASES_backend := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/back/*/x.hex)))
 UNIT_CASES_frontend := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/front/*/in.hex)))
 UNIT_CASES_frontsync := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/frontsync/*/in.hex)))
+UNIT_CASES_trn := $(patsubst %/,%,$(dir $(wildcard tests/cases/units/trn*/stimulus.hex)))
 $(UNIT_DIR)/%.pass: tb/units/%.f FORCE
 	@mkdir -p $(UNIT_DIR)
 	@rm -f $@

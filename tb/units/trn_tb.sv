@@ -437,7 +437,7 @@ module trn_tb #(
 
   // RUN
   initial begin
-    if (!$value$plusargs("cases=%s", case_dir)) begin
+    if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "tests/cases/units/trn";
     end
     $readmemh({case_dir, "/counts.hex"}, counts);
