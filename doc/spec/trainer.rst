@@ -893,7 +893,7 @@ Model and verification
 
 ``python3 model/echo_check.py`` is the model check of echo cancellation given under `Echo cancellation`_. It exits with status 1 when the target or the alignment condition is missed. It failed with the step and sweeps of the design before the change (``mu_shift=6 mu_final=0 sweeps=1``, 10.6 dB in the table under `Causes`_), and at commit 17fb4f0 it fails on the alignment condition alone. Training settings (KEY=VALUE), window lengths, the line start and the echo can be set on its command line. ``--range`` prints the range table of that section and checks nothing.
 
-``model/gen_trn_vectors.py`` writes ``tests/cases/units/trn/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, with LEAK_SHIFT 1 at MAIN_TAP 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access, every register read and every ``pass_done_o``, that the store SRAM is enabled only after a request, and finally reads back all four memories.
+``model/gen_trn_vectors.py`` writes the scenarios ``tests/cases/units/trn/`` and ``tests/cases/units/trn_gap/``, and ``tb/units/trn_tb.sv`` (file list ``tb/units/trn.f``) drives the unit with the four SRAM wrappers from uninitialized banks. The first scenario runs 19 fields of 600 samples with two windows (0 to 119 and 512 to 651), averages of 2 fields and later of 1, and host traffic to all four memories during training. SCHEDULE first gives two sweeps per pass and MU_FINAL equal to MU_SHIFT, with LEAK_SHIFT 1 at MAIN_TAP 2. After the set write it gives one sweep and a step from MU_SHIFT 2 to MU_FINAL 3 after every pass, with LEAK_SHIFT 4 at MAIN_TAP 30 (every tap leaks towards 0), so the leak shift goes from 4 to 5. The store starts with random guard bits. It checks every coefficient write to the equalizer by cycle, tap and value, the cycle and word of every host access and that it ends within ``EQ_TAPS`` + 13 cycles, every register read and every ``pass_done_o``, that the store SRAM is enabled only after a request, and finally reads back all four memories.
 
 .. list-table::
    :header-rows: 1
@@ -920,10 +920,33 @@ Model and verification
    * - Final bank, reference and store contents
      - match
 
-The scenario passes in Verilator at 24 taps (``make units``), and at 16 and 32 taps with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. It also passes at 24 taps in the simulator in four states (``make build/flow/units/trn.simulator``), where the unwritten SRAM words are unknown. The file list takes the SRAM models from ``$PDK_ROOT``:
+The second scenario is the first with the x stream stopped twice in the burst that loads set 2 at the start of field 9, for 400 cycles after lane 0 is read and for 240 cycles after lane 1, and every later event is delayed with the stream. In the first gap the host writes taps 3, 12 and 20 of set 2 and reads taps 3 and 12 and a word of set 7. A write to tap 12 is requested as the stream resumes, so that its host slot falls in the read of lane 1. In the second gap the host writes tap 20 again and reads taps 12 and 20, and a read of tap 20 is requested as the stream resumes, so that its slot falls in the read of lane 2. The bench makes the same checks on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case in the second scenario
+     - Result
+   * - Store read held off by the read of lane 0
+     - served in the first gap after 15 cycles
+   * - Tap 3 written after lane 0 was read
+     - former word loaded
+   * - Tap 12 written in the first gap and again during the read of lane 1
+     - first word loaded, the second waits one slot (19 cycles)
+   * - Tap 20 written in both gaps
+     - second word loaded
+   * - Read of tap 20 during the read of lane 2
+     - waits one slot (19 cycles)
+   * - Host accesses of the whole scenario
+     - 4,857 match, longest 31 cycles
+
+Both scenarios pass in Verilator at 24 taps (``make units``), and at 16 and 32 taps with vectors written by ``--taps`` and the bench's ``EQ_TAPS`` parameter set to match. They also pass at 24 taps in the simulator in four states (``make build/flow/units/trn.simulator``), where the unwritten SRAM words are unknown. The generator writes both folders, or one with ``--case NAME`` and ``--out DIR``. The bench reads the folder given by ``+case=DIR`` (default ``tests/cases/units/trn``). The file list takes the SRAM models from ``$PDK_ROOT``:
 
 .. code-block:: sh
 
    python3 model/gen_trn_vectors.py
    verilator --binary --timing -j 2 --threads 1 -Wno-fatal --top-module trn_tb -f tb/units/trn.f -Mdir build/trn/obj -o trn_tb
-   build/trn/obj/trn_tb
+   build/trn/obj/trn_tb +case=tests/cases/units/trn_gap
+
+The unit bench ``tb/units/burst_stop_tb.sv`` (file list ``tb/units/burst_stop.f``) runs the whole block at 16 and 32 taps with LINE_LENGTH 64, FIELD_LINES 2, OUT_SAMPLES 60 and SLICE_LEVEL 8191. Sets 0 and 1 are written through the memory window and set 0 is loaded from a random stream of amplitude 800. WINDOW_POINTER 32 and ACTIVE_SET 1 are written while samples flow, and ``adc_valid`` then stays low for 3,000 cycles from 18 cycles before ``field_start_o`` of ``u_sync``, so the burst reads lane 0 and waits for lane 1. The host reads WINDOW_DATA 26 cycles after the stop, and ``host_ack`` must come within the register port's latency plus ``EQ_TAPS`` + 13 cycles with the word written. Two more runs at each size reset the host port 30 and 12 cycles after that read for 20 cycles and read ID in the first ``clk_host`` cycle after release, which must be acknowledged within the latency of a global register plus the four ``clk_host`` cycles of the reset release. Every run also checks the cycle of the field start, that only lane 0 is loaded while the stream is stopped, and every coefficient of both loads. ``make units`` and ``make units-simulator`` run it.
