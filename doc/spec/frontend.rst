@@ -398,7 +398,7 @@ A fourth case, ``stress_mn11``, takes the IF of stress signal mn11 of seed 2026 
 
 Each case has ``in.hex`` (one word per cycle, bit 12 valid, bits 11:0 data), ``regs.hex`` (address and data of the writes made before the first sample), expected streams ``mix.hex``, ``hb1.hex``, ``hb2.hex`` and ``x.hex`` ({I, Q}, 28 bits), ``loop.hex`` ({invert, frequency word} at each x sample) and ``counts.hex`` (cycles, writes, samples of each stream, dropped samples).
 
-``tb/units/frontend_tb.sv`` runs a case (``+case=DIR``, default the ``lock`` case) and compares every stream with the model bit for bit, together with the sample counts and the number of dropped samples. ``tb/units/cpll_tb.sv`` checks the registers, the loop latency with a hierarchical reference to ``phase_error_q`` and ``phase_q``, the floor hold (with negative I too), sign(0) at a floor of 0, weak samples (I below the floor, negative I included) with their rounding half up (D = -8, -9, 7, 8, -24, -500, 500, -8192 and 8192 give 0, -1, 0, 1, -1, -31, 31, -512 and 512), the full gain at I equal to the floor, the latency of a weak sample, the polarity toggle and the saturation of the integrator and the frequency word. Both benches count the clock edges of every gate and fail if a gate opens more often than the table in Clock gates allows. Both benches are built and run from the repository root::
+``tb/units/frontend_tb.sv`` runs a case (``+case=DIR``, default the ``lock`` case) and compares every stream with the model bit for bit, together with the sample counts and the number of dropped samples. ``tb/units/cpll_tb.sv`` checks the registers, the loop latency with a hierarchical reference to ``phase_error_q`` and ``phase_q``, the floor hold (with negative I too), sign(0) at a floor of 0, weak samples (I below the floor, negative I included) with their rounding half up (D = -8, -9, 7, 8, -24, -500, 500, -8192 and 8192 give 0, -1, 0, 1, -1, -31, 31, -512 and 512), the full gain at I equal to the floor, the latency of a weak sample, the polarity toggle, the toggle at the first sample after POL_LOG2 is lowered below the count of the running interval, and the saturation of the integrator and the frequency word. Both benches count the clock edges of every gate and fail if a gate opens more often than the table in Clock gates allows. Both benches are built and run from the repository root::
 
     verilator --binary --timing -j 2 --threads 1 -Wno-fatal -f tb/units/frontend.f \
         --top-module frontend_tb -Mdir build/front/frontend_tb
