@@ -59,9 +59,10 @@ set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 
 # RESETS
-# Both resets are asserted asynchronously and released through a synchronizer in their own
-# domain. In test mode they drive the reset pins directly, so bound them from the pin. The
-# zero input delay only gives the pins an arrival, so that the bound applies.
+# rst_core_n is asserted and released through two clk_core flops, and rst_host_n is asserted
+# at once and released through two clk_host flops. In test mode both pins drive their domain
+# directly, so bound them from the pin. The zero input delay only gives the pins an arrival,
+# so that the bound applies.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$host_edge 0.0 [get_ports rst_host_n]
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]

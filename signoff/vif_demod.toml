@@ -76,7 +76,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n"]
 modes = ["func"]
-reason = "both resets are asserted at the pins and released through a synchronizer in their own domain"
+reason = "rst_core_n is asserted and released through two clk_core flops, and rst_host_n is asserted at once and released through two clk_host flops"
 
 [[crossing]]
 scheme = "other"
