@@ -14,9 +14,14 @@ source [file join [file dirname [info script]] interface.sdc]
 
 # TEST CONTROLS
 # scan_en and test_mode stay free here, so that placement and repair see the shift paths
-# and fix their hold at the functional periods. The sign-off modes fix them by case analysis.
-# Both are static for a whole test, so they get a short budget that leaves the scan enable
-# and reset trees most of the period.
-set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge -min 0.0 $test_inputs
-set_input_delay {*}$core_edge -max 1.0 $test_inputs
+# and fix their hold at the functional periods. test_mode is static for a whole test, and
+# gets a short budget that leaves the reset trees most of the period. scan_en switches
+# around each capture edge and keeps its shift-mode budget, with a delay on each clock, so
+# that hold is repaired at every scan flop and clock gate and the crossing bounds are met as
+# in shift mode.
+set_input_delay {*}$core_edge -min 0.0 [get_ports test_mode]
+set_input_delay {*}$core_edge -max 1.0 [get_ports test_mode]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$core_edge -max 2.0 [get_ports scan_en]
+set_input_delay {*}$host_edge -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$host_edge -max 2.0 -add_delay [get_ports scan_en]

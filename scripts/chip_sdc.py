@@ -4,11 +4,12 @@ import os
 import textwrap
 
 # MODES
-# Periods, uncertainties, test controls and scan port budgets of constraints/func.sdc and
-# constraints/shift.sdc, which this script must follow.
+# Periods, uncertainties, test controls and scan budgets of constraints/func.sdc and
+# constraints/shift.sdc, which this script must follow. Functional mode holds scan_en low,
+# and shift mode gives it a budget.
 MODES = {
-    "func": {"core_period": 9.259, "host_period": 20.0, "scan_en": 0, "test_mode": 0, "scan_budget": 4.0},
-    "shift": {"core_period": 40.0, "host_period": 40.0, "scan_en": 1, "test_mode": 1, "scan_budget": 10.0},
+    "func": {"core_period": 9.259, "host_period": 20.0, "test_mode": 0, "scan_budget": 4.0, "scan_enable_budget": None},
+    "shift": {"core_period": 40.0, "host_period": 40.0, "test_mode": 1, "scan_budget": 10.0, "scan_enable_budget": 2.0},
 }
 
 # PORT BUDGETS
@@ -36,16 +37,17 @@ def read_arrivals(path):
     return arrivals
 
 
-def port_lines(direction, clock, ports, budget, arrivals):
+def port_lines(direction, clock, ports, budget, arrivals, add=False):
     # An input budget grows by the insertion delay and an output budget shrinks by it,
     # because the chip counts from the clock at the block's pin.
     command = f"set_{direction}_delay"
     sign = 1 if direction == "input" else -1
     maximum = budget + sign * arrivals[clock]
     minimum = sign * arrivals[clock]
+    option = " -add_delay" if add else ""
     return [
-        f"{command} -clock {clock} -max {maximum:.3f} [get_ports {ports}]",
-        f"{command} -clock {clock} -min {minimum:.3f} [get_ports {ports}]",
+        f"{command} -clock {clock} -max {maximum:.3f}{option} [get_ports {ports}]",
+        f"{command} -clock {clock} -min {minimum:.3f}{option} [get_ports {ports}]",
     ]
 
 
@@ -76,9 +78,6 @@ def write_mode(path, mode, corner, arrivals):
         ]
     else:
         lines += [
-            "# Shift mode holds the scan enable high, which selects the scan data pin of every scan flop",
-            "# and opens every clock gate.",
-            "set_case_analysis 1 [get_ports scan_en]",
             "# Shift mode takes both resets straight from their pins, past the synchronizers.",
             "set_case_analysis 1 [get_ports test_mode]",
         ]
@@ -108,6 +107,19 @@ def write_mode(path, mode, corner, arrivals):
     lines += port_lines("output", "clk_core", CORE_SCAN_OUTPUTS, budget, arrivals)
     lines += port_lines("input", "clk_host", "{scan_in[7]}", budget, arrivals)
     lines += port_lines("output", "clk_host", "{scan_out[7]}", budget, arrivals)
+
+    budget = settings["scan_enable_budget"]
+    if budget is not None:
+        lines += [
+            "",
+            "# SCAN ENABLE",
+            "# scan_en falls after the last shift edge and rises after the capture edge, so it is timed",
+            "# on the test clocks, with a delay on each clock so that each scan flop and clock gate is",
+            "# timed against its own. The crossing bounds below also apply from the delay on one clock to",
+            "# the pins of the other, and leave scan_en this short budget.",
+        ]
+        lines += port_lines("input", "clk_core", "scan_en", budget, arrivals)
+        lines += port_lines("input", "clk_host", "scan_en", budget, arrivals, add=True)
 
     lines += [
         "",

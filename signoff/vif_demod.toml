@@ -55,6 +55,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+# SCAN ENABLE
+# Shift mode times scan_en on both clocks. The crossing bounds leave it 2.0 ns outside.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 # DECKS
 # The block has over 10,000 cells, so the main rules run as at a release; the extra rules
 # did not finish in 90 minutes on this die.
