@@ -43,7 +43,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 STAGE_SCRIPTS := flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth floorplan place cts route eco final gds views macro-check chip-readback timing-modes equiv early check check-routed picture readme-picture cell-picture power-sources clock-report reset-report signoff units units-simulator xcheck loop-latency ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds views macro-check chip-readback timing-modes equiv early check check-routed picture readme-picture cell-picture power-sources clock-report reset-report scan-enable-report signoff units units-simulator xcheck loop-latency ci FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -232,6 +232,22 @@ reset-report: $(FLOW_DIR)/8_final.odb
 	  CORNER=$$corner $(PNR) flow/reset_report.tcl > $(FLOW_DIR)/logs/reset_$$corner.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/reset_$$corner.log; exit 1) || exit 1; \
 	  grep -E "levels|insertion|slack" $(FLOW_DIR)/reports/reset_$$corner.rpt | sed "s/^/$$corner: /"; \
+	done
+
+# SCAN ENABLE REPORT
+# Setup and hold slack from scan_en to the scan flops and to the clock gates under the shift
+# mode's constraints at the slow and fast corners, one corner per session, on the routed
+# layout and the final stage's parasitics.
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+scan-enable-report: $(FLOW_DIR)/8_final.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	for corner in slow fast; do \
+	  rm -f $(FLOW_DIR)/reports/scan_enable_$$corner.rpt; \
+	  STAGE_DIR=$(FLOW_DIR) REPORT_DIR=$(FLOW_DIR)/reports IN_DB=$(FLOW_DIR)/8_final.odb CLOCK_TREE_BUILT=1 \
+	  FLOW_SDC=$(SCAN_ENABLE_SDC) CORNER=$$corner $(PNR) flow/scan_enable_report.tcl > $(FLOW_DIR)/logs/scan_enable_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -sE "slack|fault" $(FLOW_DIR)/reports/scan_enable_$$corner.rpt | sed "s/^/$$corner: /"; \
+	  test $$status = 0 || { tail -5 $(FLOW_DIR)/logs/scan_enable_$$corner.log; exit 1; }; \
 	done
 
 # COMMITTED PICTURES
@@ -498,7 +514,8 @@ ECO_ON_LAYOUT := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SCAN_DIR=$(ECO_DIR)/scan SCAN_
   $(foreach file,$(ECO_LAYOUT_FILES),-o $(ECO_FLOW_DIR)/$(file))
 ECO_CHECKS := "$(ECO_ON_LAYOUT) check-routed" "$(ECO_ON_LAYOUT) scan-shift" "$(ECO_IN_COPY) xcheck" \
   "$(ECO_IN_COPY) loop-latency" "$(ECO_ON_LAYOUT) clock-report" "$(ECO_ON_LAYOUT) macro-check" \
-  "$(ECO_ON_LAYOUT) chip-readback" "$(ECO_ON_LAYOUT) reset-report" "$(MAKE) eco-units" "$(MAKE) eco-long-run"
+  "$(ECO_ON_LAYOUT) chip-readback" "$(ECO_ON_LAYOUT) reset-report" "$(ECO_ON_LAYOUT) scan-enable-report" \
+  "$(MAKE) eco-units" "$(MAKE) eco-long-run"
 # A change made as an ECO adds these to SIGNOFF_STEPS and CI_STEPS with its configuration
 # signoff/vif_demod_eco.toml (eco/README.rst).
 ECO_SIGNOFF_STEPS := "$(MAKE) eco-src" "$(MAKE) eco-synth" "$(MAKE) $(ECO_LAYOUT)" "$(MAKE) $(ECO_VIEWS)" \
@@ -610,8 +627,8 @@ endif
 # The whole flow from the committed files, the sign-off command, and the project's own checks.
 # Every step runs even after a failure, so that one run reports all of them.
 SIGNOFF_STEPS := "signoff run signoff/vif_demod.toml -j $(THREADS)" "$(MAKE) droop-report" "$(MAKE) check-routed" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" "$(MAKE) units" \
-  "$(MAKE) long-run" "$(MAKE) lockstep" "$(MAKE) sync-stress"
+  "$(MAKE) xcheck" "$(MAKE) loop-latency" "$(MAKE) clock-report" "$(MAKE) macro-check" "$(MAKE) chip-readback" "$(MAKE) reset-report" \
+  "$(MAKE) scan-enable-report" "$(MAKE) units" "$(MAKE) long-run" "$(MAKE) lockstep" "$(MAKE) sync-stress"
 signoff: all power-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
