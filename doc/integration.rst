@@ -369,11 +369,11 @@ Test
    :header-rows: 1
    :widths: 14 12 12 62
 
-   * - Mode
+   * - State
      - ``scan_en``
      - ``test_mode``
      - Effect
-   * - func
+   * - functional
      - 0
      - 0
      - every flop takes its data pin, every clock gate follows its own enable, and both resets pass their synchronizers
@@ -381,8 +381,14 @@ Test
      - 1
      - 1
      - every flop takes its scan pin, every clock gate is open, both clocks run at 40 ns (25 MHz), and each reset pin drives its domain directly
+   * - capture
+     - 0
+     - 1
+     - every flop takes its data pin and every clock gate follows its own enable, with both clocks at 40 ns and each reset pin driving its domain directly
 
-Both inputs are static for a whole test. In shift mode the reset pins reach the flops without a synchronizer, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts.
+``test_mode`` is held high for a whole scan test. ``scan_en`` is held high while the chains shift, lowered after the last shift edge, so that the next edge of each clock captures, and raised again after that capture edge for the next shift. The capture edge comes one shift period (40 ns) after the last shift edge. The reset pins reach the flops without a synchronizer in both states, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts and captures.
+
+``scan_en`` may change no earlier than the clock edge and at most 2.0 ns after it, counted from the mean clock arrival at the registers like every port budget, on both clocks. From the delay on one clock to the pins of the other it also falls under the crossing bound of 9.0 ns, which binds first, because the clock arrival, the enable tree to about 8,400 pins and the setup time take up to about 6 ns of it at the slow corner. The sign-off's shift mode holds only ``test_mode`` by case analysis and times ``scan_en`` at 40 ns to the scan-enable pin of every scan flop and the test enable of each of the 135 clock gates, each against its own clock, in setup and hold at the slow and fast corners. The capture paths are timed at 40 ns in the same mode. ``make scan-enable-report`` gives the worst slack to the scan flops and to the clock gates on the routed layout. The chip's shift constraints (``shift_slow.sdc``, ``shift_fast.sdc``) carry the budget at the block's pin.
 
 Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,232 bits unchanged in the shift simulation of the final netlist (T).
 
