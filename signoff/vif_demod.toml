@@ -55,6 +55,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+# SCAN ENABLE
+# Shift mode times scan_en on both clocks. The crossing bounds leave it 2.0 ns outside.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 # DECKS
 # The block has over 10,000 cells, so the main rules run as at a release; the extra rules
 # did not finish in 90 minutes on this die.
@@ -76,7 +83,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n"]
 modes = ["func"]
-reason = "both resets are asserted at the pins and released through a synchronizer in their own domain"
+reason = "rst_core_n is asserted and released through two clk_core flops, and rst_host_n is asserted at once and released through two clk_host flops"
 
 [[crossing]]
 scheme = "other"
