@@ -25,7 +25,7 @@ The plan was reviewed before design work by reviewers who had no part in it, and
    * - F3
      - A pass took every store cycle, a load burst and the host competed for the same port, and a set change during a pass sent the remaining updates into the new channel's set.
      - high
-     - Load bursts are uninterrupted and start from a frame boundary. Store priority is load, host, trainer. The pass latches its set, and a set, standard or lock change stops it and skips auto-apply.
+     - Load bursts start from a frame boundary, and each lane is read without a break. Store priority is load, host, trainer. The pass latches its set, and a set, standard or lock change stops it and skips auto-apply.
      - Run ``channel_change`` writes ACTIVE_SET in mid-pass with store traffic, compares bb bit for bit and reads the new set back unchanged.
    * - F4
      - Halfbands centred on the carrier needed 100 or more taps, and the cell estimate left out the cost of multipliers without full-adder cells.
