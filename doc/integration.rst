@@ -13,25 +13,24 @@ The host keeps the broadcast line timing of release 2.0, ``SLICE_HYSTERESIS`` 12
 
 The capture windows, the slicer's black window, the AGC window and the output grid count from line position 0, and both registers move it against the sync. A host that changes either must move ``TIP_START`` and ``TEST_START`` and its reference words with it. Like the rest of the line timing, both are written while no ADC samples flow (interface, section Sample streams), with ``STANDARD`` at a channel change and again after every core reset. A write while samples flow acts in the RTL from the sample in progress or the next one, depending on the cycle in which it lands, and the model does not follow such writes.
 
-Release 2.0
+Release 2.2
 ===========
 
-Release 2.0 is the power and area recovery of release 1.3. Clock gates keyed to the sample and stage enables stop registers between their loads, registers that repeated a value or never changed are removed, and several datapaths are smaller. The function stays exactly that of release 1.3. The block was synthesized and laid out again. For the chip this means:
+Release 2.2 repairs two behaviours of the RTL and two faults of the constraints of release 2.0 (the number 2.1 belongs to a release that was not made). The block was synthesized and laid out again from the changed RTL and constraints. For the chip this means:
 
-- The block is a drop-in for release 1.2. The outline, the ports, the pins (shapes, places and order), the SRAM places and the power grid are those of release 1.2. The sign-off's frozen check against the frame of release 1.2 finds no change, and the DEF section of the supply grid equals that of release 1.3 byte for byte.
-- The hand-off views come from the layout of release 2.0: ``make views`` (part of ``make all``) writes them to ``build/flow/views`` with the same names as before.
-- The placement, the clock tree (135 clock gates, against 40) and the scan chains are new. There are still eight chains, seven of 1,166 to 1,168 flops on ``clk_core`` and one of 111 on ``clk_host``. The timing views, the mean clock arrivals and the chip constraints are new too, so the chip's timing must be read again with them.
-- The block draws 28.68 mW on the workload at the typical corner, against 45.67 mW for release 1.3. Its own decap cells now hold its droop within a cycle to about 46 mV, so the 0.94 nF of decoupling that releases 1.2 and 1.3 asked of the chip is no longer needed (see Power).
-- The register map and the function are unchanged. ``make lockstep`` compares every output in every cycle with the RTL of release 1.3 (commit 52c2f40). ``ENV_FLOOR`` keeps its meaning from release 1.3. It should stay well below the carrier amplitude in x at sync tip (the runs use 300 against about 2,800), and ``POL_EN`` should be set.
+- The block is a drop-in for releases 1.2 and 2.0. The outline, the ports, the pins (shapes, places and order), the SRAM places and the power grid are those of release 1.2, and the sign-off's frozen check against that frame finds no change (S).
+- The placement, the clock tree and the scan chains are new, and so are the hand-off views, which ``make views`` (part of ``make all``) writes to ``build/flow/views`` with the same names as before. The chip's timing must be read again with the new timing views, mean clock arrivals and chip constraints, and capture patterns must be generated again from the final netlist of release 2.2. There are still 135 clock gates and eight chains, seven of 1,166 to 1,168 flops on ``clk_core`` and one of 111 on ``clk_host``.
+- The register map is unchanged, and the function is that of release 2.0 except for two repaired behaviours. A store access through the memory window waits at most ``EQ_TAPS`` + 13 ``clk_core`` cycles for its memory slot, whatever the ADC stream does, and so completes within the register port's latency even when the stream stops in the middle of a load burst (interface, section Host and load burst on the store). A ``POL_LOG2`` lowered while no samples flow acts at the next x sample. A polarity interval that has already counted 2^POL_LOG2 samples or more ends there and toggles the invert state (``CPLL_STATUS.INVERT``) if its sum is negative (front-end specification, section Polarity check).
+- ``make lockstep`` still compares every output in every cycle with the RTL of release 1.3 (commit 52c2f40), on runs that make neither repaired case, and passes.
+- ``scan_en`` now has a budget in the chip's shift constraints, 0 to 2.0 ns after the clock edge on both clocks, in place of the case analysis that held it high (see Test).
+- The block draws 27.92 mW on the workload at the typical corner and synthesizes to 48,443 cells (W), and the routed layout fills 56.1% of the core less the keep-out with the spare cells (F). Its own decap cells hold its droop within a cycle to about 45 mV, so the chip need not place the 0.94 nF of decoupling that releases 1.2 and 1.3 asked of it (see Power).
+- ``ENV_FLOOR`` keeps the meaning that release 1.3 gave it (front-end specification, section Carrier loop). It should stay well below the carrier amplitude in x at sync tip (the runs use 300 against about 2,800), and ``POL_EN`` should be set.
 - The layout holds 43 spare clusters with 473 spare cells, none of them used.
-- Capture patterns must be generated again from the final netlist of release 2.0.
-
-Release 1.3 changed one unit of release 1.2 by an ECO on its routed layout. The carrier loop's phase detector (``u_cpll``) gives a sample whose in-phase part lies below ``ENV_FLOOR`` a sixteenth of the gain, so that a strong echo in antiphase no longer makes the carrier slip (the front-end specification, section Carrier loop). It kept the pins, macros, grid, clock tree and scan chains of release 1.2, took four spare gates of cluster ``spare_2_1``, and needed new capture patterns. Its views came from ``make eco-views``.
 
 Figures and their sources
 =========================
 
-Every figure below comes from one of these runs. The figures marked V, C, T, R, M, D and F read the layout of release 2.0, the working build of commit ae8efb1. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks, crossings and the frozen frame included, and passed all 30 that apply (SIGNOFF PASS). It replaces the whole run on the layout of release 1.2 (commit 9da29d5), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
+Every figure below comes from one of these runs. The figures marked V, C, T, R, M, D and F read the layout of release 2.2, the working build of commit 89bceca. The figures marked S and W come from the whole sign-off run on the same build, which ran every check, slack, electrical, clocks, crossings and the frozen frame included, and passed all 30 that apply (SIGNOFF PASS). It replaces the whole run on the layout of release 2.0 (commit ae8efb1), which gave the earlier figures. The block will be laid out again after RTL changes, so the figures stand in tables, each marked with its run, and the last section lists what must be refreshed.
 
 .. list-table::
    :header-rows: 1
@@ -42,45 +41,45 @@ Every figure below comes from one of these runs. The figures marked V, C, T, R, 
      - Commit
      - Gives
    * - V
-     - ``make views`` (part of ``make all``) on the working build of commit ae8efb1
-     - ae8efb1
+     - ``make views`` (part of ``make all``) on the working build of commit 89bceca
+     - 89bceca
      - pin positions, timing views, mean clock arrivals, chip constraints
    * - C
      - ``make clock-report`` on the same build
-     - ae8efb1
+     - 89bceca
      - insertion delay and skew of both trees at both corners
    * - S
-     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit ae8efb1 (SIGNOFF PASS, 30 checks)
-     - ae8efb1
-     - port slack and reset recovery slack in both modes at both corners, port register skew, crossings, frozen frame (``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of the run; the slack, electrical, clocks, crossings and frozen checks passed)
+     - whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit 89bceca (SIGNOFF PASS, 30 checks)
+     - 89bceca
+     - port slack and reset recovery slack in both modes at both corners, slack of ``scan_en`` in shift mode, port register skew, crossings, frozen frame (``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of the run; the slack, electrical, clocks, crossings and frozen checks passed)
    * - W
-     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit ae8efb1 (SIGNOFF PASS, 30 checks)
-     - ae8efb1
-     - IR drop, workload power, DRC and LVS of the layout
+     - the same whole run, ``signoff run signoff/vif_demod.toml -j 8 --record`` on the working build of commit 89bceca (SIGNOFF PASS, 30 checks)
+     - 89bceca
+     - IR drop, workload power, synthesized cells, DRC and LVS of the layout
    * - T
      - ``make scan-shift`` on the same build
-     - ae8efb1
+     - 89bceca
      - chain lengths (``build/scan/scan_chains.rpt``), shift simulation of every chain (passed)
    * - U
-     - ``make units`` and ``make units-simulator`` (``reset_edges`` bench) on a clean clone of commit f394d48, whose RTL is that of ae8efb1
-     - f394d48
+     - ``make units`` (``reset_edges`` bench) on the same commit. ``make units-simulator`` last ran on a clean clone of commit f394d48 (release 2.0), and none of the RTL that the bench reads has changed since.
+     - 89bceca
      - the first transfer after each reset (passed)
    * - R
      - ``make chip-readback`` on the same build
-     - ae8efb1
+     - 89bceca
      - the abstract, both timing views and the functional chip constraints read into a chip top
    * - M
      - ``make macro-check`` on the same build, both cases of the run record Hand-off views read as a macro
-     - ae8efb1
+     - 89bceca
      - the abstract and the slow timing view read as a macro
    * - D
-     - ``make droop-report`` on the same build and the whole run above
-     - ae8efb1
+     - ``scripts/droop_estimate.py`` as ``make droop-report`` runs it, on the same build and the whole run above
+     - 89bceca
      - decap cells of the routed layout and the block's own droop
    * - F
      - ``make check-routed`` (the floorplan check of the routed layout) on the same build
-     - ae8efb1
-     - spare clusters and the farthest register from a cluster
+     - 89bceca
+     - utilization, spare clusters and the farthest register from a cluster
 
 Hand-off views
 ==============
@@ -119,16 +118,16 @@ Hand-off views
      - the slice-placement script, and a note on how to rerun it on a changed netlist
      - copies of ``scripts/slice_place.py`` and of the note Rerunning the slice placement
 
-The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and no port path crosses the clocks.
+The timing views come from constraints without a driver, a load or clock uncertainty, so the chip applies its own. They hold the block's own 5% on-chip variation (derates of 0.95 early and 1.05 late), as the block was signed off, so the chip should give the block instance a derate of 1.0. ``scan_en`` and ``test_mode`` are left free in the views, so one view serves both modes and holds the scan and reset bypass arcs. The model writer leaves out exceptions that name ``-to``. Only the exceptions between the two clocks do, and in shift mode they bind one port path. The view holds a setup and a hold arc of ``scan_en`` against each clock, and the chip's shift constraints give ``scan_en`` a delay on both clocks, so its delay on one clock also reaches the arc of the other. The crossing bound of 9.0 ns in those files times that path, as it does at the block (see Test).
 
-``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.434 ns after the pin, both paths meet setup and hold (M: adc_data 7.946 and 0.682 ns, agc_gain 7.983 and 0.742 ns). Clocked straight from the pin, the ADC path misses hold by 0.752 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
+``make macro-check`` reads the abstract and the slow view into a fresh session with a small chip top (``tests/cases/macro_top.v``), checks that every port of the view has a pin in the abstract, and times a register into ``adc_data[0]`` and ``agc_gain[0]`` into a register. With the top registers balanced to the block's insertion delay, 1.603 ns after the pin, both paths meet setup and hold (M: adc_data 7.970 and 0.624 ns, agc_gain 8.156 and 0.595 ns). Clocked straight from the pin, the ADC path misses hold by 0.979 ns, which is the reason to balance (see Clocks). The same check places the block in a chip of 2,400 x 2,000 um, joins chip TopMetal2 straps to the block's supply pins (227 vias a net) and routes the top's nets to the block's pins with no violation.
 
-``make chip-readback`` reads the abstract, each corner's timing view and the functional chip constraints of that corner into a chip top whose ports stand for the block's pins (``tests/cases/chip_top.v``), one corner a session. The chip constraints must be read with propagated clocks. With ideal clocks the timer takes the block's clock tree out of the model's arcs, while the budgets of the chip constraints already count the insertion delay, so the tree is counted twice and hold reads short (by up to 1 ns on the layout of release 1.2, not measured again on release 2.0). The reset bounds read 5.265 ns at the slow corner and 7.673 ns at the fast corner from the timing view (R), about 0.4 ns looser than the worst bound at the block, 4.831 and 7.254 ns from ``rst_core_n`` to the first flop of its synchronizer (S). The cause of the difference was not traced on this layout.
+``make chip-readback`` reads the abstract, each corner's timing view and the functional chip constraints of that corner into a chip top whose ports stand for the block's pins (``tests/cases/chip_top.v``), one corner a session. The chip constraints must be read with propagated clocks. With ideal clocks the timer takes the block's clock tree out of the model's arcs, while the budgets of the chip constraints already count the insertion delay, so the tree is counted twice and hold reads short (by up to 1 ns on the layout of release 1.2, not measured again since). The reset bounds read 5.219 ns at the slow corner and 7.624 ns at the fast corner from the timing view (R). At the block the worst bound in func is 4.734 and 7.170 ns, from ``rst_core_n`` to the input of the multiplexer that takes it past its synchronizer in test mode, and 6.061 and 7.772 ns to the first flop of the synchronizer (S). The view thus reads about 0.5 ns looser than the worst bound at the block, and the cause was not traced on this layout.
 
 Pins
 ====
 
-The block is placed at R0, with the origin at the south-west corner of the die. ``clk_core`` and ``rst_core_n`` are fixed just east of the keep-out halo, where the PLL reaches them. Every signal pin keeps the layer, shape and place that it had in release 1.2, where the pin placer put it inside the window of its edge (west y 400 to 950 um, east y 350 to 1,000 um, south x 330 to 1,750 um). The pin stage now places the pins from a table of those places (``flow/pin_places.tcl``), and the frozen check of the sign-off finds no pin moved and none out of order (S). The spans below are read from the abstract of release 2.0 (V), which gives every position.
+The block is placed at R0, with the origin at the south-west corner of the die. ``clk_core`` and ``rst_core_n`` are fixed just east of the keep-out halo, where the PLL reaches them. Every signal pin keeps the layer, shape and place that it had in release 1.2, where the pin placer put it inside the window of its edge (west y 400 to 950 um, east y 350 to 1,000 um, south x 330 to 1,750 um). The pin stage now places the pins from a table of those places (``flow/pin_places.tcl``), and the frozen check of the sign-off finds no pin moved and none out of order (S). The spans below are read from the abstract of release 2.2 (V), which gives every position.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +186,12 @@ The block is placed at R0, with the origin at the south-west corner of the die. 
      - ``VDD``, ``VSS``
      - see Power
 
-Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds the port buffer (``sg13g2_buf_1``), and on 80 of the 145 ports the hold repair added buffers of its own, one on 60 ports, two on 19 and three on ``adc_valid`` (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
+Every sample and host input reaches its port register, and every sample and host output leaves its port register, through buffers only. Each path holds its port buffer, which is a ``sg13g2_buf_1`` except on the 13 ADC inputs, where the hold repair made it a delay cell (``sg13g2_dlygate4sd2_1``). On 51 other ports the hold repair added one ``sg13g2_buf_1`` of its own (V, from the final netlist ``vif_demod.v``). The one exception is ``agc_gain[9]``, which also passes an inverter, because its register holds the inverted bit so that the output resets to 512.
 
 Port budgets
 ------------
 
-The block is timed with the budgets below, each counted from the mean arrival of the port's clock at the block's registers (``constraints/interface.sdc``). The functional ports keep these budgets in shift mode too, and the scan ports keep 4.0 ns in the functional mode, so every port is timed in both modes. The sign-off drove every input with ``sg13g2_buf_2`` and loaded every output with 20 fF.
+The block is timed with the budgets below, each counted from the mean arrival of the port's clock at the block's registers (``constraints/interface.sdc``). The functional ports keep these budgets in shift mode too, and the scan ports keep 4.0 ns in the functional mode, so every data port is timed in both modes. The test inputs are not. ``test_mode`` is held by case analysis in both modes, and ``scan_en`` is held low by case analysis in the functional mode and timed with its own budget in shift mode (see Test). The sign-off drove every input with ``sg13g2_buf_2`` and loaded every output with 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -208,48 +207,48 @@ The block is timed with the budgets below, each counted from the mean arrival of
      - ``clk_core``
      - in
      - 3.7 / 0.0
-     - 4.336
-     - 0.084
+     - 4.407
+     - 0.085
    * - ``agc_gain``
      - ``clk_core``
      - out
      - 4.6 / 0.0
-     - 3.420
-     - 0.186
+     - 3.247
+     - 0.144
    * - ``bb_*``, ``vid_*``
      - ``clk_core``
      - out
      - 4.2 / 0.0
-     - 3.831
-     - 0.173
+     - 3.987
+     - 0.139
    * - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``
      - ``clk_host``
      - in
      - 10.0 / 0.0
-     - 8.582
-     - 0.069
+     - 8.630
+     - 0.051
    * - ``host_ack``, ``host_rdata``, ``host_irq``
      - ``clk_host``
      - out
      - 10.0 / 0.0
-     - 8.617
-     - 0.158
+     - 8.309
+     - 0.221
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
      - in, out
      - 4.0 (func), 10.0 (shift) / 0.0
-     - 3.766, 3.451
-     - 0.094, 0.176
+     - 3.807, 3.362
+     - 0.089, 0.170
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_host``
      - in, out
      - as above
-     - 14.607, 14.713
-     - 0.114, 0.189
+     - 14.601, 14.623
+     - 0.114, 0.209
 
-In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.134 ns and ``-min`` 1.434 ns, and at the fast corner 4.317 and 0.617 ns (V). Read with the views into a chip top, the functional files give port slack from 0.06 ns less to 0.15 ns more than the sign-off at each corner (R against S). None of the files calls into the sign-off kit.
+In the chip's constraints (``func_slow.sdc`` and the others) these budgets stand at the block's pins, counted from the clock edge at the block's clock pin. An input budget grows by the mean insertion delay of its clock and an output budget shrinks by it. At the slow corner the ADC inputs thus get ``-max`` 5.303 ns and ``-min`` 1.603 ns, and at the fast corner 4.392 and 0.692 ns (V). Read with the views into a chip top, the functional files give port slack from 0.06 ns less to 0.19 ns more than the sign-off at each corner (R against S). None of the files calls into the sign-off kit.
 
-The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S, slow corner). In func the worst recovery slack is 6.425 ns behind the core synchronizer and 5.650 ns from ``rst_host_n`` to its own synchronizer. In shift it is 3.452 ns from the pin, and ``rst_core_n`` also reaches the data input of ``u_cpll.prop_loaded_q`` through logic, with 2.686 ns of slack against the same bound.
+The resets have no budget against a clock edge. Each is bounded to 9.0 ns from its pin to every register it reaches, with no hold check (S, slow corner). In func the worst recovery slack is 6.383 ns behind the core synchronizer and 5.692 ns from ``rst_host_n`` to its own synchronizer. In shift it is 2.935 ns from the pin, and ``rst_core_n`` also reaches the enables of 13 clock gates and the data inputs of four flops through logic, with 2.404 ns of slack at worst (the enable of ``u_sync.u_cg_level``) against the same bound.
 
 Clocks
 ======
@@ -278,7 +277,7 @@ Jitter of the PLL beyond the setup uncertainty must be covered at chip level. ``
 
 ``clk_core`` may be stopped low. The core then holds its state and the memories their contents, and a host access waits and is acknowledged once the clock runs again.
 
-Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_core`` serves the flops, the 135 clock gates and the SRAM clock pins, and the earliest of its sinks is an SRAM clock pin at both corners. The table gives the insertion delay from the pin to the register clock pins on the routed, extracted layout, with the block's own derates (early for the shortest, late for the longest) and the sign-off's driver on the clock pin.
+Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_core`` serves the flops, the 135 clock gates and the SRAM clock pins, and the earliest of its sinks is the clock pin of a spare flop (``spare_6_2_sdfrbpq_1_1``) at both corners. The table gives the insertion delay from the pin to the register clock pins on the routed, extracted layout, with the block's own derates (early for the shortest, late for the longest) and the sign-off's driver on the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -291,26 +290,26 @@ Each clock has one tree inside the block, rooted at its pin. The tree of ``clk_c
      - Mean arrival at the registers (V, ns)
    * - ``clk_core``
      - slow
-     - 1.312 to 1.733
-     - 0.422
-     - 1.434
+     - 1.492 to 1.901
+     - 0.409
+     - 1.603
    * - ``clk_core``
      - fast
-     - 0.558 to 0.732
-     - 0.174
-     - 0.617
+     - 0.643 to 0.798
+     - 0.155
+     - 0.692
    * - ``clk_host``
      - slow
-     - 1.101 to 1.251
+     - 1.063 to 1.213
      - 0.150
-     - 1.068
+     - 1.031
    * - ``clk_host``
      - fast
-     - 0.460 to 0.530
-     - 0.070
-     - 0.457
+     - 0.451 to 0.516
+     - 0.065
+     - 0.442
 
-The mean arrivals come from the views sessions, which have no driver on the clock pin, so they can lie below the delays of the clock report (``clk_host`` at both corners). The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.254 to 1.524 ns slow and 0.543 to 0.653 ns fast, at zero input slew). The port registers lie within 0.106 ns of the mean (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
+The mean arrivals come from the views sessions, which have no driver on the clock pin, so they can lie below the delays of the clock report (``clk_host`` at both corners). The timing views give the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (V: ``clk_core`` 1.465 to 1.705 ns slow and 0.639 to 0.722 ns fast, rising, at zero input slew). The port registers of the functional ports lie within 0.119 ns of the mean, and every flop that ``scan_en`` reaches in shift mode within 0.122 ns (S). The chip should clock its registers that talk to the block at the mean arrival, so that its tree gives the block's clock pin that much less insertion delay than its own registers. The budgets then hold as signed off. Without the balance, a chip register clocked at the same time as the block's pin misses hold into ``adc_data`` (M).
 
 Resets
 ======
@@ -362,7 +361,7 @@ We read these numbers from the RTL as follows:
 - ``u_regs`` (``vif_regs``) leaves reset in its ``HOLD`` state, counts ``hold_q`` up from 0 to 7 at edges 3 to 9, and enters ``IDLE`` at edge 10. It takes the synchronized request at edge 11. Its request synchronizer is out of reset from edge 3 and has the level by edge 5.
 - ``u_host_reset`` (``ASYNC_ASSERT`` on) releases the host domain at ``clk_host`` edge 2. At edge 3 ``req_q`` loads ``host_req`` and the done synchronizer, which resets to 1, loads the core's done level. Done reads low after edge 4, so the capture enable is high for edge 5, which loads the request fields and raises the core request. The core's done has fallen by then, because it follows the request, which the reset cleared at once, within three ``clk_core`` cycles.
 
-The unit bench ``tb/units/reset_edges_tb.sv`` (``make units``, since commit adafe00) checks edges 3, 11 and 5 and the reset by a low across one edge, in both simulators, and passes on the RTL of release 2.0 (U). It failed, as it should, with the hold count of ``u_regs`` cut by one.
+The unit bench ``tb/units/reset_edges_tb.sv`` (``make units``, since commit adafe00) checks edges 3, 11 and 5 and the reset by a low across one edge, in both simulators. It passes on the RTL of release 2.2 in ``make units``, and in ``make units-simulator`` on that of release 2.0, which does not differ in any file that the bench reads (U). It failed, as it should, with the hold count of ``u_regs`` cut by one.
 
 Test
 ====
@@ -390,7 +389,7 @@ Test
 
 ``test_mode`` is held high for a whole scan test. ``scan_en`` is held high while the chains shift, lowered after the last shift edge, so that the next edge of each clock captures, and raised again after that capture edge for the next shift. The capture edge comes one shift period (40 ns) after the last shift edge. The reset pins reach the flops without a synchronizer in both states, so the tester must hold ``rst_core_n`` and ``rst_host_n`` high while it shifts and captures.
 
-``scan_en`` may change no earlier than the clock edge and at most 2.0 ns after it, counted from the mean clock arrival at the registers like every port budget, on both clocks. From the delay on one clock to the pins of the other it also falls under the crossing bound of 9.0 ns, which binds first, because the clock arrival, the enable tree to about 8,400 pins and the setup time take up to about 6 ns of it at the slow corner. The sign-off's shift mode holds only ``test_mode`` by case analysis and times ``scan_en`` at 40 ns to the scan-enable pin of every scan flop and the test enable of each of the 135 clock gates, each against its own clock, in setup and hold at the slow and fast corners. The capture paths are timed at 40 ns in the same mode. ``make scan-enable-report`` gives the worst slack to the scan flops and to the clock gates on the routed layout. The chip's shift constraints (``shift_slow.sdc``, ``shift_fast.sdc``) carry the budget at the block's pin.
+``scan_en`` may change no earlier than the clock edge and at most 2.0 ns after it, counted from the mean clock arrival at the registers like every port budget, on both clocks. From the delay on one clock to the pins of the other it also falls under the crossing bound of 9.0 ns, which binds first, because the clock arrival, the enable tree to about 8,400 pins and the setup time take up to about 6 ns of it at the slow corner. The sign-off's shift mode holds only ``test_mode`` by case analysis and times ``scan_en`` at 40 ns to the scan-enable pin of every scan flop and the test enable of each of the 135 clock gates, each against its own clock, in setup and hold at the slow and fast corners. Its worst setup slack is 1.380 ns at the slow corner, under the crossing bound from its delay on ``clk_host`` to a spare flop on ``clk_core`` (``spare_6_2_sdfrbpq_1_1``), and its worst hold slack 0.221 ns at the fast corner (S). The capture paths are timed at 40 ns in the same mode. ``make scan-enable-report`` gives the worst slack to the scan flops and to the clock gates on the routed layout. The chip's shift constraints (``shift_slow.sdc``, ``shift_fast.sdc``) carry the budget at the block's pin.
 
 Every flop is a scan flop (``sg13g2_sdfrbpq``), and the layout flow stitches them by location into eight chains, each on one clock, so no chain needs a lockup latch. ``scan_out`` is tied low in the RTL and joined to the chains only in the layout, so a chip-level scan run needs the final netlist. Every chain passed a pattern of 1,232 bits unchanged in the shift simulation of the final netlist (T).
 
@@ -449,7 +448,7 @@ The SRAMs are not on any chain. Their wrappers' address, data and output registe
 Spare cells
 ===========
 
-The block holds 43 clusters of spare cells for a fix in metal only, on a grid of 8 columns and 6 lines (233 x 238 um) over the core, so that every register lies within 240 um of a cluster (233 um at most in the layout of release 2.0, F). None of the spare cells is used in release 2.0. The grid cell of the keep-out and four under the SRAM row have none.
+The block holds 43 clusters of spare cells for a fix in metal only, on a grid of 8 columns and 6 lines (233 x 238 um) over the core, so that every register lies within 240 um of a cluster (235.7 um at most in the layout of release 2.2, F). None of the spare cells is used in release 2.2. The grid cell of the keep-out and four under the SRAM row have none.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +498,7 @@ A fix first clears the dont_touch of the spare cell and of its tie net, since a 
 Crossings
 =========
 
-Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The crossings check of the sign-off found 93 crossings and none without a scheme (S).
+Every crossing between the clocks is synchronized inside the block, so the chip needs no synchronizer at any port. The crossings check of the sign-off found 93 crossings in the functional mode and none without a scheme (S). In shift mode it finds the same 90 between the clocks, and each reset pin reaches the reset inputs of its domain's flops directly, as the third line of the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +541,7 @@ Every crossing between the clocks is synchronized inside the block, so the chip 
      - two-flop synchronizer ``u_host.u_irq_sync``, then ``host_irq`` from a flop
      - as for ``core_req_q``
 
-The bound of 9.0 ns is one core period less margin. It keeps each crossing timed, so a long detour is still caught, where a false path would hide it. The same lines stand in the chip's constraints.
+The bound of 9.0 ns is one core period less margin. It keeps each crossing timed, so a long detour is still caught, where a false path would hide it. The same lines stand in the chip's constraints. In shift mode they also bound ``scan_en`` from its delay on one clock to the scan flops and clock gates of the other (see Test). The crossings check holds ``scan_en`` low and does not list it.
 
 Power
 =====
@@ -578,14 +577,14 @@ The static IR drop is limited to 2% of the supply on each rail (24 mV at 1.2 V),
      - Measured
    * - Block, from the feed points to the cell rails
      - 0.5% (6 mV)
-     - 0.080%, 0.97 mV, worst rail (``VDD``), workload power 28.68 mW at the typical corner (W)
+     - 0.043%, 0.51 mV, worst rail (``VDD``), workload power 27.92 mW at the typical corner (W)
    * - Chip, from the pads to the TopMetal2 crossings above the feed points
      - 1.5% (18 mV)
      - for the chip to measure
 
 We keep 0.5% for the block, well above the measured drop, so that the block can be laid out again after RTL changes without taking share from the chip.
 
-The block holds 77,472 decap cells (V, ``vif_demod_power.v``) with 2.52 nF between ``VDD`` and ``VSS`` at the typical corner (D), or 2.40 nF at the slow corner by the cell capacitances of the specification, in every gap of four sites or more outside the ECO slots. The decap step placed 77,605 (``reports/decap.rpt``), and the repair after routing took 133 of them out for its hold buffers. The block's own droop within a cycle is limited to 60 mV (5%) on the workload (Floorplan, section Decoupling). At 28.68 mW that takes 2.09 nF, and the decap cells and the nets at rest give 2.71 nF, so the block droops about 46 mV (3.9%) a cycle on its own (D). The chip need not place decoupling for the block. The layouts of releases 1.2 and 1.3 drooped more than 80 mV on their own, and the chip was asked for 0.94 nF, which release 2.0 no longer needs.
+The block holds 77,917 decap cells (V, ``vif_demod_power.v``) with 2.53 nF between ``VDD`` and ``VSS`` at the typical corner (D), or 2.41 nF at the slow corner by the cell capacitances of the specification, in every gap of four sites or more outside the ECO slots. The decap step placed the same 77,917 (``reports/decap.rpt``), and all of them stay in the routed layout. The block's own droop within a cycle is limited to 60 mV (5%) on the workload (Floorplan, section Decoupling). At 27.92 mW that takes 2.04 nF, and the decap cells and the nets at rest give 2.72 nF, so the block droops about 45 mV (3.8%) a cycle on its own (D). The chip need not place decoupling for the block. The layouts of releases 1.2 and 1.3 drooped more than 80 mV on their own, and the chip was asked for 0.94 nF, which is no longer needed.
 
 Layout
 ======
@@ -594,7 +593,7 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 191,000 instances, 56,890 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), none on the layout of release 1.0 (2 hours 45 minutes) and none on the layout of release 1.2 (862 rules with the main ones, 83 minutes, run record The kit's extra DRC rules). They have not been run on the layout of release 2.0.
+- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 191,638 instances, 57,146 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), none on the layout of release 1.0 (2 hours 45 minutes), none on the layout of release 1.2 (862 rules with the main ones, 83 minutes) and none on the layout of release 2.0 (862 rules, 26 minutes on another machine, run record The kit's extra DRC rules). They have not been run on the layout of release 2.2.
 
 Refreshing the figures
 ======================
@@ -623,7 +622,7 @@ After the next layout, every figure marked V, C, T, R, M, D or F must be refresh
    * - Insertion delay and skew
      - ``make clock-report``
      - ``build/flow/reports/clock_*.rpt``
-   * - Port slack, reset recovery slack, port register skew, crossings, frozen frame
+   * - Port slack, reset recovery slack, slack of ``scan_en``, port register skew, crossings, frozen frame
      - the whole sign-off run, ``signoff run signoff/vif_demod.toml -j 8 --record`` (or ``--only slack,electrical,clocks,crossings,frozen`` for these alone)
      - ``timing/MODE/CORNER/sta.tsv`` and ``report.json`` of that run
    * - Chain lengths
@@ -638,10 +637,10 @@ After the next layout, every figure marked V, C, T, R, M, D or F must be refresh
    * - Own droop, decap capacitance
      - ``make droop-report``, after the whole sign-off run
      - ``build/flow/reports/droop.rpt``
-   * - Spare clusters, farthest register
+   * - Utilization, spare clusters, farthest register
      - ``make check-routed``
      - its output
-   * - IR drop, workload power, DRC, LVS
+   * - IR drop, workload power, synthesized cells, DRC, LVS
      - the whole sign-off run (a release run for a release)
      - ``report.json`` of that run
    * - The kit's extra DRC rules
@@ -656,7 +655,8 @@ Known limits and open items
 Misses of the sign-off run stand in ``signoff/pending`` with their figures, and the README's table gives the measured results against the targets.
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
-- With release 1.3 the sync unit locks all 60 strongly echoed stress signals of the committed seed, 298 of 300 over five further seeds and 297 of 300 over five new ones, with the carrier held in every miss. Release 1.2 locks 59 of 60 and 290 of 300 (row ``sync_strong_echo``). Release 2.0 keeps the function of release 1.3 (``make lockstep``), and the stress runs were not repeated on it.
-- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout, and have not yet been run on the layout of release 2.0 (see Layout).
+- The sync unit locks all 60 strongly echoed stress signals of the committed seed, 595 of 600 over ten further seeds and 295 of 300 over five more when acquisition starts at a field start, and 4,784 of 5,280 runs of the start sweep, which starts it at eight other points of the field, with the carrier held in every miss (row ``sync_strong_echo``). These are runs of the model with the broadcast programming of release 2.0. They were not repeated for release 2.2, whose RTL changes leave the sync unit as it was.
+- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout, and have not yet been run on the layout of release 2.2 (see Layout).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.
+- ``make chip-readback`` reads only the functional chip constraints, so the shift files and the budget of ``scan_en`` in them have not been read into a chip top.
