@@ -4,7 +4,7 @@ vif_demod specification
 
 vif_demod is the IF demodulator of the TV tuner-demodulator chip. It takes 12-bit IF samples from the ADC at 54 MS/s, brings the vision carrier to complex baseband, equalizes the channel with an adaptive complex FIR filter, and delivers two streams: the equalized baseband (``bb_*``) for the audio demodulator and line-locked composite video (``vid_*``) for the video path. It also drives the gain of the IF amplifier (``agc_gain``). The equalizer corrects the Nyquist slope and the group delay of the channel. Its coefficients come from a trainer that averages sync-tip and test-line captures over up to four fields and fits them by sign-error LMS to a stored reference. Sixteen coefficient sets are kept in a store for fast channel change.
 
-The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 47,800 standard cells (42,500 of them logic cells and flops, the rest buffers and inverters) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the synthesis counts. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
+The block is hardened flat on IHP SG13G2 at 108 MHz. It holds about 48,400 standard cells (42,400 of them logic cells and flops, the rest buffers and inverters) and four single-port SRAMs. The requirements estimated 32,000 cells. The section Sizes gives the synthesis counts. It handles the standard groups B/G, D/K, I, L and M/N. L uses positive modulation and AM sound. All others use negative modulation and FM sound.
 
 The ports, the register map and the outcome of every conflict between requests are given in the interface document (``doc/interface.rst``). This specification gives the structure, the arithmetic and the timing behind them.
 
@@ -256,11 +256,11 @@ Sizes
      - 512 x 32
      - 16 coefficient sets of 32 words
 
-The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last on the merged design at 16 taps, with the capture interpolator, the measured slicing level and its crossing fraction in ``u_sync``, and the step schedule, sweeps, guard bits and tap leakage of ``u_trn`` (RTL of commit 17fb4f0). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate. The last two columns count flops as logic cells, as ``unit_counts.rpt`` does: the first synthesis of the tree with the function of release 1.3 (commit a5b3757), and the synthesis of release 2.0 (RTL of commit a5a40ff).
+The table gives logic cells (without buffers, ties and the macros) by unit. The estimate is the plan's at 24 taps, with the capture interpolator's added when it was specified. The synthesis columns come from the slow-corner synthesis of the whole block with the flow's script (``make synth``, report ``unit_counts.rpt``), first at 24 taps (RTL of commit 39d56ff), then at 16 taps (commit 298bbdb, and the same counts at b9700c1), and last on the merged design at 16 taps, with the capture interpolator, the measured slicing level and its crossing fraction in ``u_sync``, and the step schedule, sweeps, guard bits and tap leakage of ``u_trn`` (RTL of commit 17fb4f0). The second run includes the slicer change of the sync unit, which added 35 logic cells to ``u_sync``. The library has no full-adder cell, so a 14x14 multiplier costs about 900 cells, and every unit with arithmetic came out above its estimate. The last three columns count flops as logic cells, as ``unit_counts.rpt`` does: the first synthesis of the tree with the function of release 1.3 (commit a5b3757), the synthesis of release 2.0 (RTL of commit a5a40ff), and that of release 2.2 (``make synth`` on commit 89bceca, whose RTL is that of commit af01865).
 
 .. list-table:: Cell counts
    :header-rows: 1
-   :widths: 16 30 9 9 9 9 9 9
+   :widths: 14 28 8 8 8 8 8 8 8
 
    * - Unit
      - Contents
@@ -270,6 +270,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 16 taps, merged
      - Release 1.3
      - Release 2.0
+     - Release 2.2
    * - ``u_nco``
      - 32-bit phase accumulator, quarter-wave table, two 12x14 multipliers
      - 2,500
@@ -278,6 +279,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 2,787
      - 2,799
      - 2,263
+     - 2,302
    * - ``u_hb1``, ``u_hb2``, ``u_rot``
      - time-shared halfbands and the 36-step rotator
      - 3,500
@@ -286,6 +288,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 7,114
      - 7,210
      - 5,335
+     - 5,237
    * - ``u_cpll``
      - phase detector, envelope floor, PI loop filter, polarity check
      - 1,500
@@ -294,6 +297,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 1,776
      - 1,875
      - 1,677
+     - 1,655
    * - ``u_eq``
      - tap line, coefficient registers, lanes of complex multipliers (three real ones since release 2.0, four before), lane sum
      - 15,500
@@ -302,6 +306,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 9,173
      - 9,289
      - 8,458
+     - 8,436
    * - ``u_trn``
      - capture averager, complex MAC, pre-pass, sign-error update, store port
      - 5,500
@@ -310,6 +315,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 8,403
      - 8,601
      - 7,550
+     - 7,480
    * - ``u_interp``
      - seven-sample history, tap table, three multipliers, two accumulators
      - 3,500
@@ -318,6 +324,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 4,222
      - 4,226
      - 3,784
+     - 3,862
    * - ``u_trap``
      - two biquad notches, coefficient table
      - 2,000
@@ -326,6 +333,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 2,498
      - 2,523
      - 2,358
+     - 2,391
    * - ``u_sync``, ``u_agc``, ``u_farrow``
      - slicer, crossing divider, line loop, counters, AGC loop, cubic Farrow
      - 3,500
@@ -334,6 +342,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 10,097
      - 12,257
      - 10,022
+     - 10,025
    * - ``u_host``, ``u_regs``
      - handshake, synchronizers, registers, memory window
      - 2,000
@@ -342,6 +351,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 893
      - 943
      - 686
+     - 685
    * - Top and wrappers
      - port registers, reset synchronizers, SRAM wrapper registers
      - 0
@@ -349,6 +359,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 347
      - 347
      - 347
+     - 351
      - 351
    * - Total
      - 
@@ -358,6 +369,7 @@ The table gives logic cells (without buffers, ties and the macros) by unit. The 
      - 47,310
      - 50,070
      - 42,484
+     - 42,424
 
 On the merged design the block has 47,310 logic cells, 8,365 flops and 54,692 cells in all, buffers included, against 40,616, 7,532 and 46,907 at 16 taps before the changes. ``u_interp`` takes 4,222 logic cells and 519 flops. ``u_sync`` grew from 4,757 to 6,482 logic cells and has 1,263 flops. Of that growth the crossing divider and the phase latch took 828 logic cells and 109 flops in their own run (commit 54d5df8), and the measured slicing level 577 logic cells and 85 flops in its own (commit 96c4190, 4,757 to 5,334 logic cells). ``u_trn`` grew from 7,715 to 8,403 logic cells and from 1,524 to 1,644 flops. The other units moved by less than 2%. The logic count is about 48% above 32,000, so we correct the planned size to about 47,000 logic cells at 16 taps. The cost per lane of eight taps is about 4,800 logic cells, so 24 taps would move the block further from the plan. The halfbands, the rotator and the back end account for most of the excess over the estimate: their time-shared multipliers are narrow, but their delay lines, operand multiplexers and 32-bit saturating adders are larger than the estimate allowed.
 
@@ -365,9 +377,11 @@ The mid-point line loop of release 1.1 (commit 5bd77b0) raised ``u_sync`` from 6
 
 Release 2.0 recovered power and area from the same function. Clock gates keyed to the sample and stage enables removed the hold multiplexer of every register that loads on exactly its gate's enable, and the datapath changes of the units removed registers and arithmetic (run record *Power and area recovery of release 2.0*). The block went from 50,070 logic cells (flops counted), 8,685 flops and 58,264 cells in all to 42,484, 8,186 and 47,796. The largest drops are in the halfbands and rotator (-1,875), ``u_sync`` (-1,294), ``u_trn`` (-1,051), ``u_farrow`` (-835) and ``u_eq`` (-831).
 
-The layout adds cells that are not logic, and they are counted apart from the table above. The floorplan sections Spare cells and Decoupling derive their numbers.
+Release 2.2 has 42,424 logic cells, 8,186 flops and 48,442 cells in all. Every unit lies within 100 logic cells of release 2.0, and the buffers grew from 5,308 to 6,014. With the constraints of release 2.0 the same RTL gives 5,489 buffers (run record *Release 2.2*), so most of the growth comes with the budget that times ``scan_en``.
 
-.. list-table:: Cells added in the layout (release 2.0)
+The layout adds cells that are not logic, and they are counted apart from the table above. The floorplan sections Spare cells and Decoupling derive their numbers. The table gives the routed layout of release 2.2 (working build of commit 89bceca).
+
+.. list-table:: Cells added in the layout (release 2.2)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -381,10 +395,10 @@ The layout adds cells that are not logic, and they are counted apart from the ta
      - 129
      - at most seven inputs each
    * - Decap cells
-     - 77,472
-     - 2.52 nF on 913,557 um\ :sup:`2`
+     - 77,917
+     - 2.53 nF on 916,631 um\ :sup:`2`
 
-Utilization at the frozen outline is 56.2% with the spare cells and 55.7% without them (``make check-routed``, which counts no decap or fill), against 59.6% and 59.2% in release 1.2.
+Utilization at the frozen outline is 56.1% with the spare cells and 55.6% without them (``make check-routed`` on the same build, which counts no decap or fill), against 59.6% and 59.2% in release 1.2.
 
 In their own run, the step schedule, the LMS sweeps and the coefficient guard bits of the trainer raised ``u_trn`` from 7,715 to 8,105 logic cells and from 1,524 to 1,583 flops. The block went from 40,616 to 41,172 logic cells and from 46,907 to 47,517 cells in all (``make synth`` on commit b9700c1 and on the RTL of commit fbef5b0). The other units moved by up to 58 logic cells between the two runs, because synthesis optimizes the block as a whole. The rounding half of the update is latched with the pass, because without that register the update term became the latest path of the block in the synthesis estimate of the layout.
 
@@ -409,7 +423,7 @@ Clocks and modes
 
 ``host_req`` crosses into clk_core through a two-flop synchronizer, and the done level crosses back the same way. Address, data, window select and pointer are held stable by the four-phase protocol and cross as qualified data. No other signal crosses between the domains except ``host_irq``, which is synchronized into clk_host.
 
-The block has two modes. In the functional mode ``scan_en`` and ``test_mode`` are low. In the shift mode both are high and both clocks run at 40 ns. ``test_mode`` makes each reset pin drive its domain directly. Every flop is a scan flop, on seven chains in clk_core and one in clk_host. The tap line, the coefficient registers, the trainer, the filters' delay lines and the host capture registers sit on clock gates (``vif_clock_gate``), whose test enable is ``scan_en``.
+The block has two modes. In the functional mode ``scan_en`` and ``test_mode`` are low. In the shift mode ``test_mode`` is high for the whole test and both clocks run at 40 ns. ``scan_en`` is high while the chains shift and low for each capture edge, so the shift mode times it from an input budget to every scan flop and clock gate (integration notes, section Test). ``test_mode`` makes each reset pin drive its domain directly. Every flop is a scan flop, on seven chains in clk_core and one in clk_host. The tap line, the coefficient registers, the trainer, the filters' delay lines and the host capture registers sit on clock gates (``vif_clock_gate``), whose test enable is ``scan_en``.
 
 Resets
 ======
@@ -731,7 +745,7 @@ In every row ``agc_gain`` stays between 494 and 500 over the last 25 fields. Wit
 Mutants
 -------
 
-The mutant check of the sign-off command leaves two survivors on the RTL of release 2.0 (commit a5a40ff). The first changes no port in the functional mode, where ``scan_en`` and ``test_mode`` are low. The second does change ports in that mode, but only through a bank-1 average of more than one field. No top-level run adds a field into bank 1, because ``averaging`` is the only run with such averages and its four-field average is in bank 0. The trainer's unit bench kills the second mutant. The sign-off check runs only the top-level bench, so it still lists both, and the design is not changed for either.
+The mutant check of the whole sign-off run on the working build of commit 89bceca leaves two survivors on the RTL of release 2.2, the same two as on release 2.0. The first changes no port in the functional mode, where ``scan_en`` and ``test_mode`` are low. The second does change ports in that mode, but only through a bank-1 average of more than one field. No top-level run adds a field into bank 1, because ``averaging`` is the only run with such averages and its four-field average is in bank 0. The trainer's unit bench kills the second mutant. The sign-off check runs only the top-level bench, so it still lists both, and the design is not changed for either. The figures of the scratch runs in the table below come from the RTL of release 2.0 (commit a5a40ff).
 
 The earlier survivors on ``u_sync.phase_old_q`` and ``u_hb1.center_i_q`` are not drawn on this RTL. The center copy of ``u_hb1`` now loads on the even-line gate, so it has no load condition of its own. The store mutant (``train_read_i`` stuck at 1) is not drawn either, and its check stays in the trainer's unit bench.
 

@@ -83,7 +83,7 @@ Regions
 
 No unit is fenced. The pins, the SRAM pins and the scripted equalizer columns draw each unit to its place, and the placer keeps the units apart by their connections. The placer closes a fenced region to every cell outside its group. With 24 taps, when 61% of the free core was in use at placement, a fence around the whole front end left too little room beside it, and global routing overflowed along its edge, where some 3,500 nets leave the front end.
 
-The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of release 2.0, and the net counts come from ``scripts/unit_nets.py`` on its synthesized netlist. Release 2.0 took about a fifth of the cells out of the front end, ``u_sync``, ``u_farrow`` and ``u_regs``, so the places were derived again from that layout. The reset synchronizers stand at the root of the reset tree (see Reset distribution).
+The table is the plan of unit places. Each place follows the nets that the unit shares with its neighbours in the synthesized netlist, and the placer puts the unit there unaided. The coordinates are the middle 80% of each unit's cells in um, from ``scripts/unit_places.py`` on the placed design of release 2.0 (built from commit ae8efb1), and the net counts come from ``scripts/unit_nets.py`` on its synthesized netlist. Release 2.0 took about a fifth of the cells out of the front end, ``u_sync``, ``u_farrow`` and ``u_regs``, so the places were derived again from that layout. The netlist of release 2.2 keeps the logic of each unit within 100 cells and adds about 700 buffers, and its places are not in the table. The reset synchronizers stand at the root of the reset tree (see Reset distribution).
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +263,12 @@ The slow corner, at which the block is timed, lies 10% below the nominal supply.
      - 2.47
      - 17.1, 18.6
 
-The capacitances come from ``scripts/decap_cap.py``, which simulates the kit's transistor netlist of each cell in ngspice at each corner's models, supply and temperature. At 2.79 fF/um\ :sup:`2`, 3.2 nF would take 1.15 mm\ :sup:`2` of rows. At the frozen outline, after placement, the clock tree, repair and antenna diodes, the rows hold 1.001 mm\ :sup:`2` of free sites, so the block cannot hold its whole share.
+The capacitances come from ``scripts/decap_cap.py``, which simulates the kit's transistor netlist of each cell in ngspice at each corner's models, supply and temperature. At 2.79 fF/um\ :sup:`2`, 3.2 nF would take 1.15 mm\ :sup:`2` of rows. At the frozen outline, after placement, the clock tree, repair and antenna diodes, the rows of release 1.2 held 1.001 mm\ :sup:`2` of free sites, so the block could not hold its whole share.
 
 The route stage (``flow/decap.tcl``) inserts the cells after global routing and before detailed routing, so that the router sees them:
 
 - A slot of eight sites is held by an unconnected placeholder in the first gap wide enough at or after every 80 um along each row. The slots keep room for the repair after routing. Dense stretches, such as the rows through the slice columns, have no such gap and get no slot for up to 665 um.
-- The supply drop is analysed, and the cells go in where the drop is highest first, which is where the power density is highest. The target of 3.2 nF exceeds the room, so every gap of four sites or more outside the slots is filled, and the order decides nothing at this size. The SRAM channels get decap too. The channels keep logic out so that the wires from the SRAM pins have room, and decap cells add no wires.
+- The supply drop is analysed, and the cells go in where the drop is highest first, which is where the power density is highest. The stage asks for 3.0 nF, which exceeds the room, so every gap of four sites or more outside the slots is filled, and the order decides nothing at this size. The SRAM channels get decap too. The channels keep logic out so that the wires from the SRAM pins have room, and decap cells add no wires.
 - Gaps of one to three sites get plain fill while the slots are still held, and then the placeholders are removed. The repair after routing fills beside its new buffers, and with only decap in the rows it stopped on a gap of three sites that no decap cell fits, so its round was undone and hold stayed at +0.046 ns instead of +0.071 ns on the flow's extraction (run record "Decoupling and spare cells").
 - Plain fill closes the slots after routing.
 
@@ -276,25 +276,25 @@ The ECO stage takes all decap and fill out before it repairs, since with every u
 
 Release 1.2 held 70,500 decap cells with 2.23 nF, all that the rows could take with the repair room kept. With 0.2 nF of nets at rest its own droop was about 83 mV on the 1.3 workload, and the chip was asked for the remaining 0.94 nF.
 
-Release 2.0 draws 28.68 mW on the same workload (whole sign-off run on the layout built from commit ae8efb1), which is 221 pC a cycle and 126 pC above the mean within the first 4 ns. Holding that to 60 mV takes 2.09 nF. The extracted wires hold 376 pF at the typical corner, of which we count half, so the decap cells must give 1.91 nF. The smaller netlist frees about a tenth of the rows, and the route stage fills them first, as before, so the route stage places 77,605 decap cells (``reports/decap.rpt``), and 77,472 with 2.52 nF stay in the routed layout, 0.6 nF above the need. The block then holds 2.71 nF of its own, and its droop is about 46 mV (3.9%) on the workload, within the 60 mV aim with none asked of the chip. ``make droop-report`` derives this from the whole sign-off run's power and wire capacitance and the decap cells of the routed DEF (``scripts/droop_estimate.py``), and fails above 60 mV. On the layout of release 1.3 and its sign-off run it reads 81.6 mV and fails. The slots and plain fill keep 6.6% of the core free for repairs, against 7.1% in release 1.2.
+Release 2.2 draws 27.92 mW on the same workload (whole sign-off run on the working build of commit 89bceca), which is 215 pC a cycle and 122 pC above the mean within the first 4 ns. Holding that to 60 mV takes 2.04 nF. The extracted wires hold 370 pF at the typical corner, of which we count half, so the decap cells must give 1.85 nF. The netlist, smaller since release 2.0, frees about a tenth of the rows, and the route stage fills them with decap as before. It places 77,917 decap cells (``reports/decap.rpt``), and all of them, with 2.53 nF, stay in the routed layout, 0.68 nF above the need, since the ECO stage finds nothing to repair. The block then holds 2.72 nF of its own, and its droop is about 45 mV (3.8%) on the workload, within the 60 mV aim with none asked of the chip. ``make droop-report`` derives this from the whole sign-off run's power and wire capacitance and the decap cells of the routed DEF (``scripts/droop_estimate.py``), and fails above 60 mV. On the layout of release 1.3 and its sign-off run it reads 81.6 mV and fails. The slots and plain fill keep 6.6% of the core free for repairs, against 7.1% in release 1.2.
 
 Clock plan
 ----------
 
 Each clock has one tree, built after placement with a buffer of strength 16 at the root and clusters of at most 8 sinks, because the library allows a fanout of 8 on every net. The clk_core tree serves the flops, the clock gates and the SRAM clock pins together, and the clk_host tree serves the register port. The tree builder gets a skew bound of 0.15 ns. Without it the builder stopped at the SRAM clock pins as early as at the clock gates, and the SRAMs were clocked 0.5 ns ahead of the flops. With it their clock pins lie inside the insertion-delay range of the flops at both corners. The SRAM read paths lose about as much setup slack, which they can spare. The port budgets are read again once the trees exist, and then count from the mean clock arrival at the registers.
 
-Release 2.0 gates most registers that load at a sample rate, so the clk_core tree feeds 135 clock gates (40 in release 1.3), each with a subtree of its own. The placer puts each gate among its flops, since the gate's output net ties it to them, and the tree builder balances the gated branches against the free ones only coarsely. In the routed layout the clk_core sinks arrive between 1.31 ns (the clock pin of ``u_bank1``) and 1.73 ns at the slow corner (``make clock-report``), the register skew of the sign-off is 0.190 ns (0.123 ns in release 1.3) and the port register skew 0.106 ns (0.059 ns), both within the bounds of the sign-off's clocks check. The hold repair takes up the rest, and hold keeps +0.069 ns at the fast corner. A gate's clock pin lies earlier in the tree than its flops, so its enable has about 0.5 ns less than a data path. The enables are therefore register outputs or at most two gates behind one (design review row P5). Where a gated register has a nonzero reset value, its gate is held open while the core reset is asserted, so that a simulator in which the reset never falls still resets it (row P1). The clock tree stage writes the skew and the insertion delay of each clock to ``reports/cts_skew.rpt`` and ``reports/cts_latency.rpt``.
+Since release 2.0 most registers that load at a sample rate are gated, so the clk_core tree feeds 135 clock gates (40 in release 1.3), each with a subtree of its own. The placer puts each gate among its flops, since the gate's output net ties it to them, and the tree builder balances the gated branches against the free ones only coarsely. In the routed layout of release 2.2 (working build of commit 89bceca) the clk_core sinks arrive between 1.49 ns (a spare flop) and 1.90 ns at the slow corner (``make clock-report``). In the whole sign-off run on that build the register skew is 0.221 ns (0.123 ns in release 1.3) and the port register skew 0.122 ns (0.059 ns), both within the bounds of the sign-off's clocks check. The hold repair takes up the rest, and hold keeps +0.039 ns at the fast corner. A gate's clock pin lies earlier in the tree than its flops, so its enable has about 0.5 ns less than a data path. The enables are therefore register outputs or at most two gates behind one (design review row P5). Where a gated register has a nonzero reset value, its gate is held open while the core reset is asserted, so that a simulator in which the reset never falls still resets it (row P1). The clock tree stage writes the skew and the insertion delay of each clock to ``reports/cts_skew.rpt`` and ``reports/cts_latency.rpt``.
 
 Reset distribution
 ------------------
 
-The core reset is asserted and released through the two clk_core flops of ``u_core_reset``, passes the test-mode mux and one inverter, and reaches the 7,869 reset pins of the clk_core flops (the 86 spare flops among them, release 2.0) through a tree of its own. The placement stage builds it after global placement and the port registers, and before repair and the clock tree (``flow/reset_net.tcl``, ``flow/reset_tree.tcl``):
+The core reset is asserted and released through the two clk_core flops of ``u_core_reset``, passes the test-mode mux and one inverter, and reaches the 7,869 reset pins of the clk_core flops (the 86 spare flops among them) through a tree of its own. The placement stage builds it after global placement and the port registers, and before repair and the clock tree (``flow/reset_net.tcl``, ``flow/reset_tree.tcl``):
 
 - Synthesis drives the reset pins from two parallel inverters. Their loads are joined on one inverter, and the path from the synchronizer to it is kept from timing-driven placement, which would buffer the flat net.
 - The reset pins are cut into clusters of at most 8 by recursive bisection across the longer side of their bounding box. Each cluster gets a buffer at the centroid of its pins. The buffers are clustered again in the same way, level by level, until one root buffer remains.
 - The synchronizer, the mux and the inverter stand beside the root buffer, near the centre of the core. Only the paths from the ``rst_core_n`` pin grow longer, and they keep the pin's bound of 9 ns.
 - The tree's nets and buffers are marked dont_touch, so that repair leaves the tree as built.
-- Clock gates that the reset holds open (see Clock plan) read it through logic. That logic stays on the inverter's net beside the tree, so that the tree drives reset pins and its own buffers alone. Release 2.0 has two such loads.
+- Clock gates that the reset holds open (see Clock plan) read it through logic. That logic stays on the inverter's net beside the tree, so that the tree drives reset pins and its own buffers alone. There are two such loads.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ The core reset is asserted and released through the two clk_core flops of ``u_co
      - 984
      - sg13g2_buf_2
 
-Every net of the tree drives at most 8 pins, and the synchronizer reaches each reset pin through 3 cells and 5 buffers. In the routed layout of release 2.0 (built from commit ae8efb1, ``make reset-report``) the insertion delay from the root buffer to the pins is 0.94 to 1.27 ns at the slow corner and 0.40 to 0.56 ns at the fast corner. The recovery slack is 6.53 ns (slow) and the removal slack 0.62 ns (fast). ``make reset-report`` fails when a net of the tree drives more than 8 pins, when a cell other than the tree's own lies inside it, or when a reset pin is off the tree. In shift mode the reset comes from the pin, past the synchronizer, and reaches the flops through the same tree.
+Every net of the tree drives at most 8 pins, and the synchronizer reaches each reset pin through 3 cells and 5 buffers. In the routed layout of release 2.2 (working build of commit 89bceca, ``make reset-report``) the insertion delay from the root buffer to the pins is 0.96 to 1.23 ns at the slow corner and 0.41 to 0.54 ns at the fast corner. The recovery slack is 6.48 ns (slow) and the removal slack 0.63 ns (fast). ``make reset-report`` fails when a net of the tree drives more than 8 pins, when a cell other than the tree's own lies inside it, or when a reset pin is off the tree. In shift mode the reset comes from the pin, past the synchronizer, and reaches the flops through the same tree.
 
 Scan
 ----
@@ -329,7 +329,7 @@ After the floorplan every flop is rebuilt in place as its scan twin (``sg13g2_sd
 - Chain 7 holds the clk_host flops.
 - A synchronizer's first stage (``stage1_q``) is always followed by its own second stage, so that it drives one flop only and never ends a chain.
 
-The scan outputs, tied low in the RTL, are cut from their tie cells and joined to the last flop of each chain. The scan enable gets a buffer tree from the placement repair.
+The scan outputs, tied low in the RTL, are cut from their tie cells and joined to the last flop of each chain. The scan enable gets a buffer tree from the placement repair. Shift mode times it from the budget of ``scan_en`` (integration notes, section Test), and on the working build of commit 89bceca ``make scan-enable-report`` gives setup +1.455 ns (slow) and hold +0.222 ns (fast) at the scan flops, and +1.812 and +0.308 ns at the clock gates.
 
 Spare cells
 -----------
@@ -371,7 +371,7 @@ Each cluster holds what a typical fix needs, and tie cells that hold its inputs:
 
 A fix on a path of the worst setup slack (+0.85 ns at the slow corner in the sign-off run of release 1.2) may take a spare gate and two wires, one from the signal's driver to the cluster and one back to its load. We take ``sg13g2_mux2_2`` as the gate, 0.29 ns with a light load at the slow corner, which leaves 0.56 ns for the wires. A scan flop's output drives 5.0 ns/pF and the multiplexer 2.5 ns/pF. A signal wire has 0.194 fF/um at the slow corner (the platform's 0.173 fF/um and 12% more, as the ECO stage scales it) and 2.07 ohm/um. Each um of distance then costs 1.46 ps on the two wires, plus 4.0e-4 ps/um\ :sup:`2` times the length squared on their resistance, so 0.56 ns allows 350 um of wire. With routes 25% longer than the Manhattan distance, a register may lie 280 um from its nearest cluster. We take 240 um, which holds down to a worst slack of +0.76 ns, so that the grid keeps its reach if a later layout loses up to 90 ps. The weaker gates (``sg13g2_xor2_1`` at 9.3 ns/pF rising, ``sg13g2_nor2_2`` at 4.7 ns/pF rising) reach that far through the cluster's ``sg13g2_buf_4`` (0.15 ns, 1.2 ns/pF). With the XOR gate, for example, the pair takes 0.32 ns and the wires 1.19 ps/um, which allows 390 um of wire.
 
-In a square grid of pitch p the farthest point lies p (Manhattan) from the nearest centre, so the pitch is at most 240 um, and the grid has 8 columns and 6 lines of 233 x 238 um over the core. Each cluster goes to the free place nearest the middle of its grid cell, searched within the cell, outside the keep-out, the SRAMs, their channels and the slice columns with a margin of 10 um. The grid cell of the keep-out and four cells under the SRAM row have no free place and get no cluster. That gives 43 clusters with 473 spare cells, 0.95% of the 49,693 logic cells of release 1.2, and 129 tie cells. The farthest register lies 234 um from its nearest cluster (``make check-routed``, release 1.2). Release 2.0 keeps the grid. Its worst setup slack is +0.800 ns, above the +0.76 ns down to which 240 um holds, its 42,484 logic cells make the spares 1.1% of them, and its farthest register lies 233 um from a cluster (``make check-routed`` on the layout built from commit ae8efb1).
+In a square grid of pitch p the farthest point lies p (Manhattan) from the nearest centre, so the pitch is at most 240 um, and the grid has 8 columns and 6 lines of 233 x 238 um over the core. Each cluster goes to the free place nearest the middle of its grid cell, searched within the cell, outside the keep-out, the SRAMs, their channels and the slice columns with a margin of 10 um. The grid cell of the keep-out and four cells under the SRAM row have no free place and get no cluster. That gives 43 clusters with 473 spare cells, 0.95% of the 49,693 logic cells of release 1.2, and 129 tie cells. The farthest register lies 234 um from its nearest cluster (``make check-routed``, release 1.2). Release 2.2 keeps the grid. Its 42,424 logic cells make the spares 1.1% of them, and its farthest register lies 235.7 um from a cluster (``make check-routed`` on the working build of commit 89bceca). Its worst setup slack is +0.692 ns (whole sign-off run on that build), below the +0.76 ns down to which 240 um holds. At that slack the multiplexer leaves 0.40 ns for the wires, which allows 257 um of wire, or about 205 um from the register to the cluster. A fix on one of the worst paths may therefore need a cluster nearer than the grid ensures.
 
 The spare cells and ties are FIRM, and the gates, the ties and the tie nets are dont_touch, so that no later stage moves, sizes or removes them. The spare flops are not dont_touch, because the tree builder stops at a dont_touch flop. They join the clk_core tree, a scan chain and the core reset tree, whose leaves already drive 8 pins each, so a fix could not add one. A flop that a fix takes into use then already has its clock at the tree's mean arrival, its reset and its test, and no fix needs to rebuild a clock, reset or scan branch in metal. The cost is 86 clock and reset pins and 12 or 13 more flops in each core chain.
 
@@ -390,12 +390,12 @@ The script writes ``slice_sites.tcl`` beside the databases and the order it chos
 ECO stage
 ---------
 
-Routing is followed by an ECO stage (``flow/eco.tcl``, database ``7_eco.odb``), and the final stage starts from its database. The stage extracts the routed layout with the kit's rules and reads one SPEF per corner, with the capacitance scaled to the sign-off corners (slow +12%, fast -12%). It reports setup and hold at both corners in functional mode and in shift mode, and the slew, capacitance and fanout limits, to ``reports/eco_before.rpt``. Shift mode is set by case analysis on the flow constraints, and so it is timed at the functional periods.
+Routing is followed by an ECO stage (``flow/eco.tcl``, database ``7_eco.odb``), and the final stage starts from its database. The stage extracts the routed layout with the kit's rules and reads one SPEF per corner, with the capacitance scaled to the sign-off corners (slow +12%, fast -12%). It reports setup and hold at both corners in functional mode and in shift mode, and the slew, capacitance and fanout limits, to ``reports/eco_before.rpt``. Shift mode is set by case analysis on the flow constraints, and so it is timed at the functional periods. A third report leaves ``scan_en`` and ``test_mode`` free, as the repair sees them, so that ``scan_en`` is timed from its budget.
 
 - With no negative slack and no broken limit, the stage copies the routed database unchanged and says so in its log. This takes about 13 s.
 - Otherwise it repairs the limits, then setup, then hold with the flow's margin of 0.05 ns. Unchanged cells are locked during legalization, so only new and resized cells move. The wires of every net whose pins changed or moved are removed, and those nets are routed again incrementally. Fill and the supply connections follow, and the stage reports again to ``reports/eco_after.rpt``. Repairing one removed hold buffer on a copy of the layout took 33 s and left no router violation. The stage does not hold the result to the utilization bound, which is left to ``make check-routed``.
 
-On the current layout (``make eco``) the stage finds nothing to fix. It reads setup +0.788 ns and hold +0.074 ns, where sign-off reads +0.820 and +0.072. The run record "ECO stage on the routed database" holds these runs.
+On the layout of release 2.2 (working build of commit 89bceca) the stage finds nothing to fix and passes the routed database on unchanged. It reads setup +0.538 ns and hold +0.048 ns, where the whole sign-off run reads +0.692 and +0.039. The run record "ECO stage on the routed database" holds the first runs of the stage.
 
 Checks
 ------
