@@ -143,6 +143,7 @@ Not checked, or left as found
 
 - The issue's second store case acknowledges the read on release 2.2 about 196 ns after its request, before the host reset 30 cycles later, so no access is left in flight there. ``burst_stop`` adds a reset 12 cycles after the request, which lands while the read waits.
 - The polarity repair is checked at the unit level with chosen samples. No run checks the block-level x sample 647 of the issue.
+- The spare grid's reach of 240 um was derived for a worst setup slack of +0.76 ns or more, and release 2.2 signs off at +0.692 ns, where a fix on one of the worst paths reaches about 205 um. The farthest register lies 235.7 um from a cluster. We gave the repair on extracted parasitics a setup margin of 0.82 ns in a separate build: it sized 37 cells up, reached +0.751 ns by the flow's reading and undid the round for too little gain, leaving the same layout. The worst paths left are the SRAM read paths (``u_bank0.rdata_q[26]``, +0.738 ns at sign-off), which sizing does not shorten. The shortfall stands in ``signoff/pending`` as row ``spare_reach``.
 - Hold fell to +0.039 ns at the fast corner (``u_bank1.en_q`` into the SRAM's ``A_MEN``), not a ``scan_en`` path.
 - The ``scan_en`` tree has 1,627 cells, 1,462 of them buffers that placement repair strings in chains, and 7 to 37 levels, about 4.0 ns at the slow corner. That depth, not the test clock, sets the 2.0 ns budget.
 - ``make chip-readback`` reads the functional chip constraints only. A read of the shift constraints into the chip top in a scratch session matched every query and gave ``scan_en`` +2.790 and +0.613 ns at the slow corner, about 1.3 ns more setup than at the block. The difference was not traced.
