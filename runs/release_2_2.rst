@@ -136,7 +136,7 @@ The whole sign-off run on the working build of commit 89bceca (``signoff run sig
      - 0, pass, 0
      - 0, pass, 0
 
-The project's own checks on the same build passed: the droop report (45.1 mV against 60 mV), the floorplan check of the routed layout (farthest register 235.7 um from a spare cluster), the scan shift of all 8 chains, the four-state reset check, the carrier loop (5 cycles), the clock report, the macro check, the chip read-back, the reset-tree report (recovery +6.477 ns slow, removal +0.633 ns fast), the scan-enable report, 25 unit bench cases, both long runs and the 14 runs of ``make lockstep`` with all 296 enable rows hit. ``make lockstep`` still compares with the RTL of release 1.3, and none of its runs stops the stream in mid-burst or lowers ``POL_LOG2`` below the count, so it passes on release 2.2 as on release 2.0 and checks neither repair.
+The project's own checks on the same build passed: the droop report (45.1 mV against 60 mV), the floorplan check of the routed layout (farthest register 235.7 um from a spare cluster), the scan shift of all 8 chains, the four-state reset check, the carrier loop (5 cycles), the clock report, the macro check, the chip read-back, the reset-tree report (recovery +6.477 ns slow, removal +0.633 ns fast), the scan-enable report, 25 unit bench cases, both long runs and the 14 runs of ``make lockstep`` with all 296 enable rows hit. The start sweep of the sync stress run on the model of release 2.2 (``python3 model/sync_stress.py --starts 2026 2036 --programming 2.0 --jobs 4``) gave ``runs/sync_starts_2_0.txt`` line for line, 4,784 of 5,280 runs, so ``signoff/pending`` keeps its figures. ``make lockstep`` still compares with the RTL of release 1.3, and none of its runs stops the stream in mid-burst or lowers ``POL_LOG2`` below the count, so it passes on release 2.2 as on release 2.0 and checks neither repair.
 
 Not checked, or left as found
 -----------------------------
