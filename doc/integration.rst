@@ -593,7 +593,7 @@ Layout
 - The chip connects the PLL to ``clk_core`` and ``rst_core_n`` on the south edge, 10 and 20 um east of the halo.
 - Signals of the block use Metal1 to Metal5, and its grid uses Metal5 (over the SRAMs) and TopMetal1. TopMetal2 carries no shape of the block and is left to the chip, which can route it over the whole outline. The abstract keeps the chip off Metal1 to Metal5 over the block, and off TopMetal1 except on the supply straps.
 - Metal fill and the density rules are left to the chip. The block holds no fill shapes, and its density was not checked.
-- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 191,638 instances, 57,146 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), none on the layout of release 1.0 (2 hours 45 minutes), none on the layout of release 1.2 (862 rules with the main ones, 83 minutes) and none on the layout of release 2.0 (862 rules, 26 minutes on another machine, run record The kit's extra DRC rules). They have not been run on the layout of release 2.2.
+- The main DRC rules of the kit (590 rules) pass at sign-off with no marker on the layout with its decap cells, and LVS passes, with 191,638 instances, 57,146 nets and 169 ports compared, no open, no short and no port fault (W). The sign-off leaves the kit's extra rules out for a design of this size. Run on their own, they found no marker on the layout of the RTL freeze (3 hours 12 minutes, mostly the latch-up rules LU.c and LU.c1), none on the layout of release 1.0 (2 hours 45 minutes), none on the layout of release 1.2 (862 rules with the main ones, 83 minutes) none on the layout of release 2.0 (862 rules, 26 minutes on another machine) and none on the layout of release 2.2 (862 rules, 92 minutes on 3 cores beside other runs, run record The kit's extra DRC rules).
 
 Refreshing the figures
 ======================
@@ -656,7 +656,7 @@ Misses of the sign-off run stand in ``signoff/pending`` with their figures, and 
 
 - Field averaging brings each capture to the line phase of its window with ``u_interp`` (finding R2), and the sync's line loop steers from the mid-point of the line sync, so that a strong echo moves the latched line phase less. The averaging and echo-cancellation checks pass in the model at commit 5bd77b0.
 - The sync unit locks all 60 strongly echoed stress signals of the committed seed, 595 of 600 over ten further seeds and 295 of 300 over five more when acquisition starts at a field start, and 4,784 of 5,280 runs of the start sweep, which starts it at eight other points of the field, with the carrier held in every miss (row ``sync_strong_echo``). These are runs of the model with the broadcast programming of release 2.0. They were not repeated for release 2.2, whose RTL changes leave the sync unit as it was.
-- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout, and have not yet been run on the layout of release 2.2 (see Layout).
+- The kit's extra DRC rules are not part of the whole sign-off run. They are run on their own for each release layout, and found no marker on the layout of release 2.2 (see Layout).
 - The eight-cycle hold of the register port after a core reset guards a timing margin that a zero-delay simulation does not have, and no bench shows it.
 - Only the small top of ``make macro-check`` has routed to the abstract's pins and joined its supply pins, and the GDS has not been through a chip-level DRC or LVS run.
 - ``make chip-readback`` reads only the functional chip constraints, so the shift files and the budget of ``scan_en`` in them have not been read into a chip top.

@@ -122,3 +122,13 @@ The fourth run checked the layout of release 2.0, as ``make`` rebuilds it from c
      - 0
 
 The deck ran 862 rules, as on release 1.2, and the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 each reported 0 errors. The parts took 4,884 s of work in all, against 16,224 s on the layout of release 1.2. This run was made on another machine, so the times do not compare across the two. Release 2.1 was not made, so there is no ECO layout to check.
+
+Layout of release 2.2
+---------------------
+
+The fifth run checked the layout of release 2.2, the working build of commit 89bceca, in place (``-D layout=build/flow``, 3 cores), beside the whole sign-off of a fresh clone and the sync start sweep. It passed with no marker in 92 minutes::
+
+   PASS  drc          3 of 3 items passed, 5508 s
+           note: density was not checked
+
+The deck ran 862 rules, and none of its nine marker files (three main parts, six extra parts) holds an item. The fresh clone of the same commits rebuilt this DEF byte for byte.

@@ -138,6 +138,26 @@ The whole sign-off run on the working build of commit 89bceca (``signoff run sig
 
 The project's own checks on the same build passed: the droop report (45.1 mV against 60 mV), the floorplan check of the routed layout (farthest register 235.7 um from a spare cluster), the scan shift of all 8 chains, the four-state reset check, the carrier loop (5 cycles), the clock report, the macro check, the chip read-back, the reset-tree report (recovery +6.477 ns slow, removal +0.633 ns fast), the scan-enable report, 25 unit bench cases, both long runs and the 14 runs of ``make lockstep`` with all 296 enable rows hit. The start sweep of the sync stress run on the model of release 2.2 (``python3 model/sync_stress.py --starts 2026 2036 --programming 2.0 --jobs 4``) gave ``runs/sync_starts_2_0.txt`` line for line, 4,784 of 5,280 runs, so ``signoff/pending`` keeps its figures. ``make lockstep`` still compares with the RTL of release 1.3, and none of its runs stops the stream in mid-burst or lowers ``POL_LOG2`` below the count, so it passes on release 2.2 as on release 2.0 and checks neither repair.
 
+Clean clone and release run
+---------------------------
+
+A fresh clone of commit fb094e4 (the layout's sources with the new ``runs/signoff.csv``; later commits change documents, records, ``signoff/pending`` and ``tools/README.rst`` only), with an empty home and no build folder, on 8 threads, ran ``make signoff``. Every step passed in 54 minutes (3,219 s), and the synthesized netlist and the final DEF equal the working build's byte for byte (the GDS differs only in its time stamps):
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vif_demod: 30 passed; not applicable: lock, rebuilt, levels, faults
+   DROOP PASS 45.1 mV against 60 mV
+   FLOORPLAN CHECK PASS
+   scan chains        pass  lengths 1166 1168 1167 1166 1166 1167 1166 111
+   60 of 60 signals lock within 12 lines, hold lock and start lines on the sync
+
+The lock check is not applicable outside the project's own checkout, where it passes (``signoff lock``). The other steps passed too: the scan shift, the four-state reset check, the carrier loop, the clock, macro, chip read-back, reset-tree and scan-enable reports, 25 unit bench cases, both long runs and the 14 runs of ``make lockstep``.
+
+The same clone, brought to commit 8f79ccf, then ran ``signoff run signoff/vif_demod.toml --release`` and ended SIGNOFF PASS in 39 minutes (2,315 s), with ``frozen`` 5 of 5, ``mutants`` 2 of 2 (the same two survivors), ``drc`` 3 of 3, ``lvs`` 12 of 12, ``goals`` 6 of 6 and ``record`` 17 of 17. The kit's extra DRC rules found no marker on the working build's layout (862 rules, 92 minutes, run record *The kit's extra DRC rules*).
+
+``.ci/run`` from a fresh clone of commit 8f79ccf with an empty home passed 12 of 12 steps in 16 minutes, beside the release run.
+
 Not checked, or left as found
 -----------------------------
 
@@ -147,4 +167,3 @@ Not checked, or left as found
 - Hold fell to +0.039 ns at the fast corner (``u_bank1.en_q`` into the SRAM's ``A_MEN``), not a ``scan_en`` path.
 - The ``scan_en`` tree has 1,627 cells, 1,462 of them buffers that placement repair strings in chains, and 7 to 37 levels, about 4.0 ns at the slow corner. That depth, not the test clock, sets the 2.0 ns budget.
 - ``make chip-readback`` reads the functional chip constraints only. A read of the shift constraints into the chip top in a scratch session matched every query and gave ``scan_en`` +2.790 and +0.613 ns at the slow corner, about 1.3 ns more setup than at the block. The difference was not traced.
-- The kit's extra DRC rules were not run on this layout.

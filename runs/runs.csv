@@ -53,3 +53,4 @@ r20_layout,ae8efb1,1888x1452,16,whole sign-off on the working build of the recov
 release_2_0,6d20295,1888x1452,16,make signoff and --release from a clean clone (pass),0.800,0.000,0.069,3,0,1011330,54.5,release_2_0.rst
 r21_rebuild,396b4af,1888x1452,16,make signoff and --release from a clean clone of the release 2.0 design (pass); release 2.1 not made,0.800,0.000,0.069,3,0,1011330,54.5,eco_2_1.rst
 r22_layout,89bceca,1888x1452,16,whole sign-off on the working build of release 2.2 with the store and polarity repairs and scan_en timed (pass),0.692,0.000,0.039,4,0,1008717,54.4,release_2_2.rst
+release_2_2,fb094e4,1888x1452,16,make signoff from a clean clone and --release at 8f79ccf (pass),0.692,0.000,0.039,4,0,1008717,54.4,release_2_2.rst
